@@ -85,7 +85,10 @@ package dso_pkg;
     SET_HOLDOFF     = 8'h11,
     SET_PAT_LENGTH  = 8'h12,
     SET_PAT_VALUE   = 8'h20,   // + entry 0..15
-    SET_PAT_MASK    = 8'h30    // + entry 0..15
+    SET_PAT_MASK    = 8'h30,   // + entry 0..15
+    SET_PRE         = 8'h40,   // system, channel 4
+    SET_LENGTH      = 8'h41,
+    SET_SOURCES     = 8'h42
   } setting_id_e;
 
   // Event list kinds
@@ -131,6 +134,27 @@ package dso_pkg;
     logic [15:0][8:0]  pat_mask;
   } chan_settings_t;
 
+  // Register values after reset
+  localparam logic [7:0]  RESET_OFFSET      = 8'd0;
+  localparam logic [15:0] RESET_GAIN        = 16'h4000;
+  localparam logic [15:0] RESET_TAP0        = 16'h4000;
+  localparam logic [15:0] RESET_TAP1        = 16'h0000;
+  localparam logic [15:0] RESET_THRESHOLD   = 16'h0000;
+  localparam logic [15:0] RESET_HYSTERESIS  = 16'h0000;
+  localparam logic [31:0] RESET_PERIOD      = 32'h0040_0000;   // 4 samples, 125 Mb/s
+  localparam logic [3:0]  RESET_KP          = 4'd3;
+  localparam logic [4:0]  RESET_KI          = 5'd10;
+  localparam logic [3:0]  RESET_LOCK_COUNT  = 4'd2;
+  localparam logic [1:0]  RESET_EDGE_POL    = 2'b11;
+  localparam logic [19:0] RESET_LEVEL_TIME  = 20'd64;
+  localparam logic        RESET_LEVEL_POL   = 1'b1;
+  localparam logic [4:0]  RESET_PAT_LENGTH  = 5'd1;
+  localparam logic [8:0]  RESET_PAT_VALUE   = 9'h1BC;          // K28.5
+  localparam logic [8:0]  RESET_PAT_MASK    = 9'h1FF;
+  localparam logic [16:0] RESET_PRE         = 17'd32768;
+  localparam logic [16:0] RESET_LENGTH      = 17'd65536;
+  localparam logic [3:0]  RESET_SOURCES     = 4'hF;
+
   // Edge detector output, one slot of up to MAX_EDGES per block
   typedef struct packed {
     logic        valid;
@@ -138,7 +162,7 @@ package dso_pkg;
     logic [2:0]  pos;        // sample n within the block, crossing lies between n-1 and n
     logic [7:0]  raw;        // interpolated distance back from n, 1/256 sample
     logic [7:0]  corr;       // after the correction table
-    short_time_t time;
+    short_time_t stamp;      // edge time, short format
   } edge_rec_t;
 
   // Slicer output, one slot of up to MAX_BITS per block

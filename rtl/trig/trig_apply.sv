@@ -1,0 +1,360 @@
+// Trigger-domain side of the register path. It takes the ordered commands from
+// the control domain, keeps each channel's settings, tags the block at which an
+// apply takes effect, and writes every change that reaches a chain into the
+// event list with the sample index at which it took effect. After an apply the
+// command stream is held until the tagged block has left the chain, so the
+// settings a stage copies never change under it.
+module trig_apply
+  import dso_pkg::*;
+#(
+  parameter logic [63:0] INDEX_START = 64'd0
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // Commands from the control domain
+  input  logic                  cmd_empty,
+  input  logic [45:0]           cmd_data,
+  output logic                  cmd_pop,
+
+  // Samples from the capture units, for the block entering this clock
+  input  logic [3:0][7:0][7:0]  chan_x,
+  input  logic [3:0]            chan_valid,
+  input  logic [3:0]            retrain_pulse,
+
+  // Time base
+  output logic [60:0]           block_index,
+
+  // To the chains, registered and aligned with chain_index
+  output logic [60:0]           chain_index,
+  output blk_tag_t [3:0]        chain_tag,
+  output logic [3:0][7:0][7:0]  chain_x,
+  output chan_settings_t [3:0]  settings,
+  output logic [3:0]            tbl_we,
+  output logic [9:0]            tbl_addr,
+  output logic [7:0]            tbl_wdata,
+
+  // To the combiner
+  output logic [16:0]           sys_pre,
+  output logic [16:0]           sys_length,
+  output logic [3:0]            sys_sources,
+  output logic                  arm_req,
+  output logic                  force_req,
+  input  logic                  armed,
+  input  logic                  accept,
+  input  logic [63:0]           accept_index,
+  input  logic [7:0]            accept_frac,
+  input  logic [2:0]            accept_source,
+  input  logic [2:0]            accept_mode,
+
+  // Event list
+  output logic                  event_valid,
+  output event_rec_t            event_rec,
+  input  logic                  event_full
+);
+
+  localparam logic [2:0] CMD_SET   = 3'd1;
+  localparam logic [2:0] CMD_APPLY = 3'd2;
+  localparam logic [2:0] CMD_TABLE = 3'd3;
+  localparam logic [2:0] CMD_SYS   = 3'd4;
+  localparam logic [2:0] CMD_ARM   = 3'd5;
+  localparam logic [2:0] CMD_FORCE = 3'd6;
+
+  // The tagged block leaves the qualifier DECISION_LATENCY clocks after it enters
+  localparam int APPLY_HOLD = DECISION_LATENCY + 4;
+
+  logic [2:0]  cmd_kind;
+  logic        cmd_system;
+  logic [1:0]  cmd_chan;
+  logic [7:0]  cmd_field;
+  logic [31:0] cmd_value;
+
+  assign cmd_kind  = cmd_data[45:43];
+  assign cmd_system = cmd_data[42];
+  assign cmd_chan  = cmd_data[41:40];
+  assign cmd_field = cmd_data[39:32];
+  assign cmd_value = cmd_data[31:0];
+
+  // Time base
+  always_ff @(posedge clk) begin
+    if (rst) block_index <= INDEX_START[63:3];
+    else     block_index <= block_index + 1'b1;
+  end
+
+  // Settings of one field
+  function automatic chan_settings_t write_field(input chan_settings_t current, input logic [7:0] field,
+                                                 input logic [31:0] value);
+    chan_settings_t next;
+    next = current;
+    case (field)
+      8'h01: next.offset     = value[7:0];
+      8'h05: next.threshold  = value[15:0];
+      8'h06: next.hysteresis = value[15:0];
+      8'h07: next.corr_bank  = value[0];
+      8'h08: next.period     = value;
+      8'h09: next.kp         = value[3:0];
+      8'h0A: next.ki         = value[4:0];
+      8'h0B: next.invert     = value[0];
+      8'h0C: next.lock_count = value[3:0];
+      8'h0D: next.mode       = trig_mode_e'(value[2:0]);
+      8'h0E: next.edge_pol   = value[1:0];
+      8'h0F: next.level_time = value[19:0];
+      8'h10: next.level_pol  = value[0];
+      8'h11: next.holdoff    = value[23:0];
+      8'h12: next.pat_length = value[4:0];
+      8'h50: next.tap0_eff   = value[17:0];
+      8'h51: next.tap1_eff   = value[17:0];
+      default: begin
+        if (field[7:4] == 4'h2) next.pat_value[field[3:0]] = value[8:0];
+        if (field[7:4] == 4'h3) next.pat_mask[field[3:0]]  = value[8:0];
+      end
+    endcase
+    return next;
+  endfunction
+
+  function automatic chan_settings_t reset_settings();
+    chan_settings_t value;
+    value.offset     = RESET_OFFSET;
+    value.tap0_eff   = 18'(RESET_TAP0);
+    value.tap1_eff   = 18'(RESET_TAP1);
+    value.threshold  = RESET_THRESHOLD;
+    value.hysteresis = RESET_HYSTERESIS;
+    value.corr_bank  = 1'b0;
+    value.period     = RESET_PERIOD;
+    value.kp         = RESET_KP;
+    value.ki         = RESET_KI;
+    value.invert     = 1'b0;
+    value.lock_count = RESET_LOCK_COUNT;
+    value.mode       = MODE_OFF;
+    value.edge_pol   = RESET_EDGE_POL;
+    value.level_time = RESET_LEVEL_TIME;
+    value.level_pol  = RESET_LEVEL_POL;
+    value.holdoff    = '0;
+    value.pat_length = RESET_PAT_LENGTH;
+    for (int e = 0; e < 16; e++) begin
+      value.pat_value[e] = RESET_PAT_VALUE;
+      value.pat_mask[e]  = RESET_PAT_MASK;
+    end
+    return value;
+  endfunction
+
+  // Replay buffer of the fields of the apply in progress
+  logic [39:0] replay_mem [64];
+  logic [5:0]  replay_count, replay_pos;
+  logic        replaying;
+  logic [60:0] apply_block;
+  logic [1:0]  apply_chan;
+  logic [5:0]  hold_count;
+  logic        filter_change;
+  logic [3:0]  flush_block;
+
+  // Command processing
+  logic        cmd_event_valid;
+  event_rec_t  cmd_event;
+
+  assign cmd_pop = !cmd_empty && !replaying && hold_count == 0;
+
+  always_ff @(posedge clk) begin
+    tbl_we          <= '0;
+    arm_req         <= 1'b0;
+    force_req       <= 1'b0;
+    cmd_event_valid <= 1'b0;
+    flush_block     <= '0;
+
+    if (rst) begin
+      for (int c = 0; c < 4; c++) settings[c] <= reset_settings();
+      sys_pre       <= RESET_PRE;
+      sys_length    <= RESET_LENGTH;
+      sys_sources   <= RESET_SOURCES;
+      replay_count  <= '0;
+      replay_pos    <= '0;
+      replaying     <= 1'b0;
+      hold_count    <= '0;
+      filter_change <= 1'b0;
+    end else begin
+      if (hold_count != 0) hold_count <= hold_count - 1'b1;
+
+      if (replaying) begin
+        if (replay_pos == replay_count) begin
+          replaying <= 1'b0;
+          replay_count <= '0;
+        end else begin
+          cmd_event_valid <= 1'b1;
+          cmd_event <= '{index: {apply_block, 3'd0}, channel: {1'b0, apply_chan}, kind: EV_SET,
+                         field: replay_mem[replay_pos][39:32], value: replay_mem[replay_pos][31:0]};
+          replay_pos <= replay_pos + 1'b1;
+        end
+      end else if (cmd_pop) begin
+        case (cmd_kind)
+          CMD_SET: begin
+            settings[cmd_chan] <= write_field(settings[cmd_chan], cmd_field, cmd_value);
+            if (cmd_field == 8'h01 || cmd_field == 8'h50 || cmd_field == 8'h51) filter_change <= 1'b1;
+            if (cmd_field < 8'h50) begin
+              replay_mem[replay_count] <= {cmd_field, cmd_value};
+              replay_count <= replay_count + 1'b1;
+            end
+          end
+
+          CMD_APPLY: begin
+            apply_block <= block_index + 1'b1;
+            apply_chan <= cmd_chan;
+            flush_block[cmd_chan] <= filter_change;
+            filter_change <= 1'b0;
+            replaying <= 1'b1;
+            replay_pos <= '0;
+            hold_count <= 6'(APPLY_HOLD);
+          end
+
+          CMD_TABLE: begin
+            tbl_we[cmd_chan] <= 1'b1;
+            tbl_addr <= cmd_value[17:8];
+            tbl_wdata <= cmd_value[7:0];
+          end
+
+          CMD_SYS: if (cmd_system) begin
+            if (cmd_field == SET_PRE)     sys_pre <= cmd_value[16:0];
+            if (cmd_field == SET_LENGTH)  sys_length <= cmd_value[16:0];
+            if (cmd_field == SET_SOURCES) sys_sources <= cmd_value[3:0];
+            cmd_event_valid <= 1'b1;
+            cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_SET, field: cmd_field, value: cmd_value};
+          end
+
+          CMD_ARM: if (!armed) begin
+            arm_req <= 1'b1;
+            cmd_event_valid <= 1'b1;
+            cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_ARM, field: 8'd0, value: 32'd0};
+          end
+
+          CMD_FORCE: if (armed) begin
+            force_req <= 1'b1;
+            cmd_event_valid <= 1'b1;
+            cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_FORCE, field: 8'd0, value: 32'd0};
+          end
+
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // An apply marker is taken in the clock after its pop, so the tagged block is
+  // the one that enters the chain registers in that clock.
+  logic [3:0] apply_now;
+  logic       apply_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) apply_pending <= 1'b0;
+    else     apply_pending <= cmd_pop && cmd_kind == CMD_APPLY;
+  end
+
+  always_comb begin
+    apply_now = '0;
+    if (apply_pending) apply_now[apply_chan] = 1'b1;
+  end
+
+  // Chain input registers
+  logic [3:0] valid_prev;
+
+  always_ff @(posedge clk) begin
+    chain_x <= chan_x;
+    chain_index <= block_index;
+    if (rst) begin
+      chain_tag <= '0;
+      valid_prev <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic valid_now;
+        valid_now = chan_valid[c] && !(apply_now[c] && flush_block[c]);
+        chain_tag[c].valid <= valid_now;
+        chain_tag[c].first <= valid_now && !valid_prev[c];
+        chain_tag[c].apply <= apply_now[c];
+        chain_tag[c].blk   <= block_index[20:0];
+        valid_prev[c] <= valid_now;
+      end
+    end
+  end
+
+  // Event sources other than commands hold one pending entry each; a source
+  // that raises again while its entry waits loses the event, which is counted
+  // and reported by a drop event.
+  localparam int SOURCES = 10;
+
+  event_rec_t          pending [SOURCES];
+  logic [SOURCES-1:0]  pending_valid;
+  logic [15:0]         lost;
+  logic [SOURCES-1:0]  raise;
+  event_rec_t          raised [SOURCES];
+  logic                grant_any;
+  logic [3:0]          grant_index;
+
+  always_comb begin
+    raise = '0;
+    for (int c = 0; c < 4; c++) begin
+      raise[c] = chain_tag[c].valid != valid_seen[c];
+      raised[c] = '{index: {chain_index, 3'd0}, channel: 3'(c),
+                    kind: chain_tag[c].valid ? EV_VALID : EV_INVALID, field: 8'd0, value: 32'd0};
+      raise[4 + c] = retrain_pulse[c];
+      raised[4 + c] = '{index: {block_index, 3'd0}, channel: 3'(c), kind: EV_RETRAIN, field: 8'd0, value: 32'd0};
+    end
+    raise[8] = accept;
+    raised[8] = '{index: accept_index, channel: accept_source, kind: EV_TRIGGER, field: accept_frac,
+                  value: {25'd0, accept_mode, 1'b0, accept_source}};
+    raise[9] = lost != 0 && !pending_valid[9];
+    raised[9] = '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_DROP, field: 8'd0, value: {16'd0, lost}};
+
+    grant_any = 1'b0;
+    grant_index = '0;
+    if (!cmd_event_valid && !event_full) begin
+      for (int s = SOURCES - 1; s >= 0; s--) begin
+        if (pending_valid[s]) begin
+          grant_any = 1'b1;
+          grant_index = 4'(s);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_valid <= 1'b0;
+    if (rst) begin
+      pending_valid <= '0;
+      lost <= '0;
+    end else begin
+      logic [15:0] lost_next;
+      lost_next = lost;
+
+      if (cmd_event_valid) begin
+        if (event_full) lost_next = lost_next + 1'b1;
+        else begin
+          event_valid <= 1'b1;
+          event_rec <= cmd_event;
+        end
+      end else if (grant_any) begin
+        event_valid <= 1'b1;
+        event_rec <= pending[grant_index];
+        pending_valid[grant_index] <= 1'b0;
+        if (grant_index == 4'd9) lost_next = lost_next - pending[9].value[15:0];
+      end
+
+      for (int s = 0; s < SOURCES; s++) begin
+        if (raise[s]) begin
+          if (pending_valid[s] && !(grant_any && grant_index == 4'(s))) lost_next = lost_next + 1'b1;
+          else begin
+            pending_valid[s] <= 1'b1;
+            pending[s] <= raised[s];
+          end
+        end
+      end
+
+      lost <= lost_next;
+    end
+  end
+
+  logic [3:0] valid_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) valid_seen <= '0;
+    else for (int c = 0; c < 4; c++) valid_seen[c] <= chain_tag[c].valid;
+  end
+
+endmodule
