@@ -1,0 +1,294 @@
+Trigger-chain model
+===================
+
+The model is a C++17 library (``libdsomodel.a``) that computes the four
+trigger chains, the hold slots and the combiner exactly as the trigger chain
+section defines them, plus a command-line program (``dsomodel``) that runs it
+on files. It uses only the standard library and keeps no global mutable
+state, so one testbench can run several ``dso::System`` objects side by side.
+``make cmodel`` builds both into ``build/cmodel/``.
+
+A ``dso::System`` is stepped once per trigger clock with the eight raw codes
+and the valid flag of every channel. We keep the sample index as a 64-bit
+value that wraps at 2^64 and the block index modulo 2^61. Times are held as
+72-bit values in 1/256 sample (index and fraction), and every compare uses a
+signed modular difference. A run that starts just below 2^24, 2^32 or 2^64
+samples therefore gives the same records as one that starts at 0, with short
+times taken modulo 2^32.
+
+Programming interface
+---------------------
+
+The interface is declared in ``model/include/dso_model.h``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Use
+   * - ``post(event)``
+     - Queues an entry of the event list. It is applied in the step of the block whose start index equals ``event.index``.
+   * - ``write_table(channel, bank, polarity, raw, value)``
+     - Writes one correction-table entry. The write takes effect at once.
+   * - ``step(block, samples, valid)``
+     - Runs one trigger clock. ``block`` must follow the previous call, modulo 2^61, or ``std::invalid_argument`` is thrown.
+   * - ``edges``, ``bits``, ``symbols``, ``qualified``, ``triggers``
+     - Records produced since the last ``clear_outputs()``, in order.
+   * - ``counters(channel)``, ``armed()``
+     - Current counters and armed flag.
+
+A step produces its records at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Produced in the step of block
+   * - edge, bit and symbol of data block ``b``
+     - ``b + 1``, because the filter needs the first sample of ``b + 1``
+   * - qualified event of data block ``b``
+     - ``b + 30``, the decision
+   * - accepted trigger
+     - the release block
+
+The match counter is advanced at the decision, and the edge overflow and
+error counters in the step of block ``b + 1``. A testbench that compares
+records with the RTL should compare them per data block, not per clock.
+
+Command line
+------------
+
+::
+
+    dsomodel --blocks FILE --events FILE --out FILE [--tables FILE]
+    dsomodel --self-test
+
+The program reads all inputs before it runs. On any malformed input it prints
+the file, the line or record, and the fault, and exits with status 1. A bad
+command line exits with status 2. ``--self-test`` checks the 8b/10b tables
+and then runs a built-in four-channel link from block 0 and from just below
+the carries of 2^24, 2^32 and 2^64 samples. It fails unless all runs give the
+same records after re-basing. ``make check-cmodel`` runs it.
+
+Blocks file
+~~~~~~~~~~~
+
+The blocks file is binary, with one 48-byte record per trigger clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 7
+     - block index, unsigned little-endian, below 2^61
+   * - 8
+     - valid mask, bit ``c`` for channel ``c``, bits 4 to 7 zero
+   * - 9 to 15
+     - zero
+   * - 16 to 47
+     - raw codes, eight per channel, channel 0 first and sample 0 of the block first
+
+Each record must carry the index after that of the record before it, modulo
+2^61.
+
+Events file
+~~~~~~~~~~~
+
+The events file is text with one event per line in the form
+``INDEX CHANNEL KIND FIELD VALUE``. Numbers are decimal or ``0x`` hex, and
+``#`` starts a comment. ``INDEX`` is a sample index that must be a block start
+inside the blocks file. Events of one block are applied in file order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Channel
+     - Field and value
+   * - ``SET``
+     - 0 to 3
+     - a channel setting identifier (0x01 to 0x12, 0x20 to 0x3F) and its register value
+   * - ``SET``
+     - 4
+     - 0x40 (pre), 0x41 (length) or 0x42 (sources)
+   * - ``ARM``, ``FORCE``
+     - 4
+     - ignored, write 0
+   * - ``INVALID``, ``VALID``
+     - 0 to 3
+     - ignored, write 0
+
+The valid mask of the blocks file decides validity. Every change of a
+channel's bit in the mask must have its ``INVALID`` or ``VALID`` line at that
+block, and every such line must match a change, or the input is refused.
+
+A value must fit its register. The signed fields (threshold and both taps)
+also take a negative decimal value, which is stored as 16-bit two's
+complement. These limits are checked beyond the register width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Accepted values
+   * - period
+     - 3 to 512 samples (0x300000 to 0x20000000)
+   * - lock count
+     - 1 to 15
+   * - mode
+     - 0 to 6
+   * - pattern length
+     - 1 to 16
+   * - pre
+     - 0 to 65536
+   * - length
+     - 1 to 65536
+
+For example, this list sets a threshold of 128 codes and the pattern mode on
+channel 0, a pre-trigger depth of 64 samples, and arms at sample 80::
+
+    # index channel kind field value
+    0   0 SET 0x05 2048
+    0   0 SET 0x0D 1
+    0   4 SET 0x40 64
+    80  4 ARM 0 0
+
+Tables file
+~~~~~~~~~~~
+
+The optional tables file has lines ``CHANNEL BANK POLARITY RAW VALUE`` (0 to
+3, 0 to 1, 0 to 1 with 1 for rising, 0 to 255, 0 to 255). It is loaded
+before the first block. Entries that are not written keep the identity.
+
+Output file
+~~~~~~~~~~~
+
+The output is text with one record per line. Block numbers, slots and flags
+are decimal. Short times are eight hex digits, trigger indices sixteen and
+fractions two, all in lower case and without a prefix. Modes are the numbers
+of ``dso::Mode``, and the forced source is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``EDGE``
+     - channel, block, slot, pos, polarity (1 rising), raw, corr, time
+   * - ``BIT``
+     - channel, block, slot, value, start, stop
+   * - ``SYM``
+     - channel, block, code (3 hex digits), K, data (2 hex digits), code error, disparity error, start, stop
+   * - ``QUAL``
+     - channel, data block, mode, index, fraction, held
+   * - ``TRIG``
+     - release block, source, mode, index, fraction
+   * - ``COUNT``
+     - channel, edge overflow, matches, dropped, code errors, disparity errors
+   * - ``ARMED``
+     - armed flag after the last block
+
+Records are written as they are produced. Within one step, every channel's
+``EDGE``, ``BIT``, ``SYM`` and ``QUAL`` lines come in that order, channel 0
+first, and ``TRIG`` lines come last. The four ``COUNT`` lines and ``ARMED``
+close the file. A short example from a 125 Mb/s link::
+
+    EDGE 0 4 0 2 1 53 53 000021cb
+    EDGE 0 4 1 6 0 53 53 000025cb
+    BIT 0 4 0 1 000021cb 000025cb
+    BIT 0 4 1 0 000025cb 000029cb
+    SYM 0 29 305 1 bc 0 0 0000c9cb 0000f1cb
+    QUAL 0 29 1 00000000000000f1 cb 0
+    QUAL 3 21 6 00000000000000ac 42 1
+    TRIG 53 3 6 00000000000000ac 42
+    COUNT 0 0 23 0 0 0
+
+Decisions
+---------
+
+These rules are not settled by the trigger chain section. The model
+implements them as written here.
+
+Events and settings
+~~~~~~~~~~~~~~~~~~~
+
+* The events of one block are applied in the order in which they were
+  posted. An event whose index is not a block start is applied at the next
+  block start. An event posted for a block that has already entered is
+  applied in the next step, and one posted before the first step for an
+  earlier block is applied in the first step.
+* The model ignores the kinds ``INVALID``, ``VALID``, ``TRIGGER``,
+  ``RETRAIN`` and ``DROP``. Validity comes from the valid flags of ``step``.
+  ``ARM`` and ``FORCE`` act on the system whatever their channel.
+* Every ``SET`` of offset, gain or a tap makes its block invalid, even when
+  it writes the value already held, because the RTL sees a write and not a
+  change.
+* Through the interface, a register value keeps only the width of its
+  register. A mode of 7 acts as off, a pattern length of 0 acts as 1 and one
+  above 16 acts as 16, and a lock count of 0 acts as 1. The command line
+  refuses such values.
+* The record length belongs to the capture rings and changes no record of
+  the model. The command line checks its range and the model ignores it.
+* A correction-table write takes effect at once. The host must write only the
+  bank that is not selected, so the moment does not matter.
+
+Chain
+~~~~~
+
+* Only the three edges that are passed on in a block count for the loop,
+  edge mode and the level detector. An overflow edge updates the arming flags
+  and the overflow counter and nothing else.
+* In acquisition, if no ``j`` in 0 to 3 gives ``c' >= 0``, ``c'`` is 0. This
+  cannot happen with a nominal period of 3 samples or more.
+* The first bit after acquisition always has its own edge, since the pending
+  edge of the acquisition block belongs to it. The run count starts at 0.
+* The aligner starts a run with an empty bit history. A comma is looked for
+  only once seven bits of the run have entered, so the reset state never
+  forms a false comma.
+* A symbol that completes on a bit is decoded and compared before a lock on
+  that same bit clears the running disparity and the compare history.
+* With the running disparity unknown, a code that is found in both columns
+  (neutral in both sub-blocks, such as D21.5 ``1010101010``) leaves it
+  unknown. A code found in one column sets it as that column gives.
+
+Qualifier
+~~~~~~~~~
+
+* The level detector follows the edges in every mode. It takes the level
+  polarity and level time of the edge's block, and a candidate is emitted
+  only if the mode of its data block is level. A level time of 0 makes every
+  edge of the level polarity a candidate at its own time.
+* Edge and level mode can give up to three qualified events from one data
+  block. Each one gets a ``QUAL`` record and is counted, and only the first
+  can be held.
+* The holdoff state and pending level candidates are cleared at the start of
+  a run and kept across a mode change.
+
+Decision, release and combiner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The step of block ``g`` runs in this order:
+
+  1. The system events of block ``g`` (``ARM``, ``FORCE``, system ``SET``).
+  2. The chains finish data block ``g - 1``.
+  3. For every channel, an invalid data block ``g - 30`` discards the held
+     event, and then the qualified events of data block ``g - 30`` are
+     decided.
+  4. Releases of block ``g`` enter the combiner.
+
+  So the armed flag and settings of a clock are those after its own events,
+  and acceptance disarms from the next clock on.
+* A decision sees the slot as the earlier decisions of the same clock left
+  it. A held event that is released in this clock still fills the slot, so a
+  new event decided in that clock is dropped.
+* An event is held when the system is armed, its record start is at or after
+  the arm index (``int64(index - arm) >= pre``), and the slot is empty. The
+  dropped counter counts only events that pass the first two tests and find
+  the slot full. The ``held`` flag is 0 for every other event.
+* The source mask only gates the combiner. A channel whose source bit is
+  clear still fills and drops its slot, and its released event is discarded.
+* ``ARM`` while armed restarts arming. The arm index becomes the new block
+  start and every held event, the forced one included, is discarded.
+* ``FORCE`` is ignored while not armed or while a forced trigger is already
+  held. The forced trigger is reported with source 4 and mode 0 (off).
