@@ -204,91 +204,10 @@ close the file. A short example from a 125 Mb/s link::
     TRIG 53 3 6 00000000000000ac 42
     COUNT 0 0 23 0 0 0
 
-Decisions
----------
+Corner cases
+------------
 
-These rules are not settled by the trigger chain section. The model
-implements them as written here.
-
-Events and settings
-~~~~~~~~~~~~~~~~~~~
-
-* The events of one block are applied in the order in which they were
-  posted. An event whose index is not a block start is applied at the next
-  block start. An event posted for a block that has already entered is
-  applied in the next step, and one posted before the first step for an
-  earlier block is applied in the first step.
-* The model ignores the kinds ``INVALID``, ``VALID``, ``TRIGGER``,
-  ``RETRAIN`` and ``DROP``. Validity comes from the valid flags of ``step``.
-  ``ARM`` and ``FORCE`` act on the system whatever their channel.
-* Every ``SET`` of offset, gain or a tap makes its block invalid, even when
-  it writes the value already held, because the RTL sees a write and not a
-  change.
-* Through the interface, a register value keeps only the width of its
-  register. A mode of 7 acts as off, a pattern length of 0 acts as 1 and one
-  above 16 acts as 16, and a lock count of 0 acts as 1. The command line
-  refuses such values.
-* The record length belongs to the capture rings and changes no record of
-  the model. The command line checks its range and the model ignores it.
-* A correction-table write takes effect at once. The host must write only the
-  bank that is not selected, so the moment does not matter.
-
-Chain
-~~~~~
-
-* Only the three edges that are passed on in a block count for the loop,
-  edge mode and the level detector. An overflow edge updates the arming flags
-  and the overflow counter and nothing else.
-* In acquisition, if no ``j`` in 0 to 3 gives ``c' >= 0``, ``c'`` is 0. This
-  cannot happen with a nominal period of 3 samples or more.
-* The first bit after acquisition always has its own edge, since the pending
-  edge of the acquisition block belongs to it. The run count starts at 0.
-* The aligner starts a run with an empty bit history. A comma is looked for
-  only once seven bits of the run have entered, so the reset state never
-  forms a false comma.
-* A symbol that completes on a bit is decoded and compared before a lock on
-  that same bit clears the running disparity and the compare history.
-* With the running disparity unknown, a code that is found in both columns
-  (neutral in both sub-blocks, such as D21.5 ``1010101010``) leaves it
-  unknown. A code found in one column sets it as that column gives.
-
-Qualifier
-~~~~~~~~~
-
-* The level detector follows the edges in every mode. It takes the level
-  polarity and level time of the edge's block, and a candidate is emitted
-  only if the mode of its data block is level. A level time of 0 makes every
-  edge of the level polarity a candidate at its own time.
-* Edge and level mode can give up to three qualified events from one data
-  block. Each one gets a ``QUAL`` record and is counted, and only the first
-  can be held.
-* The holdoff state and pending level candidates are cleared at the start of
-  a run and kept across a mode change.
-
-Decision, release and combiner
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* The step of block ``g`` runs in this order:
-
-  1. The system events of block ``g`` (``ARM``, ``FORCE``, system ``SET``).
-  2. The chains finish data block ``g - 1``.
-  3. For every channel, an invalid data block ``g - 30`` discards the held
-     event, and then the qualified events of data block ``g - 30`` are
-     decided.
-  4. Releases of block ``g`` enter the combiner.
-
-  So the armed flag and settings of a clock are those after its own events,
-  and acceptance disarms from the next clock on.
-* A decision sees the slot as the earlier decisions of the same clock left
-  it. A held event that is released in this clock still fills the slot, so a
-  new event decided in that clock is dropped.
-* An event is held when the system is armed, its record start is at or after
-  the arm index (``int64(index - arm) >= pre``), and the slot is empty. The
-  dropped counter counts only events that pass the first two tests and find
-  the slot full. The ``held`` flag is 0 for every other event.
-* The source mask only gates the combiner. A channel whose source bit is
-  clear still fills and drops its slot, and its released event is discarded.
-* ``ARM`` while armed restarts arming. The arm index becomes the new block
-  start and every held event, the forced one included, is discarded.
-* ``FORCE`` is ignored while not armed or while a forced trigger is already
-  held. The forced trigger is reported with source 4 and mode 0 (off).
+The rules that the model follows at the edges of the trigger chain section
+(event order within a block, the filter flush, register widths, the hold slot
+in its release clock, re-arming) are part of the specification, under
+Ordering and corner cases in the trigger chain section.
