@@ -76,7 +76,9 @@ of a run ``d[n-1]`` is taken as ``d[n]``, and in the last sample of a run
 (before an invalid block) ``d[n+1]`` is taken as ``d[n]``.
 
 The filter needs the first sample of block ``b + 1`` to finish block ``b``, so
-its output lags its input by at least one block.
+its output lags its input by at least one block. Because every change of
+offset, gain or taps invalidates the block at which it applies, one output
+sample never mixes two settings.
 
 Edge detector
 -------------
@@ -112,7 +114,8 @@ polarity 1 for rising) and the edge time is::
     time = 256 * n - corr            (short time)
 
 The table has two banks of 2 x 256 entries. The identity table
-(``table[b][p][k] = k``) is loaded at reset. The host writes only the bank that
+(``table[b][p][k] = k``) is its content at configuration, and a reset of the
+trigger domain keeps whatever the host has written since. The host writes only the bank that
 is not selected, and selects a bank with a setting, so a table update takes
 effect at a known block. The table is filled from a code-density histogram of
 ``raw`` on a random-phase link (see Statistics).
