@@ -20,7 +20,7 @@ flow/ooc/front.sh edge_detect
 | 2 | 2 | 107.77 | 4,718 | 1,652 | 1 | 128 | 0 |
 | 3: two EBRs and a distributed copy (final) | 1 | 110.22 | 4,724 | 1,651 | 2 | 128 | 0 |
 | 3 (final) | 2 | 113.37 | 4,724 | 1,651 | 2 | 128 | 0 |
-| Variant: three EBRs, not adopted | 1 | 121.20 | 3,425 | | 3 | 0 | 0 |
+| Variant: three EBRs, adopted | 1 | 121.20 | 3,425 | | 3 | 0 | 0 |
 | Requirements' estimate | | | 2,000 | | 1 | | 8 |
 
 LUT is the TRELLIS_COMB count of nextpnr. It includes both halves of the 706
@@ -79,3 +79,7 @@ Info: Max frequency for clock 'clk': 110.22 MHz (PASS at 83.00 MHz)
 
 Hold time was not analysed, because the out-of-context run reports setup only.
 The variant with three EBRs was placed on one seed only.
+
+The three-EBR variant is the one in the design. It saves about 1,300 LUTs per
+channel against the distributed copy, for one more EBR per channel, and LUTs are
+the scarcer resource on the device. Its second seed has not been run.
