@@ -49,7 +49,8 @@ chooses. It applies to data block ``s`` and later in every stage, so every
 stage switches when the first block of index ``s`` reaches it. A change of
 offset, gain or either tap also makes block ``s`` invalid, which flushes the
 filter. A change of the nominal period also sets the loop's period register to
-the new value at block ``s``. All other changes keep the stage state.
+the new value at block ``s``, unless the value written equals the one held.
+All other changes keep the stage state.
 
 Correction and filter
 ---------------------

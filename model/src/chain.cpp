@@ -58,8 +58,9 @@ void Channel::apply(const Event& event) {
     case Field::Hysteresis: settings_.hysteresis = uint16_t(value); break;
     case Field::CorrBank: settings_.bank = value & 1; break;
     case Field::Period:
+      // Rewriting the period that is held keeps the loop's period
+      if (value != settings_.period) period_ = value;
       settings_.period = value;
-      period_ = value;
       break;
     case Field::Kp: settings_.kp = value & 15; break;
     case Field::Ki: settings_.ki = value & 31; break;

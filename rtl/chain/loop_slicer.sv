@@ -1,0 +1,303 @@
+// Bit slicer of the recovery loop. The first stage finds each bit's own edge and
+// line state and extrapolates the end times that follow from an edge in the block.
+// The second stage closes the end-time recurrence for bits that take their end from
+// the previous bit, and converts the times to short time.
+module loop_slicer
+  import dso_pkg::*;
+#(
+  parameter int W = 36
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  blk_tag_t                    in_tag,
+  input  logic                        acq_run,
+  input  logic                        acq_start,
+  input  logic [1:0]                  count,
+  input  logic  [3:0][W-1:0]          centres,
+  input  logic signed [W-1:0]         centre_early,
+  input  logic signed [W-1:0]         period_x1,
+  input  logic signed [W-1:0]         period_x2,
+  input  logic signed [W-1:0]         period_x3,
+  input  logic signed [W-1:0]         period_half,
+  input  logic  [MAX_EDGES-1:0][W-1:0] edge_time,
+  input  logic [MAX_EDGES-1:0]        edge_valid,
+  input  logic [MAX_EDGES-1:0]        edge_rising,
+  input  logic [MAX_EDGES-1:0][1:0]   edge_slot,
+  input  logic                        invert,
+  output blk_tag_t                    out_tag,
+  output bit_rec_t [MAX_BITS-1:0]     out_bits
+);
+
+  // Elements of the packed port arrays are unsigned, so they are compared through $signed
+  typedef logic signed [W-1:0] fine_t;
+
+  localparam fine_t BLOCK = fine_t'(SAMPLES_PER_BLK) <<< FINE_FRAC_BITS;
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: own edges, line state, edge-based ends
+  // ---------------------------------------------------------------------------
+
+  logic  pending_valid;
+  fine_t pending_time;
+  logic  line;
+
+  // The anchor of a bit is the last edge before its centre. It is the own edge of
+  // the latest bit that has one, or the pending edge when no edge of the block
+  // comes first, and it also gives the line state. Whether an edge lies more than
+  // a period before C_0 is compared for every candidate and selected with it.
+  logic [MAX_EDGES-1:0] edge_early;
+  logic                 pending_early;
+
+  always_comb begin
+    for (int i = 0; i < MAX_EDGES; i++)
+      edge_early[i] = $signed(edge_time[i]) < centre_early;
+  end
+
+  assign pending_early = pending_time < centre_early;
+
+  logic  [MAX_BITS-1:0]      anchored;
+  logic  [MAX_BITS-1:0]      anchor_early;
+  logic  [MAX_BITS-1:0]      level;
+  logic  [MAX_BITS-1:0][1:0] anchor;
+  fine_t [MAX_BITS-1:0]      anchor_time;
+
+  always_comb begin
+    for (int j = 0; j < MAX_BITS; j++) begin
+      anchored[j]     = pending_valid;
+      anchor_early[j] = pending_early;
+      level[j]        = line;
+      anchor[j]       = 2'd0;
+      anchor_time[j]  = pending_time;
+      for (int i = 0; i < MAX_EDGES; i++)
+        if (edge_valid[i] && edge_slot[i] <= 2'(j)) begin
+          anchored[j]     = 1'b1;
+          anchor_early[j] = edge_early[i];
+          level[j]        = edge_rising[i];
+          anchor[j]       = edge_slot[i];
+          anchor_time[j]  = edge_time[i];
+        end
+    end
+  end
+
+  // End from the anchor: t + (j - f + 1) * T, or C_j for an early edge
+  fine_t [MAX_BITS-1:0] anchor_end;
+
+  always_comb begin
+    for (int j = 0; j < MAX_BITS; j++) begin
+      fine_t span;
+      case (2'(j) - anchor[j])
+        2'd0:    span = period_x1;
+        2'd1:    span = period_x2;
+        default: span = period_x3;
+      endcase
+      anchor_end[j] = anchor_early[j] ? centres[j] : anchor_time[j] + span;
+    end
+  end
+
+  fine_t [MAX_BITS-1:0] centre_end;
+  fine_t                first_start;
+
+  always_comb begin
+    for (int j = 0; j < MAX_BITS; j++)
+      centre_end[j] = centres[j] + period_half;
+  end
+
+  assign first_start = centres[0] - period_half;
+
+  // Pending edge and line state for the next block
+  logic  last_valid;
+  logic  last_rising;
+  fine_t last_time;
+  logic  [1:0] last_slot;
+
+  always_comb begin
+    last_valid  = 1'b0;
+    last_rising = 1'b0;
+    last_time   = edge_time[0];
+    last_slot   = edge_slot[0];
+    for (int i = 0; i < MAX_EDGES; i++)
+      if (edge_valid[i]) begin
+        last_valid  = 1'b1;
+        last_rising = edge_rising[i];
+        last_time   = edge_time[i];
+        last_slot   = edge_slot[i];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !in_tag.valid) begin
+      pending_valid <= 1'b0;
+      pending_time  <= '0;
+      line          <= 1'b0;
+    end else if (acq_start) begin
+      pending_valid <= 1'b1;
+      pending_time  <= last_time - BLOCK;
+      line          <= last_rising;
+    end else if (acq_run) begin
+      if (last_valid && last_slot == count) begin
+        pending_valid <= 1'b1;
+        pending_time  <= last_time - BLOCK;
+      end else if (count == 2'd0) begin
+        pending_time  <= pending_time - BLOCK;
+      end else begin
+        pending_valid <= 1'b0;
+      end
+      if (last_valid) line <= last_rising;
+    end else begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  blk_tag_t                 tag_4;
+  logic                     acq_run_4;
+  logic                     acq_start_4;
+  logic [1:0]               count_4;
+  logic [MAX_BITS-1:0]      value_4;
+  logic [MAX_BITS-1:0]      anchored_4;
+  logic [MAX_BITS-1:0][1:0] anchor_4;
+  fine_t [MAX_BITS-1:0]     anchor_end_4;
+  fine_t [MAX_BITS-1:0]     centre_end_4;
+  fine_t [3:0]              centres_4;
+  fine_t                    carry_floor_4;
+  fine_t                    carry_ceiling_4;
+  fine_t [MAX_BITS-1:0]     carry_step_4;
+  fine_t                    first_start_4;
+  logic [20:0]              blk_prev_4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_4       <= '0;
+      acq_run_4   <= 1'b0;
+      acq_start_4 <= 1'b0;
+    end else begin
+      tag_4       <= in_tag;
+      acq_run_4   <= acq_run;
+      acq_start_4 <= acq_start;
+    end
+    count_4         <= count;
+    value_4         <= level ^ {MAX_BITS{invert}};
+    anchored_4      <= anchored;
+    anchor_4        <= anchor;
+    anchor_end_4    <= anchor_end;
+    centre_end_4    <= centre_end;
+    centres_4       <= centres;
+    carry_floor_4   <= centre_early + BLOCK;
+    carry_ceiling_4 <= $signed(centres[0]) + BLOCK;
+    carry_step_4[0] <= period_x1 - BLOCK;
+    carry_step_4[1] <= period_x2 - BLOCK;
+    carry_step_4[2] <= period_x3 - BLOCK;
+    first_start_4   <= first_start;
+    blk_prev_4      <= in_tag.blk - 21'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: end-time recurrence and short times
+  // ---------------------------------------------------------------------------
+
+  // The end of the last bit is kept relative to the start of the block before,
+  // so that the recurrence needs no rebasing subtract. The limits and steps below
+  // carry the block length instead.
+  fine_t      end_last;
+  logic [2:0] run_prev;
+  logic       first_bit;
+
+  // Ends carried from the previous bit: end_prev + (j+1)*T clamped to [C_j, C_j + T]
+  logic  carry_low, carry_high;
+  fine_t [MAX_BITS-1:0] carried;
+
+  assign carry_low  = end_last < carry_floor_4;
+  assign carry_high = end_last > carry_ceiling_4;
+
+  always_comb begin
+    for (int j = 0; j < MAX_BITS; j++) begin
+      if (carry_low)       carried[j] = centres_4[j];
+      else if (carry_high) carried[j] = centres_4[j+1];
+      else                 carried[j] = end_last + carry_step_4[j];
+    end
+  end
+
+  // Select each bit's end and run count
+  fine_t [MAX_BITS-1:0]      bit_end;
+  logic  [MAX_BITS-1:0][2:0] bit_run;
+
+  always_comb begin
+    for (int j = 0; j < MAX_BITS; j++) begin
+      logic [3:0] extended;
+      extended = 4'(run_prev) + 4'(j + 1);
+      if (anchored_4[j]) begin
+        bit_end[j] = anchor_end_4[j];
+        bit_run[j] = 3'(2'(j) - anchor_4[j]) + 3'd1;
+      end else if (extended <= 4'd5) begin
+        bit_end[j] = carried[j];
+        bit_run[j] = extended[2:0];
+      end else begin
+        bit_end[j] = centre_end_4[j];
+        bit_run[j] = 3'd6;
+      end
+    end
+  end
+
+
+  fine_t last_end;
+  logic [2:0] last_run;
+
+  always_comb begin
+    case (count_4)
+      2'd2:    begin last_end = bit_end[1]; last_run = bit_run[1]; end
+      2'd3:    begin last_end = bit_end[2]; last_run = bit_run[2]; end
+      default: begin last_end = bit_end[0]; last_run = bit_run[0]; end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !tag_4.valid) begin
+      end_last  <= '0;
+      run_prev  <= 3'd1;
+      first_bit <= 1'b0;
+    end else if (acq_start_4) begin
+      end_last  <= '0;
+      run_prev  <= 3'd1;
+      first_bit <= 1'b1;
+    end else if (acq_run_4) begin
+      if (count_4 == 2'd0) begin
+        end_last <= end_last - BLOCK;
+      end else begin
+        end_last  <= last_end;
+        run_prev  <= last_run;
+        first_bit <= 1'b0;
+      end
+    end
+  end
+
+  // Short time {index[23:0], fraction[7:0]} of a block-relative fine time
+  function automatic short_time_t to_short(input logic [20:0] blk, input fine_t value);
+    logic [20:0] upper;
+    upper = blk + 21'($signed(value[W-1:FINE_FRAC_BITS+3]));
+    return {upper, value[FINE_FRAC_BITS+2:FINE_SHIFT]};
+  endfunction
+
+  bit_rec_t [MAX_BITS-1:0] bits_next;
+
+  for (genvar j = 0; j < MAX_BITS; j++) begin : g_bits
+    assign bits_next[j].valid = acq_run_4 && 2'(j) < count_4;
+    assign bits_next[j].value = value_4[j];
+    assign bits_next[j].stop  = to_short(tag_4.blk, bit_end[j]);
+    if (j == 0) begin : g_first
+      assign bits_next[j].start = first_bit ? to_short(tag_4.blk, first_start_4)
+                                            : to_short(blk_prev_4, end_last);
+    end else begin : g_later
+      assign bits_next[j].start = to_short(tag_4.blk, bit_end[j-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_tag  <= '0;
+      out_bits <= '0;
+    end else begin
+      out_tag  <= tag_4;
+      out_bits <= bits_next;
+    end
+  end
+
+endmodule

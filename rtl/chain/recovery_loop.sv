@@ -1,0 +1,462 @@
+// Phase-accumulator recovery loop and bit slicer of one channel. Every clock it
+// places up to three bit centres in one block of eight samples, measures the error
+// of each edge against them, and updates the next centre and the bit period from
+// the error sum of three blocks earlier. Everything that depends only on the period
+// and on that delayed sum is prepared one clock ahead, so that only the centre
+// recurrence (three compares, four adds, a select and a clamp) has to close in one
+// clock. The bit values and times are worked out by loop_slicer in the last two stages.
+module recovery_loop
+  import dso_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  blk_tag_t                  in_tag,
+  input  edge_rec_t [MAX_EDGES-1:0] in_edges,
+  input  chan_settings_t            settings,
+  output blk_tag_t                  out_tag,
+  output bit_rec_t  [MAX_BITS-1:0]  out_bits,
+  output logic                      status_acq,
+  output logic [31:0]               status_period
+);
+
+  // Fine time is kept relative to the block start in 36 bits, which hold every
+  // centre, edge, end time and error sum for nominal periods up to 512 samples.
+  // The centre is never negative. A positive error sum needs a centre within half
+  // a period of the block, which bounds the centre to about 7 * Tmax + U (2^31.8),
+  // so 33 bits leave margin. The unit testbench checks the largest centre it sees.
+  localparam int W  = 36;
+  localparam int CW = 33;
+  localparam int PW = 33;
+  localparam int RW = FINE_FRAC_BITS + 3;
+
+  typedef logic signed [W-1:0] fine_t;
+
+  // The pipeline below is built for these two figures
+  if (LOOP_DELAY != 3 || LAT_LOOP != 5) begin : g_latency_check
+    $error("recovery_loop: pipeline assumes LOOP_DELAY = 3 and LAT_LOOP = 5");
+  end
+
+  localparam fine_t BLOCK = fine_t'(SAMPLES_PER_BLK) <<< FINE_FRAC_BITS;
+
+  function automatic fine_t widen(input logic [PW-1:0] value);
+    return fine_t'({{(W-PW){1'b0}}, value});
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stage 0: settings, period recurrence, edge times
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] held_period;
+  logic [3:0]  held_kp;
+  logic [4:0]  held_ki;
+  logic        held_invert;
+
+  logic [31:0] period_now;
+  logic [3:0]  kp_now;
+  logic [4:0]  ki_now;
+  logic        invert_now;
+  logic        period_reload;
+
+  assign period_now    = in_tag.apply ? settings.period : held_period;
+  assign kp_now        = in_tag.apply ? settings.kp     : held_kp;
+  assign ki_now        = in_tag.apply ? settings.ki     : held_ki;
+  assign invert_now    = in_tag.apply ? settings.invert : held_invert;
+  assign period_reload = !in_tag.valid || in_tag.first
+                         || (in_tag.apply && settings.period != held_period);
+
+  logic [PW-1:0] period_min, period_max;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_period <= RESET_PERIOD;
+      held_kp     <= RESET_KP;
+      held_ki     <= RESET_KI;
+      held_invert <= 1'b0;
+      period_min  <= PW'(RESET_PERIOD) - PW'(RESET_PERIOD >> 6);
+      period_max  <= PW'(RESET_PERIOD) + PW'(RESET_PERIOD >> 6);
+    end else begin
+      held_period <= period_now;
+      held_kp     <= kp_now;
+      held_ki     <= ki_now;
+      held_invert <= invert_now;
+      period_min  <= PW'(period_now) - PW'(period_now >> 6);
+      period_max  <= PW'(period_now) + PW'(period_now >> 6);
+    end
+  end
+
+  // The period register holds T of the block at stage 1, so this update forms T
+  // of the block at the input, with the error sum of four blocks before it.
+  logic [PW-1:0] period_1;
+  fine_t         error_ki;
+  fine_t         error_kp;
+
+  fine_t         period_sum;
+  logic [PW-1:0] period_next;
+
+  assign period_sum = widen(period_1) + error_ki;
+
+  always_comb begin
+    if (period_reload)
+      period_next = PW'(period_now);
+    else if (period_sum < widen(period_min))
+      period_next = period_min;
+    else if (period_sum > widen(period_max))
+      period_next = period_max;
+    else
+      period_next = period_sum[PW-1:0];
+  end
+
+  // Edge time (256 * pos - corr) << 12
+  fine_t [MAX_EDGES-1:0] edge_time_0;
+
+  always_comb begin
+    for (int i = 0; i < MAX_EDGES; i++) begin
+      logic signed [11:0] offset;
+      offset = $signed({1'b0, in_edges[i].pos, 8'h00}) - $signed({4'h0, in_edges[i].corr});
+      edge_time_0[i] = fine_t'(offset) <<< FINE_SHIFT;
+    end
+  end
+
+  blk_tag_t                tag_1;
+  logic                    invert_1;
+  fine_t [MAX_EDGES-1:0]   edge_time_1;
+  logic  [MAX_EDGES-1:0]   edge_valid_1;
+  logic  [MAX_EDGES-1:0]   edge_rising_1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_1         <= '0;
+      period_1      <= PW'(RESET_PERIOD);
+      invert_1      <= 1'b0;
+      edge_valid_1  <= '0;
+      edge_rising_1 <= '0;
+      edge_time_1   <= '0;
+    end else begin
+      tag_1    <= in_tag;
+      period_1 <= period_next;
+      invert_1 <= invert_now;
+      for (int i = 0; i < MAX_EDGES; i++) begin
+        edge_valid_1[i]  <= in_tag.valid && in_edges[i].valid;
+        edge_rising_1[i] <= in_edges[i].rising;
+        edge_time_1[i]   <= edge_time_0[i];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: precompute from the period and the delayed error
+  // ---------------------------------------------------------------------------
+
+  fine_t period_x1, period_x2, period_x3, period_half;
+
+  assign period_x1   = widen(period_1);
+  assign period_x2   = period_x1 <<< 1;
+  assign period_x3   = period_x1 + period_x2;
+  assign period_half = widen(period_1 >> 1);
+
+  // Centre steps K_j = j*T - U + (E >>> kp) and compare limits U - j*T. A limit
+  // is below U, so like the edge compares it is kept as a flag and 23 bits.
+  fine_t       error_step;
+  fine_t [3:0] step_1;
+  fine_t [2:1] limit_full;
+  logic  [2:1] limit_ok_1;
+  logic  [2:1][RW-1:0] limit_1;
+
+  assign error_step = error_kp - BLOCK;
+  assign step_1[0]  = error_step;
+  assign step_1[1]  = period_x1 + error_step;
+  assign step_1[2]  = period_x2 + error_step;
+  assign step_1[3]  = period_x3 + error_step;
+  assign limit_full[1] = BLOCK - period_x1;
+  assign limit_full[2] = BLOCK - period_x2;
+  assign limit_ok_1    = {!limit_full[2][W-1], !limit_full[1][W-1]};
+  assign limit_1       = {limit_full[2][RW-1:0], limit_full[1][RW-1:0]};
+
+  // Per edge: t + T/2 for the error, and r = t - j*T for the centre compares.
+  // C_j <= t holds only for 0 <= r < U, so r is kept as a flag and 23 bits.
+  fine_t [MAX_EDGES-1:0]              error_base_1;
+  logic  [MAX_EDGES-1:0][2:0]         reach_ok_1;
+  logic  [MAX_EDGES-1:0][2:0][RW-1:0] reach_1;
+
+  fine_t [2:0] multiple_1;
+  assign multiple_1 = {period_x2, period_x1, fine_t'(0)};
+
+  for (genvar i = 0; i < MAX_EDGES; i++) begin : g_reach
+    assign error_base_1[i] = edge_time_1[i] + period_half;
+    for (genvar j = 0; j < 3; j++) begin : g_multiple
+      logic signed [RW+1:0] difference;
+      assign difference       = edge_time_1[i][RW+1:0] - {2'b00, multiple_1[j][RW-1:0]};
+      assign reach_ok_1[i][j] = multiple_1[j][W-1:RW] == '0 && !difference[RW+1];
+      assign reach_1[i][j]    = difference[RW-1:0];
+    end
+  end
+
+  // Acquisition centre from the first edge, which is always in slot 0
+  logic          has_edge_1;
+  fine_t [3:0]   acquire_try;
+  logic [CW-1:0] acquire_centre;
+
+  assign has_edge_1     = edge_valid_1[0];
+  assign acquire_try[0] = error_base_1[0] - BLOCK;
+  assign acquire_try[1] = acquire_try[0] + period_x1;
+  assign acquire_try[2] = acquire_try[0] + period_x2;
+  assign acquire_try[3] = acquire_try[0] + period_x3;
+
+  always_comb begin
+    if (!acquire_try[0][W-1])      acquire_centre = acquire_try[0][CW-1:0];
+    else if (!acquire_try[1][W-1]) acquire_centre = acquire_try[1][CW-1:0];
+    else if (!acquire_try[2][W-1]) acquire_centre = acquire_try[2][CW-1:0];
+    else                           acquire_centre = acquire_try[3][CW-1:0];
+  end
+
+  blk_tag_t                   tag_2;
+  logic                       invert_2;
+  logic  [PW-1:0]             period_2;
+  fine_t                      period_x1_2, period_x2_2, period_x3_2, period_half_2;
+  fine_t [3:0]                step_2;
+  logic  [2:1]                limit_ok_2;
+  logic  [2:1][RW-1:0]        limit_2;
+  fine_t [MAX_EDGES-1:0]      edge_time_2;
+  logic  [MAX_EDGES-1:0]      edge_valid_2;
+  logic  [MAX_EDGES-1:0]      edge_rising_2;
+  fine_t [MAX_EDGES-1:0]      error_base_2;
+  logic  [MAX_EDGES-1:0][2:0] reach_ok_2;
+  logic  [MAX_EDGES-1:0][2:0][RW-1:0] reach_2;
+  logic                       has_edge_2;
+  logic  [CW-1:0]             acquire_centre_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_2        <= '0;
+      edge_valid_2 <= '0;
+    end else begin
+      tag_2        <= tag_1;
+      edge_valid_2 <= edge_valid_1;
+    end
+    invert_2         <= invert_1;
+    period_2         <= period_1;
+    period_x1_2      <= period_x1;
+    period_x2_2      <= period_x2;
+    period_x3_2      <= period_x3;
+    period_half_2    <= period_half;
+    step_2           <= step_1;
+    limit_ok_2       <= limit_ok_1;
+    limit_2          <= limit_1;
+    edge_time_2      <= edge_time_1;
+    edge_rising_2    <= edge_rising_1;
+    error_base_2     <= error_base_1;
+    reach_ok_2       <= reach_ok_1;
+    reach_2          <= reach_1;
+    has_edge_2       <= has_edge_1;
+    acquire_centre_2 <= acquire_centre;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: centre recurrence and phase detector
+  // ---------------------------------------------------------------------------
+
+  logic          acq;
+  logic [CW-1:0] centre;
+
+  logic          acq_run;
+  logic          acq_next;
+  logic [CW-1:0] centre_next;
+  logic [1:0]    count;
+  fine_t         centre_wide;
+  fine_t [3:0]   advanced;
+  fine_t         advanced_sel;
+
+  assign acq_run     = tag_2.valid && !tag_2.first && acq;
+  assign centre_wide = fine_t'({{(W-CW){1'b0}}, centre});
+
+  // Number of centres in the block
+  logic below_block, below_limit1, below_limit2;
+
+  assign below_block  = centre[CW-1:RW] == '0;
+  assign below_limit1 = limit_ok_2[1] && below_block && centre[RW-1:0] < limit_2[1];
+  assign below_limit2 = limit_ok_2[2] && below_block && centre[RW-1:0] < limit_2[2];
+
+  always_comb begin
+    if (below_limit2)      count = 2'd3;
+    else if (below_limit1) count = 2'd2;
+    else if (below_block)  count = 2'd1;
+    else                   count = 2'd0;
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      advanced[j] = centre_wide + step_2[j];
+  end
+
+  assign advanced_sel = advanced[count];
+
+  always_comb begin
+    acq_next    = acq;
+    centre_next = centre;
+    if (!tag_2.valid) begin
+      acq_next = 1'b0;
+    end else if (acq_run) begin
+      centre_next = advanced_sel[W-1] ? '0 : advanced_sel[CW-1:0];
+    end else if (has_edge_2) begin
+      acq_next    = 1'b1;
+      centre_next = acquire_centre_2;
+    end else begin
+      acq_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acq    <= 1'b0;
+      centre <= '0;
+    end else begin
+      acq    <= acq_next;
+      centre <= centre_next;
+    end
+  end
+
+  // Centres C_0..C_3 and C_0 - T for the slicer
+  fine_t [3:0] centres;
+  fine_t       centre_early;
+
+  assign centres[0]   = centre_wide;
+  assign centres[1]   = centre_wide + period_x1_2;
+  assign centres[2]   = centre_wide + period_x2_2;
+  assign centres[3]   = centre_wide + period_x3_2;
+  assign centre_early = centre_wide - period_x1_2;
+
+  // Edge slot k (centres at or before the edge) and error
+  fine_t [3:0] multiple_2;
+
+  assign multiple_2 = {period_x3_2, period_x2_2, period_x1_2, fine_t'(0)};
+
+  logic  [MAX_EDGES-1:0][1:0] slot;
+  fine_t [MAX_EDGES-1:0]      edge_error;
+
+  for (genvar i = 0; i < MAX_EDGES; i++) begin : g_detect
+    logic [2:0] passed;
+    for (genvar j = 0; j < 3; j++) begin : g_centre
+      assign passed[j] = reach_ok_2[i][j] && below_block && centre[RW-1:0] <= reach_2[i][j];
+    end
+    assign slot[i] = 2'(passed[0]) + 2'(passed[1]) + 2'(passed[2]);
+
+    // e = (t + T/2 - c) - k*T, so that the multiple comes from registers
+    fine_t offset;
+    assign offset        = error_base_2[i] - centre_wide;
+    assign edge_error[i] = (edge_valid_2[i] && acq_run) ? offset - multiple_2[slot[i]] : '0;
+  end
+
+  blk_tag_t                   tag_3;
+  logic                       invert_3;
+  logic                       acq_run_3;
+  logic                       acq_start_3;
+  logic                       acq_3;
+  logic [1:0]                 count_3;
+  logic [PW-1:0]              period_3;
+  fine_t                      period_x1_3, period_x2_3, period_x3_3, period_half_3;
+  fine_t [3:0]                centres_3;
+  fine_t                      centre_early_3;
+  fine_t [MAX_EDGES-1:0]      edge_time_3;
+  logic  [MAX_EDGES-1:0]      edge_valid_3;
+  logic  [MAX_EDGES-1:0]      edge_rising_3;
+  logic  [MAX_EDGES-1:0][1:0] slot_3;
+  fine_t [MAX_EDGES-1:0]      edge_error_3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_3        <= '0;
+      acq_run_3    <= 1'b0;
+      acq_start_3  <= 1'b0;
+      acq_3        <= 1'b0;
+      edge_valid_3 <= '0;
+      edge_error_3 <= '0;
+    end else begin
+      tag_3        <= tag_2;
+      acq_run_3    <= acq_run;
+      acq_start_3  <= tag_2.valid && !acq_run && acq_next;
+      acq_3        <= acq_next;
+      edge_valid_3 <= edge_valid_2;
+      edge_error_3 <= edge_error;
+    end
+    invert_3       <= invert_2;
+    count_3        <= count;
+    period_3       <= period_2;
+    period_x1_3    <= period_x1_2;
+    period_x2_3    <= period_x2_2;
+    period_x3_3    <= period_x3_2;
+    period_half_3  <= period_half_2;
+    centres_3      <= centres;
+    centre_early_3 <= centre_early;
+    edge_time_3    <= edge_time_2;
+    edge_rising_3  <= edge_rising_2;
+    slot_3         <= slot;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: error sum and loop gains
+  // ---------------------------------------------------------------------------
+
+  // E(b) is used in the next clock by the period update at stage 0 and by the
+  // centre steps at stage 1, which by then hold blocks b + 4 and b + 3. It is
+  // dropped when a run starts in one of the three blocks behind b, because it
+  // belongs to the previous run.
+  fine_t error_sum;
+  logic  error_stale;
+
+  assign error_sum   = edge_error_3[0] + edge_error_3[1] + edge_error_3[2];
+  assign error_stale = !in_tag.valid || in_tag.first || !tag_1.valid || tag_1.first
+                       || !tag_2.valid || tag_2.first;
+
+  always_ff @(posedge clk) begin
+    if (rst || error_stale) begin
+      error_kp <= '0;
+      error_ki <= '0;
+    end else begin
+      error_kp <= error_sum >>> kp_now;
+      error_ki <= error_sum >>> ki_now;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stages 3 and 4: bit values and times
+  // ---------------------------------------------------------------------------
+
+  loop_slicer #(.W(W)) slicer (
+    .clk,
+    .rst,
+    .in_tag        (tag_3),
+    .acq_run       (acq_run_3),
+    .acq_start     (acq_start_3),
+    .count         (count_3),
+    .centres       (centres_3),
+    .centre_early  (centre_early_3),
+    .period_x1     (period_x1_3),
+    .period_x2     (period_x2_3),
+    .period_x3     (period_x3_3),
+    .period_half   (period_half_3),
+    .edge_time     (edge_time_3),
+    .edge_valid    (edge_valid_3),
+    .edge_rising   (edge_rising_3),
+    .edge_slot     (slot_3),
+    .invert        (invert_3),
+    .out_tag,
+    .out_bits
+  );
+
+  // Status of the block at the output
+  logic          acq_4;
+  logic [PW-1:0] period_4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acq_4      <= 1'b0;
+      status_acq <= 1'b0;
+    end else begin
+      acq_4      <= acq_3;
+      status_acq <= acq_4;
+    end
+    period_4      <= period_3;
+    status_period <= period_4[31:0];
+  end
+
+endmodule
