@@ -1,0 +1,304 @@
+Segment manager and readout
+===========================
+
+The segment manager owns the SDRAM outside the controller's refresh and
+arbitration. It cuts the 64 MiB into a ring of equal slots, hands a free slot
+to the drain for every accepted trigger, and hands finished segments to the
+readout engine while the host reads them. It runs in the 125 MHz system
+domain. The host side of the same rules (datagrams, sequence numbers and
+replay) is in the host protocol specification.
+
+Slots and segments
+------------------
+
+A segment is a header of at most 8 KiB followed by the four channel records,
+written by the drain into one slot. The slot stride is the header size plus
+four records, rounded up to 2 KiB (one SDRAM row), so every 256-byte burst
+stays within a row. At full depth a record is 64 KiB, the stride is 264 KiB
+and the 64 MiB hold 248 slots. Shorter records give more slots, up to the 512
+entries of the slot table. The ``SLOT_COUNT`` register can lower the number of
+slots in use to 2, which the testbench uses to make slots collide quickly.
+
+A segment is named by its slot and a 32-bit generation. The generation of a
+slot grows by one each time the drain starts writing that slot, so a name
+stays unique until the same slot has been written 2^32 times. A slot is in
+exactly one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Owner
+     - Entered when
+     - Left when
+   * - free
+     - manager
+     - reset, release by the host
+     - the drain takes the slot
+   * - written
+     - drain
+     - the drain takes the slot (generation + 1)
+     - the drain has written the last word and the header
+   * - ready
+     - manager
+     - the drain completes, a lease times out
+     - a read takes a lease, a release, an overwrite
+   * - leased
+     - readout and host
+     - a read of the segment is accepted
+     - release by the host, lease timeout
+
+LIST reports ready and leased segments only. A slot being written is never
+listed, and a read that names it is refused as stale, because its new
+generation is not known outside the manager until the drain completes.
+
+Allocation and overwrite
+------------------------
+
+When the drain has finished a segment, the manager picks the slot for the
+next one before the trigger is re-armed. It takes the free slot with the
+lowest index. If no slot is free, the ``OVERWRITE`` register decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OVERWRITE``
+     - No slot free
+   * - 0 (stop)
+     - The trigger stays disarmed until a release or a lease timeout frees a
+       slot. Triggers in that time are not recorded.
+   * - 1 (overwrite)
+     - The oldest ready slot is taken, oldest by a 32-bit segment number that
+       the manager stores per slot. A leased slot is never a candidate. If
+       every slot is leased or being written, the trigger stays disarmed as in
+       stop mode.
+
+The victim search reads the whole table and takes at most 512 reads. It runs
+while the previous segment drains (about 0.9 ms at full depth, over 100,000
+clocks), so it never delays arming.
+
+Leases
+------
+
+A read request takes a lease on its segment. The lease keeps the slot out of
+overwrite and release until the host releases it or until the lease times out.
+Several reads of one segment (a full read and later re-requests of lost
+frames) share one lease, which counts the bursts that name it.
+
+The lease table has 4 entries in registers, each holding the slot,
+generation, burst count and a timer. Four are needed because a host that
+keeps the link busy holds three segments at once (one received but not yet
+released, one on the wire and one queued), and a read that releases a
+segment can find that release refused while a re-request of the released
+segment is still queued (see the findings below). With three entries the new
+read would be refused with ``NO_LEASE``.
+
+The lease timer restarts when a read of the segment is accepted and when its
+last burst ends, and it runs only while no burst names the segment. When it
+reaches ``LEASE_TIMEOUT`` (in milliseconds, 1000 after reset) the lease ends
+and the slot goes back to ready. The data are kept, so a restarted host finds
+the segment with LIST and reads it again. A host that dies therefore holds
+slots for at most one timeout.
+
+Manager operations
+------------------
+
+The table is kept in block RAM (one 512 x 36 EBR for state and generation,
+one for the segment numbers). Every change is one read-modify-write
+operation that takes three clocks. The manager runs one operation at a time
+and does not start the next until the write of the previous one is done, so
+no operation sees a stale table entry and there is no bypass. The
+operations are rare (a few thousand per second against 125 million clocks),
+so we gain nothing from pipelining them. Requests are granted in this fixed
+order of priority:
+
+1. drain completion (written to ready),
+2. allocation for the next segment,
+3. the command in progress from the register bridge,
+4. the end of a burst (burst count minus one),
+5. lease timeout.
+
+A lease timeout is a request raised by the timer. When it is granted, the
+manager checks again that the lease still has no burst and that its timer has
+not restarted, and drops the request otherwise.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Accepted when
+     - Effect
+     - Otherwise
+   * - READ (slot, generation, offset, length)
+     - slot ready or leased with that generation, queue not full, a lease
+       free or already held for the segment
+     - lease taken or shared, burst queued
+     - ``STALE``, ``BUSY`` (queue full), ``NO_LEASE``, ``RANGE``
+   * - RELEASE (slot, generation)
+     - slot ready or leased with that generation, no burst names it
+     - lease ended, slot free
+     - ``STALE``, ``IN_USE``
+   * - READ with release
+     - the release part first, then the read part
+     - both as above
+     - each part has its own status
+
+A release may name a ready segment that was never read, which lets the host
+discard segments from a list. A release never acts on a name whose generation
+differs from the slot's current one.
+
+Readout engine
+--------------
+
+The readout queue holds two read requests. The entry at the head is the burst
+on the wire. The engine sends the requested range as data frames of the
+programmed payload (1,024 to 8,192 bytes, the last frame shorter). Before the
+first SDRAM read of every frame it compares the slot's generation with the
+request. The lease makes a mismatch impossible, but if one is seen the frame
+is sent as an error frame with no payload and the burst ends. The engine
+fetches the first frame of the next burst while the last frame of the current
+one is on the wire, so bursts follow each other with no more than the usual
+inter-frame gap.
+
+A full-depth segment of 264 KiB is 33 frames of 8,192 bytes. On the wire each
+frame costs its payload plus 82 bytes of overhead, 8,274 bytes or 66.2 µs at
+1 Gb/s, so one segment takes 2.184 ms
+against the 2.273 ms that 440 segments per second allow. That 89 µs margin is
+smaller than a host round trip, which is why the host must keep a second read
+queued.
+
+Where two requests meet
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The drain and a read on one slot
+     - A read names an older generation of a slot being written and is
+       refused as ``STALE``. A leased slot is never given to the drain.
+   * - Overwrite and a re-request
+     - While the lease lasts the slot cannot be overwritten and the
+       re-request is served. After a lease timeout the slot can be
+       overwritten, and the re-request is then refused as ``STALE``. A frame
+       of another trigger is never returned.
+   * - Release with a stale name of a leased slot
+     - Refused as ``STALE``. The lease of the current generation is not
+       touched.
+   * - Release of a segment with a burst queued or on the wire
+     - Refused as ``IN_USE``. The host releases it again later.
+   * - Two reads of one segment
+     - They share the lease, and their bursts are sent in queue order.
+   * - Drain completion, a release and a lease timeout on one slot in
+       neighbouring clocks
+     - They are served one after another in the priority order above, each
+       on the table that the previous one wrote.
+   * - A host restart
+     - Its leases run until they time out. Commands of the old session are
+       refused (host protocol specification).
+
+Model check
+-----------
+
+The rules above were model-checked with rumur in two models, ``make model``.
+The messages model of the segment manager (``murphi/segments.m``) has the
+slot table, allocation in both modes, leases with timeout, the readout queue,
+data frames that are lost, duplicated and delayed, host re-requests,
+read-with-release, separate releases and host restarts. It checks these
+properties:
+
+* ownership: a written slot belongs to the drain alone, every queued burst
+  names a leased slot of its own generation, and the lease count stays
+  within the table;
+* data: every frame carries the data of the generation that it names;
+* no refusal of a segment that the host holds and has not released, unless
+  its lease timed out;
+* no ``NO_LEASE`` unless a lease is still held by a host that has restarted;
+* progress: from every state the drain can start again and the host can
+  finish all its reads.
+
+The commands model of the host protocol is described in the host protocol
+specification. All runs finish without error and reach every cover point.
+Sizes, with four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - ``segments_two_slots``
+     - 2 slots, 2 leases, host holds 1 plus 1, 2 commands outstanding
+     - 1,766,935
+     - 12,645,851
+     - 39 s
+   * - ``segments_three_slots``
+     - 3 slots, 2 leases, host holds 1 plus 1, 1 command outstanding
+     - 3,476,530
+     - 27,387,514
+     - 117 s
+   * - ``commands``
+     - 2 commands unanswered, 2 stored replies, 3 commands per session
+     - 6,776,298
+     - 59,028,282
+     - 148 s
+
+Every segment has two frames and the queue two entries. "Holds 1 plus 1"
+means that the host keeps one segment and may add one more with a read that
+releases it, which is the pipeline at its smallest. The model leaves out the
+following, to stay under five minutes:
+
+* Commands reach the manager in order and exactly once, and replies are not
+  lost. The commands model shows that the bridge gives exactly this.
+* A list reply is taken at once. A listed name can still go stale while the
+  host keeps it.
+* At most one data frame is in flight, so frames are not reordered among
+  themselves. The host files frames by name and offset, so their order does
+  not matter to it.
+* The overwrite victim is any ready slot, which covers the oldest-first rule.
+* The generation counts modulo 2, and a generation is reused only when no
+  name with it is left anywhere. This stands for the 32-bit count.
+* Time is not modelled. A lease can time out whenever no burst names it.
+
+The manager does one operation at a time without a pipeline, so no
+cycle-by-cycle model of a pipeline is needed.
+
+Findings of the protocol check
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A read request releases the previous segment in the queue. The host
+       reads A and then B, the last frame of A is lost, and the re-request of
+       that frame is refused as stale because reading B released A.
+     - high
+     - The read request names the segment to release, which the host has
+       received completely. A release of a segment with a burst queued or on
+       the wire is refused with ``IN_USE``.
+     - ``check-murphi-bad`` (``bad_naive_release``), case
+       ``naive_release_rerequest``
+   * - The host re-requests a frame of A, then receives the original frame
+       late and sends a read of B that releases A. The release is refused
+       because the re-request is still queued, and B finds no free lease.
+     - medium
+     - Four leases, one more than the three segments of the pipeline.
+     - ``check-murphi-bad`` (``bad_one_lease_short``), case
+       ``refused_release_lease``
+   * - A host restarts while its read is in flight. The read is executed
+       before the new session opens and takes a lease that nobody holds, so
+       the new host can meet ``NO_LEASE``.
+     - low
+     - Accepted. The lease ends at its timeout, and the new host can release
+       it by the name that LIST reports.
+     - ``segments_three_slots``, case ``restart_orphan_lease``
