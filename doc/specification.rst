@@ -39,3 +39,5 @@ a setting land in a clock that varies from run to run.
 .. include:: spec/trigger_chain.rst
 
 .. include:: spec/trigger_registers.rst
+
+.. include:: spec/segments.rst

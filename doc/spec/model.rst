@@ -71,7 +71,7 @@ the carries of 2^24, 2^32 and 2^64 samples. It fails unless all runs give the
 same records after re-basing. ``make check-cmodel`` runs it.
 
 Blocks file
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The blocks file is binary, with one 48-byte record per trigger clock.
 
@@ -93,7 +93,7 @@ Each record must carry the index after that of the record before it, modulo
 2^61.
 
 Events file
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The events file is text with one event per line in the form
 ``INDEX CHANNEL KIND FIELD VALUE``. Numbers are decimal or ``0x`` hex, and
@@ -155,14 +155,14 @@ channel 0, a pre-trigger depth of 64 samples, and arms at sample 80::
     80  4 ARM 0 0
 
 Tables file
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The optional tables file has lines ``CHANNEL BANK POLARITY RAW VALUE`` (0 to
 3, 0 to 1, 0 to 1 with 1 for rising, 0 to 255, 0 to 255). It is loaded
 before the first block. Entries that are not written keep the identity.
 
 Output file
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The output is text with one record per line. Block numbers, slots and flags
 are decimal. Short times are eight hex digits, trigger indices sixteen and

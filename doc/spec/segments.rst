@@ -123,7 +123,7 @@ manager checks again that the lease still has no burst and that its timer has
 not restarted, and drops the request otherwise.
 
 Commands
-~~~~~~~~
+^^^^^^^^
 
 .. list-table::
    :header-rows: 1

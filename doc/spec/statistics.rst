@@ -12,7 +12,7 @@ Link generator
 --------------
 
 Line
-~~~~
+^^^^
 
 The encoder is written from the code of Widmer and Franaszek as tabulated in
 IEEE 802.3 clause 36, with the bit order ``abcdei fghj`` and ``a`` sent first.
@@ -50,7 +50,7 @@ the receiver flag a disparity error on a later, correct symbol. The random
 code errors of ``code_error_rate`` are of the ``code`` kind.
 
 Front end and ADC
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 The front end is a Gaussian response with its -3 dB point at the bandwidth
 ``B``. Its standard deviation is ``sigma = sqrt(ln 2) / (2 pi B)``, which is
@@ -73,7 +73,7 @@ stop is block-aligned. The codes of an invalid block are written as zero. The
 line time runs on through the stop, so the link is found again mid-stream.
 
 Truth
-~~~~~
+^^^^^
 
 The true crossing of every transition is where the front-end output passes
 the ideal mid level, found by bisection on the analytic waveform. It ignores
@@ -82,7 +82,7 @@ launch time, and in the CI cases it differs from the launch time by less than
 1e-10 sample.
 
 Files
-~~~~~
+^^^^^
 
 ``linkgen CASE PREFIX`` writes three files. Times in the truth file are
 absolute sample indices with six decimals.
@@ -105,7 +105,7 @@ would, and the threshold ``round(16 * mid)``, followed by the case's own
 settings.
 
 Case files
-~~~~~~~~~~
+^^^^^^^^^^
 
 A case file holds ``key = value`` lines, and ``#`` starts a comment. A channel
 key without a prefix applies to every channel, and ``chN.key`` overrides it

@@ -1,0 +1,325 @@
+Clocks, resets and floorplan
+============================
+
+The image runs from three board clocks and the four ADC data clocks. The
+50 MHz oscillator is the control clock and also feeds the system PLL, so the
+register bus and the Ethernet link keep running while the sample clock
+generator is unlocked or retuned. The 125 MHz sample reference feeds the
+trigger PLL, and the PHY receive clock feeds its own PLL. Every ADC brings its
+data clock into its own bank.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Frequency
+     - Source
+     - Drives
+   * - ``clk_ctrl``
+     - 50 MHz
+     - oscillator pin B3 (``osc_clk``), straight onto a global net
+     - register bus and slaves, reset sequencing, clock status, ADC SPI,
+       MDIO, flash, LEDs, clock monitors
+   * - ``clk_sys``
+     - 125 MHz
+     - system PLL ``CLKOP`` (upper left), from ``osc_clk``
+     - SDRAM I/O registers and controller, ring read side, RGMII transmit data
+   * - ``clk_sys_90``
+     - 125 MHz, 90 degrees
+     - system PLL ``CLKOS``
+     - RGMII ``TXC`` output register only
+   * - ``clk_sdram``
+     - 125 MHz, 180 degrees
+     - system PLL ``CLKOS2``
+     - SDRAM clock output register only
+   * - ``clk_trig``
+     - 62.5 MHz
+     - trigger PLL ``CLKOP`` (lower left), from ``sample_ref_clk``
+     - sample index, trigger chains, combiner, ring write, elastic buffer read
+   * - ``clk_eth_rx``
+     - 125 MHz, 90 degrees after ``RXC``
+     - Ethernet PLL ``CLKOS`` (lower right), from ``rgmii_rxc``
+     - RGMII receive registers and the receive side of the MAC
+   * - ADC edge clock
+     - 250 MHz
+     - ``adcN_dco`` on ``PCLKT<bank>_0`` through ``ECLKSYNCB``
+     - ``IDDRX2F`` of that ADC only
+   * - ``adc_clk[N]``
+     - 125 MHz
+     - ``CLKDIVF`` of the ADC's side, divide by 2
+     - lane training, elastic buffer write, clock monitor toggle
+
+The three PLLs run their VCO at 625 MHz. A coarse phase step is one VCO
+cycle (1.6 ns) and a fine step an eighth of it (0.2 ns), so 90 degrees of a
+125 MHz clock is one coarse and two fine steps. The lock output of every PLL
+goes to the reset logic raw and to the clock status register through a
+two-flop synchronizer. The trigger PLL lock also goes raw to every capture
+unit, which synchronizes it into its own domains.
+
+The ECP5 has two ``CLKDIVF`` on each side, and ``CLKDIV0`` takes only edge
+clock 0 of either bank of its side, ``CLKDIV1`` only edge clock 1. The upper
+ADC of each side (banks 7 and 2) must therefore use edge clock 0 and the
+lower one (banks 6 and 3) edge clock 1. The region script places the edge
+clock cells so. Note that nextpnr 0.11 gives the first edge clock user of
+every bank index 0 whatever is asked, so a design with both ADCs of a side on
+``CLKDIVF`` fails to pack (see the place and route record).
+
+Resets
+------
+
+There is no reset pin. The control domain is held in reset while the system
+PLL is unlocked. That PLL runs from the same oscillator as ``clk_ctrl``, so it
+only loses lock when the control clock itself is gone, and its lock output is
+low from configuration on, which gives every simulator a defined start. Every
+other domain reset is requested from the control domain, from its own PLL
+lock and from its soft reset bit in the global registers.
+
+A reset request asserts the domain reset at once, without a clock, and the
+release waits until the request has been absent for a number of the domain's
+own clocks after a two-flop synchronizer. The domain logic uses its reset as
+a synchronous active-high reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Requested by
+     - Release after
+   * - ``rst_ctrl``
+     - system PLL unlocked
+     - 1,024 control clocks of lock
+   * - ``rst_sys``
+     - ``rst_ctrl``, system PLL unlocked, ``SOFT_RESET`` bit 0
+     - 16 system clocks
+   * - ``rst_trig``
+     - ``rst_ctrl``, trigger PLL unlocked, ``SOFT_RESET`` bit 1
+     - 16 trigger clocks
+   * - ``rst_eth_rx`` and ``rst_eth_tx``
+     - the system request, Ethernet PLL unlocked (no ``RXC``), ``SOFT_RESET`` bit 2
+     - 16 clocks of ``clk_eth_rx`` and of ``clk_sys``
+   * - capture reset of ADC N
+     - the capture unit (clock monitor, retrain), ``rst_ctrl``
+     - the capture unit's own sequence
+
+``rst_eth_rx`` and ``rst_eth_tx`` come from one request, so both sides of the
+Ethernet receive FIFO leave reset together. The same rule holds for every
+crossing FIFO: its owner resets both sides from the union of the two domain
+resets, and the sending side sees the FIFO as not ready while either side is
+in reset.
+
+What a reset of one domain alone does to the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - Effect elsewhere
+   * - control
+     - Every other domain is held in reset with it. It only happens at power-up
+       or when the oscillator fails.
+   * - system
+     - SDRAM controller, segment manager, ring read side and the whole MAC are
+       reset. The trigger domain keeps running; a frozen ring waits for the
+       drain. The SDRAM and network slaves answer ``err`` until the release.
+   * - trigger
+     - Every channel is marked invalid, queued trigger events are dropped, and
+       the second training step reruns on every channel, which is then flagged
+       as retrained. Capture domains keep running, and the elastic buffers
+       refuse writes until both sides are out of reset. The trigger core
+       answers ``err`` until the release.
+   * - Ethernet
+     - The MAC and the register bridge are reset, so a command in flight is
+       lost and the host repeats it with the same sequence number. Nothing
+       else is affected.
+   * - capture of ADC N
+     - Only channel N. The trigger domain marks it invalid from the buffer,
+       and the channel is retrained and flagged.
+
+Clock crossings
+---------------
+
+Every crossing is between unrelated clocks and uses one of three structures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Structure
+   * - capture (8 ns)
+     - trigger (16 ns)
+     - samples, valid
+     - gray-pointer asynchronous FIFO (elastic buffer)
+   * - control (20 ns)
+     - trigger (16 ns)
+     - setting commands
+     - gray-pointer asynchronous FIFO
+   * - trigger
+     - control
+     - event list
+     - gray-pointer asynchronous FIFO
+   * - trigger
+     - system (8 ns)
+     - ring and symbol record contents
+     - dual-clock EBR, control by request and acknowledge handshake
+   * - trigger
+     - control
+     - counter snapshot
+     - request and acknowledge handshake
+   * - control
+     - capture
+     - training commands
+     - toggle through a two-flop synchronizer, applied by handshake
+   * - capture
+     - control
+     - clock monitor toggle, training results
+     - two-flop synchronizer, quasi-static words behind a toggle
+   * - Ethernet receive (8 ns)
+     - system
+     - received frames
+     - gray-pointer asynchronous FIFO (MAC, not built yet)
+   * - system
+     - control
+     - register bridge commands and replies
+     - request and acknowledge handshake (MAC, not built yet)
+   * - any PLL, any domain
+     - control
+     - lock, domain reset state, ``armed``
+     - two-flop synchronizer
+   * - control
+     - every domain
+     - reset requests
+     - asynchronous assertion, synchronized release
+
+Release check rule
+------------------
+
+A gray-coded pointer or a handshake bus is only safe when all its bits land
+in the same destination clock. Its routed delay, from the source register to
+the first synchronizer register, must stay below
+
+    ``min(T_source, T_destination) - t_setup - t_uncertainty``
+
+with ``t_setup = 0.5 ns`` and ``t_uncertainty = 0.5 ns`` (*assumed*). The
+shorter period matters because the source can change the pointer once per
+source period. For example the capture write pointer changes every 8 ns, so
+the capture to trigger pointer must arrive within 7 ns, although the
+destination period is 16 ns. The bound is 7 ns for every crossing that
+touches a 125 MHz domain and 15 ns between the control and trigger domains.
+The place and route summary applies it to the worst path of every pair of
+clocks and fails the run when a path exceeds it. That is stricter than
+needed for two-flop synchronizers of single bits, which pass it easily.
+
+Interface timing
+----------------
+
+Figures marked *assumed* are board or part data that the requirements do not
+give. nextpnr 0.11 does not time input and output pins, so these budgets are
+derived here and are not checked by a tool.
+
+**RGMII receive.** The PHY is *assumed* to send ``RXC`` edge-aligned with the
+data (no internal delay), with a skew of ±0.5 ns at its pins and ±0.1 ns of
+board mismatch. Each half period of 4 ns then holds a valid window of 2.8 ns
+that starts 0.6 ns after the ``RXC`` edge. ``RXC`` enters the lower-right PLL
+input (AD32), and the PLL drives the ``IDDRX1F`` of bank 4 through a global
+net, 90 degrees (2.0 ns) after the pin clock. The PLL feedback does not
+include the global tree, so the real sampling point is 2.0 ns plus the tree
+delay less the data input delay. The window leaves ±1.4 ns around its centre
+for that difference, and the phase can be moved in 0.2 ns steps
+(``CLKOS_FPHASE``) once the routed insertion delay is known. General routing
+from a bank 4 pin would add about 5 ns of unmatched delay, which is why the
+clock uses the PLL pin.
+
+**RGMII transmit.** ``TXD`` and ``TX_CTL`` leave ``ODDRX1F`` registers on
+``clk_sys`` and ``TXC`` leaves an identical register on ``clk_sys_90``, so the
+clock is 2.0 ns after the data at the pins. The PHY must be set for no
+internal transmit delay. With ±0.3 ns between the two clock trees and the
+output cells and ±0.1 ns of board mismatch (*assumed*), setup and hold at the
+PHY are both 1.6 ns against the 1.0 ns that RGMII asks.
+
+**SDRAM.** Commands, address and write data leave I/O registers on
+``clk_sys``, and the SDRAM clock leaves an ``ODDRX1F`` on ``clk_sdram``,
+180 degrees later, so the SDRAM samples in the middle of the 8 ns window.
+With ±0.5 ns between the clock and data output paths and 0.2 ns of board
+flight (*assumed*), the SDRAM sees 3.3 ns of setup and hold against
+``tIS = 1.5 ns`` and ``tIH = 0.8 ns`` (*assumed* part class, CAS latency 3).
+Read data is captured by the input registers on ``clk_sys``. With
+``tAC = 5.4 ns``, ``tOH = 2.7 ns`` (*assumed*), an FPGA output delay of 2.5 to
+4.0 ns and 0.4 ns of round-trip flight (*assumed*), the data of one SDRAM
+clock is valid at the pins from 13.8 ns to 17.6 ns after the launching
+``clk_sys`` edge, and the edge at 16 ns plus the clock tree delay falls inside
+it. The SDRAM controller owns the final budget and may move ``clk_sdram`` in
+0.2 ns steps.
+
+**ADC control.** SYNC and the serial port run from the capture and control
+domains in the ADC's own bank. Their budget belongs to the capture unit.
+
+Floorplan
+---------
+
+The region script checks the block RAM and multiplier rows against the
+device before it draws the regions. EBRs sit in rows 22, 46, 70 and 82 and
+multipliers in rows 10, 34 and 58, 52 of each per row. Only one multiplier row
+lies in the lower half, so the regions are drawn from these rows rather than
+from quadrants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - EBR
+     - Multipliers
+     - LUTs
+   * - channel 0 (bank 7)
+     - 0 to 62, less the SDRAM box
+     - 0 to 33, and 34 to 46 left of column 32, and every EBR of row 46
+       left of column 63
+     - 48
+     - 34
+     - 15,096
+   * - channel 1 (bank 6)
+     - 0 to 62, less the Ethernet box
+     - 47 to 95, and 34 to 46 from column 32
+     - 48
+     - 41
+     - 21,912
+   * - channel 2 (bank 2)
+     - 64 to 126, less the SDRAM box
+     - 0 to 33, and 34 to 46 right of column 92, and every EBR of row 46
+       right of column 63
+     - 45
+     - 32
+     - 15,272
+   * - channel 3 (bank 3)
+     - 64 to 126, less the Ethernet box
+     - 47 to 95, and 34 to 46 up to column 92
+     - 45
+     - 36
+     - 21,736
+   * - SDRAM controller
+     - 50 to 76
+     - 0 to 24
+     - 11
+     - 11
+     - 4,536
+   * - Ethernet
+     - 50 to 76
+     - 71 to 95
+     - 11
+     - 0
+     - 4,752
+
+A channel needs 35 EBRs, 24 multipliers and about 11,700 LUTs, and the
+script fails when a region holds less than that plus a tenth. The middle
+multiplier row is split at the median multiplier of each side, so each
+channel of a side gets 13 of its 26. The middle EBR row goes to the upper
+channel, which loses part of row 22 to the SDRAM box. Column 63 belongs to
+no region. The cells of channel N are those under ``u_adcN``,
+``u_trig.g_chan[N]`` and ``u_trig.g_ring[N]``, so those instance names are
+part of the floorplan.
