@@ -478,8 +478,9 @@ power-ups and retrains.
    * - SYNC steps at 0.9 and 1.1 ns
      - same index offset
    * - 1 us stop, 20 us stop, 3 us retune through the serial port
-     - invalid 7 to 8 clocks after the stop, retrained, count and sticky flag,
-       one retrain pulse each
+     - invalid 7 to 8 clocks after the clock stops (the retune write itself
+       takes about 2 us), retrained, count and sticky flag, one retrain pulse
+       each
    * - trigger PLL unlock, trigger reset alone
      - invalid after 4 and 2 clocks, SYNC step rerun, flagged
    * - access during ``rst_ctrl``, in the first clock after it, serial access
