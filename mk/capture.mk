@@ -25,6 +25,7 @@ check-synth-capture:
 	  -json $(CAPTURE_BUILD)/synth/adc_capture.json; tee -o $(CAPTURE_BUILD)/synth/stat.txt stat"
 	grep -q 'TRELLIS_FF' $(CAPTURE_BUILD)/synth/stat.txt
 	! grep -E 'MULT18X18D|DP16KD|PDPW16KD|ALU54B' $(CAPTURE_BUILD)/synth/stat.txt
+	! grep -E '^(Latch inferred|Warning: found logic loop)' $(CAPTURE_BUILD)/synth/synth.log
 
 check-unit-capture:
 	mkdir -p $(CAPTURE_BUILD)/unit

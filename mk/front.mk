@@ -38,6 +38,7 @@ check-synth-front:
 	yosys -q -l $(FRONT_OUT)/edge_detect.synth.log \
 	  -p "read_slang $(FRONT_PKG) $(FRONT_EDGE_DETECT); synth_ecp5 -nowidelut -top edge_detect; tee -q -o $(FRONT_OUT)/edge_detect.stat stat"
 	! grep -E '^Latch inferred' $(FRONT_OUT)/corr_filter.synth.log $(FRONT_OUT)/edge_detect.synth.log
+	! grep -E '^Warning: found logic loop' $(FRONT_OUT)/corr_filter.synth.log $(FRONT_OUT)/edge_detect.synth.log
 	grep -Eq '^ +16 +MULT18X18D$$' $(FRONT_OUT)/corr_filter.stat
 	! grep -Eq 'DP16KD|DPR16X4' $(FRONT_OUT)/corr_filter.stat
 	grep -Eq '^ +3 +DP16KD$$' $(FRONT_OUT)/edge_detect.stat

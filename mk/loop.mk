@@ -15,6 +15,7 @@ check-synth-loop:
 	yosys -q -l $(LOOP_BUILD)/synth/yosys.log -p "read_slang $(LOOP_RTL); \
 	  synth_ecp5 -nowidelut -top recovery_loop; tee -q -o $(LOOP_BUILD)/synth/stat.txt stat"
 	! grep -E '^Latch inferred' $(LOOP_BUILD)/synth/yosys.log
+	! grep -E '^Warning: found logic loop' $(LOOP_BUILD)/synth/yosys.log
 	grep -qE '^ +[0-9]+ +TRELLIS_FF' $(LOOP_BUILD)/synth/stat.txt
 	! grep -E 'DP16KD|MULT18X18D|ALU54B' $(LOOP_BUILD)/synth/stat.txt
 

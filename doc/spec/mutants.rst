@@ -1,0 +1,185 @@
+Planted faults
+==============
+
+CI plants faults in copies of the design and its constraints, and fails unless
+one of its own checks catches each of them. The faults are rows of
+``tests/mutants.tsv``. A row names one line of a file, the fault that is put on
+that line, and the checks that are expected to catch it. Rows are drawn by a
+script, committed before ``check-mutants`` first runs on them, and afterwards
+only added, not removed.
+
+Running
+-------
+
+``make check-mutants`` reads the table and, for every live row, copies the
+working tree (the files that ``git ls-files --cached --others
+--exclude-standard`` lists, without the build folder) to
+``$(BUILD)/mutants/<id>/tree``. It puts the fault on the row's line in that
+copy and runs the row's checks there with ``BUILD=build``, in the order of the
+row, until one of them fails. Each check named by a live row is also run once
+in an unmutated copy of its own, as the control. The copies are independent,
+so rows and control checks run side by side (``MUTANTS_JOBS``, 6 by default).
+One check is stopped after ``MUTANTS_TIMEOUT`` seconds (300), which counts as
+caught in a row and as a failure in the control. The build outputs of a copy
+are deleted once its row is caught or its control check passes, so only
+survivors and failed controls keep them for a look (``--keep`` keeps all).
+
+The check fails when:
+
+* a live row survives, that is every one of its checks passes on the copy;
+* the line of a live row cannot be found, or the fault would not change it;
+* a control check fails, because a catch means nothing on a tree that fails
+  already;
+* the table does not parse, or a row has an unknown operator or status;
+* there are fewer than three live rows, or none in constraints or flow
+  settings.
+
+A run on the six rows of the first draw takes 60 to 70 s of wall time on 6 jobs.
+The report gives, for every row, the check that failed and the first error
+line of its log, so that a row caught only because its copy no longer builds
+can be told from one caught by a testbench or a rule.
+
+Operators
+---------
+
+Every fault comes from this fixed list (``scripts/mutants/operators.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operator
+     - Files
+     - Fault
+   * - ``swap-add-sub``
+     - RTL
+     - one binary ``+`` becomes ``-`` or the reverse
+   * - ``flip-compare``
+     - RTL
+     - ``<`` and ``<=``, ``>`` and ``>=``, or ``==`` and ``!=`` are exchanged at one place
+   * - ``const-plus-one``
+     - RTL
+     - one integer literal ``N`` becomes ``N+1`` in the same base and width
+   * - ``invert-condition``
+     - RTL
+     - ``if (c)`` becomes ``if (!(c))``
+   * - ``drop-term``
+     - RTL
+     - the operand after one binary ``+`` or ``-`` is removed with its operator
+   * - ``swap-and-or``
+     - RTL
+     - ``&&`` and ``||``, or binary ``&`` and ``|``, are exchanged at one place
+   * - ``change-io-type``
+     - constraints
+     - an ``IO_TYPE`` becomes another standard
+   * - ``change-frequency``
+     - constraints
+     - a ``FREQUENCY`` is doubled or halved
+   * - ``move-locate``
+     - constraints
+     - a ``LOCATE`` moves to a free pin of the same bank
+   * - ``drop-waiver``
+     - flow
+     - a ``lint_off`` waiver is removed
+   * - ``drop-flag``
+     - flow
+     - one option without a value is removed from a tool command
+   * - ``change-target``
+     - flow
+     - a ``--freq`` target is doubled or halved
+
+In RTL the operators skip comments, strings, preprocessor lines and the inside
+of ranges and part selects (``[W-1:0]``), since a fault there changes a width
+rather than a value. A ``<=`` is only taken as a comparison inside parentheses,
+so that non-blocking assignments stay as they are.
+
+Drawing
+-------
+
+``scripts/mutants/draw.py`` is run by hand and not in CI. It takes the checks
+of ``tests/checks.txt`` and any further ones given with ``--check``, and finds
+the files that each of them reads from a dry run (``make -n -B check-NAME``).
+The pin check reads ``constraints/dso.lpf`` without naming it, so that input is
+added in the script. The files found are sorted into RTL (``rtl/``),
+constraints (``constraints/``) and flow settings (``flow/`` and ``mk/``), and
+the requested number of rows is drawn from each kind. For one row the script
+picks a file, then a line that at least one operator applies to, then one of
+those operators, then one place on the line. The random generator of row
+``Mn`` is seeded with a fixed seed and the row id, so a draw repeats exactly on
+the same tree and list of checks, and a later draw only appends. A line is drawn only if its text and its
+neighbours identify it exactly. The row's checks are all checks that read its
+file.
+
+The first draw was::
+
+   python3 scripts/mutants/draw.py --check pins --rtl 4 --constraints 1 --flow 1
+
+We added the pin check by hand because it is not in ``tests/checks.txt`` yet
+and is the only check that reads the constraints. The checks listed at that
+point read five RTL files (``dso_pkg.sv``, ``corr_filter.sv``,
+``edge_detect.sv``, ``loop_slicer.sv`` and ``recovery_loop.sv``) and two lint
+waiver files (``flow/lint/front.vlt`` and ``flow/lint/loop.vlt``). The make
+fragments are not named in any recipe, so no row lands in ``mk/``. Note that a
+fault in a check's own recipe could not be caught by that check anyway.
+
+Table
+-----
+
+``tests/mutants.tsv`` is tab-separated, with two comment lines and a header
+line. Whitespace inside a text field is normalized to single spaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``id``
+     - ``M`` and a number, not reused
+   * - ``file``
+     - path of the file in the repository
+   * - ``anchor``
+     - the original line, whitespace-normalized
+   * - ``before``, ``after``
+     - the nearest non-blank lines around it, whitespace-normalized
+   * - ``operator``
+     - one name from the operator list
+   * - ``replacement``
+     - the line with the fault, whitespace-normalized (empty for a removed line)
+   * - ``checks``
+     - the checks expected to catch it, without ``check-``, separated by spaces
+   * - ``status``
+     - ``live``, ``equivalent`` or ``retired``
+   * - ``note``
+     - the one-line argument of an equivalent or retired row
+
+Following a line
+----------------
+
+The applier looks for a line of the row's file whose normalized text equals
+the anchor. It does not matter where the line moved inside the file. Where
+several lines are equal, the one whose neighbours match ``before`` and
+``after`` best is taken, and a tie needs attention. The change is spliced into
+the raw line, so the whitespace outside the changed span (a recipe tab, the
+spaces of a quoted pattern) stays as it was.
+
+When the anchor is not found, the row needs attention and ``check-mutants``
+fails. The report names any other file that holds the anchor, which is the
+usual sign of a renamed file. The row is then moved by hand to the line that
+now carries the same logic::
+
+   python3 scripts/mutants/follow.py M4 rtl/chain/edge_detect.sv:91
+
+``follow.py`` applies the row's operator to the new line and keeps the same
+change where the line still allows it (``-`` to ``+`` in M4, for example). If
+several places fit, it lists them and one is chosen with ``--site``. The id,
+operator and checks of the row stay as they were.
+
+Equivalent and retired rows
+---------------------------
+
+A fault that no input can tell from the design, neither at the unit's ports
+nor in the netlist, is marked ``equivalent``, and the note gives the argument
+in one line. The row stays in the table, and one more row is drawn from the
+same kind of file, for example with ``draw.py --rtl 1``. A row whose logic has
+been deleted, or whose copy does not build, is marked ``retired`` with the
+reason. Neither kind of row is run. A surviving row that is not equivalent is
+a gap in the checks, and the fix goes into the check, never into the table.
