@@ -150,15 +150,19 @@ module trig_apply
 
   // Command processing
   logic        cmd_event_valid;
+  logic        replaying_event;
   event_rec_t  cmd_event;
 
-  assign cmd_pop = !cmd_empty && !replaying && hold_count == 0;
+  logic cmd_slot_busy;
+
+  assign cmd_pop = !cmd_empty && !replaying && hold_count == 0 && !cmd_slot_busy && !cmd_event_valid;
 
   always_ff @(posedge clk) begin
     tbl_we          <= '0;
     arm_req         <= 1'b0;
     force_req       <= 1'b0;
     cmd_event_valid <= 1'b0;
+    replaying_event <= 1'b0;
     flush_block     <= '0;
 
     if (rst) begin
@@ -178,8 +182,9 @@ module trig_apply
         if (replay_pos == replay_count) begin
           replaying <= 1'b0;
           replay_count <= '0;
-        end else begin
+        end else if (replay_free) begin
           cmd_event_valid <= 1'b1;
+          replaying_event <= 1'b1;
           cmd_event <= '{index: {apply_block, 3'd0}, channel: {1'b0, apply_chan}, kind: EV_SET,
                          field: replay_mem[replay_pos][39:32], value: replay_mem[replay_pos][31:0]};
           replay_pos <= replay_pos + 1'b1;
@@ -219,7 +224,7 @@ module trig_apply
             cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_SET, field: cmd_field, value: cmd_value};
           end
 
-          CMD_ARM: if (!armed) begin
+          CMD_ARM: begin
             arm_req <= 1'b1;
             cmd_event_valid <= 1'b1;
             cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_ARM, field: 8'd0, value: 32'd0};
@@ -274,10 +279,13 @@ module trig_apply
     end
   end
 
-  // Event sources other than commands hold one pending entry each; a source
-  // that raises again while its entry waits loses the event, which is counted
-  // and reported by a drop event.
-  localparam int SOURCES = 10;
+  // Every event source holds one pending entry, and the list takes one entry
+  // per clock, pending entries first. A source that raises again while its
+  // entry waits loses the event, which is counted and reported by a drop event.
+  // Replayed settings wait for the pending entries, because an apply that
+  // flushes the filter raises INVALID and VALID in consecutive clocks.
+  localparam int SOURCES = 11;
+  localparam int SOURCE_COMMAND = 10;
 
   event_rec_t          pending [SOURCES];
   logic [SOURCES-1:0]  pending_valid;
@@ -286,6 +294,10 @@ module trig_apply
   event_rec_t          raised [SOURCES];
   logic                grant_any;
   logic [3:0]          grant_index;
+  logic                replay_free;
+
+  assign cmd_slot_busy = pending_valid[SOURCE_COMMAND];
+  assign replay_free = !(|pending_valid) && !event_full && !cmd_event_valid;
 
   always_comb begin
     raise = '0;
@@ -301,10 +313,12 @@ module trig_apply
                   value: {25'd0, accept_mode, 1'b0, accept_source}};
     raise[9] = lost != 0 && !pending_valid[9];
     raised[9] = '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_DROP, field: 8'd0, value: {16'd0, lost}};
+    raise[SOURCE_COMMAND] = cmd_event_valid && !replaying_event;
+    raised[SOURCE_COMMAND] = cmd_event;
 
     grant_any = 1'b0;
     grant_index = '0;
-    if (!cmd_event_valid && !event_full) begin
+    if (!event_full) begin
       for (int s = SOURCES - 1; s >= 0; s--) begin
         if (pending_valid[s]) begin
           grant_any = 1'b1;
@@ -323,7 +337,7 @@ module trig_apply
       logic [15:0] lost_next;
       lost_next = lost;
 
-      if (cmd_event_valid) begin
+      if (cmd_event_valid && replaying_event) begin
         if (event_full) lost_next = lost_next + 1'b1;
         else begin
           event_valid <= 1'b1;

@@ -91,12 +91,16 @@ module trig_core
   );
 
   // Chains
-  trig_event_t [3:0] decision;
+  trig_event_t [3:0][3:0] decision;
+  logic [3:0][3:0][11:0]  decision_offset;
   blk_tag_t    [3:0] decision_tag;
   logic [3:0]        chan_acq, chan_locked;
   logic [3:0][31:0]  chan_period;
   logic [3:0][2:0]   inc_overflow;
-  logic [3:0]        inc_match, inc_code_err, inc_disp_err, inc_drop;
+  logic [3:0][2:0]   inc_match, inc_drop;
+  logic [3:0]        inc_code_err, inc_disp_err;
+  logic [7:0]        ring_we;
+  logic              combiner_frozen;
   logic              ring_freeze, ring_unfreeze;
 
   for (genvar c = 0; c < 4; c++) begin : g_chan
@@ -105,11 +109,14 @@ module trig_core
       .block_index(chain_index),
       .in_tag(chain_tag[c]), .in_x(chain_x[c]), .settings(settings[c]),
       .tbl_we(tbl_we[c]), .tbl_addr, .tbl_wdata,
-      .decision(decision[c]), .decision_tag(decision_tag[c]),
+      .decision(decision[c]), .decision_offset(decision_offset[c]), .decision_tag(decision_tag[c]),
       .inc_overflow(inc_overflow[c]), .inc_match(inc_match[c]),
       .inc_code_err(inc_code_err[c]), .inc_disp_err(inc_disp_err[c]),
       .status_acq(chan_acq[c]), .status_locked(chan_locked[c]), .status_period(chan_period[c]),
+      .tap_filter_tag(), .tap_filter(), .tap_edge_tag(), .tap_edges(), .tap_bit_tag(), .tap_bits(),
+      .tap_symbol_tag(), .tap_symbol(),
       .sym_freeze(ring_freeze), .sym_unfreeze(ring_unfreeze),
+      .sym_frozen(), .sym_next_addr(), .sym_wrapped(),
       .sys_clk(clk_sys), .sys_rst(rst_sys),
       .sym_rd_en(sym_rd_en[c]), .sym_rd_addr(sym_rd_addr[c]), .sym_rd_data(sym_rd_data[c])
     );
@@ -119,12 +126,13 @@ module trig_core
   trig_combiner u_combiner (
     .clk(clk_trig), .rst(rst_trig),
     .block_index(chain_index),
-    .decision, .decision_tag,
+    .decision, .decision_offset, .decision_tag,
     .sources(sys_sources), .pre(sys_pre), .length(sys_length),
     .arm_req, .force_req, .armed,
     .accept, .trigger_index(accept_index), .trigger_frac(accept_frac),
     .trigger_source(accept_source), .trigger_mode(accept_mode),
-    .ring_freeze, .ring_unfreeze,
+    .recording(), .decision_held(),
+    .ring_freeze, .ring_unfreeze, .ring_we, .frozen(combiner_frozen),
     .inc_drop
   );
 
@@ -133,10 +141,10 @@ module trig_core
       .clk(clk_trig), .rst(rst_trig),
       .block_index(chain_index),
       .in_tag(chain_tag[c]), .in_x(chain_x[c]),
-      .arm(arm_req), .accept, .trigger_index(accept_index), .pre(sys_pre), .length(sys_length),
+      .ring_we, .ring_frozen(combiner_frozen),
       .frozen(ring_frozen[c]),
       .sys_clk(clk_sys), .sys_rst(rst_sys),
-      .rd_en(ring_rd_en[c]), .rd_addr(ring_rd_addr[c]), .rd_data(ring_rd_data[c])
+      .rd_en(ring_rd_en[c]), .rd_addr(ring_rd_addr[c]), .rd_data(ring_rd_data[c]), .rd_valid()
     );
   end
 

@@ -1,0 +1,64 @@
+// Ring of the last decoded symbols of one channel with their start times. It is
+// written in the trigger domain and read from the system domain through the
+// dual-clock EBR. It stops taking symbols when the capture rings freeze and
+// starts again at re-arm, so while it is frozen its contents, next_addr and
+// wrapped are static and may be read from any clock.
+module symbol_record
+  import dso_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  symbol_rec_t  in_symbol,
+  input  logic         freeze,
+  input  logic         unfreeze,
+  output logic         frozen,
+  output logic [8:0]   next_addr,
+  output logic         wrapped,
+
+  input  logic         sys_clk,
+  input  logic         sys_rst,
+  input  logic         rd_en,
+  input  logic [8:0]   rd_addr,
+  output logic [71:0]  rd_data
+);
+
+  // Entry: {disp_err, code_err, k, data, code, start}
+  localparam int WIDTH = 53;
+
+  logic [WIDTH-1:0] memory [512];
+  logic [WIDTH-1:0] entry;
+  logic             write;
+
+  assign entry = {in_symbol.disp_err, in_symbol.code_err, in_symbol.k, in_symbol.data,
+                  in_symbol.code, in_symbol.start};
+  assign write = in_symbol.valid && !frozen && !rst;
+
+  always_ff @(posedge clk) begin
+    if (write) memory[next_addr] <= entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frozen    <= 1'b0;
+      next_addr <= '0;
+      wrapped   <= 1'b0;
+    end else begin
+      if (write) begin
+        next_addr <= next_addr + 1'b1;
+        if (next_addr == 9'd511) wrapped <= 1'b1;
+      end
+      if (unfreeze) frozen <= 1'b0;
+      else if (freeze) frozen <= 1'b1;
+    end
+  end
+
+  // Read port
+  logic [WIDTH-1:0] read_word;
+
+  always_ff @(posedge sys_clk) begin
+    if (rd_en && !sys_rst) read_word <= memory[rd_addr];
+  end
+
+  assign rd_data = {{(72 - WIDTH){1'b0}}, read_word};
+
+endmodule

@@ -1,0 +1,100 @@
+// Capture ring of one channel: 8K words of eight raw samples, written in the
+// trigger domain and read from the system domain through the dual-clock EBRs.
+// Blocks reach the ring through a delay line, so the combiner knows the record
+// window before any word of it can be overwritten, and every sample has its own
+// EBRs and write enable, so the last word of a full-depth record can share its
+// address with the first. Two 1-bit banks keep the channel's valid state, one
+// written with the enable of sample 0 and one with that of sample 7.
+module capture_ring
+  import dso_pkg::*;
+#(
+  parameter int RING_WE_LAG = 35
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic [60:0]      block_index,
+  input  blk_tag_t         in_tag,
+  input  logic [7:0][7:0]  in_x,
+  input  logic [7:0]       ring_we,
+  input  logic             ring_frozen,
+  output logic             frozen,
+
+  input  logic             sys_clk,
+  input  logic             sys_rst,
+  input  logic             rd_en,
+  input  logic [12:0]      rd_addr,
+  output logic [63:0]      rd_data,
+  output logic [1:0]       rd_valid
+);
+
+  // Delay line of valid flag and samples, 64 words of distributed RAM
+  localparam int LINE_DEPTH = 64;
+
+  (* ram_style = "distributed" *) logic [64:0] line [LINE_DEPTH];
+  logic [5:0]  line_addr;
+  logic [64:0] line_out;
+
+  always_ff @(posedge clk) begin
+    line[line_addr] <= {in_tag.valid, in_x};
+    line_addr <= rst ? 6'd0 : line_addr + 1'b1;
+  end
+
+  assign line_out = line[line_addr - 6'(RING_WE_LAG)];
+
+  // Write register
+  logic [12:0]      write_addr;
+  logic [7:0]       write_enable;
+  logic [7:0][7:0]  write_data;
+  logic             write_valid;
+  logic [1:0]       frozen_line;
+
+  always_ff @(posedge clk) begin
+    write_addr   <= 13'(block_index - 61'(RING_WE_LAG));
+    write_enable <= ring_we;
+    write_data   <= line_out[63:0];
+    write_valid  <= line_out[64];
+    frozen_line  <= {frozen_line[0], ring_frozen};
+    if (rst) begin
+      write_enable <= '0;
+      frozen_line  <= '0;
+    end
+  end
+
+  assign frozen = frozen_line[1];
+
+  // One 8K x 2 bank per sample and bit pair
+  for (genvar s = 0; s < SAMPLES_PER_BLK; s++) begin : g_sample
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+      logic [1:0] bank [RING_WORDS];
+      logic [1:0] read_pair;
+
+      always_ff @(posedge clk) begin
+        if (write_enable[s]) bank[write_addr] <= write_data[s][2*p +: 2];
+      end
+
+      always_ff @(posedge sys_clk) begin
+        if (rd_en && !sys_rst) read_pair <= bank[rd_addr];
+      end
+
+      assign rd_data[8*s + 2*p +: 2] = read_pair;
+    end
+  end
+
+  // Valid state of the low and the high samples of each word
+  for (genvar h = 0; h < 2; h++) begin : g_valid
+    logic bank [RING_WORDS];
+    logic read_bit;
+
+    always_ff @(posedge clk) begin
+      if (write_enable[7*h]) bank[write_addr] <= write_valid;
+    end
+
+    always_ff @(posedge sys_clk) begin
+      if (rd_en && !sys_rst) read_bit <= bank[rd_addr];
+    end
+
+    assign rd_valid[h] = read_bit;
+  end
+
+endmodule

@@ -1,0 +1,310 @@
+// Release slots, trigger combiner and record window of the capture rings.
+// Each channel holds at most one decided event until the block containing its
+// trigger index + L enters the chain. Within a clock an arm request comes
+// first, then the decisions of every channel in event order, then the releases
+// and the combiner. Every event released in one clock lies in the same
+// eight-sample block, so the earliest is found from the sample within the
+// block and the fraction alone.
+// After an acceptance the rings keep writing until the last word of the record
+// and then freeze. The write enables for the block that entered RING_WE_LAG
+// clocks earlier are presented every clock, one per sample.
+module trig_combiner
+  import dso_pkg::*;
+#(
+  parameter int RING_WE_LAG = 35
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic [60:0]             block_index,
+  input  trig_event_t [3:0][3:0]  decision,
+  input  logic [3:0][3:0][11:0]   decision_offset,
+  input  blk_tag_t [3:0]          decision_tag,
+
+  input  logic [3:0]              sources,
+  input  logic [16:0]             pre,
+  input  logic [16:0]             length,
+  input  logic                    arm_req,
+  input  logic                    force_req,
+
+  output logic                    armed,
+  output logic                    recording,
+  output logic [3:0][3:0]         decision_held,
+
+  output logic                    accept,
+  output logic [63:0]             trigger_index,
+  output logic [7:0]              trigger_frac,
+  output logic [2:0]              trigger_source,
+  output trig_mode_e              trigger_mode,
+
+  output logic [7:0]              ring_we,
+  output logic                    ring_freeze,
+  output logic                    ring_unfreeze,
+  output logic                    frozen,
+
+  output logic [3:0][2:0]         inc_drop
+);
+
+  localparam logic [15:0] RELEASE_BLOCKS = 16'(RELEASE_LATENCY / SAMPLES_PER_BLK);
+  localparam int          SOURCE_FORCED  = 4;
+  localparam logic [20:0] DECISION_SAMPLES = 21'(DECISION_LATENCY * SAMPLES_PER_BLK);
+  localparam logic [19:0] ARM_SATURATION = 20'h80000;
+
+  typedef struct packed {
+    logic        valid;
+    trig_mode_e  mode;
+    logic [63:0] index;
+    logic [7:0]  frac;
+    logic [15:0] wait_count;
+    logic        due;
+  } slot_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [63:0] block_start;
+    logic [16:0] offset;
+    logic [15:0] wait_count;
+    logic        due;
+  } forced_t;
+
+  slot_t [3:0]  slot, slot_next, slot_final;
+  forced_t      forced, forced_next;
+
+  // Samples from the arm index to the start of this clock's block, saturated
+  // well above any pre-trigger depth, so the record-start test stays narrow.
+  // The register holds that count less 8 * DECISION_LATENCY for the next clock.
+  logic [19:0]  since_arm;
+  logic [20:0]  since_arm_less, since_arm_less_now;
+  logic         armed_now;
+  logic [63:0]  block_start;
+
+  assign armed_now          = armed || arm_req;
+  assign since_arm_less_now = arm_req ? -DECISION_SAMPLES : since_arm_less;
+  assign block_start        = {block_index, 3'd0};
+
+  // index - arm index >= pre is offset + margin >= 0, with offset = index - data block start
+  // (-1 to about 530) and margin = since_arm - pre - 8 * DECISION_LATENCY. Beyond +-1024 the
+  // margin decides alone, and within it 12 bits of the sum are exact.
+  logic [20:0] margin;
+  logic        margin_high, margin_low;
+
+  assign margin      = since_arm_less_now - {4'd0, pre};
+  assign margin_high = !margin[20] && margin[19:10] != 10'd0;
+  assign margin_low  = margin[20] && margin[19:10] != 10'h3FF;
+
+  // Decisions. Events come in time order, so once one starts late enough every later one does,
+  // the first of them is held if the slot is free and the rest are dropped. The wait for the
+  // release is 1 + offset / 8 clocks, known before the event is chosen.
+  logic [3:0][3:0]       late, held;
+  logic [3:0][3:0][15:0] event_wait;
+  logic [3:0][3:0]       event_due;
+  logic [3:0][2:0]       drops;
+  logic [3:0][1:0]       first_late;
+  logic [3:0][2:0]       late_count;
+  logic [3:0]            holding;
+
+  always_comb begin
+    slot_next = slot;
+    held      = '0;
+    drops     = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (slot[c].valid) slot_next[c].wait_count = slot[c].wait_count - 1'b1;
+      slot_next[c].due = slot[c].wait_count == 16'd1;
+      if (arm_req || !decision_tag[c].valid) slot_next[c].valid = 1'b0;
+
+      for (int k = 0; k < 4; k++) begin
+        late[c][k] = decision[c][k].valid && decision_tag[c].valid && armed_now
+                  && (margin_high || (!margin_low && $signed(12'(decision_offset[c][k] + margin[11:0])) >= 0));
+        event_wait[c][k] = 16'($signed(decision_offset[c][k][11:3])) + RELEASE_BLOCKS - 16'(DECISION_LATENCY + 1);
+        event_due[c][k]  = decision_offset[c][k][11:3] == 9'h1FF;
+      end
+      first_late[c] = late[c][0] ? 2'd0 : late[c][1] ? 2'd1 : late[c][2] ? 2'd2 : 2'd3;
+      late_count[c] = 3'(late[c][0]) + 3'(late[c][1]) + 3'(late[c][2]) + 3'(late[c][3]);
+      holding[c]    = |late[c] && !slot_next[c].valid;
+
+      if (holding[c]) begin
+        held[c][first_late[c]]  = 1'b1;
+        drops[c]                = late_count[c] - 1'b1;
+        slot_next[c].valid      = 1'b1;
+        slot_next[c].mode       = decision[c][first_late[c]].mode;
+        slot_next[c].index      = decision[c][first_late[c]].index;
+        slot_next[c].frac       = decision[c][first_late[c]].frac;
+        slot_next[c].wait_count = event_wait[c][first_late[c]];
+        slot_next[c].due        = event_due[c][first_late[c]];
+      end else begin
+        drops[c] = late_count[c];
+      end
+    end
+  end
+
+  // Forced trigger at max(block start, arm index + pre), kept as block start and offset
+  logic        take_force;
+  logic [20:0] forced_margin;
+  logic [16:0] forced_offset;
+
+  assign take_force    = force_req && armed_now && !(forced.valid && !arm_req);
+  assign forced_margin = -margin - DECISION_SAMPLES;
+  assign forced_offset = forced_margin[20] ? 17'd0 : forced_margin[16:0];
+
+  // Releases and the combiner
+  logic [3:0]       released, competing, wins;
+  logic [3:0][10:0] key;
+  logic             forced_released, forced_wins, found, accept_now;
+  logic [10:0]      forced_key;
+  logic [2:0]       winner;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      released[c]  = slot[c].valid && slot[c].due && decision_tag[c].valid && !arm_req;
+      competing[c] = released[c] && sources[c];
+      key[c]       = {slot[c].index[2:0], slot[c].frac};
+    end
+    forced_released = forced.valid && forced.due && !arm_req;
+    forced_key      = {forced.offset[2:0], 8'd0};
+
+    // Pairwise compares, the lower channel wins a tie and the forced trigger loses every tie
+    forced_wins = forced_released;
+    for (int c = 0; c < 4; c++) begin
+      wins[c] = competing[c];
+      for (int o = 0; o < 4; o++) begin
+        if (o < c && competing[o] && key[o] <= key[c]) wins[c] = 1'b0;
+        if (o > c && competing[o] && key[o] < key[c]) wins[c] = 1'b0;
+      end
+      if (competing[c] && key[c] <= forced_key) forced_wins = 1'b0;
+    end
+    found      = |competing;
+    winner     = 3'd0;
+    for (int c = 3; c >= 0; c--) if (wins[c]) winner = 3'(c);
+    accept_now = armed_now && (found || forced_released);
+
+    slot_final = slot_next;
+    for (int c = 0; c < 4; c++)
+      if (released[c] || accept_now) slot_final[c].valid = 1'b0;
+
+    forced_next = forced;
+    if (forced.valid) forced_next.wait_count = forced.wait_count - 1'b1;
+    if (arm_req || forced_released) forced_next.valid = 1'b0;
+    if (take_force) begin
+      forced_next.valid       = 1'b1;
+      forced_next.block_start = block_start;
+      forced_next.offset      = forced_offset;
+      forced_next.wait_count  = 16'(forced_offset[16:3]) + RELEASE_BLOCKS - 16'd1;
+    end
+    if (accept_now) forced_next.valid = 1'b0;
+    forced_next.due = !take_force && forced.wait_count == 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    slot          <= slot_final;
+    forced        <= forced_next;
+    inc_drop      <= drops;
+    decision_held <= held;
+    armed         <= armed_now && !accept_now;
+    since_arm      <= arm_req ? 20'd8 : (since_arm >= ARM_SATURATION) ? since_arm : since_arm + 20'd8;
+    since_arm_less <= arm_req ? 21'd8 - DECISION_SAMPLES
+                    : (since_arm >= ARM_SATURATION) ? since_arm_less : since_arm_less + 21'd8;
+
+    accept <= accept_now;
+    if (accept_now) begin
+      if (forced_wins) begin
+        trigger_index  <= forced.block_start + 64'(forced.offset);
+        trigger_frac   <= 8'd0;
+        trigger_source <= 3'(SOURCE_FORCED);
+        trigger_mode   <= MODE_OFF;
+      end else begin
+        trigger_index  <= slot[winner].index;
+        trigger_frac   <= slot[winner].frac;
+        trigger_source <= winner;
+        trigger_mode   <= slot[winner].mode;
+      end
+    end
+
+    if (rst) begin
+      for (int c = 0; c < 4; c++) slot[c].valid <= 1'b0;
+      forced.valid   <= 1'b0;
+      inc_drop       <= '0;
+      decision_held  <= '0;
+      armed          <= 1'b0;
+      since_arm      <= '0;
+      since_arm_less <= -DECISION_SAMPLES;
+      accept         <= 1'b0;
+      trigger_index  <= '0;
+      trigger_frac   <= '0;
+      trigger_source <= '0;
+      trigger_mode   <= MODE_OFF;
+    end
+  end
+
+  // Record window, from the pre and length in force at the acceptance. Only 19
+  // bits of the last sample are kept, because it lies within 8K blocks of the trigger.
+  logic [16:0] record_pre, record_length;
+  logic        pending;
+  logic [15:0] last_block, last_block_now, write_block, distance;
+  logic [2:0]  last_sample, last_sample_now;
+  logic [18:0] last_now;
+  logic [7:0]  enables;
+  logic        freeze_now;
+
+  assign last_now        = trigger_index[18:0] - 19'(record_pre) + 19'(record_length) - 19'd1;
+  assign last_block_now  = accept ? last_now[18:3] : last_block;
+  assign last_sample_now = accept ? last_now[2:0] : last_sample;
+  assign write_block     = block_index[15:0] - 16'(RING_WE_LAG - 1);
+  assign distance        = last_block_now - write_block;
+  assign recording       = (accept || pending) && !arm_req;
+
+  always_comb begin
+    enables    = 8'hFF;
+    freeze_now = 1'b0;
+    if (arm_req) begin
+      enables = 8'hFF;
+    end else if (frozen) begin
+      enables = 8'h00;
+    end else if (recording) begin
+      if (distance[15]) begin
+        enables    = 8'h00;
+        freeze_now = 1'b1;
+      end else if (distance == 16'd0) begin
+        enables    = 8'hFF >> (3'd7 - last_sample_now);
+        freeze_now = 1'b1;
+      end
+    end
+  end
+
+  // An arm request also cancels a record that is still being written
+  always_ff @(posedge clk) begin
+    ring_we       <= enables;
+    ring_freeze   <= freeze_now;
+    ring_unfreeze <= arm_req && frozen;
+    if (accept_now) begin
+      record_pre    <= pre;
+      record_length <= length;
+    end
+    if (accept) begin
+      last_block  <= last_now[18:3];
+      last_sample <= last_now[2:0];
+    end
+    if (freeze_now) begin
+      frozen  <= 1'b1;
+      pending <= 1'b0;
+    end else if (accept) begin
+      pending <= 1'b1;
+    end
+    if (arm_req) begin
+      frozen  <= 1'b0;
+      pending <= 1'b0;
+    end
+
+    if (rst) begin
+      ring_we       <= '0;
+      ring_freeze   <= 1'b0;
+      ring_unfreeze <= 1'b0;
+      frozen        <= 1'b0;
+      pending       <= 1'b0;
+      record_pre    <= RESET_PRE;
+      record_length <= RESET_LENGTH;
+      last_block    <= '0;
+      last_sample   <= '0;
+    end
+  end
+
+endmodule
