@@ -32,7 +32,7 @@ Clocks
      - system PLL ``CLKOS``
      - RGMII ``TXC`` output register only
    * - ``clk_sdram``
-     - 125 MHz, 180 degrees
+     - 125 MHz, 5.2 ns (234 degrees)
      - system PLL ``CLKOS2``
      - SDRAM clock output register only
    * - ``clk_trig``
@@ -242,18 +242,24 @@ output cells and ±0.1 ns of board mismatch (*assumed*), setup and hold at the
 PHY are both 1.6 ns against the 1.0 ns that RGMII asks.
 
 **SDRAM.** Commands, address and write data leave I/O registers on
-``clk_sys``, and the SDRAM clock leaves an ``ODDRX1F`` on ``clk_sdram``,
-180 degrees later, so the SDRAM samples in the middle of the 8 ns window.
-With ±0.5 ns between the clock and data output paths and 0.2 ns of board
-flight (*assumed*), the SDRAM sees 3.3 ns of setup and hold against
-``tIS = 1.5 ns`` and ``tIH = 0.8 ns`` (*assumed* part class, CAS latency 3).
-Read data is captured by the input registers on ``clk_sys``. With
-``tAC = 5.4 ns``, ``tOH = 2.7 ns`` (*assumed*), an FPGA output delay of 2.5 to
-4.0 ns and 0.4 ns of round-trip flight (*assumed*), the data of one SDRAM
-clock is valid at the pins from 13.8 ns to 17.6 ns after the launching
-``clk_sys`` edge, and the edge at 16 ns plus the clock tree delay falls inside
-it. The SDRAM controller owns the final budget and may move ``clk_sdram`` in
-0.2 ns steps.
+``clk_sys``, and the data enable leaves a fabric register, so the controller
+raises it one clock before the first write data. The SDRAM clock leaves an
+``ODDRX1F`` on ``clk_sdram``, 5.2 ns after ``clk_sys``. The *assumed* figures
+are: FPGA output delay 2.5 to 4.0 ns with ±0.5 ns between any two outputs,
+0.2 ns of board flight each way with ±0.2 ns mismatch, input delay to the I/O
+register 0.5 to 1.0 ns, clock tree delay to it 1.5 to 2.5 ns, and a part with
+``tIS = 1.5 ns``, ``tIH = 0.8 ns``, ``tAC = 5.4 ns`` and ``tOH = 2.7 ns`` at CAS
+latency 3.
+
+At the SDRAM, setup is at least 5.2 - 0.5 - 0.2 = 4.5 ns and hold at least
+8 - 5.2 - 0.5 - 0.2 = 2.1 ns. For reads, the SDRAM clock reaches the part
+7.9 to 9.4 ns after the launching ``clk_sys`` edge. Data is then valid at the
+FPGA pins from 9.4 + 5.4 + 0.2 = 15.0 ns until 7.9 + 8 + 2.7 + 0.2 = 18.8 ns,
+and at the input register from 16.0 to 19.3 ns. The capturing edge, 16 ns plus
+the tree delay, falls at 17.5 to 18.5 ns, which leaves 1.5 ns of setup and
+0.8 ns of hold. At 180 degrees the hold side would have been 0.4 ns short,
+which is why the clock sits later. The SDRAM controller owns the final budget
+and may move ``clk_sdram`` in 0.2 ns steps once the routed delays are known.
 
 **ADC control.** SYNC and the serial port run from the capture and control
 domains in the ADC's own bank. Their budget belongs to the capture unit.

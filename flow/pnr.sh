@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Place and route dso_top on the whole device with the frozen pins, one run per seed side by side, then pack.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+seeds=${SEEDS:-$(cat flow/seed)}
+out=${BUILD:-build}/pnr
+limit=${PNR_TIMEOUT:-4h}
+mkdir -p "$out"
+
+flow/synth.sh
+netlist=${BUILD:-build}/top/dso_top.json
+
+for seed in $seeds; do
+  mkdir -p "$out/seed$seed"
+  rm -f "$out/seed$seed/status"
+  ( status=0
+    /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
+      timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+        --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
+        --placer static --seed "$seed" \
+        --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \
+        --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
+        > "$out/seed$seed/stdout.txt" 2>&1 || status=$?
+    echo "$status" > "$out/seed$seed/status" ) &
+done
+wait
+
+status=0
+for seed in $seeds; do
+  if [ "$(cat "$out/seed$seed/status" 2>/dev/null)" != 0 ]; then
+    echo "pnr: seed $seed failed, see $out/seed$seed/pnr.log" >&2
+    status=1
+    continue
+  fi
+  ecppack --compress "$out/seed$seed/dso_top.config" "$out/seed$seed/dso_top.bit"
+  python3 flow/placement_png.py "$out/seed$seed/routed.json" "$out/seed$seed/placement.png"
+done
+
+python3 flow/pnr_summary.py "$out" $seeds > "$out/summary.md" || status=1
+cat "$out/summary.md"
+exit $status

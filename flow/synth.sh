@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Synthesis of dso_top for the LFE5U-85F. UNITS=standin builds the top level with stand-ins for the units.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=${BUILD:-build}/top
+units=${UNITS:-real}
+mkdir -p "$out"
+
+python3 flow/standins.py --units "$units" "$out/standin" > "$out/sources.txt"
+
+build_id=$(git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
+primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
+
+yosys -q -l "$out/synth.log" -p "
+  read_slang -v $primitives -G BUILD_ID=32'h$build_id $(tr '\n' ' ' < "$out/sources.txt") --top dso_top
+  hierarchy -top dso_top
+  proc
+  flatten
+  setattr -set keep 1 a:syn_useioff %ci1:+\$dff[Q] t:\$dff %i
+  synth_ecp5 -nowidelut -top dso_top -json $out/dso_top.json
+  tee -q -o $out/synth_stat.txt stat
+"
+echo "synth: $out/dso_top.json ($units units)"

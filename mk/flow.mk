@@ -1,0 +1,71 @@
+# Top level: pin check, lint, synthesis and pack, full place and route
+TOP_OUT   := $(BUILD)/top
+TOP_UNITS ?= real
+
+.PHONY: check-pins check-pins-faults check-lint check-synth check-unit-bus check-unit-top check-unit-reset ooc-top pnr pin-table
+
+$(TOP_OUT)/ports.json: rtl/top/dso_top.sv flow/standins.py
+	@mkdir -p $(TOP_OUT)
+	python3 flow/standins.py --units standin $(TOP_OUT)/standin-ports > $(TOP_OUT)/ports-sources.txt
+	yosys -q -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	  $$(tr '\n' ' ' < $(TOP_OUT)/ports-sources.txt) --top dso_top; write_json $@"
+
+check-pins: $(TOP_OUT)/ports.json
+	python3 scripts/pinplan.py check --netlist $<
+
+check-pins-faults: $(TOP_OUT)/ports.json
+	scripts/pinplan_faults.sh $<
+
+pin-table: $(TOP_OUT)/ports.json
+	python3 scripts/pinplan.py table --netlist $<
+
+check-lint:
+	@mkdir -p $(TOP_OUT)
+	python3 flow/standins.py --units $(TOP_UNITS) $(TOP_OUT)/standin > $(TOP_OUT)/lint-sources.txt
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module dso_top \
+	  $$(find rtl -name '*.vlt' | sort) $$(tr '\n' ' ' < $(TOP_OUT)/lint-sources.txt) \
+	  $$(find sim/ecp5 -name '*.sv' -o -name '*.v' | sort)
+
+check-unit-bus:
+	rm -rf $(TOP_OUT)/tb_bus
+	@mkdir -p $(TOP_OUT)
+	verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME --top-module tb_bus \
+	  -Mdir $(TOP_OUT)/tb_bus -o tb_bus rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv \
+	  rtl/bus/bus_master_mux.sv rtl/bus/bus_interconnect.sv rtl/bus/global_regs.sv \
+	  rtl/place/placeholder_regs.sv tb/unit/bus/tb_bus.sv > $(TOP_OUT)/tb_bus.build.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/tb_bus.build.log; exit 1; }
+	$(TOP_OUT)/tb_bus/tb_bus | tee $(TOP_OUT)/tb_bus.log
+	grep -q "^PASS tb_bus" $(TOP_OUT)/tb_bus.log
+
+check-unit-top:
+	rm -rf $(TOP_OUT)/tb_top
+	@mkdir -p $(TOP_OUT)
+	python3 flow/standins.py --units $(TOP_UNITS) $(TOP_OUT)/standin > $(TOP_OUT)/tb-sources.txt
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DDSO_DEBUG_BUS \
+	  --top-module tb_top_smoke -Mdir $(TOP_OUT)/tb_top -o tb_top \
+	  $$(tr '\n' ' ' < $(TOP_OUT)/tb-sources.txt) $$(find sim/ecp5 -name '*.sv' -o -name '*.v' | sort) \
+	  tb/unit/top/tb_top_smoke.sv > $(TOP_OUT)/tb_top.build.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/tb_top.build.log; exit 1; }
+	$(TOP_OUT)/tb_top/tb_top | tee $(TOP_OUT)/tb_top.log
+	grep -q "^PASS tb_top_smoke" $(TOP_OUT)/tb_top.log
+
+check-unit-reset:
+	@mkdir -p $(TOP_OUT)
+	iverilog -g2012 -o $(TOP_OUT)/tb_reset.vvp -s tb_reset rtl/sys/reset_sync.sv rtl/sys/reset_ctrl.sv \
+	  rtl/sys/sys_pll.sv rtl/sys/trig_pll.sv rtl/sys/eth_rx_pll.sv sim/ecp5/EHXPLLL.sv tb/unit/top/tb_reset.sv
+	timeout 300 vvp -n $(TOP_OUT)/tb_reset.vvp | tee $(TOP_OUT)/tb_reset.log
+	grep -q "^PASS tb_reset" $(TOP_OUT)/tb_reset.log
+
+check-synth:
+	UNITS=$(TOP_UNITS) flow/synth.sh
+	flow/pack.sh
+
+ooc-top:
+	flow/ooc/top.sh
+
+# The committed seed first, then three others for a release run
+PNR_COMMITTED_SEED := $(shell cat flow/seed)
+PNR_SEEDS ?= $(PNR_COMMITTED_SEED) $(wordlist 1,3,$(filter-out $(PNR_COMMITTED_SEED),1 2 3 4 5))
+
+pnr:
+	SEEDS="$(PNR_SEEDS)" UNITS=$(TOP_UNITS) flow/pnr.sh

@@ -1,0 +1,60 @@
+// Reset requests and synchronous releases of the control, system, trigger and Ethernet domains
+module reset_ctrl #(
+  parameter int CTRL_HOLD_CYCLES = 1024,
+  parameter int HOLD_CYCLES      = 16
+) (
+  input  logic clk_ctrl,
+  input  logic clk_sys,
+  input  logic clk_trig,
+  input  logic clk_eth_rx,
+
+  input  logic sys_locked,
+  input  logic trig_locked,
+  input  logic eth_rx_locked,
+
+  input  logic soft_sys,
+  input  logic soft_trig,
+  input  logic soft_eth,
+
+  output logic rst_ctrl,
+  output logic rst_sys,
+  output logic rst_eth_tx,
+  output logic rst_trig,
+  output logic rst_eth_rx
+);
+
+  // The control domain has no reset pin. It is held while the system PLL is
+  // unlocked, because that PLL runs from the same oscillator and its lock output
+  // is low from configuration on, so every domain starts from a defined reset.
+  logic request_ctrl;
+  logic request_sys;
+  logic request_trig;
+  logic request_eth;
+
+  assign request_ctrl = !sys_locked;
+  assign request_sys  = rst_ctrl || !sys_locked || soft_sys;
+  assign request_trig = rst_ctrl || !trig_locked || soft_trig;
+  assign request_eth  = request_sys || !eth_rx_locked || soft_eth;
+
+  reset_sync #(.HOLD_CYCLES(CTRL_HOLD_CYCLES)) ctrl_sync (
+    .clk(clk_ctrl), .request(request_ctrl), .rst(rst_ctrl)
+  );
+
+  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) sys_sync (
+    .clk(clk_sys), .request(request_sys), .rst(rst_sys)
+  );
+
+  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) trig_sync (
+    .clk(clk_trig), .request(request_trig), .rst(rst_trig)
+  );
+
+  // Both sides of the Ethernet receive FIFO leave reset from one request
+  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) eth_tx_sync (
+    .clk(clk_sys), .request(request_eth), .rst(rst_eth_tx)
+  );
+
+  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) eth_rx_sync (
+    .clk(clk_eth_rx), .request(request_eth), .rst(rst_eth_rx)
+  );
+
+endmodule
