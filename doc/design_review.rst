@@ -122,3 +122,159 @@ Architecture
      - Regions drawn from the EBR and multiplier rows, the middle multiplier
        row split between the two channels of a side.
      - floorplan report of the full place and route
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - SYNC launch is swept over one sample period and set half a period
+       from where the ramp restart moves. With the restart moving at 0.9 ns
+       on one ADC and 1.1 ns on another, the launches land at 1.9 and 0.1 ns
+       and the two channels restart one sample apart, with full margin
+       reported on both.
+     - high
+     - Each ADC has a calibrated nominal SYNC phase. Training sweeps all 128
+       DELAYF taps (about 3.2 ns, more than one period), takes the restart
+       step nearest the nominal phase and always launches on the same side
+       of it.
+     - capture unit testbench (24 random power-ups, steps at 0.9 and 1.1 ns
+       give one latency)
+   * - B2
+     - With read requests queued, a request that releases the previous
+       segment frees it while its last frame can still be lost on the
+       network; the host's re-request then names a stale segment and the
+       record is lost.
+     - high
+     - A read request releases only a segment that the host names as
+       completely received; a release of a segment with a burst queued or in
+       progress is refused. Four leases.
+     - Murphi model of the segments (the naive rule is a planted variant and
+       is caught); protocol case ``naive_release_rerequest``; RTL not built
+   * - B3
+     - The release check bounded gray-coded buses by one destination period
+       (16 ns from capture to trigger), but the write pointer changes every
+       8 ns, so two bits 12 ns apart can show a pointer value that never
+       existed.
+     - medium
+     - A gray-coded or handshake bus must be routed within the shorter of
+       the two periods less setup and clock uncertainty (7 ns here).
+     - crossing check of the full place and route (see the clock plan)
+   * - B4
+     - An error trigger on a symbol with no edge in its last five bits (a
+       link stuck high) has no defined time, and a three-bit count of
+       periods wraps and puts the trigger 32 samples early.
+     - medium
+     - A bit with no edge in its last five bits takes its end from the
+       slicer's centre plus half a period, and every bit end is kept within
+       one period after its centre.
+     - model unit test of the stuck-high symbol; testbench case
+       ``stuck_high``
+   * - B5
+     - DELAYF reaches about 3.2 ns, but centring on two eye edges needs up to
+       4 ns, so a lane whose first edge is beyond about 1.2 ns cannot be
+       centred; using one edge naively can put two lanes one bit apart.
+     - high
+     - A single edge is accepted and the delay set half a bit from it on the
+       side within range; the pattern phase of the eight lanes is then
+       compared and a one-bit difference corrected in logic.
+     - capture unit testbench (70 lanes with their first edge beyond 1.2 ns)
+   * - B6
+     - A full-depth record that does not start on a word boundary shares one
+       ring address between its first and last word, so writing the last
+       word in full destroys the oldest samples.
+     - medium
+     - The last word is written only for the samples of the record, with a
+       write enable per sample.
+     - capture ring unit testbench; testbench case ``full_depth``
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With one ADC per bank (banks 7, 6, 2, 3), both ADCs of a side get
+       edge clock 0 of their own bank from nextpnr, but only CLKDIV0 takes
+       edge clock 0, so the second ADC of each side cannot be packed. The
+       placement attribute for the edge clock buffer is ignored by the tool.
+     - high
+     - Both ADCs of a side share the side's 64-pin bank (6 on the left, 3 on
+       the right) on its two PCLK pairs, where they get edge clocks 0 and 1
+       and reach CLKDIV0 and CLKDIV1. Banks 7 and 2 stay free.
+     - pin check; full place and route
+   * - C2
+     - The correction table needs three lookups and a host write in one
+       clock; one EBR and a distributed copy give three ports, so a write
+       that meets three lookups is lost.
+     - medium
+     - Three EBRs, one per lookup slot, each written with every update.
+     - edge detector unit testbench (a table write every clock)
+   * - C3
+     - With the register bus master tied off in synthesis, Yosys removes
+       every register and most of the trigger logic behind them, so the
+       synthesized design is not the product.
+     - high
+     - A debug master on the JTAG user register drives the bus in the
+       product; the testbench path is used only in simulation.
+     - synthesis utilization against the estimate
+
+Protocol model check
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The host reads A, then B with a release of A. A's last frame is lost,
+       and the re-request is refused because the read of B released A.
+     - high
+     - A read names the segment to release, which must be completely
+       received and idle; otherwise the release is refused with IN_USE.
+     - Murphi segment model; case ``naive_release_rerequest``
+   * - P2
+     - A re-requested frame of A arrives late, the host sends "read B,
+       release A", the release is refused, and B finds no free lease.
+     - medium
+     - Four leases, one more than the three segments of the pipeline.
+     - Murphi segment model; case ``release_in_use``
+   * - P3
+     - A read sent just before a host restart can run before the new
+       session opens and holds a lease that nobody owns.
+     - low
+     - Accepted: the lease timeout returns the slot.
+     - case ``restart_orphan_lease``
+   * - P4
+     - A command delayed across a host restart runs as command 1 of the new
+       session.
+     - high
+     - OPEN carries a 64-bit nonce, sessions have an epoch, and a command of
+       another epoch is refused with SESSION.
+     - Murphi command model; case ``restart_delayed_command``
+   * - P5
+     - With fewer stored replies than unanswered commands, the host gets
+       SEQ_OLD for a command it still waits on and never learns the outcome.
+     - medium
+     - Four stored replies; the host keeps at most four commands unanswered.
+     - Murphi command model; case ``replay_window``

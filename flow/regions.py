@@ -2,10 +2,10 @@
 import re
 from collections import Counter
 
-ADC_BANKS = [7, 6, 2, 3]
+ADC_BANKS = [6, 6, 3, 3]
 
 # Two ADCs share the CLKDIVF pair of their side, and CLKDIVn takes only ECLKn
-# of either bank, so the lower ADC of each side runs on edge clock 1.
+# of either bank, so the second ADC of each bank runs on edge clock 1.
 ECLK_INDEX = [0, 1, 0, 1]
 
 # Floorplan
@@ -30,8 +30,8 @@ UNIT_PATTERNS = {
     "eth": [r"^u_eth\."],
 }
 for _n in range(4):
-    UNIT_PATTERNS[f"chan{_n}"] = [rf"^u_adc{_n}\.", rf"^u_trig\.g_chan\[{_n}\]\.",
-                                  rf"^u_trig\.g_ring\[{_n}\]\."]
+    # The capture units stay free, so the placer keeps them at their pins
+    UNIT_PATTERNS[f"chan{_n}"] = [rf"^u_trig\.g_chan\[{_n}\]\.", rf"^u_trig\.g_ring\[{_n}\]\."]
 
 FABRIC_TYPES = {"LUT4", "TRELLIS_FF", "CCU2C", "DP16KD", "MULT18X18D", "ALU54B",
                 "TRELLIS_DPR16X4", "PFUMX", "L6MUX21"}

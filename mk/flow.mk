@@ -23,7 +23,7 @@ check-lint:
 	@mkdir -p $(TOP_OUT)
 	python3 flow/standins.py --units $(TOP_UNITS) $(TOP_OUT)/standin > $(TOP_OUT)/lint-sources.txt
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module dso_top \
-	  $$(find rtl -name '*.vlt' | sort) $$(tr '\n' ' ' < $(TOP_OUT)/lint-sources.txt) \
+	  $$(find rtl flow/lint -name '*.vlt' | sort) $$(tr '\n' ' ' < $(TOP_OUT)/lint-sources.txt) \
 	  $$(find sim/ecp5 -name '*.sv' -o -name '*.v' | sort)
 
 check-unit-bus:

@@ -17,7 +17,10 @@ PACKAGE = "CABGA756"
 
 BANK_VCCIO = {0: "3.3", 1: "3.3", 2: "2.5", 3: "2.5", 4: "2.5", 6: "2.5", 7: "2.5", 8: "3.3"}
 IO_VCCIO = {"LVCMOS33": "3.3", "LVCMOS25": "2.5", "LVDS": "2.5"}
-ADC_BANKS = [7, 6, 2, 3]
+# Both ADCs of a side share the side's 64-pin bank, on its two PCLK pairs, so
+# that their edge clocks are ECLK0 and ECLK1 of one bank and reach CLKDIV0 and
+# CLKDIV1 of the side. ADCs in banks 7 and 6 would both need edge clock 0.
+ADC_BANKS = [6, 6, 3, 3]
 LVDS_TERMINATION = "100"
 
 # Clock inputs, the pin function each must sit on and the frequency in MHz
@@ -130,9 +133,9 @@ def derive(pins):
 
     lvds_in = f"DIFFRESISTOR={LVDS_TERMINATION}"
 
-    # ADCs: data clock on PCLKT<bank>_0, lanes and control nearest to it
+    # ADCs: data clock on PCLKT<bank>_<n mod 2>, lanes and control nearest to it
     for n, bank in enumerate(ADC_BANKS):
-        dco = by_function(rf"^PCLKT{bank}_0$")
+        dco = by_function(rf"^PCLKT{bank}_{n % 2}$")
         take(f"adc{n}_dco", dco, "LVDS", lvds_in)
         pairs = []
         for p in pins.values():
