@@ -7,6 +7,10 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
+# Tools that several checks share, built once before the checks run side by side
+.PHONY: checks-prepare
+checks-prepare: cmodel gen tb-build $(BUILD)/top/ports.json
+
 # CI runs this target (see README)
 test:
 	scripts/run_checks $(CHECKS)

@@ -16,7 +16,8 @@ read), while the checks run in every trigger clock. Only one of the two threads
 runs at a time, so the simulation stays deterministic.
 
 The Verilated model is built once, and every case runs from the same binary
-with ``--case FILE``. A case that cannot run fails: an unreadable script, a
+with ``--case FILE``. The build stops on an instance with an open port, so a
+port list that changed under the testbench never simulates a floating input. A case that cannot run fails: an unreadable script, a
 time-out of simulated time (``--limit-us``), a bus transfer without an answer,
 or a reference that refuses its input.
 
@@ -77,7 +78,8 @@ index, so the reference is restarted with it. The blocks that were still in
 the chains (the last 71 before the reset) are not compared.
 
 With ``--dump PREFIX`` the testbench also writes the model's input of the first
-run (``PREFIX.blocks`` and ``PREFIX.events``) in the format of the model's
+run (``PREFIX.blocks``, ``PREFIX.events`` and, after table writes,
+``PREFIX.tables``) in the format of the model's
 command line, so that a difference can be replayed with ``dsomodel`` alone.
 
 Comparison
@@ -115,6 +117,10 @@ both sides in full.
      - ``inc_match`` with ``decision_tag``
      - number of ``qualified(c)`` records of the block
      - count per block
+   * - counters
+     - ``inc_overflow`` with ``tap_edge_tag``, and the combiner's ``inc_drop`` one clock after the decision
+     - growth of ``counters(c)`` in each step
+     - edge overflows and dropped events per block
    * - accepted trigger
      - ``accept`` and the trigger record of the combiner
      - ``triggers()``
@@ -128,7 +134,12 @@ Three further checks do not use the model:
 * Every accepted record is read back through the ring read port in the system
   domain, sample by sample over its full length, and compared with the samples
   that entered the chain. Samples of invalid blocks are counted but not
-  compared.
+  compared. The two valid bits of every word read (``rd_valid``, taken by
+  hierarchical name because the trigger core leaves it open) must show whether
+  the block that wrote sample 0 and sample 7 of the word was valid, for each
+  of the two samples that lies in the record. Where the
+  last word of a full-depth record shares its address with the first, sample
+  0 comes from the last block and sample 7 from the first.
 * The event list is read through the bus (EVENT_STATUS, EVENT_HEAD, EVENT_POP)
   and compared with the entries written in the trigger domain, and every change
   of a channel's valid flag at the chain input must have its VALID or INVALID
@@ -137,8 +148,11 @@ Three further checks do not use the model:
 The sample latency of a channel is the time from an ADC sample to the trigger
 clock edge that presents its block to the chain. Before the link starts, every
 ADC sends a hash of its sample number, which never repeats, so the first valid
-block after training fixes the latency without ambiguity. The case then fixes
-it, and it must hold for the rest of the run.
+block after training fixes the latency without ambiguity. Each channel keeps
+its own latency for the rest of the run, through every retrain. Whether the
+four channels share one latency is checked by ``sync_powerup`` alone, and
+``tap_sets`` sees it as a wrong winner, so that a SYNC fault does not hide the
+chain comparison in every other case.
 
 Cases
 -----
@@ -146,7 +160,7 @@ Cases
 A case script (``tests/cases/tb/*.tb``) is a list of commands. Most cases take
 their links and settings from a generator case in ``tests/cases``, start the
 link at a known ADC sample, and run the generator's own events (settings and
-arming) at their block. Every case ends by reading the event list through the
+arming) at their block. Most cases end by reading the event list through the
 bus.
 
 .. list-table::
@@ -182,30 +196,36 @@ bus.
    * - ``settings_change``
      - threshold, pattern entries, filter taps, loop gains and mode changed during traffic, and two records
      - R1
-   * - ``reset_sys``, ``reset_eth``
-     - soft reset of the system or the Ethernet domain alone during traffic: an access during the reset must be refused, an access in the first clock after it must be refused or answered correctly, and one 1 us later must be answered correctly, while the trigger chains run on untouched
+   * - ``sys_reset``
+     - soft reset of the system domain alone during traffic: a read of the SDRAM slave during the reset must be refused, one in the first control clock after the reset ends and one 1 us later must be answered normally, and the trigger chains run on untouched
      -
-   * - ``reset_trig``
-     - soft reset of the trigger domain alone during traffic: the same bus checks, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
+   * - ``eth_reset``
+     - soft reset of the Ethernet domain alone during traffic: the network slave runs in the control domain, so it answers during the reset with the reset shown in its status, and normally in the first clock after it
+     -
+   * - ``trig_reset``
+     - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused and one in the first clock after it answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
      - R6
    * - ``pll_unlock``
-     - the sample reference stops for 2 us, so the trigger PLL loses lock: the same expectations as ``reset_trig``
+     - the sample reference stops for 2 us, so the trigger PLL loses lock: the same expectations as ``trig_reset``
      - R6
    * - ``ref_glitch``
-     - the sample reference misses one edge during traffic
+     - the sample reference misses one edge during traffic, so the trigger PLL keeps its lock but its output period jumps: the chains must still match the model
      -
    * - ``index_2p24``, ``index_2p32``, ``index_2p64``
      - sample counter started 9,600 blocks below a carry of 2^24, 2^32 and 2^64 samples, so that the carry falls in traffic, with two records
      - R5
-   * - ``step_taps``
+   * - ``tap_sets``
      - one linear step on all four channels at once, in edge mode, with four tap sets (bypass, 1/4 1/2 1/4, 1/6 2/3 1/6, 1/8 3/4 1/8): every channel must decide the same index and fraction, and channel 0 wins the tie
      - R2
    * - ``full_depth``
      - record of 65,536 samples with 65,535 pre-trigger samples, read back and checked sample by sample
      - R8
-   * - ``sync_powerups``
-     - three power-ups, each with new skews and a full retrain: one latency on every channel and after every power-up
+   * - ``sync_powerup``
+     - three power-ups, each with new skews and a full retrain: one latency on every channel and after every power-up. The first two set the SYNC skews to 350, 800, 1,250 and 1,650 ps and then in the reverse order, so the SYNC step falls early and late in the sweep
      - R3
+   * - ``level_holdoff``
+     - level mode with a level time of 16 samples and of 0, edge and pattern modes with holdoffs of 100 and 3,000 samples, and a correction table (bank 1, raw + 3 rising and raw + 5 falling) selected during traffic
+     -
    * - ``forced``
      - forced trigger while armed, source 4
      -
@@ -225,16 +245,15 @@ full-depth record takes 8,192 system clocks (65.5 us) to read.
 Not covered
 ^^^^^^^^^^^
 
-* The valid bits of the ring words are not checked, because the ring's
-  ``rd_valid`` port is not brought out of the trigger core. Invalid samples in
-  a record are counted from the chain input instead.
 * The segment drain, SDRAM, Ethernet and flash are placeholders, so records are
   read through the ring port and not over Ethernet, and the symbol record is
   not read.
 * The control domain cannot be reset alone, because its reset comes only from
   the system PLL. A power cycle resets it together with every other domain.
-* Correction-table writes, the level mode and the holdoff are not exercised by
-  any case yet.
+* Correction tables are exercised with one bank switch on one channel, the
+  level mode and the holdoff with one setting each, so their corner cases
+  (a level candidate cancelled by an edge in the next block, a holdoff across
+  a run start) rest on the unit testbenches.
 * The 1/16-sample timing figure and the code-density histogram come from the
   model runs (see Generated links and statistics), not from this testbench.
 
@@ -250,5 +269,7 @@ Running
      - builds the Verilated model and the testbench once, with ``-O2`` and a parallel C++ build
    * - ``make check-tb-CASE``
      - runs one case, with its log in ``build/tb/runs/CASE.log``
+   * - ``make tb-all``
+     - runs every case, ``TB_PARALLEL`` at a time, and prints one line per case
    * - ``make check-tb-bad``
      - links the same Verilated model against a model whose edge interpolation rounds to nearest instead of down, runs ``clean_125m`` and passes only if the edge comparison fails

@@ -31,6 +31,8 @@ module async_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
+  logic [DEPTH_LOG2:0] rd_bin, rd_gray, rd_bin_next;
+
   // Write side
   logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_at_wr;
   logic [DEPTH_LOG2:0] wr_bin_next;
@@ -63,7 +65,6 @@ module async_fifo #(
   end
 
   // Read side
-  logic [DEPTH_LOG2:0] rd_bin, rd_gray, rd_bin_next;
   (* async_reg = "true" *) logic [DEPTH_LOG2:0] wr_gray_sync1, wr_gray_sync2;
 
   assign rd_bin_next = rd_bin + 1'b1;

@@ -154,6 +154,8 @@ module trig_apply
   event_rec_t  cmd_event;
 
   logic cmd_slot_busy;
+  logic replay_free;
+  logic [3:0] valid_seen;
 
   assign cmd_pop = !cmd_empty && !replaying && hold_count == 0 && !cmd_slot_busy && !cmd_event_valid;
 
@@ -294,7 +296,6 @@ module trig_apply
   event_rec_t          raised [SOURCES];
   logic                grant_any;
   logic [3:0]          grant_index;
-  logic                replay_free;
 
   assign cmd_slot_busy = pending_valid[SOURCE_COMMAND];
   assign replay_free = !(|pending_valid) && !event_full && !cmd_event_valid;
@@ -363,8 +364,6 @@ module trig_apply
       lost <= lost_next;
     end
   end
-
-  logic [3:0] valid_seen;
 
   always_ff @(posedge clk) begin
     if (rst) valid_seen <= '0;

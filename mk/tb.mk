@@ -1,0 +1,78 @@
+# Top-level testbench through the pins, compared with the bit-exact model
+
+TB_OUT       := $(BUILD)/tb
+TB_BIN       := $(TB_OUT)/obj/tb
+TB_BAD_BIN   := $(TB_OUT)/bad/tb_bad
+TB_CASES     := $(sort $(wildcard tests/cases/tb/*.tb))
+TB_JOBS      ?= 8
+TB_LIMIT_US  ?= 1500
+TB_TIMEOUT   ?= 300
+
+TB_RTL := rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv \
+  $(filter-out rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv,$(wildcard rtl/*/*.sv))
+TB_SV  := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv) tb/models/adc_model.sv tb/top/tb_top.sv
+TB_CXX := tb/top/tb_main.cpp model/gen/link.cpp model/gen/code8b10b.cpp
+
+TB_VERILATOR := verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-WAITCONST \
+  +define+DSO_DEBUG_BUS --top-module tb_top
+
+TB_CHECKS    := $(patsubst tests/cases/tb/%.tb,check-tb-%,$(TB_CASES))
+
+.PHONY: tb-build tb-bad-build tb-all check-tb-bad $(TB_CHECKS)
+
+tb-build: $(TB_BIN)
+
+# The Verilated model is built once and every case runs from it
+$(TB_BIN): $(TB_RTL) $(TB_SV) $(TB_CXX) model/include/dso_model.h $(BUILD)/cmodel/libdsomodel.a
+	@mkdir -p $(TB_OUT)
+	$(TB_VERILATOR) -Mdir $(TB_OUT)/obj -o tb \
+	  -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/gen" \
+	  -LDFLAGS "$(abspath $(BUILD))/cmodel/libdsomodel.a -lpthread" \
+	  $(TB_RTL) $(TB_SV) $(addprefix $(CURDIR)/,$(TB_CXX)) > $(TB_OUT)/verilate.log 2>&1 \
+	  || { grep -E '%Error' $(TB_OUT)/verilate.log | head -20; exit 1; }
+	$(MAKE) -s -C $(TB_OUT)/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
+
+# Reference whose edge interpolation rounds to nearest instead of down, linked against the same Verilated model
+$(TB_OUT)/bad/chain.cpp: model/src/chain.cpp
+	@mkdir -p $(@D)
+	sed 's|256 \* numerator / denominator|(256 * numerator + denominator / 2) / denominator|' $< > $@
+	! cmp -s $< $@
+
+$(TB_BAD_BIN): $(TB_BIN) $(TB_OUT)/bad/chain.cpp
+	rm -f $(TB_OUT)/bad/*.o $(TB_OUT)/bad/libbad.a
+	$(CMODEL_CXX) -std=c++17 -O2 -Imodel/include -Imodel/src -c $(TB_OUT)/bad/chain.cpp -o $(TB_OUT)/bad/chain.o
+	for file in $(filter-out model/src/chain.cpp,$(wildcard model/src/*.cpp)); do \
+	  $(CMODEL_CXX) -std=c++17 -O2 -Imodel/include -c $$file -o $(TB_OUT)/bad/$$(basename $$file .cpp).o || exit 1; \
+	done
+	ar rcs $(TB_OUT)/bad/libbad.a $(TB_OUT)/bad/*.o
+	c++ -o $@ $(addprefix $(TB_OUT)/obj/,code8b10b.o link.o tb_main.o verilated.o verilated_dpi.o \
+	  verilated_threads.o verilated_timing.o Vtb_top__ALL.a) $(TB_OUT)/bad/libbad.a -lpthread
+
+tb-bad-build: $(TB_BAD_BIN)
+
+# One case per check. The log keeps the full report.
+$(TB_CHECKS): check-tb-%: tests/cases/tb/%.tb $(TB_BIN)
+	@mkdir -p $(TB_OUT)/runs
+	timeout $(TB_TIMEOUT) $(TB_BIN) --case $< --limit-us $(TB_LIMIT_US) > $(TB_OUT)/runs/$*.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS|summary|first)' $(TB_OUT)/runs/$*.log | head -40; \
+	  [ $$status -eq 0 ] && grep -q '^PASS' $(TB_OUT)/runs/$*.log
+
+# The bad reference must fail the clean case on a compared record, not on a crash or time-out
+check-tb-bad: $(TB_BAD_BIN)
+	@mkdir -p $(TB_OUT)/runs
+	timeout $(TB_TIMEOUT) $(TB_BAD_BIN) --case tests/cases/tb/clean_125m.tb --limit-us $(TB_LIMIT_US) \
+	  > $(TB_OUT)/runs/bad.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS|first)' $(TB_OUT)/runs/bad.log | head -8; \
+	  [ $$status -eq 1 ] && grep -q '^FAIL .*edges differs at block' $(TB_OUT)/runs/bad.log
+
+# Every case at once, TB_PARALLEL at a time, with one line per case
+TB_PARALLEL ?= 6
+
+tb-all: $(TB_BIN)
+	@mkdir -p $(TB_OUT)/runs
+	@printf '%s\n' $(patsubst tests/cases/tb/%.tb,%,$(TB_CASES)) | xargs -P $(TB_PARALLEL) -I{} sh -c \
+	  'timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/{}.tb --limit-us $(TB_LIMIT_US) > $(TB_OUT)/runs/{}.log 2>&1; \
+	   echo "{} $$? $$(grep -o "in [0-9.]* s" $(TB_OUT)/runs/{}.log | tail -1)"' | sort > $(TB_OUT)/runs/summary.txt
+	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 " (" $$4 " s)" }' $(TB_OUT)/runs/summary.txt
+	@! awk '$$2 != 0 { bad = 1 } END { exit !bad }' $(TB_OUT)/runs/summary.txt
