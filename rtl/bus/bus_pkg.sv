@@ -29,6 +29,7 @@ package bus_pkg;
   localparam logic [31:0] ERR_TIMEOUT   = 32'hE000_0003;
   localparam logic [31:0] ERR_OFFSET    = 32'hE000_0004;
   localparam logic [31:0] ERR_READ_ONLY = 32'hE000_0005;
+  localparam logic [31:0] ERR_RESET     = 32'hE000_0006;   // a control reset cut a JTAG transfer short
 
   localparam int TIMEOUT_CYCLES = 255;
 

@@ -146,7 +146,7 @@ module dso_top
 
   // Register bus masters. The debug master belongs to the testbench, which
   // drives debug_req and reads debug_rsp by name when DSO_DEBUG_BUS is defined.
-  // Otherwise it is tied off.
+  // Otherwise it is the JTAG master on ER1.
   bus_req_t bridge_req;
   bus_rsp_t bridge_rsp;
   bus_rsp_t debug_rsp /* verilator public_flat_rd */;
@@ -157,7 +157,8 @@ module dso_top
   bus_req_t debug_req /* verilator public_flat_rw */;
 `else
   bus_req_t debug_req;
-  assign debug_req = '0;
+
+  jtag_bus_master u_jtag (.clk(clk_ctrl), .rst(rst_ctrl), .bus_req(debug_req), .bus_rsp(debug_rsp));
 `endif
 
   bus_master_mux u_bus_mux (
