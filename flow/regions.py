@@ -18,8 +18,10 @@ CENTRE_LAST_COL = 76
 SDRAM_LAST_ROW = 24
 ETH_FIRST_ROW = 71
 
-# Resources of each region's units in the requirements' estimate
-CHANNEL_NEED = {"DP16KD": 35, "MULT18X18D": 24, "TRELLIS_COMB": 11700}
+# Resources of each channel's chain and ring as synthesized: 32 ring EBRs, two
+# for the ring's valid state, three for the correction table and two for the
+# symbol record, the filter's multipliers, and the chain's logic
+CHANNEL_NEED = {"DP16KD": 39, "MULT18X18D": 16, "TRELLIS_COMB": 13000}
 NEED = {f"chan{n}": CHANNEL_NEED for n in range(4)}
 NEED["sdram"] = {"DP16KD": 4, "TRELLIS_COMB": 2000}
 NEED["eth"] = {"DP16KD": 6, "TRELLIS_COMB": 3000}
