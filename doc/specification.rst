@@ -28,6 +28,8 @@ flash writer refuses the golden region.
 
 Every change that reaches a chain takes effect at a sample index that the
 trigger domain chooses, and is written with that index into the event list.
+The registers, the event list, the host protocol and the segment header are
+in the interface document.
 The bit-exact C++ model takes the same event list and the same samples, so
 the RTL and the model agree exactly, although the clock crossings that carry
 a setting land in a clock that varies from run to run.
@@ -38,6 +40,10 @@ a setting land in a clock that varies from run to run.
 
 .. include:: spec/trigger_chain.rst
 
-.. include:: spec/trigger_registers.rst
+.. include:: spec/capture.rst
+
+.. include:: spec/clocks.rst
 
 .. include:: spec/segments.rst
+
+.. include:: spec/jtag_debug.rst

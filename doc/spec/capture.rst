@@ -484,7 +484,7 @@ power-ups and retrains.
    * - trigger PLL unlock, trigger reset alone
      - invalid after 4 and 2 clocks, SYNC step rerun, flagged
    * - access during ``rst_ctrl``, in the first clock after it, serial access
-     during training
+       during training
      - error, normal answer, error
 
 ``tb/unit/capture/tb_ecp5_models.sv`` checks the primitive models: the

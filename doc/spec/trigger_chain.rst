@@ -386,9 +386,15 @@ Qualifier
   polarity and level time of the edge's block, and a candidate is emitted
   only if the mode of its data block is level. A level time of 0 makes every
   edge of the level polarity a candidate at its own time.
-* Edge and level mode can give up to three qualified events from one data
-  block. Each one gets a ``QUAL`` record and is counted, and only the first
-  can be held.
+* Edge mode can give up to three qualified events from one data block, and
+  level mode up to four (one pending from an earlier edge and one per edge of
+  the block, with a level time under 8 samples). Each one gets a ``QUAL``
+  record, is counted and restarts the holdoff. Only the first that passes the
+  arming and record-start tests can be held, so the RTL passes all four to
+  the combiner.
+* The holdoff compares with the last qualified event of the last 2^25
+  samples. An older one is forgotten, which is exact because the holdoff is
+  below 2^24 samples.
 * The holdoff state and pending level candidates are cleared at the start of
   a run and kept across a mode change.
 
