@@ -150,17 +150,42 @@ valid when the eight samples count up by one and ``v <= 232``.
 The SYNC ``DELAYF`` is swept over all 128 taps, one launch per tap, and the raw
 latency is compared with the tap before. Where it grows by exactly one, the
 ADC has moved to the next sample edge (a step). Any other change is counted as
-a glitch. The range covers 3.2 ns, so one or two steps are seen. We take the
-step nearest the calibrated nominal phase (register ``SYNC_NOMINAL``, default
-40 taps) and always launch half a bit after it, at ``step + h`` (at most 127).
-The margin reported is the distance from the launch tap to the step.
+a glitch. The range covers 3.2 ns, so one or two steps are seen.
+
+Steps repeat every sample period, which is ``2h`` taps, so a step seen at tap
+``t`` means that there is also one at ``t - 2h``, even when that lies below
+tap 0 and cannot be seen. Every step seen therefore gives two candidates,
+``t`` and ``t - 2h``, and we take the candidate nearest the calibrated nominal
+phase (register ``SYNC_NOMINAL``). SYNC is always launched half a bit after the
+step taken, at ``step + h`` (at most 127). For the candidate ``t - 2h`` this is
+``t - h``, half a bit before the step seen, and it is used only when
+``t >= h``. The margin reported is the distance from the launch tap to the
+nearest step that was actually seen.
 
 Taking the step nearest the nominal phase is what keeps one latency after
 every power-up. With steps at 0.9 ns on one ADC and 1.1 ns on another, a sweep
 of one period that launches on whichever side fits would set 1.9 ns and
 0.1 ns and latch one sample apart. Here both launch 1 ns after their step, on
-the same sample edge. The nominal phase must lie within 1 ns of where the step
-is expected on the board, and no more than ``127 - h`` taps.
+the same sample edge.
+
+The nominal phase is where the step lies for the nominal SYNC skew of the
+board. On the board the trigger clock rises 0.6 ns after a sample instant and
+SYNC reaches the ADC 1 ns (nominal) after it leaves the ``DELAYF``. At tap 0
+SYNC then arrives 1.6 ns after a sample instant, so the step lies at 0.4 ns,
+and the reset value of ``SYNC_NOMINAL`` is 16 taps. The SYNC skew changes by
+up to ``w`` = 0.7 ns (28 taps) either way from one power-up to the next. Every
+step that the board can produce must be nearer the nominal phase than the
+steps one period before and after it, and its launch must be in range. So the
+nominal phase must lie within ``h - w`` taps (12 taps, 0.3 ns) of the expected
+step, and it must not exceed ``127 - h - w`` taps (59).
+
+For example, a SYNC skew of 1.65 ns on the board puts the step at about -10
+taps, and the sweep sees only the step one period later (71 in the top-level
+testbench). Its candidate at -9 is 25 taps from the nominal phase and the step
+at 71 is 55 taps away, so SYNC is launched at tap 31 with 40 taps of margin to
+the step at 71. A launch at tap 111, half a bit after the step seen, would make
+that ADC latch SYNC one sample later than the others. Note that ``HALF_BIT`` must be half the sample period in taps for
+the earlier candidate to be right, as the lane training already requires.
 
 Note that the SYNC launch flop is a fabric flop, so its routed delay to the
 pad is part of the nominal phase and can change with placement. Until the
@@ -185,10 +210,12 @@ at its sample number ``k`` therefore always gets the index
 
     ``index = k + target - R - s``
 
-whatever the lane skews, clock phases and SYNC skew at power-up. In the unit
-testbench the ADC model has ``R = 16``, the launch edge lies 4 samples before
-sample ``8B`` of the model's grid and SYNC arrives 1.5 samples later, so
-``s = -2`` and every sample ``k`` gets index ``k + 114``. A sample then enters
+whatever the lane skews, clock phases and SYNC skew at power-up. The unit
+testbench launches SYNC on a sample instant, so its step lies at 1 ns and it
+writes 40 to ``SYNC_NOMINAL``. The ADC model has ``R = 16``, the launch edge
+lies 4 samples before sample ``8B`` of the model's grid and SYNC arrives 1.5
+samples later, so ``s = -2`` and every sample ``k`` gets index ``k + 114``.
+A sample then enters
 the chain 206 to 220 ns after the ADC took it (220 ns for sample 0 of a
 block).
 
@@ -404,12 +431,13 @@ An error is ``ack`` with ``err``. Offsets are word addresses from the base.
    * - 0x06
      - ``SYNC_NOMINAL``
      - rw
-     - [6:0] nominal SYNC step in taps (reset 40)
+     - [6:0] nominal SYNC step in taps (reset 16)
    * - 0x07
      - ``SYNC_RESULT``
      - r
-     - [6:0] step taken, [14:8] launch tap, [22:16] margin in taps,
-       [27:24] steps seen, [31:28] glitches
+     - [6:0] step seen that the launch is set from, [7] launch half a bit
+       before it (the step taken is one period earlier), [14:8] launch tap,
+       [22:16] margin in taps, [27:24] steps seen, [31:28] glitches
    * - 0x08
      - ``LATENCY_RESULT``
      - r
@@ -462,7 +490,9 @@ Verification
 ``tb/unit/capture/tb_capture.sv`` runs one ``adc_capture`` with the ADC model
 and the primitive models from ``sim/ecp5``. It checks every valid block
 against the samples the model took, and requires one index offset over all
-power-ups and retrains.
+power-ups and retrains. After every training it also works out from the model's
+timing how far the launch tap is from the nearest sample edge, and requires at
+least 0.95 ns and the reported margin within one tap of it.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +507,11 @@ power-ups and retrains.
      - set to 84 and 12 taps, slip 0 and 1
    * - SYNC steps at 0.9 and 1.1 ns
      - same index offset
+   * - SYNC skews of 0.3, 1.65 and 1.7 ns, with the trigger clock edge on a
+       sample instant (nominal 40) and 0.6 ns after it (nominal 16)
+     - index = sample + 114 in all six. On the second board the steps of
+       1.65 and 1.7 ns lie below tap 0 and are taken from the steps seen at
+       71 and 69, with launches at 31 and 29 and margins of 40 taps
    * - 1 us stop, 20 us stop, 3 us retune through the serial port
      - invalid 7 to 8 clocks after the clock stops (the retune write itself
        takes about 2 us), retrained, count and sticky flag, one retrain pulse

@@ -1,10 +1,13 @@
 // Trigger-domain SYNC training, channel release and stop detection of one ADC.
 // SYNC is launched every 32 blocks through its DELAYF, and the ramp restart that
 // it causes is read back from the buffer output as a latency in samples. The
-// sweep over all taps finds the rising steps of that latency, the one nearest
-// the calibrated nominal phase is taken, and SYNC is then launched half a bit
-// after it. The buffer is moved back so that the restart lands at the target
-// latency, and the pointer distance seen afterwards becomes the trained band.
+// sweep over all taps finds the rising steps of that latency. Every step seen
+// also stands for the step one sample period (two half bits) earlier, which may
+// lie below tap 0, and the candidate nearest the calibrated nominal phase is
+// taken. SYNC is launched half a bit after it, which for an earlier step is half
+// a bit before the step seen. The buffer is moved back so that the restart lands
+// at the target latency, and the pointer distance seen afterwards becomes the
+// trained band.
 module capture_align
   import dso_pkg::*;
 (
@@ -123,7 +126,10 @@ module capture_align
   logic       train_seen;
   logic [6:0] tap;
   logic [6:0] transition;
-  logic [6:0] best_distance;
+  logic       launch_before;
+  logic [8:0] best_distance;
+  logic [6:0] first_step;
+  logic [6:0] last_step;
   logic [6:0] launch_tap;
   logic [6:0] margin;
   logic [3:0] steps_up;
@@ -158,7 +164,10 @@ module capture_align
       launch_enable <= 1'b0;
       tap           <= '0;
       transition    <= '0;
+      launch_before <= 1'b0;
       best_distance <= '1;
+      first_step    <= '0;
+      last_step     <= '0;
       launch_tap    <= '0;
       margin        <= '0;
       steps_up      <= '0;
@@ -220,10 +229,32 @@ module capture_align
             latency_last <= latency;
             if (have_last && latency_ok) begin
               if (latency == latency_last + 8'd1) begin
+                logic [8:0] step_distance;
+                logic [8:0] earlier_reach;
+                logic [8:0] earlier_distance;
+                logic       earlier_usable;
+
+                step_distance    = 9'(tap_distance(tap, nominal_tap));
+                earlier_reach    = 9'(nominal_tap) + 9'(half_bit_taps) + 9'(half_bit_taps);
+                earlier_distance = (earlier_reach > 9'(tap)) ? earlier_reach - 9'(tap)
+                                                             : 9'(tap) - earlier_reach;
+                earlier_usable   = tap >= half_bit_taps;
+
+                if (steps_up == 4'd0) first_step <= tap;
+                last_step <= tap;
                 if (steps_up != 4'hF) steps_up <= steps_up + 1'b1;
-                if (tap_distance(tap, nominal_tap) < best_distance) begin
-                  best_distance <= tap_distance(tap, nominal_tap);
+
+                // A step below tap 0 shows up only one period later, so every
+                // step seen also offers the one before it
+                if (earlier_usable && earlier_distance < step_distance
+                    && earlier_distance < best_distance) begin
+                  best_distance <= earlier_distance;
                   transition    <= tap;
+                  launch_before <= 1'b1;
+                end else if (step_distance < best_distance) begin
+                  best_distance <= step_distance;
+                  transition    <= tap;
+                  launch_before <= 1'b0;
                 end
               end else if (latency != latency_last) begin
                 if (glitches != 4'hF) glitches <= glitches + 1'b1;
@@ -241,16 +272,28 @@ module capture_align
           end
         end
 
-        // Launch half a bit after the chosen step, always on that side
+        // Launch half a bit after the chosen step, always on that side. The
+        // margin is measured to the nearest step actually seen.
         A_CHOOSE: begin
           if (steps_up == 4'd0) begin
             error_code <= ERR_NO_STEP;
             state      <= A_DONE;
           end else begin
             logic [7:0] later;
+            logic [6:0] chosen;
+            logic [6:0] first_margin;
+            logic [6:0] last_margin;
+
             later = 8'(transition) + 8'(half_bit_taps);
-            launch_tap <= (later > 8'(MAX_TAP)) ? 7'(MAX_TAP) : later[6:0];
-            margin     <= (later > 8'(MAX_TAP)) ? 7'(MAX_TAP) - transition : half_bit_taps;
+            if (launch_before)
+              chosen = transition - half_bit_taps;
+            else
+              chosen = (later > 8'(MAX_TAP)) ? 7'(MAX_TAP) : later[6:0];
+            first_margin = tap_distance(chosen, first_step);
+            last_margin  = tap_distance(chosen, last_step);
+
+            launch_tap <= chosen;
+            margin     <= (first_margin < last_margin) ? first_margin : last_margin;
             sync_loadn <= 1'b0;
             count      <= '0;
             state      <= A_SET_LOAD;
@@ -398,7 +441,7 @@ module capture_align
   end
 
   // Results
-  assign sync_result_cdc    = {glitches, steps_up, 1'b0, margin, 1'b0, launch_tap, 1'b0, transition};
+  assign sync_result_cdc    = {glitches, steps_up, 1'b0, margin, 1'b0, launch_tap, launch_before, transition};
   assign latency_result_cdc = {6'd0, distance_high, distance_low, 1'b0, offset_added, latency_final};
   assign align_error_cdc    = error_code;
 

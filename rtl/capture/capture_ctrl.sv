@@ -76,7 +76,7 @@ module capture_ctrl
   localparam logic [15:0] DEFAULT_WINDOW       = 16'd100;       // 2 us
   localparam logic [23:0] DEFAULT_STEADY       = 24'd5_000;     // 100 us
   localparam logic [23:0] DEFAULT_LOCK_HOLD    = 24'd5_000;     // 100 us
-  localparam logic [6:0]  DEFAULT_NOMINAL      = 7'd40;
+  localparam logic [6:0]  DEFAULT_NOMINAL      = 7'd16;         // 0.4 ns
   localparam logic [6:0]  DEFAULT_HALF_BIT     = 7'd40;
   localparam logic [7:0]  DEFAULT_TARGET       = 8'd128;
   localparam logic [1:0]  DEFAULT_MARGIN       = 2'd1;

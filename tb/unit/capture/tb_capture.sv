@@ -85,38 +85,51 @@ module tb_capture;
   // Bookkeeping
   int     errors = 0;
   longint latency_offset = -1;
+  longint power_up_offset = -1;
   int     valid_blocks = 0;
   int     retrain_pulses = 0;
   bit     learn = 1'b0;
+
+  int block_errors = 0;
 
   task automatic fail(string text);
     errors++;
     $display("FAIL %0t ps: %s", $time, text);
   endtask
 
+  // Wrong blocks, only the first ten printed
+  task automatic fail_block(string text);
+    errors++;
+    block_errors++;
+    if (block_errors <= 10) $display("FAIL %0t ps: %s", $time, text);
+  endtask
+
+  function automatic longint matching_offset(longint first);
+    for (longint c = 0; c < 4000; c++) begin
+      automatic bit match = 1'b1;
+      for (int j = 0; j < 8; j++)
+        if (out_x[j] != source_of(first + j - c)) match = 1'b0;
+      if (match) return c;
+    end
+    return -1;
+  endfunction
+
   // Every valid block must hold the source samples at one fixed offset
   always @(posedge clk_trig) begin
     if (retrain_pulse) retrain_pulses++;
     if (out_valid) begin
       automatic longint first = longint'(block_index) * 8;
+      if (power_up_offset < 0 && learn) power_up_offset = matching_offset(first);
       if (latency_offset < 0 && learn) begin
-        for (longint c = 0; c < 4000; c++) begin
-          automatic bit match = 1'b1;
-          for (int j = 0; j < 8; j++)
-            if (out_x[j] != source_of(first + j - c)) match = 1'b0;
-          if (match) begin
-            latency_offset = c;
-            break;
-          end
-        end
+        latency_offset = matching_offset(first);
         if (latency_offset < 0) fail("no sample offset matches the first valid block");
         else $display("index = ADC sample + %0d", latency_offset);
       end
       if (latency_offset >= 0) begin
         for (int j = 0; j < 8; j++)
           if (out_x[j] != source_of(first + j - latency_offset)) begin
-            fail($sformatf("block %0d sample %0d is %02x, expected %02x", block_index, j,
-                           out_x[j], source_of(first + j - latency_offset)));
+            fail_block($sformatf("block %0d sample %0d is %02x, expected %02x", block_index, j,
+                                 out_x[j], source_of(first + j - latency_offset)));
             break;
           end
       end
@@ -152,9 +165,14 @@ module tb_capture;
     if (err) fail($sformatf("read of register %02x answered err", offset));
   endtask
 
+  // Calibrated SYNC step of the board in taps. The trigger clock edge falls on
+  // a sample instant here and SYNC arrives 1 ns later, so the step is at 1 ns.
+  int sync_nominal = 40;
+
   task automatic configure();
     write_register(8'h04, 32'd250);     // steady time 5 us
     write_register(8'h05, 32'd250);     // lock hold 5 us
+    write_register(8'h06, 32'(sync_nominal));
   endtask
 
   task automatic wait_run(input int limit_us, output bit reached);
@@ -180,11 +198,20 @@ module tb_capture;
   int latency_raw_min = 1000;
   int latency_raw_max = 0;
 
+  // Distance in ps from a SYNC launch at this tap to the nearest sample edge
+  function automatic int edge_distance_ps(int launch_tap);
+    int arrival;
+    arrival = (8000 - adc.sample_phase_ps + 25 * launch_tap + adc.sync_skew_ps) % 2000;
+    if (arrival < 0) arrival += 2000;
+    return (arrival < 1000) ? arrival : 2000 - arrival;
+  endfunction
+
   task automatic report_training(input int run);
     logic [31:0] lane_result;
     logic [31:0] sync_result;
     logic [31:0] latency_result;
     string       line;
+    string       side;
     line = "";
     for (int lane = 0; lane < 8; lane++) begin
       read_register(8'h10 + 8'(lane), lane_result);
@@ -201,18 +228,32 @@ module tb_capture;
     if (int'(latency_result[7:0]) < latency_raw_min) latency_raw_min = int'(latency_result[7:0]);
     if (int'(latency_result[7:0]) > latency_raw_max) latency_raw_max = int'(latency_result[7:0]);
     $display("run %0d lanes (flip/set/slip):%s", run, line);
-    $display("run %0d sync: step at %0d, launch %0d, margin %0d, steps %0d, glitches %0d, raw latency %0d, offset %0d, band %0d..%0d, sync skew %0d ps, clock phase %0d ps",
-             run, sync_result[6:0], sync_result[14:8], sync_result[22:16], sync_result[27:24],
+    side = sync_result[7] ? " (launched before it)" : "";
+    $display("run %0d sync: step at %0d%s, launch %0d, margin %0d, steps %0d, glitches %0d, raw latency %0d, offset %0d, band %0d..%0d, sync skew %0d ps, clock phase %0d ps",
+             run, sync_result[6:0], side, sync_result[14:8],
+             sync_result[22:16], sync_result[27:24],
              sync_result[31:28], latency_result[7:0], latency_result[14:8],
              latency_result[20:16], latency_result[25:21], adc.sync_skew_ps, adc.clock_phase_ps);
+
+    // The reported margin must be the real distance to the nearest sample edge
+    begin
+      int real_margin_ps;
+      real_margin_ps = edge_distance_ps(int'(sync_result[14:8]));
+      if (real_margin_ps < 950 || (int'(sync_result[22:16]) * 25 - real_margin_ps) > 25
+          || (real_margin_ps - int'(sync_result[22:16]) * 25) > 25)
+        fail($sformatf("run %0d: SYNC launch %0d ps from a sample edge, margin reported %0d taps",
+                       run, real_margin_ps, sync_result[22:16]));
+    end
   endtask
 
-  task automatic power_cycle(input int run, input longint seed_value);
+  task automatic power_cycle(input int run, input longint seed_value, input int sync_skew = -1);
     bit reached;
     rst_ctrl = 1'b1;
     rst_trig = 1'b1;
     learn    = 1'b0;
+    power_up_offset = -1;
     adc.power_up(seed_value);
+    if (sync_skew >= 0) adc.sync_skew_ps = sync_skew;
     #2us;
     @(negedge clk_trig) rst_trig = 1'b0;
     @(negedge clk_ctrl) rst_ctrl = 1'b0;
@@ -335,6 +376,33 @@ module tb_capture;
              powerups, first_flip_beyond, slipped_lanes, centred_lanes, lower_side_lanes);
     $display("power-ups %0d: SYNC margin %0d..%0d taps, raw latency %0d..%0d samples",
              powerups, min_margin, max_margin, latency_raw_min, latency_raw_max);
+
+    // SYNC skews at the ends of the 1 ns +-0.7 ns range, first on this board
+    // and then with the trigger clock edge 0.6 ns after a sample instant, as on
+    // the top-level board. There the step of a skew above 1.4 ns lies below tap
+    // 0 and only the step one sample later is seen.
+    begin
+      int skews [3] = '{300, 1650, 1700};
+      int run;
+      run = powerups;
+      for (int board = 0; board < 2; board++) begin
+        adc.sample_phase_ps = (board == 0) ? 0 : -600;
+        sync_nominal        = (board == 0) ? 40 : 16;
+        for (int i = 0; i < 3; i++) begin
+          power_cycle(run, 64'h5EED_0000 + 64'(run), skews[i]);
+          #3us;
+          $display("run %0d: board %0d, SYNC skew %0d ps, index = ADC sample + %0d", run, board,
+                   skews[i], power_up_offset);
+          if (power_up_offset != first_offset)
+            fail($sformatf("run %0d: index offset %0d, expected %0d", run, power_up_offset, first_offset));
+          run++;
+        end
+      end
+      adc.sample_phase_ps = 0;
+      sync_nominal        = 40;
+      power_cycle(run, 64'h5EED_0000 + 64'(run));
+      #3us;
+    end
 
     // Host access to the ADC port while running
     write_register(8'h0B, 32'h8000_0100);
