@@ -62,7 +62,7 @@ Architecture
        the wrap fire early or never.
      - medium
      - 64-bit index, bounded modular compares inside.
-     - testbench case ``index_carry``, model unit test
+     - testbench case ``index_2p24``, ``index_2p32``, ``index_2p64``, model unit test
    * - A6
      - A trigger PLL unlock or a trigger-domain reset loses every channel's
        alignment while no ADC clock stopped, so nothing retrains or reports.
@@ -70,7 +70,7 @@ Architecture
      - PLL lock loss, trigger-domain reset, or a buffer distance out of band
        marks the channels invalid and reruns SYNC training on each, flagged
        as retrained.
-     - testbench case ``trig_reset``
+     - testbench cases ``trig_reset``, ``pll_unlock``
    * - A7
      - A 1 us ADC clock stop escapes the 2 us clock monitor while the elastic
        buffer runs dry in tens of ns, and a long stop feeds stale words to the

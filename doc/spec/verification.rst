@@ -232,6 +232,9 @@ bus.
    * - ``same_clock``
      - channels 1, 2 and 3 release in the same clock: channel 2, three samples earlier, wins, and after it is switched off channels 1 and 3 tie and channel 1 wins
      -
+   * - ``stuck_high``
+     - one symbol stuck high (or low, or two symbols) under the code error trigger at 125 and 10 Mb/s, so the symbol has no edge in its last five bits and its end comes from the slicer
+     - B4
 
 The start index of the sample counter is written into the register path's
 block counter in the first trigger clock after reset, instead of building one
