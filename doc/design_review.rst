@@ -144,10 +144,12 @@ Second review of the plan
      - high
      - Each ADC has a calibrated nominal SYNC phase. Training sweeps all 128
        DELAYF taps (about 3.2 ns, more than one period), takes the restart
-       step nearest the nominal phase and always launches on the same side
-       of it.
-     - capture unit testbench (24 random power-ups, steps at 0.9 and 1.1 ns
-       give one latency)
+       step nearest the nominal phase, counting a step seen at tap t also as
+       the step one period earlier that may lie below tap 0, and always
+       launches half a period after the step taken.
+     - capture unit testbench (31 power-ups, steps at 0.9 and 1.1 ns and
+       skews of 1.65 and 1.7 ns give one latency); testbench case
+       ``sync_powerup``
    * - B2
      - With read requests queued, a request that releases the previous
        segment frees it while its last frame can still be lost on the
