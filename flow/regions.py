@@ -1,4 +1,5 @@
 # nextpnr-ecp5 pre-pack script: edge clock sites of the capture units and the floorplan regions
+import os
 import re
 from collections import Counter
 
@@ -137,7 +138,9 @@ def place_edge_clocks():
             cell.setAttr("BEL", f"X{side}/Y46/CLKDIV{ECLK_INDEX[n]}")
 
 
+# DSO_REGIONS=0 keeps the edge clock sites and leaves the placer free
 check_rows()
 place_edge_clocks()
-build_regions()
-constrain_cells()
+if os.environ.get("DSO_REGIONS", "1") != "0":
+    build_regions()
+    constrain_cells()
