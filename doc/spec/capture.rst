@@ -132,6 +132,14 @@ For example, lanes with edges at 1.1 ns and 1.3 ns (44 and 52 taps) are set to
 2.1 ns (84 taps, both edges seen) and 0.3 ns (12 taps). Their bits are -1 and
 0, so the second lane gets a slip of one bit and both capture the same sample.
 
+Only the stability test looks at all eight lanes in every clock. The edge
+bookkeeping, the setting and the slip arithmetic work on one lane at a time
+and keep a record per lane (edges, setting, slip) in an 8-word LUT memory.
+After each tap the eight records are updated in the next ten clocks, while the
+delays move and settle, so the scan takes as long as it would with eight
+copies of the arithmetic. The settings and slips take five and two clocks per
+lane.
+
 After the settings are loaded, 16 words of aligned samples must all be
 ``0xAA`` or ``0x55`` and alternate. A lane without an edge, a slip above 3 or a
 failed check ends the attempt with an error.
@@ -343,6 +351,11 @@ Clock crossings
      - capture
      - control
      - held still, read after the done toggle
+   * - ``lane_select``
+     - control
+     - capture
+     - read address of the lane records, used only after the done toggle,
+       when the capture side is idle
    * - SYNC training and release toggles, nominal, target, margin
      - control
      - trigger
@@ -391,6 +404,11 @@ Registers
 A transfer is answered with ``ack`` in the clock after ``en`` is seen, and
 ``en`` is ignored in that clock, so the master must drop ``en`` after ``ack``.
 An error is ``ack`` with ``err``. Offsets are word addresses from the base.
+
+The results (``SYNC_RESULT``, ``LATENCY_RESULT`` and the ``LANE`` registers)
+are copied into a LUT memory of the control domain when their step ends, one
+word per clock, so the eight lanes are updated over eight clocks. They read 0
+after ``rst_ctrl`` until the first copy.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +510,8 @@ and the primitive models from ``sim/ecp5``. It checks every valid block
 against the samples the model took, and requires one index offset over all
 power-ups and retrains. After every training it also works out from the model's
 timing how far the launch tap is from the nearest sample edge, and requires at
-least 0.95 ns and the reported margin within one tap of it.
+least 0.95 ns and the reported margin within one tap of it. Every ``LANE``
+register must show the tap of its ``DELAYF`` model and the slip in use.
 
 .. list-table::
    :header-rows: 1

@@ -59,7 +59,8 @@ module adc_capture
   logic [7:0][3:0]  lane_word;
   logic [3:0][7:0]  sample_word;
   logic             lane_done_toggle;
-  logic [7:0][31:0] lane_result_cdc;
+  logic [31:0]      lane_result_cdc;
+  logic [2:0]       lane_select;
   logic [1:0]       lane_error_cdc;
 
   // Trigger-domain signals
@@ -142,6 +143,7 @@ module adc_capture
     .train_toggle    (lane_train_toggle_capture),
     .half_bit_taps   (half_bit_taps),
     .done_toggle     (lane_done_toggle),
+    .result_lane     (lane_select),
     .lane_result_cdc (lane_result_cdc),
     .train_error_cdc (lane_error_cdc)
   );
@@ -239,6 +241,7 @@ module adc_capture
     .lane_train_toggle   (lane_train_toggle),
     .half_bit_taps       (half_bit_taps),
     .lane_done_toggle    (lane_done_toggle),
+    .lane_select         (lane_select),
     .lane_result_cdc     (lane_result_cdc),
     .lane_error_cdc      (lane_error_cdc),
     .align_train_toggle  (align_train_toggle),

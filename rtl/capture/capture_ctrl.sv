@@ -36,7 +36,8 @@ module capture_ctrl
   output logic             lane_train_toggle,
   output logic [6:0]       half_bit_taps,
   input  logic             lane_done_toggle,
-  input  logic [7:0][31:0] lane_result_cdc,
+  output logic [2:0]       lane_select,
+  input  logic [31:0]      lane_result_cdc,
   input  logic [1:0]       lane_error_cdc,
 
   // Trigger-domain SYNC training and release
@@ -70,7 +71,8 @@ module capture_ctrl
   localparam int          STEP_CLOCKS          = 8;
   localparam int          RELEASE_GUARD        = 8;
   localparam int          FLUSH_CLOCKS         = 32;    // ramp samples leave the buffer
-  localparam logic [23:0] TRAIN_TIMEOUT        = 24'd500_000;   // 10 ms
+  localparam int          TIMER_BITS           = 19;
+  localparam logic [TIMER_BITS-1:0] TRAIN_TIMEOUT = TIMER_BITS'(500_000);   // 10 ms
 
   // Register defaults
   localparam logic [15:0] DEFAULT_WINDOW       = 16'd100;       // 2 us
@@ -130,9 +132,6 @@ module capture_ctrl
   logic [23:0] lock_hold;
   logic [15:0] retrain_count;
   logic        retrain_sticky;
-  logic [7:0][31:0] lane_result;
-  logic [31:0] sync_result;
-  logic [31:0] latency_result;
   logic        lane_error;
   logic        pattern_error;
   logic [2:0]  align_error;
@@ -232,7 +231,7 @@ module capture_ctrl
   end
 
   // Sequencer
-  logic [23:0] timer;
+  logic [TIMER_BITS-1:0] timer;
   logic        trained_once;
   logic        host_train;
   logic        clear_sticky;
@@ -265,9 +264,6 @@ module capture_ctrl
       trained_once        <= 1'b0;
       retrain_count       <= '0;
       retrain_sticky      <= 1'b0;
-      lane_result         <= '0;
-      sync_result         <= '0;
-      latency_result      <= '0;
       lane_error          <= 1'b0;
       pattern_error       <= 1'b0;
       align_error         <= '0;
@@ -305,7 +301,7 @@ module capture_ctrl
         // Edge clock start-up
         S_ECLK_STOP: begin
           eclk_stop <= 1'b1;
-          if (timer == 24'(STEP_CLOCKS)) begin
+          if (timer == TIMER_BITS'(STEP_CLOCKS)) begin
             timer <= '0;
             state <= S_CDIV_RESET;
           end
@@ -313,7 +309,7 @@ module capture_ctrl
 
         S_CDIV_RESET: begin
           cdiv_reset <= 1'b1;
-          if (timer == 24'(STEP_CLOCKS)) begin
+          if (timer == TIMER_BITS'(STEP_CLOCKS)) begin
             timer <= '0;
             state <= S_CDIV_RELEASE;
           end
@@ -321,7 +317,7 @@ module capture_ctrl
 
         S_CDIV_RELEASE: begin
           cdiv_reset <= 1'b0;
-          if (timer == 24'(STEP_CLOCKS)) begin
+          if (timer == TIMER_BITS'(STEP_CLOCKS)) begin
             timer <= '0;
             state <= S_ECLK_START;
           end
@@ -329,7 +325,7 @@ module capture_ctrl
 
         S_ECLK_START: begin
           eclk_stop <= 1'b0;
-          if (timer == 24'(STEP_CLOCKS)) begin
+          if (timer == TIMER_BITS'(STEP_CLOCKS)) begin
             timer         <= '0;
             capture_reset <= 1'b0;
             state         <= S_CAPTURE_START;
@@ -337,7 +333,7 @@ module capture_ctrl
         end
 
         S_CAPTURE_START: begin
-          if (timer == 24'(4 * STEP_CLOCKS)) begin
+          if (timer == TIMER_BITS'(4 * STEP_CLOCKS)) begin
             timer      <= '0;
             spi_issued <= 1'b0;
             state      <= S_PATTERN_ALT;
@@ -359,8 +355,6 @@ module capture_ctrl
 
         S_LANE_TRAIN: begin
           if (lane_done_sync != lane_done_seen) begin
-            for (int lane = 0; lane < 8; lane++)
-              lane_result[lane] <= lane_result_cdc[lane];
             lane_error    <= lane_error_cdc[0];
             pattern_error <= lane_error_cdc[1];
             spi_issued    <= 1'b0;
@@ -391,7 +385,7 @@ module capture_ctrl
 
         S_BUFFER_START: begin
           buffer_reset <= 1'b0;
-          if (timer == 24'(4 * STEP_CLOCKS)) begin
+          if (timer == TIMER_BITS'(4 * STEP_CLOCKS)) begin
             timer              <= '0;
             align_train_toggle <= ~align_train_toggle;
             state              <= S_SYNC_TRAIN;
@@ -400,8 +394,6 @@ module capture_ctrl
 
         S_SYNC_TRAIN: begin
           if (align_done_sync != align_done_seen) begin
-            sync_result    <= sync_result_cdc;
-            latency_result <= latency_result_cdc;
             align_error    <= align_error_cdc;
             spi_issued     <= 1'b0;
             timer          <= '0;
@@ -428,7 +420,7 @@ module capture_ctrl
         end
 
         S_FLUSH: begin
-          if (timer == 24'(FLUSH_CLOCKS)) begin
+          if (timer == TIMER_BITS'(FLUSH_CLOCKS)) begin
             timer           <= '0;
             release_retrain <= trained_once;
             release_toggle  <= ~release_toggle;
@@ -453,10 +445,10 @@ module capture_ctrl
         end
 
         S_RUN: begin
-          if (timer >= 24'(RELEASE_GUARD)) timer <= timer;
+          if (timer >= TIMER_BITS'(RELEASE_GUARD)) timer <= timer;
           if (host_train || (auto_retrain && (!clock_present || stopped_sync))) begin
             state <= S_RESET;
-          end else if (timer >= 24'(RELEASE_GUARD) && (!trig_ok || !released_sync)) begin
+          end else if (timer >= TIMER_BITS'(RELEASE_GUARD) && (!trig_ok || !released_sync)) begin
             buffer_reset <= 1'b1;
             state        <= S_TRIG_WAIT;
           end
@@ -472,14 +464,17 @@ module capture_ctrl
           end
         end
 
-        // A failed attempt is counted and the whole sequence is retried
+        // A failed attempt is counted and the whole sequence is retried. The
+        // timer stops at the retry point, so that a long wait with auto
+        // retrain off does not count the same failure again.
         S_FAILED: begin
           capture_reset <= 1'b1;
           buffer_reset  <= 1'b1;
-          if (timer == 24'(STEP_CLOCKS)) begin
+          if (timer == TIMER_BITS'(256 * STEP_CLOCKS)) timer <= timer;
+          if (timer == TIMER_BITS'(STEP_CLOCKS)) begin
             if (failures != '1) failures <= failures + 1'b1;
           end
-          if (host_train || (auto_retrain && timer == 24'(256 * STEP_CLOCKS)))
+          if (host_train || (auto_retrain && timer == TIMER_BITS'(256 * STEP_CLOCKS)))
             state <= S_RESET;
         end
 
@@ -492,14 +487,68 @@ module capture_ctrl
     end
   end
 
+  // Training results. The lane records are copied one per clock after the
+  // lane done toggle and the SYNC results in the two clocks after the align
+  // done toggle, while the other side holds them still.
+  logic [31:0] results [16];
+  logic [3:0]  copy_entry;
+  logic [3:0]  copy_last;
+  logic        copying;
+  logic        lanes_valid;
+  logic        align_valid;
+  logic [31:0] copy_word;
+
+  assign lane_select = copy_entry[2:0];
+
+  always_comb begin
+    if (!copy_entry[3])     copy_word = lane_result_cdc;
+    else if (copy_entry[0]) copy_word = sync_result_cdc;
+    else                    copy_word = latency_result_cdc;
+  end
+
+  always_ff @(posedge clk)
+    if (copying) results[copy_entry] <= copy_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_entry  <= '0;
+      copy_last   <= '0;
+      copying     <= 1'b0;
+      lanes_valid <= 1'b0;
+      align_valid <= 1'b0;
+    end else if (copying) begin
+      copy_entry <= copy_entry + 1'b1;
+      if (copy_entry == copy_last) begin
+        copying <= 1'b0;
+        if (copy_entry[3]) align_valid <= 1'b1;
+        else               lanes_valid <= 1'b1;
+      end
+    end else if (state == S_LANE_TRAIN && lane_done_sync != lane_done_seen) begin
+      copy_entry <= 4'd0;
+      copy_last  <= 4'd7;
+      copying    <= 1'b1;
+    end else if (state == S_SYNC_TRAIN && align_done_sync != align_done_seen) begin
+      copy_entry <= 4'd8;
+      copy_last  <= 4'd9;
+      copying    <= 1'b1;
+    end
+  end
+
   // Register slave. A transfer is answered in the clock after en is seen,
   // and en is ignored in the answer clock.
   logic [7:0] offset;
   logic       hit;
 
+  logic [3:0] result_entry;
+  logic [31:0] result_word;
+
   assign offset    = bus_req.addr[7:0];
   assign hit       = bus_req.en && bus_req.addr[15:8] == BASE_ADDRESS[15:8];
   assign bus_ready = !rst;
+
+  // Lanes at entries 0 to 7, latency result at 8, SYNC result at 9
+  assign result_entry = offset[4] ? {1'b0, offset[2:0]} : {3'b100, offset[0]};
+  assign result_word  = (result_entry[3] ? align_valid : lanes_valid) ? results[result_entry] : '0;
 
   always_comb begin
     host_spi_start = 1'b0;
@@ -538,13 +587,12 @@ module capture_ctrl
           8'h04: bus_rsp.rdata <= {8'd0, steady_time};
           8'h05: bus_rsp.rdata <= {8'd0, lock_hold};
           8'h06: bus_rsp.rdata <= {25'd0, nominal_tap};
-          8'h07: bus_rsp.rdata <= sync_result;
-          8'h08: bus_rsp.rdata <= latency_result;
+          8'h07, 8'h08: bus_rsp.rdata <= result_word;
           8'h09: bus_rsp.rdata <= {14'd0, band_margin, 8'd0, target_latency};
           8'h0A: bus_rsp.rdata <= {25'd0, half_bit_taps};
           8'h0B: bus_rsp.rdata <= {23'd0, spi_busy, spi_read_data};
           8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
-                 bus_rsp.rdata <= lane_result[offset[2:0]];
+                 bus_rsp.rdata <= result_word;
           default: bus_rsp.err <= 1'b1;
         endcase
       end else begin

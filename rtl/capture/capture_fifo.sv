@@ -139,9 +139,12 @@ module capture_fifo
   // Output window, delayed by the sub-word part of the read offset
   always_ff @(posedge read_clk) begin
     logic [15:0][7:0] joined;
+    logic [8:0][7:0]  coarse;
     joined = {pair_now, pair_last};
+    for (int j = 0; j < 9; j++)
+      coarse[j] = window[1] ? joined[5 + j] : joined[7 + j];
     for (int j = 0; j < 8; j++)
-      read_block[j] <= joined[8 + j - int'(window)];
+      read_block[j] <= window[0] ? coarse[j] : coarse[j + 1];
   end
 
   always_ff @(posedge read_clk) begin

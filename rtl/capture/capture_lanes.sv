@@ -4,6 +4,9 @@
 // steps every DELAYF through its 128 taps with the alternating pattern, finds
 // the eye edges, sets each lane half a bit from an edge on a side it has seen
 // stable, and derives the bit slips that put every lane on the same sample.
+// Only the stability test runs on all lanes at once. The edge bookkeeping and
+// the slip arithmetic work on one lane at a time, with the lane records kept
+// in a small LUT memory that the control domain also reads.
 module capture_lanes
   import dso_pkg::*;
 (
@@ -25,7 +28,8 @@ module capture_lanes
   input  logic            train_toggle,
   input  logic [6:0]      half_bit_taps,
   output logic            done_toggle,
-  output logic [7:0][31:0] lane_result_cdc,
+  input  logic [2:0]      result_lane,
+  output logic [31:0]     lane_result_cdc,
   output logic [1:0]      train_error_cdc
 );
 
@@ -37,7 +41,7 @@ module capture_lanes
   typedef enum logic [3:0] {
     T_IDLE, T_LOAD, T_SETTLE, T_MEASURE, T_UPDATE, T_MOVE_HIGH, T_MOVE_LOW,
     T_COMPUTE, T_SLIP, T_SET_LOAD, T_SET_MOVE_HIGH, T_SET_MOVE_LOW, T_SET_SETTLE,
-    T_CHECK, T_DONE
+    T_CHECK, T_DONE, T_DRAIN
   } train_state_e;
 
   train_state_e state;
@@ -56,9 +60,12 @@ module capture_lanes
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [7:0] stream;
+      logic [5:1] coarse;
       stream = {word_now[lane], word_last[lane]};
+      for (int m = 1; m < 6; m++)
+        coarse[m] = slip[lane][1] ? stream[m] : stream[m + 2];
       for (int k = 0; k < 4; k++)
-        aligned[lane][k] = stream[4 + k - int'(slip[lane])];
+        aligned[lane][k] = slip[lane][0] ? coarse[k + 1] : coarse[k + 2];
     end
   end
 
@@ -82,36 +89,99 @@ module capture_lanes
   logic [4:0]  count;
   logic [7:0]  move_count;
   logic [7:0]  word_equal;
-  logic [7:0]  word_pattern;
-  logic [7:0][3:0] word_first;
   logic        check_ok;
 
+  // Lane records
   typedef struct packed {
     logic [1:0] phase;        // 0 none, 1 first stable run, 2 second run, 3 both edges
     logic       level;        // Q0 of the current stable run
     logic [6:0] last_stable;
     logic [6:0] flip_first;
     logic [6:0] flip_second;
-  } scan_t;
+    logic [6:0] setting;
+    logic       centred;      // setting is after the first edge
+    logic       lane_ok;
+    logic [2:0] captured;     // bit captured, relative to lane 0
+    logic [1:0] slip;
+  } lane_record_t;
 
-  scan_t [7:0] scan;
+  lane_record_t records [8];
+  lane_record_t record_read;
+  lane_record_t record;
+  lane_record_t write_data;
+  logic         write_enable;
+  logic [2:0]   write_lane;
+  logic [2:0]   lane_index;
+
+  // The control domain reads the records after the done toggle. This side
+  // then sits in T_IDLE and writes nothing, so the read is quasi-static.
+  assign record_read = records[(state == T_IDLE) ? result_lane : lane_index];
+
+  always_ff @(posedge clk) begin
+    if (write_enable) records[write_lane] <= write_data;
+    record <= record_read;
+  end
+
+  assign lane_result_cdc = {record_read.phase == 2'd3, record_read.flip_second,
+                            1'b0, record_read.flip_first,
+                            4'(0), record_read.lane_ok, record_read.centred, record_read.slip,
+                            1'b0, record_read.setting};
+
+  // Training state
   logic  [7:0][6:0] setting;
-  logic  [7:0]      centred;  // setting is after the first edge
-  logic  [7:0]      lane_ok;
-  logic  [7:0][2:0] capture_bit;
+  logic  [7:0]      stable_lanes;
+  logic  [7:0]      level_lanes;
+  logic  [6:0]      update_tap;
+  logic             clearing;
+  logic             updating;
+  logic             update_write;
+  logic  [2:0]      update_lane;
+  logic             update_stable;
+  logic             update_level;
+  logic             lanes_ok;
   logic             slip_error;
-  logic [2:0]       lane_index;
   logic signed [2:0] lowest;
-  logic [1:0]       compute_step;
-  logic [1:0]       selected_phase;
-  logic [6:0]       selected_first;
-  logic [6:0]       selected_second;
+  logic [2:0]       compute_step;
+  logic [6:0]       pick_tap;
+  logic             pick_centred;
+  logic [6:0]       first_edge_zero;
   logic signed [8:0] edge_distance;
+  logic [7:0]       distance_size;
+  logic             distance_negative;
   logic [2:0]       rounded;
   logic [8:0]       half_triple;
 
   function automatic logic word_is_pattern(logic [3:0] w);
     return w == 4'b0101 || w == 4'b1010;
+  endfunction
+
+  // Edge bookkeeping of one lane after one tap
+  function automatic lane_record_t scan_update(lane_record_t r, logic stable, logic level,
+                                               logic [6:0] at_tap);
+    lane_record_t next;
+    logic [6:0]   flip;
+    next = r;
+    flip = 7'((8'(r.last_stable) + 8'(at_tap)) >> 1);
+    if (stable) begin
+      case (r.phase)
+        2'd0: begin
+          next.phase       = 2'd1;
+          next.level       = level;
+          next.last_stable = at_tap;
+        end
+        2'd1, 2'd2: begin
+          next.last_stable = at_tap;
+          if (level != r.level) begin
+            next.level = level;
+            next.phase = r.phase + 2'd1;
+            if (r.phase == 2'd1) next.flip_first  = flip;
+            else                 next.flip_second = flip;
+          end
+        end
+        default: ;
+      endcase
+    end
+    return next;
   endfunction
 
   // Setting from the edges of one lane
@@ -133,22 +203,6 @@ module capture_lanes
     return {after_edge, value[6:0]};
   endfunction
 
-  // Distance between the first edges of lane 0 and a lane, rounded to whole bits
-  function automatic logic [2:0] whole_bits(logic signed [8:0] distance,
-                                            logic [6:0] half, logic [8:0] triple);
-    logic signed [8:0] h;
-    logic signed [8:0] h3;
-    logic signed [2:0] bits;
-    h  = $signed({2'b00, half});
-    h3 = $signed(triple);
-    if (distance >= h3)          bits = 3'sd2;
-    else if (distance >= h)      bits = 3'sd1;
-    else if (distance > -h)      bits = 3'sd0;
-    else if (distance > -h3)     bits = -3'sd1;
-    else                         bits = -3'sd2;
-    return bits;
-  endfunction
-
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= T_IDLE;
@@ -161,26 +215,61 @@ module capture_lanes
       count           <= '0;
       move_count      <= '0;
       slip            <= '0;
-      scan            <= '0;
       setting         <= '0;
-      centred         <= '0;
-      lane_ok         <= '0;
-      capture_bit     <= '0;
+      write_enable    <= 1'b0;
+      write_lane      <= '0;
+      write_data      <= '0;
+      stable_lanes    <= '0;
+      level_lanes     <= '0;
+      update_tap      <= '0;
+      clearing        <= 1'b0;
+      updating        <= 1'b0;
+      update_write    <= 1'b0;
+      update_lane     <= '0;
+      update_stable   <= 1'b0;
+      update_level    <= 1'b0;
+      lanes_ok        <= 1'b0;
       slip_error      <= 1'b0;
       lane_index      <= '0;
       lowest          <= '0;
       compute_step    <= '0;
-      selected_phase  <= '0;
-      selected_first  <= '0;
-      selected_second <= '0;
+      pick_tap        <= '0;
+      pick_centred    <= 1'b0;
+      first_edge_zero <= '0;
       edge_distance   <= '0;
+      distance_size   <= '0;
+      distance_negative <= 1'b0;
       rounded         <= '0;
       half_triple     <= '0;
       word_equal      <= '0;
-      word_pattern    <= '0;
-      word_first      <= '0;
       check_ok        <= 1'b0;
     end else begin
+      write_enable <= 1'b0;
+
+      // Record clear and per-tap update, beside the scan. The update reads
+      // one lane per clock and writes it back two clocks later.
+      if (clearing) begin
+        write_enable <= 1'b1;
+        write_lane   <= lane_index;
+        write_data   <= '0;
+        lane_index   <= lane_index + 1'b1;
+        if (lane_index == 3'd7) clearing <= 1'b0;
+      end
+
+      if (updating) begin
+        lane_index <= lane_index + 1'b1;
+        if (lane_index == 3'd7) updating <= 1'b0;
+      end
+      update_write  <= updating;
+      update_lane   <= lane_index;
+      update_stable <= stable_lanes[lane_index];
+      update_level  <= level_lanes[lane_index];
+      if (update_write) begin
+        write_enable <= 1'b1;
+        write_lane   <= update_lane;
+        write_data   <= scan_update(record, update_stable, update_level, update_tap);
+      end
+
       case (state)
         T_IDLE: begin
           delay_loadn <= 1'b1;
@@ -189,8 +278,9 @@ module capture_lanes
             delay_loadn <= 1'b0;
             count       <= '0;
             tap         <= '0;
-            scan        <= '0;
             slip        <= '0;
+            lane_index  <= '0;
+            clearing    <= 1'b1;
           end
         end
 
@@ -207,20 +297,18 @@ module capture_lanes
         T_SETTLE: begin
           count <= count + 1'b1;
           if (count == SETTLE_CLOCKS - 5'd1) begin
-            count        <= '0;
-            word_equal   <= '1;
-            word_pattern <= '1;
-            word_first   <= word_now;
-            state        <= T_MEASURE;
+            count      <= '0;
+            word_equal <= '1;
+            state      <= T_MEASURE;
           end
         end
 
+        // Sixteen words equal to the one before. The pattern test then needs
+        // only the last of them.
         T_MEASURE: begin
           count <= count + 1'b1;
-          for (int lane = 0; lane < 8; lane++) begin
-            if (word_now[lane] != word_first[lane]) word_equal[lane] <= 1'b0;
-            if (!word_is_pattern(word_now[lane]))   word_pattern[lane] <= 1'b0;
-          end
+          for (int lane = 0; lane < 8; lane++)
+            if (word_now[lane] != word_last[lane]) word_equal[lane] <= 1'b0;
           if (count == SCAN_WORDS - 5'd1) begin
             count <= '0;
             state <= T_UPDATE;
@@ -229,37 +317,15 @@ module capture_lanes
 
         T_UPDATE: begin
           for (int lane = 0; lane < 8; lane++) begin
-            logic stable;
-            logic level;
-            stable = word_equal[lane] && word_pattern[lane];
-            level  = word_first[lane][0];
-            if (stable) begin
-              case (scan[lane].phase)
-                2'd0: begin
-                  scan[lane].phase       <= 2'd1;
-                  scan[lane].level       <= level;
-                  scan[lane].last_stable <= tap;
-                end
-                2'd1, 2'd2: begin
-                  scan[lane].last_stable <= tap;
-                  if (level != scan[lane].level) begin
-                    scan[lane].level <= level;
-                    scan[lane].phase <= scan[lane].phase + 2'd1;
-                    if (scan[lane].phase == 2'd1)
-                      scan[lane].flip_first <= 7'((8'(scan[lane].last_stable) + 8'(tap)) >> 1);
-                    else
-                      scan[lane].flip_second <= 7'((8'(scan[lane].last_stable) + 8'(tap)) >> 1);
-                  end
-                end
-                default: ;
-              endcase
-            end
+            stable_lanes[lane] <= word_equal[lane] && word_is_pattern(word_last[lane]);
+            level_lanes[lane]  <= word_last[lane][0];
           end
+          update_tap <= tap;
+          lane_index <= '0;
+          updating   <= 1'b1;
           if (tap == MAX_TAP) begin
-            lane_index     <= '0;
-            compute_step   <= '0;
-            half_triple    <= {2'b00, half_bit_taps} + {1'b0, half_bit_taps, 1'b0};
-            state          <= T_COMPUTE;
+            count <= '0;
+            state <= T_DRAIN;
           end else begin
             delay_move <= '1;
             state      <= T_MOVE_HIGH;
@@ -284,35 +350,69 @@ module capture_lanes
           end
         end
 
-        // Settings and slips, one lane every four clocks. The bit a lane
+        // Last record update
+        T_DRAIN: begin
+          count <= count + 1'b1;
+          if (count == 5'd11) begin
+            count        <= '0;
+            lane_index   <= '0;
+            compute_step <= '0;
+            half_triple  <= {2'b00, half_bit_taps} + {1'b0, half_bit_taps, 1'b0};
+            state        <= T_COMPUTE;
+          end
+        end
+
+        // Settings and slips, one lane every five clocks. The bit a lane
         // captured is its edge distance in whole bits, less one when it was
         // set after its edge.
         T_COMPUTE: begin
-          compute_step <= compute_step + 2'd1;
+          compute_step <= compute_step + 3'd1;
           case (compute_step)
-            2'd0: begin
-              selected_phase  <= scan[lane_index].phase;
-              selected_first  <= scan[lane_index].flip_first;
-              selected_second <= scan[lane_index].flip_second;
-              edge_distance <= $signed({2'b00, scan[0].flip_first})
-                               - $signed({2'b00, scan[lane_index].flip_first});
-            end
-            2'd1: begin
+            3'd0: ;
+            3'd1: begin
               logic [7:0] pick;
-              pick = pick_setting(selected_phase, selected_first, selected_second, half_bit_taps);
-              setting[lane_index] <= pick[6:0];
-              centred[lane_index] <= pick[7];
-              lane_ok[lane_index] <= selected_phase >= 2'd2;
+              pick = pick_setting(record.phase, record.flip_first, record.flip_second,
+                                  half_bit_taps);
+              pick_tap     <= pick[6:0];
+              pick_centred <= pick[7];
+              if (lane_index == 3'd0) begin
+                first_edge_zero <= record.flip_first;
+                edge_distance   <= '0;
+              end else begin
+                edge_distance <= $signed({2'b00, first_edge_zero})
+                                 - $signed({2'b00, record.flip_first});
+              end
             end
-            2'd2: begin
-              rounded <= whole_bits(edge_distance, half_bit_taps, half_triple);
+            3'd2: begin
+              distance_negative <= edge_distance < 0;
+              distance_size     <= 8'(edge_distance < 0 ? -edge_distance : edge_distance);
+            end
+            3'd3: begin
+              logic [2:0] bits;
+              bits = 3'({1'b0, distance_size} >= half_triple) + 3'(distance_size >= {1'b0, half_bit_taps});
+              rounded <= distance_negative ? -bits : bits;
             end
             default: begin
               logic signed [2:0] captured;
-              captured = $signed(rounded - {2'b00, centred[lane_index]});
-              capture_bit[lane_index] <= captured;
+              logic              ok;
+              lane_record_t      next;
+              captured = $signed(rounded - {2'b00, pick_centred});
+              ok       = record.phase >= 2'd2;
+
+              next          = record;
+              next.setting  = pick_tap;
+              next.centred  = pick_centred;
+              next.lane_ok  = ok;
+              next.captured = captured;
+              write_enable        <= 1'b1;
+              write_lane          <= lane_index;
+              write_data          <= next;
+              setting[lane_index] <= pick_tap;
+
+              lanes_ok <= (lane_index == 3'd0) ? ok : lanes_ok && ok;
               if (lane_index == 3'd0 || captured < lowest) lowest <= captured;
-              lane_index <= lane_index + 1'b1;
+              compute_step <= '0;
+              lane_index   <= lane_index + 1'b1;
               if (lane_index == 3'd7) begin
                 slip_error <= 1'b0;
                 state      <= T_SLIP;
@@ -321,16 +421,29 @@ module capture_lanes
           endcase
         end
 
+        // Two clocks per lane, the record arrives in the first
         T_SLIP: begin
-          logic signed [3:0] offset;
-          offset = 4'($signed(capture_bit[lane_index])) - 4'(lowest);
-          slip[lane_index] <= offset[1:0];
-          if (offset > 4'sd3) slip_error <= 1'b1;
-          lane_index <= lane_index + 1'b1;
-          if (lane_index == 3'd7) begin
-            delay_loadn <= 1'b0;
-            count       <= '0;
-            state       <= T_SET_LOAD;
+          compute_step <= compute_step + 3'd1;
+          if (compute_step[0]) begin
+            logic signed [3:0] offset;
+            lane_record_t      next;
+            offset = 4'($signed(record.captured)) - 4'(lowest);
+            slip[lane_index] <= offset[1:0];
+            if (offset > 4'sd3) slip_error <= 1'b1;
+
+            next         = record;
+            next.slip    = offset[1:0];
+            write_enable <= 1'b1;
+            write_lane   <= lane_index;
+            write_data   <= next;
+
+            compute_step <= '0;
+            lane_index   <= lane_index + 1'b1;
+            if (lane_index == 3'd7) begin
+              delay_loadn <= 1'b0;
+              count       <= '0;
+              state       <= T_SET_LOAD;
+            end
           end
         end
 
@@ -392,7 +505,7 @@ module capture_lanes
         end
 
         T_DONE: begin
-          train_error_cdc[0] <= !(&lane_ok) || slip_error;
+          train_error_cdc[0] <= !lanes_ok || slip_error;
           train_error_cdc[1] <= !check_ok;
           done_toggle        <= ~done_toggle;
           state              <= T_IDLE;
@@ -401,15 +514,6 @@ module capture_lanes
         default: state <= T_IDLE;
       endcase
     end
-  end
-
-  // Results per lane
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++)
-      lane_result_cdc[lane] = {scan[lane].phase == 2'd3, scan[lane].flip_second,
-                               1'b0, scan[lane].flip_first,
-                               4'(0), lane_ok[lane], centred[lane], slip[lane],
-                               1'b0, setting[lane]};
   end
 
 endmodule

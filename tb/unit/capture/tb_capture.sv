@@ -198,6 +198,12 @@ module tb_capture;
   int latency_raw_min = 1000;
   int latency_raw_max = 0;
 
+  // Lane delays and slips in use, to check the LANE registers against
+  int lane_tap [8];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_tap
+    assign lane_tap[lane] = dut.u_io.g_lane[lane].u_delay.tap;
+  end
+
   // Distance in ps from a SYNC launch at this tap to the nearest sample edge
   function automatic int edge_distance_ps(int launch_tap);
     int arrival;
@@ -217,6 +223,10 @@ module tb_capture;
       read_register(8'h10 + 8'(lane), lane_result);
       line = {line, $sformatf(" %0d/%0d/%0d%s", lane_result[22:16], lane_result[6:0],
                               lane_result[9:8], lane_result[10] ? "c" : "l")};
+      if (lane_result[6:0] != 7'(lane_tap[lane]) || lane_result[9:8] != dut.u_lanes.slip[lane])
+        fail($sformatf("run %0d lane %0d: LANE reads tap %0d slip %0d, in use tap %0d slip %0d",
+                       run, lane, lane_result[6:0], lane_result[9:8], lane_tap[lane],
+                       dut.u_lanes.slip[lane]));
       if (lane_result[22:16] > 7'd48) first_flip_beyond++;
       if (lane_result[9:8] != 2'd0) slipped_lanes++;
       if (lane_result[10]) centred_lanes++; else lower_side_lanes++;
@@ -319,7 +329,8 @@ module tb_capture;
   always @(dut.u_lanes.state)
     if (trace && dut.u_lanes.state == 4'd14)
       for (int lane = 0; lane < 8; lane++)
-        $display("lane %0d result %08x", lane, dut.u_lanes.lane_result_cdc[lane]);
+        $display("lane %0d setting %0d slip %0d", lane, dut.u_lanes.setting[lane],
+                 dut.u_lanes.slip[lane]);
   always @(dut.u_align.state)
     if (trace) $display("%0t ps: align state %0d", $time, dut.u_align.state);
 

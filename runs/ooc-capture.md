@@ -21,50 +21,54 @@ Post-route Fmax, seeds 1 and 2.
 
 | Unit | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|---|
-| `capture_lanes` | capture | 165 MHz | 171.5 MHz | 173.3 MHz |
-| `capture_fifo` | write (capture) | 165 MHz | 368.7 MHz | 379.8 MHz |
-| `capture_fifo` | read (trigger) | 83 MHz | 203.3 MHz | 208.9 MHz |
-| `capture_align` | trigger | 83 MHz | 150.9 MHz | 158.7 MHz |
-| `capture_ctrl` | control | 66 MHz | 176.1 MHz | 182.9 MHz |
-| `adc_capture` in context | capture | 165 MHz | 166.7 MHz | 171.5 MHz |
-| `adc_capture` in context | trigger | 83 MHz | 150.2 MHz | 145.7 MHz |
-| `adc_capture` in context | control | 66 MHz | 156.5 MHz | 160.3 MHz |
+| `capture_lanes` | capture | 165 MHz | 211.3 MHz | 204.9 MHz |
+| `capture_fifo` | write (capture) | 165 MHz | 338.2 MHz | 358.3 MHz |
+| `capture_fifo` | read (trigger) | 83 MHz | 209.3 MHz | 203.0 MHz |
+| `capture_align` | trigger | 83 MHz | 104.6 MHz | 111.5 MHz |
+| `capture_ctrl` | control | 66 MHz | 188.3 MHz | 186.7 MHz |
+| `adc_capture` in context | capture | 165 MHz | 202.3 MHz | 194.3 MHz |
+| `adc_capture` in context | trigger | 83 MHz | 106.3 MHz | 114.9 MHz |
+| `adc_capture` in context | control | 66 MHz | 142.7 MHz | 141.7 MHz |
 
-In context the capture clock passes with little margin on seed 1 (166.7 MHz
-against 165 MHz). All other ports of the unit were placed by nextpnr on free
-pins (`--lpf-allow-unconstrained`), which stretches some paths to the ports,
-so these figures are only a first look. The packer accepted every primitive:
+These figures are for the tree after the lane training was reworked to handle
+one lane at a time, and after the SYNC step search below tap 0 was added to
+`capture_align`, which lowered that unit from 150.9 MHz to 104.6 MHz. The
+same search had pulled the capture clock in context down to 149.8 and
+129.1 MHz before the rework. All other ports of the unit were placed by
+nextpnr on free pins (`--lpf-allow-unconstrained`), which stretches some paths
+to the ports, so these figures are only a first look. The packer accepted
+every primitive:
 
     Info: IOLOGIC component u_io.u_sync_delay connected to PIO Bel X0/Y20/PIOA
     Info: IOLOGIC component u_io.g_lane[0].u_delay connected to PIO Bel X0/Y26/PIOA
 
 Worst paths, seed 1:
 
-* `capture_lanes`: `centred` to the enable of `lowest`, 5.83 ns, in the
-  per-lane slip computation.
-* `capture_align`: `tap` through the step comparison to the enable of
-  `transition`, 6.63 ns.
-* `capture_ctrl`: `timer` to the enable of `state`, 5.68 ns.
-* `capture_fifo`: synchronized write pointer through the distance and band
-  compare to `pair_ok`, 4.92 ns.
+* `capture_lanes`: the registered lane record through the setting adders to
+  `pick_tap`, 4.73 ns.
+* `capture_align`: `transition` through the launch tap and the margin
+  compares to `margin`, 9.56 ns.
+* `capture_ctrl`: `state` to `timer`, 5.31 ns.
+* `capture_fifo`: `sub_word` through the offset sum to `read_pointer`,
+  4.78 ns.
 
 ## Resources
 
 | Unit | LUT4 and carry (COMB) | FF | LUT RAM (RAMW) | EBR | Multipliers |
 |---|---|---|---|---|---|
-| `capture_lanes` | 997 | 534 | 0 | 0 | 0 |
-| `capture_fifo` | 431 | 189 | 16 | 0 | 0 |
-| `capture_align` | 522 | 202 | 0 | 0 | 0 |
-| `capture_ctrl` | 960 | 649 | 0 | 0 | 0 |
-| total per ADC | 2,910 | 1,574 | 16 | 0 | 0 |
+| `capture_lanes` | 807 | 392 | 10 | 0 | 0 |
+| `capture_fifo` | 400 | 189 | 16 | 0 | 0 |
+| `capture_align` | 685 | 219 | 0 | 0 | 0 |
+| `capture_ctrl` | 832 | 334 | 8 | 0 | 0 |
+| `adc_capture` in context | 2,658 | 1,155 | 34 | 0 | 0 |
 
-Synthesis of the whole unit reports 1,810 LUT4, 318 CCU2C, 16 TRELLIS_DPR16X4
-and 1,537 flip-flops. The requirements estimate 900 LUTs per ADC with no RAM
-and no multipliers, so we are at about three times the estimate. The largest
-parts are the per-lane scan state and edge arithmetic of the lane training,
-and in the control domain the 24-bit timers with their compares, the register
-read multiplexer and the copy of the lane results. Nothing was cut to reach the
-estimate.
+Synthesis of the whole unit reports 1,536 LUT4, 314 CCU2C, 34 TRELLIS_DPR16X4
+and 1,155 flip-flops, 2,368 LUT4 in all when every CCU2C counts as two and
+every RAM as six. The requirements estimate 900 LUTs per ADC with no RAM and
+no multipliers, so we are at about 2.6 times the estimate. The lane records
+and the register copies of the results sit in LUT RAM. The largest parts left
+are the SYNC sweep arithmetic, the buffer read window and the lane logic that
+runs in every capture clock. Nothing was cut to reach the estimate.
 
 ## Closure of `capture_lanes`
 
@@ -82,7 +86,8 @@ the rounded edge distance.
 | four clocks per lane, rounding registered | 171.5 MHz | 173.3 MHz |
 
 The training takes 32 more capture clocks, which is nothing next to the tap
-scan. A run between the second and third rows was made while a second copy of
+scan. Since then the lane arithmetic works on one registered lane record at a
+time, and the unit reaches 205 to 211 MHz. A run between the second and third rows was made while a second copy of
 the script wrote to the same directory, and its figures were dropped.
 
 ## Not checked
