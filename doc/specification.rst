@@ -47,3 +47,11 @@ a setting land in a clock that varies from run to run.
 .. include:: spec/segments.rst
 
 .. include:: spec/jtag_debug.rst
+
+.. include:: spec/sdram.rst
+
+.. include:: spec/ethernet.rst
+
+.. include:: spec/flash.rst
+
+.. include:: spec/mdio.rst

@@ -131,8 +131,10 @@ What a reset of one domain alone does to the others:
        refuse writes until both sides are out of reset. The trigger core
        answers ``err`` until the release.
    * - Ethernet
-     - The MAC and the register bridge are reset, so a command in flight is
-       lost and the host repeats it with the same sequence number. Nothing
+     - The MAC and its receive FIFO are reset, so a datagram in flight is
+       lost and the host repeats it with the same sequence number. The
+       bridge's session and stored replies are in the system domain and
+       survive, so the repeat is answered and never executed twice. Nothing
        else is affected.
    * - capture of ADC N
      - Only channel N. The trigger domain marks it invalid from the buffer,

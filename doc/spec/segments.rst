@@ -21,7 +21,9 @@ slots in use to 2, which the testbench uses to make slots collide quickly.
 
 A segment is named by its slot and a 32-bit generation. The generation of a
 slot grows by one each time the drain starts writing that slot, so a name
-stays unique until the same slot has been written 2^32 times. A slot is in
+stays unique until the same slot has been written 2^32 times. Generations
+restart at zero after a reset of the system domain, so names from before the
+reset are meaningless, and the session epoch tells the host so. A slot is in
 exactly one of four states.
 
 .. list-table::
