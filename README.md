@@ -63,56 +63,79 @@ installs `rumur` and `docutils` where they are missing.
 
 ## Status
 
-Figures below name the record in `runs/` that they come from, at the commit
-that this README was last updated with.
+Figures below name the record in `runs/` that they come from. They were
+taken on the tree of the commit that last changed this README.
 
 Met:
 
-- The model, the generator and their unit tests; every model record matches
-  the RTL in 23 of 24 top-level cases (`runs/tb-cases.md`).
+- The bit-exact model, the link generator and their unit tests pass, and all
+  25 top-level testbench cases match the model on every record, with every
+  accepted record read back sample by sample (`runs/tb-cases.md`). A model
+  with one rounding changed fails the comparison (`check-tb-bad`).
 - Trigger time error on clean 125 Mb/s edges: 0.0024 sample RMS with the
-  code-density correction table loaded, against the 1/16-sample target
+  code-density correction table, against the 1/16-sample target
   (`runs/stats-timing.md`).
 - Every trigger-domain unit meets about 83 MHz out of context, and the capture
   logic about 165 MHz (`runs/ooc-*.md`).
-- The Murphi models finish with every property checked (`doc/spec/segments.rst`).
-- The whole design synthesizes and packs for the device with the frozen pins.
+- SYNC training gives one latency on every channel over 31 random power-ups in
+  the capture testbench and three in the top-level case (`runs/capture-sync-fix.md`).
+- The Murphi models finish with every property checked, and five planted
+  protocol faults are caught (`doc/spec/segments.rst`).
+- The whole design synthesizes and packs for the device with the frozen pins;
+  every port has its pin and I/O standard (`check-pins`); six planted faults,
+  one in the constraints, are caught (`check-mutants`).
+- CI (`.ci/run` on a fresh clone, `make test`) passed 65 checks in 10 min
+  26 s on this machine (15 cores).
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The SDRAM controller and segment manager are not built; a placeholder holds
-   the SDRAM pins idle behind their I/O registers. Segments, the drain and
-   readout exist only as the specification and the Murphi models.
-2. The Ethernet MAC with IPv4, ARP and UDP and the register bridge are not
-   built; a placeholder holds the RGMII pins idle behind their I/O cells.
+1. The SDRAM controller, segment manager and drain are not built; a
+   placeholder holds the SDRAM pins idle behind their I/O registers.
+   Segments and readout exist as the specification and the Murphi models.
+   The drain also needs from the trigger core an event copy, the trigger
+   record held while frozen and an arm gated by the drain (see the SDRAM
+   specification), which the core does not have yet.
+2. The Ethernet MAC with IPv4, ARP, ICMP and UDP and the register bridge are
+   not built; a placeholder holds the RGMII pins idle behind their I/O cells.
+   In the host protocol, a repeat that arrives queued behind a new command
+   while a long command runs is answered twice.
 3. The flash writer with the golden-region guard and the golden image flow
    (`ecpmulti`) are not built; the flash pins sit behind `USRMCLK` and a
    placeholder. The MDIO master is a placeholder.
-4. `tb-sync_powerup` fails: an ADC whose SYNC latch skew is 1.65 ns trains one
-   sample off the other channels (listed in `tests/known_misses.txt`).
-5. With the identity correction table the trigger time error is 0.0829 sample
+4. With the identity correction table the trigger time error is 0.0829 sample
    RMS, which misses the 1/16-sample target; the target is met only with a
-   table built from a code-density histogram. The histogram is taken by the
-   model; the image has no histogram counter of its own, so a table for a
-   board must come from outside the image.
-6. LUT counts exceed the requirements' estimates: recovery loop about 4,900
-   against 2,200, edge detector about 3,400 against 2,000, LVDS capture about
-   2,900 against 900 per ADC (`runs/ooc-*.md`). Nothing was cut to match.
-7. RAM use exceeds the estimate by seven EBRs per channel at most: the
+   table built from a code-density histogram. The image has no histogram
+   counter of its own, so the table for a board must come from outside it.
+5. The design takes 71,400 of 83,640 LUT4 (85 %) before the SDRAM controller
+   and Ethernet exist, against the requirements' estimate of 51,800 (62 %).
+   Recovery loop about 4,900 LUTs against 2,200, edge detector about 3,400
+   against 2,000, LVDS capture about 2,400 against 900 per ADC
+   (`runs/ooc-*.md`, `runs/capture-area.md`). Nothing was cut to match.
+6. RAM use exceeds the estimate by up to seven EBRs per channel: the
    correction table takes three EBRs (one per lookup slot) and the ring two
-   more for the valid state of each word.
-8. Hold time was not analysed; the nextpnr runs report setup.
+   more for the valid state of each word (153 of 208 in all).
+7. The channel regions of the floorplan could not be legalized at this
+   utilization: the static placer did not finish legalizing in 30 minutes on
+   two seeds and HeAP found no legal site for a carry chain. The full place
+   and route was therefore run without regions (see the place-and-route
+   record).
+8. Hold time was analysed only where nextpnr reports it; the JTAG debug
+   master misses hold on two of five out-of-context seeds (`runs/ooc-jtag_bus_master.md`).
 9. The SYNC launch flop sits in the fabric, not in an I/O register, so its
-   delay to the pad is part of the calibrated nominal phase and can change
-   from build to build.
-10. The DELAYF simulation model takes the MOVE edge and the DIRECTION polarity
-    from the technical note as recalled, not as read; they were not checked
-    against the document.
-11. After a reset of the trigger domain alone the chains return to their reset
-    settings while the control-domain register file keeps the host's values,
-    so the host must apply the settings again.
-12. Not run yet: the full-length rate runs, line coverage, the smoke test on
+   delay to the pad is part of the calibrated nominal phase, which a real
+   board must calibrate for itself (the reset value of 16 taps holds for the
+   testbench board).
+10. The DELAYF and JTAGG simulation models take some port behaviour (the
+    MOVE edge and DIRECTION polarity of DELAYF, the JTAGG decode edge) from
+    the technical notes as recalled, not as read.
+11. After a reset of the trigger domain alone the chains return to their
+    reset settings while the control-domain register file keeps the host's
+    values, so the host must apply the settings again.
+12. The routed delay of the capture units' gray pointer buses is checked only
+    by the crossing report of the full place and route, not by a CI check.
+13. Not run yet: the full-length rate runs, line coverage, the smoke test on
     the synthesized netlist, and the four-state Icarus run of the whole top
-    (four-state runs exist for units only).
+    (four-state runs exist for units only). The reserve for the sequence
+    trigger option (a tenth more compare and qualifier logic) was not tried.
