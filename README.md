@@ -81,7 +81,8 @@ Met:
   the capture testbench and three in the top-level case (`runs/capture-sync-fix.md`).
 - The Murphi models finish with every property checked, and five planted
   protocol faults are caught (`doc/spec/segments.rst`).
-- The whole design synthesizes and packs for the device with the frozen pins;
+- The whole design synthesizes, packs and places on the device with the
+  frozen pins (timing not met, see the known issues);
   every port has its pin and I/O standard (`check-pins`); six planted faults,
   one in the constraints, are caught (`check-mutants`).
 - CI (`.ci/run` on a fresh clone, `make test`) passed 65 checks in 10 min
@@ -116,11 +117,14 @@ Every missed target, failing test and unbuilt part, with its reason.
 6. RAM use exceeds the estimate by up to seven EBRs per channel: the
    correction table takes three EBRs (one per lookup slot) and the ring two
    more for the valid state of each word (153 of 208 in all).
-7. The channel regions of the floorplan could not be legalized at this
-   utilization: the static placer did not finish legalizing in 30 minutes on
-   two seeds and HeAP found no legal site for a carry chain. The full place
-   and route was therefore run without regions (see the place-and-route
-   record).
+7. Timing is not met on the whole device (`runs/pnr-full.md`). The channel
+   regions could not be legalized at 92 % of the logic cells in use (the
+   static placer stalled, HeAP found no legal site for a carry chain).
+   Without regions the four channels interleave, and after placement the
+   trigger clock reaches about 38 MHz against 62.5 and the system clock
+   about 67 against 125; several crossings exceed their 7 ns bound. Routing
+   had not finished after 75 minutes. The full-device seeds of a release run
+   are therefore not available.
 8. Hold time was analysed only where nextpnr reports it; the JTAG debug
    master misses hold on two of five out-of-context seeds (`runs/ooc-jtag_bus_master.md`).
 9. The SYNC launch flop sits in the fabric, not in an I/O register, so its
