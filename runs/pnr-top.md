@@ -149,3 +149,10 @@ blue, channel 3 violet, SDRAM green, Ethernet magenta, the rest grey.
   (`TOP_UNITS=real`), which fails to elaborate while those units are being
   written.
 * No bitstream was loaded on a board.
+
+## Follow-up
+
+The bank plan was then changed so that both ADCs of a side share the side's
+64-pin bank (6 and 3) on its two PCLK pairs, and the real capture units pack
+with edge clocks 0 and 1 of each bank. The whole-device run with the real
+units is recorded in `pnr-full.md`.
