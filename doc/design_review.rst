@@ -169,7 +169,9 @@ Second review of the plan
      - medium
      - A gray-coded or handshake bus must be routed within the shorter of
        the two periods less setup and clock uncertainty (7 ns here).
-     - crossing check of the full place and route (see the clock plan)
+     - crossing table of the full place and route (see the clock plan); the
+       first full run misses it, with control-to-system paths of 13 ns after
+       placement
    * - B4
      - An error trigger on a symbol with no edge in its last five bits (a
        link stuck high) has no defined time, and a three-bit count of
