@@ -136,9 +136,9 @@ removes them. The same will happen to every register-controlled part of the
 trigger core until the Ethernet bridge exists.
 
 Run time was 30 to 36 s per finished seed and 375 MB of memory. The
-bitstreams packed with `ecppack` (296 KB). `pnr-top-placement.png` shows
-seed 1, one colour per region: channel 0 red, channel 1 orange, channel 2
-blue, channel 3 violet, SDRAM green, Ethernet magenta, the rest grey.
+bitstreams packed with `ecppack` (296 KB). The placement picture of this
+run is not kept; the one of the whole device with the real units is in
+`pnr-full.md`.
 
 ## Not checked
 
