@@ -1,8 +1,10 @@
 // Trigger chain of one channel, from the raw block to the qualifier decision.
 // Every block is decided exactly DECISION_LATENCY clocks after it enters,
-// whatever the mode. The edges are delayed to meet the symbols of the same
-// block, and both are padded before the qualifier, where the records are
-// narrower than the four event slots after it.
+// whatever the mode. All inputs are registered once inside the chain, so the
+// routes from the trigger core end in a register next to the channel's logic.
+// The edges are delayed to meet the symbols of the same block, and both are
+// padded before the qualifier, where the records are narrower than the four
+// event slots after it.
 module trig_chain
   import dso_pkg::*;
 (
@@ -57,6 +59,9 @@ module trig_chain
   localparam int LAT_DECODE = 3;
   localparam int EDGE_DELAY = LAT_LOOP + LAT_SYMBOL + LAT_CHAIN_PAD;
 
+  if (LAT_CHAIN_INPUT != 1) begin : g_input_latency
+    $error("trig_chain registers its inputs once");
+  end
   if (LAT_ALIGN + LAT_DECODE != LAT_SYMBOL) begin : g_symbol_latency
     $error("comma_align and decoder_8b10b do not add up to LAT_SYMBOL");
   end
@@ -64,20 +69,50 @@ module trig_chain
     $error("the chain units exceed DECISION_LATENCY");
   end
 
+  // Input stage
+  // Every input moves by the same clock, so the chain behaves exactly as
+  // without the stage, one clock later. The pad below gives the clock back.
+  logic [60:0]     index_q;
+  blk_tag_t        tag_q;
+  logic [7:0][7:0] x_q;
+  chan_settings_t  settings_q;
+  logic            tbl_we_q;
+  logic [9:0]      tbl_addr_q;
+  logic [7:0]      tbl_wdata_q;
+  logic            freeze_q, unfreeze_q;
+
+  always_ff @(posedge clk) begin
+    index_q     <= block_index;
+    tag_q       <= in_tag;
+    x_q         <= in_x;
+    settings_q  <= settings;
+    tbl_we_q    <= tbl_we;
+    tbl_addr_q  <= tbl_addr;
+    tbl_wdata_q <= tbl_wdata;
+    freeze_q    <= sym_freeze;
+    unfreeze_q  <= sym_unfreeze;
+    if (rst) begin
+      tag_q      <= '0;
+      tbl_we_q   <= 1'b0;
+      freeze_q   <= 1'b0;
+      unfreeze_q <= 1'b0;
+    end
+  end
+
   // Filter, edges, bits
   corr_filter u_filter (
-    .clk, .rst, .in_tag, .in_x, .settings,
+    .clk, .rst, .in_tag(tag_q), .in_x(x_q), .settings(settings_q),
     .out_tag(tap_filter_tag), .out_f(tap_filter)
   );
 
   edge_detect u_edges (
-    .clk, .rst, .in_tag(tap_filter_tag), .in_f(tap_filter), .settings,
-    .tbl_we, .tbl_addr, .tbl_wdata,
+    .clk, .rst, .in_tag(tap_filter_tag), .in_f(tap_filter), .settings(settings_q),
+    .tbl_we(tbl_we_q), .tbl_addr(tbl_addr_q), .tbl_wdata(tbl_wdata_q),
     .out_tag(tap_edge_tag), .out_edges(tap_edges), .out_overflow(inc_overflow)
   );
 
   recovery_loop u_loop (
-    .clk, .rst, .in_tag(tap_edge_tag), .in_edges(tap_edges), .settings,
+    .clk, .rst, .in_tag(tap_edge_tag), .in_edges(tap_edges), .settings(settings_q),
     .out_tag(tap_bit_tag), .out_bits(tap_bits), .status_acq, .status_period
   );
 
@@ -89,7 +124,7 @@ module trig_chain
   logic        symbol_lock, symbol_lock_late;
 
   comma_align u_align (
-    .clk, .rst, .in_tag(tap_bit_tag), .in_bits(tap_bits), .settings,
+    .clk, .rst, .in_tag(tap_bit_tag), .in_bits(tap_bits), .settings(settings_q),
     .out_tag(align_tag), .out_valid(align_valid), .out_code(align_code),
     .out_start(align_start), .out_stop(align_stop), .out_lock(align_lock),
     .out_lock_late(align_lock_late), .out_locked(status_locked)
@@ -148,9 +183,9 @@ module trig_chain
 
   // Qualifier
   pattern_qualifier #(
-    .ENTRY_LAG(DECISION_LATENCY - LAT_QUALIFIER)
+    .ENTRY_LAG(DECISION_LATENCY - LAT_QUALIFIER - LAT_CHAIN_INPUT)
   ) u_qualifier (
-    .clk, .rst, .block_index, .settings_load(in_tag.apply), .settings,
+    .clk, .rst, .block_index(index_q), .settings_load(tag_q.apply), .settings(settings_q),
     .in_tag(pad_tag[LAT_CHAIN_PAD]), .in_symbol(pad_symbol[LAT_CHAIN_PAD]),
     .in_lock(pad_lock[LAT_CHAIN_PAD]), .in_lock_late(pad_lock_late[LAT_CHAIN_PAD]),
     .in_edges(delayed_edges),
@@ -167,7 +202,7 @@ module trig_chain
   end
 
   symbol_record u_record (
-    .clk, .rst, .in_symbol(recorded), .freeze(sym_freeze), .unfreeze(sym_unfreeze),
+    .clk, .rst, .in_symbol(recorded), .freeze(freeze_q), .unfreeze(unfreeze_q),
     .frozen(sym_frozen), .next_addr(sym_next_addr), .wrapped(sym_wrapped),
     .sys_clk, .sys_rst, .rd_en(sym_rd_en), .rd_addr(sym_rd_addr), .rd_data(sym_rd_data)
   );

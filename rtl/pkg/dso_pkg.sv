@@ -22,7 +22,8 @@ package dso_pkg;
   localparam int LAT_LOOP        = 5;
   localparam int LAT_SYMBOL      = 5;
   localparam int LAT_QUALIFIER   = 4;
-  localparam int LAT_CHAIN_PAD   = DECISION_LATENCY - LAT_CORR_FILTER - LAT_EDGE
+  localparam int LAT_CHAIN_INPUT = 1;
+  localparam int LAT_CHAIN_PAD   = DECISION_LATENCY - LAT_CHAIN_INPUT - LAT_CORR_FILTER - LAT_EDGE
                                    - LAT_LOOP - LAT_SYMBOL - LAT_QUALIFIER;
 
   // Ring
