@@ -36,9 +36,14 @@ module sdram_placeholder
   // Clock enable low and deselect on the command pins, data bus released.
   // Address, bank and mask carry a fold of the ring and symbol read data, which
   // the SDRAM ignores while it is deselected. Without that load, synthesis would
-  // remove the rings and every chain in front of them.
-  logic [12:0] read_addr;
-  logic [18:0] fold;
+  // remove the rings and every chain in front of them. The fold is pipelined
+  // and each ring gets its own address register, so that the placeholder does
+  // not add paths across the die that the real drain will not have.
+  logic [12:0]        read_addr;
+  logic [3:0][12:0]   ring_addr;
+  logic [3:0][135:0]  read_data;
+  logic [3:0][8:0]    ring_fold;
+  logic [18:0]        fold;
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -46,7 +51,12 @@ module sdram_placeholder
       fold      <= '0;
     end else begin
       read_addr <= read_addr + 1'b1;
-      fold      <= {fold[17:0], ^{ring_frozen, ring_rd_data, sym_rd_data}};
+      fold      <= {fold[17:0], ^{ring_frozen, ring_fold}};
+    end
+    for (int c = 0; c < 4; c++) begin
+      ring_addr[c] <= read_addr;
+      read_data[c] <= {sym_rd_data[c], ring_rd_data[c]};
+      for (int g = 0; g < 9; g++) ring_fold[c][g] <= ^read_data[c][16*g +: 16];
     end
   end
 
@@ -61,9 +71,11 @@ module sdram_placeholder
   assign dq_out       = '0;
   assign dq_oe        = '0;
   assign ring_rd_en   = '1;
-  assign ring_rd_addr = {4{read_addr}};
+  assign ring_rd_addr = ring_addr;
   assign sym_rd_en    = '1;
-  assign sym_rd_addr  = {4{read_addr[8:0]}};
+  for (genvar c = 0; c < 4; c++) begin : g_sym_addr
+    assign sym_rd_addr[c] = ring_addr[c][8:0];
+  end
 
   assign bus_ready = !rst_ctrl && !sys_in_reset;
 
