@@ -295,7 +295,10 @@ module trig_apply
   logic [SOURCES-1:0]  raise;
   event_rec_t          raised [SOURCES];
   logic                grant_any;
-  logic [3:0]          grant_index;
+  logic [SOURCES-1:0]  grant;
+  event_rec_t          granted;
+  logic [SOURCES-1:0]  overrun;
+  logic [3:0]          lost_count;
 
   assign cmd_slot_busy = pending_valid[SOURCE_COMMAND];
   assign replay_free = !(|pending_valid) && !event_full && !cmd_event_valid;
@@ -317,16 +320,16 @@ module trig_apply
     raise[SOURCE_COMMAND] = cmd_event_valid && !replaying_event;
     raised[SOURCE_COMMAND] = cmd_event;
 
-    grant_any = 1'b0;
-    grant_index = '0;
-    if (!event_full) begin
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (pending_valid[s]) begin
-          grant_any = 1'b1;
-          grant_index = 4'(s);
-        end
-      end
-    end
+    // Lowest pending source first
+    grant = event_full ? '0 : pending_valid & (~pending_valid + 1'b1);
+    grant_any = |grant;
+    granted = '0;
+    for (int s = 0; s < SOURCES; s++) if (grant[s]) granted = granted | pending[s];
+
+    // A source that raises while its entry waits, and is not granted now, loses the event
+    overrun = raise & pending_valid & ~grant;
+    lost_count = 4'(cmd_event_valid && replaying_event && event_full);
+    for (int s = 0; s < SOURCES; s++) lost_count = lost_count + 4'(overrun[s]);
   end
 
   always_ff @(posedge clk) begin
@@ -335,33 +338,28 @@ module trig_apply
       pending_valid <= '0;
       lost <= '0;
     end else begin
-      logic [15:0] lost_next;
-      lost_next = lost;
-
       if (cmd_event_valid && replaying_event) begin
-        if (event_full) lost_next = lost_next + 1'b1;
-        else begin
+        if (!event_full) begin
           event_valid <= 1'b1;
           event_rec <= cmd_event;
         end
       end else if (grant_any) begin
         event_valid <= 1'b1;
-        event_rec <= pending[grant_index];
-        pending_valid[grant_index] <= 1'b0;
-        if (grant_index == 4'd9) lost_next = lost_next - pending[9].value[15:0];
+        event_rec <= granted;
       end
 
       for (int s = 0; s < SOURCES; s++) begin
-        if (raise[s]) begin
-          if (pending_valid[s] && !(grant_any && grant_index == 4'(s))) lost_next = lost_next + 1'b1;
-          else begin
-            pending_valid[s] <= 1'b1;
-            pending[s] <= raised[s];
-          end
+        if (grant[s] && !(cmd_event_valid && replaying_event)) pending_valid[s] <= 1'b0;
+        if (raise[s] && !overrun[s]) begin
+          pending_valid[s] <= 1'b1;
+          pending[s] <= raised[s];
         end
       end
 
-      lost <= lost_next;
+      if (grant[9] && !(cmd_event_valid && replaying_event))
+        lost <= lost + 16'(lost_count) - pending[9].value[15:0];
+      else
+        lost <= lost + 16'(lost_count);
     end
   end
 
