@@ -1,9 +1,9 @@
 // Interpolated edge detector of one channel. Every sample is compared with the
 // threshold and the two hysteresis levels, the arming flags are walked through the
 // block, and the first three edges are picked. Each picked edge gets its fraction
-// from a restoring divider, two quotient bits per clock, and then its correction
-// from its own copy of the table in an EBR, so that the three lookups and a host
-// write can all be served in every clock.
+// from a restoring divider on the signed differences, two quotient bits per clock,
+// and then its correction from its own copy of the table in an EBR, so that the
+// three lookups and a host write can all be served in every clock.
 module edge_detect
   import dso_pkg::*;
 (
@@ -29,10 +29,8 @@ module edge_detect
   typedef logic signed [17:0] level_t;
 
   typedef struct packed {
-    logic        rising;
     logic [2:0]  pos;
-    logic        full;
-    logic [15:0] remainder;
+    logic [16:0] remainder;
     logic [15:0] divisor;
     logic [7:0]  quotient;
   } division_t;
@@ -74,28 +72,32 @@ module edge_detect
   filt_t previous_last;
   logic  previous_valid;
 
-  difference_t [N-1:0] over_now;
-  difference_t [N-1:0] step_now;
+  // Every compare is the sign of a difference, because a relational operator maps to
+  // a carry chain and a LUT per bit
+  difference_t [N:0]   over_now;
+  level_t      [N-1:0] low_margin;
+  level_t      [N-1:0] high_margin;
 
+  // Entry 0 of over_now belongs to the sample before the block
   always_comb begin
+    over_now[0] = difference_t'(previous_last) - difference_t'(threshold_now);
     for (int n = 0; n < N; n++) begin
-      filt_t prior;
-      prior       = (n == 0) ? previous_last : in_f[n - 1];
-      over_now[n] = difference_t'(in_f[n]) - difference_t'(threshold_now);
-      step_now[n] = difference_t'(in_f[n]) - difference_t'(prior);
+      over_now[n + 1] = difference_t'(in_f[n]) - difference_t'(threshold_now);
+      low_margin[n]   = level_low - level_t'(in_f[n]);
+      high_margin[n]  = level_t'(in_f[n]) - level_high;
     end
   end
 
   blk_tag_t             tag_compare;
   logic                 bank_compare;
   logic                 start_compare;
+  filt_t                threshold_compare;
+  filt_t                prior_compare;
+  filt_t [N-1:0]        sample_compare;
+  logic                 prior_above;
   logic [N-1:0]         above;
-  logic [N-1:0]         prior_above;
-  logic [N-1:0]         prior_equal;
   logic [N-1:0]         below_low;
   logic [N-1:0]         above_high;
-  difference_t [N-1:0]  over;
-  difference_t [N-1:0]  step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,28 +108,24 @@ module edge_detect
       previous_valid <= in_tag.valid;
     end
 
-    start_compare <= in_tag.valid && (in_tag.first || !previous_valid);
-    bank_compare  <= bank_now;
-    previous_last <= in_f[N - 1];
+    start_compare     <= in_tag.valid && (in_tag.first || !previous_valid);
+    bank_compare      <= bank_now;
+    threshold_compare <= threshold_now;
+    previous_last     <= in_f[N - 1];
+    prior_compare     <= previous_last;
+    sample_compare    <= in_f;
 
     // The sample before the block is compared with the threshold of this block
-    prior_above[0] <= previous_last >= threshold_now;
-    prior_equal[0] <= previous_last == threshold_now;
+    prior_above <= over_now[0] >= 0;
 
     for (int n = 0; n < N; n++) begin
-      over[n]       <= over_now[n];
-      step[n]       <= step_now[n];
-      above[n]      <= over_now[n] >= 0;
-      below_low[n]  <= level_t'(in_f[n]) <= level_low;
-      above_high[n] <= level_t'(in_f[n]) >= level_high;
-      if (n > 0) begin
-        prior_above[n] <= over_now[n - 1] >= 0;
-        prior_equal[n] <= over_now[n - 1] == 0;
-      end
+      above[n]      <= over_now[n + 1] >= 0;
+      below_low[n]  <= low_margin[n] >= 0;
+      above_high[n] <= high_margin[n] >= 0;
     end
   end
 
-  // Stage 2: arming flags and edge masks
+  // Stage 2: arming flags and slot choice
 
   logic armed_rise;
   logic armed_fall;
@@ -136,43 +134,66 @@ module edge_detect
   logic [N-1:0] fall;
   logic         armed_rise_next;
   logic         armed_fall_next;
+  logic [N-1:0] select [SLOTS];
+  logic [2:0]   dropped;
 
   always_comb begin
     logic ar, af;
     ar = armed_rise && !start_compare;
     af = armed_fall && !start_compare;
     for (int n = 0; n < N; n++) begin
-      logic up, down;
-      up      = above[n] && !prior_above[n] && !(n == 0 && start_compare);
-      down    = !above[n] && prior_above[n] && !(n == 0 && start_compare);
-      rise[n] = ar && up;
-      fall[n] = af && down;
-      ar      = below_low[n] || (ar && !up);
-      af      = above_high[n] || (af && !down);
+      logic up, down, was_above;
+      was_above = (n == 0) ? prior_above : above[n - 1];
+      up        = above[n] && !was_above && !(n == 0 && start_compare);
+      down      = !above[n] && was_above && !(n == 0 && start_compare);
+      rise[n]   = ar && up;
+      fall[n]   = af && down;
+      ar        = below_low[n] || (ar && !up);
+      af        = above_high[n] || (af && !down);
     end
     armed_rise_next = ar;
     armed_fall_next = af;
   end
 
-  blk_tag_t            tag_arm;
-  logic                bank_arm;
-  logic [N-1:0]        rise_arm;
-  logic [N-1:0]        fall_arm;
-  logic [N-1:0]        full_arm;
-  logic [N-1:0][15:0]  numerator;
-  logic [N-1:0][15:0]  denominator;
+  // The slots are chosen here, so that the next stage only selects and adds
+  always_comb begin
+    logic [1:0] found;
+    logic [3:0] total;
+    found = '0;
+    total = '0;
+    for (int k = 0; k < SLOTS; k++) select[k] = '0;
+    for (int n = 0; n < N; n++) begin
+      if (rise[n] || fall[n]) begin
+        for (int k = 0; k < SLOTS; k++)
+          if (found == 2'(k)) select[k][n] = 1'b1;
+        if (found != 2'd3)
+          found = found + 2'd1;
+        total = total + 4'd1;
+      end
+    end
+    dropped = (total > 4'd3) ? 3'(total - 4'd3) : 3'd0;
+  end
+
+  blk_tag_t               tag_arm;
+  logic                   bank_arm;
+  logic [N-1:0]           select_arm [SLOTS];
+  logic [2:0]             dropped_arm;
+  logic [N-1:0]           above_arm;
+  filt_t                  threshold_arm;
+  filt_t                  prior_arm;
+  filt_t [N-1:0]          sample_arm;
 
   always_ff @(posedge clk) begin
     if (rst || !tag_compare.valid) begin
-      armed_rise <= 1'b0;
-      armed_fall <= 1'b0;
-      rise_arm   <= '0;
-      fall_arm   <= '0;
+      armed_rise  <= 1'b0;
+      armed_fall  <= 1'b0;
+      dropped_arm <= '0;
+      for (int k = 0; k < SLOTS; k++) select_arm[k] <= '0;
     end else begin
-      armed_rise <= armed_rise_next;
-      armed_fall <= armed_fall_next;
-      rise_arm   <= rise;
-      fall_arm   <= fall;
+      armed_rise  <= armed_rise_next;
+      armed_fall  <= armed_fall_next;
+      dropped_arm <= dropped;
+      for (int k = 0; k < SLOTS; k++) select_arm[k] <= select[k];
     end
 
     if (rst)
@@ -180,52 +201,48 @@ module edge_detect
     else
       tag_arm <= tag_compare;
 
-    bank_arm <= bank_compare;
-
-    full_arm <= prior_equal;
-
-    // A rising edge has over >= 0 and step > 0, a falling one the opposite signs
-    for (int n = 0; n < N; n++) begin
-      numerator[n]   <= 16'((over[n] < 0) ? -over[n] : over[n]);
-      denominator[n] <= 16'((step[n] < 0) ? -step[n] : step[n]);
-    end
+    bank_arm      <= bank_compare;
+    above_arm     <= above;
+    threshold_arm <= threshold_compare;
+    prior_arm     <= prior_compare;
+    sample_arm    <= sample_compare;
   end
 
   // Stage 3: first three edges
 
-  logic [SLOTS-1:0] picked_valid;
-  division_t        picked [SLOTS];
-  logic [2:0]       dropped;
+  logic [SLOTS-1:0]        picked_valid;
+  division_t               picked [SLOTS];
+  level_t                  numerator [SLOTS];
 
   always_comb begin
-    logic [1:0] found;
-    logic [3:0] total;
-    division_t  slot;
-    slot         = '0;
-    found        = '0;
-    total        = '0;
-    picked_valid = '0;
-    for (int k = 0; k < SLOTS; k++) picked[k] = '0;
-    for (int n = 0; n < N; n++) begin
-      if (rise_arm[n] || fall_arm[n]) begin
-        for (int k = 0; k < SLOTS; k++) begin
-          if (found == 2'(k)) begin
-            slot.rising     = rise_arm[n];
-            slot.pos        = 3'(n);
-            slot.full       = full_arm[n];
-            slot.remainder  = numerator[n];
-            slot.divisor    = denominator[n];
-            slot.quotient   = 8'h00;
-            picked_valid[k] = 1'b1;
-            picked[k]       = slot;
-          end
+    // A rising edge has 0 <= f[n] - th < f[n] - f[n-1] and divides these two. A
+    // falling edge has both differences negative and keeps f[n] - th - 1, the form
+    // the divider expects, so the sign of the remainder is the polarity from here
+    // on. The sign of the step equals it, so only its low 16 bits are kept. The
+    // extra bit below the operands subtracts the 1 in the same carry chain, because
+    // an inverted threshold would cost a LUT per bit and a decrement another chain.
+    for (int k = 0; k < SLOTS; k++) begin
+      division_t   slot;
+      filt_t       now, prior;
+      logic        rising;
+      slot   = '0;
+      now    = '0;
+      prior  = '0;
+      rising = 1'b0;
+      for (int n = 0; n < N; n++) begin
+        if (select_arm[k][n]) begin
+          now      = now | sample_arm[n];
+          prior    = prior | ((n == 0) ? prior_arm : sample_arm[n - 1]);
+          rising   = rising | above_arm[n];
+          slot.pos = slot.pos | 3'(n);
         end
-        if (found != 2'd3)
-          found = found + 2'd1;
-        total = total + 4'd1;
       end
+      numerator[k]    = {difference_t'(now), 1'b0} - {difference_t'(threshold_arm), !rising};
+      slot.remainder  = numerator[k][17:1];
+      slot.divisor    = now - prior;
+      picked[k]       = slot;
+      picked_valid[k] = |select_arm[k];
     end
-    dropped = (total > 4'd3) ? 3'(total - 4'd3) : 3'd0;
   end
 
   blk_tag_t              tag_pick;
@@ -243,21 +260,32 @@ module edge_detect
       valid_pick <= picked_valid;
     end
     bank_pick     <= bank_arm;
-    dropped_pick  <= dropped;
+    dropped_pick  <= dropped_arm;
     for (int k = 0; k < SLOTS; k++) division_pick[k] <= picked[k];
   end
 
   // Stages 4 to 7: restoring division, 256 * num / den
 
-  // The remainder stays below the divisor, so 2R - D lies in (-D, D) and fits in 17 bits
+  // A rising edge divides R by D with 0 <= R < D. A falling edge divides -R by -D
+  // with D <= R <= 0, and we carry P = R - 1 instead of R, so that its trial
+  // 2P + 1 - D < 0 means 2R - D <= 0 and the new P is either the trial or 2P + 1.
+  // Both remainders and both trials stay within 17 bits, and the sign never changes.
+  // The mirrored steps give the same quotient bits as the division of magnitudes,
+  // also 255 for num = den.
   function automatic division_t divide_steps(input division_t value);
     division_t result;
     result = value;
     for (int i = 0; i < DIV_STEPS; i++) begin
+      logic        falling;
+      logic [16:0] shifted;
       logic [16:0] trial;
-      trial = {result.remainder, 1'b0} - {1'b0, result.divisor};
-      result.quotient  = {result.quotient[6:0], !trial[16]};
-      result.remainder = trial[16] ? {result.remainder[14:0], 1'b0} : trial[15:0];
+      logic        taken;
+      falling = result.remainder[16];
+      shifted = {result.remainder[15:0], falling};
+      trial   = shifted - {falling, result.divisor};
+      taken   = trial[16] == falling;
+      result.quotient  = {result.quotient[6:0], taken};
+      result.remainder = {falling, taken ? trial[15:0] : shifted[15:0]};
     end
     return result;
   endfunction
@@ -297,10 +325,10 @@ module edge_detect
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     division_t last;
     assign last       = division[LAST][k];
-    assign rising[k]  = last.rising;
+    assign rising[k]  = !last.remainder[16];
     assign pos[k]     = last.pos;
-    assign raw[k]     = last.full ? 8'hFF : last.quotient;
-    assign address[k] = {bank_divide[LAST], last.rising, raw[k]};
+    assign raw[k]     = last.quotient;
+    assign address[k] = {bank_divide[LAST], rising[k], raw[k]};
   end
 
   // Every slot reads its own copy of the table, each in an EBR, and a write goes

@@ -83,3 +83,89 @@ The variant with three EBRs was placed on one seed only.
 The three-EBR variant is the one in the design. It saves about 1,300 LUTs per
 channel against the distributed copy, for one more EBR per channel, and LUTs are
 the scarcer resource on the device. Its second seed has not been run.
+
+## Area reduction
+
+At 3,400 TRELLIS_COMB in this run, the three-EBR design was 1,400 cells over
+its estimate. Most of the cells went into work done for all eight samples. Stage 2 formed sixteen magnitudes, each a negation and a
+16-bit multiplexer. The 25 compares of stage 1 were written as relational
+operators, which Yosys maps to a carry chain plus about one LUT4 per bit. The
+priority pick then moved 37-bit records through chains of multiplexers. The
+outputs are unchanged on every port and in every clock, and the latency is still
+9 clocks.
+
+We made five changes in four steps, each step tested and timed on its own (the
+rows of the table below, the first step holding the first two changes):
+
+* Every compare is now the sign bit of a difference, which costs only the chain.
+* The divider works on the signed differences, so the magnitudes are gone. A
+  falling edge keeps `P = R - 1` in place of its remainder `R <= 0`, so its trial
+  `2P + 1 - D < 0` means `2R - D <= 0`, and the sign of the remainder is the
+  polarity. The remainder stays within 17 bits and the divisor, whose sign is the
+  same, within 16. The flag for `f[n-1] = th` on a falling edge was dropped,
+  because `num = den` already gives 255 from the divider.
+* The pick selects `f[n]`, `f[n-1]` and the polarity, and only then forms the
+  numerator and the divisor, in six chains instead of sixteen.
+* The arming stage registers the one-hot slot selects and the dropped count, so
+  the pick stage only selects and adds. Yosys maps this about 100 LUT4 smaller,
+  and the pick path got shorter.
+* The `- 1` of a falling numerator is an extra operand bit below the subtraction
+  (`{f, 0} - {th, falling}`), instead of an inverted threshold register.
+
+Bit-exactness was checked in three ways. The unit checks (lint, unit
+testbench, mapping, four-state run) pass, and so do the top-level cases
+clean_125m, rate_1m, noise_jitter, ppm_plus300, ppm_minus300, code_errors,
+stuck_high, settings_change, trig_reset, stop_long and index_2p64, which compare
+the whole top level with the model. The new RTL was also run side by side with
+the previous one under random stimulus (resets, invalid and first blocks,
+applies, hysteresis up to 65,535, samples at and around the levels, table writes
+in every clock to the addresses being read). Three seeds of 2,000,000 clocks
+gave 9.8 million edges, 959,000 of them with raw 255, and no difference on any
+port. Finally, the division steps were checked exhaustively against
+`min(255, floor(256 num / den))` for every pair with `1 <= den <= 65535` and
+`0 <= num <= den`, 4,294,901,760 cases over both polarities. Neither of these
+two benches is in the repository.
+
+| Design | LUT4 | CCU2C | TRELLIS_COMB | FF | EBR | Fmax seed 1 / 2 |
+|---|---|---|---|---|---|---|
+| Three EBRs, before | 1,672 | 706 | 3,400 | 1,643 | 3 | 118.92 / 118.44 MHz |
+| Compares as signs, signed division | 1,142 | 643 | 2,710 | 1,596 | 3 | 131.56 / 131.04 MHz |
+| Operands formed after the pick | 1,185 | 558 | 2,543 | 1,372 | 3 | 128.72 / 121.76 MHz |
+| Slots chosen in the arming stage | 1,068 | 558 | 2,426 | 1,388 | 3 | 121.82 / 128.88 MHz |
+| Falling numerator in one chain, after | 1,049 | 558 | 2,407 | 1,388 | 3 | 132.40 / 126.92 MHz |
+| Requirements' estimate | | | 2,000 | | 1 | |
+
+LUT4 and CCU2C are the Yosys counts. TRELLIS_COMB also holds the two CCU2C
+that nextpnr adds at the ends of every carry chain, 240 cells for the 60 chains
+of the final design:
+
+```
+Info:     Total LUT4s:      2165/83640     2%
+Info:         logic LUTs:   1049/83640     1%
+Info:         carry LUTs:   1116/83640     1%
+Info: 	        TRELLIS_COMB:    2407/  83640     2%
+```
+
+Of the 2,407 cells, the divider takes about 890, the compares of stage 1 about
+650, the pick about 600 and the three stamps about 110. The worst path on both
+seeds is again the first divider stage, from `division_pick` to `division[0]`:
+
+```
+Info: 3.15 ns logic, 4.40 ns routing
+Info: Max frequency for clock 'clk': 132.40 MHz (PASS at 83.00 MHz)
+```
+
+After the third change the worst path was the pick stage, from `edge_arm`
+through the selection into the new carry chains (8.21 ns on seed 2, 5.95 ns of
+it routing), which is why the selects moved into the arming stage.
+
+Two further steps were tried and dropped. Independent compares that share one
+carry chain, with a guard bit between the fields, saved only 10 cells, because
+the chains were split again at the constant carry after each guard (nextpnr
+still added 240 end cells). One chain for the three slots of each divider step
+cost 33 cells more and lowered Fmax to 98.6 MHz on seed 1.
+
+The unit is still about 400 cells over its estimate. Closing that gap needs a
+different divider (for example a reciprocal table and one multiplier per slot),
+which was not tried. Hold time was not analysed, and the unit was not placed in
+the whole device after the change.
