@@ -1,7 +1,8 @@
 // Bit slicer of the recovery loop. The first stage finds each bit's own edge and
-// line state and extrapolates the end times that follow from an edge in the block.
-// The second stage closes the end-time recurrence for bits that take their end from
-// the previous bit, and converts the times to short time.
+// line state and works out the end that follows from an edge in the block, or the
+// end from the centre, as an offset from the bit's centre. The second stage closes
+// the end-time recurrence for bits that take their end from the previous bit, and
+// converts the times to short time.
 module loop_slicer
   import dso_pkg::*;
 #(
@@ -13,13 +14,12 @@ module loop_slicer
   input  logic                        acq_run,
   input  logic                        acq_start,
   input  logic [1:0]                  count,
-  input  logic  [3:0][W-1:0]          centres,
+  input  logic  [MAX_BITS-1:0][W-1:0] centres,
   input  logic signed [W-1:0]         centre_early,
-  input  logic signed [W-1:0]         period_x1,
-  input  logic signed [W-1:0]         period_x2,
-  input  logic signed [W-1:0]         period_x3,
+  input  logic [29:0]                 period,
   input  logic signed [W-1:0]         period_half,
-  input  logic  [MAX_EDGES-1:0][W-1:0] edge_time,
+  input  logic  [MAX_EDGES-1:0][11:0] edge_offset,
+  input  logic  [MAX_EDGES-1:0][29:0] edge_error,
   input  logic [MAX_EDGES-1:0]        edge_valid,
   input  logic [MAX_EDGES-1:0]        edge_rising,
   input  logic [MAX_EDGES-1:0][1:0]   edge_slot,
@@ -37,9 +37,20 @@ module loop_slicer
   // Stage 3: own edges, line state, edge-based ends
   // ---------------------------------------------------------------------------
 
-  logic  pending_valid;
-  fine_t pending_time;
-  logic  line;
+  // Every end lies in [C_j, C_j + T], and Tmax < 2^30 for nominal periods up to
+  // 512 samples, so an end is selected as a 30-bit offset from C_j and added to
+  // C_j once, in stage 4.
+  localparam int OW = 30;
+
+  typedef logic [OW-1:0] offset_t;
+
+  // Edge times are (256 * pos - corr) << 12, so only the 12-bit offset is carried.
+  // The pending edge keeps the fine time without its 12 zero bits.
+  localparam logic [23:0] BLOCK_HIGH = 24'(SAMPLES_PER_BLK) << (FINE_FRAC_BITS - 12);
+
+  logic        pending_valid;
+  logic [23:0] pending_high;
+  logic        line;
 
   // The anchor of a bit is the last edge before its centre. It is the own edge of
   // the latest bit that has one, or the pending edge when no edge of the block
@@ -48,78 +59,88 @@ module loop_slicer
   logic [MAX_EDGES-1:0] edge_early;
   logic                 pending_early;
 
+  // Early test t < C_0 - T of an edge in 13 bits: the edge offset lies in
+  // (-256, 1792], so a limit outside [-2048, 2048) decides alone, and the limit's
+  // low 12 bits round it up.
+  logic [11:0] early_high;
+  logic        early_round;
+  logic        early_inside;
+
+  assign early_high   = centre_early[23:12];
+  assign early_round  = centre_early[11:0] != '0;
+  assign early_inside = centre_early[W-1:23] == '0 || centre_early[W-1:23] == '1;
+
   always_comb begin
     for (int i = 0; i < MAX_EDGES; i++)
-      edge_early[i] = $signed(edge_time[i]) < centre_early;
+      edge_early[i] = early_inside ? $signed({edge_offset[i], 1'b0}) < $signed({early_high, early_round})
+                                   : !centre_early[W-1];
   end
 
-  assign pending_early = pending_time < centre_early;
+  // Pending edge against C_0 - T, and its end offset p - (C_0 - T)
+  logic signed [W:0] pending_gap;
 
-  logic  [MAX_BITS-1:0]      anchored;
-  logic  [MAX_BITS-1:0]      anchor_early;
-  logic  [MAX_BITS-1:0]      level;
-  logic  [MAX_BITS-1:0][1:0] anchor;
-  fine_t [MAX_BITS-1:0]      anchor_time;
+  assign pending_gap   = $signed({pending_high[23], pending_high, 12'h000})
+                         - $signed({centre_early[W-1], centre_early});
+  assign pending_early = pending_gap[W];
+
+  // End offsets. For an edge of slot k the end t + (j - k + 1) * T lies
+  // e + T - (T >> 1) after C_j, with e its phase error. That value is in [0, T)
+  // whenever the edge is an anchor and not early, so the low 30 bits of e are
+  // enough. An early anchor ends at C_j, and a bit without an anchor ends at
+  // C_j + (T >> 1).
+  offset_t [MAX_EDGES-1:0] edge_end;
+  offset_t                 pending_end;
+  offset_t                 half_end;
+
+  for (genvar i = 0; i < MAX_EDGES; i++) begin : g_edge_end
+    assign edge_end[i] = edge_early[i] ? '0
+                         : edge_error[i] + offset_t'(period_half) + offset_t'(period[0]);
+  end
+
+  assign half_end    = offset_t'(period_half);
+  assign pending_end = pending_early ? '0 : pending_gap[OW-1:0];
+
+  logic    [MAX_BITS-1:0]      anchored;
+  logic    [MAX_BITS-1:0]      level;
+  logic    [MAX_BITS-1:0][1:0] anchor;
+  offset_t [MAX_BITS-1:0]      end_offset;
 
   always_comb begin
     for (int j = 0; j < MAX_BITS; j++) begin
-      anchored[j]     = pending_valid;
-      anchor_early[j] = pending_early;
-      level[j]        = line;
-      anchor[j]       = 2'd0;
-      anchor_time[j]  = pending_time;
+      anchored[j]   = pending_valid;
+      level[j]      = line;
+      anchor[j]     = 2'd0;
+      end_offset[j] = pending_valid ? pending_end : half_end;
       for (int i = 0; i < MAX_EDGES; i++)
         if (edge_valid[i] && edge_slot[i] <= 2'(j)) begin
-          anchored[j]     = 1'b1;
-          anchor_early[j] = edge_early[i];
-          level[j]        = edge_rising[i];
-          anchor[j]       = edge_slot[i];
-          anchor_time[j]  = edge_time[i];
+          anchored[j]   = 1'b1;
+          level[j]      = edge_rising[i];
+          anchor[j]     = edge_slot[i];
+          end_offset[j] = edge_end[i];
         end
     end
   end
 
-  // End from the anchor: t + (j - f + 1) * T, or C_j for an early edge
-  fine_t [MAX_BITS-1:0] anchor_end;
-
-  always_comb begin
-    for (int j = 0; j < MAX_BITS; j++) begin
-      fine_t span;
-      case (2'(j) - anchor[j])
-        2'd0:    span = period_x1;
-        2'd1:    span = period_x2;
-        default: span = period_x3;
-      endcase
-      anchor_end[j] = anchor_early[j] ? centres[j] : anchor_time[j] + span;
-    end
-  end
-
-  fine_t [MAX_BITS-1:0] centre_end;
-  fine_t                first_start;
-
-  always_comb begin
-    for (int j = 0; j < MAX_BITS; j++)
-      centre_end[j] = centres[j] + period_half;
-  end
+  fine_t first_start;
 
   assign first_start = centres[0] - period_half;
 
   // Pending edge and line state for the next block
-  logic  last_valid;
-  logic  last_rising;
-  fine_t last_time;
-  logic  [1:0] last_slot;
+  logic        last_valid;
+  logic        last_rising;
+  logic [11:0] last_offset;
+  logic [1:0]  last_slot;
 
   always_comb begin
     last_valid  = 1'b0;
     last_rising = 1'b0;
-    last_time   = edge_time[0];
+    last_offset = edge_offset[0];
     last_slot   = edge_slot[0];
     for (int i = 0; i < MAX_EDGES; i++)
       if (edge_valid[i]) begin
         last_valid  = 1'b1;
         last_rising = edge_rising[i];
-        last_time   = edge_time[i];
+        last_offset = edge_offset[i];
         last_slot   = edge_slot[i];
       end
   end
@@ -127,18 +148,18 @@ module loop_slicer
   always_ff @(posedge clk) begin
     if (rst || !in_tag.valid) begin
       pending_valid <= 1'b0;
-      pending_time  <= '0;
+      pending_high  <= '0;
       line          <= 1'b0;
     end else if (acq_start) begin
       pending_valid <= 1'b1;
-      pending_time  <= last_time - BLOCK;
+      pending_high  <= 24'($signed(last_offset)) - BLOCK_HIGH;
       line          <= last_rising;
     end else if (acq_run) begin
       if (last_valid && last_slot == count) begin
         pending_valid <= 1'b1;
-        pending_time  <= last_time - BLOCK;
+        pending_high  <= 24'($signed(last_offset)) - BLOCK_HIGH;
       end else if (count == 2'd0) begin
-        pending_time  <= pending_time - BLOCK;
+        pending_high  <= pending_high - BLOCK_HIGH;
       end else begin
         pending_valid <= 1'b0;
       end
@@ -155,12 +176,11 @@ module loop_slicer
   logic [MAX_BITS-1:0]      value_4;
   logic [MAX_BITS-1:0]      anchored_4;
   logic [MAX_BITS-1:0][1:0] anchor_4;
-  fine_t [MAX_BITS-1:0]     anchor_end_4;
-  fine_t [MAX_BITS-1:0]     centre_end_4;
-  fine_t [3:0]              centres_4;
+  offset_t [MAX_BITS-1:0]   end_offset_4;
+  offset_t                  period_4;
+  fine_t [MAX_BITS-1:0]     centres_4;
   fine_t                    carry_floor_4;
   fine_t                    carry_ceiling_4;
-  fine_t [MAX_BITS-1:0]     carry_step_4;
   fine_t                    first_start_4;
   logic [20:0]              blk_prev_4;
 
@@ -178,14 +198,11 @@ module loop_slicer
     value_4         <= level ^ {MAX_BITS{invert}};
     anchored_4      <= anchored;
     anchor_4        <= anchor;
-    anchor_end_4    <= anchor_end;
-    centre_end_4    <= centre_end;
+    end_offset_4    <= end_offset;
+    period_4        <= period;
     centres_4       <= centres;
     carry_floor_4   <= centre_early + BLOCK;
     carry_ceiling_4 <= $signed(centres[0]) + BLOCK;
-    carry_step_4[0] <= period_x1 - BLOCK;
-    carry_step_4[1] <= period_x2 - BLOCK;
-    carry_step_4[2] <= period_x3 - BLOCK;
     first_start_4   <= first_start;
     blk_prev_4      <= in_tag.blk - 21'd1;
   end
@@ -195,25 +212,24 @@ module loop_slicer
   // ---------------------------------------------------------------------------
 
   // The end of the last bit is kept relative to the start of the block before,
-  // so that the recurrence needs no rebasing subtract. The limits and steps below
-  // carry the block length instead.
+  // so that the recurrence needs no rebasing subtract. The limits below carry the
+  // block length instead.
   fine_t      end_last;
   logic [2:0] run_prev;
   logic       first_bit;
 
-  // Ends carried from the previous bit: end_prev + (j+1)*T clamped to [C_j, C_j + T]
-  logic  carry_low, carry_high;
-  fine_t [MAX_BITS-1:0] carried;
+  // Ends carried from the previous bit: end_prev + (j+1)*T clamped to [C_j, C_j + T].
+  // The offset from C_j is the same for every bit.
+  logic    carry_low, carry_high;
+  offset_t carried;
 
   assign carry_low  = end_last < carry_floor_4;
   assign carry_high = end_last > carry_ceiling_4;
 
   always_comb begin
-    for (int j = 0; j < MAX_BITS; j++) begin
-      if (carry_low)       carried[j] = centres_4[j];
-      else if (carry_high) carried[j] = centres_4[j+1];
-      else                 carried[j] = end_last + carry_step_4[j];
-    end
+    if (carry_low)       carried = '0;
+    else if (carry_high) carried = period_4;
+    else                 carried = end_last[OW-1:0] - carry_floor_4[OW-1:0];
   end
 
   // Select each bit's end and run count
@@ -223,17 +239,18 @@ module loop_slicer
   always_comb begin
     for (int j = 0; j < MAX_BITS; j++) begin
       logic [3:0] extended;
+      offset_t    offset;
       extended = 4'(run_prev) + 4'(j + 1);
+      offset   = end_offset_4[j];
       if (anchored_4[j]) begin
-        bit_end[j] = anchor_end_4[j];
         bit_run[j] = 3'(2'(j) - anchor_4[j]) + 3'd1;
       end else if (extended <= 4'd5) begin
-        bit_end[j] = carried[j];
+        offset     = carried;
         bit_run[j] = extended[2:0];
       end else begin
-        bit_end[j] = centre_end_4[j];
         bit_run[j] = 3'd6;
       end
+      bit_end[j] = $signed(centres_4[j]) + fine_t'({1'b0, offset});
     end
   end
 

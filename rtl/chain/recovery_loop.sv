@@ -3,8 +3,8 @@
 // of each edge against them, and updates the next centre and the bit period from
 // the error sum of three blocks earlier. Everything that depends only on the period
 // and on that delayed sum is prepared one clock ahead, so that only the centre
-// recurrence (three compares, four adds, a select and a clamp) has to close in one
-// clock. The bit values and times are worked out by loop_slicer in the last two stages.
+// recurrence (three compares, a step select, one add and a clamp) has to close in
+// one clock. The bit values and times are worked out by loop_slicer in the last two stages.
 module recovery_loop
   import dso_pkg::*;
 (
@@ -106,22 +106,19 @@ module recovery_loop
       period_next = period_sum[PW-1:0];
   end
 
-  // Edge time (256 * pos - corr) << 12
-  fine_t [MAX_EDGES-1:0] edge_time_0;
+  // Edge time (256 * pos - corr) << 12, carried as the 12-bit offset
+  logic [MAX_EDGES-1:0][11:0] edge_offset_0;
 
   always_comb begin
-    for (int i = 0; i < MAX_EDGES; i++) begin
-      logic signed [11:0] offset;
-      offset = $signed({1'b0, in_edges[i].pos, 8'h00}) - $signed({4'h0, in_edges[i].corr});
-      edge_time_0[i] = fine_t'(offset) <<< FINE_SHIFT;
-    end
+    for (int i = 0; i < MAX_EDGES; i++)
+      edge_offset_0[i] = {1'b0, in_edges[i].pos, 8'h00} - {4'h0, in_edges[i].corr};
   end
 
-  blk_tag_t                tag_1;
-  logic                    invert_1;
-  fine_t [MAX_EDGES-1:0]   edge_time_1;
-  logic  [MAX_EDGES-1:0]   edge_valid_1;
-  logic  [MAX_EDGES-1:0]   edge_rising_1;
+  blk_tag_t                    tag_1;
+  logic                        invert_1;
+  logic  [MAX_EDGES-1:0][11:0] edge_offset_1;
+  logic  [MAX_EDGES-1:0]       edge_valid_1;
+  logic  [MAX_EDGES-1:0]       edge_rising_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,7 +127,7 @@ module recovery_loop
       invert_1      <= 1'b0;
       edge_valid_1  <= '0;
       edge_rising_1 <= '0;
-      edge_time_1   <= '0;
+      edge_offset_1 <= '0;
     end else begin
       tag_1    <= in_tag;
       period_1 <= period_next;
@@ -138,7 +135,7 @@ module recovery_loop
       for (int i = 0; i < MAX_EDGES; i++) begin
         edge_valid_1[i]  <= in_tag.valid && in_edges[i].valid;
         edge_rising_1[i] <= in_edges[i].rising;
-        edge_time_1[i]   <= edge_time_0[i];
+        edge_offset_1[i] <= edge_offset_0[i];
       end
     end
   end
@@ -147,6 +144,12 @@ module recovery_loop
   // Stage 1: precompute from the period and the delayed error
   // ---------------------------------------------------------------------------
 
+  fine_t [MAX_EDGES-1:0] edge_time_1;
+
+  for (genvar i = 0; i < MAX_EDGES; i++) begin : g_edge_time
+    assign edge_time_1[i] = fine_t'($signed(edge_offset_1[i])) <<< FINE_SHIFT;
+  end
+
   fine_t period_x1, period_x2, period_x3, period_half;
 
   assign period_x1   = widen(period_1);
@@ -154,19 +157,12 @@ module recovery_loop
   assign period_x3   = period_x1 + period_x2;
   assign period_half = widen(period_1 >> 1);
 
-  // Centre steps K_j = j*T - U + (E >>> kp) and compare limits U - j*T. A limit
-  // is below U, so like the edge compares it is kept as a flag and 23 bits.
-  fine_t       error_step;
-  fine_t [3:0] step_1;
+  // Compare limits U - j*T. A limit is below U, so like the edge compares it is
+  // kept as a flag and 23 bits.
   fine_t [2:1] limit_full;
   logic  [2:1] limit_ok_1;
   logic  [2:1][RW-1:0] limit_1;
 
-  assign error_step = error_kp - BLOCK;
-  assign step_1[0]  = error_step;
-  assign step_1[1]  = period_x1 + error_step;
-  assign step_1[2]  = period_x2 + error_step;
-  assign step_1[3]  = period_x3 + error_step;
   assign limit_full[1] = BLOCK - period_x1;
   assign limit_full[2] = BLOCK - period_x2;
   assign limit_ok_1    = {!limit_full[2][W-1], !limit_full[1][W-1]};
@@ -191,23 +187,24 @@ module recovery_loop
     end
   end
 
-  // Acquisition centre from the first edge, which is always in slot 0
-  logic          has_edge_1;
-  fine_t [3:0]   acquire_try;
-  logic [CW-1:0] acquire_centre;
+  // Centre steps K_j = j*T - U + (E >>> kp) for a block that runs at stage 2, and
+  // acquisition candidates t0 + T/2 - U + j*T from the first edge, which is always
+  // in slot 0, for any other block, so both share the adds. run_1 is the acq_run
+  // that stage 2 will find for this block, taken from acq_next of the block there
+  // now. Only a reset can make it wrong, and stage 2 then sees an invalid block.
+  logic        acq_next;
+  logic        run_1;
+  logic        has_edge_1;
+  fine_t       step_base;
+  fine_t [3:0] step_1;
 
-  assign has_edge_1     = edge_valid_1[0];
-  assign acquire_try[0] = error_base_1[0] - BLOCK;
-  assign acquire_try[1] = acquire_try[0] + period_x1;
-  assign acquire_try[2] = acquire_try[0] + period_x2;
-  assign acquire_try[3] = acquire_try[0] + period_x3;
-
-  always_comb begin
-    if (!acquire_try[0][W-1])      acquire_centre = acquire_try[0][CW-1:0];
-    else if (!acquire_try[1][W-1]) acquire_centre = acquire_try[1][CW-1:0];
-    else if (!acquire_try[2][W-1]) acquire_centre = acquire_try[2][CW-1:0];
-    else                           acquire_centre = acquire_try[3][CW-1:0];
-  end
+  assign run_1      = tag_1.valid && !tag_1.first && acq_next;
+  assign has_edge_1 = edge_valid_1[0];
+  assign step_base  = (run_1 ? error_kp : error_base_1[0]) - BLOCK;
+  assign step_1[0]  = step_base;
+  assign step_1[1]  = period_x1 + step_base;
+  assign step_1[2]  = period_x2 + step_base;
+  assign step_1[3]  = period_x3 + step_base;
 
   blk_tag_t                   tag_2;
   logic                       invert_2;
@@ -216,14 +213,13 @@ module recovery_loop
   fine_t [3:0]                step_2;
   logic  [2:1]                limit_ok_2;
   logic  [2:1][RW-1:0]        limit_2;
-  fine_t [MAX_EDGES-1:0]      edge_time_2;
+  logic  [MAX_EDGES-1:0][11:0] edge_offset_2;
   logic  [MAX_EDGES-1:0]      edge_valid_2;
   logic  [MAX_EDGES-1:0]      edge_rising_2;
   fine_t [MAX_EDGES-1:0]      error_base_2;
   logic  [MAX_EDGES-1:0][2:0] reach_ok_2;
   logic  [MAX_EDGES-1:0][2:0][RW-1:0] reach_2;
   logic                       has_edge_2;
-  logic  [CW-1:0]             acquire_centre_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -242,13 +238,12 @@ module recovery_loop
     step_2           <= step_1;
     limit_ok_2       <= limit_ok_1;
     limit_2          <= limit_1;
-    edge_time_2      <= edge_time_1;
+    edge_offset_2    <= edge_offset_1;
     edge_rising_2    <= edge_rising_1;
     error_base_2     <= error_base_1;
     reach_ok_2       <= reach_ok_1;
     reach_2          <= reach_1;
     has_edge_2       <= has_edge_1;
-    acquire_centre_2 <= acquire_centre;
   end
 
   // ---------------------------------------------------------------------------
@@ -259,12 +254,10 @@ module recovery_loop
   logic [CW-1:0] centre;
 
   logic          acq_run;
-  logic          acq_next;
   logic [CW-1:0] centre_next;
   logic [1:0]    count;
   fine_t         centre_wide;
-  fine_t [3:0]   advanced;
-  fine_t         advanced_sel;
+  fine_t         advanced;
 
   assign acq_run     = tag_2.valid && !tag_2.first && acq;
   assign centre_wide = fine_t'({{(W-CW){1'b0}}, centre});
@@ -283,12 +276,18 @@ module recovery_loop
     else                   count = 2'd0;
   end
 
+  // An acquisition takes the first candidate that is not negative through the
+  // same select and add, with zero in place of the centre
+  logic [1:0] acquire_slot;
+
   always_comb begin
-    for (int j = 0; j < 4; j++)
-      advanced[j] = centre_wide + step_2[j];
+    if (!step_2[0][W-1])      acquire_slot = 2'd0;
+    else if (!step_2[1][W-1]) acquire_slot = 2'd1;
+    else if (!step_2[2][W-1]) acquire_slot = 2'd2;
+    else                      acquire_slot = 2'd3;
   end
 
-  assign advanced_sel = advanced[count];
+  assign advanced = (acq_run ? centre_wide : '0) + step_2[acq_run ? count : acquire_slot];
 
   always_comb begin
     acq_next    = acq;
@@ -296,10 +295,10 @@ module recovery_loop
     if (!tag_2.valid) begin
       acq_next = 1'b0;
     end else if (acq_run) begin
-      centre_next = advanced_sel[W-1] ? '0 : advanced_sel[CW-1:0];
+      centre_next = advanced[W-1] ? '0 : advanced[CW-1:0];
     end else if (has_edge_2) begin
       acq_next    = 1'b1;
-      centre_next = acquire_centre_2;
+      centre_next = advanced[CW-1:0];
     end else begin
       acq_next = 1'b0;
     end
@@ -315,14 +314,13 @@ module recovery_loop
     end
   end
 
-  // Centres C_0..C_3 and C_0 - T for the slicer
-  fine_t [3:0] centres;
-  fine_t       centre_early;
+  // Centres C_0..C_2 and C_0 - T for the slicer
+  fine_t [MAX_BITS-1:0] centres;
+  fine_t                centre_early;
 
   assign centres[0]   = centre_wide;
   assign centres[1]   = centre_wide + period_x1_2;
   assign centres[2]   = centre_wide + period_x2_2;
-  assign centres[3]   = centre_wide + period_x3_2;
   assign centre_early = centre_wide - period_x1_2;
 
   // Edge slot k (centres at or before the edge) and error
@@ -331,6 +329,7 @@ module recovery_loop
   assign multiple_2 = {period_x3_2, period_x2_2, period_x1_2, fine_t'(0)};
 
   logic  [MAX_EDGES-1:0][1:0] slot;
+  fine_t [MAX_EDGES-1:0]      phase_error;
   fine_t [MAX_EDGES-1:0]      edge_error;
 
   for (genvar i = 0; i < MAX_EDGES; i++) begin : g_detect
@@ -340,10 +339,13 @@ module recovery_loop
     end
     assign slot[i] = 2'(passed[0]) + 2'(passed[1]) + 2'(passed[2]);
 
-    // e = (t + T/2 - c) - k*T, so that the multiple comes from registers
+    // e = (t + T/2 - c) - k*T, so that the multiple comes from registers. The
+    // slicer takes the low bits of e for every edge, valid or not. Yosys maps the
+    // subtract written twice smaller than one shared result with a mask.
     fine_t offset;
-    assign offset        = error_base_2[i] - centre_wide;
-    assign edge_error[i] = (edge_valid_2[i] && acq_run) ? offset - multiple_2[slot[i]] : '0;
+    assign offset         = error_base_2[i] - centre_wide;
+    assign phase_error[i] = offset - multiple_2[slot[i]];
+    assign edge_error[i]  = (edge_valid_2[i] && acq_run) ? offset - multiple_2[slot[i]] : '0;
   end
 
   blk_tag_t                   tag_3;
@@ -353,10 +355,11 @@ module recovery_loop
   logic                       acq_3;
   logic [1:0]                 count_3;
   logic [PW-1:0]              period_3;
-  fine_t                      period_x1_3, period_x2_3, period_x3_3, period_half_3;
-  fine_t [3:0]                centres_3;
+  fine_t                      period_half_3;
+  fine_t [MAX_BITS-1:0]       centres_3;
   fine_t                      centre_early_3;
-  fine_t [MAX_EDGES-1:0]      edge_time_3;
+  logic  [MAX_EDGES-1:0][11:0] edge_offset_3;
+  logic  [MAX_EDGES-1:0][29:0] phase_error_3;
   logic  [MAX_EDGES-1:0]      edge_valid_3;
   logic  [MAX_EDGES-1:0]      edge_rising_3;
   logic  [MAX_EDGES-1:0][1:0] slot_3;
@@ -381,13 +384,11 @@ module recovery_loop
     invert_3       <= invert_2;
     count_3        <= count;
     period_3       <= period_2;
-    period_x1_3    <= period_x1_2;
-    period_x2_3    <= period_x2_2;
-    period_x3_3    <= period_x3_2;
     period_half_3  <= period_half_2;
     centres_3      <= centres;
     centre_early_3 <= centre_early;
-    edge_time_3    <= edge_time_2;
+    edge_offset_3  <= edge_offset_2;
+    phase_error_3  <= {phase_error[2][29:0], phase_error[1][29:0], phase_error[0][29:0]};
     edge_rising_3  <= edge_rising_2;
     slot_3         <= slot;
   end
@@ -430,11 +431,10 @@ module recovery_loop
     .count         (count_3),
     .centres       (centres_3),
     .centre_early  (centre_early_3),
-    .period_x1     (period_x1_3),
-    .period_x2     (period_x2_3),
-    .period_x3     (period_x3_3),
+    .period        (period_3[29:0]),
     .period_half   (period_half_3),
-    .edge_time     (edge_time_3),
+    .edge_offset   (edge_offset_3),
+    .edge_error    (phase_error_3),
     .edge_valid    (edge_valid_3),
     .edge_rising   (edge_rising_3),
     .edge_slot     (slot_3),

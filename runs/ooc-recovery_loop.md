@@ -78,3 +78,68 @@ nextpnr reports only the worst path of the clock, so the slack of the centre
 recurrence alone is not known, only that it is better than the figures above.
 The unit was placed alone, so the figures do not include congestion from the
 other units of the channel.
+
+## Area reduction
+
+The unit was the largest excess over the estimate in the channel, so we made it
+smaller with the same behaviour. Every output port, including the times of bits
+that are not valid, is unchanged on every clock, and the latency is still 5
+clocks. Four changes carry the gain.
+
+The slicer now selects each bit's end as a 30-bit offset from its centre C_j and
+adds C_j once, in stage 4. An end always lies in [C_j, C_j + T], and Tmax is below
+2^30 for nominal periods up to 512 samples. The offset of an edge anchor is
+e + T - (T >> 1), where e is the phase error that stage 2 already forms, and the
+offset of an end carried from the previous bit is the same for all three bits.
+This removed the span select, the anchor-end and centre-end adds, the three carry
+steps and C_3. Edge times now travel as the 12-bit offset 256 * pos - corr, the
+pending edge is kept without its 12 zero bits, and the early test of an edge is a
+13-bit compare.
+
+In the loop, the centre recurrence selects the step and then adds once, where it
+used to add all four steps and select the sum. The four adds of stage 1 serve the
+centre steps of a running block and the acquisition candidates of any other
+block, because the run flag of the block is already known from acq_next of the
+block ahead of it. An acquisition then goes through the same select and add as
+the recurrence, with zero in place of the centre.
+
+| Run | Change before the run | Seed 1 (MHz) | Seed 2 (MHz) | LUT4 + CCU2C after synthesis | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|---|
+| 5 | before this work | 96.36 | 93.98 | 2,296 + 1,142 | 4,922 | 2,131 |
+| 6 | edge anchors as offsets from the centre, 12-bit edge times | 94.15 | 92.33 | 2,202 + 1,101 | 4,744 | 2,112 |
+| 7 | every end as an offset, one add per bit in stage 4 | 86.12 | 86.32 | 1,942 + 1,010 | 4,274 | 1,933 |
+| 8 | one add in the centre recurrence | 85.32 | 88.00 | 2,016 + 954 | 4,220 | 1,933 |
+| 9 | centre steps and acquisition candidates share the adds | 85.67 | 88.72 | 2,048 + 902 | 4,136 | 1,900 |
+| 10 | acquisition through the recurrence's select and add | 87.80 | 83.19 | 1,981 + 900 | 4,061 | 1,900 |
+| | Requirements' estimate | | | | 2,200 | |
+
+Run 10 is the final version, from `make ooc-loop`. Runs 6 to 9 used the same
+commands on a copy of the sources. The unit now takes 4,061 LUTs, 861 (17 %)
+fewer than run 5, and still about 1.8 times the estimate.
+
+```
+Info: 	          TRELLIS_FF:    1900/  83640     2%
+Info: 	        TRELLIS_COMB:    4061/  83640     4%
+Info: Max frequency for clock 'clk': 83.19 MHz (PASS at 83.00 MHz)
+```
+
+Run 5 ended in the phase detector on both seeds. From run 7 on, the worst path
+is mostly the end-time recurrence of the slicer, which runs from `end_last`
+through the 36-bit clamp compare, the offset select, the add of C_j and the
+short-time add into `out_bits` (run 10, seed 2: 5.48 ns logic, 6.54 ns
+routing). Before, the clamped ends came from adds of registered values and only a
+select followed the compare, so the shared offset costs one carry chain on this
+path. Seed 2 of run 10 is the lowest of the four seeds we placed.
+Seeds 3 and 4 gave 85.84 MHz (phase detector, `centre` to `phase_error_3`) and
+87.47 MHz (slicer recurrence). The centre recurrence was not the worst path of
+any seed.
+
+Besides the unit checks and the top-level cases, we compared the new unit with
+the previous one clock by clock. Both were driven by the unit testbench's
+sequence and then by random settings, links, dense noise, gaps and resets, and
+every output port was compared on every clock. No difference was found in about
+6 million clocks over 14 seeds. That comparison needs the previous sources, so
+it is not kept as a check. Nominal periods above 512 samples are outside the
+specified range and were not run, and the 30-bit offsets would overflow once
+Tmax reaches 2^30 (a nominal period of about 1,008 samples). Hold time was again
+not analysed.
