@@ -42,7 +42,7 @@ module sdram_placeholder
   logic [12:0]        read_addr;
   logic [3:0][12:0]   ring_addr;
   logic [3:0][135:0]  read_data;
-  logic [3:0][8:0]    ring_fold;
+  logic [3:0][7:0]    ring_fold;
   logic [18:0]        fold;
 
   always_ff @(posedge clk_sys) begin
@@ -56,7 +56,7 @@ module sdram_placeholder
     for (int c = 0; c < 4; c++) begin
       ring_addr[c] <= read_addr;
       read_data[c] <= {sym_rd_data[c], ring_rd_data[c]};
-      for (int g = 0; g < 9; g++) ring_fold[c][g] <= ^read_data[c][16*g +: 16];
+      for (int g = 0; g < 8; g++) ring_fold[c][g] <= ^read_data[c][17*g +: 17];
     end
   end
 
