@@ -18,7 +18,7 @@ for seed in $seeds; do
     /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
-        --placer static --seed "$seed" \
+        --placer static --router router2 --seed "$seed" \
         --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \
         --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
         > "$out/seed$seed/stdout.txt" 2>&1 || status=$?

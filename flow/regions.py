@@ -1,7 +1,6 @@
-# nextpnr-ecp5 pre-pack script: edge clock sites of the capture units and the floorplan regions
+# nextpnr-ecp5 pre-pack script: edge clock sites of the capture units and the channel floorplan
 import os
 import re
-from collections import Counter
 
 ADC_BANKS = [6, 6, 3, 3]
 
@@ -10,34 +9,33 @@ ADC_BANKS = [6, 6, 3, 3]
 ECLK_INDEX = [0, 1, 0, 1]
 
 # Floorplan
+# Each channel's chain and ring get one quadrant. The quadrants meet at the
+# centre column and between the EBR rows at 46 and 70. The nextpnr legaliser
+# cannot pull a cell back into a region once the spreader has moved it out,
+# so region constraints fail at this fill. Instead each channel's block RAMs
+# and multipliers are fixed in its quadrant, and the placer gathers the
+# channel's logic around them. The capture units, the trigger core and the
+# placeholders stay free, so the placer keeps the capture units at their pins.
 EBR_ROWS = [22, 46, 70, 82]
 MULT_ROWS = [10, 34, 58]
-UPPER_LAST_ROW = 33
-LOWER_FIRST_ROW = 47
-CENTRE_FIRST_COL = 50
-CENTRE_LAST_COL = 76
-SDRAM_LAST_ROW = 24
-ETH_FIRST_ROW = 71
-
-# Resources of each channel's chain and ring as synthesized: 32 ring EBRs, two
-# for the ring's valid state, three for the correction table and two for the
-# symbol record, the filter's multipliers, and the chain's logic
-CHANNEL_NEED = {"DP16KD": 39, "MULT18X18D": 16, "TRELLIS_COMB": 13000}
-NEED = {f"chan{n}": CHANNEL_NEED for n in range(4)}
-NEED["sdram"] = {"DP16KD": 4, "TRELLIS_COMB": 2000}
-NEED["eth"] = {"DP16KD": 6, "TRELLIS_COMB": 3000}
-MARGIN = 1.1
-
-UNIT_PATTERNS = {
-    "sdram": [r"^u_sdram\."],
-    "eth": [r"^u_eth\."],
+CENTRE_COL = 63
+UPPER_LAST_ROW = 46
+QUADRANTS = {
+    "chan0": ("left", "upper"),
+    "chan1": ("left", "lower"),
+    "chan2": ("right", "upper"),
+    "chan3": ("right", "lower"),
 }
-for _n in range(4):
-    # The capture units stay free, so the placer keeps them at their pins
-    UNIT_PATTERNS[f"chan{_n}"] = [rf"^u_trig\.g_chan\[{_n}\]\.", rf"^u_trig\.g_ring\[{_n}\]\."]
 
-FABRIC_TYPES = {"LUT4", "TRELLIS_FF", "CCU2C", "DP16KD", "MULT18X18D", "ALU54B",
-                "TRELLIS_DPR16X4", "PFUMX", "L6MUX21"}
+# Hard blocks of one channel: 34 ring EBRs (32 for the samples and two for
+# their valid state), three for the correction table and the filter's 16
+# multipliers. A different count means that synthesis lost or duplicated part
+# of a channel, so the script stops.
+CHANNEL_BLOCKS = {"DP16KD": 37, "MULT18X18D": 16}
+
+UNIT_PATTERNS = {}
+for _n in range(4):
+    UNIT_PATTERNS[f"chan{_n}"] = [rf"^u_trig\.g_chan\[{_n}\]\.", rf"^u_trig\.g_ring\[{_n}\]\."]
 
 
 def bels_of(kind):
@@ -52,76 +50,58 @@ def check_rows():
     rows = {kind: sorted({ctx.getBelLocation(b).y for b in bels_of(kind)})
             for kind in ("DP16KD", "MULT18X18D")}
     if rows["DP16KD"] != EBR_ROWS or rows["MULT18X18D"] != MULT_ROWS:
-        raise RuntimeError(f"regions: device rows {rows} differ from the floorplan")
+        raise RuntimeError(f"floorplan: device rows {rows} differ from the floorplan")
 
 
-def middle_split(mult_xs, left):
-    side = sorted(x for x in mult_xs if (x <= 62) == left)
-    return side[len(side) // 2]
+def channel_of(name):
+    for channel, patterns in UNIT_PATTERNS.items():
+        if any(re.match(p, name) for p in patterns):
+            return channel
+    return None
 
 
-def region_of(kind, x, y, split_left, split_right):
-    if CENTRE_FIRST_COL <= x <= CENTRE_LAST_COL:
-        if y <= SDRAM_LAST_ROW:
-            return "sdram"
-        if y >= ETH_FIRST_ROW:
-            return "eth"
-    if x == 63:
-        return None
-    left = x < 63
-    upper, lower = ("chan0", "chan1") if left else ("chan2", "chan3")
-    if y <= UPPER_LAST_ROW:
-        return upper
-    if y >= LOWER_FIRST_ROW:
-        return lower
-    # Middle band: its EBR row goes to the upper channel, which loses part of
-    # row 22 to the SDRAM box. The multiplier row and the logic are split in x.
-    if kind == "DP16KD":
-        return upper
-    outer = x < split_left if left else x > split_right
-    return upper if outer else lower
-
-
-def build_regions():
-    mult_34 = [ctx.getBelLocation(b).x for b in bels_of("MULT18X18D")
-               if ctx.getBelLocation(b).y == MULT_ROWS[1]]
-    split_left = middle_split(mult_34, True)
-    split_right = middle_split(mult_34, False)
-    created = set()
-    count = Counter()
-    for bel in ctx.getBels():
-        kind = str(ctx.getBelType(bel))
+def quadrant_sites(kind):
+    # Sites of one kind in each quadrant, nearest to the quadrant's centre first
+    locations = []
+    for bel in bels_of(kind):
         loc = ctx.getBelLocation(bel)
-        name = region_of(kind, loc.x, loc.y, split_left, split_right)
-        if name is None:
-            continue
-        if name not in created:
-            ctx.createRectangularRegion(name, loc.x, loc.y, loc.x, loc.y)
-            created.add(name)
-        ctx.addBelToRegion(name, bel)
-        count[(name, kind)] += 1
-    for name in sorted(created):
-        print(f"regions: {name}: {count[(name, 'DP16KD')]} EBR, {count[(name, 'MULT18X18D')]} "
-              f"multipliers, {count[(name, 'TRELLIS_COMB')]} LUTs")
-        for kind, need in NEED[name].items():
-            if count[(name, kind)] < need * MARGIN:
-                raise RuntimeError(f"regions: {name} has {count[(name, kind)]} {kind}, "
-                                   f"needs {need} and a tenth more")
-    print(f"regions: middle multiplier row split at x < {split_left} and x > {split_right}")
+        locations.append((loc.x, loc.y, str(bel)))
+    last_x = max(x for x, _, _ in locations)
+    last_y = max(y for _, y, _ in locations)
+    sites = {}
+    for channel, (side, half) in QUADRANTS.items():
+        x0, x1 = (0, CENTRE_COL - 1) if side == "left" else (CENTRE_COL + 1, last_x)
+        y0, y1 = (0, UPPER_LAST_ROW) if half == "upper" else (UPPER_LAST_ROW + 1, last_y)
+        inside = [(x, y, bel) for x, y, bel in locations if x0 <= x <= x1 and y0 <= y <= y1]
+        centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+        inside.sort(key=lambda site: (abs(site[0] - centre_x) + abs(site[1] - centre_y), site[2]))
+        sites[channel] = [bel for _, _, bel in inside]
+    return sites
 
 
-def constrain_cells():
-    placed = Counter()
-    for name, cell in ctx.cells:
-        if str(cell.type) not in FABRIC_TYPES or "syn_useioff" in cell.attrs:
-            continue
-        for region, patterns in UNIT_PATTERNS.items():
-            if any(re.match(p, name) for p in patterns):
-                ctx.constrainCellToRegion(name, region)
-                placed[region] += 1
-                break
-    for region in sorted(UNIT_PATTERNS):
-        print(f"regions: {placed[region]} cells constrained to {region}")
+def anchor_channels():
+    for kind in ("DP16KD", "MULT18X18D"):
+        sites = quadrant_sites(kind)
+        cells = {channel: [] for channel in QUADRANTS}
+        for name, cell in ctx.cells:
+            if str(cell.type) == kind:
+                channel = channel_of(name)
+                if channel:
+                    cells[channel].append(name)
+        for channel, members in cells.items():
+            if len(members) != CHANNEL_BLOCKS[kind]:
+                raise RuntimeError(f"floorplan: {channel} has {len(members)} {kind} cells, "
+                                   f"expected {CHANNEL_BLOCKS[kind]}")
+        for channel in QUADRANTS:
+            # Chain memories nearest the centre, the ring around them
+            members = sorted(cells[channel], key=lambda name: (".g_ring[" in name, name))
+            if len(members) > len(sites[channel]):
+                raise RuntimeError(f"floorplan: {channel} has {len(members)} {kind} cells "
+                                   f"for {len(sites[channel])} sites")
+            for name, bel in zip(members, sites[channel]):
+                ctx.cells[name].setAttr("BEL", bel)
+            print(f"floorplan: {len(members)} {kind} of {channel} fixed in its quadrant "
+                  f"({len(sites[channel])} sites)")
 
 
 def place_edge_clocks():
@@ -138,9 +118,8 @@ def place_edge_clocks():
             cell.setAttr("BEL", f"X{side}/Y46/CLKDIV{ECLK_INDEX[n]}")
 
 
-# DSO_REGIONS=0 keeps the edge clock sites and leaves the placer free
+# DSO_REGIONS=0 leaves the placer free of the channel anchors
 check_rows()
 place_edge_clocks()
 if os.environ.get("DSO_REGIONS", "1") != "0":
-    build_regions()
-    constrain_cells()
+    anchor_channels()

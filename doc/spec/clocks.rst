@@ -269,65 +269,61 @@ domains in the ADC's own bank. Their budget belongs to the capture unit.
 Floorplan
 ---------
 
-The region script checks the block RAM and multiplier rows against the
-device before it draws the regions. EBRs sit in rows 22, 46, 70 and 82 and
-multipliers in rows 10, 34 and 58, 52 of each per row. Only one multiplier row
-lies in the lower half, so the regions are drawn from these rows rather than
-from quadrants.
+Each channel's chain and ring get one quadrant of the die. The quadrants meet
+at the centre column (63) and between the EBR rows at 46 and 70, so the upper
+channels own EBR rows 22 and 46 and multiplier rows 10 and 34, and the lower
+channels own EBR rows 70 and 82 and multiplier row 58. The pre-pack script
+(``flow/regions.py``) checks these rows against the device, then fixes every
+block RAM and multiplier of a channel on sites of its quadrant, those of the
+chain nearest the quadrant's centre and the ring's around them. The placer
+then gathers each channel's logic around its fixed blocks. The capture units,
+the trigger core and the placeholders are free, so the capture units stay at
+their pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
+   * - Channel
      - Columns
      - Rows
-     - EBR
-     - Multipliers
-     - LUTs
-   * - channel 0 (bank 7)
-     - 0 to 62, less the SDRAM box
-     - 0 to 33, and 34 to 46 left of column 32, and every EBR of row 46
-       left of column 63
+     - EBR sites
+     - Multiplier sites
+     - Used
+   * - 0
+     - 0 to 62
+     - 0 to 46
+     - 54
+     - 54
+     - 37 EBR, 16 multipliers
+   * - 1
+     - 0 to 62
+     - 47 to 95
+     - 54
+     - 27
+     - 37 EBR, 16 multipliers
+   * - 2
+     - 64 to 126
+     - 0 to 46
+     - 50
      - 48
-     - 34
-     - 15,096
-   * - channel 1 (bank 6)
-     - 0 to 62, less the Ethernet box
-     - 47 to 95, and 34 to 46 from column 32
-     - 48
-     - 41
-     - 21,912
-   * - channel 2 (bank 2)
-     - 64 to 126, less the SDRAM box
-     - 0 to 33, and 34 to 46 right of column 92, and every EBR of row 46
-       right of column 63
-     - 45
-     - 32
-     - 15,272
-   * - channel 3 (bank 3)
-     - 64 to 126, less the Ethernet box
-     - 47 to 95, and 34 to 46 up to column 92
-     - 45
-     - 36
-     - 21,736
-   * - SDRAM controller
-     - 50 to 76
-     - 0 to 24
-     - 11
-     - 11
-     - 4,536
-   * - Ethernet
-     - 50 to 76
-     - 71 to 95
-     - 11
-     - 0
-     - 4,752
+     - 37 EBR, 16 multipliers
+   * - 3
+     - 64 to 126
+     - 47 to 95
+     - 50
+     - 24
+     - 37 EBR, 16 multipliers
 
-A channel needs 35 EBRs, 24 multipliers and about 11,700 LUTs, and the
-script fails when a region holds less than that plus a tenth. The middle
-multiplier row is split at the median multiplier of each side, so each
-channel of a side gets 13 of its 26. The middle EBR row goes to the upper
-channel, which loses part of row 22 to the SDRAM box. Column 63 belongs to
-no region. The cells of channel N are those under ``u_adcN``,
-``u_trig.g_chan[N]`` and ``u_trig.g_ring[N]``, so those instance names are
-part of the floorplan.
+A channel uses 34 ring EBRs (32 for the samples and two for their valid
+state), three for the edge detector's correction table and the 16 multipliers
+of its filter. The lower right quadrant has 24 multiplier sites, so a channel
+can grow by eight multipliers at most, the requirements' figure for the edge
+detector. The cells of channel N are those under ``u_trig.g_chan[N]`` and
+``u_trig.g_ring[N]``, so those instance names are part of the floorplan.
+
+We first drew region constraints of the same quadrants, and of a finer split
+along the multiplier rows before that. nextpnr's strict legaliser searches for
+a site around a cell's current position and rejects sites outside its region,
+so a cell that the spreader has moved out of its region is never placed. At
+this fill the placement failed with HeAP and stalled with the static placer,
+so the floorplan now fixes the hard blocks only.
