@@ -8,6 +8,7 @@ module tb_recovery_loop;
   blk_tag_t                  in_tag;
   edge_rec_t [MAX_EDGES-1:0] in_edges;
   chan_settings_t            settings;
+  chan_settings_t            next_settings;
   blk_tag_t                  out_tag;
   bit_rec_t  [MAX_BITS-1:0]  out_bits;
   logic                      status_acq;
@@ -100,6 +101,8 @@ module tb_recovery_loop;
     expect_t entry;
     @(negedge clk);
     check_output();
+    // A settings change in mid-run reaches the loop together with its block
+    settings = next_settings;
     in_tag.valid = valid;
     in_tag.first = valid && !was_valid;
     in_tag.apply = apply;
@@ -229,6 +232,7 @@ module tb_recovery_loop;
     settings.kp     = 4'(kp);
     settings.ki     = 5'(ki);
     settings.invert = invert;
+    next_settings   = settings;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -299,9 +303,9 @@ module tb_recovery_loop;
       bit apply = 1'b0;
       if (k > 0 && $urandom_range(499) == 0) begin
         case ($urandom_range(3))
-          0: settings.invert = !settings.invert;
-          1: settings.kp     = 4'($urandom_range(2, 5));
-          2: settings.ki     = 5'($urandom_range(6, 14));
+          0: next_settings.invert = !next_settings.invert;
+          1: next_settings.kp     = 4'($urandom_range(2, 5));
+          2: next_settings.ki     = 5'($urandom_range(6, 14));
           default: ;
         endcase
         apply = 1'b1;
