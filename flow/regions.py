@@ -28,10 +28,10 @@ QUADRANTS = {
 }
 
 # Hard blocks of one channel: 34 ring EBRs (32 for the samples and two for
-# their valid state), three for the correction table and the filter's 16
-# multipliers. A different count means that synthesis lost or duplicated part
+# their valid state), three for the correction table, two for the symbol
+# record and the filter's 16 multipliers. A different count means that synthesis lost or duplicated part
 # of a channel, so the script stops.
-CHANNEL_BLOCKS = {"DP16KD": 37, "MULT18X18D": 16}
+CHANNEL_BLOCKS = {"DP16KD": 39, "MULT18X18D": 16}
 
 UNIT_PATTERNS = {}
 for _n in range(4):

@@ -112,7 +112,6 @@ TRIG_CORE = HEADER + """module trig_core
   input  logic                 clk_ctrl,
   input  logic                 rst_ctrl,
   input  logic                 clk_sys,
-  input  logic                 rst_sys,
   input  logic [3:0][7:0][7:0] chan_x,
   input  logic [3:0]           chan_valid,
   input  logic [3:0]           retrain_pulse,
@@ -123,6 +122,7 @@ TRIG_CORE = HEADER + """module trig_core
   input  logic [3:0]            ring_rd_en,
   input  logic [3:0][12:0]      ring_rd_addr,
   output logic [3:0][63:0]      ring_rd_data,
+  output logic [3:0][1:0]       ring_rd_valid,
   input  logic [3:0]            sym_rd_en,
   input  logic [3:0][8:0]       sym_rd_addr,
   output logic [3:0][71:0]      sym_rd_data,
@@ -141,12 +141,13 @@ TRIG_CORE = HEADER + """module trig_core
   always_ff @(posedge clk_sys)
     for (int c = 0; c < 4; c++) begin
       if (ring_rd_en[c])
-        ring_rd_data[c] <= rst_sys ? 64'd0 : chan_x[c] ^ {51'd0, ring_rd_addr[c]};
+        ring_rd_data[c] <= chan_x[c] ^ {51'd0, ring_rd_addr[c]};
       if (sym_rd_en[c])
         sym_rd_data[c] <= {63'd0, sym_rd_addr[c]};
     end
 
   assign ring_frozen = '0;
+  assign ring_rd_valid = '0;
 
   assign bus_ready = !rst_ctrl;
 

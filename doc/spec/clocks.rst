@@ -294,29 +294,29 @@ their pins.
      - 0 to 46
      - 54
      - 54
-     - 37 EBR, 16 multipliers
+     - 39 EBR, 16 multipliers
    * - 1
      - 0 to 62
      - 47 to 95
      - 54
      - 27
-     - 37 EBR, 16 multipliers
+     - 39 EBR, 16 multipliers
    * - 2
      - 64 to 126
      - 0 to 46
      - 50
      - 48
-     - 37 EBR, 16 multipliers
+     - 39 EBR, 16 multipliers
    * - 3
      - 64 to 126
      - 47 to 95
      - 50
      - 24
-     - 37 EBR, 16 multipliers
+     - 39 EBR, 16 multipliers
 
 A channel uses 34 ring EBRs (32 for the samples and two for their valid
-state), three for the edge detector's correction table and the 16 multipliers
-of its filter. The lower right quadrant has 24 multiplier sites, so a channel
+state), three for the edge detector's correction table, two for the symbol
+record and the 16 multipliers of its filter. The lower right quadrant has 24 multiplier sites, so a channel
 can grow by eight multipliers at most, the requirements' figure for the edge
 detector. The cells of channel N are those under ``u_trig.g_chan[N]`` and
 ``u_trig.g_ring[N]``, so those instance names are part of the floorplan.

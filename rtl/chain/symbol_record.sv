@@ -16,7 +16,6 @@ module symbol_record
   output logic         wrapped,
 
   input  logic         sys_clk,
-  input  logic         sys_rst,
   input  logic         rd_en,
   input  logic [8:0]   rd_addr,
   output logic [71:0]  rd_data
@@ -56,7 +55,7 @@ module symbol_record
   logic [WIDTH-1:0] read_word;
 
   always_ff @(posedge sys_clk) begin
-    if (rd_en && !sys_rst) read_word <= memory[rd_addr];
+    if (rd_en) read_word <= memory[rd_addr];
   end
 
   assign rd_data = {{(72 - WIDTH){1'b0}}, read_word};

@@ -49,7 +49,6 @@ module trig_chain
   output logic [8:0]       sym_next_addr,
   output logic             sym_wrapped,
   input  logic             sys_clk,
-  input  logic             sys_rst,
   input  logic             sym_rd_en,
   input  logic [8:0]       sym_rd_addr,
   output logic [71:0]      sym_rd_data
@@ -204,7 +203,7 @@ module trig_chain
   symbol_record u_record (
     .clk, .rst, .in_symbol(recorded), .freeze(freeze_q), .unfreeze(unfreeze_q),
     .frozen(sym_frozen), .next_addr(sym_next_addr), .wrapped(sym_wrapped),
-    .sys_clk, .sys_rst, .rd_en(sym_rd_en), .rd_addr(sym_rd_addr), .rd_data(sym_rd_data)
+    .sys_clk, .rd_en(sym_rd_en), .rd_addr(sym_rd_addr), .rd_data(sym_rd_data)
   );
 
 endmodule

@@ -16,6 +16,7 @@ module sdram_placeholder
   output logic [3:0]       ring_rd_en,
   output logic [3:0][12:0] ring_rd_addr,
   input  logic [3:0][63:0] ring_rd_data,
+  input  logic [3:0][1:0]  ring_rd_valid,
   output logic [3:0]       sym_rd_en,
   output logic [3:0][8:0]  sym_rd_addr,
   input  logic [3:0][71:0] sym_rd_data,
@@ -41,8 +42,8 @@ module sdram_placeholder
   // not add paths across the die that the real drain will not have.
   logic [12:0]        read_addr;
   logic [3:0][12:0]   ring_addr;
-  logic [3:0][135:0]  read_data;
-  logic [3:0][7:0]    ring_fold;
+  logic [3:0][137:0]  read_data;
+  logic [3:0][5:0]    ring_fold;
   logic [18:0]        fold;
 
   always_ff @(posedge clk_sys) begin
@@ -55,8 +56,8 @@ module sdram_placeholder
     end
     for (int c = 0; c < 4; c++) begin
       ring_addr[c] <= read_addr;
-      read_data[c] <= {sym_rd_data[c], ring_rd_data[c]};
-      for (int g = 0; g < 8; g++) ring_fold[c][g] <= ^read_data[c][17*g +: 17];
+      read_data[c] <= {sym_rd_data[c], ring_rd_valid[c], ring_rd_data[c]};
+      for (int g = 0; g < 6; g++) ring_fold[c][g] <= ^read_data[c][23*g +: 23];
     end
   end
 

@@ -21,7 +21,6 @@ module capture_ring
   output logic             frozen,
 
   input  logic             sys_clk,
-  input  logic             sys_rst,
   input  logic             rd_en,
   input  logic [12:0]      rd_addr,
   output logic [63:0]      rd_data,
@@ -74,7 +73,7 @@ module capture_ring
       end
 
       always_ff @(posedge sys_clk) begin
-        if (rd_en && !sys_rst) read_pair <= bank[rd_addr];
+        if (rd_en) read_pair <= bank[rd_addr];
       end
 
       assign rd_data[8*s + 2*p +: 2] = read_pair;
@@ -91,7 +90,7 @@ module capture_ring
     end
 
     always_ff @(posedge sys_clk) begin
-      if (rd_en && !sys_rst) read_bit <= bank[rd_addr];
+      if (rd_en) read_bit <= bank[rd_addr];
     end
 
     assign rd_valid[h] = read_bit;

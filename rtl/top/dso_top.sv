@@ -287,6 +287,7 @@ module dso_top
   logic [3:0]        ring_rd_en;
   logic [3:0][12:0]  ring_rd_addr;
   logic [3:0][63:0]  ring_rd_data;
+  logic [3:0][1:0]   ring_rd_valid;
   logic [3:0]        sym_rd_en;
   logic [3:0][8:0]   sym_rd_addr;
   logic [3:0][71:0]  sym_rd_data;
@@ -294,12 +295,13 @@ module dso_top
 
   trig_core #(.INDEX_START(INDEX_START)) u_trig (
     .clk_trig(clk_trig), .rst_trig(rst_trig), .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl),
-    .clk_sys(clk_sys), .rst_sys(rst_sys),
+    .clk_sys(clk_sys),
     .chan_x(chan_x), .chan_valid(chan_valid), .retrain_pulse(retrain_pulse),
     .block_index(block_index),
     .bus_req(slave_req[SLAVE_TRIG]), .bus_rsp(slave_rsp[SLAVE_TRIG]),
     .bus_ready(slave_ready[SLAVE_TRIG]),
     .ring_rd_en(ring_rd_en), .ring_rd_addr(ring_rd_addr), .ring_rd_data(ring_rd_data),
+    .ring_rd_valid(ring_rd_valid),
     .sym_rd_en(sym_rd_en), .sym_rd_addr(sym_rd_addr), .sym_rd_data(sym_rd_data),
     .armed(armed), .ring_frozen(ring_frozen)
   );
@@ -323,6 +325,7 @@ module dso_top
     .bus_ready(slave_ready[SLAVE_SDRAM]), .sys_in_reset(sys_in_reset),
     .ring_frozen(ring_frozen),
     .ring_rd_en(ring_rd_en), .ring_rd_addr(ring_rd_addr), .ring_rd_data(ring_rd_data),
+    .ring_rd_valid(ring_rd_valid),
     .sym_rd_en(sym_rd_en), .sym_rd_addr(sym_rd_addr), .sym_rd_data(sym_rd_data),
     .cke(sdram_cke_d), .cs_n(sdram_cs_n_d), .ras_n(sdram_ras_n_d), .cas_n(sdram_cas_n_d),
     .we_n(sdram_we_n_d), .ba(sdram_ba_d), .a(sdram_a_d), .dqm(sdram_dqm_d),

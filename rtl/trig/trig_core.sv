@@ -11,7 +11,6 @@ module trig_core
   input  logic                  clk_ctrl,
   input  logic                  rst_ctrl,
   input  logic                  clk_sys,
-  input  logic                  rst_sys,
 
   // Capture units, trigger domain
   input  logic [3:0][7:0][7:0]  chan_x,
@@ -28,6 +27,7 @@ module trig_core
   input  logic [3:0]            ring_rd_en,
   input  logic [3:0][12:0]      ring_rd_addr,
   output logic [3:0][63:0]      ring_rd_data,
+  output logic [3:0][1:0]       ring_rd_valid,
   input  logic [3:0]            sym_rd_en,
   input  logic [3:0][8:0]       sym_rd_addr,
   output logic [3:0][71:0]      sym_rd_data,
@@ -117,7 +117,7 @@ module trig_core
       .tap_symbol_tag(), .tap_symbol(),
       .sym_freeze(ring_freeze), .sym_unfreeze(ring_unfreeze),
       .sym_frozen(), .sym_next_addr(), .sym_wrapped(),
-      .sys_clk(clk_sys), .sys_rst(rst_sys),
+      .sys_clk(clk_sys),
       .sym_rd_en(sym_rd_en[c]), .sym_rd_addr(sym_rd_addr[c]), .sym_rd_data(sym_rd_data[c])
     );
   end
@@ -143,8 +143,8 @@ module trig_core
       .in_tag(chain_tag[c]), .in_x(chain_x[c]),
       .ring_we, .ring_frozen(combiner_frozen),
       .frozen(ring_frozen[c]),
-      .sys_clk(clk_sys), .sys_rst(rst_sys),
-      .rd_en(ring_rd_en[c]), .rd_addr(ring_rd_addr[c]), .rd_data(ring_rd_data[c]), .rd_valid()
+      .sys_clk(clk_sys),
+      .rd_en(ring_rd_en[c]), .rd_addr(ring_rd_addr[c]), .rd_data(ring_rd_data[c]), .rd_valid(ring_rd_valid[c])
     );
   end
 

@@ -41,7 +41,7 @@ module tb_capture_ring;
 
   capture_ring dut (
     .clk, .rst, .block_index, .in_tag, .in_x, .ring_we, .ring_frozen(combiner_frozen), .frozen,
-    .sys_clk, .sys_rst, .rd_en, .rd_addr, .rd_data, .rd_valid
+    .sys_clk, .rd_en, .rd_addr, .rd_data, .rd_valid
   );
 
   localparam logic [60:0] BASE = 61'h0_0000_0001_FFFF_F000 >> 3;

@@ -39,7 +39,7 @@ module tb_trig_chain;
     .tap_symbol_tag, .tap_symbol,
     .inc_overflow, .inc_match, .inc_code_err, .inc_disp_err, .status_acq, .status_locked, .status_period,
     .sym_freeze(1'b0), .sym_unfreeze(1'b0), .sym_frozen, .sym_next_addr, .sym_wrapped,
-    .sys_clk, .sys_rst(1'b0), .sym_rd_en(1'b0), .sym_rd_addr(9'd0), .sym_rd_data
+    .sys_clk, .sym_rd_en(1'b0), .sym_rd_addr(9'd0), .sym_rd_data
   );
 
   // Line code, four samples a bit, one sample halfway at each transition
