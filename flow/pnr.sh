@@ -11,6 +11,11 @@ mkdir -p "$out"
 flow/synth.sh
 netlist=${BUILD:-build}/top/dso_top.json
 
+# A release run fails on any timing miss. PNR_DIAGNOSE=1 lets nextpnr finish and
+# write its reports on a miss; the summary still fails the run.
+diagnose=()
+[ "${PNR_DIAGNOSE:-0}" = 1 ] && diagnose=(--timing-allow-fail)
+
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   rm -f "$out/seed$seed/status"
@@ -18,7 +23,7 @@ for seed in $seeds; do
     /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
-        --placer static --router router2 --seed "$seed" \
+        --placer heap --threads 2 --router router2 --seed "$seed" "${diagnose[@]}" \
         --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \
         --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
         > "$out/seed$seed/stdout.txt" 2>&1 || status=$?

@@ -41,7 +41,7 @@ The test command, which `.ci/run` calls after installing what it needs, is
 It runs every check in `tests/checks.txt` (model unit tests, generator,
 documents, lint, unit testbenches, synthesis of each unit and of the whole
 design with a pack for the device, the pin check, the Murphi planted-fault
-check, the 24 top-level testbench cases against the model, and the planted
+check, the 25 top-level testbench cases against the model, and the planted
 faults of `tests/mutants.tsv`), several at a time, and ends with
 `checks: N passed, M failed`. A single check is `make check-NAME`. Checks
 listed in `tests/known_misses.txt` are expected to fail, are reported as
@@ -76,13 +76,14 @@ Met:
   code-density correction table, against the 1/16-sample target
   (`runs/stats-timing.md`).
 - Every trigger-domain unit meets about 83 MHz out of context, and the capture
-  logic about 165 MHz (`runs/ooc-*.md`).
+  logic about 165 MHz (`runs/ooc-*.md`, `runs/ooc-trig_apply.md`).
 - SYNC training gives one latency on every channel over 31 random power-ups in
   the capture testbench and three in the top-level case (`runs/capture-sync-fix.md`).
 - The Murphi models finish with every property checked, and five planted
   protocol faults are caught (`doc/spec/segments.rst`).
-- The whole design synthesizes, packs and places on the device with the
-  frozen pins (timing not met, see the known issues);
+- The whole design synthesizes, packs, places and routes on the device with
+  the frozen pins, each channel in its own quadrant (`runs/pnr-full.md`;
+  timing not met, see the known issues);
   every port has its pin and I/O standard (`check-pins`); six planted faults,
   one in the constraints, are caught (`check-mutants`).
 - CI (`.ci/run` on a fresh clone, `make test`) passed 65 checks in 11 min
@@ -109,24 +110,34 @@ Every missed target, failing test and unbuilt part, with its reason.
    RMS, which misses the 1/16-sample target; the target is met only with a
    table built from a code-density histogram. The image has no histogram
    counter of its own, so the table for a board must come from outside it.
-5. The design takes 71,400 of 83,640 LUT4 (85 %) before the SDRAM controller
-   and Ethernet exist, against the requirements' estimate of 51,800 (62 %).
-   Recovery loop about 4,900 LUTs against 2,200, edge detector about 3,400
-   against 2,000, LVDS capture about 2,400 against 900 per ADC
-   (`runs/ooc-*.md`, `runs/capture-area.md`). Nothing was cut to match.
-6. RAM use exceeds the estimate by up to seven EBRs per channel: the
-   correction table takes three EBRs (one per lookup slot) and the ring two
-   more for the valid state of each word (153 of 208 in all).
-7. Timing is not met on the whole device (`runs/pnr-full.md`). The channel
-   regions could not be legalized at 92 % of the logic cells in use (the
-   static placer stalled, HeAP found no legal site for a carry chain).
-   Without regions the four channels interleave, and after placement the
-   trigger clock reaches about 38 MHz against 62.5 and the system clock
-   about 67 against 125; several crossings exceed their 7 ns bound. Routing
-   had not finished after 75 minutes. The full-device seeds of a release run
-   are therefore not available.
-8. Hold time was analysed only where nextpnr reports it; the JTAG debug
-   master misses hold on two of five out-of-context seeds (`runs/ooc-jtag_bus_master.md`).
+5. The design takes 63,972 of 83,640 LUT4 (76 %, 82 % of the logic cells
+   after packing) before the SDRAM controller and Ethernet exist, against
+   the requirements' estimate of 51,800 (62 %). Recovery loop about 4,060
+   logic cells against 2,200, edge detector about 2,410 against 2,000, LVDS
+   capture about 2,400 against 900 per ADC, and the trigger core's
+   `trig_apply` about 2,900 that the estimate has no line for
+   (`runs/ooc-*.md`, `runs/capture-area.md`). nextpnr adds about 5,600 logic
+   cells as feed-in and feed-out cells of carry chains. Nothing was cut to
+   match the estimate.
+6. RAM use exceeds the estimate by four EBRs per channel: the correction
+   table takes three EBRs (one per lookup slot) and the ring two more for
+   the valid state of each word (161 of 208 in all, 39 per channel against
+   35).
+7. Timing is not met on the whole device (`runs/pnr-full.md`). The first
+   finished route (HeAP and router2, seed 1, netlist of commit c22d212)
+   reaches 57.95 MHz on the trigger clock against 62.5 and 74.93 MHz on the
+   system clock against 125; every capture clock, the control, Ethernet
+   receive and JTAG clocks are met. The trigger clock's worst path is a
+   routing detour inside a filter next to its multipliers; the system
+   clock's was the reset gate of the ring reads, which is gone in the
+   current netlist. Router2 converges on some seeds only: on the current
+   netlist (commit a1824ce) seeds 1, 3 and 4 diverged and were stopped, and
+   seed 2 is described in the record. Three crossings exceed their 7 ns
+   bound by up to 0.75 ns in that route.
+8. Hold time was analysed only where nextpnr reports it. The JTAG debug
+   master misses hold on two of five out-of-context seeds
+   (`runs/ooc-jtag_bus_master.md`); the finished whole-device routes
+   reported no hold violation.
 9. The SYNC launch flop sits in the fabric, not in an I/O register, so its
    delay to the pad is part of the calibrated nominal phase, which a real
    board must calibrate for itself (the reset value of 16 taps holds for the
@@ -137,9 +148,17 @@ Every missed target, failing test and unbuilt part, with its reason.
 11. After a reset of the trigger domain alone the chains return to their
     reset settings while the control-domain register file keeps the host's
     values, so the host must apply the settings again.
-12. The routed delay of the capture units' gray pointer buses is checked only
-    by the crossing report of the full place and route, not by a CI check.
+12. The crossing check of the place-and-route summary sees only the worst
+    path of each clock pair, as nextpnr reports it. In the finished routes
+    those are reset requests into the first flop of a synchronizer, so a
+    gray or handshake bus behind them is not checked on its own, and the
+    pair counts as missed even when the bus meets its bound. There is no CI
+    check of these routed delays.
 13. Not run yet: the full-length rate runs, line coverage, the smoke test on
     the synthesized netlist, and the four-state Icarus run of the whole top
     (four-state runs exist for units only). The reserve for the sequence
     trigger option (a tenth more compare and qualifier logic) was not tried.
+14. The recovery loop assumes a nominal period of 3 to 512 samples, as the
+    specification allows, but the register path accepts any 32-bit value;
+    from about 1,008 samples the loop's 30-bit end offsets overflow. The host
+    must keep the period in range.

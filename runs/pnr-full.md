@@ -65,13 +65,14 @@ posedge osc_clk -> posedge clk_sys: 13.19 ns`, `osc_clk -> clk_eth_rx: 15.67
 ns` and `osc_clk -> adc_clk[2]: 12.36 ns`, against 7 ns (the shorter period
 less setup and uncertainty).
 
-![placement](pnr-full-placement.png)
-
-The picture (`flow/placement_png.py` on the placed netlist of seed 3) shows
-one colour per channel: red channel 0, orange 1, blue 2, purple 3, grey the
-rest.
+The placement picture of seed 3 (`flow/placement_png.py` on its placed
+netlist) showed the four channels interleaved. Only one picture is kept in
+`runs/`, now that of the second round below.
 
 ## Cause
+
+The second round below showed that this analysis was only part of it: the
+trigger clock was limited by one unit, `trig_apply`, on every placement.
 
 Without regions the placer interleaves the four channels over the whole die.
 Channel 1 (orange) spreads from the top-left corner to the centre, channel 3
@@ -99,3 +100,116 @@ the EBR and multiplier rows, with the middle row split in x.
 
 Not checked in this run: hold time (no routed netlist), the routed delay of
 each gray bus on its own, and the pin timing budgets.
+
+# Second round: floorplan by fixed blocks, smaller units, first finished route
+
+## What changed before the runs
+
+The first round left three open causes: the regions did not legalize, the
+logic filled 92 % of the cells, and the trigger clock stopped near 38 MHz on
+every seed. Four runs on the netlist of the first round (synthesized again
+from commit 5208064) sorted them out:
+
+| Run | Floorplan | Placer, router | After placement (`clk_trig`, `clk_sys`, MHz) | Result |
+|---|---|---|---|---|
+| seed 1 | none | static, router2 | 36.22, 59.04 | overuse fell to 8,916 at iteration 10, then rose to 25,550 at iteration 35; stopped |
+| seed 1 | quadrant regions, also on the packer's carry cells | HeAP | | `Unable to find legal placement for cell '$nextpnr_CCU2C_957$CCU2_COMB0'` |
+| seeds 1, 2 | quadrant regions | static | | stalled in `Strict legalising` |
+| seeds 1, 2 | EBRs and multipliers fixed per quadrant | static, router2 | 36.44 and 36.52, 59.92 and 57.77 | router2 overuse rose after iteration 15; stopped |
+| seed 1 | EBRs and multipliers fixed per quadrant | HeAP, router2 | 36.68, 63.46 | same |
+
+The trigger clock did not move with the floorplan, so the limit was not in
+the placement. `trig_apply` had never been timed alone, and alone it placed
+at 36.35 MHz (`runs/ooc-trig_apply.md`): eleven 16-bit increments of the
+lost-event count in a row. The system clock was limited by the SDRAM
+placeholder, which folded 553 bits of ring read data from all over the die
+into one flip-flop.
+
+nextpnr's strict legaliser searches for a site around a cell's current
+position and rejects every site outside the cell's region, so a cell that the
+spreader has moved out of its region is never placed. That is why regions
+fail at this fill, whatever their shape. The floorplan now fixes each
+channel's block RAMs and multipliers on sites of its quadrant and leaves the
+logic free (`doc/spec/clocks.rst`, Floorplan).
+
+Changes for the second round, each in its own commit:
+
+| Change | Effect |
+|---|---|
+| lost events counted once in `trig_apply` | unit 36.4 to 110.7 MHz out of context |
+| every chain input registered inside the chain, pad one clock shorter | long routes from the core end in a register next to the channel |
+| SDRAM placeholder fold pipelined, one address register per ring | no die-wide path in the system domain that the drain will not have |
+| edge detector reworked, same outputs | 3,400 to 2,407 logic cells per channel |
+| recovery loop and slicer reworked, same outputs | 4,922 to 4,061 logic cells per channel |
+| block RAMs and multipliers fixed per quadrant, router2 | |
+
+The netlist of the second round was synthesized from the tree of commit
+c22d212 (63,919 LUT4, 82 % of the logic cells after packing, against 85 % and
+92 % before).
+
+## Second round: runs
+
+| Seed | Placer | After placement (`clk_trig`, `clk_sys`, MHz) | Routing |
+|---|---|---|---|
+| 1 | HeAP, 2 threads | 68.47, 106.69 | finished: overuse 1 at iteration 121, done after 138 iterations |
+| 1, 2, 3 | static | 57.34, 56.89, 60.66 and 103.79, 108.19, 103.79 | overuse rose again after iteration 17 (6,896 to 8,377 at iterations 25 to 29); stopped |
+| 1 | static, router1 | 57.34, 103.79 | 234,882 of 281,548 arcs left after 1,144 s of routing; stopped |
+
+Seed 1 with HeAP is the first finished route of the whole device: 1,961 s in
+all (HeAP 347 s, router2 842 s), 3.5 GB. It was run with
+`--timing-allow-fail` so that nextpnr writes its reports on a timing miss;
+`make pnr` runs without it.
+
+    Info: Max frequency for clock               '$glbnet$clk_sys': 74.93 MHz (FAIL at 125.00 MHz)
+    Info: Max frequency for clock              '$glbnet$clk_trig': 57.95 MHz (FAIL at 62.50 MHz)
+
+Every capture clock (163.0 to 184.8 MHz), the control clock (65.2), the
+Ethernet receive clock (297.3) and JTCK (206.3) met their targets. No hold
+violation was reported.
+
+![placement](pnr-full-placement.png)
+
+The picture (`flow/placement_png.py` on the routed netlist of this run) shows
+the four channels in their quadrants: red channel 0, orange 1, blue 2,
+purple 3, grey the rest, mostly the trigger core in the centre.
+
+The worst system-clock path was the read enable of the rings: the inverted
+system reset drove the clock enable of every ring EBR across the die (13.35
+ns, 12.51 ns of it routing). The worst trigger-clock path lay inside the
+filter of channel 0, a few tiles across, with 15.10 ns of its 17.25 ns in
+routing (a 4.03 ns hop from (26,37) to the carry chain at (21,37)), so the
+router detoured around congestion next to the filter's multipliers.
+
+Three crossings were over their 7 ns bound: control to `adc_clk[3]` 7.06 ns,
+to `clk_eth_rx` 7.75 ns and to `clk_sys` 7.53 ns. The worst path of each pair
+is a reset request into the first flop of a synchronizer, not a gray or
+handshake bus, but nextpnr reports only the worst path of a pair, so the
+summary cannot tell a bus path behind it and counts the pair as missed.
+
+# Third round: system reset gate removed, ring valid state kept
+
+Two causes from the second round were fixed in commit a1824ce: the ring and
+symbol record reads no longer take the system reset as a clock enable, and
+the rings' valid-state banks, which synthesis had removed because nothing in
+the netlist read them, now feed the drain placeholder (161 EBRs, 63,972
+LUT4, 82 % of the logic cells). Every run used HeAP with two threads and
+router2 with `--timing-allow-fail`. Seeds 1 to 4 also had `--tmg-ripup`,
+because the worst trigger-clock path of the second round was a routing
+detour; seed 1 ran once more without it as the control.
+
+| Seed | `--tmg-ripup` | After placement (`clk_trig`, `clk_sys`, MHz) | Routing |
+|---|---|---|---|
+| 1 | yes | 65.94, 113.44 | overuse 838 at iteration 32, 3,344 at 57; stopped |
+| 1 | no | 65.94, 113.44 | overuse 764 at iteration 48, 3,727 at 69; stopped |
+| 2 | yes | 61.00, 99.45 | no overuse from iteration 290; still in timing-driven rip-up at iteration 323 (see below) |
+| 3 | yes | 58.35, 100.69 | overuse 239 at iteration 34, 1,230 at 108; stopped |
+| 4 | yes | 67.65, 96.48 | overuse 174 at iteration 69, 1,922 at 99; stopped |
+
+The system clock now reaches about 96 to 113 MHz after placement instead of
+about 104 to 108 before routing and 74.9 after it in the second round, and
+the trigger clock passes 62.5 MHz on two of four placements before routing.
+Router2 converges on some placements of this netlist and diverges on others,
+with the same pattern as at 92 % fill: the overuse falls for 15 to 50
+iterations and then grows. We did not find which resources are overused,
+because no run wrote router2's congestion maps (`--router2-heatmap`); that
+is the first thing to add to the next run.
