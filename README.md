@@ -131,9 +131,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    routing detour inside a filter next to its multipliers; the system
    clock's was the reset gate of the ring reads, which is gone in the
    current netlist. Router2 converges on some seeds only: on the current
-   netlist (commit a1824ce) seeds 1, 3 and 4 diverged and were stopped, and
-   seed 2 is described in the record. Three crossings exceed their 7 ns
-   bound by up to 0.75 ns in that route.
+   netlist (commit a1824ce) seeds 1 and 3 to 7 diverged and were stopped,
+   with the overuse concentrated in channel 0's quadrant, and seed 2 had no
+   overuse but had not finished its timing-driven rip-up when it was
+   stopped. Three crossings exceed their 7 ns bound by up to 0.75 ns in the
+   finished route.
 8. Hold time was analysed only where nextpnr reports it. The JTAG debug
    master misses hold on two of five out-of-context seeds
    (`runs/ooc-jtag_bus_master.md`); the finished whole-device routes

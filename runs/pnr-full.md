@@ -213,3 +213,27 @@ with the same pattern as at 92 % fill: the overuse falls for 15 to 50
 iterations and then grows. We did not find which resources are overused,
 because no run wrote router2's congestion maps (`--router2-heatmap`); that
 is the first thing to add to the next run.
+
+## Congestion maps
+
+Seeds 5, 6 and 7 of the same netlist ran without `--tmg-ripup` and with
+`--router2-heatmap`. After placement they gave 67.32, 61.94 and 60.07 MHz on
+the trigger clock and 121.11, 117.58 and 121.11 MHz on the system clock, the
+best system-clock figures so far. Router2 diverged on all three (overuse 1,333
+at iteration 41, 1,056 at 50 and 2,409 at 22, rising), and they were stopped.
+
+The maps of the last iteration put most of the overuse in the upper-left
+quadrant, channel 0's, between its fixed blocks and the centre column. Summed
+over 16 x 16 tiles, the worst blocks start at (32,16), (16,16) and (16,32) on
+seeds 5 and 7 and at (16,32), (64,32) and (32,32) on seed 6; the block at
+(32,16) alone holds 27 % and 29 % of the overuse on seeds 5 and 7. Channel 0
+is the only channel whose quadrant also takes a share of the trigger core and
+of channel 1 (see the picture), and its 39 EBRs are packed into the row-22
+sites nearest the quadrant's centre. The next run should spread the fixed
+blocks of channel 0 over both of its EBR rows and keep the core out of its
+quadrant, and it should keep writing the congestion maps.
+
+Seed 2 with `--tmg-ripup` reached zero overuse at iteration 290 and was still
+in timing-driven rip-up at iteration 744, with about 150 arcs failing timing,
+when the runs were stopped, so it wrote no routed result. We found no option
+that bounds those iterations, so `--tmg-ripup` is not in `make pnr`.
