@@ -86,8 +86,8 @@ Met:
   timing not met, see the known issues);
   every port has its pin and I/O standard (`check-pins`); six planted faults,
   one in the constraints, are caught (`check-mutants`).
-- CI (`.ci/run` on a fresh clone, `make test`) passed 65 checks in 9 min
-  48 s on this machine (15 cores), with three place-and-route runs beside it.
+- CI (`.ci/run` on a fresh clone, `make test`) passed 65 checks in 11 min
+  13 s on this machine (15 cores).
 
 ## Known issues
 
