@@ -4,12 +4,20 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 seeds=${SEEDS:-$(cat flow/seed)}
-out=${BUILD:-build}/pnr
+out=${PNR_OUT:-${BUILD:-build}/pnr}
+placer=${PNR_PLACER:-heap}
+router=${PNR_ROUTER:-router2}
 limit=${PNR_TIMEOUT:-4h}
 mkdir -p "$out"
 
-flow/synth.sh
-netlist=${BUILD:-build}/top/dso_top.json
+# NETLIST places a netlist synthesized earlier, for runs that change only the
+# place-and-route settings
+if [ -n "${NETLIST:-}" ]; then
+  netlist=$NETLIST
+else
+  flow/synth.sh
+  netlist=${BUILD:-build}/top/dso_top.json
+fi
 
 # A release run fails on any timing miss. PNR_DIAGNOSE=1 lets nextpnr finish and
 # write its reports on a miss; the summary still fails the run.
@@ -23,7 +31,7 @@ for seed in $seeds; do
     DSO_CROSSINGS="$out/seed$seed/crossings.json" DSO_PLACEMENT="$out/seed$seed/placement.json" /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
-        --placer heap --threads 2 --router router2 --seed "$seed" "${diagnose[@]}" \
+        --placer "$placer" --threads 2 --router "$router" --seed "$seed" "${diagnose[@]}" \
         --router2-heatmap "$out/seed$seed/heat" --pre-route flow/placement_dump.py \
         --post-route flow/crossing_dump.py \
         --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \

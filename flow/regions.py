@@ -38,6 +38,10 @@ for _n in range(4):
     UNIT_PATTERNS[f"chan{_n}"] = [rf"^u_trig\.g_chan\[{_n}\]\.", rf"^u_trig\.g_ring\[{_n}\]\."]
 
 
+# Block sites fixed by this script, by cell
+FIXED = {}
+
+
 def bels_of(kind):
     found = []
     for bel in ctx.getBels():
@@ -112,8 +116,47 @@ def anchor_channels():
                                    f"for {len(sites[channel])} sites")
             for name, bel in zip(members, sites[channel]):
                 ctx.cells[name].setAttr("BEL", bel)
+                FIXED[name] = bel
             print(f"floorplan: {len(members)} {kind} of {channel} fixed in its quadrant "
                   f"({len(sites[channel])} sites)")
+
+
+# System units near their pins. Without fixed blocks the placer put the
+# segment unit and the bridge in the centre of the die, between the four
+# channels and the trigger core (congestion maps of the fourth round). Their
+# block RAMs and multipliers now take the free sites nearest their pins, and
+# the logic follows them. The targets are the pin centroids of the package
+# (SDRAM on the top edge, RGMII and MDIO at the lower right, flash at the
+# lower left), which check-pins holds to constraints/dso.lpf.
+SYSTEM_GROUPS = [
+    ("sdram", [r"^u_seg\.", r"^u_sdram\."], (62, 0)),
+    ("ethernet", [r"^u_eth\.", r"^u_bridge\.", r"^u_mdio\."], (116, 95)),
+    ("flash", [r"^u_flash\."], (11, 95)),
+]
+
+
+def anchor_system():
+    for kind in ("DP16KD", "MULT18X18D"):
+        taken = set(FIXED.values())
+        free = []
+        for bel in bels_of(kind):
+            if str(bel) not in taken:
+                loc = ctx.getBelLocation(bel)
+                free.append((loc.x, loc.y, str(bel)))
+        for group, patterns, (tx, ty) in SYSTEM_GROUPS:
+            members = []
+            for name, cell in ctx.cells:
+                if str(cell.type) == kind and name not in FIXED and any(re.match(p, name) for p in patterns):
+                    members.append(name)
+            members.sort()
+            if len(members) > len(free):
+                raise RuntimeError(f"floorplan: {len(members)} {kind} of {group} for {len(free)} free sites")
+            free.sort(key=lambda site: (site[0] - tx) ** 2 + (site[1] - ty) ** 2)
+            for name, (_, _, bel) in zip(members, free):
+                ctx.cells[name].setAttr("BEL", bel)
+                FIXED[name] = bel
+            free = free[len(members):]
+            print(f"floorplan: {len(members)} {kind} of the {group} group fixed near its pins")
 
 
 def place_edge_clocks():
@@ -135,3 +178,5 @@ check_rows()
 place_edge_clocks()
 if os.environ.get("DSO_REGIONS", "1") != "0":
     anchor_channels()
+    if os.environ.get("DSO_SYSTEM_ANCHORS", "1") != "0":
+        anchor_system()

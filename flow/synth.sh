@@ -12,6 +12,15 @@ python3 flow/standins.py --units "$units" "$out/standin" > "$out/sources.txt"
 build_id=$(git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
+# Synthesis runs again only when the content of its inputs changes: the
+# sources, this script, the build id, the image kind and the Yosys version.
+stamp=$( { cat $(cat "$out/sources.txt") "$0"; echo "$build_id ${GOLDEN:-0} $units"; yosys -V; } | sha256sum | cut -d' ' -f1)
+if [ -f "$out/dso_top.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
+  echo "synth: $out/dso_top.json is up to date"
+  exit 0
+fi
+rm -f "$out/stamp"
+
 yosys -q -l "$out/synth.log" -p "
   read_slang -v $primitives -G BUILD_ID=32'h$build_id -G GOLDEN=${GOLDEN:-0} $(tr '\n' ' ' < "$out/sources.txt") --top dso_top
   hierarchy -top dso_top
@@ -21,4 +30,5 @@ yosys -q -l "$out/synth.log" -p "
   synth_ecp5 -nowidelut -top dso_top -json $out/dso_top.json
   tee -q -o $out/synth_stat.txt stat
 "
+echo "$stamp" > "$out/stamp"
 echo "synth: $out/dso_top.json ($units units)"
