@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 seeds=${SEEDS:-$(cat flow/seed)}
 out=${PNR_OUT:-${BUILD:-build}/pnr}
-placer=${PNR_PLACER:-heap}
+placer=${PNR_PLACER:-static}
 router=${PNR_ROUTER:-router2}
 limit=${PNR_TIMEOUT:-4h}
 mkdir -p "$out"
@@ -24,6 +24,9 @@ fi
 diagnose=()
 [ "${PNR_DIAGNOSE:-0}" = 1 ] && diagnose=(--timing-allow-fail)
 
+# PNR_OPTIONS adds nextpnr options for a trial run
+read -r -a options <<< "${PNR_OPTIONS:-}"
+
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   rm -f "$out/seed$seed"/{status,diverged,crossings.json,placement.json} "$out/seed$seed"/heat*
@@ -31,7 +34,7 @@ for seed in $seeds; do
     DSO_CROSSINGS="$out/seed$seed/crossings.json" DSO_PLACEMENT="$out/seed$seed/placement.json" /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
-        --placer "$placer" --threads 2 --router "$router" --seed "$seed" "${diagnose[@]}" \
+        --placer "$placer" --threads 2 --router "$router" --seed "$seed" "${diagnose[@]}" "${options[@]}" \
         --router2-heatmap "$out/seed$seed/heat" --pre-route flow/placement_dump.py \
         --post-route flow/crossing_dump.py \
         --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \

@@ -121,11 +121,11 @@ def anchor_channels():
                   f"({len(sites[channel])} sites)")
 
 
-# System units near their pins. Without fixed blocks the placer put the
-# segment unit and the bridge in the centre of the die, between the four
-# channels and the trigger core (congestion maps of the fourth round). Their
-# block RAMs and multipliers now take the free sites nearest their pins, and
-# the logic follows them. The targets are the pin centroids of the package
+# System units near their pins, on request (DSO_SYSTEM_ANCHORS=1). Without
+# fixed blocks the placer puts the segment unit and the bridge in the centre
+# of the die, between the four channels and the trigger core. Fixing their
+# block RAMs and multipliers on the free sites nearest their pins made the
+# congestion worse (fifth round), so the default leaves them free. The targets are the pin centroids of the package
 # (SDRAM on the top edge, RGMII and MDIO at the lower right, flash at the
 # lower left), which check-pins holds to constraints/dso.lpf.
 SYSTEM_GROUPS = [
@@ -178,5 +178,5 @@ check_rows()
 place_edge_clocks()
 if os.environ.get("DSO_REGIONS", "1") != "0":
     anchor_channels()
-    if os.environ.get("DSO_SYSTEM_ANCHORS", "1") != "0":
+    if os.environ.get("DSO_SYSTEM_ANCHORS", "0") == "1":
         anchor_system()
