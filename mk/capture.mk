@@ -18,14 +18,16 @@ check-lint-capture:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps $(CAPTURE_RTL)/capture_lint.vlt \
 	  $(capture_rtl_files) $(capture_model_files) --top-module adc_capture
 
-# The unit has no block RAM and no multiplier, so either one in the netlist fails
+# The unit has exactly three block RAMs (the two buffer copies and the training
+# results) and no multiplier
 check-synth-capture:
 	mkdir -p $(CAPTURE_BUILD)/synth
 	yosys -q -l $(CAPTURE_BUILD)/synth/synth.log -p "read_slang $$(yosys-config --datdir)/ecp5/cells_bb.v \
 	  $(capture_rtl_files) --top adc_capture; synth_ecp5 -nowidelut -top adc_capture \
 	  -json $(CAPTURE_BUILD)/synth/adc_capture.json; tee -o $(CAPTURE_BUILD)/synth/stat.txt stat"
 	grep -q 'TRELLIS_FF' $(CAPTURE_BUILD)/synth/stat.txt
-	! grep -E 'MULT18X18D|DP16KD|PDPW16KD|ALU54B' $(CAPTURE_BUILD)/synth/stat.txt
+	grep -Eq '^ +3 +DP16KD$$' $(CAPTURE_BUILD)/synth/stat.txt
+	! grep -E 'MULT18X18D|PDPW16KD|ALU54B' $(CAPTURE_BUILD)/synth/stat.txt
 	! grep -E '^(Latch inferred|Warning: found logic loop)' $(CAPTURE_BUILD)/synth/synth.log
 
 # The SYNC launch register must be packed into the output register of its I/O

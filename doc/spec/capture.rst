@@ -22,17 +22,25 @@ Lane ``i`` carries bit ``i`` of every sample at 500 Mb/s. It passes a
 ``Q0`` being the oldest. We keep the previous word of every lane, so a lane can
 be delayed by 0 to 3 bits in logic (its bit slip) before the lanes are
 regrouped into four samples. ``ALIGNWD`` is tied low, because every lane sees
-the same word boundary and the buffer read offset absorbs the framing.
+the same word boundary and the buffer offset absorbs the framing.
 
-The elastic buffer holds 32 words of four samples, in two 16-word LUT memories
-for the even and odd words, so the read side can take two neighbouring words
-in one trigger clock at either parity. Both clocks come from one board clock
-generator, so the buffer only absorbs phase. The write pointer crosses in Gray
-code (``write_pointer_gray``, ``write_pointer_meta_gray``,
-``write_pointer_sync_gray``). The read side starts four words behind the
-synchronized write pointer. It can then be moved back by a whole number of
-samples: whole words by the read pointer, and 0 to 3 samples by a window over
-the current and the previous word pair.
+The elastic buffer holds 32 words of four samples in block RAM. It is kept
+twice, and the second copy is written one address lower, so one read address
+gives two neighbouring words in one trigger clock at either parity. Both clocks
+come from one board clock generator, so the buffer only absorbs phase. The
+write pointer crosses in Gray code (``write_pointer_gray``,
+``write_pointer_meta_gray``, ``write_pointer_sync_gray``). The read side starts
+four words behind the synchronized write pointer. It can then be moved back by
+a whole number of samples: whole words by the read pointer, and 0 to 3 samples
+on the write side, where every word is written late by that many samples, its
+first samples taken from the word before. A block is therefore valid only when
+its word pair and the pair before it pass the buffer checks.
+
+The sub-word offset crosses to the capture clock through two flops. It changes
+only when the SYNC step starts and when it moves the buffer, and the words
+already written keep the old offset, so the blocks of the next few trigger
+clocks are a mixture. No block is valid at that time, and the SYNC step
+checks the moved buffer only at the next launch but one.
 
 The chain sees ``out_x`` (sample 0 first) with ``out_valid``, both registered,
 and labelled with the ``block_index`` of the same clock.
@@ -135,6 +143,8 @@ For example, lanes with edges at 1.1 ns and 1.3 ns (44 and 52 taps) are set to
 Only the stability test looks at all eight lanes in every clock. The edge
 bookkeeping, the setting and the slip arithmetic work on one lane at a time
 and keep a record per lane (edges, setting, slip) in an 8-word LUT memory.
+The edge fields and the setting fields have their own write enables, so the
+setting and slip steps write only their own part of a record.
 After each tap the eight records are updated in the next ten clocks, while the
 delays move and settle, so the scan takes as long as it would with eight
 copies of the arithmetic. The settings and slips take five and two clocks per
@@ -342,6 +352,10 @@ Clock crossings
      - capture
      - trigger
      - Gray pointer, two flops
+   * - sub-word offset of the buffer
+     - trigger
+     - capture
+     - two flops per bit, changes only during the SYNC step
    * - capture and buffer reset requests
      - control
      - capture
@@ -413,9 +427,11 @@ A transfer is answered with ``ack`` in the clock after ``en`` is seen, and
 An error is ``ack`` with ``err``. Offsets are word addresses from the base.
 
 The results (``SYNC_RESULT``, ``LATENCY_RESULT`` and the ``LANE`` registers)
-are copied into a LUT memory of the control domain when their step ends, one
-word per clock, so the eight lanes are updated over eight clocks. They read 0
-after ``rst_ctrl`` until the first copy.
+are copied into a block RAM of the control domain when their step ends, one
+word in every clock that takes no register transfer, so the eight lanes are
+updated over at least eight clocks. The copy waits for a transfer, so that a
+result is never read and written in the same clock. They read 0 after
+``rst_ctrl`` until the first copy.
 
 .. list-table::
    :header-rows: 1
@@ -547,12 +563,16 @@ register must show the tap of its ``DELAYF`` model and the slip in use.
    * - access during ``rst_ctrl``, in the first clock after it, serial access
        during training
      - error, normal answer, error
+   * - a training while the host reads the result registers back to back
+     - every ``LANE`` register as in use after the copy, same index offset
    * - every offset from 0x00 to 0xFF read once
-     - error with zero data exactly at the offsets outside the map
+     - error with data 0xE0000004 exactly at the offsets outside the map
    * - SYNC launch register in every launch of every run
      - rises at the start of a block whose index is a multiple of 32 and falls
        four blocks later, except where a trigger-side reset ends it
 
+``check-synth-capture`` fails unless the synthesized unit has exactly three
+block RAMs (the two buffer copies and the results) and no multiplier.
 ``check-pack-capture`` synthesizes the unit as the whole-design flow does, packs
 it on the ADC 0 pins of the pin plan and fails unless the SYNC pad is driven by
 an I/O logic cell whose output register is in flip-flop mode, clocked by

@@ -22,6 +22,16 @@ clocks_of() {
   esac
 }
 
+# The static placer does not legalise the buffer's flip-flops when the buffer is
+# placed alone (overlap stays at 24 %), so that unit is placed with HeAP, as the
+# whole design is
+placer_of() {
+  case $1 in
+    capture_fifo) echo heap ;;
+    *)            echo static ;;
+  esac
+}
+
 units=${*:-"capture_lanes capture_fifo capture_align capture_ctrl adc_capture"}
 status=0
 seeds=${SEEDS:-"1 2"}
@@ -57,7 +67,7 @@ for unit in $units; do
       timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$dir/adc_capture.json" \
         --lpf "$dir/pins.lpf" --lpf-allow-unconstrained --pre-pack "$dir/clocks.py" --placer static \
         --seed "$seed" --report "$dir/report-$seed.json" -l "$dir/pnr-$seed.log" -q || status=1
-      grep "Max frequency" "$dir/pnr-$seed.log" | tail -n 3 | sed "s|^|$unit seed $seed: |"
+      grep "Max frequency" "$dir/pnr-$seed.log" | tail -n 3 | sed "s|^|$unit seed $seed: |" || true
     done
     continue
   fi
@@ -73,9 +83,9 @@ for unit in $units; do
 
   for seed in $seeds; do
     timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-      --json "$dir/$unit.json" --pre-pack "$dir/clocks.py" --placer static --seed "$seed" \
+      --json "$dir/$unit.json" --pre-pack "$dir/clocks.py" --placer "$(placer_of "$unit")" --seed "$seed" \
       --report "$dir/report-$seed.json" -l "$dir/pnr-$seed.log" -q || status=1
-    grep "Max frequency" "$dir/pnr-$seed.log" | tail -n 2 | sed "s|^|$unit seed $seed: |"
+    grep "Max frequency" "$dir/pnr-$seed.log" | tail -n 2 | sed "s|^|$unit seed $seed: |" || true
   done
 done
 exit $status

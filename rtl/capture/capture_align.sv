@@ -106,12 +106,21 @@ module capture_align
       latency    <= '0;
       latency_ok <= 1'b0;
     end else if (measure_now) begin
-      logic ramp;
+      logic       ramp;
+      logic [8:0] behind;
+      logic [3:0] low_sum;
+      // The high bits of a ramp sample are those of sample 0, or those of
+      // sample 7 where the low bits carried, so only sample 7 needs an adder
       ramp = 1'b1;
-      for (int j = 1; j < 8; j++)
-        if (out_x[j] != out_x[0] + 8'(j)) ramp = 1'b0;
-      latency    <= 8'(8 * MEASURE_BLOCK) - out_x[0];
-      latency_ok <= ramp && out_x[0] <= 8'(8 * MEASURE_BLOCK);
+      for (int j = 1; j < 8; j++) begin
+        low_sum = {1'b0, out_x[0][2:0]} + 4'(j);
+        if (out_x[j][2:0] != low_sum[2:0]) ramp = 1'b0;
+        if (j < 7 && out_x[j][7:3] != (low_sum[3] ? out_x[7][7:3] : out_x[0][7:3])) ramp = 1'b0;
+        if (j == 7 && out_x[7][7:3] != out_x[0][7:3] + 5'(low_sum[3])) ramp = 1'b0;
+      end
+      behind     = 9'(8 * MEASURE_BLOCK) - {1'b0, out_x[0]};
+      latency    <= behind[7:0];
+      latency_ok <= ramp && !behind[8];
     end
   end
 
@@ -132,7 +141,7 @@ module capture_align
   logic [7:0] latency_final;
   logic [6:0] offset_added;
   logic [2:0] verify_count;
-  logic [6:0] count;
+  logic [5:0] count;
   logic [4:0] distance_low;
   logic [4:0] distance_high;
   logic [2:0] error_code;
@@ -193,7 +202,7 @@ module capture_align
 
         A_START: begin
           count <= count + 1'b1;
-          if (count == 7'd15) begin
+          if (count == 6'd15) begin
             count         <= '0;
             sync_loadn    <= 1'b0;
             tap           <= '0;
@@ -208,7 +217,7 @@ module capture_align
 
         A_LOAD: begin
           count <= count + 1'b1;
-          if (count == 7'd1) begin
+          if (count == 6'd1) begin
             sync_loadn    <= 1'b1;
             launch_enable <= 1'b1;
             state         <= A_SWEEP;
@@ -226,9 +235,11 @@ module capture_align
                 logic [8:0] earlier_reach;
                 logic [8:0] earlier_distance;
                 logic       earlier_usable;
+                logic       use_earlier;
+                logic [8:0] chosen;
 
                 step_distance    = 9'(tap_distance(tap, nominal_tap));
-                earlier_reach    = 9'(nominal_tap) + 9'(half_bit_taps) + 9'(half_bit_taps);
+                earlier_reach    = 9'(nominal_tap) + {1'b0, half_bit_taps, 1'b0};
                 earlier_distance = (earlier_reach > 9'(tap)) ? earlier_reach - 9'(tap)
                                                              : 9'(tap) - earlier_reach;
                 earlier_usable   = tap >= half_bit_taps;
@@ -239,15 +250,12 @@ module capture_align
 
                 // A step below tap 0 shows up only one period later, so every
                 // step seen also offers the one before it
-                if (earlier_usable && earlier_distance < step_distance
-                    && earlier_distance < best_distance) begin
-                  best_distance <= earlier_distance;
+                use_earlier = earlier_usable && earlier_distance < step_distance;
+                chosen      = use_earlier ? earlier_distance : step_distance;
+                if (chosen < best_distance) begin
+                  best_distance <= chosen;
                   transition    <= tap;
-                  launch_before <= 1'b1;
-                end else if (step_distance < best_distance) begin
-                  best_distance <= step_distance;
-                  transition    <= tap;
-                  launch_before <= 1'b0;
+                  launch_before <= use_earlier;
                 end
               end else if (latency != latency_last) begin
                 if (glitches != 4'hF) glitches <= glitches + 1'b1;
@@ -293,7 +301,7 @@ module capture_align
           step_margin = tap_distance(launch_tap, count[0] ? last_step : first_step);
           count <= count + 1'b1;
           if (!count[0] || step_margin < margin) margin <= step_margin;
-          if (count == 7'd1) begin
+          if (count == 6'd1) begin
             sync_loadn <= 1'b1;
             tap        <= '0;
             state      <= A_SET_MOVE_LOW;
@@ -372,8 +380,10 @@ module capture_align
           count <= count + 1'b1;
           if (distance < distance_low)  distance_low  <= distance;
           if (distance > distance_high) distance_high <= distance;
-          if (count == 7'(BAND_CLOCKS - 1)) begin
-            band_low    <= (distance_low > 5'(band_margin) + 5'd2) ? distance_low - 5'(band_margin) : 5'd2;
+          if (count == 6'(BAND_CLOCKS - 1)) begin
+            logic [5:0] lowered;
+            lowered      = {1'b0, distance_low} - 6'(band_margin);
+            band_low    <= (!lowered[5] && lowered[4:0] > 5'd2) ? lowered[4:0] : 5'd2;
             band_high   <= (distance_high + 5'(band_margin) < 5'd24) ? distance_high + 5'(band_margin) : 5'd24;
             band_enable <= 1'b1;
             state       <= A_DONE;

@@ -510,8 +510,11 @@ module capture_ctrl
 
   // Training results. The lane records are copied one per clock after the
   // lane done toggle and the SYNC results in the two clocks after the align
-  // done toggle, while the other side holds them still.
-  logic [31:0] results [16];
+  // done toggle, while the other side holds them still. The copy waits in
+  // every clock that takes a transfer, so that a result is never read in the
+  // clock that writes it and the block RAM needs no collision logic.
+  (* ram_style = "block", no_rw_check *) logic [31:0] results [16];
+  logic        copy_wait;
   logic [3:0]  copy_entry;
   logic [3:0]  copy_last;
   logic        copying;
@@ -528,7 +531,7 @@ module capture_ctrl
   end
 
   always_ff @(posedge clk)
-    if (copying) results[copy_entry] <= copy_word;
+    if (copying && !copy_wait) results[copy_entry] <= copy_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -538,8 +541,8 @@ module capture_ctrl
       lanes_valid <= 1'b0;
       align_valid <= 1'b0;
     end else if (copying) begin
-      copy_entry <= copy_entry + 1'b1;
-      if (copy_entry == copy_last) begin
+      if (!copy_wait) copy_entry <= copy_entry + 1'b1;
+      if (!copy_wait && copy_entry == copy_last) begin
         copying <= 1'b0;
         if (copy_entry[3]) align_valid <= 1'b1;
         else               lanes_valid <= 1'b1;
@@ -560,26 +563,43 @@ module capture_ctrl
   logic [7:0] offset;
   logic       hit;
 
-  logic [3:0] result_entry;
+  logic [3:0]  result_entry;
+  logic        result_read;
   logic [31:0] result_word;
+  bus_rsp_t    response;
 
   assign offset    = bus_req.addr[7:0];
   assign hit       = bus_req.en && bus_req.addr[15:8] == BASE_ADDRESS[15:8];
   assign bus_ready = !rst;
+  assign copy_wait = hit && !response.ack;
 
-  // Lanes at entries 0 to 7, latency result at 8, SYNC result at 9
+  // Lanes at entries 0 to 7, latency result at 8, SYNC result at 9. The
+  // memory output is cleared whenever no valid result is read, so it can be
+  // ORed into the answer.
   assign result_entry = offset[4] ? {1'b0, offset[2:0]} : {3'b100, offset[0]};
-  assign result_word  = (result_entry[3] ? align_valid : lanes_valid) ? results[result_entry] : '0;
+  assign result_read  = !rst && hit && !response.ack && bus_req.read
+                        && (offset == 8'h07 || offset == 8'h08 || offset[7:3] == 5'b00010)
+                        && (result_entry[3] ? align_valid : lanes_valid);
+
+  always_ff @(posedge clk) begin
+    if (!result_read) result_word <= '0;
+    else              result_word <= results[result_entry];
+  end
+
+  always_comb begin
+    bus_rsp       = response;
+    bus_rsp.rdata = response.rdata | result_word;
+  end
 
   always_comb begin
     host_spi_start = 1'b0;
-    if (!rst && hit && !bus_rsp.ack && !bus_req.read && offset == 8'h0B
+    if (!rst && hit && !response.ack && !bus_req.read && offset == 8'h0B
         && !training && !spi_busy && !sequencer_spi_start)
       host_spi_start = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    bus_rsp      <= '0;
+    response     <= '0;
     host_train   <= 1'b0;
     clear_sticky <= 1'b0;
     if (rst) begin
@@ -591,32 +611,31 @@ module capture_ctrl
       half_bit_taps    <= DEFAULT_HALF_BIT;
       target_latency   <= DEFAULT_TARGET;
       band_margin      <= DEFAULT_MARGIN;
-      if (hit && !bus_rsp.ack) begin
-        bus_rsp.ack <= 1'b1;
-        bus_rsp.err <= 1'b1;
+      if (hit && !response.ack) begin
+        response.ack <= 1'b1;
+        response.err <= 1'b1;
       end
-    end else if (hit && !bus_rsp.ack) begin
-      bus_rsp.ack <= 1'b1;
+    end else if (hit && !response.ack) begin
+      response.ack <= 1'b1;
       if (bus_req.read) begin
         case (offset)
-          8'h00: bus_rsp.rdata <= {30'd0, auto_retrain, 1'b0};
-          8'h01: bus_rsp.rdata <= {8'd0, failures, clock_steady, clock_present, trig_ok,
-                                   stopped_sync, align_error, pattern_error, lane_error,
-                                   released_sync && state == S_RUN, training, state};
-          8'h02: bus_rsp.rdata <= {retrain_sticky, 15'd0, retrain_count};
-          8'h03: bus_rsp.rdata <= {16'd0, monitor_window};
-          8'h04: bus_rsp.rdata <= {8'd0, steady_time};
-          8'h05: bus_rsp.rdata <= {8'd0, lock_hold};
-          8'h06: bus_rsp.rdata <= {25'd0, nominal_tap};
-          8'h07, 8'h08: bus_rsp.rdata <= result_word;
-          8'h09: bus_rsp.rdata <= {14'd0, band_margin, 8'd0, target_latency};
-          8'h0A: bus_rsp.rdata <= {25'd0, half_bit_taps};
-          8'h0B: bus_rsp.rdata <= {23'd0, spi_busy, spi_read_data};
-          8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17:
-                 bus_rsp.rdata <= result_word;
+          8'h00: response.rdata <= {30'd0, auto_retrain, 1'b0};
+          8'h01: response.rdata <= {8'd0, failures, clock_steady, clock_present, trig_ok,
+                                    stopped_sync, align_error, pattern_error, lane_error,
+                                    released_sync && state == S_RUN, training, state};
+          8'h02: response.rdata <= {retrain_sticky, 15'd0, retrain_count};
+          8'h03: response.rdata <= {16'd0, monitor_window};
+          8'h04: response.rdata <= {8'd0, steady_time};
+          8'h05: response.rdata <= {8'd0, lock_hold};
+          8'h06: response.rdata <= {25'd0, nominal_tap};
+          8'h07, 8'h08: ;
+          8'h09: response.rdata <= {14'd0, band_margin, 8'd0, target_latency};
+          8'h0A: response.rdata <= {25'd0, half_bit_taps};
+          8'h0B: response.rdata <= {23'd0, spi_busy, spi_read_data};
+          8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: ;
           default: begin
-            bus_rsp.err   <= 1'b1;
-            bus_rsp.rdata <= 32'hE000_0004;
+            response.err   <= 1'b1;
+            response.rdata <= 32'hE000_0004;
           end
         endcase
       end else begin
@@ -635,14 +654,14 @@ module capture_ctrl
             band_margin    <= bus_req.wdata[17:16];
           end
           8'h0A: half_bit_taps  <= bus_req.wdata[6:0];
-          8'h0B: if (!host_spi_start) bus_rsp.err <= 1'b1;
+          8'h0B: if (!host_spi_start) response.err <= 1'b1;
           8'h01, 8'h07, 8'h08, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: begin
-            bus_rsp.err   <= 1'b1;
-            bus_rsp.rdata <= 32'hE000_0005;
+            response.err   <= 1'b1;
+            response.rdata <= 32'hE000_0005;
           end
           default: begin
-            bus_rsp.err   <= 1'b1;
-            bus_rsp.rdata <= 32'hE000_0004;
+            response.err   <= 1'b1;
+            response.rdata <= 32'hE000_0004;
           end
         endcase
       end

@@ -2,7 +2,9 @@
 // (eight samples). Both clocks run at the same average rate, so the buffer only
 // absorbs phase. The read side starts four words behind the synchronized write
 // pointer and can be moved back by a whole number of samples, and it reports the
-// pointer distance that the stop detection compares with its trained band.
+// pointer distance that the stop detection compares with its trained band. The
+// part of the move below one word is applied when the words are written, so
+// every word read already starts on the right sample.
 module capture_fifo
   import dso_pkg::*;
 (
@@ -27,26 +29,57 @@ module capture_fifo
 
   localparam int WORDS = 32;
 
-  // Even and odd words sit in separate memories, so that two neighbouring
-  // words can be read in one clock whatever the parity of the read pointer
-  logic [31:0] memory_even [WORDS/2];
-  logic [31:0] memory_odd  [WORDS/2];
+  // Two block RAM copies of the buffer. The second one is written one address
+  // lower, so the same read address gives two neighbouring words whatever the
+  // parity of the read pointer.
+  (* ram_style = "block" *) logic [31:0] memory_first  [WORDS];
+  (* ram_style = "block" *) logic [31:0] memory_second [WORDS];
 
   // Write side
   logic [4:0] write_pointer;
+  logic [4:0] write_pointer_last;
   logic [4:0] write_pointer_gray;
+  logic [3:0][7:0] word_last;
+  logic [3:0][7:0] word_shifted;
+  logic [1:0] shift;
+
+  // Sub-word offset from the read side. It changes only while the SYNC step
+  // runs, so its two bits cross as independent bits.
+  logic [1:0] sub_word;
+
+  capture_sync_bit #(.WIDTH(2)) u_shift_sync (
+    .clk (write_clk),
+    .rst (write_rst),
+    .d   (sub_word),
+    .q   (shift)
+  );
+
+  // Word delayed by the sub-word offset, taking its first samples from the
+  // word before
+  always_comb begin
+    logic [7:0][7:0] stream;
+    logic [4:0][7:0] coarse;
+    stream = {write_word, word_last};
+    for (int k = 0; k < 5; k++)
+      coarse[k] = shift[1] ? stream[1 + k] : stream[3 + k];
+    for (int k = 0; k < 4; k++)
+      word_shifted[k] = shift[0] ? coarse[k] : coarse[k + 1];
+  end
 
   always_ff @(posedge write_clk) begin
-    if (!write_pointer[0]) memory_even[write_pointer[4:1]] <= write_word;
-    else                   memory_odd[write_pointer[4:1]]  <= write_word;
+    word_last                         <= write_word;
+    memory_first[write_pointer]       <= word_shifted;
+    memory_second[write_pointer_last] <= word_shifted;
   end
 
   always_ff @(posedge write_clk) begin
     if (write_rst) begin
       write_pointer      <= '0;
+      write_pointer_last <= '1;
       write_pointer_gray <= '0;
     end else begin
       write_pointer      <= write_pointer + 1'b1;
+      write_pointer_last <= write_pointer;
       write_pointer_gray <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
     end
   end
@@ -77,28 +110,16 @@ module capture_fifo
 
   // Read side
   logic [4:0] read_pointer;
-  logic [1:0] sub_word;
-  logic [3:0] next_address;
-  logic [31:0] word_first;
-  logic [31:0] word_second;
   logic [7:0][7:0] pair_now;
-  logic [7:0][7:0] pair_last;
   logic        pair_ok;
   logic        pair_last_ok;
-  logic [1:0]  window;
   logic        running;
 
-  assign next_address = read_pointer[4:1] + 1'b1;
   assign distance  = write_pointer_synced - read_pointer;
 
-  always_comb begin
-    if (!read_pointer[0]) begin
-      word_first  = memory_even[read_pointer[4:1]];
-      word_second = memory_odd[read_pointer[4:1]];
-    end else begin
-      word_first  = memory_odd[read_pointer[4:1]];
-      word_second = memory_even[next_address];
-    end
+  always_ff @(posedge read_clk) begin
+    pair_now[3:0] <= memory_first[read_pointer];
+    pair_now[7:4] <= memory_second[read_pointer];
   end
 
   always_ff @(posedge read_clk) begin
@@ -108,7 +129,6 @@ module capture_fifo
       sub_word     <= '0;
       pair_ok      <= 1'b0;
       pair_last_ok <= 1'b0;
-      window       <= '0;
     end else begin
       if (read_start) begin
         running      <= 1'b1;
@@ -127,26 +147,14 @@ module capture_fifo
       pair_ok      <= running && !read_start && distance >= 5'd2 && distance <= 5'd24
                       && (!band_enable || (distance >= band_low && distance <= band_high));
       pair_last_ok <= pair_ok;
-      window       <= sub_word;
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    pair_now  <= {word_second, word_first};
-    pair_last <= pair_now;
-  end
+  always_ff @(posedge read_clk)
+    read_block <= pair_now;
 
-  // Output window, delayed by the sub-word part of the read offset
-  always_ff @(posedge read_clk) begin
-    logic [15:0][7:0] joined;
-    logic [8:0][7:0]  coarse;
-    joined = {pair_now, pair_last};
-    for (int j = 0; j < 9; j++)
-      coarse[j] = window[1] ? joined[5 + j] : joined[7 + j];
-    for (int j = 0; j < 8; j++)
-      read_block[j] <= window[0] ? coarse[j] : coarse[j + 1];
-  end
-
+  // A block is valid only when the pair before it was good too, because its
+  // first samples may come from the word before
   always_ff @(posedge read_clk) begin
     if (read_rst) read_block_ok <= 1'b0;
     else          read_block_ok <= pair_ok && pair_last_ok;

@@ -85,18 +85,20 @@ module capture_lanes
 
   // Scan bookkeeping
   logic [6:0]  tap;
-  logic [4:0]  count;
+  logic [3:0]  count;
   logic [7:0]  move_count;
   logic [7:0]  word_equal;
   logic        check_ok;
 
-  // Lane records
+  // Lane records. The edge fields and the setting fields are written with
+  // separate enables. The setting fields take the low 12 bits, so that each
+  // group fills its own 4-bit columns of the LUT memory.
   typedef struct packed {
     logic [1:0] phase;        // 0 none, 1 first stable run, 2 second run, 3 both edges
     logic       level;        // Q0 of the current stable run
-    logic [6:0] tap;          // last stable tap while scanning, then the setting
     logic [6:0] flip_first;
     logic [6:0] flip_second;
+    logic [6:0] tap;          // last stable tap while scanning, then the setting
     logic       centred;      // setting is after the first edge
     logic       lane_ok;
     logic [2:0] bit_offset;   // bit captured relative to lane 0, then the slip
@@ -107,6 +109,7 @@ module capture_lanes
   lane_record_t record;
   lane_record_t write_data;
   logic         write_enable;
+  logic         write_edges;
   logic [2:0]   write_lane;
   logic [2:0]   lane_index;
 
@@ -115,7 +118,18 @@ module capture_lanes
   assign record_read = records[(state == T_IDLE) ? result_lane : lane_index];
 
   always_ff @(posedge clk) begin
-    if (write_enable) records[write_lane] <= write_data;
+    if (write_enable) begin
+      records[write_lane].tap        <= write_data.tap;
+      records[write_lane].centred    <= write_data.centred;
+      records[write_lane].lane_ok    <= write_data.lane_ok;
+      records[write_lane].bit_offset <= write_data.bit_offset;
+    end
+    if (write_edges) begin
+      records[write_lane].phase       <= write_data.phase;
+      records[write_lane].level       <= write_data.level;
+      records[write_lane].flip_first  <= write_data.flip_first;
+      records[write_lane].flip_second <= write_data.flip_second;
+    end
     record <= record_read;
   end
 
@@ -212,6 +226,7 @@ module capture_lanes
       move_count      <= '0;
       slip            <= '0;
       write_enable    <= 1'b0;
+      write_edges     <= 1'b0;
       write_lane      <= '0;
       write_data      <= '0;
       stable_lanes    <= '0;
@@ -240,11 +255,13 @@ module capture_lanes
       check_ok        <= 1'b0;
     end else begin
       write_enable <= 1'b0;
+      write_edges  <= 1'b0;
 
       // Record clear and per-tap update, beside the scan. The update reads
       // one lane per clock and writes it back two clocks later.
       if (clearing) begin
         write_enable <= 1'b1;
+        write_edges  <= 1'b1;
         write_lane   <= lane_index;
         lane_index   <= lane_index + 1'b1;
         if (lane_index == 3'd7) clearing <= 1'b0;
@@ -260,6 +277,7 @@ module capture_lanes
       update_level  <= level_lanes[lane_index];
       if (update_write) begin
         write_enable <= 1'b1;
+        write_edges  <= 1'b1;
         write_lane   <= update_lane;
         write_data   <= scan_update(record, update_stable, update_level, update_tap);
       end
@@ -281,7 +299,7 @@ module capture_lanes
         // Scan from tap 0 upwards
         T_LOAD: begin
           count <= count + 1'b1;
-          if (count == LOAD_CLOCKS - 5'd1) begin
+          if (count == 4'(LOAD_CLOCKS - 5'd1)) begin
             delay_loadn <= 1'b1;
             count       <= '0;
             state       <= T_SETTLE;
@@ -290,7 +308,7 @@ module capture_lanes
 
         T_SETTLE: begin
           count <= count + 1'b1;
-          if (count == SETTLE_CLOCKS - 5'd1) begin
+          if (count == 4'(SETTLE_CLOCKS - 5'd1)) begin
             count      <= '0;
             word_equal <= '1;
             state      <= T_MEASURE;
@@ -303,7 +321,7 @@ module capture_lanes
           count <= count + 1'b1;
           for (int lane = 0; lane < 8; lane++)
             if (word_now[lane] != word_last[lane]) word_equal[lane] <= 1'b0;
-          if (count == SCAN_WORDS - 5'd1) begin
+          if (count == 4'(SCAN_WORDS - 5'd1)) begin
             count <= '0;
             state <= T_UPDATE;
           end
@@ -328,7 +346,7 @@ module capture_lanes
 
         T_MOVE_HIGH: begin
           count <= count + 1'b1;
-          if (count == 5'd1) begin
+          if (count == 4'd1) begin
             count      <= '0;
             delay_move <= '0;
             state      <= T_MOVE_LOW;
@@ -337,7 +355,7 @@ module capture_lanes
 
         T_MOVE_LOW: begin
           count <= count + 1'b1;
-          if (count == 5'd1) begin
+          if (count == 4'd1) begin
             count <= '0;
             tap   <= tap + 1'b1;
             state <= T_SETTLE;
@@ -347,7 +365,7 @@ module capture_lanes
         // Last record update
         T_DRAIN: begin
           count <= count + 1'b1;
-          if (count == 5'd11) begin
+          if (count == 4'd11) begin
             count        <= '0;
             lane_index   <= '0;
             compute_step <= '0;
@@ -391,18 +409,15 @@ module capture_lanes
             default: begin
               logic signed [2:0] captured;
               logic              ok;
-              lane_record_t      next;
               captured = $signed(rounded - {2'b00, pick_centred});
               ok       = record.phase >= 2'd2;
 
-              next            = record;
-              next.tap        = pick_tap;
-              next.centred    = pick_centred;
-              next.lane_ok    = ok;
-              next.bit_offset = captured;
-              write_enable <= 1'b1;
-              write_lane   <= lane_index;
-              write_data   <= next;
+              write_enable          <= 1'b1;
+              write_lane            <= lane_index;
+              write_data.tap        <= pick_tap;
+              write_data.centred    <= pick_centred;
+              write_data.lane_ok    <= ok;
+              write_data.bit_offset <= captured;
 
               lanes_ok <= (lane_index == 3'd0) ? ok : lanes_ok && ok;
               if (lane_index == 3'd0 || captured < lowest) lowest <= captured;
@@ -421,16 +436,16 @@ module capture_lanes
           compute_step <= compute_step + 3'd1;
           if (compute_step[0]) begin
             logic signed [3:0] offset;
-            lane_record_t      next;
             offset = 4'($signed(record.bit_offset)) - 4'(lowest);
             slip[lane_index] <= offset[1:0];
             if (offset > 4'sd3) slip_error <= 1'b1;
 
-            next            = record;
-            next.bit_offset = {1'b0, offset[1:0]};
-            write_enable <= 1'b1;
-            write_lane   <= lane_index;
-            write_data   <= next;
+            write_enable          <= 1'b1;
+            write_lane            <= lane_index;
+            write_data.tap        <= record.tap;
+            write_data.centred    <= record.centred;
+            write_data.lane_ok    <= record.lane_ok;
+            write_data.bit_offset <= {1'b0, offset[1:0]};
 
             compute_step <= '0;
             lane_index   <= lane_index + 1'b1;
@@ -447,7 +462,7 @@ module capture_lanes
         // for four clocks and low for four.
         T_SET_LOAD: begin
           count <= count + 1'b1;
-          if (count == LOAD_CLOCKS - 5'd1) begin
+          if (count == 4'(LOAD_CLOCKS - 5'd1)) begin
             delay_loadn <= 1'b1;
             count       <= '0;
             move_count  <= '0;
@@ -473,22 +488,20 @@ module capture_lanes
         // The last four pulses end here
         T_SET_SETTLE: begin
           count <= count + 1'b1;
-          if (count == 5'd3) delay_move <= '0;
-          if (count == SETTLE_CLOCKS + 5'd3) begin
+          if (count == 4'd3) delay_move <= '0;
+          if (count == 4'(SETTLE_CLOCKS + 5'd3)) begin
             count    <= '0;
             check_ok <= 1'b1;
             state    <= T_CHECK;
           end
         end
 
-        // Every aligned sample must be 0xAA or 0x55, alternating
+        // Every aligned sample must be 0xAA or 0x55, alternating, so a word
+        // can only be one of two values
         T_CHECK: begin
           count <= count + 1'b1;
-          for (int k = 0; k < 4; k++) begin
-            if (sample_word[k] != 8'hAA && sample_word[k] != 8'h55) check_ok <= 1'b0;
-            if (k > 0 && sample_word[k] != ~sample_word[k-1])       check_ok <= 1'b0;
-          end
-          if (count == SCAN_WORDS - 5'd1) begin
+          if (sample_word != 32'h55AA_55AA && sample_word != 32'hAA55_AA55) check_ok <= 1'b0;
+          if (count == 4'(SCAN_WORDS - 5'd1)) begin
             count <= '0;
             state <= T_DONE;
           end

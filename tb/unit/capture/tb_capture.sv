@@ -433,6 +433,42 @@ module tb_capture;
       sync_nominal        = 40;
       power_cycle(run, 64'h5EED_0000 + 64'(run));
       #3us;
+      run++;
+
+      // Training while the host reads the results back to back, so that the
+      // copy of the results has to wait in every other control clock
+      begin
+        logic [31:0] status;
+        bit          reached;
+        int          busy_reads;
+        rst_ctrl = 1'b1;
+        rst_trig = 1'b1;
+        learn    = 1'b0;
+        power_up_offset = -1;
+        adc.power_up(64'h5EED_0000 + 64'(run));
+        #2us;
+        @(negedge clk_trig) rst_trig = 1'b0;
+        @(negedge clk_ctrl) rst_ctrl = 1'b0;
+        configure();
+        reached    = 1'b0;
+        busy_reads = 0;
+        for (int i = 0; i < 20000 && !reached; i++) begin
+          read_register((i % 10 < 8) ? 8'h10 + 8'(i % 10) : 8'h07 + 8'(i % 10 - 8), value);
+          busy_reads++;
+          if (i % 25 == 24) begin
+            read_register(8'h01, status);
+            reached = status[4:0] == 5'(S_RUN) && status[6];
+          end
+        end
+        if (!reached) fail($sformatf("run %0d did not train under result reads", run));
+        else          report_training(run);
+        learn = 1'b1;
+        #3us;
+        $display("run %0d: %0d result reads during training, index = ADC sample + %0d", run,
+                 busy_reads, power_up_offset);
+        if (power_up_offset != first_offset)
+          fail($sformatf("run %0d: index offset %0d, expected %0d", run, power_up_offset, first_offset));
+      end
     end
 
     // Host access to the ADC port while running

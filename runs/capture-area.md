@@ -8,9 +8,9 @@ updated it in parallel, and the slip step picked lanes out of those registers
 through wide multiplexers. `capture_ctrl` held a second copy of the eight lane
 results (256 flip-flops) behind a 32-bit read multiplexer of 21 inputs.
 
-Two rounds of changes brought it to 2,208 in context and 2,150 per ADC in the
-synthesized whole design, still 2.4 times the estimate. The first round is
-below as it was recorded, the second follows it.
+Three rounds of changes brought it to 1,863 in context, with three EBRs, and
+1,809 per ADC in the synthesized whole design, still twice the estimate. The
+first two rounds are below as they were recorded, the third follows them.
 
 ## First round
 
@@ -281,3 +281,192 @@ The other top-level cases, the planted faults and the crossing check were not
 run. Whole-device place and route was not run. The delay from the SYNC output
 register through its `DELAYF` to the pad is fixed by the cell but is not
 reported by nextpnr, so it was not measured.
+
+## Third round
+
+The second round left 2,199 LUT4 in context (2,208 as it was recorded, on an
+earlier tree). This round moves the two memories whose read is registered
+anyway into block RAM, takes the sub-word window of the buffer from the read
+side to the write side, and rewrites a few compares and a record whose cost
+came from the way they were written.
+
+### What we changed
+
+The elastic buffer is block RAM. Its read was already registered, so the RAM's
+read register takes the place of the pair register. We keep two copies of the
+32 words and write the second one address lower, so one read address gives the
+word at the read pointer and the one after it, at either parity. The even and
+odd LUT memories, the swap of the word pair and the second read address are
+gone.
+
+The read side moved its output back by 0 to 3 samples with a window over the
+current and the previous word pair, 64 bits wide. The write side now does it on
+32 bits. Each word is written late by the sub-word offset, its first samples
+taken from the word before, and the read side registers the pair as it comes
+out of the RAM. The offset crosses to the capture clock through two flops. It
+changes only when the SYNC step starts and when the step moves the buffer, and
+for a few clocks after that the words in the buffer have mixed offsets. No
+block is valid then, and the step checks the moved buffer only at the next
+launch but one, so the training gives the same results. Outside the SYNC step
+every block and its valid flag are the same as before.
+
+The training results of `capture_ctrl` are block RAM too. Its output is
+cleared whenever no valid result is read, so it is ORed into the answer. The
+copy after a done toggle waits in every clock that takes a transfer, so a
+result is never read and written in the same clock and the RAM needs no
+collision logic (`no_rw_check`).
+
+Smaller rewrites, each exactly equivalent:
+
+* `nominal + h + h` is one adder with `h` shifted.
+* The raw latency and its range check (`v <= 232`) come from one 9-bit
+  subtraction, and the lower band limit from one subtraction of the margin.
+* The ramp check compares the low three bits of each sample with those of
+  sample 0 plus its index, and the high five bits with those of sample 0, or of
+  sample 7 where the low bits carried. Only sample 7 needs an adder.
+* The sweep first picks the nearer of the two candidates of a step and then
+  compares only that one with the best distance so far.
+* The edge fields and the setting fields of a lane record have their own write
+  enables, so the setting and slip steps no longer pass the edge fields
+  through the write data.
+* The lane check after the delay load compares the aligned word with the two
+  words it allows, 0x55AA55AA and 0xAA55AA55.
+* The lane step counter has 4 bits and the SYNC step counter 6, their ranges.
+
+The combinational rewrites (ramp check, candidate choice, band limit, latency,
+reach, lane check) were compared with the old expressions by a Yosys miter and
+`sat -prove`, which also failed on a planted fault (the ramp check without its
+sample 7 term).
+
+### Results
+
+Each step in the order it was made, counted in context on the netlist of
+`check-pack-capture` (TRELLIS_COMB plus two per TRELLIS_RAMW after packing, as
+in the whole-device count). ABC moves this figure by up to about 10 for changes
+that should not matter.
+
+| Step | Cells | Change |
+|---|---|---|
+| second round | 2,513 | |
+| buffer in block RAM, even and odd words | 2,387 | −126 |
+| results in block RAM | 2,350 | −37 |
+| buffer as two copies, no pair swap | 2,293 | −57 |
+| second copy written one address lower | 2,273 | −20 |
+| counters at their range | 2,271 | −2 |
+| reach with one adder | 2,256 | −15 |
+| band limit from one subtraction | 2,252 | −4 |
+| latency and range check from one subtraction | 2,230 | −22 |
+| ramp check | 2,216 | −14 |
+| one compare with the best distance | 2,192 | −24 |
+| lane record with two write enables | 2,173 | −19 |
+| sub-word offset on the write side | 2,101 | −72 |
+| lane check against two words | 2,095 | −6 |
+
+`adc_capture` placed in context with the trial pins of `flow/ooc/capture.sh`,
+seeds 1 and 2, second round on the tree of commit 98799d2 and third round on
+the same tree with the capture files replaced, both run again for this record
+(post-route Fmax):
+
+| | Logic | Carry | RAM | RAMW | Total LUT4 | FF | EBR | Capture | Trigger | Control |
+|---|---|---|---|---|---|---|---|---|---|---|
+| second round | 1,463 | 544 | 128 | 64 | 2,199 | 1,072 | 0 | 193.8 / 193.6 MHz | 142.7 / 134.8 MHz | 164.5 / 160.5 MHz |
+| third round | 1,337 | 478 | 32 | 16 | 1,863 | 1,008 | 3 | 205.1 / 197.8 MHz | 106.4 / 104.7 MHz | 157.6 / 147.9 MHz |
+
+    Info:     Total LUT4s:      1863/83640     2%
+    Info:         logic LUTs:   1337/83640     1%
+    Info:         carry LUTs:    478/83640     0%
+    Info:           RAM LUTs:     32/10455     0%
+    Info:          RAMW LUTs:     16/20910     0%
+    Info: 	              DP16KD:       3/    208     1%
+
+The unit is 15.3 % smaller in context (2,199 to 1,863 LUT4) and 16.6 % by the
+packed count (2,513 to 2,095 cells). It takes three EBRs per ADC, twelve for
+the four, where it took none. The figures of each unit alone are in
+`runs/ooc-capture.md`.
+
+Whole design synthesized by `flow/synth.sh` on commit 98799d2 and on that tree
+with the capture files replaced, counted by `flow/area.py`:
+
+| Four ADCs | LUT4 logic | LUT4 in carry | LUT4 as RAM | FF | EBR | LUT4 per ADC |
+|---|---|---|---|---|---|---|
+| before | 5,788 | 2,230 | 512 | 4,266 | 0 | 2,132 |
+| after | 5,146 | 1,962 | 128 | 4,010 | 12 | 1,809 |
+
+    | LVDS capture and lane training | 4 | 5,146 | 1,962 | 128 | 4,010 | 12 | 0 | 1,809 | 900, 0, 0 |
+
+Both netlists packed by `flow/pack.sh` with `constraints/dso.lpf`, which also
+passes the SYNC check on all four ADCs:
+
+| Whole design | TRELLIS_COMB | TRELLIS_RAMW | FF | EBR |
+|---|---|---|---|---|
+| before | 71,281 (85.2 %) | 536 | 53,799 | 177 |
+| after | 69,705 (83.3 %) | 440 | 53,543 | 189 |
+
+The capture takes 1,576 fewer logic cells and 96 fewer RAM write cells on the
+device, about 440 cells per ADC counting two per write cell, and twelve of the
+31 EBRs that were free.
+
+### Behaviour
+
+The training arithmetic, every register and every number of the
+specification stay as they were. Before the new case below was added, the unit
+testbench printed the same training results as before on all 31 power-ups
+(flips, settings, slips, SYNC steps, launches, margins, steps, glitches, raw
+latencies, offsets and bands), the same index (sample + 114) and the same
+stop, retune, unlock and reset lines, with 10,839 valid blocks checked. The six top-level cases that train the capture
+write the same logs as on commit 98799d2, apart from the run time, so every
+channel has the same valid and invalid blocks and the same records, and in
+`sync_powerup` every channel gets index = ADC sample − 10,458 as before.
+
+With the new case the later disturbances fall at other phases, and the retune
+stop is seen after 123 trigger clocks instead of 124. The copy of the results
+can now take more than eight control clocks when the host reads or writes the
+unit while it runs. The blocks read during the few
+trigger clocks after a change of the sub-word offset differ from before, but
+they fall inside the SYNC step, where no block is valid.
+
+### Tried and dropped
+
+| Trial | Measured on | Change |
+|---|---|---|
+| move counter of the delay load at 7 bits | in context | +9 |
+| clamp of `f + h` as a bit test | in context | +3 |
+| offset range check from one 9-bit subtraction | in context | +8 to +17 |
+| lane records in block RAM | in context, trial copy | −44 |
+| configuration registers read back from the result RAM | in context, read-back removed | −64 at most |
+
+The lane records in block RAM would save 44, but the RAM's clock-to-out is
+4.1 ns. A test design with one 8-bit adder behind such a read reached only
+136.6 MHz against 165, so the record path would need one more pipeline stage,
+and the unit would take a fourth EBR. The configuration registers could be
+read back from the spare words of the result RAM. Taking their six read-backs
+out of the read multiplexer saves 64, but the write path they need (masks,
+reset values, a write port shared with the copy) would take most of it, so it
+was not built.
+
+### Checks
+
+Run with the build folder of this work. The top-level cases ran on commit
+98799d2 with only the capture files and `mk/capture.mk` replaced, on commit
+98799d2 itself for the comparison, and once more on the working tree, where
+other units were being changed at the same time.
+
+| Check | Result |
+|---|---|
+| `check-lint-capture`, `check-unit-ecp5-models`, `check-pack-capture` | pass |
+| `check-synth-capture` | pass, three `DP16KD`; fails on the capture files of 98799d2, which have none |
+| `check-unit-capture` | pass, 24 and 7 power-ups with every printed result as before, then the new case below |
+| `check-unit-capture`, new case: one more training while the host reads the result registers back to back (2,025 reads) | pass, every `LANE` register as in use and index = sample + 114; with a `capture_ctrl` whose copy moves on while it waits, only this case fails (3 lanes and the SYNC result wrong) |
+| `check-unit-capture` with the write-side shift reversed for odd offsets | fails, 19 errors with two power-ups (`run 0 did not train`) |
+| `ooc-capture`, seeds 1 and 2 | every clock meets its target |
+| top-level cases `sync_powerup`, `clean_125m`, `stop_1us`, `stop_long`, `pll_unlock`, `tap_sets` | pass, and each log equals that of 98799d2 except for the run time; pass on the working tree too |
+
+### Not done or not checked
+
+Whole-device place and route and the crossing check were not run. The
+crossing check should find the new sub-word crossing under its synchronizer
+rule (`u_fifo.u_shift_sync`). The buffer no longer crosses through LUT RAM,
+so no timed path runs from the capture clock to the trigger clock through its
+data. The placement of the three EBRs of each ADC is left to the placer, like
+the rest of the unit. The block RAM collision that the copy avoids cannot be
+seen in simulation, where the memory reads the old word in either case.

@@ -7,6 +7,12 @@ routed by `flow/ooc/capture.sh` (`make ooc-capture`), which runs for each unit:
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json <unit>.json \
       --pre-pack clocks.py --placer static --seed <1|2>
 
+`capture_fifo` is placed with `--placer heap` since its buffer went into block
+RAM, because the static placer no longer legalises its flip-flops when the
+buffer is placed alone. Its flip-flop overlap stayed at 24.2 % until we
+stopped the runs, after several minutes on seed 1 and 3 minutes on seed 2,
+while HeAP places the unit in 3 s. The whole design is placed with HeAP too.
+
 `clocks.py` sets 165 MHz on the capture clock, 83 MHz on the trigger clock and
 66 MHz on the control clock. The I/O primitives cannot be placed out of
 context (`ERROR: DELAYF 'u_io.u_sync_delay' must be connected directly to top
@@ -17,7 +23,67 @@ are not the pin plan. All other ports of the unit were placed by nextpnr on
 free pins (`--lpf-allow-unconstrained`), which stretches some paths to the
 ports, so the in-context figures are only a first look.
 
-## Results
+## Third round
+
+Post-route Fmax, seeds 1 and 2, with the block RAMs and the other changes of
+the third round in `runs/capture-area.md`. Both columns come from the same
+script, before on the tree of commit 98799d2 and after on that tree with the
+capture files replaced. The buffer before was placed with the static placer,
+as the script did then.
+
+| Unit | Clock | Target | Before seed 1 / 2 | After seed 1 / 2 |
+|---|---|---|---|---|
+| `capture_lanes` | capture | 165 MHz | 224.1 / 205.4 MHz | 210.1 / 203.2 MHz |
+| `capture_fifo` | write (capture) | 165 MHz | 338.2 / 358.3 MHz | 248.0 / 254.1 MHz |
+| `capture_fifo` | read (trigger) | 83 MHz | 209.3 / 203.0 MHz | 196.2 / 195.5 MHz |
+| `capture_align` | trigger | 83 MHz | 131.4 / 139.3 MHz | 110.0 / 117.2 MHz |
+| `capture_ctrl` | control | 66 MHz | 163.0 / 171.8 MHz | 175.5 / 170.1 MHz |
+| `adc_capture` in context | capture | 165 MHz | 193.8 / 193.6 MHz | 205.1 / 197.8 MHz |
+| `adc_capture` in context | trigger | 83 MHz | 142.7 / 134.8 MHz | 106.4 / 104.7 MHz |
+| `adc_capture` in context | control | 66 MHz | 164.5 / 160.5 MHz | 157.6 / 147.9 MHz |
+
+Every clock meets its target on both seeds. The trigger clock lost most,
+because the sweep now picks the nearer candidate before it compares it with
+the best distance, which puts a multiplexer and a second compare in series.
+It keeps 2.6 ns of slack in context. Worst paths after the change, seed 1:
+
+* `capture_lanes`: the registered lane record through the setting adders to
+  `pick_tap`, 4.76 ns.
+* `capture_fifo`: write clock from the synchronized sub-word offset through
+  the write-side shift to the data input of the RAM, 4.03 ns. Read clock from
+  the RAM output to `read_block`, 5.10 ns, of which 4.26 ns is in the RAM and
+  its output.
+* `capture_align`: `tap` through both candidate distances and the compare with
+  the best one to the enable of `best_distance`, 9.10 ns.
+* `capture_ctrl`: `state` to the reset of `timer`, 5.70 ns.
+* `adc_capture` in context: capture clock from the lane record to `pick_tap`
+  (4.88 ns), trigger clock from `tap` to the enable of `transition` (9.40 ns),
+  control clock within `timer` (6.34 ns).
+
+In an earlier run of the third round the capture clock reached only
+166.9 MHz in context on seed 1. Its worst path was the lane check after the
+delay load, which ABC had built as a chain of seven LUTs from `sample_word` to
+the enable of `check_ok`. The check now compares the word with its two allowed
+values, and that path left the top of the report.
+
+### Resources of the third round
+
+Synthesis of each unit alone (second round in parentheses). Block RAM is
+`DP16KD`.
+
+| Unit | LUT4 | CCU2C | LUT RAM (DPR16X4) | Block RAM | FF |
+|---|---|---|---|---|---|
+| `capture_lanes` | 452 (479) | 45 (48) | 8 (8) | 0 (0) | 309 (309) |
+| `capture_fifo` | 111 (244) | 17 (17) | 0 (16) | 2 (0) | 132 (189) |
+| `capture_align` | 345 (299) | 82 (113) | 0 (0) | 0 (0) | 217 (218) |
+| `capture_ctrl` | 504 (496) | 95 (95) | 0 (8) | 1 (0) | 328 (334) |
+| `adc_capture` in context | 1,337 (1,463) | 239 (272) | 8 (32) | 3 (0) | 1,008 (1,072) |
+
+`capture_align` has more LUT4 and 31 fewer `CCU2C`, because the ramp check now
+works on the low and high bits in LUTs. The in-context row is the netlist of
+`check-pack-capture`.
+
+## Second round
 
 Post-route Fmax, seeds 1 and 2, on the tree with the SYNC launch register in
 its I/O cell and the area changes of the second round in `runs/capture-area.md`.
@@ -53,7 +119,7 @@ Worst paths after the change, seed 1:
   `delay_move` (5.11 ns), trigger clock from `tap` through the step candidates
   to `launch_before` (8.16 ns).
 
-## Resources
+### Resources
 
 Synthesis of each unit alone, after the change (before in parentheses).
 
@@ -99,6 +165,8 @@ the script wrote to the same directory, and its figures were dropped.
 The routed delay of the Gray pointer bus (`*_gray`) against the 8 ns capture
 period was not checked, because the release flow that bounds routed crossing
 delays does not exist yet. Hold was not reported separately in these runs.
-The in-context run does not report where the SYNC register went. That is
-checked by `check-pack-capture` on the ADC 0 pins of the pin plan and on the
-packed whole design (`runs/capture-area.md`).
+The clock-to-out of the block RAMs (about 4.1 ns) is inside the figures
+above, but where the placer puts the three RAMs of each ADC in the whole
+design was not checked. The in-context run does not report where the SYNC
+register went. That is checked by `check-pack-capture` on the ADC 0 pins of
+the pin plan and on the packed whole design (`runs/capture-area.md`).
