@@ -27,11 +27,11 @@ QUADRANTS = {
     "chan3": ("right", "lower"),
 }
 
-# Hard blocks of one channel: 34 ring EBRs (32 for the samples and two for
-# their valid state), three for the correction table, two for the symbol
+# Hard blocks of one channel: 36 ring EBRs (32 for the samples, two for
+# their valid state and two for the delay line), three for the correction table, two for the symbol
 # record and the filter's 16 multipliers. A different count means that synthesis lost or duplicated part
 # of a channel, so the script stops.
-CHANNEL_BLOCKS = {"DP16KD": 39, "MULT18X18D": 16}
+CHANNEL_BLOCKS = {"DP16KD": 41, "MULT18X18D": 16}
 
 UNIT_PATTERNS = {}
 for _n in range(4):

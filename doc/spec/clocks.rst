@@ -295,28 +295,28 @@ their pins.
      - 0 to 46
      - 54
      - 54
-     - 39 EBR, 16 multipliers
+     - 41 EBR, 16 multipliers
    * - 1
      - 0 to 62
      - 47 to 95
      - 54
      - 27
-     - 39 EBR, 16 multipliers
+     - 41 EBR, 16 multipliers
    * - 2
      - 64 to 126
      - 0 to 46
      - 50
      - 48
-     - 39 EBR, 16 multipliers
+     - 41 EBR, 16 multipliers
    * - 3
      - 64 to 126
      - 47 to 95
      - 50
      - 24
-     - 39 EBR, 16 multipliers
+     - 41 EBR, 16 multipliers
 
-A channel uses 34 ring EBRs (32 for the samples and two for their valid
-state), three for the edge detector's correction table, two for the symbol
+A channel uses 36 ring EBRs (32 for the samples, two for their valid state
+and two for the delay line in front of them), three for the edge detector's correction table, two for the symbol
 record and the 16 multipliers of its filter. The lower right quadrant has 24 multiplier sites, so a channel
 can grow by eight multipliers at most, the requirements' figure for the edge
 detector. The cells of channel N are those under ``u_trig.g_chan[N]`` and

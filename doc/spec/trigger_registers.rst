@@ -386,8 +386,9 @@ so entries that the list loses are missing in the copy too.
 In pattern mode the matched symbols are those that the qualifier compared,
 so every masked bit equals the pattern. In an error mode the one symbol is
 the symbol with the error. Every symbol that enters a qualifier is also
-written into a 64-entry ring of its channel, and a held event keeps the
-position of its trigger symbol. After the acceptance the source channel's
+written into a 64-entry ring of its channel (a block RAM read one clock
+ahead of the copy), and a held event keeps the position of its trigger
+symbol. After the acceptance the source channel's
 symbols are copied out of that ring, one per clock, and ``ring_frozen`` is
 shown high only once the copy is complete, 17 clocks after the acceptance.
 A held event waits at most about 70 clocks for its release and a new symbol

@@ -27,34 +27,39 @@ module capture_ring
   output logic [1:0]       rd_valid
 );
 
-  // Delay line of valid flag and samples: two 16-word distributed RAMs, each
-  // read at the address it writes, then flops for the rest of the lag. A RAM
-  // read at its own write address needs no output mux, which a deeper RAM
-  // would, so the line takes about a third of the LUTs of one 64-word RAM.
-  localparam int LINE_STAGE = 16;
-  localparam int LINE_FLOPS = RING_WE_LAG - 2 * LINE_STAGE;
+  // Delay line of valid flag and samples in two EBRs. The read runs
+  // RING_WE_LAG - 1 writes behind the write, and the read register adds the
+  // last clock. Both addresses are 6-bit LFSRs of period 63 rather than
+  // counters, so they need no carry chain, and the read address is started
+  // 63 - (RING_WE_LAG - 1) steps ahead of the write address.
+  localparam logic [5:0] LINE_WRITE_START = 6'h01;
 
-  (* ram_style = "distributed" *) logic [64:0] line_first [LINE_STAGE];
-  (* ram_style = "distributed" *) logic [64:0] line_second [LINE_STAGE];
-  logic [3:0]  line_addr;
-  logic [64:0] line_middle, line_late;
-  logic [LINE_FLOPS-1:0][64:0] line_tail;
+  function automatic logic [5:0] line_step(input logic [5:0] state);
+    return {state[4:0], state[5] ^ state[4]};
+  endfunction
+
+  function automatic logic [5:0] line_ahead(input logic [5:0] state, input int steps);
+    logic [5:0] value;
+    value = state;
+    for (int n = 0; n < steps; n++) value = line_step(value);
+    return value;
+  endfunction
+
+  localparam logic [5:0] LINE_READ_START = line_ahead(LINE_WRITE_START, 64 - RING_WE_LAG);
+
+  (* ram_style = "block", no_rw_check *) logic [64:0] line [64];
+  logic [5:0]  line_write_addr, line_read_addr;
   logic [64:0] line_out;
 
-  assign line_middle = line_first[line_addr];
-  assign line_late   = line_second[line_addr];
-
   always_ff @(posedge clk) begin
-    line_first[line_addr]  <= {in_tag.valid, in_x};
-    line_second[line_addr] <= line_middle;
-    line_addr <= rst ? 4'd0 : line_addr + 1'b1;
-    line_tail <= {line_tail[LINE_FLOPS-2:0], line_late};
+    line[line_write_addr] <= {in_tag.valid, in_x};
+    line_out <= line[line_read_addr];
+    line_write_addr <= rst ? LINE_WRITE_START : line_step(line_write_addr);
+    line_read_addr  <= rst ? LINE_READ_START : line_step(line_read_addr);
   end
 
-  assign line_out = line_tail[LINE_FLOPS-1];
-
-  if (LINE_FLOPS < 2) begin : g_line_lag
-    $error("the delay line needs RING_WE_LAG of 34 or more");
+  if (RING_WE_LAG < 2 || RING_WE_LAG > 63) begin : g_line_lag
+    $error("the delay line needs RING_WE_LAG of 2 to 63");
   end
 
   // Write register

@@ -142,7 +142,8 @@ module trig_apply
   endfunction
 
   // Replay buffer of the fields of the apply in progress
-  logic [39:0] replay_mem [64];
+  (* ram_style = "block", no_rw_check *) logic [39:0] replay_mem [64];
+  logic [39:0] replay_word;
   logic [5:0]  replay_count, replay_pos;
   logic        replaying;
   logic [60:0] apply_block;
@@ -194,11 +195,12 @@ module trig_apply
         if (replay_pos == replay_count) begin
           replaying <= 1'b0;
           replay_count <= '0;
+          replay_pos <= '0;
         end else if (replay_free) begin
           cmd_event_valid <= 1'b1;
           replaying_event <= 1'b1;
           cmd_event <= '{index: {apply_block, 3'd0}, channel: {1'b0, apply_chan}, kind: EV_SET,
-                         field: replay_mem[replay_pos][39:32], value: replay_mem[replay_pos][31:0]};
+                         field: replay_word[39:32], value: replay_word[31:0]};
           replay_pos <= replay_pos + 1'b1;
         end
       end else if (cmd_pop || rearm_take) begin
@@ -220,7 +222,6 @@ module trig_apply
             flush_block[cmd_chan] <= filter_change;
             filter_change <= 1'b0;
             replaying <= 1'b1;
-            replay_pos <= '0;
             hold_count <= 6'(APPLY_HOLD);
           end
 
@@ -254,6 +255,14 @@ module trig_apply
         endcase
       end
     end
+  end
+
+  // The replay buffer has a registered read at the current position. A replayed
+  // entry holds the command event slot in the next clock, so the word has
+  // caught up before the next entry is taken. Outside a replay the position
+  // rests at zero, so an apply finds its first entry waiting.
+  always_ff @(posedge clk) begin
+    replay_word <= replay_mem[replay_pos];
   end
 
   // An apply marker is taken in the clock after its pop, so the tagged block is

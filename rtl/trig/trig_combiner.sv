@@ -86,11 +86,15 @@ module trig_combiner
   // Samples from the arm index to the start of this clock's block, saturated
   // well above any pre-trigger depth, so the record-start test stays narrow.
   // The register holds that count less 8 * DECISION_LATENCY for the next clock.
-  logic [19:0]  since_arm;
+  // It steps by 8 from a multiple of 8, so it reaches the saturation value
+  // exactly, and an equality test finds it without a compare chain.
+  localparam logic [20:0] SATURATION_LESS = 21'(ARM_SATURATION) - DECISION_SAMPLES;
+
   logic [20:0]  since_arm_less, since_arm_less_now;
-  logic         armed_now;
+  logic         armed_now, arm_saturated;
 
   assign armed_now          = armed || arm_req;
+  assign arm_saturated      = since_arm_less == SATURATION_LESS;
   assign since_arm_less_now = arm_req ? -DECISION_SAMPLES : since_arm_less;
 
   // index - arm index >= pre is offset + margin >= 0, with offset = index - data block start
@@ -213,9 +217,8 @@ module trig_combiner
     inc_drop      <= drops;
     decision_held <= held;
     armed         <= armed_now && !accept_now;
-    since_arm      <= arm_req ? 20'd8 : (since_arm >= ARM_SATURATION) ? since_arm : since_arm + 20'd8;
     since_arm_less <= arm_req ? 21'd8 - DECISION_SAMPLES
-                    : (since_arm >= ARM_SATURATION) ? since_arm_less : since_arm_less + 21'd8;
+                    : arm_saturated ? since_arm_less : since_arm_less + 21'd8;
 
     accept <= accept_now;
     if (accept_now) begin
@@ -238,7 +241,6 @@ module trig_combiner
       inc_drop       <= '0;
       decision_held  <= '0;
       armed          <= 1'b0;
-      since_arm      <= '0;
       since_arm_less <= -DECISION_SAMPLES;
       accept         <= 1'b0;
       trigger_index  <= '0;

@@ -27,9 +27,10 @@ module trig_counters (
 
   logic [WORDS-1:0][2:0] increment;
   logic [WORDS-1:0][7:0] low;
-  logic [WORDS-1:0]      carry, written;
+  logic [WORDS-1:0]      carry;
   logic [4:0]            visit_addr;
   logic [23:0]           visit_high;
+  logic                  all_written;
 
   (* ram_style = "distributed" *) logic [23:0] high_ram [WORDS];
 
@@ -45,12 +46,18 @@ module trig_counters (
   end
 
   // Low bytes, and the visit that moves a carry into the upper bits. A word
-  // not yet written since the reset reads as zero.
-  assign visit_high = (written[visit_addr] ? high_ram[visit_addr] : 24'd0) + 24'(carry[visit_addr]);
+  // not yet written since the reset reads as zero. The visits after a reset
+  // go through the words in rising address order, so the words below the
+  // visit address are the ones written, until the first round is complete.
+  function automatic logic written(input logic [4:0] addr);
+    return addr[2:0] < 3'd5 && (all_written || addr < visit_addr);
+  endfunction
+
+  assign visit_high = (all_written ? high_ram[visit_addr] : 24'd0) + 24'(carry[visit_addr]);
 
   always_ff @(posedge clk) begin
     high_ram[visit_addr] <= visit_high;
-    written[visit_addr]  <= 1'b1;
+    if (visit_addr == 5'd28) all_written <= 1'b1;
     for (int a = 0; a < WORDS; a++) begin
       logic [8:0] sum;
       sum      = {1'b0, low[a]} + 9'(increment[a]);
@@ -60,10 +67,10 @@ module trig_counters (
     visit_addr <= visit_addr[2:0] == 3'd4 ? {visit_addr[4:3] + 1'b1, 3'd0} : visit_addr + 1'b1;
 
     if (rst) begin
-      low        <= '0;
-      carry      <= '0;
-      written    <= '0;
-      visit_addr <= '0;
+      low         <= '0;
+      carry       <= '0;
+      all_written <= 1'b0;
+      visit_addr  <= '0;
     end
   end
 
@@ -77,7 +84,7 @@ module trig_counters (
     high_copy[visit_addr] <= visit_high;
   end
 
-  assign snap_high = (written[snap_select] ? high_copy[snap_select] : 24'd0) + 24'(carry[snap_select]);
+  assign snap_high = (written(snap_select) ? high_copy[snap_select] : 24'd0) + 24'(carry[snap_select]);
 
   sync_bit u_snap_req (.clk, .rst, .d(snap_req), .q(snap_req_sync));
 

@@ -49,11 +49,11 @@ module trig_record
   logic [3:0][HOLD_LAG-1:0]  push_line;
   logic [3:0][4:0]           length_now, held_length;
   logic [3:0]                push;
-  logic [RING_LOG2-1:0]      read_ptr;
+  logic [RING_LOG2-1:0]      read_ptr, read_addr;
   logic [3:0][10:0]          read_word;
 
   for (genvar c = 0; c < 4; c++) begin : g_ring
-    logic [10:0] ring [1 << RING_LOG2];
+    (* ram_style = "block", no_rw_check *) logic [10:0] ring [1 << RING_LOG2];
 
     assign push[c] = symbol_tag[c].valid && symbol[c].valid;
 
@@ -61,7 +61,9 @@ module trig_record
       if (push[c]) ring[write_ptr[c]] <= {symbol[c].code_err, symbol[c].disp_err, symbol[c].k, symbol[c].data};
     end
 
-    assign read_word[c] = ring[read_ptr];
+    always_ff @(posedge clk) begin
+      read_word[c] <= ring[read_addr];
+    end
 
     // Pattern length of the decided block, switched by its apply tag like the qualifier's
     always_ff @(posedge clk) begin
@@ -104,7 +106,18 @@ module trig_record
     end
   end
 
+  // The rings are read one clock ahead at the next copy address. A push to the
+  // same address in the clock of the read is not seen, which could only touch a
+  // copied symbol if its ring had wrapped since the trigger symbol was held. With
+  // a symbol every third clock at most, the ring cannot wrap before the copy ends.
+  always_comb begin
+    read_addr = read_ptr;
+    if (accept)       read_addr = held_ptr[trigger_source[1:0]] - RING_LOG2'(count) + 1'b1;
+    else if (copying) read_addr = read_ptr + 1'b1;
+  end
+
   always_ff @(posedge clk) begin
+    read_ptr <= read_addr;
     if (accept) begin
       copying        <= 1'b1;
       ready          <= 1'b0;
@@ -112,10 +125,8 @@ module trig_record
       source         <= trigger_source[1:0];
       matched_length <= count;
       matched        <= '0;
-      read_ptr       <= held_ptr[trigger_source[1:0]] - RING_LOG2'(count) + 1'b1;
     end else if (copying) begin
       if (5'(step) < matched_length) matched[step] <= read_word[source];
-      read_ptr <= read_ptr + 1'b1;
       step     <= step + 1'b1;
       if (step == 4'd15) begin
         copying <= 1'b0;

@@ -105,6 +105,16 @@ module tb_trig_apply;
     repeat (60) @(posedge clk);
     check("re-arm after an apply", arms == 4 && entries.size() == 3 && entries[2].kind == EV_ARM
           && entries[0].kind == EV_SET && entries[1].kind == EV_SET);
+    check("replayed fields in order", entries[0].field == 8'h0D && entries[0].value == 32'd1
+          && entries[1].field == 8'h12 && entries[1].value == 32'd4 && entries[0].channel == 3'd1);
+
+    // A second apply replays its own fields only
+    entries.delete();
+    queue.push_back({CMD_SET, 1'b0, 2'd2, 8'h25, 32'h1BC});
+    queue.push_back({CMD_APPLY, 1'b0, 2'd2, 8'd0, 32'd0});
+    repeat (60) @(posedge clk);
+    check("second apply", entries.size() == 1 && entries[0].field == 8'h25 && entries[0].value == 32'h1BC
+          && entries[0].channel == 3'd2);
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS: %0d arms, none while the drain was not ready", arms);

@@ -193,3 +193,111 @@ take about 590 LUT4. Every entry may wait as long as the event list stays
 full, so the indices cannot be narrowed, and changing the grant order would
 change the event list. The record's cost is its four symbol rings and the
 retrain distances, both the function as specified.
+
+## Replay buffer and symbol rings in block RAM
+
+The device still packed to 86 % of its logic cells with every unit in. Two
+memories of the core were distributed RAM with an asynchronous read, and
+both can take a registered read without a change at the unit's ports.
+
+**Replay buffer.** The 64 x 40 buffer of the fields of an apply is now a
+block RAM (two EBRs) with a registered read at the current replay position.
+A replayed entry holds the command event slot in the next clock, so no entry
+is taken in the clock after another, and the read has caught up by then.
+Outside a replay the position now rests at zero instead of at the last
+count, so an apply finds its first entry already read. A set writes the
+buffer only while no replay runs.
+
+**Symbol rings.** The four 64 x 11 rings of `trig_record` are four EBRs,
+read one clock ahead at the next copy address. The registered read misses a
+push to the same address in the clock of the read, and such a push could
+only land on a copied symbol if the ring had wrapped since the trigger
+symbol was held. A held event waits at most about 70 clocks and a symbol
+comes at most every third clock, so the ring cannot wrap before the copy
+ends.
+
+Command: `make ooc-trig` on the sources before and after (routed figures;
+packed cells from the nextpnr utilisation table, LUT4 and CCU2C from the
+synthesis `stat`).
+
+| Unit | Version | Seed 1 (MHz) | Seed 2 (MHz) | TRELLIS_COMB | TRELLIS_RAMW | LUT4 | CCU2C | FF | DP16KD |
+|---|---|---|---|---|---|---|---|---|---|
+| `trig_apply` | before | 99.92 | 97.20 | 1,713 | 40 | 1,319 | 62 | 3,436 | 0 |
+| `trig_apply` | replay buffer in block RAM | 107.42 | 106.33 | 1,344 | 0 | 1,190 | 62 | 3,430 | 2 |
+| `trig_record` | before | 150.35 | 156.32 | 1,014 | 48 | 412 | 112 | 421 | 0 |
+| `trig_record` | symbol rings in block RAM | 141.92 | 140.86 | 599 | 0 | 285 | 112 | 415 | 4 |
+| `trig_counters` | unchanged | 127.47 | 127.76 | 1,019 | 24 | 527 | 127 | 265 | 0 |
+| `trig_regs` (67 MHz target) | unchanged | 81.63 | 77.17 | 1,473 | 16 | 1,177 | 69 | 602 | 1 |
+
+The record's worst path on seed 2 is now the clock-to-output of a ring EBR
+through the source selection into `matched`, 7.1 ns (4.3 ns of it the EBR).
+The apply unit's worst path is still the grant of the event sources.
+
+The outputs did not change. A Verilator testbench drove the new apply unit
+and a copy of the previous one with the same random commands (SET of every
+field and of random fields, apply, table, system settings, arm, force, and
+unknown kinds), valid flags, retrain pulses, acceptances, a full event list
+in random stretches and resets, and compared every output in every clock:
+four seeds of 400,000 clocks with about 54,000 event entries each, about
+36,000 of them replayed SET entries, and no difference. With the position
+left at the last count after a replay the bench failed in clock 84. A second
+bench did the same for the record with random symbols at most every third
+clock, held events on pushed symbols, acceptances within 70 clocks of the
+source's hold in every mode, arms, freezes and resets: four seeds of 300,000
+clocks with about 4,800 acceptances each, no difference, and with the ring
+read at the current instead of the next address it failed in clock 145.
+The same two faults fail `check-unit-trig_apply`, which now also checks the
+field and value of every replayed entry and a second apply, and
+`check-unit-trig_record`. All 46 top-level cases pass (`make tb-all
+TB_PARALLEL=2`, with the ring change of the capture ring record). Hold time
+was not analysed.
+
+## Written flags of the counters
+
+`trig_counters` kept a written flag for each of its 32 RAM words, so that a
+word not yet visited since the reset reads as zero. The visits after a reset
+go through the words in rising address order, so until the first round is
+complete the written words are those below the visit address, and after it
+all 20 counters' words. One flag for the completed round and a compare with
+the visit address replace the 32 flags, their decoder and the two 32:1
+selections of them. Words 6 and 7 of each channel are never written and
+still read as zero (word 5 is the period).
+
+Command: `make ooc-trig` on the sources before and after (routed figures).
+
+| Version | Seed 1 (MHz) | Seed 2 (MHz) | TRELLIS_COMB | TRELLIS_RAMW | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|
+| a written flag per word | 127.47 | 127.76 | 1,019 | 24 | 527 | 127 | 265 |
+| one flag for the first round | 146.20 | 140.13 | 907 | 24 | 407 | 129 | 234 |
+
+The outputs did not change. A Verilator testbench drove the new unit and a
+copy of the previous one with random increments on every counter, random
+period values, snapshot requests with random selects (many within 25
+clocks of a reset) and resets every 3,000 clocks on average, and compared
+the acknowledge and the value in every clock: three seeds of 1,000,000
+clocks with about 130,000 requests each, about 4,200 of them within 25 clocks
+of a reset, and no difference. A compare that also counts the word at the
+visit address as written failed in clock 7,030, and a round that completes
+at word 20 instead of 28 failed in clock 6,284. No unit testbench covers the
+counters alone. The 46 top-level cases pass with this change (`make tb-all
+TB_PARALLEL=2`, see the combiner's record). Hold time was not analysed.
+
+## Whole device after the block RAM moves and the two small cuts
+
+`flow/synth.sh` and `flow/pack.sh` ran on commit 98799d2, on the same tree
+with the three block RAM moves (the replay buffer and the symbol rings
+above, the ring delay lines of the capture ring record), and on the same
+tree with also the counters' flag and the combiner's single count since the
+arm (see the combiner's record). Every other unit was the same. The
+pre-pack floorplan script was given 41 EBRs per channel for the second and
+third runs, and all three packs passed.
+
+| Packed cells | Commit 98799d2 | Block RAM moves | Block RAM moves and the two cuts |
+|---|---|---|---|
+| TRELLIS_COMB | 71,281 (85 %) | 69,745 (83 %) | 69,521 (83 %) |
+| TRELLIS_RAMW | 536 | 312 | 312 |
+| TRELLIS_FF | 53,799 | 53,039 | 52,991 |
+| DP16KD | 177 of 208 | 191 of 208 | 191 of 208 |
+
+The round saves 1,760 logic cells and 224 LUT-RAM write cells for 14 EBRs,
+which leaves 17 EBRs free. No netlist was placed or routed.

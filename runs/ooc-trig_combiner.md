@@ -108,3 +108,41 @@ against the index the chain gave the held event, and it fails with the same
 planted fault. The combiner and capture ring testbenches pass unchanged in
 what they check. An offset below -8 would be released at another time than
 before, and the chain never gives one. Hold time was not analysed.
+
+## Count since the arm without its own counter
+
+The combiner kept two registers for the samples since the arm: `since_arm`,
+which only served to stop both at saturation, and `since_arm_less`, the same
+count less 8 x DECISION_LATENCY, which the margin uses. Both start and step
+together, so `since_arm_less` now stops alone, when it equals the saturation
+value less 240. It steps by 8 from a multiple of 8 and meets that value
+exactly, so an equality test replaces the 20-bit counter and its compare.
+
+Command: `flow/ooc/symbol.sh trig_combiner SEED` for seeds 1 and 2 on the
+sources before and after (routed figures, packed cells from the nextpnr
+utilisation table, the rest from the synthesis `stat`).
+
+| Version | Seed 1 (MHz) | Seed 2 (MHz) | TRELLIS_COMB | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|
+| index rebuilt from the block index | 107.10 | 108.54 | 1,478 | 840 | 248 | 330 |
+| one count since the arm | 95.01 | 99.48 | 1,452 | 836 | 239 | 313 |
+
+The worst path on seed 1 is the one of the previous section, from
+`since_arm_less` through the margin and the late tests into a slot, now
+10.5 ns with 7.6 ns of routing. It has the same logic as before, and the
+loss of 12 MHz is placement.
+
+The outputs did not change. A Verilator testbench drove the new unit and a
+copy of the previous one with random decisions (offsets of -8 to 2047,
+mostly -1 to 527), block valid flags, forces, PRE, LENGTH and source changes
+and resets that move the block index, in stretches of 300,000 clocks with
+frequent arms and then with one arm at most and the sources off, so that
+the count saturates while the unit stays armed and holds and drops events.
+Four seeds of 1,200,000 clocks, with 182,000 to 412,000 clocks at saturation
+and about 960 acceptances each, gave no difference. A count that never
+saturates (the test value moved off the grid of 8) failed in clock 431,148.
+A count that saturates one step late passes, because no output can tell the
+two apart. `check-unit-trig_combiner`, `check-unit-capture_ring` and
+`check-unit-trig_record` pass, and so do the 46 top-level cases (`make
+tb-all TB_PARALLEL=2` on commit 98799d2 with this change and those of the
+capture ring and trig_apply records). Hold time was not analysed.
