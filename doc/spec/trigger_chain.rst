@@ -385,6 +385,11 @@ Chain
   from its centre. It follows these rules up to a nominal period of about
   1,008 samples (``Tmax`` below 2^24), which covers the range of 3 to 512
   samples.
+* The loop takes the low 11 bits of an edge's time within its block from the
+  edge's stamp, so an edge record must carry the stamp that the edge detector
+  forms.
+* A bit slot that is not valid carries no defined value or times. The aligner
+  reads only the valid slots, and only they are compared with the model.
 * The first bit after acquisition always has its own edge, since the pending
   edge of the acquisition block belongs to it. The run count starts at 0.
 * The aligner starts a run with an empty bit history. A comma is looked for

@@ -13,10 +13,9 @@ module loop_slicer
   input  logic                                     acq_start,
   input  logic [1:0]                               count,
   input  logic [MAX_BITS-1:0][FINE_FRAC_BITS+2:0]  centres,
-  input  logic signed [FINE_FRAC_BITS+10:0]        centre_early,
+  input  logic signed [FINE_FRAC_BITS+10:0]        carry_floor,
   input  logic [FINE_FRAC_BITS+9:0]                period,
   input  logic [FINE_FRAC_BITS+8:0]                period_half,
-  input  logic [FINE_FRAC_BITS+9:0]                period_ceil,
   input  logic [MAX_EDGES-1:0][11:0]               edge_offset,
   input  logic [MAX_EDGES-1:0][FINE_FRAC_BITS+9:0] edge_error,
   input  logic [MAX_EDGES-1:0]                     edge_valid,
@@ -28,8 +27,9 @@ module loop_slicer
 );
 
   // Only the bits of the block are placed here, so every centre C_j lies in
-  // [0, U) and fits RW bits, C_0 - T lies in (-2^OW, U), and every end lies in
-  // [C_j, C_j + T] below 2^OW. Values of the slots that hold no bit are not used.
+  // [0, U) and fits RW bits, C_0 - T + U lies in (U - 2^OW, 2U), and every end
+  // lies in [C_j, C_j + T] below 2^OW. Values of the slots that hold no bit are
+  // not used.
   localparam int RW = FINE_FRAC_BITS + 3;
   localparam int OW = FINE_FRAC_BITS + 10;
   localparam int LW = FINE_SHIFT;
@@ -43,8 +43,9 @@ module loop_slicer
   // ---------------------------------------------------------------------------
 
   // Edge times are (256 * pos - corr) << LW, so only the 12-bit offset is carried.
-  // The pending edge keeps the fine time without its LW zero bits, and stops at
-  // -2^OW on its way back, because from there on it is always early.
+  // The pending edge is kept relative to the start of the block before, like the
+  // end of the last bit, without its LW zero bits. It stops at -2^OW on its way
+  // back, because from there on it is always early.
   localparam int HW = OW + 2 - LW;
   localparam logic [HW-1:0] BLOCK_HIGH = HW'(SAMPLES_PER_BLK) << FRAC_BITS;
 
@@ -59,31 +60,30 @@ module loop_slicer
   logic [MAX_EDGES-1:0] edge_early;
   logic                 pending_early;
 
-  // Early test t < C_0 - T of an edge in 13 bits: the edge offset lies in
-  // (-256, 1792], so a limit outside [-2048, 2048) decides alone, and the limit's
-  // low LW bits round it up.
+  // Early test t < C_0 - T of an edge, as t + U < C_0 - T + U in 13 bits: t + U
+  // lies in (1792, 3840] and is the edge offset with its top bit inverted, so a
+  // limit outside [0, 4096) decides alone, and the limit's low LW bits round it up.
   logic [11:0] early_high;
   logic        early_round;
   logic        early_inside;
 
-  assign early_high   = centre_early[LW+11:LW];
-  assign early_round  = centre_early[LW-1:0] != '0;
-  assign early_inside = centre_early[OW:LW+11] == '0 || centre_early[OW:LW+11] == '1;
+  assign early_high   = carry_floor[LW+11:LW];
+  assign early_round  = carry_floor[LW-1:0] != '0;
+  assign early_inside = carry_floor[OW:LW+12] == '0;
 
   // Every compare here is the sign of a difference, which maps to the carry chain
   // alone, where a relational operator also takes about a LUT4 per bit.
-  always_comb begin
-    for (int i = 0; i < MAX_EDGES; i++) begin
-      logic signed [13:0] gap;
-      gap           = 14'($signed({edge_offset[i], 1'b0})) - 14'($signed({early_high, early_round}));
-      edge_early[i] = early_inside ? gap < 0 : !centre_early[OW];
-    end
+  for (genvar i = 0; i < MAX_EDGES; i++) begin : g_early
+    logic signed [13:0] gap;
+    assign gap           = $signed({1'b0, !edge_offset[i][11], edge_offset[i][10:0], 1'b0})
+                           - $signed({1'b0, early_high, early_round});
+    assign edge_early[i] = early_inside ? gap < 0 : !carry_floor[OW];
   end
 
   // Pending edge against C_0 - T, and its end offset p - (C_0 - T)
   logic signed [OW+1:0] pending_gap;
 
-  assign pending_gap   = $signed({pending_high, LW'(0)}) - (OW+2)'(centre_early);
+  assign pending_gap   = $signed({pending_high, LW'(0)}) - (OW+2)'(carry_floor);
   assign pending_early = pending_gap < 0;
 
   // End offsets. For an edge of slot k the end t + (j - k + 1) * T lies
@@ -95,8 +95,10 @@ module loop_slicer
   offset_t                 pending_end;
   offset_t                 half_end;
 
+  // T - (T >> 1) is (T >> 1) plus the low bit of T, which goes in below the add
   for (genvar i = 0; i < MAX_EDGES; i++) begin : g_edge_end
-    assign edge_end[i] = edge_error[i] + period_ceil;
+    logic unused_low;
+    assign {edge_end[i], unused_low} = {edge_error[i], 1'b1} + {1'b0, period_half, period[0]};
   end
 
   assign pending_end = pending_gap[OW-1:0];
@@ -164,12 +166,12 @@ module loop_slicer
       line          <= 1'b0;
     end else if (acq_start) begin
       pending_valid <= 1'b1;
-      pending_high  <= HW'($signed(last_offset)) - BLOCK_HIGH;
+      pending_high  <= HW'($signed(last_offset));
       line          <= last_rising;
     end else if (acq_run) begin
       if (last_valid && last_slot == count) begin
         pending_valid <= 1'b1;
-        pending_high  <= HW'($signed(last_offset)) - BLOCK_HIGH;
+        pending_high  <= HW'($signed(last_offset));
       end else if (count == 2'd0) begin
         if (pending_high[HW-1:HW-2] != 2'b10) pending_high <= pending_high - BLOCK_HIGH;
       end else begin
@@ -192,7 +194,6 @@ module loop_slicer
   offset_t                     period_4;
   logic [MAX_BITS-1:0][RW-1:0] centres_4;
   logic signed [OW+1:0]        carry_floor_4;
-  logic signed [OW-1:0]        first_start_4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,8 +212,7 @@ module loop_slicer
     end_offset_4  <= end_offset;
     period_4      <= period;
     centres_4     <= centres;
-    carry_floor_4 <= (OW+2)'(centre_early) + BLOCK;
-    first_start_4 <= first_start;
+    carry_floor_4 <= (OW+2)'(carry_floor);
   end
 
   // ---------------------------------------------------------------------------
@@ -225,7 +225,7 @@ module loop_slicer
   // so the start of the next bit is taken from a copy that keeps its own block.
   logic signed [OW+1:0] end_last;
   logic                 end_far;
-  offset_t              end_saved;
+  logic signed [OW:0]   end_saved;
   logic [20:0]          blk_saved;
   logic [2:0]           run_prev;
   logic                 first_bit;
@@ -292,8 +292,6 @@ module loop_slicer
   always_ff @(posedge clk) begin
     if (rst || !tag_4.valid) begin
       end_last  <= '0;
-      end_saved <= '0;
-      blk_saved <= '0;
       run_prev  <= 3'd1;
       first_bit <= 1'b0;
     end else if (acq_start_4) begin
@@ -305,11 +303,30 @@ module loop_slicer
         if (!end_far) end_last <= end_last - BLOCK;
       end else begin
         end_last  <= (OW+2)'(last_end);
-        end_saved <= last_end;
-        blk_saved <= tag_4.blk;
         run_prev  <= last_run;
         first_bit <= 1'b0;
       end
+    end
+  end
+
+  // Start of the next bit. Until the first bit after an acquisition it is
+  // C_0 - (T >>> 1) of the next block, which is at stage 3 now, so the first bit
+  // takes its start through the same conversion as every other.
+  logic save_end, save_first;
+
+  assign save_end   = acq_run_4 && count_4 != 2'd0;
+  assign save_first = acq_start_4 || (first_bit && !save_end);
+
+  always_ff @(posedge clk) begin
+    if (rst || !tag_4.valid) begin
+      end_saved <= '0;
+      blk_saved <= '0;
+    end else if (save_end) begin
+      end_saved <= {1'b0, last_end};
+      blk_saved <= tag_4.blk;
+    end else if (save_first) begin
+      end_saved <= (OW+1)'(first_start);
+      blk_saved <= in_tag.blk;
     end
   end
 
@@ -320,8 +337,7 @@ module loop_slicer
     assign bits_next[j].value = value_4[j];
     assign bits_next[j].stop  = to_short(tag_4.blk, {1'b0, bit_end[j]});
     if (j == 0) begin : g_first
-      assign bits_next[j].start = first_bit ? to_short(tag_4.blk, (OW+1)'(first_start_4))
-                                            : to_short(blk_saved, {1'b0, end_saved});
+      assign bits_next[j].start = to_short(blk_saved, end_saved);
     end else begin : g_later
       assign bits_next[j].start = to_short(tag_4.blk, {1'b0, bit_end[j-1]});
     end

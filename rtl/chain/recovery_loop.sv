@@ -3,9 +3,9 @@
 // of each edge against them, and updates the next centre and the bit period from
 // the error sum of three blocks earlier. Everything that depends only on the period
 // and on that delayed sum is prepared one clock ahead, so that only the centre
-// recurrence (three compares, a step select, one add and a clamp, and the low bits
-// of the edge compares for the next block) has to close in one clock. The bit
-// values and times are worked out by loop_slicer in the last two stages.
+// recurrence (the adds of C_1 to C_3, the count, a select, one add and a clamp)
+// has to close in one clock. The bit values and times are worked out by
+// loop_slicer in the last two stages.
 module recovery_loop
   import dso_pkg::*;
 (
@@ -103,31 +103,39 @@ module recovery_loop
 
   // Every compare below is the sign of a difference, which maps to the carry
   // chain alone, where a relational operator also takes about a LUT4 per bit.
-  fine_t             period_sum;
-  logic signed [W:0] below_min, above_max;
-  logic [PW-1:0]     period_next;
+  // A sum outside [0, 2^PW) is beyond a bound without a compare.
+  fine_t              period_sum;
+  logic               sum_inside;
+  logic signed [PW:0] min_gap, max_gap;
+  logic               below_min, above_max;
+  logic [PW-1:0]      period_next;
 
   assign period_sum = widen(period_1) + error_ki;
-  assign below_min  = (W+1)'(period_sum) - (W+1)'(widen(period_min));
-  assign above_max  = (W+1)'(widen(period_max)) - (W+1)'(period_sum);
+  assign sum_inside = period_sum[W-1:PW] == '0;
+  assign min_gap    = $signed({1'b0, period_sum[PW-1:0]}) - $signed({1'b0, period_min});
+  assign max_gap    = $signed({1'b0, period_max}) - $signed({1'b0, period_sum[PW-1:0]});
+  assign below_min  = period_sum[W-1] || (sum_inside && min_gap < 0);
+  assign above_max  = !period_sum[W-1] && (!sum_inside || max_gap < 0);
 
   always_comb begin
     if (period_reload)
       period_next = period_now;
-    else if (below_min < 0)
+    else if (below_min)
       period_next = period_min;
-    else if (above_max < 0)
+    else if (above_max)
       period_next = period_max;
     else
       period_next = period_sum[PW-1:0];
   end
 
-  // Edge time (256 * pos - corr) << LW, carried as the 12-bit offset
+  // Edge time (256 * pos - corr) << LW, carried as the 12-bit offset. The edge
+  // detector has already formed its low 11 bits in the stamp, and it is negative
+  // only for a correction at sample 0.
   logic [MAX_EDGES-1:0][11:0] edge_offset_0;
 
   always_comb begin
     for (int i = 0; i < MAX_EDGES; i++)
-      edge_offset_0[i] = {1'b0, in_edges[i].pos, 8'h00} - {4'h0, in_edges[i].corr};
+      edge_offset_0[i] = {in_edges[i].pos == '0 && in_edges[i].corr != '0, in_edges[i].stamp[10:0]};
   end
 
   blk_tag_t                    tag_1;
@@ -177,68 +185,25 @@ module recovery_loop
   assign period_x3   = (PW+2)'(period_x1) + (PW+2)'(period_x2);
   assign period_half = period_1[PW-1:1];
 
-  // Compare limits U - j*T. A limit is below U, so like the edge compares it is
-  // kept as a flag and RW bits.
-  logic [2:1][PW+1:0]      limit_full;
-  logic [2:1]              limit_ok_1;
-  logic [2:1][RW-1:0]      limit_1;
+  // Per edge t + T/2 for the error, which lies in (-1, 2^9) samples
+  logic [MAX_EDGES-1:0][PW-1:0] error_base_1;
 
-  assign limit_full[1] = (PW+2)'(BLOCK) - (PW+2)'(period_x1);
-  assign limit_full[2] = (PW+2)'(BLOCK) - (PW+2)'(period_x2);
-  assign limit_ok_1    = {!limit_full[2][PW+1], !limit_full[1][PW+1]};
-  assign limit_1       = {limit_full[2][RW-1:0], limit_full[1][RW-1:0]};
-
-  // Per edge: t + T/2 for the error, and r = t - j*T for the centre compares.
-  // C_j <= t holds only for 0 <= r < U, so r is kept as a flag and RW bits.
-  // t + T/2 lies in (-1, 2^9) samples. The low LW bits of r are those of -j*T
-  // for every edge, because t has none, so an edge keeps only the 11 bits of r
-  // above them.
-  logic  [MAX_EDGES-1:0][PW-1:0]      error_base_1;
-  logic  [MAX_EDGES-1:0][2:0]         reach_ok_1;
-  logic  [MAX_EDGES-1:0][2:0][10:0]   reach_1;
-  logic  [2:0][LW-1:0]                reach_low_1;
-
-  logic [2:0][PW:0] multiple_1;
-  logic [2:0]       multiple_borrow;
-
-  assign multiple_1 = {period_x2, (PW+1)'(period_x1), (PW+1)'(0)};
-
-  for (genvar j = 0; j < 3; j++) begin : g_low
-    assign reach_low_1[j]     = LW'(0) - multiple_1[j][LW-1:0];
-    assign multiple_borrow[j] = multiple_1[j][LW-1:0] != '0;
-  end
-
-  for (genvar i = 0; i < MAX_EDGES; i++) begin : g_reach
+  for (genvar i = 0; i < MAX_EDGES; i++) begin : g_base
     assign error_base_1[i] = PW'($signed(edge_time_1[i])) + PW'(period_half);
-    // The borrow of the low bits goes in below the subtract, as a third operand
-    // would be mapped to a row of adders in LUTs
-    for (genvar j = 0; j < 3; j++) begin : g_multiple
-      logic signed [13:0] difference;
-      assign difference       = $signed({edge_offset_1[i][11], edge_offset_1[i], 1'b0})
-                                - $signed({2'b00, multiple_1[j][RW-1:LW], multiple_borrow[j]});
-      assign reach_ok_1[i][j] = multiple_1[j][PW:RW] == '0 && difference >= 0;
-      assign reach_1[i][j]    = difference[11:1];
-    end
   end
 
-  // Centre steps K_j = j*T - U + (E >>> kp) for a block that runs at stage 2, and
-  // acquisition candidates t0 + T/2 - U + j*T from the first edge, which is always
-  // in slot 0, for any other block, so both share the adds. run_1 is the acq_run
-  // that stage 2 will find for this block, taken from acq_next of the block there
-  // now. Only a reset can make it wrong, and stage 2 then sees an invalid block.
-  logic        acq_next;
-  logic        run_1;
-  logic        has_edge_1;
-  fine_t       step_base;
-  fine_t [3:0] step_1;
+  // Centre step (E >>> kp) - U for a block that runs at stage 2, and -U for any
+  // other block. run_1 is the acq_run that stage 2 will find for this block, taken
+  // from acq_next of the block there now. Only a reset can make it wrong, and
+  // stage 2 then sees an invalid block.
+  logic  acq_next;
+  logic  run_1;
+  logic  has_edge_1;
+  fine_t step_1;
 
   assign run_1      = tag_1.valid && !tag_1.first && acq_next;
   assign has_edge_1 = edge_valid_1[0];
-  assign step_base  = (run_1 ? error_kp : fine_t'($signed(error_base_1[0]))) - BLOCK;
-  assign step_1[0]  = step_base;
-  assign step_1[1]  = fine_t'(period_x1) + step_base;
-  assign step_1[2]  = fine_t'(period_x2) + step_base;
-  assign step_1[3]  = fine_t'(period_x3) + step_base;
+  assign step_1     = (run_1 ? error_kp : '0) - BLOCK;
 
   blk_tag_t                   tag_2;
   logic                       invert_2;
@@ -247,15 +212,11 @@ module recovery_loop
   logic  [PW:0]               period_x2_2;
   logic  [PW+1:0]             period_x3_2;
   logic  [PW-2:0]             period_half_2;
-  fine_t [3:0]                step_2;
-  logic  [2:1]                limit_ok_2;
-  logic  [2:1][RW-1:0]        limit_2;
+  fine_t                      step_2;
   logic  [MAX_EDGES-1:0][11:0] edge_offset_2;
   logic  [MAX_EDGES-1:0]      edge_valid_2;
   logic  [MAX_EDGES-1:0]      edge_rising_2;
   logic  [MAX_EDGES-1:0][PW-1:0] error_base_2;
-  logic  [MAX_EDGES-1:0][2:0] reach_ok_2;
-  logic  [MAX_EDGES-1:0][2:0][10:0] reach_2;
   logic                       has_edge_2;
 
   always_ff @(posedge clk) begin
@@ -273,13 +234,9 @@ module recovery_loop
     period_x3_2      <= period_x3;
     period_half_2    <= period_half;
     step_2           <= step_1;
-    limit_ok_2       <= limit_ok_1;
-    limit_2          <= limit_1;
     edge_offset_2    <= edge_offset_1;
     edge_rising_2    <= edge_rising_1;
     error_base_2     <= error_base_1;
-    reach_ok_2       <= reach_ok_1;
-    reach_2          <= reach_1;
     has_edge_2       <= has_edge_1;
   end
 
@@ -287,98 +244,96 @@ module recovery_loop
   // Stage 2: centre recurrence and phase detector
   // ---------------------------------------------------------------------------
 
+  // A block that does not run holds t0 + T/2 of its first edge in place of c, so
+  // that an acquisition is the same update with E = 0. Its m is then the j of the
+  // first candidate t0 + T/2 + j*T - U that is not negative.
   logic          acq;
   logic [CW-1:0] centre;
 
   logic          acq_run;
   logic [CW-1:0] centre_next;
   logic [1:0]    count;
-  fine_t         centre_wide;
   fine_t         advanced;
 
-  assign acq_run     = tag_2.valid && !tag_2.first && acq;
-  assign centre_wide = fine_t'({{(W-CW){1'b0}}, centre});
+  assign acq_run = tag_2.valid && !tag_2.first && acq;
 
-  // Number of centres in the block
-  logic               below_block, below_limit1, below_limit2;
-  logic signed [RW:0] limit_gap1, limit_gap2;
+  // Centres C_1 to C_3 and their number in the block. A centre beyond the block
+  // is used only as C_m or as the C_k of an edge, so the low RW bits of c are
+  // enough for C_1 to C_3.
+  logic          below_block, inside1, inside2;
+  logic [PW:0]   reach1;
+  logic [PW+1:0] reach2, reach3;
+  logic [CW-1:0] beyond;
 
-  assign below_block  = centre[CW-1:RW] == '0;
-  assign limit_gap1   = $signed({1'b0, centre[RW-1:0]}) - $signed({1'b0, limit_2[1]});
-  assign limit_gap2   = $signed({1'b0, centre[RW-1:0]}) - $signed({1'b0, limit_2[2]});
-  assign below_limit1 = limit_ok_2[1] && below_block && limit_gap1 < 0;
-  assign below_limit2 = limit_ok_2[2] && below_block && limit_gap2 < 0;
+  assign below_block = centre[CW-1:RW] == '0;
+  assign reach1      = (PW+1)'(centre[RW-1:0]) + (PW+1)'(period_x1_2);
+  assign reach2      = (PW+2)'(centre[RW-1:0]) + (PW+2)'(period_x2_2);
+  assign reach3      = (PW+2)'(centre[RW-1:0]) + period_x3_2;
+  assign inside1     = below_block && reach1[PW:RW] == '0;
+  assign inside2     = below_block && reach2[PW+1:RW] == '0;
 
   always_comb begin
-    if (below_limit2)      count = 2'd3;
-    else if (below_limit1) count = 2'd2;
-    else if (below_block)  count = 2'd1;
-    else                   count = 2'd0;
+    if (inside2)          count = 2'd3;
+    else if (inside1)     count = 2'd2;
+    else if (below_block) count = 2'd1;
+    else                  count = 2'd0;
   end
 
-  // An acquisition takes the first candidate that is not negative through the
-  // same select and add, with zero in place of the centre
-  logic [1:0] acquire_slot;
-
   always_comb begin
-    if (!step_2[0][W-1])      acquire_slot = 2'd0;
-    else if (!step_2[1][W-1]) acquire_slot = 2'd1;
-    else if (!step_2[2][W-1]) acquire_slot = 2'd2;
-    else                      acquire_slot = 2'd3;
+    case (count)
+      2'd3:    beyond = CW'(reach3);
+      2'd2:    beyond = CW'(reach2);
+      2'd1:    beyond = CW'(reach1);
+      default: beyond = centre;
+    endcase
   end
 
-  assign advanced = (acq_run ? centre_wide : '0) + step_2[acq_run ? count : acquire_slot];
+  assign advanced = fine_t'({{(W-CW){1'b0}}, beyond}) + step_2;
 
   always_comb begin
-    acq_next    = acq;
-    centre_next = centre;
-    if (!tag_2.valid) begin
+    acq_next = acq;
+    if (!tag_2.valid)
       acq_next = 1'b0;
-    end else if (acq_run) begin
-      centre_next = advanced[W-1] ? '0 : advanced[CW-1:0];
-    end else if (has_edge_2) begin
-      acq_next    = 1'b1;
-      centre_next = advanced[CW-1:0];
-    end else begin
-      acq_next = 1'b0;
-    end
+    else if (!acq_run)
+      acq_next = has_edge_2;
   end
 
-  // The low LW bits of the edge compares C_j <= t are the same for every edge.
-  // They are compared once for the next block, from the new centre before its
-  // clamp, and kept as a flag. A clamped centre is 0, which is never above them,
-  // and a block that does not run uses no compare.
-  logic [2:0] low_within, low_within_next;
-
-  for (genvar j = 0; j < 3; j++) begin : g_low_next
-    logic signed [LW:0] gap;
-    assign gap                = $signed({1'b0, reach_low_1[j]}) - $signed({1'b0, advanced[LW-1:0]});
-    assign low_within_next[j] = (acq_run && advanced[W-1]) || gap >= 0;
-  end
+  assign centre_next = !run_1        ? CW'(error_base_1[0])
+                     : advanced[W-1] ? '0 : advanced[CW-1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acq        <= 1'b0;
-      centre     <= '0;
-      low_within <= '1;
+      acq    <= 1'b0;
+      centre <= '0;
     end else begin
-      acq        <= acq_next;
-      centre     <= centre_next;
-      low_within <= low_within_next;
+      acq    <= acq_next;
+      centre <= centre_next;
     end
   end
 
-  // Centres C_0..C_2 and C_0 - T for the slicer. The slicer uses them only for
-  // the bits of the block, whose centres lie in [0, U), so RW bits are exact.
+  // Centres C_0..C_2 and C_0 - T + U for the slicer. The slicer uses them only
+  // for the bits of the block, whose centres lie in [0, U), so RW bits are exact
+  // and U + C_0 is a concatenation.
   logic [MAX_BITS-1:0][RW-1:0] centres;
-  logic signed [PW:0]          centre_early;
-  logic [PW-1:0]               period_ceil;
+  logic signed [PW:0]          carry_floor;
 
   assign centres[0]   = centre[RW-1:0];
-  assign centres[1]   = centre[RW-1:0] + period_x1_2[RW-1:0];
-  assign centres[2]   = centre[RW-1:0] + period_x2_2[RW-1:0];
-  assign centre_early = $signed({(PW+1-RW)'(0), centre[RW-1:0]}) - $signed({1'b0, period_x1_2});
-  assign period_ceil  = PW'(period_half_2) + PW'(period_2[0]);
+  assign centres[1]   = reach1[RW-1:0];
+  assign centres[2]   = reach2[RW-1:0];
+  assign carry_floor  = $signed({(PW-RW)'(0), 1'b1, centre[RW-1:0]}) - $signed({1'b0, period_x1_2});
+
+  // Edge times have no bits below 2^-8 sample, so C_j <= t compares t with C_j
+  // rounded up to that grid. The round-up goes in below the subtract as an extra
+  // operand bit, because a third operand would be mapped to a row of adders in
+  // LUTs. A centre beyond the block is above every edge.
+  logic [2:0]       centre_inside;
+  logic [2:0]       centre_round;
+
+  assign centre_inside = {inside2, inside1, below_block};
+
+  for (genvar j = 0; j < 3; j++) begin : g_round
+    assign centre_round[j] = centres[j][LW-1:0] != '0;
+  end
 
   // Edge slot k (centres at or before the edge) and error
   logic  [MAX_EDGES-1:0][1:0] slot;
@@ -388,30 +343,30 @@ module recovery_loop
   for (genvar i = 0; i < MAX_EDGES; i++) begin : g_detect
     logic [2:0] passed;
     for (genvar j = 0; j < 3; j++) begin : g_centre
-      logic signed [12:0] gap;
-      assign gap       = $signed({1'b0, reach_2[i][j], low_within[j]}) - $signed({1'b0, centre[RW-1:LW], 1'b1});
-      assign passed[j] = reach_ok_2[i][j] && below_block && gap >= 0;
+      logic signed [13:0] gap;
+      assign gap       = $signed({edge_offset_2[i][11], edge_offset_2[i], 1'b0})
+                         - $signed({2'b00, centres[j][RW-1:LW], centre_round[j]});
+      assign passed[j] = centre_inside[j] && gap >= 0;
     end
     assign slot[i] = 2'(passed[0]) + 2'(passed[1]) + 2'(passed[2]);
 
-    // e = (t + T/2 - c) - k*T, so that the multiple comes from registers. The
-    // slicer takes the low bits of e for every edge, valid or not. Yosys maps the
-    // subtract written twice smaller than one shared result with a mask.
-    logic [PW+1:0] multiple;
-    fine_t         offset;
+    // e = (t + T/2) - C_k, with C_k taken from the centres of the count above.
+    // The slicer takes the low bits of e for every edge, valid or not.
+    logic [CW-1:0] nearest;
+    fine_t         error;
 
     always_comb begin
       case (slot[i])
-        2'd3:    multiple = period_x3_2;
-        2'd2:    multiple = (PW+2)'(period_x2_2);
-        2'd1:    multiple = (PW+2)'(period_x1_2);
-        default: multiple = '0;
+        2'd3:    nearest = CW'(reach3);
+        2'd2:    nearest = CW'(reach2);
+        2'd1:    nearest = CW'(reach1);
+        default: nearest = centre;
       endcase
     end
 
-    assign offset         = fine_t'($signed(error_base_2[i])) - centre_wide;
-    assign phase_error[i] = PW'(offset - fine_t'(multiple));
-    assign edge_error[i]  = (edge_valid_2[i] && acq_run) ? offset - fine_t'(multiple) : '0;
+    assign error          = fine_t'($signed(error_base_2[i])) - fine_t'({{(W-CW){1'b0}}, nearest});
+    assign phase_error[i] = error[PW-1:0];
+    assign edge_error[i]  = (edge_valid_2[i] && acq_run) ? error : '0;
   end
 
   blk_tag_t                   tag_3;
@@ -422,9 +377,8 @@ module recovery_loop
   logic [1:0]                 count_3;
   logic [PW-1:0]              period_3;
   logic [PW-2:0]              period_half_3;
-  logic [PW-1:0]              period_ceil_3;
   logic [MAX_BITS-1:0][RW-1:0] centres_3;
-  logic signed [PW:0]         centre_early_3;
+  logic signed [PW:0]         carry_floor_3;
   logic  [MAX_EDGES-1:0][11:0] edge_offset_3;
   logic  [MAX_EDGES-1:0]      edge_valid_3;
   logic  [MAX_EDGES-1:0][PW-1:0] phase_error_3;
@@ -452,9 +406,8 @@ module recovery_loop
     count_3        <= count;
     period_3       <= period_2;
     period_half_3  <= period_half_2;
-    period_ceil_3  <= period_ceil;
     centres_3      <= centres;
-    centre_early_3 <= centre_early;
+    carry_floor_3  <= carry_floor;
     edge_offset_3  <= edge_offset_2;
     edge_rising_3  <= edge_rising_2;
     slot_3         <= slot;
@@ -498,10 +451,9 @@ module recovery_loop
     .acq_start     (acq_start_3),
     .count         (count_3),
     .centres       (centres_3),
-    .centre_early  (centre_early_3),
+    .carry_floor   (carry_floor_3),
     .period        (period_3),
     .period_half   (period_half_3),
-    .period_ceil   (period_ceil_3),
     .edge_offset   (edge_offset_3),
     .edge_error    (phase_error_3),
     .edge_valid    (edge_valid_3),

@@ -123,6 +123,7 @@ module tb_recovery_loop;
     e.pos    = 3'(pos);
     e.corr   = 8'(corr);
     e.raw    = 8'(corr);
+    e.stamp  = {block[20:0], e.pos, 8'h00} - short_time_t'(e.corr);
     return e;
   endfunction
 

@@ -189,3 +189,37 @@ smaller than the restoring step. It was not built.
 
 The remaining gap to the estimate (about 400 cells) still needs a different
 divider, as noted above.
+
+## Third look at the area
+
+The unit was left as it was again. `flow/ooc/front.sh edge_detect` on the
+unchanged source gave the figures of the last table to the cell and the
+tenth of a MHz (2,407 cells, 1,388 FF, 132.40 and 126.92 MHz on seeds 1 and
+2). About 1,100 of the cells are carry chains, in five groups: the 24
+divider steps, the 25 compares of stage 1, the two levels, the six operand
+subtracts of the pick and the three stamps. We looked at each group for work
+that is repeated or not needed in every clock, and found none that can be
+removed without changing an output.
+
+* Every sample is compared with the threshold and both levels in every
+  clock, and a block can hold three edges in every clock, so neither the
+  compares nor the dividers can share a chain in time.
+* The two levels change only with an apply, but the block that carries the
+  apply already compares against the new levels, so they are formed in
+  every clock.
+* The compare of the sample before the block repeats the last compare of the
+  block before, except when an apply changes the threshold, so it stays.
+* The pick forms `f[n] - th` again for the numerator. Taking it from stage 1
+  would still need the extra 1 of a falling edge, and with it a subtract per
+  slot, so nothing is saved.
+* A stamp built from one shared decrement of the block index and a select per
+  slot counts about 8 cells more per slot than the 32-bit subtract, and it
+  was not built.
+* The select after each divider step could go into the carry cells only by
+  instantiating CCU2C directly, which would need a simulation model in every
+  bench that holds the unit. This was not done.
+
+The recovery loop now takes the low 11 bits of each edge's offset from the
+stamps formed here (`runs/ooc-recovery_loop.md`), so the stamp subtract also
+serves the loop. The unit is still about 400 cells over its estimate, and
+hold time was not analysed.

@@ -311,3 +311,106 @@ after   Info: 	        TRELLIS_COMB:   62783/  83640    75%
 
 Hold time was not analysed, and the unit was placed alone, as in the runs
 above.
+
+## Centres shared by the count, the compares and the errors
+
+With every unit in, the device still did not route, and the loop was the
+largest excess in the channel. This pass changes structure only. The
+function, the formats and the latency of 5 clocks are the same, so the model
+and the statistics did not change. These changes carry the gain.
+
+* Stage 2 now forms C_1, C_2 and C_3 from the low RW bits of c, and counts
+  the centres in the block from the bits of C_1 and C_2 above RW. This
+  replaced the two limits U - T and U - 2T of stage 1, their two compares and
+  the two adds that formed C_1 and C_2 for the slicer. The centre update
+  selects C_m and adds (E >>> kp) - U, in place of selecting one of four
+  steps that stage 1 had added to j*T.
+* A block that does not run holds t0 + T/2 of its first edge in the centre
+  register. An acquisition is then the same update with E = 0, because the
+  first candidate t0 + T/2 + j*T - U that is not negative is C_m - U. This
+  removed the acquisition candidates, so stage 1 keeps one step instead of
+  four. The clamp at 0 now applies to an acquisition as well, as the model
+  does. It cannot act with a nominal period of 3 samples or more.
+* An edge compares its time with each C_j rounded up to the 2^-8 sample grid
+  of the edge times, in one 14-bit subtract per edge and centre, with the
+  round-up as an extra operand bit. The per-edge subtracts t - j*T of stage 1
+  and the shared compare of the low bits one clock ahead are gone.
+* The error of an edge is (t + T/2) - C_k, with C_k selected from c, C_1, C_2
+  and C_3 by the edge's count. One subtract per edge replaces the two that
+  formed t + T/2 - c and then took k*T off it.
+* The slicer gets C_0 - T + U, which is one subtract from the concatenation
+  of U and C_0, in place of C_0 - T. The pending edge is kept relative to the
+  start of the block before, like the end of the last bit, so neither needs
+  the add of U that the carried-end limit and a new pending edge had before.
+* Until the first bit after an acquisition, the saved start holds
+  C_0 - (T >>> 1) of the block behind, so the first bit takes its start
+  through the same conversion to short time as every other first bit.
+* The low 11 bits of an edge's offset 256 * pos - corr are taken from its
+  stamp, which the edge detector forms with the same subtract. The offset
+  is negative only for a correction at sample 0.
+* The period clamp compares the low 24 bits of the sum with Tmin and Tmax
+  and decides a sum outside [0, 2^24) from its upper bits. The slicer adds
+  T >> 1 to the edge error with the low bit of T as an extra operand bit, so
+  the add that formed T - (T >> 1) is gone.
+
+| Run | Change before the run | Seed 1 (MHz) | Seed 2 (MHz) | LUT4 + CCU2C after synthesis | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|---|
+| 16 | before this work | 100.01 | 96.53 | 1,400 + 726 | 3,146 | 1,529 |
+| 17 | C_1 to C_3 in stage 2, acquisition through the centre update | 94.35 | 97.52 | 1,325 + 657 | 2,909 | 1,405 |
+| 18 | period clamp compares in 25 bits | not placed | not placed | 1,309 + 652 | 2,883 | 1,405 |
+| 19 | edge compares against the rounded centres | 96.67 | 87.95 | 1,357 + 590 | 2,763 | 1,327 |
+| 20 | T - (T >> 1) as a carry into the end add | 90.74 | 90.07 | 1,334 + 582 | 2,720 | 1,303 |
+| 21 | edge error from C_k | 86.99 | 86.62 | 1,389 + 536 | 2,671 | 1,300 |
+| 22 | first start through the saved start | not placed | not placed | 1,399 + 528 | 2,661 | 1,283 |
+| 23 | C_0 - T + U to the slicer, pending edge from the block before | 87.80 | 88.61 | 1,373 + 522 | 2,619 | 1,282 |
+| 24 | edge offset from the stamp | 90.09 | 88.94 | 1,396 + 504 | 2,594 | 1,282 |
+| | Requirements' estimate | | | | 2,200 | |
+
+Every placed run used `flow/ooc/loop.sh` on the sources of its row, and
+runs 21, 23 and 24 were run through `make ooc-loop`. Run 16 is the baseline
+of this pass on the unchanged sources, which gave the figures recorded above
+to the cell. Runs 18 and 22 were synthesized and packed only. Run 24 is the final
+version. The unit now takes 2,594 cells, 552 (18 %) fewer than run 16 and
+2,208 fewer for the four channels. FF fell by 247. It is still 1.18 times
+the estimate.
+
+```
+Info: 	          TRELLIS_FF:    1282/  83640     1%
+Info: 	        TRELLIS_COMB:    2594/  83640     3%
+Info: Max frequency for clock 'clk': 88.94 MHz (PASS at 83.00 MHz)
+```
+
+Most of the margin went into the phase detector, whose compares now follow
+the adds that form C_1 and C_2. In run 24 the worst path of seed 1 runs from
+`centre` through the add of C_2, the compare of an edge, the select of C_k
+and the error subtract into `edge_error_3` (4.14 ns logic, 6.97 ns
+routing), and that of seed 2 from `period_x3_2` through the add of C_3 and
+the same select and subtract (3.72 ns logic, 7.52 ns routing). The shared
+low compare, the worst path of run 17 on seed 1, is gone.
+
+Yosys maps the same logic differently with small changes of form, and we
+kept the smaller one each time. The early test of run 23 came out 19 cells
+larger when written in a procedural loop, which Icarus also does not
+elaborate. Two further changes were tried and dropped. Keeping one subtract
+per edge and masking its result for the error sum came out 179 LUT4 larger,
+because Yosys merged it with t + T/2 - c into an adder of three operands.
+Sharing one shifter between the two gains would put a second shifter behind
+the first and save nothing.
+
+Besides the unit checks (lint, mapping, unit testbench on seeds 1 to 3,
+four-state reset run), the final unit was compared with run 16 clock by
+clock in the unit testbench's sequence on seeds 1 to 9, 289,082 clocks with
+365,374 valid bits, with no difference in any valid bit, in the tag or in
+the status outputs. The slots that hold no valid bit can differ, because a
+block that does not run now holds the time of its first edge as its centre.
+This comparison needs the previous sources and is not kept. The unit
+testbench now gives every edge the stamp that the edge detector forms, and
+with the sign of the offset forced to 0 it failed seed 1 with 46,899
+errors. Hold time was not analysed, and the unit was placed alone.
+
+`make area` on the working tree of this pass, which also held changes to
+other units, counts the loop and slicer at 2,820 LUT4 per instance, 4,020 of
+them in carry cells for the four channels, where `runs/area.md` has 3,138 and
+5,800. That count takes two LUT4 per carry cell and leaves out the feed-in
+cells that nextpnr adds. The whole design was not packed or placed after the
+change.
