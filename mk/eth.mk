@@ -36,7 +36,7 @@ check-unit-eth:
 # An echo reply whose checksum keeps the request's value must fail the testbench
 check-unit-eth-fault:
 	@mkdir -p $(ETH_OUT)/fault
-	sed 's/17.h0F7FF;/17'"'"'h0FFFF;/' rtl/eth/eth_parser.sv > $(ETH_OUT)/fault/eth_parser.sv
+	sed 's/16.h0800 + 16.(checksum_wraps)/16'"'"'h0000 + 16'"'"'(checksum_wraps)/' rtl/eth/eth_parser.sv > $(ETH_OUT)/fault/eth_parser.sv
 	! cmp -s rtl/eth/eth_parser.sv $(ETH_OUT)/fault/eth_parser.sv
 	! $(MAKE) --no-print-directory check-unit-eth ETH_PARSER=$(ETH_OUT)/fault/eth_parser.sv \
 	  ETH_OUT=$(ETH_OUT)/fault

@@ -56,6 +56,7 @@ module bridge_reply
 );
 
   logic [31:0] store [512];
+  logic [1:0]  read_entry;
   logic [8:0]  read_addr;
   logic [31:0] read_data;
   logic [31:0] read_late;
@@ -102,6 +103,9 @@ module bridge_reply
   logic [31:0] next_word;
 
   assign idle = send_state == SEND_IDLE && !exec_pending && !answer_pending;
+
+  // The word index is the low part of the read address, so both share one counter
+  assign read_addr = {read_entry, word_index};
 
   always_comb begin
     next_word = read_late;
@@ -150,7 +154,7 @@ module bridge_reply
           from_exec  <= exec_pending;
           reply_host <= host;
           from_store <= exec_pending || answer_stored_held;
-          read_addr  <= {exec_pending ? exec_entry_held : answer_entry_held, 7'd0};
+          read_entry <= exec_pending ? exec_entry_held : answer_entry_held;
           word_index <= '0;
           send_state <= SEND_OFFER;
         end
@@ -161,7 +165,7 @@ module bridge_reply
         send_state <= SEND_LOAD;
       SEND_LOAD: begin
         word       <= next_word;
-        read_addr  <= read_addr + 1'b1;
+        read_entry <= read_entry + 2'(&word_index);
         word_index <= word_index + 1'b1;
         byte_index <= '0;
         bytes_left <= reply_length;
@@ -173,7 +177,7 @@ module bridge_reply
           byte_index <= byte_index + 1'b1;
           if (byte_index == 2'd3) begin
             word       <= next_word;
-            read_addr  <= read_addr + 1'b1;
+            read_entry <= read_entry + 2'(&word_index);
             word_index <= word_index + 1'b1;
           end
           if (bytes_left == 10'd1) begin

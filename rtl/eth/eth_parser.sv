@@ -128,12 +128,17 @@ module eth_parser
   logic        arp_hit;
   logic        icmp_hit;
   logic        udp_hit;
-  logic [16:0] checksum_step;
+  logic [15:0] checksum_step;
+  logic [15:0] request_checksum;
+  logic        checksum_wraps;
 
   assign ethertype    = {field(window, 12), field(window, 13)};
   assign total_length = {field(window, 16), field(window, 17)};
   assign target_ip    = window[8*(41 - 33) +: 32];
   assign source_port  = {field(window, 34), field(window, 35)};
+
+  assign request_checksum = {field(window, 36), field(window, 37)};
+  assign checksum_wraps   = &request_checksum[15:12] && (request_checksum[11] || &request_checksum[10:0]);
 
   // Field checks, in two steps during the sums to keep the decision short
   logic        arp_header_ok;
@@ -269,9 +274,11 @@ module eth_parser
       SUM2:
         state <= CHECK;
 
+      // The echo reply's checksum ~(~HC + ~0x0800 + 0x0000) of the incremental update
+      // for type 8 to 0 comes out as HC + 0x0800, plus one from HC = 0xF7FF up. That is
+      // one adder with a carry in, where the end-around carry would take a second one.
       CHECK: begin
-        // Echo reply checksum, type 8 to 0 by incremental update: ~(~HC + ~0x0800 + 0x0000)
-        checksum_step <= {1'b0, ~{field(window, 36), field(window, 37)}} + 17'h0F7FF;
+        checksum_step <= request_checksum + 16'h0800 + 16'(checksum_wraps);
         arp_hit       <= arp_ok;
         icmp_hit      <= icmp_ok;
         udp_hit       <= udp_ok;
@@ -288,7 +295,7 @@ module eth_parser
             echo_valid    <= 1'b1;
             peer_mac      <= sender_mac;
             peer_ip       <= sender_ip;
-            echo_checksum <= ~(checksum_step[15:0] + 16'(checksum_step[16]));
+            echo_checksum <= checksum_step;
             send_offset   <= 11'd38;
             rd_seek       <= 1'b1;
             rd_seek_ptr   <= mark_echo;

@@ -247,6 +247,20 @@ module eth_tx
   end
 
   assign wire_byte = from_body ? body_byte : stage_byte;
+
+  // Frame lengths
+  logic [15:0] length_sum;
+  logic [15:0] length_extra;
+
+  always_comb
+    case (kind)
+      KIND_REPLY: length_extra = count[0] ? 16'd8 : 16'd28;
+      KIND_ECHO:  length_extra = count[0] ? 16'd4 : 16'd24;
+      default:    length_extra = count[0] ? 16'd24 : 16'd44;
+    endcase
+
+  assign length_sum = 16'(body_left) + length_extra;
+
   // Fewer than 60 bytes so far with this one
   assign short     = !(position[5:3] == 3'b111 && (position[2] || position[1:0] == 2'b11));
 
@@ -320,10 +334,13 @@ module eth_tx
         end
       end
 
-      // IPv4 total length from the body, then the UDP length, before the checksum needs them
+      // IPv4 total length and UDP length from the body in turn, one adder for both. The
+      // checksum reads the total length from the second clock on.
       PREAMBLE: begin
-        total_length <= 16'(body_left) + (kind == KIND_REPLY ? 16'd28 : kind == KIND_ECHO ? 16'd24 : 16'd44);
-        udp_length  <= total_length - 16'd20;
+        if (count[0])
+          udp_length <= length_sum;
+        else
+          total_length <= length_sum;
         stage_kind  <= OUT_RAW;
         stage_byte  <= count == 4'd7 ? 8'hD5 : 8'h55;
         count       <= count + 1'b1;

@@ -11,6 +11,7 @@ module tb_eth;
   localparam logic [31:0] HOST_IP  = 32'hC0A8_0102;
   localparam logic [15:0] HOST_PORT = 16'd40123;
   localparam host_addr_t  HOST      = {HOST_MAC, HOST_IP, HOST_PORT};
+  localparam logic [15:0] WRAP_CHECKSUMS [4] = '{16'hF7FE, 16'hF7FF, 16'hFC00, 16'hFFFE};
 
   // Clocks: control 50 MHz, system 125 MHz, receive 125 MHz 250 ppm fast
   logic clk_ctrl = 1'b0, clk_sys = 1'b0, clk_eth_rx = 1'b0;
@@ -453,6 +454,27 @@ module tb_eth;
     check_ip(out, 8'd1, 1500, "large echo reply");
     if (!fcs_ok || sum_of(out, 34, 1480, 0) != 16'hFFFF) fail("large echo reply checksum");
 
+    // Pings whose checksum lies where the incremental update of the reply wraps. The
+    // sequence number steers the request's checksum, and the reply must carry exactly
+    // ~(~HC + ~0x0800) with the end-around carry.
+    foreach (WRAP_CHECKSUMS[k]) begin
+      logic [15:0] wanted, request_sum, reply_sum;
+      logic [7:0]  words[$];
+      wanted = WRAP_CHECKSUMS[k];
+      build_ping(56, 16'd0);
+      request_sum = 16'(get(frame, 36, 2));
+      words = {~wanted[15:8], ~wanted[7:0], request_sum[15:8], request_sum[7:0]};
+      build_ping(56, sum_of(words, 0, 4, 0));
+      if (16'(get(frame, 36, 2)) != wanted)
+        fail($sformatf("ping with checksum %h not built", wanted));
+      words = {~wanted[15:8], ~wanted[7:0], 8'hF7, 8'hFF};
+      reply_sum = ~sum_of(words, 0, 4, 0);
+      send();
+      next_frame(out, fcs_ok, inverted);
+      if (!fcs_ok || out[34] != 0 || 16'(get(out, 36, 2)) != reply_sum)
+        fail($sformatf("echo reply to checksum %h: %h, not %h", wanted, get(out, 36, 2), reply_sum));
+    end
+
     // UDP datagram with checksum, then with checksum zero
     build_udp(OUR_PORT, 40, 9, 1'b1);
     send();
@@ -517,7 +539,7 @@ module tb_eth;
     expect_quiet(20000, "frames with errors");
     expect_reg(16'h4009, 2, "RX_FCS_ERRORS");
     expect_reg(16'h400A, 2, "RX_DROPPED");
-    expect_reg(16'h4008, 12, "RX_FRAMES");
+    expect_reg(16'h4008, 16, "RX_FRAMES");
     if (datagrams != 2) fail("bad frame passed");
 
     // Bridge reply
@@ -694,7 +716,7 @@ module tb_eth;
         fail($sformatf("ping to the new MAC address after Ethernet reset %0d", i));
     end
     // The cut frame is not counted, and the count goes on through the Ethernet reset
-    expect_reg(16'h400C, 23, "TX_FRAMES");
+    expect_reg(16'h400C, 27, "TX_FRAMES");
 
     if (short_gaps != 0) fail($sformatf("%0d gaps shorter than 12 bytes", short_gaps));
     if (errors == 0)

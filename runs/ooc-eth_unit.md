@@ -23,16 +23,19 @@ Routed figures of the current netlist, from `make ooc-eth` (seeds 1 and 2).
 
 | Seed | `clk_sys` (MHz) | `clk_eth_rx` (MHz) | `clk_ctrl` (MHz) |
 |---|---|---|---|
-| 1 | 169.64 | 201.65 | 259.88 |
-| 2 | 170.18 | 207.21 | 270.12 |
+| 1 | 174.19 | 201.13 | 257.40 |
+| 2 | 177.21 | 201.13 | 249.63 |
 
-Every clock meets its aim on both seeds. On both the worst `clk_sys` path is
-the EBR output into the fabric register behind it, 4.26 ns of EBR
-clock-to-output and about 1.6 ns of routing:
+Every clock meets its aim on both seeds. On seed 1 the worst `clk_sys` path
+is the EBR output into the fabric register behind it, 4.26 ns of EBR
+clock-to-output and about 1.5 ns of routing:
 
-    Info:   clk-to-q  4.26  4.26 Source u_rx_fifo.storage_high.0.0.DOB6
-    Info:      setup  0.00  5.89 Source u_rx_fifo.held_high_data_TRELLIS_FF_Q_6.M
-    Info: 4.26 ns logic, 1.63 ns routing
+    Info:   clk-to-q  4.26  4.26 Source u_rx_fifo.storage_high.0.0.DOB8
+    Info:      setup  0.00  5.74 Source u_rx_fifo.held_high_data_TRELLIS_FF_Q_8.M
+    Info: 4.26 ns logic, 1.48 ns routing
+
+On seed 2 it is the transmitter's header table read into `header_next`
+(5.64 ns, 4.35 ns of it routing).
 
 There is no logic on it, so only placement can shorten it, and it is the path
 to watch in the whole device. The EBR's own output register would remove it,
@@ -151,6 +154,70 @@ the network and the host protocol (`net_*`, `proto_*`, `eth_reset`,
 each. All passed except `net_ppm_minus100`, which breaks the SDRAM model's
 power-up rule (the first command comes 20 ns before the 200 µs wait has
 passed) and fails the same way with both units as committed before.
+
+## Checksum and length adders
+
+A second pass removed carry chains that did the same sum twice, with every
+frame on the wire unchanged. In the whole design every chain costs one or two
+CCU2C beyond its own bits, so a short chain removed saves more than its bits.
+
+* The echo reply's checksum was the incremental update ~(~HC + 0xF7FF)
+  with the end-around carry added in a second adder. Worked out, it is
+  HC + 0x0800 plus one where HC is 0xF7FF or more, which is one adder with a
+  carry in. The two forms were compared for all 65,536 values of HC.
+* The transmitter added the body length to a constant for the IPv4 total
+  length and then subtracted 20 for the UDP length. One adder now gives
+  both, the total length on even preamble clocks and the UDP length on odd
+  ones. The checksum reads the total length from the second preamble clock,
+  as before.
+
+| Mapping (`check-synth-eth`) and `make ooc-eth` | Before | After |
+|---|---|---|
+| LUT4 logic | 1,992 | 1,972 |
+| CCU2C | 257 | 241 |
+| LUT4 as RAM (3 DPR16X4) | 12 | 12 |
+| LUT4 equivalents | 2,518 | 2,466 |
+| FF | 2,743 | 2,741 |
+| EBR | 2 | 2 |
+| TRELLIS_COMB after packing | 2,642 | 2,582 |
+| `clk_sys` seed 1 / 2 (MHz) | 169.64 / 170.18 | 174.19 / 177.21 |
+| `clk_eth_rx` seed 1 / 2 (MHz) | 201.65 / 207.21 | 201.13 / 201.13 |
+
+Both columns come from `make ooc-eth` on seeds 1 and 2, the "before" column on
+the netlist of the first area pass, which gave the figures of its own record
+again. The bring-up testbench gained four pings whose request checksums
+(0xF7FE, 0xF7FF, 0xFC00 and 0xFFFE) steer the update to both sides of the
+wrap, and it checks the reply's checksum field exactly. A parser without the
+carry in fails three of them, and the parser of the first area pass passes
+all four. The top-level cases of the network and the host protocol (`net_*`,
+`proto_replay_window`, `proto_sequence_gap`, `proto_delayed_command`,
+`flash_regions`) and the link partner's self-test passed with both units of
+this pass, for 1,500 µs each.
+
+In the whole design the unit shares a row of the area report with the
+register bridge. `make area` was run on one tree twice, with both units as
+before this pass and with both as now (the bridge's own change is in its
+record), the rest of the design the same:
+
+| "Ethernet MAC, framing, register bridge" | Before | After |
+|---|---|---|
+| LUT4 logic | 3,337 | 3,266 |
+| LUT4 in carry | 742 | 706 |
+| LUT4 as RAM | 248 | 248 |
+| LUT4 total | 4,327 | 4,220 |
+| FF | 4,756 | 4,747 |
+| whole design, LUT4 total | 62,108 | 62,096 |
+
+The whole design fell by 12 only. Rows of untouched units moved by up to
+1,700 LUT4 between the two runs (logic that ABC merges across a boundary is
+counted on one side) and the carry of other rows by up to 68, so the whole
+design figure is within the noise of the mapping, and the row and the
+out-of-context figures above are the measure of this pass.
+
+Not done: moving the transmitter's echo body length (the request's total
+length less 24) into the shared adder, which would need the checksum to read
+the total length later, and the register slave's 32-bit counters, which
+remain three chains.
 
 ## How the unit got there
 

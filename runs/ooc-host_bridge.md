@@ -22,19 +22,18 @@ Routed figures of the current netlist, from `SEEDS="1 2" flow/ooc/bridge.sh`.
 
 | Seed | Fmax `clk_sys` (MHz) | Fmax `clk_ctrl` (MHz) | `clk_ctrl` to `clk_sys` (ns) | `clk_sys` to `clk_ctrl` (ns) |
 |---|---|---|---|---|
-| 1 | 178.76 | 293.17 | 1.21 | 3.26 |
-| 2 | 183.05 | 241.37 | 1.35 | 3.71 |
+| 1 | 180.44 | 280.58 | 1.36 | 3.37 |
+| 2 | 182.95 | 279.72 | 1.13 | 3.34 |
 
 Every crossing path stays within the 7 ns bound of the release check rule
 (Clocks, resets and floorplan). The crossings are the request and response
 words of the bus master's four-phase handshake and its two synchronized
-levels. On seed 1 the worst `clk_sys` path runs from the receiver's action
-to the write enable of the host slots, and on seed 2 it is the command
-store's EBR output into its second read register, with no logic on it:
+levels. On both seeds the worst `clk_sys` path runs from an executor state
+flag into the reset of a register behind it, mostly routing:
 
-    Info:   clk-to-q  0.40  0.40 Source action_TRELLIS_FF_Q.Q
-    Info:      setup  0.27  5.59 Source hosts.0.2$DPRAM_COMB3.WRE
-    Info: 1.56 ns logic, 4.03 ns routing
+    Info:   clk-to-q  0.40  0.40 Source u_exec.is_reg_write_TRELLIS_FF_Q.Q
+    Info:      setup  0.29  5.54 Source u_exec.body_addr_TRELLIS_FF_Q_8.LSR
+    Info: 1.58 ns logic, 3.96 ns routing
 
 ## Area
 
@@ -98,6 +97,37 @@ and the network (`net_*`) passed with the reworked bridge, except
 `net_ppm_minus100`, which fails on the SDRAM model's power-up rule with either
 version of the bridge.
 
+## Sender address
+
+A second pass took one carry chain out of the sender. Its store address ran
+as a 9-bit counter beside the 7-bit word index, and the two always stepped
+together from the entry's first word, so the low seven address bits were the
+word index. The address is now the entry and the word index, and the entry
+steps only where the index wraps, which no reply reaches (the longest, LIST
+of 60 entries, is 125 words). Every reply is unchanged.
+
+| Mapping (`check-synth-bridge`) and `flow/ooc/bridge.sh` | Before | After |
+|---|---|---|
+| LUT4 logic | 1,291 | 1,291 |
+| CCU2C | 117 | 112 |
+| LUT4 as RAM (65 DPR16X4) | 260 | 260 |
+| LUT4 equivalents | 1,785 | 1,775 |
+| FF | 2,037 | 2,030 |
+| EBR | 2 | 2 |
+| TRELLIS_COMB after packing | 1,993 | 1,979 |
+| `clk_sys` seed 1 / 2 (MHz) | 178.76 / 183.05 | 180.44 / 182.95 |
+
+Both columns come from `SEEDS="1 2" flow/ooc/bridge.sh`, the "before" column
+on the netlist of the first area pass, which gave its own record's figures
+again (seed 3 of that netlist gave 171.09 MHz). A sender whose entry is not
+taken from the reply fails the bring-up testbench at once. The same top-level
+cases as in the Ethernet unit's record (Out-of-context timing and area:
+eth_unit, Checksum and length adders) passed with both units of this pass.
+The distributed RAM stays: the host slots are read in the clock of their
+address by the executor and the sender, and the LIST buffer's head feeds the
+store in the clock it is chosen, so neither moves to block RAM without a
+clock more in those paths. That was not tried.
+
 ## From the first version
 
 The first version that passed the bring-up testbench reached 95 MHz on
@@ -129,7 +159,8 @@ bit instead of a compare.
 |---|---|---|---|---|---|---|
 | first | 96.96 | 94.38 | 95.18 | 1,684 | 201 | 2,248 |
 | timing met | 183.15 | 180.28 | 181.52 | 1,554 | 198 | 2,403 |
-| area (final) | 178.76 | 183.05 | not run | 1,291 | 117 | 2,037 |
+| area | 178.76 | 183.05 | 171.09 | 1,291 | 117 | 2,037 |
+| sender address (final) | 180.44 | 182.95 | not run | 1,291 | 112 | 2,030 |
 
 Not run: place and route of the whole device with the bridge, which waits for
 the top-level integration, seed 3 and others on the final netlist, and any
