@@ -321,7 +321,7 @@ channel gives up to 122 symbols.
 
 The drain reads the event copy twice, once to count the entries in the
 window, which the fixed part needs, and once to write them. It keeps the
-addresses of the entries in the window in a small table between the two.
+addresses of the entries in the window in a 256 x 8 EBR between the two.
 
 The per-channel status comes from the ring reads below and from
 ``seg_flags``. It is known only once every record has been read, so the drain
@@ -337,7 +337,7 @@ holds sample ``record_start + k`` of channel ``c`` in byte ``k``. The record
 need not start on a ring word, so the drain reads words
 ``(record_start + k) / 8`` and shifts the bytes into one stream with the
 header. The stream is cut into 256-byte bursts from the slot start, and the
-last burst is padded with zeros. Two 256-byte buffers in distributed RAM let
+last burst is padded with zeros. Two 256-byte buffers in one EBR let
 the drain fill one burst while the controller writes the other. A ring read
 gives 8 bytes a clock against the 4 that the SDRAM takes, so the buffers
 never run dry in a burst.

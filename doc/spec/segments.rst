@@ -121,17 +121,22 @@ Manager operations
 The table is kept in block RAM: one 512 x 36 EBR for state and generation,
 one for the segment numbers and one for the segment sizes in units of 8
 bytes. The generation EBR has a second read port for the readout engine's
-generation check. Every change is one read-modify-write operation of four
-to ten clocks: the word is read, registered once more after the EBR, checked,
+generation check. Every change is one read-modify-write operation of a few
+clocks: the word is read, registered once more after the EBR, checked,
 and written back. The checks of a command are registered before the manager
 acts on them, so no decision follows a table read or a lease lookup in the
-same clock. A READ and an allocation also need the slot's SDRAM address
-(slot times stride), which is formed by shift and add, one stride bit a
-clock, alongside the table read. The manager runs one operation at a time and does not start the
+same clock. The 32-bit generation compare takes two clocks, one for the
+halves and one to combine them, so a release, a read and a lease timeout
+wait a clock longer before they decide. A READ and an allocation also need
+the slot's SDRAM address (slot times stride), which is formed by shift and
+add, one stride bit a clock, alongside the table read. The manager runs one operation at a time and does not start the
 next until the write of the previous one is done, so no operation sees a
 stale table entry and there is no bypass. The operations are rare (a few
 thousand per second against 125 million clocks), so we gain nothing from
-pipelining them. Requests are granted in this fixed order of priority:
+pipelining them. The idle manager registers its choice among the requests
+and acts on it in the next clock, and it lets one clock pass after every
+grant, so each choice sees the result of the one before. Requests are granted
+in this fixed order of priority:
 
 1. drain completion (written to ready),
 2. allocation for the next segment,
@@ -147,8 +152,10 @@ bridge as an entry in the clock it is read, ahead of the response.
 
 A lease timeout is a request raised by the timer. When it is granted, the
 manager checks again that the lease still has no burst and that its timer has
-not restarted, and drops the request otherwise. Each lease counts its own
-clocks (125,000 to the millisecond), so a timeout is exact to a clock.
+not restarted, and drops the request otherwise. One counter runs through the
+125,000 clocks of a millisecond for all four leases. A lease notes the
+counter's value when its timer restarts and counts a millisecond each time
+the counter comes back to that value, so a timeout is exact to a clock.
 
 Commands
 ^^^^^^^^

@@ -48,6 +48,9 @@ module readout_engine
 
   localparam int FIFO_WORDS = 1024;
   localparam logic [13:0] START_LEVEL = 14'd2048;
+  // An accepted read ends within its segment, whose size is a 16-bit count of
+  // 8 bytes, so stream positions need 19 bits
+  localparam int POS_BITS = 19;
 
   logic reset_ro;
   assign reset_ro = rst || eth_reset;
@@ -55,7 +58,7 @@ module readout_engine
   // Frame descriptors, from the fetcher to the transmitter side
   typedef struct packed {
     logic        entry;
-    logic [31:0] offset;
+    logic [POS_BITS-1:0] offset;
     logic [13:0] bytes;
     logic        last;
     logic        error;
@@ -88,6 +91,7 @@ module readout_engine
   logic [31:0] fifo_mem [FIFO_WORDS];
   logic [10:0] fifo_wr, fifo_rd;
   logic [10:0] fifo_words;
+  logic        fifo_filled;
   logic        fifo_write, fifo_read;
   logic [31:0] fifo_q;
 
@@ -106,8 +110,8 @@ module readout_engine
   logic        fetch_ptr;
   logic [1:0]  fetched;
   logic        entry;
-  logic [31:0] pos, stop;
-  logic [31:0] remaining;
+  logic [POS_BITS-1:0] pos, stop;
+  logic [POS_BITS-1:0] remaining;
   logic [13:0] payload;
   logic [13:0] frame_bytes;
   logic        frame_last;
@@ -127,6 +131,7 @@ module readout_engine
   logic        discard;
   logic [5:0]  skip_left;
   logic [6:0]  take_left;
+  logic        skip_done, take_open;    // skip_left == 0 and take_left != 0, kept as flags
 
   always_ff @(posedge clk) begin
     desc_push <= 1'b0;
@@ -141,8 +146,8 @@ module readout_engine
       F_IDLE: if (q_valid[fetch_ptr] && !fetched[fetch_ptr]) begin
         entry             <= fetch_ptr;
         fetched[fetch_ptr] <= 1'b1;
-        pos               <= q_offset[fetch_ptr];
-        stop              <= q_offset[fetch_ptr] + q_length[fetch_ptr];
+        pos               <= q_offset[fetch_ptr][POS_BITS-1:0];
+        stop              <= q_offset[fetch_ptr][POS_BITS-1:0] + q_length[fetch_ptr][POS_BITS-1:0];
         // Kept within the register's range, so a payload that is still crossing
         // after a reset can never make an empty frame
         if (frame_payload < 14'd1024)      payload <= 14'd1024;
@@ -158,8 +163,8 @@ module readout_engine
         fstate      <= F_CHECK_WAIT;
       end
       F_CHECK_WAIT: begin
-        frame_bytes <= (remaining < 32'(payload)) ? remaining[13:0] : payload;
-        frame_last  <= remaining <= 32'(payload);
+        frame_bytes <= (remaining < POS_BITS'(payload)) ? remaining[13:0] : payload;
+        frame_last  <= remaining <= POS_BITS'(payload);
         fstate      <= F_CHECK_DATA;
       end
       F_CHECK_DATA: begin
@@ -189,7 +194,7 @@ module readout_engine
 
       F_FETCH: begin
         if (frame_words == 12'd0) begin
-          pos    <= pos + 32'(frame_bytes);
+          pos    <= pos + POS_BITS'(frame_bytes);
           fstate <= frame_last ? F_NEXT : F_CHECK;
         end else if (!client_busy && !issue && fifo_words <= 11'(FIFO_WORDS - 64)) begin
           burst_take <= (12'(7'd64 - 7'(frame_skip)) > frame_words) ? 7'(frame_words) : 7'd64 - 7'(frame_skip);
@@ -227,8 +232,7 @@ module readout_engine
   end
 
   // SDRAM read client: one burst at a time, words outside the frame dropped
-  assign fifo_write = rd_data_valid && client_busy && !discard && skip_left == 6'd0 && take_left != 7'd0
-                      && !reset_ro;
+  assign fifo_write = rd_data_valid && client_busy && !discard && skip_done && take_open && !reset_ro;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -237,11 +241,18 @@ module readout_engine
       client_busy <= 1'b1;
       skip_left   <= issue_skip;
       take_left   <= issue_take;
+      skip_done   <= issue_skip == 6'd0;
+      take_open   <= issue_take != 7'd0;
     end
     if (rd_req && rd_grant) rd_req <= 1'b0;
     if (rd_data_valid && client_busy) begin
-      if (skip_left != 6'd0)      skip_left <= skip_left - 1'b1;
-      else if (take_left != 7'd0) take_left <= take_left - 1'b1;
+      if (!skip_done) begin
+        skip_left <= skip_left - 1'b1;
+        skip_done <= skip_left == 6'd1;
+      end else if (take_open) begin
+        take_left <= take_left - 1'b1;
+        take_open <= take_left != 7'd1;
+      end
     end
     if (rd_done) begin
       client_busy <= 1'b0;
@@ -267,12 +278,15 @@ module readout_engine
   assign ro_data       = held[0][8*byte_index +: 8];
   assign byte_taken    = ro_data_valid && ro_data_ready;
   assign word_done     = byte_taken && byte_index == 2'd3;
-  assign fifo_read     = fifo_words != 11'd0 && !read_pending && !read_arrived && held_count != 2'd2 && !reset_ro;
+  assign fifo_read     = fifo_filled && !read_pending && !read_arrived && !held_count[1] && !reset_ro;
 
   always_ff @(posedge clk) begin
     if (fifo_write) fifo_wr <= fifo_wr + 1'b1;
     if (fifo_read)  fifo_rd <= fifo_rd + 1'b1;
     fifo_words <= fifo_words + 11'(fifo_write) - 11'(fifo_read);
+    // Kept equal to fifo_words != 0 without a compare on the count's next value
+    if (fifo_write && !fifo_read)      fifo_filled <= 1'b1;
+    else if (!fifo_write && fifo_read) fifo_filled <= fifo_words != 11'd1;
     // The block RAM's word is registered once before use
     read_pending <= fifo_read;
     read_arrived <= read_pending;
@@ -302,6 +316,7 @@ module readout_engine
       fifo_wr      <= '0;
       fifo_rd      <= '0;
       fifo_words   <= '0;
+      fifo_filled  <= 1'b0;
       read_pending <= 1'b0;
       read_arrived <= 1'b0;
       held_count   <= '0;
@@ -329,7 +344,7 @@ module readout_engine
     ro_frame.host          = q_host[desc_head.entry];
     ro_frame.slot          = 16'(q_slot[desc_head.entry]);
     ro_frame.generation    = q_generation[desc_head.entry];
-    ro_frame.offset        = desc_head.offset;
+    ro_frame.offset        = 32'(desc_head.offset);
     ro_frame.seq_low       = q_sequence[desc_head.entry];
     ro_frame.last          = desc_head.last;
     ro_frame.error         = desc_head.error;

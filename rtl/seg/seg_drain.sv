@@ -107,7 +107,7 @@ module seg_drain
 
   // Channel status
   logic [3:0]        invalid_seen;
-  logic [3:0][31:0]  invalid_count;
+  logic [3:0][16:0]  invalid_count;     // at most the record length
   logic [3:0][16:0]  invalid_pos;
   logic [3:0][63:0]  first_invalid;
   logic [16:0]       invalid_operand;
@@ -145,6 +145,9 @@ module seg_drain
   logic        fixed_last;
   logic [8:0]  gen_count;
   logic [8:0]  gen_left;
+  logic        gen_left_zero;
+  logic [3:0]  symbol_empty;
+  logic [8:0]  symbol_below;
   logic        gen_half;
   logic [1:0]  gen_chan;
   logic [8:0]  gen_symbol_addr;
@@ -156,7 +159,10 @@ module seg_drain
   // Record geometry, the same for every channel
   logic [13:0] record_words;
   logic [3:0]  first_bytes, last_bytes;
-  logic [8:0]  pad_remaining;
+  logic [7:0]  pad_total;         // zeros after the last record, less than a burst
+  logic [4:0]  pad_words;
+  logic [2:0]  pad_tail;
+  logic        pad_words_zero, pad_tail_zero;
   item_t       issue, stage0, stage1, stage2;
   logic [19:0] issue_fixed_hot;     // fixed chunk of the item, none for padding
   logic [3:0][63:0] stage0_group;
@@ -167,12 +173,17 @@ module seg_drain
   logic [1:0]  stream_phase;        // stream position of the next item, mod 4
 
   // Events inside the record window, by address in the event copy
-  (* ram_style = "distributed" *) logic [7:0] event_match [256];
+  // The event address of the generator comes straight from the block RAM's read
+  // register, and the scan's address from a register of its own
+  (* ram_style = "block" *) logic [7:0] event_match [256];
+  logic [7:0]  match_addr, scan_addr;
+  logic        match_read, from_match;
   logic [7:0]  event_scan_addr;
   logic [8:0]  event_scan_left;
   logic [3:0]  event_pipe;
   logic [3:0][7:0] event_pipe_addr;
-  logic        start_hi_gt, start_hi_eq, start_lo_ge, end_hi_lt, end_hi_eq, end_lo_lt;
+  logic        start_hi_gt, start_lo_ge, end_hi_lt, end_lo_lt;
+  logic [1:0]  start_hi_eq, end_hi_eq;     // by 16-bit halves
 
   // Read data, registered per channel before any logic
   logic [3:0][63:0] ring_word;
@@ -199,7 +210,7 @@ module seg_drain
   logic [15:0][7:0] acc;
   logic [4:0]  acc_level;
   logic        acc_pop, acc_take;
-  logic [4:0]  acc_keep;
+  logic [4:0]  level_added, level_popped, level_added_popped;
 
   // Burst buffers
   logic [31:0] burst_buffer [128];
@@ -224,7 +235,7 @@ module seg_drain
 
   // Fixed part of the header, 20 chunks of 8 bytes
   function automatic logic [63:0] status_chunk(input int c);
-    return {invalid_count[c], 24'd0, 4'd0, flags[c][0], flags[c][1], flags[c][2], !invalid_seen[c]};
+    return {15'd0, invalid_count[c], 24'd0, 4'd0, flags[c][0], flags[c][1], flags[c][2], !invalid_seen[c]};
   endfunction
 
   function automatic logic [63:0] matched_chunk(input int group);
@@ -442,17 +453,20 @@ module seg_drain
   end
 
   // Totals, registered after the symbol counts
+  logic [17:0] span;
+
   always_ff @(posedge clk) begin
-    logic [17:0] span;
-    span         = 18'(record_start[2:0]) + 18'(length);
+    span         <= 18'(record_start[2:0]) + 18'(length);
     record_words <= 14'((span + 18'd7) >> 3);
     if (span <= 18'd8) first_bytes <= 4'(length);
     else               first_bytes <= 4'd8 - 4'(record_start[2:0]);
     last_bytes   <= 4'(span[2:0]) == 4'd0 ? 4'd8 : 4'(span[2:0]);
+    for (int c = 0; c < 4; c++) symbol_empty[c] <= symbol_count[c] == 9'd0;
     symbol_total <= 10'(symbol_count[0]) + 10'(symbol_count[1]) + 10'(symbol_count[2]) + 10'(symbol_count[3]);
     header_bytes <= 14'd160 + {10'(event_count) + symbol_total, 4'd0};
     total_bytes  <= 19'(header_bytes) + {length, 2'd0};
     burst_total  <= 11'((total_bytes + 19'd255) >> 8);
+    pad_total    <= 8'({burst_total, 8'd0} - total_bytes);
   end
 
   // Event window scan: read, register, compare halves, combine
@@ -460,12 +474,12 @@ module seg_drain
     event_pipe      <= {event_pipe[2:0], state == D_EVENT_SCAN && event_scan_left != 9'd0};
     event_pipe_addr <= {event_pipe_addr[2:0], event_scan_addr};
     start_hi_gt     <= event_word.index[63:32] > record_start[63:32];
-    start_hi_eq     <= event_word.index[63:32] == record_start[63:32];
+    start_hi_eq     <= {event_word.index[63:48] == record_start[63:48], event_word.index[47:32] == record_start[47:32]};
     start_lo_ge     <= event_word.index[31:0] >= record_start[31:0];
     end_hi_lt       <= event_word.index[63:32] < record_end[63:32];
-    end_hi_eq       <= event_word.index[63:32] == record_end[63:32];
+    end_hi_eq       <= {event_word.index[63:48] == record_end[63:48], event_word.index[47:32] == record_end[47:32]};
     end_lo_lt       <= event_word.index[31:0] < record_end[31:0];
-    if (event_pipe[3] && (start_hi_gt || (start_hi_eq && start_lo_ge)) && (end_hi_lt || (end_hi_eq && end_lo_lt))) begin
+    if (event_pipe[3] && (start_hi_gt || (&start_hi_eq && start_lo_ge)) && (end_hi_lt || (&end_hi_eq && end_lo_lt))) begin
       event_match[event_count[7:0]] <= event_pipe_addr[3];
       event_count <= event_count + 1'b1;
     end
@@ -482,8 +496,13 @@ module seg_drain
 
     if (state == D_EVENT_SCAN && event_scan_left != 9'd0) begin
       evt_rd_en   <= 1'b1;
-      evt_rd_addr <= event_scan_addr;
+      scan_addr   <= event_scan_addr;
+      from_match  <= 1'b0;
     end
+
+    // The symbol pointer stays one above the next address, and its first value is
+    // loaded while it is not yet in use, off the item's enable
+    if (phase == G_FIXED || phase == G_EVENT) gen_symbol_addr <= symbol_next[0];
 
     // Room is a clock late, so it keeps two entries spare for the item issued meanwhile
     room <= outstanding < 4'(FIFO_DEPTH - 2);
@@ -507,32 +526,33 @@ module seg_drain
             gen_half  <= 1'b0;
             phase     <= event_count != 9'd0 ? G_EVENT : G_SYMBOL;
             gen_left  <= event_count != 9'd0 ? event_count : symbol_count[0];
+            gen_left_zero <= event_count == 9'd0 && symbol_empty[0];
             gen_chan  <= '0;
-            gen_symbol_addr <= symbol_next[0] - 1'b1;
           end
         end
 
         G_EVENT: begin
           issue.kind  <= K_EVENT;
           evt_rd_en   <= 1'b1;
-          evt_rd_addr <= event_match[gen_count[7:0]];
+          from_match  <= 1'b1;
           gen_half    <= !gen_half;
           if (gen_half) begin
             gen_count <= gen_count + 1'b1;
             gen_left  <= gen_left - 1'b1;
+            gen_left_zero <= gen_left == 9'd1;
             if (gen_left == 9'd1) begin
               gen_count       <= '0;
               phase           <= G_SYMBOL;
               gen_left        <= symbol_count[0];
+              gen_left_zero   <= symbol_empty[0];
               gen_chan        <= '0;
-              gen_symbol_addr <= symbol_next[0] - 1'b1;
             end
           end
         end
 
         // Symbols, newest first, channel by channel
         G_SYMBOL: begin
-          if (gen_left == 9'd0) begin
+          if (gen_left_zero) begin
             issue.valid <= 1'b0;
             gen_half  <= 1'b0;
             if (gen_chan == 2'd3) begin
@@ -546,16 +566,18 @@ module seg_drain
             end else begin
               gen_chan        <= gen_chan + 1'b1;
               gen_left        <= symbol_count[gen_chan + 1'b1];
-              gen_symbol_addr <= symbol_next[gen_chan + 1'b1] - 1'b1;
+              gen_left_zero   <= symbol_empty[gen_chan + 1'b1];
+              gen_symbol_addr <= symbol_next[gen_chan + 1'b1];
             end
           end else begin
             issue.kind <= K_SYMBOL;
             sym_rd_en[gen_chan]   <= 1'b1;
-            sym_rd_addr[gen_chan] <= gen_symbol_addr;
+            sym_rd_addr[gen_chan] <= symbol_below;
             gen_half <= !gen_half;
             if (gen_half) begin
               gen_left        <= gen_left - 1'b1;
-              gen_symbol_addr <= gen_symbol_addr - 1'b1;
+              gen_left_zero   <= gen_left == 9'd1;
+              gen_symbol_addr <= symbol_below;
             end
           end
         end
@@ -583,20 +605,26 @@ module seg_drain
             gen_pos        <= '0;
             gen_chan      <= gen_chan + 1'b1;
             if (gen_chan == 2'd3) begin
-              phase         <= G_PAD;
-              pad_remaining <= 9'({burst_total, 8'd0} - total_bytes);
+              phase          <= G_PAD;
+              pad_words      <= pad_total[7:3];
+              pad_tail       <= pad_total[2:0];
+              pad_words_zero <= pad_total[7:3] == 5'd0;
+              pad_tail_zero  <= pad_total[2:0] == 3'd0;
             end
           end
         end
 
-        // Zeros up to the end of the last burst
+        // Zeros up to the end of the last burst, whole words first
         G_PAD: begin
-          if (pad_remaining == 9'd0) begin
+          if (pad_words_zero && pad_tail_zero) begin
             issue.valid <= 1'b0;
             phase       <= G_DONE;
+          end else if (!pad_words_zero) begin
+            pad_words      <= pad_words - 1'b1;
+            pad_words_zero <= pad_words == 5'd1;
           end else begin
-            issue.bytes   <= (pad_remaining < 9'd8) ? 4'(pad_remaining) : 4'd8;
-            pad_remaining <= (pad_remaining < 9'd8) ? 9'd0 : pad_remaining - 9'd8;
+            issue.bytes   <= 4'(pad_tail);
+            pad_tail_zero <= 1'b1;
           end
         end
 
@@ -616,7 +644,24 @@ module seg_drain
     if (stream_reset || rst) issue.valid <= 1'b0;
   end
 
-  assign generating = state == D_STREAM || (state == D_REWRITE && !stream_reset);
+  // The generator runs in D_STREAM and in D_REWRITE outside its reset clock. We
+  // register that from the transitions, to keep the state decode off its enables.
+  always_ff @(posedge clk) begin
+    case (state)
+      D_SETTLE:  generating <= settle == 3'd5;
+      D_STREAM:  generating <= !stream_done;
+      D_REWRITE: generating <= stream_reset || bursts_done != 11'd1;
+      default:   generating <= 1'b0;
+    endcase
+    if (rst) generating <= 1'b0;
+  end
+
+  assign match_read = generating && room && phase == G_EVENT;
+  assign symbol_below = gen_symbol_addr - 1'b1;
+  assign evt_rd_addr = from_match ? match_addr : scan_addr;
+
+  always_ff @(posedge clk)
+    if (match_read) match_addr <= event_match[gen_count[7:0]];
 
   // Read data and item pipeline
   always_ff @(posedge clk) begin
@@ -645,7 +690,7 @@ module seg_drain
     invalid_item <= stage1.valid && stage1.kind == K_RING && state == D_STREAM
                     && !(stage1.first ? ring_valid[stage1.chan][1] : ring_valid[stage1.chan][0]);
     if (invalid_item) begin
-      invalid_count[stage2.chan] <= invalid_count[stage2.chan] + 32'(stage2.bytes);
+      invalid_count[stage2.chan] <= invalid_count[stage2.chan] + 17'(stage2.bytes);
       if (!invalid_seen[stage2.chan]) begin
         invalid_seen[stage2.chan] <= 1'b1;
         invalid_pos[stage2.chan]  <= stage2.pos;
@@ -710,9 +755,14 @@ module seg_drain
   assign level_le8   = !acc_level[4] && (!acc_level[3] || acc_level[2:0] == 3'd0);
   assign level_le12  = !acc_level[4] && !(acc_level[3] && acc_level[2] && acc_level[1:0] != 2'd0);
   assign acc_pop     = level_ge4 && sink_ready;
-  assign acc_keep    = {acc_pop ? acc_level[4:2] - 3'd1 : acc_level[4:2], acc_level[1:0]};
   assign acc_take    = fifo_count != 4'd0 && (acc_pop ? level_le12 : level_le8);
   assign fifo_pop    = acc_take;
+
+  // All four next levels are formed beside the pop and take decisions, which
+  // then only select one, so no carry chain follows them
+  assign level_added        = acc_level + 5'(fifo_bytes);
+  assign level_popped       = {acc_level[4:2] - 3'd1, acc_level[1:0]};
+  assign level_added_popped = {level_added[4:2] - 3'd1, level_added[1:0]};
   assign item_placed = {64'd0, fifo_chunk} << {acc_level[3:2], 5'd0};
 
   always_comb begin
@@ -724,7 +774,7 @@ module seg_drain
 
   always_ff @(posedge clk) begin
     acc       <= acc_pop ? acc_shift : acc_stay;
-    acc_level <= acc_keep + (acc_take ? 5'(fifo_bytes) : 5'd0);
+    acc_level <= acc_take ? (acc_pop ? level_added_popped : level_added) : (acc_pop ? level_popped : acc_level);
     if (stream_reset || rst) acc_level <= '0;
   end
 

@@ -155,7 +155,7 @@ module seg_manager
   logic [3:0]                  lease_valid;
   logic [3:0][8:0]             lease_slot;
   logic [3:0][31:0]            lease_generation;
-  logic [3:0][CYCLE_BITS-1:0]  lease_cycles;
+  logic [3:0][CYCLE_BITS-1:0]  lease_phase;
   logic [3:0][15:0]            lease_ms;
   logic [3:0]                  lease_busy;
   logic [3:0]                  lease_expired;
@@ -175,16 +175,23 @@ module seg_manager
     if (rst) lease_expired <= '0;
   end
 
+  // One clock counter modulo a millisecond serves the four timers. Each lease
+  // notes the count when its timer restarts, and its millisecond ends exactly
+  // when the counter comes round to that count again.
+  logic [CYCLE_BITS-1:0] ms_clock;
+
+  always_ff @(posedge clk) begin
+    ms_clock <= ms_clock == CYCLE_BITS'(MS_CYCLES - 1) ? '0 : ms_clock + 1'b1;
+    if (rst) ms_clock <= '0;
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (rst || lease_restart[l] || !lease_valid[l] || lease_busy[l]) begin
-        lease_cycles[l] <= '0;
-        lease_ms[l]     <= '0;
-      end else if (lease_cycles[l] == CYCLE_BITS'(MS_CYCLES - 1)) begin
-        lease_cycles[l] <= '0;
+        lease_phase[l] <= ms_clock;
+        lease_ms[l]    <= '0;
+      end else if (ms_clock == lease_phase[l]) begin
         if (lease_ms[l] != 16'hFFFF) lease_ms[l] <= lease_ms[l] + 1'b1;
-      end else begin
-        lease_cycles[l] <= lease_cycles[l] + 1'b1;
       end
     end
   end
@@ -216,9 +223,9 @@ module seg_manager
     M_CLEAR_ADDR, M_CLEAR_WAIT, M_CLEAR_DECIDE, M_CLEAR_WRITE,
     M_COMPLETE_ADDR, M_COMPLETE_WAIT, M_COMPLETE_DECIDE, M_COMPLETE_WRITE,
     M_SCAN, M_CLAIM_SETUP, M_CLAIM_ADDR, M_CLAIM_WAIT, M_CLAIM_DECIDE, M_CLAIM_BASE, M_CLAIM_WRITE,
-    M_CMD, M_LIST, M_RELEASE_ADDR, M_RELEASE_WAIT, M_RELEASE_FLAGS, M_RELEASE_DECIDE,
-    M_READ, M_READ_ADDR, M_READ_WAIT, M_READ_FLAGS, M_READ_DECIDE, M_READ_BASE, M_READ_ACT,
-    M_TIMEOUT_ADDR, M_TIMEOUT_WAIT, M_TIMEOUT_FLAGS, M_TIMEOUT_DECIDE, M_RESPOND
+    M_CMD, M_LIST, M_RELEASE_ADDR, M_RELEASE_WAIT, M_RELEASE_FLAGS, M_RELEASE_MATCH, M_RELEASE_DECIDE,
+    M_READ, M_READ_ADDR, M_READ_WAIT, M_READ_FLAGS, M_READ_MATCH, M_READ_DECIDE, M_READ_BASE, M_READ_ACT,
+    M_TIMEOUT_ADDR, M_TIMEOUT_WAIT, M_TIMEOUT_FLAGS, M_TIMEOUT_MATCH, M_TIMEOUT_DECIDE, M_RESPOND
   } mstate_e;
 
   (* fsm_encoding = "one-hot" *) mstate_e state;
@@ -234,10 +241,16 @@ module seg_manager
 
   assign seg_cmd_ready = !rst && !cmd_pending;
 
-  // Slots of the command against the layout, a clock ahead of their use
+  // Slots of the command against the layout, and its first table slot, a clock ahead of their use
   logic first_in_range, name_in_range, release_in_range;
+  logic [8:0] cmd_slot;
 
   always_ff @(posedge clk) begin
+    case (cmd.op)
+      SEG_LIST:    cmd_slot <= cmd.first_slot[8:0];
+      SEG_RELEASE: cmd_slot <= cmd.name.slot[8:0];
+      default:     cmd_slot <= cmd.release_name.slot[8:0];
+    endcase
     first_in_range   <= cmd.first_slot < 16'(slots_used);
     name_in_range    <= cmd.name.slot < 16'(slots_used);
     release_in_range <= cmd.release_name.slot < 16'(slots_used);
@@ -265,8 +278,11 @@ module seg_manager
   logic [8:0]  claim_slot;
   burst_addr_t op_base;
 
-  // Decisions of a read-modify-write, registered from the table word and the leases
+  // Decisions of a read-modify-write, registered from the table word and the leases.
+  // The generation compare takes two clocks, in halves and then combined, so the
+  // release, read and timeout operations have a clock for it before they decide.
   logic        flag_match, flag_leased, flag_range_bad, flag_busy, flag_lease_busy, flag_expired;
+  logic        flag_named, flag_timed_out, flag_lease_expired, generation_low_equal, generation_high_equal;
   logic        flag_hit, flag_free;
   logic [1:0]  flag_hit_index, flag_free_index;
 
@@ -328,7 +344,6 @@ module seg_manager
   logic overwrite_seen;
   logic read_busy;
   logic release_named;
-  logic name_matches;
 
   assign clear_ready   = clear_pending && !drain_busy && q_count == 2'd0 && !flushing;
   assign alloc_needed  = !alloc_valid && init_done && !clear_pending && alloc_retry;
@@ -336,10 +351,13 @@ module seg_manager
   assign read_busy     = q_count == 2'd2 || clear_pending || eth_reset || flushing;
   assign disarmed      = alloc_failed;
   assign release_named = cmd.op == SEG_READ;
-  assign name_matches  = (row_state == SLOT_READY || row_state == SLOT_LEASED) && row_generation == op_generation;
 
   always_ff @(posedge clk) begin
-    flag_match      <= name_matches;
+    flag_named      <= row_state == SLOT_READY || row_state == SLOT_LEASED;
+    generation_low_equal  <= row_generation[15:0] == op_generation[15:0];
+    generation_high_equal <= row_generation[31:16] == op_generation[31:16];
+    flag_match      <= flag_named && generation_low_equal && generation_high_equal;
+    flag_expired    <= flag_timed_out && generation_low_equal && generation_high_equal;
     flag_leased     <= row_state == SLOT_LEASED;
     flag_hit        <= lookup_hit;
     flag_hit_index  <= lookup_hit_index;
@@ -349,7 +367,43 @@ module seg_manager
     flag_range_bad  <= cmd.offset[2:0] != 3'd0 || cmd.length[2:0] != 3'd0 || cmd.length == 32'd0
                        || cmd_end > {14'd0, tbl_size_q, 3'd0};
     flag_busy       <= read_busy;
-    flag_expired    <= lease_expired[op_lease] && row_state == SLOT_LEASED && row_generation == op_generation;
+    flag_timed_out  <= lease_expired[op_lease] && row_state == SLOT_LEASED;
+    flag_lease_expired <= lease_expired[op_lease];
+  end
+
+  // The idle state acts on a choice registered in the clock before, and waits a
+  // clock after each action so that the next choice sees its result. A clear
+  // that arrives in the choosing clock holds an allocation off, as its pending
+  // flag would in the next one. The take of an overwrite victim goes ahead,
+  // because the drain holds the clear off until it has its slot.
+  logic       idle_armed;
+  logic       go_clear, go_complete, go_alloc, go_cmd, go_pop, go_timeout;
+  logic [1:0] go_lease;
+  logic [8:0] go_slot;
+  logic [31:0] go_generation;
+
+  always_ff @(posedge clk) begin
+    logic wants_clear, wants_complete, wants_alloc, wants_cmd, wants_pop;
+
+    wants_clear    = clear_ready;
+    wants_complete = complete_req && alloc_valid;
+    wants_alloc    = (alloc_needed && !clear_req) || take_needed;
+    wants_cmd      = cmd_pending;
+    wants_pop      = (end_pending != 2'd0 || burst_end || flushing) && q_count != 2'd0;
+
+    go_clear    <= wants_clear;
+    go_complete <= !wants_clear && wants_complete;
+    go_alloc    <= !wants_clear && !wants_complete && wants_alloc;
+    go_cmd      <= !wants_clear && !wants_complete && !wants_alloc && wants_cmd;
+    go_pop      <= !wants_clear && !wants_complete && !wants_alloc && !wants_cmd && wants_pop;
+    go_timeout  <= !wants_clear && !wants_complete && !wants_alloc && !wants_cmd && !wants_pop && timeout_any;
+    go_lease      <= timeout_lease;
+    go_slot       <= lease_slot[timeout_lease];
+    go_generation <= lease_generation[timeout_lease];
+
+    idle_armed  <= state == M_IDLE && !(idle_armed && (go_clear || go_complete || go_alloc || go_cmd || go_pop
+                                                       || go_timeout));
+    if (rst) idle_armed <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -389,38 +443,43 @@ module seg_manager
       end
 
       M_IDLE: begin
-        if (clear_ready) begin
-          sweep     <= '0;
-          row_end   <= 17'(new_stride);
-          slots_fit <= '0;
-          tbl_addr  <= '0;
-          state     <= M_CLEAR_ADDR;
-        end else if (complete_req && alloc_valid) begin
-          tbl_addr <= alloc_slot;
-          state    <= M_COMPLETE_ADDR;
-        end else if (alloc_needed || take_needed) begin
-          scan_take   <= take_needed;
-          issue_slot  <= '0;
-          issue_left  <= slots_used;
-          issuing     <= 1'b1;
-          scan_pipe   <= '0;
-          found_free  <= 1'b0;
-          found_ready <= 1'b0;
-          tbl_addr    <= '0;
-          state       <= M_SCAN;
-        end else if (cmd_pending) begin
-          state <= M_CMD;
-        end else if ((end_next != 2'd0 || flushing) && q_count != 2'd0) begin
-          // Burst end: the head leaves the queue and its lease timer restarts
-          q_valid[q_rd_ptr] <= 1'b0;
-          q_rd_ptr          <= !q_rd_ptr;
-          lease_restart[q_lease[q_rd_ptr]] <= 1'b1;
-          if (end_next != 2'd0) end_next = end_next - 1'b1;
-        end else if (timeout_any) begin
-          op_lease      <= timeout_lease;
-          op_generation <= lease_generation[timeout_lease];
-          tbl_addr      <= lease_slot[timeout_lease];
-          state    <= M_TIMEOUT_ADDR;
+        if (idle_armed) begin
+          if (go_clear) begin
+            sweep     <= '0;
+            row_end   <= 17'(new_stride);
+            slots_fit <= '0;
+            tbl_addr  <= '0;
+            state     <= M_CLEAR_ADDR;
+          end
+          if (go_complete) begin
+            tbl_addr <= alloc_slot;
+            state    <= M_COMPLETE_ADDR;
+          end
+          if (go_alloc) begin
+            scan_take   <= take_needed;
+            issue_slot  <= '0;
+            issue_left  <= slots_used;
+            issuing     <= 1'b1;
+            scan_pipe   <= '0;
+            found_free  <= 1'b0;
+            found_ready <= 1'b0;
+            tbl_addr    <= '0;
+            state       <= M_SCAN;
+          end
+          if (go_cmd) state <= M_CMD;
+          if (go_pop) begin
+            // Burst end: the head leaves the queue and its lease timer restarts
+            q_valid[q_rd_ptr] <= 1'b0;
+            q_rd_ptr          <= !q_rd_ptr;
+            lease_restart[q_lease[q_rd_ptr]] <= 1'b1;
+            if (end_next != 2'd0) end_next = end_next - 1'b1;
+          end
+          if (go_timeout) begin
+            op_lease      <= go_lease;
+            op_generation <= go_generation;
+            tbl_addr      <= go_slot;
+            state         <= M_TIMEOUT_ADDR;
+          end
         end
         if (flushing && q_count == 2'd0) flushing <= 1'b0;
       end
@@ -480,7 +539,7 @@ module seg_manager
           issue_slot <= issue_slot + 1'b1;
           issue_left <= issue_left - 1'b1;
           issuing    <= issue_left[9:1] != 9'd0;
-          tbl_addr   <= issue_slot[8:0] + 1'b1;
+          tbl_addr   <= tbl_addr + 1'b1;
         end
         if (scan_pipe[1]) begin
           if (row_state == SLOT_FREE && !found_free) begin
@@ -553,7 +612,7 @@ module seg_manager
               issue_slot <= cmd.first_slot[9:0];
               issue_left <= slots_used - cmd.first_slot[9:0];
               issuing    <= 1'b1;
-              tbl_addr   <= cmd.first_slot[8:0];
+              tbl_addr   <= cmd_slot;
               state      <= M_LIST;
             end else begin
               state <= M_RESPOND;
@@ -563,7 +622,7 @@ module seg_manager
             op_slot       <= cmd.name.slot[8:0];
             op_generation <= cmd.name.generation;
             if (name_in_range) begin
-              tbl_addr <= cmd.name.slot[8:0];
+              tbl_addr <= cmd_slot;
               state    <= M_RELEASE_ADDR;
             end else begin
               read_status <= ST_STALE;
@@ -574,7 +633,7 @@ module seg_manager
             op_slot       <= cmd.release_name.slot[8:0];
             op_generation <= cmd.release_name.generation;
             if (cmd.release_valid && release_in_range) begin
-              tbl_addr <= cmd.release_name.slot[8:0];
+              tbl_addr <= cmd_slot;
               state    <= M_RELEASE_ADDR;
             end else begin
               if (cmd.release_valid) release_status <= ST_STALE;
@@ -596,7 +655,7 @@ module seg_manager
           issue_slot <= issue_slot + 1'b1;
           issue_left <= issue_left - 1'b1;
           issuing    <= issue_left[9:1] != 9'd0;
-          tbl_addr   <= issue_slot[8:0] + 1'b1;
+          tbl_addr   <= tbl_addr + 1'b1;
         end
         if (scan_pipe[1] && !list_stop && (row_state == SLOT_READY || row_state == SLOT_LEASED)) begin
           seg_list_valid <= 1'b1;
@@ -615,7 +674,8 @@ module seg_manager
       // RELEASE, and the release part of a READ
       M_RELEASE_ADDR: state <= M_RELEASE_WAIT;
       M_RELEASE_WAIT:  state <= M_RELEASE_FLAGS;
-      M_RELEASE_FLAGS: state <= M_RELEASE_DECIDE;
+      M_RELEASE_FLAGS: state <= M_RELEASE_MATCH;
+      M_RELEASE_MATCH: state <= M_RELEASE_DECIDE;
       M_RELEASE_DECIDE: begin
         if (!flag_match) begin
           if (release_named) release_status <= ST_STALE;
@@ -651,7 +711,8 @@ module seg_manager
         state      <= M_READ_WAIT;
       end
       M_READ_WAIT: state <= M_READ_FLAGS;
-      M_READ_FLAGS: state <= M_READ_DECIDE;
+      M_READ_FLAGS: state <= M_READ_MATCH;
+      M_READ_MATCH: state <= M_READ_DECIDE;
       M_READ_DECIDE: begin
         read_accept <= 1'b0;
         read_lease  <= flag_hit ? flag_hit_index : flag_free_index;
@@ -701,9 +762,10 @@ module seg_manager
       // Lease timeout, checked again when granted
       M_TIMEOUT_ADDR: state <= M_TIMEOUT_WAIT;
       M_TIMEOUT_WAIT:  state <= M_TIMEOUT_FLAGS;
-      M_TIMEOUT_FLAGS: state <= M_TIMEOUT_DECIDE;
+      M_TIMEOUT_FLAGS: state <= M_TIMEOUT_MATCH;
+      M_TIMEOUT_MATCH: state <= M_TIMEOUT_DECIDE;
       M_TIMEOUT_DECIDE: begin
-        if (lease_expired[op_lease]) begin
+        if (flag_lease_expired) begin
           if (flag_expired) begin
             tbl_we      <= 1'b1;
             write_kind  <= W_STATE;

@@ -86,6 +86,30 @@ module tb_seg;
 
   seg_unit #(.MS_CYCLES(MS_CYCLES)) dut (.*);
 
+  // Lease timers against a counter of their own per lease, which must agree to the clock
+  int lease_clocks [4];
+  int lease_ms_seen [4];
+  int lease_ms_ticks = 0;
+
+  always @(posedge clk_sys) begin
+    for (int l = 0; l < 4; l++) begin
+      if (!rst_sys && dut.u_manager.lease_ms[l] != 16'(lease_ms_seen[l])) begin
+        fail($sformatf("lease %0d timer at %0d ms, expected %0d", l, dut.u_manager.lease_ms[l], lease_ms_seen[l]));
+        lease_ms_seen[l] = dut.u_manager.lease_ms[l];
+      end
+      if (rst_sys || dut.u_manager.lease_restart[l] || !dut.u_manager.lease_valid[l] || dut.u_manager.lease_busy[l]) begin
+        lease_clocks[l]  = 0;
+        lease_ms_seen[l] = 0;
+      end else if (lease_clocks[l] == MS_CYCLES - 1) begin
+        lease_clocks[l] = 0;
+        if (lease_ms_seen[l] != 65535) lease_ms_seen[l]++;
+        lease_ms_ticks++;
+      end else begin
+        lease_clocks[l]++;
+      end
+    end
+  end
+
   // Fake trigger core
 
   int unsigned seed = 1;
@@ -1058,6 +1082,9 @@ module tb_seg;
     if (value == 32'd0) fail("REFRESHES is zero");
     if (underruns != 0) fail($sformatf("%0d underruns", underruns));
     if (sdram_errors() != 0) fail($sformatf("%0d SDRAM timing errors", sdram_errors()));
+
+    if (lease_ms_ticks < 5) fail($sformatf("only %0d lease milliseconds seen", lease_ms_ticks));
+    $display("LEASE_MS_TICKS %0d", lease_ms_ticks);
 
     if (errors == 0) $display("PASS tb_seg");
     else             $display("FAIL tb_seg: %0d errors", errors);

@@ -23,25 +23,67 @@ with `ctx.addClock("clk_sys", 165)` and `ctx.addClock("clk_ctrl", 66.7)` in
 
 | Seed | clk_sys (MHz) | clk_ctrl (MHz) | TRELLIS_COMB | TRELLIS_FF | RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|
-| 1 | 153.19 | 199.92 | 7,862 | 5,934 | 70 | 7 | 0 |
-| 2 | 155.23 | 204.71 | 7,862 | 5,934 | 70 | 7 | 0 |
+| 1 | 171.06 | 215.42 | 7,338 | 5,898 | 34 | 8 | 0 |
+| 2 | 177.56 | 249.44 | 7,338 | 5,898 | 34 | 8 | 0 |
 
-Synthesis gives 5,118 LUT4 and 931 CCU2C. The system clock misses the
-165 MHz aim on both seeds, by 7 % and 6 %, and clears 125 MHz by 23 % and
-24 %. Both worst paths are short in logic and long in routing:
+Synthesis gives 4,940 LUT4, 872 CCU2C and 34 TRELLIS_DPR16X4. Both seeds
+clear the 165 MHz aim, by 4 % and 8 %. The worst paths left are short in
+logic and long in routing:
 
-    seed 1  Info: setup 0.00 6.53 Source u_readout.fifo_words_TRELLIS_FF_Q_10.DI
-            Info: 2.02 ns logic, 4.51 ns routing
-    seed 2  Info: setup 0.00 6.44 Source u_manager.tbl_addr_TRELLIS_FF_Q_5.CE
-            Info: 1.48 ns logic, 4.97 ns routing
+    seed 1  Info: setup 0.00 5.85 Source u_drain.fifo_count_TRELLIS_FF_Q_3.DI
+            Info: 1.98 ns logic, 3.87 ns routing
+    seed 2  Info: setup 0.00 5.63 Source u_readout.fifo_words_TRELLIS_FF_Q_10.DI
+            Info: 1.84 ns logic, 3.79 ns routing
 
-The first runs from the readout FIFO's word count through the read request
-back into the count, the second from the manager's grant logic in its idle
-state to the table address. They have six and seven levels of logic. Over
-the last few netlists the worst path moved between the three submodules and
-the figure between 139 and 165 MHz with the placement, which is where the
-remaining work lies: a unit of about 7,900 logic cells with three large
-state machines.
+The first runs from the drain's byte accumulator level through the take
+decision into the item queue's count, the second from the readout FIFO's
+non-empty flag through the read request into the word count. They have five
+and four levels of logic.
+
+## Area
+
+The figures below are from `make ooc-seg` (packed, seed 1) and from
+synthesis of the unit, on the tree before and after the changes of the
+table that follows. A logic site is a TRELLIS_COMB, and each TRELLIS_RAMW
+takes two more.
+
+| Figure | Before | After | Change |
+|---|---|---|---|
+| TRELLIS_COMB after packing | 7,862 | 7,338 | -524 |
+| TRELLIS_RAMW (LUT-RAM write ports) | 70 | 34 | -36 |
+| Logic sites (COMB + 2 x RAMW) | 8,002 | 7,406 | -596 |
+| LUT4 (synthesis) | 5,118 | 4,940 | -178 |
+| CCU2C (synthesis) | 931 | 872 | -59 |
+| TRELLIS_DPR16X4 | 70 | 34 | -36 |
+| TRELLIS_FF | 5,934 | 5,898 | -36 |
+| DP16KD | 7 | 8 | +1 |
+
+Each submodule synthesized alone (`synth_ecp5 -nowidelut`, then `stat`),
+counted as LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4:
+
+| Submodule | Before | After | Main change |
+|---|---|---|---|
+| seg_drain | 4,165 | 3,726 | event table in an EBR, invalid counts 17 bits |
+| seg_manager | 1,577 | 1,595 | one millisecond counter for the four lease timers (about -35), outweighed by the registered idle choice, the table address registers and the extra compare clock |
+| readout_engine | 1,070 | 957 | positions 19 bits, descriptor offset 19 bits |
+| seg_regs | 623 | 623 | none |
+| Total | 7,435 | 6,901 | |
+
+The event table of the drain (256 x 8) was a forced LUT RAM read in the
+clock it is addressed. Its read now goes into the EBR's own register, and
+`evt_rd_addr` takes either that register or the scan address register, so
+the port sees the same address in the same clock. The invalid-sample count
+of a channel never exceeds the record length (17 bits), and a read that the
+manager accepts ends inside a segment of at most 524,280 bytes, so the
+readout's positions need 19 bits.
+
+Two LUT RAMs remain. The drain's item queue (8 x 100) and the readout's
+frame descriptors (8 x 36) are read in the clock they are addressed, and a
+registered read would need a look-ahead stage that costs about what the RAM
+does. The fixed part of the header is the largest block left in the drain.
+Taking it out of the netlist as a test removed about 980 LUT4 and 1,000
+flip-flops, but its 19 sources need the same selection whether they are
+written to a memory or read from registers, so it stays as it is.
 
 ## How it got there
 
@@ -81,7 +123,68 @@ that is lower than the one before did not make the path slower.
 | slot base by shift and add, the READ waiting for it in its last clock | 139.10 | manager READ enables |
 | the waits in states of their own (final) | 153.19 | readout FIFO count (above) |
 
+### Second round, from 153 and 155 MHz to 165 MHz on both seeds
+
+The netlist above (last row) reached 153.19 and 155.23 MHz. In this round
+both seeds were placed after each step. Every path that limited a seed was
+a register-to-register path of five to seven LUTs with about 4 to 5 ns of
+routing, so each fix takes levels out rather than moving logic between
+units. The unit bench passed after every step. The ten top-level cases of
+the segment path (`net_readout`, `full_depth`, `sdram_refresh`, the five
+`proto_` cases on releases, leases and overwrite, `forced` and the planted
+sample of `check-tb-seg-bad`) passed on the netlist of the row with
+173.61 MHz and on the final one.
+
+| Change | clk_sys, seed 1 / seed 2 (MHz) | Worst path after it (seed 1 / seed 2) |
+|---|---|---|
+| start of the round | 153.19 / 155.23 | readout FIFO count / manager idle grant |
+| readout FIFO kept a non-empty flag, manager idle choice registered a clock ahead | 168.78 / 155.52 | drain accumulator level / readout FIFO write |
+| read client's skip and take ends kept as flags | 143.93 / 155.28 | manager generation compare / drain accumulator level |
+| generation compare in 16-bit halves, accumulator sum formed beside the take, event table in an EBR, invalid counts 17 bits | 171.70 / 153.37 | drain symbols left / same |
+| symbols-left zero flag, readout positions 19 bits | 168.27 / 169.03 | manager table address / drain symbol address enable |
+| one millisecond counter for the leases, table address from fewer sources, first symbol address loaded off the item enable | 163.27 / 157.16 | manager decision after the generation halves / drain next-channel symbol address |
+| generation halves combined in a clock of their own | 173.61 / 163.48 | manager timeout expiry pick / same |
+| expiry of the operation's lease registered | 163.59 / 161.71 | drain padding count / drain event window compare |
+| symbol pointer one above the address, padding counted in words and a tail, event window equality in halves | 181.82 / 158.10 | readout generation word from the manager's EBR / manager allocation grant |
+| a clear arriving in the choosing clock holds the allocation off at the choice | 156.86 / 168.29 | drain generator enable / same |
+| generator enable registered from the state transitions | 173.97 / 165.73 | readout byte count / drain first-word byte count |
+| record span registered before the first-word byte count | 163.77 / not run | drain accumulator level / - |
+| all four accumulator levels formed beside the pop and take (final) | 171.06 / 177.56 | drain item queue count / readout FIFO count |
+
+### Clocks that changed
+
+The drain and the readout engine keep their clock-by-clock behaviour at
+every port. Each new flag or register equals the compare or the decode it
+replaces in every clock, and the generator enable was checked against its
+old expression in the unit bench with a temporary assertion, which fired
+when the enable was planted wrong. No clock was added to a burst or a
+record of either unit.
+
+The lease timers now share one millisecond counter. The unit bench gained
+a check that runs a counter of its own per lease, as the timers were built
+before, and compares the milliseconds in every clock. It saw 22 millisecond
+ends agree, and it failed when the noted count was planted one clock off.
+
+The manager is slower by a few clocks per operation. The idle state acts
+one clock after it chooses and lets a clock pass after every grant, and the
+release, read and timeout operations spend a clock on the combined
+generation compare. A READ usually waits for its slot base (one stride bit
+a clock, eight clocks for the default stride), which hides the extra clock.
+A burst end now takes two clocks from the idle state instead of one.
+
+The full-rate run (`make rate-run`) was started on the final netlist under
+a 40-minute limit, which stopped it after 11 of its 20 records. Each of those records was read out 0.136 us (17 clocks)
+later than in the full-rate rerun of commit 3aacf0b, and the time from one
+record to the next was the same to the nanosecond (2,193.456 us from the
+first to the second, 2,185.152 us from the seventh to the eighth). The
+figure over all twenty records (457.9 per second before) was therefore not
+measured on this netlist, but the records seen so far keep the same pace.
+
 Not done: hold time was not analysed, and the paths between the two clocks
 (the apply word, the snapshot address and data) were not checked by a tool.
 They are quasi-static words behind four-phase handshakes. Only two seeds
-were run on the final netlist.
+were run on the final netlist. The event address `evt_rd_addr` now leaves
+the unit from a two-way selection between the event table's EBR register
+and the scan address register instead of from a flip-flop, and its path
+into the trigger core was not timed here, because the port is unconstrained
+out of context.
