@@ -24,6 +24,12 @@ fi
 diagnose=()
 [ "${PNR_DIAGNOSE:-0}" = 1 ] && diagnose=(--timing-allow-fail)
 
+# PNR_SETTINGS sets nextpnr settings that have no option, in the netlist
+if [ -n "${PNR_SETTINGS:-}" ]; then
+  python3 flow/pnr_settings.py "$netlist" "$out/netlist.json" ${PNR_SETTINGS}
+  netlist=$out/netlist.json
+fi
+
 # PNR_OPTIONS adds nextpnr options for a trial run
 read -r -a options <<< "${PNR_OPTIONS:-}"
 

@@ -121,13 +121,14 @@ def anchor_channels():
                   f"({len(sites[channel])} sites)")
 
 
-# System units near their pins, on request (DSO_SYSTEM_ANCHORS=1). Without
-# fixed blocks the placer puts the segment unit and the bridge in the centre
-# of the die, between the four channels and the trigger core. Fixing their
-# block RAMs and multipliers on the free sites nearest their pins made the
-# congestion worse (fifth round), so the default leaves them free. The targets are the pin centroids of the package
-# (SDRAM on the top edge, RGMII and MDIO at the lower right, flash at the
-# lower left), which check-pins holds to constraints/dso.lpf.
+# System units near their pins, on request (DSO_SYSTEM_ANCHORS lists the
+# groups, for instance "sdram,ethernet,flash"). Without fixed blocks the
+# placer puts the segment unit and the bridge in the centre of the die,
+# between the four channels and the trigger core. Fixing the block RAMs and
+# multipliers of all three groups on the free sites nearest their pins made
+# the congestion worse (fifth round), so by default they stay free. The
+# targets are the pin centroids of the package (SDRAM on the top edge, RGMII
+# and MDIO at the lower right, flash at the lower left).
 SYSTEM_GROUPS = [
     ("sdram", [r"^u_seg\.", r"^u_sdram\."], (62, 0)),
     ("ethernet", [r"^u_eth\.", r"^u_bridge\.", r"^u_mdio\."], (116, 95)),
@@ -135,7 +136,7 @@ SYSTEM_GROUPS = [
 ]
 
 
-def anchor_system():
+def anchor_system(wanted):
     for kind in ("DP16KD", "MULT18X18D"):
         taken = set(FIXED.values())
         free = []
@@ -144,6 +145,8 @@ def anchor_system():
                 loc = ctx.getBelLocation(bel)
                 free.append((loc.x, loc.y, str(bel)))
         for group, patterns, (tx, ty) in SYSTEM_GROUPS:
+            if group not in wanted:
+                continue
             members = []
             for name, cell in ctx.cells:
                 if str(cell.type) == kind and name not in FIXED and any(re.match(p, name) for p in patterns):
@@ -178,5 +181,4 @@ check_rows()
 place_edge_clocks()
 if os.environ.get("DSO_REGIONS", "1") != "0":
     anchor_channels()
-    if os.environ.get("DSO_SYSTEM_ANCHORS", "0") == "1":
-        anchor_system()
+    anchor_system(os.environ.get("DSO_SYSTEM_ANCHORS", "").split(","))
