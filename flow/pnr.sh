@@ -58,7 +58,11 @@ for seed in $seeds; do
   if [ "$(cat "$out/seed$seed/status" 2>/dev/null)" != 0 ]; then
     echo "pnr: seed $seed failed, see $out/seed$seed/pnr.log" >&2
     cat "$out/seed$seed/diverged" 2>/dev/null || true
-    [ -f "$out/seed$seed/placement.json" ] && python3 flow/hotspots.py "$out/seed$seed" > "$out/seed$seed/hotspots.md"
+    if [ -f "$out/seed$seed/placement.json" ]; then
+      python3 flow/hotspots.py "$out/seed$seed" > "$out/seed$seed/hotspots.md"
+      python3 flow/place_paths.py "$out/seed$seed/placement.json" --clock '$glbnet$clk_trig:16' \
+        --clock '$glbnet$clk_sys:8' > "$out/seed$seed/paths.md"
+    fi
     status=1
     continue
   fi

@@ -34,6 +34,9 @@ def main():
                 print(f"    {line.strip()}")
         if (run / "hotspots.md").is_file():
             print("\n```\n" + (run / "hotspots.md").read_text().strip() + "\n```")
+        if (run / "paths.md").is_file():
+            print("\nWorst paths estimated from the placement (flow/place_paths.py):\n")
+            print((run / "paths.md").read_text().strip())
         print()
     if not reports:
         sys.exit(1)
