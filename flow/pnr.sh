@@ -24,8 +24,14 @@ fi
 diagnose=()
 [ "${PNR_DIAGNOSE:-0}" = 1 ] && diagnose=(--timing-allow-fail)
 
-# PNR_SETTINGS sets nextpnr settings that have no option, in the netlist
-if [ -n "${PNR_SETTINGS:-}" ]; then
+# PNR_SETTINGS sets nextpnr settings that have no option, in the netlist.
+# router2 keeps each net inside its bounding box plus a margin, 3 tiles by
+# default. The congestion at the centre of the die is wider than that, so
+# nets that cross it could not go round it and the overuse grew again after
+# about 20 iterations; with 9 tiles the same placement kept converging
+# (fifth round of runs/pnr-full.md).
+PNR_SETTINGS=${PNR_SETTINGS-router2/bbMargin/x=9 router2/bbMargin/y=9}
+if [ -n "${PNR_SETTINGS}" ]; then
   python3 flow/pnr_settings.py "$netlist" "$out/netlist.json" ${PNR_SETTINGS}
   netlist=$out/netlist.json
 fi
