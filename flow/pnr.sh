@@ -28,9 +28,10 @@ diagnose=()
 # router2 keeps each net inside its bounding box plus a margin, 3 tiles by
 # default. The congestion at the centre of the die is wider than that, so
 # nets that cross it could not go round it and the overuse grew again after
-# about 20 iterations; with 9 tiles the same placement kept converging
-# (fifth round of runs/pnr-full.md).
-PNR_SETTINGS=${PNR_SETTINGS-router2/bbMargin/x=9 router2/bbMargin/y=9}
+# about 20 iterations. With 9 tiles the same placement fell to about 120
+# and stalled there; with the congestion weight also raised by 1.5 rather
+# than 2 per iteration it kept falling (fifth round of runs/pnr-full.md).
+PNR_SETTINGS=${PNR_SETTINGS-router2/bbMargin/x=9 router2/bbMargin/y=9 router2/currCongWeightMult=1.5}
 if [ -n "${PNR_SETTINGS}" ]; then
   python3 flow/pnr_settings.py "$netlist" "$out/netlist.json" ${PNR_SETTINGS}
   netlist=$out/netlist.json
