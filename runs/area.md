@@ -7,6 +7,55 @@ requirements' estimate per instance. Carry cells count as two LUT4 and each
 cell whose output net belongs to a parent instance is counted there; the split
 between neighbouring units is good to a few per cent.
 
+## Commit ec34ff5, after the fifth round
+
+Synthesis of run r13 (`make pnr` on commit ec34ff5, fifth round of
+`runs/pnr-full.md`). After packing nextpnr counts 65,115 of 83,640 logic
+cells (TRELLIS_COMB, 77.9 %), 180 LUT-RAM write cells and 204 of 208 EBRs.
+
+| Unit | Instances | LUT4 logic | LUT4 in carry (2 per CCU2C) | LUT4 as RAM (4 per DPR16X4) | FF | EBR | Multipliers | LUT4 total per instance | Estimate per instance (LUTs, RAMs, multipliers) |
+|---|---|---|---|---|---|---|---|---|---|
+| LVDS capture and lane training | 4 | 5,152 | 1,958 | 128 | 4,010 | 12 | 0 | 1,809 | 900, 0, 0 |
+| Correction and trigger filter | 4 | 2,541 | 1,600 | 0 | 3,797 | 0 | 64 | 1,035 | 1,500, 0, 16 |
+| Interpolated edge detector | 4 | 4,138 | 4,440 | 0 | 4,691 | 12 | 0 | 2,144 | 2,000, 1, 8 |
+| Recovery loop and bit slicer | 4 | 7,230 | 4,020 | 0 | 4,803 | 0 | 0 | 2,812 | 2,200, 0, 0 |
+| Comma alignment, decoder, symbol record | 4 | 2,806 | 162 | 0 | 3,756 | 8 | 0 | 742 | 1,800, 2, 0 |
+| Masked pattern compare and qualifier | 4 | 3,990 | 3,414 | 0 | 6,516 | 0 | 0 | 1,851 | 2,600, 0, 0 |
+| Chain input, pads and taps | 4 | 8 | 0 | 0 | 6,569 | 0 | 0 | 2 | - |
+| Capture ring | 4 | 9 | 14 | 0 | 335 | 144 | 0 | 5 | 700, 32, 0 |
+| Trigger core: settings, events, combiner | 1 | 3,859 | 1,086 | 208 | 5,127 | 15 | 1 | 5,153 | - |
+| Segment drain | 1 | 2,894 | 736 | 100 | 2,944 | 2 | 0 | 3,730 | - |
+| SDRAM controller and segment manager | 1 | 1,948 | 1,062 | 36 | 3,098 | 6 | 0 | 3,046 | 2,000, 4, 0 |
+| Ethernet MAC, framing, register bridge | 1 | 3,319 | 714 | 248 | 4,734 | 4 | 0 | 4,281 | 3,000, 6, 0 |
+| Flash writer | 1 | 504 | 128 | 0 | 328 | 1 | 0 | 632 | - |
+| MDIO master | 1 | 227 | 40 | 0 | 149 | 0 | 0 | 267 | - |
+| Register bus, JTAG master, global registers | 1 | 769 | 56 | 0 | 746 | 0 | 0 | 825 | - |
+| Clocks, resets, I/O cells and top level | 1 | 116 | 90 | 0 | 189 | 0 | 0 | 206 | - |
+| Total | | 39,510 | 19,520 | 720 | 51,792 | 204 | 65 | 59,750 | 51,800, 150, 96 |
+
+Other cells: $_TBUF_ 37, $scopeinfo 2, CLKDIVF 4, DELAYF 36, ECLKSYNCB 4, EHXPLLL 3, IDDRX1F 5, IDDRX2F 32, JTAGG 1, ODDRX1F 7, USRMCLK 1
+
+Against commit fd2b917 the table lost 6,148 LUT4 (65,898 to 59,750) and the
+packed design 7,638 logic cells (86 % to 77.9 %), for 27 more EBRs. The
+changes of this round, each measured on its own in the unit's record:
+
+| Change | Logic cells saved | EBR added | Record |
+|---|---|---|---|
+| Capture: elastic buffer and training results in block RAM, sub-word shift on the write side, compares rewritten | about 1,580 over four ADCs | 12 | `runs/capture-area.md` |
+| Trigger core and rings: ring delay line, replay buffer and symbol rings in block RAM, counters and combiner trimmed | about 1,760 | 14 | `runs/ooc-trig_apply.md`, `runs/ooc-capture_ring.md` |
+| Recovery loop: next centres computed once and shared | 2,208 over four channels | 0 | `runs/ooc-recovery_loop.md` |
+| Segment unit: event-match table in block RAM, narrower counters, shared lease timer | about 600 | 1 | `runs/ooc-seg_unit.md` |
+| Ethernet and bridge: four adders fewer | about 75 | 0 | `runs/ooc-eth_unit.md` |
+
+The aim of 75 % is still missed by about 2,400 logic cells. Above their
+estimate are the capture (1,809 LUT4 per ADC against 900), the recovery loop
+(2,812 against 2,200), the Ethernet unit with the bridge (4,281 against
+3,000) and the drain with the manager (about 6,800 against 2,000 and the
+drain's share of the ring line); the trigger core (5,153) and the register
+bus (825) have no line. The block RAMs are nearly all in use (204 of 208),
+so moving more LUT RAM into EBR is no longer open, and the 65 multipliers
+of the filters are where the estimate put them.
+
 ## Commit fd2b917, every unit in
 
 Synthesis of run r6 (`make pnr`, fourth round of `runs/pnr-full.md`). After
