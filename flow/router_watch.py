@@ -12,6 +12,11 @@ from pathlib import Path
 # it, has never come back down in our runs (runs/pnr-full.md, third round).
 GROWTH = 2.0
 PATIENCE = 15
+# A doubling at a low overuse is not divergence: one placement of the fifth
+# round went from 117 to 237 and was stopped, while the same placement with
+# the congestion weight raised more slowly reached zero at iteration 215. The
+# overuse has to grow by this much as well.
+FLOOR = 1000
 
 
 def descendants(pid):
@@ -45,7 +50,8 @@ def main():
             continue
         best_iter, best = min(history, key=lambda h: (h[1], h[0]))
         last_iter, last = history[-1]
-        if best > 0 and last >= GROWTH * best and last_iter - best_iter >= PATIENCE:
+        if (best > 0 and last >= GROWTH * best and last - best >= FLOOR
+                and last_iter - best_iter >= PATIENCE):
             verdict.write_text(f"router2 diverged: overuse {best} at iteration {best_iter}, "
                                f"{last} at {last_iter}\n")
             for process in [pid] + descendants(pid):
