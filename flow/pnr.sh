@@ -54,7 +54,9 @@ for seed in $seeds; do
         --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
         > "$out/seed$seed/stdout.txt" 2>&1 &
     pnr=$!
-    python3 flow/router_watch.py "$out/seed$seed/pnr.log" "$pnr" "$out/seed$seed/diverged" &
+    # PNR_WATCH=0 lets router2 run on to the time limit, to see whether a growth
+    # of the overuse that the watch would stop turns back
+    [ "${PNR_WATCH:-1}" = 1 ] && python3 flow/router_watch.py "$out/seed$seed/pnr.log" "$pnr" "$out/seed$seed/diverged" &
     wait "$pnr" || status=$?
     echo "$status" > "$out/seed$seed/status" ) &
 done
