@@ -343,3 +343,157 @@ The causes named for the next run, each with its fix:
   trigger core.
 * The worst paths of both clocks, which need a finished route or a path
   report before routing.
+
+# Fifth round: static placer, wider router margin, smaller units
+
+## What changed
+
+The area work of this round (`runs/area.md`, fifth round) brought the design
+to 65,163 of 83,640 logic cells after packing (77.9 %), 204 of 208 EBR,
+51,689 flip-flops and 65 multipliers, against 86 % in the fourth round. The
+aim of 75 % is missed by about 2,400 cells. The flow changed in three ways
+(`flow/pnr.sh`):
+
+* The static placer replaces HeAP. On the netlist of commit 98799d2 it gave
+  505k of wire against 565k, and HeAP with router1 stalled with 138.9k of
+  299,120 arcs left after 3,068 s.
+* Router2 keeps each net in its bounding box plus 9 tiles instead of 3, and
+  raises the congestion weight by 1.5 instead of 2 per iteration (settings
+  written into the netlist by `flow/pnr_settings.py`). On one placement of
+  commit 3648d73 the default margin diverged from overuse 911 at iteration
+  31, a margin of 9 stalled at 117, and both settings together reached
+  overuse 0 at iteration 215.
+* Fixing the system units' block RAMs near their pins (`DSO_SYSTEM_ANCHORS`)
+  split channel 1 and raised the wire by 5 %, with a minimum overuse of
+  6,443 to 7,604. It is off by default.
+
+The router watch now also needs the overuse to grow by 1,000 before it stops
+a run, because a doubling from 117 was noise.
+
+## Runs r15 to r17
+
+Run r15 is `make pnr BUILD=build/r15 PNR_DIAGNOSE=1` on commit 8258696, seeds 1
+to 4. `PNR_DIAGNOSE=1` passes `--timing-allow-fail` so that a route with a
+timing miss writes its reports; the summary still fails the run on every
+miss. Runs r16 (seeds 1, 3, 4) and r17 (seeds 3, 4, congestion weight 1.3)
+took the same netlist with the router watch off to see whether the growth
+turns back.
+
+| Seed | After placement: `clk_trig`, `clk_sys`, `clk_eth_rx` (MHz) | Router2 |
+|---|---|---|
+| 1 | 59.61, 94.93, 115.97 | overuse 66 at iteration 76, 1,159 at 152 (stopped); watch off 58,253 at 182 |
+| 2 | 55.12, 96.23, 137.76 | converged, overuse 0 at iteration 254, 1,126 s, 3.4 GB |
+| 3 | 62.37, 87.84, 119.40 | 591 at 35, 1,951 at 54 (stopped); watch off 56,433 at 111; weight 1.3: 756 at 35, 59,102 at 110 |
+| 4 | 54.20, 93.98, 153.92 | 457 at 35, 1,670 at 62 (stopped); watch off 49,629 at 99; weight 1.3: 234 at 54, 46,617 at 134 |
+
+One seed of four converged, against the two that this round aimed for. With
+the watch off, no growth turned back: every run went on to 46,000 to 59,000.
+
+Routed figures of seed 2 (nextpnr's report):
+
+| Clock | Target (MHz) | Routed (MHz) | |
+|---|---|---|---|
+| `clk_trig` | 62.5 | 60.88 | miss |
+| `clk_sys` | 125 | 78.72 | miss |
+| `clk_eth_rx` | 125 | 120.98 | miss |
+| `adc_clk[0..3]` | 125 | 174.13, 143.55, 133.00, 152.04 | met |
+| `osc_clk` | 50 | 60.99 | met |
+| `jtck` | 12 | 108.86 | met |
+
+nextpnr reported no hold violation on seed 2.
+
+## Worst paths and their causes
+
+The trigger clock's worst path (16.43 ns, 14.59 ns of it routing) starts at
+the trigger domain's reset synchronizer and ends at the clock enable of the
+channel settings in `trig_apply`:
+
+```
+clk-to-q  0.40  0.40 Source u_reset.trig_sync.rst_TRELLIS_FF_Q.Q
+routing   4.22  4.62 Net rst_trig (81,85) -> (53,76)
+routing   2.69 10.79 Net u_trig.u_apply.filter_change_TRELLIS_FF_Q_CE_LUT4_Z_B[2] (53,54) -> (75,53)
+routing   3.28 14.25 Net u_trig.u_apply.settings_TRELLIS_FF_Q_116_CE_LUT4_Z_D_LUT4_Z_C[1] (75,53) -> (75,4)
+setup     0.00 16.43 Source u_trig.u_apply.settings_TRELLIS_FF_Q_357.CE
+```
+
+The command pop (FIFO empty, replay, hold, event slot and re-arm) decides the
+enable of about 1,800 settings flops that sit beside the four chains. The fix
+for the next run is to register the decoded write with one strobe per channel,
+so the enable of every settings flop is one flop output near its chain.
+
+The system clock's worst path (12.70 ns, 11.59 ns routing, 4 LUTs) runs
+inside the drain from `stage1` through the `invalid_item` decision to
+`stage2_chunk`, across 31 tiles and back (65,48) to (89,48) to (58,48). The
+drain's logic is spread through the centre of the die, where the trigger
+core and the drain share the congested tiles. The fix is to register the
+`invalid_item` decision in `stage1` and to keep the drain together by fixing
+its block RAMs in one region. The Ethernet receive clock misses by 0.27 ns.
+
+## Congestion maps
+
+`flow/hotspots.py` on the last map of each diverged seed:
+
+```
+seed 1: overuse 2315 in map 152
+  tiles (48,48) to (63,63): 36 %; u_trig.u_apply 428, u_seg.u_drain 267, u_trig.u_regs 198, u_trig.u_combiner 192
+  tiles (48,32) to (63,47): 21 %; u_seg.u_drain 1016, u_trig.u_record 150, u_trig.u_counters 67
+seed 3: overuse 3889 in map 54
+  tiles (112,64) to (127,79): 36 %; u_adc2.u_ctrl 430, u_adc2.u_lanes 416, u_adc3.u_lanes 99
+  tiles (112,48) to (127,63): 32 %; u_adc2.u_align 414, u_eth.u_rx 188, u_adc2.u_fifo 114
+seed 4: overuse 3329 in map 62
+  tiles (48,48) to (63,63): 43 %; u_seg.u_drain 331, u_trig.u_apply 262, u_trig.u_regs 219, u_trig.u_combiner 219
+```
+
+On seeds 1 and 4 the overuse sits in the centre of the die with the trigger
+core's event arbitration, register slave and combiner and the drain. On seed
+3 it sits at the right edge, where the second ADC's control and lane logic
+meet the Ethernet receiver.
+
+## Routed crossing check
+
+`flow/crossings.py` on seed 2 read 1,696 register paths between clocks in
+202 groups, 132 of them bounded paths. It fails. 103 groups have no rule
+that names their structure (status and handshake words such as
+`u_bridge.u_master.bridge_req`, `u_eth.u_regs.mirror_sys`,
+`u_seg.u_drain.trigger_index`, `u_trig.u_regs.trig_rec`, the capture
+FIFO's `write_pointer_meta_gray`), so the check fails them until they are
+classified and bounded. Three bounded synchronizer inputs miss the 7 ns
+bound:
+
+```
+| osc_clk | adc_clk[2] | synchronizer | u_adc2.u_capture_resets.meta | 3 | 9.25 | 7.00 | -2.25 MISS |
+| osc_clk | adc_clk[3] | synchronizer | u_adc3.u_capture_resets.meta | 3 | 8.58 | 7.00 | -1.58 MISS |
+| osc_clk | clk_sys    | synchronizer | u_eth.u_regs.u_clear_sync.meta | 1 | 7.47 | 7.00 | -0.47 MISS |
+```
+
+Each is a single-bit level, so the miss adds latency and no false value, but
+the rule bounds every synchronizer input. The fix is a launch register
+beside each synchronizer. The tightest passing bounded groups are the
+capture resets of channels 1 and 0 (1.62 and 1.81 ns of margin).
+
+![placement](pnr-full-placement.png)
+
+The picture is seed 2's routed placement (`flow/placement_png.py`): red
+channel 0, orange 1, blue 2, purple 3, green the SDRAM controller and
+segment unit, magenta the Ethernet unit and bridge, grey the rest.
+
+## Before and after
+
+| | Fourth round (fd2b917) | Fifth round (8258696) |
+|---|---|---|
+| Logic cells after packing | 72,753 (86 %) | 65,163 (77.9 %) |
+| EBR | 177 | 204 |
+| Placer, router | HeAP, router2 defaults | static, router2 margin 9, weight 1.5 |
+| Router2 | diverged on 4 of 4 | converged on 1 of 4 |
+| Trigger clock | 47.6 to 56.4 MHz after placement | 60.88 MHz routed (seed 2) |
+| System clock | 71.4 to 79.9 MHz after placement | 78.72 MHz routed (seed 2) |
+| Routed crossing check | not run | run on seed 2, fails (103 unlisted groups, 3 misses) |
+
+## Next run
+
+* Register the settings write of `trig_apply` per channel (trigger clock).
+* Register the drain's `invalid_item` decision and keep the drain in one
+  region (system clock and the centre congestion).
+* Bring the fill below 75 %, which is also what the centre congestion asks.
+* Classify the 103 unlisted crossings, bound the handshake words, and put a
+  launch register beside the three synchronizers that miss.
