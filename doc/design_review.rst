@@ -130,8 +130,8 @@ Architecture
        legalized at this fill; Clocks, resets and floorplan, floorplan). The
        lower right quadrant has 24 multiplier sites for the 16 it uses.
      - ``flow/regions.py`` stops when a channel's block count differs;
-       whole-device runs of ``runs/pnr-full.md`` (the fourth round did not
-       finish routing)
+       whole-device runs of ``runs/pnr-full.md``; in the fifth round the
+       static placer and a router margin of 9 tiles routed one seed of four
 
 Second review of the plan
 -------------------------
@@ -183,8 +183,9 @@ Second review of the plan
      - ``flow/crossings.py`` checks every routed register path between two
        clocks by its structure, gray pointers and synchronizer inputs against
        the bound; ``check-crossings`` and ``check-crossings-bad`` (planted
-       1 ns bound) in CI on a two-clock design. On the whole device it runs
-       after a finished route, which the fourth round did not reach
+       1 ns bound) in CI on a two-clock design. On the whole device (fifth
+       round, seed 2) it fails: 103 groups not yet classified and three
+       synchronizer inputs over the 7 ns bound
    * - B4
      - An error trigger on a symbol with no edge in its last five bits (a
        link stuck high) has no defined time, and a three-bit count of

@@ -107,13 +107,17 @@ Met:
   from segments of a random-phase link, 0.0029 sample RMS on generated
   segments (`runs/calibration.md`).
 - Out of context every trigger-domain unit meets 83 MHz, the capture logic
-  165 MHz, and the SDRAM controller, Ethernet unit and bridge 165 MHz on the
-  system clock (`runs/ooc-*.md`); the JTAG debug master meets hold on all
+  165 MHz, and the SDRAM controller, Ethernet unit, bridge and segment unit
+  (171.06 and 177.56 MHz, commit e6f6a19) 165 MHz on the system clock
+  (`runs/ooc-*.md`); the JTAG debug master meets hold on all
   five seeds (`runs/ooc-jtag_bus_master.md`).
 - SYNC training gives one latency on every channel, and the SYNC launch
   register sits in its I/O cell in every build (checked after each pack).
 - The Murphi models finish with every property checked, and six planted
   protocol faults are caught (`doc/spec/segments.rst`).
+- One whole-device route of every unit has converged (seed 2 of run r15,
+  commit 8258696, `runs/pnr-full.md`), with the capture, control and JTAG
+  clocks met and no hold violation reported.
 - The whole design synthesizes and packs on the device with the frozen pins;
   every port has its pin and I/O standard (`check-pins`); six planted
   faults, one in the constraints, are caught (`check-mutants`). The routed
@@ -127,43 +131,36 @@ Met:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The design fills 86 % of the logic cells (72,753 of 83,640 after packing,
-   commit fd2b917), against the aim of 75 % and the requirements' estimate of
-   51,800 LUTs. Above their estimate are the LVDS capture (about 2,150 LUT4
-   per ADC against 900), the recovery loop and slicer (about 3,140 against
-   2,200), the Ethernet unit with the bridge (about 4,300 against 3,000) and
-   the drain with the segment manager (about 7,250 against 2,000 and the
-   drain's share of 700 per ring); the trigger core outside the chains (about
-   5,750) has no line in the estimate (`runs/area.md`). Nothing was cut to
-   match the estimate. RAM use is 177 EBRs against the estimate's 150:
-   four more per channel (the correction table takes three slots and the
-   ring two more for its valid state), and nine in the trigger core for the
-   event list and the event copy, which the estimate has no line for.
-2. Timing is not met on the whole device and no route of the current
-   netlist has finished (`runs/pnr-full.md`, fourth round). On commit fd2b917
-   (86 % of the logic cells) `make pnr` placed all four seeds with the trigger
-   clock at 47.6 to 56.4 MHz and the system clock at 71.4 to 79.9 MHz after
-   placement, against 62.5 and 125, and the Ethernet receive clock at 107.5
-   MHz on seed 3; router2's overuse fell to about 15,000 at its tenth
-   iteration and then grew on every seed, and the router watch stopped all
-   four runs as diverged. The congestion sits in the centre of the die, where the
-   placer puts the unanchored system units (bridge, segment manager, drain,
-   Ethernet parser) among the trigger core and the channels' logic. The
-   causes named for the next run are the fill, which must come down by about
-   a tenth, and the free placement of the system units, whose block RAMs can
-   be fixed near their pins as the channels' are. Because no path report
-   exists before routing, the worst paths of the two clocks were not
-   identified in this round; the last finished route (netlist of commit
-   c22d212, third round) reached 57.95 MHz on the trigger clock.
-3. The segment unit reaches 153.2 and 155.2 MHz out of context against the
-   165 MHz aim (125 MHz clock); both worst paths are about two-thirds routing
-   (`runs/ooc-seg_unit.md`). The Ethernet unit's block RAM output into its
-   register has about 0.3 ns of slack at 165 MHz out of context.
-4. Hold time was analysed only where nextpnr reports it, and no whole-device
-   route of the current netlist exists to report it. The MDIO master was not
-   placed and routed out of context.
-5. The crossing check runs on the whole device only after a finished route,
-   which this round did not reach; in CI it runs on a two-clock design.
+1. The design fills 77.9 % of the logic cells (65,163 of 83,640 after
+   packing, commit 8258696), against the aim of 75 % and the requirements'
+   estimate of 51,800 LUTs. RAM use is 204 of 208 EBRs against the
+   estimate's 150 (`runs/area.md`, fifth round). Nothing was cut to match
+   the estimate.
+2. Routing converges on one seed of four, against the aim of two
+   (`runs/pnr-full.md`, fifth round, run r15 on commit 8258696). Seed 2
+   routed with overuse 0 at iteration 254. Seeds 1, 3 and 4 reached a
+   lowest overuse of 66, 591 and 457 and then grew, and with the router
+   watch off they went on to 46,000 to 59,000. The congestion lies in the
+   centre of the die (trigger core event arbitration, register slave,
+   combiner and the drain) on seeds 1 and 4, and at the right edge (second
+   ADC's control and lanes with the Ethernet receiver) on seed 3.
+3. Timing is not met on the whole device. Seed 2 routed reaches 60.88 MHz on
+   the trigger clock (62.5), 78.72 MHz on the system clock (125) and 120.98
+   MHz on the Ethernet receive clock (125); the capture, control and JTAG
+   clocks pass and no hold violation is reported. The trigger clock's worst
+   path is the enable of the channel settings in `trig_apply` from the
+   command pop, the system clock's a drain decision spread across 31 tiles;
+   the fix for each is named in the record and not yet made. The runs used
+   `PNR_DIAGNOSE=1` (`--timing-allow-fail`) so that reports are written.
+4. The routed crossing check fails on seed 2: 103 of 202 groups (status
+   and handshake words, the capture FIFO's gray pointer under another name)
+   are not yet classified, handshake words are listed without a bound, and
+   three synchronizer inputs miss the 7 ns bound (capture resets of ADCs 2
+   and 3, 9.25 and 8.58 ns, and the Ethernet clear, 7.47 ns).
+5. The full-rate run was not repeated after the segment unit change of
+   commit e6f6a19, whose manager ends a burst one clock later. The MDIO
+   master was not placed and routed out of context. Whole-device hold was
+   read only on seed 2.
 6. The DELAYF model's MOVE edge and DIRECTION polarity, and the IDDRX2F
    ALIGNWD behaviour, are still as recalled: no Lattice note was available
    and no open source describes them. The JTAGG port timing (JTDI registered
