@@ -2,12 +2,14 @@
 """Routed crossing check: every register path between two clocks, by structure, against the release rule.
 
 Reads the paths that flow/crossing_dump.py wrote after routing and the clock
-constraints of the nextpnr report. A gray pointer or a synchronizer input must
-arrive within min(T_launch, T_capture) - t_setup - t_uncertainty. A reset
-request is asserted asynchronously and released through its synchronizer, and
-a quasi-static word is held for several clocks by its handshake, so both are
-listed with their delays but not bounded. A path that no rule names fails the
-check, because an unlisted crossing is a design error until it is classified.
+constraints of the nextpnr report. A gray pointer, a handshake bus and a
+synchronizer input must arrive within min(T_launch, T_capture) - t_setup -
+t_uncertainty. A handshake bus is a word held still by a request and
+acknowledge or a toggle and read only after the synchronized flag, and a
+setting read only after a synchronized command counts as one. Only a reset
+is listed without a bound: it is asserted asynchronously and released
+through its synchronizer. A path that no rule names fails the check, because
+an unlisted crossing is a design error until it is classified.
 """
 
 import argparse
@@ -20,14 +22,78 @@ SETUP = 0.5
 UNCERTAINTY = 0.5
 
 # Structures, in the order they are tried: name, bounded, pattern on the
-# capture register, capture pins. Yosys names a register after its output net,
-# and the nets of a path are often renamed, so the capture register decides.
+# capture register, capture pins, pattern on the launch register. Yosys names
+# a register after its output net, and the nets of a path are often renamed,
+# so the registers decide. A handshake bus also names its launch register,
+# because its capture registers take other inputs in their own domain.
+WORD_PINS = ("M", "DI", "CE", "LSR")
+
 RULES = [
-    ("asynchronous reset", False, r"", ("LSR",)),
-    ("reset request", False, r"^u_reset\.", ("M", "DI")),
-    ("gray pointer", True, r"_gray_sync1_", ("M", "DI")),
-    ("synchronizer", True, r"\.(stages|meta)_TRELLIS_FF", ("M", "DI")),
-    ("quasi-static word", False, r"\.(snap_|shadow_|applied_|captured_)", ("M", "DI", "CE")),
+    # Reset synchronizer output into an asynchronous clear
+    ("asynchronous reset", False, r"", ("LSR",), r"\.rst_TRELLIS_FF"),
+    # Requests into the reset synchronizers
+    ("reset request", False, r"^u_reset\.", ("M", "DI"), r""),
+
+    # async_fifo pointers
+    ("gray pointer", True, r"_gray_sync1_", ("M", "DI"), r""),
+    # Elastic buffer write pointer
+    ("gray pointer", True, r"^u_adc\d\.u_fifo\.write_pointer_meta_gray_TRELLIS_FF", ("M",), r""),
+    # Receive FIFO published and head pointers
+    ("gray pointer", True, r"^u_eth\.u_rx_fifo\.(publish|head)_sync1_TRELLIS_FF", ("M",), r""),
+
+    # sync_bit, bit_sync and capture_sync_bit, first flop
+    ("synchronizer", True, r"\.(stages|meta)_TRELLIS_FF", ("M", "DI"), r""),
+    # Trigger record toggle, first of three flops
+    ("synchronizer", True, r"^u_trig\.u_regs\.trigger_toggle_sync_TRELLIS_FF", ("M",), r""),
+    # JTAG request toggle and done toggle, first flop
+    ("synchronizer", True, r"^u_jtag\.(request_sync|done_sync)_TRELLIS_FF", ("M",), r""),
+
+    # Training settings, read after the train and release toggles
+    ("handshake bus", True,
+     r"^u_adc\d\.u_(lanes\.pick_(tap|centred)|align\.(best_distance|error_code|launch_tap|retrain_pending|state))_TRELLIS_FF",
+     WORD_PINS, r"^u_adc\d\.u_ctrl\.(half_bit_taps|nominal_tap|target_latency|band_margin|release_retrain)_TRELLIS_FF"),
+    # Training errors, read after the done toggles
+    ("handshake bus", True, r"^u_adc\d\.u_ctrl\.(lane_error|pattern_error|align_error|state)_TRELLIS_FF",
+     WORD_PINS, r"^u_adc\d\.u_(lanes\.train_error_cdc|align\.error_code)_TRELLIS_FF"),
+    # Trigger record behind its toggle
+    ("handshake bus", True, r"^u_trig\.u_regs\.trig_rec\[\d\]_TRELLIS_FF",
+     WORD_PINS, r"^u_trig\.u_combiner\.trigger_(index|frac|source|mode)_TRELLIS_FF"),
+    # Counter select and snapshot
+    ("handshake bus", True, r"^u_trig\.u_counters\.snap_value_TRELLIS_FF",
+     WORD_PINS, r"^u_trig\.u_regs\.snap_select_TRELLIS_FF"),
+    ("handshake bus", True, r"^u_trig\.u_regs\.reply_data_TRELLIS_FF",
+     WORD_PINS, r"^u_trig\.u_counters\.snap_value_TRELLIS_FF"),
+    # Segment record, copied once the rings are seen frozen
+    ("handshake bus", True,
+     r"^u_seg\.u_drain\.(trigger_(index|frac|source|mode)|pre|length|pattern_length|matched|flags"
+     r"|symbol_(next|wrapped)|event_(next|wrapped))_TRELLIS_FF",
+     WORD_PINS, r"^u_trig\.(u_combiner|u_record|u_event_copy|g_chan\[\d\]\.u_chain\.u_record)\."),
+    # SDRAM settings apply word
+    ("handshake bus", True,
+     r"^u_seg\.u_regs\.(rearm_enable|overwrite|lease_timeout|clear_req|clear_slot_count|clear_length|wait_clear)_TRELLIS_FF",
+     WORD_PINS, r"^u_seg\.u_regs\.apply_word_TRELLIS_FF"),
+    # SDRAM snapshot address and data
+    ("handshake bus", True, r"^u_seg\.u_regs\.snap_data_TRELLIS_FF",
+     WORD_PINS, r"^u_seg\.u_regs\.snap_addr_TRELLIS_FF"),
+    ("handshake bus", True, r"^u_seg\.u_regs\.bus_rsp_TRELLIS_FF",
+     WORD_PINS, r"^u_seg\.u_regs\.snap_data_TRELLIS_FF"),
+    # Network settings offered to the system and receive sides
+    ("handshake bus", True, r"^u_eth\.u_regs\.(sys_mac|sys_ip|sys_port|frame_payload|rx_mac)_TRELLIS_FF",
+     WORD_PINS, r"^u_eth\.u_regs\.offer_(mac|ip|port|payload|rx_mac)_TRELLIS_FF"),
+    # Network counter snapshots
+    ("handshake bus", True, r"^u_eth\.u_regs\.mirror_(sys|rx)_TRELLIS_FF",
+     WORD_PINS, r"^u_eth\.u_regs\.snap_(sys|rx)_TRELLIS_FF"),
+    # Bridge request word and response word
+    ("handshake bus", True,
+     r"^u_bridge\.u_master\.(bridge_req|epoch|master_state|ack|result_(data|err|golden))_TRELLIS_FF",
+     WORD_PINS, r"^u_bridge\.u_master\.hold_(epoch|read|addr|wdata)_TRELLIS_FF"),
+    ("handshake bus", True, r"^u_bridge\.u_master\.done_(data|err|golden)_TRELLIS_FF",
+     WORD_PINS, r"^u_bridge\.u_master\.result_(data|err|golden)_TRELLIS_FF"),
+    # JTAG request word and result word
+    ("handshake bus", True, r"^u_jtag\.bus_req_TRELLIS_FF",
+     WORD_PINS, r"^u_jtag\.request_(read|addr|wdata)_TRELLIS_FF"),
+    ("handshake bus", True, r"^u_jtag\.status_(ack|err|data)_TRELLIS_FF",
+     WORD_PINS, r"^u_jtag\.result_(ack|err|data)_TRELLIS_FF"),
 ]
 
 
@@ -41,10 +107,14 @@ def bus_name(cell):
 
 
 def classify(path):
-    for name, bounded, capture, pins in RULES:
+    # Only the reset rule takes an asynchronous clear, so a word wired to one stays unlisted
+    asynchronous = path["pin"] == "LSR" and path.get("reset_mode") == "ASYNC"
+    for name, bounded, capture, pins, launch in RULES:
         if not re.search(capture, path["capture"]) or path["pin"] not in pins:
             continue
-        if name == "asynchronous reset" and path.get("reset_mode") != "ASYNC":
+        if not re.search(launch, path["launch"]):
+            continue
+        if (name == "asynchronous reset") != asynchronous:
             continue
         return name, bounded
     return None, False
