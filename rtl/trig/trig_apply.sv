@@ -84,35 +84,56 @@ module trig_apply
     else     block_index <= block_index + 1'b1;
   end
 
-  // Settings of one field
-  function automatic chan_settings_t write_field(input chan_settings_t current, input logic [7:0] field,
-                                                 input logic [31:0] value);
-    chan_settings_t next;
-    next = current;
+  // Settings fields written by one command
+  typedef struct packed {
+    logic        offset;
+    logic        threshold;
+    logic        hysteresis;
+    logic        corr_bank;
+    logic        period;
+    logic        kp;
+    logic        ki;
+    logic        invert;
+    logic        lock_count;
+    logic        mode;
+    logic        edge_pol;
+    logic        level_time;
+    logic        level_pol;
+    logic        holdoff;
+    logic        pat_length;
+    logic        tap0_eff;
+    logic        tap1_eff;
+    logic [15:0] pat_value;
+    logic [15:0] pat_mask;
+  } field_write_t;
+
+  function automatic field_write_t decode_field(input logic [7:0] field);
+    field_write_t write;
+    write = '0;
     case (field)
-      8'h01: next.offset     = value[7:0];
-      8'h05: next.threshold  = value[15:0];
-      8'h06: next.hysteresis = value[15:0];
-      8'h07: next.corr_bank  = value[0];
-      8'h08: next.period     = value;
-      8'h09: next.kp         = value[3:0];
-      8'h0A: next.ki         = value[4:0];
-      8'h0B: next.invert     = value[0];
-      8'h0C: next.lock_count = value[3:0];
-      8'h0D: next.mode       = trig_mode_e'(value[2:0]);
-      8'h0E: next.edge_pol   = value[1:0];
-      8'h0F: next.level_time = value[19:0];
-      8'h10: next.level_pol  = value[0];
-      8'h11: next.holdoff    = value[23:0];
-      8'h12: next.pat_length = value[4:0];
-      8'h50: next.tap0_eff   = value[17:0];
-      8'h51: next.tap1_eff   = value[17:0];
+      8'h01: write.offset     = 1'b1;
+      8'h05: write.threshold  = 1'b1;
+      8'h06: write.hysteresis = 1'b1;
+      8'h07: write.corr_bank  = 1'b1;
+      8'h08: write.period     = 1'b1;
+      8'h09: write.kp         = 1'b1;
+      8'h0A: write.ki         = 1'b1;
+      8'h0B: write.invert     = 1'b1;
+      8'h0C: write.lock_count = 1'b1;
+      8'h0D: write.mode       = 1'b1;
+      8'h0E: write.edge_pol   = 1'b1;
+      8'h0F: write.level_time = 1'b1;
+      8'h10: write.level_pol  = 1'b1;
+      8'h11: write.holdoff    = 1'b1;
+      8'h12: write.pat_length = 1'b1;
+      8'h50: write.tap0_eff   = 1'b1;
+      8'h51: write.tap1_eff   = 1'b1;
       default: begin
-        if (field[7:4] == 4'h2) next.pat_value[field[3:0]] = value[8:0];
-        if (field[7:4] == 4'h3) next.pat_mask[field[3:0]]  = value[8:0];
+        if (field[7:4] == 4'h2) write.pat_value[field[3:0]] = 1'b1;
+        if (field[7:4] == 4'h3) write.pat_mask[field[3:0]]  = 1'b1;
       end
     endcase
-    return next;
+    return write;
   endfunction
 
   function automatic chan_settings_t reset_settings();
@@ -176,7 +197,6 @@ module trig_apply
     flush_block     <= '0;
 
     if (rst) begin
-      for (int c = 0; c < 4; c++) settings[c] <= reset_settings();
       sys_pre       <= RESET_PRE;
       sys_length    <= RESET_LENGTH;
       sys_sources   <= RESET_SOURCES;
@@ -206,9 +226,6 @@ module trig_apply
       end else if (cmd_pop || rearm_take) begin
         case (rearm_take ? CMD_ARM : cmd_kind)
           CMD_SET: begin
-            // Each channel writes its own copy, so no channel reads another's settings
-            for (int c = 0; c < 4; c++)
-              if (cmd_chan == 2'(c)) settings[c] <= write_field(settings[c], cmd_field, cmd_value);
             if (cmd_field == 8'h01 || cmd_field == 8'h50 || cmd_field == 8'h51) filter_change <= 1'b1;
             if (cmd_field < 8'h50) begin
               replay_mem[replay_count] <= {cmd_field, cmd_value};
@@ -253,6 +270,51 @@ module trig_apply
 
           default: ;
         endcase
+      end
+    end
+  end
+
+  // Settings write
+  // A SET is decoded into per-channel field strobes in the clock of its pop and
+  // written from them one clock later, because the enable of about 1,800
+  // settings flops spread over the die cannot also carry the command decode.
+  field_write_t [3:0]       set_write;
+  logic         [3:0][31:0] set_value;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      set_write[c] <= '0;
+      if (cmd_chan == 2'(c)) set_value[c] <= cmd_value;
+      if (!rst && cmd_pop && cmd_kind == CMD_SET && cmd_chan == 2'(c)) set_write[c] <= decode_field(cmd_field);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst) begin
+        settings[c] <= reset_settings();
+      end else begin
+        if (set_write[c].offset)     settings[c].offset     <= set_value[c][7:0];
+        if (set_write[c].threshold)  settings[c].threshold  <= set_value[c][15:0];
+        if (set_write[c].hysteresis) settings[c].hysteresis <= set_value[c][15:0];
+        if (set_write[c].corr_bank)  settings[c].corr_bank  <= set_value[c][0];
+        if (set_write[c].period)     settings[c].period     <= set_value[c];
+        if (set_write[c].kp)         settings[c].kp         <= set_value[c][3:0];
+        if (set_write[c].ki)         settings[c].ki         <= set_value[c][4:0];
+        if (set_write[c].invert)     settings[c].invert     <= set_value[c][0];
+        if (set_write[c].lock_count) settings[c].lock_count <= set_value[c][3:0];
+        if (set_write[c].mode)       settings[c].mode       <= trig_mode_e'(set_value[c][2:0]);
+        if (set_write[c].edge_pol)   settings[c].edge_pol   <= set_value[c][1:0];
+        if (set_write[c].level_time) settings[c].level_time <= set_value[c][19:0];
+        if (set_write[c].level_pol)  settings[c].level_pol  <= set_value[c][0];
+        if (set_write[c].holdoff)    settings[c].holdoff    <= set_value[c][23:0];
+        if (set_write[c].pat_length) settings[c].pat_length <= set_value[c][4:0];
+        if (set_write[c].tap0_eff)   settings[c].tap0_eff   <= set_value[c][17:0];
+        if (set_write[c].tap1_eff)   settings[c].tap1_eff   <= set_value[c][17:0];
+        for (int e = 0; e < 16; e++) begin
+          if (set_write[c].pat_value[e]) settings[c].pat_value[e] <= set_value[c][8:0];
+          if (set_write[c].pat_mask[e])  settings[c].pat_mask[e]  <= set_value[c][8:0];
+        end
       end
     end
   end

@@ -1,6 +1,6 @@
-// Arms in the trigger-side register path: an arm from the host or a re-arm from
-// the drain is taken, with its ARM entry, only while the drain is ready, and a
-// re-arm never overtakes or loses a command.
+// Trigger-side register path: arms are taken, with their ARM entry, only while
+// the drain is ready, a re-arm never overtakes or loses a command, and an apply
+// hands its chain every setting popped before it and none popped after it.
 module tb_trig_apply;
   import dso_pkg::*;
 
@@ -17,12 +17,14 @@ module tb_trig_apply;
   logic [45:0] cmd_data;
   logic        arm_req, arm_enable, rearm, event_valid;
   event_rec_t  event_rec;
-  logic [60:0] block_index;
+  logic [60:0] block_index, chain_index;
+  blk_tag_t [3:0]       chain_tag;
+  chan_settings_t [3:0] settings;
 
   trig_apply dut (
     .clk, .rst, .cmd_empty, .cmd_data, .cmd_pop,
     .chan_x('0), .chan_valid(4'hF), .retrain_pulse(4'h0),
-    .block_index, .chain_index(), .chain_tag(), .chain_x(), .settings(), .tbl_we(), .tbl_addr(), .tbl_wdata(),
+    .block_index, .chain_index, .chain_tag, .chain_x(), .settings, .tbl_we(), .tbl_addr(), .tbl_wdata(),
     .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable, .rearm,
     .accept(1'b0), .accept_index('0), .accept_frac('0), .accept_source('0), .accept_mode('0),
     .event_valid, .event_rec, .event_full(1'b0)
@@ -34,7 +36,51 @@ module tb_trig_apply;
   assign cmd_empty = queue.size() == 0;
   assign cmd_data  = cmd_empty ? '0 : queue[0];
 
-  always @(posedge clk) if (cmd_pop) void'(queue.pop_front());
+  // Popped commands, with their clock and whether the domain was in reset
+  int          clock = 0;
+  logic [45:0] popped [$];
+  int          popped_clock [$];
+  logic        popped_in_reset [$];
+  logic        reset_at_pop = 1'b0;
+
+  always @(posedge clk) begin
+    clock++;
+    if (cmd_pop) begin
+      popped.push_back(queue.pop_front());
+      popped_clock.push_back(clock);
+      popped_in_reset.push_back(rst);
+      if (reset_at_pop) rst <= 1'b1;
+    end
+  end
+
+  // Settings that each chain copies with its apply tag
+  // The chain registers the tag and the settings in the same clock, so the
+  // settings are taken here beside the tag. They must then stay put until the
+  // tagged block has been decided, because later stages copy them as it passes.
+  chan_settings_t applied [4];
+  logic [60:0]    applied_block [4];
+  int             applies [4] = '{default: 0};
+  int             watch [4] = '{default: 0};
+  int             unsettled [4] = '{default: 0};
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst) begin
+        watch[c] = 0;
+      end else begin
+        if (watch[c] != 0) begin
+          if (settings[c] != applied[c]) unsettled[c]++;
+          watch[c]--;
+        end
+        if (chain_tag[c].apply) begin
+          applied[c] = settings[c];
+          applied_block[c] = chain_index;
+          applies[c]++;
+          watch[c] = DECISION_LATENCY;
+        end
+      end
+    end
+  end
 
   int arms = 0, errors = 0;
   event_rec_t entries [$];
@@ -64,12 +110,43 @@ module tb_trig_apply;
     return n;
   endfunction
 
+  function automatic logic [45:0] set_command(input logic [1:0] channel, input logic [7:0] field,
+                                              input logic [31:0] value);
+    return {CMD_SET, 1'b0, channel, field, value};
+  endfunction
+
+  function automatic logic [45:0] apply_command(input logic [1:0] channel);
+    return {CMD_APPLY, 1'b0, channel, 8'd0, 32'd0};
+  endfunction
+
+  function automatic logic is_set_entry(input event_rec_t entry, input logic [2:0] channel,
+                                        input logic [7:0] field, input logic [31:0] value, input logic [60:0] block);
+    return entry.kind == EV_SET && entry.channel == channel && entry.field == field && entry.value == value
+           && entry.index == {block, 3'd0};
+  endfunction
+
+  chan_settings_t [3:0] after_reset, previous;
+  chan_settings_t       expected;
+  int                   previous_applies [4];
+
+  // A case starts between clock edges, so its pushes never race a pop
+  task automatic start_case();
+    @(negedge clk);
+    entries.delete();
+    popped.delete();
+    popped_clock.delete();
+    popped_in_reset.delete();
+    previous = settings;
+    previous_applies = applies;
+  endtask
+
   initial begin
     arm_enable = 1'b0;
     rearm = 1'b0;
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     repeat (5) @(posedge clk);
+    after_reset = settings;
 
     // Neither arm is taken while the drain is not ready
     queue.push_back({CMD_ARM, 3'd4, 8'd0, 32'd0});
@@ -116,8 +193,83 @@ module tb_trig_apply;
     check("second apply", entries.size() == 1 && entries[0].field == 8'h25 && entries[0].value == 32'h1BC
           && entries[0].channel == 3'd2);
 
+    // Two settings and an apply popped on consecutive clocks, then a setting for the next apply
+    start_case();
+    queue.push_back(set_command(2'd0, SET_THRESHOLD, 32'h0123));
+    queue.push_back(set_command(2'd0, SET_HYSTERESIS, 32'h0045));
+    queue.push_back(apply_command(2'd0));
+    queue.push_back(set_command(2'd0, SET_HYSTERESIS, 32'h0067));
+    repeat (60) @(posedge clk);
+    check("back-to-back pops", popped.size() == 4 && popped[2] == apply_command(2'd0)
+          && popped_clock[1] == popped_clock[0] + 1 && popped_clock[2] == popped_clock[1] + 1);
+    expected = previous[0];
+    expected.threshold = 16'h0123;
+    expected.hysteresis = 16'h0045;
+    check("apply takes both settings", applies[0] == previous_applies[0] + 1 && applied[0] == expected);
+    check("later setting held until the block is decided", unsettled[0] == 0);
+    check("apply entries", entries.size() == 2
+          && is_set_entry(entries[0], 3'd0, SET_THRESHOLD, 32'h0123, applied_block[0])
+          && is_set_entry(entries[1], 3'd0, SET_HYSTERESIS, 32'h0045, applied_block[0]));
+    check("other channels untouched", settings[1] == previous[1] && settings[2] == previous[2]
+          && settings[3] == previous[3]);
+
+    // The same field twice, closed by the next apply, which also takes the held setting
+    start_case();
+    queue.push_back(set_command(2'd0, SET_THRESHOLD, 32'h0200));
+    queue.push_back(set_command(2'd0, SET_THRESHOLD, 32'h0300));
+    queue.push_back(apply_command(2'd0));
+    repeat (60) @(posedge clk);
+    check("back-to-back pops, same field", popped.size() == 3 && popped[2] == apply_command(2'd0)
+          && popped_clock[1] == popped_clock[0] + 1 && popped_clock[2] == popped_clock[1] + 1);
+    expected.threshold = 16'h0300;
+    expected.hysteresis = 16'h0067;
+    check("apply takes the last write of a field", applies[0] == previous_applies[0] + 1 && applied[0] == expected);
+    check("settings held after the second apply", unsettled[0] == 0);
+    check("second apply entries", entries.size() == 3
+          && is_set_entry(entries[0], 3'd0, SET_HYSTERESIS, 32'h0067, applied_block[0])
+          && is_set_entry(entries[2], 3'd0, SET_THRESHOLD, 32'h0300, applied_block[0]));
+
+    // Settings of two channels on consecutive clocks, each applied to its own chain
+    // The register path closes every channel's group with that channel's marker,
+    // so this order never reaches the event list and only the settings are checked.
+    start_case();
+    queue.push_back(set_command(2'd1, SET_HOLDOFF, 32'h1000));
+    queue.push_back(set_command(2'd2, SET_HOLDOFF, 32'h2000));
+    queue.push_back(apply_command(2'd2));
+    queue.push_back(apply_command(2'd1));
+    repeat (100) @(posedge clk);
+    check("back-to-back pops, two channels", popped.size() == 4
+          && popped_clock[1] == popped_clock[0] + 1 && popped_clock[2] == popped_clock[1] + 1);
+    expected = previous[2];
+    expected.holdoff = 24'h2000;
+    check("apply of the second channel", applies[2] == previous_applies[2] + 1 && applied[2] == expected);
+    expected = previous[1];
+    expected.holdoff = 24'h1000;
+    check("apply of the first channel", applies[1] == previous_applies[1] + 1 && applied[1] == expected);
+    check("two channels held", unsettled[1] == 0 && unsettled[2] == 0);
+    check("channels without a setting untouched", settings[0] == previous[0] && settings[3] == previous[3]
+          && applies[0] == previous_applies[0] && applies[3] == previous_applies[3]);
+
+    // Settings around a reset: one popped just before it, one popped in its last clock
+    start_case();
+    reset_at_pop = 1'b1;
+    queue.push_back(set_command(2'd3, SET_MODE, 32'd5));
+    wait (rst);
+    reset_at_pop = 1'b0;
+    repeat (2) @(negedge clk);
+    check("reset values in the reset", settings == after_reset);
+    @(negedge clk);
+    queue.push_back(set_command(2'd3, SET_HOLDOFF, 32'h1234));
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (5) @(posedge clk);
+    check("pops around the reset", popped.size() == 2 && !popped_in_reset[0] && popped_in_reset[1]);
+    check("no write across the reset", settings == after_reset);
+
+    foreach (unsettled[c]) check($sformatf("channel %0d held after every apply", c), unsettled[c] == 0);
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: %0d arms, none while the drain was not ready", arms);
+    $display("PASS: %0d arms, none while the drain was not ready, %0d applies with their settings",
+             arms, applies.sum());
     $finish;
   end
 
