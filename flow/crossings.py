@@ -72,8 +72,8 @@ RULES = [
     ("handshake bus", True,
      r"^u_seg\.u_regs\.(rearm_enable|overwrite|lease_timeout|clear_req|clear_slot_count|clear_length|wait_clear)_TRELLIS_FF",
      WORD_PINS, r"^u_seg\.u_regs\.apply_word_TRELLIS_FF"),
-    # SDRAM snapshot address and data
-    ("handshake bus", True, r"^u_seg\.u_regs\.snap_data_TRELLIS_FF",
+    # SDRAM snapshot address, copied into the system clock before its decode
+    ("handshake bus", True, r"^u_seg\.u_regs\.snap_addr_sys_TRELLIS_FF",
      WORD_PINS, r"^u_seg\.u_regs\.snap_addr_TRELLIS_FF"),
     ("handshake bus", True, r"^u_seg\.u_regs\.bus_rsp_TRELLIS_FF",
      WORD_PINS, r"^u_seg\.u_regs\.snap_data_TRELLIS_FF"),

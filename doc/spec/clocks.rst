@@ -173,10 +173,21 @@ Every crossing is between unrelated clocks and uses one of three structures.
      - counter snapshot, with the 5-bit counter select that goes the other
        way behind the request toggle
      - request and acknowledge handshake, the select quasi-static
+   * - system
+     - control
+     - SDRAM status and counter snapshot, with the 5-bit register select
+       that goes the other way behind the request
+     - request and acknowledge handshake, the select copied into a system
+       register before the word is chosen
    * - control
      - capture
      - training commands
      - toggle through a two-flop synchronizer, applied by handshake
+   * - control
+     - capture
+     - capture, buffer and clock monitor resets
+     - two-flop synchronizer, fed from a register of the capture unit that
+       is set while ``rst_ctrl`` is asserted
    * - capture
      - control
      - clock monitor toggle, training results
@@ -194,9 +205,14 @@ Every crossing is between unrelated clocks and uses one of three structures.
      - lock, domain reset state, ``armed``
      - two-flop synchronizer
    * - control
-     - every domain
+     - system, trigger, Ethernet
      - reset requests
      - asynchronous assertion, synchronized release
+   * - control
+     - system
+     - clear of the network settings and counters, while ``rst_ctrl`` or
+       the system reset is seen
+     - two-flop synchronizer, fed from a register of the network slave
 
 Release check rule
 ------------------
@@ -215,7 +231,10 @@ destination period is 16 ns. The bound is 7 ns for every crossing that
 touches a 125 MHz domain and 15 ns between the control and trigger domains.
 The place and route summary applies it to the worst path of every pair of
 clocks and fails the run when a path exceeds it. That is stricter than
-needed for two-flop synchronizers of single bits, which pass it easily.
+needed for two-flop synchronizers of single bits, which pass it easily when
+a register beside them feeds them. A synchronizer whose input would come
+through logic or from a register across the die therefore gets a launch
+register in the source domain, inside its own unit.
 
 Interface timing
 ----------------

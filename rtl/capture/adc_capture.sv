@@ -112,11 +112,22 @@ module adc_capture
   );
 
   // Capture-domain resets. The request is held by the control domain, so the
-  // domain enters reset as soon as its clock runs again.
+  // domain enters reset as soon as its clock runs again. The requests leave
+  // from flops of this unit, so rst_ctrl crosses the die in its own domain.
+  logic [2:0] reset_launch;
+
+  // Kept, because Yosys would otherwise merge the rst_ctrl copies of the four
+  // units into one flop, far from three of their synchronizers
+  (* keep *)
+  always_ff @(posedge clk_ctrl) begin
+    if (rst_ctrl) reset_launch <= '1;
+    else          reset_launch <= {capture_reset_request, capture_reset_request | buffer_reset_request, 1'b0};
+  end
+
   capture_sync_bit #(.WIDTH(3), .RESET_VALUE(32'h7)) u_capture_resets (
     .clk (adc_clk),
     .rst (1'b0),
-    .d   ({capture_reset_request, capture_reset_request | buffer_reset_request, rst_ctrl}),
+    .d   (reset_launch),
     .q   ({capture_rst, buffer_write_rst, monitor_rst})
   );
 

@@ -73,9 +73,13 @@ module eth_regs
   endfunction
 
   logic ctrl_clear;
+  logic clear_launch;
 
   assign ctrl_clear = rst_ctrl || sys_in_reset;
   assign bus_ready  = !rst_ctrl && !sys_in_reset;
+
+  // Launch flop of the clear crossing
+  always_ff @(posedge clk_ctrl) clear_launch <= ctrl_clear;
 
   // Status bits
   logic locked_ctrl;
@@ -269,7 +273,7 @@ module eth_regs
 
   // The settings, like the counters below, follow the system reset and not the
   // Ethernet reset, so an offer that waits for the bridge survives an Ethernet reset.
-  bit_sync u_clear_sync (.clk(clk_sys), .in(ctrl_clear), .out(sys_clear));
+  bit_sync u_clear_sync (.clk(clk_sys), .in(clear_launch), .out(sys_clear));
   sync_bit u_request_sys_sync (.clk(clk_sys), .rst(sys_clear), .d(request_sys), .q(request_sys_at_sys));
   sync_bit u_snap_sys_request_sync (.clk(clk_sys), .rst(rst_eth_tx), .d(snap_request_sys), .q(snap_request_at_sys));
 

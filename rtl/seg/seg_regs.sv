@@ -292,27 +292,43 @@ module seg_regs
     end
   end
 
-  // Snapshot of one word
+  // Snapshot of one word. The address is copied on the first clock of the
+  // request and the word is selected from the copy on the next, so the
+  // address crosses flop to flop and the select logic stays in this domain.
+  logic [4:0] snap_addr_sys;
+  logic       snap_addr_copied;
+
   always_ff @(posedge clk_sys) begin
     if (snap_req_sys && !snap_ack_sys) begin
-      snap_ack_sys <= 1'b1;
-      case (snap_addr)
-        5'h01:   snap_data <= {27'd0, drain_ready, clear_pending, disarmed, drain_busy, init_done};
-        5'h05:   snap_data <= {22'd0, slots_used};
-        5'h06:   snap_data <= {24'd0, stride};
-        5'h10:   snap_data <= segment_count;
-        5'h11:   snap_data <= overwrites;
-        5'h12:   snap_data <= lease_timeouts;
-        5'h13:   snap_data <= dropped;
-        5'h14:   snap_data <= drain_bursts;
-        5'h15:   snap_data <= read_bursts;
-        5'h16:   snap_data <= read_wait_max;
-        5'h17:   snap_data <= refreshes;
-        default: snap_data <= '0;
-      endcase
+      if (!snap_addr_copied) begin
+        snap_addr_sys    <= snap_addr;
+        snap_addr_copied <= 1'b1;
+      end else begin
+        snap_ack_sys <= 1'b1;
+        case (snap_addr_sys)
+          5'h01:   snap_data <= {27'd0, drain_ready, clear_pending, disarmed, drain_busy, init_done};
+          5'h05:   snap_data <= {22'd0, slots_used};
+          5'h06:   snap_data <= {24'd0, stride};
+          5'h10:   snap_data <= segment_count;
+          5'h11:   snap_data <= overwrites;
+          5'h12:   snap_data <= lease_timeouts;
+          5'h13:   snap_data <= dropped;
+          5'h14:   snap_data <= drain_bursts;
+          5'h15:   snap_data <= read_bursts;
+          5'h16:   snap_data <= read_wait_max;
+          5'h17:   snap_data <= refreshes;
+          default: snap_data <= '0;
+        endcase
+      end
     end
-    if (!snap_req_sys) snap_ack_sys <= 1'b0;
-    if (rst_sys) snap_ack_sys <= 1'b0;
+    if (!snap_req_sys) begin
+      snap_ack_sys     <= 1'b0;
+      snap_addr_copied <= 1'b0;
+    end
+    if (rst_sys) begin
+      snap_ack_sys     <= 1'b0;
+      snap_addr_copied <= 1'b0;
+    end
   end
 
 endmodule
