@@ -112,7 +112,8 @@ module seg_drain
   logic [3:0][63:0]  first_invalid;
   logic [16:0]       invalid_operand;
   logic [31:0]       invalid_low;
-  logic              invalid_item;
+  logic [3:0]        invalid_item;      // by channel
+  logic              streaming;         // state is D_STREAM
 
   typedef enum logic [4:0] {
     D_IDLE, D_TAKE, D_CAPTURE, D_START_HIGH, D_END_HIGH, D_CHECK, D_EVENT_SCAN, D_SHARE, D_SIZE,
@@ -167,6 +168,7 @@ module seg_drain
   logic [19:0] issue_fixed_hot;     // fixed chunk of the item, none for padding
   logic [3:0][63:0] stage0_group;
   logic [63:0] stage1_fixed, stage2_chunk;
+  logic [7:0]  stage2_shift;          // one-hot, by bytes
   logic        stage3_valid;
   logic [3:0]  stage3_bytes;
   logic [63:0] stage3_chunk;
@@ -190,6 +192,7 @@ module seg_drain
   logic [3:0][1:0]  ring_valid;
   logic [3:0][52:0] symbol_word;
   event_rec_t       event_word;
+  logic [1:0]       symbol_tag;
 
   // Item queue into the byte accumulator
   logic [99:0] fifo_mem [FIFO_DEPTH];
@@ -278,10 +281,14 @@ module seg_drain
     return value;
   endfunction
 
-  function automatic logic [63:0] symbol_chunk(input logic [52:0] word, input logic half, input logic [1:0] chan);
-    // word: {disp_err, code_err, k, data, code, start}
-    if (half) return {32'd0, word[31:0]};
-    return {16'd0, 5'd0, word[51], word[52], word[50], word[49:42], 6'd0, word[41:32], 8'd0, 6'd0, chan};
+  // First half of a symbol from the upper part of its word, {disp_err, code_err, k, data,
+  // code}. The second half is the lower 32 bits and the channel comes from symbol_tag.
+  function automatic logic [63:0] symbol_low(input logic [52:32] word);
+    return {16'd0, 5'd0, word[51], word[52], word[50], word[49:42], 6'd0, word[41:32], 16'd0};
+  endfunction
+
+  function automatic logic [63:0] event_chunk(input event_rec_t word);
+    return {word.value, 5'd0, word.channel, 3'd0, word.kind, 8'd0, word.field} | word.index;
   endfunction
 
   // Drain control
@@ -647,13 +654,23 @@ module seg_drain
   // The generator runs in D_STREAM and in D_REWRITE outside its reset clock. We
   // register that from the transitions, to keep the state decode off its enables.
   always_ff @(posedge clk) begin
+    streaming <= 1'b0;
     case (state)
-      D_SETTLE:  generating <= settle == 3'd5;
-      D_STREAM:  generating <= !stream_done;
+      D_SETTLE: begin
+        generating <= settle == 3'd5;
+        streaming  <= settle == 3'd5;
+      end
+      D_STREAM: begin
+        generating <= !stream_done;
+        streaming  <= !stream_done;
+      end
       D_REWRITE: generating <= stream_reset || bursts_done != 11'd1;
       default:   generating <= 1'b0;
     endcase
-    if (rst) generating <= 1'b0;
+    if (rst) begin
+      generating <= 1'b0;
+      streaming  <= 1'b0;
+    end
   end
 
   assign match_read = generating && room && phase == G_EVENT;
@@ -663,12 +680,51 @@ module seg_drain
   always_ff @(posedge clk)
     if (match_read) match_addr <= event_match[gen_count[7:0]];
 
-  // Read data and item pipeline
+  // Read data and item pipeline. The read data is registered per channel before any
+  // logic, and a register is loaded only when its read was made for the item, one clock
+  // after the item's read enable. Every other word is held at zero, and every other valid
+  // bit at one, so that stage1 needs no decode of its item: the chunk is an OR of the
+  // registers and a ring word is invalid when one of its two valid bits is low.
+  logic [3:0] ring_read, symbol_read;     // made for the item in stage0
+  logic       event_read;
+
+  // Kept as nets so that the mapper builds the OR in two levels instead of a chain
+  (* keep *) logic [63:0] ring_any, symbol_high_any, symbol_low_any, other_any;
+
+  always_comb begin
+    ring_any        = ring_word[0] | ring_word[1] | ring_word[2] | ring_word[3];
+    symbol_high_any = '0;
+    symbol_low_any  = '0;
+    for (int c = 0; c < 4; c++) begin
+      symbol_high_any = symbol_high_any | 64'(symbol_word[c][31:0]);
+      symbol_low_any  = symbol_low_any | symbol_low(symbol_word[c][52:32]);
+    end
+    other_any = stage1_fixed | event_chunk(event_word) | 64'(symbol_tag);
+  end
+
   always_ff @(posedge clk) begin
-    ring_word   <= ring_rd_data;
-    ring_valid  <= ring_rd_valid;
-    for (int c = 0; c < 4; c++) symbol_word[c] <= sym_rd_data[c][52:0];
-    event_word  <= evt_rd_data;
+    ring_read   <= ring_rd_en;
+    symbol_read <= sym_rd_en;
+    event_read  <= evt_rd_en;
+
+    for (int c = 0; c < 4; c++) begin
+      ring_word[c]          <= ring_read[c] ? ring_rd_data[c] : '0;
+      symbol_word[c][31:0]  <= symbol_read[c] && stage0.half ? sym_rd_data[c][31:0] : '0;
+      symbol_word[c][52:32] <= symbol_read[c] && !stage0.half ? sym_rd_data[c][52:32] : '0;
+      ring_valid[c][1]      <= ring_read[c] && stage0.valid && stage0.first ? ring_rd_valid[c][1] : 1'b1;
+      ring_valid[c][0]      <= ring_read[c] && stage0.valid && !stage0.first ? ring_rd_valid[c][0] : 1'b1;
+    end
+    symbol_tag <= stage0.kind == K_SYMBOL && !stage0.half ? stage0.chan : 2'd0;
+
+    // The scan's reads have no item in stage0, so half is clear and the index is loaded
+    event_word <= evt_rd_data;
+    if (!event_read || stage0.half) event_word.index <= '0;
+    if (!event_read || !stage0.half) begin
+      event_word.channel <= '0;
+      event_word.kind    <= event_kind_e'(5'd0);
+      event_word.field   <= '0;
+      event_word.value   <= '0;
+    end
 
     stage0       <= issue;
     for (int g = 0; g < 4; g++) stage0_group[g] <= fixed_group(g, issue_fixed_hot);
@@ -676,24 +732,19 @@ module seg_drain
     stage1_fixed <= stage0_group[0] | stage0_group[1] | stage0_group[2] | stage0_group[3];
 
     // Select and format
-    stage2 <= stage1;
-    case (stage1.kind)
-      K_FIXED:  stage2_chunk <= stage1_fixed;
-      K_EVENT:  stage2_chunk <= stage1.half ? {event_word.value, 5'd0, event_word.channel, 3'd0, event_word.kind,
-                                               8'd0, event_word.field}
-                                            : event_word.index;
-      K_SYMBOL: stage2_chunk <= symbol_chunk(symbol_word[stage1.chan], stage1.half, stage1.chan);
-      default:  stage2_chunk <= ring_word[stage1.chan];
-    endcase
+    stage2       <= stage1;
+    stage2_shift <= 8'd1 << stage1.shift;
+    stage2_chunk <= ring_any | symbol_high_any | symbol_low_any | other_any;
 
     // Valid state of the samples, first pass only, counted a clock later
-    invalid_item <= stage1.valid && stage1.kind == K_RING && state == D_STREAM
-                    && !(stage1.first ? ring_valid[stage1.chan][1] : ring_valid[stage1.chan][0]);
-    if (invalid_item) begin
-      invalid_count[stage2.chan] <= invalid_count[stage2.chan] + 17'(stage2.bytes);
-      if (!invalid_seen[stage2.chan]) begin
-        invalid_seen[stage2.chan] <= 1'b1;
-        invalid_pos[stage2.chan]  <= stage2.pos;
+    for (int c = 0; c < 4; c++) invalid_item[c] <= streaming && !(&ring_valid[c]);
+    for (int c = 0; c < 4; c++) begin
+      if (invalid_item[c]) begin
+        invalid_count[c] <= invalid_count[c] + 17'(stage2.bytes);
+        if (!invalid_seen[c]) begin
+          invalid_seen[c] <= 1'b1;
+          invalid_pos[c]  <= stage2.pos;
+        end
       end
     end
     if (state == D_CHECK) begin
@@ -706,6 +757,7 @@ module seg_drain
       stage0.valid <= 1'b0;
       stage1.valid <= 1'b0;
       stage2.valid <= 1'b0;
+      ring_valid   <= '1;
     end
   end
 
@@ -714,10 +766,18 @@ module seg_drain
   // because it empties in whole words, so the accumulator only shifts by words.
   assign fifo_push = stage3_valid;
 
+  // The alignment shift is one-hot, and its pairs are kept as nets for the same reason as the OR
+  (* keep *) logic [3:0][63:0] shift_pair;
+
+  always_comb
+    for (int m = 0; m < 4; m++)
+      shift_pair[m] = ({64{stage2_shift[2 * m]}} & (stage2_chunk >> (16 * m)))
+                      | ({64{stage2_shift[2 * m + 1]}} & (stage2_chunk >> (16 * m + 8)));
+
   always_ff @(posedge clk) begin
     stage3_valid <= stage2.valid;
     stage3_bytes <= stage2.bytes;
-    stage3_chunk <= stage2_chunk >> {stage2.shift, 3'd0};
+    stage3_chunk <= shift_pair[0] | shift_pair[1] | shift_pair[2] | shift_pair[3];
     if (stage3_valid) stream_phase <= stream_phase + stage3_bytes[1:0];
     if (stream_reset || rst) begin
       stage3_valid <= 1'b0;
@@ -726,7 +786,7 @@ module seg_drain
   end
 
   logic unused;
-  assign unused = ^{stage2.kind, stage2.half, stage2.first};
+  assign unused = ^{stage2.kind, stage2.half, stage2.chan, stage2.shift, stage2.first};
 
   always_ff @(posedge clk) begin
     if (fifo_push) fifo_mem[fifo_wr] <= {stage3_bytes, {32'd0, stage3_chunk} << {stream_phase, 3'd0}};

@@ -188,3 +188,111 @@ the unit from a two-way selection between the event table's EBR register
 and the scan address register instead of from a flip-flop, and its path
 into the trigger core was not timed here, because the port is unconstrained
 out of context.
+
+## Third round: the drain's item decode
+
+In the whole-device route the system clock was limited inside the drain's
+item pipeline. The worst path ran from `stage1` (its channel, kind, first-word
+and valid fields) through `invalid_item`, four LUT levels with the kind and
+state compares and the valid bit selected by channel and first word, and on
+into `stage2_chunk`, whose `ring_word[stage1.chan]` shares the channel decode.
+It took 12.70 ns, of which 11.59 ns was routing, and its cells were spread
+over 30 tiles. The channel and kind fields of `stage1` fanned out to every bit
+of the chunk selection.
+
+We now decode the item a clock earlier and keep it out of `stage1`. A read
+data register (ring, symbol or event word) is loaded only in the clock after
+its read enable, that is, when the item entering `stage1` made the read, and
+it is held at zero otherwise. A symbol register keeps only the half that the
+item shows. The ring valid bits are held at one unless the item checks them,
+and the first-word choice and the item's valid bit are applied when they are
+loaded. The chunk is then an OR of registers, and a ring word is invalid when
+one of its channel's two valid bits is low. `invalid_item` has one flag per
+channel, qualified by `streaming`, which is registered from the state
+transitions and equals `state == D_STREAM` in every clock. Each channel adds
+into its own invalid count, so the selection by `stage2.chan` has gone as
+well. The alignment shift into `stage3_chunk` uses a one-hot shift that is
+registered with `stage2`.
+
+ABC9 recovers area on every path that is shorter than the longest one in the
+netlist, so it mapped a wide OR of registers as a chain of three LUTs. The
+four partial ORs of the chunk and the four pairs of the shift are therefore
+`(* keep *)` nets, which holds both at two levels.
+
+LUT levels from flip-flops at each register input, counted in the synthesized
+netlist (a carry chain counts as one level):
+
+| Register input | Before | After |
+|---|---|---|
+| `stage2_chunk` | 3 to 5 | 2 |
+| `invalid_item` | 4 | 1 |
+| `stage3_chunk` | 3 | 2 |
+| `invalid_pos` enable | 4 | 1 |
+| `invalid_count` data | 3 (select and carry) | 1 (carry) |
+
+The new load controls add one LUT level, from the read enable registers to
+the synchronous reset of each group of data registers (64 flip-flops for a
+ring word).
+
+The figures below are from `make ooc-seg`. The tree was on commit ce94fa3,
+and the new `seg_drain.sv` was in the working tree. The same change was also
+timed on commit 19d1f90, before the change to `seg_regs.sv` in ce94fa3.
+
+| Figure | 19d1f90 | 19d1f90, new drain | ce94fa3 | ce94fa3, new drain (working tree) |
+|---|---|---|---|---|
+| clk_sys, seed 1 (MHz) | 171.06 | 180.28 | 151.68 | 173.01 |
+| clk_sys, seed 2 (MHz) | 177.56 | 168.75 | 162.34 | 175.99 |
+| clk_ctrl, seed 1 (MHz) | 215.42 | 220.26 | 218.34 | 219.64 |
+| clk_ctrl, seed 2 (MHz) | 249.44 | 209.64 | 220.70 | 206.23 |
+| TRELLIS_COMB after packing | 7,338 | 7,151 | 7,342 | 7,140 |
+| LUT4 (synthesis) | 4,940 | 4,715 | 4,972 | 4,704 |
+| CCU2C (synthesis) | 872 | 889 | 862 | 889 |
+| TRELLIS_FF | 5,898 | 5,910 | 5,904 | 5,916 |
+
+The rise in CCU2C comes from the per-channel invalid counts, and the OR and
+the one-hot shift take fewer LUTs than the selections they replace, 225 LUT4
+fewer on 19d1f90 and 268 on ce94fa3. With the new drain both seeds clear 165 MHz on both commits. The
+item pipeline was not the worst path out of context before the change, so
+these figures do not measure the fix itself. They show that nothing else got
+slower, and how far placement alone moves the result. On ce94fa3 the worst
+paths before the change were elsewhere in the drain and in the manager:
+
+    seed 1  Info:   clk-to-q  0.40  0.40 Source u_drain.gen_left_TRELLIS_FF_Q_2.Q
+            Info:      setup  0.00  6.59 Source u_drain.gen_left_TRELLIS_FF_Q_3.DI
+            Info: 1.65 ns logic, 4.94 ns routing
+    seed 2  Info:   clk-to-q  0.40  0.40 Source u_manager.cmd_end_TRELLIS_FF_Q_11.Q
+            Info:      setup  0.00  6.16 Source u_manager.flag_range_bad_TRELLIS_FF_Q.DI
+            Info: 1.48 ns logic, 4.68 ns routing
+
+and after it
+
+    seed 1  Info:   clk-to-q  0.40  0.40 Source u_drain.sink_ready_TRELLIS_FF_Q.Q
+            Info:      setup  0.00  5.78 Source u_drain.fifo_count_TRELLIS_FF_Q_2.DI
+            Info: 1.29 ns logic, 4.49 ns routing
+    seed 2  Info:   clk-to-q  0.40  0.40 Source u_manager.sweep_TRELLIS_FF_Q_8.Q
+            Info:      setup  0.00  5.68 Source u_manager.alloc_valid_TRELLIS_FF_Q.CE
+            Info: 1.48 ns logic, 4.21 ns routing
+
+The generator's `gen_left` logic is not changed by this work, so its move
+comes from placement and mapping. The seed-1 path after it is the accumulator take into the
+item queue count, the same as in the first result above. On 19d1f90, seed 2
+lost 8.8 MHz with the new drain on a manager path (`lease_slot` to
+`flag_lease_busy`, 1.48 ns logic, 4.45 ns routing), which is also placement.
+The drain placed alone at 165 MHz reached 190.95 and 204.50 MHz before and
+193.54 and 197.82 MHz after (19d1f90), and on both sides its worst path was
+the byte accumulator.
+
+The drain's outputs are unchanged clock for clock. Each new register equals
+the selection or the flag it replaces in every clock. We checked this by
+running the previous drain beside the new one in the unit bench, as a scratch
+change that is not in the tree, and comparing every output, the invalid
+counts, positions and seen flags, the first-invalid indices and every item
+written into the queue in every clock. Over 492,008 clocks with 47,677 items,
+9 of them invalid, there was no difference, and the check failed when the
+first-word valid bit was planted on the other words. `stage2_chunk` itself
+differs only during the event scan, where the scan's reads now pass their
+index through it. No item is in the pipeline then, so nothing reaches the
+queue.
+
+Not done: the whole-device route was not rerun, so the gain on the path that
+started this round is not measured. Hold time was not analysed.
