@@ -69,8 +69,13 @@ module capture_ring
   logic             write_valid;
   logic [1:0]       frozen_line;
 
+  // Every ring computes the same address, and Yosys would merge the four into
+  // one register whose 136 EBR loads span the die. Kept, so each ring's
+  // address stays in its quadrant.
+  (* keep *)
+  always_ff @(posedge clk) write_addr <= 13'(block_index - 61'(RING_WE_LAG));
+
   always_ff @(posedge clk) begin
-    write_addr   <= 13'(block_index - 61'(RING_WE_LAG));
     write_enable <= ring_we;
     write_data   <= line_out[63:0];
     write_valid  <= line_out[64];
