@@ -301,3 +301,29 @@ third runs, and all three packs passed.
 
 The round saves 1,760 logic cells and 224 LUT-RAM write cells for 14 EBRs,
 which leaves 17 EBRs free. No netlist was placed or routed.
+
+## Settings write registered per channel
+
+In the whole-device route of run r15 (seed 2) the trigger clock's worst
+path ended at the clock enable of the channel settings: the command pop
+(FIFO empty, replay, hold, event slot and re-arm) decided the enable of
+about 1,800 settings flops beside the four chains, 16.43 ns with 14.59 ns of
+routing. The pop now registers one write strobe and one value per channel,
+and the settings are written a clock later, so each settings enable is a
+single flop output. A SET popped on the clock before its APPLY is still
+written before the apply tag enters the chain; the unit bench checks this
+with SETs and an APPLY popped on consecutive clocks, and fails on a copy
+that writes three clocks after the pop.
+
+`make ooc-trig` on commit d8795f0 (the trigger core's files are unchanged up
+to commit f67cd30):
+
+| Unit | Seed 1 (MHz) | Seed 2 (MHz) | Target |
+|---|---|---|---|
+| `trig_apply` | 98.71 | 102.22 | 83.4 |
+| `trig_record` | 141.92 | 140.86 | 83.4 |
+| `trig_counters` | 146.20 | 140.13 | 83.4 |
+| `trig_regs` | 81.63 | 77.17 | 67 |
+
+Before the change `trig_apply` reached 107.42 and 106.33 MHz. The unit
+stays above the 83.4 MHz out-of-context aim on both seeds.
