@@ -131,7 +131,9 @@ Architecture
        lower right quadrant has 24 multiplier sites for the 16 it uses.
      - ``flow/regions.py`` stops when a channel's block count differs;
        whole-device runs of ``runs/pnr-full.md``; in the fifth round the
-       static placer and a router margin of 9 tiles routed one seed of four
+       static placer and a router margin of 9 tiles routed one seed of four,
+       in the sixth round (runs r18 to r20) no seed converged, with the
+       overuse in the centre of the die between the channels
 
 Second review of the plan
 -------------------------
@@ -182,10 +184,12 @@ Second review of the plan
        the two periods less setup and clock uncertainty (7 ns here).
      - ``flow/crossings.py`` checks every routed register path between two
        clocks by its structure, gray pointers and synchronizer inputs against
-       the bound; ``check-crossings`` and ``check-crossings-bad`` (planted
-       1 ns bound) in CI on a two-clock design. On the whole device (fifth
-       round, seed 2) it fails: 103 groups not yet classified and three
-       synchronizer inputs over the 7 ns bound
+       the bound, and every handshake bus by its launch and capture
+       registers; ``check-crossings`` and ``check-crossings-bad`` (planted
+       1 ns bound) in CI on a two-clock design. On the routed netlist of the
+       fifth round (run r15, seed 2) all 200 groups are named and four groups
+       missed the bound; launch registers were added for them (commit
+       ce94fa3) and no route of that netlist has finished yet
    * - B4
      - An error trigger on a symbol with no edge in its last five bits (a
        link stuck high) has no defined time, and a three-bit count of

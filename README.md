@@ -108,7 +108,8 @@ Met:
   segments (`runs/calibration.md`).
 - Out of context every trigger-domain unit meets 83 MHz, the capture logic
   165 MHz, and the SDRAM controller, Ethernet unit, bridge and segment unit
-  (171.06 and 177.56 MHz, commit e6f6a19) 165 MHz on the system clock
+  (173.01 and 175.99 MHz with the drain of commit e1cdcee) 165 MHz on the
+  system clock
   (`runs/ooc-*.md`); the JTAG debug master meets hold on all
   five seeds (`runs/ooc-jtag_bus_master.md`).
 - SYNC training gives one latency on every channel, and the SYNC launch
@@ -117,7 +118,8 @@ Met:
   protocol faults are caught (`doc/spec/segments.rst`).
 - One whole-device route of every unit has converged (seed 2 of run r15,
   commit 8258696, `runs/pnr-full.md`), with the capture, control and JTAG
-  clocks met and no hold violation reported.
+  clocks met and no hold violation reported. No route of the current
+  netlist has finished (known issue 2).
 - The whole design synthesizes and packs on the device with the frozen pins;
   every port has its pin and I/O standard (`check-pins`); six planted
   faults, one in the constraints, are caught (`check-mutants`). The routed
@@ -131,32 +133,37 @@ Met:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The design fills 77.9 % of the logic cells (65,163 of 83,640 after
-   packing, commit 8258696), against the aim of 75 % and the requirements'
-   estimate of 51,800 LUTs. RAM use is 204 of 208 EBRs against the
-   estimate's 150 (`runs/area.md`, fifth round). Nothing was cut to match
-   the estimate.
-2. Routing converges on one seed of four, against the aim of two
-   (`runs/pnr-full.md`, fifth round, run r15 on commit 8258696). Seed 2
-   routed with overuse 0 at iteration 254. Seeds 1, 3 and 4 reached a
-   lowest overuse of 66, 591 and 457 and then grew, and with the router
-   watch off they went on to 46,000 to 59,000. The congestion lies in the
-   centre of the die (trigger core event arbitration, register slave,
-   combiner and the drain) on seeds 1 and 4, and at the right edge (second
-   ADC's control and lanes with the Ethernet receiver) on seed 3.
-3. Timing is not met on the whole device. Seed 2 routed reaches 60.88 MHz on
-   the trigger clock (62.5), 78.72 MHz on the system clock (125) and 120.98
-   MHz on the Ethernet receive clock (125); the capture, control and JTAG
-   clocks pass and no hold violation is reported. The trigger clock's worst
-   path is the enable of the channel settings in `trig_apply` from the
-   command pop, the system clock's a drain decision spread across 31 tiles;
-   the fix for each is named in the record and not yet made. The runs used
-   `PNR_DIAGNOSE=1` (`--timing-allow-fail`) so that reports are written.
-4. The routed crossing check fails on seed 2: 103 of 202 groups (status
-   and handshake words, the capture FIFO's gray pointer under another name)
-   are not yet classified, handshake words are listed without a bound, and
-   three synchronizer inputs miss the 7 ns bound (capture resets of ADCs 2
-   and 3, 9.25 and 8.58 ns, and the Ethernet clear, 7.47 ns).
+1. The design fills 77.5 % of the logic cells (64,788 of 83,640 after
+   packing, run r19 on commit f67cd30), against the aim of 75 % and the
+   requirements' estimate of 51,800 LUTs. RAM use is 204 of 208 EBRs
+   against the estimate's 150 (`runs/area.md`, fifth round, and
+   `runs/pnr-full.md`, sixth round). Nothing was cut to match the estimate.
+2. Routing does not converge on two seeds of four. In the fifth round (run
+   r15, commit 8258696) seed 2 converged and seeds 1, 3 and 4 did not. In
+   the sixth round no seed of runs r18, r19 and r20 converged: the lowest
+   overuse was 338 to 4,681, and every run grew again as nets detoured
+   round the centre of the die, where the trigger core, the drain and the
+   segment manager meet the four channels. Routing without timing weights
+   and a spread HeAP placement were tried and did not converge either
+   (`runs/pnr-full.md`, sixth round). The next step named there is to cut
+   the wires into the centre (a reset copy per channel, the drain's channel
+   select next to the rings) and the fill.
+3. Timing is not met on the whole device. The last finished route (run r15
+   seed 2, commit 8258696) reaches 60.88 MHz on the trigger clock (62.5),
+   78.72 MHz on the system clock (125) and 120.98 MHz on the Ethernet
+   receive clock (125); the capture, control and JTAG clocks pass and no
+   hold violation is reported. The fixes for its two worst paths (the
+   settings enable in `trig_apply`, registered per channel, and the drain's
+   item decision, now one or two LUTs from flops) are in, but no route of
+   the current netlist has finished, so their effect is not measured. The
+   runs used `PNR_DIAGNOSE=1` (`--timing-allow-fail`) so that reports are
+   written.
+4. The routed crossing check names all 200 groups on the routed netlist of
+   run r15 seed 2 and bounds every handshake bus; it fails there on four
+   groups over the 7 ns bound (capture resets of ADCs 2 and 3, 9.25 and
+   8.58 ns, the Ethernet clear, 7.47 ns, and the SDRAM snapshot, 8.52 ns).
+   Each now starts at a launch register in its source domain (commit
+   ce94fa3); the check has not been run on a route of that netlist.
 5. The full-rate run was not repeated after the segment unit change of
    commit e6f6a19, whose manager ends a burst one clock later. The MDIO
    master was not placed and routed out of context. Whole-device hold was
@@ -189,9 +196,22 @@ Every missed target, failing test and unbuilt part, with its reason.
     trigger domain is lost, and the host must arm again.
 12. Weak spots of the unit benches: the recovery loop bench does not notice
     a removed stop of the end offsets, no bench reaches the holdoff's
-    forgetting after 2^24 samples, and `check-calib` does not notice the
-    calibration tool skipping the first block of a record.
+    forgetting after 2^24 samples, `check-calib` does not notice the
+    calibration tool skipping the first block of a record, and the Ethernet
+    unit bench raises the system reset only together with the control reset,
+    so a network clear that ignored a system reset alone would pass it.
 13. Not run yet: line coverage, the smoke test on the synthesized netlist,
     the four-state Icarus run of the whole top (four-state runs exist for the
     front end and the Ethernet unit), and the reserve for the sequence
     trigger option (a tenth more compare and qualifier logic).
+14. Weak spots found by reading the RTL, not yet fixed or shown by a test:
+    the capture unit's training settings (half-bit taps, SYNC nominal tap,
+    target latency) can be written while an automatic retrain runs; the
+    routed crossing dump follows LUTs only, not carry chains or distributed
+    RAM write ports, so a crossing through one of them is not listed; the
+    bridge may hand a stale reply to a new request after a system reset
+    (not checked); `trig_apply` keeps one replay buffer for all channels,
+    which is safe only because the register slave closes each channel's
+    group with that channel's own apply marker, pops a command during
+    reset without writing it, and has one clock of margin between a SET
+    written one clock after its pop and the APPLY popped behind it.

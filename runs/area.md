@@ -7,6 +7,39 @@ requirements' estimate per instance. Carry cells count as two LUT4 and each
 cell whose output net belongs to a parent instance is counted there; the split
 between neighbouring units is good to a few per cent.
 
+## Commit f67cd30, sixth round
+
+Synthesis of run r19 (`make pnr` on commit f67cd30, sixth round of
+`runs/pnr-full.md`). After packing nextpnr counts 64,788 of 83,640 logic
+cells (TRELLIS_COMB, 77.5 %), 180 LUT-RAM write cells and 204 of 208 EBRs.
+The drain's earlier item decode saved about 120 LUT4 in the whole netlist;
+the registered settings write of `trig_apply`, the launch registers of
+three crossings and one write address per ring added 70 flip-flops. The aim
+of 75 % is missed by about 2,050 logic cells, for the reasons of the fifth
+round below.
+
+| Unit | Instances | LUT4 logic | LUT4 in carry (2 per CCU2C) | LUT4 as RAM (4 per DPR16X4) | FF | EBR | Multipliers | LUT4 total per instance | Estimate per instance (LUTs, RAMs, multipliers) |
+|---|---|---|---|---|---|---|---|---|---|
+| LVDS capture and lane training | 4 | 5,143 | 1,962 | 128 | 4,022 | 12 | 0 | 1,808 | 900, 0, 0 |
+| Correction and trigger filter | 4 | 2,541 | 1,600 | 0 | 3,797 | 0 | 64 | 1,035 | 1,500, 0, 16 |
+| Interpolated edge detector | 4 | 4,150 | 4,440 | 0 | 4,691 | 12 | 0 | 2,147 | 2,000, 1, 8 |
+| Recovery loop and bit slicer | 4 | 7,250 | 4,016 | 0 | 4,803 | 0 | 0 | 2,816 | 2,200, 0, 0 |
+| Comma alignment, decoder, symbol record | 4 | 2,780 | 162 | 0 | 3,756 | 8 | 0 | 735 | 1,800, 2, 0 |
+| Masked pattern compare and qualifier | 4 | 3,979 | 3,406 | 0 | 6,516 | 0 | 0 | 1,846 | 2,600, 0, 0 |
+| Chain input, pads and taps | 4 | 8 | 0 | 0 | 6,569 | 0 | 0 | 2 | - |
+| Capture ring | 4 | 9 | 14 | 0 | 374 | 144 | 0 | 5 | 700, 32, 0 |
+| Trigger core: settings, events, combiner | 1 | 3,692 | 1,098 | 208 | 5,443 | 15 | 1 | 4,998 | - |
+| Segment drain | 1 | 2,663 | 790 | 100 | 2,956 | 2 | 0 | 3,553 | - |
+| SDRAM controller and segment manager | 1 | 2,014 | 1,070 | 36 | 3,104 | 6 | 0 | 3,120 | 2,000, 4, 0 |
+| Ethernet MAC, framing, register bridge | 1 | 3,283 | 706 | 248 | 4,735 | 4 | 0 | 4,237 | 3,000, 6, 0 |
+| Flash writer | 1 | 512 | 128 | 0 | 328 | 1 | 0 | 640 | - |
+| MDIO master | 1 | 221 | 40 | 0 | 149 | 0 | 0 | 261 | - |
+| Register bus, JTAG master, global registers | 1 | 392 | 40 | 0 | 746 | 0 | 0 | 432 | - |
+| Clocks, resets, I/O cells and top level | 1 | 500 | 84 | 0 | 189 | 0 | 0 | 584 | - |
+| Total | | 39,137 | 19,556 | 720 | 52,178 | 204 | 65 | 59,413 | 51,800, 150, 96 |
+
+Other cells: $_TBUF_ 37, $scopeinfo 2, CLKDIVF 4, DELAYF 36, ECLKSYNCB 4, EHXPLLL 3, IDDRX1F 5, IDDRX2F 32, JTAGG 1, ODDRX1F 7, USRMCLK 1
+
 ## Commit ec34ff5, after the fifth round
 
 Synthesis of run r13 (`make pnr` on commit ec34ff5, fifth round of

@@ -497,3 +497,133 @@ segment unit, magenta the Ethernet unit and bridge, grey the rest.
 * Bring the fill below 75 %, which is also what the centre congestion asks.
 * Classify the 103 unlisted crossings, bound the handshake words, and put a
   launch register beside the three synchronizers that miss.
+
+# Sixth round: named paths fixed, divergence examined
+
+## What changed
+
+The fixes named at the end of the fifth round went in, each in its own
+commit, with the unit benches, their planted faults and the 46 top-level
+cases passing:
+
+* `trig_apply` registers the settings write with one strobe and one value
+  per channel (commit d8795f0).
+* Launch registers beside the three synchronizers that missed their bound,
+  and a system-clock copy of the SDRAM snapshot address (commit ce94fa3).
+* The drain decodes each item a stage earlier, so its chunk select and
+  invalid flag sit one or two LUTs from flops (commit e1cdcee).
+* Each ring keeps its own write address register (commit f67cd30). The four
+  rings compute the same address, and synthesis had merged them into one
+  register whose 13 bits each drove 136 EBRs from (10,22) to (114,82).
+
+The routed crossing check now names every group with a launch and a
+capture pattern and bounds every handshake bus (commit 55d910e).
+
+Every run below is `make pnr PNR_DIAGNOSE=1` on seeds 1 to 4 with the
+static placer and router2 at margin 9 and weight 1.5, unless the table says
+otherwise. The lowest overuse and the iteration where the router watch or a
+stop by hand ended the run are router2's own log lines.
+
+| Run | Tree | Change tried | Lowest overuse (iteration), seeds 1 to 4 | Placed wire (static placer) |
+|---|---|---|---|---|
+| r18 | commit 19d1f90 with `trig_apply` of d8795f0 | settings write per channel | 1,118 (28), 2,617 (20), 680 (32), 2,187 (24) | 536k to 550k |
+| x1 | netlist of r18 | `--no-tmdriv` | 2,246 (19), 1,455 (22), 1,654 (22), 1,685 (20) | |
+| x2 | netlist of r18 | HeAP placer, `--placer-heap-beta 0.75` | 7,532 (15), 5,312 (18), 8,197 (15), 8,984 (15) | 588k to 609k (HeAP) |
+| r19 | commit f67cd30 | all four fixes | 3,220 (21), 4,681 (20), 2,610 (23), 2,592 (21) | 563k to 572k |
+| r20 | commit f67cd30 with `seg_drain.sv` of ce94fa3 | as r19 without the drain change | 338 (41), 2,225 (26), 3,587 (20), 2,882 (22) | 543k to 554k |
+
+No seed of this round converged; after its lowest point every run grew
+again until it was stopped (seed 1 of r20 from 338 at iteration 41 to
+1,373 at 72). The packed design is 64,788 of 83,640 logic cells (77.5 %) in
+r19 and 65,057 in r18.
+
+Clock figures after placement (MHz, nextpnr's estimate before routing):
+
+| Run | `clk_trig` | `clk_sys` | `clk_eth_rx` |
+|---|---|---|---|
+| r18 | 53.02, 54.63, 66.56, 60.51 | 94.89, 90.42, 88.68, 87.19 | 118.53, 136.59, 123.21, 145.43 |
+| r19 | 60.32, 63.27, 69.43, 61.12 | 87.77, 84.85, 69.30, 62.57 | 143.78, 135.45, 136.80, 141.38 |
+| r20 | 57.44, 63.42, 58.17, 69.35 | 84.90, 77.04, 86.30, 85.39 | 145.20, 127.10, 116.12, 126.79 |
+
+No route finished, so this round has no routed timing, hold or crossing
+figure. The routed figures of the fifth round (run r15 seed 2) stand.
+
+## What the runs show
+
+Timing-driven routing is not the cause. Router2 lowers the congestion cost
+of an arc by up to 95 % as its criticality rises, so a failing clock could
+let critical arcs hold overused wires. With `--no-tmdriv` (x1) every seed
+still reached a lowest overuse of 1,455 to 2,246 near iteration 20 and grew
+again.
+
+Spreading the placement does not help either. HeAP with a maximum density
+of 0.75 (x2) placed 10 % more wire than the static placer and bottomed out
+at 5,312 to 8,984.
+
+The growth is a detour effect. On seed 3 the routed wire count rose by
+about 650 wires per iteration in r18 and 1,300 in x1 from iteration 20 on,
+while the overuse first fell and then rose, so the nets that leave the congested tiles take
+longer paths that congest the tiles around them. Between the lowest map
+and the last one of r18, the overuse grew most in the 16 by 16 blocks of
+tiles at (48,48), (64,48), (48,32) and (48,64), which is the centre of the
+die:
+
+```
+r18 seed 1: overuse 5,378 in map 50
+  tiles (48,48) to (63,63): 31 %; u_trig.u_regs 443, u_trig.u_apply 307, u_seg.u_drain 256, u_trig.u_combiner 236
+  tiles (48,32) to (63,47): 15 %; u_seg.u_drain 628, u_trig.u_counters 249, u_trig.u_record 143
+r20 seed 1: overuse 2,742 in map 72
+  tiles (48,48) to (63,63): 40 %; u_seg.u_drain 374, u_trig.u_regs.field_ram.0 253, u_trig.u_combiner 213, u_trig.u_regs 201
+  tiles (48,32) to (63,47): 18 %; u_seg.u_drain 709, u_trig.u_counters 233, u_trig.u_record 130
+```
+
+The trigger core (about 5,000 LUT4), the drain (about 3,550) and the
+segment manager and register slave sit there, between the four channels
+and the SDRAM pins on the top edge. In the placement of r18 seed 3, counting
+nets of up to 200 loads, 16,704 arcs had an end inside the block at
+(48,48) and 6,050 only crossed it.
+Nets whose bounding box spans 90 tiles or more carry 19,840 arcs; the
+largest are the trigger domain reset (7,203 loads, 7,084 of them flip-flop
+resets, 1,832 of those the channel settings in `trig_apply`), the control
+and system resets (1,691 and 719) and the constant nets (1,466 and 966
+loads, mostly carry inputs tied to 0 or 1).
+
+The drain change of r19 cut the drain's logic depth and 268 LUT4, but its
+read-data registers now sit apart from the OR that combines them: on seed
+1 the half-perimeter wire of the drain's nets rose from 40.6k to 54.4k
+(ring words 4.5k to 11.0k, symbol words 1.8k to 9.6k), and the placed wire
+of all four seeds rose by about 25k. r20 without that change placed 543k to
+554k of wire, as in r18, and still diverged on every seed, so placement
+noise between seeds is larger than the effect of either drain.
+
+## Tried and not kept
+
+* A global clock buffer (DCCA) in front of a reset. nextpnr-ecp5 gives the
+  eight global networks that can reach logic inputs to the clocks first,
+  and with the design's 11 clocks none was left: on a small test with 11
+  clocks and one buffered reset, the reset was not routed on a global
+  network.
+
+## Before and after
+
+| | Fifth round (8258696) | Sixth round (f67cd30) |
+|---|---|---|
+| Logic cells after packing | 65,163 (77.9 %) | 64,788 (77.5 %) |
+| Router2 | converged on 1 of 4 (r15) | converged on 0 of 4 in each of r18, r19, r20 |
+| Trigger clock worst path | settings enable from the command pop | registered per channel, not yet routed |
+| System clock worst path | drain `invalid_item`, 4 LUT levels | 1 to 2 LUT levels, not yet routed |
+| Synchronizers over their bound | 3 | launch registers added, not yet routed |
+| Ring write address | one register for 136 EBRs | one register per ring |
+
+## Next run
+
+* Demand in the centre. The trigger core and the drain need fewer wires
+  into the centre: the ring and symbol words reach the drain as four
+  separate 64-bit and 53-bit buses, and the trigger reset reaches 1,832
+  settings flops there. A reset copy per channel and a drain that selects
+  the channel next to the rings would both cut the wire through the centre.
+* Fill. 77.5 % against the aim of 75 %; the causes per unit are in
+  `runs/area.md`.
+* A route of the current netlist that finishes, to measure the named path
+  fixes and the crossing bounds.
+
