@@ -125,9 +125,9 @@ Met:
   faults, one in the constraints, are caught (`check-mutants`). The routed
   crossing check passes on a two-clock design and fails on a planted slow
   bound (`check-crossings`, `check-crossings-bad`).
-- CI (`.ci/run` on a fresh clone of commit 89aa9d3, `make test`, empty
-  HOME): 125 checks passed in 12 min 40 s on this machine (15 cores), with a
-  place-and-route run and the full-rate run sharing it.
+- CI (`.ci/run` on a fresh clone of commit b3a325e, `make test`, empty
+  HOME): 125 checks passed in 7 min 3 s on a 15-core machine, with the
+  full-rate run sharing it.
 
 ## Known issues
 
