@@ -99,8 +99,9 @@ Met:
   once: the fault is fixed in the specification, the Murphi commands model
   (with the old rule as a planted variant) and the RTL, with a protocol case.
 - Full-rate readout: 20 full-depth records read back to back at 457.9
-  records/s against 440, refresh gap at most 1,046 clocks, `READ_WAIT_MAX` 81
-  against 82, no underrun (`runs/rate-run.md`, commit 3aacf0b).
+  records/s against 440, refresh gap at most 1,045 clocks, `READ_WAIT_MAX` 82
+  against at most 82 (no clock of margin), no underrun (`runs/rate-run.md`,
+  commit b3a325e).
 - Trigger time error on clean 125 Mb/s edges: 0.0024 sample RMS with the
   code-density correction table, against the 1/16-sample target
   (`runs/stats-timing.md`); a board's table is made on the host by `calib`
@@ -164,9 +165,7 @@ Every missed target, failing test and unbuilt part, with its reason.
    8.58 ns, the Ethernet clear, 7.47 ns, and the SDRAM snapshot, 8.52 ns).
    Each now starts at a launch register in its source domain (commit
    ce94fa3); the check has not been run on a route of that netlist.
-5. The full-rate run was not repeated after the segment unit change of
-   commit e6f6a19, whose manager ends a burst one clock later. The MDIO
-   master was not placed and routed out of context. Whole-device hold was
+5. The MDIO master was not placed and routed out of context. Whole-device hold was
    read only on seed 2.
 6. The DELAYF model's MOVE edge and DIRECTION polarity, and the IDDRX2F
    ALIGNWD behaviour, are still as recalled: no Lattice note was available

@@ -49,3 +49,19 @@ The figures are those of the first run. Every record read over UDP was
 compared with the model; 26 of the 27 records were not also compared through
 the drain's ring reads, because the next freeze came before the bench had
 read them.
+
+## Commit b3a325e (rerun)
+
+The same case after the segment unit change of commit e6f6a19, which ends a
+manager burst one clock later, and the drain's earlier item decode of
+commit e1cdcee:
+
+    44802.321 us  full rate: 20 records in 43.673 ms, 457.9 records/s over Ethernet (target 440), SDRAM 284.7 MB/s written and read (about 230 expected)
+    44802.533 us  SDRAM: 5715 refreshes, longest gap 1045 clocks, 228312 write and 169085 read commands, READ_WAIT_MAX 82
+    summary: 44803.4 us simulated in 2401.6 s, 2798889 trigger clocks, 38364868 records compared, 27 triggers
+    PASS tests/cases/rate/full_rate.tb
+
+The rate and the refresh gap are unchanged. `READ_WAIT_MAX` rose from 81 to
+82 clocks, which is the limit and still meets it, so the later burst end
+leaves no clock of margin on the read wait. `TX_UNDERRUNS` read 0 at the end
+of the run.
