@@ -144,8 +144,10 @@ Every missed target, failing test and unbuilt part, with its reason.
    the sixth round no seed of runs r18, r19 and r20 converged: the lowest
    overuse was 338 to 4,681, and every run grew again as nets detoured
    round the centre of the die, where the trigger core, the drain and the
-   segment manager meet the four channels. Routing without timing weights
-   and a spread HeAP placement were tried and did not converge either
+   segment manager meet the four channels. Routing without timing weights,
+   a spread HeAP placement and router2's alternative weights (which stall
+   between 1,000 and 4,000 instead of growing) were tried and did not
+   converge either
    (`runs/pnr-full.md`, sixth round). The next step named there is to cut
    the wires into the centre (a reset copy per channel, the drain's channel
    select next to the rings) and the fill.

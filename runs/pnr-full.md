@@ -532,8 +532,22 @@ stop by hand ended the run are router2's own log lines.
 | r19 | commit f67cd30 | all four fixes | 3,220 (21), 4,681 (20), 2,610 (23), 2,592 (21) | 563k to 572k |
 | r20 | commit f67cd30 with `seg_drain.sv` of ce94fa3 | as r19 without the drain change | 338 (41), 2,225 (26), 3,587 (20), 2,882 (22) | 543k to 554k |
 
-No seed of this round converged; after its lowest point every run grew
-again until it was stopped (seed 1 of r20 from 338 at iteration 41 to
+Two more trials took router2's alternative weights (`--router2-alt-weights`:
+a constant present-congestion weight of 5, history 0.5 per iteration,
+margin 9), which do not escalate the cost of shared wires:
+
+| Run | Netlist | Lowest overuse (iteration), seeds 1 to 4 | Last iteration, overuse |
+|---|---|---|---|
+| x3 | r19 | 2,194 (345), 3,882 (244), 1,661 (357), 1,423 (510) | 349, 2,454; 246, 4,099; 427, 2,400; 516, 1,621 |
+| x4 | r20 | 966 (443), 2,207 (191), 2,655 (209), 2,220 (201) | 526, 1,335; 330, 2,570; 241, 2,842; 289, 2,667 |
+
+With these weights the overuse did not grow back but fell by only tens
+per iteration and stalled between 1,000 and 4,000, at 6 to 20 s per iteration;
+router2 gives up at iteration 1,000. The trials were stopped by hand after
+80 and 55 minutes.
+
+No seed of this round converged. In r18 to r20, x1 and x2, every run grew
+again after its lowest point until it was stopped (seed 1 of r20 from 338 at iteration 41 to
 1,373 at 72). The packed design is 64,788 of 83,640 logic cells (77.5 %) in
 r19 and 65,057 in r18.
 
