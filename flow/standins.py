@@ -109,6 +109,7 @@ TRIG_CORE = HEADER + """module trig_core
 ) (
   input  logic                 clk_trig,
   input  logic                 rst_trig,
+  input  logic [8:0]            rst_trig_copy,
   input  logic                 clk_ctrl,
   input  logic                 rst_ctrl,
   input  logic                 clk_sys,

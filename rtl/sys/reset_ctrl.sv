@@ -20,6 +20,8 @@ module reset_ctrl #(
   output logic rst_sys,
   output logic rst_eth_tx,
   output logic rst_trig,
+  // Copies of rst_trig for the trigger core: four chains, four settings, the rest
+  output logic [8:0] rst_trig_copy,
   output logic rst_eth_rx
 );
 
@@ -31,30 +33,35 @@ module reset_ctrl #(
   logic request_trig;
   logic request_eth;
 
+  // Only the trigger domain takes copies of its reset
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] no_copy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign request_ctrl = !sys_locked;
   assign request_sys  = rst_ctrl || !sys_locked || soft_sys;
   assign request_trig = rst_ctrl || !trig_locked || soft_trig;
   assign request_eth  = request_sys || !eth_rx_locked || soft_eth;
 
   reset_sync #(.HOLD_CYCLES(CTRL_HOLD_CYCLES)) ctrl_sync (
-    .clk(clk_ctrl), .request(request_ctrl), .rst(rst_ctrl)
+    .clk(clk_ctrl), .request(request_ctrl), .rst(rst_ctrl), .rst_copy(no_copy[0])
   );
 
   reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) sys_sync (
-    .clk(clk_sys), .request(request_sys), .rst(rst_sys)
+    .clk(clk_sys), .request(request_sys), .rst(rst_sys), .rst_copy(no_copy[1])
   );
 
-  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) trig_sync (
-    .clk(clk_trig), .request(request_trig), .rst(rst_trig)
+  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES), .COPIES(9)) trig_sync (
+    .clk(clk_trig), .request(request_trig), .rst(rst_trig), .rst_copy(rst_trig_copy)
   );
 
   // Both sides of the Ethernet receive FIFO leave reset from one request
   reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) eth_tx_sync (
-    .clk(clk_sys), .request(request_eth), .rst(rst_eth_tx)
+    .clk(clk_sys), .request(request_eth), .rst(rst_eth_tx), .rst_copy(no_copy[2])
   );
 
   reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) eth_rx_sync (
-    .clk(clk_eth_rx), .request(request_eth), .rst(rst_eth_rx)
+    .clk(clk_eth_rx), .request(request_eth), .rst(rst_eth_rx), .rst_copy(no_copy[3])
   );
 
 endmodule

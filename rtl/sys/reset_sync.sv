@@ -1,10 +1,13 @@
 // Reset synchronizer: asserts at once, releases after HOLD_CYCLES quiet clocks
 module reset_sync #(
-  parameter int HOLD_CYCLES = 16
+  parameter int HOLD_CYCLES = 16,
+  // Copies of rst, each a flop of its own that asserts and releases with it
+  parameter int COPIES      = 0
 ) (
   input  logic clk,
   input  logic request,
-  output logic rst
+  output logic rst,
+  output logic [(COPIES > 0 ? COPIES : 1)-1:0] rst_copy
 );
 
   localparam int CountBits = $clog2(HOLD_CYCLES + 1);
@@ -27,6 +30,19 @@ module reset_sync #(
         quiet <= quiet + 1'b1;
       rst <= quiet != CountBits'(HOLD_CYCLES);
     end
+  end
+
+  // A domain with thousands of reset loads takes copies, so that each group
+  // of loads has a reset flop near it instead of one net across the die.
+  // Kept, because synthesis would merge the equal flops into one.
+  if (COPIES > 0) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge request) begin
+      if (request) rst_copy <= '1;
+      else         rst_copy <= {COPIES{quiet != CountBits'(HOLD_CYCLES)}};
+    end
+  end else begin : g_no_copy
+    assign rst_copy = 1'b0;
   end
 
 endmodule

@@ -116,6 +116,7 @@ module dso_top
   logic       rst_sys;
   logic       rst_eth_tx;
   logic       rst_trig;
+  logic [8:0] rst_trig_copy;
   logic       rst_eth_rx;
   logic [2:0] soft_reset;
 
@@ -124,7 +125,7 @@ module dso_top
     .sys_locked(sys_locked), .trig_locked(trig_locked), .eth_rx_locked(eth_rx_locked),
     .soft_sys(soft_reset[0]), .soft_trig(soft_reset[1]), .soft_eth(soft_reset[2]),
     .rst_ctrl(rst_ctrl), .rst_sys(rst_sys), .rst_eth_tx(rst_eth_tx), .rst_trig(rst_trig),
-    .rst_eth_rx(rst_eth_rx)
+    .rst_trig_copy(rst_trig_copy), .rst_eth_rx(rst_eth_rx)
   );
 
   // Clock status in the control domain
@@ -317,7 +318,7 @@ module dso_top
   logic              rearm;
 
   trig_core #(.INDEX_START(INDEX_START)) u_trig (
-    .clk_trig(clk_trig), .rst_trig(rst_trig), .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl),
+    .clk_trig(clk_trig), .rst_trig(rst_trig), .rst_trig_copy(rst_trig_copy), .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl),
     .clk_sys(clk_sys),
     .chan_x(chan_x), .chan_valid(chan_valid), .retrain_pulse(retrain_pulse),
     .block_index(block_index),

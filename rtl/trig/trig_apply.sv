@@ -12,6 +12,8 @@ module trig_apply
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  // Reset of each channel's settings, a copy of rst that leaves reset with it
+  input  logic [3:0]            rst_settings,
 
   // Commands from the control domain
   input  logic                  cmd_empty,
@@ -291,7 +293,7 @@ module trig_apply
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (rst) begin
+      if (rst_settings[c]) begin
         settings[c] <= reset_settings();
       end else begin
         if (set_write[c].offset)     settings[c].offset     <= set_value[c][7:0];

@@ -8,6 +8,9 @@ module trig_core
 ) (
   input  logic                  clk_trig,
   input  logic                  rst_trig,
+  // Copies of rst_trig that assert and release with it: chains and rings 0 to
+  // 3, settings of channels 0 to 3, and the rest of the core
+  input  logic [8:0]            rst_trig_copy,
   input  logic                  clk_ctrl,
   input  logic                  rst_ctrl,
   input  logic                  clk_sys,
@@ -60,6 +63,14 @@ module trig_core
   output logic [3:0]            ring_frozen
 );
 
+  // Copies of rst_trig, each driving one group of loads (see reset_ctrl)
+  logic [3:0] rst_chan, rst_settings;
+  logic       rst_core;
+
+  assign rst_chan     = rst_trig_copy[3:0];
+  assign rst_settings = rst_trig_copy[7:4];
+  assign rst_core     = rst_trig_copy[8];
+
   // Command path, control to trigger
   logic        cmd_valid, cmd_full, cmd_ready, cmd_empty, cmd_pop;
   logic [45:0] cmd_wdata, cmd_rdata;
@@ -67,7 +78,7 @@ module trig_core
   async_fifo #(.WIDTH(46), .DEPTH_LOG2(4)) u_cmd_fifo (
     .wr_clk(clk_ctrl), .wr_rst(rst_ctrl), .wr_en(cmd_valid), .wr_data(cmd_wdata),
     .wr_full(cmd_full), .wr_ready(cmd_ready),
-    .rd_clk(clk_trig), .rd_rst(rst_trig), .rd_en(cmd_pop), .rd_data(cmd_rdata), .rd_empty(cmd_empty)
+    .rd_clk(clk_trig), .rd_rst(rst_core), .rd_en(cmd_pop), .rd_data(cmd_rdata), .rd_empty(cmd_empty)
   );
 
   // Event list, trigger to control
@@ -76,13 +87,13 @@ module trig_core
   logic       event_overflow_trig, event_overflow;
 
   async_fifo #(.WIDTH($bits(event_rec_t)), .DEPTH_LOG2(9), .REGISTERED_READ(1'b1)) u_event_fifo (
-    .wr_clk(clk_trig), .wr_rst(rst_trig), .wr_en(event_valid), .wr_data(event_rec),
+    .wr_clk(clk_trig), .wr_rst(rst_core), .wr_en(event_valid), .wr_data(event_rec),
     .wr_full(event_full), .wr_ready(event_wr_ready),
     .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_en(event_pop), .rd_data(event_head), .rd_empty(event_empty)
   );
 
   always_ff @(posedge clk_trig) begin
-    if (rst_trig) event_overflow_trig <= 1'b0;
+    if (rst_core) event_overflow_trig <= 1'b0;
     else if (event_valid && event_full) event_overflow_trig <= 1'b1;
   end
 
@@ -107,19 +118,19 @@ module trig_core
   // the ready level, so a re-arm never arrives before the ready that came with it.
   logic rearm_sync, rearm_last, rearm_primed;
 
-  sync_bit u_drain_ready (.clk(clk_trig), .rst(rst_trig), .d(drain_ready), .q(arm_enable));
+  sync_bit u_drain_ready (.clk(clk_trig), .rst(rst_core), .d(drain_ready), .q(arm_enable));
   sync_bit u_rearm (.clk(clk_trig), .rst(1'b0), .d(rearm), .q(rearm_sync));
 
   always_ff @(posedge clk_trig) begin
     rearm_last <= rearm_sync;
-    if (rst_trig) rearm_primed <= 1'b0;
+    if (rst_core) rearm_primed <= 1'b0;
     else          rearm_primed <= 1'b1;
   end
 
   assign rearm_pulse = rearm_primed && rearm_sync != rearm_last;
 
   trig_apply #(.INDEX_START(INDEX_START)) u_apply (
-    .clk(clk_trig), .rst(rst_trig),
+    .clk(clk_trig), .rst(rst_core), .rst_settings,
     .cmd_empty, .cmd_data(cmd_rdata), .cmd_pop,
     .chan_x, .chan_valid, .retrain_pulse,
     .block_index,
@@ -149,7 +160,7 @@ module trig_core
 
   for (genvar c = 0; c < 4; c++) begin : g_chan
     trig_chain u_chain (
-      .clk(clk_trig), .rst(rst_trig),
+      .clk(clk_trig), .rst(rst_chan[c]),
       .block_index(chain_index),
       .in_tag(chain_tag[c]), .in_x(chain_x[c]), .settings(settings[c]),
       .tbl_we(tbl_we[c]), .tbl_addr, .tbl_wdata,
@@ -183,7 +194,7 @@ module trig_core
   end
 
   trig_combiner u_combiner (
-    .clk(clk_trig), .rst(rst_trig),
+    .clk(clk_trig), .rst(rst_core),
     .block_index(chain_index),
     .decision_valid, .decision_mode, .decision_frac, .decision_offset, .decision_block_valid,
     .sources(sys_sources), .pre(sys_pre), .length(sys_length),
@@ -203,7 +214,7 @@ module trig_core
 
   for (genvar c = 0; c < 4; c++) begin : g_ring
     capture_ring u_ring (
-      .clk(clk_trig), .rst(rst_trig),
+      .clk(clk_trig), .rst(rst_chan[c]),
       .block_index(chain_index),
       .in_tag(chain_tag[c]), .in_x(chain_x[c]),
       .ring_we, .ring_frozen(combiner_frozen),
@@ -221,7 +232,7 @@ module trig_core
   end
 
   trig_record u_record (
-    .clk(clk_trig), .rst(rst_trig),
+    .clk(clk_trig), .rst(rst_core),
     .block_index(block_index[15:0]), .retrain_pulse, .chan_acq, .chan_locked,
     .symbol_tag, .symbol, .decision_tag, .decision_held, .pat_length,
     .arm(arm_req), .accept, .trigger_index(accept_index[19:0]), .trigger_source(accept_source),
@@ -231,7 +242,7 @@ module trig_core
   );
 
   event_copy u_event_copy (
-    .clk(clk_trig), .rst(rst_trig), .restart(arm_req), .stop(ring_freeze),
+    .clk(clk_trig), .rst(rst_core), .restart(arm_req), .stop(ring_freeze),
     .in_valid(event_valid), .in_event(event_rec), .next_addr(evt_next), .wrapped(evt_wrapped),
     .sys_clk(clk_sys), .rd_en(evt_rd_en), .rd_addr(evt_rd_addr), .rd_data(evt_rd_data)
   );
@@ -242,7 +253,7 @@ module trig_core
   logic [31:0] snap_value;
 
   trig_counters u_counters (
-    .clk(clk_trig), .rst(rst_trig),
+    .clk(clk_trig), .rst(rst_core),
     .inc_overflow, .inc_match, .inc_drop, .inc_code_err, .inc_disp_err, .chan_period,
     .snap_req, .snap_select, .snap_ack, .snap_value
   );
@@ -251,7 +262,7 @@ module trig_core
   logic trigger_toggle;
 
   always_ff @(posedge clk_trig) begin
-    if (rst_trig) trigger_toggle <= 1'b0;
+    if (rst_core) trigger_toggle <= 1'b0;
     else if (accept) trigger_toggle <= ~trigger_toggle;
   end
 

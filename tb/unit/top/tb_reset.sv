@@ -15,6 +15,7 @@ module tb_reset;
   wire clk_sys, clk_sys_90, clk_sdram, clk_trig, clk_eth_rx;
   wire sys_locked, trig_locked, eth_rx_locked;
   wire rst_ctrl, rst_sys, rst_eth_tx, rst_trig, rst_eth_rx;
+  wire [8:0] rst_trig_copy;
 
   sys_pll sys (.osc_clk(osc_clk), .clk_sys(clk_sys), .clk_sys_90(clk_sys_90),
                .clk_sdram(clk_sdram), .locked(sys_locked));
@@ -26,10 +27,22 @@ module tb_reset;
     .sys_locked(sys_locked), .trig_locked(trig_locked), .eth_rx_locked(eth_rx_locked),
     .soft_sys(soft_reset[0]), .soft_trig(soft_reset[1]), .soft_eth(soft_reset[2]),
     .rst_ctrl(rst_ctrl), .rst_sys(rst_sys), .rst_eth_tx(rst_eth_tx), .rst_trig(rst_trig),
-    .rst_eth_rx(rst_eth_rx)
+    .rst_trig_copy(rst_trig_copy), .rst_eth_rx(rst_eth_rx)
   );
 
   integer errors = 0;
+
+  // The copies of the trigger reset assert and release with it, in the same
+  // time step, from time zero on
+  integer trig_releases = 0;
+  always @(negedge rst_trig) trig_releases = trig_releases + 1;
+  always @(rst_trig or rst_trig_copy) begin
+    #0.001;
+    if (rst_trig_copy !== {9{rst_trig}}) begin
+      $display("FAIL trigger reset copies %b, rst_trig %b at %0t", rst_trig_copy, rst_trig, $time);
+      errors = errors + 1;
+    end
+  end
   wire [4:0] resets = {rst_ctrl, rst_sys, rst_eth_tx, rst_trig, rst_eth_rx};
 
   task check(input [4:0] expected, input [8*24-1:0] what);
@@ -64,6 +77,12 @@ module tb_reset;
     #200 check(5'b00010, "reference stopped");
     stop_ref = 1'b0;
     #1000 check(5'b00000, "reference back");
+
+    // The trigger reset was released after lock and after the reference came back
+    if (trig_releases != 2) begin
+      $display("FAIL trigger reset released %0d times, expected 2", trig_releases);
+      errors = errors + 1;
+    end
 
     if (errors == 0) $display("PASS tb_reset");
     else $display("FAIL tb_reset: %0d errors", errors);

@@ -22,7 +22,7 @@ module tb_trig_apply;
   chan_settings_t [3:0] settings;
 
   trig_apply dut (
-    .clk, .rst, .cmd_empty, .cmd_data, .cmd_pop,
+    .clk, .rst, .rst_settings({4{rst}}), .cmd_empty, .cmd_data, .cmd_pop,
     .chan_x('0), .chan_valid(4'hF), .retrain_pulse(4'h0),
     .block_index, .chain_index, .chain_tag, .chain_x(), .settings, .tbl_we(), .tbl_addr(), .tbl_wdata(),
     .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable, .rearm,
