@@ -13,8 +13,9 @@ build_id=$(git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # Synthesis runs again only when the content of its inputs changes: the
-# sources, this script, the build id, the image kind and the Yosys version.
-stamp=$( { cat $(cat "$out/sources.txt") "$0"; echo "$build_id ${GOLDEN:-0} $units"; yosys -V; } | sha256sum | cut -d' ' -f1)
+# sources, this script, the carry-chain rewrite, the build id, the image kind
+# and the Yosys version.
+stamp=$( { cat $(cat "$out/sources.txt") "$0" flow/carry_chains.py; echo "$build_id ${GOLDEN:-0} $units"; yosys -V; } | sha256sum | cut -d' ' -f1)
 if [ -f "$out/dso_top.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "synth: $out/dso_top.json is up to date"
   exit 0
@@ -27,8 +28,11 @@ yosys -q -l "$out/synth.log" -p "
   proc
   flatten
   setattr -set keep 1 a:syn_useioff %ci1:+\$dff[Q] t:\$dff %i
-  synth_ecp5 -nowidelut -top dso_top -json $out/dso_top.json
+  synth_ecp5 -nowidelut -top dso_top -json $out/dso_top_yosys.json
   tee -q -o $out/synth_stat.txt stat
 "
+# Carry chains with their start and carry out inside, so that nextpnr adds no
+# feed cells and routes no constant into them (flow/carry_chains.py)
+python3 flow/carry_chains.py "$out/dso_top_yosys.json" "$out/dso_top.json" | tee "$out/carry_chains.txt"
 echo "$stamp" > "$out/stamp"
 echo "synth: $out/dso_top.json ($units units)"

@@ -2,7 +2,7 @@
 TOP_OUT   := $(BUILD)/top
 TOP_UNITS ?= real
 
-.PHONY: check-pins check-pins-faults check-lint check-synth check-unit-bus check-unit-top check-unit-reset ooc-top pnr pin-table area
+.PHONY: check-pins check-pins-faults check-lint check-carry-chains check-carry-chains-bad check-synth check-unit-bus check-unit-top check-unit-reset ooc-top pnr pin-table area
 
 # Ports of the elaborated top level, with its instances removed
 $(TOP_OUT)/ports.json: $(wildcard rtl/*/*.sv) flow/standins.py
@@ -57,6 +57,20 @@ check-unit-reset:
 	  rtl/sys/sys_pll.sv rtl/sys/trig_pll.sv rtl/sys/eth_rx_pll.sv sim/ecp5/EHXPLLL.sv tb/unit/top/tb_reset.sv
 	timeout 300 vvp -n $(TOP_OUT)/tb_reset.vvp | tee $(TOP_OUT)/tb_reset.log
 	grep -q "^PASS tb_reset" $(TOP_OUT)/tb_reset.log
+
+# The carry-chain rewrite of flow/synth.sh against the RTL, and once with a
+# planted fault (a carry in of 1 started as 0), which must fail
+check-carry-chains:
+	flow/check_carry_chains.sh
+
+check-carry-chains-bad:
+	@mkdir -p $(BUILD)/carry-bad
+	sed 's/"1": 0x0008}/"1": 0x0000}/' flow/carry_chains.py > $(BUILD)/carry-bad/carry_chains.py
+	cmp -s flow/carry_chains.py $(BUILD)/carry-bad/carry_chains.py && { echo "FAIL: fault not planted"; exit 1; } || true
+	if CARRY_SCRIPT=$(BUILD)/carry-bad/carry_chains.py CARRY_OUT=$(BUILD)/carry-bad flow/check_carry_chains.sh \
+	  > $(BUILD)/carry-bad/check.log 2>&1; then echo "FAIL: the check passed a broken rewrite"; exit 1; fi
+	grep -q '^FAIL: [0-9]* mismatches' $(BUILD)/carry-bad/check.log
+	@echo "PASS: the carry-chain check fails on a carry in of 1 started as 0"
 
 check-synth:
 	UNITS=$(TOP_UNITS) flow/synth.sh
