@@ -55,16 +55,32 @@ module bridge_reply
   output logic             idle
 );
 
-  logic [31:0] store [512];
+  // Read-during-write is left undefined, so that Yosys puts no collision logic between the
+  // EBR output and read_late. The sender never reads an entry that is being written: a reply
+  // is posted after its last word, the command behind it writes the next entry, and a stored
+  // reply sent again holds back the command that reuses its entry.
+  (* no_rw_check *) logic [31:0] store [512];
+  logic        write_en;
+  logic [8:0]  write_addr;
+  logic [31:0] write_data;
   logic [1:0]  read_entry;
   logic [8:0]  read_addr;
   logic [31:0] read_data;
   logic [31:0] read_late;
 
+  // The write is registered, because the executor's store port is a multiplexer of the
+  // list words and its own. The last word of a reply then lands in the clock in which the
+  // sender takes the post, two clocks before it first reads the entry.
+  always_ff @(posedge clk) begin
+    write_en   <= store_en && !rst;
+    write_addr <= store_addr;
+    write_data <= store_data;
+  end
+
   // Two clocks from address to data, which the sender hides behind its four bytes a word
   always_ff @(posedge clk) begin
-    if (store_en)
-      store[store_addr] <= store_data;
+    if (write_en)
+      store[write_addr] <= write_data;
     read_data <= store[read_addr];
     read_late <= read_data;
   end

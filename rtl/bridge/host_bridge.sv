@@ -71,8 +71,10 @@ module host_bridge
   // Commands taken before an Ethernet reset complete without a reply
   logic [2:0]  quiet_count;
 
-  // Command store: four entries of 512 bytes, the body of each command
-  logic [7:0]  store [2048];
+  // Command store: four entries of 512 bytes, the body of each command. Read-during-write
+  // is left undefined to keep collision logic off the EBR output. The receiver writes only
+  // while an entry is free, so it never writes the entry of the command being executed.
+  (* no_rw_check *) logic [7:0] store [2048];
   logic        store_write;
   logic [8:0]  store_index;
   logic [7:0]  store_data;

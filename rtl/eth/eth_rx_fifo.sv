@@ -30,11 +30,26 @@ module eth_rx_fifo (
     return bin ^ (bin >> 1);
   endfunction
 
-  function automatic logic [12:0] from_gray(input logic [12:0] gray);
+  // Gray to binary over two clocks. Done in one clock, the conversion became a chain of
+  // up to 12 LUTs behind the synchronizer, so we register the prefix parity inside each
+  // group of four bits (12:9, 8:5, 4:1 and 0) and add the parities of the groups above
+  // in the next clock. Every bit of either step then depends on at most four bits.
+  function automatic logic [12:0] gray_groups(input logic [12:0] gray);
+    logic [12:0] partial;
+    for (int i = 12; i >= 0; i--)
+      partial[i] = i % 4 == 0 ? gray[i] : partial[i+1] ^ gray[i];
+    return partial;
+  endfunction
+
+  function automatic logic [12:0] groups_to_binary(input logic [12:0] partial);
     logic [12:0] bin;
-    bin[12] = gray[12];
-    for (int i = 11; i >= 0; i--)
-      bin[i] = bin[i+1] ^ gray[i];
+    logic        above;
+    above = 1'b0;
+    for (int i = 12; i >= 0; i--) begin
+      bin[i] = partial[i] ^ above;
+      if (i % 4 == 1)
+        above = above ^ partial[i];
+    end
     return bin;
   endfunction
 
@@ -52,6 +67,7 @@ module eth_rx_fifo (
   // Write side
   logic [12:0] wr_ptr, commit_ptr, publish_bin, publish_gray, head_at_wr, used;
   (* async_reg = "true" *) logic [12:0] head_sync1, head_sync2;
+  logic [12:0] head_partial;
 
   assign used = wr_ptr - head_at_wr;
 
@@ -63,9 +79,10 @@ module eth_rx_fifo (
   end
 
   always_ff @(posedge wr_clk) begin
-    head_sync1 <= head_gray;
-    head_sync2 <= head_sync1;
-    head_at_wr <= from_gray(head_sync2);
+    head_sync1   <= head_gray;
+    head_sync2   <= head_sync1;
+    head_partial <= gray_groups(head_sync2);
+    head_at_wr   <= groups_to_binary(head_partial);
 
     // Full one write early, because the flag is a clock old when it is used
     wr_full <= used[12] || used[11:0] == 12'hFFE || used[11:0] == 12'hFFF;
@@ -86,6 +103,7 @@ module eth_rx_fifo (
     if (wr_rst_both) begin
       head_sync1   <= '0;
       head_sync2   <= '0;
+      head_partial <= '0;
       head_at_wr   <= '0;
       wr_full      <= 1'b1;
       wr_ptr       <= '0;
@@ -98,6 +116,7 @@ module eth_rx_fifo (
   // Read side
   logic [12:0] fetch_ptr, head_bin, head_target, wr_visible;
   (* async_reg = "true" *) logic [12:0] publish_sync1, publish_sync2;
+  logic [12:0] publish_partial;
 
   logic       fetch;
   logic       fetched;
@@ -123,9 +142,10 @@ module eth_rx_fifo (
   end
 
   always_ff @(posedge rd_clk) begin
-    publish_sync1 <= publish_gray;
-    publish_sync2 <= publish_sync1;
-    wr_visible    <= from_gray(publish_sync2);
+    publish_sync1   <= publish_gray;
+    publish_sync2   <= publish_sync1;
+    publish_partial <= gray_groups(publish_sync2);
+    wr_visible      <= groups_to_binary(publish_partial);
 
     // Fetch, block RAM register, fabric register, buffer
     fetched        <= fetch;
@@ -165,19 +185,20 @@ module eth_rx_fifo (
     end
 
     if (rd_rst_both) begin
-      publish_sync1 <= '0;
-      publish_sync2 <= '0;
-      wr_visible    <= '0;
-      fetched       <= 1'b0;
-      held          <= 1'b0;
-      buffer_write  <= '0;
-      buffer_read   <= '0;
-      buffer_count  <= '0;
-      fetch_ptr     <= '0;
-      rd_ptr        <= '0;
-      head_target   <= '0;
-      head_bin      <= '0;
-      head_gray     <= '0;
+      publish_sync1   <= '0;
+      publish_sync2   <= '0;
+      publish_partial <= '0;
+      wr_visible      <= '0;
+      fetched         <= 1'b0;
+      held            <= 1'b0;
+      buffer_write    <= '0;
+      buffer_read     <= '0;
+      buffer_count    <= '0;
+      fetch_ptr       <= '0;
+      rd_ptr          <= '0;
+      head_target     <= '0;
+      head_bin        <= '0;
+      head_gray       <= '0;
     end
   end
 

@@ -355,6 +355,26 @@ module tb_bridge;
     end
   end
 
+  // Neither store has collision logic, so a write must never hit the entry that the sender
+  // reads while it offers or streams a reply, nor the entry of the command being executed
+  int store_collisions = 0;
+  int body_collisions = 0;
+
+  always @(posedge clk_sys) begin
+    if (dut.u_reply.send_state != 3'd0 && dut.u_reply.write_en
+        && dut.u_reply.write_addr[8:7] == dut.u_reply.read_addr[8:7]) begin
+      if (store_collisions == 0)
+        fail($sformatf("reply store written at %03h while the sender reads %03h",
+                       dut.u_reply.write_addr, dut.u_reply.read_addr));
+      store_collisions++;
+    end
+    if (dut.executing && dut.store_write && dut.write_entry == dut.store_read_entry) begin
+      if (body_collisions == 0)
+        fail($sformatf("command store entry %0d written while its command runs", dut.write_entry));
+      body_collisions++;
+    end
+  end
+
   // The next reply, parsed
   typedef struct {
     logic [7:0]  opcode;
