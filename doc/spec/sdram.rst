@@ -250,8 +250,8 @@ high. Reads are issued only in that state.
      - ring read of channel ``c``, word address = sample index / 8 mod 8,192
    * - ``ring_rd_data[c]``
      - 64
-     - the eight samples of the word, sample ``s`` in bits ``8s+7 : 8s``, one
-       clock after ``rd_en``
+     - the eight samples of the word, sample ``s`` in bits ``8s+7 : 8s``, two
+       clocks after ``rd_en``
    * - ``ring_rd_valid[c]``
      - 2
      - valid state of the blocks that wrote sample 0 and sample 7, with the data
@@ -260,7 +260,7 @@ high. Reads are issued only in that state.
      - symbol record read
    * - ``sym_rd_data[c]``
      - 72
-     - ``{disp_err, code_err, K, data, code, start}`` in bits 52:0, one clock
+     - ``{disp_err, code_err, K, data, code, start}`` in bits 52:0, two clocks
        after ``rd_en``
    * - ``sym_next[c]``, ``sym_wrapped[c]``
      - 9, 1
@@ -270,7 +270,7 @@ high. Reads are issued only in that state.
      - event copy read
    * - ``evt_rd_data``
      - 112
-     - one ``event_rec_t``, one clock after ``rd_en``
+     - one ``event_rec_t``, two clocks after ``rd_en``
    * - ``evt_next``, ``evt_wrapped``
      - 8, 1
      - next write address of the event copy and whether it has wrapped

@@ -51,13 +51,15 @@ module symbol_record
     end
   end
 
-  // Read port
-  logic [WIDTH-1:0] read_word;
+  // Read port, with a second register fed only by the EBR to leave the drain a
+  // whole clock for the route across the die
+  logic [WIDTH-1:0] read_word, out_word;
 
   always_ff @(posedge sys_clk) begin
     if (rd_en) read_word <= memory[rd_addr];
+    out_word <= read_word;
   end
 
-  assign rd_data = {{(72 - WIDTH){1'b0}}, read_word};
+  assign rd_data = {{(72 - WIDTH){1'b0}}, out_word};
 
 endmodule

@@ -88,11 +88,13 @@ module capture_ring
 
   assign frozen = frozen_line[1];
 
-  // One 8K x 2 bank per sample and bit pair
+  // One 8K x 2 bank per sample and bit pair. The read data pass a second
+  // register fed only by the EBR, because the drain sits across the die and the
+  // EBR's clock-to-out leaves too little of the clock for that route.
   for (genvar s = 0; s < SAMPLES_PER_BLK; s++) begin : g_sample
     for (genvar p = 0; p < 4; p++) begin : g_pair
       logic [1:0] bank [RING_WORDS];
-      logic [1:0] read_pair;
+      logic [1:0] read_pair, out_pair;
 
       always_ff @(posedge clk) begin
         if (write_enable[s]) bank[write_addr] <= write_data[s][2*p +: 2];
@@ -100,16 +102,17 @@ module capture_ring
 
       always_ff @(posedge sys_clk) begin
         if (rd_en) read_pair <= bank[rd_addr];
+        out_pair <= read_pair;
       end
 
-      assign rd_data[8*s + 2*p +: 2] = read_pair;
+      assign rd_data[8*s + 2*p +: 2] = out_pair;
     end
   end
 
   // Valid state of the low and the high samples of each word
   for (genvar h = 0; h < 2; h++) begin : g_valid
     logic bank [RING_WORDS];
-    logic read_bit;
+    logic read_bit, out_bit;
 
     always_ff @(posedge clk) begin
       if (write_enable[7*h]) bank[write_addr] <= write_valid;
@@ -117,9 +120,10 @@ module capture_ring
 
     always_ff @(posedge sys_clk) begin
       if (rd_en) read_bit <= bank[rd_addr];
+      out_bit <= read_bit;
     end
 
-    assign rd_valid[h] = read_bit;
+    assign rd_valid[h] = out_bit;
   end
 
 endmodule

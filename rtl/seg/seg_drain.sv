@@ -144,7 +144,6 @@ module seg_drain
   logic        generating;
   logic [4:0]  fixed_index;
   logic        fixed_last;
-  logic [8:0]  gen_count;
   logic [8:0]  gen_left;
   logic        gen_left_zero;
   logic [3:0]  symbol_empty;
@@ -164,8 +163,9 @@ module seg_drain
   logic [4:0]  pad_words;
   logic [2:0]  pad_tail;
   logic        pad_words_zero, pad_tail_zero;
-  item_t       issue, stage0, stage1, stage2;
+  item_t       issue, read_wait, stage0, stage1, stage2;
   logic [19:0] issue_fixed_hot;     // fixed chunk of the item, none for padding
+  logic [19:0] wait_fixed_hot;
   logic [3:0][63:0] stage0_group;
   logic [63:0] stage1_fixed, stage2_chunk;
   logic [7:0]  stage2_shift;          // one-hot, by bytes
@@ -174,16 +174,19 @@ module seg_drain
   logic [63:0] stage3_chunk;
   logic [1:0]  stream_phase;        // stream position of the next item, mod 4
 
-  // Events inside the record window, by address in the event copy
-  // The event address of the generator comes straight from the block RAM's read
-  // register, and the scan's address from a register of its own
-  (* ram_style = "block" *) logic [7:0] event_match [256];
-  logic [7:0]  match_addr, scan_addr;
-  logic        match_read, from_match;
+  // Events inside the record window, by address in the event copy. The
+  // generator fetches each match address before its first item issues, so that
+  // evt_rd_addr is loaded straight from this EBR and the EBR output never runs
+  // through logic to the far event copy in the same clock. A fetch during the
+  // scan's writes is repeated before the generator starts, so no bypass is built
+  // for a read that meets a write.
+  (* ram_style = "block", no_rw_check *) logic [7:0] event_match [256];
+  logic [7:0]  match_addr, match_index;
+  logic        match_read, match_fetch;
   logic [7:0]  event_scan_addr;
   logic [8:0]  event_scan_left;
-  logic [3:0]  event_pipe;
-  logic [3:0][7:0] event_pipe_addr;
+  logic [4:0]  event_pipe;
+  logic [4:0][7:0] event_pipe_addr;
   logic        start_hi_gt, start_lo_ge, end_hi_lt, end_lo_lt;
   logic [1:0]  start_hi_eq, end_hi_eq;     // by 16-bit halves
 
@@ -206,8 +209,8 @@ module seg_drain
 
   assign fifo_chunk  = fifo_mem[fifo_rd][95:0];
   assign fifo_bytes  = fifo_mem[fifo_rd][99:96];
-  assign outstanding = fifo_count + 4'(issue.valid) + 4'(stage0.valid) + 4'(stage1.valid) + 4'(stage2.valid)
-                       + 4'(stage3_valid);
+  assign outstanding = fifo_count + 4'(issue.valid) + 4'(read_wait.valid) + 4'(stage0.valid) + 4'(stage1.valid)
+                       + 4'(stage2.valid) + 4'(stage3_valid);
 
   // Byte accumulator
   logic [15:0][7:0] acc;
@@ -232,8 +235,8 @@ module seg_drain
   logic        stream_done;
 
   always_ff @(posedge clk)
-    stream_done <= state == D_STREAM && phase == G_DONE && !issue.valid && !stage0.valid && !stage1.valid
-                   && !stage2.valid && !stage3_valid && fifo_count == 4'd0 && acc_level == 5'd0
+    stream_done <= state == D_STREAM && phase == G_DONE && !issue.valid && !read_wait.valid && !stage0.valid
+                   && !stage1.valid && !stage2.valid && !stage3_valid && fifo_count == 4'd0 && acc_level == 5'd0
                    && bursts_done == burst_total && !stream_done;
 
   // Fixed part of the header, 20 chunks of 8 bytes
@@ -368,7 +371,7 @@ module seg_drain
         if (event_scan_left != 9'd0) begin
           event_scan_addr <= event_scan_addr + 1'b1;
           event_scan_left <= event_scan_left - 1'b1;
-        end else if (event_pipe == 4'd0 && !evt_rd_en) begin
+        end else if (event_pipe == 5'd0 && !evt_rd_en) begin
           state <= D_SHARE;
         end
       end
@@ -476,18 +479,18 @@ module seg_drain
     pad_total    <= 8'({burst_total, 8'd0} - total_bytes);
   end
 
-  // Event window scan: read, register, compare halves, combine
+  // Event window scan: read, output register, register, compare halves, combine
   always_ff @(posedge clk) begin
-    event_pipe      <= {event_pipe[2:0], state == D_EVENT_SCAN && event_scan_left != 9'd0};
-    event_pipe_addr <= {event_pipe_addr[2:0], event_scan_addr};
+    event_pipe      <= {event_pipe[3:0], state == D_EVENT_SCAN && event_scan_left != 9'd0};
+    event_pipe_addr <= {event_pipe_addr[3:0], event_scan_addr};
     start_hi_gt     <= event_word.index[63:32] > record_start[63:32];
     start_hi_eq     <= {event_word.index[63:48] == record_start[63:48], event_word.index[47:32] == record_start[47:32]};
     start_lo_ge     <= event_word.index[31:0] >= record_start[31:0];
     end_hi_lt       <= event_word.index[63:32] < record_end[63:32];
     end_hi_eq       <= {event_word.index[63:48] == record_end[63:48], event_word.index[47:32] == record_end[47:32]};
     end_lo_lt       <= event_word.index[31:0] < record_end[31:0];
-    if (event_pipe[3] && (start_hi_gt || (&start_hi_eq && start_lo_ge)) && (end_hi_lt || (&end_hi_eq && end_lo_lt))) begin
-      event_match[event_count[7:0]] <= event_pipe_addr[3];
+    if (event_pipe[4] && (start_hi_gt || (&start_hi_eq && start_lo_ge)) && (end_hi_lt || (&end_hi_eq && end_lo_lt))) begin
+      event_match[event_count[7:0]] <= event_pipe_addr[4];
       event_count <= event_count + 1'b1;
     end
     if (state == D_CHECK) event_count <= '0;
@@ -501,11 +504,8 @@ module seg_drain
     issue           <= '0;
     issue_fixed_hot <= '0;
 
-    if (state == D_EVENT_SCAN && event_scan_left != 9'd0) begin
-      evt_rd_en   <= 1'b1;
-      scan_addr   <= event_scan_addr;
-      from_match  <= 1'b0;
-    end
+    if (state == D_EVENT_SCAN && event_scan_left != 9'd0) evt_rd_en <= 1'b1;
+    evt_rd_addr <= generating ? match_addr : event_scan_addr;
 
     // The symbol pointer stays one above the next address, and its first value is
     // loaded while it is not yet in use, off the item's enable
@@ -529,7 +529,6 @@ module seg_drain
           fixed_index <= fixed_index + 1'b1;
           fixed_last  <= fixed_index == 5'd18;
           if (fixed_last) begin
-            gen_count <= '0;
             gen_half  <= 1'b0;
             phase     <= event_count != 9'd0 ? G_EVENT : G_SYMBOL;
             gen_left  <= event_count != 9'd0 ? event_count : symbol_count[0];
@@ -541,14 +540,11 @@ module seg_drain
         G_EVENT: begin
           issue.kind  <= K_EVENT;
           evt_rd_en   <= 1'b1;
-          from_match  <= 1'b1;
           gen_half    <= !gen_half;
           if (gen_half) begin
-            gen_count <= gen_count + 1'b1;
             gen_left  <= gen_left - 1'b1;
             gen_left_zero <= gen_left == 9'd1;
             if (gen_left == 9'd1) begin
-              gen_count       <= '0;
               phase           <= G_SYMBOL;
               gen_left        <= symbol_count[0];
               gen_left_zero   <= symbol_empty[0];
@@ -643,7 +639,6 @@ module seg_drain
       phase         <= G_FIXED;
       fixed_index   <= '0;
       fixed_last    <= 1'b0;
-      gen_count     <= '0;
       gen_half      <= 1'b0;
       gen_chan      <= '0;
       gen_pos       <= '0;
@@ -673,18 +668,28 @@ module seg_drain
     end
   end
 
-  assign match_read = generating && room && phase == G_EVENT;
   assign symbol_below = gen_symbol_addr - 1'b1;
-  assign evt_rd_addr = from_match ? match_addr : scan_addr;
 
-  always_ff @(posedge clk)
-    if (match_read) match_addr <= event_match[gen_count[7:0]];
+  // Match address fetch. The first event's address is fetched while the fixed
+  // chunks issue, and the next one with the second half of each event.
+  assign match_read  = generating && room && phase == G_EVENT;
+  assign match_fetch = phase != G_EVENT || (match_read && gen_half);
 
-  // Read data and item pipeline. The read data is registered per channel before any
-  // logic, and a register is loaded only when its read was made for the item, one clock
-  // after the item's read enable. Every other word is held at zero, and every other valid
-  // bit at one, so that stage1 needs no decode of its item: the chunk is an OR of the
-  // registers and a ring word is invalid when one of its two valid bits is low.
+  always_ff @(posedge clk) begin
+    if (match_fetch) match_addr <= event_match[match_index];
+    if (phase != G_EVENT) match_index <= '0;
+    else if (match_read && !gen_half) match_index <= match_index + 1'b1;
+  end
+
+  // Read data and item pipeline. Every source RAM has an output register, so the
+  // data of a read arrive two clocks after its enable, while the item is in stage0.
+  // The read data is registered per channel before any logic, and a register is
+  // loaded only when its read was made for the item. Every other word is held at
+  // zero, and every other valid bit at one, so that stage1 needs no decode of its
+  // item: the chunk is an OR of the registers and a ring word is invalid when one of
+  // its two valid bits is low.
+  logic [3:0] ring_pending, symbol_pending;
+  logic       event_pending;
   logic [3:0] ring_read, symbol_read;     // made for the item in stage0
   logic       event_read;
 
@@ -703,9 +708,12 @@ module seg_drain
   end
 
   always_ff @(posedge clk) begin
-    ring_read   <= ring_rd_en;
-    symbol_read <= sym_rd_en;
-    event_read  <= evt_rd_en;
+    ring_pending   <= ring_rd_en;
+    symbol_pending <= sym_rd_en;
+    event_pending  <= evt_rd_en;
+    ring_read      <= ring_pending;
+    symbol_read    <= symbol_pending;
+    event_read     <= event_pending;
 
     for (int c = 0; c < 4; c++) begin
       ring_word[c]          <= ring_read[c] ? ring_rd_data[c] : '0;
@@ -726,8 +734,10 @@ module seg_drain
       event_word.value   <= '0;
     end
 
-    stage0       <= issue;
-    for (int g = 0; g < 4; g++) stage0_group[g] <= fixed_group(g, issue_fixed_hot);
+    read_wait      <= issue;
+    wait_fixed_hot <= issue_fixed_hot;
+    stage0         <= read_wait;
+    for (int g = 0; g < 4; g++) stage0_group[g] <= fixed_group(g, wait_fixed_hot);
     stage1       <= stage0;
     stage1_fixed <= stage0_group[0] | stage0_group[1] | stage0_group[2] | stage0_group[3];
 
@@ -754,6 +764,7 @@ module seg_drain
     end
 
     if (stream_reset || rst) begin
+      read_wait.valid <= 1'b0;
       stage0.valid <= 1'b0;
       stage1.valid <= 1'b0;
       stage2.valid <= 1'b0;

@@ -47,9 +47,13 @@ module event_copy
     end
   end
 
-  // Read port
+  // Read port, with a second register fed only by the EBR to leave the drain a
+  // whole clock for the route across the die
+  logic [$bits(event_rec_t)-1:0] read_word;
+
   always_ff @(posedge sys_clk) begin
-    if (rd_en) rd_data <= memory[rd_addr];
+    if (rd_en) read_word <= memory[rd_addr];
+    rd_data <= read_word;
   end
 
 endmodule

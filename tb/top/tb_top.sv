@@ -474,17 +474,19 @@ module tb_top
     tb_clock_end(longint'(dut.u_trig.chain_index), int'(dut.u_trig.ring_frozen), int'(dut.rst_trig), $time);
   end
 
-  // Ring read port in the system domain. The data of an address arrives one
-  // clock after it.
-  logic [3:0][12:0] ring_address_last;
-  logic [3:0]       ring_enable_last = '0;
+  // Ring read port in the system domain. The data of an address arrives two
+  // clocks after it.
+  logic [3:0][12:0] ring_address_last, ring_address_before;
+  logic [3:0]       ring_enable_last = '0, ring_enable_before = '0;
 
 `define TB_RING(c) \
-    if (ring_enable_last[c] && !dut.rst_sys) \
-      tb_ring_word(c, int'(ring_address_last[c]), longint'(dut.ring_rd_data[c]), \
+    if (ring_enable_before[c] && !dut.rst_sys) \
+      tb_ring_word(c, int'(ring_address_before[c]), longint'(dut.ring_rd_data[c]), \
                    int'(dut.u_trig.g_ring[c].u_ring.rd_valid)); \
-    ring_address_last[c] = dut.ring_rd_addr[c]; \
-    ring_enable_last[c]  = dut.ring_rd_en[c];
+    ring_address_before[c] = ring_address_last[c]; \
+    ring_enable_before[c]  = ring_enable_last[c]; \
+    ring_address_last[c]   = dut.ring_rd_addr[c]; \
+    ring_enable_last[c]    = dut.ring_rd_en[c];
 
   always @(posedge dut.clk_sys) begin
     `TB_RING(0)

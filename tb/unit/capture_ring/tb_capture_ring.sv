@@ -90,13 +90,16 @@ module tb_capture_ring;
       errors++;
     end
 
-    // Read back every word from the system clock; each sample belongs to exactly one place of the record
-    for (int word = 0; word < RING_WORDS; word++) begin
+    // Read back every word from the system clock, one address a clock, each word
+    // exactly two clocks after its address. Each sample belongs to exactly one
+    // place of the record.
+    for (int step = 0; step < RING_WORDS + 2; step++) begin
+      int word;
       @(negedge sys_clk);
-      rd_en <= 1'b1;
-      rd_addr <= 13'(word);
-      @(negedge sys_clk);
-      rd_en <= 1'b0;
+      rd_en <= step < RING_WORDS;
+      rd_addr <= 13'(step);
+      word = step - 2;
+      if (word < 0) continue;
       for (int p = 0; p < 8; p++) begin
         logic [63:0] sample;
         logic [15:0] offset;

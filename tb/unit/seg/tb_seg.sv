@@ -134,20 +134,30 @@ module tb_seg;
     return 1'b1;
   endfunction
 
+  // Every read has the block RAM's read register and an output register behind it
+  logic [3:0][63:0] ring_read_data;
+  logic [3:0][1:0]  ring_read_valid;
+  logic [3:0][71:0] sym_read_data;
+  event_rec_t       evt_read_data;
+
   always @(posedge clk_sys) begin
     for (int c = 0; c < 4; c++) begin
       if (ring_rd_en[c]) begin
         for (int s = 0; s < 8; s++)
-          ring_rd_data[c][8*s +: 8] <= sample(seed, c, 64'(ring_rd_addr[c]) * 8 + 64'(s));
-        ring_rd_valid[c] <= {word_valid(c, int'(ring_rd_addr[c]), 1), word_valid(c, int'(ring_rd_addr[c]), 0)};
+          ring_read_data[c][8*s +: 8] <= sample(seed, c, 64'(ring_rd_addr[c]) * 8 + 64'(s));
+        ring_read_valid[c] <= {word_valid(c, int'(ring_rd_addr[c]), 1), word_valid(c, int'(ring_rd_addr[c]), 0)};
         if (ring_frozen != 4'hF) fail("ring read while not frozen");
       end
       if (sym_rd_en[c]) begin
-        sym_rd_data[c] <= {19'd0, sym_mem[c][sym_rd_addr[c]]};
+        sym_read_data[c] <= {19'd0, sym_mem[c][sym_rd_addr[c]]};
         if (ring_frozen != 4'hF) fail("symbol read while not frozen");
       end
     end
-    if (evt_rd_en) evt_rd_data <= evt_mem[evt_rd_addr];
+    if (evt_rd_en) evt_read_data <= evt_mem[evt_rd_addr];
+    ring_rd_data  <= ring_read_data;
+    ring_rd_valid <= ring_read_valid;
+    sym_rd_data   <= sym_read_data;
+    evt_rd_data   <= evt_read_data;
   end
 
   // SDRAM

@@ -41,16 +41,21 @@ module tb_symbol_record;
   int errors = 0;
   int written = 0;
 
+  task automatic compare(input int address, input logic [71:0] expected);
+    if (rd_data != expected) begin
+      $display("FAIL: address %0d holds %h, expected %h", address, rd_data, expected);
+      errors++;
+    end
+  endtask
+
   task automatic read_check(input int address, input logic [71:0] expected);
     @(negedge sys_clk);
     rd_en <= 1'b1;
     rd_addr <= 9'(address);
     @(negedge sys_clk);
     rd_en <= 1'b0;
-    if (rd_data != expected) begin
-      $display("FAIL: address %0d holds %h, expected %h", address, rd_data, expected);
-      errors++;
-    end
+    @(negedge sys_clk);
+    compare(address, expected);
   endtask
 
   initial begin
@@ -86,7 +91,15 @@ module tb_symbol_record;
       errors++;
     end
 
-    for (int a = 0; a < 512; a++) read_check(a, entry_of(a < 600 - 512 ? 512 + a : a));
+    // One address a clock, each entry exactly two clocks after its address
+    for (int step = 0; step < 514; step++) begin
+      int a;
+      @(negedge sys_clk);
+      rd_en <= step < 512;
+      rd_addr <= 9'(step);
+      a = step - 2;
+      if (a >= 0) compare(a, entry_of(a < 600 - 512 ? 512 + a : a));
+    end
 
     // Re-arm takes symbols again at the next address
     @(posedge clk);

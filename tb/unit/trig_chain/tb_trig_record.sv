@@ -369,13 +369,14 @@ module tb_trig_record;
       for (int n = 0; n <= 400; n++) if (n % 3 != 2 || n > 200) written.push_back(event_of(n));
       total = written.size();
       check("event copy pointer", copy_next == 8'(total) && copy_wrapped);
-      for (int a = 0; a < 256; a++) begin
-        int position;
+      // One address a clock, each entry exactly two clocks after its address
+      for (int step = 0; step < 258; step++) begin
+        int a, position;
         @(negedge sys_clk);
-        copy_rd_en <= 1'b1;
-        copy_rd_addr <= 8'(a);
-        @(negedge sys_clk);
-        copy_rd_en <= 1'b0;
+        copy_rd_en <= step < 256;
+        copy_rd_addr <= 8'(step);
+        a = step - 2;
+        if (a < 0) continue;
         position = total - 256 + (a - int'(copy_next) + 256) % 256;
         if (copy_out != written[position]) begin
           $display("FAIL: event copy address %0d holds %h", a, copy_out);

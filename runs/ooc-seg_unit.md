@@ -183,11 +183,12 @@ measured on this netlist, but the records seen so far keep the same pace.
 Not done: hold time was not analysed, and the paths between the two clocks
 (the apply word, the snapshot address and data) were not checked by a tool.
 They are quasi-static words behind four-phase handshakes. Only two seeds
-were run on the final netlist. The event address `evt_rd_addr` now leaves
+were run on the final netlist. The event address `evt_rd_addr` left
 the unit from a two-way selection between the event table's EBR register
 and the scan address register instead of from a flip-flop, and its path
 into the trigger core was not timed here, because the port is unconstrained
-out of context.
+out of context. The whole-device routes of the seventh round found it the
+worst system-clock path; it is now a flip-flop (fourth round below).
 
 ## Third round: the drain's item decode
 
@@ -296,3 +297,29 @@ queue.
 
 Not done: the whole-device route was not rerun, so the gain on the path that
 started this round is not measured. Hold time was not analysed.
+
+## Fourth round: registered reads from the trigger core
+
+Whole-device routes (seventh round of `runs/pnr-full.md`) failed the system
+clock on reads from block RAMs of the trigger core: the event table's output
+through two LUTs into the event copy's address (9.4 to 10.7 ns) and the ring
+valid banks straight into the drain across the die (9.7 to 11.6 ns). Each
+ring, symbol record and event copy read now has a second register in its
+source module, a fabric flop fed only by the block RAM, so the read latency
+is two clocks. The drain waits one more item stage (`read_wait`), reads the
+event table one entry ahead and sends `evt_rd_addr` from a flip-flop. The
+table is marked `no_rw_check`; a fetch that meets a scan write is repeated
+before the generator starts.
+
+| `make ooc-seg`, clk_sys (MHz) | Seed 1 | Seed 2 |
+|---|---|---|
+| Before (commit e1cdcee) | 173.01 | 175.99 |
+| After | 172.83 | 174.28 |
+
+The worst paths after the change are in `seg_regs` (`snap_addr_sys` to
+`snap_data`). The unit benches of the ring, the symbol record and the event
+copy now check each word two clocks after its address, `tb_seg` models the
+extra register, and the 46 top-level cases pass. The full-rate run gave
+457.9 records/s, `READ_WAIT_MAX` 81 against 82 and no underrun. These
+figures were taken on a working tree that also held uncommitted changes to
+the segment manager, the SDRAM controller and the Ethernet unit.
