@@ -6,7 +6,10 @@ cd "$(dirname "$0")/.."
 seeds=${SEEDS:-$(cat flow/seed)}
 out=${PNR_OUT:-${BUILD:-build}/pnr}
 placer=${PNR_PLACER:-static}
-router=${PNR_ROUTER:-router2}
+# router1 routed all four placements of run r19 and three of four of run r21,
+# where router2 diverged on every one (seventh round of runs/pnr-full.md).
+# PNR_ROUTER=router2 runs router2 for its congestion maps.
+router=${PNR_ROUTER:-router1}
 limit=${PNR_TIMEOUT:-4h}
 mkdir -p "$out"
 
@@ -56,7 +59,7 @@ for seed in $seeds; do
     pnr=$!
     # PNR_WATCH=0 lets router2 run on to the time limit, to see whether a growth
     # of the overuse that the watch would stop turns back
-    [ "${PNR_WATCH:-1}" = 1 ] && python3 flow/router_watch.py "$out/seed$seed/pnr.log" "$pnr" "$out/seed$seed/diverged" &
+    [ "${PNR_WATCH:-1}" = 1 ] && [ "$router" = router2 ] && python3 flow/router_watch.py "$out/seed$seed/pnr.log" "$pnr" "$out/seed$seed/diverged" &
     wait "$pnr" || status=$?
     echo "$status" > "$out/seed$seed/status" ) &
 done
@@ -68,7 +71,10 @@ for seed in $seeds; do
     echo "pnr: seed $seed failed, see $out/seed$seed/pnr.log" >&2
     cat "$out/seed$seed/diverged" 2>/dev/null || true
     if [ -f "$out/seed$seed/placement.json" ]; then
-      python3 flow/hotspots.py "$out/seed$seed" > "$out/seed$seed/hotspots.md"
+      # router1 writes no congestion maps
+      if compgen -G "$out/seed$seed/heat*" > /dev/null; then
+        python3 flow/hotspots.py "$out/seed$seed" > "$out/seed$seed/hotspots.md"
+      fi
       python3 flow/place_paths.py "$out/seed$seed/placement.json" --clock '$glbnet$clk_trig:16' \
         --clock '$glbnet$clk_sys:8' > "$out/seed$seed/paths.md"
     fi
