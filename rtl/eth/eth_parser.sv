@@ -56,6 +56,11 @@ module eth_parser
   logic [12:0] mark_udp;
   logic [16:0] l4_limit;
 
+  // Copies of state == ECHO_SEND and state == CMD_SEND, kept so that each stream valid
+  // is one LUT from flops. The transmitter's body decisions hang on echo_data_valid.
+  logic        echo_sending;
+  logic        cmd_sending;
+
   // Bytes 12 to 41 of the frame, byte 41 in the low bits
   logic [239:0] window;
 
@@ -108,7 +113,7 @@ module eth_parser
   assign byte_word = offset[0] ? {8'h00, rd_data[7:0]} : {rd_data[7:0], 8'h00};
   assign early     = offset[10:6] == '0;
   assign take_byte = state == READ && rd_avail;
-  assign send_byte = rd_avail && ((state == ECHO_SEND && echo_data_ready) || (state == CMD_SEND && cmd_ready));
+  assign send_byte = rd_avail && ((echo_sending && echo_data_ready) || (cmd_sending && cmd_ready));
 
   // A sum folds to 0xFFFF when its value is 0xFFFF, or 0xFFFE with the carry still to add
   assign ip_sum_ok = &ip_sum[15:1] && (ip_sum[0] ^ ip_sum[16]);
@@ -192,12 +197,12 @@ module eth_parser
   assign rd_advance = take_byte || send_byte;
 
   // Streams
-  assign cmd_valid       = state == CMD_SEND && rd_avail;
+  assign cmd_valid       = cmd_sending && rd_avail;
   assign cmd_data        = rd_data[7:0];
   assign cmd_last        = last_byte;
   assign cmd_host        = {sender_mac, sender_ip, source_port};
   assign echo_data       = rd_data[7:0];
-  assign echo_data_valid = state == ECHO_SEND && rd_avail;
+  assign echo_data_valid = echo_sending && rd_avail;
   assign echo_length     = total_length;
 
   always_ff @(posedge clk) begin
@@ -326,22 +331,27 @@ module eth_parser
 
       ECHO_OFFER:
         if (echo_take) begin
-          echo_valid <= 1'b0;
-          state      <= ECHO_SEND;
+          echo_valid   <= 1'b0;
+          echo_sending <= 1'b1;
+          state        <= ECHO_SEND;
         end
 
-      CMD_SEEK:
-        state <= CMD_SEND;
+      CMD_SEEK: begin
+        cmd_sending <= 1'b1;
+        state       <= CMD_SEND;
+      end
 
       ECHO_SEND, CMD_SEND:
         if (send_byte) begin
           send_offset <= send_offset + 1'b1;
           last_byte   <= 17'(send_offset + 1'b1) == l4_limit;
           if (last_byte) begin
-            rd_seek     <= 1'b1;
-            rd_release  <= 1'b1;
-            rd_seek_ptr <= frame_end;
-            state       <= SETTLE;
+            echo_sending <= 1'b0;
+            cmd_sending  <= 1'b0;
+            rd_seek      <= 1'b1;
+            rd_release   <= 1'b1;
+            rd_seek_ptr  <= frame_end;
+            state        <= SETTLE;
           end
         end
 
@@ -378,6 +388,8 @@ module eth_parser
       ip_sum        <= '0;
       arp_valid     <= 1'b0;
       echo_valid    <= 1'b0;
+      echo_sending  <= 1'b0;
+      cmd_sending   <= 1'b0;
       dropped       <= 1'b0;
       rd_seek       <= 1'b0;
       rd_release    <= 1'b0;

@@ -128,13 +128,21 @@ module eth_rx_fifo (
   logic [8:0] buffer [4];
   logic [1:0] buffer_write, buffer_read;
   logic [2:0] buffer_count;
+  logic [2:0] count_next;
   logic       pop;
 
-  assign pop      = rd_advance && buffer_count != '0;
+  assign pop     = rd_advance && rd_avail;
   // A seek in the same clock overrides the fetch below
-  assign fetch    = fetch_ptr != wr_visible && 3'(buffer_count + fetched + held) < 3'd4 && !rd_rst_both;
-  assign rd_data  = buffer[buffer_read];
-  assign rd_avail = buffer_count != '0;
+  assign fetch   = fetch_ptr != wr_visible && 3'(buffer_count + fetched + held) < 3'd4 && !rd_rst_both;
+  assign rd_data = buffer[buffer_read];
+
+  // rd_avail is registered from the next count rather than decoded from the count.
+  // The parser's stream valids and the transmitter's body decisions hang on it.
+  always_comb begin
+    count_next = buffer_count + 3'(held) - 3'(pop);
+    if (rd_seek)
+      count_next = '0;
+  end
 
   always_ff @(posedge rd_clk) begin
     read_low  <= storage_low[fetch_ptr[10:0]];
@@ -164,14 +172,14 @@ module eth_rx_fifo (
       buffer_read <= buffer_read + 1'b1;
       rd_ptr      <= rd_ptr + 1'b1;
     end
-    buffer_count <= buffer_count + 3'(held) - 3'(pop);
+    buffer_count <= count_next;
+    rd_avail     <= count_next != '0;
 
     if (rd_seek) begin
       fetched      <= 1'b0;
       held         <= 1'b0;
       buffer_write <= '0;
       buffer_read  <= '0;
-      buffer_count <= '0;
       fetch_ptr    <= rd_seek_ptr;
       rd_ptr       <= rd_seek_ptr;
     end
@@ -194,6 +202,7 @@ module eth_rx_fifo (
       buffer_write    <= '0;
       buffer_read     <= '0;
       buffer_count    <= '0;
+      rd_avail        <= 1'b0;
       fetch_ptr       <= '0;
       rd_ptr          <= '0;
       head_target     <= '0;

@@ -212,23 +212,31 @@ module eth_tx
   always_ff @(posedge clk)
     header_next <= header_bytes[table_index];
 
-  // Body stream of the frame being sent
+  // Body stream of the frame being sent. Each stream has a flag, set when the frame is
+  // taken, and the valid is an AND-OR of these flags with the stream valids instead of
+  // a multiplexer on the kind. The valid fans out to the position, length, state and
+  // output stage, and we keep it two LUTs from flops. An ARP reply has no stream.
   logic [7:0] body_data;
   logic       body_valid;
   logic       body_ready;
+  logic       stream_reply;
+  logic       stream_echo;
+  logic       stream_data;
 
-  always_comb begin
+  always_comb
     case (kind)
-      KIND_REPLY: begin body_data = reply_data; body_valid = reply_data_valid; end
-      KIND_ECHO:  begin body_data = echo_data;  body_valid = echo_data_valid;  end
-      default:    begin body_data = ro_data;    body_valid = ro_data_valid;    end
+      KIND_REPLY: body_data = reply_data;
+      KIND_ECHO:  body_data = echo_data;
+      default:    body_data = ro_data;
     endcase
-  end
+
+  assign body_valid = (stream_reply && reply_data_valid) || (stream_echo && echo_data_valid)
+                   || (stream_data && ro_data_valid);
 
   assign body_ready       = state == BODY || state == DISCARD;
-  assign reply_data_ready = body_ready && kind == KIND_REPLY;
-  assign echo_data_ready  = body_ready && kind == KIND_ECHO;
-  assign ro_data_ready    = body_ready && kind == KIND_DATA;
+  assign reply_data_ready = body_ready && stream_reply;
+  assign echo_data_ready  = body_ready && stream_echo;
+  assign ro_data_ready    = body_ready && stream_data;
 
   // First output stage: what goes on the wire next. A body byte has its own
   // register, because the streams arrive late from the far side of the unit.
@@ -287,6 +295,10 @@ module eth_tx
           if (!arp_valid || reply_valid)
             identification <= next_identification;
         end
+
+        stream_reply <= reply_valid;
+        stream_echo  <= !reply_valid && !arp_valid && echo_valid;
+        stream_data  <= !reply_valid && !arp_valid && !echo_valid && ro_frame_valid;
 
         if (reply_valid) begin
           kind         <= KIND_REPLY;
@@ -426,6 +438,9 @@ module eth_tx
     if (rst) begin
       state          <= IDLE;
       kind           <= KIND_REPLY;
+      stream_reply   <= 1'b0;
+      stream_echo    <= 1'b0;
+      stream_data    <= 1'b0;
       stage_kind     <= OUT_IDLE;
       body_left      <= '0;
       identification <= '0;

@@ -272,3 +272,35 @@ bring-up testbench and the four-state run passed after every step.
 Not run: place and route with the rest of the design, hold analysis, the
 static placer on the final netlist, and seeds other than 1 and 2 on the
 final netlist.
+
+## Receive FIFO pointers and the transmitter's body handshake
+
+Whole-device placements of the seventh round (`runs/pnr-full.md`) put the
+receive FIFO's gray-to-binary conversion, a chain of 12 LUTs after the
+pointer synchronizer, at 8.7 to 8.9 ns of the 8 ns system clock. The
+conversion is now two registered steps of at most 3 LUTs (commit 702d871),
+so a frame becomes visible one clock later. On that netlist `make ooc-eth`
+gave 138.24 and 166.06 MHz: the worst path ran from the FIFO's
+`buffer_count` through the parser's state, the echo valid and the
+transmitter's choice of body valid into `u_tx.position`, 7.23 ns over six
+LUTs on seed 1. It was the worst path on 9 of 20 seeds before either change.
+
+The FIFO's data-available flag is now a flop set from the next count, the
+parser keeps its two sending states as flops, and the transmitter keeps one
+flag per stream, set when it takes the frame. The body valid is then two
+LUTs from flops and the handshake keeps its timing: a trace of every clock
+of the unit bench (49,588 clocks) is identical to the old RTL, and the
+full-rate run gives the same log.
+
+| `clk_sys`, MHz (target 165) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|
+| With the FIFO change only | 138.24 | 166.06 | 159.57 | 167.48 | 160.51 |
+| Handshake from flops | 171.82 | 165.29 | 175.78 | 176.83 | 165.32 |
+
+Over seeds 1 to 20, 19 pass (12 before). Seeds 2 and 5 are limited by the
+route from the FIFO's block RAM output to its register. Paths of 5 to 6 LUTs
+remain in the header table read and the parser's byte-range flags; none was
+the failing path. `tb_eth`, its four-state run, its planted fault, the 46
+top-level cases and the full-rate run (457.9 records/s, `READ_WAIT_MAX` 81
+of 82, no underrun) pass. The equivalence of the new handshake is shown by
+simulation only.
