@@ -29,10 +29,9 @@ UNCERTAINTY = 0.5
 WORD_PINS = ("M", "DI", "CE", "LSR")
 
 RULES = [
-    # Reset synchronizer output into an asynchronous clear. Synthesis names
-    # the trigger reset flop after the top-level net, since its copies drive
-    # the core.
-    ("asynchronous reset", False, r"", ("LSR",), r"(\.rst|^rst_trig)_TRELLIS_FF"),
+    # Reset synchronizer output or one of its copies into an asynchronous
+    # clear. Synthesis may name the trigger reset flop after the top-level net.
+    ("asynchronous reset", False, r"", ("LSR",), r"(\.rst|^rst_trig|\.g_bit\[\d\]\.copy)_TRELLIS_FF"),
     # Requests into the reset synchronizers
     ("reset request", False, r"^u_reset\.", ("M", "DI"), r""),
 

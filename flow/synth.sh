@@ -28,6 +28,7 @@ yosys -q -l "$out/synth.log" -p "
   proc
   flatten
   setattr -set keep 1 a:syn_useioff %ci1:+\$dff[Q] t:\$dff %i
+  setattr -set keep 1 a:dso_reset_copy %ci3 t:\$aldff t:\$adff %u %i
   synth_ecp5 -nowidelut -top dso_top -json $out/dso_top_yosys.json
   tee -q -o $out/synth_stat.txt stat
 "

@@ -34,12 +34,18 @@ module reset_sync #(
 
   // A domain with thousands of reset loads takes copies, so that each group
   // of loads has a reset flop near it instead of one net across the die.
-  // Kept, because synthesis would merge the equal flops into one.
+  // Synthesis would merge the equal flops into one, so flow/synth.sh keeps
+  // every flop that drives a wire marked dso_reset_copy.
   if (COPIES > 0) begin : g_copy
-    (* keep *)
-    always_ff @(posedge clk or posedge request) begin
-      if (request) rst_copy <= '1;
-      else         rst_copy <= {COPIES{quiet != CountBits'(HOLD_CYCLES)}};
+    for (genvar i = 0; i < COPIES; i++) begin : g_bit
+      (* dso_reset_copy *) logic copy;
+
+      always_ff @(posedge clk or posedge request) begin
+        if (request) copy <= 1'b1;
+        else         copy <= quiet != CountBits'(HOLD_CYCLES);
+      end
+
+      assign rst_copy[i] = copy;
     end
   end else begin : g_no_copy
     assign rst_copy = 1'b0;

@@ -7,6 +7,46 @@ requirements' estimate per instance. Carry cells count as two LUT4 and each
 cell whose output net belongs to a parent instance is counted there; the split
 between neighbouring units is good to a few per cent.
 
+## Commit 4a62485, seventh round
+
+Synthesis of run r21 (`make pnr` on commit 4a62485, seventh round of
+`runs/pnr-full.md`). After packing nextpnr counts 61,403 of 83,640 logic
+cells (TRELLIS_COMB, 73.4 %), 204 of 208 EBRs and 52,075 flip-flops. The
+aim of 75 % is met, with about 1,330 cells to spare.
+
+The cut came from the carry chains, not from the units. nextpnr-ecp5 put a
+feed-in CCU2C ahead of every one of the 1,231 chains, because the constant
+carry in reached it as a net, and a feed-out CCU2C behind every chain whose
+last carry out had a net, read or not: 2,488 CCU2C, 4,976 logic cells, that
+the table below never showed. `flow/carry_chains.py` now rebuilds each chain
+after synthesis with its carry start and carry out inside (commit 4a62485);
+on the netlist of r19 the packed count fell from 64,788 to 61,352. In the
+table the carry column now holds these start and carry out halves (about
+1,400 LUT4 more than before), while the feed cells that packing no longer adds
+were never in it. The trigger reset copies add nine flip-flops.
+
+| Unit | Instances | LUT4 logic | LUT4 in carry (2 per CCU2C) | LUT4 as RAM (4 per DPR16X4) | FF | EBR | Multipliers | LUT4 total per instance | Estimate per instance (LUTs, RAMs, multipliers) |
+|---|---|---|---|---|---|---|---|---|---|
+| LVDS capture and lane training | 4 | 5,159 | 2,202 | 128 | 4,022 | 12 | 0 | 1,872 | 900, 0, 0 |
+| Correction and trigger filter | 4 | 2,540 | 1,664 | 0 | 3,797 | 0 | 64 | 1,051 | 1,500, 0, 16 |
+| Interpolated edge detector | 4 | 4,143 | 4,656 | 0 | 4,691 | 12 | 0 | 2,199 | 2,000, 1, 8 |
+| Recovery loop and bit slicer | 4 | 7,279 | 4,222 | 0 | 4,803 | 0 | 0 | 2,875 | 2,200, 0, 0 |
+| Comma alignment, decoder, symbol record | 4 | 2,762 | 184 | 0 | 3,756 | 8 | 0 | 736 | 1,800, 2, 0 |
+| Masked pattern compare and qualifier | 4 | 3,955 | 3,664 | 0 | 6,516 | 0 | 0 | 1,904 | 2,600, 0, 0 |
+| Chain input, pads and taps | 4 | 8 | 0 | 0 | 6,569 | 0 | 0 | 2 | - |
+| Capture ring | 4 | 9 | 14 | 0 | 374 | 144 | 0 | 5 | 700, 32, 0 |
+| Trigger core: settings, events, combiner | 1 | 3,774 | 1,234 | 208 | 5,443 | 15 | 1 | 5,216 | - |
+| Segment drain | 1 | 2,632 | 832 | 100 | 2,956 | 2 | 0 | 3,564 | - |
+| SDRAM controller and segment manager | 1 | 2,032 | 1,180 | 36 | 3,104 | 6 | 0 | 3,248 | 2,000, 4, 0 |
+| Ethernet MAC, framing, register bridge | 1 | 3,296 | 746 | 248 | 4,735 | 4 | 0 | 4,290 | 3,000, 6, 0 |
+| Flash writer | 1 | 501 | 138 | 0 | 328 | 1 | 0 | 639 | - |
+| MDIO master | 1 | 220 | 44 | 0 | 149 | 0 | 0 | 264 | - |
+| Register bus, JTAG master, global registers | 1 | 786 | 100 | 0 | 746 | 0 | 0 | 886 | - |
+| Clocks, resets, I/O cells and top level | 1 | 102 | 62 | 0 | 189 | 0 | 0 | 164 | - |
+| Total | | 39,198 | 20,942 | 720 | 52,178 | 204 | 65 | 60,860 | 51,800, 150, 96 |
+
+Other cells: $_TBUF_ 37, $scopeinfo 2, CLKDIVF 4, DELAYF 36, ECLKSYNCB 4, EHXPLLL 3, IDDRX1F 5, IDDRX2F 32, JTAGG 1, ODDRX1F 7, USRMCLK 1
+
 ## Commit f67cd30, sixth round
 
 Synthesis of run r19 (`make pnr` on commit f67cd30, sixth round of
