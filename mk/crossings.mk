@@ -17,7 +17,8 @@ $(XING_OUT)/%/report.json: $(XING_RTL) tests/cases/crossings/crossing_pair.lpf f
 check-crossings: $(XING_OUT)/good/report.json
 	python3 flow/crossings.py $(XING_OUT)/good/paths.json $<
 
-# A setup time of 6.5 ns leaves a bound of 1 ns at 125 MHz, which every gray pointer misses
+# A setup time of 7.2 ns leaves a bound of 0.3 ns at 125 MHz, which every gray pointer misses
+# (routed pointer paths of this design take 0.8 to 1 ns)
 check-crossings-bad: $(XING_OUT)/bad/report.json
-	! python3 flow/crossings.py $(XING_OUT)/bad/paths.json $< --setup 6.5 > $(XING_OUT)/bad/table.txt
+	! python3 flow/crossings.py $(XING_OUT)/bad/paths.json $< --setup 7.2 > $(XING_OUT)/bad/table.txt
 	grep -q "gray pointer .* MISS" $(XING_OUT)/bad/table.txt

@@ -97,33 +97,34 @@ module sdram_ctrl
   logic [6:0]          step;
   logic [WAIT_BITS-1:0] power_up_count;
   logic [9:0]          refresh_count;
+  logic                refresh_wrap;
   logic                refresh_due;
   logic                last_read;
   burst_addr_t         burst_addr;
   logic [7:0]          wait_count;
 
-  // Arbiter
-  logic slot_free;
-  logic pick_refresh;
+  // Arbiter. Whether the slot is free in this clock, and whether a refresh takes
+  // it, is registered a clock ahead (slot_open, refresh_go), so a pick is one LUT
+  // from these flags and the client requests. step_restart clears the step
+  // through power-up and at a refresh.
+  logic slot_ending;
+  logic slot_open;
+  logic refresh_go;
+  logic step_restart;
+  logic slot_free_next;
+  logic refresh_due_next;
   logic pick_read;
   logic pick_write;
-  logic read_counting;
+  logic pick_burst;
+  logic read_running;
 
   always_comb begin
-    case (phase)
-      PH_IDLE:           slot_free = 1'b1;
-      PH_WRITE, PH_READ: slot_free = step == 7'(BURST_CYCLES - 1);
-      PH_REFRESH:        slot_free = step == 7'(REFRESH_CYCLES - 1);
-      default:           slot_free = 1'b0;
-    endcase
-    pick_refresh = slot_free && refresh_due;
-    pick_read    = slot_free && !refresh_due && rd_req && (!wr_req || !last_read);
-    pick_write   = slot_free && !refresh_due && wr_req && !pick_read;
+    pick_read        = slot_open && rd_req && (!wr_req || !last_read);
+    pick_write       = slot_open && wr_req && (!rd_req || last_read);
+    pick_burst       = slot_open && (rd_req || wr_req);
+    slot_free_next   = (slot_open && !rd_req && !wr_req) || slot_ending;
+    refresh_due_next = (refresh_due && !refresh_go) || refresh_wrap;
   end
-
-  // A request made while the client's own read burst runs starts to wait at that
-  // burst's last clock, so READ_WAIT_MAX shows the wait behind others only.
-  assign read_counting = rd_req && !(phase == PH_READ && step < 7'(BURST_CYCLES - 1));
 
   // Sequencer
   always_ff @(posedge clk_sys) begin
@@ -135,7 +136,6 @@ module sdram_ctrl
     case (phase)
       PH_POWER_UP: begin
         power_up_count <= power_up_count - 1'b1;
-        step           <= '0;
         if (power_up_count == '0)
           phase <= PH_INIT;
       end
@@ -148,46 +148,61 @@ module sdram_ctrl
       default: ;
     endcase
 
-    if (pick_refresh) begin
-      phase       <= PH_REFRESH;
-      step        <= '0;
-      refresh_due <= 1'b0;
-    end else if (pick_read || pick_write) begin
+    if (refresh_go) begin
+      phase <= PH_REFRESH;
+    end else if (pick_burst) begin
       phase      <= pick_read ? PH_READ : PH_WRITE;
-      step       <= '0;
       last_read  <= pick_read;
       burst_addr <= pick_read ? rd_addr : wr_addr;
       wr_grant   <= pick_write;
       rd_grant   <= pick_read;
-    end else if (slot_free) begin
+    end else if (slot_open) begin
       phase <= PH_IDLE;
     end
+    if (step_restart || pick_burst)
+      step <= '0;
+
+    // Flags of the next clock
+    slot_ending  <= (phase == PH_INIT && step == 7'(INIT_CYCLES - 2))
+                    || ((phase == PH_WRITE || phase == PH_READ) && step == 7'(BURST_CYCLES - 3))
+                    || (phase == PH_REFRESH && step == 7'(REFRESH_CYCLES - 3));
+    slot_open    <= slot_free_next && !refresh_due_next;
+    refresh_go   <= slot_free_next && refresh_due_next;
+    step_restart <= (phase == PH_POWER_UP && power_up_count != '0) || (slot_free_next && refresh_due_next);
+    read_running <= pick_read || (read_running && step != 7'(BURST_CYCLES - 2));
+    refresh_due  <= refresh_due_next;
 
     // Refresh requests, from the end of the initialization
-    if (init_done) begin
-      refresh_count <= refresh_count + 1'b1;
-      if (refresh_count == 10'(REFRESH_PERIOD - 1)) begin
-        refresh_count <= '0;
-        refresh_due   <= 1'b1;
-      end
-    end
+    refresh_wrap <= init_done && refresh_count == 10'(REFRESH_PERIOD - 2);
+    if (init_done)
+      refresh_count <= refresh_wrap ? '0 : refresh_count + 1'b1;
 
-    // Read wait, counted up to the clock before the grant
+    // Read wait, counted up to the clock before the grant. A request made while
+    // the client's own read burst runs starts to wait at that burst's last clock,
+    // so READ_WAIT_MAX shows the wait behind others only. The count is cleared in
+    // the clock after the grant, when no read can be picked or counted.
     if (pick_read) begin
       read_wait       <= (wait_count == 8'hFF) ? 8'hFF : wait_count + 1'b1;
       read_wait_valid <= 1'b1;
-      wait_count      <= '0;
-    end else if (read_counting && wait_count != 8'hFF) begin
-      wait_count <= wait_count + 1'b1;
     end
+    if (rd_grant)
+      wait_count <= '0;
+    else if (rd_req && !read_running)
+      wait_count <= wait_count + 8'(wait_count != 8'hFF);
 
+    // The step is left alone here because power-up, which always follows, clears it
     if (rst_sys) begin
       phase          <= PH_POWER_UP;
-      step           <= '0;
       power_up_count <= WAIT_BITS'(INIT_WAIT_CYCLES - 1);
       init_done      <= 1'b0;
       refresh_count  <= '0;
+      refresh_wrap   <= 1'b0;
       refresh_due    <= 1'b0;
+      slot_ending    <= 1'b0;
+      slot_open      <= 1'b0;
+      refresh_go     <= 1'b0;
+      step_restart   <= 1'b1;
+      read_running   <= 1'b0;
       last_read      <= 1'b0;
       burst_addr     <= '0;
       wait_count     <= '0;
@@ -197,13 +212,37 @@ module sdram_ctrl
     end
   end
 
+  // Steps that carry a command, decoded a clock ahead. Within the initialization and
+  // a burst the step only counts up, and the first step follows a restart or a pick.
+  logic step_first;
+  logic init_refresh;
+  logic init_mode;
+  logic transfer_step;
+  logic precharge_step;
+
+  always_ff @(posedge clk_sys) begin
+    step_first    <= step_restart || pick_burst;
+    init_refresh  <= 1'b0;
+    for (int k = 0; k < INIT_REFRESHES; k++)
+      if (phase == PH_INIT && step == 7'(3 + k * REFRESH_CYCLES - 1))
+        init_refresh <= 1'b1;
+    init_mode      <= phase == PH_INIT && step == 7'(INIT_MODE_STEP - 1);
+    transfer_step  <= (phase == PH_WRITE || phase == PH_READ) && step[2:0] == 3'(FIRST_COMMAND - 1)
+                      && step <= 7'(LAST_COMMAND - 1);
+    precharge_step <= (phase == PH_READ && step == 7'(READ_PRECHARGE - 1))
+                      || (phase == PH_WRITE && step == 7'(WRITE_PRECHARGE - 1));
+    if (rst_sys) begin
+      init_refresh   <= 1'b0;
+      init_mode      <= 1'b0;
+      transfer_step  <= 1'b0;
+      precharge_step <= 1'b0;
+    end
+  end
+
   // Command of the current step
   logic [3:0]  command;
   logic [1:0]  command_ba;
   logic [12:0] command_a;
-  logic        transfer_step;
-
-  assign transfer_step = step[2:0] == 3'(FIRST_COMMAND) && step <= 7'(LAST_COMMAND);
 
   always_comb begin
     command    = CMD_NOP;
@@ -211,44 +250,51 @@ module sdram_ctrl
     command_a  = '0;
     case (phase)
       PH_INIT: begin
-        if (step == 7'd0) begin
+        if (step_first) begin
           command       = CMD_PRECHARGE;
           command_a[10] = 1'b1;
-        end else if (step == 7'd3  || step == 7'd12 || step == 7'd21 || step == 7'd30 ||
-                     step == 7'd39 || step == 7'd48 || step == 7'd57 || step == 7'd66) begin
+        end else if (init_refresh) begin
           command = CMD_REFRESH;
-        end else if (step == 7'(INIT_MODE_STEP)) begin
+        end else if (init_mode) begin
           command    = CMD_MODE;
           command_ba = 2'd0;
           command_a  = MODE_WORD;
         end
       end
       PH_WRITE, PH_READ: begin
-        if (step == 7'd0) begin
+        if (step_first) begin
           command   = CMD_ACTIVE;
           command_a = burst_addr[15:3];
         end else if (transfer_step) begin
           command        = (phase == PH_READ) ? CMD_READ : CMD_WRITE;
           command_a[8:0] = {burst_addr[2:0], step[5:3], 3'b000};
-        end else if (step == 7'((phase == PH_READ) ? READ_PRECHARGE : WRITE_PRECHARGE)) begin
+        end else if (precharge_step) begin
           command = CMD_PRECHARGE;
         end
       end
       PH_REFRESH: begin
-        if (step == 7'd0)
+        if (step_first)
           command = CMD_REFRESH;
       end
       default: ;
     endcase
   end
 
-  // Pins
+  // Write windows, decoded a clock ahead because they enable or drive the 32 data
+  // pins. A burst's steps follow one another from its first clock to its last.
   logic write_drive;
   logic write_word;
 
-  assign write_drive = phase == PH_WRITE && step >= 7'(FIRST_COMMAND - 1) && step <= 7'(LAST_WORD);
-  assign write_word  = phase == PH_WRITE && step >= 7'(FIRST_COMMAND) && step <= 7'(LAST_WORD);
+  always_ff @(posedge clk_sys) begin
+    write_drive <= phase == PH_WRITE && step >= 7'(FIRST_COMMAND - 2) && step <= 7'(LAST_WORD - 1);
+    write_word  <= phase == PH_WRITE && step >= 7'(FIRST_COMMAND - 1) && step <= 7'(LAST_WORD - 1);
+    if (rst_sys) begin
+      write_drive <= 1'b0;
+      write_word  <= 1'b0;
+    end
+  end
 
+  // Pins
   always_ff @(posedge clk_sys) begin
     {cs_n, ras_n, cas_n, we_n} <= command;
     cke           <= 1'b1;

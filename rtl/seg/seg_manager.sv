@@ -130,8 +130,10 @@ module seg_manager
 
   logic [1:0]  row_state;
   logic [31:0] row_generation;
+  logic        row_named;
   assign row_state      = tbl_state_q[33:32];
   assign row_generation = tbl_state_q[31:0];
+  assign row_named      = row_state == SLOT_READY || row_state == SLOT_LEASED;
 
   always_comb begin
     case (write_kind)
@@ -177,37 +179,55 @@ module seg_manager
 
   // One clock counter modulo a millisecond serves the four timers. Each lease
   // notes the count when its timer restarts, and its millisecond ends exactly
-  // when the counter comes round to that count again.
-  logic [CYCLE_BITS-1:0] ms_clock;
+  // when the counter comes round to that count again. The counter is kept a
+  // clock ahead as well, so the end of a millisecond is compared a clock early
+  // and the timer's enable comes from a register.
+  logic [CYCLE_BITS-1:0] ms_clock, ms_clock_ahead;
+  logic [3:0]            lease_hold, ms_tick;
 
   always_ff @(posedge clk) begin
-    ms_clock <= ms_clock == CYCLE_BITS'(MS_CYCLES - 1) ? '0 : ms_clock + 1'b1;
-    if (rst) ms_clock <= '0;
+    ms_clock       <= ms_clock_ahead;
+    ms_clock_ahead <= ms_clock_ahead == CYCLE_BITS'(MS_CYCLES - 1) ? '0 : ms_clock_ahead + 1'b1;
+    if (rst) begin
+      ms_clock       <= '0;
+      ms_clock_ahead <= CYCLE_BITS'(1);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      lease_hold[l] = rst || lease_restart[l] || !lease_valid[l] || lease_busy[l];
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (rst || lease_restart[l] || !lease_valid[l] || lease_busy[l]) begin
+      ms_tick[l] <= !lease_hold[l] && ms_clock_ahead == lease_phase[l];
+      if (lease_hold[l]) begin
         lease_phase[l] <= ms_clock;
         lease_ms[l]    <= '0;
-      end else if (ms_clock == lease_phase[l]) begin
-        if (lease_ms[l] != 16'hFFFF) lease_ms[l] <= lease_ms[l] + 1'b1;
+      end else if (ms_tick[l]) begin
+        lease_ms[l] <= lease_ms[l] + 16'(lease_ms[l] != 16'hFFFF);
       end
     end
   end
 
   // Lease lookup by the slot of the operation, and the first free lease. A slot
-  // has at most one lease, so the hits are one-hot.
+  // has at most one lease, so the hits are one-hot. The slot compares are
+  // registered before they are combined, which the decisions allow because the
+  // operation's slot and the leases stay as they are from its first clock on.
   logic [3:0]  lookup_hits;
   logic        lookup_hit, lookup_free;
   logic [1:0]  lookup_hit_index, lookup_free_index;
   logic [8:0]  op_slot;
   logic [31:0] op_generation;
 
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) lookup_hits[l] <= lease_valid[l] && lease_slot[l] == op_slot;
+  end
+
   always_comb begin
     lookup_free       = 1'b0;
     lookup_free_index = 2'd0;
-    for (int l = 0; l < 4; l++) lookup_hits[l] = lease_valid[l] && lease_slot[l] == op_slot;
     lookup_hit       = |lookup_hits;
     lookup_hit_index = {lookup_hits[3] || lookup_hits[2], lookup_hits[3] || lookup_hits[1]};
     for (int l = 3; l >= 0; l--)
@@ -230,6 +250,7 @@ module seg_manager
 
   (* fsm_encoding = "one-hot" *) mstate_e state;
   logic [9:0]  sweep;
+  logic        sweep_end;
 
   // Command latch
   logic        cmd_pending;
@@ -241,8 +262,9 @@ module seg_manager
 
   assign seg_cmd_ready = !rst && !cmd_pending;
 
-  // Slots of the command against the layout, and its first table slot, a clock ahead of their use
-  logic first_in_range, name_in_range, release_in_range;
+  // Slots of the command against the layout, its first table slot, and whether its
+  // range is misaligned, empty or longer than any segment, a clock ahead of their use
+  logic first_in_range, name_in_range, release_in_range, cmd_shape_bad;
   logic [8:0] cmd_slot;
 
   always_ff @(posedge clk) begin
@@ -254,6 +276,8 @@ module seg_manager
     first_in_range   <= cmd.first_slot < 16'(slots_used);
     name_in_range    <= cmd.name.slot < 16'(slots_used);
     release_in_range <= cmd.release_name.slot < 16'(slots_used);
+    cmd_shape_bad    <= cmd.offset[2:0] != 3'd0 || cmd.length[2:0] != 3'd0 || cmd.length == 32'd0
+                        || cmd_end[32:19] != 14'd0;
   end
 
   // Layout
@@ -270,26 +294,34 @@ module seg_manager
   logic        issuing;
   logic [1:0]  scan_pipe;
   logic [1:0][8:0] scan_pipe_slot;
-  logic [1:0]  scan_pipe_more;      // slots left after this one
+  logic [1:0]  scan_pipe_more;      // LIST slots with slots left after them
+  logic        scan_done;           // no slot issued or in flight, registered
   logic        found_free, found_ready;
   logic [8:0]  free_slot, ready_slot;
   logic [31:0] ready_number;
+  logic        ready_take;
+  logic [8:0]  ready_row_slot;
+  logic [31:0] ready_row_number;
+  logic        ready_any;
+  logic [8:0]  ready_best;
   logic        claim_overwrite;
   logic [8:0]  claim_slot;
   burst_addr_t op_base;
 
   // Decisions of a read-modify-write, registered from the table word and the leases.
-  // The generation compare takes two clocks, in halves and then combined, so the
-  // release, read and timeout operations have a clock for it before they decide.
+  // The generation compare and the range check take two clocks, the compare in
+  // halves and then combined, so the release, read and timeout operations have a
+  // clock for them before they decide.
   logic        flag_match, flag_leased, flag_range_bad, flag_busy, flag_lease_busy, flag_expired;
   logic        flag_named, flag_timed_out, flag_lease_expired, generation_low_equal, generation_high_equal;
-  logic        flag_hit, flag_free;
+  logic        flag_hit, flag_free, flag_in_use, range_over;
   logic [1:0]  flag_hit_index, flag_free_index;
 
   // LIST
   logic [6:0]  list_count;
   logic [15:0] list_next;
   logic        list_stop;
+  logic        list_last;
 
   // Burst ends, and the flush after an Ethernet reset
   logic [1:0]  end_pending;
@@ -337,6 +369,32 @@ module seg_manager
 
   assign op_base = {base_sum[14:0], 3'b000};
 
+  // Oldest ready slot of an allocation scan, in two steps so that the 32-bit age
+  // compare reaches no enable. A row is compared in the clock it arrives, with the
+  // best so far, or with the row before it when that row won, and the best takes
+  // the winner a clock later. The end of the scan sees the last row through
+  // ready_any and ready_best.
+  always_ff @(posedge clk) begin
+    ready_take       <= state == M_SCAN && scan_pipe[1] && row_state == SLOT_READY
+                        && (ready_take ? $signed(tbl_number_q - ready_row_number) < 0
+                                       : !found_ready || $signed(tbl_number_q - ready_number) < 0);
+    ready_row_slot   <= scan_pipe_slot[1];
+    ready_row_number <= tbl_number_q;
+    found_ready      <= state == M_SCAN && (found_ready || ready_take);
+    if (ready_take) begin
+      ready_slot   <= ready_row_slot;
+      ready_number <= ready_row_number;
+    end
+  end
+
+  assign ready_any  = found_ready || ready_take;
+  assign ready_best = ready_take ? ready_row_slot : ready_slot;
+
+  // End of a scan or LIST, a clock ahead: nothing issued and nothing in flight
+  always_ff @(posedge clk) begin
+    scan_done <= (state == M_SCAN || state == M_LIST) && !issuing && !scan_pipe[0];
+  end
+
   logic clear_ready;
   logic alloc_needed;
   logic take_needed;
@@ -353,7 +411,7 @@ module seg_manager
   assign release_named = cmd.op == SEG_READ;
 
   always_ff @(posedge clk) begin
-    flag_named      <= row_state == SLOT_READY || row_state == SLOT_LEASED;
+    flag_named      <= row_named;
     generation_low_equal  <= row_generation[15:0] == op_generation[15:0];
     generation_high_equal <= row_generation[31:16] == op_generation[31:16];
     flag_match      <= flag_named && generation_low_equal && generation_high_equal;
@@ -364,8 +422,9 @@ module seg_manager
     flag_free       <= lookup_free;
     flag_free_index <= lookup_free_index;
     flag_lease_busy <= |(lookup_hits & lease_busy);
-    flag_range_bad  <= cmd.offset[2:0] != 3'd0 || cmd.length[2:0] != 3'd0 || cmd.length == 32'd0
-                       || cmd_end > {14'd0, tbl_size_q, 3'd0};
+    flag_in_use     <= flag_leased && flag_hit && flag_lease_busy;
+    range_over      <= cmd_end[18:0] > {tbl_size_q, 3'd0};
+    flag_range_bad  <= cmd_shape_bad || range_over;
     flag_busy       <= read_busy;
     flag_timed_out  <= lease_expired[op_lease] && row_state == SLOT_LEASED;
     flag_lease_expired <= lease_expired[op_lease];
@@ -439,13 +498,15 @@ module seg_manager
         tbl_addr    <= sweep[8:0];
         write_kind  <= W_INIT;
         sweep       <= sweep + 1'b1;
-        if (sweep == 10'd511) state <= M_IDLE;
+        sweep_end   <= sweep == 10'd510;
+        if (sweep_end) state <= M_IDLE;
       end
 
       M_IDLE: begin
         if (idle_armed) begin
           if (go_clear) begin
             sweep     <= '0;
+            sweep_end <= 1'b0;
             row_end   <= 17'(new_stride);
             slots_fit <= '0;
             tbl_addr  <= '0;
@@ -462,7 +523,6 @@ module seg_manager
             issuing     <= 1'b1;
             scan_pipe   <= '0;
             found_free  <= 1'b0;
-            found_ready <= 1'b0;
             tbl_addr    <= '0;
             state       <= M_SCAN;
           end
@@ -496,8 +556,9 @@ module seg_manager
         state   <= M_CLEAR_WRITE;
       end
       M_CLEAR_WRITE: begin
-        sweep <= sweep + 1'b1;
-        if (sweep == 10'd511) begin
+        sweep     <= sweep + 1'b1;
+        sweep_end <= sweep == 10'd510;
+        if (sweep_end) begin
           stride        <= new_stride;
           slots_used    <= (new_slot_count < slots_fit) ? new_slot_count : slots_fit;
           clear_pending <= clear_req;
@@ -541,26 +602,19 @@ module seg_manager
           issuing    <= issue_left[9:1] != 9'd0;
           tbl_addr   <= tbl_addr + 1'b1;
         end
-        if (scan_pipe[1]) begin
-          if (row_state == SLOT_FREE && !found_free) begin
-            found_free <= 1'b1;
-            free_slot  <= scan_pipe_slot[1];
-          end
-          if (row_state == SLOT_READY && (!found_ready || $signed(tbl_number_q - ready_number) < 0)) begin
-            found_ready  <= 1'b1;
-            ready_slot   <= scan_pipe_slot[1];
-            ready_number <= tbl_number_q;
-          end
+        if (scan_pipe[1] && row_state == SLOT_FREE && !found_free) begin
+          found_free <= 1'b1;
+          free_slot  <= scan_pipe_slot[1];
         end
         // A free slot is taken at once. An overwrite victim stays ready until the
         // freeze, when the drain asks for it and the scan runs again.
-        if (!issuing && scan_pipe == 2'b00) begin
-          if (found_free || (scan_take && overwrite && found_ready)) begin
-            claim_slot      <= found_free ? free_slot : ready_slot;
+        if (scan_done) begin
+          if (found_free || (scan_take && overwrite && ready_any)) begin
+            claim_slot      <= found_free ? free_slot : ready_best;
             claim_overwrite <= !found_free;
             state           <= M_CLAIM_SETUP;
-          end else if (overwrite && found_ready) begin
-            alloc_slot     <= ready_slot;
+          end else if (overwrite && ready_any) begin
+            alloc_slot     <= ready_best;
             alloc_valid    <= 1'b1;
             alloc_deferred <= 1'b1;
             alloc_failed   <= 1'b0;
@@ -603,7 +657,7 @@ module seg_manager
         release_status <= ST_OK;
         read_status    <= ST_OK;
         list_count     <= '0;
-        list_next      <= 16'hFFFF;
+        list_last      <= 1'b0;
         list_stop      <= 1'b0;
         scan_pipe      <= '0;
         case (cmd.op)
@@ -650,25 +704,25 @@ module seg_manager
       M_LIST: begin
         scan_pipe      <= {scan_pipe[0], issuing};
         scan_pipe_slot <= {scan_pipe_slot[0], issue_slot[8:0]};
-        scan_pipe_more <= {scan_pipe_more[0], issue_left[9:1] != 9'd0};
+        scan_pipe_more <= {scan_pipe_more[0], issuing && issue_left[9:1] != 9'd0};
         if (issuing) begin
           issue_slot <= issue_slot + 1'b1;
           issue_left <= issue_left - 1'b1;
           issuing    <= issue_left[9:1] != 9'd0;
           tbl_addr   <= tbl_addr + 1'b1;
         end
-        if (scan_pipe[1] && !list_stop && (row_state == SLOT_READY || row_state == SLOT_LEASED)) begin
+        if (scan_pipe[1] && !list_stop && row_named) begin
           seg_list_valid <= 1'b1;
           seg_list_entry <= '{slot: 16'(scan_pipe_slot[1]), state: row_state == SLOT_READY ? 8'd1 : 8'd2,
                               zero: 8'd0, generation: row_generation};
           list_count     <= list_count + 1'b1;
-          if (list_count == 7'(LIST_MAX - 1)) begin
+          list_last      <= list_count == 7'(LIST_MAX - 2);
+          if (list_last) begin
             list_stop <= 1'b1;
             issuing   <= 1'b0;
-            if (scan_pipe_more[1]) list_next <= 16'(scan_pipe_slot[1]) + 1'b1;
           end
         end
-        if (!issuing && scan_pipe == 2'b00) state <= M_RESPOND;
+        if (scan_done) state <= M_RESPOND;
       end
 
       // RELEASE, and the release part of a READ
@@ -680,7 +734,7 @@ module seg_manager
         if (!flag_match) begin
           if (release_named) release_status <= ST_STALE;
           else               read_status    <= ST_STALE;
-        end else if (flag_leased && flag_hit && flag_lease_busy) begin
+        end else if (flag_in_use) begin
           if (release_named) release_status <= ST_IN_USE;
           else               read_status    <= ST_IN_USE;
         end else begin
@@ -784,12 +838,17 @@ module seg_manager
         seg_rsp_release_status <= release_status;
         seg_rsp_next_slot      <= cmd.op == SEG_LIST ? list_next : 16'd0;
         seg_rsp_count          <= cmd.op == SEG_LIST ? 16'(list_count) : 16'd0;
+        list_next              <= 16'hFFFF;
         cmd_pending            <= 1'b0;
         state                  <= M_IDLE;
       end
 
       default: state <= M_IDLE;
     endcase
+
+    // The slot after the last entry of a LIST that stops with slots left
+    if (scan_pipe_more[1] && row_named && list_last)
+      list_next <= 16'(scan_pipe_slot[1]) + 1'b1;
 
     // A change of OVERWRITE can make a slot available
     overwrite_seen <= overwrite;
@@ -802,10 +861,14 @@ module seg_manager
     if (rst) begin
       state            <= M_INIT;
       sweep            <= '0;
+      sweep_end        <= 1'b0;
       issuing          <= 1'b0;
       tbl_we           <= 1'b0;
       tbl_addr         <= '0;
       cmd_pending      <= 1'b0;
+      scan_pipe_more   <= '0;
+      list_last        <= 1'b0;
+      list_next        <= 16'hFFFF;
       clear_pending    <= 1'b0;
       new_slot_count   <= 10'd512;
       new_stride       <= 8'd132;

@@ -29,3 +29,25 @@ The worst path of seed 1 runs from the step counter through the arbiter's choice
     Info: Max frequency for clock 'clk_sys': 195.54 MHz (PASS at 165.02 MHz)
 
 Nothing missed, so nothing was changed. Out of context the client requests enter at unregistered ports; in the top level they come from registers in the segment unit, which adds a route to the same path. The SDRAM pins leave the controller's own registers and are registered again in the I/O cells, so no pin path is in this figure.
+
+## Slot pick and command steps a clock ahead
+
+Whole-device placements of the seventh round (`runs/pnr-full.md`) put the
+reset of `step` and `wait_count` 7 to 9 LUTs behind the slot, refresh and
+read-pick decode (7.65 and 7.70 ns estimated at 8 ns). Whether the slot is
+free and whether a refresh takes it are now registered a clock ahead, and
+the write windows and command steps are decoded a clock ahead, so each pick
+is one LUT from flags and requests. `wait_count` clears on the read grant,
+and `step` is cleared by power-up, which always follows a reset, instead of
+by `rst_sys`. Every output is the same clock for clock: an old-against-new
+lockstep bench over 36 million random cycles with resets, the 46
+top-level cases and the full-rate run showed no difference.
+
+| `make ooc-sdram`, clk_sys (MHz) | Seed 1 | Seed 2 |
+|---|---|---|
+| Before (commit 4a62485) | 195.54 | 203.58 |
+| After | 267.59 | 271.74 |
+
+The placement estimate of seed 1 fell to 5.60 ns for `step` and 4.30 ns for
+`wait_count`, one LUT each. `refresh_pulse` and `read_status` keep paths of
+6 LUTs, which were not the failing ones.

@@ -323,3 +323,27 @@ extra register, and the 46 top-level cases pass. The full-rate run gave
 457.9 records/s, `READ_WAIT_MAX` 81 against 82 and no underrun. These
 figures were taken on a working tree that also held uncommitted changes to
 the segment manager, the SDRAM controller and the Ethernet unit.
+
+## Fifth round: the manager's searches in registered steps
+
+The same placements put the manager's oldest-ready search (34 levels into the
+enables of `ready_slot`, 7.70 ns estimated) and the `list_next` enable (5
+levels, 5.65 ns) on the critical list. The search now compares each row with
+the best so far in one clock and takes the result a clock later with a flop
+as the enable; the end of the scan takes in the last row, so the result
+lands in the same clock as before. The list count compare, the end of scan
+and sweep, the per-lease slot lookup, the command shape check and the
+millisecond tick are flops too. The manager's outputs are the same clock
+for clock in an old-against-new lockstep run of the 46 top-level cases, the
+full-rate run, `tb_seg` and 12 million random cycles.
+
+| `make ooc-seg`, clk_sys (MHz) | Seed 1 | Seed 2 |
+|---|---|---|
+| Before (commit 4a62485) | 173.01 | 175.99 |
+| Manager change alone (on commit 702d871) | 174.92 | 179.24 |
+| With the registered drain reads | 174.52 | 174.40 |
+
+The worst paths are now in the drain and the readout. The registered lookups
+rely on an operation's slot and leases staying stable from its first clock,
+which only the lockstep runs check. Paths of 5 to 7 LUTs remain in the idle
+choice, `write_kind`, `alloc_deferred` and `snap_data`.
