@@ -133,7 +133,9 @@ Architecture
        whole-device runs of ``runs/pnr-full.md``; in the fifth round the
        static placer and a router margin of 9 tiles routed one seed of four,
        in the sixth round (runs r18 to r20) no seed converged, with the
-       overuse in the centre of the die between the channels
+       overuse in the centre of the die between the channels; in the seventh
+       round router1 on the same floorplan routed four seeds of four (run
+       y1) and three of four (run r21) at 73.4 % of the logic cells
 
 Second review of the plan
 -------------------------
@@ -186,10 +188,12 @@ Second review of the plan
        clocks by its structure, gray pointers and synchronizer inputs against
        the bound, and every handshake bus by its launch and capture
        registers; ``check-crossings`` and ``check-crossings-bad`` (planted
-       1 ns bound) in CI on a two-clock design. On the routed netlist of the
-       fifth round (run r15, seed 2) all 200 groups are named and four groups
-       missed the bound; launch registers were added for them (commit
-       ce94fa3) and no route of that netlist has finished yet
+       0.3 ns bound) in CI on a two-clock design. On the routed netlist of the
+       fifth round (run r15, seed 2) four groups missed the bound and got
+       launch registers (commit ce94fa3); on every routed seed of the seventh
+       round (runs y1, r21 to r23) the 1,637 to 1,648 crossing paths fall in
+       198 or 199 named groups, about 1,595 bounded, with no failure, and the
+       same check with every bound 5 ns shorter fails on 38 or 39 groups
    * - B4
      - An error trigger on a symbol with no edge in its last five bits (a
        link stuck high) has no defined time, and a three-bit count of

@@ -30,8 +30,10 @@ WORD_PINS = ("M", "DI", "CE", "LSR")
 
 RULES = [
     # Reset synchronizer output or one of its copies into an asynchronous
-    # clear. Synthesis may name the trigger reset flop after the top-level net.
-    ("asynchronous reset", False, r"", ("LSR",), r"(\.rst|^rst_trig|\.g_bit\[\d\]\.copy)_TRELLIS_FF"),
+    # clear, or a soft reset request into a synchronizer's set. Synthesis may
+    # name the trigger reset flop after the top-level net, and a soft reset
+    # flop after the reset block's input.
+    ("asynchronous reset", False, r"", ("LSR",), r"(\.rst|^rst_trig|\.g_bit\[\d\]\.copy|soft_(sys|trig|eth))_TRELLIS_FF"),
     # Requests into the reset synchronizers
     ("reset request", False, r"^u_reset\.", ("M", "DI"), r""),
 

@@ -65,7 +65,7 @@ Full-size runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make pnr` | whole-device place and route on the committed seed and three others, with congestion maps, the clock report, the routed crossing check and a placement picture |
+| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check and a placement picture; `PNR_ROUTER=router2` gives router2's congestion maps |
 | `make area` | the area of every unit beside the requirements' estimate |
 | `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second and SDRAM MB/s |
 | `make flash-image` | the shipped and golden bitstreams and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
@@ -108,24 +108,36 @@ Met:
   from segments of a random-phase link, 0.0029 sample RMS on generated
   segments (`runs/calibration.md`).
 - Out of context every trigger-domain unit meets 83 MHz, the capture logic
-  165 MHz, and the SDRAM controller, Ethernet unit, bridge and segment unit
-  (173.01 and 175.99 MHz with the drain of commit e1cdcee) 165 MHz on the
-  system clock
-  (`runs/ooc-*.md`); the JTAG debug master meets hold on all
-  five seeds (`runs/ooc-jtag_bus_master.md`).
+  165 MHz, and on the system clock the SDRAM controller (267.59 and 271.74
+  MHz), the Ethernet unit (171.82 and 165.29), the bridge (177.90 and
+  178.28) and the segment unit (174.52 and 174.40) meet 165 MHz on seeds 1
+  and 2 (`runs/ooc-*.md`, commits bf5a72f and dca7afe); the JTAG debug
+  master meets hold on all five seeds (`runs/ooc-jtag_bus_master.md`).
 - SYNC training gives one latency on every channel, and the SYNC launch
   register sits in its I/O cell in every build (checked after each pack).
 - The Murphi models finish with every property checked, and six planted
   protocol faults are caught (`doc/spec/segments.rst`).
-- One whole-device route of every unit has converged (seed 2 of run r15,
-  commit 8258696, `runs/pnr-full.md`), with the capture, control and JTAG
-  clocks met and no hold violation reported. No route of the current
-  netlist has finished (known issue 2).
+- The design fills 73.4 % of the logic cells after packing (61,403 of
+  83,640, run r21 on commit 4a62485), within the aim of 75 %, with 204 of
+  208 EBRs (`runs/area.md`, seventh round).
+- Whole-device routing converges with every unit in: router1 routed four
+  seeds of four on the netlist of commit f67cd30 (run y1), three of four on
+  commit 4a62485 (r21) and three of four on commit a09dc66 (r23). The
+  trigger clock meets 62.5 MHz on every routed seed but one (62.46 MHz),
+  the capture, control and JTAG clocks on every routed seed, the Ethernet
+  receive clock on all but one, and no hold violation is reported
+  (`runs/pnr-full.md`, seventh round).
+- The routed crossing check passes on every routed seed of the seventh
+  round: 1,637 to 1,648 paths between clocks in 198 or 199 named groups,
+  every gray and handshake bus within its bound, the smallest margin 1.63
+  ns; with every bound 5 ns shorter it fails on 38 or 39 groups.
 - The whole design synthesizes and packs on the device with the frozen pins;
   every port has its pin and I/O standard (`check-pins`); six planted
   faults, one in the constraints, are caught (`check-mutants`). The routed
   crossing check passes on a two-clock design and fails on a planted slow
-  bound (`check-crossings`, `check-crossings-bad`).
+  bound (`check-crossings`, `check-crossings-bad`). The carry-chain rewrite
+  of `flow/synth.sh` matches its RTL in simulation and fails on a planted
+  wrong carry start (`check-carry-chains`, `check-carry-chains-bad`).
 - CI (`.ci/run` on a fresh clone of commit b3a325e, `make test`, empty
   HOME): 125 checks passed in 7 min 3 s on a 15-core machine, with the
   full-rate run sharing it.
@@ -134,41 +146,30 @@ Met:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The design fills 77.5 % of the logic cells (64,788 of 83,640 after
-   packing, run r19 on commit f67cd30), against the aim of 75 % and the
-   requirements' estimate of 51,800 LUTs. RAM use is 204 of 208 EBRs
-   against the estimate's 150 (`runs/area.md`, fifth round, and
-   `runs/pnr-full.md`, sixth round). Nothing was cut to match the estimate.
-2. Routing does not converge on two seeds of four. In the fifth round (run
-   r15, commit 8258696) seed 2 converged and seeds 1, 3 and 4 did not. In
-   the sixth round no seed of runs r18, r19 and r20 converged: the lowest
-   overuse was 338 to 4,681, and every run grew again as nets detoured
-   round the centre of the die, where the trigger core, the drain and the
-   segment manager meet the four channels. Routing without timing weights,
-   a spread HeAP placement and router2's alternative weights (which stall
-   between 1,000 and 4,000 instead of growing) were tried and did not
-   converge either
-   (`runs/pnr-full.md`, sixth round). The next step named there is to cut
-   the wires into the centre (a reset copy per channel, the drain's channel
-   select next to the rings) and the fill.
-3. Timing is not met on the whole device. The last finished route (run r15
-   seed 2, commit 8258696) reaches 60.88 MHz on the trigger clock (62.5),
-   78.72 MHz on the system clock (125) and 120.98 MHz on the Ethernet
-   receive clock (125); the capture, control and JTAG clocks pass and no
-   hold violation is reported. The fixes for its two worst paths (the
-   settings enable in `trig_apply`, registered per channel, and the drain's
-   item decision, now one or two LUTs from flops) are in, but no route of
-   the current netlist has finished, so their effect is not measured. The
-   runs used `PNR_DIAGNOSE=1` (`--timing-allow-fail`) so that reports are
-   written.
-4. The routed crossing check names all 200 groups on the routed netlist of
-   run r15 seed 2 and bounds every handshake bus; it fails there on four
-   groups over the 7 ns bound (capture resets of ADCs 2 and 3, 9.25 and
-   8.58 ns, the Ethernet clear, 7.47 ns, and the SDRAM snapshot, 8.52 ns).
-   Each now starts at a launch register in its source domain (commit
-   ce94fa3); the check has not been run on a route of that netlist.
-5. The MDIO master was not placed and routed out of context. Whole-device hold was
-   read only on seed 2.
+1. The system clock misses 125 MHz on every routed seed: 86.48 to 117.74
+   MHz (`runs/pnr-full.md`, seventh round). The causes found so far and
+   their fixes: unregistered block RAM reads from the trigger core into the
+   drain (fixed, commit c6bacb6, measured in r22 and r23), the segment
+   manager's oldest-ready search (fixed, commit dca7afe, not yet routed),
+   and, still open, the SDRAM write-data request through the drain's fill
+   logic, the Ethernet transmit reset across the die into the parser, and
+   the drain's record-size test from a far length register. The runs used
+   `PNR_DIAGNOSE=1` (`--timing-allow-fail`) so that reports are written.
+2. Router1 stalls on some placements: it slows to 100 to 340 s per
+   thousand arcs with 16,000 to 250,000 arcs left (seed 4 of r21, seeds 1,
+   3 and 4 of r22, seed 3 of r23), and these were stopped by hand. `make
+   pnr` waits for them up to its four-hour limit; no watch stops them yet.
+   Router2 diverges on every seed tried, so it is kept only for its
+   congestion maps, and router1 writes none.
+3. The trigger clock has little margin: 62.46 to 76.33 MHz on routed seeds,
+   missed once by 0.04 MHz (r22 seed 2). The worst paths run from the
+   trigger index and the arm request into the combiner's slot and pending
+   registers across the trigger core (13 to 14 ns).
+4. Out of context the units are synthesized without the carry-chain rewrite
+   of `flow/synth.sh`, so their figures include nextpnr's feed cells. The
+   Ethernet unit passes 165 MHz on seeds 2 and 5 by about 0.3 MHz, limited by
+   the route from its receive FIFO's block RAM to its register.
+5. The MDIO master was not placed and routed out of context.
 6. The DELAYF model's MOVE edge and DIRECTION polarity, and the IDDRX2F
    ALIGNWD behaviour, are still as recalled: no Lattice note was available
    and no open source describes them. The JTAGG port timing (JTDI registered
@@ -215,4 +216,14 @@ Every missed target, failing test and unbuilt part, with its reason.
     which is safe only because the register slave closes each channel's
     group with that channel's own apply marker, pops a command during
     reset without writing it, and has one clock of margin between a SET
-    written one clock after its pop and the APPLY popped behind it.
+    written one clock after its pop and the APPLY popped behind it. The
+    drain's event table and the bridge's stores leave a read and a write of
+    one address in the same clock undefined (`no_rw_check`); the drain
+    repeats a fetch that meets a scan write, and two bridge bench monitors
+    check the rule, but the top-level bench has no such monitor. The segment
+    manager's registered lookups rely on an operation's slot and leases
+    staying stable from its first clock, and the SDRAM controller's step
+    counter on power-up following every reset; only old-against-new lockstep
+    runs check these. Clearing the Ethernet parser's echo flag never, or
+    setting the transmitter's echo stream flag out of priority order, passes
+    `tb_eth`.

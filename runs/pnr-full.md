@@ -641,3 +641,142 @@ noise between seeds is larger than the effect of either drain.
 * A route of the current netlist that finishes, to measure the named path
   fixes and the crossing bounds.
 
+
+# Seventh round: router1, carry chains without feed cells, registered reads
+
+## What changed
+
+* Router1 replaces router2. On the placements of the r19 netlist (commit
+  f67cd30), where router2 had diverged on all four seeds, router1 routed all
+  four (run y1, 31 to 39 minutes each).
+* `flow/carry_chains.py` rebuilds every carry chain after synthesis with its
+  carry start and carry out inside (commit 4a62485). nextpnr had added a
+  feed-in CCU2C to each of the 1,231 chains and a feed-out to each chain
+  whose last carry out had a net: 4,976 logic cells and 1,226 loads on the
+  constant nets. The packed design fell from 64,788 to 61,403 logic cells
+  (73.4 %, `runs/area.md`, seventh round).
+* Nine copies of the trigger reset, one per channel's chain and ring, one
+  per channel's settings and one for the rest of the core (commit 8d82dba).
+  Synthesis merged them back into one flop in runs r21 and r22; since commit
+  a09dc66 `flow/synth.sh` keeps them, and run r23 has all nine.
+* Registered reads from the trigger core's block RAMs to the drain and an
+  event address from a flip-flop (commit c6bacb6), the Ethernet receive
+  pointers in two steps and the bridge stores without collision logic
+  (commit 702d871), and the transmitter's body handshake from flops (commit
+  bf5a72f).
+
+Every run below is `make pnr PNR_DIAGNOSE=1` with the static placer.
+
+| Run | Tree | Router | Converged | Run time of the routed seeds |
+|---|---|---|---|---|
+| y1 | netlist of r19 (commit f67cd30) | router1 | 4 of 4 | 1,881 to 2,336 s |
+| y2 | netlist of r19, `--parallel-refine` | router2 | 0 of 2 (overuse 6,164 at iteration 36 and growing, stopped) | |
+| r21 | commit 4a62485 | router1 | 3 of 4 | 2,180 to 3,257 s |
+| r21, router2 | same netlist | router2 | 0 of 2 (1,273 at iteration 31 to 2,749 at 46; 3,781 at 21 to 10,107 at 36) | |
+| r22 | commit b92f71d | router1 | 1 of 4 | 1,519 s |
+| r23 | commit a09dc66 | router1 | 3 of 4 | 1,407 to 1,884 s |
+
+Router1 does not diverge, but on some placements it slows to 100 to 340 s
+per thousand arcs with 18,000 to 250,000 arcs left: seed 4 of r21 (85,000
+left after 100 minutes), seeds 1, 3 and 4 of r22 (253,000, 92,000 and
+24,000 left after 33 minutes of routing) and seed 3 of r23 (16,000 left).
+These runs were stopped by hand.
+
+Clock figures of the finished routes (MHz; targets 62.5 and 125):
+
+| Run, seed | `clk_trig` | `clk_sys` | `clk_eth_rx` | Crossing check |
+|---|---|---|---|---|
+| y1, 1 | 72.31 | 106.70 | 140.92 | 0 failures |
+| y1, 2 | 73.32 | 106.04 | 166.14 | 0 failures |
+| y1, 3 | 76.33 | 94.50 | 141.50 | 0 failures |
+| y1, 4 | 69.66 | 86.48 | 148.37 | 0 failures |
+| r21, 1 | 72.62 | 113.96 | 146.97 | 0 failures |
+| r21, 2 | 75.22 | 93.08 | 123.50 | 0 failures |
+| r21, 3 | 64.83 | 103.32 | 154.85 | 0 failures |
+| r22, 2 | 62.46 | 117.74 | 156.01 | 0 failures |
+| r23, 1 | 70.46 | 115.35 | 166.89 | 0 failures |
+| r23, 2 | 63.86 | 107.27 | 160.62 | 0 failures |
+| r23, 4 | 72.95 | 112.17 | 164.10 | 0 failures |
+
+The crossing check ran on every routed netlist: 1,637 paths in 199 groups
+(1,648 in 198 on r23), 1,593 to 1,596 of them bounded, the smallest margin
+1.63 ns (y1 seed 2, the capture training state into the control clock). It first
+listed three unnamed paths on r21, the trigger reset into the control-side
+FIFO resets, because synthesis now names that flop after the top-level net,
+and on seed 1 of r23 sixteen paths from the trigger soft reset flop into the
+synchronizer's set. The asynchronous-reset rule takes both names since
+commits b92f71d and the one of this record. With the setup time raised so
+that every bound is 5 ns shorter, the same check fails on 39 groups of r21
+seed 1 and 38 of r23 seed 1. The capture, control and JTAG
+clocks met their targets on every routed seed, and no hold violation was
+reported.
+
+![placement](pnr-full-placement.png)
+
+The picture is the routed placement of r23 seed 1 (`flow/placement_png.py`;
+the earlier rounds' pictures are in the history of this file): red channel
+0, orange 1, blue 2, purple 3, green the SDRAM controller and segment unit,
+magenta the Ethernet unit and bridge, grey the trigger core and the rest.
+The channels keep their quadrants, and the trigger core and the segment
+unit fill the centre between them.
+
+## Worst paths and their causes
+
+Trigger clock. Every routed seed met 62.5 MHz except seed 2 of r22, which
+reached 62.46 MHz. The worst paths run
+from the combiner's trigger index and the apply's arm request into the
+combiner's slot and pending registers (13 to 14 ns, two thirds of it
+routing, 21 cells), because the combiner's compare of the trigger index
+reaches across the trigger core. Fix for the next run: register the arm
+request and the trigger index compare in the combiner a clock ahead.
+
+System clock, in the order they were found:
+
+| Path | Runs | Cause | Fix |
+|---|---|---|---|
+| event table output through two LUTs into the event copy's address | y1, r21 (9.4 to 10.7 ns) | an unregistered block RAM output through logic into a far block RAM | registered reads and a flip-flop address, commit c6bacb6 |
+| ring valid bank to the drain | y1 seed 4, r21 seed 3 (9.7 to 11.6 ns) | unregistered block RAM output across the die | commit c6bacb6 |
+| SDRAM write-data request to the drain's fill logic | r22 seed 2 (8.49 ns) | three LUTs of the drain spread over 50 tiles between the controller and the drain | the drain keeps the next word selected so that the request picks a register |
+| manager's oldest-ready search into `ready_slot` | r23 seed 2 (9.32 ns) | a 32-bit compare and two LUTs into an enable | search in registered steps, commit dca7afe (not in r23) |
+| Ethernet transmit reset into the parser's flags | r23 seed 1 (8.67 ns) | `rst_eth_tx` from the reset block across the die, then five LUTs into a reset | a copy of the Ethernet reset next to the unit, as for the trigger reset, and the reset kept off logic |
+| drain's `record_fits` | r23 seed 4 (8.91 ns) | the record length from a register 30 tiles away into an adder and compare | the record size computed once per record into a register |
+
+The Ethernet receive clock missed once (r21 seed 2, 123.50 MHz): a flop
+of the receive unit, `u_eth.u_rx.overflow`, was placed 84 tiles from the
+rest of the unit. It met on every other seed.
+
+## Congestion maps
+
+Router1 writes no congestion maps. Router2 on the r21 netlist (seeds 1 and
+3) wrote them until it was stopped; at iteration 46 of seed 1 the overuse
+was 5,492, in the same blocks as in the sixth round:
+
+```
+tiles (48,48) to (63,63): 20 %; u_seg.u_drain 474, u_trig.u_apply 223, u_trig.u_combiner 217, u_trig.u_regs 181
+tiles (48,32) to (63,47): 18 %; u_seg.u_drain 937, u_trig.u_counters 83, u_seg.u_manager 82
+tiles (48,64) to (63,79): 13 %; u_trig.u_apply 539, u_trig.u_regs 198, u_trig.u_record 146
+tiles (64,32) to (79,47):  7 %; u_seg.u_manager 579, u_seg.u_drain 564, u_seg.u_readout 65
+```
+
+We read the difference as one of method, not measured here: router1 rips
+up and reroutes only the arcs on overused wires, with costs that rise
+slowly, where router2 reroutes whole nets and its detours congest the
+blocks around the centre.
+
+## Before and after
+
+| | Sixth round (f67cd30) | Seventh round |
+|---|---|---|
+| Logic cells after packing | 64,788 (77.5 %) | 61,403 (73.4 %, r21) |
+| Seeds converged of four | 0 (router2) | 4 (y1), 3 (r21), 3 (r23) |
+| `clk_trig` on routed seeds | no route | 62.46 to 76.33 MHz, met on all but one |
+| `clk_sys` on routed seeds | no route | 86.48 to 117.74 MHz, missed on every seed |
+| Routed crossing check | no route | 0 failures on every routed seed |
+
+## Next run
+
+* The three system-clock fixes named above (the drain's fill word, the
+  Ethernet reset copy, the record size register) on top of commit dca7afe.
+* The combiner's trigger-index compare a clock ahead.
+* A router1 watch that stops a seed whose arc count stops falling, so that
+  a stalled seed does not hold a run for an hour.
