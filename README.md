@@ -138,9 +138,9 @@ Met:
   bound (`check-crossings`, `check-crossings-bad`). The carry-chain rewrite
   of `flow/synth.sh` matches its RTL in simulation and fails on a planted
   wrong carry start (`check-carry-chains`, `check-carry-chains-bad`).
-- CI (`.ci/run` on a fresh clone of commit b3a325e, `make test`, empty
-  HOME): 125 checks passed in 7 min 3 s on a 15-core machine, with the
-  full-rate run sharing it.
+- CI (`.ci/run` on a fresh clone of commit dca7afe, `make test`, empty
+  HOME): 127 checks passed in 6 min 49 s on a 15-core machine, with a
+  whole-device route sharing it.
 
 ## Known issues
 
