@@ -177,6 +177,16 @@ the SDRAM starts to count in that burst's last clock, because the time behind
 its own burst is not the arbiter's doing. With the clock of the decision, the
 longest wait is 1 + 72 + 9 = 82 clocks.
 
+The bound of 82 clocks is reached whenever readout asks in the clock of a
+decision that grants the drain while a refresh falls due, so a long run
+reaches it exactly, and ``READ_WAIT_MAX`` above 82 means that the arbiter
+is wrong. What the product needs is looser. Readout keeps one burst on
+the SDRAM at a time, so within a frame it delivers 256 bytes every W + 73
+clocks for a wait of W clocks, and the link takes 1 byte a clock. The
+readout FIFO never falls while W stays at or below 256 - 73 = 183 clocks,
+so the arbiter's bound leaves 101 clocks of margin, and the 2,048 bytes of
+a frame's start level cover any single longer wait.
+
 Budget
 ^^^^^^
 

@@ -2586,6 +2586,11 @@ struct Script {
     double bursts = double(writes_at_end - writes_at_start + reads_at_end - reads_at_start) / 8;
     note("full rate: %d records in %.3f ms, %.1f records/s over Ethernet (target 440), SDRAM %.1f MB/s written and read "
          "(about 230 expected)", records, seconds * 1e3, records / seconds, bursts * 256 / seconds / 1e6);
+    // The SDRAM figure by its parts: eight column commands of 32 bytes make a burst
+    note("full rate: window of %.3f ms holds %llu write and %llu read commands, %.1f and %.1f full-depth records of 8,448",
+         seconds * 1e3, (unsigned long long)(writes_at_end - writes_at_start),
+         (unsigned long long)(reads_at_end - reads_at_start), double(writes_at_end - writes_at_start) / 8448,
+         double(reads_at_end - reads_at_start) / 8448);
     if (records / seconds < 440) fail("full rate: %.1f records/s, below 440", records / seconds);
   }
 
