@@ -30,10 +30,14 @@ def ci_checks():
 
 
 def files_read(check, scratch):
-    """Repository files named in the commands of a check, from a dry run of make."""
-    result = subprocess.run(["make", "-n", "-B", "--no-print-directory", f"check-{check}", f"BUILD={scratch}"],
+    """Repository files named in the commands of a check, from a dry run of make.
+
+    A dry run still runs the recursive makes, which fail in an empty scratch folder, so
+    errors are ignored and only an unknown check stops the draw.
+    """
+    result = subprocess.run(["make", "-n", "-B", "-i", "--no-print-directory", f"check-{check}", f"BUILD={scratch}"],
                             cwd=REPO, capture_output=True, text=True)
-    if result.returncode != 0:
+    if result.returncode != 0 or f"No rule to make target 'check-{check}'" in result.stderr:
         raise SystemExit(f"draw: make -n check-{check} failed:\n{result.stderr}")
     found = set(IMPLICIT_INPUTS.get(check, []))
     for token in re.findall(r"[\w./-]+", result.stdout):
@@ -78,6 +82,11 @@ def line_sites(path, lines):
     return [operators.flow_sites(line, path) for line in lines]
 
 
+def top_level_last(check):
+    """Unit checks first: each top-level case builds the whole bench in the row's tree."""
+    return check.startswith("tb-")
+
+
 def draw_row(row_id, files, coverage, order, rows):
     rng = random.Random(f"{SEED}:{row_id}")
     taken = {(r["file"], r["anchor"], r["replacement"]) for r in rows}
@@ -102,7 +111,7 @@ def draw_row(row_id, files, coverage, order, rows):
         return {
             "id": row_id, "file": path, "anchor": anchor, "before": before, "after": after,
             "operator": operator, "replacement": replacement,
-            "checks": " ".join(c for c in order if path in coverage[c]),
+            "checks": " ".join(sorted((c for c in order if path in coverage[c]), key=top_level_last)),
             "status": "live", "note": "",
         }, index + 1
     raise SystemExit(f"draw: no line found for {row_id} in {files}")
@@ -116,6 +125,8 @@ def main():
     parser.add_argument("--build", default="build/mutants/draw", help="scratch BUILD for the dry runs")
     for kind in ("rtl", "constraints", "flow"):
         parser.add_argument(f"--{kind}", type=int, default=0, help=f"rows to draw in {kind} files")
+    parser.add_argument("--file", action="append", default=[], metavar="PATH",
+                        help="draw one row in this file (repeatable); the file must be read by a check")
     parser.add_argument("--dry-run", action="store_true", help="print the rows, leave the table alone")
     args = parser.parse_args()
 
@@ -138,6 +149,15 @@ def main():
             next_number += 1
             print(f"{row['id']} {row['file']}:{line_number} {row['operator']}\n"
                   f"    {row['anchor']}\n    {row['replacement']}\n    checks: {row['checks']}")
+
+    for path in args.file:
+        if not any(path in files for files in coverage.values()):
+            raise SystemExit(f"draw: {path} is read by none of the checks {order}")
+        row, line_number = draw_row(f"M{next_number}", [path], coverage, order, rows)
+        rows.append(row)
+        next_number += 1
+        print(f"{row['id']} {row['file']}:{line_number} {row['operator']}\n"
+              f"    {row['anchor']}\n    {row['replacement']}\n    checks: {row['checks']}")
 
     if not args.dry_run:
         table.write(args.table, rows)
