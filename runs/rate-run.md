@@ -65,3 +65,41 @@ The rate and the refresh gap are unchanged. `READ_WAIT_MAX` rose from 81 to
 82 clocks, which is the limit and still meets it, so the later burst end
 leaves no clock of margin on the read wait. `TX_UNDERRUNS` read 0 at the end
 of the run.
+
+## Commit 8c0889e (rerun, figures cross-checked)
+
+The same case on the tree whose bench also prints the command counts of the
+rate window. The RTL is that of commit dca7afe (segment manager search in
+registered steps):
+
+    44802.457 us  full rate: 20 records in 43.673 ms, 457.9 records/s over Ethernet (target 440), SDRAM 284.7 MB/s written and read (about 230 expected)
+    44802.457 us  full rate: window of 43.673 ms holds 219856 write and 168704 read commands, 26.0 and 20.0 full-depth records of 8,448
+    44802.673 us  SDRAM: 5715 refreshes, longest gap 1046 clocks, 228312 write and 169085 read commands, READ_WAIT_MAX 81
+    summary: 44803.5 us simulated in 4801.5 s, 2798898 trigger clocks, 38364992 records compared, 27 triggers
+    PASS tests/cases/rate/full_rate.tb
+
+The SDRAM figure follows from the counted commands. Every write and read
+command moves one burst of 32 bytes, so the window's 219,856 writes and
+168,704 reads move 388,560 x 32 = 12,433,920 bytes in 43.673 ms, which is
+284.7 MB/s. A full-depth record of four channels and its header take 8,448
+bursts, so the window holds 26.0 records written and 20.0 read. The figure
+is above the 247.6 MB/s of a steady 457.9 records/s only because the drains
+run ahead of readout at the start of the window: six more records were
+written than read.
+
+`READ_WAIT_MAX` read 81 clocks, against the arbiter's bound of 82 (one drain
+burst, one refresh and the decision clock). The product's need is looser.
+Readout keeps one burst on the SDRAM at a time, so a wait of W clocks still
+delivers 256 bytes every W + 73 clocks against the link's 1 byte a clock, and
+the readout FIFO never falls while W stays at or below 183 clocks (SDRAM
+controller and drain, arbiter). The run's figure has 102 clocks of margin
+against that need; the bound of 82 is a check of the arbiter, which a long
+run reaches or comes within a clock of.
+
+| Quantity | Result | Target |
+|---|---|---|
+| Records per second over Ethernet | 457.9 | 440 |
+| SDRAM writes plus reads | 284.7 MB/s (388,560 bursts of 32 bytes in 43.673 ms) | about 230 MB/s |
+| Longest refresh gap | 1,046 clocks | 1,048 |
+| `READ_WAIT_MAX` | 81 clocks | at most 82 (arbiter), at most 183 (readout FIFO) |
+| Transmit underruns | 0 | 0 |
