@@ -14,8 +14,8 @@ ECLK_INDEX = [0, 1, 0, 1]
 # cannot pull a cell back into a region once the spreader has moved it out,
 # so region constraints fail at this fill. Instead each channel's block RAMs
 # and multipliers are fixed in its quadrant, and the placer gathers the
-# channel's logic around them. The capture units, the trigger core and the
-# placeholders stay free, so the placer keeps the capture units at their pins.
+# channel's logic around them. The capture units and the trigger core stay
+# free, so the placer keeps the capture units at their pins.
 EBR_ROWS = [22, 46, 70, 82]
 MULT_ROWS = [10, 34, 58]
 CENTRE_COL = 63

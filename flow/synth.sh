@@ -4,10 +4,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${BUILD:-build}/top
-units=${UNITS:-real}
 mkdir -p "$out"
 
-python3 flow/standins.py --units "$units" "$out/standin" > "$out/sources.txt"
+flow/sources.sh > "$out/sources.txt"
 
 build_id=$(git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
@@ -15,7 +14,7 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 # Synthesis runs again only when the content of its inputs changes: the
 # sources, this script, the carry-chain rewrite, the build id, the image kind
 # and the Yosys version.
-stamp=$( { cat $(cat "$out/sources.txt") "$0" flow/carry_chains.py; echo "$build_id ${GOLDEN:-0} $units"; yosys -V; } | sha256sum | cut -d' ' -f1)
+stamp=$( { cat $(cat "$out/sources.txt") "$0" flow/carry_chains.py; echo "$build_id ${GOLDEN:-0}"; yosys -V; } | sha256sum | cut -d' ' -f1)
 if [ -f "$out/dso_top.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "synth: $out/dso_top.json is up to date"
   exit 0
@@ -36,4 +35,4 @@ yosys -q -l "$out/synth.log" -p "
 # feed cells and routes no constant into them (flow/carry_chains.py)
 python3 flow/carry_chains.py "$out/dso_top_yosys.json" "$out/dso_top.json" | tee "$out/carry_chains.txt"
 echo "$stamp" > "$out/stamp"
-echo "synth: $out/dso_top.json ($units units)"
+echo "synth: $out/dso_top.json"

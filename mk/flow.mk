@@ -1,13 +1,12 @@
 # Top level: pin check, lint, synthesis and pack, full place and route
 TOP_OUT   := $(BUILD)/top
-TOP_UNITS ?= real
 
 .PHONY: check-pins check-pins-faults check-lint check-carry-chains check-carry-chains-bad check-synth check-unit-bus check-unit-top check-unit-reset ooc-top pnr pin-table area
 
 # Ports of the elaborated top level, with its instances removed
-$(TOP_OUT)/ports.json: $(wildcard rtl/*/*.sv) flow/standins.py
+$(TOP_OUT)/ports.json: $(wildcard rtl/*/*.sv) flow/sources.sh
 	@mkdir -p $(TOP_OUT)
-	python3 flow/standins.py --units real $(TOP_OUT)/standin-ports > $(TOP_OUT)/ports-sources.txt
+	flow/sources.sh > $(TOP_OUT)/ports-sources.txt
 	yosys -q -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
 	  $$(tr '\n' ' ' < $(TOP_OUT)/ports-sources.txt) --top dso_top; delete dso_top/c:*; \
 	  hierarchy -top dso_top; write_json $@"
@@ -23,7 +22,7 @@ pin-table: $(TOP_OUT)/ports.json
 
 check-lint:
 	@mkdir -p $(TOP_OUT)
-	python3 flow/standins.py --units $(TOP_UNITS) $(TOP_OUT)/standin > $(TOP_OUT)/lint-sources.txt
+	flow/sources.sh > $(TOP_OUT)/lint-sources.txt
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module dso_top \
 	  $$(find rtl flow/lint -name '*.vlt' | sort) $$(tr '\n' ' ' < $(TOP_OUT)/lint-sources.txt) \
 	  $$(find sim/ecp5 -name '*.sv' -o -name '*.v' | sort)
@@ -34,7 +33,7 @@ check-unit-bus:
 	verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME --top-module tb_bus \
 	  -Mdir $(TOP_OUT)/tb_bus -o tb_bus rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv \
 	  rtl/bus/bus_master_mux.sv rtl/bus/bus_interconnect.sv rtl/bus/global_regs.sv \
-	  rtl/place/placeholder_regs.sv tb/unit/bus/tb_bus.sv > $(TOP_OUT)/tb_bus.build.log 2>&1 \
+	  tb/unit/bus/tb_bus_slave.sv tb/unit/bus/tb_bus.sv > $(TOP_OUT)/tb_bus.build.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/tb_bus.build.log; exit 1; }
 	$(TOP_OUT)/tb_bus/tb_bus | tee $(TOP_OUT)/tb_bus.log
 	grep -q "^PASS tb_bus" $(TOP_OUT)/tb_bus.log
@@ -42,7 +41,7 @@ check-unit-bus:
 check-unit-top:
 	rm -rf $(TOP_OUT)/tb_top
 	@mkdir -p $(TOP_OUT)
-	python3 flow/standins.py --units $(TOP_UNITS) $(TOP_OUT)/standin > $(TOP_OUT)/tb-sources.txt
+	flow/sources.sh > $(TOP_OUT)/tb-sources.txt
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DDSO_DEBUG_BUS \
 	  --top-module tb_top_smoke -Mdir $(TOP_OUT)/tb_top -o tb_top \
 	  $$(tr '\n' ' ' < $(TOP_OUT)/tb-sources.txt) $$(find sim/ecp5 -name '*.sv' -o -name '*.v' | sort) \
@@ -73,7 +72,7 @@ check-carry-chains-bad:
 	@echo "PASS: the carry-chain check fails on a carry in of 1 started as 0"
 
 check-synth:
-	UNITS=$(TOP_UNITS) flow/synth.sh
+	flow/synth.sh
 	flow/pack.sh
 
 ooc-top:
@@ -84,7 +83,7 @@ PNR_COMMITTED_SEED := $(shell cat flow/seed)
 PNR_SEEDS ?= $(PNR_COMMITTED_SEED) $(wordlist 1,3,$(filter-out $(PNR_COMMITTED_SEED),1 2 3 4 5))
 
 pnr:
-	SEEDS="$(PNR_SEEDS)" UNITS=$(TOP_UNITS) flow/pnr.sh
+	SEEDS="$(PNR_SEEDS)" flow/pnr.sh
 
 # Area of every unit beside the requirements' estimate, from the whole-design synthesis
 area:

@@ -69,9 +69,10 @@ module tb_bus;
   assign slave_rsp[SLAVE_ADC0 + 3]   = '0;
   assign slave_ready[SLAVE_ADC0 + 3] = 1'b1;
 
-  for (genvar i = SLAVE_SDRAM; i < SLAVES; i++) begin : g_place
-    placeholder_regs #(.ID(32'h5000_0000 + i), .OFFSET_BITS(i < SLAVE_FLASH ? 12 : 8)) regs (
-      .clk, .rst, .bus_req(slave_req[i]), .bus_rsp(slave_rsp[i]), .status(31'h10)
+  // SDRAM, network, flash and MDIO ranges: identity and status only
+  for (genvar i = SLAVE_SDRAM; i < SLAVES; i++) begin : g_stub
+    tb_bus_slave #(.ID(32'h5000_0000 + i), .OFFSET_BITS(i < SLAVE_FLASH ? 12 : 8)) regs (
+      .clk, .rst, .bus_req(slave_req[i]), .bus_rsp(slave_rsp[i]), .status(32'h21)
     );
     assign slave_ready[i] = 1'b1;
   end
@@ -188,7 +189,7 @@ module tb_bus;
     write(16'h000A, 32'd0);
     expect_read(16'h000A, 32'd0);
 
-    // Slow slave and placeholders
+    // Slow slave and identity slaves
     expect_read(16'h0123, 32'hA5A5_0123);
     expect_read(16'h3000, 32'h5000_0006);
     expect_read(16'h3001, 32'h0000_0021);

@@ -1,5 +1,5 @@
-// Identity and status registers of a unit that is not built yet
-module placeholder_regs
+// Identity and status slave for the bus testbench
+module tb_bus_slave
   import dso_pkg::*;
   import bus_pkg::*;
 #(
@@ -10,10 +10,10 @@ module placeholder_regs
   input  logic        rst,
   input  bus_req_t    bus_req,
   output bus_rsp_t    bus_rsp,
-  input  logic [30:0] status
+  input  logic [31:0] status
 );
 
-  // Offset 0 is the identity, offset 1 the status with bit 0 marking a placeholder
+  // Identity at offset 0, status at 1
   always_ff @(posedge clk) begin
     bus_rsp <= '0;
     if (bus_req.en) begin
@@ -22,7 +22,7 @@ module placeholder_regs
       else if (!bus_req.read)
         bus_rsp <= refuse(ERR_READ_ONLY);
       else if (bus_req.addr[0])
-        bus_rsp <= answer({status, 1'b1});
+        bus_rsp <= answer(status);
       else
         bus_rsp <= answer(ID);
     end
