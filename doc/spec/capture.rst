@@ -507,6 +507,86 @@ result is never read and written in the same clock. They read 0 after
 
 Any other offset answers with an error.
 
+Primitive models
+----------------
+
+The capture benches and the top-level testbench use our own models of
+``DELAYF``, ``IDDRX2F``, ``CLKDIVF`` and ``ECLKSYNCB`` (``sim/ecp5``). We
+checked them against what the installed tools describe and against Lattice's
+simulation library models of ``DELAYF`` and ``IDDRX2F`` for the ECP5, which we
+read in an open-source board project that carries them. The installed Yosys
+ECP5 library declares these cells as black boxes with their ports and
+parameter defaults only (``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 0), and
+its simulation library has no model of them. The installed Project Trellis
+database gives the configuration bits and wires of the I/O logic and edge
+clock tiles, and the cell timing of speed grade 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Question
+     - Source
+     - Answer
+     - Our model
+   * - ``DELAYF`` range
+     - Trellis, ``DELAY.DEL_VALUE`` of the I/O logic tiles
+     - 7 bits, taps 0 to 127
+     - as before
+   * - ``DELAYF`` tap
+     - Lattice model
+     - 25 ps per tap in simulation, no characterized value
+     - as before
+   * - ``MOVE`` edge
+     - Lattice model
+     - a step at the falling edge
+     - corrected, it stepped at the rising edge
+   * - ``DIRECTION``
+     - Lattice model, Trellis (fixed wire, no inversion bit)
+     - low increases the delay, high decreases it. The level is taken at a
+       step and used from the next step on, and ``LOADN`` low resets it to
+       increase.
+     - corrected, it used the level at the step itself
+   * - ``CFLAG``
+     - Lattice model
+     - set at 127 while increasing and at 0 while decreasing. It masks
+       ``MOVE``, so a saturated delay leaves its end only through ``LOADN``.
+     - corrected, it followed the ``DIRECTION`` pin
+   * - ``LOADN``
+     - Lattice model, Trellis (``LOADNMUX`` is the constant 1 when the pin
+       is not used)
+     - active low, holds ``DEL_VALUE`` while low
+     - as before
+   * - ``IDDRX2F`` word
+     - Lattice model
+     - ``Q0`` is the oldest bit
+     - as before
+   * - ``IDDRX2F`` ``ALIGNWD``
+     - Lattice model, Trellis (the I/O logic tiles have no ``ALIGNWD``
+       wire, only ``CLKDIVF`` in the edge clock tiles has one)
+     - sampled on the rising edge of ``ECLK``, and each rising edge of it
+       moves the word boundary one bit later
+     - corrected, it was sampled on ``SCLK``
+   * - ``IDDRX2F`` timing
+     - Trellis, speed grade 8
+     - D setup 284 ps and hold 98 ps at the rising edge of ``ECLK``,
+       ``SCLK`` to Q 353 ps, ``ECLK`` pulse at least 1,250 ps
+     - not modelled, used in the interface budget (Clocks, resets and
+       floorplan, interface timing)
+   * - ``CLKDIVF`` ``ALIGNWD``
+     - none found
+     - not settled
+     - as recalled, one input cycle dropped per rising edge
+
+The design does not depend on the points we corrected. Every scan and every
+setting starts with ``LOADN`` low, ``DIRECTION`` is held low, and no tap
+beyond 127 is asked for, so the delays only ever increase from 0 and never
+saturate. A lane ``MOVE`` pulse is high for two or four clocks and low as
+long before the delays settle, and a SYNC pulse is one clock long, so the
+step at the falling edge still comes before the words are looked at.
+``ALIGNWD`` is tied low on both cells. The ``DELAYF`` step of the real part
+and the behaviour of ``CLKDIVF`` ``ALIGNWD`` remain open, and none of this
+has been tried on a board.
+
 ADC model
 ---------
 
@@ -579,7 +659,9 @@ an I/O logic cell whose output register is in flip-flop mode, clocked by
 ``clk_trig``, with the output delay enabled.
 
 ``tb/unit/capture/tb_ecp5_models.sv`` checks the primitive models: the
-``DELAYF`` load value, steps, saturation at 0 and 127, ``CFLAG`` and
-``LOADN``; the ``CLKDIVF`` reset and divide and the cycle dropped by
-``ALIGNWD``; the ``IDDRX2F`` word order and the one-bit move by ``ALIGNWD``;
-the ``ECLKSYNCB`` stop without short pulses.
+``DELAYF`` load value, the step at the falling edge of ``MOVE``, saturation
+at 0 and 127 and its lock until ``LOADN``, ``DIRECTION`` taken for the next
+step, ``CFLAG`` and ``LOADN``; the ``CLKDIVF`` reset and divide and the cycle
+dropped by ``ALIGNWD``; the ``IDDRX2F`` word order and the one-bit move by
+``ALIGNWD``; the ``ECLKSYNCB`` stop without short pulses. Run on the models
+from before the correction, it fails four of its checks.

@@ -1,9 +1,4 @@
-// Behavioural model of the ECP5 DELAYF dynamic delay element.
-// The tap moves on the rising edge of MOVE, up with DIRECTION low and down with it high, and
-// CFLAG flags the end of the range in the direction selected. These port details are still as
-// recalled: the ECP5 and ECP5-5G High-Speed I/O Interface note and the FPGA Libraries Reference
-// Guide sections on DELAYF were not in the stored material, and no open-source description of
-// the MOVE edge or the DIRECTION polarity was found either.
+// Behavioural model of the ECP5 DELAYF dynamic delay element
 `timescale 1ps/1ps
 module DELAYF #(
   parameter DEL_MODE  = "USER_DEFINED",
@@ -19,29 +14,38 @@ module DELAYF #(
 );
 
   integer tap;
+  reg     down;
   reg     z_out;
 
   initial begin
     if (DEL_MODE != "USER_DEFINED")
       $display("DELAYF %m: DEL_MODE %s is not modelled, USER_DEFINED used", DEL_MODE);
     tap   = DEL_VALUE;
+    down  = 1'b0;
     z_out = 1'b0;
   end
 
-  // Tap counter
-  always @(negedge LOADN)
-    tap = DEL_VALUE;
+  // Tap counter, as in Lattice's simulation model of the cell. A step happens
+  // at the falling edge of MOVE in the direction taken at the step before, so
+  // the first step after a change of DIRECTION still goes the old way. At an
+  // end of the range CFLAG masks MOVE, and with it the taking of DIRECTION, so
+  // only LOADN leaves that end.
+  assign CFLAG = down ? (tap == 0) : (tap == 127);
 
-  always @(posedge MOVE) begin
-    if (LOADN) begin
-      if (!DIRECTION && tap < 127)
-        tap = tap + 1;
-      else if (DIRECTION && tap > 0)
-        tap = tap - 1;
+  always @(LOADN) begin
+    if (!LOADN) begin
+      tap  = DEL_VALUE;
+      down = 1'b0;
     end
   end
 
-  assign CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
+  always @(negedge MOVE) begin
+    if (LOADN && !CFLAG) begin
+      if (down) tap = tap - 1;
+      else      tap = tap + 1;
+      down = DIRECTION;
+    end
+  end
 
   // Transport delay, so pulses shorter than the delay still pass
   always @(A) begin

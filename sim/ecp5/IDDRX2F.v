@@ -67,14 +67,18 @@ module IDDRX2F #(
     end
   end
 
-  // ALIGNWD is sampled on SCLK, and each pulse holds the word boundary for
-  // one ECLK edge, so the word moves one bit later in the stream
   always @(posedge SCLK or posedge RST) begin
+    if (RST) q <= 4'b0;
+    else     q <= word;
+  end
+
+  // ALIGNWD is sampled on the rising edge of ECLK, as in Lattice's simulation
+  // model of the cell. Each rising edge of it holds the word boundary for one
+  // ECLK edge, so the word moves one bit later in the stream.
+  always @(posedge ECLK or posedge RST) begin
     if (RST) begin
-      q       <= 4'b0;
       align_q <= 1'b0;
     end else begin
-      q       <= word;
       align_q <= ALIGNWD;
       if (ALIGNWD && !align_q)
         align_request <= ~align_request;

@@ -100,12 +100,18 @@ module tb_ecp5_models;
     longint last_rise;
     longint period;
 
-    // DELAYF: load value, steps, saturation and CFLAG
+    // DELAYF: load value, steps on the falling edge of MOVE, saturation and CFLAG
     loadn = 1'b0;
     #1000 loadn = 1'b1;
     measure_delay(delay_ps);
     check(delay_ps == 4 * 25, $sformatf("DELAYF load value gives %0d ps", delay_ps));
-    pulse_move(10);
+    move = 1'b1;
+    measure_delay(delay_ps);
+    check(delay_ps == 4 * 25, "DELAYF stepped on the rising edge of MOVE");
+    move = 1'b0;
+    measure_delay(delay_ps);
+    check(delay_ps == 5 * 25, "DELAYF did not step on the falling edge of MOVE");
+    pulse_move(9);
     measure_delay(delay_ps);
     check(delay_ps == 14 * 25, $sformatf("DELAYF after 10 steps up gives %0d ps", delay_ps));
     check(!cflag, "DELAYF CFLAG set inside the range");
@@ -114,15 +120,27 @@ module tb_ecp5_models;
     check(delay_ps == 127 * 25, $sformatf("DELAYF does not saturate at 127 (%0d ps)", delay_ps));
     check(cflag, "DELAYF CFLAG not set at 127 moving up");
     direction = 1'b1;
-    #1000;
-    check(!cflag, "DELAYF CFLAG set at 127 moving down");
-    pulse_move(127);
+    pulse_move(3);
+    measure_delay(delay_ps);
+    check(delay_ps == 127 * 25 && cflag, "DELAYF left 127 without LOADN");
+
+    // DIRECTION is taken at a step and used from the next one
+    loadn = 1'b0;
+    #1000 loadn = 1'b1;
+    pulse_move(1);
+    measure_delay(delay_ps);
+    check(delay_ps == 5 * 25, $sformatf("DELAYF first step after DIRECTION high gives %0d ps", delay_ps));
+    pulse_move(2);
+    measure_delay(delay_ps);
+    check(delay_ps == 3 * 25, $sformatf("DELAYF after two steps down gives %0d ps", delay_ps));
+    check(!cflag, "DELAYF CFLAG set at 3 moving down");
+    pulse_move(10);
     measure_delay(delay_ps);
     check(delay_ps == 0, $sformatf("DELAYF does not reach 0 (%0d ps)", delay_ps));
     check(cflag, "DELAYF CFLAG not set at 0 moving down");
     loadn = 1'b0;
     pulse_move(3);
-    loadn = 1'b1;
+    #1000 loadn = 1'b1;
     measure_delay(delay_ps);
     check(delay_ps == 4 * 25, "DELAYF moved while LOADN was low");
 
