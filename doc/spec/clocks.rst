@@ -45,7 +45,7 @@ Clocks
      - RGMII receive registers and the receive side of the MAC
    * - ADC edge clock
      - 250 MHz
-     - ``adcN_dco`` on ``PCLKT<bank>_0`` through ``ECLKSYNCB``
+     - ``adcN_dco`` on ``PCLKT<bank>_0`` or ``_1`` through ``ECLKSYNCB``
      - ``IDDRX2F`` of that ADC only
    * - ``adc_clk[N]``
      - 125 MHz
@@ -60,12 +60,14 @@ two-flop synchronizer. The trigger PLL lock also goes raw to every capture
 unit, which synchronizes it into its own domains.
 
 The ECP5 has two ``CLKDIVF`` on each side, and ``CLKDIV0`` takes only edge
-clock 0 of either bank of its side, ``CLKDIV1`` only edge clock 1. The upper
-ADC of each side (banks 7 and 2) must therefore use edge clock 0 and the
-lower one (banks 6 and 3) edge clock 1. The region script places the edge
-clock cells so. Note that nextpnr 0.11 gives the first edge clock user of
-every bank index 0 whatever is asked, so a design with both ADCs of a side on
-``CLKDIVF`` fails to pack (see the place and route record).
+clock 0 of either bank of its side, ``CLKDIV1`` only edge clock 1. nextpnr
+0.11 gives the first edge clock user of every bank index 0 whatever is asked,
+so two ADCs in two banks of one side could not both reach a divider. Both
+ADCs of a side therefore sit in one bank, bank 6 on the left and bank 3 on
+the right. ADC 0 and ADC 2 bring their data clocks in on ``PCLKT<bank>_0``
+and use edge clock 0 and ``CLKDIV0``, and ADC 1 and ADC 3 on
+``PCLKT<bank>_1`` use edge clock 1 and ``CLKDIV1``. The region script places
+the edge clock cells so.
 
 Resets
 ------
@@ -143,7 +145,10 @@ What a reset of one domain alone does to the others:
 Clock crossings
 ---------------
 
-Every crossing is between unrelated clocks and uses one of three structures.
+Every crossing is between unrelated clocks. It uses a gray-pointer FIFO, a
+two-flop synchronizer, a handshake that holds a word still while its flag
+crosses, or a dual-clock block RAM that is read only while its writer is
+stopped.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +218,34 @@ Every crossing is between unrelated clocks and uses one of three structures.
      - clear of the network settings and counters, while ``rst_ctrl`` or
        the system reset is seen
      - two-flop synchronizer, fed from a register of the network slave
+   * - control
+     - system
+     - SDRAM settings and clear
+     - quasi-static apply word behind a request and acknowledge handshake
+   * - control
+     - system, Ethernet receive
+     - network addresses and frame payload
+     - quasi-static words behind a request toggle, applied by handshake
+   * - system, Ethernet receive
+     - control
+     - network counters and bridge status
+     - snapshot loop of request and acknowledge toggles
+   * - trigger
+     - system
+     - ``ring_frozen``, and the record inputs behind it
+     - two-flop synchronizer, the words static while frozen
+   * - system
+     - trigger
+     - ``drain_ready``, ``rearm`` toggle
+     - two-flop synchronizer
+   * - JTCK
+     - control
+     - JTAG request word
+     - request toggle through a two-flop synchronizer, the word quasi-static
+   * - control
+     - JTCK
+     - JTAG result word
+     - done toggle through a two-flop synchronizer, the word quasi-static
 
 Release check rule
 ------------------
@@ -239,9 +272,172 @@ register in the source domain, inside its own unit.
 Interface timing
 ----------------
 
-Figures marked *assumed* are board or part data that the requirements do not
-give. nextpnr 0.11 does not time input and output pins, so these budgets are
-derived here and are not checked by a tool.
+nextpnr 0.11 does not time input and output pins, so we derive the budget of
+every external interface here, and no tool checks it. Part and board figures
+marked *assumed* are not given by the requirements and are typed in for the
+usual class of part. The delays of the FPGA's I/O cells come from the
+Project Trellis timing database of speed grade 8, which nextpnr also uses
+(``IOLOGIC`` and ``PIO`` cells, fastest to slowest corner). The delay of the
+global clock tree to an I/O cell is not in that database, and nextpnr treats
+the global networks as ideal, so it is *assumed* to be 1.5 to 2.5 ns and the
+same within ±0.3 ns for any two I/O cells of one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Figure (ns)
+   * - ``IDDRX2F``, D setup and hold at ``ECLK``
+     - 0.284 and 0.098
+   * - ``IDDRX1F``, D setup and hold
+     - 0.305 and 0.197
+   * - input register (``IREG``), D setup and hold
+     - 0.317 and 0.258
+   * - output register (``OREG``), clock to output
+     - 1.018
+   * - ``ODDRX1F``, clock to output
+     - 0.739 to 0.743
+   * - LVCMOS33 output buffer, data and enable to pad
+     - 1.819 to 2.193 and 2.113 to 2.542
+   * - LVCMOS33 input buffer
+     - 0.921 to 0.970
+   * - LVCMOS25 output buffer, data and enable to pad
+     - 1.736 to 1.766 and 1.747 to 1.940
+   * - LVCMOS25 input buffer
+     - 0.826 to 0.876
+   * - LVDS input buffer
+     - 0.437
+
+Most interfaces keep their registers in the I/O cells. Where a register sits
+in the fabric, nextpnr times its path to or from the pin as an unclocked start
+or end point and reports the worst one of each clock (last table of this
+section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Valid window or need
+     - Board delay
+     - FPGA I/O delay
+     - Margin
+   * - ADC lanes, in
+     - ``adcN_dco``, 250 MHz both edges, 2.0 ns bit
+     - 1.4 ns (±0.3 ns data to clock, *assumed*)
+     - ±0.1 ns lane to clock (*assumed*), trained out
+     - ``IDDRX2F`` 0.38 ns aperture, ``DELAYF`` 25 ps taps
+     - 0.8 ns, ±0.4 ns about the trained point
+   * - SYNC, out
+     - the ADC's 2.0 ns sample clock
+     - 0.2 ns setup and 0.2 ns hold (*assumed*)
+     - 1.0 ns, ±0.7 ns from one power-up to the next
+     - I/O cell register on ``clk_trig``, ``DELAYF`` 0 to 3.2 ns
+     - 0.8 ns either side, less one tap
+   * - ADC serial port
+     - SCLK 12.5 MHz (``clk_ctrl`` / 4)
+     - 5 ns setup and hold, read data 10 ns after SCLK falls (*assumed*)
+     - 0.5 ns each way (*assumed*)
+     - fabric registers, routed
+     - 17 ns on reads, 27 ns on writes
+   * - SDRAM command, address, write data, out
+     - ``clk_sys``, SDRAM clock from ``clk_sdram`` 5.2 ns later
+     - ``tIS`` 1.5 ns, ``tIH`` 0.8 ns (*assumed*)
+     - 0.2 ±0.2 ns (*assumed*)
+     - ``OREG`` and ``ODDRX1F``, LVCMOS33
+     - 2.3 ns setup, 1.2 ns hold
+   * - SDRAM read data, in
+     - ``clk_sys``, two cycles after the SDRAM clock edge
+     - ``tAC`` 5.4 ns, ``tOH`` 2.7 ns at CAS latency 3 (*assumed*)
+     - 0.2 ±0.2 ns each way (*assumed*)
+     - ``IREG``, LVCMOS33
+     - 0.1 ns setup, 2.8 ns hold
+   * - RGMII receive
+     - ``RXC`` 125 MHz both edges, sampled on ``clk_eth_rx``
+     - 2.8 ns per 4 ns half period (PHY skew ±0.5 ns, *assumed*)
+     - ±0.1 ns (*assumed*)
+     - ``IDDRX1F`` 0.50 ns aperture
+     - ±1.15 ns about the centre, less the clock tree's offset
+   * - RGMII transmit
+     - ``TXC`` from ``clk_sys_90``, 2.0 ns after the data
+     - 1.0 ns setup and hold (RGMII)
+     - ±0.1 ns (*assumed*)
+     - ``ODDRX1F`` on both, ±0.3 ns between the trees
+     - 0.6 ns setup, 0.6 ns hold
+   * - SPI flash
+     - SCLK 12.5 MHz (``clk_ctrl`` / 4) through ``USRMCLK``
+     - output valid 8 ns after SCLK falls, 2 ns setup, 3 ns hold (*assumed*)
+     - 0.5 ns each way (*assumed*)
+     - I/O registers, SCLK from a fabric register through ``USRMCLK``
+     - 20 ns on reads, 29 ns on writes
+   * - MDIO
+     - MDC 2.08 MHz (``clk_ctrl`` / 24)
+     - 10 ns setup and hold, PHY output 0 to 300 ns after MDC rises
+       (clause 22)
+     - 0.5 ns (*assumed*)
+     - I/O registers, output enable in the fabric
+     - 230 ns setup and hold, 140 ns on reads
+   * - JTAG
+     - TCK up to 25 MHz
+     - the device's JTAG pins (*assumed* met up to 25 MHz)
+     - 1 ns (*assumed*)
+     - ``JTAGG`` port to fabric flops, routed
+     - 20 ns half period less the routed port delay
+
+**ADC lanes.** Each lane bit lasts 2.0 ns. A 500 MS/s LVDS ADC of the usual
+class keeps its data within ±0.3 ns of its data clock (*assumed*), which
+leaves 1.4 ns of valid data at the pins. Lane training finds the eye edges of
+every lane with its own ``DELAYF`` and sets the delay between them (LVDS
+capture, lane training), so a fixed skew on the board or inside the FPGA
+costs no margin. The ``IDDRX2F`` aperture of 0.38 ns, one tap of 25 ps and
+±0.1 ns of drift after training (*assumed*) leave 0.8 ns, ±0.4 ns about the
+trained point. With one edge seen the delay is set ``HALF_BIT`` taps from
+it, so the margin holds only while ``HALF_BIT`` matches the tap of the part,
+which no board has measured yet.
+
+**SYNC.** SYNC leaves the output register of its I/O cell on ``clk_trig``
+and passes its ``DELAYF``, so its delay to the pad is the same in every
+build. The ADC latches it on its 2.0 ns sample clock. Training sweeps the
+delay and launches half a sample period (``HALF_BIT``, 1.0 ns) from the
+sample edge it takes (LVDS capture, SYNC training), so with 0.2 ns of setup
+and hold at the ADC (*assumed*) the margin is 0.8 ns on either side, less one
+tap. The capture bench measures 40 taps from the launch to the nearest edge
+on every power-up.
+
+**ADC serial port.** The serial port registers sit in the fabric of the ADC's
+capture unit. SCLK is the control clock divided by 4, 80 ns a bit. SDIO
+changes with the falling edge of SCLK and both ends sample it at the rising
+edge, so each side has 40 ns. Every routed path from a control-clock register
+to a pin is at most 7.24 ns and from a pin to a register at most 1.84 ns
+(run r25). A read then leaves ``40 - 7.24 - 1.77 - 10 - 0.4 - 0.88 - 1.84 =
+17 ns`` after the ADC's 10 ns output delay (*assumed*), and a write at least
+27 ns over its 5 ns of setup and hold.
+
+**SDRAM.** Commands, address, masks and write data leave output registers on
+``clk_sys``, and the SDRAM clock leaves an ``ODDRX1F`` on ``clk_sdram``,
+5.2 ns later. Both paths take a clock tree to their I/O cell, so the trees
+cancel except for ±0.3 ns. At the SDRAM the clock rises at least
+
+    ``5.2 - 0.3 + (0.739 + 1.819) - (1.018 + 2.193 + 0.4) = 3.8 ns``
+
+after the command changes and at least 2.0 ns before the next change, which
+leaves 2.3 ns over ``tIS`` and 1.2 ns over ``tIH``. For a read the data that
+the SDRAM clock edge at 5.2 ns launches is taken by the input register at
+16 ns. It arrives at most ``5.2 + 0.743 + 2.193 + 0.4 + 5.4 + 0.4 + 0.970 =
+15.3 ns`` after the ``clk_sys`` edge, plus the tree delay, and it stays
+until at least ``5.2 + 0.739 + 1.819 + 8 + 2.7 + 0.921 = 19.4 ns``. Against
+the capture edge at 16 ns ±0.3 ns that leaves 0.1 ns of setup and 2.8 ns of
+hold after the register's own 0.317 and 0.258 ns. The setup side is thin: a
+clock 1.4 ns earlier (``CLKOS2`` at 3.8 ns) would leave about 1.5 ns on both
+sides of the read and still 0.9 ns of write setup. The phase belongs to the
+SDRAM controller, which can move it in 0.2 ns steps, and has not been
+changed.
+
+The data output enable register stays in the fabric. The controller raises it
+one clock before the first write data, so its routed delay to the pad, with
+the 2.11 to 2.54 ns of the buffer's enable, must stay below one clock. In run
+r25 the path takes 4.14 ns, 6.7 ns with the buffer, so it is within the clock
+by 1.3 ns.
 
 **RGMII receive.** The PHY is *assumed* to send ``RXC`` edge-aligned with the
 data (no internal delay), with a skew of ±0.5 ns at its pins and ±0.1 ns of
@@ -250,41 +446,97 @@ that starts 0.6 ns after the ``RXC`` edge. ``RXC`` enters the lower-right PLL
 input (AD32), and the PLL drives the ``IDDRX1F`` of bank 4 through a global
 net, 90 degrees (2.0 ns) after the pin clock. The PLL feedback does not
 include the global tree, so the real sampling point is 2.0 ns plus the tree
-delay less the data input delay. The window leaves ±1.4 ns around its centre
-for that difference, and the phase can be moved in 0.2 ns steps
-(``CLKOS_FPHASE``) once the routed insertion delay is known. General routing
-from a bank 4 pin would add about 5 ns of unmatched delay, which is why the
-clock uses the PLL pin.
+delay less the data input delay (0.83 to 0.88 ns). After the ``IDDRX1F``
+aperture of 0.50 ns the window leaves ±1.15 ns around its centre for that
+difference, and the phase can be moved in 0.2 ns steps (``CLKOS_FPHASE``)
+once the insertion delay is known. General routing from a bank 4 pin would
+add about 5 ns of unmatched delay, which is why the clock uses the PLL pin.
 
 **RGMII transmit.** ``TXD`` and ``TX_CTL`` leave ``ODDRX1F`` registers on
 ``clk_sys`` and ``TXC`` leaves an identical register on ``clk_sys_90``, so the
 clock is 2.0 ns after the data at the pins. The PHY must be set for no
-internal transmit delay. With ±0.3 ns between the two clock trees and the
-output cells and ±0.1 ns of board mismatch (*assumed*), setup and hold at the
-PHY are both 1.6 ns against the 1.0 ns that RGMII asks.
+internal transmit delay. With ±0.3 ns between the two clock trees and ±0.1 ns
+of board mismatch (*assumed*), setup and hold at the PHY are both 1.6 ns
+against the 1.0 ns that RGMII asks.
 
-**SDRAM.** Commands, address and write data leave I/O registers on
-``clk_sys``, and the data enable leaves a fabric register, so the controller
-raises it one clock before the first write data. The SDRAM clock leaves an
-``ODDRX1F`` on ``clk_sdram``, 5.2 ns after ``clk_sys``. The *assumed* figures
-are: FPGA output delay 2.5 to 4.0 ns with ±0.5 ns between any two outputs,
-0.2 ns of board flight each way with ±0.2 ns mismatch, input delay to the I/O
-register 0.5 to 1.0 ns, clock tree delay to it 1.5 to 2.5 ns, and a part with
-``tIS = 1.5 ns``, ``tIH = 0.8 ns``, ``tAC = 5.4 ns`` and ``tOH = 2.7 ns`` at CAS
-latency 3.
+**SPI flash.** The writer runs SPI mode 0 at 12.5 MHz (Flash layout and
+writer). Chip select, MOSI and MISO pass I/O registers on ``clk_ctrl``. The
+clock pin has no user I/O cell, so SCLK leaves a fabric register and reaches
+the pin through ``USRMCLK``. Its routed path is 7.24 ns (run r25), and the
+delay of ``USRMCLK`` itself to the pin is not in the database (up to 3 ns,
+*assumed*), so SCLK lags its register by 7.2 to 10.2 ns. MOSI changes in the
+same clock as SCLK falls, 40 ns before the rising edge, and holds until the
+next falling edge. That leaves at least 41 ns over the flash's setup and
+``40 + 2.84 - 10.24 - 0.4 - 3 = 29 ns`` over its hold. MISO is taken by its
+input register at the clock edge that launches the rising edge of SCLK,
+40 ns after the one that launched the falling edge. The SCLK path, the
+flash's 8 ns, the board, the input buffer and the register setup leave
+``40 - 10.24 - 8 - 0.4 - 0.97 - 0.32 = 20 ns``.
 
-At the SDRAM, setup is at least 5.2 - 0.5 - 0.2 = 4.5 ns and hold at least
-8 - 5.2 - 0.5 - 0.2 = 2.1 ns. For reads, the SDRAM clock reaches the part
-7.9 to 9.4 ns after the launching ``clk_sys`` edge. Data is then valid at the
-FPGA pins from 9.4 + 5.4 + 0.2 = 15.0 ns until 7.9 + 8 + 2.7 + 0.2 = 18.8 ns,
-and at the input register from 16.0 to 19.3 ns. The capturing edge, 16 ns plus
-the tree delay, falls at 17.5 to 18.5 ns, which leaves 1.5 ns of setup and
-0.8 ns of hold. At 180 degrees the hold side would have been 0.4 ns short,
-which is why the clock sits later. The SDRAM controller owns the final budget
-and may move ``clk_sdram`` in 0.2 ns steps once the routed delays are known.
+**MDIO.** MDC, MDIO and the PHY reset leave output registers on ``clk_ctrl``,
+and MDIO changes at the pin in the same clock as MDC falls, 240 ns from
+either rising edge. The output enable register sits in the fabric, and its
+routed delay only moves the turnaround by a few nanoseconds of its 480 ns
+bit. Read data are taken 440 ns after the rising edge that launched them, so
+a PHY clock-to-output of up to 300 ns leaves 140 ns (MDIO master). Both
+routed paths are bounded by the worst control-clock pin paths of run r25,
+7.24 ns out and 1.84 ns in. ``phy_int_n`` is asynchronous and passes a
+two-flop synchronizer.
 
-**ADC control.** SYNC and the serial port run from the capture and control
-domains in the ADC's own bank. Their budget belongs to the capture unit.
+**JTAG.** The JTAG pins are dedicated and reach the fabric only through the
+``JTAGG`` port, whose pin timing is the device's own. The master works on
+both edges of JTCK, so every port signal has half a TCK period, 20 ns at
+25 MHz, between the edge that changes it and the one that takes it (JTAG
+debug master, timing). nextpnr treats the port as unclocked, so its routed
+delays to and from the fabric flops are not checked. In run r25 they take at
+most 7.82 ns of the 20 ns (below), which leaves 12 ns for the port's own
+delays, and those are not known.
+
+The table gives the worst routed path between a pin or port and a fabric
+register for every clock that has one, as nextpnr reports them for run r25
+(commit 8c0889e, seed 1, router1), which misses the system clock at
+110.40 MHz. A delay includes the launching flop's 0.395 ns and the LUTs on the
+way, and leaves out the pad buffer and the inside of ``USRMCLK`` and
+``JTAGG``. Every other path of the same clock and direction is shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Worst path
+     - Routed (ns)
+     - Budget
+   * - ``clk_sys``
+     - pin
+     - SDRAM data enable register, one LUT, enable of ``sdram_dq[29]``
+     - 4.14
+     - with the 2.11 to 2.54 ns buffer enable, within the 8 ns clock by 1.3 ns
+   * - ``clk_ctrl``
+     - pin
+     - flash clock register to ``USRMCLK``
+     - 7.24
+     - SPI flash, ADC serial port and MDIO above
+   * - pin
+     - ``clk_ctrl``
+     - ``adc3_sdio`` to the serial port's read register
+     - 1.84
+     - ADC serial port, MDIO
+   * - JTCK rising
+     - port
+     - TDO flop to ``JTDO1``
+     - 6.05
+     - 20 ns half period
+   * - port
+     - JTCK rising
+     - ``JRSTN``, one LUT, TAP reset flop
+     - 4.57
+     - 20 ns half period
+   * - port
+     - JTCK falling
+     - ``JUPDATE``, two LUTs, enable of a request flop
+     - 7.82
+     - 20 ns half period
 
 Floorplan
 ---------
@@ -297,8 +549,8 @@ channels own EBR rows 70 and 82 and multiplier row 58. The pre-pack script
 block RAM and multiplier of a channel on sites of its quadrant, those of the
 chain nearest the quadrant's centre and the ring's around them. The placer
 then gathers each channel's logic around its fixed blocks. The capture units,
-the trigger core and the placeholders are free, so the capture units stay at
-their pins.
+the trigger core and the system-clock units are free, so the capture units
+stay at their pins.
 
 .. list-table::
    :header-rows: 1
