@@ -44,8 +44,8 @@ RULES = [
     # Receive FIFO published and head pointers
     ("gray pointer", True, r"^u_eth\.u_rx_fifo\.(publish|head)_sync1_TRELLIS_FF", ("M",), r""),
 
-    # sync_bit, bit_sync and capture_sync_bit, first flop
-    ("synchronizer", True, r"\.(stages|meta)_TRELLIS_FF", ("M", "DI"), r""),
+    # sync_bit, first flop
+    ("synchronizer", True, r"\.meta_TRELLIS_FF", ("M", "DI"), r""),
     # Trigger record toggle, first of three flops
     ("synchronizer", True, r"^u_trig\.u_regs\.trigger_toggle_sync_TRELLIS_FF", ("M",), r""),
     # JTAG request toggle and done toggle, first flop

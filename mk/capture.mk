@@ -5,8 +5,8 @@ CAPTURE_MODELS ?= sim/ecp5
 CAPTURE_BUILD  := $(BUILD)/capture
 CAPTURE_POWERUPS ?= 24
 
-capture_rtl_files = rtl/pkg/dso_pkg.sv \
-  $(addprefix $(CAPTURE_RTL)/,capture_sync_bit.sv capture_io.sv capture_lanes.sv \
+capture_rtl_files = rtl/pkg/dso_pkg.sv rtl/lib/sync_bit.sv \
+  $(addprefix $(CAPTURE_RTL)/,capture_io.sv capture_lanes.sv \
     capture_fifo.sv capture_align.sv capture_spi.sv capture_ctrl.sv adc_capture.sv)
 capture_model_files = $(addprefix $(CAPTURE_MODELS)/,DELAYF.v IDDRX2F.v CLKDIVF.v ECLKSYNCB.v)
 capture_verilator = verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style

@@ -3,7 +3,7 @@
 ETH_OUT    := $(BUILD)/eth
 ETH_PARSER ?= rtl/eth/eth_parser.sv
 ETH_RTL    := rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/pkg/sys_pkg.sv rtl/lib/reset_bridge.sv \
-              rtl/lib/sync_bit.sv rtl/sys/bit_sync.sv rtl/eth/eth_crc32.sv rtl/eth/eth_rx.sv \
+              rtl/lib/sync_bit.sv rtl/eth/eth_crc32.sv rtl/eth/eth_rx.sv \
               rtl/eth/eth_rx_fifo.sv $(ETH_PARSER) rtl/eth/eth_tx.sv rtl/eth/eth_regs.sv rtl/eth/eth_unit.sv
 ETH_SEEDS  ?= 1 2
 

@@ -53,7 +53,7 @@ check-unit-mdio-master:
 	rm -rf $(XTEST_OUT)/mdio
 	@mkdir -p $(XTEST_OUT)/mdio
 	$(XTEST_VERILATOR) --top-module tb_mdio_master -Mdir $(XTEST_OUT)/mdio/obj -o tb \
-	  $(XTEST_LINT) $(XTEST_PKG) $(XTEST_MDIO) rtl/io/mdio_io.sv rtl/sys/bit_sync.sv \
+	  $(XTEST_LINT) $(XTEST_PKG) $(XTEST_MDIO) rtl/io/mdio_io.sv rtl/lib/sync_bit.sv \
 	  tb/models/mdio_phy_model.sv tb/unit/mdio/tb_mdio_master.sv > $(XTEST_OUT)/mdio/build.log 2>&1 \
 	  || { tail -20 $(XTEST_OUT)/mdio/build.log; exit 1; }
 	timeout 300 $(XTEST_OUT)/mdio/obj/tb > $(XTEST_OUT)/mdio/tb.log 2>&1; \

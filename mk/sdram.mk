@@ -47,7 +47,7 @@ check-unit-mdio-bringup:
 	@mkdir -p $(SDRAM_OUT)/mdio
 	verilator --binary --timing -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME --top-module tb_mdio_bringup \
 	  -Mdir $(SDRAM_OUT)/mdio/obj -o tb $(SDRAM_LINT) rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv $(MDIO_MASTER) \
-	  rtl/sys/bit_sync.sv rtl/io/mdio_io.sv tb/unit/mdio/tb_mdio_bringup.sv > $(SDRAM_OUT)/mdio/build.log 2>&1 \
+	  rtl/lib/sync_bit.sv rtl/io/mdio_io.sv tb/unit/mdio/tb_mdio_bringup.sv > $(SDRAM_OUT)/mdio/build.log 2>&1 \
 	  || { tail -20 $(SDRAM_OUT)/mdio/build.log; exit 1; }
 	timeout 300 $(SDRAM_OUT)/mdio/obj/tb > $(SDRAM_OUT)/mdio/tb.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(SDRAM_OUT)/mdio/tb.log; exit $$status

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 out=${BUILD:-build}/capture/ooc
 mkdir -p "$out"
 
-sources=(rtl/pkg/dso_pkg.sv rtl/capture/capture_sync_bit.sv rtl/capture/capture_lanes.sv
+sources=(rtl/pkg/dso_pkg.sv rtl/lib/sync_bit.sv rtl/capture/capture_lanes.sv
          rtl/capture/capture_fifo.sv rtl/capture/capture_align.sv rtl/capture/capture_spi.sv
          rtl/capture/capture_ctrl.sv)
 

@@ -8,7 +8,7 @@ freq=${FREQ:-67}
 seeds=${SEEDS:-"1 2"}
 mkdir -p "$out"
 
-common="rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/sys/bit_sync.sv rtl/sys/reset_sync.sv"
+common="rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/lib/sync_bit.sv rtl/sys/reset_sync.sv"
 
 for unit in bus_interconnect bus_master_mux global_regs reset_ctrl; do
   case $unit in

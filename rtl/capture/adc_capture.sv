@@ -124,14 +124,14 @@ module adc_capture
     else          reset_launch <= {capture_reset_request, capture_reset_request | buffer_reset_request, 1'b0};
   end
 
-  capture_sync_bit #(.WIDTH(3), .RESET_VALUE(32'h7)) u_capture_resets (
+  sync_bit #(.WIDTH(3), .RESET_VALUE(3'h7)) u_capture_resets (
     .clk (adc_clk),
     .rst (1'b0),
     .d   (reset_launch),
     .q   ({capture_rst, buffer_write_rst, monitor_rst})
   );
 
-  capture_sync_bit u_capture_train (
+  sync_bit u_capture_train (
     .clk (adc_clk),
     .rst (1'b0),
     .d   (lane_train_toggle),
@@ -161,7 +161,7 @@ module adc_capture
   );
 
   // Trigger-domain resets and commands
-  capture_sync_bit #(.WIDTH(2), .RESET_VALUE(32'h1)) u_trig_resets (
+  sync_bit #(.WIDTH(2), .RESET_VALUE(2'h1)) u_trig_resets (
     .clk (clk_trig),
     .rst (rst_trig),
     .d   ({buffer_reset_request, trig_pll_locked}),
@@ -170,7 +170,7 @@ module adc_capture
 
   assign align_rst = rst_trig || buffer_reset_trig;
 
-  capture_sync_bit #(.WIDTH(2)) u_trig_commands (
+  sync_bit #(.WIDTH(2)) u_trig_commands (
     .clk (clk_trig),
     .rst (1'b0),
     .d   ({align_train_toggle, release_toggle}),

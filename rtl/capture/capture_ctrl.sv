@@ -116,7 +116,7 @@ module capture_ctrl
   logic stopped_sync;
   logic alive_sync;
 
-  capture_sync_bit #(.WIDTH(8)) u_sync (
+  sync_bit #(.WIDTH(8)) u_sync (
     .clk (clk),
     .rst (rst),
     .d   ({trig_pll_locked, capture_toggle, lane_done_toggle, align_done_toggle,

@@ -47,7 +47,7 @@ module capture_fifo
   // runs, so its two bits cross as independent bits.
   logic [1:0] sub_word;
 
-  capture_sync_bit #(.WIDTH(2)) u_shift_sync (
+  sync_bit #(.WIDTH(2)) u_shift_sync (
     .clk (write_clk),
     .rst (write_rst),
     .d   (sub_word),

@@ -85,8 +85,8 @@ module eth_regs
   logic locked_ctrl;
   logic session_ctrl;
 
-  bit_sync u_locked_sync (.clk(clk_ctrl), .in(eth_rx_locked), .out(locked_ctrl));
-  bit_sync u_session_sync (.clk(clk_ctrl), .in(session_open), .out(session_ctrl));
+  sync_bit u_locked_sync (.clk(clk_ctrl), .rst(1'b0), .d(eth_rx_locked), .q(locked_ctrl));
+  sync_bit u_session_sync (.clk(clk_ctrl), .rst(1'b0), .d(session_open), .q(session_ctrl));
 
   // Settings as written
   logic [15:0] mac_high;
@@ -127,10 +127,10 @@ module eth_regs
   logic [159:0] mirror_sys;
   logic [95:0]  mirror_rx;
 
-  bit_sync u_ack_sys_sync (.clk(clk_ctrl), .in(ack_sys), .out(ack_sys_ctrl));
-  bit_sync u_ack_rx_sync (.clk(clk_ctrl), .in(ack_rx), .out(ack_rx_ctrl));
-  bit_sync u_snap_sys_sync (.clk(clk_ctrl), .in(snap_ack_sys), .out(snap_ack_sys_ctrl));
-  bit_sync u_snap_rx_sync (.clk(clk_ctrl), .in(snap_ack_rx), .out(snap_ack_rx_ctrl));
+  sync_bit u_ack_sys_sync (.clk(clk_ctrl), .rst(1'b0), .d(ack_sys), .q(ack_sys_ctrl));
+  sync_bit u_ack_rx_sync (.clk(clk_ctrl), .rst(1'b0), .d(ack_rx), .q(ack_rx_ctrl));
+  sync_bit u_snap_sys_sync (.clk(clk_ctrl), .rst(1'b0), .d(snap_ack_sys), .q(snap_ack_sys_ctrl));
+  sync_bit u_snap_rx_sync (.clk(clk_ctrl), .rst(1'b0), .d(snap_ack_rx), .q(snap_ack_rx_ctrl));
 
   // Register decode
   logic [31:0] read_value;
@@ -273,7 +273,7 @@ module eth_regs
 
   // The settings, like the counters below, follow the system reset and not the
   // Ethernet reset, so an offer that waits for the bridge survives an Ethernet reset.
-  bit_sync u_clear_sync (.clk(clk_sys), .in(clear_launch), .out(sys_clear));
+  sync_bit u_clear_sync (.clk(clk_sys), .rst(1'b0), .d(clear_launch), .q(sys_clear));
   sync_bit u_request_sys_sync (.clk(clk_sys), .rst(sys_clear), .d(request_sys), .q(request_sys_at_sys));
   sync_bit u_snap_sys_request_sync (.clk(clk_sys), .rst(rst_eth_tx), .d(snap_request_sys), .q(snap_request_at_sys));
 

@@ -34,7 +34,7 @@ module mdio_io (
 
   logic int_n_sync;
 
-  bit_sync int_sync (.clk(clk), .in(phy_int_n), .out(int_n_sync));
+  sync_bit int_sync (.clk(clk), .rst(1'b0), .d(phy_int_n), .q(int_n_sync));
 
   assign phy_interrupt = !int_n_sync;
 

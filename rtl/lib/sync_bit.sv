@@ -1,20 +1,27 @@
-// Two-flop synchronizer for a single bit or a quasi-static level
+// Two-flop synchronizer for single bits and quasi-static words
 module sync_bit #(
-  parameter logic RESET_VALUE = 1'b0
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
-  input  logic clk,
-  input  logic rst,
-  input  logic d,
-  output logic q
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
 );
 
-  (* async_reg = "true" *) logic [1:0] stages;
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+  (* async_reg = "true" *) logic [WIDTH-1:0] stable;
 
   always_ff @(posedge clk) begin
-    if (rst) stages <= {2{RESET_VALUE}};
-    else     stages <= {stages[0], d};
+    if (rst) begin
+      meta   <= RESET_VALUE;
+      stable <= RESET_VALUE;
+    end else begin
+      meta   <= d;
+      stable <= meta;
+    end
   end
 
-  assign q = stages[1];
+  assign q = stable;
 
 endmodule

@@ -14,8 +14,8 @@ module clock_status (
 
   logic [2:0] locked_last;
 
-  bit_sync #(.WIDTH(3)) lock_sync (.clk(clk), .in(locked), .out(locked_now));
-  bit_sync #(.WIDTH(4)) reset_sync (.clk(clk), .in(domain_rst), .out(domain_in_reset));
+  sync_bit #(.WIDTH(3)) lock_sync (.clk(clk), .rst(1'b0), .d(locked), .q(locked_now));
+  sync_bit #(.WIDTH(4)) reset_sync (.clk(clk), .rst(1'b0), .d(domain_rst), .q(domain_in_reset));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -212,7 +212,7 @@ module dso_top
       heartbeat <= heartbeat + 1'b1;
   end
 
-  bit_sync armed_sync (.clk(clk_ctrl), .in(armed), .out(armed_ctrl));
+  sync_bit armed_sync (.clk(clk_ctrl), .rst(1'b0), .d(armed), .q(armed_ctrl));
 
   led_io u_led (
     .clk(clk_ctrl),
