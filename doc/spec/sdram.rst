@@ -352,6 +352,15 @@ the drain fill one burst while the controller writes the other. A ring read
 gives 8 bytes a clock against the 4 that the SDRAM takes, so the buffers
 never run dry in a burst.
 
+The words of a full buffer pass through a queue of four registers on their
+way out, so ``wr_data_en``, which comes from the controller beside the SDRAM
+pins, only loads ``wr_data`` from the queue and steps its read pointer. The
+queue is refilled from the buffer as the registered takes free its entries,
+and a buffer is freed one clock after its last word was taken. The queue
+starts to fill when the buffer is full, which is before the request, so it
+holds three words by the first data enable and keeps up with an enable in
+every clock.
+
 A sample is valid when the valid bit of its word is set, taken from
 ``ring_rd_valid[1]`` in the first word of the record and from
 ``ring_rd_valid[0]`` in every other word. In a full-depth record whose first

@@ -854,26 +854,72 @@ module seg_drain
   // the next state of the buffers. The second pass fills one buffer only, the
   // first burst of the slot.
   logic rewrite_mode;
+  logic restart;
+
+  assign restart = stream_reset || state == D_CHECK || rst;
+
+  // Send queue. The controller's data enable sits beside the SDRAM pins, so it
+  // only loads wr_data from a queue register and steps the read pointer. The
+  // queue is refilled from the full buffer, and the buffers are freed from the
+  // enable registered once, so no fill logic waits for it.
+  (* ram_style = "registers" *) logic [31:0] send_queue [4];
+  logic [1:0]  queue_wr, queue_rd;
+  logic [2:0]  queue_level;       // words read from the buffers, less the takes seen
+  logic        queue_taken;
+  logic        send_read, send_loaded;
+  logic [31:0] send_word;
+  logic        read_buffer;
+  logic [5:0]  read_index;
+
+  // The level runs a clock behind the takes, so a read at a level of 3 still finds room
+  assign send_read = buffer_full[read_buffer] && queue_level != 3'd4;
 
   always_ff @(posedge clk) begin
     if (acc_pop) burst_buffer[{fill_buffer, fill_index}] <= acc[3:0];
-    if (wr_data_en) wr_data <= burst_buffer[{send_buffer, send_index}];
+    if (send_read) send_word <= burst_buffer[{read_buffer, read_index}];
   end
 
   always_ff @(posedge clk) begin
+    send_loaded <= send_read;
+    queue_taken <= wr_data_en;
+    if (send_loaded) begin
+      send_queue[queue_wr] <= send_word;
+      queue_wr <= queue_wr + 1'b1;
+    end
+    if (wr_data_en) begin
+      wr_data  <= send_queue[queue_rd];
+      queue_rd <= queue_rd + 1'b1;
+    end
+    queue_level <= queue_level + 3'(send_read) - 3'(queue_taken);
+    if (send_read) begin
+      read_index <= read_index + 1'b1;
+      if (read_index == 6'd63) read_buffer <= !read_buffer;
+    end
+
+    if (restart) begin
+      send_loaded <= 1'b0;
+      queue_taken <= 1'b0;
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+      queue_level <= '0;
+      read_buffer <= 1'b0;
+      read_index  <= '0;
+    end
+  end
+
+  // Buffer state and requests
+  always_ff @(posedge clk) begin
     logic [1:0] full_next;
     logic       fill_next;
-    logic       restart;
 
     // A buffer is ready whenever its last word is due, so the pop needs no check here
-    restart   = stream_reset || state == D_CHECK || rst;
     full_next = buffer_full;
     fill_next = fill_buffer;
     if (level_ge4 && fill_last) begin
       full_next[fill_buffer] = 1'b1;
       fill_next = !fill_buffer;
     end
-    if (wr_data_en && send_index == 6'd63) full_next[send_buffer] = 1'b0;
+    if (queue_taken && send_index == 6'd63) full_next[send_buffer] = 1'b0;
 
     rewrite_mode <= state == D_REWRITE;
     buffer_full  <= restart ? 2'b00 : full_next;
@@ -893,7 +939,7 @@ module seg_drain
       wr_req  <= 1'b0;
       sending <= 1'b1;
     end
-    if (wr_data_en) begin
+    if (queue_taken) begin
       send_index <= send_index + 1'b1;
       if (send_index == 6'd63) begin
         send_buffer <= !send_buffer;
