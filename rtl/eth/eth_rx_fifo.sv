@@ -132,8 +132,8 @@ module eth_rx_fifo (
   logic       pop;
 
   assign pop     = rd_advance && rd_avail;
-  // A seek in the same clock overrides the fetch below
-  assign fetch   = fetch_ptr != wr_visible && 3'(buffer_count + fetched + held) < 3'd4 && !rd_rst_both;
+  // A seek in the same clock overrides the fetch below, and so does the reset
+  assign fetch   = fetch_ptr != wr_visible && 3'(buffer_count + fetched + held) < 3'd4;
   assign rd_data = buffer[buffer_read];
 
   // rd_avail is registered from the next count rather than decoded from the count.

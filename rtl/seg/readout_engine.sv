@@ -232,7 +232,8 @@ module readout_engine
   end
 
   // SDRAM read client: one burst at a time, words outside the frame dropped
-  assign fifo_write = rd_data_valid && client_busy && !discard && skip_done && take_open && !reset_ro;
+  // The reset clears every register that a write or read moves, so neither is gated by it
+  assign fifo_write = rd_data_valid && client_busy && !discard && skip_done && take_open;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -278,7 +279,7 @@ module readout_engine
   assign ro_data       = held[0][8*byte_index +: 8];
   assign byte_taken    = ro_data_valid && ro_data_ready;
   assign word_done     = byte_taken && byte_index == 2'd3;
-  assign fifo_read     = fifo_filled && !read_pending && !read_arrived && !held_count[1] && !reset_ro;
+  assign fifo_read     = fifo_filled && !read_pending && !read_arrived && !held_count[1];
 
   always_ff @(posedge clk) begin
     if (fifo_write) fifo_wr <= fifo_wr + 1'b1;

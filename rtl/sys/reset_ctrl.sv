@@ -19,6 +19,8 @@ module reset_ctrl #(
   output logic rst_ctrl,
   output logic rst_sys,
   output logic rst_eth_tx,
+  // Copies of rst_eth_tx: the Ethernet unit, the segment unit, the bridge
+  output logic [2:0] rst_eth_tx_copy,
   output logic rst_trig,
   // Copies of rst_trig for the trigger core: four chains, four settings, the rest
   output logic [8:0] rst_trig_copy,
@@ -33,9 +35,9 @@ module reset_ctrl #(
   logic request_trig;
   logic request_eth;
 
-  // Only the trigger domain takes copies of its reset
+  // The control, system and receive domains take no copies of their resets
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] no_copy;
+  logic [2:0] no_copy;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign request_ctrl = !sys_locked;
@@ -56,12 +58,12 @@ module reset_ctrl #(
   );
 
   // Both sides of the Ethernet receive FIFO leave reset from one request
-  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) eth_tx_sync (
-    .clk(clk_sys), .request(request_eth), .rst(rst_eth_tx), .rst_copy(no_copy[2])
+  reset_sync #(.HOLD_CYCLES(HOLD_CYCLES), .COPIES(3)) eth_tx_sync (
+    .clk(clk_sys), .request(request_eth), .rst(rst_eth_tx), .rst_copy(rst_eth_tx_copy)
   );
 
   reset_sync #(.HOLD_CYCLES(HOLD_CYCLES)) eth_rx_sync (
-    .clk(clk_eth_rx), .request(request_eth), .rst(rst_eth_rx), .rst_copy(no_copy[3])
+    .clk(clk_eth_rx), .request(request_eth), .rst(rst_eth_rx), .rst_copy(no_copy[2])
   );
 
 endmodule

@@ -115,6 +115,7 @@ module dso_top
   logic       rst_ctrl;
   logic       rst_sys;
   logic       rst_eth_tx;
+  logic [2:0] rst_eth_tx_copy;
   logic       rst_trig;
   logic [8:0] rst_trig_copy;
   logic       rst_eth_rx;
@@ -125,7 +126,7 @@ module dso_top
     .sys_locked(sys_locked), .trig_locked(trig_locked), .eth_rx_locked(eth_rx_locked),
     .soft_sys(soft_reset[0]), .soft_trig(soft_reset[1]), .soft_eth(soft_reset[2]),
     .rst_ctrl(rst_ctrl), .rst_sys(rst_sys), .rst_eth_tx(rst_eth_tx), .rst_trig(rst_trig),
-    .rst_trig_copy(rst_trig_copy), .rst_eth_rx(rst_eth_rx)
+    .rst_trig_copy(rst_trig_copy), .rst_eth_tx_copy(rst_eth_tx_copy), .rst_eth_rx(rst_eth_rx)
   );
 
   // Clock status in the control domain
@@ -390,7 +391,7 @@ module dso_top
 
   seg_unit #(.MS_CYCLES(MS_CYCLES)) u_seg (
     .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_sys(rst_sys),
-    .rst_eth_tx(rst_eth_tx),
+    .rst_eth_tx(rst_eth_tx_copy[1]),
     .bus_req(slave_req[SLAVE_SDRAM]), .bus_rsp(slave_rsp[SLAVE_SDRAM]),
     .bus_ready(slave_ready[SLAVE_SDRAM]), .sys_in_reset(sys_in_reset),
     .length_ctrl(length_ctrl),
@@ -456,7 +457,7 @@ module dso_top
   logic        bridge_idle;
 
   eth_unit u_eth (
-    .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_eth_tx(rst_eth_tx),
+    .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_eth_tx(rst_eth_tx_copy[0]),
     .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx), .eth_rx_locked(eth_rx_locked),
     .bus_req(slave_req[SLAVE_NET]), .bus_rsp(slave_rsp[SLAVE_NET]),
     .bus_ready(slave_ready[SLAVE_NET]), .sys_in_reset(sys_in_reset),
@@ -478,7 +479,7 @@ module dso_top
 
   host_bridge u_bridge (
     .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_sys(rst_sys),
-    .rst_eth_tx(rst_eth_tx),
+    .rst_eth_tx(rst_eth_tx_copy[2]),
     .bridge_req(bridge_req), .bridge_rsp(bridge_rsp),
     .cmd_valid(cmd_valid), .cmd_data(cmd_data), .cmd_last(cmd_last), .cmd_ready(cmd_ready),
     .cmd_host(cmd_host),

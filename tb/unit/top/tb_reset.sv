@@ -16,6 +16,7 @@ module tb_reset;
   wire sys_locked, trig_locked, eth_rx_locked;
   wire rst_ctrl, rst_sys, rst_eth_tx, rst_trig, rst_eth_rx;
   wire [8:0] rst_trig_copy;
+  wire [2:0] rst_eth_tx_copy;
 
   sys_pll sys (.osc_clk(osc_clk), .clk_sys(clk_sys), .clk_sys_90(clk_sys_90),
                .clk_sdram(clk_sdram), .locked(sys_locked));
@@ -27,7 +28,7 @@ module tb_reset;
     .sys_locked(sys_locked), .trig_locked(trig_locked), .eth_rx_locked(eth_rx_locked),
     .soft_sys(soft_reset[0]), .soft_trig(soft_reset[1]), .soft_eth(soft_reset[2]),
     .rst_ctrl(rst_ctrl), .rst_sys(rst_sys), .rst_eth_tx(rst_eth_tx), .rst_trig(rst_trig),
-    .rst_trig_copy(rst_trig_copy), .rst_eth_rx(rst_eth_rx)
+    .rst_trig_copy(rst_trig_copy), .rst_eth_tx_copy(rst_eth_tx_copy), .rst_eth_rx(rst_eth_rx)
   );
 
   integer errors = 0;
@@ -40,6 +41,13 @@ module tb_reset;
     #0.001;
     if (rst_trig_copy !== {9{rst_trig}}) begin
       $display("FAIL trigger reset copies %b, rst_trig %b at %0t", rst_trig_copy, rst_trig, $time);
+      errors = errors + 1;
+    end
+  end
+  always @(rst_eth_tx or rst_eth_tx_copy) begin
+    #0.001;
+    if (rst_eth_tx_copy !== {3{rst_eth_tx}}) begin
+      $display("FAIL Ethernet reset copies %b, rst_eth_tx %b at %0t", rst_eth_tx_copy, rst_eth_tx, $time);
       errors = errors + 1;
     end
   end
