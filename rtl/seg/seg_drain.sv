@@ -94,6 +94,8 @@ module seg_drain
 
   logic [63:0]       record_start, record_end;
   logic              record_fits;
+  logic [7:0]        slot_stride;
+  logic [17:0]       record_size, slot_room;
   logic              carry;
 
   // Sizes
@@ -338,17 +340,20 @@ module seg_drain
         slot           <= alloc_slot;
         generation     <= alloc_generation;
         base           <= alloc_base;
+        slot_stride    <= stride;
         {carry, record_start[31:0]} <= {1'b0, seg_trigger_index[31:0]} - 33'(seg_pre);
         state <= D_START_HIGH;
       end
       D_START_HIGH: begin
         record_start[63:32] <= trigger_index[63:32] - 32'(carry);
         {carry, record_end[31:0]} <= {1'b0, record_start[31:0]} + 33'(length);
+        record_size <= 18'(length);
+        slot_room   <= {1'b0, slot_stride - 8'd4, 9'd0};
         state <= D_END_HIGH;
       end
       D_END_HIGH: begin
         record_end[63:32] <= record_start[63:32] + 32'(carry);
-        record_fits       <= 18'(length) <= {1'b0, (stride - 8'd4), 9'd0};
+        record_fits       <= record_size <= slot_room;
         state <= D_CHECK;
       end
 
