@@ -221,7 +221,8 @@ module seg_drain
   logic [4:0]  level_added, level_popped, level_added_popped;
 
   // Burst buffers
-  logic [31:0] burst_buffer [128];
+  // The send side reads only full buffers, which the fill side never writes, so no bypass is built
+  (* ram_style = "block", no_rw_check *) logic [31:0] burst_buffer [128];
   logic [1:0]  buffer_full;
   logic        fill_buffer, send_buffer;
   logic [5:0]  fill_index, send_index;
@@ -881,7 +882,8 @@ module seg_drain
 
   always_ff @(posedge clk) begin
     if (acc_pop) burst_buffer[{fill_buffer, fill_index}] <= acc[3:0];
-    if (send_read) send_word <= burst_buffer[{read_buffer, read_index}];
+    // Read in every clock, so that the block RAM's output goes to send_word with no hold multiplexer
+    send_word <= burst_buffer[{read_buffer, read_index}];
   end
 
   always_ff @(posedge clk) begin
