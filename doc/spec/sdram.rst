@@ -138,7 +138,10 @@ The clients see these clocks, counted from the clock of the grant:
      - 72 or later
 
 A client may keep its request high in the clock of the grant, with the
-address of its next burst.
+address of its next burst. The segment unit registers ``rd_data_valid``,
+``rd_data`` and ``rd_done`` once at its boundary (Segment manager and
+readout, registers at the unit's boundary), so the readout engine sees them
+one clock later than listed.
 
 Refresh
 ^^^^^^^

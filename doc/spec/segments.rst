@@ -232,6 +232,47 @@ against the 2.273 ms that 440 segments per second allow. That 89 µs margin is
 smaller than a host round trip, which is why the host must keep a second read
 queued.
 
+Registers at the unit's boundary
+--------------------------------
+
+The segment unit sits near the centre of the die, between the rings, while
+the SDRAM controller sits at its pins on the top edge and the Ethernet unit
+and the register bridge at the PHY pins at the lower right. Each bus to those
+units is registered once at the segment unit's boundary, so that no path
+crosses the die and then runs through logic. A stream with a ready passes a
+two-entry slice, whose ready to the sender is a flop, so the far ready only
+steers the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Register
+     - Added latency
+   * - SDRAM ``rd_data_valid``, ``rd_data``, ``rd_done`` into the readout engine
+     - one stage
+     - 1 clock
+   * - readout bytes to the transmitter (``ro_data``, ``ro_data_valid``, ``ro_data_ready``)
+     - slice
+     - 1 clock
+   * - bridge commands into the manager (``seg_cmd``)
+     - slice
+     - 1 clock
+   * - list entries and responses to the bridge
+     - one stage
+     - 1 clock
+
+The byte slice takes a byte only while ``owed``, the count of bytes of taken
+frames that are not yet handed out, is above zero, so it never holds a byte
+of a frame that the transmitter has not taken. A burst ends when its last
+byte has left the readout engine, which may be two bytes before the
+transmitter has sent it, and this changes nothing for the manager. The list
+entries and the response pass the same stage, so the entries still come
+ahead of the response. Each stage adds one clock to a command, which takes
+tens of clocks in the manager, and to the first byte of a frame, which the
+transmitter needs some 60 clocks after it takes the frame, so no rate of the
+budget changes.
+
 Where two requests meet
 -----------------------
 

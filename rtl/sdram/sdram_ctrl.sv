@@ -304,7 +304,8 @@ module sdram_ctrl
     dq_oe         <= {32{write_drive}};
     wr_data_en    <= phase == PH_WRITE && step >= 7'(FIRST_COMMAND - 2) && step <= 7'(LAST_WORD - 2);
     wr_done       <= phase == PH_WRITE && step == 7'(BURST_CYCLES - 2);
-    refresh_pulse <= command == CMD_REFRESH;
+    // From the command register, so that the pulse to the far counter is one LUT from flops
+    refresh_pulse <= {cs_n, ras_n, cas_n, we_n} == CMD_REFRESH;
     if (write_word)
       dq_out <= wr_data;
 

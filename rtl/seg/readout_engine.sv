@@ -274,10 +274,9 @@ module readout_engine
   logic [31:0] fifo_word;
   logic [1:0]  byte_index;
   logic        byte_taken, word_done;
+  logic        stream_ready;
 
-  assign ro_data_valid = held_count != 2'd0;
-  assign ro_data       = held[0][8*byte_index +: 8];
-  assign byte_taken    = ro_data_valid && ro_data_ready;
+  assign byte_taken    = held_count != 2'd0 && stream_ready;
   assign word_done     = byte_taken && byte_index == 2'd3;
   assign fifo_read     = fifo_filled && !read_pending && !read_arrived && !held_count[1];
 
@@ -328,6 +327,8 @@ module readout_engine
   // Frames: offered when their payload, or 2,048 bytes of it, is buffered
   logic [13:0] buffered;        // bytes written and not yet sent
   logic [14:0] owed;            // bytes of taken frames not yet sent
+  logic [14:0] owed_next;
+  logic        owing;           // owed is above zero, as a flop
   logic [1:0]  closing;         // taken last frames whose bytes are still going out
   logic        frame_take;
   logic [13:0] start_level;
@@ -340,6 +341,7 @@ module readout_engine
   assign desc_pop    = frame_take;
   assign start_level = desc_head.bytes < START_LEVEL ? desc_head.bytes : START_LEVEL;
   assign spare       = $signed({2'b00, buffered}) - $signed({1'b0, owed});
+  assign owed_next   = owed - 15'(byte_taken) + (frame_take ? 15'(desc_head.bytes) : 15'd0);
 
   always_comb begin
     ro_frame.host          = q_host[desc_head.entry];
@@ -354,7 +356,8 @@ module readout_engine
 
   always_ff @(posedge clk) begin
     buffered <= buffered + (fifo_write ? 14'd4 : 14'd0) - 14'(byte_taken);
-    owed     <= owed - 15'(byte_taken) + (frame_take ? 15'(desc_head.bytes) : 15'd0);
+    owed     <= owed_next;
+    owing    <= owed_next != 15'd0;
 
     // A burst ends when every byte of its last frame has gone out
     burst_end <= owed == 15'd0 && closing != 2'd0 && !burst_end;
@@ -373,10 +376,34 @@ module readout_engine
     if (reset_ro) begin
       buffered       <= '0;
       owed           <= '0;
+      owing          <= 1'b0;
       closing        <= '0;
       burst_end      <= 1'b0;
       head_seen      <= 1'b0;
       ro_frame_valid <= 1'b0;
+    end
+  end
+
+  // Byte slice to the transmitter, which sits at the PHY pins. Its ready is a flop,
+  // so the transmitter's ready only steers the slice. The slice takes bytes of taken
+  // frames only, while owed, the bytes of taken frames not yet handed out, is above zero.
+  logic [7:0] skid_byte;
+  logic       skid_valid;
+
+  assign stream_ready = !skid_valid && owing;
+
+  always_ff @(posedge clk) begin
+    if (!ro_data_valid || ro_data_ready) begin
+      ro_data_valid <= skid_valid || byte_taken;
+      ro_data       <= skid_valid ? skid_byte : held[0][8*byte_index +: 8];
+      skid_valid    <= 1'b0;
+    end else if (byte_taken) begin
+      skid_byte  <= held[0][8*byte_index +: 8];
+      skid_valid <= 1'b1;
+    end
+    if (reset_ro) begin
+      ro_data_valid <= 1'b0;
+      skid_valid    <= 1'b0;
     end
   end
 

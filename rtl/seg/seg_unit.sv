@@ -116,6 +116,16 @@ module seg_unit
   logic [8:0]         gen_rd_slot;
   logic [31:0]        gen_rd_data;
 
+  // Boundary stage nets
+  logic            read_valid, read_done;
+  logic [31:0]     read_data;
+  logic            cmd_valid, cmd_ready;
+  seg_cmd_t        cmd;
+  logic            list_valid, rsp_valid;
+  seg_list_entry_t list_entry;
+  status_e         rsp_status, rsp_release_status;
+  logic [15:0]     rsp_next_slot, rsp_count;
+
   seg_regs u_regs (
     .clk_ctrl, .rst_ctrl, .clk_sys, .rst_sys,
     .bus_req, .bus_rsp, .bus_ready, .sys_in_reset, .length_ctrl,
@@ -132,8 +142,10 @@ module seg_unit
     .alloc_valid, .alloc_deferred, .take_req, .alloc_slot, .alloc_generation, .alloc_base, .disarmed,
     .drain_busy,
     .complete_req, .complete_dropped, .complete_size, .complete_ack,
-    .seg_cmd_valid, .seg_cmd, .seg_cmd_ready, .seg_list_valid, .seg_list_entry,
-    .seg_rsp_valid, .seg_rsp_status, .seg_rsp_release_status, .seg_rsp_next_slot, .seg_rsp_count,
+    .seg_cmd_valid(cmd_valid), .seg_cmd(cmd), .seg_cmd_ready(cmd_ready),
+    .seg_list_valid(list_valid), .seg_list_entry(list_entry),
+    .seg_rsp_valid(rsp_valid), .seg_rsp_status(rsp_status), .seg_rsp_release_status(rsp_release_status),
+    .seg_rsp_next_slot(rsp_next_slot), .seg_rsp_count(rsp_count),
     .q_valid, .q_push, .q_wr_ptr, .q_flushing, .q_slot, .q_generation, .q_offset, .q_length,
     .q_sequence, .q_host, .q_base, .burst_end, .gen_rd_en, .gen_rd_slot, .gen_rd_data,
     .segment_count, .overwrite_event, .timeout_event, .dropped_event
@@ -157,8 +169,62 @@ module seg_unit
     .clk(clk_sys), .rst(rst_sys), .eth_reset(rst_eth_tx),
     .q_valid, .q_push, .q_wr_ptr, .q_flushing, .q_slot, .q_generation, .q_offset, .q_length,
     .q_sequence, .q_host, .q_base, .burst_end, .gen_rd_en, .gen_rd_slot, .gen_rd_data, .frame_payload,
-    .rd_req, .rd_addr, .rd_grant, .rd_data_valid, .rd_data, .rd_done,
-    .ro_frame_valid, .ro_frame, .ro_frame_take, .ro_data, .ro_data_valid, .ro_data_ready
+    .rd_req, .rd_addr, .rd_grant, .rd_data_valid(read_valid), .rd_data(read_data), .rd_done(read_done),
+    .ro_frame_valid, .ro_frame, .ro_frame_take,
+    .ro_data, .ro_data_valid, .ro_data_ready
   );
+
+  // Boundary stages. The SDRAM controller sits at its pins on the top side and the
+  // bridge at the PHY on the bottom side, so the buses to them are registered here
+  // once. The command stream has a two-entry slice whose ready is a flop, so the far
+  // ready only steers the slice's own registers. The readout engine has its own
+  // slice on the bytes to the transmitter.
+
+  // SDRAM read data into the readout engine, one clock later
+  always_ff @(posedge clk_sys) begin
+    read_valid <= rd_data_valid;
+    read_data  <= rd_data;
+    read_done  <= rd_done;
+    if (rst_sys) begin
+      read_valid <= 1'b0;
+      read_done  <= 1'b0;
+    end
+  end
+
+  // Bridge commands into the manager
+  seg_cmd_t cmd_skid;
+  logic     cmd_skid_valid;
+
+  assign seg_cmd_ready = !cmd_skid_valid;
+
+  always_ff @(posedge clk_sys) begin
+    if (!cmd_valid || cmd_ready) begin
+      cmd_valid      <= cmd_skid_valid || seg_cmd_valid;
+      cmd            <= cmd_skid_valid ? cmd_skid : seg_cmd;
+      cmd_skid_valid <= 1'b0;
+    end else if (seg_cmd_valid && !cmd_skid_valid) begin
+      cmd_skid       <= seg_cmd;
+      cmd_skid_valid <= 1'b1;
+    end
+    if (rst_sys) begin
+      cmd_valid      <= 1'b0;
+      cmd_skid_valid <= 1'b0;
+    end
+  end
+
+  // List entries and responses to the bridge, in their order
+  always_ff @(posedge clk_sys) begin
+    seg_list_valid         <= list_valid;
+    seg_list_entry         <= list_entry;
+    seg_rsp_valid          <= rsp_valid;
+    seg_rsp_status         <= rsp_status;
+    seg_rsp_release_status <= rsp_release_status;
+    seg_rsp_next_slot      <= rsp_next_slot;
+    seg_rsp_count          <= rsp_count;
+    if (rst_sys) begin
+      seg_list_valid <= 1'b0;
+      seg_rsp_valid  <= 1'b0;
+    end
+  end
 
 endmodule
