@@ -121,17 +121,21 @@ def anchor_channels():
                   f"({len(sites[channel])} sites)")
 
 
-# System units near their pins, on request (DSO_SYSTEM_ANCHORS lists the
-# groups, for instance "sdram,ethernet,flash"). Without fixed blocks the
-# placer puts the segment unit and the bridge in the centre of the die,
-# between the four channels and the trigger core. Fixing the block RAMs and
-# multipliers of all three groups on the free sites nearest their pins made
-# the congestion worse (fifth round), so by default they stay free. The
-# targets are the pin centroids of the package (SDRAM on the top edge, RGMII
-# and MDIO at the lower right, flash at the lower left).
+# System units. The system clock spans the die: the SDRAM controller sits at its
+# pins on the top edge, the drain reads the rings around the centre, and the
+# Ethernet unit and the bridge sit at the RGMII and MDIO pins at the lower
+# right. Left free, the placer spread the drain from row 15 to row 69 and put
+# the Ethernet unit halfway up the right edge (run r25). So the segment unit's
+# block RAMs are fixed on the free sites nearest the centre, above its middle
+# row, towards the SDRAM, and the Ethernet unit's and the bridge's on those
+# nearest the PHY pins. The SDRAM controller has no block RAM and stays at its
+# I/O registers. The buses between the groups are registered at the segment
+# unit's boundary. Fixing the whole segment unit at the top edge instead made
+# the congestion worse (fifth round). DSO_SYSTEM_ANCHORS names the groups to fix
+# ("segment,ethernet" by default, "none" for none).
 SYSTEM_GROUPS = [
-    ("sdram", [r"^u_seg\.", r"^u_sdram\."], (62, 0)),
-    ("ethernet", [r"^u_eth\.", r"^u_bridge\.", r"^u_mdio\."], (116, 95)),
+    ("segment", [r"^u_seg\."], (63, 40)),
+    ("ethernet", [r"^u_eth\.", r"^u_bridge\."], (116, 95)),
     ("flash", [r"^u_flash\."], (11, 95)),
 ]
 
@@ -159,7 +163,7 @@ def anchor_system(wanted):
                 ctx.cells[name].setAttr("BEL", bel)
                 FIXED[name] = bel
             free = free[len(members):]
-            print(f"floorplan: {len(members)} {kind} of the {group} group fixed near its pins")
+            print(f"floorplan: {len(members)} {kind} of the {group} group fixed around ({tx}, {ty})")
 
 
 def place_edge_clocks():
@@ -181,4 +185,4 @@ check_rows()
 place_edge_clocks()
 if os.environ.get("DSO_REGIONS", "1") != "0":
     anchor_channels()
-    anchor_system(os.environ.get("DSO_SYSTEM_ANCHORS", "").split(","))
+    anchor_system(os.environ.get("DSO_SYSTEM_ANCHORS", "segment,ethernet").split(","))
