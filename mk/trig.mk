@@ -35,7 +35,7 @@ TRIG_OOC := $(SYMBOL_OUT)/ooc
 
 ooc-trig:
 	@mkdir -p $(TRIG_OOC)
-	set -e; for unit in trig_apply:83.4 trig_record:83.4 trig_counters:83.4 trig_regs:67; do \
+	set -e; for unit in trig_combiner:83.4 trig_apply:83.4 trig_record:83.4 trig_counters:83.4 trig_regs:67; do \
 	  top=$${unit%%:*}; freq=$${unit#*:}; \
 	  yosys -q -l $(TRIG_OOC)/$$top.synth.log -p "read_slang $(SYMBOL_PKG) rtl/bus/bus_pkg.sv rtl/lib/sync_bit.sv \
 	    rtl/trig/$$top.sv --top $$top; synth_ecp5 -nowidelut -top $$top -json $(TRIG_OOC)/$$top.json; \

@@ -5,6 +5,8 @@
 // command stream is held until the tagged block has left the chain, so the
 // settings a stage copies never change under it. An arm, from the host or
 // from the drain's re-arm, is taken only while the drain is ready for a record.
+// The combiner registers the system commands once more, so they take effect,
+// and are listed, at the block after the one that enters with their request.
 module trig_apply
   import dso_pkg::*;
 #(
@@ -37,7 +39,7 @@ module trig_apply
   output logic [9:0]            tbl_addr,
   output logic [7:0]            tbl_wdata,
 
-  // To the combiner
+  // To the combiner, in force there one clock later
   output logic [16:0]           sys_pre,
   output logic [16:0]           sys_length,
   output logic [3:0]            sys_sources,
@@ -67,6 +69,11 @@ module trig_apply
 
   // The tagged block leaves the qualifier DECISION_LATENCY clocks after it enters
   localparam int APPLY_HOLD = DECISION_LATENCY + 4;
+
+  // Block at which a system command takes effect in the combiner
+  logic [60:0] system_block;
+
+  assign system_block = block_index + 1'b1;
 
   logic [2:0]  cmd_kind;
   logic        cmd_system;
@@ -236,7 +243,7 @@ module trig_apply
           end
 
           CMD_APPLY: begin
-            apply_block <= block_index + 1'b1;
+            apply_block <= system_block;
             apply_chan <= cmd_chan;
             flush_block[cmd_chan] <= filter_change;
             filter_change <= 1'b0;
@@ -255,19 +262,19 @@ module trig_apply
             if (cmd_field == SET_LENGTH)  sys_length <= cmd_value[16:0];
             if (cmd_field == SET_SOURCES) sys_sources <= cmd_value[3:0];
             cmd_event_valid <= 1'b1;
-            cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_SET, field: cmd_field, value: cmd_value};
+            cmd_event <= '{index: {system_block, 3'd0}, channel: 3'd4, kind: EV_SET, field: cmd_field, value: cmd_value};
           end
 
           CMD_ARM: if (arm_enable) begin
             arm_req <= 1'b1;
             cmd_event_valid <= 1'b1;
-            cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_ARM, field: 8'd0, value: 32'd0};
+            cmd_event <= '{index: {system_block, 3'd0}, channel: 3'd4, kind: EV_ARM, field: 8'd0, value: 32'd0};
           end
 
           CMD_FORCE: if (armed) begin
             force_req <= 1'b1;
             cmd_event_valid <= 1'b1;
-            cmd_event <= '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_FORCE, field: 8'd0, value: 32'd0};
+            cmd_event <= '{index: {system_block, 3'd0}, channel: 3'd4, kind: EV_FORCE, field: 8'd0, value: 32'd0};
           end
 
           default: ;

@@ -9,7 +9,10 @@
 // After an acceptance the rings keep writing until the last word of the record
 // and then freeze. The write enables for the block that entered RING_WE_LAG
 // clocks earlier are presented every clock, one per sample. After a reset the
-// rings stay idle, neither written nor frozen, until the first arm.
+// rings stay idle, neither written nor frozen, until the first arm. The arm,
+// force, PRE, LENGTH and SOURCES inputs take effect in the clock after they are
+// presented, so that the margin of the arming test and the record window are
+// formed in registers a clock ahead.
 module trig_combiner
   import dso_pkg::*;
 #(
@@ -27,12 +30,14 @@ module trig_combiner
   input  logic [3:0][3:0][11:0]   decision_offset,
   input  logic [3:0]              decision_block_valid,
 
+  // System inputs, in force from the next clock on
   input  logic [3:0]              sources,
   input  logic [16:0]             pre,
   input  logic [16:0]             length,
   input  logic                    arm_req,
   input  logic                    force_req,
 
+  output logic                    arm,
   output logic                    armed,
   output logic                    recording,
   output logic [3:0][3:0]         decision_held,
@@ -83,6 +88,19 @@ module trig_combiner
   slot_t [3:0]  slot, slot_next, slot_final;
   forced_t      forced, forced_next;
 
+  // System inputs one clock on, next to their loads
+  logic         forcing;
+  logic [3:0]   sources_now;
+  logic [16:0]  pre_now, length_now;
+
+  always_ff @(posedge clk) begin
+    arm         <= arm_req && !rst;
+    forcing     <= force_req && !rst;
+    sources_now <= sources;
+    pre_now     <= pre;
+    length_now  <= length;
+  end
+
   // Samples from the arm index to the start of this clock's block, saturated
   // well above any pre-trigger depth, so the record-start test stays narrow.
   // The register holds that count less 8 * DECISION_LATENCY for the next clock.
@@ -90,22 +108,49 @@ module trig_combiner
   // exactly, and an equality test finds it without a compare chain.
   localparam logic [20:0] SATURATION_LESS = 21'(ARM_SATURATION) - DECISION_SAMPLES;
 
-  logic [20:0]  since_arm_less, since_arm_less_now;
+  logic [20:0]  since_arm_less, since_arm_less_next;
   logic         armed_now, arm_saturated;
 
-  assign armed_now          = armed || arm_req;
-  assign arm_saturated      = since_arm_less == SATURATION_LESS;
-  assign since_arm_less_now = arm_req ? -DECISION_SAMPLES : since_arm_less;
+  assign armed_now           = armed || arm;
+  assign arm_saturated       = since_arm_less == SATURATION_LESS;
+  assign since_arm_less_next = arm ? 21'd8 - DECISION_SAMPLES
+                             : arm_saturated ? since_arm_less : since_arm_less + 21'd8;
 
   // index - arm index >= pre is offset + margin >= 0, with offset = index - data block start
   // (-1 to 527) and margin = since_arm - pre - 8 * DECISION_LATENCY. Beyond +-1024 the
-  // margin decides alone, and within it 12 bits of the sum are exact.
-  logic [20:0] margin;
+  // margin decides alone, and within it 12 bits of the sum are exact. The margin and
+  // its range flags are registered from the next clock's arm and PRE.
+  logic [20:0] margin, margin_next;
   logic        margin_high, margin_low;
 
-  assign margin      = since_arm_less_now - {4'd0, pre};
-  assign margin_high = !margin[20] && margin[19:10] != 10'd0;
-  assign margin_low  = margin[20] && margin[19:10] != 10'h3FF;
+  assign margin_next = (arm_req ? -DECISION_SAMPLES : since_arm_less_next) - {4'd0, pre};
+
+  always_ff @(posedge clk) begin
+    margin      <= margin_next;
+    margin_high <= !margin_next[20] && margin_next[19:10] != 10'd0;
+    margin_low  <= margin_next[20] && margin_next[19:10] != 10'h3FF;
+  end
+
+  // Record window from the next clock's PRE and LENGTH. For a trigger at sample s of its
+  // block, the last block of the record is written (length - pre - 1 + s) / 8 + RING_WE_LAG - 34 clocks
+  // after the acceptance is registered, so only the low three bits of the window meet s.
+  localparam logic [15:0] WINDOW_LAG = 16'(RING_WE_LAG - RELEASE_BLOCKS - 2);
+
+  logic [17:0] window;
+  logic [2:0]  window_sample;
+  logic [15:0] window_blocks, window_blocks_carry;
+
+  // Blocks from the one written now to the last of the record, and the last sample
+  logic [15:0] distance;
+  logic [2:0]  last_sample;
+
+  assign window = {1'b0, length} - {1'b0, pre} - 18'd1;
+
+  always_ff @(posedge clk) begin
+    window_sample       <= window[2:0];
+    window_blocks       <= {window[17], window[17:3]} + WINDOW_LAG;
+    window_blocks_carry <= {window[17], window[17:3]} + WINDOW_LAG + 16'd1;
+  end
 
   // Decisions. Events come in time order, so once one starts late enough every later one does,
   // the first of them is held if the slot is free and the rest are dropped. The wait for the
@@ -125,7 +170,7 @@ module trig_combiner
     for (int c = 0; c < 4; c++) begin
       if (slot[c].valid) slot_next[c].wait_count = slot[c].wait_count - 1'b1;
       slot_next[c].due = slot[c].wait_count == 9'd0;
-      if (arm_req || !decision_block_valid[c]) slot_next[c].valid = 1'b0;
+      if (arm || !decision_block_valid[c]) slot_next[c].valid = 1'b0;
 
       for (int k = 0; k < 4; k++) begin
         late[c][k] = decision_valid[c][k] && decision_block_valid[c] && armed_now
@@ -157,7 +202,7 @@ module trig_combiner
   logic [20:0] forced_margin;
   logic [16:0] forced_offset;
 
-  assign take_force    = force_req && armed_now && !(forced.valid && !arm_req);
+  assign take_force    = forcing && armed_now && !(forced.valid && !arm);
   assign forced_margin = -margin - DECISION_SAMPLES;
   assign forced_offset = forced_margin[20] ? 17'd0 : forced_margin[16:0];
 
@@ -168,16 +213,20 @@ module trig_combiner
   logic [10:0]      forced_key;
   logic [2:0]       winner;
   logic [60:0]      release_block;
+  logic [3:0][3:0]  window_end;
+  logic [3:0]       forced_window_end;
 
   assign release_block = block_index - 61'(RELEASE_BLOCKS);
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      released[c]  = slot[c].valid && slot[c].due && decision_block_valid[c] && !arm_req;
-      competing[c] = released[c] && sources[c];
-      key[c]       = {slot[c].sample, slot[c].frac};
+      released[c]   = slot[c].valid && slot[c].due && decision_block_valid[c] && !arm;
+      competing[c]  = released[c] && sources_now[c];
+      key[c]        = {slot[c].sample, slot[c].frac};
+      window_end[c] = {1'b0, window_sample} + {1'b0, slot[c].sample};
     end
-    forced_released = forced.valid && forced.due && !arm_req;
+    forced_released   = forced.valid && forced.due && !arm;
+    forced_window_end = {1'b0, window_sample} + {1'b0, forced.sample};
     forced_key      = {forced.sample, 8'd0};
 
     // Pairwise compares, the lower channel wins a tie and the forced trigger loses every tie
@@ -201,7 +250,7 @@ module trig_combiner
 
     forced_next = forced;
     if (forced.valid) forced_next.wait_count = forced.wait_count - 1'b1;
-    if (arm_req || forced_released) forced_next.valid = 1'b0;
+    if (arm || forced_released) forced_next.valid = 1'b0;
     if (take_force) begin
       forced_next.valid       = 1'b1;
       forced_next.sample      = forced_offset[2:0];
@@ -217,8 +266,7 @@ module trig_combiner
     inc_drop      <= drops;
     decision_held <= held;
     armed         <= armed_now && !accept_now;
-    since_arm_less <= arm_req ? 21'd8 - DECISION_SAMPLES
-                    : arm_saturated ? since_arm_less : since_arm_less + 21'd8;
+    since_arm_less <= since_arm_less_next;
 
     accept <= accept_now;
     if (accept_now) begin
@@ -227,12 +275,18 @@ module trig_combiner
         trigger_frac   <= 8'd0;
         trigger_source <= 3'(SOURCE_FORCED);
         trigger_mode   <= MODE_OFF;
+        last_sample    <= forced_window_end[2:0];
+        distance       <= forced_window_end[3] ? window_blocks_carry : window_blocks;
       end else begin
         trigger_index  <= {release_block, slot[winner].sample};
         trigger_frac   <= slot[winner].frac;
         trigger_source <= winner;
         trigger_mode   <= slot[winner].mode;
+        last_sample    <= window_end[winner][2:0];
+        distance       <= window_end[winner][3] ? window_blocks_carry : window_blocks;
       end
+    end else begin
+      distance <= distance - 16'd1;
     end
 
     if (rst) begin
@@ -250,27 +304,24 @@ module trig_combiner
     end
   end
 
-  // Record window, from the pre and length in force at the acceptance. Only 19
-  // bits of the last sample are kept, because it lies within 8K blocks of the trigger.
+  // Record window, from the pre and length in force at the acceptance. The last
+  // block for the trigger record keeps 16 bits of the last sample's block, which
+  // lies within 8K blocks of the trigger, and is valid from the clock after the
+  // acceptance.
   logic        pending;
-  logic [15:0] last_block, last_block_now, write_block, distance;
-  logic [2:0]  last_sample, last_sample_now;
-  logic [18:0] last_now;
+  logic [15:0] last_block;
+  logic [15:0] last_now;
   logic [7:0]  enables;
   logic        freeze_now;
 
-  assign last_now        = trigger_index[18:0] - 19'(record_pre) + 19'(record_length) - 19'd1;
-  assign last_block_now  = accept ? last_now[18:3] : last_block;
-  assign last_sample_now = accept ? last_now[2:0] : last_sample;
-  assign write_block     = block_index[15:0] - 16'(RING_WE_LAG - 1);
-  assign distance        = last_block_now - write_block;
-  assign recording       = (accept || pending) && !arm_req;
-  assign record_last_block = last_block_now;
+  assign last_now          = 16'((trigger_index[18:0] - 19'(record_pre) + 19'(record_length) - 19'd1) >> 3);
+  assign recording         = (accept || pending) && !arm;
+  assign record_last_block = last_block;
 
   always_comb begin
     enables    = 8'hFF;
     freeze_now = 1'b0;
-    if (arm_req) begin
+    if (arm) begin
       enables = 8'hFF;
     end else if (frozen || idle) begin
       enables = 8'h00;
@@ -279,7 +330,7 @@ module trig_combiner
         enables    = 8'h00;
         freeze_now = 1'b1;
       end else if (distance == 16'd0) begin
-        enables    = 8'hFF >> (3'd7 - last_sample_now);
+        enables    = 8'hFF >> (3'd7 - last_sample);
         freeze_now = 1'b1;
       end
     end
@@ -289,22 +340,19 @@ module trig_combiner
   always_ff @(posedge clk) begin
     ring_we       <= enables;
     ring_freeze   <= freeze_now;
-    ring_unfreeze <= arm_req && (frozen || idle);
+    ring_unfreeze <= arm && (frozen || idle);
     if (accept_now) begin
-      record_pre    <= pre;
-      record_length <= length;
+      record_pre    <= pre_now;
+      record_length <= length_now;
     end
-    if (accept) begin
-      last_block  <= last_now[18:3];
-      last_sample <= last_now[2:0];
-    end
+    if (accept) last_block <= last_now;
     if (freeze_now) begin
       frozen  <= 1'b1;
       pending <= 1'b0;
     end else if (accept) begin
       pending <= 1'b1;
     end
-    if (arm_req) begin
+    if (arm) begin
       frozen  <= 1'b0;
       pending <= 1'b0;
       idle    <= 1'b0;
@@ -320,7 +368,6 @@ module trig_combiner
       record_pre    <= RESET_PRE;
       record_length <= RESET_LENGTH;
       last_block    <= '0;
-      last_sample   <= '0;
     end
   end
 

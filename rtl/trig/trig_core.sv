@@ -107,7 +107,7 @@ module trig_core
   logic [7:0]            tbl_wdata;
   logic [16:0]           sys_pre, sys_length;
   logic [3:0]            sys_sources;
-  logic                  arm_req, force_req, accept;
+  logic                  arm_req, force_req, arm, accept;
   logic [63:0]           accept_index;
   logic [7:0]            accept_frac;
   logic [2:0]            accept_source;
@@ -198,7 +198,7 @@ module trig_core
     .block_index(chain_index),
     .decision_valid, .decision_mode, .decision_frac, .decision_offset, .decision_block_valid,
     .sources(sys_sources), .pre(sys_pre), .length(sys_length),
-    .arm_req, .force_req, .armed,
+    .arm_req, .force_req, .arm, .armed,
     .accept, .trigger_index(accept_index), .trigger_frac(accept_frac),
     .trigger_source(accept_source), .trigger_mode(accept_mode),
     .recording(), .decision_held,
@@ -235,14 +235,14 @@ module trig_core
     .clk(clk_trig), .rst(rst_core),
     .block_index(block_index[15:0]), .retrain_pulse, .chan_acq, .chan_locked,
     .symbol_tag, .symbol, .decision_tag, .decision_held, .pat_length,
-    .arm(arm_req), .accept, .trigger_index(accept_index[19:0]), .trigger_source(accept_source),
+    .arm, .accept, .trigger_index(accept_index[19:0]), .trigger_source(accept_source),
     .trigger_mode(accept_mode), .record_pre(seg_pre), .record_last_block, .frozen(combiner_frozen),
     .ring_frozen_in(rings_frozen), .ring_frozen,
     .matched_length(seg_pattern_length), .matched(seg_matched), .flags(seg_flags)
   );
 
   event_copy u_event_copy (
-    .clk(clk_trig), .rst(rst_core), .restart(arm_req), .stop(ring_freeze),
+    .clk(clk_trig), .rst(rst_core), .restart(arm), .stop(ring_freeze),
     .in_valid(event_valid), .in_event(event_rec), .next_addr(evt_next), .wrapped(evt_wrapped),
     .sys_clk(clk_sys), .rd_en(evt_rd_en), .rd_addr(evt_rd_addr), .rd_data(evt_rd_data)
   );

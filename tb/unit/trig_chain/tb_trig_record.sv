@@ -45,7 +45,7 @@ module tb_trig_record;
   blk_tag_t [3:0]         decision_tag;
   logic [3:0]             sources;
   logic [16:0]            pre, length;
-  logic                   arm_req, force_req, armed, accept;
+  logic                   arm_req, force_req, arm, armed, accept;
   logic [3:0][3:0]        decision_held;
   logic [63:0]            trigger_index;
   logic [7:0]             trigger_frac;
@@ -70,7 +70,7 @@ module tb_trig_record;
   trig_combiner u_combiner (
     .clk, .rst, .block_index(chain_index), .decision_valid, .decision_mode, .decision_frac, .decision_offset,
     .decision_block_valid({4{chain_tag.valid}}),
-    .sources, .pre, .length, .arm_req, .force_req, .armed, .recording(), .decision_held,
+    .sources, .pre, .length, .arm_req, .force_req, .arm, .armed, .recording(), .decision_held,
     .accept, .trigger_index, .trigger_frac, .trigger_source, .trigger_mode,
     .ring_we(), .ring_freeze, .ring_unfreeze, .frozen, .idle,
     .record_pre, .record_length, .record_last_block, .inc_drop()
@@ -88,7 +88,7 @@ module tb_trig_record;
     .chan_acq({3'd0, status_acq}), .chan_locked({3'd0, status_locked}),
     .symbol_tag({{3{$bits(blk_tag_t)'(0)}}, symbol_tag}), .symbol({{3{$bits(symbol_rec_t)'(0)}}, symbol}),
     .decision_tag, .decision_held, .pat_length({4{settings.pat_length}}),
-    .arm(arm_req), .accept, .trigger_index(trigger_index[19:0]), .trigger_source, .trigger_mode,
+    .arm, .accept, .trigger_index(trigger_index[19:0]), .trigger_source, .trigger_mode,
     .record_pre, .record_last_block, .frozen, .ring_frozen_in({4{frozen_line[1]}}),
     .ring_frozen, .matched_length, .matched, .flags
   );
@@ -234,7 +234,8 @@ module tb_trig_record;
       retrain_now <= 1'b1;
       @(posedge clk);
       retrain_now <= 1'b0;
-      repeat (force_lead - 1) @(posedge clk);
+      // The combiner takes the force a clock after its request
+      repeat (force_lead - 2) @(posedge clk);
     end
     if (force_it) force_req <= 1'b1;
     @(posedge clk);

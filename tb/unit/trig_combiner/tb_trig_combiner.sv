@@ -16,7 +16,7 @@ module tb_trig_combiner;
   logic [3:0][2:0]   inc_drop;
   logic [3:0]        sources;
   logic [16:0]       pre, length;
-  logic              arm_req, force_req;
+  logic              arm_req, force_req, arm;
   logic              armed, recording, accept;
   logic [63:0]       trigger_index;
   logic [7:0]        trigger_frac;
@@ -86,18 +86,27 @@ module tb_trig_combiner;
       decision_valid <= '0;
       decision_block_valid <= 4'hF;
 
+      // System inputs are presented a clock before the one in which they take effect
+      case (clock + 1)
+        1000: begin arm_req <= 1'b1; sources <= 4'b0111; end
+        1140: begin arm_req <= 1'b1; sources <= 4'hF; end
+        1150: arm_req <= 1'b1;
+        1210: force_req <= 1'b1;
+        1280: arm_req <= 1'b1;
+        1290: force_req <= 1'b1;
+        1350: begin arm_req <= 1'b1; pre <= 17'd70; end
+        1351: force_req <= 1'b1;
+        default: ;
+      endcase
+
       case (clock)
         // Channel 1 and 2 tie, channel 0 is later, channel 3 is not a source
-        1000: begin arm_req <= 1'b1; sources <= 4'b0111; end
         1100: begin
           decide(0, MODE_PATTERN, at(1070, 4), 8'h00);
           decide(1, MODE_EDGE, at(1070, 3), 8'h80);
           decide(2, MODE_LEVEL, at(1070, 3), 8'h80);
           decide(3, MODE_EDGE, at(1070, 0), 8'h00);
         end
-        1140: begin arm_req <= 1'b1; sources <= 4'hF; end
-        1150: arm_req <= 1'b1;
-
         // A second event while one is held is dropped; an invalid block discards the held one,
         // also in the clock in which it would be released
         1200: decide(3, MODE_EDGE, at(1175, 5), 8'h00);
@@ -106,16 +115,12 @@ module tb_trig_combiner;
         1215: decide(0, MODE_EDGE, at(1185, 2), 8'h00);
         1217: decision_block_valid[0] <= 1'b0;
 
-        // Forced trigger alone, then one that ties with channel 2 and loses
-        1210: force_req <= 1'b1;
-        1280: arm_req <= 1'b1;
-        1290: force_req <= 1'b1;
+        // Forced trigger alone at 1210, then one at 1290 that ties with channel 2 and loses
         1320: decide(2, MODE_PATTERN, at(1290, 0), 8'h00);
 
-        // Pre of 70 puts the forced trigger at sample 6 of its word. Of three events of one block,
-        // the first starts before the arm index, the second is held and the third is dropped.
-        1350: begin arm_req <= 1'b1; pre <= 17'd70; end
-        1351: force_req <= 1'b1;
+        // An arm at 1350 with a pre of 70 puts the forced trigger of 1351 at sample 6 of its word.
+        // Of three events of one block, the first starts before the arm index, the second is
+        // held and the third is dropped.
         1388: begin
           decide(1, MODE_EDGE, at(1358, 5), 8'h00, 0);
           decide(1, MODE_EDGE, at(1358, 7), 8'h00, 1);
