@@ -178,12 +178,12 @@ its identifier in the event list.
      - 32
      - the loop's current period
 
-A write of TABLE_DATA to the bank in use is refused with a bus error. A
-counter read names its counter with the request and takes a snapshot of that
-counter alone in the trigger domain through a request and acknowledge
-handshake, so the bus stalls for a few clocks. The counters wrap at 2^32 and
-are cleared by a reset of the trigger domain. A field offset that is not
-listed answers with a bus error.
+A write of TABLE_DATA to the bank in use is refused as if the entry were
+not there (below), and TABLE_ADDR does not step. A counter read names its
+counter with the request and takes a snapshot of that counter alone in the
+trigger domain through a request and acknowledge handshake, so the bus
+stalls for a few clocks. The counters wrap at 2^32 and are cleared by a
+reset of the trigger domain.
 
 PERIOD takes ``0x00300000`` to ``0x20000000``, the nominal periods of 3 to
 512 samples that the recovery loop supports. A value outside that range is
@@ -270,10 +270,42 @@ System registers
      - removes the oldest entry
 
 PRE, LENGTH and SOURCES reach the trigger domain at once and are recorded as
-SET entries of channel 4. The combiner uses the values present when it arms.
+SET entries of channel 4. Like an apply marker, an ARM, a FORCE and a system
+SET take effect at a block start ``s``, the first block that enters the chain
+after the trigger domain has taken the command, and their entries carry the
+index ``8s``. The record-start test of a decision uses the PRE of its clock,
+and the record window uses the PRE and LENGTH of the clock of the acceptance.
 An arm while armed and a force while not armed are ignored and not recorded.
 An arm is also ignored and not recorded while the segment drain is not
 ready for a record (below).
+
+Refused transfers
+-----------------
+
+The slave covers 0x0100 to 0x1FFF. Every address there that the two tables
+above do not list holds no register, and this includes 0x0200 to 0x0FFF and
+the channel offsets 0x13 to 0x1F, 0x43 to 0x47, 0x4A to 0x4F and 0x56 to
+0x3FF. A read of a write-only register (access W) answers zero. The other
+transfers below are answered with ``err`` and leave every register and the
+command stream as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Code
+   * - an address that holds no register, read or write
+     - ``0xE0000004``
+   * - a TABLE_DATA write while TABLE_ADDR points into the bank in use
+     - ``0xE0000004``
+   * - a write of a read-only register (access R)
+     - ``0xE0000005``
+   * - a PERIOD, PRE or LENGTH value outside its range
+     - ``0xE0000009``
+   * - a transfer that the slave takes while the trigger domain is in reset
+     - ``0xE0000002``
+   * - a counter read whose snapshot is not answered within 255 clocks
+     - ``0xE0000003``
 
 Event list
 ----------

@@ -13,7 +13,7 @@ module trig_regs
   input  logic        clk,
   input  logic        rst,
 
-  // Register bus slave, 0x0100-0x1FFF
+  // Register bus slave, 0x0100-0x1FFF; system registers at 0x01xx only
   input  bus_req_t    bus_req,
   output bus_rsp_t    bus_rsp,
   output logic        bus_ready,
@@ -81,12 +81,19 @@ module trig_regs
   logic [1:0]  chan;
   logic [9:0]  chan_offset;
   logic [7:0]  sys_offset;
+  logic        read_only;
 
-  assign sel_system  = request.addr[15:12] == 4'h0 && request.addr[11:8] != 4'h0;
+  assign sel_system  = request.addr[15:8] == 8'h01;
   assign sel_channel = request.addr[15:12] == 4'h1;
   assign chan        = request.addr[11:10];
   assign chan_offset = request.addr[9:0];
   assign sys_offset  = request.addr[7:0];
+
+  // Status, applied bank, counters, trigger record and event list head
+  assign read_only = sel_channel && (chan_offset == 10'h041 || chan_offset == 10'h042
+                                     || (chan_offset >= 10'h050 && chan_offset <= 10'h055))
+                  || sel_system && (sys_offset == 8'h01 || (sys_offset >= 8'h08 && sys_offset <= 8'h0A)
+                                    || (sys_offset >= 8'h10 && sys_offset <= 8'h14));
 
   // Register file, one row of 64 fields per channel. Bit 32 marks a field the
   // host has written, which is the set a replay sends.
@@ -193,7 +200,7 @@ module trig_regs
   logic        fold_needed;
   logic [7:0]  snap_timer;
   logic        snap_ack_sync, snap_ack_prev;
-  logic        range_error;
+  logic [31:0] error_code;
 
   // Replay after a trigger reset: the system settings that differ from reset,
   // then each channel's written fields, its folded taps and an apply marker.
@@ -269,7 +276,7 @@ module trig_regs
       snap_ack_prev <= 1'b0;
       reply_data <= '0;
       held_valid <= 1'b0;
-      range_error <= 1'b0;
+      error_code <= ERR_OFFSET;
       trig_in_reset_last <= 1'b1;
       replaying <= 1'b0;
       replay_open <= 1'b0;
@@ -286,16 +293,21 @@ module trig_regs
         S_IDLE: if (bus_start) begin
           held_valid <= 1'b0;
           reply_data <= '0;
-          range_error <= 1'b0;
+          error_code <= ERR_OFFSET;
           state      <= S_REPLY;
 
           if (!bus_ready) begin
+            error_code <= ERR_NOT_READY;
+            state <= S_ERROR;
+
+          end else if (read_only && !request.read) begin
+            error_code <= ERR_READ_ONLY;
             state <= S_ERROR;
 
           // Nominal period outside the loop's range
           end else if (sel_channel && chan_offset == 10'h008 && !request.read
                        && (request.wdata < PERIOD_MIN || request.wdata > PERIOD_MAX)) begin
-            range_error <= 1'b1;
+            error_code <= ERR_RANGE;
             state <= S_ERROR;
 
           // Channel fields
@@ -325,11 +337,14 @@ module trig_regs
           end else if (sel_channel && chan_offset == 10'h042) begin
             reply_data <= {31'd0, applied_bank[chan]};
 
-          // Correction table, inactive bank only
+          // Correction table, inactive bank only. The bank in use is refused as
+          // an offset that is not there to be written.
           end else if (sel_channel && chan_offset == 10'h048) begin
             if (request.read) reply_data <= {22'd0, table_addr[chan]};
             else              table_addr[chan] <= request.wdata[9:0];
-          end else if (sel_channel && chan_offset == 10'h049 && !request.read) begin
+          end else if (sel_channel && chan_offset == 10'h049 && request.read) begin
+            reply_data <= '0;
+          end else if (sel_channel && chan_offset == 10'h049) begin
             if (table_addr[chan][9] == applied_bank[chan]) begin
               state <= S_ERROR;
             end else begin
@@ -346,8 +361,10 @@ module trig_regs
             state <= S_SNAPSHOT;
 
           // System control
-          end else if (sel_system && sys_offset == 8'h00 && !request.read) begin
-            if (request.wdata[0]) begin
+          end else if (sel_system && sys_offset == 8'h00) begin
+            if (request.read) begin
+              reply_data <= '0;
+            end else if (request.wdata[0]) begin
               pending_cmd <= {CMD_ARM, 3'd4, 8'd0, 32'd0};
               state <= S_PUSH_ONE;
             end else if (request.wdata[1]) begin
@@ -361,10 +378,10 @@ module trig_regs
               reply_data <= sys_offset == 8'h02 ? {15'd0, sys_pre} :
                             sys_offset == 8'h03 ? {15'd0, sys_length} : {28'd0, sys_sources};
             end else if (sys_offset == 8'h02 && request.wdata[16:0] > 17'd65536) begin
-              range_error <= 1'b1;
+              error_code <= ERR_RANGE;
               state <= S_ERROR;
             end else if (sys_offset == 8'h03 && (request.wdata[16:0] > 17'd65536 || request.wdata[16:0] == 17'd0)) begin
-              range_error <= 1'b1;
+              error_code <= ERR_RANGE;
               state <= S_ERROR;
             end else begin
               if (sys_offset == 8'h02) sys_pre <= request.wdata[16:0];
@@ -386,8 +403,8 @@ module trig_regs
               3'd3:    reply_data <= {5'd0, event_head.channel, 3'd0, event_head.kind, 8'd0, event_head.field};
               default: reply_data <= event_head.value;
             endcase
-          end else if (sel_system && sys_offset == 8'h15 && !request.read) begin
-            event_pop <= !event_empty;
+          end else if (sel_system && sys_offset == 8'h15) begin
+            event_pop <= !request.read && !event_empty;
           end else begin
             state <= S_ERROR;
           end
@@ -473,7 +490,7 @@ module trig_regs
 
         S_ERROR: begin
           bus_rsp.err <= 1'b1;
-          bus_rsp.rdata <= range_error ? ERR_RANGE : 32'd0;
+          bus_rsp.rdata <= error_code;
           state <= S_IDLE;
         end
 
@@ -559,6 +576,7 @@ module trig_regs
             reply_data <= snap_value;
             state <= S_REPLY;
           end else if (snap_timer == 8'(TIMEOUT_SNAPSHOT)) begin
+            error_code <= ERR_TIMEOUT;
             state <= S_ERROR;
           end
         end

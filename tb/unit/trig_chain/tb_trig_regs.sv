@@ -1,4 +1,4 @@
-// Register path, control side: range refusals, and the replay of the written
+// Register path, control side: range refusals, error codes of the decode, and the replay of the written
 // fields when the trigger domain leaves reset, with host transfers in between.
 // The command stream is checked for its grouping (every SET before a marker
 // belongs to the marker's channel) and for the settings it leaves behind.
@@ -34,6 +34,14 @@ module tb_trig_regs;
   localparam logic [2:0] CMD_SYS   = 3'd4;
 
   int errors = 0;
+
+  // Addresses of the slave's range that hold no register
+  localparam logic [15:0] UNLISTED [8] = '{16'h0105, 16'h0107, 16'h010B, 16'h0116, 16'h01FF, 16'h0201,
+                                          16'h0A00, 16'h0FFF};
+  localparam int UNLISTED_FIELDS [9] = '{'h00, 'h13, 'h1F, 'h43, 'h47, 'h4A, 'h56, 'h80, 'h3FF};
+  localparam logic [15:0] READ_ONLY [10] = '{16'h1041, 16'h1442, 16'h1850, 16'h1C55, 16'h0101, 16'h0108,
+                                            16'h010A, 16'h0110, 16'h0111, 16'h0114};
+  localparam logic [15:0] WRITE_ONLY [3] = '{16'h1049, 16'h0100, 16'h0115};
 
   task automatic check(input string what, input logic condition);
     if (!condition) begin
@@ -91,6 +99,14 @@ module tb_trig_regs;
     logic err;
     transfer(1'b1, addr, 32'd0, err, rdata);
     check($sformatf("read %04x answered", addr), !err);
+  endtask
+
+  task automatic read_err(input logic [15:0] addr, input logic [31:0] expect_code);
+    logic err;
+    logic [31:0] rdata;
+    transfer(1'b1, addr, 32'd0, err, rdata);
+    check($sformatf("read %04x refused", addr), err);
+    check($sformatf("error code %08x for the read of %04x", rdata, addr), rdata == expect_code);
   endtask
 
   function automatic logic [15:0] field(input int channel, input int offset);
@@ -183,6 +199,41 @@ module tb_trig_regs;
     check("period of 512 samples taken", value == 32'd512 << 20);
     write(16'h0102, 32'd65537, 1'b1, ERR_RANGE);
     write(16'h0103, 32'd0, 1'b1, ERR_RANGE);
+
+    // Offsets outside the map, in the system range and in every channel's range
+    foreach (UNLISTED[i]) begin
+      write(UNLISTED[i], 32'd1, 1'b1, ERR_OFFSET);
+      read_err(UNLISTED[i], ERR_OFFSET);
+    end
+    for (int c = 0; c < 4; c++) begin
+      foreach (UNLISTED_FIELDS[i]) begin
+        write(field(c, UNLISTED_FIELDS[i]), 32'd1, 1'b1, ERR_OFFSET);
+        read_err(field(c, UNLISTED_FIELDS[i]), ERR_OFFSET);
+      end
+    end
+
+    // Read-only registers refuse writes, write-only ones read as zero
+    foreach (READ_ONLY[i]) write(READ_ONLY[i], 32'hFFFF_FFFF, 1'b1, ERR_READ_ONLY);
+    foreach (WRITE_ONLY[i]) begin
+      read(WRITE_ONLY[i], value);
+      check($sformatf("write-only %04x reads as zero", WRITE_ONLY[i]), value == 32'd0);
+    end
+    check("no command from the refused transfers", commands.size() == 0);
+
+    // Correction table: the bank in use refuses the entry and keeps the address
+    write(field(2, 'h48), 32'h0_05);
+    write(field(2, 'h49), 32'h33, 1'b1, ERR_OFFSET);
+    read(field(2, 'h48), value);
+    check("refused table write keeps TABLE_ADDR", value == 32'h005);
+    check("no table command for the bank in use", commands.size() == 0);
+    write(field(2, 'h48), 32'h2_05);
+    write(field(2, 'h49), 32'h33);
+    read(field(2, 'h48), value);
+    check("table write to the other bank steps TABLE_ADDR", value == 32'h206);
+    wait_quiet();
+    check("one table command for the other bank", commands.size() == 1 && commands[0][45:43] == 3'd3
+          && commands[0][17:0] == {10'h205, 8'h33});
+    commands.delete();
 
     // Fields on three channels, channel 0 applied, PRE and SOURCES changed
     write(field(0, 'h02), 32'h6000);
