@@ -239,7 +239,8 @@ System registers
    * - 0x0101
      - TRIG_STATUS
      - R
-     - bit 1 armed, bit 2 a trigger was accepted since reset, bit 3 event list overflow
+     - bit 1 armed, bit 2 a trigger was accepted since reset, bit 3 event list overflow, bit 4 a
+       re-arm of the drain was refused (below)
    * - 0x0102
      - PRE
      - RW
@@ -369,7 +370,10 @@ which includes the block that an apply of the offset, gain or taps makes
 invalid. Entries are written in the order in which they arise, which is not
 strictly the order of their indices, so a reader sorts them. The list holds
 512 entries. When it is full, entries are lost, counted, and reported by a
-DROP entry once there is room.
+DROP entry once there is room, which carries the count as it stands when the
+DROP entry is written. A full list holds up nothing else: commands, applies
+and re-arms are taken as usual and their entries still reach the event copy
+of the segment drain.
 
 Trigger record for the segment drain
 ------------------------------------
@@ -386,14 +390,21 @@ The drain signals ``drain_ready`` while it can take a record, and an arm
 from TRIG_CONTROL while it is low is ignored and not recorded. A change of
 the ``rearm`` toggle is an arm with its ARM entry, under the same rule. The
 toggle passes one synchronizer flop more than the ready level, so a toggle
-sent together with the rising ready is taken. A toggle that arrives while
-the trigger domain is in reset is lost, and the host arms after such a
-reset.
+sent together with the rising ready is taken.
 
-The event copy holds the last 256 entries written to the event list since
-the arm, in the order they were written. It starts empty at every arm and
-stops when the rings freeze. It takes the entries that the event list takes,
-so entries that the list loses are missing in the copy too.
+A toggle that the trigger domain sees while it is in reset or in the first
+clock after it, and one that still waits for the command slot when a reset
+comes, is refused. It arms nothing and writes no ARM entry, and it sets
+TRIG_STATUS bit 4. The bit stays set until the host writes TRIG_CONTROL with
+bit 0 set, whether or not that arm is taken, so a host that finds it set
+arms again. The refusal reaches the control domain through a toggle of its
+own that no reset clears, so a reset of the trigger domain cannot hide it.
+
+The event copy holds the last 256 entries sent to the event list since the
+arm, in the order they were sent. It starts empty at every arm and stops
+when the rings freeze. It takes every entry, also one that the full list
+drops, so a record's ARM, SET and TRIGGER entries reach the drain whatever
+the host does with the list.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,7 @@
 // Copy of the event list for the segment drain, 256 entries in a dual-clock
-// block RAM. It takes every entry written to the list from an arm until the
-// rings freeze, and is read from the system clock while the rings are frozen.
+// block RAM. It takes every entry sent to the list from an arm until the rings
+// freeze, also one that the full list drops, and is read from the system clock
+// while the rings are frozen.
 module event_copy
   import dso_pkg::*;
 (

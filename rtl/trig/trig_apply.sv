@@ -5,6 +5,8 @@
 // command stream is held until the tagged block has left the chain, so the
 // settings a stage copies never change under it. An arm, from the host or
 // from the drain's re-arm, is taken only while the drain is ready for a record.
+// Every entry goes out on event_valid, to the event list and to the drain's
+// event copy, whether or not the list has room for it.
 // The combiner registers the system commands once more, so they take effect,
 // and are listed, at the block after the one that enters with their request.
 module trig_apply
@@ -47,14 +49,16 @@ module trig_apply
   output logic                  force_req,
   input  logic                  armed,
   input  logic                  arm_enable,
-  input  logic                  rearm,
+  // Re-arm toggle of the drain, synchronized; refusals flip rearm_refused
+  input  logic                  rearm_toggle,
+  output logic                  rearm_refused,
   input  logic                  accept,
   input  logic [63:0]           accept_index,
   input  logic [7:0]            accept_frac,
   input  logic [2:0]            accept_source,
   input  logic [2:0]            accept_mode,
 
-  // Event list
+  // Event list and event copy
   output logic                  event_valid,
   output event_rec_t            event_rec,
   input  logic                  event_full
@@ -193,6 +197,19 @@ module trig_apply
 
   // A re-arm waits for the command event slot and goes ahead of the next command
   logic rearm_pending, rearm_take;
+  logic rearm_last, rearm_primed, rearm_change, rearm;
+
+  assign rearm_change = rearm_toggle != rearm_last;
+  assign rearm        = rearm_change && rearm_primed && !rst;
+
+  // A toggle seen in a reset or in the clock after it, and one still waiting
+  // when a reset comes, is refused. The refusal toggle has no reset, because it
+  // must report the refusal across the reset that caused it.
+  always_ff @(posedge clk) begin
+    rearm_last   <= rearm_toggle;
+    rearm_primed <= !rst;
+    if ((rearm_change && !rearm) || (rst && rearm_pending)) rearm_refused <= !rearm_refused;
+  end
 
   assign rearm_take = rearm_pending && !replaying && !cmd_slot_busy && !cmd_event_valid;
   assign cmd_pop = !cmd_empty && !replaying && hold_count == 0 && !cmd_slot_busy && !cmd_event_valid && !rearm_take;
@@ -376,6 +393,7 @@ module trig_apply
   // Every event source holds one pending entry, and the list takes one entry
   // per clock, pending entries first. A source that raises again while its
   // entry waits loses the event, which is counted and reported by a drop event.
+  // The drop event carries the count as it stands when the entry is sent.
   // Replayed settings wait for the pending entries, because an apply that
   // flushes the filter raises INVALID and VALID in consecutive clocks.
   localparam int SOURCES = 11;
@@ -392,8 +410,19 @@ module trig_apply
   logic [SOURCES-1:0]  overrun;
   logic [3:0]          lost_count;
 
+  // An entry is sent whether or not the list has room, so neither the replay nor
+  // the command slot ever waits for the host to read the list. Only DROP waits
+  // for room, because it would report its own loss, and the replay does not
+  // wait for it.
+  localparam int SOURCE_DROP = 9;
+
+  logic [SOURCES-1:0] grantable, replay_waits;
+  logic               refused;
+  logic [15:0]        refused_reported;
+
+  assign replay_waits  = pending_valid & ~(SOURCES'(1) << SOURCE_DROP);
   assign cmd_slot_busy = pending_valid[SOURCE_COMMAND];
-  assign replay_free = !(|pending_valid) && !event_full && !cmd_event_valid;
+  assign replay_free   = !(|replay_waits) && !cmd_event_valid;
 
   always_comb begin
     raise = '0;
@@ -407,20 +436,28 @@ module trig_apply
     raise[8] = accept;
     raised[8] = '{index: accept_index, channel: accept_source, kind: EV_TRIGGER, field: accept_frac,
                   value: {25'd0, accept_mode, 1'b0, accept_source}};
-    raise[9] = lost != 0 && !pending_valid[9];
-    raised[9] = '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_DROP, field: 8'd0, value: {16'd0, lost}};
+    raise[SOURCE_DROP] = lost != 0 && !pending_valid[SOURCE_DROP];
+    raised[SOURCE_DROP] = '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_DROP, field: 8'd0,
+                            value: {16'd0, lost}};
     raise[SOURCE_COMMAND] = cmd_event_valid && !replaying_event;
     raised[SOURCE_COMMAND] = cmd_event;
 
     // Lowest pending source first
-    grant = event_full ? '0 : pending_valid & (~pending_valid + 1'b1);
+    grantable = pending_valid;
+    grantable[SOURCE_DROP] = pending_valid[SOURCE_DROP] && !event_full;
+    grant = grantable & (~grantable + 1'b1);
     grant_any = |grant;
     granted = '0;
     for (int s = 0; s < SOURCES; s++) if (grant[s]) granted = granted | pending[s];
+    if (grant[SOURCE_DROP]) granted.value = {16'd0, lost};
 
-    // A source that raises while its entry waits, and is not granted now, loses the event
+    // A source that raises while its entry waits, and is not granted now, loses the event.
+    // The list drops an entry sent while it is full, and a dropped DROP entry hands
+    // its count on to the next one.
     overrun = raise & pending_valid & ~grant;
-    lost_count = 4'(cmd_event_valid && replaying_event && event_full);
+    refused = event_valid && event_full;
+    refused_reported = refused && event_rec.kind == EV_DROP ? event_rec.value[15:0] : 16'd0;
+    lost_count = 4'(refused);
     for (int s = 0; s < SOURCES; s++) lost_count = lost_count + 4'(overrun[s]);
   end
 
@@ -431,10 +468,8 @@ module trig_apply
       lost <= '0;
     end else begin
       if (cmd_event_valid && replaying_event) begin
-        if (!event_full) begin
-          event_valid <= 1'b1;
-          event_rec <= cmd_event;
-        end
+        event_valid <= 1'b1;
+        event_rec <= cmd_event;
       end else if (grant_any) begin
         event_valid <= 1'b1;
         event_rec <= granted;
@@ -448,10 +483,10 @@ module trig_apply
         end
       end
 
-      if (grant[9] && !(cmd_event_valid && replaying_event))
-        lost <= lost + 16'(lost_count) - pending[9].value[15:0];
+      if (grant[SOURCE_DROP] && !(cmd_event_valid && replaying_event))
+        lost <= 16'(lost_count) + refused_reported;
       else
-        lost <= lost + 16'(lost_count);
+        lost <= lost + 16'(lost_count) + refused_reported;
     end
   end
 

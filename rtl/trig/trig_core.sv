@@ -112,22 +112,16 @@ module trig_core
   logic [7:0]            accept_frac;
   logic [2:0]            accept_source;
   trig_mode_e            accept_mode;
-  logic                  arm_enable, rearm_pulse;
+  logic                  arm_enable;
 
   // Arms from the drain, system to trigger. The toggle passes one flop more than
-  // the ready level, so a re-arm never arrives before the ready that came with it.
-  logic rearm_sync, rearm_last, rearm_primed;
+  // the ready level in trig_apply, so a re-arm never arrives before the ready
+  // that came with it. Re-arms refused in a reset flip a toggle that the
+  // control side reads.
+  logic rearm_sync, rearm_refused;
 
   sync_bit u_drain_ready (.clk(clk_trig), .rst(rst_core), .d(drain_ready), .q(arm_enable));
   sync_bit u_rearm (.clk(clk_trig), .rst(1'b0), .d(rearm), .q(rearm_sync));
-
-  always_ff @(posedge clk_trig) begin
-    rearm_last <= rearm_sync;
-    if (rst_core) rearm_primed <= 1'b0;
-    else          rearm_primed <= 1'b1;
-  end
-
-  assign rearm_pulse = rearm_primed && rearm_sync != rearm_last;
 
   trig_apply #(.INDEX_START(INDEX_START)) u_apply (
     .clk(clk_trig), .rst(rst_core), .rst_settings,
@@ -135,7 +129,8 @@ module trig_core
     .chan_x, .chan_valid, .retrain_pulse,
     .block_index,
     .chain_index, .chain_tag, .chain_x, .settings, .tbl_we, .tbl_addr, .tbl_wdata,
-    .sys_pre, .sys_length, .sys_sources, .arm_req, .force_req, .armed, .arm_enable, .rearm(rearm_pulse),
+    .sys_pre, .sys_length, .sys_sources, .arm_req, .force_req, .armed, .arm_enable,
+    .rearm_toggle(rearm_sync), .rearm_refused,
     .accept, .accept_index, .accept_frac, .accept_source, .accept_mode(accept_mode),
     .event_valid, .event_rec, .event_full
   );
@@ -267,12 +262,13 @@ module trig_core
   end
 
   // Register path, control side
-  logic       trig_in_reset, armed_sync;
+  logic       trig_in_reset, armed_sync, rearm_refused_sync;
   logic [3:0] valid_sync, acq_sync, locked_sync;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_trig_reset (.clk(clk_ctrl), .rst(rst_ctrl), .d(rst_trig), .q(trig_in_reset));
   sync_bit u_armed (.clk(clk_ctrl), .rst(rst_ctrl), .d(armed), .q(armed_sync));
   sync_bit u_overflow (.clk(clk_ctrl), .rst(rst_ctrl), .d(event_overflow_trig), .q(event_overflow));
+  sync_bit u_rearm_refused (.clk(clk_ctrl), .rst(1'b0), .d(rearm_refused), .q(rearm_refused_sync));
 
   for (genvar c = 0; c < 4; c++) begin : g_status
     sync_bit u_valid (.clk(clk_ctrl), .rst(rst_ctrl), .d(chain_tag[c].valid), .q(valid_sync[c]));
@@ -285,7 +281,7 @@ module trig_core
     .bus_req, .bus_rsp, .bus_ready,
     .cmd_valid, .cmd_data(cmd_wdata), .cmd_full, .cmd_ready,
     .event_empty, .event_head, .event_pop, .event_overflow,
-    .trig_in_reset, .armed(armed_sync), .chan_valid(valid_sync), .chan_acq(acq_sync), .chan_locked(locked_sync),
+    .trig_in_reset, .armed(armed_sync), .rearm_refused(rearm_refused_sync), .chan_valid(valid_sync), .chan_acq(acq_sync), .chan_locked(locked_sync),
     .trigger_toggle, .trigger_index(accept_index), .trigger_frac(accept_frac),
     .trigger_source(accept_source), .trigger_mode(accept_mode),
     .snap_req, .snap_select, .snap_ack, .snap_value,

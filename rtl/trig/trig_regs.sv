@@ -33,6 +33,8 @@ module trig_regs
   // Status from the trigger domain, synchronized here
   input  logic        trig_in_reset,
   input  logic        armed,
+  // Toggles once per re-arm of the drain that the trigger domain refused
+  input  logic        rearm_refused,
   input  logic [3:0]  chan_valid,
   input  logic [3:0]  chan_acq,
   input  logic [3:0]  chan_locked,
@@ -182,6 +184,17 @@ module trig_regs
     end
   end
 
+  // Refused re-arms, shown until the host arms. The last value follows the
+  // toggle also in reset, so the toggle's own power-up value is never counted.
+  logic rearm_refused_last, rearm_lost, host_arm;
+
+  always_ff @(posedge clk) begin
+    rearm_refused_last <= rearm_refused;
+    if (rst)                                         rearm_lost <= 1'b0;
+    else if (rearm_refused != rearm_refused_last)    rearm_lost <= 1'b1;
+    else if (host_arm)                               rearm_lost <= 1'b0;
+  end
+
   // Bus state machine
   typedef enum logic [3:0] {
     S_IDLE, S_READ_RAM, S_REPLY, S_ERROR, S_APPLY_SCAN, S_APPLY_READ, S_APPLY_PUSH,
@@ -213,6 +226,8 @@ module trig_regs
 
   assign push_free  = !cmd_full && !cmd_valid;
   assign host_apply = sel_channel && chan_offset == 10'h040 && !request.read && request.wdata[0];
+  assign host_arm   = bus_start && bus_ready && sel_system && sys_offset == 8'h00 && !request.read
+                   && request.wdata[0];
 
   sync_bit u_snap_ack (.clk, .rst, .d(snap_ack), .q(snap_ack_sync));
 
@@ -372,7 +387,7 @@ module trig_regs
               state <= S_PUSH_ONE;
             end
           end else if (sel_system && sys_offset == 8'h01) begin
-            reply_data <= {28'd0, event_overflow, trig_seen, armed, 1'b0};
+            reply_data <= {27'd0, rearm_lost, event_overflow, trig_seen, armed, 1'b0};
           end else if (sel_system && sys_offset >= 8'h02 && sys_offset <= 8'h04) begin
             if (request.read) begin
               reply_data <= sys_offset == 8'h02 ? {15'd0, sys_pre} :

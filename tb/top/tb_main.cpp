@@ -336,6 +336,7 @@ struct Checker {
   uint64_t decisions_from = 0;   // sample index from which same_index looks at decisions
   std::array<int, kChannels> retrain_entries{};
   int drop_entries = 0;
+  bool list_unread = false;   // the host leaves the event list full on purpose
   std::array<std::vector<std::pair<uint64_t, bool>>, kChannels> valid_seen, valid_listed;
 
   Checker() {
@@ -904,11 +905,17 @@ void tb_event(long long index, int channel, int kind, int field, int value) {
       break;
     case 8:
       checker.drop_entries++;
-      fail("event list lost %d entries", value);
+      if (checker.list_unread) note("event list lost %d entries", value);
+      else fail("event list lost %d entries", value);
       break;
     default:
       break;
   }
+}
+
+// An entry sent while the list was full reaches the event copy only
+void tb_event_refused() {
+  if (!checker.written.empty()) checker.written.pop_back();
 }
 
 void start_ring_capture();
@@ -1669,6 +1676,14 @@ struct Script {
     return b;
   }
 
+  // Fills the event list with system SET entries and leaves it unread from here on
+  void events_unread(int writes) {
+    checker.list_unread = true;
+    uint32_t pre = read(kTrigPre);
+    for (int i = 0; i < writes; i++) write(kTrigPre, pre);
+    note("event list filled with %d writes of PRE and left unread", writes);
+  }
+
   void arm_when_ready() {
     wait_drain_ready(400);
     if (!(read(0x0101) & 2)) write(kTrigControl, 1);
@@ -1803,6 +1818,14 @@ struct Script {
     for (size_t i = 0; events_same && i < listed.size(); i++) {
       const auto &x = listed[i], &y = expected[i];
       events_same = x.index == y.index && x.channel == y.channel && x.kind == y.kind && x.field == y.field && x.value == y.value;
+    }
+    if (checker.list_unread && a.pre < a.length) {
+      bool trigger_listed = false;
+      for (auto& e : listed) trigger_listed |= e.kind == 6 && e.index == a.index;
+      if (!trigger_listed) {
+        differences++;
+        fail("%s: no TRIGGER entry of index %llu among the %u events", where, (unsigned long long)a.index, event_count);
+      }
     }
     if (!events_same) {
       differences++;
@@ -2827,6 +2850,8 @@ struct Script {
     } else if (cmd == "seg_layout") {
       // seg_layout SLOTS OVERWRITE LENGTH PAYLOAD LEASE_TIMEOUT_MS
       seg_layout(uint32_t(number(1)), uint32_t(number(2)), uint32_t(number(3)), uint32_t(number(4)), uint32_t(number(5)));
+    } else if (cmd == "events_unread") {
+      events_unread(int(number(1)));
     } else if (cmd == "seg_control") {
       write(kSegControl, uint32_t(number(1)));
     } else if (cmd == "segment") {

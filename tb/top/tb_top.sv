@@ -29,6 +29,7 @@ module tb_top
   import "DPI-C" function void tb_accept(input int source, input int mode, input longint index, input int frac);
   import "DPI-C" function void tb_event(input longint index, input int channel, input int kind,
                                         input int field, input int value);
+  import "DPI-C" function void tb_event_refused();
   import "DPI-C" function void tb_match(input int channel, input int blk, input int pulse);
   import "DPI-C" function void tb_clock_end(input longint chain_index, input int frozen, input int rst_trig,
                                             input longint time_ps);
@@ -471,6 +472,7 @@ module tb_top
       tb_event(longint'(dut.u_trig.event_rec.index), int'(dut.u_trig.event_rec.channel),
                int'(dut.u_trig.event_rec.kind), int'(dut.u_trig.event_rec.field),
                int'(dut.u_trig.event_rec.value));
+    if (dut.u_trig.event_valid && dut.u_trig.event_full) tb_event_refused();
     tb_clock_end(longint'(dut.u_trig.chain_index), int'(dut.u_trig.ring_frozen), int'(dut.rst_trig), $time);
   end
 

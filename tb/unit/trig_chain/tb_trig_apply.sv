@@ -1,6 +1,8 @@
 // Trigger-side register path: arms are taken, with their ARM entry, only while
-// the drain is ready, a re-arm never overtakes or loses a command, and an apply
-// hands its chain every setting popped before it and none popped after it.
+// the drain is ready, a re-arm never overtakes or loses a command, a re-arm in a
+// reset is refused and reported, a full event list holds up neither commands nor
+// the entries for the event copy, and an apply hands its chain every setting
+// popped before it and none popped after it.
 module tb_trig_apply;
   import dso_pkg::*;
 
@@ -15,7 +17,7 @@ module tb_trig_apply;
 
   logic        cmd_empty, cmd_pop;
   logic [45:0] cmd_data;
-  logic        arm_req, arm_enable, rearm, event_valid;
+  logic        arm_req, arm_enable, rearm, rearm_refused, event_valid, event_full;
   event_rec_t  event_rec;
   logic [60:0] block_index, chain_index;
   blk_tag_t [3:0]       chain_tag;
@@ -25,9 +27,10 @@ module tb_trig_apply;
     .clk, .rst, .rst_settings({4{rst}}), .cmd_empty, .cmd_data, .cmd_pop,
     .chan_x('0), .chan_valid(4'hF), .retrain_pulse(4'h0),
     .block_index, .chain_index, .chain_tag, .chain_x(), .settings, .tbl_we(), .tbl_addr(), .tbl_wdata(),
-    .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable, .rearm,
+    .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable,
+    .rearm_toggle(rearm), .rearm_refused,
     .accept(1'b0), .accept_index('0), .accept_frac('0), .accept_source('0), .accept_mode('0),
-    .event_valid, .event_rec, .event_full(1'b0)
+    .event_valid, .event_rec, .event_full
   );
 
   // Command FIFO
@@ -99,9 +102,7 @@ module tb_trig_apply;
 
   task automatic pulse_rearm();
     @(posedge clk);
-    rearm <= 1'b1;
-    @(posedge clk);
-    rearm <= 1'b0;
+    rearm <= !rearm;
   endtask
 
   function automatic int count(input event_kind_e kind);
@@ -143,6 +144,7 @@ module tb_trig_apply;
   initial begin
     arm_enable = 1'b0;
     rearm = 1'b0;
+    event_full = 1'b0;
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     repeat (5) @(posedge clk);
@@ -165,9 +167,8 @@ module tb_trig_apply;
     // A re-arm that meets a system setting in the same clock: both are taken, each with its entry
     entries.delete();
     @(posedge clk);
-    rearm <= 1'b1;
+    rearm <= !rearm;
     @(posedge clk);
-    rearm <= 1'b0;
     queue.push_back({CMD_SYS, 3'd4, SET_PRE, 32'd100});
     repeat (10) @(posedge clk);
     check("re-arm and setting both taken", arms == 3 && count(EV_ARM) == 1 && count(EV_SET) == 1);
@@ -265,6 +266,70 @@ module tb_trig_apply;
     repeat (5) @(posedge clk);
     check("pops around the reset", popped.size() == 2 && !popped_in_reset[0] && popped_in_reset[1]);
     check("no write across the reset", settings == after_reset);
+
+    // Full event list: commands, the replay and the re-arm go on, every entry still comes
+    // out for the event copy, and DROP reports the entries sent while full once there is room
+    repeat (60) @(posedge clk);
+    start_case();
+    event_full = 1'b1;
+    queue.push_back({CMD_SYS, 3'd4, SET_PRE, 32'd300});
+    queue.push_back(set_command(2'd1, SET_THRESHOLD, 32'h0456));
+    queue.push_back(apply_command(2'd1));
+    queue.push_back({CMD_ARM, 3'd4, 8'd0, 32'd0});
+    repeat (3) @(posedge clk);
+    pulse_rearm();
+    repeat (80) @(posedge clk);
+    check("commands taken while the list is full", queue.size() == 0 && arms == 6);
+    check("entries sent while the list is full", entries.size() == 4 && count(EV_SET) == 2
+          && count(EV_ARM) == 2 && count(EV_DROP) == 0);
+    @(negedge clk);
+    event_full = 1'b0;
+    repeat (5) @(posedge clk);
+    check("one DROP for the entries the full list refused", entries.size() == 5
+          && entries[4].kind == EV_DROP && entries[4].value == 32'd4);
+
+    // Re-arms around a reset: one in its first clock, one later in it, one in the clock
+    // after it, and one still waiting behind an apply when the reset comes. None is
+    // taken, each flips the refusal toggle, and one in normal operation does not.
+    begin
+      logic refused_before;
+      int   arms_before;
+      start_case();
+      arms_before = arms;
+      refused_before = rearm_refused;
+      rst = 1'b1;
+      rearm = !rearm;
+      repeat (3) @(negedge clk);
+      check("re-arm in the first clock of a reset refused", rearm_refused != refused_before);
+      refused_before = rearm_refused;
+      rearm = !rearm;
+      repeat (3) @(negedge clk);
+      check("re-arm in a reset refused", rearm_refused != refused_before);
+      refused_before = rearm_refused;
+      rst = 1'b0;
+      rearm = !rearm;
+      repeat (3) @(negedge clk);
+      check("re-arm in the clock after a reset refused", rearm_refused != refused_before);
+      refused_before = rearm_refused;
+      for (int e = 0; e < 8; e++) queue.push_back(set_command(2'd0, 8'h20 + 8'(e), 32'(e)));
+      queue.push_back(apply_command(2'd0));
+      wait (dut.replaying);
+      @(negedge clk);
+      rearm = !rearm;
+      repeat (2) @(negedge clk);
+      check("re-arm waiting behind the apply", dut.rearm_pending);
+      rst = 1'b1;
+      repeat (3) @(negedge clk);
+      check("waiting re-arm refused by the reset", rearm_refused != refused_before);
+      rst = 1'b0;
+      repeat (60) @(negedge clk);
+      check("no arm from a refused re-arm", arms == arms_before && count(EV_ARM) == 0);
+      refused_before = rearm_refused;
+      pulse_rearm();
+      repeat (10) @(negedge clk);
+      check("re-arm after the reset taken, not refused", arms == arms_before + 1 && count(EV_ARM) == 1
+            && rearm_refused == refused_before);
+    end
 
     foreach (unsettled[c]) check($sformatf("channel %0d held after every apply", c), unsettled[c] == 0);
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);

@@ -1,4 +1,5 @@
-// Register path, control side: range refusals, error codes of the decode, and the replay of the written
+// Register path, control side: range refusals, error codes of the decode, the
+// refused re-arm flag, and the replay of the written
 // fields when the trigger domain leaves reset, with host transfers in between.
 // The command stream is checked for its grouping (every SET before a marker
 // belongs to the marker's channel) and for the settings it leaves behind.
@@ -16,14 +17,14 @@ module tb_trig_regs;
   logic        cmd_valid, cmd_full;
   logic [45:0] cmd_data;
   logic        event_pop, snap_req;
-  logic        trig_in_reset;
+  logic        trig_in_reset, rearm_refused;
   logic [16:0] length;
 
   trig_regs dut (
     .clk, .rst, .bus_req, .bus_rsp, .bus_ready,
     .cmd_valid, .cmd_data, .cmd_full, .cmd_ready(1'b1),
     .event_empty(1'b1), .event_head('0), .event_pop, .event_overflow(1'b0),
-    .trig_in_reset, .armed(1'b0), .chan_valid(4'hF), .chan_acq(4'hF), .chan_locked(4'hF),
+    .trig_in_reset, .armed(1'b0), .rearm_refused, .chan_valid(4'hF), .chan_acq(4'hF), .chan_locked(4'hF),
     .trigger_toggle(1'b0), .trigger_index('0), .trigger_frac('0), .trigger_source('0), .trigger_mode('0),
     .snap_req, .snap_select(), .snap_ack(1'b0), .snap_value('0),
     .length
@@ -173,6 +174,8 @@ module tb_trig_regs;
     logic [31:0] value;
     bus_req = '0;
     trig_in_reset = 1'b1;
+    // The refusal toggle may come up either way
+    rearm_refused = 1'b1;
     applied = '0;
     system = '0;
     repeat (4) @(posedge clk);
@@ -219,6 +222,22 @@ module tb_trig_regs;
       check($sformatf("write-only %04x reads as zero", WRITE_ONLY[i]), value == 32'd0);
     end
     check("no command from the refused transfers", commands.size() == 0);
+
+    // A refused re-arm shows in TRIG_STATUS bit 4 until the host arms, and a force does not clear it
+    read(16'h0101, value);
+    check("no refused re-arm after the reset", value[4] == 1'b0);
+    rearm_refused <= 1'b0;
+    repeat (3) @(posedge clk);
+    read(16'h0101, value);
+    check("refused re-arm shown", value[4] == 1'b1);
+    write(16'h0100, 32'd2);
+    read(16'h0101, value);
+    check("refused re-arm kept by a force", value[4] == 1'b1);
+    write(16'h0100, 32'd1);
+    read(16'h0101, value);
+    check("refused re-arm cleared by the host's arm", value[4] == 1'b0);
+    wait_quiet();
+    commands.delete();
 
     // Correction table: the bank in use refuses the entry and keeps the address
     write(field(2, 'h48), 32'h0_05);
