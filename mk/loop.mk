@@ -4,7 +4,8 @@ LOOP_TB    := tb/unit/recovery_loop/loop_reference.sv tb/unit/recovery_loop/tb_r
 LOOP_BUILD := $(BUILD)/loop
 LOOP_SEEDS ?= 1 2 3
 
-.PHONY: check-lint-loop check-synth-loop check-unit-recovery_loop check-reset-recovery_loop ooc-loop
+.PHONY: check-lint-loop check-synth-loop check-unit-recovery_loop check-unit-recovery_loop-bad check-reset-recovery_loop \
+        ooc-loop
 
 check-lint-loop:
 	verilator --lint-only -Wall flow/lint/loop.vlt $(LOOP_RTL) --top-module recovery_loop
@@ -30,6 +31,20 @@ check-unit-recovery_loop: $(LOOP_BUILD)/tb/Vtb_recovery_loop
 	  grep -q '^PASS$$' $(LOOP_BUILD)/tb/seed-$$seed.log || { tail -n 30 $(LOOP_BUILD)/tb/seed-$$seed.log; exit 1; }; \
 	  grep -E '^(blocks|cases|largest)' $(LOOP_BUILD)/tb/seed-$$seed.log | sed "s/^/seed $$seed: /"; \
 	done
+
+# The bench on a slicer whose pending edge does not stop at -2^OW must fail
+LOOP_BAD := $(LOOP_BUILD)/bad
+
+check-unit-recovery_loop-bad:
+	mkdir -p $(LOOP_BAD)
+	sed 's/if (pending_high\[HW-1:HW-2\] != 2.b10) pending_high <= pending_high - BLOCK_HIGH;/pending_high <= pending_high - BLOCK_HIGH;/' \
+	  rtl/chain/loop_slicer.sv > $(LOOP_BAD)/loop_slicer.sv
+	! cmp -s rtl/chain/loop_slicer.sv $(LOOP_BAD)/loop_slicer.sv
+	verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top-module tb_recovery_loop \
+	  -Mdir $(LOOP_BAD)/tb rtl/pkg/dso_pkg.sv $(LOOP_BAD)/loop_slicer.sv rtl/chain/recovery_loop.sv $(LOOP_TB) \
+	  > $(LOOP_BAD)/build.log 2>&1 || { tail -n 20 $(LOOP_BAD)/build.log; exit 1; }
+	! $(LOOP_BAD)/tb/Vtb_recovery_loop +seed=1 > $(LOOP_BAD)/seed-1.log 2>&1
+	grep -m 1 '^ERROR' $(LOOP_BAD)/seed-1.log
 
 # Four-state run in Icarus: no unknown control output after reset
 check-reset-recovery_loop: $(LOOP_RTL) tb/unit/recovery_loop/tb_loop_reset.sv

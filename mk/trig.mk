@@ -27,6 +27,34 @@ $(SYMBOL_OUT)/tb_trig_apply/tb: rtl/pkg/dso_pkg.sv rtl/trig/trig_apply.sv tb/uni
 check-unit-trig_apply: $(SYMBOL_OUT)/tb_trig_apply/tb
 	$(call symbol_run,$<)
 
+# Holdoff at the 2^24-sample horizon, and the same bench on a qualifier that never forgets
+# and on one that forgets after 2^23 samples, both of which must fail
+TRIG_HOLDOFF_TB  := tb/unit/trig_chain/tb_trig_holdoff.sv
+TRIG_HOLDOFF_BAD := $(SYMBOL_OUT)/tb_trig_holdoff_bad
+TRIG_FORGET_LINE := end else if (previous_time_next\[33\] \&\& !previous_time_next\[32\]) begin
+
+.PHONY: check-unit-trig_holdoff check-unit-trig_holdoff-bad
+
+$(SYMBOL_OUT)/tb_trig_holdoff/tb: $(SYMBOL_PKG) $(SYMBOL_QUALIFIER) $(TRIG_HOLDOFF_TB)
+	@mkdir -p $(@D)
+	$(SYMBOL_VERILATOR) --top-module tb_trig_holdoff -Mdir $(@D) -o tb $(SYMBOL_QUALIFIER) $(TRIG_HOLDOFF_TB)
+
+check-unit-trig_holdoff: $(SYMBOL_OUT)/tb_trig_holdoff/tb
+	$(call symbol_run,$<)
+
+check-unit-trig_holdoff-bad:
+	@mkdir -p $(TRIG_HOLDOFF_BAD)
+	sed 's/$(TRIG_FORGET_LINE)/end else if (1'"'"'b0) begin/' $(SYMBOL_QUALIFIER) > $(TRIG_HOLDOFF_BAD)/never.sv
+	sed 's/$(TRIG_FORGET_LINE)/end else if (previous_time_next[33] \&\& previous_time_next[32:31] != 2'"'"'b11) begin/' \
+	  $(SYMBOL_QUALIFIER) > $(TRIG_HOLDOFF_BAD)/early.sv
+	set -e; for variant in never early; do \
+	  ! cmp -s $(SYMBOL_QUALIFIER) $(TRIG_HOLDOFF_BAD)/$$variant.sv; \
+	  $(SYMBOL_VERILATOR) --top-module tb_trig_holdoff -Mdir $(TRIG_HOLDOFF_BAD)/$$variant -o tb \
+	    $(TRIG_HOLDOFF_BAD)/$$variant.sv $(TRIG_HOLDOFF_TB) > $(TRIG_HOLDOFF_BAD)/$$variant.build.log 2>&1; \
+	  ! $(TRIG_HOLDOFF_BAD)/$$variant/tb > $(TRIG_HOLDOFF_BAD)/$$variant.log 2>&1; \
+	  grep -m 1 '^FAIL: ' $(TRIG_HOLDOFF_BAD)/$$variant.log | sed "s/^/$$variant: /"; \
+	done
+
 # Out-of-context timing of the core's own units on two seeds, several minutes each; not part of CI.
 # The trigger-domain units get 83.4 MHz and the register file, in the 50 MHz control domain, 67 MHz.
 TRIG_OOC := $(SYMBOL_OUT)/ooc

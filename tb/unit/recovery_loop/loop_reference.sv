@@ -32,6 +32,7 @@ package loop_reference;
     int unsigned period_kept;
     int unsigned far_end;
     int unsigned far_pending;
+    int unsigned older_pending;
   } ref_counts_t;
 
   class loop_model;
@@ -173,6 +174,8 @@ package loop_reference;
             own     = pending_time;
             counts.own_pending++;
             if (pending_time - base < -(longint'(1) << (FINE_FRAC_BITS + 10))) counts.far_pending++;
+            // Beyond T + 2^11 samples a pending edge without its stop would have wrapped to look recent
+            if (centre_abs - pending_time > period + (longint'(1) << (FINE_FRAC_BITS + 11))) counts.older_pending++;
           end
           for (int i = 0; i < n; i++)
             if (slot_of[i] <= j) level = edge_rising_of(edges, i);

@@ -341,6 +341,59 @@ module tb_recovery_loop;
     repeat (LAT_LOOP + 1) send(1'b1, 1'b0, edges);
   endtask
 
+  // T = 512 samples with kp = 0 and ki = 0, so every error sum moves the centre by
+  // itself and the period to a clamp. One early edge first takes the period to
+  // 520. Three edges in each of the three blocks before a centre and two just
+  // before it push the next centre out by their errors of about T/2 each, and an
+  // edge just after the centre, taken as the pending edge, pulls it back by T/2.
+  // The pending edge is then more than T + 2^11 samples old at the next bit,
+  // where the pending edge's stop at -2^OW still makes it compare early.
+  task automatic older_pending_case();
+    edge_rec_t edges[MAX_EDGES];
+    int        state = 0;
+    bit        primed = 1'b0;
+
+    idle_block(1'b0);
+    set_link(512.0, 0, 0, 1'b0);
+    idle_block(1'b1);
+    foreach (edges[i]) edges[i] = '0;
+    edges[0] = make_edge(4, 0, 1'b1);
+    send(1'b1, 1'b0, edges);
+
+    for (int k = 0; k < 6000 && reference.counts.older_pending == 0; k++) begin
+      longint centre = reference.centre;
+      foreach (edges[i]) edges[i] = '0;
+      case (state)
+        0: if (!primed && centre >= 10 * BLOCK && centre < 11 * BLOCK) begin
+             edges[0] = make_edge(7, 0, 1'b1);
+             primed = 1'b1;
+           end else if (primed && centre >= 3 * BLOCK && centre < 4 * BLOCK) begin
+             state = 1;
+           end
+        1: if (centre < BLOCK) state = 2;
+        2: state = 3;
+        default: if (centre < BLOCK) begin
+             state = 0;
+             primed = 1'b0;
+           end
+      endcase
+      if (state == 1) begin
+        edges[0] = make_edge(5, 0, 1'b0);
+        edges[1] = make_edge(6, 0, 1'b1);
+        edges[2] = make_edge(7, 0, 1'b0);
+      end else if (state == 2 && centre >= (longint'(2) << FINE_FRAC_BITS)
+                   && centre < (longint'(7) << FINE_FRAC_BITS)) begin
+        edges[0] = make_edge(int'(centre >>> FINE_FRAC_BITS) - 1, 1, 1'b1);
+        edges[1] = make_edge(int'(centre >>> FINE_FRAC_BITS), 1, 1'b0);
+        edges[2] = make_edge(7, 0, 1'b1);
+      end
+      send(1'b1, 1'b0, edges);
+    end
+
+    foreach (edges[i]) edges[i] = '0;
+    repeat (LAT_LOOP + 1) send(1'b1, 1'b0, edges);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
@@ -424,8 +477,10 @@ module tb_recovery_loop;
     idle_block(1'b1);
     repeat (3000) noise_block();
 
-    // Ends and pending edges more than 2^10 samples back
+    // Ends and pending edges more than 2^10 samples back, and a pending edge
+    // more than T + 2^11 samples back
     far_case();
+    older_pending_case();
 
     // Reset in mid-traffic
     rst = 1'b1;
@@ -455,8 +510,8 @@ module tb_recovery_loop;
     $display("cases: long runs %0d, centre clamps %0d, period clamps %0d, period reloads %0d, periods kept %0d",
              reference.counts.long_run, reference.counts.centre_clamp, reference.counts.period_clamp,
              reference.counts.period_reload, reference.counts.period_kept);
-    $display("cases: far previous ends %0d, far pending edges %0d",
-             reference.counts.far_end, reference.counts.far_pending);
+    $display("cases: far previous ends %0d, far pending edges %0d, pending edges past T + 2^11 samples %0d",
+             reference.counts.far_end, reference.counts.far_pending, reference.counts.older_pending);
     $display("largest centre %0d, largest error sum %0d (2^-%0d sample)", reference.max_centre, reference.max_error,
              FINE_FRAC_BITS);
     finish_run();
@@ -471,7 +526,7 @@ module tb_recovery_loop;
     if (checked_bits < 10000 || c.acquisitions == 0 || c.three_bits == 0 || c.own_pending == 0
         || c.end_low == 0 || c.end_high == 0 || c.long_run == 0 || c.centre_clamp == 0
         || c.period_clamp == 0 || c.period_reload == 0 || (FINE_DROP > 0 && c.period_kept == 0)
-        || c.far_end == 0 || c.far_pending == 0)
+        || c.far_end == 0 || c.far_pending == 0 || c.older_pending == 0)
       fail("a case of the loop rules was not reached");
     if (errors == 0) begin
       $display("PASS");
