@@ -226,8 +226,6 @@ module trig_regs
 
   assign push_free  = !cmd_full && !cmd_valid;
   assign host_apply = sel_channel && chan_offset == 10'h040 && !request.read && request.wdata[0];
-  assign host_arm   = bus_start && bus_ready && sel_system && sys_offset == 8'h00 && !request.read
-                   && request.wdata[0];
 
   sync_bit u_snap_ack (.clk, .rst, .d(snap_ack), .q(snap_ack_sync));
 
@@ -245,6 +243,8 @@ module trig_regs
   assign bus_waiting = request.en && !bus_rsp.ack && !bus_rsp.err;
   assign bus_start   = bus_waiting && state == S_IDLE && !(host_apply && replay_open);
   assign bus_ready   = !rst && !trig_in_reset && cmd_ready;
+  assign host_arm    = bus_start && bus_ready && sel_system && sys_offset == 8'h00 && !request.read
+                    && request.wdata[0];
   assign length      = sys_length;
 
   // Written flags, a 64-bit word per channel in distributed RAM. A clear only
