@@ -54,11 +54,12 @@ check-four-state-eth:
 # static placer never separates the two FIFO block RAMs here (RAM overlap stays at
 # 50 %), so this unit is placed with HeAP.
 ooc-eth: check-synth-eth
+	python3 flow/carry_chains.py $(ETH_OUT)/ooc/eth_unit.json $(ETH_OUT)/ooc/eth_unit_carry.json
 	printf '%s\n' '# Written by mk/eth.mk' 'ctx.addClock("clk_sys", 165)' 'ctx.addClock("clk_eth_rx", 165)' \
 	  'ctx.addClock("clk_ctrl", 66.7)' > $(ETH_OUT)/ooc/clocks.py
 	for seed in $(ETH_SEEDS); do \
 	  timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-	    --json $(ETH_OUT)/ooc/eth_unit.json --pre-pack $(ETH_OUT)/ooc/clocks.py --placer heap --seed $$seed \
+	    --json $(ETH_OUT)/ooc/eth_unit_carry.json --pre-pack $(ETH_OUT)/ooc/clocks.py --placer heap --seed $$seed \
 	    --timing-allow-fail --report $(ETH_OUT)/ooc/seed$$seed.report.json -l $(ETH_OUT)/ooc/seed$$seed.log \
 	    > /dev/null 2>&1 || exit 1; \
 	  echo "seed $$seed:"; \

@@ -82,10 +82,11 @@ check-synth-flash:
 	! grep -E '^(Latch inferred|Warning: found logic loop)' $(FLASH_OUT)/synth.log
 
 ooc-flash: check-synth-flash
+	python3 flow/carry_chains.py $(FLASH_OUT)/flash_writer.json $(FLASH_OUT)/flash_writer_carry.json
 	printf 'ctx.addClock("clk_ctrl", 66.7)\n' > $(FLASH_OUT)/clocks.py
 	for seed in $(FLASH_SEEDS); do \
 	  timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-	    --json $(FLASH_OUT)/flash_writer.json --pre-pack $(FLASH_OUT)/clocks.py --seed $$seed \
+	    --json $(FLASH_OUT)/flash_writer_carry.json --pre-pack $(FLASH_OUT)/clocks.py --seed $$seed \
 	    -l $(FLASH_OUT)/seed$$seed.log > /dev/null 2>&1 || { echo "seed $$seed: nextpnr failed"; exit 1; }; \
 	  echo "seed $$seed:"; grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" \
 	    $(FLASH_OUT)/seed$$seed.log | tail -n 4 | sed 's/^Info: */    /'; \

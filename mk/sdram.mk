@@ -7,7 +7,7 @@ SDRAM_LINT  := $(wildcard rtl/*/*.vlt flow/lint/*.vlt)
 MDIO_MASTER ?= rtl/mdio/mdio_master.sv
 
 .PHONY: check-lint-sdram check-synth-sdram check-unit-sdram-bringup check-unit-sdram-fault check-unit-mdio-bringup \
-        ooc-sdram
+        ooc-sdram ooc-mdio
 
 check-lint-sdram:
 	verilator --lint-only -Wall $(SDRAM_LINT) $(SDRAM_PKG) $(SDRAM_CTRL) --top-module sdram_ctrl
@@ -19,6 +19,10 @@ check-synth-sdram:
 # Out-of-context timing of sdram_ctrl on two seeds, outside CI
 ooc-sdram:
 	flow/ooc/sdram.sh
+
+# Out-of-context timing of mdio_master on three seeds, outside CI
+ooc-mdio:
+	MDIO_MASTER=$(MDIO_MASTER) flow/ooc/mdio.sh
 
 # The controller through its I/O registers, against the SDRAM model and a command checker
 check-unit-sdram-bringup:

@@ -40,8 +40,9 @@ ooc-trig:
 	  yosys -q -l $(TRIG_OOC)/$$top.synth.log -p "read_slang $(SYMBOL_PKG) rtl/bus/bus_pkg.sv rtl/lib/sync_bit.sv \
 	    rtl/trig/$$top.sv --top $$top; synth_ecp5 -nowidelut -top $$top -json $(TRIG_OOC)/$$top.json; \
 	    tee -q -o $(TRIG_OOC)/$$top.stat.txt stat"; \
+	  python3 flow/carry_chains.py $(TRIG_OOC)/$$top.json $(TRIG_OOC)/$${top}_carry.json; \
 	  for seed in 1 2; do \
-	    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $$freq --json $(TRIG_OOC)/$$top.json \
+	    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $$freq --json $(TRIG_OOC)/$${top}_carry.json \
 	      --placer static --seed $$seed --timing-allow-fail --report $(TRIG_OOC)/$$top.seed$$seed.json \
 	      --log $(TRIG_OOC)/$$top.seed$$seed.log --quiet; \
 	    echo "$$top seed $$seed:"; grep -E "Max frequency for clock" $(TRIG_OOC)/$$top.seed$$seed.log | tail -n 1; \

@@ -27,6 +27,9 @@ if ! grep -qE '^ +2 +DP16KD$' "$out/stat.txt"; then
 fi
 [ "${1:-}" = synth ] && exit 0
 
+# Carry chains rewritten as for the whole device (flow/carry_chains.py)
+python3 flow/carry_chains.py "$out/host_bridge.json" "$out/host_bridge_carry.json" | tee "$out/carry_chains.txt"
+
 # System clock a third above 125 MHz, control clock a third above 50 MHz
 cat > "$out/clocks.py" <<'PY'
 # Written by flow/ooc/bridge.sh
@@ -38,7 +41,7 @@ status=0
 for seed in ${SEEDS:-1 2 3}; do
   log=$out/seed$seed.log
   if ! timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-      --json "$out/host_bridge.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
+      --json "$out/host_bridge_carry.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
       --report "$out/seed$seed.report.json" -l "$log" > /dev/null 2>&1; then
     echo "seed $seed: nextpnr failed, see $log"
     status=1

@@ -17,11 +17,12 @@ status=0
 for unit in $units; do
   yosys -q -l "$out/$unit.synth.log" \
     -p "read_slang rtl/pkg/dso_pkg.sv rtl/chain/$unit.sv; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json"
+  python3 flow/carry_chains.py "$out/$unit.json" "$out/${unit}_carry.json" > "$out/$unit.carry_chains.txt"
 
   for seed in $seeds; do
     log=$out/$unit.seed$seed.log
     if ! timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-        --freq "$freq" --json "$out/$unit.json" --placer static --seed "$seed" \
+        --freq "$freq" --json "$out/${unit}_carry.json" --placer static --seed "$seed" \
         --report "$out/$unit.seed$seed.report.json" -l "$log" >/dev/null 2>&1; then
       echo "$unit seed $seed: nextpnr failed, see $log"
       status=1

@@ -60,6 +60,9 @@ sys.exit(1 if bad or not flops else 0)
 PY
 [ "${1:-}" = synth ] && exit 0
 
+# Carry chains rewritten as for the whole device (flow/carry_chains.py)
+python3 flow/carry_chains.py "$out/jtag_bus_master.json" "$out/jtag_bus_master_carry.json" | tee "$out/carry_chains.txt"
+
 # Control clock with a third above 50 MHz, JTCK at the 25 MHz limit of the port
 cat > "$out/clocks.py" <<'PY'
 # Written by flow/ooc/jtag.sh
@@ -71,7 +74,7 @@ status=0
 for seed in ${SEEDS:-1 2 3 4 5}; do
   log=$out/seed$seed.log
   if ! timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-      --json "$out/jtag_bus_master.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
+      --json "$out/jtag_bus_master_carry.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
       --report "$out/seed$seed.report.json" -l "$log" > /dev/null 2>&1; then
     echo "seed $seed: nextpnr failed, see $log"
     status=1

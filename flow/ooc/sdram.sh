@@ -20,6 +20,9 @@ for unit in sdram_ctrl:${SDRAM_CTRL:-rtl/sdram/sdram_ctrl.sv} mdio_master:${MDIO
 done
 [ "${1:-}" = synth ] && exit 0
 
+# Carry chains rewritten as for the whole device (flow/carry_chains.py)
+python3 flow/carry_chains.py "$out/sdram_ctrl.json" "$out/sdram_ctrl_carry.json" | tee "$out/carry_chains.txt"
+
 # System clock a third above 125 MHz
 cat > "$out/clocks.py" <<'PY'
 # Written by flow/ooc/sdram.sh
@@ -30,7 +33,7 @@ status=0
 for seed in ${SEEDS:-1 2}; do
   log=$out/sdram_ctrl.seed$seed.log
   if ! timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-      --json "$out/sdram_ctrl.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
+      --json "$out/sdram_ctrl_carry.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
       --report "$out/sdram_ctrl.seed$seed.report.json" -l "$log" > /dev/null 2>&1; then
     echo "seed $seed: nextpnr failed, see $log"
     status=1

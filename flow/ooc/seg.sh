@@ -18,6 +18,9 @@ yosys -q -l "$out/synth.log" -p "
 grep -q 'TRELLIS_FF' "$out/stat.txt"
 if grep -E '^(Latch inferred|Warning: found logic loop)' "$out/synth.log"; then exit 1; fi
 
+# Carry chains rewritten as for the whole device (flow/carry_chains.py)
+python3 flow/carry_chains.py "$out/seg_unit.json" "$out/seg_unit_carry.json" | tee "$out/carry_chains.txt"
+
 # Each clock a third above its frequency: 125 MHz system, 50 MHz control
 cat > "$out/clocks.py" <<'PY'
 # Written by flow/ooc/seg.sh
@@ -29,7 +32,7 @@ status=0
 for seed in ${@:-1 2}; do
   log=$out/seed$seed.log
   if ! timeout 3600 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-      --json "$out/seg_unit.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
+      --json "$out/seg_unit_carry.json" --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
       --report "$out/seed$seed.report.json" -l "$log" --timing-allow-fail > /dev/null 2>&1; then
     echo "seed $seed: nextpnr failed, see $log"
     status=1

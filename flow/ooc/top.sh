@@ -20,9 +20,10 @@ for unit in bus_interconnect bus_master_mux global_regs reset_ctrl; do
     synth_ecp5 -nowidelut -top $unit -json $out/$unit.json
     tee -q -o $out/$unit.stat.txt stat
   "
+  python3 flow/carry_chains.py "$out/$unit.json" "$out/${unit}_carry.json" > "$out/$unit.carry_chains.txt"
   for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq "$freq" \
-      --json "$out/$unit.json" --placer static --seed "$seed" \
+      --json "$out/${unit}_carry.json" --placer static --seed "$seed" \
       --report "$out/$unit.seed$seed.json" --log "$out/$unit.seed$seed.log" --quiet
     echo "$unit seed $seed:"
     grep -E "Max frequency for clock" "$out/$unit.seed$seed.log" | tail -4
