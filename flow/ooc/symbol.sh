@@ -36,8 +36,14 @@ yosys -q -l "$out/synth.log" \
   -p "read_slang $sources; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; tee -o $out/stat.txt stat"
 python3 flow/carry_chains.py "$out/$unit.json" "$out/${unit}_carry.json" > "$out/carry_chains.txt"
 
+# The static placer does not legalise the flip-flops of symbol_record placed
+# alone (overlap stays at 45.3 % after 30,000 iterations), so that unit is
+# placed with HeAP, as capture_fifo is in flow/ooc/capture.sh
+placer=static
+[ "$unit" = symbol_record ] && placer=heap
+
 timeout 3600 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-  --lpf "$out/clocks.lpf" --lpf-allow-unconstrained --freq 83.4 --json "$out/${unit}_carry.json" --placer static --seed "$seed" \
+  --lpf "$out/clocks.lpf" --lpf-allow-unconstrained --freq 83.4 --json "$out/${unit}_carry.json" --placer "$placer" --seed "$seed" \
   --report "$out/report-$seed.json" -l "$out/pnr-$seed.log" --timing-allow-fail > /dev/null 2>&1
 
 grep -E "Max frequency for clock" "$out/pnr-$seed.log" | tail -n 2
