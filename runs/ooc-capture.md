@@ -170,3 +170,42 @@ above, but where the placer puts the three RAMs of each ADC in the whole
 design was not checked. The in-context run does not report where the SYNC
 register went. That is checked by `check-pack-capture` on the ADC 0 pins of
 the pin plan and on the packed whole design (`runs/capture-area.md`).
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-capture` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| capture_lanes | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 165.0) | 210.1 / 212.4 | 203.2 / 221.8 |
+| Logic cells (TRELLIS_COMB) | 638 / 616 | |
+| Flip-flops | 309 / 309 | |
+
+| capture_fifo | seed 1 | seed 2 |
+|---|---|---|
+| `write_clk` Fmax (MHz, target 165.0) | 248.0 / 250.4 | 254.1 / 252.2 |
+| `read_clk` Fmax (MHz, target 83.0) | 196.2 / 195.7 | 195.5 / 195.5 |
+| Logic cells (TRELLIS_COMB) | 171 / 151 | |
+| Flip-flops | 132 / 132 | |
+
+| capture_align | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.0) | 110.0 / 107.6 | 117.2 / 108.2 |
+| Logic cells (TRELLIS_COMB) | 607 / 549 | |
+| Flip-flops | 217 / 217 | |
+
+| capture_ctrl | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 66.0) | 175.5 / 168.2 | 170.1 / 161.2 |
+| Logic cells (TRELLIS_COMB) | 744 / 712 | |
+| Flip-flops | 328 / 328 | |
+
+| adc_capture | seed 1 | seed 2 |
+|---|---|---|
+| `clk_ctrl` Fmax (MHz, target 66.0) | 115.7 / 149.0 | 122.6 / 153.9 |
+| `adc_clk` Fmax (MHz, target 165.0) | 208.1 / 205.3 | 182.2 / 199.6 |
+| `clk_trig` Fmax (MHz, target 83.0) | 112.1 / 111.3 | 105.5 / 109.2 |
+| Logic cells (TRELLIS_COMB) | 2,091 / 1,957 | |
+| Flip-flops | 1,010 / 1,010 | |
+
+Every unit lost between 20 and 134 logic cells. Five chains of `adc_capture`, `capture_align` and `capture_lanes` have a carry out read in the middle and were kept as they were. The control clock of `adc_capture` in context rose from 116 to 123 MHz to 149 to 154 MHz, and `capture_align` lost 2 to 9 MHz. Every clock meets its target on both seeds.

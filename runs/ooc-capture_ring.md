@@ -59,3 +59,16 @@ line in that window lie before the arm index, outside every record. All 46
 top-level cases pass with the new ring (`make tb-all TB_PARALLEL=2` on
 commit 98799d2 with the changes of this section and of the trig_apply
 record's section on the replay buffer). Hold time was not analysed.
+
+## Carry chains rewritten (commit 24d0d9b)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-symbol` ran on commit 24d0d9b with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 24d0d9b, both on the same RTL.
+
+| capture_ring | seed 1 | seed 2 |
+|---|---|---|
+| `sys_clk` Fmax (MHz, target 166.7) | 202.2 / 202.9 | 203.4 / 203.4 |
+| `clk` Fmax (MHz, target 83.4) | 197.0 / 195.7 | 195.1 / 195.7 |
+| Logic cells (TRELLIS_COMB) | 23 / 19 | |
+| Flip-flops | 166 / 166 | |
+
+The one chain lost 4 logic cells. Both clocks meet their targets on both seeds.

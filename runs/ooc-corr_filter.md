@@ -50,3 +50,15 @@ they take about 600 of the 1,028 flip-flops. Timing is met without them, so no
 vendor primitive is instantiated.
 
 Hold time was not analysed, because the out-of-context run reports setup only.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-front` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| corr_filter | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.0) | 154.2 / 141.0 | 139.1 / 149.2 |
+| Logic cells (TRELLIS_COMB) | 1,437 / 1,325 | |
+| Flip-flops | 1,028 / 1,028 | |
+
+The 32 chains lost 112 logic cells (7.8 %). The Fmax moved by the usual seed-to-seed amount, once down and once up, and both seeds meet 83 MHz.

@@ -223,3 +223,15 @@ The recovery loop now takes the low 11 bits of each edge's offset from the
 stamps formed here (`runs/ooc-recovery_loop.md`), so the stamp subtract also
 serves the loop. The unit is still about 400 cells over its estimate, and
 hold time was not analysed.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-front` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| edge_detect | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.0) | 132.4 / 123.8 | 126.9 / 127.5 |
+| Logic cells (TRELLIS_COMB) | 2,407 / 2,221 | |
+| Flip-flops | 1,388 / 1,388 | |
+
+The 60 chains lost 186 logic cells (7.7 %). Both seeds meet 83 MHz, seed 1 with 8.6 MHz less than before.

@@ -304,3 +304,17 @@ the failing path. `tb_eth`, its four-state run, its planted fault, the 46
 top-level cases and the full-rate run (457.9 records/s, `READ_WAIT_MAX` 81
 of 82, no underrun) pass. The equivalence of the new handshake is shown by
 simulation only.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-eth` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| eth_unit | seed 1 | seed 2 |
+|---|---|---|
+| `clk_eth_rx` Fmax (MHz, target 165.0) | 194.8 / 193.8 | 203.8 / 204.3 |
+| `clk_ctrl` Fmax (MHz, target 66.7) | 262.9 / 257.0 | 268.3 / 259.9 |
+| `clk_sys` Fmax (MHz, target 165.0) | 171.8 / 173.3 | 165.3 / 172.5 |
+| Logic cells (TRELLIS_COMB) | 2,591 / 2,507 | |
+| Flip-flops | 2,773 / 2,773 | |
+
+The 27 chains lost 84 logic cells (3.2 %), and the system clock gained 1.5 and 7.2 MHz. Every clock meets its aim on both seeds. These runs do not yet have the receive overflow flag written without an enable, and changes to the Ethernet RTL after commit 8c0889e are not in them either.

@@ -165,3 +165,16 @@ bit instead of a compare.
 Not run: place and route of the whole device with the bridge, which waits for
 the top-level integration, seed 3 and others on the final netlist, and any
 hold analysis beyond what nextpnr reports.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-bridge` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| host_bridge | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| `clk_ctrl` Fmax (MHz, target 66.7) | 275.9 / 274.6 | 259.0 / 284.4 | 223.1 / 269.1 |
+| `clk_sys` Fmax (MHz, target 166.7) | 177.9 / 193.5 | 178.3 / 192.2 | 191.5 / 189.2 |
+| Logic cells (TRELLIS_COMB) | 1,914 / 1,858 | | |
+| Flip-flops | 1,968 / 1,968 | | |
+
+The 18 chains of the unit lost 56 feed cells, and `clk_sys` gained on two of three seeds. Every clock meets its target.

@@ -90,3 +90,16 @@ The top was synthesized with `flow/synth.sh` (`BUILD=build/jtag`), once with the
 | JTAGG | 0 | 1 |
 
 The master itself accounts for about 90 LUTs and 230 flops, so nearly all of the 7,348 extra LUTs are registers and logic behind them that synthesis now keeps.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-jtag` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| jtag_bus_master | seed 1 | seed 2 | seed 3 | seed 4 | seed 5 |
+|---|---|---|---|---|---|
+| `jtck` Fmax (MHz, target 25.0) | 167.0 / 167.0 | 149.5 / 149.5 | 148.8 / 148.8 | 181.6 / 181.6 | 158.7 / 158.7 |
+| `clk` Fmax (MHz, target 66.7) | 402.6 / 402.6 | 413.9 / 413.9 | 330.0 / 330.0 | 396.7 / 396.7 | 357.3 / 357.3 |
+| Logic cells (TRELLIS_COMB) | 142 / 142 | | | | |
+| Flip-flops | 286 / 286 | | | | |
+
+The master has no carry chain, so the rewrite leaves its netlist as it is, and both runs gave the same figures on every seed.

@@ -88,3 +88,15 @@ drops those applies as the chain does. The forgetting of the previous event
 after 2^24 samples is exact by the argument above but was not reached, since
 that needs events 2^24 samples apart. The bench needs the previous sources and
 is not kept. Hold time was not analysed.
+
+## Carry chains rewritten (commit 24d0d9b)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-symbol` ran on commit 24d0d9b with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 24d0d9b, both on the same RTL.
+
+| pattern_qualifier | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.4) | 99.2 / 94.2 | 94.4 / 96.1 |
+| Logic cells (TRELLIS_COMB) | 2,459 / 2,333 | |
+| Flip-flops | 2,120 / 2,120 | |
+
+The 48 rebuilt chains lost 126 logic cells (5.1 %); three chains with a carry out read in the middle were kept. Both seeds meet 83.4 MHz with 11 to 13 MHz of margin.

@@ -414,3 +414,15 @@ them in carry cells for the four channels, where `runs/area.md` has 3,138 and
 5,800. That count takes two LUT4 per carry cell and leaves out the feed-in
 cells that nextpnr adds. The whole design was not packed or placed after the
 change.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-loop` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| recovery_loop | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.0) | 90.1 / 91.0 | 88.9 / 89.7 |
+| Logic cells (TRELLIS_COMB) | 2,594 / 2,458 | |
+| Flip-flops | 1,282 / 1,282 | |
+
+The 47 chains lost 136 logic cells (5.2 %). Both seeds meet 83 MHz with less than 9 MHz of margin, as before.

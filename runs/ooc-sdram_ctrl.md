@@ -51,3 +51,15 @@ top-level cases and the full-rate run showed no difference.
 The placement estimate of seed 1 fell to 5.60 ns for `step` and 4.30 ns for
 `wait_count`, one LUT each. `refresh_pulse` and `read_status` keep paths of
 6 LUTs, which were not the failing ones.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-sdram` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| sdram_ctrl | seed 1 | seed 2 |
+|---|---|---|
+| `clk_sys` Fmax (MHz, target 165.0) | 267.6 / 251.4 | 271.7 / 256.6 |
+| Logic cells (TRELLIS_COMB) | 238 / 218 | |
+| Flip-flops | 194 / 194 | |
+
+The eight chains lost 20 logic cells. The Fmax fell by 15 MHz on both seeds and keeps more than 85 MHz of margin.

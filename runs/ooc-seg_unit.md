@@ -347,3 +347,16 @@ The worst paths are now in the drain and the readout. The registered lookups
 rely on an operation's slot and leases staying stable from its first clock,
 which only the lockstep runs check. Paths of 5 to 7 LUTs remain in the idle
 choice, `write_kind`, `alloc_deferred` and `snap_data`.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-seg` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| seg_unit | seed 1 | seed 2 |
+|---|---|---|
+| `clk_sys` Fmax (MHz, target 165.0) | 174.5 / 171.4 | 174.4 / 160.0 |
+| `clk_ctrl` Fmax (MHz, target 66.7) | 222.4 / 218.5 | 227.8 / 221.1 |
+| Logic cells (TRELLIS_COMB) | 7,159 / 6,855 | |
+| Flip-flops | 6,030 / 6,030 | |
+
+The 114 chains lost 304 logic cells (4.2 %). Seed 2 missed the 165 MHz aim on the system clock after the rewrite (160.0 MHz) where it met it before, and seed 1 met it on both runs. Its worst path runs from the drain's `gen_chan` through a carry chain and seven LUTs into `gen_left` (6.25 ns, 4.59 ns of it routing). 160 MHz is still 28 % above the 125 MHz clock. Changes to the segment unit's RTL after commit 8c0889e are not in these figures.

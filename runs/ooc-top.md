@@ -24,3 +24,36 @@ interconnect's LUTs are the 34-bit response multiplexer over ten slaves.
 
 Every unit met its target on both seeds, so nothing was changed after these
 runs.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-top` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| bus_interconnect | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 67.0) | 182.1 / 182.0 | 176.5 / 186.1 |
+| Logic cells (TRELLIS_COMB) | 463 / 455 | |
+| Flip-flops | 154 / 154 | |
+
+| bus_master_mux | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 67.0) | 401.0 / 401.0 | 417.0 / 417.0 |
+| Logic cells (TRELLIS_COMB) | 126 / 126 | |
+| Flip-flops | 152 / 152 | |
+
+| global_regs | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 67.0) | 366.0 / 350.6 | 356.8 / 343.3 |
+| Logic cells (TRELLIS_COMB) | 174 / 172 | |
+| Flip-flops | 157 / 157 | |
+
+| reset_ctrl | seed 1 | seed 2 |
+|---|---|---|
+| `clk_sys` Fmax (MHz, target 67.0) | 352.5 / 357.6 | 362.1 / 359.1 |
+| `clk_eth_rx` Fmax (MHz, target 67.0) | 360.0 / 371.5 | 389.1 / 360.1 |
+| `clk_ctrl` Fmax (MHz, target 67.0) | 335.1 / 312.2 | 323.0 / 331.0 |
+| `clk_trig` Fmax (MHz, target 67.0) | 353.2 / 329.7 | 333.9 / 353.4 |
+| Logic cells (TRELLIS_COMB) | 111 / 91 | |
+| Flip-flops | 46 / 46 | |
+
+The bus master multiplexer has no carry chain and gave the same figures. The other three units lost 2 to 20 logic cells (`reset_ctrl` 20 of 111). Every unit meets 67 MHz on both seeds.

@@ -327,3 +327,33 @@ to commit f67cd30):
 
 Before the change `trig_apply` reached 107.42 and 106.33 MHz. The unit
 stays above the 83.4 MHz out-of-context aim on both seeds.
+
+## Carry chains rewritten (commit 0ace1a2)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-trig` ran on commit 0ace1a2 with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 0ace1a2, both on the same RTL.
+
+| trig_apply | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.4) | 103.3 / 101.4 | 101.0 / 99.3 |
+| Logic cells (TRELLIS_COMB) | 1,178 / 1,162 | |
+| Flip-flops | 3,754 / 3,754 | |
+
+| trig_record | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.4) | 141.9 / 142.1 | 140.9 / 143.0 |
+| Logic cells (TRELLIS_COMB) | 599 / 553 | |
+| Flip-flops | 415 / 415 | |
+
+| trig_counters | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.4) | 146.2 / 140.0 | 140.1 / 141.1 |
+| Logic cells (TRELLIS_COMB) | 907 / 819 | |
+| Flip-flops | 234 / 234 | |
+
+| trig_regs | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 67.0) | 81.6 / 83.0 | 77.2 / 85.6 |
+| Logic cells (TRELLIS_COMB) | 1,473 / 1,437 | |
+| Flip-flops | 602 / 602 | |
+
+`make ooc-trig` times four units of the trigger core. They lost 16 to 88 logic cells each. Every unit meets its target on both seeds, `trig_regs` with the least margin (81.6 to 85.6 MHz at 67 MHz). Changes to the trigger RTL after commit 8c0889e are not in these figures.

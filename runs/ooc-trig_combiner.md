@@ -146,3 +146,15 @@ two apart. `check-unit-trig_combiner`, `check-unit-capture_ring` and
 `check-unit-trig_record` pass, and so do the 46 top-level cases (`make
 tb-all TB_PARALLEL=2` on commit 98799d2 with this change and those of the
 capture ring and trig_apply records). Hold time was not analysed.
+
+## Carry chains rewritten (commit 24d0d9b)
+
+Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `flow/carry_chains.py` before place and route, as `flow/synth.sh` does for the whole device, so the logic cell counts no longer hold the feed cells that nextpnr adds to each chain. `make ooc-symbol` ran on commit 24d0d9b with otherwise unchanged options. The first figure of each pair comes from the flow of commit 8c0889e (without the rewrite) and the second from commit 24d0d9b, both on the same RTL.
+
+| trig_combiner | seed 1 | seed 2 |
+|---|---|---|
+| `clk` Fmax (MHz, target 83.4) | 95.0 / 97.6 | 99.5 / 99.8 |
+| Logic cells (TRELLIS_COMB) | 1,452 / 1,368 | |
+| Flip-flops | 313 / 313 | |
+
+The 34 chains lost 84 logic cells (5.8 %). Both seeds meet 83.4 MHz, now with 14 to 16 MHz of margin.
