@@ -61,14 +61,18 @@ module eth_rx (
     in_er   <= rx_ctl_rise ^ rx_ctl_fall;
   end
 
+  // Overflow flag, set by a write into a full FIFO and cleared in IDLE. The set
+  // and clear go through the data input: with its data input tied high and an
+  // enable and a reset of its own, the flop could share a slice with no other
+  // flop and was placed 26 to 84 tiles from the unit.
+  always_ff @(posedge clk)
+    overflow <= !rst && state != IDLE && (overflow || (wr_en && wr_full));
+
   // Frame state
   always_ff @(posedge clk) begin
     wr_en   <= 1'b0;
     commit  <= 1'b0;
     discard <= 1'b0;
-
-    if (wr_en && wr_full)
-      overflow <= 1'b1;
 
     case (state)
       // Preamble bytes up to the SFD
@@ -80,7 +84,6 @@ module eth_rx (
         is_ipv4    <= 1'b0;
         is_arp     <= 1'b0;
         error_seen <= 1'b0;
-        overflow   <= 1'b0;
         at_max     <= 1'b0;
         over_max   <= 1'b0;
         if (in_dv && in_byte == 8'hD5)
@@ -162,7 +165,6 @@ module eth_rx (
       wr_en      <= 1'b0;
       commit     <= 1'b0;
       discard    <= 1'b0;
-      overflow   <= 1'b0;
       frames     <= '0;
       fcs_errors <= '0;
       dropped    <= '0;
