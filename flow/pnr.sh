@@ -13,6 +13,8 @@ router=${PNR_ROUTER:-router1}
 limit=${PNR_TIMEOUT:-4h}
 mkdir -p "$out"
 
+script_start=$(date +%s)
+
 # NETLIST places a netlist synthesized earlier, for runs that change only the
 # place-and-route settings
 if [ -n "${NETLIST:-}" ]; then
@@ -43,9 +45,10 @@ fi
 # PNR_OPTIONS adds nextpnr options for a trial run
 read -r -a options <<< "${PNR_OPTIONS:-}"
 
+seeds_start=$(date +%s)
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
-  rm -f "$out/seed$seed"/{status,diverged,crossings.json,placement.json} "$out/seed$seed"/heat*
+  rm -f "$out/seed$seed"/{status,stopped,crossings.json,placement.json} "$out/seed$seed"/heat*
   ( status=0
     DSO_CROSSINGS="$out/seed$seed/crossings.json" DSO_PLACEMENT="$out/seed$seed/placement.json" /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
@@ -57,19 +60,21 @@ for seed in $seeds; do
         --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
         > "$out/seed$seed/stdout.txt" 2>&1 &
     pnr=$!
-    # PNR_WATCH=0 lets router2 run on to the time limit, to see whether a growth
-    # of the overuse that the watch would stop turns back
-    [ "${PNR_WATCH:-1}" = 1 ] && [ "$router" = router2 ] && python3 flow/router_watch.py "$out/seed$seed/pnr.log" "$pnr" "$out/seed$seed/diverged" &
+    # The watch stops router2 when its overuse grows and router1 when its
+    # remaining arc count stops falling. PNR_WATCH=0 lets either run on to the
+    # time limit, to see whether a run that the watch would stop recovers.
+    [ "${PNR_WATCH:-1}" = 1 ] && python3 flow/router_watch.py "$out/seed$seed/pnr.log" "$pnr" "$out/seed$seed/stopped" &
     wait "$pnr" || status=$?
     echo "$status" > "$out/seed$seed/status" ) &
 done
 wait
+printf '%s\n' "$(( seeds_start - script_start ))" "$(( $(date +%s) - seeds_start ))" > "$out/wall.txt"
 
 status=0
 for seed in $seeds; do
   if [ "$(cat "$out/seed$seed/status" 2>/dev/null)" != 0 ]; then
     echo "pnr: seed $seed failed, see $out/seed$seed/pnr.log" >&2
-    cat "$out/seed$seed/diverged" 2>/dev/null || true
+    cat "$out/seed$seed/stopped" 2>/dev/null || true
     if [ -f "$out/seed$seed/placement.json" ]; then
       # router1 writes no congestion maps
       if compgen -G "$out/seed$seed/heat*" > /dev/null; then

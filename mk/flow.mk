@@ -2,7 +2,7 @@
 TOP_OUT   := $(BUILD)/top
 TOP_UNITS ?= real
 
-.PHONY: check-pins check-pins-faults check-lint check-carry-chains check-carry-chains-bad check-synth check-unit-bus check-unit-top check-unit-reset ooc-top pnr pin-table area
+.PHONY: check-pins check-pins-faults check-lint check-carry-chains check-carry-chains-bad check-router-watch check-synth check-unit-bus check-unit-top check-unit-reset ooc-top pnr pin-table area
 
 # Ports of the elaborated top level, with its instances removed
 $(TOP_OUT)/ports.json: $(wildcard rtl/*/*.sv) flow/standins.py
@@ -71,6 +71,23 @@ check-carry-chains-bad:
 	  > $(BUILD)/carry-bad/check.log 2>&1; then echo "FAIL: the check passed a broken rewrite"; exit 1; fi
 	grep -q '^FAIL: [0-9]* mismatches' $(BUILD)/carry-bad/check.log
 	@echo "PASS: the carry-chain check fails on a carry in of 1 started as 0"
+
+# The router watch replayed on two router1 logs: the converging one must run
+# on, the stalling one must be stopped. The watch then runs live on the
+# stalling log against a stand-in process, which it must end.
+check-router-watch:
+	@mkdir -p $(BUILD)
+	python3 flow/router_watch.py --replay tests/cases/router/router1_converging.log
+	status=0; python3 flow/router_watch.py --replay tests/cases/router/router1_stalling.log \
+	  > $(BUILD)/router-watch.txt || status=$$?; cat $(BUILD)/router-watch.txt; [ $$status -eq 1 ]
+	grep -q 'stopped, router1 stalled' $(BUILD)/router-watch.txt
+	rm -f $(BUILD)/router-watch.stopped
+	sleep 120 & standin=$$!; \
+	  ROUTER_WATCH_POLL=0.2 timeout 30 python3 flow/router_watch.py tests/cases/router/router1_stalling.log \
+	    $$standin $(BUILD)/router-watch.stopped; \
+	  wait $$standin; status=$$?; [ $$status -eq 143 ]
+	cat $(BUILD)/router-watch.stopped
+	grep -q '^router1 stalled: .* arcs left after' $(BUILD)/router-watch.stopped
 
 check-synth:
 	UNITS=$(TOP_UNITS) flow/synth.sh
