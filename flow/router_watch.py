@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Stop a nextpnr run whose router has stopped making progress, and record the figures at the stop.
-
-Router2 is stopped when its overuse has turned and grown. Router1 never
-diverges, but on some placements it keeps ripping up about as many arcs as it
-routes, so its remaining arc count hardly falls, and it is stopped when that
-count has fallen by too little over a window of its own routing time. With
---replay the rules are applied to a log that is already written, line by line
-as the watch would have seen it, and the exit status is 1 when the run would
-have been stopped.
-"""
+"""Stop a nextpnr run whose router has stopped making progress; --replay applies the rules to a written log."""
 
 import os
 import re

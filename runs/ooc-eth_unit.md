@@ -317,4 +317,12 @@ Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `f
 | Logic cells (TRELLIS_COMB) | 2,591 / 2,507 | |
 | Flip-flops | 2,773 / 2,773 | |
 
-The 27 chains lost 84 logic cells (3.2 %), and the system clock gained 1.5 and 7.2 MHz. Every clock meets its aim on both seeds. These runs do not yet have the receive overflow flag written without an enable, and changes to the Ethernet RTL after commit 8c0889e are not in them either.
+The 27 chains lost 84 logic cells (3.2 %), and the system clock gained 1.5 and 7.2 MHz. Every clock meets its aim on both seeds. Changes to the Ethernet RTL after commit 8c0889e are not in these figures.
+
+With the receive overflow flag set and cleared through its data input
+(commit 8959da7, `make ooc-eth` on commit d86bc79), the unit packs to 2,501
+logic cells and gave 200.0 and 209.8 MHz on the receive clock, 174.9 and
+173.6 MHz on the system clock and 262.3 and 259.7 MHz on the control clock
+(seeds 1 and 2). The change is meant for the whole-device placement, where
+the flag had been placed far from the receiver, and out of context it costs
+nothing.
