@@ -102,8 +102,15 @@ module tb_bridge;
   realtime     min_poll_gap = 1e9;
   int          polls = 0;
 
+  // A slow register at 0x00F8, answered 400 control clocks after its request
+  int          slow_left = 0;
+
   always_ff @(posedge clk_ctrl) begin
     bus_rsp <= '0;
+    if (slow_left > 0) begin
+      slow_left <= slow_left - 1;
+      if (slow_left == 1) bus_rsp <= bus_pkg::answer(32'hBAD0_5555);
+    end
     if (flash_busy) begin
       flash_busy_left <= flash_busy_left - 1;
       if (flash_busy_left <= 1)
@@ -122,6 +129,8 @@ module tb_bridge;
         bus_rsp <= bus_pkg::refuse(32'hE000_0004);
       end else if (bus_req.addr == 16'h00F1) begin
         bus_rsp <= bus_pkg::refuse(32'hE000_0008);
+      end else if (bus_req.addr == 16'h00F8 && bus_req.read) begin
+        slow_left <= 400;
       end else if (bus_req.addr == 16'h5001 && bus_req.read) begin
         bus_rsp <= bus_pkg::answer({30'd0, flash_timed_out, flash_busy});
         if (polls > 0 && $realtime - last_poll < min_poll_gap)
@@ -887,6 +896,28 @@ module tb_bridge;
     reg_write(32'd9001, 16'h0017, 32'd77);
     expect_reply("register write after the system reset", OP_REG_WRITE, 32'd9001, ST_OK);
     if (scratch[7] != 32'd77) fail("register write after the system reset");
+
+    // System reset while a slow read waits on the bus. Its answer comes after the reset, and
+    // it must not become the answer of the next request, the epoch step of the new OPEN.
+    wait_idle();
+    reg_read(32'd9002, 16'h00F8);
+    wait (bus_req.en && bus_req.addr == 16'h00F8);
+    #1us;
+    @(posedge clk_sys) rst_sys <= 1'b1;
+    rst_eth_tx <= 1'b1;
+    repeat (16) @(posedge clk_sys);
+    rst_sys <= 1'b0;
+    rst_eth_tx <= 1'b0;
+    out_bytes.delete(); out_last.delete(); out_host.delete(); out_tag.delete();
+    in_bytes.delete(); in_length.delete(); in_host.delete();
+    seq_a = epoch;
+    open_session(64'h5151_5252_5353_5454, 32'd9500);
+    if (epoch != seq_a + 1)
+      fail($sformatf("stale reply after a system reset: OPEN epoch %08h, expected %08h", epoch, seq_a + 1));
+    reg_read(32'd9501, 16'h0013);
+    expect_reply("register read after the slow read and the system reset", OP_REG_READ, 32'd9501, ST_OK);
+    if (reply_word(0) != scratch[3])
+      fail($sformatf("stale reply after a system reset: REG_READ data %08h, expected %08h", reply_word(0), scratch[3]));
 
     // Random traffic: at most four commands unanswered, lost commands, repeats, short erases
     // and a transmitter that is sometimes slow. Every command must run once, every copy of a
