@@ -223,7 +223,10 @@ four 512-byte entries. The commands go to three places:
 
 The bus master of the bridge sits in the control domain. The bridge passes
 it one request at a time with a request and acknowledge handshake and gets
-the response back the same way. A bus ``err`` gives status ``BUS_ERROR``,
+the response back the same way. A transfer that a system reset cuts short
+still completes on the bus, and the bridge starts no new request until the
+bus master reports it ended, so that a late response never answers a later
+request (the OPEN after the reset, for example). A bus ``err`` gives status ``BUS_ERROR``,
 except the flash writer's ``0xE0000008``, which gives ``GOLDEN``. A REG_READ
 reply that failed carries the error code in place of the data.
 

@@ -1,7 +1,8 @@
 // Register bus master of the host bridge in the control domain, with the session epoch counter,
 // which lives here so that it keeps counting through a system reset. The system side hands over
-// one request at a time with a four-phase handshake of req and ack. After a system reset the
-// system side only waits for ack to fall, and a transfer already started still completes.
+// one request at a time with a four-phase handshake of req and ack. A transfer already started
+// when a system reset comes still completes, and the system side starts no new request until
+// the control side reports that it has ended, so its answer never reaches a later request.
 module bridge_master
   import dso_pkg::*;
 (
@@ -47,7 +48,12 @@ module bridge_master
   logic        result_golden;
   logic [31:0] result_data;
 
+  // Control side serving a request, from taking it until ack falls
+  logic        serving;
+  logic        serving_sys;
+
   sync_bit ack_sync (.clk(clk_sys), .rst(1'b0), .d(ack), .q(ack_sys));
+  sync_bit serving_sync (.clk(clk_sys), .rst(1'b0), .d(serving), .q(serving_sys));
 
   assign busy = link_state != LINK_IDLE;
 
@@ -77,8 +83,11 @@ module bridge_master
           done_data   <= result_data;
           link_state  <= LINK_WAIT_RELEASE;
         end
+      // A request that a system reset cut short may still be taken by the control side, up
+      // to three control clocks after req fell. The reset lasts at least 18 system clocks,
+      // so serving has risen by the time this state can be left after it.
       default:
-        if (!ack_sys)
+        if (!ack_sys && !serving_sys)
           link_state <= LINK_IDLE;
     endcase
     if (rst_sys) begin
@@ -102,6 +111,7 @@ module bridge_master
     case (master_state)
       MASTER_IDLE:
         if (req_ctrl) begin
+          serving <= 1'b1;
           if (hold_epoch) begin
             epoch         <= epoch + 1'b1;
             result_err    <= 1'b0;
@@ -125,12 +135,14 @@ module bridge_master
       default:
         if (!req_ctrl) begin
           ack          <= 1'b0;
+          serving      <= 1'b0;
           master_state <= MASTER_IDLE;
         end
     endcase
     if (rst_ctrl) begin
       bridge_req.en <= 1'b0;
       ack           <= 1'b0;
+      serving       <= 1'b0;
       epoch         <= '0;
       master_state  <= MASTER_IDLE;
     end
