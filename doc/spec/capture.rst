@@ -297,7 +297,14 @@ sequencer runs:
 Lane training takes about 39 us and the SYNC step about 73 us (128 launches
 32 blocks apart), so a full training takes about 121 us once the clock is
 steady. Each command crosses as a toggle, with its parameters held still until
-the answer toggle comes back. A step that takes longer than 10 ms or reports an
+the answer toggle comes back. The host therefore cannot change ``SYNC_NOMINAL``,
+``TARGET`` or ``HALF_BIT`` while a sequence runs: from the edge clock start-up
+to the release (``STATUS`` states 2 to 13 and 17) a write of any of them is
+refused with error ``0xE0000007`` and the register keeps its value. The write
+is taken while the sequencer waits for the clock or the trigger side (states
+0, 1 and 15), runs (14) or has failed (16), and a setting written there is used
+by the next training. To change a setting of a running channel, the host
+writes it and then sets ``CONTROL.train``. A step that takes longer than 10 ms or reports an
 error ends the attempt. The failure is counted in the status, and the whole
 sequence is retried 41 us later while auto retrain is on.
 
@@ -472,7 +479,8 @@ result is never read and written in the same clock. They read 0 after
    * - 0x06
      - ``SYNC_NOMINAL``
      - rw
-     - [6:0] nominal SYNC step in taps (reset 16)
+     - [6:0] nominal SYNC step in taps (reset 16). A write is refused with
+       ``0xE0000007`` from the edge clock start-up to the release.
    * - 0x07
      - ``SYNC_RESULT``
      - r
@@ -488,11 +496,12 @@ result is never read and written in the same clock. They read 0 after
      - ``TARGET``
      - rw
      - [7:0] target latency in samples (reset 128), [17:16] band margin in
-       words (reset 1)
+       words (reset 1). A write is refused as for ``SYNC_NOMINAL``.
    * - 0x0A
      - ``HALF_BIT``
      - rw
-     - [6:0] half bit in taps (reset 40)
+     - [6:0] half bit in taps (reset 40). A write is refused as for
+       ``SYNC_NOMINAL``.
    * - 0x0B
      - ``SPI``
      - rw
@@ -563,6 +572,11 @@ register must show the tap of its ``DELAYF`` model and the slip in use.
    * - access during ``rst_ctrl``, in the first clock after it, serial access
        during training
      - error, normal answer, error
+   * - ``HALF_BIT`` written while the clock is missing, then ``HALF_BIT``,
+       ``SYNC_NOMINAL`` and ``TARGET`` written during the lane and SYNC steps
+       of a host-requested training
+     - taken, then each refused with ``0xE0000007`` and unchanged, and the
+       channel retrains at the same index offset
    * - a training while the host reads the result registers back to back
      - every ``LANE`` register as in use after the copy, same index offset
    * - every offset from 0x00 to 0xFF read once

@@ -591,6 +591,12 @@ module capture_ctrl
     bus_rsp.rdata = response.rdata | result_word;
   end
 
+  // The training steps read the settings across the crossing, held still from their toggle to
+  // the answer, so a write is refused from the edge clock start-up to the release
+  logic settings_locked;
+
+  assign settings_locked = training && state != S_RESET && state != S_WAIT_CLOCK && state != S_TRIG_WAIT;
+
   always_comb begin
     host_spi_start = 1'b0;
     if (!rst && hit && !response.ack && !bus_req.read && offset == 8'h0B
@@ -648,12 +654,18 @@ module capture_ctrl
           8'h03: monitor_window <= bus_req.wdata[15:0];
           8'h04: steady_time    <= bus_req.wdata[23:0];
           8'h05: lock_hold      <= bus_req.wdata[23:0];
-          8'h06: nominal_tap    <= bus_req.wdata[6:0];
-          8'h09: begin
-            target_latency <= bus_req.wdata[7:0];
-            band_margin    <= bus_req.wdata[17:16];
-          end
-          8'h0A: half_bit_taps  <= bus_req.wdata[6:0];
+          8'h06, 8'h09, 8'h0A:
+            if (settings_locked) begin
+              response.err   <= 1'b1;
+              response.rdata <= 32'hE000_0007;
+            end else if (offset == 8'h06) begin
+              nominal_tap <= bus_req.wdata[6:0];
+            end else if (offset == 8'h09) begin
+              target_latency <= bus_req.wdata[7:0];
+              band_margin    <= bus_req.wdata[17:16];
+            end else begin
+              half_bit_taps <= bus_req.wdata[6:0];
+            end
           8'h0B: if (!host_spi_start) response.err <= 1'b1;
           8'h01, 8'h07, 8'h08, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: begin
             response.err   <= 1'b1;

@@ -338,6 +338,15 @@ module tb_capture;
 
   int powerups = 24;
 
+  task automatic settings_write(input string step, input logic [7:0] offset, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic        err;
+    bus_access(1'b0, offset, value, rdata, err);
+    if (!err || rdata != 32'hE000_0007)
+      fail($sformatf("write of register %02x during %s: err %0d data %08x, expected a refusal with E0000007",
+                     offset, step, err, rdata));
+  endtask
+
   // Sequencer trace with +trace
   bit trace = 1'b0;
   initial if ($test$plusargs("trace")) trace = 1'b1;
@@ -490,6 +499,8 @@ module tb_capture;
     if (value[14]) fail("clock monitor still sees the clock after 4 us of stop");
     bus_access(1'b0, 8'h0B, 32'h8000_0100, value, err);
     if (!err) fail("host serial access during training was not refused");
+    bus_access(1'b0, 8'h0A, 32'd40, value, err);
+    if (err) fail("HALF_BIT write while the sequencer waits for the clock was refused");
     #16us;
     expect_retrain("20 us stop", 1);
 
@@ -513,6 +524,26 @@ module tb_capture;
     #1us;
     @(negedge clk_trig) rst_trig = 1'b0;
     expect_retrain("trigger reset", 4);
+
+    // Training settings written while a retrain runs: refused with 0xE0000007 during lane
+    // and SYNC training, unchanged, and taken again once the channel runs
+    write_register(8'h00, 32'h3);
+    wait (dut.u_ctrl.state == 5'd8);
+    settings_write("lane training", 8'h0A, 32'd41);
+    wait (dut.u_ctrl.state == 5'd11);
+    settings_write("SYNC training", 8'h06, 32'(sync_nominal + 1));
+    settings_write("SYNC training", 8'h09, 32'h0002_0081);
+    settings_write("SYNC training", 8'h0A, 32'd41);
+    read_register(8'h06, value);
+    if (value != 32'(sync_nominal)) fail($sformatf("SYNC_NOMINAL %0d after refused writes", value));
+    read_register(8'h09, value);
+    if (value != 32'h0001_0080) fail($sformatf("TARGET %08x after refused writes", value));
+    read_register(8'h0A, value);
+    if (value != 32'd40) fail($sformatf("HALF_BIT %0d after refused writes", value));
+    expect_retrain("host train", 5);
+    write_register(8'h06, 32'(sync_nominal));
+    write_register(8'h09, 32'h0001_0080);
+    write_register(8'h0A, 32'd40);
 
     // Register map: every offset of the range is read once. The ones outside
     // the map must answer an error with code 0xE0000004, the others no error,
