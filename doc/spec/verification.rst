@@ -158,6 +158,44 @@ Three further checks do not use the model:
   of a channel's valid flag at the chain input must have its VALID or INVALID
   entry at the same index.
 
+Memories without collision logic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Eight kinds of memory are built with ``no_rw_check``, so a read and a write of
+one address in the same clock leave the read data undefined on the device.
+The simulation returns the old word instead, and no other check would see the
+difference. The wrapper therefore watches the addresses of every such memory
+in every clock and fails the case on a meeting that its memory's own rule
+does not allow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - A meeting is allowed when
+   * - drain event table
+     - the fetch of entry 0 before the generator starts meets a scan write,
+       because that fetch repeats in every clock. The generator must not load
+       an event address from a fetch that met a write and was not repeated
+   * - bridge command store
+     - no command runs
+   * - bridge reply store
+     - the sender is idle or sends a reply built from header fields
+   * - ring delay lines
+     - never, once the first reset has loaded the addresses
+   * - correction tables
+     - the lookup takes the write data in the next clock
+   * - ``trig_apply`` replay buffer
+     - the replay does not take that read in the next clock
+   * - symbol rings of the trigger record
+     - the copy does not take that read in the next clock
+   * - capture training results
+     - never
+
+``check-tb-rw-bad`` builds the testbench with a drain whose fetch stops at the
+scan's first write, so the fetch that meets it is not repeated, and passes only
+if ``net_readout`` then fails on the event table rule.
+
 The sample latency of a channel is the time from an ADC sample to the trigger
 clock edge that presents its block to the chain. Before the link starts, every
 ADC sends a hash of its sample number, which never repeats, so the first valid
@@ -460,5 +498,7 @@ Running
      - runs the frame checks of the link partner on a clean frame and on frames with a planted fault (wrong FCS, six preamble bytes, a gap of 11 bytes, a wrong IPv4 header checksum, a UDP checksum, 59 bytes) and passes only if the clean frame passes and every fault is found
    * - ``make check-tb-seg-bad``
      - runs ``net_readout`` with one sample of channel 2 planted wrong in the expected segment and passes only if exactly that sample fails, in the SDRAM copy and over UDP
+   * - ``make check-tb-rw-bad``
+     - builds the testbench with the planted drain of Memories without collision logic, runs ``net_readout`` and passes only if the event table rule fails
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s

@@ -1066,6 +1066,13 @@ void tb_model_errors(int model, int count) {
   if (count > 0 && reports[model & 3]++ < 4) fail("%s: %d so far", names[model & 3], count);
 }
 
+// A read and a write of one address in one clock on a memory without collision logic, where
+// the memory's own rule does not allow it
+void tb_rw_collision(const char* memory, int unit, int address) {
+  static std::map<std::string, int> reports;
+  if (reports[memory]++ < 4) fail("read and write of one address in one clock: %s %d, address %d", memory, unit, address);
+}
+
 void tb_ring_word(int channel, int address, long long data, int valid);
 
 namespace {

@@ -41,6 +41,7 @@ module tb_top
   import "DPI-C" function void tb_flash_deselect();
   import "DPI-C" function void tb_bus_meeting();
   import "DPI-C" function void tb_model_errors(input int model, input int count);
+  import "DPI-C" function void tb_rw_collision(input string memory, input int unit, input int address);
 
   // Board clocks. The sample reference and the ADC sample clocks come from one
   // generator, so the reference edge sits at a fixed phase of the sample grid.
@@ -493,6 +494,139 @@ module tb_top
     `TB_RING(1)
     `TB_RING(2)
     `TB_RING(3)
+  end
+
+  // Memories built with no_rw_check. A read and a write of one address in one clock give
+  // undefined read data on the device, while the simulation returns the old word, so only a
+  // monitor sees it. Each memory's own rule says where the data of such a read may go unused;
+  // any other meeting fails the case. Every signal is sampled before the edge updates it.
+`define TB_DRAIN dut.u_seg.u_drain
+`define TB_BRIDGE dut.u_bridge
+`define TB_REPLY dut.u_bridge.u_reply
+`define TB_APPLY dut.u_trig.u_apply
+`define TB_RECORD dut.u_trig.u_record
+
+  // Drain event table. The fetch of entry 0 repeats in every clock until the generator
+  // starts, so it may meet a scan write, but a fresh fetch must follow before the
+  // generator loads an event address from it.
+  localparam int DRAIN_G_EVENT = 1;
+  bit drain_fetch_stale = 1'b0;
+
+  // Meetings that a rule allowed, reported at the end
+  int met_drain = 0, met_table = 0, met_replay = 0, met_symbol = 0, met_bridge = 0;
+
+  final $display("memory monitor: allowed meetings of drain fetch %0d, correction table %0d, replay buffer %0d, symbol ring %0d, bridge stores %0d",
+                 met_drain, met_table, met_replay, met_symbol, met_bridge);
+
+  always @(posedge dut.clk_sys) begin
+    bit scan_write;
+    scan_write = `TB_DRAIN.event_pipe[4]
+                 && (`TB_DRAIN.start_hi_gt || (&`TB_DRAIN.start_hi_eq && `TB_DRAIN.start_lo_ge))
+                 && (`TB_DRAIN.end_hi_lt || (&`TB_DRAIN.end_hi_eq && `TB_DRAIN.end_lo_lt));
+    if (`TB_DRAIN.match_read && drain_fetch_stale)
+      tb_rw_collision("drain event table, a fetch that met a scan write used without a repeat", 0,
+                      int'(`TB_DRAIN.match_index));
+    if (scan_write && `TB_DRAIN.match_fetch && `TB_DRAIN.event_count[7:0] == `TB_DRAIN.match_index) begin
+      if (int'(`TB_DRAIN.phase) == DRAIN_G_EVENT)
+        tb_rw_collision("drain event table, generator fetch", 0, int'(`TB_DRAIN.match_index));
+      else begin
+        drain_fetch_stale = 1'b1;
+        met_drain++;
+      end
+    end else if (`TB_DRAIN.match_fetch) begin
+      drain_fetch_stale = 1'b0;
+    end
+  end
+
+  // Bridge stores. The command store is read for the command that runs, and the reply
+  // store for a stored reply that is being sent.
+  always @(posedge dut.clk_sys) begin
+    if (`TB_BRIDGE.store_write
+        && {`TB_BRIDGE.write_entry, `TB_BRIDGE.store_index} == {`TB_BRIDGE.store_read_entry, `TB_BRIDGE.store_read_addr}) begin
+      if (`TB_BRIDGE.executing)
+        tb_rw_collision("bridge command store", 0, int'({`TB_BRIDGE.write_entry, `TB_BRIDGE.store_index}));
+      else
+        met_bridge++;
+    end
+    if (`TB_REPLY.write_en && `TB_REPLY.write_addr == `TB_REPLY.read_addr) begin
+      if (`TB_REPLY.send_state != 3'd0 && `TB_REPLY.from_store)
+        tb_rw_collision("bridge reply store", 0, int'(`TB_REPLY.write_addr));
+      else
+        met_bridge++;
+    end
+  end
+
+  // Ring delay lines, written and read in every clock at addresses a fixed lag apart once
+  // the first reset has loaded them
+  logic [3:0] line_loaded = '0;
+
+`define TB_LINE(c) \
+    if (line_loaded[c] && dut.u_trig.g_ring[c].u_ring.line_write_addr == dut.u_trig.g_ring[c].u_ring.line_read_addr) \
+      tb_rw_collision("ring delay line", c, int'(dut.u_trig.g_ring[c].u_ring.line_write_addr)); \
+    if (dut.u_trig.g_ring[c].u_ring.rst) line_loaded[c] = 1'b1;
+
+  // Correction tables. A lookup that meets the table write must take the write data in
+  // the next clock instead of the table's output.
+  logic [3:0][2:0] table_met = '0;
+
+`define TB_TABLE(c) \
+    for (int k = 0; k < 3; k++) begin \
+      if (table_met[c][k] && !`TB_CHAIN(c).u_edges.bypass_lookup[k]) \
+        tb_rw_collision("correction table, lookup without the write data", 3 * c + k, \
+                        int'(`TB_CHAIN(c).u_edges.address[k])); \
+      table_met[c][k] = `TB_CHAIN(c).u_edges.write_valid \
+                        && `TB_CHAIN(c).u_edges.write_address == `TB_CHAIN(c).u_edges.address[k]; \
+      if (table_met[c][k]) met_table++; \
+    end
+
+  // Replay buffer of trig_apply. A SET written where the buffer is read is harmless unless
+  // the replay takes that read in the next clock.
+  localparam logic [2:0] APPLY_CMD_SET = 3'd1;
+  bit replay_met = 1'b0;
+
+  // Symbol rings of trig_record. A push where the ring is read is harmless unless the copy
+  // of that ring takes the read in the next clock.
+  logic [3:0] symbol_met = '0;
+
+`define TB_SYMBOL(c) \
+    if (symbol_met[c] && `TB_RECORD.copying && `TB_RECORD.source == 2'(c) \
+        && 5'(`TB_RECORD.step) < `TB_RECORD.matched_length) \
+      tb_rw_collision("symbol ring, copy", c, int'(`TB_RECORD.read_ptr)); \
+    symbol_met[c] = `TB_RECORD.push[c] && `TB_RECORD.write_ptr[c] == `TB_RECORD.read_addr; \
+    if (symbol_met[c]) met_symbol++;
+
+  always @(posedge dut.clk_trig) begin
+    `TB_LINE(0)
+    `TB_LINE(1)
+    `TB_LINE(2)
+    `TB_LINE(3)
+    `TB_TABLE(0)
+    `TB_TABLE(1)
+    `TB_TABLE(2)
+    `TB_TABLE(3)
+    if (replay_met && `TB_APPLY.replaying && `TB_APPLY.replay_pos != `TB_APPLY.replay_count && `TB_APPLY.replay_free)
+      tb_rw_collision("trig_apply replay buffer, replay", 0, int'(`TB_APPLY.replay_pos));
+    replay_met = !`TB_APPLY.rst && `TB_APPLY.cmd_pop && !`TB_APPLY.rearm_take && !`TB_APPLY.replaying
+                 && `TB_APPLY.cmd_kind == APPLY_CMD_SET && `TB_APPLY.cmd_field < 8'h50
+                 && `TB_APPLY.replay_count == `TB_APPLY.replay_pos;
+    if (replay_met) met_replay++;
+    `TB_SYMBOL(0)
+    `TB_SYMBOL(1)
+    `TB_SYMBOL(2)
+    `TB_SYMBOL(3)
+  end
+
+  // Training results of each capture unit, read by the host while the copy writes
+`define TB_RESULTS(n) \
+    if (dut.u_adc``n.u_ctrl.copying && !dut.u_adc``n.u_ctrl.copy_wait && dut.u_adc``n.u_ctrl.result_read \
+        && dut.u_adc``n.u_ctrl.copy_entry == dut.u_adc``n.u_ctrl.result_entry) \
+      tb_rw_collision("capture training results", n, int'(dut.u_adc``n.u_ctrl.copy_entry));
+
+  always @(posedge osc_clk) begin
+    `TB_RESULTS(0)
+    `TB_RESULTS(1)
+    `TB_RESULTS(2)
+    `TB_RESULTS(3)
   end
 
 endmodule
