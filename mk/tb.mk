@@ -28,7 +28,7 @@ TB_VERILATOR := verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
 
 TB_CHECKS    := $(patsubst tests/cases/tb/%.tb,check-tb-%,$(TB_CASES))
 
-.PHONY: tb-build tb-bad-build tb-all check-tb-bad check-tb-net check-tb-seg-bad check-tb-rw-bad rate-run $(TB_CHECKS)
+.PHONY: tb-build tb-bad-build tb-all check-tb-bad check-tb-net check-tb-seg-bad check-tb-rw-bad check-tb-reset-bad rate-run $(TB_CHECKS)
 
 tb-build: $(TB_BIN)
 
@@ -99,31 +99,50 @@ check-tb-seg-bad: $(TB_BIN)
 	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(TB_OUT)/runs/seg-bad.log) -eq 3 ] && \
 	  grep -q '^FAIL .*ch2 sample .* the ADC sent' $(TB_OUT)/runs/seg-bad.log
 
-# The drain with its event address fetch stopped at the scan's first write, so the fetch that
-# meets that write is not repeated: the no_rw_check monitor must report it on the readout case
-TB_RW_BAD_BIN := $(TB_OUT)/rw_bad/obj/tb
+# One build with two planted faults, each caught by its own check: a drain whose event address
+# fetch stops at the scan's first write, so the fetch that meets that write is not repeated,
+# and an SDRAM slave that stays ready through a system reset
+TB_PLANT_BIN := $(TB_OUT)/plant/obj/tb
 
-$(TB_OUT)/rw_bad/seg_drain.sv: rtl/seg/seg_drain.sv
+$(TB_OUT)/plant/seg_drain.sv: rtl/seg/seg_drain.sv
 	@mkdir -p $(@D)
 	sed 's/assign match_fetch = phase != G_EVENT ||/assign match_fetch = (phase != G_EVENT \&\& event_count == 9'"'"'d0) ||/' $< > $@
 	! cmp -s $< $@
 
-$(TB_RW_BAD_BIN): $(TB_OUT)/rw_bad/seg_drain.sv $(TB_RTL) $(TB_SV) $(TB_CXX) $(TB_HDR) $(BUILD)/cmodel/libdsomodel.a
-	$(TB_VERILATOR) -Mdir $(TB_OUT)/rw_bad/obj -o tb \
+$(TB_OUT)/plant/seg_regs.sv: rtl/seg/seg_regs.sv
+	@mkdir -p $(@D)
+	sed 's/assign bus_ready = !rst_ctrl \&\& !sys_in_reset;/assign bus_ready = !rst_ctrl;/' $< > $@
+	! cmp -s $< $@
+
+TB_PLANTED := rtl/seg/seg_drain.sv rtl/seg/seg_regs.sv
+
+$(TB_PLANT_BIN): $(addprefix $(TB_OUT)/plant/,$(notdir $(TB_PLANTED))) $(TB_RTL) $(TB_SV) $(TB_CXX) $(TB_HDR) \
+    $(BUILD)/cmodel/libdsomodel.a
+	$(TB_VERILATOR) -Mdir $(TB_OUT)/plant/obj -o tb \
 	  -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/gen -I$(CURDIR)/tb/top" \
 	  -LDFLAGS "$(abspath $(BUILD))/cmodel/libdsomodel.a -lpthread" \
-	  $(filter-out rtl/seg/seg_drain.sv,$(TB_RTL)) $(TB_OUT)/rw_bad/seg_drain.sv $(TB_SV) \
-	  $(addprefix $(CURDIR)/,$(TB_CXX)) > $(TB_OUT)/rw_bad/verilate.log 2>&1 \
-	  || { grep -E '%Error' $(TB_OUT)/rw_bad/verilate.log | head -20; exit 1; }
-	$(MAKE) -s -C $(TB_OUT)/rw_bad/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
+	  $(filter-out $(TB_PLANTED),$(TB_RTL)) $(addprefix $(TB_OUT)/plant/,$(notdir $(TB_PLANTED))) $(TB_SV) \
+	  $(addprefix $(CURDIR)/,$(TB_CXX)) > $(TB_OUT)/plant/verilate.log 2>&1 \
+	  || { grep -E '%Error' $(TB_OUT)/plant/verilate.log | head -20; exit 1; }
+	$(MAKE) -s -C $(TB_OUT)/plant/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
 
-check-tb-rw-bad: $(TB_RW_BAD_BIN)
+# The no_rw_check monitor must report the drain's fetch on the readout case
+check-tb-rw-bad: $(TB_PLANT_BIN)
 	@mkdir -p $(TB_OUT)/runs
-	timeout $(TB_TIMEOUT) $(TB_RW_BAD_BIN) --case tests/cases/tb/net_readout.tb --limit-us $(TB_LIMIT_US) \
+	timeout $(TB_TIMEOUT) $(TB_PLANT_BIN) --case tests/cases/tb/net_readout.tb --limit-us $(TB_LIMIT_US) \
 	  > $(TB_OUT)/runs/rw-bad.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/rw-bad.log | head -8; \
 	  [ $$status -eq 1 ] && grep -q '^FAIL .*drain event table, a fetch that met a scan write used without a repeat' \
 	  $(TB_OUT)/runs/rw-bad.log
+
+# The port assertion must report the SDRAM slave's answer during the system reset
+check-tb-reset-bad: $(TB_PLANT_BIN)
+	@mkdir -p $(TB_OUT)/runs
+	timeout $(TB_TIMEOUT) $(TB_PLANT_BIN) --case tests/cases/tb/sys_reset.tb --limit-us $(TB_LIMIT_US) \
+	  > $(TB_OUT)/runs/reset-bad.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/reset-bad.log | head -8; \
+	  [ $$status -eq 1 ] && grep -q '^FAIL .*SDRAM slave took a transfer at 3000 while the logic behind it was in reset' \
+	  $(TB_OUT)/runs/reset-bad.log
 
 # Full-rate readout outside CI: twenty full-depth records back to back with a
 # host turnaround of 100 us, about 45 ms of simulated time

@@ -110,35 +110,88 @@ crossing FIFO: its owner resets both sides from the union of the two domain
 resets, and the sending side sees the FIFO as not ready while either side is
 in reset.
 
-What a reset of one domain alone does to the others:
+Every reset domain is listed below with what raises it, what it resets and
+what it leaves alone, and with the top-level testbench case that raises it
+alone in the middle of traffic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Domain reset alone
-     - Effect elsewhere
-   * - control
-     - Every other domain is held in reset with it. It only happens at power-up
-       or when the oscillator fails.
-   * - system
-     - SDRAM controller, segment manager, ring read side and the whole MAC are
-       reset. The trigger domain keeps running; a frozen ring waits for the
-       drain. The SDRAM and network slaves answer ``err`` until the release.
-   * - trigger
-     - Every channel is marked invalid, queued trigger events are dropped, and
-       the second training step reruns on every channel, which is then flagged
-       as retrained. Capture domains keep running, and the elastic buffers
-       refuse writes until both sides are out of reset. The trigger core
-       answers ``err`` until the release.
-   * - Ethernet
-     - The MAC and its receive FIFO are reset, so a datagram in flight is
-       lost and the host repeats it with the same sequence number. The
-       bridge's session and stored replies are in the system domain and
-       survive, so the repeat is answered and never executed twice. Nothing
-       else is affected.
-   * - capture of ADC N
-     - Only channel N. The trigger domain marks it invalid from the buffer,
-       and the channel is retrained and flagged.
+   * - Domain
+     - Raised by
+     - Resets
+     - Leaves alone
+     - Case
+   * - control (``rst_ctrl``)
+     - the system PLL unlocked, which only happens at power-up or when the
+       oscillator stops
+     - the register bus, its masters' control sides and every control-domain
+       slave, and through the other requests every other domain. Nothing in
+       the fabric runs on while it is asserted.
+     - the JTCK side of the JTAG master and its two toggles
+     - ``reset_ctrl``
+   * - system (``rst_sys``)
+     - ``rst_ctrl``, the system PLL unlocked, ``SOFT_RESET`` bit 0
+     - SDRAM controller, segment manager, drain and readout, ring read side,
+       the bridge's session and stores, and the Ethernet domain with it
+     - the trigger and capture domains, which run on (a frozen ring waits for
+       the drain), the control-domain slaves, and the bridge's bus master and
+       epoch counter
+     - ``sys_reset``, ``net_sys_reset``
+   * - trigger (``rst_trig`` and its copies)
+     - ``rst_ctrl``, the trigger PLL unlocked, ``SOFT_RESET`` bit 1
+     - the sample index, the chains, combiner, rings and event list writes,
+       and the read side of every elastic buffer. Every channel is marked
+       invalid, queued trigger events are dropped, and the SYNC step reruns
+       on every channel, which is then flagged as retrained.
+     - the capture domains and their lane training, whose buffers refuse
+       writes until both sides are out of reset, and the channel settings on
+       the control side, which the chains take again
+     - ``trig_reset``, ``trig_reset_settings``, ``pll_unlock``
+   * - Ethernet (``rst_eth_rx`` with ``rst_eth_tx``)
+     - the system request, the Ethernet PLL unlocked (no ``RXC``),
+       ``SOFT_RESET`` bit 2
+     - the MAC, its receive FIFO and the readout FIFO, so a datagram in
+       flight is lost and the host repeats it with the same sequence number
+     - the bridge's session and stored replies, so the repeat is answered and
+       never executed twice, the network slave, and everything else
+     - ``eth_reset``, ``net_eth_reset``, ``net_link_drop``
+   * - capture of ADC N (capture, buffer write and monitor resets)
+     - its sequencer: ``rst_ctrl``, the clock monitor losing the clock, a stop
+       seen by the trigger domain, ``CONTROL.train``, a failed attempt; the
+       buffer alone after a trigger-side loss
+     - the lane logic and the buffer of channel N, which the trigger domain
+       marks invalid from the buffer until it is retrained and flagged
+     - the other channels, the unit's register slave, and the trigger domain
+     - ``reset_capture`` (training request), ``stop_1us``, ``stop_long``
+       (clock stops)
+   * - JTAG port (Test-Logic-Reset, ``JRSTN``)
+     - the JTAG host, with TMS high for five TCK
+     - the ER1 shift register and the lost flag
+     - an open transfer, both toggles and the whole fabric
+     - none, because the top-level testbench replaces the JTAG master with
+       its own master. ``check-unit-jtag`` resets the TAP between two scans
+       and reads a register in the next one, but not while a transfer is open.
+
+A port never takes a transfer while the logic behind it is in reset. During a
+control reset no transfer reaches a slave, and the JTAG master answers its
+host with ``0xE0000006`` (JTAG debug master, special cases). The trigger,
+SDRAM and network slaves refuse a transfer with ``err`` while the domain
+behind them is in reset, and a capture unit refuses serial port writes and
+training settings while its sequence runs. A transfer presented in the first
+control clock after a reset ends, or after a capture unit's release, is
+answered normally.
+
+The top-level testbench raises each reset alone during traffic with
+``reset DOMAIN`` (``ctrl``, ``sys``, ``trig``, ``eth`` or ``adc0`` to
+``adc3``). It presents a transfer during the reset and one in the first
+control clock after it, and in every control clock it asserts that no
+transfer reaches a slave during a control reset, and that the trigger, SDRAM
+and network slaves refuse every transfer that reaches them three or more
+control clocks into the reset behind them (their ready comes through a
+two-flop synchronizer). The control reset is raised by stopping the
+oscillator for 2 us, so the system PLL loses lock, and the capture reset by a
+training request.
 
 Clock crossings
 ---------------

@@ -158,6 +158,18 @@ Three further checks do not use the model:
   of a channel's valid flag at the chain input must have its VALID or INVALID
   entry at the same index.
 
+Ports in reset
+^^^^^^^^^^^^^^
+
+In every control clock the wrapper also asserts the port rule of Clocks,
+resets and floorplan (Resets): no transfer reaches a slave during a control
+reset, the trigger, SDRAM and network slaves refuse what reaches them in the
+reset of the domain behind them, and a capture unit refuses serial port and
+training setting writes while its sequence runs. A port that takes such a
+transfer fails the case. ``check-tb-reset-bad`` runs ``sys_reset`` with an
+SDRAM slave that stays ready through the system reset and passes only if the
+rule fails on it.
+
 Memories without collision logic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -192,9 +204,9 @@ does not allow:
    * - capture training results
      - never
 
-``check-tb-rw-bad`` builds the testbench with a drain whose fetch stops at the
-scan's first write, so the fetch that meets it is not repeated, and passes only
-if ``net_readout`` then fails on the event table rule.
+``check-tb-rw-bad`` runs a testbench whose drain stops its fetch at the scan's
+first write, so the fetch that meets it is not repeated, and passes only if
+``net_readout`` then fails on the event table rule.
 
 The sample latency of a channel is the time from an ADC sample to the trigger
 clock edge that presents its block to the chain. Before the link starts, every
@@ -362,6 +374,12 @@ bus.
    * - ``trig_reset``
      - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused and one in the first clock after it answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
      - R6
+   * - ``reset_ctrl``
+     - the oscillator stops for 2 us during traffic, so the system PLL loses lock and every domain is reset with the control domain: a read of SCRATCH during the reset reaches no slave and gets no answer, one in the first clock after it reads the reset value 0, every channel trains again at its latency, and a record is taken once the settings are written again
+     -
+   * - ``reset_capture``
+     - a training request of ADC 2 alone during traffic: during the sequence the serial port and ``HALF_BIT`` refuse writes (``HALF_BIT`` with ``0xE0000007``) and the other channels stay valid, the serial port takes a write in the first control clock after the release, ADC 2 reports one retrain and the others none, and a second record is taken
+     -
    * - ``pll_unlock``
      - the sample reference stops for 2 us, so the trigger PLL loses lock: the same expectations as ``trig_reset``
      - R6
@@ -470,7 +488,10 @@ Not covered
 * A millisecond of the lease timer lasts 100 us in the testbench (``MS_CYCLES``
   of 12,500), so ``LEASE_TIMEOUT`` is not checked against real time.
 * The control domain cannot be reset alone, because its reset comes only from
-  the system PLL. A power cycle resets it together with every other domain.
+  the system PLL and requests every other domain reset. ``reset_ctrl`` stops
+  the oscillator, which resets every domain, and the testbench master stands
+  in for the JTAG master, so the JTAG master's own answer during the reset is
+  left to its unit testbench.
 * Correction tables are exercised with one bank switch on one channel, the
   level mode and the holdoff with one setting each, so their corner cases
   (a level candidate cancelled by an edge in the next block, a holdoff across
@@ -499,6 +520,8 @@ Running
    * - ``make check-tb-seg-bad``
      - runs ``net_readout`` with one sample of channel 2 planted wrong in the expected segment and passes only if exactly that sample fails, in the SDRAM copy and over UDP
    * - ``make check-tb-rw-bad``
-     - builds the testbench with the planted drain of Memories without collision logic, runs ``net_readout`` and passes only if the event table rule fails
+     - builds the testbench with two planted faults, the drain of Memories without collision logic and an SDRAM slave that stays ready through a system reset, runs ``net_readout`` and passes only if the event table rule fails
+   * - ``make check-tb-reset-bad``
+     - runs ``sys_reset`` on the same build and passes only if the port rule of Ports in reset fails on the SDRAM slave
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s

@@ -42,10 +42,12 @@ constexpr double kLeaseMillisecondUs = 100;   // MS_CYCLES of tb_top.sv at 8 ns
 enum Op {
   kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpWaitNs = 3, kOpWaitTrig = 4, kOpPowerUp = 5,
   kOpStopAdc = 6, kOpStopRef = 7, kOpWaitReset = 8, kOpSetIndex = 9, kOpRingRead = 10,
-  kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16
+  kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16,
+  kOpOscStop = 17
 };
 
 // Register map
+constexpr uint32_t kGlobalScratch = 0x0003;
 constexpr uint32_t kGlobalSoftReset = 0x0004;
 constexpr uint32_t kTrigControl = 0x0100;
 constexpr uint32_t kTrigPre = 0x0102;
@@ -1073,6 +1075,12 @@ void tb_rw_collision(const char* memory, int unit, int address) {
   if (reports[memory]++ < 4) fail("read and write of one address in one clock: %s %d, address %d", memory, unit, address);
 }
 
+// A port that took a transfer while the logic behind it was in reset
+void tb_taken_in_reset(const char* port, int address) {
+  static std::map<std::string, int> reports;
+  if (reports[port]++ < 4) fail("%s took a transfer at %04x while the logic behind it was in reset", port, address);
+}
+
 void tb_ring_word(int channel, int address, long long data, int valid);
 
 namespace {
@@ -1363,6 +1371,8 @@ struct Script {
   // its status (bit 2 of the placeholder, bit 0 of the Ethernet unit). A
   // transfer in the first clock after a reset ends is answered normally.
   void reset_domain(const std::string& name) {
+    if (name == "ctrl") return reset_control();
+    if (name.rfind("adc", 0) == 0) return reset_capture(std::stoi(name.substr(3)));
     int domain = name == "sys" ? 0 : name == "trig" ? 1 : 2;
     uint32_t probe = domain == 0 ? kSdramId : domain == 1 ? kTrigPre : kNetStatus;
     uint32_t reset_bit = real_eth ? 1 : 4;
@@ -1400,6 +1410,61 @@ struct Script {
       wait_drain_ready(400);
     }
     if (domain == 0 && real_eth) payload = read(kFramePayload);
+  }
+
+  // Control reset: the oscillator stops for 2 us, the system PLL loses lock, and the control
+  // domain is reset with every other domain. The testbench master stands in for the JTAG
+  // master, which answers its own host during the reset (its unit bench checks that), so a
+  // transfer presented here must reach no slave and get no answer from the bus. SCRATCH must
+  // read its reset value in the first clock after the reset.
+  void reset_control() {
+    write(kGlobalScratch, 0x5A5A1234);
+    call(kOpOscStop, 2000);
+    call(kOpWaitReset, 3, 1);
+    Result during = call(kOpRead, int(kGlobalScratch), 2);
+    if (!during.err || during.data != 0xDEAD0000)
+      fail("ctrl reset: read of SCRATCH during the reset got an answer (%s %08x)", during.err ? "err" : "ok",
+           during.data);
+    call(kOpWaitReset, 3, 0);
+    Result first = call(kOpRead, int(kGlobalScratch), 1);
+    if (first.err || first.data != 0)
+      fail("ctrl reset: read of SCRATCH in the first clock after the reset gave %s %08x, expected ok 00000000",
+           first.err ? "err" : "ok", first.data);
+    note("ctrl reset alone: during no answer, first clock after %s %08x", first.err ? "err" : "ok", first.data);
+    retrain_count.fill(0);
+  }
+
+  // Capture reset of one ADC: the host asks for a training, and the sequencer holds the
+  // capture domain and the buffer in reset at its start. While the sequence runs the serial
+  // port and the training settings refuse writes and the other channels stay valid. The serial
+  // port takes a transfer in the first control clock after the release.
+  void reset_capture(int c) {
+    uint32_t half_bit = read(adc_register(c, 0x0A));
+    write(adc_register(c, 0x00), 3);
+    call(kOpWaitReset, 8 + c, 1);
+    Result port = call(kOpWrite, int(adc_register(c, 0x0B)), 0x80000100);
+    if (!port.err) fail("adc%d reset: serial port write during the reset was accepted", c);
+    wait_ns(10000);
+    Result setting = call(kOpWrite, int(adc_register(c, 0x0A)), int(half_bit));
+    if (!setting.err || setting.data != 0xE0000007)
+      fail("adc%d reset: HALF_BIT write during the training gave %s %08x, expected err E0000007", c,
+           setting.err ? "err" : "ok", setting.data);
+    for (int other = 0; other < kChannels; other++) {
+      uint32_t status = read(adc_register(other, 0x01));
+      if (other != c && (status & 0x5F) != 0x4E)
+        fail("adc%d reset: ch%d status %08x during it, expected running and valid", c, other, status);
+    }
+    call(kOpWaitReset, 8 + c, 0);
+
+    // Presented in the control clock right after the one that saw the release
+    Result first = call(kOpWrite, int(adc_register(c, 0x0B)), 0x80000100, 1);
+    if (first.err) fail("adc%d reset: serial port write in the first clock after the release was refused", c);
+    wait_ns(4000);
+    uint32_t id = read(adc_register(c, 0x0B));
+    if ((id & 0x1FF) != 0x5A) fail("adc%d reset: ADC id read after the release gave %03x", c, id & 0x1FF);
+    write(adc_register(c, 0x0A), half_bit);
+    note("adc%d reset alone: serial port err during it, HALF_BIT %s %08x, first clock after %s, id %02x", c,
+         setting.err ? "err" : "ok", setting.data, first.err ? "err" : "ok", id & 0xFF);
   }
 
   void drain_event_list() {

@@ -42,6 +42,7 @@ module tb_top
   import "DPI-C" function void tb_bus_meeting();
   import "DPI-C" function void tb_model_errors(input int model, input int count);
   import "DPI-C" function void tb_rw_collision(input string memory, input int unit, input int address);
+  import "DPI-C" function void tb_taken_in_reset(input string port, input int address);
 
   // Board clocks. The sample reference and the ADC sample clocks come from one
   // generator, so the reference edge sits at a fixed phase of the sample grid.
@@ -246,20 +247,20 @@ module tb_top
 
   // Register bus through the testbench master of the top level
   task automatic bus_access(input logic read, input logic [15:0] addr, input logic [31:0] wdata,
-                            input bit at_once, output logic [31:0] rdata, output logic err);
+                            input bit at_once, input int limit, output logic [31:0] rdata, output logic err);
     int wait_clocks;
     if (!at_once) @(negedge osc_clk);
     dut.debug_req = '{en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(negedge osc_clk);
     dut.debug_req.en = 1'b0;
     wait_clocks = 0;
-    while (!dut.debug_rsp.ack && !dut.debug_rsp.err && wait_clocks < 2000) begin
+    while (!dut.debug_rsp.ack && !dut.debug_rsp.err && wait_clocks < limit) begin
       @(negedge osc_clk);
       wait_clocks++;
     end
     rdata = dut.debug_rsp.rdata;
-    err   = dut.debug_rsp.err || wait_clocks >= 2000;
-    if (wait_clocks >= 2000) rdata = 32'hDEAD_0000;
+    err   = dut.debug_rsp.err || wait_clocks >= limit;
+    if (wait_clocks >= limit) rdata = 32'hDEAD_0000;
   endtask
 
   // Command loop. tb_main.cpp hands out one command at a time and gets its result.
@@ -280,6 +281,7 @@ module tb_top
   localparam int OP_OSC_PPM    = 14;
   localparam int OP_PHY_SKIP   = 15;
   localparam int OP_RXC_STOP   = 16;
+  localparam int OP_OSC_STOP   = 17;
 
   // The ring read address is taken over from the drain while a record is read back
   logic [12:0] ring_force_address = '0;
@@ -299,12 +301,13 @@ module tb_top
       tb_command(op, arg0, arg1, arg2);
       case (op)
         OP_END: $finish;
+        // Bit 0 of the flags presents the transfer at once, bit 1 waits only 100 clocks for its answer
         OP_WRITE: begin
-          bus_access(1'b0, arg0[15:0], arg1, 1'b0, rdata, err);
+          bus_access(1'b0, arg0[15:0], arg1, arg2[0], arg2[1] ? 100 : 2000, rdata, err);
           tb_bus_done(int'(err), rdata);
         end
         OP_READ: begin
-          bus_access(1'b1, arg0[15:0], 32'd0, arg1[0], rdata, err);
+          bus_access(1'b1, arg0[15:0], 32'd0, arg1[0], arg1[1] ? 100 : 2000, rdata, err);
           tb_bus_done(int'(err), rdata);
         end
         OP_WAIT_NS: begin
@@ -339,6 +342,10 @@ module tb_top
             1: while (dut.rst_trig !== arg1[0]) @(negedge osc_clk);
             2: while (dut.rst_eth_tx !== arg1[0]) @(negedge osc_clk);
             4: while (dut.rst_eth_rx !== arg1[0]) @(negedge osc_clk);
+            // Capture of ADC 0 to 3: the sequencer's reset request, and its end at the release
+            8, 9, 10, 11:
+              while (arg1[0] ? capture_reset[arg0 - 8] !== 1'b1 : capture_training[arg0 - 8] !== 1'b0)
+                @(negedge osc_clk);
             // The control reset is asserted by the first clock edge, so wait for the lock first
             default: while (!(dut.sys_locked === 1'b1 && dut.rst_ctrl === arg1[0])) @(negedge osc_clk);
           endcase
@@ -372,6 +379,12 @@ module tb_top
           deadline = longint'($time) + longint'(arg0) * 1000;
           seen = tb_eth_wake();
           while (longint'($time) < deadline && tb_eth_wake() == seen) @(posedge rgmii_rxc);
+          tb_wait_done(0);
+        end
+        OP_OSC_STOP: begin
+          osc_stopped = 1'b1;
+          #(longint'(arg0) * 1000);
+          osc_stopped = 1'b0;
           tb_wait_done(0);
         end
         OP_RXC_STOP: begin
@@ -473,6 +486,61 @@ module tb_top
                int'(dut.u_trig.event_rec.kind), int'(dut.u_trig.event_rec.field),
                int'(dut.u_trig.event_rec.value));
     tb_clock_end(longint'(dut.u_trig.chain_index), int'(dut.u_trig.ring_frozen), int'(dut.rst_trig), $time);
+  end
+
+  logic [3:0] capture_reset;
+  logic [3:0] capture_training;
+
+  assign capture_reset    = {dut.u_adc3.capture_reset_request, dut.u_adc2.capture_reset_request,
+                             dut.u_adc1.capture_reset_request, dut.u_adc0.capture_reset_request};
+  assign capture_training = {dut.u_adc3.u_ctrl.training, dut.u_adc2.u_ctrl.training,
+                             dut.u_adc1.u_ctrl.training, dut.u_adc0.u_ctrl.training};
+
+  // Ports in reset. While the control domain is in reset no transfer may reach a slave or be
+  // answered. A transfer that reaches the trigger, SDRAM or network slave three or more
+  // control clocks into the reset of the domain behind it, which leaves the slave time to see
+  // that reset through its synchronizer, must be refused, and so must a write of the serial
+  // port or a training setting of a capture unit while its sequence runs.
+  int       trig_reset_clocks = 0;
+  int       sys_reset_clocks  = 0;
+  bit [2:0] taken_in_reset = '0;
+  bit [3:0] capture_port_busy = '0;
+
+`define TB_REFUSE(flag, index, port) \
+    if (flag && dut.slave_rsp[index].ack && !dut.slave_rsp[index].err) \
+      tb_taken_in_reset(port, int'(dut.slave_req[index].addr)); \
+    if (dut.slave_rsp[index].ack || dut.slave_rsp[index].err) flag = 1'b0;
+
+`define TB_CAPTURE_PORT(n) \
+    `TB_REFUSE(capture_port_busy[n], bus_pkg::SLAVE_ADC0 + n, "capture serial port or training setting") \
+    if (dut.slave_req[bus_pkg::SLAVE_ADC0 + n].en && !dut.slave_req[bus_pkg::SLAVE_ADC0 + n].read) begin \
+      automatic logic [7:0] offset = dut.slave_req[bus_pkg::SLAVE_ADC0 + n].addr[7:0]; \
+      capture_port_busy[n] = (offset == 8'h0B && dut.u_adc``n.u_ctrl.training) \
+                             || ((offset == 8'h06 || offset == 8'h09 || offset == 8'h0A) \
+                                 && dut.u_adc``n.u_ctrl.settings_locked); \
+    end
+
+  always @(posedge osc_clk) begin
+    if (dut.sys_locked === 1'b1 && dut.rst_ctrl === 1'b1) begin
+      for (int i = 0; i < bus_pkg::SLAVES; i++)
+        if (dut.slave_req[i].en) tb_taken_in_reset("register bus during the control reset", int'(dut.slave_req[i].addr));
+      if (dut.debug_rsp.ack || dut.debug_rsp.err || dut.bridge_rsp.ack || dut.bridge_rsp.err)
+        tb_taken_in_reset("register bus answer during the control reset", 0);
+    end
+
+    `TB_REFUSE(taken_in_reset[0], bus_pkg::SLAVE_TRIG, "trigger slave")
+    `TB_REFUSE(taken_in_reset[1], bus_pkg::SLAVE_SDRAM, "SDRAM slave")
+    `TB_REFUSE(taken_in_reset[2], bus_pkg::SLAVE_NET, "network slave")
+    if (dut.slave_req[bus_pkg::SLAVE_TRIG].en)  taken_in_reset[0] = trig_reset_clocks >= 3;
+    if (dut.slave_req[bus_pkg::SLAVE_SDRAM].en) taken_in_reset[1] = sys_reset_clocks >= 3;
+    if (dut.slave_req[bus_pkg::SLAVE_NET].en)   taken_in_reset[2] = sys_reset_clocks >= 3;
+    trig_reset_clocks = dut.rst_trig === 1'b1 ? trig_reset_clocks + 1 : 0;
+    sys_reset_clocks  = dut.rst_sys === 1'b1 ? sys_reset_clocks + 1 : 0;
+
+    `TB_CAPTURE_PORT(0)
+    `TB_CAPTURE_PORT(1)
+    `TB_CAPTURE_PORT(2)
+    `TB_CAPTURE_PORT(3)
   end
 
   // Ring read port in the system domain. The data of an address arrives two
