@@ -506,8 +506,8 @@ result is never read and written in the same clock. They read 0 after
      - ``SPI``
      - rw
      - write [31] read, [20:8] address, [7:0] data to start a transfer; read
-       [7:0] last read data, [8] busy. A write is refused with an error while
-       the ADC trains or a transfer is running.
+       [7:0] last read data, [8] busy. A write is refused with ``0xE0000007``
+       while the ADC trains or a transfer is running.
    * - 0x10 to 0x17
      - ``LANE0`` to ``LANE7``
      - r
@@ -571,7 +571,7 @@ register must show the tap of its ``DELAYF`` model and the slip in use.
      - invalid after 4 and 2 clocks, SYNC step rerun, flagged
    * - access during ``rst_ctrl``, in the first clock after it, serial access
        during training
-     - error, normal answer, error
+     - error, normal answer, error ``0xE0000007``
    * - ``HALF_BIT`` written while the clock is missing, then ``HALF_BIT``,
        ``SYNC_NOMINAL`` and ``TARGET`` written during the lane and SYNC steps
        of a host-requested training

@@ -378,7 +378,7 @@ bus.
      - the oscillator stops for 2 us during traffic, so the system PLL loses lock and every domain is reset with the control domain: a read of SCRATCH during the reset reaches no slave and gets no answer, one in the first clock after it reads the reset value 0, every channel trains again at its latency, and a record is taken once the settings are written again
      -
    * - ``reset_capture``
-     - a training request of ADC 2 alone during traffic: during the sequence the serial port and ``HALF_BIT`` refuse writes (``HALF_BIT`` with ``0xE0000007``) and the other channels stay valid, the serial port takes a write in the first control clock after the release, ADC 2 reports one retrain and the others none, and a second record is taken
+     - a training request of ADC 2 alone during traffic: during the sequence the serial port and ``HALF_BIT`` refuse writes with ``0xE0000007`` and the other channels stay valid, the serial port takes a write in the first control clock after the release, ADC 2 reports one retrain and the others none, and a second record is taken
      -
    * - ``pll_unlock``
      - the sample reference stops for 2 us, so the trigger PLL loses lock: the same expectations as ``trig_reset``

@@ -666,7 +666,11 @@ module capture_ctrl
             end else begin
               half_bit_taps <= bus_req.wdata[6:0];
             end
-          8'h0B: if (!host_spi_start) response.err <= 1'b1;
+          8'h0B:
+            if (!host_spi_start) begin
+              response.err   <= 1'b1;
+              response.rdata <= 32'hE000_0007;
+            end
           8'h01, 8'h07, 8'h08, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: begin
             response.err   <= 1'b1;
             response.rdata <= 32'hE000_0005;

@@ -1443,7 +1443,9 @@ struct Script {
     write(adc_register(c, 0x00), 3);
     call(kOpWaitReset, 8 + c, 1);
     Result port = call(kOpWrite, int(adc_register(c, 0x0B)), 0x80000100);
-    if (!port.err) fail("adc%d reset: serial port write during the reset was accepted", c);
+    if (!port.err || port.data != 0xE0000007)
+      fail("adc%d reset: serial port write during the reset gave %s %08x, expected err E0000007", c,
+           port.err ? "err" : "ok", port.data);
     wait_ns(10000);
     Result setting = call(kOpWrite, int(adc_register(c, 0x0A)), int(half_bit));
     if (!setting.err || setting.data != 0xE0000007)
@@ -1463,8 +1465,9 @@ struct Script {
     uint32_t id = read(adc_register(c, 0x0B));
     if ((id & 0x1FF) != 0x5A) fail("adc%d reset: ADC id read after the release gave %03x", c, id & 0x1FF);
     write(adc_register(c, 0x0A), half_bit);
-    note("adc%d reset alone: serial port err during it, HALF_BIT %s %08x, first clock after %s, id %02x", c,
-         setting.err ? "err" : "ok", setting.data, first.err ? "err" : "ok", id & 0xFF);
+    note("adc%d reset alone: serial port %s %08x and HALF_BIT %s %08x during it, first clock after %s, id %02x", c,
+         port.err ? "err" : "ok", port.data, setting.err ? "err" : "ok", setting.data, first.err ? "err" : "ok",
+         id & 0xFF);
   }
 
   void drain_event_list() {

@@ -498,7 +498,8 @@ module tb_capture;
     read_register(8'h01, value);
     if (value[14]) fail("clock monitor still sees the clock after 4 us of stop");
     bus_access(1'b0, 8'h0B, 32'h8000_0100, value, err);
-    if (!err) fail("host serial access during training was not refused");
+    if (!err || value != 32'hE000_0007)
+      fail($sformatf("host serial access during training: err %0d data %08x, expected a refusal with E0000007", err, value));
     bus_access(1'b0, 8'h0A, 32'd40, value, err);
     if (err) fail("HALF_BIT write while the sequencer waits for the clock was refused");
     #16us;

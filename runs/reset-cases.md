@@ -1,8 +1,9 @@
 # Resets alone, the bridge after a system reset, capture settings, memory monitor
 
-These runs were made on commits aad65e2 to fe38683 with `make check-unit-bridge`,
-`make check-unit-capture`, `make tb-all TB_PARALLEL=3`, `make check-tb-rw-bad`
-and `make check-tb-reset-bad`, on a 15-core machine shared with other jobs.
+These runs were made on commits aad65e2 to 405d9a2, and on the serial port
+fix after them, with `make check-unit-bridge`, `make check-unit-capture`,
+`make tb-all TB_PARALLEL=3`, `make check-tb-rw-bad` and
+`make check-tb-reset-bad`, on a 15-core machine shared with other jobs.
 
 ## Bridge reply after a system reset
 
@@ -40,7 +41,10 @@ power-ups) the writes were taken and the channel came back one sample off:
     FAIL 2020040000 ps: block 126252 sample 0 is 81, expected fb
     FAIL tb_capture: 1470 errors
 
-With commit 4e85836 `check-unit-capture` passes on 24 power-ups.
+With commit 4e85836 `check-unit-capture` passes on 24 power-ups. The serial
+port register already refused a write during a training, but with error code
+0. It now gives `0xE0000007` too; the bench checks the code, and on the
+capture unit of commit 405d9a2 it fails with `err 1 data 00000000`.
 
 ## Memory monitor
 
@@ -63,7 +67,7 @@ case, so that rule was never exercised. On the planted drain,
 | `trig_reset` | PRE read, err 0xE0000002 | ok, 0x00000200 |
 | `eth_reset` | network status ok, reset bit set (0x00000003) | ok, 0x00000002 |
 | `reset_ctrl` | SCRATCH read, no answer within 100 clocks | ok, 0 (reset value) |
-| `reset_capture` (ADC 2) | serial port write err, `HALF_BIT` write err 0xE0000007 | serial port write ok, id 0x5A read back |
+| `reset_capture` (ADC 2) | serial port and `HALF_BIT` writes, err 0xE0000007 | serial port write ok, id 0x5A read back |
 
 `reset_ctrl` simulated 594.5 us in 53.2 s, with every channel trained again
 and two records. `reset_capture` simulated 458.3 us in 35.7 s, with one
@@ -74,7 +78,16 @@ stays ready through a system reset, `check-tb-reset-bad` fails `sys_reset`:
 
 `make tb-all`: 48 of 48 cases pass, 11 min 7 s with three in parallel.
 
+## Out of context after the changes
+
+Both runs were made on commit 405d9a2. `SEEDS="1 2" flow/ooc/bridge.sh`, the
+bridge with its serving flag, gave `clk_sys` 184.09 and 172.38 MHz after
+routing on seeds 1 and 2 and `clk_ctrl` 272.11 and 242.72 MHz, all passing.
+`SEEDS=1 flow/ooc/capture.sh`, with the refused settings, gave 157.78 MHz for
+`capture_ctrl` alone against 66 MHz, and for `adc_capture` in context 147.78
+MHz on `clk_ctrl`, 191.20 MHz on the capture clock and 105.54 MHz on
+`clk_trig`.
+
 Not run: the JTAG TAP reset during an open transfer (the top-level bench has
-no JTAG master, and its unit bench resets the TAP only between scans), the
-out-of-context place and route of the bridge and capture units after these
-changes, and a planted fault for the control-reset assertion.
+no JTAG master, and its unit bench resets the TAP only between scans), seeds
+3 to 5 out of context, and a planted fault for the control-reset assertion.
