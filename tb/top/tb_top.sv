@@ -42,6 +42,8 @@ module tb_top
   import "DPI-C" function void tb_flash_deselect();
   import "DPI-C" function void tb_bus_meeting();
   import "DPI-C" function void tb_model_errors(input int model, input int count);
+  import "DPI-C" function void tb_rw_collision(input string memory, input int unit, input int address);
+  import "DPI-C" function void tb_taken_in_reset(input string port, input int address);
 
   // Board clocks. The sample reference and the ADC sample clocks come from one
   // generator, so the reference edge sits at a fixed phase of the sample grid.
@@ -246,20 +248,20 @@ module tb_top
 
   // Register bus through the testbench master of the top level
   task automatic bus_access(input logic read, input logic [15:0] addr, input logic [31:0] wdata,
-                            input bit at_once, output logic [31:0] rdata, output logic err);
+                            input bit at_once, input int limit, output logic [31:0] rdata, output logic err);
     int wait_clocks;
     if (!at_once) @(negedge osc_clk);
     dut.debug_req = '{en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(negedge osc_clk);
     dut.debug_req.en = 1'b0;
     wait_clocks = 0;
-    while (!dut.debug_rsp.ack && !dut.debug_rsp.err && wait_clocks < 2000) begin
+    while (!dut.debug_rsp.ack && !dut.debug_rsp.err && wait_clocks < limit) begin
       @(negedge osc_clk);
       wait_clocks++;
     end
     rdata = dut.debug_rsp.rdata;
-    err   = dut.debug_rsp.err || wait_clocks >= 2000;
-    if (wait_clocks >= 2000) rdata = 32'hDEAD_0000;
+    err   = dut.debug_rsp.err || wait_clocks >= limit;
+    if (wait_clocks >= limit) rdata = 32'hDEAD_0000;
   endtask
 
   // Command loop. tb_main.cpp hands out one command at a time and gets its result.
@@ -280,6 +282,7 @@ module tb_top
   localparam int OP_OSC_PPM    = 14;
   localparam int OP_PHY_SKIP   = 15;
   localparam int OP_RXC_STOP   = 16;
+  localparam int OP_OSC_STOP   = 17;
 
   // The ring read address is taken over from the drain while a record is read back
   logic [12:0] ring_force_address = '0;
@@ -299,12 +302,13 @@ module tb_top
       tb_command(op, arg0, arg1, arg2);
       case (op)
         OP_END: $finish;
+        // Bit 0 of the flags presents the transfer at once, bit 1 waits only 100 clocks for its answer
         OP_WRITE: begin
-          bus_access(1'b0, arg0[15:0], arg1, 1'b0, rdata, err);
+          bus_access(1'b0, arg0[15:0], arg1, arg2[0], arg2[1] ? 100 : 2000, rdata, err);
           tb_bus_done(int'(err), rdata);
         end
         OP_READ: begin
-          bus_access(1'b1, arg0[15:0], 32'd0, arg1[0], rdata, err);
+          bus_access(1'b1, arg0[15:0], 32'd0, arg1[0], arg1[1] ? 100 : 2000, rdata, err);
           tb_bus_done(int'(err), rdata);
         end
         OP_WAIT_NS: begin
@@ -339,6 +343,10 @@ module tb_top
             1: while (dut.rst_trig !== arg1[0]) @(negedge osc_clk);
             2: while (dut.rst_eth_tx !== arg1[0]) @(negedge osc_clk);
             4: while (dut.rst_eth_rx !== arg1[0]) @(negedge osc_clk);
+            // Capture of ADC 0 to 3: the sequencer's reset request, and its end at the release
+            8, 9, 10, 11:
+              while (arg1[0] ? capture_reset[arg0 - 8] !== 1'b1 : capture_training[arg0 - 8] !== 1'b0)
+                @(negedge osc_clk);
             // The control reset is asserted by the first clock edge, so wait for the lock first
             default: while (!(dut.sys_locked === 1'b1 && dut.rst_ctrl === arg1[0])) @(negedge osc_clk);
           endcase
@@ -372,6 +380,12 @@ module tb_top
           deadline = longint'($time) + longint'(arg0) * 1000;
           seen = tb_eth_wake();
           while (longint'($time) < deadline && tb_eth_wake() == seen) @(posedge rgmii_rxc);
+          tb_wait_done(0);
+        end
+        OP_OSC_STOP: begin
+          osc_stopped = 1'b1;
+          #(longint'(arg0) * 1000);
+          osc_stopped = 1'b0;
           tb_wait_done(0);
         end
         OP_RXC_STOP: begin
@@ -476,6 +490,61 @@ module tb_top
     tb_clock_end(longint'(dut.u_trig.chain_index), int'(dut.u_trig.ring_frozen), int'(dut.rst_trig), $time);
   end
 
+  logic [3:0] capture_reset;
+  logic [3:0] capture_training;
+
+  assign capture_reset    = {dut.u_adc3.capture_reset_request, dut.u_adc2.capture_reset_request,
+                             dut.u_adc1.capture_reset_request, dut.u_adc0.capture_reset_request};
+  assign capture_training = {dut.u_adc3.u_ctrl.training, dut.u_adc2.u_ctrl.training,
+                             dut.u_adc1.u_ctrl.training, dut.u_adc0.u_ctrl.training};
+
+  // Ports in reset. While the control domain is in reset no transfer may reach a slave or be
+  // answered. A transfer that reaches the trigger, SDRAM or network slave three or more
+  // control clocks into the reset of the domain behind it, which leaves the slave time to see
+  // that reset through its synchronizer, must be refused, and so must a write of the serial
+  // port or a training setting of a capture unit while its sequence runs.
+  int       trig_reset_clocks = 0;
+  int       sys_reset_clocks  = 0;
+  bit [2:0] taken_in_reset = '0;
+  bit [3:0] capture_port_busy = '0;
+
+`define TB_REFUSE(flag, index, port) \
+    if (flag && dut.slave_rsp[index].ack && !dut.slave_rsp[index].err) \
+      tb_taken_in_reset(port, int'(dut.slave_req[index].addr)); \
+    if (dut.slave_rsp[index].ack || dut.slave_rsp[index].err) flag = 1'b0;
+
+`define TB_CAPTURE_PORT(n) \
+    `TB_REFUSE(capture_port_busy[n], bus_pkg::SLAVE_ADC0 + n, "capture serial port or training setting") \
+    if (dut.slave_req[bus_pkg::SLAVE_ADC0 + n].en && !dut.slave_req[bus_pkg::SLAVE_ADC0 + n].read) begin \
+      automatic logic [7:0] offset = dut.slave_req[bus_pkg::SLAVE_ADC0 + n].addr[7:0]; \
+      capture_port_busy[n] = (offset == 8'h0B && dut.u_adc``n.u_ctrl.training) \
+                             || ((offset == 8'h06 || offset == 8'h09 || offset == 8'h0A) \
+                                 && dut.u_adc``n.u_ctrl.settings_locked); \
+    end
+
+  always @(posedge osc_clk) begin
+    if (dut.sys_locked === 1'b1 && dut.rst_ctrl === 1'b1) begin
+      for (int i = 0; i < bus_pkg::SLAVES; i++)
+        if (dut.slave_req[i].en) tb_taken_in_reset("register bus during the control reset", int'(dut.slave_req[i].addr));
+      if (dut.debug_rsp.ack || dut.debug_rsp.err || dut.bridge_rsp.ack || dut.bridge_rsp.err)
+        tb_taken_in_reset("register bus answer during the control reset", 0);
+    end
+
+    `TB_REFUSE(taken_in_reset[0], bus_pkg::SLAVE_TRIG, "trigger slave")
+    `TB_REFUSE(taken_in_reset[1], bus_pkg::SLAVE_SDRAM, "SDRAM slave")
+    `TB_REFUSE(taken_in_reset[2], bus_pkg::SLAVE_NET, "network slave")
+    if (dut.slave_req[bus_pkg::SLAVE_TRIG].en)  taken_in_reset[0] = trig_reset_clocks >= 3;
+    if (dut.slave_req[bus_pkg::SLAVE_SDRAM].en) taken_in_reset[1] = sys_reset_clocks >= 3;
+    if (dut.slave_req[bus_pkg::SLAVE_NET].en)   taken_in_reset[2] = sys_reset_clocks >= 3;
+    trig_reset_clocks = dut.rst_trig === 1'b1 ? trig_reset_clocks + 1 : 0;
+    sys_reset_clocks  = dut.rst_sys === 1'b1 ? sys_reset_clocks + 1 : 0;
+
+    `TB_CAPTURE_PORT(0)
+    `TB_CAPTURE_PORT(1)
+    `TB_CAPTURE_PORT(2)
+    `TB_CAPTURE_PORT(3)
+  end
+
   // Ring read port in the system domain. The data of an address arrives two
   // clocks after it.
   logic [3:0][12:0] ring_address_last, ring_address_before;
@@ -495,6 +564,139 @@ module tb_top
     `TB_RING(1)
     `TB_RING(2)
     `TB_RING(3)
+  end
+
+  // Memories built with no_rw_check. A read and a write of one address in one clock give
+  // undefined read data on the device, while the simulation returns the old word, so only a
+  // monitor sees it. Each memory's own rule says where the data of such a read may go unused;
+  // any other meeting fails the case. Every signal is sampled before the edge updates it.
+`define TB_DRAIN dut.u_seg.u_drain
+`define TB_BRIDGE dut.u_bridge
+`define TB_REPLY dut.u_bridge.u_reply
+`define TB_APPLY dut.u_trig.u_apply
+`define TB_RECORD dut.u_trig.u_record
+
+  // Drain event table. The fetch of entry 0 repeats in every clock until the generator
+  // starts, so it may meet a scan write, but a fresh fetch must follow before the
+  // generator loads an event address from it.
+  localparam int DRAIN_G_EVENT = 1;
+  bit drain_fetch_stale = 1'b0;
+
+  // Meetings that a rule allowed, reported at the end
+  int met_drain = 0, met_table = 0, met_replay = 0, met_symbol = 0, met_bridge = 0;
+
+  final $display("memory monitor: allowed meetings of drain fetch %0d, correction table %0d, replay buffer %0d, symbol ring %0d, bridge stores %0d",
+                 met_drain, met_table, met_replay, met_symbol, met_bridge);
+
+  always @(posedge dut.clk_sys) begin
+    bit scan_write;
+    scan_write = `TB_DRAIN.event_pipe[4]
+                 && (`TB_DRAIN.start_hi_gt || (&`TB_DRAIN.start_hi_eq && `TB_DRAIN.start_lo_ge))
+                 && (`TB_DRAIN.end_hi_lt || (&`TB_DRAIN.end_hi_eq && `TB_DRAIN.end_lo_lt));
+    if (`TB_DRAIN.match_read && drain_fetch_stale)
+      tb_rw_collision("drain event table, a fetch that met a scan write used without a repeat", 0,
+                      int'(`TB_DRAIN.match_index));
+    if (scan_write && `TB_DRAIN.match_fetch && `TB_DRAIN.event_count[7:0] == `TB_DRAIN.match_index) begin
+      if (int'(`TB_DRAIN.phase) == DRAIN_G_EVENT)
+        tb_rw_collision("drain event table, generator fetch", 0, int'(`TB_DRAIN.match_index));
+      else begin
+        drain_fetch_stale = 1'b1;
+        met_drain++;
+      end
+    end else if (`TB_DRAIN.match_fetch) begin
+      drain_fetch_stale = 1'b0;
+    end
+  end
+
+  // Bridge stores. The command store is read for the command that runs, and the reply
+  // store for a stored reply that is being sent.
+  always @(posedge dut.clk_sys) begin
+    if (`TB_BRIDGE.store_write
+        && {`TB_BRIDGE.write_entry, `TB_BRIDGE.store_index} == {`TB_BRIDGE.store_read_entry, `TB_BRIDGE.store_read_addr}) begin
+      if (`TB_BRIDGE.executing)
+        tb_rw_collision("bridge command store", 0, int'({`TB_BRIDGE.write_entry, `TB_BRIDGE.store_index}));
+      else
+        met_bridge++;
+    end
+    if (`TB_REPLY.write_en && `TB_REPLY.write_addr == `TB_REPLY.read_addr) begin
+      if (`TB_REPLY.send_state != 3'd0 && `TB_REPLY.from_store)
+        tb_rw_collision("bridge reply store", 0, int'(`TB_REPLY.write_addr));
+      else
+        met_bridge++;
+    end
+  end
+
+  // Ring delay lines, written and read in every clock at addresses a fixed lag apart once
+  // the first reset has loaded them
+  logic [3:0] line_loaded = '0;
+
+`define TB_LINE(c) \
+    if (line_loaded[c] && dut.u_trig.g_ring[c].u_ring.line_write_addr == dut.u_trig.g_ring[c].u_ring.line_read_addr) \
+      tb_rw_collision("ring delay line", c, int'(dut.u_trig.g_ring[c].u_ring.line_write_addr)); \
+    if (dut.u_trig.g_ring[c].u_ring.rst) line_loaded[c] = 1'b1;
+
+  // Correction tables. A lookup that meets the table write must take the write data in
+  // the next clock instead of the table's output.
+  logic [3:0][2:0] table_met = '0;
+
+`define TB_TABLE(c) \
+    for (int k = 0; k < 3; k++) begin \
+      if (table_met[c][k] && !`TB_CHAIN(c).u_edges.bypass_lookup[k]) \
+        tb_rw_collision("correction table, lookup without the write data", 3 * c + k, \
+                        int'(`TB_CHAIN(c).u_edges.address[k])); \
+      table_met[c][k] = `TB_CHAIN(c).u_edges.write_valid \
+                        && `TB_CHAIN(c).u_edges.write_address == `TB_CHAIN(c).u_edges.address[k]; \
+      if (table_met[c][k]) met_table++; \
+    end
+
+  // Replay buffer of trig_apply. A SET written where the buffer is read is harmless unless
+  // the replay takes that read in the next clock.
+  localparam logic [2:0] APPLY_CMD_SET = 3'd1;
+  bit replay_met = 1'b0;
+
+  // Symbol rings of trig_record. A push where the ring is read is harmless unless the copy
+  // of that ring takes the read in the next clock.
+  logic [3:0] symbol_met = '0;
+
+`define TB_SYMBOL(c) \
+    if (symbol_met[c] && `TB_RECORD.copying && `TB_RECORD.source == 2'(c) \
+        && 5'(`TB_RECORD.step) < `TB_RECORD.matched_length) \
+      tb_rw_collision("symbol ring, copy", c, int'(`TB_RECORD.read_ptr)); \
+    symbol_met[c] = `TB_RECORD.push[c] && `TB_RECORD.write_ptr[c] == `TB_RECORD.read_addr; \
+    if (symbol_met[c]) met_symbol++;
+
+  always @(posedge dut.clk_trig) begin
+    `TB_LINE(0)
+    `TB_LINE(1)
+    `TB_LINE(2)
+    `TB_LINE(3)
+    `TB_TABLE(0)
+    `TB_TABLE(1)
+    `TB_TABLE(2)
+    `TB_TABLE(3)
+    if (replay_met && `TB_APPLY.replaying && `TB_APPLY.replay_pos != `TB_APPLY.replay_count && `TB_APPLY.replay_free)
+      tb_rw_collision("trig_apply replay buffer, replay", 0, int'(`TB_APPLY.replay_pos));
+    replay_met = !`TB_APPLY.rst && `TB_APPLY.cmd_pop && !`TB_APPLY.rearm_take && !`TB_APPLY.replaying
+                 && `TB_APPLY.cmd_kind == APPLY_CMD_SET && `TB_APPLY.cmd_field < 8'h50
+                 && `TB_APPLY.replay_count == `TB_APPLY.replay_pos;
+    if (replay_met) met_replay++;
+    `TB_SYMBOL(0)
+    `TB_SYMBOL(1)
+    `TB_SYMBOL(2)
+    `TB_SYMBOL(3)
+  end
+
+  // Training results of each capture unit, read by the host while the copy writes
+`define TB_RESULTS(n) \
+    if (dut.u_adc``n.u_ctrl.copying && !dut.u_adc``n.u_ctrl.copy_wait && dut.u_adc``n.u_ctrl.result_read \
+        && dut.u_adc``n.u_ctrl.copy_entry == dut.u_adc``n.u_ctrl.result_entry) \
+      tb_rw_collision("capture training results", n, int'(dut.u_adc``n.u_ctrl.copy_entry));
+
+  always @(posedge osc_clk) begin
+    `TB_RESULTS(0)
+    `TB_RESULTS(1)
+    `TB_RESULTS(2)
+    `TB_RESULTS(3)
   end
 
 endmodule
