@@ -28,8 +28,9 @@ $(CALIB_CHECKER): model/tools/calib_check.cpp model/stats/stats_timing.cpp model
 	$(CALIB_CXX) $(CALIB_CXXFLAGS) -Imodel/include -Imodel/gen -Imodel/stats -o $@ $< $(CALIB_GEN_SOURCES) $(CALIB_MODEL_LIB)
 
 # Tables from one full-depth segment of each check case, per channel and pooled, against stats_timing
-# on the same links. Then two planted faults: a stretch of channel 1 zeroed in one segment must make
-# the tables differ, and a segment without its magic must be refused.
+# on the same links. Then three planted faults: a stretch of channel 1 zeroed in one segment must make
+# the tables differ, a segment without its magic must be refused, and a copy of the tool that skips
+# the first block of every record must miss the edges in the first block of check_d.
 CALIB_CHECK_DIR := $(CALIB_BUILD)/check
 CALIB_SETTINGS := --set threshold=2040
 
@@ -58,6 +59,17 @@ check-calib: calib
 	! $(CALIB_TOOL) $(CALIB_SETTINGS) -o $(CALIB_CHECK_DIR)/magic.writes $(CALIB_CHECK_DIR)/magic/*.seg \
 	  2> $(CALIB_CHECK_DIR)/magic.txt
 	grep -q "check_c-000.seg: no segment magic" $(CALIB_CHECK_DIR)/magic.txt
+	mkdir -p $(CALIB_CHECK_DIR)/skip
+	sed 's/for (uint64_t n = 0; n < blocks; n++)/for (uint64_t n = 1; n < blocks; n++)/' model/tools/calib.cpp \
+	  > $(CALIB_CHECK_DIR)/skip/calib.cpp
+	! cmp -s model/tools/calib.cpp $(CALIB_CHECK_DIR)/skip/calib.cpp
+	$(CALIB_CXX) $(CALIB_CXXFLAGS) -Imodel/include -o $(CALIB_CHECK_DIR)/skip/calib $(CALIB_CHECK_DIR)/skip/calib.cpp \
+	  $(CALIB_MODEL_LIB)
+	$(CALIB_CHECK_DIR)/skip/calib $(CALIB_SETTINGS) --histogram $(CALIB_CHECK_DIR)/skip/histogram.txt \
+	  -o $(CALIB_CHECK_DIR)/skip.writes $(CALIB_CHECK_DIR)/check_*.seg
+	! $(CALIB_CHECKER) table --histogram $(CALIB_CHECK_DIR)/skip/histogram.txt $(CALIB_CHECK_DIR)/skip.writes \
+	  $(CALIB_CHECK_CASES) > $(CALIB_CHECK_DIR)/skip.txt
+	test $$(grep -c "^channel [0-3]: [1-9][0-9]* of 512 histogram bins differ" $(CALIB_CHECK_DIR)/skip.txt) -eq 4
 
 # Tables per channel from the check cases, for a case of the top-level testbench
 CALIB_TB_WRITES := $(CALIB_BUILD)/tb/channels.writes

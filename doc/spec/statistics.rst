@@ -326,8 +326,11 @@ follows the valid flags of the blocks.
 pooled. ``calib_check`` then runs ``stats_timing``'s own histogram and table
 code on the same cases, replays the write file through a model of the table
 registers, and fails on any histogram bin or table entry that differs. The
-check also plants two faults, which must be caught: 4,000 samples of
-channel 1 zeroed in one segment, and a segment without its magic. ``make
+links of ``check_d`` toggle from their first bit on, so the first block of its
+record holds an edge on every channel. The check also plants three faults,
+which must be caught: 4,000 samples of channel 1 zeroed in one segment, a
+segment without its magic, and a copy of ``calib`` that skips the first block
+of every record, which must make a histogram bin of every channel differ. ``make
 calib-tb`` writes the tables per channel of the check cases to
 ``build/calib/tb/channels.writes`` for the top-level testbench, and ``make
 calib-run`` calibrates on 16 segments of ``tests/cases/calib/board.case`` and

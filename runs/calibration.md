@@ -108,6 +108,19 @@ channel) and the records of channels 0 and 1 read in each other's place (444
 or 445 histogram bins differ). Leaving out the first block of each record was
 not caught, because no check segment has an edge in its first block.
 
+We then added `check_d.case`, whose links start with D21.5 and D10.2 and
+1.1 to 2.4 samples into the record, so that every channel has an edge in the
+first block. The check now builds a copy of `calib` that starts its block
+loop at 1 and expects it to fail. With the four cases every bin and entry
+still matched (check-calib in 6 s), and the copy missed one edge per channel:
+
+```
+build/calib/check/check_d-000.seg: 8192 blocks from 0, edges 10096 10064 10119 10095   (copy)
+build/calib/check/check_d-000.seg: 8192 blocks from 0, edges 10097 10065 10120 10096   (tool)
+channel 0: 1 of 512 histogram bins differ from stats_timing
+tables FAIL
+```
+
 Not checked: segments read from a board, filter taps other than the identity,
 other bit rates and thresholds, and records with an invalid stretch (`calib`
 stops a channel's record at its first invalid sample, which we ran once by
