@@ -19,7 +19,8 @@
 // (a program or erase without write enable, anything but read status while busy, a program or
 // erase cut inside a byte) are counted in ignored, which a testbench of a correct master expects
 // to stay at zero. A command cut before its first byte is complete, as by a reset of the master,
-// does nothing and is not counted.
+// does nothing and is not counted. A testbench can hold the part busy, so that the master's time
+// limits are reached.
 `timescale 1ns/1ps
 module spi_flash_model #(
   parameter logic [23:0] JEDEC_ID   = 24'hEF_40_18,
@@ -128,9 +129,24 @@ module spi_flash_model #(
   logic    write_enable = 1'b0;
   realtime busy_until = 0.0;
 
+  // A part held busy, as one whose program or erase never ends: hold(1) from the
+  // next program or erase on, hold(2) at once, hold(0) lets it finish
+  bit hold_next = 1'b0;
+  bit held = 1'b0;
+
   function automatic logic busy();
-    return $realtime < busy_until;
+    return held || $realtime < busy_until;
   endfunction
+
+  task automatic hold(input int mode);
+    hold_next = mode == 1;
+    if (mode == 2) begin
+      held = 1'b1;
+    end else if (held) begin
+      held = 1'b0;
+      if (!busy()) write_enable = 1'b0;
+    end
+  endtask
 
   function automatic logic [7:0] status();
     return {6'd0, write_enable, busy()};
@@ -285,6 +301,8 @@ module spi_flash_model #(
           for (int k = 0; k < count; k++)
             poke({address[23:8], address[7:0] + 8'(k)}, program_data[(first + k) % 256]);
           busy_until = $realtime + T_PP_MS * 1.0e6 * BUSY_SCALE;
+          held      = held || hold_next;
+          hold_next = 1'b0;
           programs++;
         end
       end
@@ -294,6 +312,8 @@ module spi_flash_model #(
         else begin
           erase_sector(address[23:16]);
           busy_until = $realtime + T_BE_MS * 1.0e6 * BUSY_SCALE;
+          held      = held || hold_next;
+          hold_next = 1'b0;
           erases++;
         end
       end

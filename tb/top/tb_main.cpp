@@ -42,7 +42,8 @@ constexpr double kLeaseMillisecondUs = 100;   // MS_CYCLES of tb_top.sv at 8 ns
 enum Op {
   kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpWaitNs = 3, kOpWaitTrig = 4, kOpPowerUp = 5,
   kOpStopAdc = 6, kOpStopRef = 7, kOpWaitReset = 8, kOpSetIndex = 9, kOpRingRead = 10,
-  kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16
+  kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16,
+  kOpPhyEvent = 17, kOpFlashHold = 18, kOpFlashLimit = 19, kOpFlashCut = 20
 };
 
 // Register map
@@ -64,9 +65,13 @@ constexpr uint32_t kSlotStride = 0x3006;
 constexpr uint32_t kOverwrite = 0x3007;
 constexpr uint32_t kLeaseTimeout = 0x3008;
 constexpr uint32_t kSegments = 0x3010;
+constexpr uint32_t kLeaseTimeouts = 0x3012;
 constexpr uint32_t kReadWaitMax = 0x3016;
 constexpr uint32_t kNetId = 0x4000;
 constexpr uint32_t kNetStatus = 0x4001;
+constexpr uint32_t kMacHigh = 0x4002;
+constexpr uint32_t kMacLow = 0x4003;
+constexpr uint32_t kIpAddress = 0x4004;
 constexpr uint32_t kUdpPort = 0x4005;
 constexpr uint32_t kFramePayload = 0x4006;
 constexpr uint32_t kRxFcsErrors = 0x4009;
@@ -75,6 +80,8 @@ constexpr uint32_t kParserDropped = 0x400B;
 constexpr uint32_t kMdioStatus = 0x5101;
 constexpr uint32_t kMdioCommand = 0x5102;
 constexpr uint32_t kMdioData = 0x5103;
+constexpr uint32_t kPhyIrq = 0x5105;
+constexpr uint32_t kFlashStatus = 0x5001;
 uint32_t channel_register(int channel, int field) { return 0x1000 + 0x400 * channel + field; }
 uint32_t adc_register(int channel, int offset) { return 0x2000 + 0x100 * channel + offset; }
 
@@ -267,6 +274,7 @@ struct Accepted {
   size_t arm_event = 0, freeze_event = 0;           // positions in the event log
   std::array<size_t, 4> arm_symbol{}, freeze_symbol{};
   bool frozen_seen = false;
+  int pattern_length = 1;                           // PAT_LENGTH of the source as last written
 };
 
 struct SymbolEntry {
@@ -337,6 +345,23 @@ struct Checker {
   std::array<int, kChannels> retrain_entries{};
   int drop_entries = 0;
   std::array<std::vector<std::pair<uint64_t, bool>>, kChannels> valid_seen, valid_listed;
+  std::array<int, kChannels> pattern_length{1, 1, 1, 1};
+
+  // Loop and aligner state of the reference, for the status flags of a segment header
+  struct StatusChange {
+    uint64_t block;
+    bool acquired, locked;
+  };
+  std::array<std::vector<StatusChange>, kChannels> status_changes;
+  std::array<bool, kChannels> model_acquired{}, model_locked{};
+  std::array<std::deque<dso::SymbolRecord>, kChannels> model_symbols;
+
+  void status_change(int c, uint64_t block, bool acquired, bool locked) {
+    if (acquired == model_acquired[c] && locked == model_locked[c]) return;
+    model_acquired[c] = acquired;
+    model_locked[c] = locked;
+    status_changes[c].push_back({block, acquired, locked});
+  }
 
   Checker() {
     const char* names[] = {"edges", "bits", "symbols", "qualified events", "match count", "counters"};
@@ -412,6 +437,8 @@ struct Checker {
       model_started = false;
       qualified_seen.fill(false);
     }
+    for (int c = 0; c < kChannels; c++)
+      if (!input.valid[c]) status_change(c, input.index, false, false);
     try {
       model->step(input.index, input.samples, input.valid);
     } catch (const std::exception& error) {
@@ -439,6 +466,10 @@ struct Checker {
       for (const auto& e : model->edges(c))
         edges[c].add_model({e.block, format("slot %d pos %d %s raw %d corr %d time %08x", e.slot, e.pos,
                                                   e.rising ? "rise" : "fall", e.raw, e.corr, e.time)});
+      if (!model->bits(c).empty() && !model_acquired[c]) status_change(c, model->bits(c).front().block, true, model_locked[c]);
+      if (!model->symbols(c).empty() && !model_locked[c]) status_change(c, model->symbols(c).front().block, true, true);
+      for (const auto& s : model->symbols(c)) model_symbols[c].push_back(s);
+      while (model_symbols[c].size() > 65536) model_symbols[c].pop_front();
       for (const auto& b : model->bits(c))
         bits[c].add_model({b.block, format("slot %d value %d start %08x stop %08x", b.slot, b.value ? 1 : 0,
                                                  b.start, b.stop)});
@@ -508,6 +539,10 @@ struct Checker {
     }
     pending.clear();
     model.reset();
+    for (int c = 0; c < kChannels; c++) {
+      status_change(c, last_index, false, false);
+      pattern_length[c] = 1;
+    }
     counted.fill(dso::ChannelCounters{});
     close_dump();
     model_started = false;
@@ -582,6 +617,39 @@ struct Network {
 
   void send_udp(const net::Bytes& datagram) { send(net::udp_frame(host, image, datagram, ip_id++)); }
 
+  // IPv4 identification of the image's frames: one more with every IPv4
+  // frame, from 1 after an Ethernet reset (which a system reset includes)
+  uint16_t last_ip_id = 0;
+  bool ip_id_restart = true;
+  uint64_t ip_id_frames = 0;
+
+  void check_ip_id(const net::Parsed& p) {
+    uint16_t expected = ip_id_restart ? 1 : uint16_t(last_ip_id + 1);
+    if (planted("ip_id") && ip_id_frames == 2) expected++;
+    if (p.ip_id != expected)
+      fail("IPv4 frame %llu from the image has identification %u, expected %u%s", (unsigned long long)ip_id_frames + 1,
+           p.ip_id, expected, ip_id_restart ? " after an Ethernet reset" : "");
+    last_ip_id = p.ip_id;
+    ip_id_restart = false;
+    ip_id_frames++;
+  }
+
+  // A change of the image's address: frames may come from the old one until
+  // the first from the new one
+  net::Address old_image;
+  bool moving = false;
+
+  bool from_image(const net::Address& a, bool arp) {
+    auto same = [arp](const net::Address& x, const net::Address& y) {
+      return x.mac == y.mac && x.ip == y.ip && (arp || x.port == y.port);
+    };
+    if (same(a, image)) {
+      moving = false;
+      return true;
+    }
+    return moving && same(a, old_image);
+  }
+
   void received(net::Received& r) {
     wake++;
     for (auto& text : partner.faults) {
@@ -595,6 +663,10 @@ struct Network {
       } else if (!r.inverted_fcs) {
         bad_frames++;
         fail("frame of %zu bytes from the image with a wrong FCS", r.frame.size());
+      } else {
+        // An underrun ends a data frame that took its identification
+        net::Parsed p = net::parse(r.frame);
+        if (p.kind != net::Parsed::kBad && p.kind != net::Parsed::kArpReply) check_ip_id(p);
       }
       return;
     }
@@ -604,25 +676,33 @@ struct Network {
       fail("frame from the image: %s", p.problem.c_str());
       return;
     }
-    if (p.src.mac != image.mac) fail("frame from MAC %012llx, expected %012llx", (unsigned long long)p.src.mac,
-                                     (unsigned long long)image.mac);
+    bool arp = p.kind == net::Parsed::kArpReply;
+    if (arp) {
+      p.src.ip = p.arp_sender_ip;
+      if (p.arp_sender_mac != p.src.mac) fail("ARP reply from MAC %012llx names %012llx", (unsigned long long)p.src.mac,
+                                              (unsigned long long)p.arp_sender_mac);
+    }
+    if (!from_image(p.src, arp || p.kind == net::Parsed::kEchoReply))
+      fail("frame from MAC %012llx IP %08x port %u, expected %012llx %08x %u%s", (unsigned long long)p.src.mac,
+           p.src.ip, p.src.port, (unsigned long long)image.mac, image.ip, image.port,
+           moving ? " or the old address" : "");
     if (p.dst.mac != host.mac) fail("frame to MAC %012llx, expected the host %012llx", (unsigned long long)p.dst.mac,
                                     (unsigned long long)host.mac);
-    if (p.kind == net::Parsed::kArpReply) {
+    if (arp) {
       arp_replies.push_back(p);
       return;
     }
-    if (p.src.ip != image.ip || p.dst.ip != host.ip)
-      fail("IPv4 frame from %08x to %08x, expected %08x to %08x", p.src.ip, p.dst.ip, image.ip, host.ip);
+    check_ip_id(p);
+    if (p.dst.ip != host.ip) fail("IPv4 frame to %08x, expected the host %08x", p.dst.ip, host.ip);
     if (p.kind == net::Parsed::kEchoReply) {
       echo_replies.push_back(p);
       return;
     }
-    if (p.src.port != image.port || p.dst.port != host.port)
-      fail("UDP datagram from port %u to %u, expected %u to %u", p.src.port, p.dst.port, image.port, host.port);
+    if (p.dst.port != host.port) fail("UDP datagram to port %u, expected the host's %u", p.dst.port, host.port);
     std::string problem;
     if (p.kind == net::Parsed::kReply) {
       net::Reply reply = net::reply_of(p.payload, problem);
+      reply.source = p.src;
       reply.time_ps = sim_time_ps;
       replies.push_back(std::move(reply));
     } else if (p.kind == net::Parsed::kData) {
@@ -727,6 +807,7 @@ struct FlashMonitor {
   bool selected = false;
   int programs = 0, erases = 0, reads = 0, others = 0;
   std::vector<uint32_t> program_pages, erase_sectors;
+  std::vector<uint8_t> commands;   // first byte of every transfer
 
   void clock_edge(int cs_n, int mosi) {
     if (cs_n) return;
@@ -742,6 +823,7 @@ struct FlashMonitor {
     if (!selected) return;
     selected = false;
     if (!bytes.empty()) {
+      commands.push_back(bytes[0]);
       uint32_t address = bytes.size() >= 4 ? uint32_t(bytes[1]) << 16 | uint32_t(bytes[2]) << 8 | bytes[3] : 0;
       switch (bytes[0]) {
         case 0x02:
@@ -864,6 +946,7 @@ void tb_accept(int source_channel, int mode, long long index, int frac) {
   Accepted a{release, source_channel, mode, uint64_t(index), frac, checker.armed_pre, checker.armed_length};
   a.arm_event = checker.last_arm_event;
   a.arm_symbol = checker.last_arm_symbol;
+  if (source_channel < kChannels) a.pattern_length = checker.pattern_length[source_channel];
   checker.accepted.push_back(a);
   checker.ring_due.push_back(a);
   checker.armed = false;
@@ -883,6 +966,7 @@ void tb_event(long long index, int channel, int kind, int field, int value) {
     case 1:  // SET
       if (channel == 4 && field == 0x40) checker.current_pre = uint32_t(value);
       if (channel == 4 && field == 0x41) checker.current_length = uint32_t(value);
+      if (channel < kChannels && field == 0x12) checker.pattern_length[channel] = value & 31;
       checker.post(e);
       break;
     case 4:  // ARM
@@ -901,6 +985,7 @@ void tb_event(long long index, int channel, int kind, int field, int value) {
       break;
     case 7:
       if (channel < kChannels) checker.retrain_entries[channel]++;
+      note("ch%d RETRAIN entry at index %llu", channel, (unsigned long long)index);
       break;
     case 8:
       checker.drop_entries++;
@@ -1362,6 +1447,7 @@ struct Script {
     uint32_t before = read(probe);
     write(kGlobalSoftReset, 1u << domain);
     call(kOpWaitReset, domain, 1);
+    if (domain != 1) network.ip_id_restart = true;
     Result during = call(kOpRead, int(probe));
     if (domain != 2 && !during.err)
       fail("%s reset: read of %04x during the reset was accepted (%08x)", name.c_str(), probe, during.data);
@@ -1732,7 +1818,6 @@ struct Script {
     differ("trigger_frac", seg[24], uint64_t(a.frac));
     differ("source", seg[25], uint64_t(a.source));
     differ("mode", seg[26], uint64_t(a.mode));
-    if (a.mode != 1) differ("pattern_length", seg[27], 0);
     differ("pre", net::le32(seg, 28), a.pre);
     differ("length", net::le32(seg, 32), a.length);
     differ("reserved at 36", net::le32(seg, 36), 0);
@@ -1867,9 +1952,100 @@ struct Script {
       differences++;
       fail("%s: symbol entries are not grouped by channel in order", where);
     }
+    differences += check_header_status(seg, s, where);
     note("%s: %llu samples compared, %d differences, %u events, %u symbols", where, (unsigned long long)compared,
          differences, event_count, symbol_count);
     return differences;
+  }
+
+  // Matched symbols and channel status flags 1 to 3 of a header. The symbols
+  // and the loop and aligner state come from the reference, the retrains from
+  // the RETRAIN entries of the event list. A state change or retrain within
+  // 64 blocks of a boundary cannot be decided from outside, so it fails.
+  int check_header_status(const net::Bytes& seg, const Segment& s, const char* where) {
+    constexpr uint64_t kMargin = 64;
+    const Accepted& a = s.trigger;
+    int differences = 0;
+    auto differ = [&](const std::string& field, uint64_t got, uint64_t expected) {
+      if (got == expected) return;
+      differences++;
+      fail("%s: %s is %llx, expected %llx", where, field.c_str(), (unsigned long long)got, (unsigned long long)expected);
+    };
+
+    // Matched symbols of the source, the last one the trigger symbol
+    int count = 0;
+    if (a.source < kChannels) {
+      if (a.mode == 1) count = std::min(16, std::max(1, a.pattern_length));
+      else if (a.mode >= 2 && a.mode <= 4) count = 1;
+    }
+    std::vector<uint16_t> expected(16, 0);
+    if (count > 0) {
+      const auto& log = checker.model_symbols[size_t(a.source)];
+      uint32_t stop = uint32_t(a.index << 8 | uint64_t(a.frac));
+      long last = -1;
+      for (long i = long(log.size()) - 1; i >= 0 && last < 0; i--)
+        if (log[size_t(i)].stop == stop) last = i;
+      if (last < long(count) - 1) {
+        fail("%s: the reference holds no %d symbols of ch%d that end at the trigger time %08x", where, count,
+             a.source, stop);
+        return 1;
+      }
+      for (int k = 0; k < count; k++) {
+        const dso::SymbolRecord& r = log[size_t(last - count + 1 + k)];
+        expected[size_t(k)] = uint16_t(r.code_err << 10 | r.disp_err << 9 | r.k << 8 | r.data);
+      }
+      if (planted("matched")) expected[0] ^= 1;
+    }
+    differ("pattern_length", seg[27], uint64_t(count));
+    for (int k = 0; k < 16; k++) differ(format("matched symbol %d", k), net::le16(seg, 48 + 2 * size_t(k)), expected[size_t(k)]);
+
+    // Flags of every channel: bit 1 retrained during the record, bit 2 loop acquired and bit 3 aligner locked at the acceptance
+    uint64_t record_start = a.index - a.pre, record_end = record_start + a.length - 1;
+    uint64_t accepted = a.release * 8 + 7;
+    uint64_t retrain_end = std::max(record_end, accepted);
+    for (int c = 0; c < kChannels; c++) {
+      bool retrained = false, acquired = false, locked = false;
+      for (const auto& e : checker.event_log) {
+        if (e.kind != 7 || e.channel != c) continue;
+        bool near = (e.index + kMargin * 8 > record_start && e.index < record_start + kMargin * 8) ||
+                    (e.index + kMargin * 8 > retrain_end && e.index < retrain_end + kMargin * 8);
+        if (near) {
+          differences++;
+          fail("%s: ch%d retrained at index %llu, within %llu blocks of the record's bounds %llu and %llu", where, c,
+               (unsigned long long)e.index, (unsigned long long)kMargin, (unsigned long long)record_start,
+               (unsigned long long)retrain_end);
+        }
+        if (e.index >= record_start && e.index <= retrain_end) retrained = true;
+      }
+      for (const auto& change : checker.status_changes[size_t(c)]) {
+        if (change.block + kMargin > a.release && change.block < a.release + kMargin) {
+          differences++;
+          fail("%s: ch%d loop or aligner changed at block %llu, within %llu blocks of the acceptance at block %llu", where,
+               c, (unsigned long long)change.block, (unsigned long long)kMargin, (unsigned long long)a.release);
+        }
+        if (change.block <= a.release) {
+          acquired = change.acquired;
+          locked = change.locked;
+        }
+      }
+      if (planted("status") && c == kChannels - 1) acquired = !acquired;
+      uint8_t flags = seg[80 + 16 * size_t(c)];
+      uint64_t want = uint64_t(retrained) << 1 | uint64_t(acquired) << 2 | uint64_t(locked) << 3;
+      differ(format("ch%d flags bits 1 to 7", c), flags & 0xFE, want);
+      differ(format("ch%d reserved status bytes", c), net::le32(seg, 80 + 16 * size_t(c)) >> 8, 0);
+      header_flags[size_t(c)] = flags;
+    }
+    return differences;
+  }
+
+  // Flags of the last header checked, for a case that wants given states
+  std::array<uint8_t, kChannels> header_flags{};
+
+  void expect_header_flags(const std::vector<uint64_t>& wanted) {
+    for (int c = 0; c < kChannels; c++)
+      if (header_flags[size_t(c)] != wanted[size_t(c)])
+        fail("ch%d header flags %02x, the case wants %02llx", c, header_flags[size_t(c)],
+             (unsigned long long)wanted[size_t(c)]);
   }
 
   // Data frames of one burst, in offset order, into the segment image
@@ -2319,6 +2495,300 @@ struct Script {
     return is_read ? read(kMdioData) & 0xFFFF : 0;
   }
 
+  // Address changes during traffic
+
+  // A REG_WRITE over UDP whose reply must come from the given address
+  void udp_write_from(uint32_t address, uint32_t value, const net::Address& from) {
+    net::Bytes body;
+    net::put16(body, uint16_t(address));
+    net::put16(body, 0);
+    net::put32(body, value);
+    net::Reply r;
+    if (!transact(net::kRegWrite, body, r)) return;
+    net::Address expected = from;
+    if (planted("address")) expected.port ^= 1;
+    if (r.status != net::kOk) fail("REG_WRITE of %04x = %08x answered %s", address, value, net::status_name(r.status));
+    if (r.source.mac != expected.mac || r.source.ip != expected.ip || r.source.port != expected.port)
+      fail("reply to the write of %04x came from %012llx %08x %u, expected %012llx %08x %u", address,
+           (unsigned long long)r.source.mac, r.source.ip, r.source.port, (unsigned long long)expected.mac, expected.ip,
+           expected.port);
+  }
+
+  // A command to a given address of the image that must be dropped and counted
+  void dropped_to(const net::Address& to, uint32_t counter, const char* what) {
+    net::Bytes body;
+    net::put16(body, uint16_t(kNetId));
+    net::put16(body, 0);
+    net::Bytes datagram = net::command(net::kRegRead, host.epoch, host.last + 1, body);
+    uint32_t before = read(counter);
+    size_t replies = network.replies.size();
+    network.send(net::udp_frame(network.host, to, datagram, network.ip_id++));
+    wait_for([] { return false; }, 40);
+    if (network.replies.size() != replies) fail("a command to the %s was answered", what);
+    uint32_t after = read(counter);
+    if (after != before + 1) fail("a command to the %s: counter %04x went from %u to %u, expected one more", what, counter, before, after);
+  }
+
+  // MAC_ADDR, IP_ADDR or UDP_PORT written over UDP while a burst of the
+  // segment is on the wire. The reply to the write comes from the old address,
+  // no frame from the old one follows one from the new, the burst arrives
+  // whole, and commands to the old address are dropped and counted.
+  void address_during_read(const std::string& label, const std::string& what, uint64_t value) {
+    const Segment& s = segments.at(label);
+    uint32_t total = (net::le16(shadow(s.base, 8), 6) + 4 * s.trigger.length + 7) & ~7u;
+    net::Address before = network.image, after = before;
+    std::vector<std::pair<uint32_t, uint32_t>> writes;
+    uint32_t counter = kParserDropped;
+    if (what == "mac") {
+      after.mac = value & 0xFFFFFFFFFFFFull;
+      writes = {{kMacHigh, uint32_t(after.mac >> 32)}, {kMacLow, uint32_t(after.mac)}};
+      counter = kRxDropped;
+    } else if (what == "ip") {
+      after.ip = uint32_t(value);
+      writes = {{kIpAddress, after.ip}};
+    } else if (what == "port") {
+      after.port = uint16_t(value);
+      writes = {{kUdpPort, after.port}};
+    } else {
+      throw std::runtime_error("unknown address " + what);
+    }
+
+    net::Reply r;
+    if (!transact(net::kRead, read_body(s.name, 0, total, nullptr), r) || r.status != net::kOk) {
+      fail("READ before the %s change failed", what.c_str());
+      return;
+    }
+    uint32_t sequence = host.last;
+    if (!wait_for([] { return !network.frames.empty(); }, 400)) {
+      fail("no data frame before the %s change", what.c_str());
+      return;
+    }
+    size_t frames_before = network.frames.size();
+    for (auto& [address, data] : writes) udp_write_from(address, data, before);
+    network.old_image = before;
+    network.image = after;
+    network.moving = true;
+
+    net::Bytes image;
+    if (!collect_burst(sequence, s, 0, total, image, 400)) return;
+    check_segment(image, s, ("segment " + label + " across the " + what + " change").c_str());
+    if (shadow(s.base, image.size()) != image) fail("segment %s across the %s change differs from the SDRAM copy", label.c_str(), what.c_str());
+    note("%s changed with %zu data frames of the burst before the write", what.c_str(), frames_before);
+
+    dropped_to(before, counter, ("old " + what).c_str());
+    uint32_t id = udp_read(kNetId);
+    if (id != 0x4554484D) fail("REG_READ at the new %s gave %08x", what.c_str(), id);
+    if (what == "ip") {
+      // ARP for the old address is dropped by the parser, for the new one answered
+      uint32_t dropped = read(kParserDropped);
+      network.arp_replies.clear();
+      network.send(net::arp_request(network.host, before.ip));
+      wait_for([] { return false; }, 40);
+      if (!network.arp_replies.empty() || read(kParserDropped) != dropped + 1)
+        fail("ARP request for the old IP address answered or not counted");
+      network.arp_replies.clear();
+      arp();
+    }
+    if (network.moving) fail("no frame came from the new %s", what.c_str());
+    note("%s now %llx", what.c_str(), (unsigned long long)value);
+  }
+
+  // FRAME_PAYLOAD written over UDP during a burst: the burst keeps its
+  // payload, and the next burst takes the new one
+  void payload_during_read(const std::string& label, uint32_t value) {
+    const Segment& s = segments.at(label);
+    uint32_t total = (net::le16(shadow(s.base, 8), 6) + 4 * s.trigger.length + 7) & ~7u;
+    net::Reply r;
+    if (!transact(net::kRead, read_body(s.name, 0, total, nullptr), r) || r.status != net::kOk) {
+      fail("READ before the FRAME_PAYLOAD write failed");
+      return;
+    }
+    uint32_t sequence = host.last;
+    if (!wait_for([] { return !network.frames.empty(); }, 400)) {
+      fail("no data frame before the FRAME_PAYLOAD write");
+      return;
+    }
+    uint32_t old_payload = payload;
+    udp_write(kFramePayload, value);
+    net::Bytes image;
+    if (!collect_burst(sequence, s, 0, total, image, 400)) return;
+    payload = read(kFramePayload);
+    if (payload != value) fail("FRAME_PAYLOAD reads %u after a write of %u", payload, value);
+    note("burst of %u bytes kept its payload of %u during the write of %u", total, old_payload, value);
+    check_segment(image, s, ("segment " + label + " across the FRAME_PAYLOAD write").c_str());
+    if (planted("payload")) payload = old_payload;
+  }
+
+  // Lease timer
+
+  // The lease of a read segment ends LEASE_TIMEOUT milliseconds of MS_CYCLES
+  // clocks after its last burst, and a read of it restarts the timer. The
+  // manager's burst end is not seen from outside, so the time is taken from
+  // the end of the burst's last frame on the wire, which the manager's end
+  // precedes by up to one frame (8.6 us at 1,024 bytes).
+  void lease_timing(const std::string& label, uint32_t timeout_ms) {
+    const Segment& s = segments.at(label);
+    write(kLeaseTimeout, timeout_ms);
+    lease_timeout_ms = read(kLeaseTimeout);
+    if (lease_timeout_ms != timeout_ms) fail("LEASE_TIMEOUT reads %u after a write of %u", lease_timeout_ms, timeout_ms);
+    uint64_t timeout_ps = uint64_t(timeout_ms * kLeaseMillisecondUs * 1e6);
+    uint64_t early_ps = 10'000'000, late_ps = 2'000'000;
+    uint32_t timeouts = read(kLeaseTimeouts);
+    uint32_t total = (net::le16(shadow(s.base, 8), 6) + 4 * s.trigger.length + 7) & ~7u;
+
+    auto burst = [&](uint32_t length) -> uint64_t {
+      net::Reply r;
+      net::Bytes image;
+      if (!transact(net::kRead, read_body(s.name, 0, length, nullptr), r) || r.status != net::kOk) {
+        fail("READ for the lease timing failed");
+        return 0;
+      }
+      if (!wait_for([] { return !network.frames.empty(); }, 400)) {
+        fail("no data frame for the lease timing");
+        return 0;
+      }
+      uint64_t last = 0;
+      uint32_t at = 0;
+      while (at < length) {
+        if (network.frames.empty() && !wait_for([] { return !network.frames.empty(); }, 400)) {
+          fail("burst for the lease timing ended at offset %u", at);
+          return 0;
+        }
+        at += uint32_t(network.frames.front().payload.size());
+        last = network.frames.front().time_ps;
+        network.frames.pop_front();
+      }
+      return last;
+    };
+    auto wait_until = [&](uint64_t time_ps) {
+      if (sim_time_ps < time_ps) wait_ns((time_ps - sim_time_ps) / 1000);
+    };
+
+    // A whole read, and half a timeout later a read of the first frame
+    uint64_t first_end = burst(total);
+    if (!first_end) return;
+    wait_until(first_end + timeout_ps / 2);
+    if (read(kLeaseTimeouts) != timeouts) fail("lease ended within half its timeout");
+    uint64_t end = burst(payload);
+    if (!end) return;
+
+    // Not before the timeout less one frame, then within 2 us after it
+    uint64_t expected = end + timeout_ps + (planted("lease") ? 20'000'000 : 0);
+    wait_until(expected - early_ps);
+    if (read(kLeaseTimeouts) != timeouts) {
+      fail("lease ended more than %.1f us before its timeout of %u ms after the last burst (%.3f us)", early_ps * 1e-6,
+           timeout_ms, end * 1e-6);
+      return;
+    }
+    uint64_t seen = 0;
+    while (sim_time_ps < expected + late_ps + 2'000'000) {
+      if (read(kLeaseTimeouts) != timeouts) {
+        seen = sim_time_ps;
+        break;
+      }
+      wait_ns(200);
+    }
+    if (!seen) {
+      fail("lease not ended %.1f us after its timeout of %u ms after the last burst (%.3f us)", late_ps * 1e-6 + 2,
+           timeout_ms, end * 1e-6);
+      return;
+    }
+    double elapsed_us = double(seen - end) * 1e-6;
+    if (seen > expected + late_ps)
+      fail("lease ended %.3f us after the last frame, allowed %.1f to %.1f us", elapsed_us,
+           (timeout_ps - early_ps) * 1e-6, (timeout_ps + late_ps) * 1e-6);
+    if (read(kLeaseTimeouts) != timeouts + 1) fail("LEASE_TIMEOUTS grew by more than one");
+    int leases = count_leases();
+    if (leases != 0) fail("%d leases after the timeout", leases);
+    note("lease of %s ended %.3f us after the end of its last frame, timeout %u ms of %.0f us", label.c_str(), elapsed_us,
+         timeout_ms, kLeaseMillisecondUs);
+  }
+
+  // PHY interrupt
+
+  void phy_event(int bit) { call(kOpPhyEvent, bit); }
+
+  // MDIO_STATUS bit 2 follows phy_int_n, and PHY_IRQ bit 0 holds each assertion until it is cleared
+  void expect_phy_irq(uint32_t level, uint32_t pending) {
+    wait_ns(500);
+    uint32_t status = read(kMdioStatus), irq = read(kPhyIrq);
+    if (planted("irq")) pending ^= 1;
+    if (((status >> 2) & 1) != level || (irq & 1) != pending || (irq & ~1u))
+      fail("MDIO_STATUS %08x and PHY_IRQ %08x, expected the interrupt %s and PHY_IRQ %u", status, irq,
+           level ? "asserted" : "not asserted", pending);
+  }
+
+  // Flash time limits
+
+  // flash_limit program|erase|before ADDRESS: the flash stays busy, and the
+  // writer's limit must be loaded with 10 ms (program) or 4 s (erase, and the
+  // poll before every command) of control clocks. The limit is then cut to
+  // 2,000 clocks, as the PHY reset sequence is, and the command must end
+  // with bit 1 of FLASH_STATUS, BUS_ERROR over UDP and no transfer after
+  // the last status poll.
+  void flash_limit(const std::string& kind, uint32_t address) {
+    constexpr int kCutClocks = 2000;
+    bool before = kind == "before";
+    bool erase = kind == "erase" || before;
+    if (!erase && kind != "program") throw std::runtime_error("unknown flash limit " + kind);
+    uint32_t expected_limit = erase ? 200'000'000u : 500'000u;
+    if (planted("flash_limit")) expected_limit++;
+
+    call(kOpFlashHold, before ? 2 : 1);
+    size_t commands = flash_monitor.commands.size();
+    int programs = flash_monitor.programs, erases = flash_monitor.erases;
+    net::Bytes body;
+    net::put32(body, address);
+    if (!erase)
+      for (int i = 0; i < 256; i++) body.push_back(flash_pattern(address >> 8, i));
+    uint32_t sequence = ++host.last;
+    network.send_udp(net::command(erase ? net::kFlashErase : net::kFlashProgram, host.epoch, sequence, body));
+
+    uint32_t limit = call(kOpFlashLimit, before ? 0 : 3).data;
+    if (limit != expected_limit)
+      fail("flash %s: time limit loaded with %u control clocks, expected %u (%s)", kind.c_str(), limit,
+           expected_limit, erase ? "4 s" : "10 ms");
+    wait_ns(20000);
+    uint32_t status = read(kFlashStatus);
+    if ((status & 3) != 1) fail("flash %s: FLASH_STATUS %08x 20 us into the limit, expected busy", kind.c_str(), status);
+    uint64_t cut_ps = sim_time_ps;
+    call(kOpFlashCut, kCutClocks);
+
+    net::Reply r;
+    if (!next_reply(r, 400, "the flash command past its limit")) return;
+    double after_us = double(r.time_ps - cut_ps) * 1e-6;
+    if (r.sequence != sequence || r.status != net::kBusError)
+      fail("flash %s past its limit answered %u %s, expected %u BUS_ERROR", kind.c_str(), r.sequence,
+           net::status_name(r.status), sequence);
+    if (after_us < kCutClocks * 0.02) fail("flash %s answered %.3f us after the cut, before the limit", kind.c_str(), after_us);
+    status = read(kFlashStatus);
+    if ((status & 3) != 2) fail("flash %s: FLASH_STATUS %08x after the limit, expected bit 1 alone", kind.c_str(), status);
+
+    // Only status polls past the command, and none after the limit
+    size_t polls = flash_monitor.commands.size();
+    wait_ns(20000);
+    if (flash_monitor.commands.size() != polls) fail("flash %s: %zu transfers after the limit", kind.c_str(), flash_monitor.commands.size() - polls);
+    std::vector<uint8_t> sent(flash_monitor.commands.begin() + long(commands), flash_monitor.commands.end());
+    size_t at = 0;
+    while (at < sent.size() && sent[at] == 0x05) at++;
+    bool right = at > 0;
+    if (!before) {
+      right = right && at + 2 < sent.size() && sent[at] == 0x06 && sent[at + 1] == (erase ? 0xD8 : 0x02);
+      at += 2;
+    }
+    right = right && std::all_of(sent.begin() + long(std::min(at, sent.size())), sent.end(), [](uint8_t c) { return c == 0x05; });
+    if (!right) {
+      std::string text;
+      for (uint8_t c : sent) text += format(" %02x", c);
+      fail("flash %s: transfers%s", kind.c_str(), text.c_str());
+    }
+    if (before && (flash_monitor.programs != programs || flash_monitor.erases != erases))
+      fail("flash %s: a command reached the flash while it was busy", kind.c_str());
+    call(kOpFlashHold, 0);
+    note("flash %s: limit of %u clocks, answered BUS_ERROR %.3f us after the cut to %d clocks, %zu transfers", kind.c_str(),
+         limit, after_us, kCutClocks, sent.size());
+  }
+
   // A repeat of a long command, queued behind a new command
 
   void repeat_during_long() {
@@ -2382,6 +2852,7 @@ struct Script {
       // resets. The repeat is on the wire in the first clock after the reset.
       call(kOpRxcStop, link_down_us * 1000);
       call(kOpWaitReset, 4, 1);
+      network.ip_id_restart = true;
       call(kOpWaitReset, 4, 0);
       network.send_udp(net::command(net::kRead, host.epoch, sequence, body));
       wait_for([] { return false; }, 20);
@@ -2740,6 +3211,7 @@ struct Script {
       // Both board clocks off for the given time, new ADC skews, then training again
       checker.latency_lock = false;
       checker.latency_known.fill(false);
+      network.ip_id_restart = true;
       call(kOpPowerOff, int(number(2) * 1000), int(number(1)));
     } else if (cmd == "stop") {
       call(kOpStopAdc, int(number(1)), int(number(2) * 1000));
@@ -2930,6 +3402,25 @@ struct Script {
         fail("datagram with a bad %s answered %s for sequence %u", kind.c_str(), net::status_name(r.status), r.sequence);
       uint32_t value = udp_read(kNetId);
       if (value != 0x4554484D) fail("REG_READ after a bad %s gave %08x", kind.c_str(), value);
+    } else if (cmd == "expect_header_flags") {
+      expect_header_flags({number(1), number(2), number(3), number(4)});
+    } else if (cmd == "ip_id") {
+      // ip_id LAST: identification of the last IPv4 frame from the image
+      if (!network.ip_id_frames || network.last_ip_id != uint16_t(number(1)))
+        fail("last IPv4 identification %u after %llu frames, expected %s", network.last_ip_id,
+             (unsigned long long)network.ip_id_frames, w[1].c_str());
+    } else if (cmd == "address_during_read") {
+      address_during_read(w.at(1), w.at(2), number(3));
+    } else if (cmd == "payload_during_read") {
+      payload_during_read(w.at(1), uint32_t(number(2)));
+    } else if (cmd == "lease_timing") {
+      lease_timing(w.at(1), uint32_t(number(2)));
+    } else if (cmd == "phy_event") {
+      phy_event(int(number(1)));
+    } else if (cmd == "expect_phy_irq") {
+      expect_phy_irq(uint32_t(number(1)), uint32_t(number(2)));
+    } else if (cmd == "flash_limit") {
+      flash_limit(w.at(1), uint32_t(number(2)));
     } else if (cmd == "net_counters") {
       note("NET: RX_FRAMES %u RX_FCS_ERRORS %u RX_DROPPED %u PARSER_DROPPED %u TX_FRAMES %u TX_UNDERRUNS %u",
            read(0x4008), read(0x4009), read(0x400A), read(0x400B), read(0x400C), read(0x400D));

@@ -333,6 +333,7 @@ inline void put_name(Bytes& b, const Name& n) {
 }
 
 struct Reply {
+  Address source;       // of the image, as the frame carried it
   uint8_t opcode = 0;
   uint32_t epoch = 0, sequence = 0;
   uint8_t status = 0, release_status = 0;
@@ -356,6 +357,7 @@ struct Parsed {
   Address src, dst;
   Bytes payload;        // UDP payload or ICMP echo data
   uint16_t ident = 0, echo_sequence = 0;
+  uint16_t ip_id = 0;   // IPv4 identification
   uint32_t arp_sender_ip = 0, arp_target_ip = 0;
   uint64_t arp_sender_mac = 0, arp_target_mac = 0;
 };
@@ -407,6 +409,7 @@ inline Parsed parse(const Bytes& f) {
     p.problem = "IPv4 TTL " + std::to_string(f[ip + 8]) + ", expected 64";
     return p;
   }
+  p.ip_id = get16(f, ip + 4);
   p.src.ip = get32(f, ip + 12);
   p.dst.ip = get32(f, ip + 16);
   uint8_t protocol = f[ip + 9];

@@ -279,6 +279,10 @@ module tb_top
   localparam int OP_OSC_PPM    = 14;
   localparam int OP_PHY_SKIP   = 15;
   localparam int OP_RXC_STOP   = 16;
+  localparam int OP_PHY_EVENT  = 17;
+  localparam int OP_FLASH_HOLD = 18;
+  localparam int OP_FLASH_LIMIT = 19;
+  localparam int OP_FLASH_CUT  = 20;
 
   // The ring read address is taken over from the drain while a record is read back
   logic [12:0] ring_force_address = '0;
@@ -389,6 +393,29 @@ module tb_top
           dut.u_mdio.sequence_count = dut.u_mdio.RESET_CYCLES + dut.u_mdio.START_CYCLES - 3;
           repeat (10) @(negedge osc_clk);
 `endif
+          tb_wait_done(0);
+        end
+        OP_PHY_EVENT: begin
+`ifdef TB_MDIO_MODEL
+          u_phy.raise_event(arg0);
+`endif
+          tb_wait_done(0);
+        end
+        OP_FLASH_HOLD: begin
+`ifdef TB_FLASH_MODEL
+          u_flash.hold(arg0);
+`endif
+          tb_wait_done(0);
+        end
+        OP_FLASH_LIMIT: begin
+          // The writer's time limit in the first control clock of poll step arg0 of a command
+          while (!(dut.u_flash.busy === 1'b1 && int'(dut.u_flash.step) == arg0)) @(negedge dut.clk_ctrl);
+          tb_wait_done(int'(dut.u_flash.limit));
+        end
+        OP_FLASH_CUT: begin
+          // The 10 ms and 4 s limits are cut short like the PHY reset sequence
+          @(negedge dut.clk_ctrl);
+          dut.u_flash.limit = arg0;
           tb_wait_done(0);
         end
         OP_OSC_PPM: begin
