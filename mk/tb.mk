@@ -28,7 +28,8 @@ TB_VERILATOR := verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
 
 TB_CHECKS    := $(patsubst tests/cases/tb/%.tb,check-tb-%,$(TB_CASES))
 
-.PHONY: tb-build tb-bad-build tb-all check-tb-bad check-tb-net check-tb-seg-bad rate-run $(TB_CHECKS)
+.PHONY: tb-build tb-bad-build tb-all check-tb-bad check-tb-net check-tb-seg-bad rate-run $(TB_CHECKS) \
+  check-tb-header-bad check-tb-ip-id-bad check-tb-address-bad check-tb-irq-bad check-tb-flash-limit-bad check-tb-lease-bad
 
 tb-build: $(TB_BIN)
 
@@ -98,6 +99,43 @@ check-tb-seg-bad: $(TB_BIN)
 	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/seg-bad.log | head -8; \
 	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(TB_OUT)/runs/seg-bad.log) -eq 3 ] && \
 	  grep -q '^FAIL .*ch2 sample .* the ADC sent' $(TB_OUT)/runs/seg-bad.log
+
+# Planted wrong expectations (--plant) of the header, IPv4 identification, address, PHY interrupt, flash
+# limit and lease checks. Each case must end with a failure of its planted checks, not a time-out.
+TB_COMMA := ,
+TB_PLANTED = mkdir -p $(TB_OUT)/runs; timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/$(1).tb --plant $(2) \
+  --limit-us $(TB_LIMIT_US) > $(TB_OUT)/runs/$(1)-bad.log 2>&1; status=$$?; \
+  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/$(1)-bad.log | head -8; \
+  [ $$status -eq 1 ] && ! grep -q ': time-out at' $(TB_OUT)/runs/$(1)-bad.log
+
+check-tb-header-bad: $(TB_BIN)
+	$(call TB_PLANTED,header_status,matched$(TB_COMMA)status) && \
+	  grep -q '^FAIL .*: matched symbol 0 is' $(TB_OUT)/runs/header_status-bad.log && \
+	  grep -q '^FAIL .*: ch3 flags bits 1 to 7 is' $(TB_OUT)/runs/header_status-bad.log
+
+check-tb-ip-id-bad: $(TB_BIN)
+	$(call TB_PLANTED,net_ip_id,ip_id) && \
+	  grep -q '^FAIL .*: IPv4 frame 3 from the image has identification 3, expected 4' $(TB_OUT)/runs/net_ip_id-bad.log
+
+check-tb-address-bad: $(TB_BIN)
+	$(call TB_PLANTED,net_address_change,address$(TB_COMMA)payload) && \
+	  grep -q '^FAIL .*: reply to the write of 4003 came from' $(TB_OUT)/runs/net_address_change-bad.log && \
+	  grep -q '^FAIL .*: data frame of slot .* with 2048 bytes, expected .* with 1024 bytes' \
+	    $(TB_OUT)/runs/net_address_change-bad.log
+
+check-tb-irq-bad: $(TB_BIN)
+	$(call TB_PLANTED,mdio_interrupt,irq) && \
+	  grep -q '^FAIL .*: MDIO_STATUS 00000006 and PHY_IRQ 00000001, expected the interrupt asserted and PHY_IRQ 0' \
+	    $(TB_OUT)/runs/mdio_interrupt-bad.log
+
+check-tb-flash-limit-bad: $(TB_BIN)
+	$(call TB_PLANTED,flash_limits,flash_limit) && \
+	  grep -q '^FAIL .*: flash program: time limit loaded with 500000 control clocks, expected 500001' \
+	    $(TB_OUT)/runs/flash_limits-bad.log
+
+check-tb-lease-bad: $(TB_BIN)
+	$(call TB_PLANTED,lease_timeout,lease) && \
+	  grep -q '^FAIL .*: lease ended more than 10.0 us before its timeout' $(TB_OUT)/runs/lease_timeout-bad.log
 
 # Full-rate readout outside CI: twenty full-depth records back to back with a
 # host turnaround of 100 us, about 45 ms of simulated time

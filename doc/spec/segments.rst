@@ -155,7 +155,9 @@ manager checks again that the lease still has no burst and that its timer has
 not restarted, and drops the request otherwise. One counter runs through the
 125,000 clocks of a millisecond for all four leases. A lease notes the
 counter's value when its timer restarts and counts a millisecond each time
-the counter comes back to that value, so a timeout is exact to a clock.
+the counter comes back to that value, so a timeout is exact to a clock. The
+125,000 clocks are the parameter ``MS_CYCLES`` of ``dso_top``, which a
+testbench may shorten.
 
 Commands
 ^^^^^^^^

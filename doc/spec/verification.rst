@@ -193,7 +193,11 @@ both edges of ``rgmii_txc`` and fails the case on any of these:
   another than the image's.
 
 A data frame that ends with an inverted FCS is an underrun, which fails the
-case too. Only a reset of the Ethernet or system domain may cut a frame, and
+case too. Every IPv4 frame, the underrun included, must carry the
+identification of the frame before it plus one, and the first after an
+Ethernet or system reset must carry 1. ARP replies carry none. While a case
+changes the image's address, frames may come from the old address until the
+first one comes from the new, and never after it. Only a reset of the Ethernet or system domain may cut a frame, and
 the steps that make one accept it.
 
 The host on the C++ side answers nothing by itself. It sends ARP requests,
@@ -230,6 +234,10 @@ on it watches the drain's own ring reads, which cover every word of the
 record, and applies the ring checks above to them once all are seen. A
 full-depth drain takes about 0.6 ms, so a case waits up to 1 ms for them.
 
+A state change of the model or a RETRAIN entry within 64 blocks of the
+boundary that decides a flag cannot be told apart from the RTL's own pipeline
+delay, so it fails the case instead of being guessed.
+
 A segment is checked twice, in the SDRAM copy of the monitor once the drain
 is idle, and as the host reads it over UDP. The host reads it in two
 commands, first the fixed header and the records (``160 + 4 x length``
@@ -245,9 +253,11 @@ chains and the samples that entered them.
    * - Part
      - Expected
    * - fixed header
-     - magic, version, slot and generation of the name, trigger index, fraction, source and mode of the accepted trigger, ``pre`` and ``length`` as armed, ``record_start``, zero pattern length outside pattern mode, ``header_bytes = 160 + 16 (event_count + symbol_count)``
+     - magic, version, slot and generation of the name, trigger index, fraction, source and mode of the accepted trigger, ``pre`` and ``length`` as armed, ``record_start``, ``header_bytes = 160 + 16 (event_count + symbol_count)``
+   * - matched symbols
+     - the pattern length (the source's PAT_LENGTH in pattern mode, 1 in an error mode, 0 otherwise) and that many symbols of the model's source channel, the last one ending at the trigger time, zero beyond them
    * - channel status
-     - the every-sample-valid flag, the count and the first index of the samples whose block did not enter the chain valid (all ones when none)
+     - the every-sample-valid flag, the count and the first index of the samples whose block did not enter the chain valid (all ones when none); the retrained flag from the RETRAIN entries of the event list by the rule of Trigger registers (segment drain outputs); the loop acquired and aligner locked flags from the model, acquired from the first bit and locked from the first symbol of each run, at the release block of the trigger
    * - events
      - the event list entries written from the arm to the freeze with an index inside the record, in order. The ARM entry that restarted the copy may be present or not.
    * - symbols
@@ -403,6 +413,24 @@ The cases below run the system units through the pins. Each uses a record of
    * - ``mdio_access``
      - MDIO read and write of the PHY model's registers through the register bus, and a read of an absent PHY that gives bit 4 of MDIO_STATUS and 0xFFFF
      -
+   * - ``header_status``
+     - channels 2 and 3 retrain before the arm onto data without commas and onto a flat line, and channel 1 retrains into a record of 32,768 samples with 32,000 before the trigger: the matched symbols and the flags of every channel against the model, and the flags the case aims at (``0x0D``, ``0x0E``, ``0x05``, ``0x01``)
+     -
+   * - ``net_ip_id``
+     - the identification of pings, replies and an echo burst counted from 1, ARP replies without one, and from 1 again after an Ethernet reset and after a system reset
+     -
+   * - ``net_address_change``
+     - FRAME_PAYLOAD, MAC_ADDR, IP_ADDR and UDP_PORT written over UDP while a burst is on the wire: the burst keeps its payload and the next takes the new one; the reply to each address write comes from the old address, the burst arrives whole, a command to the old address is dropped and counted, one to the new is answered, and ARP answers the new IP address only
+     -
+   * - ``mdio_interrupt``
+     - events of the PHY model raise ``phy_int_n``: MDIO_STATUS bit 2 follows the pin, PHY_IRQ bit 0 is set at each assertion, stays set after the pin is released, is cleared by a write of 1 only, and a disabled event sets nothing
+     -
+   * - ``flash_limits``
+     - the flash model held busy by a program, by an erase and before a command: the writer's limit is loaded with 500,000 control clocks (10 ms) or 200,000,000 (4 s), is then cut to 2,000 clocks, and the command ends with FLASH_STATUS bit 1, ``BUS_ERROR`` over UDP and no transfer after the last status poll; a program and read-back work afterwards
+     -
+   * - ``lease_timeout``
+     - with LEASE_TIMEOUT at 2 ms, a segment read whole and again in part after 1 ms: the lease ends 2 ms of ``MS_CYCLES`` clocks after the end of the last frame of the second read, not more than 10 us (one frame) before and not more than 2 us after, and then no lease is listed
+     -
 
 The start index of the sample counter is written into the register path's
 block counter in the first trigger clock after reset, instead of building one
@@ -428,9 +456,16 @@ Not covered
   run outside CI (``make rate-run``). The CI cases use records of at most
   4,096 samples.
 * The time limits of the flash writer (4 s for an erase, 10 ms for a program)
-  are not reached, because the flash model's busy times are scaled down.
+  are checked as the values loaded into the writer's limit counter, which is
+  then cut short by hierarchical name. The count down through the full 10 ms
+  or 4 s is not simulated.
 * A millisecond of the lease timer lasts 100 us in the testbench (``MS_CYCLES``
-  of 12,500), so ``LEASE_TIMEOUT`` is not checked against real time.
+  of 12,500), so ``lease_timeout`` checks the timer in units of ``MS_CYCLES``
+  clocks, not with the 125,000 of the product.
+* The PHY model's interrupt cannot be asserted while the control reset
+  ends, so the assertion that the MDIO master counts at the end of its reset
+  is not covered.
+* The IPv4 identification after 65,535 frames (its wrap) is not reached.
 * The control domain cannot be reset alone, because its reset comes only from
   the system PLL. A power cycle resets it together with every other domain.
 * Correction tables are exercised with one bank switch on one channel, the
@@ -460,5 +495,7 @@ Running
      - runs the frame checks of the link partner on a clean frame and on frames with a planted fault (wrong FCS, six preamble bytes, a gap of 11 bytes, a wrong IPv4 header checksum, a UDP checksum, 59 bytes) and passes only if the clean frame passes and every fault is found
    * - ``make check-tb-seg-bad``
      - runs ``net_readout`` with one sample of channel 2 planted wrong in the expected segment and passes only if exactly that sample fails, in the SDRAM copy and over UDP
+   * - ``make check-tb-header-bad``, ``check-tb-ip-id-bad``, ``check-tb-address-bad``, ``check-tb-irq-bad``, ``check-tb-flash-limit-bad``, ``check-tb-lease-bad``
+     - run ``header_status``, ``net_ip_id``, ``net_address_change``, ``mdio_interrupt``, ``flash_limits`` and ``lease_timeout`` with a wrong expectation planted by ``--plant`` (a matched symbol and channel 3's acquired flag, the third identification, the source port of the address write replies and the payload of the next burst, the PHY_IRQ bit, the program limit, and the lease end moved 20 us later) and pass only if the planted check fails
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s
