@@ -2,12 +2,14 @@
 
 ETH_OUT    := $(BUILD)/eth
 ETH_PARSER ?= rtl/eth/eth_parser.sv
+ETH_TX     ?= rtl/eth/eth_tx.sv
+ETH_REGS   ?= rtl/eth/eth_regs.sv
 ETH_RTL    := rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/pkg/sys_pkg.sv rtl/lib/reset_bridge.sv \
               rtl/lib/sync_bit.sv rtl/sys/bit_sync.sv rtl/eth/eth_crc32.sv rtl/eth/eth_rx.sv \
-              rtl/eth/eth_rx_fifo.sv $(ETH_PARSER) rtl/eth/eth_tx.sv rtl/eth/eth_regs.sv rtl/eth/eth_unit.sv
+              rtl/eth/eth_rx_fifo.sv $(ETH_PARSER) $(ETH_TX) $(ETH_REGS) rtl/eth/eth_unit.sv
 ETH_SEEDS  ?= 1 2
 
-.PHONY: check-lint-eth check-synth-eth check-unit-eth check-unit-eth-fault check-four-state-eth ooc-eth
+.PHONY: check-lint-eth check-synth-eth check-unit-eth check-unit-eth-fault check-unit-eth-faults check-four-state-eth ooc-eth
 
 check-lint-eth:
 	verilator --lint-only -Wall $(wildcard rtl/*/*.vlt flow/lint/*.vlt) $(ETH_RTL) --top-module eth_unit
@@ -22,7 +24,8 @@ check-synth-eth:
 	! grep -Eq 'MULT18X18D|ALU54B|PDPW16KD' $(ETH_OUT)/ooc/stat.txt
 	! grep -E '^(Latch inferred|Warning: found logic loop)' $(ETH_OUT)/ooc/synth.log
 
-# The parser is built from ETH_PARSER, so a broken copy can be passed in
+# The parser, transmitter and registers are built from ETH_PARSER, ETH_TX and ETH_REGS, so a broken
+# copy can be passed in
 check-unit-eth:
 	rm -rf $(ETH_OUT)/unit/obj
 	@mkdir -p $(ETH_OUT)/unit
@@ -41,6 +44,28 @@ check-unit-eth-fault:
 	! $(MAKE) --no-print-directory check-unit-eth ETH_PARSER=$(ETH_OUT)/fault/eth_parser.sv \
 	  ETH_OUT=$(ETH_OUT)/fault
 	grep -q '^FAIL echo reply type' $(ETH_OUT)/fault/unit/tb_eth.log
+
+# Three more planted faults: a network clear that ignores a system reset alone, a parser that never
+# clears its echo sending flag, and a transmitter that sets its echo stream flag ahead of a reply
+ETH_FAULTS := $(ETH_OUT)/faults
+
+check-unit-eth-faults:
+	@mkdir -p $(ETH_FAULTS)
+	sed 's/assign ctrl_clear = rst_ctrl || sys_in_reset;/assign ctrl_clear = rst_ctrl;/' rtl/eth/eth_regs.sv \
+	  > $(ETH_FAULTS)/eth_regs.sv
+	! cmp -s rtl/eth/eth_regs.sv $(ETH_FAULTS)/eth_regs.sv
+	! $(MAKE) --no-print-directory check-unit-eth ETH_REGS=$(ETH_FAULTS)/eth_regs.sv ETH_OUT=$(ETH_FAULTS)/sys_clear
+	grep -q '^FAIL MAC_ADDR_HIGH after a system reset' $(ETH_FAULTS)/sys_clear/unit/tb_eth.log
+	sed '/if (last_byte) begin/,/end/s/echo_sending <= 1.b0;/echo_sending <= echo_sending;/' rtl/eth/eth_parser.sv \
+	  > $(ETH_FAULTS)/eth_parser.sv
+	! cmp -s rtl/eth/eth_parser.sv $(ETH_FAULTS)/eth_parser.sv
+	! $(MAKE) --no-print-directory check-unit-eth ETH_PARSER=$(ETH_FAULTS)/eth_parser.sv ETH_OUT=$(ETH_FAULTS)/echo_sending
+	grep -q '^FAIL parser offers echo data outside an echo reply' $(ETH_FAULTS)/echo_sending/unit/tb_eth.log
+	sed 's/stream_echo  <= !reply_valid && !arp_valid && echo_valid;/stream_echo  <= !arp_valid \&\& echo_valid;/' \
+	  rtl/eth/eth_tx.sv > $(ETH_FAULTS)/eth_tx.sv
+	! cmp -s rtl/eth/eth_tx.sv $(ETH_FAULTS)/eth_tx.sv
+	! $(MAKE) --no-print-directory check-unit-eth ETH_TX=$(ETH_FAULTS)/eth_tx.sv ETH_OUT=$(ETH_FAULTS)/stream_echo
+	grep -q '^FAIL transmitter holds stream flags 110 in a frame of kind 0' $(ETH_FAULTS)/stream_echo/unit/tb_eth.log
 
 check-four-state-eth:
 	@mkdir -p $(ETH_OUT)/four_state

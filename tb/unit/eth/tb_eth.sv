@@ -388,6 +388,37 @@ module tb_eth;
       end
   endtask
 
+  // Echo stream between the parser and the transmitter, by hierarchical name.
+  // The parser may offer echo data only from the transmitter's take to the
+  // last byte of the reply, and the transmitter may hold a stream flag only in
+  // a frame of that stream's kind. Each rule is masked at the unit's ports by
+  // the other side keeping its own, so a fault of one alone shows only here.
+  int echo_left = 0;
+  int stream_faults = 0;
+
+  always @(posedge clk_sys) begin
+    if (rst_eth_tx) begin
+      echo_left = 0;
+    end else begin
+      if (dut.echo_data_valid && echo_left == 0 && stream_faults < 3) begin
+        stream_faults++;
+        fail("parser offers echo data outside an echo reply");
+      end
+      if (dut.echo_take)
+        echo_left = int'(dut.echo_length) - 24;
+      else if (dut.echo_data_valid && dut.echo_data_ready)
+        echo_left--;
+    end
+    // States and kinds by number: IDLE 0, and REPLY 0, ECHO 2, DATA 3
+    if (int'(dut.u_tx.state) != 0 && stream_faults < 3
+        && ((dut.u_tx.stream_reply && int'(dut.u_tx.kind) != 0) || (dut.u_tx.stream_echo && int'(dut.u_tx.kind) != 2)
+            || (dut.u_tx.stream_data && int'(dut.u_tx.kind) != 3))) begin
+      stream_faults++;
+      fail($sformatf("transmitter holds stream flags %b%b%b in a frame of kind %0d", dut.u_tx.stream_reply,
+                     dut.u_tx.stream_echo, dut.u_tx.stream_data, dut.u_tx.kind));
+    end
+  end
+
   // Cases
   logic [7:0] out[$];
   bit fcs_ok, inverted;
@@ -717,6 +748,113 @@ module tb_eth;
     end
     // The cut frame is not counted, and the count goes on through the Ethernet reset
     expect_reg(16'h400C, 27, "TX_FRAMES");
+
+    // Reply and echo on offer together behind a data frame: the reply goes first,
+    // and the echo reply after it is whole
+    offer_data(1024, 1'b0, 1'b0);
+    #2000000;
+    build_ping(100, 16'd40, 48'h0A0B_0C0D_0E0F, OUR_IP + 5);
+    send();
+    offer_reply(8, 8'h33);
+    next_frame(out, fcs_ok, inverted);
+    if (!fcs_ok || out[23] != 17 || get(out, 42, 2) != 64'h4B46) fail("data frame before the reply and the echo reply");
+    next_frame(out, fcs_ok, inverted);
+    if (!fcs_ok || out[23] != 17 || get(out, 38, 2) != 16)
+      fail($sformatf("reply behind a data frame with an echo on offer: FCS ok %0d, protocol %0d", fcs_ok, out[23]));
+    for (int i = 0; i < 8 && out.size() > 50; i++)
+      if (out[42 + i] != 8'(8'h33 ^ i)) begin
+        fail("reply data with an echo on offer");
+        break;
+      end
+    next_frame(out, fcs_ok, inverted);
+    if (!fcs_ok || out[23] != 1 || out[34] != 0 || get(out, 40, 2) != 64'd40 || sum_of(out, 34, 108, 0) != 16'hFFFF)
+      fail("echo reply after a reply");
+    for (int i = 42; i < 142 && out.size() >= 142; i++)
+      if (out[i] != frame[i]) begin
+        fail($sformatf("echo reply after a reply, byte %0d", i));
+        break;
+      end
+
+    // Ethernet reset with an echo request on offer: the request is lost with the
+    // receive FIFO, nothing is sent for it, and the next ping is answered
+    offer_data(4096, 1'b1, 1'b0);
+    #3000000;
+    build_ping(60, 16'd41, 48'h0A0B_0C0D_0E0F, OUR_IP + 5);
+    send();
+    #1000000;
+    @(negedge clk_sys);
+    rst_eth_tx <= 1'b1;
+    rst_eth_rx <= 1'b1;
+    #1000000;
+    ro_frame_valid <= 1'b0;
+    ro_bytes = {};
+    rst_eth_tx <= 1'b0;
+    rst_eth_rx <= 1'b0;
+    next_frame(out, fcs_ok, inverted);
+    if (fcs_ok) fail("data frame cut with an echo on offer has a good FCS");
+    expect_quiet(20000, "echo request on offer at an Ethernet reset");
+    build_ping(60, 16'd42, 48'h0A0B_0C0D_0E0F, OUR_IP + 5);
+    send();
+    next_frame(out, fcs_ok, inverted);
+    if (!fcs_ok || out[23] != 1 || get(out, 40, 2) != 64'd42 || sum_of(out, 34, 68, 0) != 16'hFFFF)
+      fail("ping after an Ethernet reset with an echo on offer");
+
+    // Ethernet reset while an echo reply is on the wire
+    build_ping(1400, 16'd43, 48'h0A0B_0C0D_0E0F, OUR_IP + 5);
+    send();
+    #16000000;
+    if (!tx_ctl_rise) fail("no echo reply on the wire 16 us after a long ping");
+    @(negedge clk_sys);
+    rst_eth_tx <= 1'b1;
+    rst_eth_rx <= 1'b1;
+    #1000000;
+    rst_eth_tx <= 1'b0;
+    rst_eth_rx <= 1'b0;
+    next_frame(out, fcs_ok, inverted);
+    if (fcs_ok) fail("echo reply cut by an Ethernet reset has a good FCS");
+    expect_quiet(20000, "echo reply cut by an Ethernet reset");
+    build_ping(60, 16'd44, 48'h0A0B_0C0D_0E0F, OUR_IP + 5);
+    send();
+    next_frame(out, fcs_ok, inverted);
+    if (!fcs_ok || out[23] != 1 || get(out, 40, 2) != 64'd44) fail("ping after an echo reply cut by an Ethernet reset");
+    $display("echo on offer: behind a reply and through an Ethernet reset, echo reply cut by one");
+
+    // System reset without the control reset, with the Ethernet reset that
+    // follows it at the top: settings and counters return to their reset values
+    write_reg(16'h4006, 2048);
+    write_reg(16'h4005, OUR_PORT + 3);
+    #2000000;
+    @(negedge clk_sys);
+    sys_in_reset <= 1'b1;
+    rst_eth_tx   <= 1'b1;
+    rst_eth_rx   <= 1'b1;
+    #1000000;
+    sys_in_reset <= 1'b0;
+    rst_eth_tx   <= 1'b0;
+    rst_eth_rx   <= 1'b0;
+    #1000000;
+    expect_reg(16'h4002, 32'h0000_024B, "MAC_ADDR_HIGH after a system reset");
+    expect_reg(16'h4003, 32'h4453_4F00, "MAC_ADDR_LOW after a system reset");
+    expect_reg(16'h4004, OUR_IP, "IP_ADDR after a system reset");
+    expect_reg(16'h4005, OUR_PORT, "UDP_PORT after a system reset");
+    expect_reg(16'h4006, 8192, "FRAME_PAYLOAD after a system reset");
+    if (frame_payload != 8192) fail("frame_payload after a system reset");
+    expect_reg(16'h400C, 0, "TX_FRAMES after a system reset");
+    expect_reg(16'h400A, 0, "RX_DROPPED after a system reset");
+    build_ping(10, 16'd30, 48'h0A0B_0C0D_0E0F, OUR_IP + 5);
+    send();
+    expect_quiet(5000, "ping to the address before the system reset");
+    build_arp(OUR_IP);
+    send();
+    next_frame(out, fcs_ok, inverted);
+    if (!fcs_ok || get(out, 22, 6) != 64'(OUR_MAC) || get(out, 28, 4) != 64'(OUR_IP))
+      fail("ARP reply after a system reset not from the reset addresses");
+    build_udp(OUR_PORT, 12, 5, 1'b1);
+    send();
+    #3000000;
+    if (datagrams != 4 || datagram.size() != 12) fail("datagram to the reset port after a system reset");
+    expect_reg(16'h400A, 1, "RX_DROPPED after a ping to the old MAC address");
+    $display("system reset alone: settings and counters cleared");
 
     if (short_gaps != 0) fail($sformatf("%0d gaps shorter than 12 bytes", short_gaps));
     if (errors == 0)
