@@ -135,7 +135,7 @@ check-tb-flash-limit-bad: $(TB_BIN)
 
 check-tb-lease-bad: $(TB_BIN)
 	$(call TB_PLANTED,lease_timeout,lease) && \
-	  grep -q '^FAIL .*: lease ended more than 10.0 us before its timeout' $(TB_OUT)/runs/lease_timeout-bad.log
+	  grep -q '^FAIL .*: lease ended more than 1.0 us before its timeout' $(TB_OUT)/runs/lease_timeout-bad.log
 
 # Full-rate readout outside CI: twenty full-depth records back to back with a
 # host turnaround of 100 us, about 45 ms of simulated time

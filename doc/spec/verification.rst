@@ -429,7 +429,7 @@ The cases below run the system units through the pins. Each uses a record of
      - the flash model held busy by a program, by an erase and before a command: the writer's limit is loaded with 500,000 control clocks (10 ms) or 200,000,000 (4 s), is then cut to 2,000 clocks, and the command ends with FLASH_STATUS bit 1, ``BUS_ERROR`` over UDP and no transfer after the last status poll; a program and read-back work afterwards
      -
    * - ``lease_timeout``
-     - with LEASE_TIMEOUT at 2 ms, a segment read whole and again in part after 1 ms: the lease ends 2 ms of ``MS_CYCLES`` clocks after the end of the last frame of the second read, not more than 10 us (one frame) before and not more than 2 us after, and then no lease is listed
+     - with LEASE_TIMEOUT at 2 ms, a segment read whole and again in part after 1 ms: the lease ends 2 ms of ``MS_CYCLES`` clocks after the end of the last frame of the second read, not more than 1 us before and not more than 2 us after (the burst ends a few clocks before its frame, and LEASE_TIMEOUTS is read through the counter snapshot), and then no lease is listed
      -
 
 The start index of the sample counter is written into the register path's

@@ -2623,16 +2623,17 @@ struct Script {
 
   // The lease of a read segment ends LEASE_TIMEOUT milliseconds of MS_CYCLES
   // clocks after its last burst, and a read of it restarts the timer. The
-  // manager's burst end is not seen from outside, so the time is taken from
-  // the end of the burst's last frame on the wire, which the manager's end
-  // precedes by up to one frame (8.6 us at 1,024 bytes).
+  // burst ends when its last payload byte leaves the readout FIFO, a few
+  // clocks before the frame ends on the wire, and LEASE_TIMEOUTS is seen
+  // through the counter snapshot and the poll, so the end of the last frame
+  // is the reference and 1 us before to 2 us after it are allowed.
   void lease_timing(const std::string& label, uint32_t timeout_ms) {
     const Segment& s = segments.at(label);
     write(kLeaseTimeout, timeout_ms);
     lease_timeout_ms = read(kLeaseTimeout);
     if (lease_timeout_ms != timeout_ms) fail("LEASE_TIMEOUT reads %u after a write of %u", lease_timeout_ms, timeout_ms);
     uint64_t timeout_ps = uint64_t(timeout_ms * kLeaseMillisecondUs * 1e6);
-    uint64_t early_ps = 10'000'000, late_ps = 2'000'000;
+    uint64_t early_ps = 1'000'000, late_ps = 2'000'000;
     uint32_t timeouts = read(kLeaseTimeouts);
     uint32_t total = (net::le16(shadow(s.base, 8), 6) + 4 * s.trigger.length + 7) & ~7u;
 
@@ -3424,9 +3425,9 @@ struct Script {
     } else if (cmd == "net_counters") {
       note("NET: RX_FRAMES %u RX_FCS_ERRORS %u RX_DROPPED %u PARSER_DROPPED %u TX_FRAMES %u TX_UNDERRUNS %u",
            read(0x4008), read(0x4009), read(0x400A), read(0x400B), read(0x400C), read(0x400D));
-      note("link partner: %llu frames sent, %llu frames and %llu clocks seen on the transmit pins",
+      note("link partner: %llu frames sent, %llu frames and %llu clocks seen on the transmit pins, %llu IPv4 identifications checked",
            (unsigned long long)network.partner.frames_sent, (unsigned long long)network.partner.frames_received,
-           (unsigned long long)network.partner.tx_cycle_count);
+           (unsigned long long)network.partner.tx_cycle_count, (unsigned long long)network.ip_id_frames);
       if (read(0x400D) != 0) fail("TX_UNDERRUNS is %u", read(0x400D));
       if (network.partner.inverted_fcs_frames) fail("%llu frames ended with an inverted FCS", (unsigned long long)network.partner.inverted_fcs_frames);
     } else {

@@ -177,3 +177,115 @@ limits, lease timeouts in real time (a lease millisecond lasts 100 us in the
 bench), and a reset of the control domain alone. The bench applies the
 +-100 ppm offset to the oscillator, because the PLL model cannot follow a
 receive clock a fraction of a picosecond off 8 ns.
+
+# Header status, network changes, PHY interrupt, flash limits and lease timing
+
+Six cases close the gaps listed above, and every segment that a case checks
+now has its matched symbols and channel status bits 1 to 3 compared with the
+model. The matched symbols are the reference's symbols of the source channel
+that end at the trigger time, as many as the source's PAT_LENGTH. The loop
+acquired and aligner locked flags follow the reference's first bit and first
+symbol of each run, taken at the trigger's release block. The retrained flag
+follows the RETRAIN entries of the event list, because the model has no
+capture side. A flag whose deciding change lies within 64 blocks of its
+boundary fails the case, so the check never guesses at pipeline delays.
+
+Every IPv4 frame from the image, in every case, is now checked for an
+identification one above the last, or 1 after an Ethernet or system reset.
+A case that changes the image's address accepts frames from the old address
+until the first frame from the new one.
+
+The PHY interrupt and the flash limits need two new commands of the wrapper:
+an event raised in the PHY model, and a hold of the flash model's busy bit
+with a read and a cut of the writer's limit counter by hierarchical name,
+as the PHY reset sequence is cut short in `mdio_access`. The cut keeps the
+case within a second of wall time per limit, but it means the bench checks
+the loaded limit (500,000 or 200,000,000 control clocks) and what follows
+its expiry, not the 10 ms or 4 s of counting.
+
+`make tb-all TB_PARALLEL=3` on commit c65ac5d ran all 52 cases in 11 min
+54 s, and all passed. The new ones:
+
+| Case | Simulated | Wall | What it showed |
+|---|---|---|---|
+| header_status | 923.7 us | 70.2 s | flags 0x0D, 0x0E, 0x05, 0x01 as the model gives them; 2 matched symbols of source 1 |
+| net_ip_id | 268.7 us | 21.9 s | identifications 1 to 6, then 1 after the Ethernet reset and 1 after the system reset |
+| net_address_change | 850.4 us | 81.1 s | one data frame of each burst before each write, the rest across the change; 1 drop at the old MAC, 3 parser drops at the old IP address, port and ARP |
+| mdio_interrupt | 156.0 us | 13.4 s | MDIO_STATUS bit 2 and PHY_IRQ bit 0 as expected at all nine checks, a disabled event and a write of 0 changing nothing |
+| flash_limits | 946.2 us | 77.0 s | limits of 500,000 and 200,000,000 clocks, BUS_ERROR 41.9 to 51.1 us after a cut to 2,000 clocks |
+| lease_timeout | 754.4 us | 72.7 s | lease ended 200.429 us after the end of the last frame, for 2 ms of 100 us |
+
+The reply to an address write came from the old address in each case, and
+the flash writer sent nothing after the status poll that found its limit
+passed:
+
+```
+  434.201 us  mac changed with 1 data frames of the burst before the write
+  640.673 us  ARP reply from 020a0b0c0d0e
+  543.873 us  flash program: limit of 500000 clocks, answered BUS_ERROR 51.131 us after the cut to 2000 clocks, 39 transfers
+  722.853 us  flash before: limit of 200000000 clocks, answered BUS_ERROR 41.947 us after the cut to 2000 clocks, 36 transfers
+```
+
+The first version of `header_status` armed right after channel 1's retrain
+and failed on its own aim (flags 0x0D for channel 1). The trigger waits
+after an arm until `pre` samples have been written, so with 32,000 of them
+the record cannot start before the arm. The case now arms 100 us into the
+retrain, whose RETRAIN entry came 11,224 samples after the record start.
+
+The lease window was first 10 us before to 2 us after the frame end, on the
+guess that the manager ends a burst when its last frame is taken. The
+readout engine ends it when the last payload byte has gone out, so the
+window is now 1 us before to 2 us after.
+
+## Planted expectations
+
+Each new kind of check is run once more with a wrong expectation planted by
+`--plant`, in CI:
+
+| Check | Plant | Failure seen |
+|---|---|---|
+| check-tb-header-bad | a matched symbol, channel 3's acquired flag | `matched symbol 0 is 1bc, expected 1bd`, `ch3 flags bits 1 to 7 is 0, expected 4` |
+| check-tb-ip-id-bad | the third identification one higher | `IPv4 frame 3 from the image has identification 3, expected 4` |
+| check-tb-address-bad | the reply port of the address writes, the old payload for the next burst | `reply to the write of 4003 came from ... 50000, expected ... 50001`, a data frame of 2048 bytes where 1024 were expected |
+| check-tb-irq-bad | PHY_IRQ bit 0 inverted | `MDIO_STATUS 00000006 and PHY_IRQ 00000001, expected the interrupt asserted and PHY_IRQ 0` |
+| check-tb-flash-limit-bad | one clock more in the limits | `time limit loaded with 500000 control clocks, expected 500001 (10 ms)` |
+| check-tb-lease-bad | the lease end 20 us later | `lease ended more than 1.0 us before its timeout` |
+
+## Unit benches
+
+`tb_eth` now resets the system domain without the control domain, with the
+Ethernet reset that follows it at the top, and expects the reset addresses,
+port and payload, cleared counters, no answer at the old address and an ARP
+reply from the reset one. It also offers a reply and an echo request at once
+behind a data frame, resets the Ethernet domain with an echo request on
+offer and with an echo reply on the wire, and watches two rules of the
+internal echo stream by hierarchical name: the parser offers echo data only
+from the transmitter's take to the reply's last byte, and the transmitter
+holds a stream flag only in a frame of that kind. The parser's echo sending
+flag left set and the transmitter's echo flag set ahead of a reply are each
+masked at the unit's ports by the other side's own flag, so only these
+monitors can see them. We planted both, and a few neighbours, in copies of
+the RTL:
+
+| Fault | Before | After |
+|---|---|---|
+| `ctrl_clear` without `sys_in_reset` (eth_regs) | passed | fails, MAC_ADDR_HIGH after a system reset |
+| echo sending flag never cleared after the last byte (eth_parser) | passed | fails, echo data outside an echo reply |
+| echo sending flag not cleared by the reset (eth_parser) | passed | fails, the same |
+| echo offer not cleared by the reset (eth_parser) | passed | fails, a frame of 38 bytes after the reset |
+| `stream_echo <= echo_valid` or `!arp_valid && echo_valid` (eth_tx) | passed | fails, stream flags 110 in a reply frame |
+| `stream_reply` yielding to an echo on offer (eth_tx) | passed | fails, the reply ends with a bad FCS |
+
+`check-unit-eth-faults` keeps three of them in CI: the system clear, the
+echo sending flag after the last byte, and `!arp_valid && echo_valid`.
+
+`check-calib` has a fourth case whose first block holds an edge on every
+channel, and a copy of the calibration tool that skips the first block now
+fails it (`runs/calibration.md`).
+
+## Not checked
+
+The 10 ms and 4 s of counting themselves, an interrupt already asserted
+when the control reset ends (the PHY model releases `phy_int_n` in reset),
+the wrap of the IPv4 identification, a reset of the control domain alone,
+and a change of the MAC address by the debug master while a burst runs.
