@@ -235,7 +235,9 @@ retrain, whose RETRAIN entry came 11,224 samples after the record start.
 The lease window was first 10 us before to 2 us after the frame end, on the
 guess that the manager ends a burst when its last frame is taken. The
 readout engine ends it when the last payload byte has gone out, so the
-window is now 1 us before to 2 us after.
+window is now 1 us before to 2 us after. Run again on commit a527512 with
+that window, the lease ended 200.229 us after the frame end, and the planted
+check failed as before.
 
 ## Planted expectations
 
