@@ -42,11 +42,11 @@ Board
    * - oscillator
      - 50 MHz, unrelated phase, or offset so that the system clock runs up to 125 ppm against the PHY (below)
    * - PHY
-     - the link partner (``tb/models/rgmii_partner.sv``) on the RGMII pins, the MDIO PHY model on MDC, MDIO, reset and interrupt
+     - the link partner (``tb/models/rgmii_partner.sv``) on the RGMII pins, the MDIO PHY model on MDC, MDIO, reset and interrupt, in which a case can raise the link events of its interrupt register
    * - SDRAM
      - the SDRAM model, with its timing checks, and a passive monitor of the command and data pins
    * - flash
-     - the SPI flash model, with its busy times scaled by 1/10,000 (a page program takes 0.3 us and a sector erase 200 us)
+     - the SPI flash model, with its busy times scaled by 1/10,000 (a page program takes 0.3 us and a sector erase 200 us), which a case can hold busy
    * - lease timer
      - a millisecond lasts 100 us (``MS_CYCLES`` of ``dso_top`` set to 12,500)
    * - shared lines
