@@ -285,6 +285,14 @@ echo sending flag after the last byte, and `!arp_valid && echo_valid`.
 channel, and a copy of the calibration tool that skips the first block now
 fails it (`runs/calibration.md`).
 
+## Whole test
+
+`make test CHECK_JOBS=3` on commit 4e01eec, on a machine shared with other
+runs: 140 checks passed, none failed, in 33 min 21 s. The 13 new checks
+took 877 s of check time together, the longest `check-unit-eth-faults`
+(198 s, three builds of `tb_eth`) and the planted runs of `flash_limits` and
+`lease_timeout` (110 and 113 s).
+
 ## Not checked
 
 The 10 ms and 4 s of counting themselves, an interrupt already asserted
