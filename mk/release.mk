@@ -31,7 +31,7 @@ release:
 # A missing tool fails this step
 release-tools:
 	@status=0; for tool in $(RELEASE_TOOLS); do \
-	  if command -v $$tool > /dev/null; then echo "tool $$tool: $$(command -v $$tool)"; \
+	  if command -v $$tool > /dev/null; then echo "tool $$tool: found"; \
 	  else echo "tool $$tool: missing"; status=1; fi; \
 	done; \
 	echo "version yosys: $$(yosys -V 2>&1 | head -n 1)"; \
