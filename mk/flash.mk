@@ -138,9 +138,16 @@ check-flash-image-bad: $(FLASH_BAD)/blink0.bit $(FLASH_BAD)/blink1.bit
 # to the flash writer.
 FLASH_IMAGE_SEED ?= $(shell cat flow/seed)
 
+# The two builds run side by side
 flash-image:
-	$(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/shipped PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=0
-	$(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/golden PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=1
+	@mkdir -p $(FLASH_IMAGE_OUT)
+	$(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/shipped PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=0 \
+	  > $(FLASH_IMAGE_OUT)/shipped.log 2>&1 & shipped=$$!; \
+	  $(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/golden PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=1 \
+	  > $(FLASH_IMAGE_OUT)/golden.log 2>&1 & golden=$$!; \
+	  status=0; wait $$shipped || { echo "flash-image: shipped build failed"; status=1; }; \
+	  wait $$golden || { echo "flash-image: golden build failed"; status=1; }; \
+	  tail -n 30 $(FLASH_IMAGE_OUT)/shipped.log $(FLASH_IMAGE_OUT)/golden.log; exit $$status
 	$(call FLASH_ECPMULTI,$(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,$(FLASH_IMAGE_OUT)/golden/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,0x400000,$(FLASH_IMAGE_OUT)/flash.bin)
 	python3 scripts/check_flash_image.py $(FLASH_IMAGE_OUT)/flash.bin \
 	  --shipped $(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit \

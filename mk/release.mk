@@ -6,27 +6,33 @@ RELEASE_REPORT ?= runs/release-1.0.md
 
 .PHONY: release release-tools check-release-report
 
-# Every step runs even when an earlier one failed, and the report decides.
+# Every step runs even when another one failed, and the report decides.
+# The steps run side by side, because place and route and the rate run take
+# over an hour each; the checks that share the machine with them run niced.
 # The place-and-route settings of a trial run are cleared so that the four
 # seeds run as committed, with the watch and without PNR_DIAGNOSE.
+RELEASE_NICE := rate-run coverage netlist-smoke fourstate test area
+
 release:
 	rm -rf $(RELEASE_OUT)
 	@mkdir -p $(RELEASE_OUT)
 	git rev-parse --short HEAD > $(RELEASE_OUT)/commit
 	git status --porcelain --untracked-files=no > $(RELEASE_OUT)/changes
 	date +%s > $(RELEASE_OUT)/start
-	for step in $(RELEASE_STEPS); do \
-	  start=$$(date +%s); \
-	  env -u PNR_DIAGNOSE -u PNR_OPTIONS -u PNR_SETTINGS -u PNR_WATCH -u PNR_TIMEOUT -u PNR_ROUTER \
-	    -u PNR_PLACER -u PNR_OUT -u NETLIST -u SEEDS -u GOLDEN -u CHECKS \
-	    $(MAKE) --no-print-directory $$(if [ $$step = tools ]; then echo release-tools; else echo $$step; fi) \
-	    > $(RELEASE_OUT)/$$step.log 2>&1; \
-	  echo "$$? $$(( $$(date +%s) - start ))" > $(RELEASE_OUT)/$$step.status; \
-	  echo "release: $$step $$(cat $(RELEASE_OUT)/$$step.status)"; \
-	done
+	$(MAKE) --no-print-directory -j $(words $(RELEASE_STEPS)) $(addprefix release-step-,$(RELEASE_STEPS))
 	date +%s > $(RELEASE_OUT)/end
 	python3 scripts/release_report.py $(RELEASE_OUT) $(RELEASE_STEPS) > $(RELEASE_REPORT).new; \
 	  status=$$?; mv $(RELEASE_REPORT).new $(RELEASE_REPORT); cat $(RELEASE_REPORT); exit $$status
+
+release-step-%:
+	@start=$$(date +%s); \
+	  env -u PNR_DIAGNOSE -u PNR_OPTIONS -u PNR_SETTINGS -u PNR_WATCH -u PNR_TIMEOUT -u PNR_ROUTER \
+	    -u PNR_PLACER -u PNR_OUT -u NETLIST -u SEEDS -u GOLDEN -u CHECKS -u MAKEFLAGS \
+	    $(if $(filter $*,$(RELEASE_NICE)),nice -n 10) \
+	    $(MAKE) --no-print-directory $(if $(filter tools,$*),release-tools,$*) \
+	    > $(RELEASE_OUT)/$*.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(RELEASE_OUT)/$*.status; \
+	  echo "release: $* $$(cat $(RELEASE_OUT)/$*.status)"
 
 # A missing tool fails this step
 release-tools:
