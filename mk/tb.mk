@@ -100,50 +100,52 @@ check-tb-seg-bad: $(TB_BIN)
 	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(TB_OUT)/runs/seg-bad.log) -eq 3 ] && \
 	  grep -q '^FAIL .*ch2 sample .* the ADC sent' $(TB_OUT)/runs/seg-bad.log
 
-# One build with two planted faults, each caught by its own check: a drain whose event address
+# Two builds, each with one planted fault caught by its own check: a drain whose event address
 # fetch stops at the scan's first write, so the fetch that meets that write is not repeated,
-# and an SDRAM slave that stays ready through a system reset
-TB_PLANT_BIN := $(TB_OUT)/plant/obj/tb
-
-$(TB_OUT)/plant/seg_drain.sv: rtl/seg/seg_drain.sv
+# and an SDRAM slave that stays ready through a system reset. They are apart because CI runs
+# the two checks side by side.
+$(TB_OUT)/plant-rw/seg_drain.sv: rtl/seg/seg_drain.sv
 	@mkdir -p $(@D)
 	sed 's/assign match_fetch = phase != G_EVENT ||/assign match_fetch = (phase != G_EVENT \&\& event_count == 9'"'"'d0) ||/' $< > $@
 	! cmp -s $< $@
 
-$(TB_OUT)/plant/seg_regs.sv: rtl/seg/seg_regs.sv
+$(TB_OUT)/plant-reset/seg_regs.sv: rtl/seg/seg_regs.sv
 	@mkdir -p $(@D)
 	sed 's/assign bus_ready = !rst_ctrl \&\& !sys_in_reset;/assign bus_ready = !rst_ctrl;/' $< > $@
 	! cmp -s $< $@
 
-TB_PLANTED := rtl/seg/seg_drain.sv rtl/seg/seg_regs.sv
-
-$(TB_PLANT_BIN): $(addprefix $(TB_OUT)/plant/,$(notdir $(TB_PLANTED))) $(TB_RTL) $(TB_SV) $(TB_CXX) $(TB_HDR) \
-    $(BUILD)/cmodel/libdsomodel.a
-	$(TB_VERILATOR) -Mdir $(TB_OUT)/plant/obj -o tb \
+# $(1) the build folder, $(2) the planted file of rtl/
+define TB_PLANT_BUILD
+$(TB_OUT)/$(1)/obj/tb: $(TB_OUT)/$(1)/$(notdir $(2)) $(TB_RTL) $(TB_SV) $(TB_CXX) $(TB_HDR) $(BUILD)/cmodel/libdsomodel.a
+	$(TB_VERILATOR) -Mdir $(TB_OUT)/$(1)/obj -o tb \
 	  -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/gen -I$(CURDIR)/tb/top" \
 	  -LDFLAGS "$(abspath $(BUILD))/cmodel/libdsomodel.a -lpthread" \
-	  $(filter-out $(TB_PLANTED),$(TB_RTL)) $(addprefix $(TB_OUT)/plant/,$(notdir $(TB_PLANTED))) $(TB_SV) \
-	  $(addprefix $(CURDIR)/,$(TB_CXX)) > $(TB_OUT)/plant/verilate.log 2>&1 \
-	  || { grep -E '%Error' $(TB_OUT)/plant/verilate.log | head -20; exit 1; }
-	$(MAKE) -s -C $(TB_OUT)/plant/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
+	  $$(filter-out $(2),$(TB_RTL)) $(TB_OUT)/$(1)/$(notdir $(2)) $(TB_SV) \
+	  $(addprefix $(CURDIR)/,$(TB_CXX)) > $(TB_OUT)/$(1)/verilate.log 2>&1 \
+	  || { grep -E '%Error' $(TB_OUT)/$(1)/verilate.log | head -20; exit 1; }
+	$$(MAKE) -s -C $(TB_OUT)/$(1)/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
+endef
+$(eval $(call TB_PLANT_BUILD,plant-rw,rtl/seg/seg_drain.sv))
+$(eval $(call TB_PLANT_BUILD,plant-reset,rtl/seg/seg_regs.sv))
 
 # The no_rw_check monitor must report the drain's fetch on the readout case
-check-tb-rw-bad: $(TB_PLANT_BIN)
+check-tb-rw-bad: $(TB_OUT)/plant-rw/obj/tb
 	@mkdir -p $(TB_OUT)/runs
-	timeout $(TB_TIMEOUT) $(TB_PLANT_BIN) --case tests/cases/tb/net_readout.tb --limit-us $(TB_LIMIT_US) \
+	timeout $(TB_TIMEOUT) $< --case tests/cases/tb/net_readout.tb --limit-us $(TB_LIMIT_US) \
 	  > $(TB_OUT)/runs/rw-bad.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/rw-bad.log | head -8; \
 	  [ $$status -eq 1 ] && grep -q '^FAIL .*drain event table, a fetch that met a scan write used without a repeat' \
 	  $(TB_OUT)/runs/rw-bad.log
 
 # The port assertion must report the SDRAM slave's answer during the system reset
-check-tb-reset-bad: $(TB_PLANT_BIN)
+check-tb-reset-bad: $(TB_OUT)/plant-reset/obj/tb
 	@mkdir -p $(TB_OUT)/runs
-	timeout $(TB_TIMEOUT) $(TB_PLANT_BIN) --case tests/cases/tb/sys_reset.tb --limit-us $(TB_LIMIT_US) \
+	timeout $(TB_TIMEOUT) $< --case tests/cases/tb/sys_reset.tb --limit-us $(TB_LIMIT_US) \
 	  > $(TB_OUT)/runs/reset-bad.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/reset-bad.log | head -8; \
 	  [ $$status -eq 1 ] && grep -q '^FAIL .*SDRAM slave took a transfer at 3000 while the logic behind it was in reset' \
 	  $(TB_OUT)/runs/reset-bad.log
+
 # Planted wrong expectations (--plant) of the header, IPv4 identification, address, PHY interrupt, flash
 # limit and lease checks. Each case must end with a failure of its planted checks, not a time-out.
 TB_COMMA := ,
