@@ -196,16 +196,22 @@ def main():
             attention.append(f"{row['id']} {row['file']}: {e}{hint}")
     runnable = [r for r in live if "mutated" in r]
 
-    checks = []
-    for row in runnable:
-        checks += [c for c in row["checks"].split() if c not in checks]
-
+    # Controls run only for checks that caught a row, since a survivor needs none, and a
+    # row's list can hold every top-level case. Each starts as soon as its first catch is in.
     out.mkdir(parents=True, exist_ok=True)
+    control_jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         row_jobs = [pool.submit(run_row, row, files, out, args.timeout, args.keep) for row in runnable]
-        control_jobs = [pool.submit(run_control, check, files, out, args.timeout, args.keep) for check in checks]
-        row_results = [job.result() for job in row_jobs]
-        control_results = [job.result() for job in control_jobs]
+        row_results = []
+        for job in concurrent.futures.as_completed(row_jobs):
+            result = job.result()
+            row_results.append(result)
+            if result["check"] and result["check"] not in control_jobs:
+                control_jobs[result["check"]] = pool.submit(run_control, result["check"], files, out,
+                                                            args.timeout, args.keep)
+        control_results = [control_jobs[check].result() for check in sorted(control_jobs)]
+    order = [r["id"] for r in runnable]
+    row_results.sort(key=lambda r: order.index(r["id"]))
 
     print("control (unmutated copy)")
     for result in control_results:
