@@ -20,6 +20,21 @@ check-pins-faults: $(TOP_OUT)/ports.json
 pin-table: $(TOP_OUT)/ports.json
 	python3 scripts/pinplan.py table --netlist $<
 
+# The pin table of doc/interface.rst against the constraints, and once against a
+# copy with led[2] moved to a free pin of its bank, which passes the pin check
+.PHONY: check-pin-table check-pin-table-bad
+check-pin-table: $(TOP_OUT)/ports.json
+	python3 scripts/pinplan.py compare --netlist $<
+
+check-pin-table-bad: $(TOP_OUT)/ports.json
+	sed 's/"led\[2\]" SITE "A4"/"led[2]" SITE "A7"/' constraints/dso.lpf > $(TOP_OUT)/pin-table-bad.lpf
+	! cmp -s constraints/dso.lpf $(TOP_OUT)/pin-table-bad.lpf
+	python3 scripts/pinplan.py check --lpf $(TOP_OUT)/pin-table-bad.lpf --netlist $<
+	python3 scripts/pinplan.py compare --lpf $(TOP_OUT)/pin-table-bad.lpf --netlist $< \
+	  > $(TOP_OUT)/pin-table-bad.log; status=$$?; cat $(TOP_OUT)/pin-table-bad.log; \
+	  [ $$status -eq 1 ] && grep -q '^pin table: FAILED' $(TOP_OUT)/pin-table-bad.log \
+	  && grep -q '^+     - A7$$' $(TOP_OUT)/pin-table-bad.log
+
 check-lint:
 	@mkdir -p $(TOP_OUT)
 	flow/sources.sh > $(TOP_OUT)/lint-sources.txt

@@ -17,6 +17,7 @@ SEED = 1103
 # Inputs that a check reads without naming them on its command line
 IMPLICIT_INPUTS = {
     "pins": ["constraints/dso.lpf"],
+    "pin-table": ["constraints/dso.lpf"],
 }
 
 
