@@ -32,7 +32,7 @@ Clocks
      - system PLL ``CLKOS``
      - RGMII ``TXC`` output register only
    * - ``clk_sdram``
-     - 125 MHz, 5.2 ns (234 degrees)
+     - 125 MHz, 4.0 ns (180 degrees)
      - system PLL ``CLKOS2``
      - SDRAM clock output register only
    * - ``clk_trig``
@@ -341,17 +341,17 @@ section).
      - fabric registers, routed
      - 17 ns on reads, 27 ns on writes
    * - SDRAM command, address, write data, out
-     - ``clk_sys``, SDRAM clock from ``clk_sdram`` 5.2 ns later
+     - ``clk_sys``, SDRAM clock from ``clk_sdram`` 4.0 ns later
      - ``tIS`` 1.5 ns, ``tIH`` 0.8 ns (*assumed*)
      - 0.2 ±0.2 ns (*assumed*)
      - ``OREG`` and ``ODDRX1F``, LVCMOS33
-     - 2.3 ns setup, 1.2 ns hold
+     - 1.1 ns setup, 2.4 ns hold
    * - SDRAM read data, in
      - ``clk_sys``, two cycles after the SDRAM clock edge
      - ``tAC`` 5.4 ns, ``tOH`` 2.7 ns at CAS latency 3 (*assumed*)
      - 0.2 ±0.2 ns each way (*assumed*)
      - ``IREG``, LVCMOS33
-     - 0.1 ns setup, 2.8 ns hold
+     - 1.3 ns setup, 1.6 ns hold
    * - RGMII receive
      - ``RXC`` 125 MHz both edges, sampled on ``clk_eth_rx``
      - 2.8 ns per 4 ns half period (PHY skew ±0.5 ns, *assumed*)
@@ -415,23 +415,59 @@ to a pin is at most 7.24 ns and from a pin to a register at most 1.84 ns
 
 **SDRAM.** Commands, address, masks and write data leave output registers on
 ``clk_sys``, and the SDRAM clock leaves an ``ODDRX1F`` on ``clk_sdram``,
-5.2 ns later. Both paths take a clock tree to their I/O cell, so the trees
+4.0 ns later. Both paths take a clock tree to their I/O cell, so the trees
 cancel except for ±0.3 ns. At the SDRAM the clock rises at least
 
-    ``5.2 - 0.3 + (0.739 + 1.819) - (1.018 + 2.193 + 0.4) = 3.8 ns``
+    ``4.0 - 0.3 + (0.739 + 1.819) - (1.018 + 2.193 + 0.4) = 2.6 ns``
 
-after the command changes and at least 2.0 ns before the next change, which
-leaves 2.3 ns over ``tIS`` and 1.2 ns over ``tIH``. For a read the data that
-the SDRAM clock edge at 5.2 ns launches is taken by the input register at
-16 ns. It arrives at most ``5.2 + 0.743 + 2.193 + 0.4 + 5.4 + 0.4 + 0.970 =
-15.3 ns`` after the ``clk_sys`` edge, plus the tree delay, and it stays
-until at least ``5.2 + 0.739 + 1.819 + 8 + 2.7 + 0.921 = 19.4 ns``. Against
-the capture edge at 16 ns ±0.3 ns that leaves 0.1 ns of setup and 2.8 ns of
-hold after the register's own 0.317 and 0.258 ns. The setup side is thin: a
-clock 1.4 ns earlier (``CLKOS2`` at 3.8 ns) would leave about 1.5 ns on both
-sides of the read and still 0.9 ns of write setup. The phase belongs to the
-SDRAM controller, which can move it in 0.2 ns steps, and has not been
-changed.
+after the command changes, and at most ``4.0 + 0.3 + 0.743 + 2.193 + 0.4 =
+7.6 ns`` after the ``clk_sys`` edge, while the next change comes at least
+``8 + 1.018 + 1.819 = 10.8 ns`` after it. That leaves 1.1 ns over ``tIS``
+and 2.4 ns over ``tIH``. For a read the data that the SDRAM clock edge at
+4.0 ns launches is taken by the input register at 16 ns. It arrives at most
+``4.0 + 0.743 + 2.193 + 0.4 + 5.4 + 0.4 + 0.970 = 14.1 ns`` after the
+``clk_sys`` edge, plus the tree delay, and it stays until at least ``4.0 +
+0.739 + 1.819 + 8 + 2.7 + 0.921 = 18.2 ns``. Against the capture edge at
+16 ns ±0.3 ns that leaves 1.3 ns of setup and 1.6 ns of hold after the
+register's own 0.317 and 0.258 ns.
+
+An earlier SDRAM clock adds to the read setup and takes the same amount from
+the read hold and the write setup, so the phase is chosen for the largest
+smallest margin. ``CLKOS2`` moves in fine steps of 0.2 ns (an eighth of the
+1.6 ns VCO cycle), and 4.0 ns is the best step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_sdram`` phase
+     - Write setup
+     - Write hold
+     - Read setup
+     - Read hold
+   * - 5.2 ns
+     - 2.3
+     - 1.2
+     - 0.1
+     - 2.8
+   * - 4.2 ns
+     - 1.3
+     - 2.2
+     - 1.1
+     - 1.8
+   * - 4.0 ns (used)
+     - 1.1
+     - 2.4
+     - 1.3
+     - 1.6
+   * - 3.8 ns
+     - 0.9
+     - 2.6
+     - 1.5
+     - 1.4
+
+Margins are in ns. Every row rests on the *assumed* part, board and clock
+tree figures above, so the phase must be set again once a board has measured
+its delays.
 
 The data output enable register stays in the fabric. The controller raises it
 one clock before the first write data, so its routed delay to the pad, with

@@ -9,7 +9,8 @@ module sys_pll (
 
   // VCO at 625 MHz. One VCO cycle is 1.6 ns and a fine step 0.2 ns, so
   // 90 degrees (2.0 ns) is one coarse and two fine steps. The SDRAM clock sits
-  // 5.2 ns (234 degrees) late, which centres the read data at the input registers.
+  // 4.0 ns (180 degrees) late, where the read setup and the write setup at the
+  // SDRAM have about the same margin (interface timing).
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV      (2),
@@ -25,8 +26,8 @@ module sys_pll (
     .CLKOS_FPHASE  (2),
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS2_DIV    (5),
-    .CLKOS2_CPHASE (5),
-    .CLKOS2_FPHASE (2)
+    .CLKOS2_CPHASE (4),
+    .CLKOS2_FPHASE (4)
   ) pll (
     .CLKI         (osc_clk),
     .CLKFB        (clk_sys),

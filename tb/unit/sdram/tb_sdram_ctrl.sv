@@ -19,14 +19,14 @@ module tb_sdram_ctrl;
       $display("FAIL %0t ps: %s", $time, message);
   endtask
 
-  // Clocks: the SDRAM clock leaves its output register 5.2 ns after clk_sys
+  // Clocks: the SDRAM clock leaves its output register 4.0 ns after clk_sys
   logic clk_sys = 1'b0;
   logic clk_sdram = 1'b0;
   logic rst_sys = 1'b1;
 
   always #4000 clk_sys = !clk_sys;
   initial begin
-    #5200;
+    #4000;
     forever #4000 clk_sdram = !clk_sdram;
   end
 

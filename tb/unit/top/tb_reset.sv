@@ -61,7 +61,7 @@ module tb_reset;
   initial begin
     #1 check(5'b11111, "at time zero");
     #2000 check(5'b00000, "after lock");
-    if (rise_90 - rise_sys != 2.0 || rise_sdram - rise_sys < 5.199 || rise_sdram - rise_sys > 5.201) begin
+    if (rise_90 - rise_sys != 2.0 || rise_sdram - rise_sys < 3.999 || rise_sdram - rise_sys > 4.001) begin
       $display("FAIL phases %0.3f and %0.3f ns", rise_90 - rise_sys, rise_sdram - rise_sys);
       errors = errors + 1;
     end
