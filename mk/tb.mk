@@ -11,20 +11,14 @@ TB_TIMEOUT   ?= 600
 TB_PKG := rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/pkg/sys_pkg.sv
 TB_RTL := $(TB_PKG) $(filter-out $(TB_PKG),$(wildcard rtl/*/*.sv))
 
-# The board models of the other parts are instantiated once they exist
-TB_BOARD := $(wildcard tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/mdio_phy_model.sv)
-TB_DEFINES := $(if $(filter tb/models/sdram_model.sv,$(TB_BOARD)),+define+TB_SDRAM_MODEL) \
-  $(if $(filter tb/models/spi_flash_model.sv,$(TB_BOARD)),+define+TB_FLASH_MODEL) \
-  $(if $(filter tb/models/mdio_phy_model.sv,$(TB_BOARD)),+define+TB_MDIO_MODEL) \
-  $(if $(shell grep -l 'mdio_master u_mdio' rtl/top/dso_top.sv),+define+TB_MDIO_MASTER)
-TB_SV  := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv) tb/models/adc_model.sv tb/models/rgmii_partner.sv $(TB_BOARD) \
-  tb/top/tb_top.sv
+TB_SV  := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv) tb/models/adc_model.sv tb/models/rgmii_partner.sv \
+  tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/mdio_phy_model.sv tb/top/tb_top.sv
 TB_CXX := tb/top/tb_main.cpp model/gen/link.cpp model/gen/code8b10b.cpp
 TB_HDR := tb/top/tb_net.h model/include/dso_model.h
 
 TB_VERILATOR := verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-WAITCONST \
-  +define+DSO_DEBUG_BUS $(TB_DEFINES) --top-module tb_top
+  +define+DSO_DEBUG_BUS --top-module tb_top
 
 TB_CHECKS    := $(patsubst tests/cases/tb/%.tb,check-tb-%,$(TB_CASES))
 

@@ -224,8 +224,8 @@ without a LIST.
 Segments
 ^^^^^^^^
 
-With the segment drain in place the testbench no longer takes the ring read
-address over, because that would corrupt the drain's reads. From each freeze
+The testbench never takes the ring read address over, because that would
+corrupt the drain's reads. From each freeze
 on it watches the drain's own ring reads, which cover every word of the
 record, and applies the ring checks above to them once all are seen. A
 full-depth drain takes about 0.6 ms, so a case waits up to 1 ms for them.
@@ -409,13 +409,10 @@ block counter in the first trigger clock after reset, instead of building one
 model per ``INDEX_START``. This is the value the parameter would load, so one
 build serves every case.
 
-While a record is read back behind the drain placeholder, the testbench takes
-over the ring read address, which the placeholder otherwise sweeps
-continuously. A full-depth record takes 8,192 system clocks (65.5 us) to read.
-With the segment drain the testbench watches its reads instead (Segments).
-With the segment unit the testbench also waits after training until the SDRAM
-is initialized and a slot is allocated, and clears ``SEG_CONTROL`` bit 0, so
-that these cases arm the trigger themselves as before. Every arm, from the
+The testbench checks a record in the rings through the drain's own reads
+(Segments). After training it waits until the SDRAM is initialized and a slot
+is allocated, and clears ``SEG_CONTROL`` bit 0, so that these cases arm the
+trigger themselves. Every arm, from the
 script or from a case event, first waits for ``drain_ready`` (``SEG_STATUS``
 bit 4), as a host must, because the trigger domain ignores an arm while the
 drain holds the rings. The arm then lands later than the generator case

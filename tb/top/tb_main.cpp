@@ -41,7 +41,7 @@ constexpr double kLeaseMillisecondUs = 100;   // MS_CYCLES of tb_top.sv at 8 ns
 // Commands of the SystemVerilog command loop (tb_top.sv)
 enum Op {
   kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpWaitNs = 3, kOpWaitTrig = 4, kOpPowerUp = 5,
-  kOpStopAdc = 6, kOpStopRef = 7, kOpWaitReset = 8, kOpSetIndex = 9, kOpRingRead = 10,
+  kOpStopAdc = 6, kOpStopRef = 7, kOpWaitReset = 8, kOpSetIndex = 9,
   kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16
 };
 
@@ -330,7 +330,6 @@ struct Checker {
   std::array<std::vector<SymbolEntry>, kChannels> symbol_log;
   size_t last_arm_event = 0;
   std::array<size_t, kChannels> last_arm_symbol{};
-  bool ring_capture = false;                       // the drain reads the rings, the testbench watches
   int unchecked_records = 0;
   std::array<std::string, kChannels> last_decision;
   uint64_t decisions_from = 0;   // sample index from which same_index looks at decisions
@@ -926,14 +925,12 @@ void tb_clock_end(long long chain_index, int frozen, int rst_trig, long long tim
       for (auto& due : c.ring_due)
         if (due.index == a.index) due = a;
     }
-    if (c.ring_capture) {
-      // A record not checked by the next freeze can no longer be, because the drain's reads start again
-      while (c.ring_due.size() > 1) {
-        c.ring_due.pop_front();
-        c.unchecked_records++;
-      }
-      start_ring_capture();
+    // A record not checked by the next freeze can no longer be, because the drain's reads start again
+    while (c.ring_due.size() > 1) {
+      c.ring_due.pop_front();
+      c.unchecked_records++;
     }
+    start_ring_capture();
   }
   c.frozen = frozen;
 
@@ -1128,8 +1125,7 @@ struct Script {
 
   // Ring read-back of every record that is due, once the rings are frozen
   void service_rings() {
-    while (!checker.ring_due.empty() && (checker.ring_capture ? drain_words_seen(checker.ring_due.front())
-                                                               : checker.frozen == 0xF)) {
+    while (!checker.ring_due.empty() && drain_words_seen(checker.ring_due.front())) {
       Accepted a = checker.ring_due.front();
       checker.ring_due.pop_front();
       check_record(a);
@@ -1140,15 +1136,15 @@ struct Script {
   // host waits for it, as the host of Host protocol does
   void arm_trigger() {
     service_rings();
-    if (real_seg) wait_drain_ready(1000);
+    wait_drain_ready(1000);
     service_rings();
     write(kTrigControl, 1);
   }
 
-  // With the segment drain in place, the testbench does not take the ring
-  // address over, because that would corrupt the drain's reads. It watches
-  // the drain's own reads from the freeze on, which cover every word of the
-  // record, and checks them once they are all seen.
+  // The testbench does not take the ring address over, because that would
+  // corrupt the drain's reads. It watches the drain's own reads from the
+  // freeze on, which cover every word of the record, and checks them once
+  // they are all seen.
   bool drain_words_seen(const Accepted& a) {
     uint64_t start = a.index - a.pre;
     uint64_t last = start + a.length - 1;
@@ -1166,18 +1162,7 @@ struct Script {
     uint64_t first_word = start >> 3;
     uint64_t words = (last >> 3) - first_word + 1;
     if (words > uint64_t(kRingWords)) words = kRingWords;
-    if (checker.ring_capture) {
-      ring_read.active = false;
-    } else {
-      for (int c = 0; c < kChannels; c++) {
-        ring_read.words[c].assign(kRingWords, 0);
-        ring_read.seen[c].assign(kRingWords, false);
-        ring_read.valid[c].assign(kRingWords, 0);
-      }
-      ring_read.active = true;
-      call(kOpRingRead, int(first_word % kRingWords), int(words));
-      ring_read.active = false;
-    }
+    ring_read.active = false;
     // The last word of the record may share its address with the first, so
     // the block that wrote a sample is found back from the last block
     uint64_t last_block = last >> 3;
@@ -1296,11 +1281,8 @@ struct Script {
       write(adc_register(c, 0x05), 250);  // lock hold 5 us
     }
     wait_trained(600);
-    probe_units();
-    if (real_seg) {
-      write(kSegControl, 0);
-      wait_drain_ready(400);
-    }
+    write(kSegControl, 0);
+    wait_drain_ready(400);
   }
 
   void wait_trained(int limit_us) {
@@ -1353,12 +1335,12 @@ struct Script {
   // after it. The system and trigger slaves refuse transfers during their
   // reset. The network slave runs in the control domain and follows only the
   // system reset, so during an Ethernet reset it answers and shows the reset in
-  // its status (bit 2 of the placeholder, bit 0 of the Ethernet unit). A
-  // transfer in the first clock after a reset ends is answered normally.
+  // its status (bit 0). A transfer in the first clock after a reset ends is
+  // answered normally.
   void reset_domain(const std::string& name) {
     int domain = name == "sys" ? 0 : name == "trig" ? 1 : 2;
     uint32_t probe = domain == 0 ? kSdramId : domain == 1 ? kTrigPre : kNetStatus;
-    uint32_t reset_bit = real_eth ? 1 : 4;
+    uint32_t reset_bit = 1;
     uint32_t before = read(probe);
     write(kGlobalSoftReset, 1u << domain);
     call(kOpWaitReset, domain, 1);
@@ -1367,7 +1349,7 @@ struct Script {
       fail("%s reset: read of %04x during the reset was accepted (%08x)", name.c_str(), probe, during.data);
     if (domain == 2 && (during.err || !(during.data & reset_bit)))
       fail("%s reset: status read during the reset gave %s %08x, expected ok with bit %d", name.c_str(),
-           during.err ? "err" : "ok", during.data, real_eth ? 0 : 2);
+           during.err ? "err" : "ok", during.data, 0);
     wait_ns(2000);
     write(kGlobalSoftReset, 0);
     call(kOpWaitReset, domain, 0);
@@ -1388,11 +1370,11 @@ struct Script {
          after.data);
 
     // A system reset restarts the SDRAM, the re-arm after every segment and the frame payload
-    if (domain == 0 && real_seg) {
+    if (domain == 0) {
       write(kSegControl, 0);
       wait_drain_ready(400);
+      payload = read(kFramePayload);
     }
-    if (domain == 0 && real_eth) payload = read(kFramePayload);
   }
 
   void drain_event_list() {
@@ -1424,22 +1406,10 @@ struct Script {
     note("event list: %d entries read through the bus, %d differ from the trigger-domain writes", read_count, mismatches);
   }
 
-  // Units behind the placeholders
-
-  bool real_seg = false, real_eth = false;
-
-  void probe_units() {
-    real_seg = !call(kOpRead, int(kSegControl)).err;
-    real_eth = !call(kOpRead, int(kUdpPort)).err;
-    checker.ring_capture = real_seg;
-    note("segment unit %s, Ethernet unit %s", real_seg ? "present" : "placeholder", real_eth ? "present" : "placeholder");
-  }
-
   // After training: the SDRAM must be initialized and a slot allocated before
   // an arm counts. The cases of the trigger chain arm by themselves, so the
   // re-arm after every segment is switched off for them.
   void wait_drain_ready(int limit_us) {
-    if (!real_seg) return;
     for (int step = 0; step < limit_us; step++) {
       uint32_t status = read(kSegStatus);
       if ((status & 0x11) == 0x11 && !(status & 0x8)) return;
@@ -2726,7 +2696,7 @@ struct Script {
       // Waits up to the given time for the rings of every accepted trigger
       uint64_t us = number(1);
       // A drain reads a full-depth record in about 0.6 ms
-      if (checker.ring_capture) us = std::max<uint64_t>(us, 1000);
+      us = std::max<uint64_t>(us, 1000);
       for (uint64_t i = 0; i < us * 4 && !checker.ring_due.empty(); i++) {
         service_rings();
         if (!checker.ring_due.empty()) wait_ns(250);
@@ -2797,7 +2767,6 @@ struct Script {
       note("system clock offset so that the receive clock runs %+d ppm against it", ppm);
     } else if (cmd == "net_up") {
       wait_link(w.size() > 1 ? int(number(1)) : 200);
-      probe_units();
     } else if (cmd == "arp") {
       arp();
     } else if (cmd == "ping") {

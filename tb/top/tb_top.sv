@@ -129,14 +129,11 @@ module tb_top
     .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
   );
 
-`ifdef TB_SDRAM_MODEL
   sdram_model u_sdram (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
-`endif
 
-`ifdef TB_FLASH_MODEL
   // Busy times of the part scaled by 1/10,000: a page program takes 0.3 us and
   // a sector erase 200 us, so that an erase fits into a case
   int unsigned flash_errors, flash_ignored, flash_programs, flash_erases;
@@ -146,27 +143,14 @@ module tb_top
     .wp_n(flash_wp_n), .hold_n(flash_hold_n),
     .errors(flash_errors), .ignored(flash_ignored), .programs(flash_programs), .erases(flash_erases)
   );
-`else
-  assign flash_miso = 1'b1;
-`endif
 
-`ifdef TB_MDIO_MODEL
   mdio_phy_model u_phy (.rst_n(phy_rst_n), .mdc(phy_mdc), .mdio(phy_mdio), .int_n(phy_int_n));
-`else
-  assign phy_int_n = 1'b1;
-`endif
 
   // Every rule that a part model finds broken fails the case
-`ifdef TB_SDRAM_MODEL
   always @(u_sdram.errors) tb_model_errors(0, int'(u_sdram.errors));
-`endif
-`ifdef TB_FLASH_MODEL
   always @(flash_errors) tb_model_errors(1, int'(flash_errors));
   always @(flash_ignored) tb_model_errors(3, int'(flash_ignored));
-`endif
-`ifdef TB_MDIO_MODEL
   always @(u_phy.errors) tb_model_errors(2, int'(u_phy.errors));
-`endif
 
   // Commands and write data on the SDRAM pins, as the part samples them
   always @(posedge sdram_clk)
@@ -272,22 +256,12 @@ module tb_top
   localparam int OP_STOP_REF   = 7;
   localparam int OP_WAIT_RESET = 8;
   localparam int OP_SET_INDEX  = 9;
-  localparam int OP_RING_READ  = 10;
   localparam int OP_POWER_OFF  = 11;
   localparam int OP_SYNC_SKEW  = 12;
   localparam int OP_WAIT_ETH   = 13;
   localparam int OP_OSC_PPM    = 14;
   localparam int OP_PHY_SKIP   = 15;
   localparam int OP_RXC_STOP   = 16;
-
-  // The ring read address is taken over from the drain while a record is read back
-  logic [12:0] ring_force_address = '0;
-  bit          ring_forcing = 1'b0;
-
-  always @(ring_forcing) begin
-    if (ring_forcing) force dut.ring_rd_addr = {4{ring_force_address}};
-    else              release dut.ring_rd_addr;
-  end
 
   initial begin
     int op, arg0, arg1, arg2;
@@ -352,18 +326,6 @@ module tb_top
           dut.u_trig.u_apply.block_index = 61'({arg1, arg0});
           tb_wait_done(0);
         end
-        OP_RING_READ: begin
-          ring_force_address = arg0[12:0];
-          ring_forcing = 1'b1;
-          @(negedge dut.clk_sys);
-          for (int i = 0; i < arg1; i++) begin
-            ring_force_address = 13'(arg0 + i);
-            @(negedge dut.clk_sys);
-          end
-          repeat (3) @(negedge dut.clk_sys);
-          ring_forcing = 1'b0;
-          tb_wait_done(0);
-        end
         OP_WAIT_ETH: begin
           // Up to arg0 ns, or until the next frame from the image ends
           longint deadline;
@@ -380,7 +342,6 @@ module tb_top
           tb_wait_done(0);
         end
         OP_PHY_SKIP: begin
-`ifdef TB_MDIO_MASTER
           // The reset ends first and then the start-up time, each a few clocks after the move
           while (!(dut.sys_locked === 1'b1 && dut.rst_ctrl === 1'b0)) @(negedge osc_clk);
           @(negedge osc_clk);
@@ -388,7 +349,6 @@ module tb_top
           repeat (10) @(negedge osc_clk);
           dut.u_mdio.sequence_count = dut.u_mdio.RESET_CYCLES + dut.u_mdio.START_CYCLES - 3;
           repeat (10) @(negedge osc_clk);
-`endif
           tb_wait_done(0);
         end
         OP_OSC_PPM: begin
