@@ -388,6 +388,23 @@ module tb_eth;
       end
   endtask
 
+  // The receive FIFO runs dry for a clock whenever the system clock catches up with the
+  // published write pointer. Here every seventh clock of the parser's own read is held back
+  // that way, but never one of a stream out, which the parser reads from a complete frame.
+  bit stall_reads = 1'b0, holding = 1'b0;
+  int stall_count = 0;
+  always @(negedge clk_sys) begin
+    if (holding)
+      release dut.u_rx_fifo.rd_avail;
+    holding = 1'b0;
+    if (stall_reads && !dut.u_parser.echo_sending && !dut.u_parser.cmd_sending) begin
+      stall_count++;
+      holding = stall_count % 7 == 0;
+    end
+    if (holding)
+      force dut.u_rx_fifo.rd_avail = 1'b0;
+  end
+
   // Cases
   logic [7:0] out[$];
   bit fcs_ok, inverted;
@@ -453,6 +470,15 @@ module tb_eth;
     next_frame(out, fcs_ok, inverted);
     check_ip(out, 8'd1, 1500, "large echo reply");
     if (!fcs_ok || sum_of(out, 34, 1480, 0) != 16'hFFFF) fail("large echo reply checksum");
+
+    // Large ping read with gaps
+    stall_reads = 1'b1;
+    build_ping(1472, 16'd2);
+    send();
+    next_frame(out, fcs_ok, inverted);
+    stall_reads = 1'b0;
+    check_ip(out, 8'd1, 1500, "echo reply to a ping read with gaps");
+    if (!fcs_ok || sum_of(out, 34, 1480, 0) != 16'hFFFF) fail("echo reply to a ping read with gaps, checksum");
 
     // Pings whose checksum lies where the incremental update of the reply wraps. The
     // sequence number steers the request's checksum, and the reply must carry exactly
@@ -539,7 +565,7 @@ module tb_eth;
     expect_quiet(20000, "frames with errors");
     expect_reg(16'h4009, 2, "RX_FCS_ERRORS");
     expect_reg(16'h400A, 2, "RX_DROPPED");
-    expect_reg(16'h4008, 16, "RX_FRAMES");
+    expect_reg(16'h4008, 17, "RX_FRAMES");
     if (datagrams != 2) fail("bad frame passed");
 
     // Bridge reply
@@ -716,7 +742,7 @@ module tb_eth;
         fail($sformatf("ping to the new MAC address after Ethernet reset %0d", i));
     end
     // The cut frame is not counted, and the count goes on through the Ethernet reset
-    expect_reg(16'h400C, 27, "TX_FRAMES");
+    expect_reg(16'h400C, 28, "TX_FRAMES");
 
     if (short_gaps != 0) fail($sformatf("%0d gaps shorter than 12 bytes", short_gaps));
     if (errors == 0)
