@@ -127,11 +127,15 @@ def run_row(row, files, out, timeout, keep):
         log = folder / f"{check}.log"
         status, seconds = run_check(folder / "tree", check, log, timeout)
         results.append((check, status, seconds))
+        # A check stopped by the time limit has not decided, so the row fails until it is looked at
+        if status == "timeout":
+            return {"id": row["id"], "result": "TIMED OUT", "check": check, "line": line_number,
+                    "reason": f"check-{check} stopped after {timeout} s", "runs": results}
         if status != 0:
             if not keep:
                 shutil.rmtree(folder / "tree" / "build", ignore_errors=True)
             return {"id": row["id"], "result": "caught", "check": check, "line": line_number,
-                    "reason": "time-out" if status == "timeout" else reason_of(log), "runs": results}
+                    "reason": reason_of(log), "runs": results}
     return {"id": row["id"], "result": "SURVIVED", "check": "", "line": line_number, "reason": "", "runs": results}
 
 
@@ -206,7 +210,7 @@ def main():
         for job in concurrent.futures.as_completed(row_jobs):
             result = job.result()
             row_results.append(result)
-            if result["check"] and result["check"] not in control_jobs:
+            if result["result"] == "caught" and result["check"] not in control_jobs:
                 control_jobs[result["check"]] = pool.submit(run_control, result["check"], files, out,
                                                             args.timeout, args.keep)
         control_results = [control_jobs[check].result() for check in sorted(control_jobs)]
@@ -223,19 +227,22 @@ def main():
         row = by_id[result["id"]]
         seconds = sum(s for _, _, s in result["runs"])
         print(f"  {result['id']:4} {row['file']}:{result['line']} {row['operator']}")
-        print(f"       {result['result']}" + (f" by check-{result['check']}" if result["check"] else "")
+        link = " in" if result["result"] == "TIMED OUT" else " by"
+        print(f"       {result['result']}" + (f"{link} check-{result['check']}" if result["check"] else "")
               + f" after {len(result['runs'])} check(s), {seconds:.1f} s")
         if result["reason"]:
             print(f"       {result['reason']}")
     for line in attention:
         print(f"  needs attention: {line}")
 
-    survived = [r["id"] for r in row_results if r["result"] != "caught"]
+    survived = [r["id"] for r in row_results if r["result"] == "SURVIVED"]
+    timed_out = [r["id"] for r in row_results if r["result"] == "TIMED OUT"]
+    caught = len(row_results) - len(survived) - len(timed_out)
     control_failed = [r["check"] for r in control_results if not r["passed"]]
-    print(f"check-mutants: {len(row_results) - len(survived)} caught, {len(survived)} survived, "
+    print(f"check-mutants: {caught} caught, {len(survived)} survived, {len(timed_out)} timed out, "
           f"{len(attention)} need attention, control {'failed on ' + ' '.join(control_failed) if control_failed else 'passed'}"
           f", {time.monotonic() - started:.0f} s")
-    if survived or attention or control_failed or not runnable:
+    if survived or timed_out or attention or control_failed or not runnable:
         return 1
     return 0
 
