@@ -16,17 +16,24 @@ working tree (the files that ``git ls-files --cached --others
 --exclude-standard`` lists, without the build folder) to
 ``$(BUILD)/mutants/<id>/tree``. It puts the fault on the row's line in that
 copy and runs the row's checks there with ``BUILD=build``, in the order of the
-row, until one of them fails. Each check named by a live row is also run once
-in an unmutated copy of its own, as the control. The copies are independent,
-so rows and control checks run side by side (``MUTANTS_JOBS``, 6 by default).
-One check is stopped after ``MUTANTS_TIMEOUT`` seconds (300), which counts as
-caught in a row and as a failure in the control. The build outputs of a copy
+row, until one of them fails. Every check that caught a row is also run once
+in an unmutated copy of its own, as the control, which starts as soon as the
+first row is caught by it. A surviving row needs no control, and the rows of
+RTL files list every top-level case, so running all listed checks unmutated
+would repeat most of ``make test``. The copies are independent, so rows and
+control checks run side by side (``MUTANTS_JOBS``, 6 by default). One check is
+stopped after ``MUTANTS_TIMEOUT`` seconds (300). A stopped check has decided
+nothing, so the row is reported as timed out and fails the run until it has
+been looked at, and a stopped control fails as well. A fault that hangs the
+design is still caught when the bench's own watchdog fails the bench in
+time. The build outputs of a copy
 are deleted once its row is caught or its control check passes, so only
 survivors and failed controls keep them for a look (``--keep`` keeps all).
 
 The check fails when:
 
 * a live row survives, that is every one of its checks passes on the copy;
+* a check of a live row is stopped by the time limit;
 * the line of a live row cannot be found, or the fault would not change it;
 * a control check fails, because a catch means nothing on a tree that fails
   already;
@@ -34,8 +41,10 @@ The check fails when:
 * there are fewer than three live rows, or none in constraints or flow
   settings.
 
-A run on the six rows of the first draw takes 60 to 70 s of wall time on 6 jobs.
-The report gives, for every row, the check that failed and the first error
+A run on the 14 live rows took 207 s of wall time on 3 jobs while other
+builds kept the 15-core machine at a load of about 30 (run m2,
+``runs/mutants-second.md``). Every row is caught by a unit check, so no
+top-level case runs in it. The report gives, for every row, the check that failed and the first error
 line of its log, so that a row caught only because its copy no longer builds
 can be told from one caught by a testbench or a rule.
 
@@ -98,10 +107,11 @@ Drawing
 ``scripts/mutants/draw.py`` is run by hand and not in CI. It takes the checks
 of ``tests/checks.txt`` and any further ones given with ``--check``, and finds
 the files that each of them reads from a dry run (``make -n -B check-NAME``).
-The pin check reads ``constraints/dso.lpf`` without naming it, so that input is
-added in the script. The files found are sorted into RTL (``rtl/``),
+The pin check and the pin-table check read ``constraints/dso.lpf`` without
+naming it, so that input is added in the script. The files found are sorted into RTL (``rtl/``),
 constraints (``constraints/``) and flow settings (``flow/`` and ``mk/``), and
-the requested number of rows is drawn from each kind. For one row the script
+the requested number of rows is drawn from each kind, or one row from each
+file named with ``--file``. For one row the script
 picks a file, then a line that at least one operator applies to, then one of
 those operators, then one place on the line. The random generator of row
 ``Mn`` is seeded with a fixed seed and the row id, so a draw repeats exactly on
@@ -120,6 +130,19 @@ point read five RTL files (``dso_pkg.sv``, ``corr_filter.sv``,
 waiver files (``flow/lint/front.vlt`` and ``flow/lint/loop.vlt``). The make
 fragments are not named in any recipe, so no row lands in ``mk/``. Note that a
 fault in a check's own recipe could not be caught by that check anyway.
+
+The second draw put one row into each unit of the system domain::
+
+   python3 scripts/mutants/draw.py --file rtl/sdram/sdram_ctrl.sv \
+       --file rtl/seg/seg_manager.sv --file rtl/seg/seg_drain.sv \
+       --file rtl/seg/readout_engine.sv --file rtl/eth/eth_parser.sv \
+       --file rtl/eth/eth_tx.sv --file rtl/bridge/bridge_exec.sv \
+       --file rtl/flash/flash_writer.sv
+
+By then every top-level case was in ``tests/checks.txt``, and each of them
+reads every RTL file, so these rows list the unit's own checks first and then
+the 49 top-level checks. M14 turned out equivalent, and M15 was drawn in the
+same file with ``--file rtl/flash/flash_writer.sv``.
 
 Table
 -----
@@ -150,6 +173,86 @@ line. Whitespace inside a text field is normalized to single spaces.
      - ``live``, ``equivalent`` or ``retired``
    * - ``note``
      - the one-line argument of an equivalent or retired row
+
+Rows
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - File
+     - Fault
+     - Status
+   * - M1
+     - ``rtl/chain/loop_slicer.sv``
+     - ``end_last - BLOCK`` becomes ``+``
+     - live
+   * - M2
+     - ``rtl/chain/edge_detect.sv``
+     - the clearing loop of ``select`` starts at 1
+     - live
+   * - M3
+     - ``rtl/pkg/dso_pkg.sv``
+     - ``FRAC_BITS`` 8 becomes 9
+     - live
+   * - M4
+     - ``rtl/chain/edge_detect.sv``
+     - ``now - prior`` becomes ``+``
+     - live
+   * - M5
+     - ``constraints/dso.lpf``
+     - ``adc2_d[1]`` LVDS becomes LVCMOS33
+     - live
+   * - M6
+     - ``flow/lint/front.vlt``
+     - the settings waiver of ``corr_filter`` is removed
+     - live
+   * - M7
+     - ``rtl/sdram/sdram_ctrl.sv``
+     - ``slot_open`` is set instead of cleared at reset
+     - live
+   * - M8
+     - ``rtl/seg/seg_manager.sv``
+     - ``if (scan_done)`` is inverted
+     - live
+   * - M9
+     - ``rtl/seg/seg_drain.sv``
+     - ``match_index`` is cleared in ``G_EVENT`` instead of outside it
+     - live
+   * - M10
+     - ``rtl/seg/readout_engine.sv``
+     - ``client_busy`` is set instead of cleared
+     - live
+   * - M11
+     - ``rtl/eth/eth_parser.sv``
+     - ``l4_add`` defaults to 1, so the checksum word is added again in every
+       clock without a byte
+     - live
+   * - M12
+     - ``rtl/eth/eth_tx.sv``
+     - the loop of two-byte header fields starts at 1, so their high bytes
+       stay zero
+     - live
+   * - M13
+     - ``rtl/bridge/bridge_exec.sv``
+     - ``if (is_list && list_done)`` is inverted
+     - live
+   * - M14
+     - ``rtl/flash/flash_writer.sv``
+     - ``$clog2(ERASE_LIMIT_CYCLES + 1)`` becomes ``- 1``
+     - equivalent
+   * - M15
+     - ``rtl/flash/flash_writer.sv``
+     - the page program header of 4 bytes becomes 5
+     - live
+
+That is 15 rows: 14 live (12 in RTL, one in the constraints and one in the
+lint waivers), one equivalent and none retired. M14 is equivalent because
+every instance of the flash writer keeps ``ERASE_LIMIT_CYCLES`` at
+200,000,000, and ``$clog2`` gives 28 for both 200,000,001 and 199,999,999, so
+the limit register keeps its width and the netlist does not change. The fault
+would show only for a limit of ``2^k`` or ``2^k + 1``.
 
 Following a line
 ----------------
