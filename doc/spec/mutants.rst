@@ -41,12 +41,13 @@ The check fails when:
 * there are fewer than three live rows, or none in constraints or flow
   settings.
 
-A run on the 14 live rows took 207 s of wall time on 3 jobs while other
-builds kept the 15-core machine at a load of about 30 (run m2,
-``runs/mutants-second.md``). Every row is caught by a unit check, so no
-top-level case runs in it. The report gives, for every row, the check that failed and the first error
-line of its log, so that a row caught only because its copy no longer builds
-can be told from one caught by a testbench or a rule.
+A run on the 14 live rows took 207 s of wall time on 3 jobs while other builds
+kept the 15-core machine at a load of about 30 (run m2,
+``runs/mutants-second.md``). Every row is caught by a check of its own unit,
+so no top-level case runs in it. The report gives, for every row, the check
+that failed and the first error line of its log, so that a row caught only
+because its copy no longer builds can be told from one caught by a testbench
+or a rule.
 
 Operators
 ---------
