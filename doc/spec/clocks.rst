@@ -431,10 +431,11 @@ and 2.4 ns over ``tIH``. For a read the data that the SDRAM clock edge at
 16 ns ±0.3 ns that leaves 1.3 ns of setup and 1.6 ns of hold after the
 register's own 0.317 and 0.258 ns.
 
-An earlier SDRAM clock adds to the read setup and takes the same amount from
-the read hold and the write setup, so the phase is chosen for the largest
-smallest margin. ``CLKOS2`` moves in fine steps of 0.2 ns (an eighth of the
-1.6 ns VCO cycle), and 4.0 ns is the best step:
+An earlier SDRAM clock adds to the read setup and the write hold and takes
+the same amount from the read hold and the write setup, so the phase is
+chosen where the smallest of the four margins is largest. ``CLKOS2`` moves in
+fine steps of 0.2 ns (an eighth of the 1.6 ns VCO cycle), and 4.0 ns is the
+best step:
 
 .. list-table::
    :header-rows: 1
