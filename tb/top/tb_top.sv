@@ -371,15 +371,11 @@ module tb_top
           tb_wait_done(0);
         end
         OP_PHY_EVENT: begin
-`ifdef TB_MDIO_MODEL
           u_phy.raise_event(arg0);
-`endif
           tb_wait_done(0);
         end
         OP_FLASH_HOLD: begin
-`ifdef TB_FLASH_MODEL
           u_flash.hold(arg0);
-`endif
           tb_wait_done(0);
         end
         OP_FLASH_LIMIT: begin
