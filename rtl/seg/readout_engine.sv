@@ -327,7 +327,6 @@ module readout_engine
   // Frames: offered when their payload, or 2,048 bytes of it, is buffered
   logic [13:0] buffered;        // bytes written and not yet sent
   logic [14:0] owed;            // bytes of taken frames not yet sent
-  logic [14:0] owed_next;
   logic        owing;           // owed is above zero, as a flop
   logic [1:0]  closing;         // taken last frames whose bytes are still going out
   logic        frame_take;
@@ -341,7 +340,6 @@ module readout_engine
   assign desc_pop    = frame_take;
   assign start_level = desc_head.bytes < START_LEVEL ? desc_head.bytes : START_LEVEL;
   assign spare       = $signed({2'b00, buffered}) - $signed({1'b0, owed});
-  assign owed_next   = owed - 15'(byte_taken) + (frame_take ? 15'(desc_head.bytes) : 15'd0);
 
   always_comb begin
     ro_frame.host          = q_host[desc_head.entry];
@@ -356,8 +354,10 @@ module readout_engine
 
   always_ff @(posedge clk) begin
     buffered <= buffered + (fifo_write ? 14'd4 : 14'd0) - 14'(byte_taken);
-    owed     <= owed_next;
-    owing    <= owed_next != 15'd0;
+    owed     <= owed - 15'(byte_taken) + (frame_take ? 15'(desc_head.bytes) : 15'd0);
+    // The next owed is above zero unless the last owed byte goes now, and a byte goes
+    // only while owing, so this needs no adder
+    owing    <= (frame_take && desc_head.bytes != 14'd0) || owed[14:1] != 14'd0 || (owed[0] && !byte_taken);
 
     // A burst ends when every byte of its last frame has gone out
     burst_end <= owed == 15'd0 && closing != 2'd0 && !burst_end;
