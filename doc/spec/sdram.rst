@@ -138,10 +138,11 @@ The clients see these clocks, counted from the clock of the grant:
      - 72 or later
 
 A client may keep its request high in the clock of the grant, with the
-address of its next burst. The segment unit registers ``rd_data_valid``,
-``rd_data`` and ``rd_done`` once at its boundary (Segment manager and
-readout, registers at the unit's boundary), so the readout engine sees them
-one clock later than listed.
+address of its next burst. The segment unit registers the requests and
+addresses, and ``rd_data_valid``, ``rd_data`` and ``rd_done``, once at its
+boundary (Segment manager and readout, registers at the unit's boundary), so
+each reaches the other side one clock later than listed here, and the
+readout engine waits one clock longer than ``read_wait`` reports.
 
 Refresh
 ^^^^^^^

@@ -249,6 +249,9 @@ steers the slice.
    * - Bus
      - Register
      - Added latency
+   * - SDRAM requests and addresses of the drain and the readout engine
+     - one stage
+     - 1 clock
    * - SDRAM ``rd_data_valid``, ``rd_data``, ``rd_done`` into the readout engine
      - one stage
      - 1 clock
@@ -266,12 +269,16 @@ The byte slice takes a byte only while ``owed``, the count of bytes of taken
 frames that are not yet handed out, is above zero, so it never holds a byte
 of a frame that the transmitter has not taken. A burst ends when its last
 byte has left the readout engine, which may be two bytes before the
-transmitter has sent it, and this changes nothing for the manager. The list
-entries and the response pass the same stage, so the entries still come
-ahead of the response. Each stage adds one clock to a command, which takes
-tens of clocks in the manager, and to the first byte of a frame, which the
-transmitter needs some 60 clocks after it takes the frame, so no rate of the
-budget changes.
+transmitter has sent it, and this changes nothing for the manager. A client
+drops its SDRAM request in the clock after its grant, so the controller still
+sees it for two clocks, while no slot is open. The write data keep their
+timing, because the drain sends them from its queue of registers (SDRAM
+controller and segment drain, records). The list entries and the response
+pass the same stage, so the entries still come ahead of the response. Each
+stage adds one clock to a command, which takes tens of clocks in the
+manager, to a burst of 72 clocks, and to the first byte of a frame, which
+the transmitter needs some 60 clocks after it takes the frame, so no rate of
+the budget changes.
 
 Where two requests meet
 -----------------------

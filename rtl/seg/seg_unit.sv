@@ -117,6 +117,8 @@ module seg_unit
   logic [31:0]        gen_rd_data;
 
   // Boundary stage nets
+  logic            write_req, read_req;
+  burst_addr_t     write_addr, read_addr;
   logic            read_valid, read_done;
   logic [31:0]     read_data;
   logic            cmd_valid, cmd_ready;
@@ -162,14 +164,15 @@ module seg_unit
     .clear_pending,
     .drain_busy, .complete_req, .complete_dropped, .complete_size, .complete_ack,
     .rearm_enable, .drain_ready, .rearm,
-    .wr_req, .wr_addr, .wr_grant, .wr_data_en, .wr_data, .wr_done
+    .wr_req(write_req), .wr_addr(write_addr), .wr_grant, .wr_data_en, .wr_data, .wr_done
   );
 
   readout_engine u_readout (
     .clk(clk_sys), .rst(rst_sys), .eth_reset(rst_eth_tx),
     .q_valid, .q_push, .q_wr_ptr, .q_flushing, .q_slot, .q_generation, .q_offset, .q_length,
     .q_sequence, .q_host, .q_base, .burst_end, .gen_rd_en, .gen_rd_slot, .gen_rd_data, .frame_payload,
-    .rd_req, .rd_addr, .rd_grant, .rd_data_valid(read_valid), .rd_data(read_data), .rd_done(read_done),
+    .rd_req(read_req), .rd_addr(read_addr), .rd_grant, .rd_data_valid(read_valid), .rd_data(read_data),
+    .rd_done(read_done),
     .ro_frame_valid, .ro_frame, .ro_frame_take,
     .ro_data, .ro_data_valid, .ro_data_ready
   );
@@ -179,6 +182,20 @@ module seg_unit
   // once. The command stream has a two-entry slice whose ready is a flop, so the far
   // ready only steers the slice's own registers. The readout engine has its own
   // slice on the bytes to the transmitter.
+
+  // SDRAM requests, one clock later. A client drops its request in the clock after
+  // its grant, so the controller sees it for two clocks after the grant, while no
+  // slot is open.
+  always_ff @(posedge clk_sys) begin
+    wr_req  <= write_req;
+    wr_addr <= write_addr;
+    rd_req  <= read_req;
+    rd_addr <= read_addr;
+    if (rst_sys) begin
+      wr_req <= 1'b0;
+      rd_req <= 1'b0;
+    end
+  end
 
   // SDRAM read data into the readout engine, one clock later
   always_ff @(posedge clk_sys) begin
