@@ -166,45 +166,6 @@ def anchor_system(wanted):
             print(f"floorplan: {len(members)} {kind} of the {group} group fixed around ({tx}, {ty})")
 
 
-# Copies of the Ethernet reset, one flop each, with their loads. Left free, the
-# placer kept them beside the reset synchronizer, because each has one input
-# there. Each is fixed on the flop site nearest the mean of its unit's fixed
-# block RAMs.
-RESET_COPIES = [
-    (r"^u_reset\.eth_tx_sync\.g_copy\.g_bit\[0\]\.copy", [r"^u_eth\."]),
-    (r"^u_reset\.eth_tx_sync\.g_copy\.g_bit\[1\]\.copy", [r"^u_seg\.u_manager\.", r"^u_seg\.u_readout\."]),
-    (r"^u_reset\.eth_tx_sync\.g_copy\.g_bit\[2\]\.copy", [r"^u_bridge\."]),
-]
-
-
-def anchor_reset_copies():
-    flops = []
-    where = {}
-    for bel in ctx.getBels():
-        kind = str(ctx.getBelType(bel))
-        if kind == "TRELLIS_FF":
-            loc = ctx.getBelLocation(bel)
-            flops.append((loc.x, loc.y, str(bel)))
-        elif kind == "DP16KD":
-            where[str(bel)] = ctx.getBelLocation(bel)
-    for copy, units in RESET_COPIES:
-        cells = []
-        for name, cell in ctx.cells:
-            if str(cell.type) == "TRELLIS_FF" and re.match(copy, name):
-                cells.append(name)
-        blocks = [where[bel] for name, bel in FIXED.items() if bel in where and any(re.match(u, name) for u in units)]
-        if len(cells) != 1 or not blocks:
-            raise RuntimeError(f"floorplan: {len(cells)} flops for {copy}, {len(blocks)} fixed blocks of its unit")
-        tx = sum(loc.x for loc in blocks) / len(blocks)
-        ty = sum(loc.y for loc in blocks) / len(blocks)
-        taken = set(FIXED.values())
-        x, y, bel = min((site for site in flops if site[2] not in taken),
-                        key=lambda site: (site[0] - tx) ** 2 + (site[1] - ty) ** 2)
-        ctx.cells[cells[0]].setAttr("BEL", bel)
-        FIXED[cells[0]] = bel
-        print(f"floorplan: {cells[0]} fixed at {bel}")
-
-
 def place_edge_clocks():
     for name, cell in ctx.cells:
         m = re.match(r"^u_adc(\d)\.", name)
@@ -224,7 +185,4 @@ check_rows()
 place_edge_clocks()
 if os.environ.get("DSO_REGIONS", "1") != "0":
     anchor_channels()
-    groups = os.environ.get("DSO_SYSTEM_ANCHORS", "segment,ethernet").split(",")
-    anchor_system(groups)
-    if "segment" in groups and "ethernet" in groups:
-        anchor_reset_copies()
+    anchor_system(os.environ.get("DSO_SYSTEM_ANCHORS", "segment,ethernet").split(","))
