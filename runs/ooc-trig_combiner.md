@@ -146,3 +146,75 @@ two apart. `check-unit-trig_combiner`, `check-unit-capture_ring` and
 `check-unit-trig_record` pass, and so do the 46 top-level cases (`make
 tb-all TB_PARALLEL=2` on commit 98799d2 with this change and those of the
 capture ring and trig_apply records). Hold time was not analysed.
+
+## System inputs a clock ahead, record end as a count
+
+The whole-device run r25 (commit 8c0889e, `make pnr`, router1, seeds 1 to 4)
+routed every seed with the trigger clock at 68.90, 66.28, 69.89 and
+64.01 MHz. On every seed the worst path was the same: from bit 61 of
+`trigger_index` through the record-end adder (`last_now`, which synthesis
+shares with the drain's record start), the `accept` mux of the last block,
+the 16-bit distance to the block being written and the freeze test into
+the set and clear of `pending`, 14.31 to 15.62 ns with 3.5 to 3.9 ns of
+logic in 17 to 29 cells. The placement estimate of `flow/place_paths.py`
+on the same placements put it at 14.55 to 15.30 ns, and the next trigger
+clock paths at 12.1 to 12.9 ns, in the apply unit (command event enable
+from the core's reset copy, event record from the event list's full flag),
+the trigger record's ring address and two chain units.
+
+```
+Info: Max frequency for clock              '$glbnet$clk_trig': 64.01 MHz (PASS at 62.50 MHz)
+15.62 ns  u_trig.u_combiner.trigger_index_TRELLIS_FF_Q_61 -> u_trig.u_combiner.pending_TRELLIS_FF_Q (LSR), 27 cells
+```
+
+The combiner now takes ARM, FORCE, PRE, LENGTH and SOURCES into registers
+of its own one clock before they act, and `trig_apply` lists those commands
+with the index of the block at which they act, one block later than before.
+Decisions and releases keep their clocks, so the decision latency of 30
+clocks and every trigger index are unchanged, and the model, which takes
+the listed indices, needed no change. With the system inputs known a clock
+ahead, two things move into registers:
+
+* The arming margin `since_arm - pre - 240` and its two range flags are
+  formed from the next clock's count, arm and PRE, so the late tests start
+  at a register and the arm no longer passes through the count's mux and
+  the 21-bit subtract.
+* The record end becomes a down-counter. For a trigger at sample `s` of
+  its block, the last block of the record is written
+  `(length - pre - 1 + s) / 8 + 1` clocks after the acceptance is
+  registered, for every trigger index. The window `length - pre - 1` is
+  registered with its low three bits apart, the carry of `s` into it picks
+  one of two registered block counts, and the counter is loaded with the
+  winner's value at the acceptance. The freeze test reads the counter and
+  the last sample from flops, and `trigger_index` only feeds the 16-bit
+  last block for the trigger record, which is valid from the clock after
+  the acceptance, the first clock in which the record reads it.
+
+`make ooc-trig` now includes the combiner. Before is the same command on
+commit 8c0889e with the combiner added to its list, after is commit 7778968
+(routed figures, cells from the nextpnr utilisation table):
+
+| Unit | Target (MHz) | Before seed 1 / 2 (MHz) | After seed 1 / 2 (MHz) | TRELLIS_COMB before / after | FF before / after |
+|---|---|---|---|---|---|
+| `trig_combiner` | 83.4 | 95.01 / 99.48 | 117.84 / 121.36 | 1,452 / 1,628 | 313 / 430 |
+| `trig_apply` | 83.4 | 103.26 / 101.02 | 103.59 / 96.85 | | |
+
+The combiner's worst path is now from the margin register through the late
+tests into `decision_held` (seed 1, 8.49 ns, 2.87 ns of logic) and from a
+slot into the distance counter (seed 2, 8.24 ns). The apply unit's worst
+path is still the pending entries into `lost`. The 117 new flip-flops are
+the registered inputs, margin, window and counter.
+
+A Verilator testbench drove the new combiner and a copy of the previous one,
+the copy with its arm, force, PRE, LENGTH and SOURCES delayed by one clock,
+with random decisions (offsets of -8 to 2047, mostly -1 to 527), block
+valid flags, PRE of 0 to 65,536 and LENGTH of 1 to 65,536, source changes,
+and resets that move the block index, with rates changed every 50,000 clocks
+between frequent and rare arms. It compared every output in every clock and
+the last block in every recording clock after the acceptance. Four seeds of
+1,200,000 clocks gave 1,035 to 1,431 acceptances (83 to 117 forced) and
+755 to 1,016 freezes each, and no difference. With the window's block
+count one less it failed in clock 2,676, and with the margin formed from
+the count of this clock instead of the next in clock 1,498. The bench needs
+the previous source and is not kept. Hold time was not analysed, and the
+new tree was not placed on the whole device here.
