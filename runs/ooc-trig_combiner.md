@@ -191,13 +191,22 @@ ahead, two things move into registers:
   the acceptance, the first clock in which the record reads it.
 
 `make ooc-trig` now includes the combiner. Before is the same command on
-commit 8c0889e with the combiner added to its list, after is commit 7778968
-(routed figures, cells from the nextpnr utilisation table):
+commit 8c0889e with the combiner added to its list, after is commit 7f04b19,
+which also holds the register slave's error codes, the event copy that takes
+every entry and the refused re-arm (routed figures, cells from the nextpnr
+utilisation table of seed 1):
 
 | Unit | Target (MHz) | Before seed 1 / 2 (MHz) | After seed 1 / 2 (MHz) | TRELLIS_COMB before / after | FF before / after |
 |---|---|---|---|---|---|
 | `trig_combiner` | 83.4 | 95.01 / 99.48 | 117.84 / 121.36 | 1,452 / 1,628 | 313 / 430 |
-| `trig_apply` | 83.4 | 103.26 / 101.02 | 103.59 / 96.85 | | |
+| `trig_apply` | 83.4 | 103.26 / 101.02 | 104.69 / 102.10 | 1,178 / 1,247 | 3,754 / 3,741 |
+| `trig_record` | 83.4 | 141.92 / 140.86 | 141.92 / 140.86 | 599 / 599 | 415 / 415 |
+| `trig_counters` | 83.4 | 146.20 / 140.13 | 146.20 / 140.13 | 907 / 907 | 234 / 234 |
+| `trig_regs` | 67 | 81.63 / 77.17 | 78.44 / 80.20 | 1,473 / 1,508 | 602 / 607 |
+
+The combiner's figures are those of commit 7778968 as well, where it last
+changed. The whole design packs to 61,493 logic cells and 54,520 flip-flops
+on commit 7f04b19 (`check-synth`), against 61,313 and 54,411 in r25.
 
 The combiner's worst path is now from the margin register through the late
 tests into `decision_held` (seed 1, 8.49 ns, 2.87 ns of logic) and from a
