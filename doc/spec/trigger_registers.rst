@@ -371,7 +371,8 @@ invalid. Entries are written in the order in which they arise, which is not
 strictly the order of their indices, so a reader sorts them. The list holds
 512 entries. When it is full, entries are lost, counted, and reported by a
 DROP entry once there is room, which carries the count as it stands when the
-DROP entry is written. A full list holds up nothing else: commands, applies
+DROP entry is written. A DROP entry that meets a list just filled again is
+lost itself, and the next one carries its count and one more. A full list holds up nothing else: commands, applies
 and re-arms are taken as usual and their entries still reach the event copy
 of the segment drain.
 

@@ -413,12 +413,16 @@ module trig_apply
   // An entry is sent whether or not the list has room, so neither the replay nor
   // the command slot ever waits for the host to read the list. Only DROP waits
   // for room, because it would report its own loss, and the replay does not
-  // wait for it.
+  // wait for it. DROP looks at the full flag of the clock before, which keeps
+  // the list's pointer compare out of the grant; a DROP sent into a list that
+  // has just filled is refused and hands its count on.
   localparam int SOURCE_DROP = 9;
 
   logic [SOURCES-1:0] grantable, replay_waits;
-  logic               refused;
+  logic               refused, full_before;
   logic [15:0]        refused_reported;
+
+  always_ff @(posedge clk) full_before <= event_full;
 
   assign replay_waits  = pending_valid & ~(SOURCES'(1) << SOURCE_DROP);
   assign cmd_slot_busy = pending_valid[SOURCE_COMMAND];
@@ -444,7 +448,7 @@ module trig_apply
 
     // Lowest pending source first
     grantable = pending_valid;
-    grantable[SOURCE_DROP] = pending_valid[SOURCE_DROP] && !event_full;
+    grantable[SOURCE_DROP] = pending_valid[SOURCE_DROP] && !full_before;
     grant = grantable & (~grantable + 1'b1);
     grant_any = |grant;
     granted = '0;

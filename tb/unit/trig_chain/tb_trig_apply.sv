@@ -288,6 +288,28 @@ module tb_trig_apply;
     check("one DROP for the entries the full list refused", entries.size() == 5
           && entries[4].kind == EV_DROP && entries[4].value == 32'd4);
 
+    // A DROP sent into a list that fills again in that clock is refused, and the next
+    // DROP carries its count and itself
+    start_case();
+    event_full = 1'b1;
+    queue.push_back({CMD_SYS, 3'd4, SET_PRE, 32'd301});
+    queue.push_back({CMD_SYS, 3'd4, SET_PRE, 32'd302});
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    event_full = 1'b0;
+    @(negedge clk);
+    event_full = 1'b1;
+    wait (event_valid);
+    @(posedge clk);
+    @(negedge clk);
+    check("DROP sent as the list fills again", entries.size() == 3 && entries[2].kind == EV_DROP
+          && entries[2].value == 32'd2);
+    repeat (10) @(negedge clk);
+    event_full = 1'b0;
+    repeat (5) @(posedge clk);
+    check("next DROP carries the refused one", entries.size() == 4 && entries[3].kind == EV_DROP
+          && entries[3].value == 32'd3);
+
     // Re-arms around a reset: one in its first clock, one later in it, one in the clock
     // after it, and one still waiting behind an apply when the reset comes. None is
     // taken, each flips the refusal toggle, and one in normal operation does not.
