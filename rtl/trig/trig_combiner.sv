@@ -119,16 +119,21 @@ module trig_combiner
   // index - arm index >= pre is offset + margin >= 0, with offset = index - data block start
   // (-1 to 527) and margin = since_arm - pre - 8 * DECISION_LATENCY. Beyond +-1024 the
   // margin decides alone, and within it 12 bits of the sum are exact. The margin and
-  // its range flags are registered from the next clock's arm and PRE.
-  logic [20:0] margin, margin_next;
+  // its range flags are registered from the next clock's arm and PRE. Both margins are
+  // formed and the arm request picks one, because it comes from across the core.
+  logic [20:0] margin, margin_running, margin_armed;
   logic        margin_high, margin_low;
 
-  assign margin_next = (arm_req ? -DECISION_SAMPLES : since_arm_less_next) - {4'd0, pre};
+  function automatic logic [1:0] margin_range(input logic [10:0] upper);
+    return {!upper[10] && upper[9:0] != 10'd0, upper[10] && upper[9:0] != 10'h3FF};
+  endfunction
+
+  assign margin_running = since_arm_less_next - {4'd0, pre};
+  assign margin_armed   = -DECISION_SAMPLES - {4'd0, pre};
 
   always_ff @(posedge clk) begin
-    margin      <= margin_next;
-    margin_high <= !margin_next[20] && margin_next[19:10] != 10'd0;
-    margin_low  <= margin_next[20] && margin_next[19:10] != 10'h3FF;
+    margin                    <= arm_req ? margin_armed : margin_running;
+    {margin_high, margin_low} <= arm_req ? margin_range(margin_armed[20:10]) : margin_range(margin_running[20:10]);
   end
 
   // Record window from the next clock's PRE and LENGTH. For a trigger at sample s of its
