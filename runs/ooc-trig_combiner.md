@@ -227,3 +227,21 @@ count one less it failed in clock 2,676, and with the margin formed from
 the count of this clock instead of the next in clock 1,498. The bench needs
 the previous source and is not kept. Hold time was not analysed, and the
 new tree was not placed on the whole device here.
+
+### Placement of r26
+
+Run r26 placed the integrated tree of commit cad5b3f, which holds commit
+7f04b19 of this work. `flow/place_paths.py` on its four placements no longer
+lists the combiner's record end. The estimated worst trigger clock paths
+are now the comma aligner of one channel (`u_align.out_lock_late`, 14.55 to
+16.35 ns, 13 levels, on every seed) and the qualifier's `previous_time`
+(12.6 to 13.0 ns), both in the chains. The trigger core's own paths follow at
+11.8 to 12.8 ns: the combiner's distance counter and slot clear, the apply
+unit's lost-entry count, the trigger record's ring address, and on seed 2
+the arm request from the apply unit, placed 140 tiles away, through the
+margin's subtract into `margin_low` (12.80 ns). Commit 5931b0f forms the
+running and the armed margin in parallel, so the request only selects one
+(out of context 115.69 / 119.10 MHz on seeds 1 / 2, 1,643 cells, 430 FF).
+The equivalence bench above gave no difference on the same four seeds, and
+it failed in clock 2,024 with the armed margin's range flags left out. No
+routed figure of r26 was read here.
