@@ -133,12 +133,14 @@ module trig_combiner
 
   always_ff @(posedge clk) begin
     margin                    <= arm_req ? margin_armed : margin_running;
-    {margin_high, margin_low} <= arm_req ? margin_range(margin_armed[20:10]) : margin_range(margin_running[20:10]);
+    {margin_high, margin_low} <= arm_req ? margin_range(margin_armed[20:10])
+                                         : margin_range(margin_running[20:10]);
   end
 
-  // Record window from the next clock's PRE and LENGTH. For a trigger at sample s of its
-  // block, the last block of the record is written (length - pre - 1 + s) / 8 + RING_WE_LAG - 34 clocks
-  // after the acceptance is registered, so only the low three bits of the window meet s.
+  // Record window from the next clock's PRE and LENGTH. For a trigger at sample s of
+  // its block, the last block of the record is written (length - pre - 1 + s) / 8 +
+  // RING_WE_LAG - 34 clocks after the acceptance is registered, so only the low three
+  // bits of the window meet s.
   localparam logic [15:0] WINDOW_LAG = 16'(RING_WE_LAG - RELEASE_BLOCKS - 2);
 
   logic [17:0] window;
@@ -232,7 +234,7 @@ module trig_combiner
     end
     forced_released   = forced.valid && forced.due && !arm;
     forced_window_end = {1'b0, window_sample} + {1'b0, forced.sample};
-    forced_key      = {forced.sample, 8'd0};
+    forced_key        = {forced.sample, 8'd0};
 
     // Pairwise compares, the lower channel wins a tie and the forced trigger loses every tie
     forced_wins = forced_released;
