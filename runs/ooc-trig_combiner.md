@@ -158,3 +158,102 @@ Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `f
 | Flip-flops | 313 / 313 | |
 
 The 34 chains lost 84 logic cells (5.8 %). Both seeds meet 83.4 MHz, now with 14 to 16 MHz of margin.
+
+## System inputs a clock ahead, record end as a count
+
+The whole-device run r25 (commit 8c0889e, `make pnr`, router1, seeds 1 to 4)
+routed every seed with the trigger clock at 68.90, 66.28, 69.89 and
+64.01 MHz. On every seed the worst path was the same: from bit 61 of
+`trigger_index` through the record-end adder (`last_now`, which synthesis
+shares with the drain's record start), the `accept` mux of the last block,
+the 16-bit distance to the block being written and the freeze test into
+the set and clear of `pending`, 14.31 to 15.62 ns with 3.5 to 3.9 ns of
+logic in 17 to 29 cells. The placement estimate of `flow/place_paths.py`
+on the same placements put it at 14.55 to 15.30 ns, and the next trigger
+clock paths at 12.1 to 12.9 ns, in the apply unit (command event enable
+from the core's reset copy, event record from the event list's full flag),
+the trigger record's ring address and two chain units.
+
+```
+Info: Max frequency for clock              '$glbnet$clk_trig': 64.01 MHz (PASS at 62.50 MHz)
+15.62 ns  u_trig.u_combiner.trigger_index_TRELLIS_FF_Q_61 -> u_trig.u_combiner.pending_TRELLIS_FF_Q (LSR), 27 cells
+```
+
+The combiner now takes ARM, FORCE, PRE, LENGTH and SOURCES into registers
+of its own one clock before they act, and `trig_apply` lists those commands
+with the index of the block at which they act, one block later than before.
+Decisions and releases keep their clocks, so the decision latency of 30
+clocks and every trigger index are unchanged, and the model, which takes
+the listed indices, needed no change. With the system inputs known a clock
+ahead, two things move into registers:
+
+* The arming margin `since_arm - pre - 240` and its two range flags are
+  formed from the next clock's count, arm and PRE, so the late tests start
+  at a register and the arm no longer passes through the count's mux and
+  the 21-bit subtract.
+* The record end becomes a down-counter. For a trigger at sample `s` of
+  its block, the last block of the record is written
+  `(length - pre - 1 + s) / 8 + 1` clocks after the acceptance is
+  registered, for every trigger index. The window `length - pre - 1` is
+  registered with its low three bits apart, the carry of `s` into it picks
+  one of two registered block counts, and the counter is loaded with the
+  winner's value at the acceptance. The freeze test reads the counter and
+  the last sample from flops, and `trigger_index` only feeds the 16-bit
+  last block for the trigger record, which is valid from the clock after
+  the acceptance, the first clock in which the record reads it.
+
+`make ooc-trig` now includes the combiner. Before is the same command on
+commit 8c0889e with the combiner added to its list, after is commit 7f04b19,
+which also holds the register slave's error codes, the event copy that takes
+every entry and the refused re-arm (routed figures, cells from the nextpnr
+utilisation table of seed 1):
+
+| Unit | Target (MHz) | Before seed 1 / 2 (MHz) | After seed 1 / 2 (MHz) | TRELLIS_COMB before / after | FF before / after |
+|---|---|---|---|---|---|
+| `trig_combiner` | 83.4 | 95.01 / 99.48 | 117.84 / 121.36 | 1,452 / 1,628 | 313 / 430 |
+| `trig_apply` | 83.4 | 103.26 / 101.02 | 104.69 / 102.10 | 1,178 / 1,247 | 3,754 / 3,741 |
+| `trig_record` | 83.4 | 141.92 / 140.86 | 141.92 / 140.86 | 599 / 599 | 415 / 415 |
+| `trig_counters` | 83.4 | 146.20 / 140.13 | 146.20 / 140.13 | 907 / 907 | 234 / 234 |
+| `trig_regs` | 67 | 81.63 / 77.17 | 78.44 / 80.20 | 1,473 / 1,508 | 602 / 607 |
+
+The combiner's figures are those of commit 7778968 as well, where it last
+changed. The whole design packs to 61,493 logic cells and 54,520 flip-flops
+on commit 7f04b19 (`check-synth`), against 61,313 and 54,411 in r25.
+
+The combiner's worst path is now from the margin register through the late
+tests into `decision_held` (seed 1, 8.49 ns, 2.87 ns of logic) and from a
+slot into the distance counter (seed 2, 8.24 ns). The apply unit's worst
+path is still the pending entries into `lost`. The 117 new flip-flops are
+the registered inputs, margin, window and counter.
+
+A Verilator testbench drove the new combiner and a copy of the previous one,
+the copy with its arm, force, PRE, LENGTH and SOURCES delayed by one clock,
+with random decisions (offsets of -8 to 2047, mostly -1 to 527), block
+valid flags, PRE of 0 to 65,536 and LENGTH of 1 to 65,536, source changes,
+and resets that move the block index, with rates changed every 50,000 clocks
+between frequent and rare arms. It compared every output in every clock and
+the last block in every recording clock after the acceptance. Four seeds of
+1,200,000 clocks gave 1,035 to 1,431 acceptances (83 to 117 forced) and
+755 to 1,016 freezes each, and no difference. With the window's block
+count one less it failed in clock 2,676, and with the margin formed from
+the count of this clock instead of the next in clock 1,498. The bench needs
+the previous source and is not kept. Hold time was not analysed, and the
+new tree was not placed on the whole device here.
+
+### Placement of r26
+
+Run r26 placed the integrated tree of commit cad5b3f, which holds commit
+7f04b19 of this work. `flow/place_paths.py` on its four placements no longer
+lists the combiner's record end. The estimated worst trigger clock paths
+are now the comma aligner of one channel (`u_align.out_lock_late`, 14.55 to
+16.35 ns, 13 levels, on every seed) and the qualifier's `previous_time`
+(12.6 to 13.0 ns), both in the chains. The trigger core's own paths follow at
+11.8 to 12.8 ns: the combiner's distance counter and slot clear, the apply
+unit's lost-entry count, the trigger record's ring address, and on seed 2
+the arm request from the apply unit, placed 140 tiles away, through the
+margin's subtract into `margin_low` (12.80 ns). Commit 5931b0f forms the
+running and the armed margin in parallel, so the request only selects one
+(out of context 115.69 / 119.10 MHz on seeds 1 / 2, 1,643 cells, 430 FF).
+The equivalence bench above gave no difference on the same four seeds, and
+it failed in clock 2,024 with the armed margin's range flags left out. No
+routed figure of r26 was read here.
