@@ -189,6 +189,9 @@ module tb_top
   // A millisecond of the lease timer lasts 100 us, so that a lease timeout fits into a case
   localparam int MS_CYCLES = 12_500;
 
+`ifdef TB_NETLIST
+`include "tb_netlist_dut.svh"
+`else
   dso_top #(.INDEX_START(INDEX_START), .MS_CYCLES(MS_CYCLES)) dut (
     .osc_clk(osc_clk), .sample_ref_clk(sample_ref_clk),
     .adc0_d(adc_d[0]), .adc0_dco(adc_dco[0]), .adc0_csb(adc_csb[0]), .adc0_sclk(adc_sclk[0]),
@@ -209,6 +212,7 @@ module tb_top
     .flash_hold_n(flash_hold_n),
     .led(led)
   );
+`endif
 
   // ADC models
   int     power_up_count = 0;
@@ -243,6 +247,9 @@ module tb_top
     always @(skew_count[c]) u_adc.sync_skew_ps = skew_ps[c];
   end
 
+`ifdef TB_NETLIST
+`include "tb_netlist_bus.svh"
+`else
   // Register bus through the testbench master of the top level
   task automatic bus_access(input logic read, input logic [15:0] addr, input logic [31:0] wdata,
                             input bit at_once, output logic [31:0] rdata, output logic err);
@@ -260,6 +267,7 @@ module tb_top
     err   = dut.debug_rsp.err || wait_clocks >= 2000;
     if (wait_clocks >= 2000) rdata = 32'hDEAD_0000;
   endtask
+`endif
 
   // Command loop. tb_main.cpp hands out one command at a time and gets its result.
   localparam int OP_END        = 0;
@@ -293,7 +301,9 @@ module tb_top
     int op, arg0, arg1, arg2;
     logic [31:0] rdata;
     logic err;
+`ifndef TB_NETLIST
     dut.debug_req = '0;
+`endif
     forever begin
       tb_command(op, arg0, arg1, arg2);
       case (op)

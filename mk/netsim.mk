@@ -1,0 +1,81 @@
+# Netlist smoke run: the synthesized netlist with the ECP5 cell models in the top-level bench
+
+NETSIM_OUT   := $(BUILD)/netsim
+NETSIM_CASE  ?= tests/cases/tb/net_readout.tb
+NETSIM_LIMIT ?= 1500
+NETSIM_JOBS  ?= 3
+ECP5_LIB     := $(shell yosys-config --datdir)/ecp5
+
+NETSIM_CELLS := tb/netsim/ecp5_cells.v
+NETSIM_SV    := $(NETSIM_CELLS) tb/netsim/DP16KD.v tb/netsim/MULT18X18D.v tb/netsim/tb_netlist_dut.svh \
+  tb/netsim/tb_netlist_bus.svh
+
+# mk/tb.mk is read after this file, so the bench's inputs are listed here for the rules
+NETSIM_DEPS  := $(NETSIM_SV) $(wildcard rtl/*/*.sv sim/ecp5/*.v sim/ecp5/*.sv tb/models/*.sv tb/top/*) \
+  model/gen/link.cpp model/gen/code8b10b.cpp model/include/dso_model.h $(BUILD)/cmodel/libdsomodel.a
+
+# The bench of mk/tb.mk without the debug bus master, so that the RTL copy keeps its JTAG
+# master as the netlist does
+NETSIM_VERILATOR = verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-WAITCONST \
+  -Wno-SPECIFYIGN -Wno-INITIALDLY $(TB_DEFINES) +define+TB_NETLIST \
+  +define+TB_BUILD_ID=32\'h$(shell git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000) \
+  -I$(ECP5_LIB) -I$(CURDIR)/tb/netsim --top-module tb_top
+
+.PHONY: netlist-smoke netlist-smoke-bad netlist-smoke-build release
+release: netlist-smoke netlist-smoke-bad
+
+$(BUILD)/top/dso_top.json: FORCE_SYNTH
+	flow/synth.sh
+
+.PHONY: FORCE_SYNTH
+FORCE_SYNTH:
+
+# Verilog of a netlist JSON. The project's I/O cell models have no GSR parameter, and an
+# open carry output written as 1'hx is not a legal port connection.
+define netsim_verilog
+	yosys -q -p "read_json $(1); delete t:\$$scopeinfo; setparam -unset GSR t:ODDRX1F t:IDDRX1F; \
+	  rename dso_top dso_top_netlist; write_verilog -noattr $(2)"
+	sed -i -E "s/\.(COUT|S0|S1)\(1'hx\)/.\1()/" $(2)
+endef
+
+# One Verilated bench per netlist, from the bench sources of mk/tb.mk
+define netsim_build
+	rm -rf $(1)/obj
+	@mkdir -p $(1)
+	$(NETSIM_VERILATOR) -Mdir $(1)/obj -o tb \
+	  -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/gen -I$(CURDIR)/tb/top" \
+	  -LDFLAGS "$(abspath $(BUILD))/cmodel/libdsomodel.a -lpthread" \
+	  $(2) $(NETSIM_CELLS) $(ECP5_LIB)/../simcells.v $(TB_RTL) $(TB_SV) $(addprefix $(CURDIR)/,$(TB_CXX)) \
+	  > $(1)/verilate.log 2>&1 || { grep -E '%Error' $(1)/verilate.log | head -20; exit 1; }
+	$(MAKE) -s -C $(1)/obj -f Vtb_top.mk -j $(NETSIM_JOBS) OPT_FAST=-O1 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb \
+	  > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
+endef
+
+$(NETSIM_OUT)/dso_top_netlist.v: $(BUILD)/top/dso_top.json
+	@mkdir -p $(@D)
+	$(call netsim_verilog,$<,$@)
+
+$(NETSIM_OUT)/obj/tb: $(NETSIM_OUT)/dso_top_netlist.v $(NETSIM_DEPS)
+	$(call netsim_build,$(NETSIM_OUT),$(NETSIM_OUT)/dso_top_netlist.v)
+
+netlist-smoke-build: $(NETSIM_OUT)/obj/tb
+
+netlist-smoke: $(NETSIM_OUT)/obj/tb
+	scripts/netsim/run_case.sh $< $(NETSIM_CASE) $(NETSIM_LIMIT) $(NETSIM_OUT)/runs/run.log
+
+# One INIT bit of a LUT on the sample path flipped in the JSON (scripts/netsim/plant_lut.py),
+# which must fail the same case on a compared sample
+$(NETSIM_OUT)/bad/dso_top_netlist.v: $(BUILD)/top/dso_top.json scripts/netsim/plant_lut.py
+	@mkdir -p $(@D)
+	python3 scripts/netsim/plant_lut.py $< $(NETSIM_OUT)/bad/dso_top.json | tee $(NETSIM_OUT)/bad/plant.txt
+	$(call netsim_verilog,$(NETSIM_OUT)/bad/dso_top.json,$@)
+
+$(NETSIM_OUT)/bad/obj/tb: $(NETSIM_OUT)/bad/dso_top_netlist.v $(NETSIM_DEPS)
+	$(call netsim_build,$(NETSIM_OUT)/bad,$(NETSIM_OUT)/bad/dso_top_netlist.v)
+
+netlist-smoke-bad: $(NETSIM_OUT)/bad/obj/tb
+	if scripts/netsim/run_case.sh $< $(NETSIM_CASE) $(NETSIM_LIMIT) $(NETSIM_OUT)/bad/runs/run.log; then \
+	  echo "FAIL: the planted netlist passed"; exit 1; fi
+	grep -Eq '^FAIL .*(sample|samples|ring holds|differs)' $(NETSIM_OUT)/bad/runs/run.log
+	@echo "PASS: the netlist run fails on the planted LUT"
