@@ -1,8 +1,8 @@
 # Netlist smoke run: the synthesized netlist with the ECP5 cell models in the top-level bench
 
 NETSIM_OUT   := $(BUILD)/netsim
-NETSIM_CASE  ?= tests/cases/tb/net_readout.tb
-NETSIM_LIMIT ?= 1500
+NETSIM_CASE  ?= tests/cases/netsim/readout_smoke.tb
+NETSIM_LIMIT ?= 5000
 NETSIM_JOBS  ?= 3
 ECP5_LIB     := $(shell yosys-config --datdir)/ecp5
 
@@ -14,12 +14,15 @@ NETSIM_SV    := $(NETSIM_CELLS) tb/netsim/DP16KD.v tb/netsim/MULT18X18D.v tb/net
 NETSIM_DEPS  := $(NETSIM_SV) $(wildcard rtl/*/*.sv sim/ecp5/*.v sim/ecp5/*.sv tb/models/*.sv tb/top/*) \
   model/gen/link.cpp model/gen/code8b10b.cpp model/include/dso_model.h $(BUILD)/cmodel/libdsomodel.a
 
+# Build id of the netlist, as flow/synth.sh sets it
+NETSIM_BUILD_ID ?= $(shell git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
+
 # The bench of mk/tb.mk without the debug bus master, so that the RTL copy keeps its JTAG
 # master as the netlist does
 NETSIM_VERILATOR = verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-WAITCONST \
   -Wno-SPECIFYIGN -Wno-INITIALDLY $(TB_DEFINES) +define+TB_NETLIST \
-  +define+TB_BUILD_ID=32\'h$(shell git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000) \
+  +define+TB_BUILD_ID=32\'h$(NETSIM_BUILD_ID) \
   -I$(ECP5_LIB) -I$(CURDIR)/tb/netsim --top-module tb_top
 
 .PHONY: netlist-smoke netlist-smoke-bad netlist-smoke-build release
