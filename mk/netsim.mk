@@ -82,3 +82,19 @@ netlist-smoke-bad: $(NETSIM_OUT)/bad/obj/tb
 	  echo "FAIL: the planted netlist passed"; exit 1; fi
 	grep -Eq '^FAIL .*(sample|samples|ring holds|differs)' $(NETSIM_OUT)/bad/runs/run.log
 	@echo "PASS: the netlist run fails on the planted LUT"
+
+# Four-state run of the whole image in Icarus (scripts/netsim/fourstate.sh), and the same
+# run with the SDRAM controller's phase reset removed, which must fail on an unknown
+FOURSTATE_OUT := $(BUILD)/fourstate
+
+.PHONY: fourstate fourstate-bad
+release: fourstate fourstate-bad
+
+fourstate:
+	scripts/netsim/fourstate.sh $(FOURSTATE_OUT)
+
+fourstate-bad:
+	if FOURSTATE_PLANT=reset scripts/netsim/fourstate.sh $(FOURSTATE_OUT)/bad; then \
+	  echo "FAIL: the run passed without the phase reset"; exit 1; fi
+	grep -Eq '^FAIL .*unknown (SDRAM command pin|system-domain handshake)' $(FOURSTATE_OUT)/bad/tb.log
+	@echo "PASS: the four-state run fails without the phase reset"

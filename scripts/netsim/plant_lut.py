@@ -2,8 +2,8 @@
 """Flips one INIT bit of the LUT4 that drives a named net bit of a netlist JSON.
 
 The bit flipped is the one that the LUT reads when its constant inputs have their
-constant values and every other input is 1, so the fault shows whenever those
-inputs are all high.
+constant values and every other input is 0, so the fault shows whenever those
+inputs are all low, as they are in the zero fields of a segment header.
 """
 import argparse
 import json
@@ -33,7 +33,7 @@ def main():
     index = 0
     for position, pin in enumerate("ABCD"):
         bit = cell["connections"][pin][0]
-        value = int(bit) if bit in ("0", "1") else 1
+        value = int(bit) if bit in ("0", "1") else 0
         index |= value << position
 
     # INIT is written most significant bit first
