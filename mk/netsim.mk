@@ -67,8 +67,8 @@ netlist-smoke-build: $(NETSIM_OUT)/obj/tb
 netlist-smoke: $(NETSIM_OUT)/obj/tb
 	scripts/netsim/run_case.sh $< $(NETSIM_CASE) $(NETSIM_LIMIT) $(NETSIM_OUT)/runs/run.log
 
-# One INIT bit of a LUT on the sample path flipped in the JSON (scripts/netsim/plant_lut.py),
-# which must fail the same case on a compared sample
+# One INIT bit of the readout byte mux flipped in the JSON (scripts/netsim/plant_lut.py),
+# which must fail the same case on a compared header field or sample, not on a time-out
 $(NETSIM_OUT)/bad/dso_top_netlist.v: $(BUILD)/top/dso_top.json scripts/netsim/plant_lut.py
 	@mkdir -p $(@D)
 	python3 scripts/netsim/plant_lut.py $< $(NETSIM_OUT)/bad/dso_top.json | tee $(NETSIM_OUT)/bad/plant.txt
@@ -80,7 +80,7 @@ $(NETSIM_OUT)/bad/obj/tb: $(NETSIM_OUT)/bad/dso_top_netlist.v $(NETSIM_DEPS)
 netlist-smoke-bad: $(NETSIM_OUT)/bad/obj/tb
 	if scripts/netsim/run_case.sh $< $(NETSIM_CASE) $(NETSIM_LIMIT) $(NETSIM_OUT)/bad/runs/run.log; then \
 	  echo "FAIL: the planted netlist passed"; exit 1; fi
-	grep -Eq '^FAIL .*(sample|samples|ring holds|differs)' $(NETSIM_OUT)/bad/runs/run.log
+	grep -Eq '^FAIL .*(sample .* the ADC sent|differs at block|holds the header|is [0-9a-f]+, expected)' $(NETSIM_OUT)/bad/runs/run.log
 	@echo "PASS: the netlist run fails on the planted LUT"
 
 # Four-state run of the whole image in Icarus (scripts/netsim/fourstate.sh), and the same

@@ -7,7 +7,7 @@ bench=$1 case=$2 limit=$3 log=$4
 mkdir -p "$(dirname "$log")"
 
 start=$(date +%s)
-timeout 7200 nice -n 10 "$bench" --case "$case" --limit-us "$limit" > "$log" 2>&1
+timeout 3600 nice -n 10 "$bench" --case "$case" --limit-us "$limit" > "$log" 2>&1
 status=$?
 echo "netlist run: exit $status after $(( $(date +%s) - start )) s"
 grep -E '^(FAIL|PASS|summary|netlist)' "$log" | head -40
