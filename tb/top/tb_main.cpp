@@ -3030,6 +3030,7 @@ int main(int argc, char** argv) {
   int power_seed = -1;
   bool verbose = false;
   std::string dump_prefix;
+  std::string coverage_path;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--case" && i + 1 < argc) case_path = argv[++i];
@@ -3037,6 +3038,7 @@ int main(int argc, char** argv) {
     else if (arg == "--seed" && i + 1 < argc) power_seed = std::stoi(argv[++i]);
     else if (arg == "--verbose") verbose = true;
     else if (arg == "--dump" && i + 1 < argc) dump_prefix = argv[++i];
+    else if (arg == "--coverage" && i + 1 < argc) coverage_path = argv[++i];
     else if (arg == "--net-self-test") return net_self_test();
     else if (arg == "--plant" && i + 1 < argc) plant = argv[++i];
   }
@@ -3103,6 +3105,11 @@ int main(int argc, char** argv) {
     context->time(next);
   }
   top->final();
+#if VM_COVERAGE
+  if (!coverage_path.empty()) context->coveragep()->write(coverage_path.c_str());
+#else
+  if (!coverage_path.empty()) fail("--coverage given to a bench built without coverage");
+#endif
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
 
   if (timed_out) {

@@ -1,0 +1,124 @@
+# Line coverage of the RTL over the top-level cases, for the release
+
+COV_OUT     := $(BUILD)/coverage
+COV_BIN     := $(COV_OUT)/obj/tb
+COV_CASES   ?= $(sort $(wildcard tests/cases/tb/*.tb))
+COV_RATE    ?= 0
+COV_MIN     ?= 90
+COV_PARALLEL ?= $(TB_PARALLEL)
+COV_REPORT  := scripts/coverage_report.py
+
+# This file is read before mk/tb.mk, so the prerequisites are listed here again
+COV_RTL   := $(wildcard rtl/*/*.sv)
+COV_BENCH := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv tb/models/*.sv tb/top/*) model/gen/link.cpp \
+  model/gen/code8b10b.cpp model/include/dso_model.h
+
+# Rate run only on request, because it takes about 40 minutes
+COV_RUNS := $(COV_CASES) $(if $(filter 1,$(COV_RATE)),tests/cases/rate/full_rate.tb)
+
+.PHONY: coverage coverage-build coverage-run coverage-report check-coverage-report check-coverage-report-bad
+
+coverage-build: $(COV_BIN)
+
+$(COV_BIN): $(COV_RTL) $(COV_BENCH) $(BUILD)/cmodel/libdsomodel.a
+	@mkdir -p $(COV_OUT)
+	$(TB_VERILATOR) --coverage-line -Mdir $(COV_OUT)/obj -o tb \
+	  -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/gen -I$(CURDIR)/tb/top" \
+	  -LDFLAGS "$(abspath $(BUILD))/cmodel/libdsomodel.a -lpthread" \
+	  $(TB_RTL) $(TB_SV) $(addprefix $(CURDIR)/,$(TB_CXX)) > $(COV_OUT)/verilate.log 2>&1 \
+	  || { grep -E '%Error' $(COV_OUT)/verilate.log | head -20; exit 1; }
+	$(MAKE) -s -C $(COV_OUT)/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
+
+# The product's top, without the testbench's debug master, gives the files of
+# the design and every coverage point that it holds, each with a count of zero
+COV_PRODUCT = --top-module dso_top $(TB_RTL) $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)
+COV_POINTS  := $(COV_OUT)/points/points
+
+$(COV_OUT)/design.json: $(COV_RTL)
+	@mkdir -p $(COV_OUT)
+	verilator --json-only --json-only-output $(COV_OUT)/design.tree.json --json-only-meta-output $(COV_OUT)/design.meta.json \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN $(COV_PRODUCT) > $(COV_OUT)/design.log 2>&1 \
+	  || { grep -E '%Error' $(COV_OUT)/design.log | head -20; exit 1; }
+	mv $(COV_OUT)/design.tree.json $@
+
+$(COV_POINTS): $(COV_RTL) tb/cov/points_main.cpp
+	@mkdir -p $(COV_OUT)/points
+	verilator --cc --exe --timing -O0 --timescale 1ps/1ps --coverage-line -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-WAITCONST -Mdir $(COV_OUT)/points -o points \
+	  $(COV_PRODUCT) $(CURDIR)/tb/cov/points_main.cpp > $(COV_OUT)/points.log 2>&1 \
+	  || { grep -E '%Error' $(COV_OUT)/points.log | head -20; exit 1; }
+	$(MAKE) -s -C $(COV_OUT)/points -f Vdso_top.mk -j $(TB_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 VM_PARALLEL_BUILDS=1 points
+
+$(COV_OUT)/design.dat: $(COV_POINTS)
+	$(COV_POINTS) $@
+
+# Every case writes its own data; a case that fails or writes none fails the target
+coverage-run: $(COV_BIN)
+	@[ -n "$(strip $(COV_RUNS))" ] || { echo "coverage: no cases to run"; exit 1; }
+	@rm -rf $(COV_OUT)/runs && mkdir -p $(COV_OUT)/runs
+	@printf '%s\n' $(COV_RUNS) | xargs -P $(COV_PARALLEL) -I{} sh -c \
+	  'name=$$(basename {} .tb); \
+	   nice -n 10 timeout $(if $(filter 1,$(COV_RATE)),3600,$(TB_TIMEOUT)) $(COV_BIN) --case {} \
+	     --limit-us $$(case {} in *full_rate*) echo 60000;; *) echo $(TB_LIMIT_US);; esac) \
+	     --coverage $(COV_OUT)/runs/$$name.dat > $(COV_OUT)/runs/$$name.log 2>&1; \
+	   status=$$?; grep -q "^PASS" $(COV_OUT)/runs/$$name.log || status=1; [ -s $(COV_OUT)/runs/$$name.dat ] || status=1; \
+	   echo "$$name $$status $$(grep -o "in [0-9.]* s" $(COV_OUT)/runs/$$name.log | tail -1)"' \
+	  | sort > $(COV_OUT)/runs/summary.txt
+	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 " (" $$4 " s)" }' $(COV_OUT)/runs/summary.txt
+	@[ $$(wc -l < $(COV_OUT)/runs/summary.txt) -eq $(words $(COV_RUNS)) ]
+	@! awk '$$2 != 0 { bad = 1 } END { exit !bad }' $(COV_OUT)/runs/summary.txt
+
+# The bench drives the register bus through its own master in place of the JTAG master
+COV_REPLACED := rtl/bus/jtag_bus_master.sv=replaced by the testbench master
+
+coverage-report: $(COV_OUT)/design.json $(COV_OUT)/design.dat
+	rm -f $(COV_OUT)/merged.dat
+	verilator_coverage --write $(COV_OUT)/merged.dat $(COV_OUT)/runs/*.dat
+	python3 $(COV_REPORT) --data $(COV_OUT)/merged.dat --points $(COV_OUT)/design.dat \
+	  --tree $(COV_OUT)/design.json --meta $(COV_OUT)/design.meta.json --rtl rtl \
+	  --replaced "$(COV_REPLACED)" \
+	  --cases $(COV_OUT)/runs/summary.txt --min $(COV_MIN) --output $(COV_OUT)/report.md
+
+# The report is written even when a case failed, and the target fails then too
+coverage:
+	@$(MAKE) --no-print-directory coverage-run; status=$$?; \
+	  $(MAKE) --no-print-directory coverage-report && [ $$status -eq 0 ]
+
+# Report script on a small design of its own: the full stimulus passes, and
+# a partial stimulus, a file dropped from the data and a failed case must fail
+COV_FIXTURE     := tests/cases/coverage
+COV_FIXTURE_OUT := $(BUILD)/coverage-fixture
+COV_FIXTURE_SV  := rtl/lib/counter.sv rtl/lib/framer.sv rtl/lib/wiring.sv bench.sv
+COV_FIXTURE_RUN = python3 $(CURDIR)/$(COV_REPORT) --root $(COV_FIXTURE) --rtl rtl \
+  --design-files $(COV_FIXTURE)/design_files.txt --points $(COV_FIXTURE_OUT)/full.dat
+
+$(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.dat: $(addprefix $(COV_FIXTURE)/,$(COV_FIXTURE_SV))
+	@mkdir -p $(COV_FIXTURE_OUT)
+	cd $(COV_FIXTURE) && verilator --binary --coverage-line -Wno-fatal --top-module bench \
+	  -Mdir $(abspath $(COV_FIXTURE_OUT))/obj $(COV_FIXTURE_SV) > $(abspath $(COV_FIXTURE_OUT))/verilate.log 2>&1 \
+	  || { grep -E '%Error' $(abspath $(COV_FIXTURE_OUT))/verilate.log | head; exit 1; }
+	$(COV_FIXTURE_OUT)/obj/Vbench +full +verilator+coverage+file+$(COV_FIXTURE_OUT)/full.dat > $(COV_FIXTURE_OUT)/full.log
+	$(COV_FIXTURE_OUT)/obj/Vbench +verilator+coverage+file+$(COV_FIXTURE_OUT)/part.dat > $(COV_FIXTURE_OUT)/part.log
+
+check-coverage-report: $(COV_FIXTURE_OUT)/full.dat
+	$(COV_FIXTURE_RUN) --data $(COV_FIXTURE_OUT)/full.dat --cases $(COV_FIXTURE)/summary_pass.txt \
+	  > $(COV_FIXTURE_OUT)/pass.txt; status=$$?; cat $(COV_FIXTURE_OUT)/pass.txt; [ $$status -eq 0 ] && \
+	  grep -q '^PASS line coverage 100.0 %' $(COV_FIXTURE_OUT)/pass.txt && \
+	  grep -q '^Not in the design: rtl/place/unused.sv' $(COV_FIXTURE_OUT)/pass.txt && \
+	  grep -q 'types and constants only): rtl/lib/wiring.sv' $(COV_FIXTURE_OUT)/pass.txt
+
+check-coverage-report-bad: $(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.dat
+	$(COV_FIXTURE_RUN) --data $(COV_FIXTURE_OUT)/part.dat --cases $(COV_FIXTURE)/summary_pass.txt \
+	  > $(COV_FIXTURE_OUT)/low.txt; status=$$?; cat $(COV_FIXTURE_OUT)/low.txt; [ $$status -eq 1 ] && \
+	  grep -q '^FAIL total line coverage .* is under 90 %' $(COV_FIXTURE_OUT)/low.txt && \
+	  grep -q '^rtl/lib/framer.sv' $(COV_FIXTURE_OUT)/low.txt && ! grep -q '^rtl/lib/counter.sv' $(COV_FIXTURE_OUT)/low.txt
+	grep -v 'framer\.sv' $(COV_FIXTURE_OUT)/full.dat > $(COV_FIXTURE_OUT)/missing.dat
+	$(COV_FIXTURE_RUN) --data $(COV_FIXTURE_OUT)/missing.dat --cases $(COV_FIXTURE)/summary_pass.txt \
+	  > $(COV_FIXTURE_OUT)/missing.txt; status=$$?; cat $(COV_FIXTURE_OUT)/missing.txt; [ $$status -eq 1 ] && \
+	  grep -q '^FAIL rtl/lib/framer.sv: in the design but missing from the case data' $(COV_FIXTURE_OUT)/missing.txt
+	$(COV_FIXTURE_RUN) --data $(COV_FIXTURE_OUT)/full.dat --cases $(COV_FIXTURE)/summary_fail.txt \
+	  > $(COV_FIXTURE_OUT)/failed.txt; status=$$?; cat $(COV_FIXTURE_OUT)/failed.txt; [ $$status -eq 1 ] && \
+	  grep -q '^FAIL case other failed' $(COV_FIXTURE_OUT)/failed.txt
+
+# Release checks, outside CI
+release: coverage
