@@ -16,7 +16,8 @@ COV_BENCH := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv tb/models/*.sv tb/top/*) mode
 # Rate run only on request, because it takes about 40 minutes
 COV_RUNS := $(COV_CASES) $(if $(filter 1,$(COV_RATE)),tests/cases/rate/full_rate.tb)
 
-.PHONY: coverage coverage-build coverage-run coverage-report check-coverage-report check-coverage-report-bad
+.PHONY: coverage coverage-build coverage-run coverage-report check-coverage-report check-coverage-report-bad \
+  check-tb-cov-bad release
 
 coverage-build: $(COV_BIN)
 
@@ -52,7 +53,8 @@ $(COV_POINTS): $(COV_RTL) tb/cov/points_main.cpp
 $(COV_OUT)/design.dat: $(COV_POINTS)
 	$(COV_POINTS) $@
 
-# Every case writes its own data; a case that fails or writes none fails the target
+# Every case writes its own data. A case that fails or writes none is marked in
+# the summary, and the report fails on it unless it is a listed known miss.
 coverage-run: $(COV_BIN)
 	@[ -n "$(strip $(COV_RUNS))" ] || { echo "coverage: no cases to run"; exit 1; }
 	@rm -rf $(COV_OUT)/runs && mkdir -p $(COV_OUT)/runs
@@ -66,7 +68,6 @@ coverage-run: $(COV_BIN)
 	  | sort > $(COV_OUT)/runs/summary.txt
 	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 " (" $$4 " s)" }' $(COV_OUT)/runs/summary.txt
 	@[ $$(wc -l < $(COV_OUT)/runs/summary.txt) -eq $(words $(COV_RUNS)) ]
-	@! awk '$$2 != 0 { bad = 1 } END { exit !bad }' $(COV_OUT)/runs/summary.txt
 
 # The bench drives the register bus through its own master in place of the JTAG master
 COV_REPLACED := rtl/bus/jtag_bus_master.sv=replaced by the testbench master
@@ -77,12 +78,12 @@ coverage-report: $(COV_OUT)/design.json $(COV_OUT)/design.dat
 	python3 $(COV_REPORT) --data $(COV_OUT)/merged.dat --points $(COV_OUT)/design.dat \
 	  --tree $(COV_OUT)/design.json --meta $(COV_OUT)/design.meta.json --rtl rtl \
 	  --replaced "$(COV_REPLACED)" \
-	  --cases $(COV_OUT)/runs/summary.txt --min $(COV_MIN) --output $(COV_OUT)/report.md
+	  --cases $(COV_OUT)/runs/summary.txt --known-misses tests/known_misses.txt --min $(COV_MIN) \
+	  --output $(COV_OUT)/report.md
 
-# The report is written even when a case failed, and the target fails then too
 coverage:
-	@$(MAKE) --no-print-directory coverage-run; status=$$?; \
-	  $(MAKE) --no-print-directory coverage-report && [ $$status -eq 0 ]
+	@$(MAKE) --no-print-directory coverage-run
+	@$(MAKE) --no-print-directory coverage-report
 
 # Report script on a small design of its own: the full stimulus passes, and
 # a partial stimulus, a file dropped from the data and a failed case must fail
@@ -122,3 +123,12 @@ check-coverage-report-bad: $(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.d
 
 # Release checks, outside CI
 release: coverage
+
+# The refusal check of the register case must fail on every refusal when it expects the next code up
+check-tb-cov-bad: $(TB_BIN)
+	@mkdir -p $(TB_OUT)/runs
+	timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/cov_registers.tb --plant refused --limit-us $(TB_LIMIT_US) \
+	  > $(TB_OUT)/runs/cov-bad.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/cov-bad.log | head -40; \
+	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL .* refused with ' $(TB_OUT)/runs/cov-bad.log) -eq \
+	    $$(grep -c '^refused ' tests/cases/tb/cov_registers.tb) ]

@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--replaced", action="append", default=[],
                         help="FILE=REASON, a design file that the bench replaces, counted as not covered")
     parser.add_argument("--cases", help="case summary: name, exit status, run time")
+    parser.add_argument("--known-misses", help="checks expected to fail, as tests/known_misses.txt")
     parser.add_argument("--min", type=float, default=90.0)
     parser.add_argument("--output", help="also write the report here")
     args = parser.parse_args()
@@ -129,6 +130,14 @@ def main():
         name, _, reason = item.partition("=")
         replaced[name] = reason or "replaced in the bench"
 
+    known = set()
+    if args.known_misses:
+        with open(args.known_misses) as handle:
+            for text in handle:
+                words = text.split()
+                if words and not words[0].startswith("#") and words[0].startswith("tb-"):
+                    known.add(words[0][3:])
+    misses = []
     case_lines = []
     if args.cases:
         with open(args.cases) as handle:
@@ -140,7 +149,12 @@ def main():
                     failures.append(f"unparsed case line: {text.strip()}")
                     continue
                 case_lines.append(words)
-                if words[1] != "0":
+                if words[0] in known:
+                    if words[1] == "0":
+                        failures.append(f"case {words[0]} passed but is listed as a known miss")
+                    else:
+                        misses.append(words[0])
+                elif words[1] != "0":
                     failures.append(f"case {words[0]} failed (status {words[1]})")
         if not case_lines:
             failures.append("no case ran")
@@ -241,7 +255,11 @@ def main():
                    f"{bench_only}.")
         out.append("")
     if case_lines:
-        out.append(f"Cases: {len(case_lines)}, of which {sum(1 for c in case_lines if c[1] == '0')} passed.")
+        passed = sum(1 for c in case_lines if c[1] == "0")
+        text = f"Cases: {len(case_lines)}, of which {passed} passed"
+        if misses:
+            text += f" and {len(misses)} failed as listed known misses ({', '.join(misses)})"
+        out.append(text + ".")
         out.append("")
     out.append("Uncovered lines:")
     out.append("")

@@ -2212,6 +2212,19 @@ struct Script {
 
   // Register bus shared by the bridge and the debug master
 
+  // A transfer that the addressed slave must refuse with exactly this code.
+  // The plant "refused" expects the next code up, so that the check is seen failing.
+  void refused_transfer(const std::string& kind, uint32_t address, uint32_t value, uint32_t code) {
+    bool is_read = kind == "read";
+    if (!is_read && kind != "write") throw std::runtime_error("refused needs read or write");
+    uint32_t expected = planted("refused") ? code + 1 : code;
+    Result r = is_read ? call(kOpRead, int(address)) : call(kOpWrite, int(address), int(value));
+    if (!r.err)
+      fail("%s of %04x was answered ok (%08x), expected a refusal with %08x", kind.c_str(), address, r.data, expected);
+    else if (r.data != expected)
+      fail("%s of %04x refused with %08x, expected %08x", kind.c_str(), address, r.data, expected);
+  }
+
   void meet_register(uint32_t address) {
     uint64_t meetings_before = bus_meetings;
     udp_write(address, 0x11111111);
@@ -2930,6 +2943,9 @@ struct Script {
         fail("datagram with a bad %s answered %s for sequence %u", kind.c_str(), net::status_name(r.status), r.sequence);
       uint32_t value = udp_read(kNetId);
       if (value != 0x4554484D) fail("REG_READ after a bad %s gave %08x", kind.c_str(), value);
+    } else if (cmd == "refused") {
+      // refused read|write ADDRESS CODE [VALUE]
+      refused_transfer(w.at(1), uint32_t(number(2)), w.size() > 4 ? uint32_t(number(4)) : 0, uint32_t(number(3)));
     } else if (cmd == "net_counters") {
       note("NET: RX_FRAMES %u RX_FCS_ERRORS %u RX_DROPPED %u PARSER_DROPPED %u TX_FRAMES %u TX_UNDERRUNS %u",
            read(0x4008), read(0x4009), read(0x400A), read(0x400B), read(0x400C), read(0x400D));
