@@ -106,7 +106,8 @@ check-coverage-report: $(COV_FIXTURE_OUT)/full.dat
 	  > $(COV_FIXTURE_OUT)/pass.txt; status=$$?; cat $(COV_FIXTURE_OUT)/pass.txt; [ $$status -eq 0 ] && \
 	  grep -q '^PASS line coverage 100.0 %' $(COV_FIXTURE_OUT)/pass.txt && \
 	  grep -q '^Not in the design: rtl/place/unused.sv' $(COV_FIXTURE_OUT)/pass.txt && \
-	  grep -q 'types and constants only): rtl/lib/wiring.sv' $(COV_FIXTURE_OUT)/pass.txt
+	  grep -q 'types and constants only): rtl/lib/wiring.sv' $(COV_FIXTURE_OUT)/pass.txt && \
+	  grep -q '^  rtl/lib/counter.sv: 15-17$$' $(COV_FIXTURE_OUT)/pass.txt
 
 check-coverage-report-bad: $(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.dat
 	$(COV_FIXTURE_RUN) --data $(COV_FIXTURE_OUT)/part.dat --cases $(COV_FIXTURE)/summary_pass.txt \

@@ -15,6 +15,18 @@ import sys
 
 STATEMENT_SKIP = {"cond_then", "cond_else"}
 
+# Verilator counts an arm of an if or case after its statements, so an arm that
+# holds a return never counts. Such lines are listed, not counted.
+RETURN = re.compile(r"\breturn\b")
+
+
+def read_source(path):
+    try:
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            return [re.sub(r"//.*", "", text) for text in handle.read().splitlines()]
+    except OSError:
+        return []
+
 
 def read_points(path):
     """Points of a Verilator .dat file keyed by file, line, column, type and comment."""
@@ -190,7 +202,8 @@ def main():
     uncovered = {}
     no_points = []
     not_design = []
-    total_lines = total_covered = total_points = total_points_hit = 0
+    returns = {}
+    total_lines = total_covered = total_points = total_points_hit = total_return = 0
     for path in rtl_files:
         if path not in design:
             not_design.append(path)
@@ -208,25 +221,36 @@ def main():
             else:
                 failures.append(f"{path}: in the design but missing from the case data")
                 note = "missing from the case data"
+        source = read_source(os.path.join(args.root, path))
         line_points = {}
+        behind_return = set()
         for key, (count, span) in points.items():
             if key[4] in STATEMENT_SKIP:
                 continue
-            for line in span_lines(span):
+            lines_of_point = span_lines(span)
+            if count == 0 and key[4] != "block" and any(RETURN.search(source[line - 1]) for line in lines_of_point
+                                  if 0 < line <= len(source)):
+                behind_return.update(lines_of_point)
+                continue
+            for line in lines_of_point:
                 line_points.setdefault(line, []).append((key, count))
+        behind_return -= set(line_points)
         missed = {line: {key[4] for key, count in entries if count == 0}
                   for line, entries in line_points.items()}
         missed = {line: kinds for line, kinds in missed.items() if kinds}
         lines = len(line_points)
         covered = lines - len(missed)
         hit = sum(1 for count, _ in points.values() if count > 0)
-        rows.append((path, lines, covered, len(points), hit, note))
+        rows.append((path, lines, covered, len(points), hit, len(behind_return), note))
         total_lines += lines
         total_covered += covered
         total_points += len(points)
         total_points_hit += hit
+        total_return += len(behind_return)
         if missed:
             uncovered[path] = (missed, set(line_points))
+        if behind_return:
+            returns[path] = behind_return
     for path in sorted(design):
         if path.startswith(rtl_prefix) and path not in rtl_files:
             failures.append(f"{path}: in the design but not found under {args.rtl}")
@@ -235,13 +259,18 @@ def main():
     def percent(part, whole):
         return 100.0 * part / whole if whole else 0.0
 
-    out.append("| File | Lines | Covered | % | Points | Reached | Note |")
-    out.append("|---|---:|---:|---:|---:|---:|---|")
-    for path, lines, covered, count, hit, note in rows:
-        out.append(f"| {path} | {lines} | {covered} | {percent(covered, lines):.1f} | {count} | {hit} | {note} |")
+    out.append("| File | Lines | Covered | % | Points | Reached | Behind a return | Note |")
+    out.append("|---|---:|---:|---:|---:|---:|---:|---|")
+    for path, lines, covered, count, hit, behind, note in rows:
+        out.append(f"| {path} | {lines} | {covered} | {percent(covered, lines):.1f} | {count} | {hit} | "
+                   f"{behind} | {note} |")
     total = percent(total_covered, total_lines)
     out.append(f"| total | {total_lines} | {total_covered} | {total:.1f} | {total_points} | "
-               f"{total_points_hit} | |")
+               f"{total_points_hit} | {total_return} | |")
+    out.append("")
+    out.append(f"Counting the lines behind a return as missed gives "
+               f"{percent(total_covered, total_lines + total_return):.1f} % "
+               f"({total_covered} of {total_lines + total_return}).")
     out.append("")
     if no_points:
         out.append("In the design, with no line that Verilator counts (continuous assignments, instances, "
@@ -261,14 +290,17 @@ def main():
             text += f" and {len(misses)} failed as listed known misses ({', '.join(misses)})"
         out.append(text + ".")
         out.append("")
+    if returns:
+        out.append("Lines behind a return, not counted:")
+        out.append("")
+        for path in sorted(returns):
+            groups = ranges(returns[path], set(range(1, max(returns[path]) + 1)))
+            out.append(f"  {path}: " + ", ".join(f"{a}" if a == b else f"{a}-{b}" for a, b in groups))
+        out.append("")
     out.append("Uncovered lines:")
     out.append("")
     for path in sorted(uncovered):
-        try:
-            with open(os.path.join(args.root, path), encoding="utf-8", errors="replace") as handle:
-                source = handle.read().splitlines()
-        except OSError:
-            source = []
+        source = read_source(os.path.join(args.root, path))
         out.append(f"{path}")
         missed, counted = uncovered[path]
         for first, last in ranges(missed, counted):

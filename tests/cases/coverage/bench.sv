@@ -7,12 +7,13 @@ module bench;
   logic       start = 1'b0;
   logic [3:0] count;
   logic       wrapped;
+  logic [1:0] quarter;
   logic [1:0] state;
   logic [7:0] frames;
   logic       busy;
   bit         full;
 
-  counter u_counter (.clk, .rst, .load, .value(4'd12), .count, .wrapped);
+  counter u_counter (.clk, .rst, .load, .value(4'd12), .count, .wrapped, .quarter);
   framer u_framer (.clk, .rst, .start, .wrapped, .state, .frames);
   wiring u_wiring (.state, .busy);
 
