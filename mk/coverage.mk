@@ -125,7 +125,9 @@ check-coverage-report-bad: $(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.d
 # Release checks, outside CI
 release: coverage
 
-# The refusal check of the register case must fail on every refusal when it expects the next code up
+# The checks that the coverage cases brought in must fail when they expect
+# something else: every refusal of the register case with the next code up,
+# the repeated OPEN with a new epoch and both short datagrams with opcode 0x81
 check-tb-cov-bad: $(TB_BIN)
 	@mkdir -p $(TB_OUT)/runs
 	timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/cov_registers.tb --plant refused --limit-us $(TB_LIMIT_US) \
@@ -133,3 +135,8 @@ check-tb-cov-bad: $(TB_BIN)
 	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/cov-bad.log | head -40; \
 	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL .* refused with ' $(TB_OUT)/runs/cov-bad.log) -eq \
 	    $$(grep -c '^refused ' tests/cases/tb/cov_registers.tb) ]
+	timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/cov_net_session.tb --plant open-repeat,short \
+	  --limit-us $(TB_LIMIT_US) > $(TB_OUT)/runs/cov-net-bad.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/cov-net-bad.log | head -8; \
+	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL .* repeated OPEN answered ' $(TB_OUT)/runs/cov-net-bad.log) -eq 1 ] && \
+	  [ $$(grep -c '^FAIL .* datagram of 1[0-9]* bytes answered\|^FAIL .* datagram of [0-9] bytes answered' $(TB_OUT)/runs/cov-net-bad.log) -eq 2 ]

@@ -2212,6 +2212,37 @@ struct Script {
 
   // Register bus shared by the bridge and the debug master
 
+  // A second OPEN with the session's nonce and base is a repeat, answered with
+  // the same epoch and base, and the session goes on. The plant "open-repeat" expects a new epoch.
+  void open_repeat(uint32_t base) {
+    if (!host.open) throw std::runtime_error("open_repeat needs an open session");
+    net::Bytes body;
+    net::put32(body, uint32_t(host.nonce >> 32));
+    net::put32(body, uint32_t(host.nonce));
+    network.send_udp(net::command(net::kOpen, 0, base, body));
+    net::Reply r;
+    if (!next_reply(r, 400, "the repeated OPEN")) return;
+    uint32_t epoch = planted("open-repeat") ? host.epoch + 1 : host.epoch;
+    if (r.opcode != 0x81 || r.status != net::kOk || r.sequence != base || r.epoch != epoch)
+      fail("repeated OPEN answered opcode %02x status %s epoch %u sequence %u, expected 81 OK %u %u", r.opcode,
+           net::status_name(r.status), r.epoch, r.sequence, epoch, base);
+  }
+
+  // A datagram shorter than the command header is answered BAD_COMMAND with
+  // opcode 0x80 and zero epoch and sequence. The plant "short" expects 0x81.
+  void short_datagram(int length) {
+    if (length < 1 || length >= 16) throw std::runtime_error("short_datagram takes 1 to 15 bytes");
+    net::Bytes datagram = net::command(net::kRegRead, host.epoch, host.last + 1, net::Bytes{});
+    datagram.resize(size_t(length));
+    network.send_udp(datagram);
+    net::Reply r;
+    if (!next_reply(r, 400, "a short datagram")) return;
+    uint8_t opcode = planted("short") ? 0x81 : 0x80;
+    if (r.opcode != opcode || r.status != net::kBadCommand || r.epoch != 0 || r.sequence != 0)
+      fail("datagram of %d bytes answered opcode %02x status %s epoch %u sequence %u, expected %02x BAD_COMMAND 0 0",
+           length, r.opcode, net::status_name(r.status), r.epoch, r.sequence, opcode);
+  }
+
   // A transfer that the addressed slave must refuse with exactly this code.
   // The plant "refused" expects the next code up, so that the check is seen failing.
   void refused_transfer(const std::string& kind, uint32_t address, uint32_t value, uint32_t code) {
@@ -2943,6 +2974,11 @@ struct Script {
         fail("datagram with a bad %s answered %s for sequence %u", kind.c_str(), net::status_name(r.status), r.sequence);
       uint32_t value = udp_read(kNetId);
       if (value != 0x4554484D) fail("REG_READ after a bad %s gave %08x", kind.c_str(), value);
+    } else if (cmd == "open_repeat") {
+      // open_repeat BASE: the base of the session's OPEN
+      open_repeat(uint32_t(number(1)));
+    } else if (cmd == "short_datagram") {
+      short_datagram(int(number(1)));
     } else if (cmd == "refused") {
       // refused read|write ADDRESS CODE [VALUE]
       refused_transfer(w.at(1), uint32_t(number(2)), w.size() > 4 ? uint32_t(number(4)) : 0, uint32_t(number(3)));
