@@ -139,4 +139,4 @@ check-tb-cov-bad: $(TB_BIN)
 	  --limit-us $(TB_LIMIT_US) > $(TB_OUT)/runs/cov-net-bad.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/cov-net-bad.log | head -8; \
 	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL .* repeated OPEN answered ' $(TB_OUT)/runs/cov-net-bad.log) -eq 1 ] && \
-	  [ $$(grep -c '^FAIL .* datagram of 1[0-9]* bytes answered\|^FAIL .* datagram of [0-9] bytes answered' $(TB_OUT)/runs/cov-net-bad.log) -eq 2 ]
+	  [ $$(grep -c '^FAIL .* datagram of [0-9]* bytes answered' $(TB_OUT)/runs/cov-net-bad.log) -eq 2 ]
