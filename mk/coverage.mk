@@ -127,7 +127,8 @@ release: coverage
 
 # The checks that the coverage cases brought in must fail when they expect
 # something else: every refusal of the register case with the next code up,
-# the repeated OPEN with a new epoch and both short datagrams with opcode 0x81
+# the repeated OPEN with a new epoch, both short datagrams with opcode 0x81
+# and each long frame with the other outcome
 check-tb-cov-bad: $(TB_BIN)
 	@mkdir -p $(TB_OUT)/runs
 	timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/cov_registers.tb --plant refused --limit-us $(TB_LIMIT_US) \
@@ -135,8 +136,9 @@ check-tb-cov-bad: $(TB_BIN)
 	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/cov-bad.log | head -40; \
 	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL .* refused with ' $(TB_OUT)/runs/cov-bad.log) -eq \
 	    $$(grep -c '^refused ' tests/cases/tb/cov_registers.tb) ]
-	timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/cov_net_session.tb --plant open-repeat,short \
+	timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/cov_net_session.tb --plant open-repeat,short,long \
 	  --limit-us $(TB_LIMIT_US) > $(TB_OUT)/runs/cov-net-bad.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/cov-net-bad.log | head -8; \
+	  grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/cov-net-bad.log | head -12; \
 	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL .* repeated OPEN answered ' $(TB_OUT)/runs/cov-net-bad.log) -eq 1 ] && \
-	  [ $$(grep -c '^FAIL .* datagram of [0-9]* bytes answered' $(TB_OUT)/runs/cov-net-bad.log) -eq 2 ]
+	  [ $$(grep -c '^FAIL .* datagram of [0-9]* bytes answered' $(TB_OUT)/runs/cov-net-bad.log) -eq 2 ] && \
+	  [ $$(grep -c '^FAIL .* frame of [0-9]* bytes .*answered, RX_DROPPED' $(TB_OUT)/runs/cov-net-bad.log) -eq 3 ]

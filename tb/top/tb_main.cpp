@@ -2243,6 +2243,42 @@ struct Script {
            length, r.opcode, net::status_name(r.status), r.epoch, r.sequence, opcode);
   }
 
+  // A REG_READ in a frame padded to this length with its FCS. Up to 1,518 bytes
+  // it is answered, beyond that it is dropped and counted in RX_DROPPED. The
+  // plant "long" expects the other outcome.
+  void long_frame(int bytes) {
+    if (bytes < 64 || bytes > 2000) throw std::runtime_error("long_frame takes 64 to 2000 bytes");
+    bool kept = (bytes <= 1518) != planted("long");
+    net::Bytes body;
+    net::put16(body, uint16_t(kNetId));
+    net::put16(body, 0);
+    uint32_t sequence = host.last + 1;
+    net::Bytes frame = net::udp_frame(network.host, network.image,
+                                      net::command(net::kRegRead, host.epoch, sequence, body), network.ip_id++);
+    if (frame.size() + 4 > size_t(bytes)) throw std::runtime_error("long_frame below the command's own length");
+    frame.resize(size_t(bytes) - 4, 0);
+    uint32_t dropped = read(kRxDropped);
+    size_t replies = network.replies.size();
+    network.send(frame);
+    wait_for([] { return false; }, 40);
+    bool answered = network.replies.size() != replies;
+    uint32_t now = read(kRxDropped);
+    if (answered) {
+      net::Reply r = network.replies.back();
+      network.replies.pop_back();
+      host.last = sequence;
+      if (r.sequence != sequence || r.status != net::kOk || r.body.size() != 4 || net::get32(r.body, 0) != 0x4554484D)
+        fail("frame of %d bytes answered sequence %u status %s, expected %u OK", bytes, r.sequence,
+             net::status_name(r.status), sequence);
+    }
+    if (kept && (!answered || now != dropped))
+      fail("frame of %d bytes %s, RX_DROPPED from %u to %u, expected an answer", bytes,
+           answered ? "answered" : "not answered", dropped, now);
+    if (!kept && (answered || now != dropped + 1))
+      fail("frame of %d bytes %s, RX_DROPPED from %u to %u, expected a drop counted once", bytes,
+           answered ? "answered" : "not answered", dropped, now);
+  }
+
   // A transfer that the addressed slave must refuse with exactly this code.
   // The plant "refused" expects the next code up, so that the check is seen failing.
   void refused_transfer(const std::string& kind, uint32_t address, uint32_t value, uint32_t code) {
@@ -2979,6 +3015,8 @@ struct Script {
       open_repeat(uint32_t(number(1)));
     } else if (cmd == "short_datagram") {
       short_datagram(int(number(1)));
+    } else if (cmd == "long_frame") {
+      long_frame(int(number(1)));
     } else if (cmd == "refused") {
       // refused read|write ADDRESS CODE [VALUE]
       refused_transfer(w.at(1), uint32_t(number(2)), w.size() > 4 ? uint32_t(number(4)) : 0, uint32_t(number(3)));
