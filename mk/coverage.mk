@@ -129,7 +129,7 @@ release: coverage
 # something else: every refusal of the register case with the next code up,
 # the repeated OPEN with a new epoch, both short datagrams with opcode 0x81
 # and each long frame with the other outcome
-check-tb-cov-bad: $(TB_BIN)
+check-tb-cov-bad: $(BUILD)/tb/obj/tb
 	@mkdir -p $(TB_OUT)/runs
 	timeout $(TB_TIMEOUT) $(TB_BIN) --case tests/cases/tb/cov_registers.tb --plant refused --limit-us $(TB_LIMIT_US) \
 	  > $(TB_OUT)/runs/cov-bad.log 2>&1; status=$$?; \

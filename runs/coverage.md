@@ -195,6 +195,17 @@ The report script is checked in CI on a small design of its own
 (`tests/cases/coverage`): `check-coverage-report` passes on a full stimulus
 and finds the file without lines, the file outside the design and the
 function of returns, and `check-coverage-report-bad` fails a partial stimulus
-(68 % with the framer's later states missed), a data set without one file and
-a failed case. The whole `make coverage` was not run on a planted missing
-file of the real design.
+(70.4 % with the framer's later states missed), a data set without one file and
+a failed case. On the real design, `make coverage` with a case list of
+`cov_registers` and `forced` alone fails as it should:
+
+```
+| total | 6041 | 4254 | 70.4 | 3219 | 2093 | 107 | |
+Cases: 2, of which 2 passed.
+FAIL total line coverage 70.4 % is under 90 %
+```
+
+Every case's data holds every point of the bench, reached or not, so a file
+goes missing from the data only when the bench does not build it, as with the
+JTAG master. The whole `make coverage` was not run on a planted missing file
+of the real design.
