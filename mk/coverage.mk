@@ -5,7 +5,7 @@ COV_BIN     := $(COV_OUT)/obj/tb
 COV_CASES   ?= $(sort $(wildcard tests/cases/tb/*.tb))
 COV_RATE    ?= 0
 COV_MIN     ?= 90
-COV_PARALLEL ?= $(TB_PARALLEL)
+COV_PARALLEL ?= 3
 COV_REPORT  := scripts/coverage_report.py
 
 # This file is read before mk/tb.mk, so the prerequisites are listed here again
@@ -17,7 +17,7 @@ COV_BENCH := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv tb/models/*.sv tb/top/*) mode
 COV_RUNS := $(COV_CASES) $(if $(filter 1,$(COV_RATE)),tests/cases/rate/full_rate.tb)
 
 .PHONY: coverage coverage-build coverage-run coverage-report check-coverage-report check-coverage-report-bad \
-  check-tb-cov-bad release
+  check-tb-cov-bad
 
 coverage-build: $(COV_BIN)
 
@@ -122,8 +122,6 @@ check-coverage-report-bad: $(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.d
 	  > $(COV_FIXTURE_OUT)/failed.txt; status=$$?; cat $(COV_FIXTURE_OUT)/failed.txt; [ $$status -eq 1 ] && \
 	  grep -q '^FAIL case other failed' $(COV_FIXTURE_OUT)/failed.txt
 
-# Release checks, outside CI
-release: coverage
 
 # The checks that the coverage cases brought in must fail when they expect
 # something else: every refusal of the register case with the next code up,

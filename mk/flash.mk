@@ -53,7 +53,7 @@ check-unit-mdio-master:
 	rm -rf $(XTEST_OUT)/mdio
 	@mkdir -p $(XTEST_OUT)/mdio
 	$(XTEST_VERILATOR) --top-module tb_mdio_master -Mdir $(XTEST_OUT)/mdio/obj -o tb \
-	  $(XTEST_LINT) $(XTEST_PKG) $(XTEST_MDIO) rtl/io/mdio_io.sv rtl/sys/bit_sync.sv \
+	  $(XTEST_LINT) $(XTEST_PKG) $(XTEST_MDIO) rtl/io/mdio_io.sv rtl/lib/sync_bit.sv \
 	  tb/models/mdio_phy_model.sv tb/unit/mdio/tb_mdio_master.sv > $(XTEST_OUT)/mdio/build.log 2>&1 \
 	  || { tail -20 $(XTEST_OUT)/mdio/build.log; exit 1; }
 	timeout 300 $(XTEST_OUT)/mdio/obj/tb > $(XTEST_OUT)/mdio/tb.log 2>&1; \
@@ -82,10 +82,11 @@ check-synth-flash:
 	! grep -E '^(Latch inferred|Warning: found logic loop)' $(FLASH_OUT)/synth.log
 
 ooc-flash: check-synth-flash
+	python3 flow/carry_chains.py $(FLASH_OUT)/flash_writer.json $(FLASH_OUT)/flash_writer_carry.json
 	printf 'ctx.addClock("clk_ctrl", 66.7)\n' > $(FLASH_OUT)/clocks.py
 	for seed in $(FLASH_SEEDS); do \
 	  timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-	    --json $(FLASH_OUT)/flash_writer.json --pre-pack $(FLASH_OUT)/clocks.py --seed $$seed \
+	    --json $(FLASH_OUT)/flash_writer_carry.json --pre-pack $(FLASH_OUT)/clocks.py --seed $$seed \
 	    -l $(FLASH_OUT)/seed$$seed.log > /dev/null 2>&1 || { echo "seed $$seed: nextpnr failed"; exit 1; }; \
 	  echo "seed $$seed:"; grep -E "Max frequency for clock|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" \
 	    $(FLASH_OUT)/seed$$seed.log | tail -n 4 | sed 's/^Info: */    /'; \
@@ -137,9 +138,16 @@ check-flash-image-bad: $(FLASH_BAD)/blink0.bit $(FLASH_BAD)/blink1.bit
 # to the flash writer.
 FLASH_IMAGE_SEED ?= $(shell cat flow/seed)
 
+# The two builds run side by side
 flash-image:
-	$(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/shipped PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=0
-	$(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/golden PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=1
+	@mkdir -p $(FLASH_IMAGE_OUT)
+	$(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/shipped PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=0 \
+	  > $(FLASH_IMAGE_OUT)/shipped.log 2>&1 & shipped=$$!; \
+	  $(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/golden PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=1 \
+	  > $(FLASH_IMAGE_OUT)/golden.log 2>&1 & golden=$$!; \
+	  status=0; wait $$shipped || { echo "flash-image: shipped build failed"; status=1; }; \
+	  wait $$golden || { echo "flash-image: golden build failed"; status=1; }; \
+	  tail -n 30 $(FLASH_IMAGE_OUT)/shipped.log $(FLASH_IMAGE_OUT)/golden.log; exit $$status
 	$(call FLASH_ECPMULTI,$(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,$(FLASH_IMAGE_OUT)/golden/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,0x400000,$(FLASH_IMAGE_OUT)/flash.bin)
 	python3 scripts/check_flash_image.py $(FLASH_IMAGE_OUT)/flash.bin \
 	  --shipped $(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit \

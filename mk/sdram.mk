@@ -7,7 +7,7 @@ SDRAM_LINT  := $(wildcard rtl/*/*.vlt flow/lint/*.vlt)
 MDIO_MASTER ?= rtl/mdio/mdio_master.sv
 
 .PHONY: check-lint-sdram check-synth-sdram check-unit-sdram-bringup check-unit-sdram-fault check-unit-mdio-bringup \
-        ooc-sdram
+        ooc-sdram ooc-mdio
 
 check-lint-sdram:
 	verilator --lint-only -Wall $(SDRAM_LINT) $(SDRAM_PKG) $(SDRAM_CTRL) --top-module sdram_ctrl
@@ -19,6 +19,10 @@ check-synth-sdram:
 # Out-of-context timing of sdram_ctrl on two seeds, outside CI
 ooc-sdram:
 	flow/ooc/sdram.sh
+
+# Out-of-context timing of mdio_master on three seeds, outside CI
+ooc-mdio:
+	MDIO_MASTER=$(MDIO_MASTER) flow/ooc/mdio.sh
 
 # The controller through its I/O registers, against the SDRAM model and a command checker
 check-unit-sdram-bringup:
@@ -47,7 +51,7 @@ check-unit-mdio-bringup:
 	@mkdir -p $(SDRAM_OUT)/mdio
 	verilator --binary --timing -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME --top-module tb_mdio_bringup \
 	  -Mdir $(SDRAM_OUT)/mdio/obj -o tb $(SDRAM_LINT) rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv $(MDIO_MASTER) \
-	  rtl/sys/bit_sync.sv rtl/io/mdio_io.sv tb/unit/mdio/tb_mdio_bringup.sv > $(SDRAM_OUT)/mdio/build.log 2>&1 \
+	  rtl/lib/sync_bit.sv rtl/io/mdio_io.sv tb/unit/mdio/tb_mdio_bringup.sv > $(SDRAM_OUT)/mdio/build.log 2>&1 \
 	  || { tail -20 $(SDRAM_OUT)/mdio/build.log; exit 1; }
 	timeout 300 $(SDRAM_OUT)/mdio/obj/tb > $(SDRAM_OUT)/mdio/tb.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(SDRAM_OUT)/mdio/tb.log; exit $$status

@@ -297,7 +297,14 @@ sequencer runs:
 Lane training takes about 39 us and the SYNC step about 73 us (128 launches
 32 blocks apart), so a full training takes about 121 us once the clock is
 steady. Each command crosses as a toggle, with its parameters held still until
-the answer toggle comes back. A step that takes longer than 10 ms or reports an
+the answer toggle comes back. The host therefore cannot change ``SYNC_NOMINAL``,
+``TARGET`` or ``HALF_BIT`` while a sequence runs: from the edge clock start-up
+to the release (``STATUS`` states 2 to 13 and 17) a write of any of them is
+refused with error ``0xE0000007`` and the register keeps its value. The write
+is taken while the sequencer waits for the clock or the trigger side (states
+0, 1 and 15), runs (14) or has failed (16), and a setting written there is used
+by the next training. To change a setting of a running channel, the host
+writes it and then sets ``CONTROL.train``. A step that takes longer than 10 ms or reports an
 error ends the attempt. The failure is counted in the status, and the whole
 sequence is retried 41 us later while auto retrain is on.
 
@@ -472,7 +479,8 @@ result is never read and written in the same clock. They read 0 after
    * - 0x06
      - ``SYNC_NOMINAL``
      - rw
-     - [6:0] nominal SYNC step in taps (reset 16)
+     - [6:0] nominal SYNC step in taps (reset 16). A write is refused with
+       ``0xE0000007`` from the edge clock start-up to the release.
    * - 0x07
      - ``SYNC_RESULT``
      - r
@@ -488,17 +496,18 @@ result is never read and written in the same clock. They read 0 after
      - ``TARGET``
      - rw
      - [7:0] target latency in samples (reset 128), [17:16] band margin in
-       words (reset 1)
+       words (reset 1). A write is refused as for ``SYNC_NOMINAL``.
    * - 0x0A
      - ``HALF_BIT``
      - rw
-     - [6:0] half bit in taps (reset 40)
+     - [6:0] half bit in taps (reset 40). A write is refused as for
+       ``SYNC_NOMINAL``.
    * - 0x0B
      - ``SPI``
      - rw
      - write [31] read, [20:8] address, [7:0] data to start a transfer; read
-       [7:0] last read data, [8] busy. A write is refused with an error while
-       the ADC trains or a transfer is running.
+       [7:0] last read data, [8] busy. A write is refused with ``0xE0000007``
+       while the ADC trains or a transfer is running.
    * - 0x10 to 0x17
      - ``LANE0`` to ``LANE7``
      - r
@@ -506,6 +515,86 @@ result is never read and written in the same clock. They read 0 after
        [22:16] first edge, [30:24] second edge, [31] second edge seen
 
 Any other offset answers with an error.
+
+Primitive models
+----------------
+
+The capture benches and the top-level testbench use our own models of
+``DELAYF``, ``IDDRX2F``, ``CLKDIVF`` and ``ECLKSYNCB`` (``sim/ecp5``). We
+checked them against what the installed tools describe and against Lattice's
+simulation library models of ``DELAYF`` and ``IDDRX2F`` for the ECP5, which we
+read in an open-source board project that carries them. The installed Yosys
+ECP5 library declares these cells as black boxes with their ports and
+parameter defaults only (``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 0), and
+its simulation library has no model of them. The installed Project Trellis
+database gives the configuration bits and wires of the I/O logic and edge
+clock tiles, and the cell timing of speed grade 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Question
+     - Source
+     - Answer
+     - Our model
+   * - ``DELAYF`` range
+     - Trellis, ``DELAY.DEL_VALUE`` of the I/O logic tiles
+     - 7 bits, taps 0 to 127
+     - as before
+   * - ``DELAYF`` tap
+     - Lattice model
+     - 25 ps per tap in simulation, no characterized value
+     - as before
+   * - ``MOVE`` edge
+     - Lattice model
+     - a step at the falling edge
+     - corrected, it stepped at the rising edge
+   * - ``DIRECTION``
+     - Lattice model, Trellis (fixed wire, no inversion bit)
+     - low increases the delay, high decreases it. The level is taken at a
+       step and used from the next step on, and ``LOADN`` low resets it to
+       increase.
+     - corrected, it used the level at the step itself
+   * - ``CFLAG``
+     - Lattice model
+     - set at 127 while increasing and at 0 while decreasing. It masks
+       ``MOVE``, so a saturated delay leaves its end only through ``LOADN``.
+     - corrected, it followed the ``DIRECTION`` pin
+   * - ``LOADN``
+     - Lattice model, Trellis (``LOADNMUX`` is the constant 1 when the pin
+       is not used)
+     - active low, holds ``DEL_VALUE`` while low
+     - as before
+   * - ``IDDRX2F`` word
+     - Lattice model
+     - ``Q0`` is the oldest bit
+     - as before
+   * - ``IDDRX2F`` ``ALIGNWD``
+     - Lattice model, Trellis (the I/O logic tiles have no ``ALIGNWD``
+       wire, only ``CLKDIVF`` in the edge clock tiles has one)
+     - sampled on the rising edge of ``ECLK``, and each rising edge of it
+       moves the word boundary one bit later
+     - corrected, it was sampled on ``SCLK``
+   * - ``IDDRX2F`` timing
+     - Trellis, speed grade 8
+     - D setup 284 ps and hold 98 ps at the rising edge of ``ECLK``,
+       ``SCLK`` to Q 353 ps, ``ECLK`` pulse at least 1,250 ps
+     - not modelled, used in the interface budget (Clocks, resets and
+       floorplan, interface timing)
+   * - ``CLKDIVF`` ``ALIGNWD``
+     - none found
+     - not settled
+     - as recalled, one input cycle dropped per rising edge
+
+The design does not depend on the points we corrected. Every scan and every
+setting starts with ``LOADN`` low, ``DIRECTION`` is held low, and no tap
+beyond 127 is asked for, so the delays only ever increase from 0 and never
+saturate. A lane ``MOVE`` pulse is high for two or four clocks and low as
+long before the delays settle, and a SYNC pulse is one clock long, so the
+step at the falling edge still comes before the words are looked at.
+``ALIGNWD`` is tied low on both cells. The ``DELAYF`` step of the real part
+and the behaviour of ``CLKDIVF`` ``ALIGNWD`` remain open, and none of this
+has been tried on a board.
 
 ADC model
 ---------
@@ -562,7 +651,12 @@ register must show the tap of its ``DELAYF`` model and the slip in use.
      - invalid after 4 and 2 clocks, SYNC step rerun, flagged
    * - access during ``rst_ctrl``, in the first clock after it, serial access
        during training
-     - error, normal answer, error
+     - error, normal answer, error ``0xE0000007``
+   * - ``HALF_BIT`` written while the clock is missing, then ``HALF_BIT``,
+       ``SYNC_NOMINAL`` and ``TARGET`` written during the lane and SYNC steps
+       of a host-requested training
+     - taken, then each refused with ``0xE0000007`` and unchanged, and the
+       channel retrains at the same index offset
    * - a training while the host reads the result registers back to back
      - every ``LANE`` register as in use after the copy, same index offset
    * - every offset from 0x00 to 0xFF read once
@@ -579,7 +673,9 @@ an I/O logic cell whose output register is in flip-flop mode, clocked by
 ``clk_trig``, with the output delay enabled.
 
 ``tb/unit/capture/tb_ecp5_models.sv`` checks the primitive models: the
-``DELAYF`` load value, steps, saturation at 0 and 127, ``CFLAG`` and
-``LOADN``; the ``CLKDIVF`` reset and divide and the cycle dropped by
-``ALIGNWD``; the ``IDDRX2F`` word order and the one-bit move by ``ALIGNWD``;
-the ``ECLKSYNCB`` stop without short pulses.
+``DELAYF`` load value, the step at the falling edge of ``MOVE``, saturation
+at 0 and 127 and its lock until ``LOADN``, ``DIRECTION`` taken for the next
+step, ``CFLAG`` and ``LOADN``; the ``CLKDIVF`` reset and divide and the cycle
+dropped by ``ALIGNWD``; the ``IDDRX2F`` word order and the one-bit move by
+``ALIGNWD``; the ``ECLKSYNCB`` stop without short pulses. Run on the models
+from before the correction, it fails four of its checks.

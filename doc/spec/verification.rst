@@ -42,11 +42,11 @@ Board
    * - oscillator
      - 50 MHz, unrelated phase, or offset so that the system clock runs up to 125 ppm against the PHY (below)
    * - PHY
-     - the link partner (``tb/models/rgmii_partner.sv``) on the RGMII pins, the MDIO PHY model on MDC, MDIO, reset and interrupt
+     - the link partner (``tb/models/rgmii_partner.sv``) on the RGMII pins, the MDIO PHY model on MDC, MDIO, reset and interrupt, in which a case can raise the link events of its interrupt register
    * - SDRAM
      - the SDRAM model, with its timing checks, and a passive monitor of the command and data pins
    * - flash
-     - the SPI flash model, with its busy times scaled by 1/10,000 (a page program takes 0.3 us and a sector erase 200 us)
+     - the SPI flash model, with its busy times scaled by 1/10,000 (a page program takes 0.3 us and a sector erase 200 us), which a case can hold busy
    * - lease timer
      - a millisecond lasts 100 us (``MS_CYCLES`` of ``dso_top`` set to 12,500)
    * - shared lines
@@ -158,6 +158,56 @@ Three further checks do not use the model:
   of a channel's valid flag at the chain input must have its VALID or INVALID
   entry at the same index.
 
+Ports in reset
+^^^^^^^^^^^^^^
+
+In every control clock the wrapper also asserts the port rule of Clocks,
+resets and floorplan (Resets): no transfer reaches a slave during a control
+reset, the trigger, SDRAM and network slaves refuse what reaches them in the
+reset of the domain behind them, and a capture unit refuses serial port and
+training setting writes while its sequence runs. A port that takes such a
+transfer fails the case. ``check-tb-reset-bad`` runs ``sys_reset`` with an
+SDRAM slave that stays ready through the system reset and passes only if the
+rule fails on it.
+
+Memories without collision logic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Eight kinds of memory are built with ``no_rw_check``, so a read and a write of
+one address in the same clock leave the read data undefined on the device.
+The simulation returns the old word instead, and no other check would see the
+difference. The wrapper therefore watches the addresses of every such memory
+in every clock and fails the case on a meeting that its memory's own rule
+does not allow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - A meeting is allowed when
+   * - drain event table
+     - the fetch of entry 0 before the generator starts meets a scan write,
+       because that fetch repeats in every clock. The generator must not load
+       an event address from a fetch that met a write and was not repeated
+   * - bridge command store
+     - no command runs
+   * - bridge reply store
+     - the sender is idle or sends a reply built from header fields
+   * - ring delay lines
+     - never, once the first reset has loaded the addresses
+   * - correction tables
+     - the lookup takes the write data in the next clock
+   * - ``trig_apply`` replay buffer
+     - the replay does not take that read in the next clock
+   * - symbol rings of the trigger record
+     - the copy does not take that read in the next clock
+   * - capture training results
+     - never
+
+``check-tb-rw-bad`` runs a testbench whose drain stops its fetch at the scan's
+first write, so the fetch that meets it is not repeated, and passes only if
+``net_readout`` then fails on the event table rule.
+
 The sample latency of a channel is the time from an ADC sample to the trigger
 clock edge that presents its block to the chain. Before the link starts, every
 ADC sends a hash of its sample number, which never repeats, so the first valid
@@ -193,7 +243,11 @@ both edges of ``rgmii_txc`` and fails the case on any of these:
   another than the image's.
 
 A data frame that ends with an inverted FCS is an underrun, which fails the
-case too. Only a reset of the Ethernet or system domain may cut a frame, and
+case too. Every IPv4 frame, the underrun included, must carry the
+identification of the frame before it plus one, and the first after an
+Ethernet or system reset must carry 1. ARP replies carry none. While a case
+changes the image's address, frames may come from the old address until the
+first one comes from the new, and never after it. Only a reset of the Ethernet or system domain may cut a frame, and
 the steps that make one accept it.
 
 The host on the C++ side answers nothing by itself. It sends ARP requests,
@@ -230,6 +284,10 @@ on it watches the drain's own ring reads, which cover every word of the
 record, and applies the ring checks above to them once all are seen. A
 full-depth drain takes about 0.6 ms, so a case waits up to 1 ms for them.
 
+A state change of the model or a RETRAIN entry within 64 blocks of the
+boundary that decides a flag cannot be told apart from the RTL's own pipeline
+delay, so it fails the case instead of being guessed.
+
 A segment is checked twice, in the SDRAM copy of the monitor once the drain
 is idle, and as the host reads it over UDP. The host reads it in two
 commands, first the fixed header and the records (``160 + 4 x length``
@@ -245,9 +303,11 @@ chains and the samples that entered them.
    * - Part
      - Expected
    * - fixed header
-     - magic, version, slot and generation of the name, trigger index, fraction, source and mode of the accepted trigger, ``pre`` and ``length`` as armed, ``record_start``, zero pattern length outside pattern mode, ``header_bytes = 160 + 16 (event_count + symbol_count)``
+     - magic, version, slot and generation of the name, trigger index, fraction, source and mode of the accepted trigger, ``pre`` and ``length`` as armed, ``record_start``, ``header_bytes = 160 + 16 (event_count + symbol_count)``
+   * - matched symbols
+     - the pattern length (the source's PAT_LENGTH in pattern mode, 1 in an error mode, 0 otherwise) and that many symbols of the model's source channel, the last one ending at the trigger time, zero beyond them
    * - channel status
-     - the every-sample-valid flag, the count and the first index of the samples whose block did not enter the chain valid (all ones when none)
+     - the every-sample-valid flag, the count and the first index of the samples whose block did not enter the chain valid (all ones when none); the retrained flag from the RETRAIN entries of the event list by the rule of Trigger registers (segment drain outputs); the loop acquired and aligner locked flags from the model, acquired from the first bit and locked from the first symbol of each run, at the release block of the trigger
    * - events
      - the event list entries written from the arm to the freeze with an index inside the record, in order. The ARM entry that restarted the copy may be present or not.
    * - symbols
@@ -324,6 +384,12 @@ bus.
    * - ``trig_reset``
      - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused and one in the first clock after it answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
      - R6
+   * - ``reset_ctrl``
+     - the oscillator stops for 2 us during traffic, so the system PLL loses lock and every domain is reset with the control domain: a read of SCRATCH during the reset reaches no slave and gets no answer, one in the first clock after it reads the reset value 0, every channel trains again at its latency, and a record is taken once the settings are written again
+     -
+   * - ``reset_capture``
+     - a training request of ADC 2 alone during traffic: during the sequence the serial port and ``HALF_BIT`` refuse writes with ``0xE0000007`` and the other channels stay valid, the serial port takes a write in the first control clock after the release, ADC 2 reports one retrain and the others none, and a second record is taken
+     -
    * - ``pll_unlock``
      - the sample reference stops for 2 us, so the trigger PLL loses lock: the same expectations as ``trig_reset``
      - R6
@@ -403,6 +469,24 @@ The cases below run the system units through the pins. Each uses a record of
    * - ``mdio_access``
      - MDIO read and write of the PHY model's registers through the register bus, and a read of an absent PHY that gives bit 4 of MDIO_STATUS and 0xFFFF
      -
+   * - ``header_status``
+     - channels 2 and 3 retrain before the arm onto data without commas and onto a flat line, and channel 1 retrains into a record of 32,768 samples with 32,000 before the trigger: the matched symbols and the flags of every channel against the model, and the flags the case aims at (``0x0D``, ``0x0E``, ``0x05``, ``0x01``)
+     -
+   * - ``net_ip_id``
+     - the identification of pings, replies and an echo burst counted from 1, ARP replies without one, and from 1 again after an Ethernet reset and after a system reset
+     -
+   * - ``net_address_change``
+     - FRAME_PAYLOAD, MAC_ADDR, IP_ADDR and UDP_PORT written over UDP while a burst is on the wire: the burst keeps its payload and the next takes the new one; the reply to each address write comes from the old address, the burst arrives whole, a command to the old address is dropped and counted, one to the new is answered, and ARP answers the new IP address only
+     -
+   * - ``mdio_interrupt``
+     - events of the PHY model raise ``phy_int_n``: MDIO_STATUS bit 2 follows the pin, PHY_IRQ bit 0 is set at each assertion, stays set after the pin is released, is cleared by a write of 1 only, and a disabled event sets nothing
+     -
+   * - ``flash_limits``
+     - the flash model held busy by a program, by an erase and before a command: the writer's limit is loaded with 500,000 control clocks (10 ms) or 200,000,000 (4 s), is then cut to 2,000 clocks, and the command ends with FLASH_STATUS bit 1, ``BUS_ERROR`` over UDP and no transfer after the last status poll; a program and read-back work afterwards
+     -
+   * - ``lease_timeout``
+     - with LEASE_TIMEOUT at 2 ms, a segment read whole and again in part after 1 ms: the lease ends 2 ms of ``MS_CYCLES`` clocks after the end of the last frame of the second read, not more than 1 us before and not more than 2 us after (the burst ends a few clocks before its frame, and LEASE_TIMEOUTS is read through the counter snapshot), and then no lease is listed
+     -
 
 The start index of the sample counter is written into the register path's
 block counter in the first trigger clock after reset, instead of building one
@@ -428,11 +512,21 @@ Not covered
   run outside CI (``make rate-run``). The CI cases use records of at most
   4,096 samples.
 * The time limits of the flash writer (4 s for an erase, 10 ms for a program)
-  are not reached, because the flash model's busy times are scaled down.
+  are checked as the values loaded into the writer's limit counter, which is
+  then cut short by hierarchical name. The count down through the full 10 ms
+  or 4 s is not simulated.
 * A millisecond of the lease timer lasts 100 us in the testbench (``MS_CYCLES``
-  of 12,500), so ``LEASE_TIMEOUT`` is not checked against real time.
+  of 12,500), so ``lease_timeout`` checks the timer in units of ``MS_CYCLES``
+  clocks, not with the 125,000 of the product.
+* The PHY model's interrupt cannot be asserted while the control reset
+  ends, so the assertion that the MDIO master counts at the end of its reset
+  is not covered.
+* The IPv4 identification after 65,535 frames (its wrap) is not reached.
 * The control domain cannot be reset alone, because its reset comes only from
-  the system PLL. A power cycle resets it together with every other domain.
+  the system PLL and requests every other domain reset. ``reset_ctrl`` stops
+  the oscillator, which resets every domain, and the testbench master stands
+  in for the JTAG master, so the JTAG master's own answer during the reset is
+  left to its unit testbench.
 * Correction tables are exercised with one bank switch on one channel, the
   level mode and the holdoff with one setting each, so their corner cases
   (a level candidate cancelled by an edge in the next block, a holdoff across
@@ -460,5 +554,11 @@ Running
      - runs the frame checks of the link partner on a clean frame and on frames with a planted fault (wrong FCS, six preamble bytes, a gap of 11 bytes, a wrong IPv4 header checksum, a UDP checksum, 59 bytes) and passes only if the clean frame passes and every fault is found
    * - ``make check-tb-seg-bad``
      - runs ``net_readout`` with one sample of channel 2 planted wrong in the expected segment and passes only if exactly that sample fails, in the SDRAM copy and over UDP
+   * - ``make check-tb-rw-bad``
+     - builds the testbench with two planted faults, the drain of Memories without collision logic and an SDRAM slave that stays ready through a system reset, runs ``net_readout`` and passes only if the event table rule fails
+   * - ``make check-tb-reset-bad``
+     - runs ``sys_reset`` on the same build and passes only if the port rule of Ports in reset fails on the SDRAM slave
+   * - ``make check-tb-header-bad``, ``check-tb-ip-id-bad``, ``check-tb-address-bad``, ``check-tb-irq-bad``, ``check-tb-flash-limit-bad``, ``check-tb-lease-bad``
+     - run ``header_status``, ``net_ip_id``, ``net_address_change``, ``mdio_interrupt``, ``flash_limits`` and ``lease_timeout`` with a wrong expectation planted by ``--plant`` (a matched symbol and channel 3's acquired flag, the third identification, the source port of the address write replies and the payload of the next burst, the PHY_IRQ bit, the program limit, and the lease end moved 20 us later) and pass only if the planted check fails
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s
