@@ -16,9 +16,9 @@ make coverage BUILD=... TB_JOBS=3
 It took 24 min 22 s on the shared 15-core machine, with whole-device routes
 and other benches running beside it. That includes building the bench (about
 a minute) and the build of the product's top that lists its points (about
-three minutes), which are rebuilt only when the RTL or the bench changes. The rate
-run (`tests/cases/rate/full_rate.tb`, `COV_RATE=1`) was left out, because the
-total passes without it and it adds about 40 minutes.
+three minutes), which are rebuilt only when the RTL or the bench changes.
+The rate run (`tests/cases/rate/full_rate.tb`, `COV_RATE=1`) was left out,
+because the total passes without it and it adds about 40 minutes.
 
 ## What counts as a line
 
@@ -44,12 +44,12 @@ with none of its 65 lines covered.
 Continuous assignments, instance connections, declarations and packages of
 types and constants have no counters. Nine files of the design hold nothing
 else (`bus_pkg`, `dso_pkg`, `sys_pkg`, `eth_unit`, `rgmii_io`, `reset_ctrl`
-and the three PLL wrappers), so they have no lines. Every other file of `rtl`
-is in the design. A file that is not, as the placeholders of `rtl/place` were
+and the three PLL wrappers), so they have no lines. Every file of `rtl` is in
+the design now. A file that is not, as the placeholders of `rtl/place` were
 before their removal, is listed as such and not counted.
 
 Verilator 5.046 increments the counter of an `if` arm or a `case` item after
-its statements, so an arm that ends in `return` is never counted, even when it
+its statements, so an arm that holds a `return` is never counted, even when it
 runs. We checked this on a small design, where the three items of a function
 of returns stayed at zero while the function ran 21 times, and the same items
 written as assignments counted correctly. The report lists such lines apart
@@ -127,7 +127,8 @@ missed: 82 lines of `decoder_8b10b`, `eth_tx`, `eth_parser` and
 With the 46 cases that CI had before and the same counting, the figure was
 91.7 % (90.1 % with the lines behind a return). The six cases below brought
 it to 94.1 %, and the nine cases of headers, addresses, leases, the PHY
-interrupt, flash limits and resets that came from main since to 94.4 %:
+interrupt, flash limits and resets that came from main since then brought it
+to 94.4 %:
 
 | Cases | Lines covered | Behind a return counted as missed |
 |---|---:|---:|
@@ -144,8 +145,8 @@ interrupt, flash limits and resets that came from main since to 94.4 %:
 | `cov_seg_refusals` | 66 | `RANGE`, `NO_LEASE`, a stale name and a stale release part of a READ |
 | `cov_replay` | 86 | replay after a trigger reset of a folded gain and tap and of trigger sources |
 
-The cases with training take about half these times in the CI build. The
-refusal, repeated OPEN, short datagram and frame length checks are new bench
+In the CI build the three cases with training took 27 to 76 s on the same
+loaded machine. The refusal, repeated OPEN, short datagram and frame length checks are new bench
 commands. `check-tb-cov-bad` runs the first and third cases with each
 check expecting the other answer and passes only if every one of them fails.
 
