@@ -2455,6 +2455,86 @@ struct Script {
 
   // Register bus shared by the bridge and the debug master
 
+  // A second OPEN with the session's nonce and base is a repeat, answered with
+  // the same epoch and base, and the session goes on. The plant "open-repeat" expects a new epoch.
+  void open_repeat(uint32_t base) {
+    if (!host.open) throw std::runtime_error("open_repeat needs an open session");
+    net::Bytes body;
+    net::put32(body, uint32_t(host.nonce >> 32));
+    net::put32(body, uint32_t(host.nonce));
+    network.send_udp(net::command(net::kOpen, 0, base, body));
+    net::Reply r;
+    if (!next_reply(r, 400, "the repeated OPEN")) return;
+    uint32_t epoch = planted("open-repeat") ? host.epoch + 1 : host.epoch;
+    if (r.opcode != 0x81 || r.status != net::kOk || r.sequence != base || r.epoch != epoch)
+      fail("repeated OPEN answered opcode %02x status %s epoch %u sequence %u, expected 81 OK %u %u", r.opcode,
+           net::status_name(r.status), r.epoch, r.sequence, epoch, base);
+  }
+
+  // A datagram shorter than the command header is answered BAD_COMMAND with
+  // opcode 0x80 and zero epoch and sequence. The plant "short" expects 0x81.
+  void short_datagram(int length) {
+    if (length < 1 || length >= 16) throw std::runtime_error("short_datagram takes 1 to 15 bytes");
+    net::Bytes datagram = net::command(net::kRegRead, host.epoch, host.last + 1, net::Bytes{});
+    datagram.resize(size_t(length));
+    network.send_udp(datagram);
+    net::Reply r;
+    if (!next_reply(r, 400, "a short datagram")) return;
+    uint8_t opcode = planted("short") ? 0x81 : 0x80;
+    if (r.opcode != opcode || r.status != net::kBadCommand || r.epoch != 0 || r.sequence != 0)
+      fail("datagram of %d bytes answered opcode %02x status %s epoch %u sequence %u, expected %02x BAD_COMMAND 0 0",
+           length, r.opcode, net::status_name(r.status), r.epoch, r.sequence, opcode);
+  }
+
+  // A REG_READ in a frame padded to this length with its FCS. Up to 1,518 bytes
+  // it is answered, beyond that it is dropped and counted in RX_DROPPED. The
+  // plant "long" expects the other outcome.
+  void long_frame(int bytes) {
+    if (bytes < 64 || bytes > 2000) throw std::runtime_error("long_frame takes 64 to 2000 bytes");
+    bool kept = (bytes <= 1518) != planted("long");
+    net::Bytes body;
+    net::put16(body, uint16_t(kNetId));
+    net::put16(body, 0);
+    uint32_t sequence = host.last + 1;
+    net::Bytes frame = net::udp_frame(network.host, network.image,
+                                      net::command(net::kRegRead, host.epoch, sequence, body), network.ip_id++);
+    if (frame.size() + 4 > size_t(bytes)) throw std::runtime_error("long_frame below the command's own length");
+    frame.resize(size_t(bytes) - 4, 0);
+    uint32_t dropped = read(kRxDropped);
+    size_t replies = network.replies.size();
+    network.send(frame);
+    wait_for([] { return false; }, 40);
+    bool answered = network.replies.size() != replies;
+    uint32_t now = read(kRxDropped);
+    if (answered) {
+      net::Reply r = network.replies.back();
+      network.replies.pop_back();
+      host.last = sequence;
+      if (r.sequence != sequence || r.status != net::kOk || r.body.size() != 4 || net::get32(r.body, 0) != 0x4554484D)
+        fail("frame of %d bytes answered sequence %u status %s, expected %u OK", bytes, r.sequence,
+             net::status_name(r.status), sequence);
+    }
+    if (kept && (!answered || now != dropped))
+      fail("frame of %d bytes %s, RX_DROPPED from %u to %u, expected an answer", bytes,
+           answered ? "answered" : "not answered", dropped, now);
+    if (!kept && (answered || now != dropped + 1))
+      fail("frame of %d bytes %s, RX_DROPPED from %u to %u, expected a drop counted once", bytes,
+           answered ? "answered" : "not answered", dropped, now);
+  }
+
+  // A transfer that the addressed slave must refuse with exactly this code.
+  // The plant "refused" expects the next code up, so that the check is seen failing.
+  void refused_transfer(const std::string& kind, uint32_t address, uint32_t value, uint32_t code) {
+    bool is_read = kind == "read";
+    if (!is_read && kind != "write") throw std::runtime_error("refused needs read or write");
+    uint32_t expected = planted("refused") ? code + 1 : code;
+    Result r = is_read ? call(kOpRead, int(address)) : call(kOpWrite, int(address), int(value));
+    if (!r.err)
+      fail("%s of %04x was answered ok (%08x), expected a refusal with %08x", kind.c_str(), address, r.data, expected);
+    else if (r.data != expected)
+      fail("%s of %04x refused with %08x, expected %08x", kind.c_str(), address, r.data, expected);
+  }
+
   void meet_register(uint32_t address) {
     uint64_t meetings_before = bus_meetings;
     udp_write(address, 0x11111111);
@@ -3490,6 +3570,16 @@ struct Script {
       expect_phy_irq(uint32_t(number(1)), uint32_t(number(2)));
     } else if (cmd == "flash_limit") {
       flash_limit(w.at(1), uint32_t(number(2)));
+    } else if (cmd == "open_repeat") {
+      // open_repeat BASE: the base of the session's OPEN
+      open_repeat(uint32_t(number(1)));
+    } else if (cmd == "short_datagram") {
+      short_datagram(int(number(1)));
+    } else if (cmd == "long_frame") {
+      long_frame(int(number(1)));
+    } else if (cmd == "refused") {
+      // refused read|write ADDRESS CODE [VALUE]
+      refused_transfer(w.at(1), uint32_t(number(2)), w.size() > 4 ? uint32_t(number(4)) : 0, uint32_t(number(3)));
     } else if (cmd == "net_counters") {
       note("NET: RX_FRAMES %u RX_FCS_ERRORS %u RX_DROPPED %u PARSER_DROPPED %u TX_FRAMES %u TX_UNDERRUNS %u",
            read(0x4008), read(0x4009), read(0x400A), read(0x400B), read(0x400C), read(0x400D));
@@ -3590,6 +3680,7 @@ int main(int argc, char** argv) {
   int power_seed = -1;
   bool verbose = false;
   std::string dump_prefix;
+  std::string coverage_path;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--case" && i + 1 < argc) case_path = argv[++i];
@@ -3597,6 +3688,7 @@ int main(int argc, char** argv) {
     else if (arg == "--seed" && i + 1 < argc) power_seed = std::stoi(argv[++i]);
     else if (arg == "--verbose") verbose = true;
     else if (arg == "--dump" && i + 1 < argc) dump_prefix = argv[++i];
+    else if (arg == "--coverage" && i + 1 < argc) coverage_path = argv[++i];
     else if (arg == "--net-self-test") return net_self_test();
     else if (arg == "--plant" && i + 1 < argc) plant = argv[++i];
   }
@@ -3663,6 +3755,11 @@ int main(int argc, char** argv) {
     context->time(next);
   }
   top->final();
+#if VM_COVERAGE
+  if (!coverage_path.empty()) context->coveragep()->write(coverage_path.c_str());
+#else
+  if (!coverage_path.empty()) fail("--coverage given to a bench built without coverage");
+#endif
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
 
   if (timed_out) {
