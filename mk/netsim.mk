@@ -25,8 +25,7 @@ NETSIM_VERILATOR = verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
   +define+TB_BUILD_ID=32\'h$(NETSIM_BUILD_ID) \
   -I$(ECP5_LIB) -I$(CURDIR)/tb/netsim --top-module tb_top
 
-.PHONY: netlist-smoke netlist-smoke-bad netlist-smoke-build release
-release: netlist-smoke netlist-smoke-bad
+.PHONY: netlist-smoke netlist-smoke-bad netlist-smoke-build
 
 $(BUILD)/top/dso_top.json: FORCE_SYNTH
 	flow/synth.sh
@@ -88,7 +87,6 @@ netlist-smoke-bad: $(NETSIM_OUT)/bad/obj/tb
 FOURSTATE_OUT := $(BUILD)/fourstate
 
 .PHONY: fourstate fourstate-bad
-release: fourstate fourstate-bad
 
 fourstate:
 	scripts/netsim/fourstate.sh $(FOURSTATE_OUT)

@@ -13,12 +13,21 @@ RELEASE_REPORT ?= runs/release-1.0.md
 # seeds run as committed, with the watch and without PNR_DIAGNOSE.
 RELEASE_NICE := rate-run coverage netlist-smoke fourstate test area
 
+# Targets of a step where they differ from its name: the smoke and four-state
+# runs come with their planted faults
+RELEASE_TARGETS_tools         := release-tools
+RELEASE_TARGETS_netlist-smoke := netlist-smoke netlist-smoke-bad
+RELEASE_TARGETS_fourstate     := fourstate fourstate-bad
+
 release:
 	rm -rf $(RELEASE_OUT)
 	@mkdir -p $(RELEASE_OUT)
 	git rev-parse --short HEAD > $(RELEASE_OUT)/commit
 	git status --porcelain --untracked-files=no > $(RELEASE_OUT)/changes
 	date +%s > $(RELEASE_OUT)/start
+	# The steps that read the whole-design netlist share one synthesis, made first; a failure
+	# shows in each of them
+	-env -u GOLDEN flow/synth.sh > $(RELEASE_OUT)/synth.log 2>&1
 	$(MAKE) --no-print-directory -j $(words $(RELEASE_STEPS)) $(addprefix release-step-,$(RELEASE_STEPS))
 	date +%s > $(RELEASE_OUT)/end
 	python3 scripts/release_report.py $(RELEASE_OUT) $(RELEASE_STEPS) > $(RELEASE_REPORT).new; \
@@ -29,7 +38,7 @@ release-step-%:
 	  env -u PNR_DIAGNOSE -u PNR_OPTIONS -u PNR_SETTINGS -u PNR_WATCH -u PNR_TIMEOUT -u PNR_ROUTER \
 	    -u PNR_PLACER -u PNR_OUT -u NETLIST -u SEEDS -u GOLDEN -u CHECKS -u MAKEFLAGS \
 	    $(if $(filter $*,$(RELEASE_NICE)),nice -n 10) \
-	    $(MAKE) --no-print-directory $(if $(filter tools,$*),release-tools,$*) \
+	    $(MAKE) --no-print-directory $(or $(RELEASE_TARGETS_$*),$*) \
 	    > $(RELEASE_OUT)/$*.log 2>&1; \
 	  echo "$$? $$(( $$(date +%s) - start ))" > $(RELEASE_OUT)/$*.status; \
 	  echo "release: $* $$(cat $(RELEASE_OUT)/$*.status)"
