@@ -25,9 +25,10 @@ release:
 	git rev-parse --short HEAD > $(RELEASE_OUT)/commit
 	git status --porcelain --untracked-files=no > $(RELEASE_OUT)/changes
 	date +%s > $(RELEASE_OUT)/start
-	# The steps that read the whole-design netlist share one synthesis, made first; a failure
-	# shows in each of them
-	-env -u GOLDEN flow/synth.sh > $(RELEASE_OUT)/synth.log 2>&1
+	# What several steps share is built first, once: the whole-design synthesis, the model
+	# library and the top-level bench. A failure here shows in the steps.
+	-env -u GOLDEN flow/synth.sh > $(RELEASE_OUT)/synth.log 2>&1 & \
+	  $(MAKE) --no-print-directory checks-prepare > $(RELEASE_OUT)/prepare.log 2>&1; wait
 	$(MAKE) --no-print-directory -j $(words $(RELEASE_STEPS)) $(addprefix release-step-,$(RELEASE_STEPS))
 	date +%s > $(RELEASE_OUT)/end
 	python3 scripts/release_report.py $(RELEASE_OUT) $(RELEASE_STEPS) > $(RELEASE_REPORT).new; \
