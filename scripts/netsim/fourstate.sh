@@ -12,7 +12,7 @@ cd "$(dirname "$0")/../.."
 out=$1
 mkdir -p "$out"
 
-python3 flow/standins.py --units real "$out/standin" > "$out/sources.txt"
+flow/sources.sh > "$out/sources.txt"
 if [ "${FOURSTATE_PLANT:-}" = reset ]; then
   sed '/^      phase          <= PH_POWER_UP;$/d' rtl/sdram/sdram_ctrl.sv > "$out/sdram_ctrl.sv"
   if cmp -s rtl/sdram/sdram_ctrl.sv "$out/sdram_ctrl.sv"; then
@@ -20,7 +20,7 @@ if [ "${FOURSTATE_PLANT:-}" = reset ]; then
     exit 1
   fi
   diff rtl/sdram/sdram_ctrl.sv "$out/sdram_ctrl.sv" || true
-  sed -i "s|^.*/rtl/sdram/sdram_ctrl.sv$|$(realpath "$out")/sdram_ctrl.sv|" "$out/sources.txt"
+  sed -i "s|^rtl/sdram/sdram_ctrl.sv$|$(realpath "$out")/sdram_ctrl.sv|" "$out/sources.txt"
   grep -q "$out/sdram_ctrl.sv" "$out/sources.txt"
 fi
 

@@ -780,3 +780,112 @@ blocks around the centre.
 * The combiner's trigger-index compare a clock ahead.
 * A router1 watch that stops a seed whose arc count stops falling, so that
   a stalled seed does not hold a run for an hour.
+
+
+# Eighth round: named system paths fixed, router1 watched, seeds 4 of 4
+
+## What changed
+
+Run r25 is the seventh round's tree with the manager search in registered
+steps (commit 8c0889e, RTL of dca7afe). Run r26 (commit cad5b3f) adds:
+
+* The drain sends its SDRAM write words from a four-register queue, so the
+  controller's data enable only loads `wr_data` and steps the queue; the
+  record size and the slot room are registered once per record beside the
+  drain, so `record_fits` compares two local registers.
+* One copy of the Ethernet reset each for the Ethernet unit, the segment
+  unit and the bridge, and the reset gates taken out of the receive FIFO's
+  fetch and the readout FIFO.
+* The segment unit's block RAMs fixed around the centre and the Ethernet
+  unit's and bridge's at the PHY side (`flow/regions.py`).
+* The combiner takes ARM, FORCE, PRE, LENGTH and SOURCES into registers of
+  its own a clock before they act, with the record end as a down-counter
+  (`runs/ooc-trig_combiner.md`); the decision latency stays 30 clocks.
+* The Ethernet receive overflow flag set and cleared through its data input,
+  so that it packs with its logic (it was a lone flop with its data tied
+  high, placed 26 to 76 tiles from the receiver on r25).
+* A watch that stops a router1 seed gaining fewer than 6,000 arcs in 10
+  minutes of routing (`flow/router_watch.py`, `check-router-watch`). On the
+  four r25 seeds the smallest gain in any 10 minutes was 19,202 arcs, and
+  the stalled seeds of the seventh round gained at most 6,000.
+* The bridge fix for a stale reply after a system reset, the capture
+  settings refused during training, one synchronizer module and the
+  trigger register slave's error codes, which change little logic.
+
+Both runs are `make pnr PNR_DIAGNOSE=1`, static placer, router1.
+
+| Run | Tree | Converged | Router1 time | Wall time |
+|---|---|---|---|---|
+| r25 | commit 8c0889e | 4 of 4 | 1,860 to 2,362 s | about 3,540 s after synthesis |
+| r26 | commit cad5b3f | 4 of 4 | 2,399 to 3,637 s | 5,379 s after 779 s of synthesis |
+
+No seed stalled. Seed 2 of r26 slowed to 84 to 110 s per thousand arcs with
+115,000 arcs left, gained more than 6,000 arcs in every 10 minutes and
+finished after 3,637 s of routing. The machine ran eight other jobs beside
+both runs, so the times are long.
+
+Clock figures (MHz; targets 62.5 and 125):
+
+| Run, seed | `clk_trig` | `clk_sys` | `clk_eth_rx` | Crossing check |
+|---|---|---|---|---|
+| r25, 1 | 68.90 | 110.40 | 170.33 | 0 failures |
+| r25, 2 | 66.28 | 116.04 | 133.13 | 0 failures |
+| r25, 3 | 69.89 | 118.72 | 161.76 | 0 failures |
+| r25, 4 | 64.01 | 122.61 | 157.92 | 0 failures |
+| r26, 1 | 76.30 | 126.94 | 152.49 | 0 failures |
+| r26, 2 | 73.42 | 117.93 | 141.03 | 0 failures |
+| r26, 3 | 67.88 | 121.57 | 141.30 | 0 failures |
+| r26, 4 | 74.79 | 114.29 | 143.51 | 0 failures |
+
+Seed 1 of r26 meets every clock, the first whole-device route to do so.
+The capture, control and JTAG clocks met on every seed, and no hold
+violation was reported. The crossing check found 1,648 paths in 198 groups
+on r25 and 1,652 in 200 on r26, with no failure.
+
+## Worst paths and their causes
+
+The worst `clk_sys` path of each routed seed, from nextpnr's report
+(distance in tiles between the two flops, cells in the path):
+
+| Run, seed | ns | From | To | Tiles | Cells | Cause | Fix |
+|---|---|---|---|---|---|---|---|
+| r25, 1 | 9.06 | `u_sdram.wr_data_en` | `u_drain.sink_ready` | 10 | 5 | 7.8 ns of routing through the drain's fill logic, placed 60 tiles away | write words from a queue (r26) |
+| r25, 3 | 8.42 | same | same | 10 | 5 | same | same |
+| r25, 2 | 8.62 | `u_reset.eth_tx_sync.rst` | `u_eth.u_rx_fifo.rd_avail` | 62 | 6 | the Ethernet reset across the die into logic | reset copies, reset off the fetch (r26) |
+| r25, 4 | 8.15 | same | `u_eth.u_parser` sender MAC | 77 | 5 | same | same |
+| r26, 1 | 7.88 | `u_readout.held_count` | `u_readout.owing` | 61 | 15 | the owed-byte adder between the readout's two ends | owing flag without the adder (commit 81fc778) |
+| r26, 2 | 8.48 | `u_eth.u_tx.ro_frame_take` | `u_readout.owing` | 38 | 16 | same | same |
+| r26, 3 | 8.23 | `u_readout.held_count` | `u_readout.owing` | 64 | 11 | same | same |
+| r26, 4 | 8.75 | `u_readout.skid_valid` | `u_readout.owing` | 39 | 14 | same | same |
+
+The placement estimates of `flow/place_paths.py` on r26 name the next
+group: the bridge's copy of the Ethernet reset into the bridge's accept and
+the parser's read enable, 8.3 to 8.8 ns estimated, with the copy placed 35
+to 40 tiles from the bridge. Fixing the copies beside their units' block
+RAMs made nextpnr fail, so they are placed freely. Commit 4bb4ad7 also
+registers the segment unit's SDRAM requests and addresses at its boundary.
+Both are in the release run.
+
+Trigger clock. On r25 the worst path of every seed ran from bit 61 of
+`trigger_index` through the record-end adder into `pending`, 14.31 to
+15.62 ns. On r26 no trigger-core path is worst. The limit is now inside the
+chains: the comma aligner's `out_lock_late` (13.1 to 14.7 ns, one channel,
+13 cells within 5 tiles, the logic itself) and the qualifier's
+`previous_time` (13.6 ns on seed 2). Every r26 seed is above 65 MHz.
+
+## Before and after
+
+| | Seventh round | r25 | r26 |
+|---|---|---|---|
+| Seeds converged of four | 4 (y1), 3 (r21), 3 (r23) | 4 | 4 |
+| `clk_sys` on routed seeds | 86.48 to 117.74 MHz | 110.40 to 122.61 | 114.29 to 126.94 |
+| `clk_trig` on routed seeds | 62.46 to 76.33 MHz | 64.01 to 69.89 | 67.88 to 76.30 |
+| `clk_eth_rx` on routed seeds | 123.50 to 166.89 MHz | 133.13 to 170.33 | 141.03 to 152.49 |
+| Routed crossing check | 0 failures | 0 failures | 0 failures |
+
+![placement](pnr-full-placement.png)
+
+The picture is the routed placement of r26 seed 1, in the colours of the
+seventh round: the segment and SDRAM units (green) now sit in the centre
+towards the top, and the Ethernet unit and bridge (magenta) at the lower
+right by the PHY pins.
