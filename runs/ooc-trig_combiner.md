@@ -243,5 +243,19 @@ margin's subtract into `margin_low` (12.80 ns). Commit 5931b0f forms the
 running and the armed margin in parallel, so the request only selects one
 (out of context 115.69 / 119.10 MHz on seeds 1 / 2, 1,643 cells, 430 FF).
 The equivalence bench above gave no difference on the same four seeds, and
-it failed in clock 2,024 with the armed margin's range flags left out. No
-routed figure of r26 was read here.
+it failed in clock 2,024 with the armed margin's range flags left out.
+
+Three seeds of r26 had finished routing when this was written, and none
+lists a path of the trigger core as the trigger clock's worst:
+
+| Seed | r25 `clk_trig` (MHz) | r26 `clk_trig` (MHz) | r26 worst path |
+|---|---|---|---|
+| 1 | 68.90 | 76.30 | channel 2 aligner, `comma_start_1` to `out_lock_late`, 13.11 ns |
+| 2 | 66.28 | still routing | |
+| 3 | 69.89 | 67.88 | channel 2 aligner, `run_start_1` to `out_lock_late`, 14.73 ns |
+| 4 | 64.01 | 74.79 | channel 1 slicer `out_tag` to aligner `comma_end_1`, 13.37 ns |
+
+r26 also holds the other changes merged in cad5b3f, so the table shows where
+the limit now lies rather than the gain of this change alone. The aligner's
+path, about 2.7 ns of logic in 15 cells and the rest routing, is the next one
+to take apart.
