@@ -67,9 +67,10 @@
     tap_ready = 1'b1;
   endtask
 
-  // Status frame: busy, ack, err, lost, then the read data or error code in bits 49 to 18
+  // Status frame: busy, ack, err, lost, then the read data or error code in bits 49 to 18.
+  // The answer limit of the debug bus does not apply, because every scan takes longer.
   task automatic bus_access(input logic read, input logic [15:0] addr, input logic [31:0] wdata,
-                            input bit at_once, output logic [31:0] rdata, output logic err);
+                            input bit at_once, input int limit, output logic [31:0] rdata, output logic err);
     logic [JTAG_FRAME-1:0] frame;
     int scans;
     if (!tap_ready) tap_start();
