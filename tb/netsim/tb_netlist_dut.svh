@@ -52,14 +52,10 @@
   end
   for (genvar i = 0; i < 32; i++) begin : g_twin_dq
     pullup (twin_sdram_dq[i]);
-`ifdef TB_SDRAM_MODEL
     assign twin_sdram_dq[i] = tb_top.u_sdram.drive_enable[i] ? tb_top.u_sdram.drive_value[i] : 1'bz;
-`endif
   end
   pullup (twin_phy_mdio);
-`ifdef TB_MDIO_MODEL
   assign twin_phy_mdio = tb_top.u_phy.drive_enable ? tb_top.u_phy.drive_value : 1'bz;
-`endif
 
   dso_top #(.INDEX_START(INDEX_START), .BUILD_ID(`TB_BUILD_ID)) dut (
     .osc_clk(osc_clk), .sample_ref_clk(sample_ref_clk),
