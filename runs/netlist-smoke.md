@@ -108,7 +108,7 @@ shared with whole-device place-and-route runs (load average 22 to 27):
 | Verilator, bench and netlist to C++ (256 MB in 245 files) | 15 min |
 | C++ compile, three jobs | 14.5 min |
 | `net_readout` (2,685 us simulated) | 26.8 min |
-| `readout_smoke` (924 us simulated) | 9.4 min |
+| `readout_smoke` (924 us simulated) | 9.4 min, 5.2 min for the planted netlist on a quieter machine |
 
 `net_readout` passed on the netlist, segment and all:
 
@@ -148,7 +148,18 @@ reach:
 
     plant_lut: u_eth.u_tx.body_data_LUT4_Z_6_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1 reads u_seg.u_readout.held[1], INIT 1100110011110000 -> 1100110011110001 (entry 0)
 
-(result to be filled)
+The planted netlist failed the case on the comparison of the segment read
+over UDP, with the SDRAM copy intact, and the control pins and TDO still
+matching the RTL copy (bench built from the same tree as the passing run,
+313.9 s for 924 us):
+
+    783.138 us  SDRAM copy of segment A: 8192 samples compared, 0 differences, 1 events, 368 symbols
+    FAIL 914.561 us: segment A over UDP: version is 3, expected 1
+    FAIL 914.561 us: segment A over UDP: reserved at 36 is 2, expected 0
+    FAIL 914.561 us: segment A over UDP: ch0 sample 345450 (offset -488 from the trigger) is 1e, the ADC sent 1c
+    FAIL 914.561 us: segment A over UDP differs from the SDRAM copy
+    netlist pins: 112848 system clocks compared, 0 differ
+    FAIL tests/cases/netsim/readout_smoke.tb: 24 failures
 
 Two earlier plants on bit 1 of the SDRAM write data did not give a clean
 failure. That LUT is the read-during-write bypass in front of the drain's
