@@ -18,7 +18,10 @@ partner), so the SDRAM traffic, the frames and the segment read over UDP all
 come from the netlist. The RTL copy gives the bench its view inside: the
 chain inputs that the segment is compared with, the accepted trigger that the
 header is compared with, and the reset and clock names the command loop
-waits on. Its outputs go to wires of their own. Once every domain is out of
+waits on. The bench's own ring check ("record of trigger") therefore reads
+the RTL copy's ring port, and the netlist's rings are checked through its
+drain, in the SDRAM copy and over UDP. The RTL copy's outputs go to wires of
+their own. Once every domain is out of
 reset, 21 control pins of the two copies are compared on every system clock
 (ADC chip selects and SYNC, the SDRAM command, CKE and chip select, RGMII
 TX_CTL, flash chip select, MDC, PHY reset and the LEDs). Data pins are not
@@ -81,8 +84,8 @@ modes (the rings' sample and valid banks) are kept apart from the rows, which
 is right because both ports of every such RAM have one width and start at
 zero. The 12 correction tables and the trigger field RAM start from their
 `INITVAL` contents. The `MULT18X18D` model is combinational and stops the run
-if any input, pipeline or output register is enabled, which Yosys never does
-for this design.
+if any input, pipeline or output register is enabled, which Yosys does for
+none of the 65 multipliers of this design.
 
 The project's own primitive models in `sim/ecp5/` stand in for the I/O,
 clock and PLL cells, the same models that the RTL bench uses. The netlist
@@ -131,9 +134,10 @@ ping, the event list and the network counters: training, ARP, a session, one
 pattern trigger on the clean 125 Mb/s links, the drain, and the segment read
 over UDP and compared sample by sample and with its header.
 
-A whole run takes about an hour on a shared machine, three times the twenty
-minutes that CI may take, so `netlist-smoke` and `netlist-smoke-bad` are steps
-of `make release` and not CI checks.
+Synthesis, the two Verilator builds and the two runs of `netlist-smoke` and
+`netlist-smoke-bad` take about 80 minutes on a shared machine, four times the
+twenty minutes that CI may take, so both are steps of `make release` and not
+CI checks.
 
 ## Planted fault
 
@@ -165,7 +169,7 @@ Two earlier plants on bit 1 of the SDRAM write data did not give a clean
 failure. That LUT is the read-during-write bypass in front of the drain's
 burst buffer (select from a flop set on a collision, one input from the
 bypassed data, one from the block RAM). Flipping the entry with every input
-high needs a collision, which the drain never makes, and the case passed on
+high needs a collision, which the drain did not make in this case, and it passed on
 that netlist with 0 differences in the SDRAM and over UDP. Flipping the entry
 with every input low corrupted the header in the SDRAM, so the bench never
 found the segment's slot: it waits 2 ms for the header and then polls
@@ -178,4 +182,8 @@ SDRAM copy intact and fails the comparison of the segment read over UDP.
 The data pins of the two copies are not compared. Timing is not simulated.
 The primitive models are shared with the RTL copy, so they are checked
 against nothing here. The flash, MDIO, lease timeout and reset cases were not
-run on the netlist.
+run on the netlist. A fault that corrupts a segment header in the SDRAM is
+found only after the bench's wait for the header, which over JTAG outlasts
+the case's time limit. After a time-out the bench process once kept running
+for more than ten minutes before it was stopped, so `run_case.sh` limits a
+run to an hour of wall time.
