@@ -9,7 +9,7 @@ domain has left reset. It follows the method of `check-four-state-front` and
 
 ## What Icarus cannot read, and how it is handled
 
-Icarus 13 stops on three constructs of the RTL and its models:
+Icarus 13 stops on four constructs of the RTL and its models:
 
 | Construct | Where | Handling |
 |---|---|---|
@@ -27,8 +27,8 @@ DDR cells. Every internal name survives with its instance path, for example
 multiplexers, so an unknown condition gives an unknown result wherever the
 two branches differ. The RTL in a four-state simulator would take the `else`
 branch instead, so this run is more pessimistic than one on the source: it
-can report an unknown that the source would hide, and it cannot hide one that
-the source shows.
+can report an unknown that the source would hide, and it should not hide one
+that the source shows.
 
 The model copies are made in the build folder by
 `scripts/netsim/icarus_models.py`, which stops if the text it rewrites is not
