@@ -130,12 +130,10 @@ Architecture
        legalized at this fill; Clocks, resets and floorplan, floorplan). The
        lower right quadrant has 24 multiplier sites for the 16 it uses.
      - ``flow/regions.py`` stops when a channel's block count differs;
-       whole-device runs of ``runs/pnr-full.md``; in the fifth round the
-       static placer and a router margin of 9 tiles routed one seed of four,
-       in the sixth round (runs r18 to r20) no seed converged, with the
-       overuse in the centre of the die between the channels; in the seventh
-       round router1 on the same floorplan routed four seeds of four (run
-       y1) and three of four (run r21) at 73.4 % of the logic cells
+       whole-device runs of ``runs/pnr-full.md``. With the channels' blocks
+       fixed, router1 routed four seeds of four in runs r25 (commit 8c0889e)
+       and r26 (commit cad5b3f), and seed 1 of r26 met every clock; the
+       release run is in ``runs/release-1.0.md``
 
 Second review of the plan
 -------------------------
@@ -190,10 +188,10 @@ Second review of the plan
        registers; ``check-crossings`` and ``check-crossings-bad`` (planted
        0.3 ns bound) in CI on a two-clock design. On the routed netlist of the
        fifth round (run r15, seed 2) four groups missed the bound and got
-       launch registers (commit ce94fa3); on every routed seed of the seventh
-       round (runs y1, r21 to r23) the 1,637 to 1,648 crossing paths fall in
-       198 or 199 named groups, about 1,595 bounded, with no failure, and the
-       same check with every bound 5 ns shorter fails on 38 or 39 groups
+       launch registers (commit ce94fa3). On every seed of runs r25 and r26
+       (eighth round, router1, four of four routed) the check passed: 1,648
+       paths in 198 groups and 1,652 in 200, 1,596 and 1,598 of them bounded,
+       no failure
    * - B4
      - An error trigger on a symbol with no edge in its last five bits (a
        link stuck high) has no defined time, and a three-bit count of
@@ -243,7 +241,9 @@ Changes after the reviews
      - Both ADCs of a side share the side's 64-pin bank (6 on the left, 3 on
        the right) on its two PCLK pairs, where they get edge clocks 0 and 1
        and reach CLKDIV0 and CLKDIV1. Banks 7 and 2 stay free.
-     - pin check; full place and route
+     - ``check-pins``; every routed seed of runs r25 and r26 packs both
+       ADCs of a side on edge clocks 0 and 1 (``runs/pnr-full.md``, eighth
+       round)
    * - C2
      - The correction table needs three lookups and a host write in one
        clock; one EBR and a distributed copy give three ports, so a write
@@ -258,7 +258,10 @@ Changes after the reviews
      - high
      - A debug master on the JTAG user register drives the bus in the
        product; the testbench path is used only in simulation.
-     - synthesis utilization against the estimate
+     - ``check-synth`` and ``make area`` (``runs/area.md``): the trigger
+       chains keep their logic, about 40,000 LUTs in the trigger unit on
+       r25, and ``make netlist-smoke`` reaches the registers through the
+       JTAG master of the synthesized netlist (``runs/netlist-smoke.md``)
 
 Protocol model check
 --------------------

@@ -50,28 +50,35 @@ The test command, which `.ci/run` calls after installing what it needs, is
     make test
 
 It runs every check in `tests/checks.txt` (model unit tests, generator,
-calibration tool, documents, lint, unit testbenches of every unit, synthesis
-of each unit and of the whole design with a pack for the device, the pin
-check, the routed crossing check on a two-clock design and its planted slow
-bound, the flash image layout check and its bad images, the Murphi
-planted-fault check, the 46 top-level testbench cases against the model,
-and the planted faults of `tests/mutants.tsv`), several at a time, and ends
-with `checks: N passed, M failed`. A single check is `make check-NAME`.
-Checks listed in `tests/known_misses.txt` are expected to fail, are reported
-as misses, and fail the run if they pass. Build outputs go to `$(BUILD)`,
-`build/` by default.
+calibration tool, documents, lint, unit testbenches of every unit with their
+planted faults, synthesis of each unit and of the whole design with a pack
+for the device, the pin check and the pin table of `doc/interface.rst`, the
+routed crossing check on a two-clock design and its planted slow bound, the
+router watch on recorded logs, the release report on made-up results, the
+flash image layout check and its bad images, the Murphi planted-fault check,
+the top-level testbench cases against the model with their planted
+expectations, and the planted faults of `tests/mutants.tsv`), several at a
+time, and ends with `checks: N passed, M failed`. A single check is `make
+check-NAME`. Checks listed in `tests/known_misses.txt` are expected to fail,
+are reported as misses, and fail the run if they pass. Build outputs go to
+`$(BUILD)`, `build/` by default.
 
-Full-size runs are outside CI:
+Full-size runs are outside CI. `make release` runs all of them from a clean
+checkout, side by side, records each in `runs/release-1.0.md` and fails
+unless every one passed:
 
 | Command | What it runs |
 |---|---|
-| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check and a placement picture; `PNR_ROUTER=router2` gives router2's congestion maps |
+| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check and a placement picture; a seed whose router stops gaining is stopped and counts as failed; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
+| `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second, SDRAM MB/s and the counted bursts |
+| `make flash-image` | the shipped and golden builds on the committed seed and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
+| `make coverage` | line coverage of the RTL over every top-level case, per file, failing under 90 % |
+| `make netlist-smoke`, `netlist-smoke-bad` | the synthesized netlist with the ECP5 cell models in the top-level bench, one trigger read back over UDP; and the same with one LUT planted wrong, which must fail |
+| `make fourstate`, `fourstate-bad` | the whole top in Icarus through every reset, failing on an unknown control output or handshake; and the same with one reset removed, which must fail |
 | `make area` | the area of every unit beside the requirements' estimate |
-| `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second and SDRAM MB/s |
-| `make flash-image` | the shipped and golden bitstreams and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
 | `make model` | the Murphi models of the segment and command protocol (needs `rumur`) |
 | `make stats`, `make calib-run` | the model statistics: trigger time RMS, code-density DNL and INL, loop lock; board calibration on generated segments |
-| `make ooc-front`, `ooc-loop`, `ooc-symbol`, `ooc-trig`, `ooc-capture`, `ooc-sdram`, `ooc-seg`, `ooc-eth`, `ooc-bridge`, `ooc-flash`, `ooc-jtag`, `ooc-top` | each unit placed and routed alone against its clock |
+| `make ooc-front`, `ooc-loop`, `ooc-symbol`, `ooc-trig`, `ooc-capture`, `ooc-sdram`, `ooc-seg`, `ooc-eth`, `ooc-bridge`, `ooc-flash`, `ooc-jtag`, `ooc-mdio`, `ooc-top` | each unit placed and routed alone against its clock, with the carry-chain rewrite of the whole device |
 
 The tools come with the machine image: Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
