@@ -7,14 +7,14 @@ Verilator's `--coverage-line`, runs every case of `tests/cases/tb` from it
 writes the report with `scripts/coverage_report.py`. It is part of `make
 release` and not of CI.
 
-The figures below come from one run on commit 72197bd, with 61 cases:
+The figures below come from one run on commit 67a8e23, with 61 cases:
 
 ```
 make coverage BUILD=... TB_JOBS=3
 ```
 
-It took 24 min 22 s on the shared 15-core machine, with whole-device routes
-and other benches running beside it. That includes building the bench (about
+It took 14 min 53 s on the shared 15-core machine, with other benches
+running beside it. That includes building the bench (about
 a minute) and the build of the product's top that lists its points (about
 three minutes), which are rebuilt only when the RTL or the bench changes.
 The rate run (`tests/cases/rate/full_rate.tb`, `COV_RATE=1`) was left out,
@@ -55,7 +55,7 @@ of returns stayed at zero while the function ran 21 times, and the same items
 written as assignments counted correctly. The report lists such lines apart
 and leaves them out of the figure (107 lines, for example the saturation arms
 of `corr_filter` and the field widths of `trig_regs`). Counted as missed they
-would give 92.8 % (5,801 of 6,254).
+would give 92.9 % (5,819 of 6,264).
 
 Lines of functions that only run during elaboration, to build a table or a
 constant, have counters but never run in simulation. We count them as
@@ -110,40 +110,41 @@ missed: 82 lines of `decoder_8b10b`, `eth_tx`, `eth_parser` and
 | `seg/readout_engine.sv` | 180 | 169 | 93.9 | 97 | 89 | 0 |
 | `seg/seg_drain.sv` | 439 | 430 | 97.9 | 271 | 244 | 20 |
 | `seg/seg_manager.sv` | 480 | 460 | 95.8 | 218 | 205 | 0 |
-| `seg/seg_regs.sv` | 155 | 144 | 92.9 | 95 | 76 | 6 |
-| `seg/seg_unit.sv` | 29 | 26 | 89.7 | 14 | 12 | 0 |
+| `seg/seg_regs.sv` | 155 | 145 | 93.5 | 95 | 77 | 6 |
+| `seg/seg_unit.sv` | 37 | 34 | 91.9 | 17 | 15 | 0 |
 | `sys/clock_status.sv` | 7 | 7 | 100.0 | 3 | 3 | 0 |
 | `sys/reset_sync.sv` | 15 | 15 | 100.0 | 9 | 9 | 0 |
 | `top/dso_top.sv` | 4 | 4 | 100.0 | 11 | 11 | 0 |
 | `trig/event_copy.sv` | 19 | 18 | 94.7 | 16 | 15 | 0 |
-| `trig/trig_apply.sv` | 224 | 219 | 97.8 | 156 | 148 | 0 |
-| `trig/trig_combiner.sv` | 151 | 147 | 97.4 | 80 | 76 | 0 |
+| `trig/trig_apply.sv` | 225 | 220 | 97.8 | 157 | 149 | 0 |
+| `trig/trig_combiner.sv` | 152 | 148 | 97.4 | 85 | 81 | 0 |
 | `trig/trig_core.sv` | 6 | 6 | 100.0 | 8 | 8 | 0 |
 | `trig/trig_counters.sv` | 34 | 34 | 100.0 | 18 | 18 | 0 |
 | `trig/trig_record.sv` | 72 | 69 | 95.8 | 53 | 51 | 0 |
-| `trig/trig_regs.sv` | 311 | 283 | 91.0 | 186 | 152 | 14 |
-| total | 6,147 | 5,801 | 94.4 | 3,254 | 2,917 | 107 |
+| `trig/trig_regs.sv` | 311 | 290 | 93.2 | 186 | 155 | 14 |
+| total | 6,157 | 5,819 | 94.5 | 3,263 | 2,930 | 107 |
 
 With the 46 cases that CI had before and the same counting, the figure was
 91.7 % (90.1 % with the lines behind a return). The six cases below brought
 it to 94.1 %, and the nine cases of headers, addresses, leases, the PHY
 interrupt, flash limits and resets that came from main since then brought it
-to 94.4 %:
+to 94.5 %:
 
 | Cases | Lines covered | Behind a return counted as missed |
 |---|---:|---:|
 | 46 of CI, commit e815e79 | 91.7 % (5,541 of 6,041) | 90.1 % |
 | 52, commit f554152 | 94.1 % (5,685 of 6,041) | 92.5 % |
 | 61, commit 72197bd, after merging main | 94.4 % (5,801 of 6,147) | 92.8 % |
+| 61, commit 67a8e23, after merging main again | 94.5 % (5,819 of 6,157) | 92.9 % |
 
-| New case | Seconds in the coverage run of 72197bd | What it adds |
+| New case | Seconds in the coverage run of 67a8e23 | What it adds |
 |---|---:|---|
-| `cov_registers` | 8 | register map before training: reset values, field widths, written values read back, the refusal codes of every slave, the JEDEC ID, MDIO busy during the PHY reset sequence |
-| `cov_trig_refusals` | 5 | PRE and LENGTH beyond 17 bits, an undefined trigger offset and a table write to the bank in use (fails, see below) |
-| `cov_net_session` | 19 | a repeated OPEN keeps its session, a datagram shorter than the header, frames of 1,518 bytes kept and of 1,519 and 1,600 dropped |
-| `cov_saturation` | 59 | filter output saturated both ways, offset, inverted bits and lock count on a channel, the ADC chip id over the serial port |
-| `cov_seg_refusals` | 66 | `RANGE`, `NO_LEASE`, a stale name and a stale release part of a READ |
-| `cov_replay` | 86 | replay after a trigger reset of a folded gain and tap and of trigger sources |
+| `cov_registers` | 7 | register map before training: reset values, field widths, written values read back, the refusal codes of every slave, the JEDEC ID, MDIO busy during the PHY reset sequence |
+| `cov_trig_refusals` | 4 | PRE and LENGTH beyond 17 bits, an undefined trigger offset and a table write to the bank in use (fails, see below) |
+| `cov_net_session` | 23 | a repeated OPEN keeps its session, a datagram shorter than the header, frames of 1,518 bytes kept and of 1,519 and 1,600 dropped |
+| `cov_saturation` | 53 | filter output saturated both ways, offset, inverted bits and lock count on a channel, the ADC chip id over the serial port |
+| `cov_seg_refusals` | 57 | `RANGE`, `NO_LEASE`, a stale name and a stale release part of a READ |
+| `cov_replay` | 67 | replay after a trigger reset of a folded gain and tap and of trigger sources |
 
 In the CI build the three cases with training took 27 to 76 s on the same
 loaded machine. The refusal, repeated OPEN, short datagram and frame length checks are new bench
@@ -152,7 +153,7 @@ check expecting the other answer and passes only if every one of them fails.
 
 ## Lines not covered
 
-Line numbers are those of commit 72197bd.
+Line numbers are those of commit 67a8e23.
 
 | File | Lines | Reason |
 |---|---|---|
@@ -161,20 +162,19 @@ Line numbers are those of commit 72197bd.
 | `capture/capture_align.sv`, `capture/capture_ctrl.sv`, `capture/capture_lanes.sv` | align 117-119, 263-264, 278-280, 334-370, 430-431; ctrl 380-499; lanes 208-211, 441, 503 | training faults (a lane that never locks, a wrong pattern, no SYNC step, a latency out of band, a missing data clock): the ADC model has no fault to inject, a case is missing |
 | `eth/eth_tx.sv`, `eth/eth_regs.sv` | tx 377, 391-398, 422-435; regs 311-312 | transmit underrun and the discard after it, which the design never lets happen |
 | `eth/eth_rx.sv` | 91-97 | a preamble byte other than 0x55: the link partner cannot send one, a case is missing |
-| `bus/bus_interconnect.sv`, `bus/bus_master_mux.sv`, `trig/trig_regs.sv`, `seg/seg_regs.sv`, `capture/capture_ctrl.sv`, `bridge/host_bridge.sv`, `seg/seg_unit.sv` | ic 93-102; mux 26-27; regs 302-304, 314-316, 593-599; seg 139-140; ctrl 620-622; bridge 536-537; unit 205-207 | a slave that drops ready or misses its timeout during an open transfer, both masters in one clock, a request during a reset, a snapshot timeout, a second segment command while the first waits: races that the bench, one transfer at a time, does not produce |
-| `trig/trig_regs.sv` | 317-320 | a write to a read-only trigger register, a case is missing |
+| `bus/bus_interconnect.sv`, `bus/bus_master_mux.sv`, `trig/trig_regs.sv`, `seg/seg_regs.sv`, `capture/capture_ctrl.sv`, `bridge/host_bridge.sv`, `seg/seg_unit.sv` | ic 93-102; mux 26-27; regs 302-304, 314-316, 593-599; seg 139-140; ctrl 620-622; bridge 536-537; unit 222-224 | a slave that drops ready or misses its timeout during an open transfer, both masters in one clock, a request during a reset, a snapshot timeout, a second segment command while the first waits: races that the bench, one transfer at a time, does not produce |
 | `trig/trig_regs.sv` | 428-432, 487, 574, 607-609 | a host apply while a replay is open, a replayed CORR_BANK, folded taps on channel 3, and a second trigger reset during a folded replay: a case is missing (`cov_replay` reaches the rest of the replay) |
-| `trig/trig_regs.sv`, `trig/trig_apply.sv` | regs 194; apply 211, 452, 486-487 | a re-arm refused by a reset and the entry that reports lost events: a case is missing |
+| `trig/trig_regs.sv`, `trig/trig_apply.sv` | regs 194; apply 211, 456, 490-491 | a re-arm refused by a reset and the entry that reports lost events: a case is missing |
 | all files with state machines | `default` arms, for example align 398, lanes 517, parser 361, rx 160, flash 253, mdio 165, drain 455, manager 846-851, seg regs 167 and 192-198, apply 297 | defaults of state machines and decoders whose values are all listed, unreachable by design |
 | `seg/readout_engine.sv` | 153-154 | FRAME_PAYLOAD below 1,024, which its register never holds |
 | `seg/seg_manager.sv`, `seg/seg_drain.sv`, `seg/readout_engine.sv` | manager 587, 671-699, 720-722, 739, 757-759; drain 365-369, 634-636; readout 183-185, 305-309 | a record that does not fit its slot, names out of range in LIST, READ and RELEASE, a LIST that fills its reply, a generation that changes under a lease, two readout words at once: a case is missing |
-| `seg/seg_regs.sv` | 316-317, 320 | DRAIN_BURSTS read (added to `cov_registers` after this run), and the snapshot of an offset that the decode never passes on |
-| `chain/pattern_qualifier.sv`, `trig/trig_combiner.sv`, `trig/trig_record.sv`, `trig/event_copy.sv` | qualifier 291, 389-390; combiner 240, 329-331; record 97, 181-182; copy 46 | a match across the index wrap, a forced trigger against a competing one in its block, a pattern length above 16, a retrain during a record, the event copy wrapping after 256 entries: a case is missing |
+| `seg/seg_regs.sv` | 317, 320 | READ_BURSTS, which no case reads, and the snapshot of an offset that the decode never passes on |
+| `chain/pattern_qualifier.sv`, `trig/trig_combiner.sv`, `trig/trig_record.sv`, `trig/event_copy.sv` | qualifier 291, 389-390; combiner 247, 336-338; record 97, 181-182; copy 46 | a match across the index wrap, a forced trigger against a competing one in its block, a pattern length above 16, a retrain during a record, the event copy wrapping after 256 entries: a case is missing |
 
 ## Failures and what was not checked
 
-`make coverage` fails on commit 72197bd, as it did on f554152. `trig_reset` and
-`trig_reset_settings` fail in the coverage build: the read of the trigger
+`make coverage` fails on commit 67a8e23, as it did on f554152 and 72197bd.
+`trig_reset` and `trig_reset_settings` fail in the coverage build: the read of the trigger
 system in the first control clock after the trigger reset ends is refused
 with 0xE0000002, where CI sees it answered. They run to their end, so their
 data is in the figure. The two builds simulate different boards. In
@@ -186,7 +186,7 @@ has a SYNC skew of 0 on all four ADCs (SYNC step 56 on every channel in
 `trig_reset`). In the coverage build and in a CI build with that process
 guarded, the drawn skews apply (steps 19, 41, 73 and 44), and both cases
 fail in both builds. We showed this on the tree of commit 8c0889e, and the
-lines of `tb_top.sv` involved are the same on 72197bd. So their pass in CI
+lines of `tb_top.sv` involved are the same on 67a8e23. So their pass in CI
 depends on the race, and the first power-up of CI does not draw the SYNC
 skews that the testbench description promises. A Verilator `-O0` build of
 the bench gives yet another training result. This is not fixed here.
