@@ -174,22 +174,22 @@ Line numbers are those of commit 67a8e23.
 ## Failures and what was not checked
 
 `make coverage` fails on commit 67a8e23, as it did on f554152 and 72197bd.
-`trig_reset` and `trig_reset_settings` fail in the coverage build: the read of the trigger
-system in the first control clock after the trigger reset ends is refused
-with 0xE0000002, where CI sees it answered. They run to their end, so their
-data is in the figure. The two builds simulate different boards. In
+`trig_reset` and `trig_reset_settings` fail in the coverage build: the read of
+the trigger system in the first control clock after the trigger reset ends is
+refused with 0xE0000002, where CI sees it answered. They run to their end, so
+their data is in the figure. The two builds simulate different boards. In
 `tb/top/tb_top.sv` the SYNC skew that `power_up` draws for each ADC is
 overwritten at time 0 by the process that applies `sync_skew`, which writes
 the default of 0, and whether it runs before or after the draw depends on the
-build. In the CI build it runs after, so the first power-up of every case
-has a SYNC skew of 0 on all four ADCs (SYNC step 56 on every channel in
-`trig_reset`). In the coverage build and in a CI build with that process
-guarded, the drawn skews apply (steps 19, 41, 73 and 44), and both cases
-fail in both builds. We showed this on the tree of commit 8c0889e, and the
-lines of `tb_top.sv` involved are the same on 67a8e23. So their pass in CI
-depends on the race, and the first power-up of CI does not draw the SYNC
-skews that the testbench description promises. A Verilator `-O0` build of
-the bench gives yet another training result. This is not fixed here.
+build. In the CI build it runs after, so the first power-up of every case that
+does not set `sync_skew` itself has a SYNC skew of 0 on all four ADCs (SYNC
+step 56 on every channel in `trig_reset`). In the coverage build and in a CI
+build with that process guarded, the drawn skews apply (steps 19, 41, 73 and
+44), and both cases fail in both builds. We showed this on the tree of commit
+8c0889e, and the lines of `tb_top.sv` involved are the same on 67a8e23. So
+their pass in CI depends on the race, and the first power-up of CI does not
+draw the SYNC skews that the testbench description promises. A Verilator `-O0`
+build of the bench gives yet another training result. This is not fixed here.
 
 `cov_trig_refusals` is listed in `tests/known_misses.txt`, and the report
 counts it as a known miss. `trig_regs` range-checks PRE and LENGTH on bits
