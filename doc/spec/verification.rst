@@ -382,7 +382,7 @@ bus.
      - soft reset of the Ethernet domain alone during traffic: the network slave runs in the control domain, so it answers during the reset with the reset shown in its status, and normally in the first clock after it
      -
    * - ``trig_reset``
-     - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused and one in the first clock after it answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
+     - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused and one in the first control clock after the slave sees the reset end answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
      - R6
    * - ``reset_ctrl``
      - the oscillator stops for 2 us during traffic, so the system PLL loses lock and every domain is reset with the control domain: a read of SCRATCH during the reset reaches no slave and gets no answer, one in the first clock after it reads the reset value 0, every channel trains again at its latency, and a record is taken once the settings are written again

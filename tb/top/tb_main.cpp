@@ -1441,8 +1441,8 @@ struct Script {
   // after it. The system and trigger slaves refuse transfers during their
   // reset. The network slave runs in the control domain and follows only the
   // system reset, so during an Ethernet reset it answers and shows the reset in
-  // its status (bit 0). A transfer in the first clock after a reset ends is
-  // answered normally.
+  // its status (bit 0). A transfer in the first control clock after the slave
+  // sees the reset end, through its synchronizer, is answered normally.
   void reset_domain(const std::string& name) {
     if (name == "ctrl") return reset_control();
     if (name.rfind("adc", 0) == 0) return reset_capture(std::stoi(name.substr(3)));

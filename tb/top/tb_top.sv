@@ -231,7 +231,9 @@ module tb_top
 
     always @(stop_count[c]) u_adc.stop_clock(stop_length_ps[c]);
 
-    always @(skew_count[c]) u_adc.sync_skew_ps = skew_ps[c];
+    // Only a skew that a case sets, not the process's first run at time 0, which would
+    // overwrite the skew drawn at power-up
+    always @(skew_count[c]) if (skew_count[c] != 0) u_adc.sync_skew_ps = skew_ps[c];
   end
 
 `ifdef TB_NETLIST
@@ -327,8 +329,10 @@ module tb_top
         OP_WAIT_RESET: begin
           // arg0 selects the domain reset to wait for, arg1 its level
           case (arg0)
-            0: while (dut.rst_sys !== arg1[0]) @(negedge osc_clk);
-            1: while (dut.rst_trig !== arg1[0]) @(negedge osc_clk);
+            // The end of the system and trigger resets as their control-side slaves see it,
+            // through their synchronizers, which lag the domain's own reset by 2 to 3 clocks
+            0: while (dut.rst_sys !== arg1[0] || (!arg1[0] && dut.sys_in_reset !== 1'b0)) @(negedge osc_clk);
+            1: while (dut.rst_trig !== arg1[0] || (!arg1[0] && dut.trig_in_reset !== 1'b0)) @(negedge osc_clk);
             2: while (dut.rst_eth_tx !== arg1[0]) @(negedge osc_clk);
             4: while (dut.rst_eth_rx !== arg1[0]) @(negedge osc_clk);
             // Capture of ADC 0 to 3: the sequencer's reset request, and its end at the release
