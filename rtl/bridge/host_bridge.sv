@@ -295,8 +295,16 @@ module host_bridge
     hold_body       <= header_ok && !is_open && epoch_ok && distance == 32'd1 && !entry_free;
   end
 
-  // Ready comes from registers only, because accepted enables most of the receiver
-  assign cmd_ready = reading && settle == '0 && !(at_body && hold_body) && !rst_eth_tx;
+  // Ready comes from registers only, because accepted enables most of the receiver. The
+  // Ethernet reset reaches it through a flop of our own, which is placed among the receiver,
+  // because the reset copy sits by its synchronizer up to 55 tiles away. Ready therefore
+  // falls one clock into the reset; a byte taken in that clock is dropped with the datagram
+  // by the reset of the receive state below.
+  logic rst_eth_tx_near;
+  always_ff @(posedge clk_sys)
+    rst_eth_tx_near <= rst_eth_tx;
+
+  assign cmd_ready = reading && settle == '0 && !(at_body && hold_body) && !rst_eth_tx_near;
 
   logic accepted;
   assign accepted = cmd_valid && cmd_ready;
