@@ -182,4 +182,4 @@ check-tb-lease-bad: $(TB_BIN)
 rate-run: $(TB_BIN)
 	@mkdir -p $(TB_OUT)/runs
 	$(TB_BIN) --case tests/cases/rate/full_rate.tb --limit-us 60000 > $(TB_OUT)/runs/full_rate.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|PASS|summary)|full rate' $(TB_OUT)/runs/full_rate.log | tail -30; [ $$status -eq 0 ]
+	  status=$$?; grep -E '^(FAIL|PASS|summary)|full rate|SDRAM: |TX_UNDERRUNS' $(TB_OUT)/runs/full_rate.log | tail -30; [ $$status -eq 0 ]

@@ -46,7 +46,15 @@ def figures(step, text):
         found += lines(text, r"^(Seed \d+ failed: .*)$")
         return found
     if step == "rate-run":
-        return lines(text, r"^(?:NOTE |note: )?(full rate: \d+ records .*)$") + lines(text, r"^((?:PASS|FAIL)\b.*)$")[-3:]
+        # The bench's lines start with the simulated time
+        return (lines(text, r"^[\d. ]*us +(full rate: (?:\d+ records|window) .*)$")
+                + lines(text, r"^[\d. ]*us +(SDRAM: .*)$") + lines(text, r"^((?:PASS|FAIL)\b.*)$")[-3:])
+    if step in ("netlist-smoke", "fourstate"):
+        # The run on the design first; the planted run's failures are expected and only its verdict is shown
+        clean = re.split(r"plant_lut\.py|FOURSTATE_PLANT", text, maxsplit=1)[0]
+        return (lines(clean, r"^(netlist (?:pins|TDO): .*)$") + lines(clean, r"^(summary: \d.*)$")[:2]
+                + lines(clean, r"^(PASS\b.*)$")[:1] + lines(clean, r"^(FAIL\b.*)$")[:3]
+                + lines(text, r"^((?:PASS|FAIL): the .*)$"))
     if step == "test":
         return (lines(text, r"^(checks: \d+ passed, \d+ failed)$") + lines(text, r"^(known misses: \d+)$")
                 + lines(text, r"^FAIL  (\S+)")[:10])
