@@ -111,8 +111,15 @@ module eth_unit
   logic        echo_data_ready;
   logic        parser_dropped;
 
+  // The parser takes the reset through a flop of its own, placed among it, because the reset
+  // copy sits by its synchronizer far from the unit and the parser's sync resets are deep.
+  // It enters and leaves the reset one clock after the receive FIFO's read side.
+  logic rst_parser;
+  always_ff @(posedge clk_sys)
+    rst_parser <= rst_eth_tx;
+
   eth_parser u_parser (
-    .clk(clk_sys), .rst(rst_eth_tx),
+    .clk(clk_sys), .rst(rst_parser),
     .rd_data(fifo_rd_data), .rd_avail(fifo_rd_avail), .rd_ptr(fifo_rd_ptr),
     .rd_advance(fifo_rd_advance), .rd_seek(fifo_rd_seek), .rd_release(fifo_rd_release),
     .rd_seek_ptr(fifo_rd_seek_ptr),

@@ -87,150 +87,196 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 ## Status
 
 Figures below name the record in `runs/` that they come from and the tree
-they were taken on.
+they were taken on. The release run of `make release` is recorded in
+`runs/release-1.0.md`. Release 1.0 is not declared: the release run on
+commit e22a249 passed six of its nine steps and failed on the system clock
+(known issue 1), on the full-size flash image, which needs a route that
+meets timing (known issue 6), and on two cases of the coverage build,
+which failed on a race of the bench at time 0 that was fixed afterwards
+(known issue 8).
 
 Met:
 
-- The bit-exact model, the link generator and their unit tests pass. All 46
-  top-level testbench cases match the model on every record, and every
-  segment read back over UDP matches the model's ring content sample by
-  sample, with its header (`runs/tb-cases.md`, commit 3aacf0b). Planted
-  faults in the model, in a readout sample and in the link partner's frame
-  checks fail the bench (`check-tb-bad`, `check-tb-seg-bad`, `check-tb-net`).
+- The bit-exact model, the link generator and their unit tests pass. 60 of
+  the 61 top-level testbench cases match the model on every record (`make
+  tb-all` on commit 6f44383; the 61st is a listed miss, known issue 7), and
+  every segment read back over UDP matches the model's ring content sample
+  by sample, with its header's matched symbols and channel status flags
+  (`runs/tb-cases.md`). Planted
+  faults in the model, in a readout sample, in the link partner's frame
+  checks and in each new kind of expectation fail the bench
+  (`check-tb-bad`, `check-tb-seg-bad`, `check-tb-net`, `check-tb-*-bad`).
 - Every unit of the product is built: LVDS capture, the four trigger chains,
   trigger core, rings, SDRAM controller, segment manager, drain and readout,
   Ethernet MAC with ARP, ICMP and UDP, register bridge, flash writer with the
   golden-region guard, MDIO master and JTAG debug master. Each has a unit
   bench written from the specification, seen failing on a planted fault.
-- A repeat queued behind a new command while a long command runs is answered
-  once: the fault is fixed in the specification, the Murphi commands model
-  (with the old rule as a planted variant) and the RTL, with a protocol case.
+- Every domain reset is raised alone during traffic by a top-level case
+  (`sys_reset`, `trig_reset`, `eth_reset`, `reset_ctrl`, `reset_capture`),
+  with an access during it and in the first control clock after its slave
+  sees it end. The bench asserts in every control clock that no port takes a
+  transfer while the logic behind it is in reset, and checks every memory
+  built with `no_rw_check` for a read and a write of one address in one clock
+  against its own rule; planted faults fail both (`check-tb-reset-bad`,
+  `check-tb-rw-bad`, `runs/reset-cases.md`).
+- The bench also checks the IPv4 identification of every frame, changes of
+  MAC, IP address, port and `FRAME_PAYLOAD` during a burst, the PHY
+  interrupt, the flash writer's loaded time limits and the lease timer, each
+  failing on a planted expectation (`runs/tb-cases.md`).
+- Defects found by reading are fixed, each shown by a case first: a stale
+  bridge reply after a system reset, capture training settings written
+  during a retrain (now refused with 0xE0000007), the trigger slave's error
+  codes (0xE0000004 for an undefined offset or the bank in use, 0xE0000005
+  for a read-only register), the drain's event copy, which now takes every
+  trigger whatever the host does with the event list, and a re-arm during a
+  trigger reset, now refused and shown in `TRIG_STATUS` bit 4.
 - Full-rate readout: 20 full-depth records read back to back at 457.9
-  records/s against 440, refresh gap at most 1,045 clocks, `READ_WAIT_MAX` 82
-  against at most 82 (no clock of margin), no underrun (`runs/rate-run.md`,
-  commit b3a325e).
+  records/s against 440. The SDRAM figure of 284.7 MB/s is 388,560 counted
+  bursts of 32 bytes in the 43.673 ms window (26 records written, 20 read).
+  `READ_WAIT_MAX` is 81 clocks against the arbiter's bound of 82 and the
+  readout FIFO's need of at most 183 (`runs/rate-run.md`, commit 8c0889e).
+  The release run on commit e22a249 gave the same rate, window and counts,
+  with `READ_WAIT_MAX` 81 and no transmit underrun (`runs/release-1.0.md`).
 - Trigger time error on clean 125 Mb/s edges: 0.0024 sample RMS with the
   code-density correction table, against the 1/16-sample target
   (`runs/stats-timing.md`); a board's table is made on the host by `calib`
   from segments of a random-phase link, 0.0029 sample RMS on generated
   segments (`runs/calibration.md`).
-- Out of context every trigger-domain unit meets 83 MHz, the capture logic
-  165 MHz, and on the system clock the SDRAM controller (267.59 and 271.74
-  MHz), the Ethernet unit (171.82 and 165.29), the bridge (177.90 and
-  178.28) and the segment unit (174.52 and 174.40) meet 165 MHz on seeds 1
-  and 2 (`runs/ooc-*.md`, commits bf5a72f and dca7afe); the JTAG debug
-  master meets hold on all five seeds (`runs/ooc-jtag_bus_master.md`).
-- SYNC training gives one latency on every channel, and the SYNC launch
-  register sits in its I/O cell in every build (checked after each pack).
-- The Murphi models finish with every property checked, and six planted
-  protocol faults are caught (`doc/spec/segments.rst`).
-- The design fills 73.4 % of the logic cells after packing (61,403 of
-  83,640, run r21 on commit 4a62485), within the aim of 75 %, with 204 of
-  208 EBRs (`runs/area.md`, seventh round).
-- Whole-device routing converges with every unit in: router1 routed four
-  seeds of four on the netlist of commit f67cd30 (run y1), three of four on
-  commit 4a62485 (r21) and three of four on commit a09dc66 (r23). The
-  trigger clock meets 62.5 MHz on every routed seed but one (62.46 MHz),
-  the capture, control and JTAG clocks on every routed seed, the Ethernet
-  receive clock on all but one, and no hold violation is reported
-  (`runs/pnr-full.md`, seventh round).
-- The routed crossing check passes on every routed seed of the seventh
-  round: 1,637 to 1,648 paths between clocks in 198 or 199 named groups,
-  every gray and handshake bus within its bound, the smallest margin 1.63
-  ns; with every bound 5 ns shorter it fails on 38 or 39 groups.
-- The whole design synthesizes and packs on the device with the frozen pins;
-  every port has its pin and I/O standard (`check-pins`); six planted
-  faults, one in the constraints, are caught (`check-mutants`). The routed
-  crossing check passes on a two-clock design and fails on a planted slow
-  bound (`check-crossings`, `check-crossings-bad`). The carry-chain rewrite
-  of `flow/synth.sh` matches its RTL in simulation and fails on a planted
-  wrong carry start (`check-carry-chains`, `check-carry-chains-bad`).
-- CI (`.ci/run` on a fresh clone of commit dca7afe, `make test`, empty
-  HOME): 127 checks passed in 6 min 49 s on a 15-core machine, with a
-  whole-device route sharing it.
+- Line coverage of the top-level testbench: 94.5 % of the 6,157 RTL lines
+  that Verilator counts, over 61 cases, against 90 % (92.9 % with the 107
+  arms that Verilator cannot count taken as missed), per file with the
+  uncovered lines and their reasons (`runs/coverage.md`, commit 67a8e23).
+- The synthesized netlist, with the carry-chain rewrite, runs in the
+  top-level bench with the ECP5 cell models: the segment read over UDP
+  matches the model sample by sample with its header, and 21 control pins
+  match an RTL copy on every clock; one LUT bit planted wrong fails it
+  (`runs/netlist-smoke.md`).
+- A four-state run of the whole top in Icarus through the control, system,
+  trigger, Ethernet, each capture and JTAG resets shows no unknown control
+  pin or unit handshake after its reset; it fails with the SDRAM
+  controller's phase reset removed (`runs/fourstate.md`).
+- Out of context, with the carry-chain rewrite of the whole device, every
+  trigger-domain unit meets 83 MHz (the combiner 115.69 and 119.10 MHz),
+  and on seeds 1 and 2 the SDRAM controller (265.82 and 266.74 MHz), the
+  Ethernet unit (174.22 and 174.49) and the bridge (184.09 and 172.38) meet
+  165 MHz; the segment unit does on seed 1 only (known issue 3). The MDIO
+  master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
+- Whole-device routing converges: router1 routed four seeds of four in runs
+  r25 (commit 8c0889e) and r26 (commit cad5b3f). Seed 1 of r26 meets every
+  clock (`clk_sys` 126.94 MHz, `clk_trig` 76.30), the first route to do so,
+  and `clk_trig` is above 65 MHz on every r26 seed (`runs/pnr-full.md`,
+  eighth round). A router1 seed that gains fewer than 6,000 arcs in 10
+  minutes is stopped and counted as failed (`check-router-watch`). In the
+  release run (commit e22a249, without `--timing-allow-fail`) router1
+  routed four of four seeds in 807 to 1,217 s, and every clock but the
+  system clock met on every seed: `clk_trig` 73.24 to 83.18 MHz,
+  `clk_eth_rx` 148.17 to 183.32, the capture clocks 171 or more.
+- The routed crossing check passes on every routed seed: 1,652 paths in 200
+  named groups on r26 and in 201 on the release run, every gray and
+  handshake bus within its bound.
+- The whole design synthesizes and packs with the frozen pins; every port
+  has its pin and I/O standard (`check-pins`), and the pin table of
+  `doc/interface.rst` is compared with the constraints (`check-pin-table`,
+  failing on a moved pin). Fourteen live planted faults, in the trigger
+  chain, the SDRAM controller, the segment manager, drain and readout, the
+  Ethernet parser and transmitter, the bridge, the flash writer, the
+  constraints and a lint waiver, are each caught by a check of their own
+  unit; one drawn row is equivalent and listed (`runs/mutants-second.md`).
+- `doc/interface.rst` gives every slave's registers, reset values, fields
+  and error codes, and the outcome wherever two requests meet. Every
+  external interface has a timing budget in `doc/spec/clocks.rst` from the
+  Trellis speed-8 I/O delays and the routed pin paths of r25, with its
+  assumed figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to
+  2.4 ns on every side of it.
+- CI: CI_FIGURE
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The system clock misses 125 MHz on every routed seed: 86.48 to 117.74
-   MHz (`runs/pnr-full.md`, seventh round). The causes found so far and
-   their fixes: unregistered block RAM reads from the trigger core into the
-   drain (fixed, commit c6bacb6, measured in r22 and r23), the segment
-   manager's oldest-ready search (fixed, commit dca7afe, not yet routed),
-   and, still open, the SDRAM write-data request through the drain's fill
-   logic, the Ethernet transmit reset across the die into the parser, and
-   the drain's record-size test from a far length register. The runs used
-   `PNR_DIAGNOSE=1` (`--timing-allow-fail`) so that reports are written.
-2. Router1 stalls on some placements: it slows to 100 to 340 s per
-   thousand arcs with 16,000 to 250,000 arcs left (seed 4 of r21, seeds 1,
-   3 and 4 of r22, seed 3 of r23), and these were stopped by hand. `make
-   pnr` waits for them up to its four-hour limit; no watch stops them yet.
-   Router2 diverges on every seed tried, so it is kept only for its
-   congestion maps, and router1 writes none.
-3. The trigger clock has little margin: 62.46 to 76.33 MHz on routed seeds,
-   missed once by 0.04 MHz (r22 seed 2). The worst paths run from the
-   trigger index and the arm request into the combiner's slot and pending
-   registers across the trigger core (13 to 14 ns).
-4. Out of context the units are synthesized without the carry-chain rewrite
-   of `flow/synth.sh`, so their figures include nextpnr's feed cells. The
-   Ethernet unit passes 165 MHz on seeds 2 and 5 by about 0.3 MHz, limited by
-   the route from its receive FIFO's block RAM to its register.
-5. The MDIO master was not placed and routed out of context.
-6. The DELAYF model's MOVE edge and DIRECTION polarity, and the IDDRX2F
-   ALIGNWD behaviour, are still as recalled: no Lattice note was available
-   and no open source describes them. The JTAGG port timing (JTDI registered
-   on the rising edge of TCK) follows three open designs, one of them a
-   logic-analyser capture, with no vendor document.
-7. The flash image flow is checked on small bitstreams in CI; `make
-   flash-image` at full size needs a whole-device route that meets timing and
-   was not run. What is shown of "a failed update boots the golden image" is
+1. TIMING_ISSUE
+2. Router1 stalled on some placements of the seventh round (100 to 340 s
+   per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
+   by hand. No seed of r25, r26 or the release run stalled, so the watch
+   that now stops such a seed has been seen working only on recorded logs,
+   and the stalling log of its check (`tests/cases/router`) is partly typed
+   after the seventh round's description. Router2 diverges on every seed
+   tried and is kept only for its congestion maps.
+3. Out of context the segment unit misses the 165 MHz aim on seed 2 at
+   160.44 MHz (seed 1 171.82 MHz, commit 4bb4ad7), on a path inside the
+   drain's byte accumulator.
+4. The bridge gates its command ready with its copy of the Ethernet reset,
+   the worst estimated system path of a later placement (8.40 ns). The three
+   Ethernet reset copies sit beside the reset synchronizer, 36 to 55 tiles
+   from their units, because fixing them on flop sites before packing makes
+   nextpnr-ecp5 0.11 stop on `slot == nullptr` (arch.h:585). Flops with a
+   data input tied high and an enable and reset of their own are placed far
+   from their logic (7 of 11 more than 20 tiles away on r25 seed 1); only
+   the Ethernet receive overflow flag is rewritten.
+5. The DELAYF and IDDRX2F models follow Lattice's simulation models of the
+   cells, read in a public repository; the installed Yosys and Trellis files
+   give only the ports, the 7-bit `DEL_VALUE` and the IDDRX2F timing. The
+   25 ps tap is the model's value, not a characterized figure, and CLKDIVF's
+   `ALIGNWD` (tied low in the design) is still as recalled. The JTAGG port
+   timing follows three open designs, with no vendor document. The SDRAM
+   clock phase and every interface budget rest on assumed part, board and
+   clock-tree figures, because nextpnr treats global clocks as ideal.
+6. FLASH_ISSUE What is shown of "a failed update boots the golden image" is
    the layout and boot addresses of the assembled image; the fallback itself
    needs a board (`doc/spec/flash.rst`).
-8. The rate run's SDRAM figure, 284.7 MB/s over a window of 27 drains and
-   20 reads, was not cross-checked against the burst counts; at a steady
-   457.9 records/s the records alone come to 247.6 MB/s
-   (`runs/rate-run.md`, commit 3aacf0b).
-9. The top-level bench does not check the header's matched symbols and
-   channel status bits 1 to 3, the IPv4 identification count, a change of
-   MAC, IP address, port or FRAME_PAYLOAD during traffic, the PHY interrupt,
-   the flash time limits, lease timeouts in real time, or a reset of the
-   control domain alone (`runs/tb-cases.md`).
-10. The trigger register slave answers an undefined offset and a write of
-    the correction-table bank in use with error code 0 instead of
-    0xE0000004.
-11. The event copy for the drain takes only what the event list takes, so a
-    host that stops reading the event list until it fills also loses
-    entries of the copy. A re-arm toggle that arrives during a reset of the
-    trigger domain is lost, and the host must arm again.
-12. Weak spots of the unit benches: the recovery loop bench does not notice
-    a removed stop of the end offsets, no bench reaches the holdoff's
-    forgetting after 2^24 samples, `check-calib` does not notice the
-    calibration tool skipping the first block of a record, and the Ethernet
-    unit bench raises the system reset only together with the control reset,
-    so a network clear that ignored a system reset alone would pass it.
-13. Not run yet: line coverage, the smoke test on the synthesized netlist,
-    the four-state Icarus run of the whole top (four-state runs exist for the
-    front end and the Ethernet unit), and the reserve for the sequence
-    trigger option (a tenth more compare and qualifier logic).
-14. Weak spots found by reading the RTL, not yet fixed or shown by a test:
-    the capture unit's training settings (half-bit taps, SYNC nominal tap,
-    target latency) can be written while an automatic retrain runs; the
-    routed crossing dump follows LUTs only, not carry chains or distributed
-    RAM write ports, so a crossing through one of them is not listed; the
-    bridge may hand a stale reply to a new request after a system reset
-    (not checked); `trig_apply` keeps one replay buffer for all channels,
-    which is safe only because the register slave closes each channel's
-    group with that channel's own apply marker, pops a command during
-    reset without writing it, and has one clock of margin between a SET
-    written one clock after its pop and the APPLY popped behind it. The
-    drain's event table and the bridge's stores leave a read and a write of
-    one address in the same clock undefined (`no_rw_check`); the drain
-    repeats a fetch that meets a scan write, and two bridge bench monitors
-    check the rule, but the top-level bench has no such monitor. The segment
-    manager's registered lookups rely on an operation's slot and leases
-    staying stable from its first clock, and the SDRAM controller's step
-    counter on power-up following every reset; only old-against-new lockstep
-    runs check these. Clearing the Ethernet parser's echo flag never, or
-    setting the transmitter's echo stream flag out of priority order, passes
-    `tb_eth`.
+7. `tb-cov_trig_refusals` is a listed miss: the trigger slave range-checks
+   PRE and LENGTH on bits 16 to 0 only, so a PRE of 0x20000 is taken as 0
+   and a LENGTH of 0x30000 as 65,536 instead of being refused with
+   0xE0000009.
+8. The system and trigger slaves answer an access in the 2 to 3 control
+   clocks after their domain's reset ends, while their synchronized view
+   still shows the reset, with an error (0xE0000002 for the trigger slave)
+   instead of holding it. The reset cases present their access in the first
+   clock after that view clears. Until commit 6f44383 a race at time 0 of
+   the bench set every ADC's SYNC skew to 0, so CI's power-ups trained
+   without the board's skews; the coverage figure was measured with the
+   skews applied.
+9. Bench gaps: the flash time limits are checked as the values loaded into
+   the writer's counter, which the bench then cuts short, and the lease
+   timer with a millisecond of 12,500 clocks. Not checked: an interrupt
+   already asserted when the control reset ends, the wrap of the IPv4
+   identification, a JTAG TAP reset during an open transfer, address
+   changes by the debug master during a burst, and a correction-table
+   lookup meeting a table write (the memory monitor's rule for the tables
+   is never exercised). The control reset always resets every other domain
+   with it. Segments of re-armed triggers fail the bench's symbol count
+   check (125 symbols against about 110, cause not found), so only the
+   first segment of a run is checked against it. The transmitter's and the
+   bridge's reads from their FIFOs are never tested with gaps, and `tb_eth`
+   watches the parser's echo stream and the transmitter's stream flags by
+   hierarchical name, because a fault of either flag alone is masked at the
+   unit's ports.
+10. Weak spots found by reading, not shown by a test: the routed crossing
+    dump follows LUTs only, not carry chains or distributed RAM write ports;
+    `trig_apply` keeps one replay buffer for all channels and has one clock
+    of margin between a SET written one clock after its pop and the APPLY
+    popped behind it; the segment manager's registered lookups rely on an
+    operation's slot and leases staying stable from its first clock, and
+    the SDRAM controller's step counter on power-up following every reset,
+    which only old-against-new lockstep runs check. No slave reserves a
+    register sequence for the master that started it (flash buffer and
+    command, MDIO command and data, MAC address pair), so the host must use
+    one master at a time for these, and a PHY interrupt edge in the clock of
+    a write clearing `PHY_IRQ` is lost.
+11. The netlist smoke run shares the `sim/ecp5` primitive models with its RTL
+    copy, so an error in them is not found, and `DP16KD` and `MULT18X18D`
+    are the project's own models. The four-state run takes the RTL as
+    elaborated by `read_slang` (Icarus 13 cannot read named assignment
+    patterns or packed-array constants), which is more pessimistic than the
+    source; it sets the JTAG master's six handshake flops, which rely on
+    their configuration value, by hand, and the debug status frames read
+    there are unknown above their busy bit (cause not found).
+12. Verilator 5.046 never counts an `if` or `case` arm that holds a
+    `return`, so the coverage report lists those 107 lines apart. The
+    top-level bench replaces the JTAG master, whose 65 lines count as
+    missed.
+13. A planted RTL fault that passes its unit checks runs all top-level cases
+    one after another before it is reported, which would take most of an
+    hour.
+14. Not built: the reserve for the sequence trigger option (a tenth more
+    compare and qualifier logic).
