@@ -188,7 +188,9 @@ Met:
   Trellis speed-8 I/O delays and the routed pin paths of r25, with its
   assumed figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to
   2.4 ns on every side of it.
-- CI: CI_FIGURE
+- CI (`.ci/run` on a fresh clone of commit 073d4eb, `make test`, empty
+  HOME): 160 checks passed and one listed miss in 12 min 26 s on the
+  15-core machine, with two whole-device routes sharing it.
 
 ## Known issues
 

@@ -889,3 +889,46 @@ The picture is the routed placement of r26 seed 1, in the colours of the
 seventh round: the segment and SDRAM units (green) now sit in the centre
 towards the top, and the Ethernet unit and bridge (magenta) at the lower
 right by the PHY pins.
+
+## Release run (r27)
+
+`make release` on a clean checkout of commit e22a249 ran `make pnr` without
+`--timing-allow-fail` (`runs/release-1.0.md`). The commit holds the r26
+tree and the later system fixes: the owing flag without the adder (commit
+81fc778), the segment unit's SDRAM requests and read data registered at its
+boundary (commits 91ef8f0 and 4bb4ad7), the combiner's margin picked by the
+arm request and the apply's drop on the full flag of the clock before, and
+the SDRAM clock at 4.0 ns. nextpnr still wrote its reports before it failed
+the run.
+
+| Seed | `clk_trig` | `clk_sys` | `clk_eth_rx` | Router1 time | Crossing check |
+|---|---|---|---|---|---|
+| 1 | 83.18 | 123.93 | 148.17 | 807 s | 0 failures |
+| 2 | 81.61 | 122.52 | 156.96 | 1,217 s | 0 failures |
+| 3 | 73.24 | 120.34 | 167.20 | 1,141 s | 0 failures |
+| 4 | 82.60 | 117.10 | 183.32 | 886 s | 0 failures |
+
+Every seed routed in 1,851 s side by side, and every clock met except the
+system clock, which missed by 0.1 to 0.5 ns. The trigger clock gained 6 to
+7 MHz on r26. The worst system path of every seed now starts at a copy of
+the Ethernet reset, placed by the reset synchronizer 46 to 53 tiles from
+its loads:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_reset.eth_tx_sync.g_copy.g_bit[2].copy_TRELLIS_FF_Q.Q
+Info:    routing  2.99  3.38 Net rst_eth_tx (49,74) -> (102,86)
+Info:                          Sink u_bridge.reading_LUT4_C.D
+...
+Info:                          Sink u_eth.u_parser.rd_seek_ptr_TRELLIS_FF_Q.CE
+Info: 1.65 ns logic, 6.41 ns routing
+```
+
+On seeds 1, 2 and 4 it is the bridge's copy, through the bridge's command
+ready and accept into the receive FIFO's pop and the parser's read enables
+(8.07 to 8.54 ns); on seed 3 the Ethernet unit's copy into the parser's
+synchronous resets (8.31 ns). Fixing the copies beside their units had
+crashed nextpnr, so commit 380b494 gives the bridge's command ready and
+commit 073d4eb the parser a flop of their own, which the placer puts among
+their loads. Both take the reset one clock later than the rest of the
+unit; the bridge and Ethernet unit benches, the four-state Ethernet run and
+the network and reset cases pass with them.
