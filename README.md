@@ -146,6 +146,8 @@ Met:
   that Verilator counts, over 61 cases, against 90 % (92.9 % with the 107
   arms that Verilator cannot count taken as missed), per file with the
   uncovered lines and their reasons (`runs/coverage.md`, commit 67a8e23).
+  `make coverage` passes on commit 073d4eb: 94.5 % (5,823 of 6,161 lines),
+  with only the listed miss failing.
 - The synthesized netlist, with the carry-chain rewrite, runs in the
   top-level bench with the ECP5 cell models: the segment read over UDP
   matches the model sample by sample with its header, and 21 control pins
@@ -196,7 +198,22 @@ Met:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. TIMING_ISSUE
+1. The system clock misses 125 MHz on the release run: 117.10 to 123.93 MHz
+   on four routed seeds (commit e22a249, `runs/release-1.0.md`). Three
+   rounds of fixes (the drain's write queue, reset copies, registered
+   boundaries and floorplan, runs r25 to r27) raised it from 86.48 to
+   117.74 MHz in the seventh round; the best figure is 126.94 MHz on seed 1
+   of r26 and 126.41 on seed 3 of r28, each the only seed of its run to
+   meet. The worst paths of the release run start at the Ethernet reset
+   copies, placed 46 to 53 tiles from their loads. With the bridge's own
+   reset flop (commit 380b494, run r28, `PNR_DIAGNOSE=1`) the four seeds gave
+   120.80, 96.45, 126.41 and 115.71 MHz, the parser's paths from the unit's
+   copy now worst; with the parser's own flop too (commit 073d4eb, run r29,
+   seeds 1 and 2 only) 120.73 and 118.43 MHz, the worst path now inside the
+   bridge executor (`body` to `body_length`). `clk_trig` was 77.98 to 82.16
+   MHz and every other clock met on these runs, and the crossing check
+   passed on every seed. No run on the final tree has met the system clock
+   on the committed seed and one other.
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release run stalled, so the watch
@@ -223,7 +240,10 @@ Every missed target, failing test and unbuilt part, with its reason.
    timing follows three open designs, with no vendor document. The SDRAM
    clock phase and every interface budget rest on assumed part, board and
    clock-tree figures, because nextpnr treats global clocks as ideal.
-6. FLASH_ISSUE What is shown of "a failed update boots the golden image" is
+6. `make flash-image` at full size failed in the release run, because its
+   shipped and golden builds miss the system clock as the release seeds do
+   and no bitstream was written; the image flow is checked on small
+   bitstreams in CI. What is shown of "a failed update boots the golden image" is
    the layout and boot addresses of the assembled image; the fallback itself
    needs a board (`doc/spec/flash.rst`).
 7. `tb-cov_trig_refusals` is a listed miss: the trigger slave range-checks
