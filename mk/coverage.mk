@@ -93,7 +93,7 @@ COV_FIXTURE_SV  := rtl/lib/counter.sv rtl/lib/framer.sv rtl/lib/wiring.sv bench.
 COV_FIXTURE_RUN = python3 $(CURDIR)/$(COV_REPORT) --root $(COV_FIXTURE) --rtl rtl \
   --design-files $(COV_FIXTURE)/design_files.txt --points $(COV_FIXTURE_OUT)/full.dat
 
-$(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.dat: $(addprefix $(COV_FIXTURE)/,$(COV_FIXTURE_SV))
+$(COV_FIXTURE_OUT)/full.dat $(COV_FIXTURE_OUT)/part.dat &: $(addprefix $(COV_FIXTURE)/,$(COV_FIXTURE_SV))
 	@mkdir -p $(COV_FIXTURE_OUT)
 	cd $(COV_FIXTURE) && verilator --binary --coverage-line -Wno-fatal --top-module bench \
 	  -Mdir $(abspath $(COV_FIXTURE_OUT))/obj $(COV_FIXTURE_SV) > $(abspath $(COV_FIXTURE_OUT))/verilate.log 2>&1 \
