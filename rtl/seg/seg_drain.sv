@@ -752,7 +752,9 @@ module seg_drain
     stage2_shift <= 8'd1 << stage1.shift;
     stage2_chunk <= ring_any | symbol_high_any | symbol_low_any | other_any;
 
-    // Valid state of the samples, first pass only, counted a clock later
+    // Valid state of the samples, first pass only, counted a clock later. The valid
+    // registers sit at the rings and take no reset, because they return to ones a
+    // clock after the pipeline empties and streaming is low until long after that.
     for (int c = 0; c < 4; c++) invalid_item[c] <= streaming && !(&ring_valid[c]);
     for (int c = 0; c < 4; c++) begin
       if (invalid_item[c]) begin
@@ -774,7 +776,6 @@ module seg_drain
       stage0.valid <= 1'b0;
       stage1.valid <= 1'b0;
       stage2.valid <= 1'b0;
-      ring_valid   <= '1;
     end
   end
 
