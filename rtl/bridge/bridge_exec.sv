@@ -120,13 +120,11 @@ module bridge_exec
   logic [31:0] field_word4;
   logic [31:0] field_address;
   logic [8:0]  flash_length;
-  logic [6:0]  flash_words;
+  logic [6:0]  flash_last_word;
 
   assign field_address16 = {body[0], body[1]};
   assign field_word4     = {body[4], body[5], body[6], body[7]};
   assign field_address   = {body[0], body[1], body[2], body[3]};
-  assign flash_length    = {body[6][0], body[7]};
-  assign flash_words     = 7'((flash_length + 9'd3) >> 2);
 
   function automatic seg_name_t name_at(input int offset);
     return {body[offset], body[offset+1], body[offset+4], body[offset+5], body[offset+6], body[offset+7]};
@@ -217,9 +215,13 @@ module bridge_exec
           state <= EXEC_DISPATCH;
       end
 
+      // The flash length is kept in registers of its own, because the body bytes are
+      // placed by their other loads, up to 30 tiles away
       EXEC_DISPATCH: begin
-        status         <= ST_OK;
-        release_status <= ST_OK;
+        status          <= ST_OK;
+        release_status  <= ST_OK;
+        flash_length    <= {body[6][0], body[7]};
+        flash_last_word <= 7'(({body[6][0], body[7]} + 9'd3) >> 2) - 7'd1;
         if (is_reg_read || is_reg_write) begin
           bus_read  <= is_reg_read;
           bus_addr  <= field_address16;
@@ -399,7 +401,7 @@ module bridge_exec
         own_store_addr <= {command_sequence[1:0], 7'd4 + word_count};
         own_store_data <= {bus_data[7:0], bus_data[15:8], bus_data[23:16], bus_data[31:24]};
         word_count     <= word_count + 1'b1;
-        if (word_count + 1'b1 == flash_words) begin
+        if (word_count == flash_last_word) begin
           body_length <= {1'b0, flash_length};
           state       <= EXEC_HEADER;
         end else begin

@@ -165,8 +165,17 @@ module host_bridge
 
   assign host_read = hosts[exec_host_read ? {1'b0, exec_host_slot} : reply_host_slot];
 
+  // The bridge takes the Ethernet reset through a flop of its own, placed among the bridge,
+  // because the reset copy sits by its synchronizer up to 55 tiles away. Every part of the
+  // bridge sees the reset a clock after the Ethernet unit does. A reply that ends in that
+  // clock is posted and then dropped by the reset as gone, and a byte taken in it is dropped
+  // with its datagram.
+  logic rst_eth_tx_near;
+  always_ff @(posedge clk_sys)
+    rst_eth_tx_near <= rst_eth_tx;
+
   bridge_reply u_reply (
-    .clk(clk_sys), .rst(rst_sys), .rst_tx(rst_eth_tx),
+    .clk(clk_sys), .rst(rst_sys), .rst_tx(rst_eth_tx_near),
     .store_en(exec_store_en), .store_addr(exec_store_addr), .store_data(exec_store_data),
     .exec_post, .exec_entry(exec_post_entry), .exec_length(exec_post_length), .exec_slot(exec_post_slot),
     .exec_free(exec_post_free), .exec_gone,
@@ -196,7 +205,7 @@ module host_bridge
 
   always_ff @(posedge clk_sys)
     exec_go <= exec_ready && queued != '0 && !exec_go && !entry_in_use && !rst_sys;
-  assign exec_suppress = rst_eth_tx || quiet_count != '0;
+  assign exec_suppress = rst_eth_tx_near || quiet_count != '0;
 
   bridge_exec #(.POLL_CLOCKS(POLL_CLOCKS)) u_exec (
     .clk(clk_sys), .rst(rst_sys),
@@ -246,7 +255,6 @@ module host_bridge
   // no free entry waits, and long before the last byte.
   logic [9:0]  expected_length;
   logic [10:0] expected_bytes;         // header and body
-  logic        opcode_known;
   logic        header_ok;
   logic        is_open;
   logic        epoch_ok;
@@ -266,7 +274,6 @@ module host_bridge
   logic [1:0]  settle;                 // clocks for the header check before the first body byte
 
   always_comb begin
-    opcode_known = 1'b1;
     case (opcode)
       OP_OPEN, OP_REG_WRITE, OP_RELEASE, OP_FLASH_READ: begin expected_length = 10'd8;   expected_bytes = 11'd24;  end
       OP_REG_READ, OP_LIST, OP_FLASH_ERASE:             begin expected_length = 10'd4;   expected_bytes = 11'd20;  end
@@ -275,14 +282,26 @@ module host_bridge
       default: begin
         expected_length = '0;
         expected_bytes  = 11'd16;
-        opcode_known    = 1'b0;
       end
     endcase
   end
 
+  // The header test is split into one flag per field and per length, so that each flag is
+  // a compare of one field and header_ok two LUTs on flags
+  logic       magic_ok;
+  logic       version_ok;
+  logic [3:0] length_class;
+  logic [3:0] length_match;
+
+  assign header_ok = magic_ok && version_ok && |(length_class & length_match);
+
   always_ff @(posedge clk_sys) begin
-    header_ok       <= magic == 16'h4B44 && version == 8'h01 && opcode_known
-                       && length_field == 16'(expected_length);
+    magic_ok        <= magic == 16'h4B44;
+    version_ok      <= version == 8'h01;
+    length_class    <= {expected_length == 10'd260, expected_length == 10'd28,
+                        expected_length == 10'd8, expected_length == 10'd4};
+    length_match    <= {length_field == 16'd260, length_field == 16'd28,
+                        length_field == 16'd8, length_field == 16'd4};
     is_open         <= opcode == OP_OPEN;
     epoch_ok        <= session_open && epoch_field == session_epoch;
     distance        <= sequence_field - last;
@@ -295,15 +314,7 @@ module host_bridge
     hold_body       <= header_ok && !is_open && epoch_ok && distance == 32'd1 && !entry_free;
   end
 
-  // Ready comes from registers only, because accepted enables most of the receiver. The
-  // Ethernet reset reaches it through a flop of our own, which is placed among the receiver,
-  // because the reset copy sits by its synchronizer up to 55 tiles away. Ready therefore
-  // falls one clock into the reset; a byte taken in that clock is dropped with the datagram
-  // by the reset of the receive state below.
-  logic rst_eth_tx_near;
-  always_ff @(posedge clk_sys)
-    rst_eth_tx_near <= rst_eth_tx;
-
+  // Ready comes from registers only, because accepted enables most of the receiver
   assign cmd_ready = reading && settle == '0 && !(at_body && hold_body) && !rst_eth_tx_near;
 
   logic accepted;
@@ -484,7 +495,7 @@ module host_bridge
     endcase
 
     // An Ethernet reset empties the receive FIFO, so a datagram half read is gone
-    if (rst_eth_tx && rx_state != RX_OPEN_DONE) begin
+    if (rst_eth_tx_near && rx_state != RX_OPEN_DONE) begin
       settle     <= '0;
       byte_count <= '0;
       at_body    <= 1'b0;
@@ -539,7 +550,7 @@ module host_bridge
     unanswered <= unanswered + 3'(rx_state == RX_DECIDE && action == DO_EXECUTE) - 3'(exec_gone)
                   - 3'(exec_finished && exec_finished_quiet);
 
-    if (rst_eth_tx)
+    if (rst_eth_tx_near)
       quiet_count <= queued + 3'(executing) - 3'(exec_finished);
     else if (exec_finished && quiet_count != '0)
       quiet_count <= quiet_count - 1'b1;
