@@ -48,14 +48,14 @@ read -r -a options <<< "${PNR_OPTIONS:-}"
 seeds_start=$(date +%s)
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
-  rm -f "$out/seed$seed"/{status,stopped,crossings.json,placement.json} "$out/seed$seed"/heat*
+  rm -f "$out/seed$seed"/{status,stopped,crossings.json,paths.json,placement.json} "$out/seed$seed"/heat*
   ( status=0
-    DSO_CROSSINGS="$out/seed$seed/crossings.json" DSO_PLACEMENT="$out/seed$seed/placement.json" /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
+    DSO_CROSSINGS="$out/seed$seed/crossings.json" DSO_PATHS="$out/seed$seed/paths.json" DSO_PLACEMENT="$out/seed$seed/placement.json" /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
         --placer "$placer" --threads 2 --router "$router" --seed "$seed" "${diagnose[@]}" "${options[@]}" \
         --router2-heatmap "$out/seed$seed/heat" --pre-route flow/placement_dump.py \
-        --post-route flow/crossing_dump.py \
+        --post-route flow/post_route.py \
         --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \
         --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
         > "$out/seed$seed/stdout.txt" 2>&1 &
@@ -88,6 +88,9 @@ for seed in $seeds; do
   fi
   python3 flow/crossings.py "$out/seed$seed/crossings.json" "$out/seed$seed/report.json" \
     > "$out/seed$seed/crossings.md" || status=1
+  python3 flow/paths_report.py "$out/seed$seed/paths.json" "$out/seed$seed/report.json" \
+    --clock '$glbnet$clk_sys' --clock '$glbnet$clk_trig' --clock '$glbnet$clk_eth_rx' \
+    > "$out/seed$seed/routed_paths.md" || status=1
   ecppack --compress "$out/seed$seed/dso_top.config" "$out/seed$seed/dso_top.bit"
   python3 flow/placement_png.py "$out/seed$seed/routed.json" "$out/seed$seed/placement.png"
 done

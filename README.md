@@ -54,7 +54,8 @@ calibration tool, documents, lint, unit testbenches of every unit with their
 planted faults, synthesis of each unit and of the whole design with a pack
 for the device, the pin check and the pin table of `doc/interface.rst`, the
 routed crossing check on a two-clock design and its planted slow bound, the
-router watch on recorded logs, the release report on made-up results, the
+routed path report on a small design and its planted bad dumps, the
+shared-target audit of the checks and its fixture, the router watch on recorded logs, the release report on made-up results, the
 flash image layout check and its bad images, the Murphi planted-fault check,
 the top-level testbench cases against the model with their planted
 expectations, and the planted faults of `tests/mutants.tsv`), several at a
@@ -69,7 +70,7 @@ unless every one passed:
 
 | Command | What it runs |
 |---|---|
-| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check and a placement picture; a seed whose router stops gaining is stopped and counts as failed; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
+| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check, the worst routed register paths of each clock (`flow/path_dump.py`, which must agree with nextpnr's worst) and a placement picture; a seed whose router stops gaining is stopped and counts as failed; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
 | `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second, SDRAM MB/s and the counted bursts |
 | `make flash-image` | the shipped and golden builds on the committed seed and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
 | `make coverage` | line coverage of the RTL over every top-level case, per file, failing under 90 % |
