@@ -229,9 +229,8 @@ module seg_drain
   logic        fill_last;
   logic        sink_ready;
   logic        sending;
-  logic [10:0] burst_index;
+  logic [10:0] burst_index, burst_after;
   logic [10:0] bursts_done;
-  logic [10:0] bursts_wanted;
 
   // Stream reset between passes, and the end of the first pass
   logic        stream_reset;
@@ -915,10 +914,20 @@ module seg_drain
     end
   end
 
-  // Buffer state and requests
+  // Buffer state and requests. The request condition is formed a clock ahead
+  // (burst_ready) from the next values of its registers, so wr_req follows from that
+  // flag and the grant alone and can sit toward the controller. The drain's own
+  // logic uses its copy (requesting), a flop of its own that synthesis keeps apart.
+  (* keep *) logic requesting;
+  logic burst_ready;
+
   always_ff @(posedge clk) begin
-    logic [1:0] full_next;
-    logic       fill_next;
+    logic [1:0]  full_next;
+    logic        fill_next;
+    logic        send_end;
+    logic        send_buffer_next;
+    logic [10:0] bursts_wanted_next;
+    logic        more_bursts;
 
     // A buffer is ready whenever its last word is due, so the pop needs no check here
     full_next = buffer_full;
@@ -927,10 +936,20 @@ module seg_drain
       full_next[fill_buffer] = 1'b1;
       fill_next = !fill_buffer;
     end
-    if (queue_taken && send_index == 6'd63) full_next[send_buffer] = 1'b0;
+    send_end = queue_taken && send_index == 6'd63;
+    if (send_end) full_next[send_buffer] = 1'b0;
+    if (restart) full_next = 2'b00;
+
+    // The burst index after a send is kept beside it, so the end of a send only
+    // selects between two compares and no carry chain follows it
+    send_buffer_next   = restart ? 1'b0 : send_buffer ^ send_end;
+    bursts_wanted_next = state == D_REWRITE ? 11'd1 : burst_total;
+    if (restart)       more_bursts = bursts_wanted_next != 11'd0;
+    else if (send_end) more_bursts = burst_after != bursts_wanted_next;
+    else               more_bursts = burst_index != bursts_wanted_next;
 
     rewrite_mode <= state == D_REWRITE;
-    buffer_full  <= restart ? 2'b00 : full_next;
+    buffer_full  <= full_next;
     fill_buffer  <= restart ? 1'b0 : fill_next;
     sink_ready   <= restart || (!full_next[fill_next] && !(rewrite_mode && fill_next));
 
@@ -939,37 +958,42 @@ module seg_drain
       fill_last  <= fill_index == 6'd62;
     end
 
-    if (!wr_req && !sending && buffer_full[send_buffer] && burst_index != bursts_wanted) begin
-      wr_req  <= 1'b1;
-      wr_addr <= base + burst_addr_t'(burst_index);
+    // A grant only answers a request, and a request is raised only while no burst
+    // is sent, so the flag needs no term for the grant. It is don't-care while the
+    // request is up.
+    burst_ready <= !rst && !requesting && !(sending && !send_end) && full_next[send_buffer_next] && more_bursts;
+
+    if (!wr_req && burst_ready) wr_req <= 1'b1;
+    if (wr_req && wr_grant) wr_req <= 1'b0;
+    if (!requesting && burst_ready) begin
+      requesting <= 1'b1;
+      wr_addr    <= base + burst_addr_t'(burst_index);
     end
-    if (wr_req && wr_grant) begin
-      wr_req  <= 1'b0;
-      sending <= 1'b1;
+    if (requesting && wr_grant) begin
+      requesting <= 1'b0;
+      sending    <= 1'b1;
     end
-    if (queue_taken) begin
-      send_index <= send_index + 1'b1;
-      if (send_index == 6'd63) begin
-        send_buffer <= !send_buffer;
-        sending     <= 1'b0;
-        burst_index <= burst_index + 1'b1;
-      end
+    if (queue_taken) send_index <= send_index + 1'b1;
+    if (send_end) sending <= 1'b0;
+    send_buffer <= send_buffer_next;
+    if (send_end) begin
+      burst_index <= burst_after;
+      burst_after <= burst_after + 1'b1;
     end
     if (wr_done) bursts_done <= bursts_done + 1'b1;
 
-    bursts_wanted <= state == D_REWRITE ? 11'd1 : burst_total;
-
     if (restart) begin
-      send_buffer <= 1'b0;
       fill_index  <= '0;
       fill_last   <= 1'b0;
       send_index  <= '0;
       burst_index <= '0;
+      burst_after <= 11'd1;
       bursts_done <= '0;
     end
     if (rst) begin
-      wr_req  <= 1'b0;
-      sending <= 1'b0;
+      wr_req     <= 1'b0;
+      requesting <= 1'b0;
+      sending    <= 1'b0;
     end
   end
 

@@ -172,6 +172,26 @@ module tb_seg;
                      write_slot_high));
   end
 
+  // The drain raises its request from a flag formed a clock ahead. The request must
+  // still follow the rule on the drain's own registers in every clock.
+  logic request_expected = 1'b0;
+  int   request_checks = 0;
+  logic [10:0] total_before;
+
+  always @(posedge clk_sys) begin
+    if (!rst_sys && dut.u_drain.wr_req !== request_expected)
+      fail($sformatf("drain wr_req is %b, the request rule gives %b", dut.u_drain.wr_req, request_expected));
+    request_checks <= request_checks + int'(!rst_sys && dut.u_drain.wr_req);
+    total_before   <= dut.u_drain.burst_total;
+    if (rst_sys)
+      request_expected <= 1'b0;
+    else if (dut.u_drain.wr_req)
+      request_expected <= !wr_grant;
+    else
+      request_expected <= !dut.u_drain.sending && dut.u_drain.buffer_full[dut.u_drain.send_buffer]
+                          && dut.u_drain.burst_index != (dut.u_drain.rewrite_mode ? 11'd1 : total_before);
+  end
+
 `ifdef REAL_SDRAM
   // The SDRAM controller, its I/O registers and the part model
   localparam int INIT_WAIT = 300;
@@ -1095,6 +1115,8 @@ module tb_seg;
 
     if (lease_ms_ticks < 5) fail($sformatf("only %0d lease milliseconds seen", lease_ms_ticks));
     $display("LEASE_MS_TICKS %0d", lease_ms_ticks);
+    if (request_checks == 0) fail("no write request seen");
+    $display("REQUEST_CLOCKS %0d", request_checks);
 
     if (errors == 0) $display("PASS tb_seg");
     else             $display("FAIL tb_seg: %0d errors", errors);
