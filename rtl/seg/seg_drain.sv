@@ -147,8 +147,9 @@ module seg_drain
   logic [4:0]  fixed_index;
   logic        fixed_last;
   logic [8:0]  gen_left;
-  logic        gen_left_zero;
-  logic [3:0]  symbol_empty;
+  logic        gen_left_zero, gen_left_one;
+  logic [3:0]  symbol_empty, symbol_one;
+  logic        events_found, events_one;
   logic [8:0]  symbol_below;
   logic        gen_half;
   logic [1:0]  gen_chan;
@@ -207,7 +208,7 @@ module seg_drain
   logic [95:0] fifo_chunk;
   logic [3:0]  fifo_bytes;
   logic [3:0]  outstanding;
-  logic        room;
+  logic        advance;           // generating and room, both registered a clock ahead
 
   assign fifo_chunk  = fifo_mem[fifo_rd][95:0];
   assign fifo_bytes  = fifo_mem[fifo_rd][99:96];
@@ -476,7 +477,12 @@ module seg_drain
     if (span <= 18'd8) first_bytes <= 4'(length);
     else               first_bytes <= 4'd8 - 4'(record_start[2:0]);
     last_bytes   <= 4'(span[2:0]) == 4'd0 ? 4'd8 : 4'(span[2:0]);
-    for (int c = 0; c < 4; c++) symbol_empty[c] <= symbol_count[c] == 9'd0;
+    for (int c = 0; c < 4; c++) begin
+      symbol_empty[c] <= symbol_count[c] == 9'd0;
+      symbol_one[c]   <= symbol_count[c] == 9'd1;
+    end
+    events_found <= event_count != 9'd0;
+    events_one   <= event_count == 9'd1;
     symbol_total <= 10'(symbol_count[0]) + 10'(symbol_count[1]) + 10'(symbol_count[2]) + 10'(symbol_count[3]);
     header_bytes <= 14'd160 + {10'(event_count) + symbol_total, 4'd0};
     total_bytes  <= 19'(header_bytes) + {length, 2'd0};
@@ -506,7 +512,6 @@ module seg_drain
     ring_rd_en      <= '0;
     sym_rd_en       <= '0;
     evt_rd_en       <= 1'b0;
-    issue           <= '0;
     issue_fixed_hot <= '0;
 
     if (state == D_EVENT_SCAN && event_scan_left != 9'd0) evt_rd_en <= 1'b1;
@@ -516,18 +521,7 @@ module seg_drain
     // loaded while it is not yet in use, off the item's enable
     if (phase == G_FIXED || phase == G_EVENT) gen_symbol_addr <= symbol_next[0];
 
-    // Room is a clock late, so it keeps two entries spare for the item issued meanwhile
-    room <= outstanding < 4'(FIFO_DEPTH - 2);
-    if (generating && room) begin
-      issue.valid <= phase != G_DONE;
-      issue.kind  <= K_FIXED;
-      issue.half  <= gen_half;
-      issue.chan  <= gen_chan;
-      issue.bytes <= 4'd8;
-      issue.shift <= 3'd0;
-      issue.first <= 1'b0;
-      issue.pos   <= gen_pos;
-
+    if (advance) begin
       case (phase)
         G_FIXED: begin
           issue_fixed_hot <= 20'd1 << fixed_index;
@@ -535,24 +529,26 @@ module seg_drain
           fixed_last  <= fixed_index == 5'd18;
           if (fixed_last) begin
             gen_half  <= 1'b0;
-            phase     <= event_count != 9'd0 ? G_EVENT : G_SYMBOL;
-            gen_left  <= event_count != 9'd0 ? event_count : symbol_count[0];
-            gen_left_zero <= event_count == 9'd0 && symbol_empty[0];
+            phase     <= events_found ? G_EVENT : G_SYMBOL;
+            gen_left  <= events_found ? event_count : symbol_count[0];
+            gen_left_zero <= !events_found && symbol_empty[0];
+            gen_left_one  <= events_found ? events_one : symbol_one[0];
             gen_chan  <= '0;
           end
         end
 
         G_EVENT: begin
-          issue.kind  <= K_EVENT;
           evt_rd_en   <= 1'b1;
           gen_half    <= !gen_half;
           if (gen_half) begin
             gen_left  <= gen_left - 1'b1;
-            gen_left_zero <= gen_left == 9'd1;
-            if (gen_left == 9'd1) begin
+            gen_left_zero <= gen_left_one;
+            gen_left_one  <= gen_left == 9'd2;
+            if (gen_left_one) begin
               phase           <= G_SYMBOL;
               gen_left        <= symbol_count[0];
               gen_left_zero   <= symbol_empty[0];
+              gen_left_one    <= symbol_one[0];
               gen_chan        <= '0;
             end
           end
@@ -561,7 +557,6 @@ module seg_drain
         // Symbols, newest first, channel by channel
         G_SYMBOL: begin
           if (gen_left_zero) begin
-            issue.valid <= 1'b0;
             gen_half  <= 1'b0;
             if (gen_chan == 2'd3) begin
               phase         <= G_RECORD;
@@ -575,16 +570,17 @@ module seg_drain
               gen_chan        <= gen_chan + 1'b1;
               gen_left        <= symbol_count[gen_chan + 1'b1];
               gen_left_zero   <= symbol_empty[gen_chan + 1'b1];
+              gen_left_one    <= symbol_one[gen_chan + 1'b1];
               gen_symbol_addr <= symbol_next[gen_chan + 1'b1];
             end
           end else begin
-            issue.kind <= K_SYMBOL;
             sym_rd_en[gen_chan]   <= 1'b1;
             sym_rd_addr[gen_chan] <= symbol_below;
             gen_half <= !gen_half;
             if (gen_half) begin
               gen_left        <= gen_left - 1'b1;
-              gen_left_zero   <= gen_left == 9'd1;
+              gen_left_zero   <= gen_left_one;
+              gen_left_one    <= gen_left == 9'd2;
               gen_symbol_addr <= symbol_below;
             end
           end
@@ -594,10 +590,6 @@ module seg_drain
         G_RECORD: begin
           logic [3:0] item_bytes;
           item_bytes = gen_first ? first_bytes : gen_last ? last_bytes : 4'd8;
-          issue.kind  <= K_RING;
-          issue.bytes <= item_bytes;
-          issue.shift <= gen_first ? record_start[2:0] : 3'd0;
-          issue.first <= gen_first;
           ring_rd_en[gen_chan]   <= 1'b1;
           ring_rd_addr[gen_chan] <= gen_word_addr;
           gen_word_addr  <= gen_word_addr + 1'b1;
@@ -625,13 +617,11 @@ module seg_drain
         // Zeros up to the end of the last burst, whole words first
         G_PAD: begin
           if (pad_words_zero && pad_tail_zero) begin
-            issue.valid <= 1'b0;
             phase       <= G_DONE;
           end else if (!pad_words_zero) begin
             pad_words      <= pad_words - 1'b1;
             pad_words_zero <= pad_words == 5'd1;
           end else begin
-            issue.bytes   <= 4'(pad_tail);
             pad_tail_zero <= 1'b1;
           end
         end
@@ -648,36 +638,61 @@ module seg_drain
       gen_chan      <= '0;
       gen_pos       <= '0;
     end
-    if (stream_reset || rst) issue.valid <= 1'b0;
+  end
+
+  // The item of the generator's step. It is masked with advance through the data
+  // inputs, because as a flop reset its clear was merged with the phase decode into
+  // LUTs that the phase logic then shared on the way to the LSR pins.
+  always_ff @(posedge clk) begin
+    item_t item;
+
+    item.valid = !stream_reset && !rst && phase != G_DONE && !(phase == G_SYMBOL && gen_left_zero)
+                 && !(phase == G_PAD && pad_words_zero && pad_tail_zero);
+    case (phase)
+      G_EVENT:  item.kind = K_EVENT;
+      G_SYMBOL: item.kind = gen_left_zero ? K_FIXED : K_SYMBOL;
+      G_RECORD: item.kind = K_RING;
+      default:  item.kind = K_FIXED;
+    endcase
+    item.half  = gen_half;
+    item.chan  = gen_chan;
+    item.bytes = 4'd8;
+    if (phase == G_RECORD) item.bytes = gen_first ? first_bytes : gen_last ? last_bytes : 4'd8;
+    if (phase == G_PAD && pad_words_zero && !pad_tail_zero) item.bytes = 4'(pad_tail);
+    item.shift = phase == G_RECORD && gen_first ? record_start[2:0] : 3'd0;
+    item.first = phase == G_RECORD && gen_first;
+    item.pos   = gen_pos;
+
+    issue <= item_t'(item & {$bits(item_t){advance}});
   end
 
   // The generator runs in D_STREAM and in D_REWRITE outside its reset clock. We
   // register that from the transitions, to keep the state decode off its enables.
-  always_ff @(posedge clk) begin
-    streaming <= 1'b0;
+  logic generating_next;
+
+  always_comb begin
     case (state)
-      D_SETTLE: begin
-        generating <= settle == 3'd5;
-        streaming  <= settle == 3'd5;
-      end
-      D_STREAM: begin
-        generating <= !stream_done;
-        streaming  <= !stream_done;
-      end
-      D_REWRITE: generating <= stream_reset || bursts_done != 11'd1;
-      default:   generating <= 1'b0;
+      D_SETTLE:  generating_next = settle == 3'd5;
+      D_STREAM:  generating_next = !stream_done;
+      D_REWRITE: generating_next = stream_reset || bursts_done != 11'd1;
+      default:   generating_next = 1'b0;
     endcase
-    if (rst) begin
-      generating <= 1'b0;
-      streaming  <= 1'b0;
-    end
+    if (rst) generating_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    generating <= generating_next;
+    streaming  <= !rst && ((state == D_SETTLE && settle == 3'd5) || (state == D_STREAM && !stream_done));
+
+    // Room is a clock late, so it keeps two entries spare for the item issued meanwhile
+    advance <= generating_next && outstanding < 4'(FIFO_DEPTH - 2);
   end
 
   assign symbol_below = gen_symbol_addr - 1'b1;
 
   // Match address fetch. The first event's address is fetched while the fixed
   // chunks issue, and the next one with the second half of each event.
-  assign match_read  = generating && room && phase == G_EVENT;
+  assign match_read  = advance && phase == G_EVENT;
   assign match_fetch = phase != G_EVENT || (match_read && gen_half);
 
   always_ff @(posedge clk) begin

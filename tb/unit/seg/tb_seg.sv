@@ -192,6 +192,14 @@ module tb_seg;
                           && dut.u_drain.burst_index != (dut.u_drain.rewrite_mode ? 11'd1 : total_before);
   end
 
+  // The generator keeps flags for a count of zero and of one beside its count
+  always @(posedge clk_sys)
+    if (!rst_sys && (dut.u_drain.phase == 3'd1 || dut.u_drain.phase == 3'd2)
+        && (dut.u_drain.gen_left_zero !== (dut.u_drain.gen_left == 9'd0)
+            || dut.u_drain.gen_left_one !== (dut.u_drain.gen_left == 9'd1)))
+      fail($sformatf("generator count %0d with flags zero %b, one %b", dut.u_drain.gen_left,
+                     dut.u_drain.gen_left_zero, dut.u_drain.gen_left_one));
+
 `ifdef REAL_SDRAM
   // The SDRAM controller, its I/O registers and the part model
   localparam int INIT_WAIT = 300;
