@@ -522,7 +522,11 @@ Resets and crossings
 
 The controller, drain and manager reset with ``rst_sys``. The pins then show
 ``CKE`` low and ``CS#`` high, and the SDRAM contents are lost, because refresh
-stops and the slot table is cleared. The trigger domain keeps running, and a
+stops and the slot table is cleared. The controller's sequencer takes the reset
+through a register of its own beside the pick logic, so it enters and leaves
+the reset one clock after the rest of the domain. The pin registers take
+``rst_sys`` directly, so they go idle in the first clock of the reset and
+show NOP with ``CKE`` high one clock longer than the wait above. The trigger domain keeps running, and a
 frozen ring waits for the drain, which takes it once the SDRAM is
 initialized. So a trigger accepted before the reset is still recorded.
 Generations start again at zero, so a name from before the reset means

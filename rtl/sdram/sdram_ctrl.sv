@@ -84,6 +84,18 @@ module sdram_ctrl
 
   localparam int WAIT_BITS = $clog2(INIT_WAIT_CYCLES + 1);
 
+  // The sequencer takes the system reset through a flop of our own, placed among
+  // the pick logic, because the reset block sits near the centre of the die and the
+  // reset enters the sequencer's next-state logic. The sequencer therefore enters and
+  // leaves reset one clock after the rest of the domain. The pin and read data
+  // registers keep the system reset, which reaches only their reset pins, so the pins
+  // still go idle in the first clock of a reset. Kept, so that no equal flop elsewhere
+  // absorbs it.
+  logic rst_near;
+
+  (* keep *)
+  always_ff @(posedge clk_sys) rst_near <= rst_sys;
+
   typedef enum logic [2:0] {
     PH_POWER_UP,
     PH_INIT,
@@ -191,7 +203,7 @@ module sdram_ctrl
       wait_count <= wait_count + 8'(wait_count != 8'hFF);
 
     // The step is left alone here because power-up, which always follows, clears it
-    if (rst_sys) begin
+    if (rst_near) begin
       phase          <= PH_POWER_UP;
       power_up_count <= WAIT_BITS'(INIT_WAIT_CYCLES - 1);
       init_done      <= 1'b0;
@@ -231,7 +243,7 @@ module sdram_ctrl
                       && step <= 7'(LAST_COMMAND - 1);
     precharge_step <= (phase == PH_READ && step == 7'(READ_PRECHARGE - 1))
                       || (phase == PH_WRITE && step == 7'(WRITE_PRECHARGE - 1));
-    if (rst_sys) begin
+    if (rst_near) begin
       init_refresh   <= 1'b0;
       init_mode      <= 1'b0;
       transfer_step  <= 1'b0;
@@ -288,7 +300,7 @@ module sdram_ctrl
   always_ff @(posedge clk_sys) begin
     write_drive <= phase == PH_WRITE && step >= 7'(FIRST_COMMAND - 2) && step <= 7'(LAST_WORD - 1);
     write_word  <= phase == PH_WRITE && step >= 7'(FIRST_COMMAND - 1) && step <= 7'(LAST_WORD - 1);
-    if (rst_sys) begin
+    if (rst_near) begin
       write_drive <= 1'b0;
       write_word  <= 1'b0;
     end
