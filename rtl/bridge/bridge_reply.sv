@@ -117,23 +117,24 @@ module bridge_reply
   logic [1:0]  byte_index;
   logic [9:0]  bytes_left;
   logic [31:0] next_word;
+  logic [4:0]  answer_select;            // word_index 0 to 4, one bit each
 
   assign idle = send_state == SEND_IDLE && !exec_pending && !answer_pending;
 
   // The word index is the low part of the read address, so both share one counter
   assign read_addr = {read_entry, word_index};
 
+  // The answer's words are picked by a one-hot copy of the word index, because the index
+  // sits by the store, 30 tiles from the word register
   always_comb begin
     next_word = read_late;
     if (!from_store)
-      case (word_index)
-        7'd0:    next_word = {16'h4B44, 8'h01, 1'b1, answer_opcode_held};
-        7'd1:    next_word = answer_epoch_held;
-        7'd2:    next_word = answer_sequence_held;
-        7'd3:    next_word = {answer_status_held == ST_SEQ_GAP ? 16'd4 : 16'd0, answer_status_held, 8'h00};
-        7'd4:    next_word = answer_body_held;
-        default: next_word = '0;
-      endcase
+      next_word = ({32{answer_select[0]}} & {16'h4B44, 8'h01, 1'b1, answer_opcode_held})
+                | ({32{answer_select[1]}} & answer_epoch_held)
+                | ({32{answer_select[2]}} & answer_sequence_held)
+                | ({32{answer_select[3]}} & {answer_status_held == ST_SEQ_GAP ? 16'd4 : 16'd0,
+                                             answer_status_held, 8'h00})
+                | ({32{answer_select[4]}} & answer_body_held);
   end
 
   assign host_slot        = exec_pending ? {1'b0, exec_slot_held} : 4'd8;
@@ -172,6 +173,7 @@ module bridge_reply
           from_store <= exec_pending || answer_stored_held;
           read_entry <= exec_pending ? exec_entry_held : answer_entry_held;
           word_index <= '0;
+          answer_select <= 5'd1;
           send_state <= SEND_OFFER;
         end
       SEND_OFFER:
@@ -183,6 +185,7 @@ module bridge_reply
         word       <= next_word;
         read_entry <= read_entry + 2'(&word_index);
         word_index <= word_index + 1'b1;
+        answer_select <= answer_select << 1;
         byte_index <= '0;
         bytes_left <= reply_length;
         send_state <= SEND_STREAM;
@@ -195,6 +198,7 @@ module bridge_reply
             word       <= next_word;
             read_entry <= read_entry + 2'(&word_index);
             word_index <= word_index + 1'b1;
+            answer_select <= answer_select << 1;
           end
           if (bytes_left == 10'd1) begin
             send_state <= SEND_IDLE;

@@ -314,8 +314,16 @@ module host_bridge
     hold_body       <= header_ok && !is_open && epoch_ok && distance == 32'd1 && !entry_free;
   end
 
-  // Ready comes from registers only, because accepted enables most of the receiver
-  assign cmd_ready = reading && settle == '0 && !(at_body && hold_body) && !rst_eth_tx_near;
+  // Ready comes from registers only, because accepted enables most of the receiver. The
+  // reset enters through a flop among the receiver's own state, so that the flop is placed
+  // here and not by the reset copy. Ready falls two clocks into the reset, and after each
+  // datagram it rises a clock after the receiver is back to data.
+  logic rx_hold;
+
+  always_ff @(posedge clk_sys)
+    rx_hold <= rst_eth_tx_near || rx_state != RX_DATA;
+
+  assign cmd_ready = reading && settle == '0 && !(at_body && hold_body) && !rx_hold;
 
   logic accepted;
   assign accepted = cmd_valid && cmd_ready;
