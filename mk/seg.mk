@@ -1,12 +1,14 @@
 # Segment unit: manager, drain, readout engine and SDRAM register slave
 SEG_OUT     ?= $(BUILD)/seg
 SEG_DRAIN   ?= rtl/seg/seg_drain.sv
+SEG_READOUT ?= rtl/seg/readout_engine.sv
 SEG_PKG     := rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/pkg/sys_pkg.sv
 SEG_RTL     := $(SEG_PKG) rtl/lib/sync_bit.sv rtl/seg/seg_regs.sv rtl/seg/seg_manager.sv $(SEG_DRAIN) \
-               rtl/seg/readout_engine.sv rtl/seg/seg_unit.sv
+               $(SEG_READOUT) rtl/seg/seg_unit.sv
 SEG_WAIVERS := rtl/seg/seg_lint.vlt
 
-.PHONY: check-lint-seg check-synth-seg check-unit-seg check-unit-seg-sdram check-unit-seg-fault ooc-seg
+.PHONY: check-lint-seg check-synth-seg check-unit-seg check-unit-seg-sdram check-unit-seg-fault \
+  check-unit-seg-buffered-bad ooc-seg
 
 check-lint-seg:
 	verilator --lint-only -Wall $(SEG_WAIVERS) $(SEG_RTL) --top-module seg_unit
@@ -38,6 +40,16 @@ check-unit-seg-fault:
 	! cmp -s $(SEG_DRAIN) $(BUILD)/seg/fault/seg_drain.sv
 	! $(MAKE) --no-print-directory check-unit-seg SEG_DRAIN=$(BUILD)/seg/fault/seg_drain.sv SEG_OUT=$(BUILD)/seg/fault
 	grep -q 'segment A: slot byte 4 is 0x02, expected 0x01' $(BUILD)/seg/fault/tb/tb.log
+
+# A readout that counts five bytes for each written word must fail the bench's count check
+check-unit-seg-buffered-bad:
+	@mkdir -p $(BUILD)/seg/buffered-bad
+	sed "s/buffered + (written ? 14'd4 : 14'd0)/buffered + (written ? 14'd5 : 14'd0)/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/buffered-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/buffered-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/buffered-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/buffered-bad
+	grep -q 'readout holds [0-9]* bytes by its count, more than its FIFO' $(BUILD)/seg/buffered-bad/tb/tb.log
 
 # The same bench on the SDRAM controller, its I/O registers and the part model
 SEG_SDRAM := rtl/sdram/sdram_ctrl.sv rtl/io/sdram_io.sv sim/ecp5/ODDRX1F.sv tb/models/sdram_model.sv

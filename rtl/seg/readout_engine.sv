@@ -326,6 +326,7 @@ module readout_engine
 
   // Frames: offered when their payload, or 2,048 bytes of it, is buffered
   logic [13:0] buffered;        // bytes written and not yet sent
+  logic        written;         // fifo_write of the clock before
   logic [14:0] owed;            // bytes of taken frames not yet sent
   logic        owing;           // owed is above zero, as a flop
   logic [1:0]  closing;         // taken last frames whose bytes are still going out
@@ -353,7 +354,11 @@ module readout_engine
   end
 
   always_ff @(posedge clk) begin
-    buffered <= buffered + (fifo_write ? 14'd4 : 14'd0) - 14'(byte_taken);
+    // Written words are counted a clock late, because the read client sits by the SDRAM
+    // controller, 60 tiles away. That only holds a frame back, and a byte leaves the FIFO
+    // at least three clocks after its word was written, so the count never goes below zero.
+    written  <= fifo_write;
+    buffered <= buffered + (written ? 14'd4 : 14'd0) - 14'(byte_taken);
     owed     <= owed - 15'(byte_taken) + (frame_take ? 15'(desc_head.bytes) : 15'd0);
     // The next owed is above zero unless the last owed byte goes now, and a byte goes
     // only while owing, so this needs no adder
@@ -374,6 +379,7 @@ module readout_engine
                       && (head_error_q || spare_q >= $signed({2'b00, start_level_q}));
 
     if (reset_ro) begin
+      written        <= 1'b0;
       buffered       <= '0;
       owed           <= '0;
       owing          <= 1'b0;

@@ -192,6 +192,17 @@ module tb_seg;
                           && dut.u_drain.burst_index != (dut.u_drain.rewrite_mode ? 11'd1 : total_before);
   end
 
+  // The readout counts its written words a clock late, and the count of bytes held must
+  // still never pass below zero (it would wrap above the FIFO's 4,096 bytes)
+  int buffered_checks = 0;
+
+  always @(posedge clk_sys) begin
+    if (!rst_sys && dut.u_readout.buffered > 14'd4096)
+      fail($sformatf("readout holds %0d bytes by its count, more than its FIFO", dut.u_readout.buffered));
+    buffered_checks <= buffered_checks + int'(!rst_sys && dut.u_readout.byte_taken
+                                              && dut.u_readout.buffered < 14'd8);
+  end
+
   // The generator keeps flags for a count of zero and of one beside its count
   always @(posedge clk_sys)
     if (!rst_sys && (dut.u_drain.phase == 3'd1 || dut.u_drain.phase == 3'd2)
@@ -1124,6 +1135,8 @@ module tb_seg;
     if (lease_ms_ticks < 5) fail($sformatf("only %0d lease milliseconds seen", lease_ms_ticks));
     $display("LEASE_MS_TICKS %0d", lease_ms_ticks);
     if (request_checks == 0) fail("no write request seen");
+    if (buffered_checks == 0) fail("no byte taken with fewer than 8 bytes counted");
+    $display("LOW_BUFFER_CLOCKS %0d", buffered_checks);
     $display("REQUEST_CLOCKS %0d", request_checks);
 
     if (errors == 0) $display("PASS tb_seg");
