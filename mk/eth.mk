@@ -46,7 +46,7 @@ check-unit-eth-fault:
 	grep -q '^FAIL echo reply type' $(ETH_OUT)/fault/unit/tb_eth.log
 
 # Three more planted faults: a network clear that ignores a system reset alone, a parser that never
-# clears its echo sending flag, and a transmitter that sets its echo stream flag ahead of a reply
+# clears its echo sending flag, and a transmitter that picks an echo reply along with a reply
 ETH_FAULTS := $(ETH_OUT)/faults
 
 check-unit-eth-faults:
@@ -61,7 +61,7 @@ check-unit-eth-faults:
 	! cmp -s rtl/eth/eth_parser.sv $(ETH_FAULTS)/eth_parser.sv
 	! $(MAKE) --no-print-directory check-unit-eth ETH_PARSER=$(ETH_FAULTS)/eth_parser.sv ETH_OUT=$(ETH_FAULTS)/echo_sending
 	grep -q '^FAIL parser offers echo data outside an echo reply' $(ETH_FAULTS)/echo_sending/unit/tb_eth.log
-	sed 's/stream_echo  <= !reply_valid && !arp_valid && echo_valid;/stream_echo  <= !arp_valid \&\& echo_valid;/' \
+	sed 's/pick_echo  <= !reply_valid && !arp_valid && echo_valid;/pick_echo  <= !arp_valid \&\& echo_valid;/' \
 	  rtl/eth/eth_tx.sv > $(ETH_FAULTS)/eth_tx.sv
 	! cmp -s rtl/eth/eth_tx.sv $(ETH_FAULTS)/eth_tx.sv
 	! $(MAKE) --no-print-directory check-unit-eth ETH_TX=$(ETH_FAULTS)/eth_tx.sv ETH_OUT=$(ETH_FAULTS)/stream_echo

@@ -120,12 +120,9 @@ module eth_tx
   // Header bytes, laid out as an IPv4 frame with its UDP and readout headers. An ARP reply
   // takes its bytes from the same table through a map of its positions, and so do the
   // type, code and checksum of an echo reply. Positions 58 to 63 hold the bytes that only
-  // those two need. The table is read in two registered steps, eight bytes of a row by
-  // the low index bits and then the row, so the index runs three bytes ahead of the wire.
+  // those two need. The table is read one byte ahead into a register.
   logic [7:0] header_bytes [64];
   logic [5:0] table_index;
-  logic [7:0] header_row [8];
-  logic [2:0] row_index;
   logic [7:0] header_next;
 
   function automatic logic [383:0] arp_map();
@@ -212,12 +209,8 @@ module eth_tx
     header_bytes[61] = 8'h02;
   end
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 8; row++)
-      header_row[row] <= header_bytes[{3'(row), table_index[2:0]}];
-    row_index   <= table_index[5:3];
-    header_next <= header_row[row_index];
-  end
+  always_ff @(posedge clk)
+    header_next <= header_bytes[table_index];
 
   // Body stream of the frame being sent. Each stream has a flag, set when the frame is
   // taken, and the valid is an AND-OR of these flags with the stream valids instead of
@@ -276,14 +269,39 @@ module eth_tx
 
   assign length_sum = 16'(body_left) + length_extra;
 
+  // Next frame, picked a clock ahead from the offers in priority order. The fields and
+  // stream flags load from these flops, because the offers come from the far side of the
+  // unit and would otherwise steer the enables of every field. Only the takes and the
+  // state read the offer again, so an offer that is withdrawn is never taken.
+  logic pick_reply;
+  logic pick_arp;
+  logic pick_echo;
+  logic pick_data;
+  logic offer_stands;
+
+  always_ff @(posedge clk) begin
+    pick_reply <= reply_valid;
+    pick_arp   <= !reply_valid && arp_valid;
+    pick_echo  <= !reply_valid && !arp_valid && echo_valid;
+    pick_data  <= !reply_valid && !arp_valid && !echo_valid && ro_frame_valid;
+  end
+
+  assign offer_stands = (pick_reply && reply_valid) || (pick_arp && arp_valid)
+                     || (pick_echo && echo_valid) || (pick_data && ro_frame_valid);
+
+  // Takes are written through the data input. With a reset and an enable of their own
+  // these flops were placed 27 to 30 tiles from the unit.
+  always_ff @(posedge clk) begin
+    reply_take    <= !rst && state == IDLE && pick_reply && reply_valid;
+    arp_take      <= !rst && state == IDLE && pick_arp && arp_valid;
+    echo_take     <= !rst && state == IDLE && pick_echo && echo_valid;
+    ro_frame_take <= !rst && state == IDLE && pick_data && ro_frame_valid;
+  end
+
   // Fewer than 60 bytes so far with this one
   assign short     = !(position[5:3] == 3'b111 && (position[2] || position[1:0] == 2'b11));
 
   always_ff @(posedge clk) begin
-    reply_take    <= 1'b0;
-    arp_take      <= 1'b0;
-    echo_take     <= 1'b0;
-    ro_frame_take <= 1'b0;
     sent          <= 1'b0;
     underrun      <= 1'b0;
     stage_kind    <= OUT_IDLE;
@@ -297,19 +315,15 @@ module eth_tx
         source_mac  <= mac_addr;
         source_ip   <= ip_addr;
         source_port <= udp_port;
-        if (reply_valid || arp_valid || echo_valid || ro_frame_valid) begin
+        if (offer_stands)
           state <= PREAMBLE;
-          if (!arp_valid || reply_valid)
-            identification <= next_identification;
-        end
 
-        stream_reply <= reply_valid;
-        stream_echo  <= !reply_valid && !arp_valid && echo_valid;
-        stream_data  <= !reply_valid && !arp_valid && !echo_valid && ro_frame_valid;
+        stream_reply <= pick_reply;
+        stream_echo  <= pick_echo;
+        stream_data  <= pick_data;
 
-        if (reply_valid) begin
+        if (pick_reply) begin
           kind         <= KIND_REPLY;
-          reply_take   <= 1'b1;
           dest_mac     <= reply_host.mac;
           dest_ip      <= reply_host.ip;
           dest_port    <= reply_host.port;
@@ -317,17 +331,15 @@ module eth_tx
           header_stop  <= 6'd40;
           body_left    <= 14'(reply_length);
           body_empty   <= reply_length == '0;
-        end else if (arp_valid) begin
+        end else if (pick_arp) begin
           kind        <= KIND_ARP;
-          arp_take    <= 1'b1;
           dest_mac    <= peer_mac;
           dest_ip     <= peer_ip;
           header_stop <= 6'd40;
           body_left   <= '0;
           body_empty  <= 1'b1;
-        end else if (echo_valid) begin
+        end else if (pick_echo) begin
           kind          <= KIND_ECHO;
-          echo_take     <= 1'b1;
           dest_mac      <= peer_mac;
           dest_ip       <= peer_ip;
           icmp          <= 1'b1;
@@ -335,9 +347,8 @@ module eth_tx
           header_stop   <= 6'd36;
           body_left     <= 14'(echo_length - 16'd24);
           body_empty    <= echo_length == 16'd24;
-        end else if (ro_frame_valid) begin
+        end else if (pick_data) begin
           kind          <= KIND_DATA;
-          ro_frame_take <= 1'b1;
           dest_mac      <= ro_frame.host.mac;
           dest_ip       <= ro_frame.host.ip;
           dest_port     <= ro_frame.host.port;
@@ -356,6 +367,8 @@ module eth_tx
       // IPv4 total length and UDP length from the body in turn, one adder for both. The
       // checksum reads the total length from the second clock on.
       PREAMBLE: begin
+        if (count == 4'd0 && kind != KIND_ARP)
+          identification <= next_identification;
         if (count[0])
           udp_length <= length_sum;
         else
@@ -363,12 +376,7 @@ module eth_tx
         stage_kind  <= OUT_RAW;
         stage_byte  <= count == 4'd7 ? 8'hD5 : 8'h55;
         count       <= count + 1'b1;
-        if (count == 4'd7)
-          table_index <= table_index_of(kind, 6'd2);
-        else if (count == 4'd6)
-          table_index <= table_index_of(kind, 6'd1);
-        else
-          table_index <= '0;
+        table_index <= count == 4'd7 ? table_index_of(kind, 6'd1) : 6'd0;
         if (count == 4'd7)
           state <= HEADER;
       end
@@ -376,7 +384,7 @@ module eth_tx
       HEADER: begin
         stage_kind <= OUT_DATA;
         stage_byte  <= header_next;
-        table_index <= table_index_of(kind, position + 6'd3);
+        table_index <= table_index_of(kind, position + 6'd2);
         position    <= position + 1'b1;
         header_end <= position == header_stop;
         count      <= '0;
@@ -456,10 +464,6 @@ module eth_tx
       stage_kind     <= OUT_IDLE;
       body_left      <= '0;
       identification <= '0;
-      reply_take     <= 1'b0;
-      arp_take       <= 1'b0;
-      echo_take      <= 1'b0;
-      ro_frame_take  <= 1'b0;
       sent           <= 1'b0;
       underrun       <= 1'b0;
     end
