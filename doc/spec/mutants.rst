@@ -229,7 +229,7 @@ Rows
      - ``rtl/eth/eth_parser.sv``
      - ``l4_add`` defaults to 1, so the checksum word is added again in every
        clock without a byte
-     - live
+     - retired
    * - M12
      - ``rtl/eth/eth_tx.sv``
      - the loop of two-byte header fields starts at 1, so their high bytes
@@ -247,9 +247,16 @@ Rows
      - ``rtl/flash/flash_writer.sv``
      - the page program header of 4 bytes becomes 5
      - live
+   * - M16
+     - ``rtl/eth/eth_parser.sv``
+     - the ICMP or UDP sum subtracts each word instead of adding it
+     - live
 
-That is 15 rows: 14 live (12 in RTL, one in the constraints and one in the
-lint waivers), one equivalent and none retired. M14 is equivalent because
+That is 16 rows: 14 live (12 in RTL, one in the constraints and one in the
+lint waivers), one equivalent and one retired. M11 is retired because the
+parser now writes ``l4_add`` whole through its data input, so the default
+clear that the row set to 1 is gone, and M16 was drawn in the same file in its
+place. M14 is equivalent because
 every instance of the flash writer keeps ``ERASE_LIMIT_CYCLES`` at
 200,000,000, and ``$clog2`` gives 28 for both 200,000,001 and 199,999,999, so
 the limit register keeps its width and the netlist does not change. The fault

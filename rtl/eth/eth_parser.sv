@@ -205,6 +205,42 @@ module eth_parser
   assign echo_data_valid = echo_sending && rd_avail;
   assign echo_length     = total_length;
 
+  // Offset, byte ranges and sum enables, written through the data input. With the clear
+  // and the byte enable as a reset and an enable of their own, single flops of this group
+  // were placed 27 to 70 tiles from the parser.
+  logic framing;
+  logic l4_end;
+  logic in_l4_next;
+
+  assign framing    = !rst && (state == READ || state == SUM1);
+  assign l4_end     = 17'(offset) == l4_limit;
+  assign in_l4_next = offset == 11'd33 ? l4_limit[16:6] != '0 || L4_BYTES[l4_limit[5:0]] : in_l4 && !l4_end;
+
+  always_ff @(posedge clk) begin
+    offset        <= {11{framing}} & (take_byte ? offset + 1'b1 : offset);
+    in_window     <= framing && (take_byte ? early && WINDOW_NEXT[offset[5:0]] : in_window);
+    in_ip_header  <= framing && (take_byte ? early && IP_HEADER_NEXT[offset[5:0]] : in_ip_header);
+    in_pseudo     <= framing && (take_byte ? early && PSEUDO_NEXT[offset[5:0]] : in_pseudo);
+
+    // The ICMP or UDP bytes run from offset 34 to l4_limit, and the IPv4 packet ends
+    // within the frame when byte l4_limit is read
+    in_l4         <= framing && (take_byte ? in_l4_next : in_l4);
+    l4_complete   <= framing && (l4_complete || (take_byte && in_l4 && l4_end));
+
+    // The sender is the source of an IPv4 frame and the sender of an ARP request
+    in_sender_mac <= framing && (take_byte ? early && (MAC_NEXT[offset[5:0]]
+                                                       || (arp_frame && ARP_MAC_NEXT[offset[5:0]]))
+                                           : in_sender_mac);
+    in_sender_ip  <= framing && (take_byte ? early && (arp_frame ? ARP_SENDER_NEXT[offset[5:0]]
+                                                                 : IP_SENDER_NEXT[offset[5:0]])
+                                           : in_sender_ip);
+
+    // A UDP sum starts with the protocol and takes the addresses of the pseudo header, and
+    // the UDP length of the pseudo header goes in after the frame
+    ip_add <= take_byte && in_ip_header;
+    l4_add <= (take_byte && ((in_pseudo && l4_udp) || in_l4)) || (state == SUM1 && l4_udp);
+  end
+
   always_ff @(posedge clk) begin
     dropped    <= 1'b0;
     rd_seek    <= 1'b0;
@@ -213,8 +249,6 @@ module eth_parser
     if (arp_take)
       arp_valid <= 1'b0;
 
-    ip_add <= 1'b0;
-    l4_add <= 1'b0;
     if (ip_add)
       ip_sum <= 17'(ip_sum[15:0]) + 17'(sum_word) + 17'(ip_sum[16]);
     if (l4_add)
@@ -223,16 +257,8 @@ module eth_parser
     case (state)
       READ:
         if (take_byte) begin
-          offset       <= offset + 1'b1;
-          in_window    <= early && WINDOW_NEXT[offset[5:0]];
-          in_ip_header <= early && IP_HEADER_NEXT[offset[5:0]];
-          in_pseudo    <= early && PSEUDO_NEXT[offset[5:0]];
           if (in_window)
             window <= {window[231:0], rd_data[7:0]};
-
-          // The sender is the source of an IPv4 frame and the sender of an ARP request
-          in_sender_mac <= early && (MAC_NEXT[offset[5:0]] || (arp_frame && ARP_MAC_NEXT[offset[5:0]]));
-          in_sender_ip  <= early && (arp_frame ? ARP_SENDER_NEXT[offset[5:0]] : IP_SENDER_NEXT[offset[5:0]]);
           if (offset == 11'd14)
             arp_frame <= window[15:0] == 16'h0806;
           if (in_sender_mac)
@@ -240,19 +266,7 @@ module eth_parser
           if (in_sender_ip)
             sender_ip <= {sender_ip[23:0], rd_data[7:0]};
 
-          // The ICMP or UDP bytes run from offset 34 to l4_limit, and the IPv4 packet ends
-          // within the frame when byte l4_limit is read
-          if (offset == 11'd33)
-            in_l4 <= l4_limit[16:6] != '0 || L4_BYTES[l4_limit[5:0]];
-          else if (17'(offset) == l4_limit)
-            in_l4 <= 1'b0;
-          if (in_l4 && 17'(offset) == l4_limit)
-            l4_complete <= 1'b1;
-
-          // A UDP sum starts with the protocol and takes the addresses of the pseudo header
           sum_word <= byte_word;
-          ip_add   <= in_ip_header;
-          l4_add   <= (in_pseudo && l4_udp) || in_l4;
           if (offset == 11'd24) begin
             l4_udp <= window[7:0] == 8'd17;
             l4_sum <= window[7:0] == 8'd17 ? 17'd17 : 17'd0;
@@ -272,7 +286,6 @@ module eth_parser
       SUM1: begin
         frame_end <= rd_ptr;
         sum_word  <= {field(window, 38), field(window, 39)};
-        l4_add    <= l4_udp;
         state     <= SUM2;
       end
 
@@ -361,30 +374,12 @@ module eth_parser
       default: state <= READ;
     endcase
 
-    // Offsets and sums start again with every frame
-    if (state != READ && state != SUM1) begin
-      offset        <= '0;
-      in_window     <= 1'b0;
-      in_sender_mac <= 1'b0;
-      in_sender_ip  <= 1'b0;
-      in_ip_header  <= 1'b0;
-      in_pseudo     <= 1'b0;
-      in_l4         <= 1'b0;
-      l4_complete   <= 1'b0;
-    end
+    // The IPv4 sum starts again with every frame
     if (state == DECIDE)
       ip_sum <= '0;
 
     if (rst) begin
       state         <= READ;
-      offset        <= '0;
-      in_window     <= 1'b0;
-      in_sender_mac <= 1'b0;
-      in_sender_ip  <= 1'b0;
-      in_ip_header  <= 1'b0;
-      in_pseudo     <= 1'b0;
-      in_l4         <= 1'b0;
-      l4_complete   <= 1'b0;
       ip_sum        <= '0;
       arp_valid     <= 1'b0;
       echo_valid    <= 1'b0;

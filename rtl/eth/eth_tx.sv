@@ -86,6 +86,17 @@ module eth_tx
   logic [15:0] read_sequence;
   logic [1:0]  data_flags;
 
+  // Follow the kind. As flops loaded with constants they took a set or reset of their own
+  // from the pick and were placed 15 to 33 tiles from the unit.
+  assign icmp = kind == KIND_ECHO;
+
+  always_comb
+    case (kind)
+      KIND_ECHO: header_stop = 6'd36;
+      KIND_DATA: header_stop = 6'd56;
+      default:   header_stop = 6'd40;
+    endcase
+
   // IPv4 header checksum, one word a clock from the take. Two steps of zero fold
   // the end-around carry, so the sum has settled long before header byte 24.
   logic [3:0]  sum_step;
@@ -298,6 +309,11 @@ module eth_tx
     ro_frame_take <= !rst && state == IDLE && pick_data && ro_frame_valid;
   end
 
+  // The body length holds from the take to the end of the header, so this is settled
+  // long before the header end reads it
+  always_ff @(posedge clk)
+    body_empty <= body_left == '0;
+
   // Fewer than 60 bytes so far with this one
   assign short     = !(position[5:3] == 3'b111 && (position[2] || position[1:0] == 2'b11));
 
@@ -327,40 +343,29 @@ module eth_tx
           dest_mac     <= reply_host.mac;
           dest_ip      <= reply_host.ip;
           dest_port    <= reply_host.port;
-          icmp         <= 1'b0;
-          header_stop  <= 6'd40;
           body_left    <= 14'(reply_length);
-          body_empty   <= reply_length == '0;
         end else if (pick_arp) begin
           kind        <= KIND_ARP;
           dest_mac    <= peer_mac;
           dest_ip     <= peer_ip;
-          header_stop <= 6'd40;
           body_left   <= '0;
-          body_empty  <= 1'b1;
         end else if (pick_echo) begin
           kind          <= KIND_ECHO;
           dest_mac      <= peer_mac;
           dest_ip       <= peer_ip;
-          icmp          <= 1'b1;
           icmp_checksum <= echo_checksum;
-          header_stop   <= 6'd36;
           body_left     <= 14'(echo_length - 16'd24);
-          body_empty    <= echo_length == 16'd24;
         end else if (pick_data) begin
           kind          <= KIND_DATA;
           dest_mac      <= ro_frame.host.mac;
           dest_ip       <= ro_frame.host.ip;
           dest_port     <= ro_frame.host.port;
-          icmp          <= 1'b0;
           slot          <= ro_frame.slot;
           generation    <= ro_frame.generation;
           data_offset   <= ro_frame.offset;
           read_sequence <= ro_frame.seq_low;
           data_flags    <= {ro_frame.error, ro_frame.last};
-          header_stop   <= 6'd56;
           body_left     <= ro_frame.payload_bytes;
-          body_empty    <= ro_frame.payload_bytes == '0;
         end
       end
 
