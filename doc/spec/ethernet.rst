@@ -146,7 +146,10 @@ Between frames the transmitter takes the next frame in this order:
 4. the next data frame of the readout engine.
 
 A frame is never interrupted, so a reply waits for at most one data frame
-(66.2 µs at 8,192 bytes).
+(66.2 µs at 8,192 bytes). The offers are registered in this order every
+clock, and the transmitter starts the frame it picked only if that offer
+still stands. A frame offered to an idle transmitter therefore starts a clock
+after its offer.
 
 Readout frames
 ^^^^^^^^^^^^^^
