@@ -131,9 +131,12 @@ module eth_tx
   // Header bytes, laid out as an IPv4 frame with its UDP and readout headers. An ARP reply
   // takes its bytes from the same table through a map of its positions, and so do the
   // type, code and checksum of an echo reply. Positions 58 to 63 hold the bytes that only
-  // those two need. The table is read one byte ahead into a register.
+  // those two need. The table is read in two registered steps, eight bytes of a row by
+  // the low index bits and then the row, so the index runs three bytes ahead of the wire.
   logic [7:0] header_bytes [64];
   logic [5:0] table_index;
+  logic [7:0] header_row [8];
+  logic [2:0] row_index;
   logic [7:0] header_next;
 
   function automatic logic [383:0] arp_map();
@@ -220,8 +223,12 @@ module eth_tx
     header_bytes[61] = 8'h02;
   end
 
-  always_ff @(posedge clk)
-    header_next <= header_bytes[table_index];
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 8; row++)
+      header_row[row] <= header_bytes[{3'(row), table_index[2:0]}];
+    row_index   <= table_index[5:3];
+    header_next <= header_row[row_index];
+  end
 
   // Body stream of the frame being sent. Each stream has a flag, set when the frame is
   // taken, and the valid is an AND-OR of these flags with the stream valids instead of
@@ -381,7 +388,12 @@ module eth_tx
         stage_kind  <= OUT_RAW;
         stage_byte  <= count == 4'd7 ? 8'hD5 : 8'h55;
         count       <= count + 1'b1;
-        table_index <= count == 4'd7 ? table_index_of(kind, 6'd1) : 6'd0;
+        if (count == 4'd7)
+          table_index <= table_index_of(kind, 6'd2);
+        else if (count == 4'd6)
+          table_index <= table_index_of(kind, 6'd1);
+        else
+          table_index <= '0;
         if (count == 4'd7)
           state <= HEADER;
       end
@@ -389,7 +401,7 @@ module eth_tx
       HEADER: begin
         stage_kind <= OUT_DATA;
         stage_byte  <= header_next;
-        table_index <= table_index_of(kind, position + 6'd2);
+        table_index <= table_index_of(kind, position + 6'd3);
         position    <= position + 1'b1;
         header_end <= position == header_stop;
         count      <= '0;
