@@ -130,9 +130,32 @@ module bridge_exec
     return {body[offset], body[offset+1], body[offset+4], body[offset+5], body[offset+6], body[offset+7]};
   endfunction
 
+  // Bus master transfers. The master sits by the register bus, up to 85 tiles away, so
+  // requests leave and results arrive through flops at both ends, a clock each. The done
+  // flop also reads the wait state, so that it is placed here.
+  logic         request_start;
+  logic         request_read;
+  logic [15:0]  request_addr;
+  logic [31:0]  request_wdata;
+  logic         bus_done_here;
+  logic         bus_err_here;
+  logic [31:0]  bus_data_here;
+  logic         bus_golden_here;
+
+  always_ff @(posedge clk) begin
+    bus_start       <= request_start && !rst;
+    bus_read        <= request_read;
+    bus_addr        <= request_addr;
+    bus_wdata       <= request_wdata;
+    bus_done_here   <= bus_done && state == EXEC_BUS_WAIT && !rst;
+    bus_err_here    <= bus_err;
+    bus_data_here   <= bus_data;
+    bus_golden_here <= bus_golden;
+  end
+
   status_e bus_status;
 
-  assign bus_status = status_e'(bus_golden ? ST_GOLDEN : ST_BUS_ERROR);
+  assign bus_status = status_e'(bus_golden_here ? ST_GOLDEN : ST_BUS_ERROR);
 
   // LIST entries wait here until the store takes them, two words each
   logic [55:0] list_fifo [32];             // the entry without its zero byte
@@ -178,7 +201,7 @@ module bridge_exec
   always_ff @(posedge clk) begin
     finished      <= 1'b0;
     post          <= 1'b0;
-    bus_start     <= 1'b0;
+    request_start     <= 1'b0;
     own_store_en  <= 1'b0;
     list_done     <= list_rsp_seen && list_empty;
 
@@ -223,9 +246,9 @@ module bridge_exec
         flash_length    <= {body[6][0], body[7]};
         flash_last_word <= 7'(({body[6][0], body[7]} + 9'd3) >> 2) - 7'd1;
         if (is_reg_read || is_reg_write) begin
-          bus_read  <= is_reg_read;
-          bus_addr  <= field_address16;
-          bus_wdata <= field_word4;
+          request_read  <= is_reg_read;
+          request_addr  <= field_address16;
+          request_wdata <= field_word4;
           after_bus <= AFTER_REG;
           state     <= EXEC_BUS;
         end else if (is_segment) begin
@@ -258,12 +281,12 @@ module bridge_exec
       // One transfer through the bus master, then on as after_bus says
       EXEC_BUS:
         if (!bus_busy) begin
-          bus_start <= 1'b1;
+          request_start <= 1'b1;
           state     <= EXEC_BUS_WAIT;
         end
       EXEC_BUS_WAIT:
-        if (bus_done) begin
-          if (bus_err && after_bus != AFTER_REG) begin
+        if (bus_done_here) begin
+          if (bus_err_here && after_bus != AFTER_REG) begin
             status <= bus_status;
             state  <= EXEC_HEADER;
           end else begin
@@ -280,12 +303,12 @@ module bridge_exec
         end
 
       EXEC_REG_DONE: begin
-        if (bus_err)
+        if (bus_err_here)
           status <= bus_status;
         if (is_reg_read) begin
           own_store_en   <= 1'b1;
           own_store_addr <= {command_sequence[1:0], 7'd4};
-          own_store_data <= bus_data;
+          own_store_data <= bus_data_here;
           body_length    <= 10'd4;
         end
         state <= EXEC_HEADER;
@@ -333,14 +356,14 @@ module bridge_exec
           body_addr   <= body_addr + 1'b1;
         end
         if (fetch_valid[1]) begin
-          bus_wdata  <= {body_data, bus_wdata[31:8]};
+          request_wdata  <= {body_data, request_wdata[31:8]};
           byte_count <= byte_count + 1'b1;
         end
         if (fetch_valid[1] && byte_count == 2'd3) begin
           issue_count <= '0;
           fetch_valid <= '0;
-          bus_read    <= 1'b0;
-          bus_addr    <= {FLASH_BUFFER[15:6], word_count[5:0]};
+          request_read    <= 1'b0;
+          request_addr    <= {FLASH_BUFFER[15:6], word_count[5:0]};
           word_count  <= word_count + 1'b1;
           after_bus   <= after_e'(word_count == 7'd63 ? AFTER_ADDRESS : AFTER_PROGRAM);
           state       <= EXEC_BUS;
@@ -348,17 +371,17 @@ module bridge_exec
       end
 
       EXEC_FLASH_ADDRESS: begin
-        bus_read  <= 1'b0;
-        bus_addr  <= FLASH_ADDRESS;
-        bus_wdata <= field_address;
+        request_read  <= 1'b0;
+        request_addr  <= FLASH_ADDRESS;
+        request_wdata <= field_address;
         after_bus <= AFTER_COMMAND;
         state     <= EXEC_BUS;
       end
 
       EXEC_FLASH_COMMAND: begin
-        bus_read   <= 1'b0;
-        bus_addr   <= FLASH_COMMAND;
-        bus_wdata  <= is_erase ? 32'd1 : is_program ? 32'd2 : {16'd0, 8'(flash_length - 9'd1), 8'd3};
+        request_read   <= 1'b0;
+        request_addr   <= FLASH_COMMAND;
+        request_wdata  <= is_erase ? 32'd1 : is_program ? 32'd2 : {16'd0, 8'(flash_length - 9'd1), 8'd3};
         after_bus  <= AFTER_POLL_WAIT;
         poll_timer <= 17'(POLL_CLOCKS - 2);
         state      <= EXEC_BUS;
@@ -366,8 +389,8 @@ module bridge_exec
 
       EXEC_POLL_WAIT:
         if (poll_timer[16]) begin
-          bus_read  <= 1'b1;
-          bus_addr  <= FLASH_STATUS;
+          request_read  <= 1'b1;
+          request_addr  <= FLASH_STATUS;
           after_bus <= AFTER_POLL_CHECK;
           state     <= EXEC_BUS;
         end else begin
@@ -375,10 +398,10 @@ module bridge_exec
         end
 
       EXEC_POLL_CHECK:
-        if (bus_data[0]) begin
+        if (bus_data_here[0]) begin
           poll_timer <= 17'(POLL_CLOCKS - 2);
           state      <= EXEC_POLL_WAIT;
-        end else if (bus_data[1]) begin
+        end else if (bus_data_here[1]) begin
           status <= ST_BUS_ERROR;
           state  <= EXEC_HEADER;
         end else if (is_erase || is_program) begin
@@ -389,8 +412,8 @@ module bridge_exec
         end
 
       EXEC_READ_BUFFER: begin
-        bus_read  <= 1'b1;
-        bus_addr  <= {FLASH_BUFFER[15:6], word_count[5:0]};
+        request_read  <= 1'b1;
+        request_addr  <= {FLASH_BUFFER[15:6], word_count[5:0]};
         after_bus <= AFTER_READ;
         state     <= EXEC_BUS;
       end
@@ -399,7 +422,7 @@ module bridge_exec
       EXEC_READ_STORE: begin
         own_store_en   <= 1'b1;
         own_store_addr <= {command_sequence[1:0], 7'd4 + word_count};
-        own_store_data <= {bus_data[7:0], bus_data[15:8], bus_data[23:16], bus_data[31:24]};
+        own_store_data <= {bus_data_here[7:0], bus_data_here[15:8], bus_data_here[23:16], bus_data_here[31:24]};
         word_count     <= word_count + 1'b1;
         if (word_count == flash_last_word) begin
           body_length <= {1'b0, flash_length};
@@ -437,7 +460,7 @@ module bridge_exec
       state         <= EXEC_IDLE;
       finished      <= 1'b0;
       post          <= 1'b0;
-      bus_start     <= 1'b0;
+      request_start     <= 1'b0;
       seg_cmd_valid <= 1'b0;
       own_store_en  <= 1'b0;
       header_word   <= '0;

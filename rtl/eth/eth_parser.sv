@@ -84,21 +84,15 @@ module eth_parser
   logic        send_byte;
   logic        last_byte;          // send_offset is l4_limit
 
-  // Byte ranges of the offset being read, set one byte ahead. The ranges in the first 64
-  // bytes are masks, which map to a few LUTs where a compare would take a carry chain.
-  function automatic logic [63:0] span(input int first, input int last);
-    for (int i = 0; i < 64; i++)
-      span[i] = i >= first && i <= last;
+  // Byte ranges of the offset being read, set one byte ahead. A range is an OR of
+  // equalities, because a mask indexed by the offset is made a ROM whose read port takes
+  // in the offset register, and the copies of the offset that this leaves are single flops
+  // with resets of their own, placed far from the parser.
+  function automatic logic in_range(input logic [5:0] at, input int first, input int last);
+    in_range = 1'b0;
+    for (int i = first; i <= last; i++)
+      in_range = in_range || at == 6'(i);
   endfunction
-
-  localparam logic [63:0] WINDOW_NEXT     = span(11, 40);
-  localparam logic [63:0] IP_HEADER_NEXT  = span(13, 32);
-  localparam logic [63:0] PSEUDO_NEXT     = span(25, 32);
-  localparam logic [63:0] MAC_NEXT        = span(5, 10);
-  localparam logic [63:0] ARP_MAC_NEXT    = span(21, 26);
-  localparam logic [63:0] IP_SENDER_NEXT  = span(25, 28);
-  localparam logic [63:0] ARP_SENDER_NEXT = span(27, 30);
-  localparam logic [63:0] L4_BYTES        = span(34, 63);
 
   logic early;
   logic l4_complete;
@@ -214,13 +208,13 @@ module eth_parser
 
   assign framing    = !rst && (state == READ || state == SUM1);
   assign l4_end     = 17'(offset) == l4_limit;
-  assign in_l4_next = offset == 11'd33 ? l4_limit[16:6] != '0 || L4_BYTES[l4_limit[5:0]] : in_l4 && !l4_end;
+  assign in_l4_next = offset == 11'd33 ? l4_limit[16:6] != '0 || in_range(l4_limit[5:0], 34, 63) : in_l4 && !l4_end;
 
   always_ff @(posedge clk) begin
     offset        <= {11{framing}} & (take_byte ? offset + 1'b1 : offset);
-    in_window     <= framing && (take_byte ? early && WINDOW_NEXT[offset[5:0]] : in_window);
-    in_ip_header  <= framing && (take_byte ? early && IP_HEADER_NEXT[offset[5:0]] : in_ip_header);
-    in_pseudo     <= framing && (take_byte ? early && PSEUDO_NEXT[offset[5:0]] : in_pseudo);
+    in_window     <= framing && (take_byte ? early && in_range(offset[5:0], 11, 40) : in_window);
+    in_ip_header  <= framing && (take_byte ? early && in_range(offset[5:0], 13, 32) : in_ip_header);
+    in_pseudo     <= framing && (take_byte ? early && in_range(offset[5:0], 25, 32) : in_pseudo);
 
     // The ICMP or UDP bytes run from offset 34 to l4_limit, and the IPv4 packet ends
     // within the frame when byte l4_limit is read
@@ -228,11 +222,11 @@ module eth_parser
     l4_complete   <= framing && (l4_complete || (take_byte && in_l4 && l4_end));
 
     // The sender is the source of an IPv4 frame and the sender of an ARP request
-    in_sender_mac <= framing && (take_byte ? early && (MAC_NEXT[offset[5:0]]
-                                                       || (arp_frame && ARP_MAC_NEXT[offset[5:0]]))
+    in_sender_mac <= framing && (take_byte ? early && (in_range(offset[5:0], 5, 10)
+                                                       || (arp_frame && in_range(offset[5:0], 21, 26)))
                                            : in_sender_mac);
-    in_sender_ip  <= framing && (take_byte ? early && (arp_frame ? ARP_SENDER_NEXT[offset[5:0]]
-                                                                 : IP_SENDER_NEXT[offset[5:0]])
+    in_sender_ip  <= framing && (take_byte ? early && (arp_frame ? in_range(offset[5:0], 27, 30)
+                                                                 : in_range(offset[5:0], 25, 28))
                                            : in_sender_ip);
 
     // A UDP sum starts with the protocol and takes the addresses of the pseudo header, and
