@@ -14,7 +14,7 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 # Synthesis runs again only when the content of its inputs changes: the
 # sources, this script, the carry-chain rewrite, the build id, the image kind
 # and the Yosys version.
-stamp=$( { cat $(cat "$out/sources.txt") "$0" flow/carry_chains.py; echo "$build_id ${GOLDEN:-0}"; yosys -V; } | sha256sum | cut -d' ' -f1)
+stamp=$( { cat $(cat "$out/sources.txt") "$0" flow/carry_chains.py flow/rom_registers.sh; echo "$build_id ${GOLDEN:-0}"; yosys -V; } | sha256sum | cut -d' ' -f1)
 if [ -f "$out/dso_top.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "synth: $out/dso_top.json is up to date"
   exit 0
@@ -31,6 +31,9 @@ yosys -q -l "$out/synth.log" -p "
   synth_ecp5 -nowidelut -top dso_top -json $out/dso_top_yosys.json
   tee -q -o $out/synth_stat.txt stat
 "
+# No constant table may take in a register as a ROM (flow/rom_registers.sh)
+flow/rom_registers.sh "$out/synth.log"
+
 # Carry chains with their start and carry out inside, so that nextpnr adds no
 # feed cells and routes no constant into them (flow/carry_chains.py)
 python3 flow/carry_chains.py "$out/dso_top_yosys.json" "$out/dso_top.json" | tee "$out/carry_chains.txt"
