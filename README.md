@@ -162,7 +162,8 @@ Met:
   trigger-domain unit meets 83 MHz (the combiner 115.69 and 119.10 MHz),
   and on seeds 1 and 2 the SDRAM controller (265.82 and 266.74 MHz), the
   Ethernet unit (174.22 and 174.49) and the bridge (184.09 and 172.38) meet
-  165 MHz; the segment unit does on seed 1 only (known issue 3). The MDIO
+  165 MHz; on commit 0c3ce49 the segment unit meets it on both seeds (176.12
+  and 167.20 MHz) and the bridge 174.03 and 190.04 MHz. The MDIO
   master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
 - Whole-device routing converges: router1 routed four seeds of four in runs
   r25 (commit 8c0889e) and r26 (commit cad5b3f). Seed 1 of r26 meets every
@@ -222,17 +223,23 @@ Every missed target, failing test and unbuilt part, with its reason.
    and the stalling log of its check (`tests/cases/router`) is partly typed
    after the seventh round's description. Router2 diverges on every seed
    tried and is kept only for its congestion maps.
-3. Out of context the segment unit misses the 165 MHz aim on seed 2 at
-   160.44 MHz (seed 1 171.82 MHz, commit 4bb4ad7), on a path inside the
-   drain's byte accumulator.
-4. The bridge gates its command ready with its copy of the Ethernet reset,
-   the worst estimated system path of a later placement (8.40 ns). The three
-   Ethernet reset copies sit beside the reset synchronizer, 36 to 55 tiles
-   from their units, because fixing them on flop sites before packing makes
-   nextpnr-ecp5 0.11 stop on `slot == nullptr` (arch.h:585). Flops with a
-   data input tied high and an enable and reset of their own are placed far
-   from their logic (7 of 11 more than 20 tiles away on r25 seed 1); only
-   the Ethernet receive overflow flag is rewritten.
+3. The readout engine's frame stream reaches the Ethernet transmitter's
+   position and state flops over 62 to 72 tiles through 5 cells (7.13 to
+   7.82 ns on seeds 3 and 4 of r31), because the readout's read side sits by
+   the SDRAM controller and the transmitter by the PHY; the transmitter's
+   data-frame field registers are placed toward the readout. No register
+   stage is on this stream.
+4. The three Ethernet reset copies sit beside the reset synchronizer, 36 to
+   55 tiles from their units, because fixing them on flop sites before
+   packing makes nextpnr-ecp5 0.11 stop on `slot == nullptr` (arch.h:585).
+   A flop with one net on each side, such as a unit's own reset flop, gains
+   the placer nothing by moving, so it stays by the copy unless it also
+   reads logic of its unit, as the bridge's receiver flop now does. Single
+   flops with a set, clear or enable of their own are still placed far from
+   their logic in places (the drain's `gen_first` with a set and an enable,
+   the parser's `state` and `send_offset`, the transmitter's stream flags).
+   Each ring's read enable drives all 34 read-side block RAMs of its ring
+   from one flop (6.6 to 7.2 ns estimated on r29).
 5. The DELAYF and IDDRX2F models follow Lattice's simulation models of the
    cells, read in a public repository; the installed Yosys and Trellis files
    give only the ports, the 7-bit `DEL_VALUE` and the IDDRX2F timing. The

@@ -178,3 +178,12 @@ Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `f
 | Flip-flops | 1,968 / 1,968 | | |
 
 The 18 chains of the unit lost 56 feed cells, and `clk_sys` gained on two of three seeds. Every clock meets its target.
+
+## Commit 0c3ce49
+
+`flow/ooc/bridge.sh` with seeds 1 and 2 on commit 0c3ce49, which holds the flash length in
+registers, the one-hot answer word select, the receiver's reset flop, the split header test
+and the executor's bus flops at both ends: `clk_sys` 174.03 and 190.04 MHz after routing,
+`clk_ctrl` 262.40 and 276.47 MHz, 1,854 logic cells. On commit 6534845 (the first three of
+these changes) the three seeds gave 193.05, 195.08 and 192.98 MHz, against 177.62, 186.99 and
+188.22 MHz on commit 9520e26.

@@ -360,3 +360,10 @@ Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `f
 | Flip-flops | 6,030 / 6,030 | |
 
 The 114 chains lost 304 logic cells (4.2 %). Seed 2 missed the 165 MHz aim on the system clock after the rewrite (160.0 MHz) where it met it before, and seed 1 met it on both runs. Its worst path runs from the drain's `gen_chan` through a carry chain and seven LUTs into `gen_left` (6.25 ns, 4.59 ns of it routing). 160 MHz is still 28 % above the 125 MHz clock. Changes to the segment unit's RTL after commit 8c0889e are not in these figures.
+
+## Commit 0c3ce49
+
+`flow/ooc/seg.sh 1 2` on commit 0c3ce49, which holds the drain's request flag, generator
+flags and the readout's late count of written words: `clk_sys` 176.12 MHz on seed 1 and
+167.20 MHz on seed 2 after routing (134.21 and 122.96 MHz estimated after placement),
+`clk_ctrl` 227.95 and 208.94 MHz, 7,305 logic cells. Both seeds meet the 165 MHz aim.
