@@ -23,7 +23,8 @@ def lines(text, pattern):
 def clock_ranges(text):
     # Clock table of flow/pnr_summary.py: | clock | constraint | seed ... |
     ranges = []
-    for row in re.findall(r"^\| (\S+) \| ([\d.]+) \|(.*)\|$", text, re.M):
+    table = re.search(r"^\| Clock \|.*\n\|[-|]+\|\n((?:\|.*\|\n?)*)", text, re.M)
+    for row in re.findall(r"^\| (\S+) \| ([\d.]+) \|(.*)\|$", table[1] if table else "", re.M):
         clock, target, cells = row
         values = [float(v) for v in re.findall(r"[\d.]+", cells)]
         if values:

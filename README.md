@@ -90,11 +90,10 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 Figures below name the record in `runs/` that they come from and the tree
 they were taken on. The release run of `make release` is recorded in
 `runs/release-1.0.md`. Release 1.0 is not declared: the release run on
-commit e22a249 passed six of its nine steps and failed on the system clock
-(known issue 1), on the full-size flash image, which needs a route that
-meets timing (known issue 6), and on two cases of the coverage build,
-which failed on a race of the bench at time 0 that was fixed afterwards
-(known issue 8).
+commit 8e22415 passed seven of its nine steps. Three of its four seeds met
+every clock, but the committed seed missed the system clock at 122.71 MHz
+(known issue 1), and the full-size flash image, whose shipped build uses
+that seed, failed with it (known issue 6).
 
 Met:
 
@@ -136,8 +135,8 @@ Met:
   bursts of 32 bytes in the 43.673 ms window (26 records written, 20 read).
   `READ_WAIT_MAX` is 81 clocks against the arbiter's bound of 82 and the
   readout FIFO's need of at most 183 (`runs/rate-run.md`, commit 8c0889e).
-  The release run on commit e22a249 gave the same rate, window and counts,
-  with `READ_WAIT_MAX` 81 and no transmit underrun (`runs/release-1.0.md`).
+  The release run on commit 8e22415 gave the same rate and window, with
+  `READ_WAIT_MAX` 81 and no transmit underrun (`runs/release-1.0.md`).
 - Trigger time error on clean 125 Mb/s edges: 0.0024 sample RMS with the
   code-density correction table, against the 1/16-sample target
   (`runs/stats-timing.md`); a board's table is made on the host by `calib`
@@ -147,8 +146,8 @@ Met:
   that Verilator counts, over 61 cases, against 90 % (92.9 % with the 107
   arms that Verilator cannot count taken as missed), per file with the
   uncovered lines and their reasons (`runs/coverage.md`, commit 67a8e23).
-  `make coverage` passes on commit 073d4eb: 94.5 % (5,823 of 6,161 lines),
-  with only the listed miss failing.
+  In the release run on commit 8e22415, `make coverage` passed at 94.6 %
+  (5,840 of 6,173 lines), with only the listed miss failing.
 - The synthesized netlist, with the carry-chain rewrite, runs in the
   top-level bench with the ECP5 cell models: the segment read over UDP
   matches the model sample by sample with its header, and 21 control pins
@@ -165,19 +164,19 @@ Met:
   165 MHz; on commit 0c3ce49 the segment unit meets it on both seeds (176.12
   and 167.20 MHz) and the bridge 174.03 and 190.04 MHz. The MDIO
   master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
-- Whole-device routing converges: router1 routed four seeds of four in runs
-  r25 (commit 8c0889e) and r26 (commit cad5b3f). Seed 1 of r26 meets every
-  clock (`clk_sys` 126.94 MHz, `clk_trig` 76.30), the first route to do so,
-  and `clk_trig` is above 65 MHz on every r26 seed (`runs/pnr-full.md`,
-  eighth round). A router1 seed that gains fewer than 6,000 arcs in 10
-  minutes is stopped and counted as failed (`check-router-watch`). In the
-  release run (commit e22a249, without `--timing-allow-fail`) router1
-  routed four of four seeds in 807 to 1,217 s, and every clock but the
-  system clock met on every seed: `clk_trig` 73.24 to 83.18 MHz,
-  `clk_eth_rx` 148.17 to 183.32, the capture clocks 171 or more.
+- Whole-device routing converges and meets every clock on most seeds: in
+  the release run on commit 8e22415 (without `--timing-allow-fail`) router1
+  routed four of four seeds in 2,178 to 2,601 s, and seeds 2, 3 and 4 met
+  every clock (`clk_sys` 128.37 to 136.46 MHz, `clk_trig` 76.88 to 81.44,
+  `clk_eth_rx` 168.44 to 180.02, the capture clocks 177 or more); the
+  committed seed did not (known issue 1). A router1 seed that gains fewer
+  than 6,000 arcs in 10 minutes is stopped and counted as failed
+  (`check-router-watch`). Every routed seed lists its ten worst register
+  paths per clock, which agree with nextpnr's worst within 0.10 ns on the
+  runs of the ninth round (`runs/pnr-full.md`).
 - The routed crossing check passes on every routed seed: 1,652 paths in 200
-  named groups on r26 and in 201 on the release run, every gray and
-  handshake bus within its bound.
+  named groups on each seed of the release run, every gray and handshake
+  bus within its bound.
 - The whole design synthesizes and packs with the frozen pins; every port
   has its pin and I/O standard (`check-pins`), and the pin table of
   `doc/interface.rst` is compared with the constraints (`check-pin-table`,
@@ -192,30 +191,26 @@ Met:
   Trellis speed-8 I/O delays and the routed pin paths of r25, with its
   assumed figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to
   2.4 ns on every side of it.
-- CI (`.ci/run` on a fresh clone of commit 073d4eb, `make test`, empty
-  HOME): 160 checks passed and one listed miss in 12 min 26 s on the
-  15-core machine, with two whole-device routes sharing it.
+- CI (`.ci/run` on a fresh clone of commit fe6af2e, `make test`, empty
+  HOME): 165 checks passed and one listed miss in 12 min 33 s on the
+  15-core machine, with a four-seed whole-device route sharing it. In the
+  release run on commit 8e22415 the same checks passed.
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The system clock misses 125 MHz on the release run: 117.10 to 123.93 MHz
-   on four routed seeds (commit e22a249, `runs/release-1.0.md`). Three
-   rounds of fixes (the drain's write queue, reset copies, registered
-   boundaries and floorplan, runs r25 to r27) raised it from 86.48 to
-   117.74 MHz in the seventh round; the best figure is 126.94 MHz on seed 1
-   of r26 and 126.41 on seed 3 of r28, each the only seed of its run to
-   meet. The worst paths of the release run start at the Ethernet reset
-   copies, placed 46 to 53 tiles from their loads. With the bridge's own
-   reset flop (commit 380b494, run r28, `PNR_DIAGNOSE=1`) the four seeds gave
-   120.80, 96.45, 126.41 and 115.71 MHz, the parser's paths from the unit's
-   copy now worst; with the parser's own flop too (commit 073d4eb, run r29,
-   seeds 1 and 2 only) 120.73 and 118.43 MHz, the worst path now inside the
-   bridge executor (`body` to `body_length`). `clk_trig` was 77.98 to 82.16
-   MHz and every other clock met on these runs, and the crossing check
-   passed on every seed. No run on the final tree has met the system clock
-   on the committed seed and one other.
+1. The release criterion is not met: on the release run (commit 8e22415,
+   `runs/release-1.0.md`, `runs/pnr-full.md` ninth round) seeds 2, 3 and 4
+   met every clock (`clk_sys` 136.46, 128.37 and 134.55 MHz) but the
+   committed seed 1 missed the system clock at 122.71 MHz, 0.15 ns short, on
+   a bridge header bit placed 77 tiles from the receiver. Before it, run r31
+   (commit fe6af2e) met every clock on seed 1 only (136.50 MHz, the others
+   116.09 to 124.29), and the release run on commit e22a249 on no seed
+   (117.10 to 123.93). The worst paths left are named with their fixes in the
+   ninth round's next-run list; none of them is routed yet. `clk_trig` was
+   74.65 to 81.44 MHz and every other clock met on every seed of these runs,
+   and the routed crossing check passed on every seed.
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release run stalled, so the watch
@@ -249,11 +244,12 @@ Every missed target, failing test and unbuilt part, with its reason.
    clock phase and every interface budget rest on assumed part, board and
    clock-tree figures, because nextpnr treats global clocks as ideal.
 6. `make flash-image` at full size failed in the release run, because its
-   shipped and golden builds miss the system clock as the release seeds do
-   and no bitstream was written; the image flow is checked on small
-   bitstreams in CI. What is shown of "a failed update boots the golden image" is
-   the layout and boot addresses of the assembled image; the fallback itself
-   needs a board (`doc/spec/flash.rst`).
+   shipped build misses the system clock on the committed seed, as the
+   release's seed 1 does, so no shipped bitstream was written; its golden
+   build met every clock (`clk_sys` 140.7 MHz). The image flow is checked on
+   small bitstreams in CI. What is shown of "a failed update boots the golden
+   image" is the layout and boot addresses of the assembled image; the
+   fallback itself needs a board (`doc/spec/flash.rst`).
 7. `tb-cov_trig_refusals` is a listed miss: the trigger slave range-checks
    PRE and LENGTH on bits 16 to 0 only, so a PRE of 0x20000 is taken as 0
    and a LENGTH of 0x30000 as 65,536 instead of being refused with
@@ -283,6 +279,10 @@ Every missed target, failing test and unbuilt part, with its reason.
    unit's ports.
 10. Weak spots found by reading, not shown by a test: the routed crossing
     dump follows LUTs only, not carry chains or distributed RAM write ports;
+    the routed path list takes its cell delays typed in from the Trellis
+    database and follows neither distributed RAM writes, multipliers nor
+    I/O registers, so it is trusted only where it agrees with nextpnr's
+    worst path, which its report checks;
     `trig_apply` keeps one replay buffer for all channels and has one clock
     of margin between a SET written one clock after its pop and the APPLY
     popped behind it; the segment manager's registered lookups rely on an

@@ -932,3 +932,247 @@ commit 073d4eb the parser a flop of their own, which the placer puts among
 their loads. Both take the reset one clock later than the rest of the
 unit; the bridge and Ethernet unit benches, the four-state Ethernet run and
 the network and reset cases pass with them.
+
+# Ninth round: reset flops of the units, the bridge's executor, routed path lists
+
+## Runs r28 and r29
+
+After the release run, commit 380b494 gave the bridge's command ready a
+flop of its own for the Ethernet reset, and commit 073d4eb did the same for
+the parser. Both runs used `PNR_DIAGNOSE=1`, so nextpnr wrote its reports on
+a miss.
+
+| Run, seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Worst `clk_sys` path |
+|---|---|---|---|---|
+| r28, 1 | 120.80 | 82.16 | 160.2 | Ethernet copy to the parser's sender MAC, 5 cells, 8.28 ns |
+| r28, 2 | 96.45 | 80.70 | 155.9 | same, sink placed at (98,28), 10.37 ns |
+| r28, 3 | 126.41 | 78.80 | 154.4 | bridge copy to the executor's `finished_length`, 7.91 ns |
+| r28, 4 | 115.71 | 77.98 | 157.9 | Ethernet copy to the parser's sender MAC, 8.64 ns |
+| r29, 1 | 120.73 | 81.24 | 168.7 | executor `body` byte to `body_length`, 11 cells, 8.28 ns |
+| r29, 2 | 118.43 | 80.75 | 158.0 | same, 8.44 ns |
+
+In r29 the parser's paths were gone. The worst path started at a byte of
+the executor's body shift register, placed 30 tiles from the executor
+because it also feeds the segment command register at the segment
+manager, and ran through the flash length adder and the last-word compare
+into the enable of `body_length`.
+
+## A list of routed paths
+
+nextpnr's report names one path per clock, so each run had shown one
+cause. `flow/path_dump.py` now runs after routing in every seed. It walks
+the routed netlist from every register and block RAM output, adds the
+routed delay of every net (`getNetinfoRouteDelay`) and the cell delays of
+speed grade 8 typed in from the Project Trellis timing database, and keeps
+the worst 40 endpoints of each clock. `flow/paths_report.py` writes the ten
+worst of the system, trigger and receive clocks into `routed_paths.md` of
+each seed and fails when the worst of the list differs from nextpnr's own
+figure by more than 0.25 ns. On r30 the three clocks agree within 0.10 ns
+(7.73 against 7.73 ns for `clk_sys` on seed 1, 12.20 against 12.30 ns for
+`clk_trig`). The check `paths-report` runs the same on a small adder design
+(2.84 against 2.84 ns), and `paths-report-bad` shows that a dump made 1 ns
+faster, or one without the clock, fails.
+
+## Run r30
+
+Commit eec7bac holds the bridge fixes of this round (flash length and last
+word in registers from the dispatch, the Ethernet reset through the
+bridge's flop everywhere in the bridge, the header test split into a flag
+per field) and the drain's ring-valid registers without reset. Three seeds
+with `PNR_DIAGNOSE=1`:
+
+| Seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Time | Crossing check |
+|---|---|---|---|---|---|
+| 1 | 129.33 | 81.29 | 142.65 | 1,922 s | 0 failures of 1,652 paths |
+| 2 | 120.88 | 82.01 | 168.75 | 3,045 s | same |
+| 3 | 118.33 | 84.74 | 171.70 | 2,140 s | same |
+
+Seed 1 meets every clock. The ten worst `clk_sys` paths of each seed
+(tiles between launch and capture, cells on the path):
+
+| Seed | ns | Launch | Capture | Tiles | Cells |
+|---|---|---|---|---|---|
+| 1 | 7.73 | `u_bridge.u_reply.word_index` | `u_bridge.u_reply.word_6.DI` | 32 | 7 |
+| 1 | 7.67 | `u_bridge.rst_eth_tx_near` | `u_eth.u_rx_fifo.rd_avail.DI` | 73 | 7 |
+| 1 | 7.67 | `u_bridge.u_reply.word_index` | `u_bridge.u_reply.word_5.DI` | 33 | 7 |
+| 1 | 7.62 | `u_bridge.rst_eth_tx_near` | `u_eth.u_parser.rd_seek.DI` | 71 | 6 |
+| 1 | 7.43 | `u_bridge.u_reply.word_index` | `u_bridge.u_reply.word_1.DI` | 33 | 7 |
+| 1 | 7.42 | `u_bridge.rst_eth_tx_near` | `u_eth.u_rx_fifo.rd_ptr_8.CE` | 82 | 5 |
+| 1 | 7.42 | `u_bridge.rst_eth_tx_near` | `u_eth.u_rx_fifo.rd_ptr_4.CE` | 82 | 5 |
+| 1 | 7.42 | `u_bridge.rst_eth_tx_near` | `u_bridge.entry_length.0.1_RAD.DI` | 41 | 4 |
+| 1 | 7.35 | `u_bridge.rst_eth_tx_near` | `u_eth.u_parser.rd_seek_ptr_10.CE` | 70 | 6 |
+| 1 | 7.35 | `u_bridge.u_reply.word_index` | `u_bridge.u_reply.word_24.DI` | 29 | 7 |
+| 2 | 8.27 | `u_seg.u_drain.wr_req` | `u_seg.u_drain.wr_req.CE` | 0 | 2 |
+| 2 | 8.25 | `u_seg.u_drain.gen_chan_1` | `u_seg.u_drain.gen_first.LSR` | 85 | 3 |
+| 2 | 8.17 | `u_bridge.u_reply.word_index_2` | `u_bridge.u_reply.word_18.DI` | 29 | 8 |
+| 2 | 7.98 | `u_eth.u_tx.generation_9` | `u_eth.u_tx.header_next_1.DI` | 35 | 6 |
+| 2 | 7.98 | `u_seg.u_drain.gen_first` | `u_seg.u_drain.gen_pos_2.DI` | 96 | 15 |
+| 2 | 7.88 | `u_eth.u_tx.icmp` | `u_eth.u_tx.sum_16.DI` | 101 | 15 |
+| 2 | 7.85 | `u_seg.u_drain.gen_first` | `u_seg.u_drain.gen_pos_6.DI` | 94 | 11 |
+| 2 | 7.82 | `u_eth.u_tx.icmp` | `u_eth.u_tx.sum_15.DI` | 101 | 14 |
+| 2 | 7.82 | `u_eth.u_tx.icmp` | `u_eth.u_tx.sum_14.DI` | 100 | 13 |
+| 2 | 7.82 | `u_seg.u_drain.gen_first` | `u_seg.u_drain.gen_pos.DI` | 94 | 17 |
+| 3 | 8.42 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_13.DI` | 65 | 15 |
+| 3 | 8.36 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_11.DI` | 65 | 13 |
+| 3 | 8.36 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_10.DI` | 65 | 12 |
+| 3 | 8.33 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_12.DI` | 65 | 14 |
+| 3 | 8.30 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_9.DI` | 65 | 11 |
+| 3 | 8.30 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_8.DI` | 65 | 10 |
+| 3 | 8.25 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_7.DI` | 65 | 9 |
+| 3 | 8.25 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_6.DI` | 66 | 8 |
+| 3 | 8.19 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_5.DI` | 66 | 7 |
+| 3 | 8.14 | `u_seg.u_readout.client_busy` | `u_seg.u_readout.buffered_3.DI` | 66 | 5 |
+
+Four groups, each with its cause:
+
+- The reply sender's word register took the answer's header words through a
+  case on `word_index`, and the index sits by the reply store, about 30
+  tiles away (seeds 1 and 2, 7 and 8 cells). Commit 752877f selects the
+  words with a one-hot copy of the index.
+- The bridge's reset flop was placed by the reset copy, 73 tiles from the
+  receiver, and fed command ready, which enables the receive FIFO's pop and
+  the parser's read pointers (seed 1). The placer sees one net on each side
+  of such a flop, so it gains nothing by moving it. Commit 752877f gates
+  ready with a receiver flop that also reads the receiver's state, and so is
+  placed among the receiver. Ready now falls two clocks into an Ethernet
+  reset and rises a clock after the receiver returns to data.
+- The drain's write request, whose flop the controller pulls to the pins, and
+  the generator's `gen_first`, a flop with a set and clear of its own placed
+  at (114,4) (seed 2). Commits 38f78d9 and 7293622 form the request a clock
+  ahead with a copy for the drain, and write the generator's flags through
+  their data inputs. The Ethernet transmitter's `icmp` (seed 2, at (91,7))
+  is written the same way in commit ae4d0d9.
+- The readout's buffered-byte count took the read client's busy flag, placed
+  by the SDRAM controller, through its adder (seed 3, 65 tiles, up to 15
+  cells). Commit 0360227 counts written words a clock late. The segment
+  bench checks in every clock that the count stays within the FIFO, and a
+  planted count of five bytes a word fails it.
+
+## Run r31
+
+Commit fe6af2e adds the fixes above and the Ethernet unit's of this round:
+the transmitter's header table read in two registered steps, its next frame
+picked a clock ahead into flops of its own (so a frame offered to an idle
+transmitter starts a clock later, as the Ethernet chapter of the
+specification now says), and the parser's and transmitter's single flops
+written through their data inputs. It also holds the SDRAM sequencer's own
+reset flop (one clock behind the domain, the pins still idle in the first
+clock) and the drain's request and generator flags. Four seeds with
+`PNR_DIAGNOSE=1`, 3,168 s side by side after 385 s of synthesis:
+
+| Seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Time | Crossing check |
+|---|---|---|---|---|---|
+| 1 | 136.50 | 76.02 | 175.41 | 2,157 s | 0 failures of 1,652 paths |
+| 2 | 116.09 | 77.73 | 148.99 | 2,216 s | same |
+| 3 | 120.48 | 76.67 | 145.90 | 3,042 s | same |
+| 4 | 124.29 | 78.46 | 175.75 | 3,167 s | same |
+
+The committed seed meets every clock with 0.67 ns to spare on the system
+clock, and no other seed does. The capture clocks were 168 MHz or more and
+no hold violation was reported. The worst system paths:
+
+| Seed | ns | Launch | Capture | Tiles | Cells |
+|---|---|---|---|---|---|
+| 1 | 7.33 | `u_eth.u_parser.offset` | `u_eth.u_parser.(copy of offset, see below).LSR` | 25 | 9 |
+| 1 | 7.12 | `u_bridge.distance_23` | `u_bridge.action_6.DI` | 11 | 6 |
+| 1 | 7.12 | `u_bridge.distance_23` | `u_bridge.action_4.DI` | 11 | 6 |
+| 1 | 6.98 | `u_seg.u_readout.owing` | `u_seg.u_readout.owed_14.DI` | 16 | 16 |
+| 1 | 6.93 | `u_seg.u_readout.owing` | `u_seg.u_readout.owed_13.DI` | 16 | 15 |
+| 2 | 8.61 | `u_eth.u_parser.offset` | `u_eth.u_parser.(copy of offset, see below).LSR` | 32 | 9 |
+| 2 | 7.85 | `u_eth.u_parser.offset` | `u_eth.u_parser.(copy of offset, see below).LSR` | 2 | 10 |
+| 2 | 7.62 | `u_eth.u_parser.offset` | `u_eth.u_parser.(copy of offset, see below).LSR` | 1 | 10 |
+| 2 | 7.49 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr_7.LSR` | 17 | 5 |
+| 2 | 7.49 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr_6.LSR` | 17 | 5 |
+| 3 | 8.30 | `u_eth.u_parser.offset` | `u_eth.u_parser.(copy of offset, see below).LSR` | 29 | 9 |
+| 3 | 7.71 | `u_eth.u_parser.offset` | `u_eth.u_parser.(copy of offset, see below).LSR` | 2 | 10 |
+| 3 | 7.63 | `u_seg.u_readout.frame_words_9` | `u_seg.u_readout.fstate_1.DI` | 13 | 5 |
+| 3 | 7.52 | `u_eth.u_parser.offset` | `u_eth.u_parser.(copy of offset, see below).LSR` | 1 | 10 |
+| 3 | 7.49 | `u_seg.u_readout.frame_words_9` | `u_seg.u_readout.burst_take.CE` | 5 | 4 |
+| 4 | 8.05 | `u_bridge.u_master.done` | `u_bridge.u_exec.status_2.LSR` | 84 | 5 |
+| 4 | 7.95 | `u_eth.u_parser.state_5` | `u_eth.u_parser.(copy of offset, see below).LSR` | 4 | 8 |
+| 4 | 7.95 | `u_eth.u_parser.state_5` | `u_eth.u_parser.(copy of offset, see below).LSR` | 4 | 8 |
+| 4 | 7.82 | `u_seg.u_readout.ro_data_valid` | `u_eth.u_tx.position_4.LSR` | 65 | 5 |
+| 4 | 7.82 | `u_seg.u_readout.ro_data_valid` | `u_eth.u_tx.position_3.LSR` | 65 | 5 |
+
+The parser's worst capture flops carry no name of the source. The synthesis
+log of the parser alone shows how they came about: Yosys made each byte-range
+mask indexed by the offset (`MAC_NEXT[offset[5:0]]` and seven more) a ROM
+(`memory_bmux2rom`), merged the offset register into each ROM's read port
+("merged address FF to cell") and mapped the ROMs to flops. That left four
+copies of offset bits whose reset is the offset's clear and count logic,
+each flop with a reset of its own, placed 25 to 32 tiles from the parser on
+three seeds. Commit 8e22415 writes each range as an OR of equalities, so no
+ROM is made; the parser alone then has 631 flops and no such copy (639
+before), and the whole design's log names no other ROM that took in an
+address register. The same commit passes the bridge executor's bus requests
+and results through flops at both ends, with the done flop reading the
+executor's wait state so that it is placed by the executor, because the bus
+master sits by the register bus, 84 tiles away on seed 4. A register access
+takes two clocks longer. The readout-to-transmitter path of seed 4 (7.82 ns,
+65 tiles) is not changed.
+
+![placement](pnr-full-placement.png)
+
+The picture is now the routed placement of seed 2 of the release run r32,
+which met every clock, in the colours of the seventh round.
+
+## Before and after
+
+| | Release run r27 | r28 | r30 | r31 | Release run r32 |
+|---|---|---|---|---|---|
+| Commit | e22a249 | 380b494 | eec7bac | fe6af2e | 8e22415 |
+| Seeds routed | 4 of 4 | 4 of 4 | 3 of 3 | 4 of 4 | 4 of 4 |
+| `clk_sys` (MHz) | 117.10 to 123.93 | 96.45 to 126.41 | 118.33 to 129.33 | 116.09 to 136.50 | 122.71 to 136.46 |
+| Seeds meeting every clock | 0 | 1 | 1 | 1 (the committed seed) | 3 (not the committed seed) |
+| `clk_trig` (MHz) | 73.24 to 83.18 | 77.98 to 82.16 | 81.29 to 84.74 | 76.02 to 78.46 | 74.65 to 81.44 |
+| Routed crossing check | 0 failures | 0 failures | 0 failures | 0 failures | 0 failures |
+
+## Release run (r32)
+
+`make release` on a clean checkout of commit 8e22415 (the parser ranges as
+equalities and the executor's bus flops) ran `make pnr` without
+`--timing-allow-fail` (`runs/release-1.0.md`). Seven of the nine steps
+passed: test (165 checks, one listed miss), coverage (94.6 %, 5,840 of
+6,173 lines), the rate run (457.9 records/s, `READ_WAIT_MAX` 81), netlist
+smoke, four-state run, area and tools.
+
+| Seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Time | Crossing check |
+|---|---|---|---|---|---|
+| 1 (committed) | 122.71 | 74.65 | 168.83 | 2,601 s | 0 failures of 1,652 paths |
+| 2 | 136.46 | 76.88 | 168.44 | 2,445 s | same |
+| 3 | 128.37 | 77.55 | 171.14 | 2,178 s | same |
+| 4 | 134.55 | 81.44 | 180.02 | 2,337 s | same |
+
+Seeds 2, 3 and 4 meet every clock, the first run in which more than one
+seed does, but the committed seed misses the system clock by 0.15 ns, so the
+release criterion is not met and the full-size flash image, whose shipped
+build uses the committed seed, failed with it. Its golden build met every
+clock on the same seed (`clk_sys` 140.7 MHz, `clk_trig` 70.8 MHz, crossing
+check clean). The crossing check of seed 1 was run by hand on its dump,
+because the flow skips it on a failed seed. The worst paths of seed 1:
+
+```
+| 8.15 | -0.15 | 4 | 77 | u_bridge.byte_count_TRELLIS_FF_Q_3 (115, 84) | u_bridge.header_TRELLIS_FF_Q_60.LSR (116, 8) |
+| 7.98 |  0.02 | 3 | 83 | u_seg.u_readout.client_busy_TRELLIS_FF_Q (117, 16) | u_seg.u_readout.burst_take_TRELLIS_FF_Q_4.CE (91, 73) |
+| 7.90 |  0.10 | 2 | 58 | u_seg.u_readout.client_busy_TRELLIS_FF_Q (117, 16) | u_seg.u_readout.fifo_wr_TRELLIS_FF_Q.CE (71, 28) |
+```
+
+A bit of the bridge's header shift register (the sequence field) was placed
+at the top edge, 77 tiles from the receiver, and takes the clear of a short
+datagram through its reset; the readout's read-client busy flag sits by the
+SDRAM controller and enables the readout's FIFO and frame logic 58 to 87
+tiles away. On seeds 2 to 4 the worst paths are again the read-client busy
+flag (7.33 ns on seed 2), the drain's request flag into its own reset
+(7.79 ns on seed 3, placed by the controller) and the bridge's length
+check (7.43 ns on seed 4).
+
+## Next run
+
+- The bridge's header shift register without the short-datagram clear
+  through its reset (zero fields chosen at the answer instead), so no bit is
+  pulled to the bus master.
+- The readout's read client split from its frame logic by a register stage
+  on `fifo_write`, so the busy flag's loads are all by the controller.
+- A register stage on the readout-to-transmitter stream (README known
+  issue 3), and a copy of each ring's read enable per row of block RAMs.
+- Then `make release` again from a clean checkout.
