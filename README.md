@@ -90,10 +90,12 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 Figures below name the record in `runs/` that they come from and the tree
 they were taken on. The release run of `make release` is recorded in
 `runs/release-1.0.md`. Release 1.0 is not declared: the release run on
-commit 8e22415 passed seven of its nine steps. Three of its four seeds met
-every clock, but the committed seed missed the system clock at 122.71 MHz
-(known issue 1), and the full-size flash image, whose shipped build uses
-that seed, failed with it (known issue 6).
+commit cfd5dc1 passed seven of its nine steps. The committed seed met every
+clock, but none of the three other seeds met the system clock (known issue
+1), and the full-size flash image failed on its golden build (known issue
+6). The release run before it, on commit 8e22415 with the same RTL, had
+the reverse result: seeds 2 to 4 met every clock and the committed seed
+missed.
 
 Met:
 
@@ -135,8 +137,9 @@ Met:
   bursts of 32 bytes in the 43.673 ms window (26 records written, 20 read).
   `READ_WAIT_MAX` is 81 clocks against the arbiter's bound of 82 and the
   readout FIFO's need of at most 183 (`runs/rate-run.md`, commit 8c0889e).
-  The release run on commit 8e22415 gave the same rate and window, with
-  `READ_WAIT_MAX` 81 and no transmit underrun (`runs/release-1.0.md`).
+  The release runs on commits 8e22415 and cfd5dc1 gave the same rate and
+  window, with `READ_WAIT_MAX` 81 and no transmit underrun
+  (`runs/release-1.0.md`).
 - Trigger time error on clean 125 Mb/s edges: 0.0024 sample RMS with the
   code-density correction table, against the 1/16-sample target
   (`runs/stats-timing.md`); a board's table is made on the host by `calib`
@@ -146,8 +149,8 @@ Met:
   that Verilator counts, over 61 cases, against 90 % (92.9 % with the 107
   arms that Verilator cannot count taken as missed), per file with the
   uncovered lines and their reasons (`runs/coverage.md`, commit 67a8e23).
-  In the release run on commit 8e22415, `make coverage` passed at 94.6 %
-  (5,840 of 6,173 lines), with only the listed miss failing.
+  In the release runs on commits 8e22415 and cfd5dc1, `make coverage` passed
+  at 94.6 % (5,840 of 6,173 lines), with only the listed miss failing.
 - The synthesized netlist, with the carry-chain rewrite, runs in the
   top-level bench with the ECP5 cell models: the segment read over UDP
   matches the model sample by sample with its header, and 21 control pins
@@ -164,18 +167,19 @@ Met:
   165 MHz; on commit 0c3ce49 the segment unit meets it on both seeds (176.12
   and 167.20 MHz) and the bridge 174.03 and 190.04 MHz. The MDIO
   master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
-- Whole-device routing converges and meets every clock on most seeds: in
-  the release run on commit 8e22415 (without `--timing-allow-fail`) router1
-  routed four of four seeds in 2,178 to 2,601 s, and seeds 2, 3 and 4 met
-  every clock (`clk_sys` 128.37 to 136.46 MHz, `clk_trig` 76.88 to 81.44,
-  `clk_eth_rx` 168.44 to 180.02, the capture clocks 177 or more); the
-  committed seed did not (known issue 1). A router1 seed that gains fewer
+- Whole-device routing converges and meets every clock on some seeds of
+  every build: in the release runs on commits 8e22415 and cfd5dc1 (without
+  `--timing-allow-fail`) router1 routed four of four seeds in 1,669 to 2,601
+  s; three seeds of the first run (`clk_sys` 128.37 to 136.46 MHz) and the
+  committed seed of the second (139.72 MHz) met every clock, with
+  `clk_trig` 74.65 to 84.87 MHz, `clk_eth_rx` 153.99 to 180.02 and the
+  capture clocks 175 or more on every seed (known issue 1). A router1 seed that gains fewer
   than 6,000 arcs in 10 minutes is stopped and counted as failed
   (`check-router-watch`). Every routed seed lists its ten worst register
   paths per clock, which agree with nextpnr's worst within 0.10 ns on the
   runs of the ninth round (`runs/pnr-full.md`).
 - The routed crossing check passes on every routed seed: 1,652 paths in 200
-  named groups on each seed of the release run, every gray and handshake
+  named groups on each seed of both release runs, every gray and handshake
   bus within its bound.
 - The whole design synthesizes and packs with the frozen pins; every port
   has its pin and I/O standard (`check-pins`), and the pin table of
@@ -191,26 +195,27 @@ Met:
   Trellis speed-8 I/O delays and the routed pin paths of r25, with its
   assumed figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to
   2.4 ns on every side of it.
-- CI (`.ci/run` on a fresh clone of commit fe6af2e, `make test`, empty
-  HOME): 165 checks passed and one listed miss in 12 min 33 s on the
-  15-core machine, with a four-seed whole-device route sharing it. In the
-  release run on commit 8e22415 the same checks passed.
+- CI (`.ci/run` on a fresh clone of commit cfd5dc1, `make test`, empty
+  HOME): 167 checks passed and one listed miss in 11 min 31 s on the
+  15-core machine, with a release run sharing it.
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The release criterion is not met: on the release run (commit 8e22415,
-   `runs/release-1.0.md`, `runs/pnr-full.md` ninth round) seeds 2, 3 and 4
-   met every clock (`clk_sys` 136.46, 128.37 and 134.55 MHz) but the
-   committed seed 1 missed the system clock at 122.71 MHz, 0.15 ns short, on
-   a bridge header bit placed 77 tiles from the receiver. Before it, run r31
-   (commit fe6af2e) met every clock on seed 1 only (136.50 MHz, the others
-   116.09 to 124.29), and the release run on commit e22a249 on no seed
-   (117.10 to 123.93). The worst paths left are named with their fixes in the
-   ninth round's next-run list; none of them is routed yet. `clk_trig` was
-   74.65 to 81.44 MHz and every other clock met on every seed of these runs,
-   and the routed crossing check passed on every seed.
+1. The release criterion is not met. On the release run of commit cfd5dc1
+   the committed seed met every clock (`clk_sys` 139.72 MHz) and seeds 2 to
+   4 missed the system clock at 122.64, 118.29 and 124.84 MHz; on the
+   release run of commit 8e22415, whose netlist differs only in the build
+   id, seeds 2 to 4 met every clock (136.46, 128.37 and 134.55 MHz) and the
+   committed seed missed at 122.71 MHz. Each build thus meets on some seeds
+   and misses on others by 0.02 to 0.55 ns, on the paths named in the ninth
+   round of `runs/pnr-full.md`: the readout's read-client busy flag by the
+   SDRAM controller, single flops placed far from their logic (the drain's
+   `gen_first`, a bridge header bit) and the readout-to-transmitter stream
+   (known issues 3 and 4); their fixes are listed there and not routed yet.
+   `clk_trig` was 74.65 to 84.87 MHz and every other clock met on every seed
+   of both runs, and the routed crossing check passed on every seed.
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release run stalled, so the watch
@@ -243,11 +248,12 @@ Every missed target, failing test and unbuilt part, with its reason.
    timing follows three open designs, with no vendor document. The SDRAM
    clock phase and every interface budget rest on assumed part, board and
    clock-tree figures, because nextpnr treats global clocks as ideal.
-6. `make flash-image` at full size failed in the release run, because its
-   shipped build misses the system clock on the committed seed, as the
-   release's seed 1 does, so no shipped bitstream was written; its golden
-   build met every clock (`clk_sys` 140.7 MHz). The image flow is checked on
-   small bitstreams in CI. What is shown of "a failed update boots the golden
+6. `make flash-image` at full size failed in both release runs, because one
+   of its two builds on the committed seed missed the system clock: on
+   commit cfd5dc1 the shipped build met every clock (`clk_sys` 139.7 MHz)
+   and the golden build missed (121.34 MHz); on commit 8e22415 the reverse
+   (golden 140.7 MHz, shipped 122.71). The image flow is checked on small
+   bitstreams in CI. What is shown of "a failed update boots the golden
    image" is the layout and boot addresses of the assembled image; the
    fallback itself needs a board (`doc/spec/flash.rst`).
 7. `tb-cov_trig_refusals` is a listed miss: the trigger slave range-checks

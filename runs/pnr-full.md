@@ -1166,6 +1166,34 @@ flag (7.33 ns on seed 2), the drain's request flag into its own reset
 (7.79 ns on seed 3, placed by the controller) and the bridge's length
 check (7.43 ns on seed 4).
 
+## Release run on commit cfd5dc1 (r33)
+
+`make release` ran again on commit cfd5dc1, which holds the RTL of commit
+8e22415 and adds only records, the release report's fix and the ROM check, so
+the netlists differ in the build id alone (`runs/release-1.0.md` is now this
+run's report). Seven of nine steps passed again (167 checks, coverage 94.6 %,
+the rate run at 457.9 records/s).
+
+| Seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Time | Crossing check |
+|---|---|---|---|---|---|
+| 1 (committed) | 139.72 | 80.43 | 165.98 | 1,682 s | 0 failures of 1,652 paths |
+| 2 | 122.64 | 78.29 | 153.99 | 1,835 s | same |
+| 3 | 118.29 | 79.72 | 157.43 | 1,710 s | same |
+| 4 | 124.84 | 84.87 | 156.62 | 1,669 s | same |
+
+Now the committed seed meets every clock and no other seed does, the
+reverse of r32, so the criterion is missed again. The shipped build met
+every clock (`clk_sys` 139.7 MHz) and the golden build missed it (121.34
+MHz), so the flash image failed once more. The crossing checks of the
+failed seeds were run by hand. The worst system paths of the failed seeds
+are the readout's read-client busy flag (8.45 ns on seed 3, 43 to 63 tiles
+into the frame logic), the drain's `gen_first` placed at (118,9), 105 tiles
+from `gen_pos` (7.98 ns on seed 4), and on seed 2 a path of one cell from
+the drain's `event_count` back to itself that the router took around a
+congested area (8.15 ns). Both release runs together show that the design
+meets the system clock on some seeds of every build and misses on others
+by 0.02 to 0.55 ns, with the same few paths named in each.
+
 ## Next run
 
 - The bridge's header shift register without the short-datagram clear
