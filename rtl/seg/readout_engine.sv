@@ -128,6 +128,16 @@ module readout_engine
 
   // SDRAM client state, kept through an Ethernet reset until its burst ends
   logic        client_busy;
+  // The fetcher's own copy of the busy flag, set by the issue and cleared a clock after
+  // the burst's done. The client sits by the SDRAM controller, 40 to 60 tiles from the
+  // fetcher, and with client_busy in the fetch condition that flag steered the fetcher's
+  // state and address enables across that distance.
+  logic        rd_done_q;
+  logic        fetch_busy;
+  // Room for a whole burst in the FIFO, registered. While the fetcher may issue, no burst
+  // is open, so the count only falls and a flag a clock old never gives more room than
+  // there is.
+  logic        fifo_room;
   logic        discard;
   logic [5:0]  skip_left;
   logic [6:0]  take_left;
@@ -196,10 +206,8 @@ module readout_engine
         if (frame_words == 12'd0) begin
           pos    <= pos + POS_BITS'(frame_bytes);
           fstate <= frame_last ? F_NEXT : F_CHECK;
-        end else if (!client_busy && !issue && fifo_words <= 11'(FIFO_WORDS - 64)) begin
-          burst_take <= (12'(7'd64 - 7'(frame_skip)) > frame_words) ? 7'(frame_words) : 7'd64 - 7'(frame_skip);
-          issue_addr <= q_base[entry] + frame_burst;
-          fstate     <= F_ISSUE;
+        end else if (!fetch_busy && !issue && fifo_room) begin
+          fstate <= F_ISSUE;
         end
       end
 
@@ -229,6 +237,22 @@ module readout_engine
       desc_push <= 1'b0;
       issue     <= 1'b0;
     end
+  end
+
+  // The controller raises rd_done a clock or more after the burst's last word, so when
+  // fetch_busy falls, two clocks after rd_done, every word of the burst has been written
+  // and counted in fifo_words (a clock late, through `written`)
+  always_ff @(posedge clk) begin
+    rd_done_q  <= rd_done;
+    fetch_busy <= !rst && (issue || (fetch_busy && !rd_done_q));
+  end
+
+  // Address and length of the next burst, formed every clock. The frame's position only
+  // moves at the end of F_ISSUE, so the values that F_ISSUE and the issue after it read
+  // are those of the burst being issued, and the fetch decision steers no enable here.
+  always_ff @(posedge clk) begin
+    burst_take <= (12'(7'd64 - 7'(frame_skip)) > frame_words) ? 7'(frame_words) : 7'd64 - 7'(frame_skip);
+    issue_addr <= q_base[entry] + frame_burst;
   end
 
   // SDRAM read client: one burst at a time, words outside the frame dropped
@@ -280,13 +304,20 @@ module readout_engine
   assign word_done     = byte_taken && byte_index == 2'd3;
   assign fifo_read     = fifo_filled && !read_pending && !read_arrived && !held_count[1];
 
+  // Words written to the FIFO, a clock late (fifo_write of the clock before). The count
+  // and the filled flag follow written words a clock late, which only holds a read back
+  // a clock: the write address moves with fifo_write itself.
+  logic written;
+
   always_ff @(posedge clk) begin
+    written <= fifo_write;
     if (fifo_write) fifo_wr <= fifo_wr + 1'b1;
     if (fifo_read)  fifo_rd <= fifo_rd + 1'b1;
-    fifo_words <= fifo_words + 11'(fifo_write) - 11'(fifo_read);
+    fifo_words <= fifo_words + 11'(written) - 11'(fifo_read);
+    fifo_room  <= fifo_words <= 11'(FIFO_WORDS - 64);
     // Kept equal to fifo_words != 0 without a compare on the count's next value
-    if (fifo_write && !fifo_read)      fifo_filled <= 1'b1;
-    else if (!fifo_write && fifo_read) fifo_filled <= fifo_words != 11'd1;
+    if (written && !fifo_read)      fifo_filled <= 1'b1;
+    else if (!written && fifo_read) fifo_filled <= fifo_words != 11'd1;
     // The block RAM's word is registered once before use
     read_pending <= fifo_read;
     read_arrived <= read_pending;
@@ -313,9 +344,11 @@ module readout_engine
     endcase
 
     if (reset_ro) begin
+      written      <= 1'b0;
       fifo_wr      <= '0;
       fifo_rd      <= '0;
       fifo_words   <= '0;
+      fifo_room    <= 1'b0;
       fifo_filled  <= 1'b0;
       read_pending <= 1'b0;
       read_arrived <= 1'b0;
@@ -326,7 +359,6 @@ module readout_engine
 
   // Frames: offered when their payload, or 2,048 bytes of it, is buffered
   logic [13:0] buffered;        // bytes written and not yet sent
-  logic        written;         // fifo_write of the clock before
   logic [14:0] owed;            // bytes of taken frames not yet sent
   logic        owing;           // owed is above zero, as a flop
   logic [1:0]  closing;         // taken last frames whose bytes are still going out
@@ -356,8 +388,7 @@ module readout_engine
   always_ff @(posedge clk) begin
     // Written words are counted a clock late, because the read client sits by the SDRAM
     // controller, 60 tiles away. That only holds a frame back, and a byte leaves the FIFO
-    // at least three clocks after its word was written, so the count never goes below zero.
-    written  <= fifo_write;
+    // at least four clocks after its word was written, so the count never goes below zero.
     buffered <= buffered + (written ? 14'd4 : 14'd0) - 14'(byte_taken);
     owed     <= owed - 15'(byte_taken) + (frame_take ? 15'(desc_head.bytes) : 15'd0);
     // The next owed is above zero unless the last owed byte goes now, and a byte goes
@@ -379,7 +410,6 @@ module readout_engine
                       && (head_error_q || spare_q >= $signed({2'b00, start_level_q}));
 
     if (reset_ro) begin
-      written        <= 1'b0;
       buffered       <= '0;
       owed           <= '0;
       owing          <= 1'b0;

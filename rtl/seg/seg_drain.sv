@@ -563,7 +563,6 @@ module seg_drain
               gen_chan      <= '0;
               gen_word_addr  <= record_start[15:3];
               gen_words_left <= record_words;
-              gen_first      <= 1'b1;
               gen_last       <= record_words == 14'd1;
               gen_pos        <= '0;
             end else begin
@@ -594,13 +593,11 @@ module seg_drain
           ring_rd_addr[gen_chan] <= gen_word_addr;
           gen_word_addr  <= gen_word_addr + 1'b1;
           gen_words_left <= gen_words_left - 1'b1;
-          gen_first      <= 1'b0;
           gen_last       <= gen_words_left == 14'd2;
           gen_pos        <= gen_pos + 17'(item_bytes);
           if (gen_last) begin
             gen_word_addr  <= record_start[15:3];
             gen_words_left <= record_words;
-            gen_first      <= 1'b1;
             gen_last       <= record_words == 14'd1;
             gen_pos        <= '0;
             gen_chan      <= gen_chan + 1'b1;
@@ -639,6 +636,18 @@ module seg_drain
       gen_pos       <= '0;
     end
   end
+
+  // First word of a record, written through the data input. Set at the end of the
+  // symbols and by a record's last word, and cleared by any other record word; with that
+  // set and clear as a reset and an enable of its own, the flop shared a slice with no
+  // other flop and was placed 100 tiles from the generator (run r33, seed 4).
+  logic gen_first_set, gen_record_step;
+
+  assign gen_first_set   = advance && phase == G_SYMBOL && gen_left_zero && gen_chan == 2'd3;
+  assign gen_record_step = advance && phase == G_RECORD;
+
+  always_ff @(posedge clk)
+    gen_first <= gen_first_set || (gen_record_step && gen_last) || (!gen_record_step && gen_first);
 
   // The item of the generator's step. It is masked with advance through the data
   // inputs, because as a flop reset its clear was merged with the phase decode into
