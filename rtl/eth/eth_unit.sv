@@ -133,6 +133,28 @@ module eth_unit
     .dropped(parser_dropped)
   );
 
+  // Readout stream slice. The readout engine sits by the SDRAM controller, 60 to 90 tiles
+  // from the transmitter, so the stream crosses that distance in flops both ways: its ready
+  // is the slice's spare flag, and the transmitter reads a valid and byte from flops here.
+  logic [7:0] slice_data;
+  logic [7:0] slice_spare;
+  logic       slice_valid;
+  logic       slice_spare_valid;
+  logic       slice_ready;
+  logic       slice_load;
+
+  assign ro_data_ready = !slice_spare_valid;
+  assign slice_load    = !slice_valid || slice_ready;
+
+  always_ff @(posedge clk_sys) begin
+    if (slice_load)
+      slice_data <= slice_spare_valid ? slice_spare : ro_data;
+    if (!slice_spare_valid)
+      slice_spare <= ro_data;
+    slice_valid       <= !rst_parser && (slice_load ? slice_spare_valid || ro_data_valid : slice_valid);
+    slice_spare_valid <= !rst_parser && !slice_load && (slice_spare_valid || ro_data_valid);
+  end
+
   // Transmit path
   logic tx_sent;
   logic tx_underrun;
@@ -148,7 +170,7 @@ module eth_unit
     .echo_checksum(echo_checksum), .echo_take(echo_take),
     .echo_data(echo_data), .echo_data_valid(echo_data_valid), .echo_data_ready(echo_data_ready),
     .ro_frame_valid(ro_frame_valid), .ro_frame(ro_frame), .ro_frame_take(ro_frame_take),
-    .ro_data(ro_data), .ro_data_valid(ro_data_valid), .ro_data_ready(ro_data_ready),
+    .ro_data(slice_data), .ro_data_valid(slice_valid), .ro_data_ready(slice_ready),
     .txd_rise(txd_rise), .txd_fall(txd_fall), .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),
     .sent(tx_sent), .underrun(tx_underrun)
   );
