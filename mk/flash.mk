@@ -135,7 +135,8 @@ check-flash-image-bad: $(FLASH_BAD)/blink0.bit $(FLASH_BAD)/blink1.bit
 
 # The real images: place and route of the shipped and the golden build on the committed seed, outside
 # CI. GOLDEN reaches flow/synth.sh in the environment and sets the parameter of dso_top that goes
-# to the flash writer.
+# to the flash writer. It reaches the netlist only as the kind of one strap flip-flop, so the two
+# builds must give the same netlist otherwise, and so the same placement and timing.
 FLASH_IMAGE_SEED ?= $(shell cat flow/seed)
 
 # The two builds run side by side
@@ -148,6 +149,7 @@ flash-image:
 	  status=0; wait $$shipped || { echo "flash-image: shipped build failed"; status=1; }; \
 	  wait $$golden || { echo "flash-image: golden build failed"; status=1; }; \
 	  tail -n 30 $(FLASH_IMAGE_OUT)/shipped.log $(FLASH_IMAGE_OUT)/golden.log; exit $$status
+	python3 flow/netlist_same.py $(FLASH_IMAGE_OUT)/shipped/top/dso_top.json $(FLASH_IMAGE_OUT)/golden/top/dso_top.json
 	$(call FLASH_ECPMULTI,$(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,$(FLASH_IMAGE_OUT)/golden/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,0x400000,$(FLASH_IMAGE_OUT)/flash.bin)
 	python3 scripts/check_flash_image.py $(FLASH_IMAGE_OUT)/flash.bin \
 	  --shipped $(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit \

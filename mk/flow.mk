@@ -105,6 +105,7 @@ check-router-watch:
 
 check-synth:
 	flow/synth.sh
+	python3 flow/netlist_same.py $(TOP_OUT)/dso_top.json $(TOP_OUT)/dso_top.json
 	flow/pack.sh
 
 ooc-top:

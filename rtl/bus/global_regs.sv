@@ -51,6 +51,22 @@ module global_regs
 
   assign bus_ready = 1'b1;
 
+  // Build number in flops that the reset loads. With the value as the flops' set or reset
+  // kind, and not as constants in the read logic, every build of one tree gives the same
+  // netlist apart from those kinds, so it places and routes alike.
+  logic [31:0] build_id;
+
+`ifdef STRAP_CELLS
+  for (genvar b = 0; b < 32; b++) begin : g_build_id
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"),
+                 .REGSET(BUILD_ID[b] ? "SET" : "RESET"))
+      u_bit (.CLK(clk), .LSR(rst), .DI(build_id[b]), .Q(build_id[b]));
+  end
+`else
+  always_ff @(posedge clk)
+    if (rst) build_id <= BUILD_ID;
+`endif
+
   always_comb begin
     read_value = '0;
     known      = 1'b1;
@@ -58,7 +74,7 @@ module global_regs
     case (bus_req.addr[7:0])
       REG_ID:          read_value = ID;
       REG_VERSION:     read_value = VERSION;
-      REG_BUILD:       read_value = BUILD_ID;
+      REG_BUILD:       read_value = build_id;
       REG_SCRATCH:     begin read_value = scratch; writable = 1'b1; end
       REG_SOFT_RESET:  begin read_value = {29'd0, soft_reset}; writable = 1'b1; end
       REG_CLOCKS:      read_value = {20'd0, domain_in_reset, 5'd0, locked};

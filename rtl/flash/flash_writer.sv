@@ -38,6 +38,20 @@ module flash_writer
   localparam logic [7:0] REG_COMMAND = 8'h03;
   localparam logic [7:0] REG_JEDEC   = 8'h04;
 
+  // Image kind in flops that the reset loads. With the value as the flops' set or reset
+  // kind, and not as constants in the read logic, every build of one tree gives the same
+  // netlist apart from those kinds, so it places and routes alike.
+  logic golden;
+
+`ifdef STRAP_CELLS
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"),
+               .REGSET(GOLDEN ? "SET" : "RESET"))
+    u_golden (.CLK(clk_ctrl), .LSR(rst_ctrl), .DI(golden), .Q(golden));
+`else
+  always_ff @(posedge clk_ctrl)
+    if (rst_ctrl) golden <= GOLDEN;
+`endif
+
   localparam logic [3:0] OP_ERASE   = 4'd1;
   localparam logic [3:0] OP_PROGRAM = 4'd2;
   localparam logic [3:0] OP_READ    = 4'd3;
@@ -342,7 +356,7 @@ module flash_writer
           REG_ID:
             bus_rsp <= bus_req.read ? answer(ID) : refuse(ERR_READ_ONLY);
           REG_STATUS:
-            bus_rsp <= bus_req.read ? answer({8'd0, flash_status, 7'd0, GOLDEN, 6'd0, timed_out, busy})
+            bus_rsp <= bus_req.read ? answer({8'd0, flash_status, 7'd0, golden, 6'd0, timed_out, busy})
                                     : refuse(ERR_READ_ONLY);
           REG_ADDRESS: begin
             bus_rsp <= answer(bus_req.read ? address : 32'd0);
