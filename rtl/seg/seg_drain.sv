@@ -987,16 +987,15 @@ module seg_drain
     // request is up.
     burst_ready <= !rst && !requesting && !(sending && !send_end) && full_next[send_buffer_next] && more_bursts;
 
-    if (!wr_req && burst_ready) wr_req <= 1'b1;
-    if (wr_req && wr_grant) wr_req <= 1'b0;
-    if (!requesting && burst_ready) begin
-      requesting <= 1'b1;
-      wr_addr    <= base + burst_addr_t'(burst_index);
-    end
-    if (requesting && wr_grant) begin
-      requesting <= 1'b0;
-      sending    <= 1'b1;
-    end
+    // Both request flags are written through their data inputs. As a set and clear
+    // of its own, the copy's clear took a detour of 8 ns into its LSR by the
+    // controller (run r34, seed 1).
+    wr_req     <= !rst && (wr_req ? !wr_grant : burst_ready);
+    requesting <= !rst && (requesting ? !wr_grant : burst_ready);
+    if (!requesting && burst_ready)
+      wr_addr <= base + burst_addr_t'(burst_index);
+    if (requesting && wr_grant)
+      sending <= 1'b1;
     if (queue_taken) send_index <= send_index + 1'b1;
     if (send_end) sending <= 1'b0;
     send_buffer <= send_buffer_next;
@@ -1014,11 +1013,8 @@ module seg_drain
       burst_after <= 11'd1;
       bursts_done <= '0;
     end
-    if (rst) begin
-      wr_req     <= 1'b0;
-      requesting <= 1'b0;
-      sending    <= 1'b0;
-    end
+    if (rst)
+      sending <= 1'b0;
   end
 
 endmodule
