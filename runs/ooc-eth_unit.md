@@ -326,3 +326,12 @@ logic cells and gave 200.0 and 209.8 MHz on the receive clock, 174.9 and
 (seeds 1 and 2). The change is meant for the whole-device placement, where
 the flag had been placed far from the receiver, and out of context it costs
 nothing.
+
+## Readout stream slice (commit 74678cf)
+
+`make ooc-eth` on commit 74678cf, which passes the readout stream through a two-byte
+slice whose ready is a flop: `clk_sys` 173.52 MHz on seed 1 and 168.07 MHz on seed 2
+after routing, `clk_eth_rx` 204.16 and 192.86 MHz, `clk_ctrl` 277.16 and 266.81 MHz,
+2,534 logic cells and 2,856 flip-flops on seed 1. Every clock meets its aim on both
+seeds. Out of context the readout is outside the unit, so the slice's purpose, the
+distance to the readout engine, shows only on the whole device.

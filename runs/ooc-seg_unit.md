@@ -367,3 +367,12 @@ The 114 chains lost 304 logic cells (4.2 %). Seed 2 missed the 165 MHz aim on th
 flags and the readout's late count of written words: `clk_sys` 176.12 MHz on seed 1 and
 167.20 MHz on seed 2 after routing (134.21 and 122.96 MHz estimated after placement),
 `clk_ctrl` 227.95 and 208.94 MHz, 7,305 logic cells. Both seeds meet the 165 MHz aim.
+
+## Commit 74678cf
+
+`flow/ooc/seg.sh 1 2` on commit 74678cf, which gives the readout's fetcher a busy
+flag and a room flag of its own and forms the burst address every clock, and writes
+the drain's `gen_first` through its data input: `clk_sys` 169.95 MHz on seed 1 and
+173.07 MHz on seed 2 after routing (147.86 and 166.69 MHz estimated after placement),
+`clk_ctrl` 185.80 and 208.03 MHz, 7,323 logic cells and 6,923 flip-flops. Both seeds
+meet the 165 MHz aim. The drain's request flags of commit 3e3fb35 came after this run.
