@@ -203,6 +203,68 @@ module tb_seg;
                                               && dut.u_readout.buffered < 14'd8);
   end
 
+  // The fetcher keeps its own busy and room flags, away from the read client. That
+  // holds only while rd_done never comes with a word, the FIFO never takes more than
+  // its 1,024 words, and no burst is open or word uncounted once fetch_busy is clear.
+  localparam int READOUT_WORDS = 1024;
+  localparam int READOUT_ROOM  = READOUT_WORDS - 64;
+
+  int   done_checks = 0, done_gap_min = 1 << 30, since_valid = 1 << 30;
+  int   fifo_occupancy = 0, occupancy_max = 0;
+  int   issue_checks = 0, full_issues = 0, late_issues = 0, overflow_writes = 0;
+  int   busy_falls = 0;
+  logic busy_before = 1'b0, client_before = 1'b0, written_before = 1'b0;
+
+  always @(posedge clk_sys) begin
+    if (!rst_sys) begin
+      // Client rule, at the unit's ports and at the readout's own
+      if (rd_done && rd_data_valid) fail("SDRAM rd_done in a clock with rd_data_valid");
+      if (dut.u_readout.rd_done && dut.u_readout.rd_data_valid)
+        fail("readout sees rd_done in a clock with rd_data_valid");
+      if (dut.u_readout.rd_done) begin
+        done_checks++;
+        if (since_valid + 1 < done_gap_min) done_gap_min = since_valid + 1;
+      end
+      since_valid = dut.u_readout.rd_data_valid ? 0 : since_valid + 1;
+
+      // FIFO occupancy from the write and read strobes
+      if (11'(fifo_occupancy) != 11'(dut.u_readout.fifo_wr - dut.u_readout.fifo_rd))
+        fail($sformatf("readout FIFO pointers hold %0d words, the strobes give %0d",
+                       11'(dut.u_readout.fifo_wr - dut.u_readout.fifo_rd), fifo_occupancy));
+      if (dut.u_readout.issue) begin
+        issue_checks++;
+        if (fifo_occupancy > READOUT_ROOM) begin
+          if (late_issues < 8) fail($sformatf("readout issues a burst with %0d words in its FIFO, more than %0d",
+                                              fifo_occupancy, READOUT_ROOM));
+          late_issues++;
+        end
+        if (fifo_occupancy > READOUT_ROOM - 64) full_issues++;
+      end
+      if (fifo_occupancy + int'(dut.u_readout.fifo_write) > READOUT_WORDS) begin
+        if (overflow_writes < 8)
+          fail($sformatf("readout writes a word into its FIFO with %0d words held", fifo_occupancy));
+        overflow_writes++;
+      end
+      if (fifo_occupancy == 0 && dut.u_readout.fifo_read) fail("readout reads its FIFO while empty");
+
+      // No burst open and no word uncounted while the fetcher is idle. The room flag is
+      // formed from the count of the clock before, so that clock must be clear too.
+      if (!dut.u_readout.fetch_busy && (dut.u_readout.client_busy || dut.u_readout.written))
+        fail($sformatf("readout fetch_busy clear with client_busy %b, written %b",
+                       dut.u_readout.client_busy, dut.u_readout.written));
+      if (!dut.u_readout.fetch_busy && (client_before || written_before))
+        fail($sformatf("readout fetch_busy clear a clock after client_busy %b, written %b",
+                       client_before, written_before));
+      busy_falls += int'(busy_before && !dut.u_readout.fetch_busy);
+    end
+    busy_before    = !rst_sys && dut.u_readout.fetch_busy;
+    client_before  = !rst_sys && dut.u_readout.client_busy;
+    written_before = !rst_sys && dut.u_readout.written;
+    if (dut.u_readout.reset_ro) fifo_occupancy = 0;
+    else fifo_occupancy += int'(dut.u_readout.fifo_write) - int'(dut.u_readout.fifo_read);
+    if (fifo_occupancy > occupancy_max) occupancy_max = fifo_occupancy;
+  end
+
   // The generator keeps flags for a count of zero and of one beside its count
   always @(posedge clk_sys)
     if (!rst_sys && (dut.u_drain.phase == 3'd1 || dut.u_drain.phase == 3'd2)
@@ -962,6 +1024,22 @@ module tb_seg;
     read_segment(name_of(b), 0, 8, ST_BUSY, "queue full");
     release_segment(name_of(a), ST_IN_USE, "release A queued");
     release_segment('{slot: 16'd1, generation: b.generation - 1}, ST_STALE, "release stale B");
+
+    // Held transmitter: the FIFO fills past its room limit and the fetcher waits
+    begin
+      int t, issues_before;
+      t = 0;
+      while (fifo_occupancy <= READOUT_ROOM && t < 20_000) begin
+        tick_sys();
+        t++;
+      end
+      if (fifo_occupancy <= READOUT_ROOM)
+        fail($sformatf("readout FIFO holds %0d words with the transmitter held", fifo_occupancy));
+      issues_before = issue_checks;
+      tick_sys(1000);
+      if (issue_checks != issues_before)
+        fail($sformatf("readout issues %0d bursts into a full FIFO", issue_checks - issues_before));
+    end
     transmit_hold = 1'b0;
     check_frames(a, 0, size_a, 2048, sequence_number - 2, "queued A");
     check_frames(b, 0, 4096, 2048, sequence_number - 1, "queued B");
@@ -1137,6 +1215,20 @@ module tb_seg;
     if (request_checks == 0) fail("no write request seen");
     if (buffered_checks == 0) fail("no byte taken with fewer than 8 bytes counted");
     $display("LOW_BUFFER_CLOCKS %0d", buffered_checks);
+    if (done_checks == 0) fail("no read burst ended");
+    if (issue_checks == 0) fail("no read burst issued");
+    if (full_issues == 0) fail($sformatf("no burst issued with more than %0d words in the readout FIFO",
+                                         READOUT_ROOM - 64));
+    if (busy_falls == 0) fail("fetch_busy never fell");
+    if (late_issues + overflow_writes != 0)
+      $display("%0d bursts issued above the room limit, %0d words written into a full FIFO", late_issues,
+               overflow_writes);
+    $display("READ_DONES %0d", done_checks);
+    $display("READ_DONE_AFTER_WORD_MIN %0d", done_gap_min);
+    $display("FETCH_ISSUES %0d", issue_checks);
+    $display("NEAR_FULL_ISSUES %0d", full_issues);
+    $display("FIFO_WORDS_MAX %0d", occupancy_max);
+    $display("FETCH_BUSY_FALLS %0d", busy_falls);
     $display("REQUEST_CLOCKS %0d", request_checks);
 
     if (errors == 0) $display("PASS tb_seg");
