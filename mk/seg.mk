@@ -8,7 +8,8 @@ SEG_RTL     := $(SEG_PKG) rtl/lib/sync_bit.sv rtl/seg/seg_regs.sv rtl/seg/seg_ma
 SEG_WAIVERS := rtl/seg/seg_lint.vlt
 
 .PHONY: check-lint-seg check-synth-seg check-unit-seg check-unit-seg-sdram check-unit-seg-fault \
-  check-unit-seg-buffered-bad ooc-seg
+  check-unit-seg-buffered-bad check-unit-seg-fetch-busy-bad \
+  check-unit-seg-busy-early-bad check-unit-seg-room-bad ooc-seg
 
 check-lint-seg:
 	verilator --lint-only -Wall $(SEG_WAIVERS) $(SEG_RTL) --top-module seg_unit
@@ -50,6 +51,37 @@ check-unit-seg-buffered-bad:
 	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/buffered-bad/readout_engine.sv \
 	  SEG_OUT=$(BUILD)/seg/buffered-bad
 	grep -q 'readout holds [0-9]* bytes by its count, more than its FIFO' $(BUILD)/seg/buffered-bad/tb/tb.log
+
+# A fetcher whose busy flag is never set must fail the bench's idle-fetcher check
+check-unit-seg-fetch-busy-bad:
+	@mkdir -p $(BUILD)/seg/fetch-busy-bad
+	sed "s/fetch_busy <= !rst && (issue ||/fetch_busy <= !rst \&\& (1'b0 \&\&/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/fetch-busy-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/fetch-busy-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/fetch-busy-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/fetch-busy-bad
+	grep -q 'readout fetch_busy clear with client_busy 1' $(BUILD)/seg/fetch-busy-bad/tb/tb.log
+
+# A fetcher whose busy flag falls with rd_done itself, a clock early, must fail the same check
+check-unit-seg-busy-early-bad:
+	@mkdir -p $(BUILD)/seg/busy-early-bad
+	sed "s/(fetch_busy && !rd_done_q)/(fetch_busy \&\& !rd_done)/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/busy-early-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/busy-early-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/busy-early-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/busy-early-bad
+	grep -q 'readout fetch_busy clear a clock after client_busy 1' $(BUILD)/seg/busy-early-bad/tb/tb.log
+
+# A fetcher that counts the whole FIFO as room must fail the bench's occupancy checks
+check-unit-seg-room-bad:
+	@mkdir -p $(BUILD)/seg/room-bad
+	sed "s/fifo_words <= 11'(FIFO_WORDS - 64)/fifo_words <= 11'(FIFO_WORDS)/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/room-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/room-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/room-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/room-bad
+	grep -q 'readout issues a burst with [0-9]* words in its FIFO, more than 960' $(BUILD)/seg/room-bad/tb/tb.log
+	grep -q 'readout writes a word into its FIFO with [0-9]* words held' $(BUILD)/seg/room-bad/tb/tb.log
 
 # The same bench on the SDRAM controller, its I/O registers and the part model
 SEG_SDRAM := rtl/sdram/sdram_ctrl.sv rtl/io/sdram_io.sv sim/ecp5/ODDRX1F.sv tb/models/sdram_model.sv
