@@ -9,7 +9,7 @@ SEG_WAIVERS := rtl/seg/seg_lint.vlt
 
 .PHONY: check-lint-seg check-synth-seg check-unit-seg check-unit-seg-sdram check-unit-seg-fault \
   check-unit-seg-buffered-bad check-unit-seg-fetch-busy-bad \
-  check-unit-seg-busy-early-bad check-unit-seg-room-bad ooc-seg
+  check-unit-seg-busy-early-bad check-unit-seg-room-bad check-unit-seg-done-bad ooc-seg
 
 check-lint-seg:
 	verilator --lint-only -Wall $(SEG_WAIVERS) $(SEG_RTL) --top-module seg_unit
@@ -84,7 +84,8 @@ check-unit-seg-room-bad:
 	grep -q 'readout writes a word into its FIFO with [0-9]* words held' $(BUILD)/seg/room-bad/tb/tb.log
 
 # The same bench on the SDRAM controller, its I/O registers and the part model
-SEG_SDRAM := rtl/sdram/sdram_ctrl.sv rtl/io/sdram_io.sv sim/ecp5/ODDRX1F.sv tb/models/sdram_model.sv
+SEG_SDRAM_CTRL ?= rtl/sdram/sdram_ctrl.sv
+SEG_SDRAM      := $(SEG_SDRAM_CTRL) rtl/io/sdram_io.sv sim/ecp5/ODDRX1F.sv tb/models/sdram_model.sv
 
 $(SEG_OUT)/tb_sdram/tb: $(SEG_RTL) $(SEG_SDRAM) tb/unit/seg/tb_seg.sv
 	@mkdir -p $(@D)
@@ -96,6 +97,17 @@ check-unit-seg-sdram: $(SEG_OUT)/tb_sdram/tb
 	$< > $<.log 2>&1 || { tail -n 30 $<.log; exit 1; }
 	grep -v '^PASS' $<.log | tail -n 20
 	grep -q '^PASS tb_seg' $<.log
+
+# A controller that raises rd_done with the burst's last word must fail the client rule
+check-unit-seg-done-bad:
+	@mkdir -p $(BUILD)/seg/done-bad
+	sed "s/rd_done       <= capture_last\[CAPTURE_DELAY\];/rd_done       <= capture_last[CAPTURE_DELAY-1];/" \
+	  rtl/sdram/sdram_ctrl.sv > $(BUILD)/seg/done-bad/sdram_ctrl.sv
+	! cmp -s rtl/sdram/sdram_ctrl.sv $(BUILD)/seg/done-bad/sdram_ctrl.sv
+	! $(MAKE) --no-print-directory check-unit-seg-sdram SEG_SDRAM_CTRL=$(BUILD)/seg/done-bad/sdram_ctrl.sv \
+	  SEG_OUT=$(BUILD)/seg/done-bad
+	grep -q '^ERROR [0-9]*: SDRAM rd_done in a clock with rd_data_valid' $(BUILD)/seg/done-bad/tb_sdram/tb.log
+	grep -q '^ERROR [0-9]*: readout sees rd_done in a clock with rd_data_valid' $(BUILD)/seg/done-bad/tb_sdram/tb.log
 
 # Out-of-context timing on two seeds, several minutes each; not part of CI
 ooc-seg:

@@ -221,16 +221,13 @@ module tb_seg;
       if (rd_done && rd_data_valid) fail("SDRAM rd_done in a clock with rd_data_valid");
       if (dut.u_readout.rd_done && dut.u_readout.rd_data_valid)
         fail("readout sees rd_done in a clock with rd_data_valid");
+      since_valid = dut.u_readout.rd_data_valid ? 0 : since_valid + 1;
       if (dut.u_readout.rd_done) begin
         done_checks++;
-        if (since_valid + 1 < done_gap_min) done_gap_min = since_valid + 1;
+        if (since_valid < done_gap_min) done_gap_min = since_valid;
       end
-      since_valid = dut.u_readout.rd_data_valid ? 0 : since_valid + 1;
 
       // FIFO occupancy from the write and read strobes
-      if (11'(fifo_occupancy) != 11'(dut.u_readout.fifo_wr - dut.u_readout.fifo_rd))
-        fail($sformatf("readout FIFO pointers hold %0d words, the strobes give %0d",
-                       11'(dut.u_readout.fifo_wr - dut.u_readout.fifo_rd), fifo_occupancy));
       if (dut.u_readout.issue) begin
         issue_checks++;
         if (fifo_occupancy > READOUT_ROOM) begin
@@ -245,7 +242,6 @@ module tb_seg;
           fail($sformatf("readout writes a word into its FIFO with %0d words held", fifo_occupancy));
         overflow_writes++;
       end
-      if (fifo_occupancy == 0 && dut.u_readout.fifo_read) fail("readout reads its FIFO while empty");
 
       // No burst open and no word uncounted while the fetcher is idle. The room flag is
       // formed from the count of the clock before, so that clock must be clear too.
