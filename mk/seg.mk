@@ -8,7 +8,8 @@ SEG_RTL     := $(SEG_PKG) rtl/lib/sync_bit.sv rtl/seg/seg_regs.sv rtl/seg/seg_ma
 SEG_WAIVERS := rtl/seg/seg_lint.vlt
 
 .PHONY: check-lint-seg check-synth-seg check-unit-seg check-unit-seg-sdram check-unit-seg-fault \
-  check-unit-seg-buffered-bad ooc-seg
+  check-unit-seg-buffered-bad check-unit-seg-fetch-busy-bad \
+  check-unit-seg-busy-early-bad check-unit-seg-room-bad check-unit-seg-done-bad ooc-seg
 
 check-lint-seg:
 	verilator --lint-only -Wall $(SEG_WAIVERS) $(SEG_RTL) --top-module seg_unit
@@ -51,8 +52,40 @@ check-unit-seg-buffered-bad:
 	  SEG_OUT=$(BUILD)/seg/buffered-bad
 	grep -q 'readout holds [0-9]* bytes by its count, more than its FIFO' $(BUILD)/seg/buffered-bad/tb/tb.log
 
+# A fetcher whose busy flag is never set must fail the bench's idle-fetcher check
+check-unit-seg-fetch-busy-bad:
+	@mkdir -p $(BUILD)/seg/fetch-busy-bad
+	sed "s/fetch_busy <= !rst && (issue ||/fetch_busy <= !rst \&\& (1'b0 \&\&/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/fetch-busy-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/fetch-busy-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/fetch-busy-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/fetch-busy-bad
+	grep -q 'readout fetch_busy clear with client_busy 1' $(BUILD)/seg/fetch-busy-bad/tb/tb.log
+
+# A fetcher whose busy flag falls with rd_done itself, a clock early, must fail the same check
+check-unit-seg-busy-early-bad:
+	@mkdir -p $(BUILD)/seg/busy-early-bad
+	sed "s/(fetch_busy && !rd_done_q)/(fetch_busy \&\& !rd_done)/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/busy-early-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/busy-early-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/busy-early-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/busy-early-bad
+	grep -q 'readout fetch_busy clear a clock after client_busy 1' $(BUILD)/seg/busy-early-bad/tb/tb.log
+
+# A fetcher that counts the whole FIFO as room must fail the bench's occupancy checks
+check-unit-seg-room-bad:
+	@mkdir -p $(BUILD)/seg/room-bad
+	sed "s/fifo_words <= 11'(FIFO_WORDS - 64)/fifo_words <= 11'(FIFO_WORDS)/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/room-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/room-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/room-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/room-bad
+	grep -q 'readout issues a burst with [0-9]* words in its FIFO, more than 960' $(BUILD)/seg/room-bad/tb/tb.log
+	grep -q 'readout writes a word into its FIFO with [0-9]* words held' $(BUILD)/seg/room-bad/tb/tb.log
+
 # The same bench on the SDRAM controller, its I/O registers and the part model
-SEG_SDRAM := rtl/sdram/sdram_ctrl.sv rtl/io/sdram_io.sv sim/ecp5/ODDRX1F.sv tb/models/sdram_model.sv
+SEG_SDRAM_CTRL ?= rtl/sdram/sdram_ctrl.sv
+SEG_SDRAM      := $(SEG_SDRAM_CTRL) rtl/io/sdram_io.sv sim/ecp5/ODDRX1F.sv tb/models/sdram_model.sv
 
 $(SEG_OUT)/tb_sdram/tb: $(SEG_RTL) $(SEG_SDRAM) tb/unit/seg/tb_seg.sv
 	@mkdir -p $(@D)
@@ -64,6 +97,17 @@ check-unit-seg-sdram: $(SEG_OUT)/tb_sdram/tb
 	$< > $<.log 2>&1 || { tail -n 30 $<.log; exit 1; }
 	grep -v '^PASS' $<.log | tail -n 20
 	grep -q '^PASS tb_seg' $<.log
+
+# A controller that raises rd_done with the burst's last word must fail the client rule
+check-unit-seg-done-bad:
+	@mkdir -p $(BUILD)/seg/done-bad
+	sed "s/rd_done       <= capture_last\[CAPTURE_DELAY\];/rd_done       <= capture_last[CAPTURE_DELAY-1];/" \
+	  rtl/sdram/sdram_ctrl.sv > $(BUILD)/seg/done-bad/sdram_ctrl.sv
+	! cmp -s rtl/sdram/sdram_ctrl.sv $(BUILD)/seg/done-bad/sdram_ctrl.sv
+	! $(MAKE) --no-print-directory check-unit-seg-sdram SEG_SDRAM_CTRL=$(BUILD)/seg/done-bad/sdram_ctrl.sv \
+	  SEG_OUT=$(BUILD)/seg/done-bad
+	grep -q '^ERROR [0-9]*: SDRAM rd_done in a clock with rd_data_valid' $(BUILD)/seg/done-bad/tb_sdram/tb.log
+	grep -q '^ERROR [0-9]*: readout sees rd_done in a clock with rd_data_valid' $(BUILD)/seg/done-bad/tb_sdram/tb.log
 
 # Out-of-context timing on two seeds, several minutes each; not part of CI
 ooc-seg:
