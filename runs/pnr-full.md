@@ -1204,3 +1204,87 @@ by 0.02 to 0.55 ns, with the same few paths named in each.
 - A register stage on the readout-to-transmitter stream (README known
   issue 3), and a copy of each ring's read enable per row of block RAMs.
 - Then `make release` again from a clean checkout.
+
+
+# Tenth round: the readout's own flags, the stream slice, build straps
+
+## Run r34
+
+Commit c228970 gives the readout's fetcher a busy flag of its own, set by the
+issue and cleared a clock after `rd_done`, and a registered room flag. The
+FIFO count and filled flag follow the late `written` strobe, and the burst
+address and length are formed every clock, so the fetch decision steers no
+enable of the address. The drain's `gen_first` is written through its data
+input (in the netlist it now has neither a reset nor an enable). Four seeds
+with `PNR_DIAGNOSE=1`, 2,423 s side by side after 497 s of synthesis:
+
+| Seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Time | Worst `clk_sys` path |
+|---|---|---|---|---|---|
+| 1 | 116.88 | 77.85 | 140.92 | 1,863 s | drain `requesting` into its own LSR, 0 tiles, 8.56 ns |
+| 2 | 124.15 | 81.13 | 142.80 | 2,046 s | readout `skid_valid` at (119,12) into `held`, 64 tiles, 8.05 ns |
+| 3 | 146.78 | 85.32 | 158.78 | 1,848 s | transmitter `position` to `table_index`, 4 tiles, 6.81 ns |
+| 4 | 134.63 | 81.90 | 151.84 | 2,423 s | manager `cmd_pending` to `cmd_skid_valid.LSR`, 7 tiles, 7.43 ns |
+
+The read-client paths of r33 are gone from every seed. Two groups remained:
+
+- The drain's request copy `requesting`, placed by the controller with a set
+  and a clear of its own, reached its LSR through two LUTs over an 8 ns
+  detour inside its tile (seed 1). Commit 3e3fb35 writes it and `wr_req`
+  through their data inputs. The segment bench's request rule checks
+  `wr_req` in every clock.
+- The readout's output slice, whose enables the transmitter's state steered
+  from 80 to 91 tiles, and whose `skid_valid` was pulled away (seeds 1 and
+  2). Commit 74678cf passes the stream through a two-byte slice in the
+  Ethernet unit, so the readout's ready is the slice's spare flag and the
+  transmitter's valid and byte come from flops beside it.
+
+## Build straps
+
+The release runs on commits 8e22415 and cfd5dc1 had the same RTL and
+swapped which seeds met, because the build id went into the register read
+logic as constants and so changed the netlist. The flash image's golden
+build differed from the shipped one in the same way. Commit 4d7e209 loads
+the build id and the image kind into strap flip-flops at reset
+(`STRAP_CELLS` in synthesis), so their values are only the flops' set or
+reset kind. `flow/netlist_same.py` compares two netlists cell by cell and
+net by net: on commit 3e3fb35 the shipped and golden netlists differ only in
+the kind of one of the 33 straps. It runs in `make flash-image`, and
+`check-netlist-same-bad` fails it on a LUT whose INIT differs. nextpnr gave
+the same figures for the same netlist and seed before (the committed seed of
+the release run on cfd5dc1 and its shipped flash build both routed at
+139.72 MHz), so a seed's result on one commit now holds for every commit of
+the same RTL and flow.
+
+## Run r35
+
+Commit 3e3fb35 holds all of the above. Five seeds with `PNR_DIAGNOSE=1`,
+1,797 s side by side after 419 s of synthesis:
+
+| Seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Time | Crossing check |
+|---|---|---|---|---|---|
+| 1 | 144.43 | 84.90 | 150.38 | 1,677 s | 0 failures of 1,652 paths |
+| 2 | 114.32 | 79.18 | 150.53 | 1,657 s | same |
+| 3 | 143.39 | 83.70 | 153.96 | 1,751 s | same |
+| 4 | 131.73 | 82.64 | 167.98 | 1,668 s | same |
+| 5 | 128.82 | 77.23 | 159.18 | 1,796 s | same |
+
+Four of five seeds meet every clock, the committed seed with 1.08 ns to
+spare on the system clock. The capture clocks were 171 MHz or more. The
+worst system paths:
+
+| Seed | ns | Launch | Capture | Tiles | Cells |
+|---|---|---|---|---|---|
+| 1 | 6.92 | `u_bridge.session_open` | `u_bridge.nonce_match.DI` | 62 | 6 |
+| 1 | 6.89 | `u_seg.u_readout.held_count_1` | `u_seg.u_readout.owed_14.DI` | 66 | 17 |
+| 2 | 8.75 | `u_seg.u_manager.cmd_pending` | `u_seg.cmd_skid_valid.LSR` | 66 | 2 |
+| 2 | 8.49 | `u_seg.cmd_skid_valid` | `u_seg.cmd_skid_121.CE` | 152 | 2 |
+| 3 | 6.97 | `u_seg.u_regs.snap_addr_sys` | `u_seg.u_regs.snap_data_31.DI` | 42 | 6 |
+| 4 | 7.59 | `u_reset.eth_tx_sync` copy 1 | `u_seg.u_readout.skid_valid.LSR` | 121 | 2 |
+| 5 | 7.76 | `u_eth.u_rx_fifo.rd_avail` | `u_eth.u_rx_fifo.rd_avail.DI` | 0 | 7 |
+
+Seed 2 misses on the segment unit's command skid flag, a single flop with a
+reset of its own placed at (121,9), which enables the 122 command flops
+spread from (52,92) to (94,90). The readout's `skid_valid` (seed 4) and the
+command skid are the next flops to write through their data inputs; they
+were left for after the release, because any RTL change gives a new netlist
+and a new draw of seeds.
