@@ -73,7 +73,9 @@ def main():
             print("\nWorst paths estimated from the placement (flow/place_paths.py):\n")
             print((run / "paths.md").read_text().strip())
         print()
+    committed = (Path(__file__).parent / "seed").read_text().split()[0]
     if not reports:
+        print("Release criterion: not met: no seed met every clock.")
         sys.exit(1)
 
     clocks = sorted({c for r in reports.values() for c in r.get("fmax", {})})
@@ -114,12 +116,26 @@ def main():
 
     # Release check rule, applied to every routed path between two clocks by flow/crossings.py
     print("\n| Seed | Crossing check |\n|---|---|")
+    met = []
     for seed in reports:
         table = out / f"seed{seed}" / "crossings.md"
         lines = table.read_text().strip().splitlines() if table.is_file() else []
         verdict = lines[-1] if lines and lines[-1].startswith("crossings:") else "crossings: not run"
         missed |= not verdict.endswith(" 0 failures")
         print(f"| {seed} | {verdict} (seed{seed}/crossings.md) |")
+        clocks_met = all(e["achieved"] >= e["constraint"] for e in reports[seed].get("fmax", {}).values())
+        if clocks_met and verdict.endswith(" 0 failures"):
+            met.append(seed)
+
+    # Release criterion: every clock and the crossing check met on the committed seed and
+    # on at least one of the others
+    others = [s for s in met if s != committed]
+    if committed in met and others:
+        print(f"\nRelease criterion: met: the committed seed {committed} and seed(s) {', '.join(others)} of "
+              f"{len(seeds) - 1} others met every clock and passed the crossing check.")
+    else:
+        print(f"\nRelease criterion: not met: seeds meeting every clock and the crossing check: "
+              f"{', '.join(met) or 'none'}; committed seed {committed}.")
 
     for seed in reports:
         log = (out / f"seed{seed}" / "pnr.log").read_text()

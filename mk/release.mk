@@ -57,7 +57,7 @@ release-tools:
 	exit $$status
 
 # The report on made-up results where every step passed, then on a copy with
-# a failed CI run, a missing target and a step that left no status, which must fail
+# a failed CI run, a missed release criterion, a missing target and a step that left no status, which must fail
 check-release-report:
 	rm -rf $(BUILD)/release-report
 	@mkdir -p $(BUILD)/release-report
@@ -69,6 +69,9 @@ check-release-report:
 	sed -i 's/^checks: 129 passed, 0 failed$$/checks: 128 passed, 1 failed/; s/^PASS  tb-net_readout (/FAIL  tb-net_readout (/' \
 	  $(BUILD)/release-report/failed/test.log
 	rm $(BUILD)/release-report/failed/fourstate.status
+	printf '2 2820\n' > $(BUILD)/release-report/failed/pnr.status
+	sed -i 's/^Release criterion: met: .*/Release criterion: not met: seeds meeting every clock and the crossing check: 2, 3; committed seed 1./' \
+	  $(BUILD)/release-report/failed/pnr.log
 	printf '2 0\n' > $(BUILD)/release-report/failed/netlist-smoke.status
 	echo "make: *** No rule to make target 'netlist-smoke'.  Stop." > $(BUILD)/release-report/failed/netlist-smoke.log
 	if python3 scripts/release_report.py $(BUILD)/release-report/failed $(RELEASE_STEPS) \
@@ -77,5 +80,6 @@ check-release-report:
 	grep -q '^| test | fail | .*checks: 128 passed, 1 failed' $(BUILD)/release-report/failed.md
 	grep -q '^| fourstate | could not run |' $(BUILD)/release-report/failed.md
 	grep -q '^| netlist-smoke | could not run |' $(BUILD)/release-report/failed.md
-	grep -q '^Result: 3 of 9 steps did not pass' $(BUILD)/release-report/failed.md
-	@echo "PASS: the release report fails on a failed CI run and on steps that could not run"
+	grep -q '^| pnr | fail | .*Release criterion: not met' $(BUILD)/release-report/failed.md
+	grep -q '^Result: 4 of 9 steps did not pass' $(BUILD)/release-report/failed.md
+	@echo "PASS: the release report fails on a failed CI run, a missed release criterion and on steps that could not run"

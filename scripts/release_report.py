@@ -38,7 +38,8 @@ def figures(step, text):
         versions = lines(text, r"^version [^:]+: (.+)$")
         return (["missing: " + ", ".join(missing)] if missing else []) + versions
     if step == "pnr":
-        found = lines(text, r"^(Seeds routed: .*)$") + lines(text, r"^(Wall time: .*)$")
+        found = lines(text, r"^(Release criterion: .*)$")
+        found += lines(text, r"^(Seeds routed: .*)$") + lines(text, r"^(Wall time: .*)$")
         found += clock_ranges(text)
         crossings = lines(text, r"^\| \d+ \| crossings: .*?(\d+|not run) failures")
         crossings += ["not run"] * len(lines(text, r"^\| \d+ \| crossings: not run"))
@@ -74,6 +75,9 @@ def verdict(step, status_file, text):
     if not status_file.is_file():
         return "could not run", None
     code, seconds = status_file.read_text().split()[:2]
+    # make pnr fails when any seed misses; the release asks for the committed seed and one other
+    if step == "pnr" and code != "127" and not NOT_RUN.search(text):
+        return ("pass" if re.search(r"^Release criterion: met:", text, re.M) else "fail"), int(seconds)
     if code == "0":
         if step == "pnr" and not re.search(r"^Seeds routed: (\d+) of \1\.$", text, re.M):
             return "fail", int(seconds)

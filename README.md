@@ -55,7 +55,7 @@ planted faults, synthesis of each unit and of the whole design with a pack
 for the device, the pin check and the pin table of `doc/interface.rst`, the
 routed crossing check on a two-clock design and its planted slow bound, the
 routed path report on a small design and its planted bad dumps, the
-shared-target audit of the checks and its fixture, the router watch on recorded logs, the release report on made-up results, the
+shared-target audit of the checks and its fixture, the router watch on recorded logs, the build-strap netlist comparison on its fixtures, the release report on made-up results, the
 flash image layout check and its bad images, the Murphi planted-fault check,
 the top-level testbench cases against the model with their planted
 expectations, and the planted faults of `tests/mutants.tsv`), several at a
@@ -72,7 +72,7 @@ unless every one passed:
 |---|---|
 | `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check, the worst routed register paths of each clock (`flow/path_dump.py`, which must agree with nextpnr's worst) and a placement picture; a seed whose router stops gaining is stopped and counts as failed; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
 | `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second, SDRAM MB/s and the counted bursts |
-| `make flash-image` | the shipped and golden builds on the committed seed and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
+| `make flash-image` | the shipped and golden builds on the committed seed, whose netlists must differ only in the image-kind strap (`flow/netlist_same.py`), and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
 | `make coverage` | line coverage of the RTL over every top-level case, per file, failing under 90 % |
 | `make netlist-smoke`, `netlist-smoke-bad` | the synthesized netlist with the ECP5 cell models in the top-level bench, one trigger read back over UDP; and the same with one LUT planted wrong, which must fail |
 | `make fourstate`, `fourstate-bad` | the whole top in Icarus through every reset, failing on an unknown control output or handshake; and the same with one reset removed, which must fail |
