@@ -132,8 +132,9 @@ Architecture
      - ``flow/regions.py`` stops when a channel's block count differs;
        whole-device runs of ``runs/pnr-full.md``. With the channels' blocks
        fixed, router1 routed four seeds of four in runs r25 (commit 8c0889e)
-       and r26 (commit cad5b3f), and seed 1 of r26 met every clock; the
-       release run is in ``runs/release-1.0.md``
+       and r26 (commit cad5b3f), and seed 1 of r26 met every clock. On run
+       r35 (commit 3e3fb35) five seeds of five routed and four met every
+       clock; the release run is in ``runs/release-1.0.md``
 
 Second review of the plan
 -------------------------
@@ -191,7 +192,8 @@ Second review of the plan
        launch registers (commit ce94fa3). On every seed of runs r25 and r26
        (eighth round, router1, four of four routed) the check passed: 1,648
        paths in 198 groups and 1,652 in 200, 1,596 and 1,598 of them bounded,
-       no failure
+       no failure. It passed the same way on every seed of runs r34 and r35
+       (tenth round, 1,652 paths in 200 groups, 1,598 bounded)
    * - B4
      - An error trigger on a symbol with no edge in its last five bits (a
        link stuck high) has no defined time, and a three-bit count of

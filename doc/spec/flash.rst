@@ -67,7 +67,10 @@ so the shipped region must be taken from the assembled file and not from the
 bare bitstream. The golden image is the same design built with the golden
 flag, which sets bit 8 of FLASH_STATUS, so the host can tell which image runs.
 The flag is the parameter ``GOLDEN`` of the flash writer, which ``dso_top``
-passes through.
+passes through. In synthesis it is loaded at reset into a strap flip-flop
+whose set or reset kind carries the value, as the build id is in the global
+registers, so the two builds give the same netlist apart from that kind and
+place and route alike.
 
 Building and checking the flash file
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -76,7 +79,9 @@ Building and checking the flash file
 seed, once with ``GOLDEN=1``, and assembles the two bitstreams with the
 command above. It needs the full place and route and is not part of CI, and
 it gives no flash file while the whole device misses timing, because the
-place and route then writes no bitstream. It has not been run yet. The
+place and route then writes no bitstream. Before assembling, it compares
+the two netlists with ``flow/netlist_same.py``, which fails on any difference
+but the strap's kind. Its results are in the release record. The
 script ``scripts/check_flash_image.py`` then reads the flash file back and
 fails on any of these:
 

@@ -70,7 +70,7 @@ unless every one passed:
 
 | Command | What it runs |
 |---|---|
-| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check, the worst routed register paths of each clock (`flow/path_dump.py`, which must agree with nextpnr's worst) and a placement picture; a seed whose router stops gaining is stopped and counts as failed; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
+| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check, the worst routed register paths of each clock (`flow/path_dump.py`, which must agree with nextpnr's worst) and a placement picture; a seed whose router stops gaining is stopped and counts as failed; it fails when any seed misses, and its summary says whether the release criterion (every clock and the crossing check met on the committed seed and on one of the others) is met, which decides the release step; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
 | `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second, SDRAM MB/s and the counted bursts |
 | `make flash-image` | the shipped and golden builds on the committed seed, whose netlists must differ only in the image-kind strap (`flow/netlist_same.py`), and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
 | `make coverage` | line coverage of the RTL over every top-level case, per file, failing under 90 % |
