@@ -1288,3 +1288,11 @@ spread from (52,92) to (94,90). The readout's `skid_valid` (seed 4) and the
 command skid are the next flops to write through their data inputs; they
 were left for after the release, because any RTL change gives a new netlist
 and a new draw of seeds.
+
+## Next run
+
+- The segment unit's command skid flag `cmd_skid_valid` and the readout's
+  `skid_valid` written through their data inputs, so that neither is a
+  single flop with a reset and an enable of its own (r35 seeds 2 and 4).
+- A copy of each ring's read enable per row of block RAMs (README known
+  issue 4).
