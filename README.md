@@ -88,14 +88,12 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 ## Status
 
 Figures below name the record in `runs/` that they come from and the tree
-they were taken on. The release run of `make release` is recorded in
-`runs/release-1.0.md`. Release 1.0 is not declared: the release run on
-commit cfd5dc1 passed seven of its nine steps. The committed seed met every
-clock, but none of the three other seeds met the system clock (known issue
-1), and the full-size flash image failed on its golden build (known issue
-6). The release run before it, on commit 8e22415 with the same RTL, had
-the reverse result: seeds 2 to 4 met every clock and the committed seed
-missed.
+they were taken on. Release 1.0 is commit 6b3447d: `make release` from a
+clean clone of it passed all nine steps in 3,604 s (`runs/release-1.0.md`).
+The committed seed and seeds 3 and 4 met every clock and the crossing check
+(`clk_sys` 144.43, 143.39 and 131.73 MHz), and seed 2 missed the system
+clock at 114.32 MHz (known issue 1). Pins, I/O standards and clocks are
+frozen at this release. Later commits change records and documents only.
 
 Met:
 
@@ -137,8 +135,8 @@ Met:
   bursts of 32 bytes in the 43.673 ms window (26 records written, 20 read).
   `READ_WAIT_MAX` is 81 clocks against the arbiter's bound of 82 and the
   readout FIFO's need of at most 183 (`runs/rate-run.md`, commit 8c0889e).
-  The release runs on commits 8e22415 and cfd5dc1 gave the same rate and
-  window, with `READ_WAIT_MAX` 81 and no transmit underrun
+  The release runs on commits 8e22415, cfd5dc1 and 6b3447d gave the same
+  rate and window, with `READ_WAIT_MAX` 81 and no transmit underrun
   (`runs/release-1.0.md`).
 - Trigger time error on clean 125 Mb/s edges: 0.0024 sample RMS with the
   code-density correction table, against the 1/16-sample target
@@ -149,8 +147,8 @@ Met:
   that Verilator counts, over 61 cases, against 90 % (92.9 % with the 107
   arms that Verilator cannot count taken as missed), per file with the
   uncovered lines and their reasons (`runs/coverage.md`, commit 67a8e23).
-  In the release runs on commits 8e22415 and cfd5dc1, `make coverage` passed
-  at 94.6 % (5,840 of 6,173 lines), with only the listed miss failing.
+  In the release run on commit 6b3447d, `make coverage` passed at 94.6 %
+  (5,852 of 6,185 lines), with only the listed miss failing.
 - The synthesized netlist, with the carry-chain rewrite, runs in the
   top-level bench with the ECP5 cell models: the segment read over UDP
   matches the model sample by sample with its header, and 21 control pins
@@ -164,23 +162,32 @@ Met:
   trigger-domain unit meets 83 MHz (the combiner 115.69 and 119.10 MHz),
   and on seeds 1 and 2 the SDRAM controller (265.82 and 266.74 MHz), the
   Ethernet unit (174.22 and 174.49) and the bridge (184.09 and 172.38) meet
-  165 MHz; on commit 0c3ce49 the segment unit meets it on both seeds (176.12
-  and 167.20 MHz) and the bridge 174.03 and 190.04 MHz. The MDIO
+  165 MHz; on commit 0c3ce49 the bridge meets it on both seeds (174.03 and
+  190.04 MHz), and on commit 74678cf the segment unit (169.95 and 173.07
+  MHz) and the Ethernet unit with the readout stream slice (173.52 and
+  168.07 MHz). The MDIO
   master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
-- Whole-device routing converges and meets every clock on some seeds of
-  every build: in the release runs on commits 8e22415 and cfd5dc1 (without
-  `--timing-allow-fail`) router1 routed four of four seeds in 1,669 to 2,601
-  s; three seeds of the first run (`clk_sys` 128.37 to 136.46 MHz) and the
-  committed seed of the second (139.72 MHz) met every clock, with
-  `clk_trig` 74.65 to 84.87 MHz, `clk_eth_rx` 153.99 to 180.02 and the
-  capture clocks 175 or more on every seed (known issue 1). A router1 seed that gains fewer
-  than 6,000 arcs in 10 minutes is stopped and counted as failed
-  (`check-router-watch`). Every routed seed lists its ten worst register
-  paths per clock, which agree with nextpnr's worst within 0.10 ns on the
-  runs of the ninth round (`runs/pnr-full.md`).
+- Whole-device timing: on the release run of commit 6b3447d (without
+  `--timing-allow-fail`) router1 routed four of four seeds in 2,029 to
+  2,249 s, and the committed seed 1 and seeds 3 and 4 met every clock:
+  `clk_sys` 144.43, 143.39 and 131.73 MHz, `clk_trig` 82.64 to 84.90 MHz,
+  `clk_eth_rx` 150.38 to 167.98 and the capture clocks 186 or more. Run r35
+  of the same netlist gave the same figures on every seed, and seed 5
+  met as well (128.82 MHz). The build id and the image kind reach the
+  netlist only as the set or reset kind of strap flip-flops, so every build
+  of one tree places and routes alike, and `flow/netlist_same.py` checks it
+  for the two flash builds (`runs/pnr-full.md`, tenth round). A router1
+  seed that gains fewer than 6,000 arcs in 10 minutes is stopped and counted
+  as failed (`check-router-watch`). Every routed seed lists its ten worst
+  register paths per clock, which agree with nextpnr's worst within
+  0.10 ns on the runs of the ninth round.
+- The full-size flash image: on the release run the shipped and golden
+  builds had the same netlist apart from the image-kind strap, both met
+  every clock on the committed seed (`clk_sys` 144.43 MHz), and the image
+  assembled with `ecpmulti` passed `scripts/check_flash_image.py`.
 - The routed crossing check passes on every routed seed: 1,652 paths in 200
-  named groups on each seed of both release runs, every gray and handshake
-  bus within its bound.
+  named groups on each seed of runs r34, r35 and the release run, every
+  gray and handshake bus within its bound.
 - The whole design synthesizes and packs with the frozen pins; every port
   has its pin and I/O standard (`check-pins`), and the pin table of
   `doc/interface.rst` is compared with the constraints (`check-pin-table`,
@@ -195,6 +202,13 @@ Met:
   Trellis speed-8 I/O delays and the routed pin paths of r25, with its
   assumed figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to
   2.4 ns on every side of it.
+- The segment bench checks the readout fetcher's own flags in every clock,
+  on the behavioural SDRAM port and on the real controller: `rd_done` never
+  with a word, at most 1,024 words in the FIFO and at most 960 at each
+  issue, and no open burst or uncounted word while `fetch_busy` is clear
+  (1,191 bursts in each bench). Four planted faults fail it
+  (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`, `-room-bad`,
+  `-done-bad`).
 - CI (`.ci/run` on a fresh clone of commit cfd5dc1, `make test`, empty
   HOME): 167 checks passed and one listed miss in 11 min 31 s on the
   15-core machine, with a release run sharing it.
@@ -203,19 +217,15 @@ Met:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. The release criterion is not met. On the release run of commit cfd5dc1
-   the committed seed met every clock (`clk_sys` 139.72 MHz) and seeds 2 to
-   4 missed the system clock at 122.64, 118.29 and 124.84 MHz; on the
-   release run of commit 8e22415, whose netlist differs only in the build
-   id, seeds 2 to 4 met every clock (136.46, 128.37 and 134.55 MHz) and the
-   committed seed missed at 122.71 MHz. Each build thus meets on some seeds
-   and misses on others by 0.02 to 0.55 ns, on the paths named in the ninth
-   round of `runs/pnr-full.md`: the readout's read-client busy flag by the
-   SDRAM controller, single flops placed far from their logic (the drain's
-   `gen_first`, a bridge header bit) and the readout-to-transmitter stream
-   (known issues 3 and 4); their fixes are listed there and not routed yet.
-   `clk_trig` was 74.65 to 84.87 MHz and every other clock met on every seed
-   of both runs, and the routed crossing check passed on every seed.
+1. Not every seed meets timing. The release criterion is met (the committed
+   seed and two of three others on commit 6b3447d), but seed 2 misses the
+   system clock at 114.32 MHz: the segment unit's command skid flag, a
+   single flop with a reset and an enable of its own, was placed at (121,9),
+   66 tiles from the manager and up to 152 tiles from the 122 command flops
+   that it enables (8.75 ns). On run r35 one seed of five missed. The fix is
+   listed under "Next run" in the tenth round of `runs/pnr-full.md` and is
+   not routed yet. Every other clock met on every seed, and the routed
+   crossing check passed on every seed.
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release run stalled, so the watch
@@ -223,12 +233,12 @@ Every missed target, failing test and unbuilt part, with its reason.
    and the stalling log of its check (`tests/cases/router`) is partly typed
    after the seventh round's description. Router2 diverges on every seed
    tried and is kept only for its congestion maps.
-3. The readout engine's frame stream reaches the Ethernet transmitter's
-   position and state flops over 62 to 72 tiles through 5 cells (7.13 to
-   7.82 ns on seeds 3 and 4 of r31), because the readout's read side sits by
-   the SDRAM controller and the transmitter by the PHY; the transmitter's
-   data-frame field registers are placed toward the readout. No register
-   stage is on this stream.
+3. The readout engine sits by the SDRAM controller and the Ethernet
+   transmitter by the PHY. The stream between them now crosses through a
+   two-byte slice in the Ethernet unit whose ready is a flop (commit
+   74678cf), but the readout's own output flag `skid_valid` takes its reset
+   from the Ethernet reset copy 121 tiles away (7.59 ns on seed 4 of r35,
+   0.41 ns to spare).
 4. The three Ethernet reset copies sit beside the reset synchronizer, 36 to
    55 tiles from their units, because fixing them on flop sites before
    packing makes nextpnr-ecp5 0.11 stop on `slot == nullptr` (arch.h:585).
@@ -236,10 +246,10 @@ Every missed target, failing test and unbuilt part, with its reason.
    the placer nothing by moving, so it stays by the copy unless it also
    reads logic of its unit, as the bridge's receiver flop now does. Single
    flops with a set, clear or enable of their own are still placed far from
-   their logic in places (the drain's `gen_first` with a set and an enable,
-   the parser's `state` and `send_offset`, the transmitter's stream flags).
-   Each ring's read enable drives all 34 read-side block RAMs of its ring
-   from one flop (6.6 to 7.2 ns estimated on r29).
+   their logic in places (the segment unit's `cmd_skid_valid`, the readout's
+   `skid_valid`, the parser's `state` and `send_offset`). Each ring's read
+   enable drives all 34 read-side block RAMs of its ring from one flop (6.6
+   to 7.2 ns estimated on r29).
 5. The DELAYF and IDDRX2F models follow Lattice's simulation models of the
    cells, read in a public repository; the installed Yosys and Trellis files
    give only the ports, the 7-bit `DEL_VALUE` and the IDDRX2F timing. The
@@ -248,14 +258,14 @@ Every missed target, failing test and unbuilt part, with its reason.
    timing follows three open designs, with no vendor document. The SDRAM
    clock phase and every interface budget rest on assumed part, board and
    clock-tree figures, because nextpnr treats global clocks as ideal.
-6. `make flash-image` at full size failed in both release runs, because one
-   of its two builds on the committed seed missed the system clock: on
-   commit cfd5dc1 the shipped build met every clock (`clk_sys` 139.7 MHz)
-   and the golden build missed (121.34 MHz); on commit 8e22415 the reverse
-   (golden 140.7 MHz, shipped 122.71). The image flow is checked on small
-   bitstreams in CI. What is shown of "a failed update boots the golden
-   image" is the layout and boot addresses of the assembled image; the
-   fallback itself needs a board (`doc/spec/flash.rst`).
+6. The flash image is checked for its layout and boot addresses, at full
+   size in the release run and on small bitstreams in CI. That "a failed
+   update boots the golden image" needs a board (`doc/spec/flash.rst`). The
+   image kind and the build id are straps whose value is a flip-flop's set
+   or reset kind. The netlist smoke run simulates the shipped netlist with
+   these cells, but no simulation reads the build id or the golden flag
+   back from a netlist, so the straps' values are checked only in the RTL
+   benches and by the netlist comparison.
 7. `tb-cov_trig_refusals` is a listed miss: the trigger slave range-checks
    PRE and LENGTH on bits 16 to 0 only, so a PRE of 0x20000 is taken as 0
    and a LENGTH of 0x30000 as 65,536 instead of being refused with
@@ -282,7 +292,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    bridge's reads from their FIFOs are never tested with gaps, and `tb_eth`
    watches the parser's echo stream and the transmitter's stream flags by
    hierarchical name, because a fault of either flag alone is masked at the
-   unit's ports.
+   unit's ports. The behavioural SDRAM responder of the segment bench ends
+   every read burst 3 clocks after its last word, so only the bench on the
+   real controller reaches the 1-clock gap that the readout's fetch flags
+   rely on, and the readout FIFO peaks at 1,022 words in both benches, so
+   its 1,024-word limit has been seen failing only with a planted fault.
 10. Weak spots found by reading, not shown by a test: the routed crossing
     dump follows LUTs only, not carry chains or distributed RAM write ports;
     the routed path list takes its cell delays typed in from the Trellis
