@@ -1296,3 +1296,20 @@ and a new draw of seeds.
   single flop with a reset and an enable of its own (r35 seeds 2 and 4).
 - A copy of each ring's read enable per row of block RAMs (README known
   issue 4).
+
+## Release run
+
+`make release` from a clean clone of commit 6b3447d passed all nine steps
+(`runs/release-1.0.md`). Its four seeds gave the figures of r35 to the
+hundredth of a MHz (144.43, 114.32, 143.39 and 131.73 MHz on the system
+clock), and the shipped and golden flash builds both 144.43 MHz on the
+committed seed, with `flow/netlist_same.py` finding only the image-kind
+strap different. A run before it on commit 03feeaf gave the same seed
+figures, and its place-and-route step failed because `make pnr` fails on any
+missed seed. Since commit 6b3447d the pnr summary writes the release
+criterion's verdict, and the release report takes the step from it.
+
+![placement](pnr-full-placement.png)
+
+The picture is now the routed placement of the committed seed of the
+release run on commit 6b3447d (`flow/placement_png.py`).
