@@ -1289,14 +1289,6 @@ command skid are the next flops to write through their data inputs; they
 were left for after the release, because any RTL change gives a new netlist
 and a new draw of seeds.
 
-## Next run
-
-- The segment unit's command skid flag `cmd_skid_valid` and the readout's
-  `skid_valid` written through their data inputs, so that neither is a
-  single flop with a reset and an enable of its own (r35 seeds 2 and 4).
-- A copy of each ring's read enable per row of block RAMs (README known
-  issue 4).
-
 ## Release run
 
 `make release` from a clean clone of commit 6b3447d passed all nine steps
@@ -1313,3 +1305,11 @@ criterion's verdict, and the release report takes the step from it.
 
 The picture is now the routed placement of the committed seed of the
 release run on commit 6b3447d (`flow/placement_png.py`).
+
+## Next run
+
+- The segment unit's command skid flag `cmd_skid_valid` and the readout's
+  `skid_valid` written through their data inputs, so that neither is a
+  single flop with a reset and an enable of its own (r35 seeds 2 and 4).
+- A copy of each ring's read enable per row of block RAMs (README known
+  issue 4).
