@@ -1298,7 +1298,8 @@ clock), and the shipped and golden flash builds both 144.43 MHz on the
 committed seed, with `flow/netlist_same.py` finding only the image-kind
 strap different. A run before it on commit 03feeaf gave the same seed
 figures, and its place-and-route step failed because `make pnr` fails on any
-missed seed. Since commit 6b3447d the pnr summary writes the release
+missed seed; that run was stopped before its last steps ended. Since commit
+6b3447d the pnr summary writes the release
 criterion's verdict, and the release report takes the step from it.
 
 ![placement](pnr-full-placement.png)
