@@ -209,9 +209,9 @@ Met:
   (1,191 bursts in each bench). Four planted faults fail it
   (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`, `-room-bad`,
   `-done-bad`).
-- CI (`.ci/run` on a fresh clone of commit cfd5dc1, `make test`, empty
-  HOME): 167 checks passed and one listed miss in 11 min 31 s on the
-  15-core machine, with a release run sharing it.
+- CI (`.ci/run` on a fresh clone of commit fc3351e, `make test`, empty
+  HOME): 173 checks passed and one listed miss in 10 min 57 s on the
+  15-core machine.
 
 ## Known issues
 
