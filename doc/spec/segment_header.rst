@@ -53,7 +53,7 @@ little-endian. Offsets are in bytes.
    * - 27
      - 1
      - pattern_length
-     - number of matched symbols that follow (0 for edge, level and forced)
+     - number of matched symbols that follow (pattern B's length in sequence mode, 0 for edge, level and forced)
    * - 28
      - 4
      - pre
@@ -64,8 +64,8 @@ little-endian. Offsets are in bytes.
      - samples per channel record
    * - 36
      - 4
-     - reserved
-     - 0
+     - sequence_distance
+     - A-to-B distance in samples of a sequence trigger (mode 7), 0 for every other mode
    * - 40
      - 8
      - record_start

@@ -296,6 +296,9 @@ Each mode gives a candidate event with a trigger time:
    * - level
      - each edge of the selected polarity after which no edge follows for the level time ``W``
      - edge time + ``256 * W``
+   * - sequence
+     - each symbol at which B is a sequence candidate (below)
+     - end of that symbol
 
 A candidate's data block is the block in which the symbol's last bit centre,
 the edge, or (level mode) the time ``t_e + 256 W`` lies, where block ``b`` owns
@@ -306,6 +309,92 @@ The holdoff ``H`` (samples, 24-bit) suppresses a candidate whose trigger time is
 less than ``256 H`` after the trigger time of the channel's previous candidate
 that was not suppressed. Every candidate that is not suppressed is a
 qualified event. The match counter counts qualified events.
+
+Sequence mode
+-------------
+
+Sequence mode (mode 7) is the option of release 1.1. A channel in this mode
+triggers on pattern B when B ends within a time or symbol count after
+pattern A. Entries 0 to 7 of the pattern registers hold A, with the length
+``PA`` (1 to 8), and entries 8 to 15 hold B, with the length ``PB`` (1 to 8).
+Entry 0 is the first transmitted symbol of A and entry 8 that of B. A
+matches at a symbol when for every ``i < PA`` the symbol ``h[PA-1-i]`` is
+valid, has no code error and ``({K, data} XOR value[i]) AND mask[i]`` is zero.
+B matches in the same way with ``PB`` and the entries ``8 + i``. The pattern
+length ``P`` is not used in this mode.
+
+An A match opens the window with ``tA``, the end of A's last symbol (1/256
+sample). We count ``k``, the symbols that enter the history after A's last
+symbol, up to and including the current one. A B match at a symbol with end
+``tB`` is a sequence candidate when all of these hold:
+
+* the window is open;
+* ``k >= PB``, so B began after A ended and never borrows a symbol of A;
+* with the time limit, ``tB - tA <= 256 Wt``, where ``Wt`` is the limit in
+  samples (1 to 2^28 - 1), so a B that ends exactly ``Wt`` samples after A
+  fires and one that ends 1/256 sample later does not;
+* with the count limit, ``k <= Nc``, where ``Nc`` is the limit in symbols.
+
+The candidate's trigger time is ``tB`` and its data block is that of B's last
+symbol, as in pattern mode. The window is defined on these trigger times
+only. When A and B are decided does not matter, so a limit below the
+decision latency works like any other.
+
+On each symbol the qualifier works in this order:
+
+1. B is tested against the window as it stood before the symbol.
+2. A sequence candidate closes the window, whether or not the holdoff
+   then suppresses it.
+3. An A match opens the window again with this symbol's end as ``tA`` and
+   ``k = 0``. The latest A always counts, also inside an open window.
+
+So a symbol that completes both patterns can fire B for an earlier A and
+then open a window of its own. Between symbols the window stays open until
+one of these closes it:
+
+* a sequence candidate;
+* every clear of the compare history, which happens at the start of a run
+  (this includes an invalid block) and at a lock, after the symbol of the
+  locking bit has been compared;
+* the apply of a sequence setting (below);
+* the limit, once no later symbol can meet it. This changes no outcome,
+  because a later B fails the limit test anyway, but it lets the hardware
+  keep its window counter narrow.
+
+Settings
+^^^^^^^^
+
+The sequence settings are the mode, ``PA``, ``PB``, the limit kind and the
+limit. They reach the chain through the event list like every other setting.
+At the block of an apply that carries a SET of any of them, the window closes
+before that block's symbol is tested. If the same apply carries a SET of the
+mode, ``PA`` or ``PB``, and the mode before or after the apply is 7, the
+compare history is cleared before that block's symbol enters it, because
+the hardware keeps the two halves of the history apart in this mode. A write
+counts even when it repeats the value held. An apply of pattern values or
+masks alone changes neither the window nor the history.
+
+In count kind the limit is taken as ``Nc = min(limit, 65535)``. A count
+limit below ``PB`` gives no candidate, since ``k`` can never be both at least
+``PB`` and at most ``Nc``.
+
+Events and counters
+^^^^^^^^^^^^^^^^^^^
+
+A sequence candidate passes the holdoff exactly like a pattern candidate and
+restarts it when it is qualified. A qualified sequence event carries the
+mode 7 and the A-to-B distance, ``floor(tB / 256) - floor(tA / 256)``, the
+distance between the trigger indices of B and A in samples. It is at most
+``Wt`` with the time limit and below 2^25 with the count limit, so it fits 32
+bits. The channel counts every A match in its A match counter, at the
+decision of the A symbol's data block, beside the match counter, which counts
+qualified events as in every mode. When a sequence trigger is accepted, a
+SEQUENCE entry with the distance follows its TRIGGER entry in the event list,
+and the segment header carries the distance.
+
+On an image without the option, mode 7 acts as off, as it did in release
+1.0: no candidate, no A match, no effect on the history, and the capability
+bit reads 0. The sequence registers still hold and list their values.
 
 Release and combiner
 --------------------
@@ -365,7 +454,8 @@ Events and settings
   it writes the value already held, because the RTL sees a write and not a
   change.
 * Through the interface, a register value keeps only the width of its
-  register. A mode of 7 acts as off, a pattern length of 0 acts as 1 and one
+  register. On an image without the sequence option a mode of 7 acts as
+  off. A pattern length of 0 acts as 1 and one
   above 16 acts as 16, and a lock count of 0 acts as 1. The command line
   refuses such values.
 * The record length belongs to the capture rings and changes no record of

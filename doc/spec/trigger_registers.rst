@@ -91,7 +91,8 @@ its identifier in the event list.
      - MODE
      - RW
      - 3
-     - 0 off, 1 pattern, 2 code error, 3 disparity error, 4 any error, 5 edge, 6 level
+     - 0 off, 1 pattern, 2 code error, 3 disparity error, 4 any error, 5 edge, 6 level,
+       7 sequence (option, otherwise off)
    * - 0x0E
      - EDGE_POL
      - RW
@@ -117,6 +118,26 @@ its identifier in the event list.
      - RW
      - 5
      - pattern length, 1 to 16
+   * - 0x13
+     - SEQ_A_LENGTH
+     - RW
+     - 4
+     - length ``PA`` of pattern A in sequence mode, 1 to 8
+   * - 0x14
+     - SEQ_B_LENGTH
+     - RW
+     - 4
+     - length ``PB`` of pattern B in sequence mode, 1 to 8
+   * - 0x15
+     - SEQ_LIMIT_KIND
+     - RW
+     - 1
+     - 0 time limit, 1 count limit
+   * - 0x16
+     - SEQ_LIMIT
+     - RW
+     - 28
+     - time limit ``Wt`` in samples, or count limit ``Nc`` in symbols, 1 to 2^28 - 1
    * - 0x20 to 0x2F
      - PAT_VALUE
      - RW
@@ -177,6 +198,11 @@ its identifier in the event list.
      - R
      - 32
      - the loop's current period
+   * - 0x56
+     - A_MATCHES
+     - R
+     - 32
+     - matches of pattern A in sequence mode
 
 A write of TABLE_DATA to the bank in use is refused as if the entry were
 not there (below), and TABLE_ADDR does not step. A counter read names its
@@ -189,7 +215,18 @@ PERIOD takes ``0x00300000`` to ``0x20000000``, the nominal periods of 3 to
 512 samples that the recovery loop supports. A value outside that range is
 refused with the error code ``0xE0000009``, and the register, its written
 flag and the chain keep what they had. PRE and LENGTH refuse a value outside
-their range with the same code.
+their range with the same code, and so do SEQ_A_LENGTH and SEQ_B_LENGTH
+outside 1 to 8 and SEQ_LIMIT outside 1 to 2^28 - 1. Every range test takes
+the whole written word, so a value with bits set above the register's width
+is refused and never cut to the width.
+
+The sequence registers take their reset values ``PA = 1``, ``PB = 1``, the
+time limit and a limit of 1,024. They are written and applied like every
+other field and carry their offsets as setting identifiers. An apply that
+carries one of them, or the mode, closes a sequence window that is open at
+its block, as the trigger chain section describes under Sequence mode. A
+host that changes the limit in the middle of a burst therefore loses at most
+the window open at that moment.
 
 Replay after a trigger reset
 ----------------------------
@@ -285,7 +322,7 @@ Refused transfers
 
 The slave covers 0x0100 to 0x1FFF. Every address there that the two tables
 above do not list holds no register, and this includes 0x0200 to 0x0FFF and
-the channel offsets 0x13 to 0x1F, 0x43 to 0x47, 0x4A to 0x4F and 0x56 to
+the channel offsets 0x17 to 0x1F, 0x43 to 0x47, 0x4A to 0x4F and 0x57 to
 0x3FF. A read of a write-only register (access W) answers zero. The other
 transfers below are answered with ``err`` and leave every register and the
 command stream as they were.
@@ -301,7 +338,7 @@ command stream as they were.
      - ``0xE0000004``
    * - a write of a read-only register (access R)
      - ``0xE0000005``
-   * - a PERIOD, PRE or LENGTH value outside its range
+   * - a PERIOD, PRE, LENGTH, SEQ_A_LENGTH, SEQ_B_LENGTH or SEQ_LIMIT value outside its range
      - ``0xE0000009``
    * - a transfer that the slave takes while the trigger domain is in reset
      - ``0xE0000002``
@@ -364,8 +401,14 @@ entries of its record, and the bit-exact model takes the same list as input.
      - 4
      - 0
      - entries lost since the last DROP
+   * - SEQUENCE
+     - 9
+     - source
+     - 0
+     - A-to-B distance in samples, index is the trigger index
 
-INVALID and VALID follow the valid flag of the blocks that enter the chain,
+A SEQUENCE entry follows the TRIGGER entry of every accepted sequence
+trigger, with the same index. INVALID and VALID follow the valid flag of the blocks that enter the chain,
 which includes the block that an apply of the offset, gain or taps makes
 invalid. Entries are written in the order in which they arise, which is not
 strictly the order of their indices, so a reader sorts them. The list holds
@@ -418,7 +461,10 @@ the host does with the list.
      - PRE and LENGTH that the combiner used for the record
    * - ``seg_pattern_length``
      - matched symbols in ``seg_matched``: the pattern length in pattern
-       mode, 1 in the three error modes, 0 for edge, level and forced triggers
+       mode, ``PB`` in sequence mode, 1 in the three error modes, 0 for edge,
+       level and forced triggers
+   * - ``seg_distance``
+     - the A-to-B distance of a sequence trigger, 0 for every other mode
    * - ``seg_matched``
      - the symbols of the source channel that end with the trigger symbol,
        first transmitted first, each ``{code_err, disp_err, K, data}``, and
@@ -428,6 +474,7 @@ the host does with the list.
        acquired and bit 0 its aligner locked when the trigger was accepted
 
 In pattern mode the matched symbols are those that the qualifier compared,
+and in sequence mode those of pattern B,
 so every masked bit equals the pattern. In an error mode the one symbol is
 the symbol with the error. Every symbol that enters a qualifier is also
 written into a 64-entry ring of its channel (a block RAM read one clock
