@@ -23,6 +23,7 @@ enum class Kind : uint8_t {
   Trigger = 6,
   Retrain = 7,
   Drop = 8,
+  Sequence = 9,
 };
 
 enum class Field : uint8_t {
@@ -44,6 +45,10 @@ enum class Field : uint8_t {
   LevelPol = 0x10,
   Holdoff = 0x11,
   PatLength = 0x12,
+  SeqALength = 0x13,
+  SeqBLength = 0x14,
+  SeqLimitKind = 0x15,
+  SeqLimit = 0x16,
   PatValue = 0x20,  // + entry
   PatMask = 0x30,   // + entry
   Pre = 0x40,       // system
@@ -59,6 +64,7 @@ enum class Mode : uint8_t {
   AnyErr = 4,
   Edge = 5,
   Level = 6,
+  Sequence = 7,
 };
 
 // One entry of the event list. Every entry takes effect at a block start.
@@ -106,6 +112,7 @@ struct QualifiedRecord {
   uint64_t index;
   uint8_t frac;
   bool held;       // taken into the channel's release slot
+  uint32_t distance = 0;  // A to B in samples, sequence mode only
 };
 
 // An accepted trigger
@@ -115,6 +122,7 @@ struct TriggerRecord {
   Mode mode;
   uint64_t index;
   uint8_t frac;
+  uint32_t distance = 0;
 };
 
 struct ChannelCounters {
@@ -123,13 +131,15 @@ struct ChannelCounters {
   uint64_t dropped = 0;
   uint64_t code_errors = 0;
   uint64_t disp_errors = 0;
+  uint64_t a_matches = 0;
 };
 
 class Channel;
 
 class System {
  public:
-  System();
+  // Without the sequence option, mode 7 acts as off as in release 1.0
+  explicit System(bool sequence_option = true);
   ~System();
   System(const System&) = delete;
   System& operator=(const System&) = delete;

@@ -68,14 +68,46 @@ void Channel::apply(const Event& event) {
     case Field::Ki: settings_.ki = value & 31; break;
     case Field::Invert: settings_.invert = value & 1; break;
     case Field::LockCount: settings_.lock_count = value & 15; break;
-    case Field::Mode: settings_.mode = (value & 7) <= 6 ? Mode(value & 7) : Mode::Off; break;
+    case Field::Mode:
+      settings_.mode = (value & 7) <= 6 || sequence_option_ ? Mode(value & 7) : Mode::Off;
+      break;
     case Field::EdgePol: settings_.edge_pol = value & 3; break;
     case Field::LevelTime: settings_.level_time = value & 0xFFFFF; break;
     case Field::LevelPol: settings_.level_pol = value & 1; break;
     case Field::Holdoff: settings_.holdoff = value & 0xFFFFFF; break;
     case Field::PatLength: settings_.pattern_length = value & 31; break;
+    case Field::SeqALength: settings_.sequence_a_length = value & 15; break;
+    case Field::SeqBLength: settings_.sequence_b_length = value & 15; break;
+    case Field::SeqLimitKind: settings_.sequence_count_limit = value & 1; break;
+    case Field::SeqLimit: settings_.sequence_limit = value & 0xFFFFFFF; break;
     default: break;
   }
+}
+
+// The events of one block form one apply. A SET of a sequence setting closes the
+// window, and one of the mode or a length also clears the history when sequence mode
+// holds before or after, because the RTL keeps the halves of the history apart then.
+void Channel::apply_block(const std::vector<Event>& events) {
+  bool sequence_before = settings_.mode == Mode::Sequence;
+  bool sequence_set = false;
+  bool layout_set = false;
+  for (const Event& event : events) {
+    apply(event);
+    if (event.kind != Kind::Set) continue;
+    Field field = Field(event.field);
+    bool layout = field == Field::Mode || field == Field::SeqALength || field == Field::SeqBLength;
+    layout_set |= layout;
+    sequence_set |= layout || field == Field::SeqLimitKind || field == Field::SeqLimit;
+  }
+
+  if (sequence_set) window_open_ = false;
+  if (layout_set && (sequence_before || settings_.mode == Mode::Sequence)) clear_history();
+}
+
+// Every clear of the compare history also closes the sequence window
+void Channel::clear_history() {
+  history_.fill(HistoryEntry{false, 0, false});
+  window_open_ = false;
 }
 
 void Channel::start_run() {
@@ -102,7 +134,7 @@ void Channel::start_run() {
   comma_count_ = 0;
 
   disparity_ = Disparity::Unknown;
-  history_.fill(HistoryEntry{false, 0, false});
+  clear_history();
 
   level_pending_.clear();
   have_previous_ = false;
@@ -110,11 +142,14 @@ void Channel::start_run() {
 
 void Channel::process(uint64_t block, const uint8_t samples[8], bool valid, const std::vector<Event>& events,
                       bool next_valid, uint8_t next_sample, const ChannelOutputs& out,
-                      std::vector<Qualified>& qualified) {
-  for (const Event& event : events) apply(event);
+                      std::vector<Qualified>& qualified, uint32_t& a_matches) {
+  apply_block(events);
+  a_matches_ = 0;
+  a_matches = 0;
 
   if (!valid) {
     in_run_ = false;
+    window_open_ = false;
     return;
   }
   bool first_block = !in_run_;
@@ -217,6 +252,7 @@ void Channel::process(uint64_t block, const uint8_t samples[8], bool valid, cons
   }
 
   holdoff(candidates, qualified);
+  a_matches = a_matches_;
 }
 
 void Channel::loop_block(uint64_t block, const std::vector<LoopEdge>& edges, std::vector<BitOut>& bits) {
@@ -344,7 +380,7 @@ void Channel::align_bit(uint64_t block, const BitOut& bit, const ChannelOutputs&
         alignment_ = candidate_;
         comma_count_ = 0;
         disparity_ = Disparity::Unknown;
-        history_.fill(HistoryEntry{false, 0, false});
+        clear_history();
       }
     }
   }
@@ -370,19 +406,54 @@ void Channel::symbol_done(uint64_t block, uint16_t code, Time start, Time end, c
     case Mode::CodeErr: fire = decoded.code_err; break;
     case Mode::DispErr: fire = decoded.disp_err; break;
     case Mode::AnyErr: fire = decoded.code_err || decoded.disp_err; break;
+    case Mode::Sequence: sequence_symbol(block, end, candidates); break;
     default: break;
   }
   if (fire) candidates.push_back(Qualified{block, settings_.mode, end});
 }
 
 bool Channel::pattern_matches() const {
-  int length = std::min(16, std::max(1, int(settings_.pattern_length)));
+  return entries_match(0, std::min(16, std::max(1, int(settings_.pattern_length))));
+}
+
+// Entry first + i against the symbol length - 1 - i places back in the history
+bool Channel::entries_match(int first, int length) const {
   for (int i = 0; i < length; ++i) {
     const HistoryEntry& entry = history_[length - 1 - i];
     if (!entry.valid || entry.code_err) return false;
-    if ((entry.value ^ settings_.pattern_value[i]) & settings_.pattern_mask[i]) return false;
+    if ((entry.value ^ settings_.pattern_value[first + i]) & settings_.pattern_mask[first + i]) return false;
   }
   return true;
+}
+
+// B is tested against the window as it stood, a candidate closes it, and then an A
+// match opens it again at this symbol's end
+void Channel::sequence_symbol(uint64_t block, Time end, std::vector<Qualified>& candidates) {
+  const int a_length = std::min(8, std::max(1, int(settings_.sequence_a_length)));
+  const int b_length = std::min(8, std::max(1, int(settings_.sequence_b_length)));
+  const TimeDelta time_limit = TimeDelta(settings_.sequence_limit) * 256;
+  const uint64_t count_limit = std::min<uint32_t>(settings_.sequence_limit, 65535);
+
+  if (window_open_) {
+    ++window_count_;
+    TimeDelta elapsed = time_diff(end, window_start_);
+    bool within = settings_.sequence_count_limit ? window_count_ <= count_limit : elapsed <= time_limit;
+    if (within && window_count_ >= uint64_t(b_length) && entries_match(8, b_length)) {
+      uint32_t distance = uint32_t(time_index(end) - time_index(window_start_));
+      candidates.push_back(Qualified{block, Mode::Sequence, end, distance});
+      window_open_ = false;
+    } else if (settings_.sequence_count_limit ? window_count_ >= count_limit : elapsed > time_limit) {
+      // No later symbol can meet the limit
+      window_open_ = false;
+    }
+  }
+
+  if (entries_match(0, a_length)) {
+    window_open_ = true;
+    window_start_ = end;
+    window_count_ = 0;
+    ++a_matches_;
+  }
 }
 
 void Channel::holdoff(const std::vector<Qualified>& candidates, std::vector<Qualified>& qualified) {

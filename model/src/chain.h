@@ -63,6 +63,10 @@ struct ChannelSettings {
   bool level_pol = true;
   uint32_t holdoff = 0;
   uint8_t pattern_length = 1;
+  uint8_t sequence_a_length = 1;
+  uint8_t sequence_b_length = 1;
+  bool sequence_count_limit = false;
+  uint32_t sequence_limit = 1024;
   std::array<uint16_t, 16> pattern_value;
   std::array<uint16_t, 16> pattern_mask;
 
@@ -80,6 +84,7 @@ struct Qualified {
   uint64_t block;
   Mode mode;
   Time time;
+  uint32_t distance = 0;
 };
 
 struct ChannelOutputs {
@@ -93,14 +98,18 @@ class Channel {
  public:
   Channel();
 
+  // Without the option, mode 7 is taken as off
+  void set_sequence_option(bool present) { sequence_option_ = present; }
+
   void write_table(int bank, int polarity, int raw, uint8_t value);
 
   // Runs data block `block` through every stage. `valid` already includes the
   // flush by a filter setting. `next_valid` and `next_sample` describe the
   // first sample of block + 1, which the filter needs to finish this block.
+  // `a_matches` returns the A matches of sequence mode in this block.
   void process(uint64_t block, const uint8_t samples[8], bool valid, const std::vector<Event>& events,
                bool next_valid, uint8_t next_sample, const ChannelOutputs& out,
-               std::vector<Qualified>& qualified);
+               std::vector<Qualified>& qualified, uint32_t& a_matches);
 
  private:
   struct LoopEdge {
@@ -119,14 +128,19 @@ class Channel {
   };
 
   void apply(const Event& event);
+  void apply_block(const std::vector<Event>& events);
+  void clear_history();
   void start_run();
   void loop_block(uint64_t block, const std::vector<LoopEdge>& edges, std::vector<BitOut>& bits);
   void align_bit(uint64_t block, const BitOut& bit, const ChannelOutputs& out, std::vector<Qualified>& candidates);
   void symbol_done(uint64_t block, uint16_t code, Time start, Time end, const ChannelOutputs& out,
                    std::vector<Qualified>& candidates);
   bool pattern_matches() const;
+  bool entries_match(int first, int length) const;
+  void sequence_symbol(uint64_t block, Time end, std::vector<Qualified>& candidates);
   void holdoff(const std::vector<Qualified>& candidates, std::vector<Qualified>& qualified);
 
+  bool sequence_option_ = true;
   ChannelSettings settings_;
   std::array<std::array<std::array<uint8_t, 256>, 2>, 2> table_;
 
@@ -164,6 +178,12 @@ class Channel {
   // Decoder and compare
   Disparity disparity_ = Disparity::Unknown;
   std::array<HistoryEntry, 16> history_{};
+
+  // Sequence window: end of the last A and the symbols since
+  bool window_open_ = false;
+  Time window_start_ = 0;
+  uint64_t window_count_ = 0;
+  uint32_t a_matches_ = 0;
 
   // Qualifier
   struct LevelPending {

@@ -22,6 +22,7 @@ struct Decision {
   uint64_t block;  // clock of the decision
   bool invalid;
   std::vector<Qualified> events;
+  uint32_t a_matches;
 };
 
 struct Slot {
@@ -29,6 +30,7 @@ struct Slot {
   uint64_t release = 0;
   Mode mode = Mode::Off;
   Time time = 0;
+  uint32_t distance = 0;
 };
 
 uint64_t release_block(Time time) { return ((time_index(time) + kReleaseLatency) >> 3) & kBlockMask; }
@@ -101,6 +103,7 @@ struct System::Impl {
   void decide(int channel, const Decision& decision) {
     Slot& slot = slots[channel];
     if (decision.invalid) slot.valid = false;
+    counters[channel].a_matches += decision.a_matches;
 
     for (const Qualified& event : decision.events) {
       ++counters[channel].matches;
@@ -110,12 +113,12 @@ struct System::Impl {
         if (slot.valid) {
           ++counters[channel].dropped;
         } else {
-          slot = Slot{true, release_block(event.time), event.mode, event.time};
+          slot = Slot{true, release_block(event.time), event.mode, event.time, event.distance};
           held = true;
         }
       }
       qualified[channel].push_back(
-          QualifiedRecord{event.block, event.mode, index, time_frac(event.time), held});
+          QualifiedRecord{event.block, event.mode, index, time_frac(event.time), held, event.distance});
     }
   }
 
@@ -143,13 +146,16 @@ struct System::Impl {
     }
 
     if (winner < 0 || !armed) return;
-    triggers.push_back(TriggerRecord{block, uint8_t(winner), best.mode, time_index(best.time), time_frac(best.time)});
+    triggers.push_back(
+        TriggerRecord{block, uint8_t(winner), best.mode, time_index(best.time), time_frac(best.time), best.distance});
     armed = false;
     discard_held();
   }
 };
 
-System::System() : impl_(new Impl) {}
+System::System(bool sequence_option) : impl_(new Impl) {
+  for (Channel& channel : impl_->channels) channel.set_sequence_option(sequence_option);
+}
 
 System::~System() { delete impl_; }
 
@@ -207,10 +213,11 @@ void System::step(uint64_t block, const uint8_t samples[kChannels][8], const boo
     if (input.present) {
       ChannelOutputs out{&s.edges[channel], &s.bits[channel], &s.symbols[channel], &s.counters[channel]};
       std::vector<Qualified> events;
+      uint32_t a_matches = 0;
       s.channels[channel].process(input.block, input.samples, input.valid, input.events, valid_now,
-                                  samples[channel][0], out, events);
+                                  samples[channel][0], out, events, a_matches);
       s.decisions[channel].push_back(
-          Decision{(input.block + kDecisionLatency) & kBlockMask, !input.valid, std::move(events)});
+          Decision{(input.block + kDecisionLatency) & kBlockMask, !input.valid, std::move(events), a_matches});
     }
 
     input.present = true;

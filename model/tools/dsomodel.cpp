@@ -105,7 +105,7 @@ struct FieldRange {
   bool is_signed;  // a negative value is taken as two's complement of 16 bits
 };
 
-bool channel_field(uint8_t field, FieldRange& range) {
+bool channel_field(uint8_t field, bool sequence_option, FieldRange& range) {
   using dso::Field;
   if (field >= uint8_t(Field::PatValue) && field < uint8_t(Field::PatMask) + 16) {
     range = {0, 0x1FF, false};
@@ -124,12 +124,16 @@ bool channel_field(uint8_t field, FieldRange& range) {
     case Field::Ki: range = {0, 31, false}; return true;
     case Field::Invert: range = {0, 1, false}; return true;
     case Field::LockCount: range = {1, 15, false}; return true;
-    case Field::Mode: range = {0, 6, false}; return true;
+    case Field::Mode: range = {0, sequence_option ? 7 : 6, false}; return true;
     case Field::EdgePol: range = {0, 3, false}; return true;
     case Field::LevelTime: range = {0, 0xFFFFF, false}; return true;
     case Field::LevelPol: range = {0, 1, false}; return true;
     case Field::Holdoff: range = {0, 0xFFFFFF, false}; return true;
     case Field::PatLength: range = {1, 16, false}; return true;
+    case Field::SeqALength:
+    case Field::SeqBLength: range = {1, 8, false}; return true;
+    case Field::SeqLimitKind: range = {0, 1, false}; return true;
+    case Field::SeqLimit: range = {1, 0xFFFFFFF, false}; return true;
     default: return false;
   }
 }
@@ -149,7 +153,8 @@ int64_t block_offset(const std::vector<Block>& blocks, uint64_t index) {
   return offset < blocks.size() ? int64_t(offset) : -1;
 }
 
-std::vector<dso::Event> read_events(const std::string& path, const std::vector<Block>& blocks) {
+std::vector<dso::Event> read_events(const std::string& path, const std::vector<Block>& blocks,
+                                    bool sequence_option) {
   std::ifstream file(path);
   if (!file) fail(path, "cannot open");
   const std::map<std::string, dso::Kind> kinds = {
@@ -183,7 +188,7 @@ std::vector<dso::Event> read_events(const std::string& path, const std::vector<B
     FieldRange range{0, 0xFFFFFFFF, false};
     if (event_kind == dso::Kind::Set) {
       bool known = channel == dso::kSystem ? system_field(uint8_t(field), range)
-                                           : channel_field(uint8_t(field), range);
+                                           : channel_field(uint8_t(field), sequence_option, range);
       if (!known) fail(where, "field " + tokens[3] + " is not a setting of channel " + tokens[1]);
     }
     if (!parse_number(tokens[4], range.is_signed, value) || value < range.low || value > range.high)
@@ -256,12 +261,12 @@ void write_records(FILE* out, const dso::System& system) {
                    symbol.block, symbol.code, int(symbol.k), symbol.data, int(symbol.code_err),
                    int(symbol.disp_err), symbol.start, symbol.stop);
     for (const auto& event : system.qualified(channel))
-      std::fprintf(out, "QUAL %d %" PRIu64 " %d %016" PRIx64 " %02x %d\n", channel, event.block, int(event.mode),
-                   event.index, event.frac, int(event.held));
+      std::fprintf(out, "QUAL %d %" PRIu64 " %d %016" PRIx64 " %02x %d %" PRIu32 "\n", channel, event.block,
+                   int(event.mode), event.index, event.frac, int(event.held), event.distance);
   }
   for (const auto& trigger : system.triggers())
-    std::fprintf(out, "TRIG %" PRIu64 " %u %d %016" PRIx64 " %02x\n", trigger.release_block, trigger.source,
-                 int(trigger.mode), trigger.index, trigger.frac);
+    std::fprintf(out, "TRIG %" PRIu64 " %u %d %016" PRIx64 " %02x %" PRIu32 "\n", trigger.release_block,
+                 trigger.source, int(trigger.mode), trigger.index, trigger.frac, trigger.distance);
 }
 
 // Synthetic 125 Mb/s link on every channel, with an invalid stretch on channel 2
@@ -295,18 +300,49 @@ void carry_samples(const std::vector<int>& bits, int block, uint8_t samples[dso:
   }
 }
 
-// Records of the synthetic run, with blocks and times taken relative to its start
-std::vector<std::string> carry_run(uint64_t start) {
+void post_set(dso::System& system, uint64_t index, uint8_t channel, dso::Field field, uint32_t value) {
+  system.post({index, channel, dso::Kind::Set, uint8_t(field), value});
+}
+
+void post_entry(dso::System& system, uint64_t index, uint8_t channel, dso::Field first, int entry, uint32_t value) {
+  system.post({index, channel, dso::Kind::Set, uint8_t(int(first) + entry), value});
+}
+
+// Records of the synthetic run, with blocks and times taken relative to its start. The
+// sequence run puts channels 0 and 2 in sequence mode, with the time and the count limit,
+// and lets only them trigger the first arm.
+std::vector<std::string> carry_run(uint64_t start, bool sequence) {
   dso::System system;
   const uint64_t index = start * 8;
-  const uint8_t modes[dso::kChannels] = {1, 5, 4, 6};
+  const uint8_t modes[2][dso::kChannels] = {{1, 5, 4, 6}, {7, 5, 7, 6}};
   for (uint8_t channel = 0; channel < dso::kChannels; ++channel) {
-    system.post({index, channel, dso::Kind::Set, uint8_t(dso::Field::Threshold), 2048});
-    system.post({index, channel, dso::Kind::Set, uint8_t(dso::Field::Mode), modes[channel]});
+    post_set(system, index, channel, dso::Field::Threshold, 2048);
+    post_set(system, index, channel, dso::Field::Mode, modes[sequence][channel]);
   }
-  system.post({index, 1, dso::Kind::Set, uint8_t(dso::Field::Holdoff), 40});
-  system.post({index, 3, dso::Kind::Set, uint8_t(dso::Field::LevelTime), 6});
-  system.post({index, dso::kSystem, dso::Kind::Set, uint8_t(dso::Field::Pre), 64});
+  post_set(system, index, 1, dso::Field::Holdoff, 40);
+  post_set(system, index, 3, dso::Field::LevelTime, 6);
+  post_set(system, index, dso::kSystem, dso::Field::Pre, 64);
+
+  if (sequence) {
+    // K28.5 D21.5, then D0.0 D31.7 six symbols (240 samples) later
+    const uint16_t time_pattern[4] = {0x1BC, 0x0B5, 0x000, 0x0FF};
+    for (int entry = 0; entry < 2; ++entry) {
+      post_entry(system, index, 0, dso::Field::PatValue, entry, time_pattern[entry]);
+      post_entry(system, index, 0, dso::Field::PatValue, 8 + entry, time_pattern[2 + entry]);
+    }
+    post_set(system, index, 0, dso::Field::SeqALength, 2);
+    post_set(system, index, 0, dso::Field::SeqBLength, 2);
+    post_set(system, index, 0, dso::Field::SeqLimit, 241);
+
+    // D10.2, then K28.7 D11.7 eight symbols later
+    post_entry(system, index, 2, dso::Field::PatValue, 0, 0x04A);
+    post_entry(system, index, 2, dso::Field::PatValue, 8, 0x1FC);
+    post_entry(system, index, 2, dso::Field::PatValue, 9, 0x0EB);
+    post_set(system, index, 2, dso::Field::SeqBLength, 2);
+    post_set(system, index, 2, dso::Field::SeqLimitKind, 1);
+    post_set(system, index, 2, dso::Field::SeqLimit, 8);
+    post_set(system, index, dso::kSystem, dso::Field::Sources, 0x5);
+  }
   system.post({index + 80, dso::kSystem, dso::Kind::Arm, 0, 0});
   system.post({index + 800, 0, dso::Kind::Set, uint8_t(dso::Field::Offset), 3});
   system.post({index + 1600, dso::kSystem, dso::Kind::Arm, 0, 0});
@@ -345,17 +381,26 @@ std::vector<std::string> carry_run(uint64_t start) {
         lines.push_back(text);
       }
       for (const auto& event : system.qualified(channel)) {
-        std::snprintf(text, sizeof text, "QUAL %d %" PRIu64 " %d %016" PRIx64 " %02x %d", channel,
-                      block_of(event.block), int(event.mode), event.index - index, event.frac, int(event.held));
+        std::snprintf(text, sizeof text, "QUAL %d %" PRIu64 " %d %016" PRIx64 " %02x %d %" PRIu32, channel,
+                      block_of(event.block), int(event.mode), event.index - index, event.frac, int(event.held),
+                      event.distance);
         lines.push_back(text);
       }
     }
     for (const auto& trigger : system.triggers()) {
-      std::snprintf(text, sizeof text, "TRIG %" PRIu64 " %u %d %016" PRIx64 " %02x", block_of(trigger.release_block),
-                    trigger.source, int(trigger.mode), trigger.index - index, trigger.frac);
+      std::snprintf(text, sizeof text, "TRIG %" PRIu64 " %u %d %016" PRIx64 " %02x %" PRIu32,
+                    block_of(trigger.release_block), trigger.source, int(trigger.mode), trigger.index - index,
+                    trigger.frac, trigger.distance);
       lines.push_back(text);
     }
     system.clear_outputs();
+  }
+  for (int channel = 0; channel < dso::kChannels; ++channel) {
+    const dso::ChannelCounters& count = system.counters(channel);
+    std::snprintf(text, sizeof text, "COUNT %d %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64,
+                  channel, count.edge_overflow, count.matches, count.dropped, count.code_errors, count.disp_errors,
+                  count.a_matches);
+    lines.push_back(text);
   }
   return lines;
 }
@@ -368,42 +413,63 @@ int self_test() {
   }
   std::printf("dsomodel: 8b/10b tables pass\n");
 
-  // The run must reach every stage before the carry comparison means anything
-  std::vector<std::string> reference = carry_run(0);
-  size_t counts[5] = {};
-  const char* kinds[5] = {"EDGE", "BIT", "SYM", "QUAL", "TRIG"};
-  for (const std::string& line : reference)
-    for (int kind = 0; kind < 5; ++kind)
-      if (line.compare(0, std::strlen(kinds[kind]), kinds[kind]) == 0) ++counts[kind];
-  std::printf("dsomodel: synthetic run: %zu edges, %zu bits, %zu symbols, %zu qualified, %zu triggers\n", counts[0],
-              counts[1], counts[2], counts[3], counts[4]);
-  if (counts[2] < 100 || counts[3] < 10 || counts[4] < 2) {
-    std::fprintf(stderr, "dsomodel: synthetic run produced too few symbols, events or triggers\n");
-    return 1;
-  }
+  for (bool sequence : {false, true}) {
+    const char* name = sequence ? "sequence run" : "synthetic run";
 
-  // Start just below the carries of 2^24, 2^32 and 2^64 samples
-  const uint64_t starts[] = {(uint64_t(1) << 21) - 37, (uint64_t(1) << 29) - 101, (uint64_t(1) << 61) - 150,
-                             (uint64_t(1) << 61) - 3};
-  for (uint64_t start : starts) {
-    std::vector<std::string> lines = carry_run(start);
-    for (size_t n = 0; n < std::max(lines.size(), reference.size()); ++n) {
-      const std::string& got = n < lines.size() ? lines[n] : "(none)";
-      const std::string& want = n < reference.size() ? reference[n] : "(none)";
-      if (got != want) {
-        std::fprintf(stderr, "dsomodel: run from block 0x%" PRIx64 " differs at record %zu:\n  %s\nfrom block 0:\n  %s\n",
-                     start, n, got.c_str(), want.c_str());
+    // The run must reach every stage before the carry comparison means anything
+    std::vector<std::string> reference = carry_run(0, sequence);
+    size_t counts[5] = {};
+    const char* kinds[5] = {"EDGE", "BIT", "SYM", "QUAL", "TRIG"};
+    for (const std::string& line : reference)
+      for (int kind = 0; kind < 5; ++kind)
+        if (line.compare(0, std::strlen(kinds[kind]), kinds[kind]) == 0) ++counts[kind];
+    std::printf("dsomodel: %s: %zu edges, %zu bits, %zu symbols, %zu qualified, %zu triggers\n", name, counts[0],
+                counts[1], counts[2], counts[3], counts[4]);
+    if (counts[2] < 100 || counts[3] < 10 || counts[4] < 2) {
+      std::fprintf(stderr, "dsomodel: %s produced too few symbols, events or triggers\n", name);
+      return 1;
+    }
+
+    // Both sequence channels must fire, and the first trigger must be theirs
+    if (sequence) {
+      size_t fired[2] = {};
+      bool triggered = false;
+      for (const std::string& line : reference) {
+        int channel, mode;
+        unsigned source;
+        if (std::sscanf(line.c_str(), "QUAL %d %*u %d", &channel, &mode) == 2 && mode == 7) ++fired[channel / 2];
+        if (std::sscanf(line.c_str(), "TRIG %*u %u %d", &source, &mode) == 2 && mode == 7) triggered = true;
+      }
+      std::printf("dsomodel: %s: %zu sequence events on channel 0, %zu on channel 2\n", name, fired[0], fired[1]);
+      if (fired[0] < 3 || fired[1] < 3 || !triggered) {
+        std::fprintf(stderr, "dsomodel: %s gave too few sequence events or no sequence trigger\n", name);
         return 1;
       }
     }
-    std::printf("dsomodel: run from block 0x%" PRIx64 " matches the run from block 0\n", start);
+
+    // Start just below the carries of 2^24, 2^32 and 2^64 samples
+    const uint64_t starts[] = {(uint64_t(1) << 21) - 37, (uint64_t(1) << 29) - 101, (uint64_t(1) << 61) - 150,
+                               (uint64_t(1) << 61) - 3};
+    for (uint64_t start : starts) {
+      std::vector<std::string> lines = carry_run(start, sequence);
+      for (size_t n = 0; n < std::max(lines.size(), reference.size()); ++n) {
+        const std::string& got = n < lines.size() ? lines[n] : "(none)";
+        const std::string& want = n < reference.size() ? reference[n] : "(none)";
+        if (got != want) {
+          std::fprintf(stderr, "dsomodel: %s from block 0x%" PRIx64 " differs at record %zu:\n  %s\nfrom block 0:\n  %s\n",
+                       name, start, n, got.c_str(), want.c_str());
+          return 1;
+        }
+      }
+      std::printf("dsomodel: %s from block 0x%" PRIx64 " matches the run from block 0\n", name, start);
+    }
   }
   return 0;
 }
 
 void usage() {
   std::fprintf(stderr,
-               "usage: dsomodel --blocks FILE --events FILE --out FILE [--tables FILE]\n"
+               "usage: dsomodel --blocks FILE --events FILE --out FILE [--tables FILE] [--no-sequence-option]\n"
                "       dsomodel --self-test\n");
 }
 
@@ -411,9 +477,14 @@ void usage() {
 
 int main(int argc, char** argv) {
   std::string blocks_path, events_path, out_path, tables_path;
+  bool sequence_option = true;
   for (int i = 1; i < argc; ++i) {
     std::string option = argv[i];
     if (option == "--self-test" && argc == 2) return self_test();
+    if (option == "--no-sequence-option") {
+      sequence_option = false;
+      continue;
+    }
     if (i + 1 >= argc) {
       usage();
       return 2;
@@ -434,9 +505,9 @@ int main(int argc, char** argv) {
 
   try {
     std::vector<Block> blocks = read_blocks(blocks_path);
-    std::vector<dso::Event> events = read_events(events_path, blocks);
+    std::vector<dso::Event> events = read_events(events_path, blocks, sequence_option);
 
-    dso::System system;
+    dso::System system(sequence_option);
     if (!tables_path.empty()) read_tables(tables_path, system);
     for (const dso::Event& event : events) system.post(event);
 
@@ -451,8 +522,9 @@ int main(int argc, char** argv) {
     }
     for (int channel = 0; channel < dso::kChannels; ++channel) {
       const dso::ChannelCounters& count = system.counters(channel);
-      std::fprintf(out, "COUNT %d %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 "\n", channel,
-                   count.edge_overflow, count.matches, count.dropped, count.code_errors, count.disp_errors);
+      std::fprintf(out, "COUNT %d %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 " %" PRIu64 "\n", channel,
+                   count.edge_overflow, count.matches, count.dropped, count.code_errors, count.disp_errors,
+                   count.a_matches);
     }
     std::fprintf(out, "ARMED %d\n", int(system.armed()));
     if (std::fclose(out) != 0) fail(out_path, "write failed");
