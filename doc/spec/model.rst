@@ -26,6 +26,9 @@ The interface is declared in ``model/include/dso_model.h``.
 
    * - Call
      - Use
+   * - ``System(sequence_option)``
+     - Builds the four chains. With ``sequence_option`` false (the default is true) the model is the image
+       without the sequence option, where mode 7 acts as off as in release 1.0.
    * - ``post(event)``
      - Queues an entry of the event list. It is applied in the step of the block whose start index equals ``event.index``.
    * - ``write_table(channel, bank, polarity, raw, value)``
@@ -51,8 +54,11 @@ A step produces its records at these points:
    * - accepted trigger
      - the release block
 
-The match counter is advanced at the decision, and the edge overflow and
-error counters in the step of block ``b + 1``. A testbench that compares
+The match counter and the A match counter (``a_matches``) are advanced at the
+decision of their data block, and the edge overflow and error counters in the
+step of block ``b + 1``. The ``distance`` of a qualified event and of an
+accepted trigger is the A-to-B distance in sequence mode and 0 in every other
+mode. A testbench that compares
 records with the RTL should compare them per data block, not per clock.
 
 Command line
@@ -60,15 +66,21 @@ Command line
 
 ::
 
-    dsomodel --blocks FILE --events FILE --out FILE [--tables FILE]
+    dsomodel --blocks FILE --events FILE --out FILE [--tables FILE] [--no-sequence-option]
     dsomodel --self-test
 
 The program reads all inputs before it runs. On any malformed input it prints
 the file, the line or record, and the fault, and exits with status 1. A bad
-command line exits with status 2. ``--self-test`` checks the 8b/10b tables
-and then runs a built-in four-channel link from block 0 and from just below
-the carries of 2^24, 2^32 and 2^64 samples. It fails unless all runs give the
-same records after re-basing. ``make check-cmodel`` runs it.
+command line exits with status 2. ``--no-sequence-option`` runs the model of
+an image without the sequence option.
+
+``--self-test`` checks the 8b/10b tables and then runs a built-in four-channel
+link from block 0 and from just below the carries of 2^24, 2^32 and 2^64
+samples, once with the release 1.0 modes and once with channels 0 and 2 in
+sequence mode (one with the time limit, one with the count limit). It fails
+unless every run gives the same records and counters after re-basing, and
+unless both sequence channels fire and win the first trigger. ``make
+check-cmodel`` runs it.
 
 Blocks file
 ^^^^^^^^^^^
@@ -108,7 +120,7 @@ inside the blocks file. Events of one block are applied in file order.
      - Field and value
    * - ``SET``
      - 0 to 3
-     - a channel setting identifier (0x01 to 0x12, 0x20 to 0x3F) and its register value
+     - a channel setting identifier (0x01 to 0x16, 0x20 to 0x3F) and its register value
    * - ``SET``
      - 4
      - 0x40 (pre), 0x41 (length) or 0x42 (sources)
@@ -137,9 +149,13 @@ complement. These limits are checked beyond the register width:
    * - lock count
      - 1 to 15
    * - mode
-     - 0 to 6
+     - 0 to 7, or 0 to 6 with ``--no-sequence-option``
    * - pattern length
      - 1 to 16
+   * - A and B length (0x13, 0x14)
+     - 1 to 8
+   * - limit (0x16)
+     - 1 to 2^28 - 1
    * - pre
      - 0 to 65536
    * - length
@@ -181,11 +197,11 @@ of ``dso::Mode``, and the forced source is 4.
    * - ``SYM``
      - channel, block, code (3 hex digits), K, data (2 hex digits), code error, disparity error, start, stop
    * - ``QUAL``
-     - channel, data block, mode, index, fraction, held
+     - channel, data block, mode, index, fraction, held, distance
    * - ``TRIG``
-     - release block, source, mode, index, fraction
+     - release block, source, mode, index, fraction, distance
    * - ``COUNT``
-     - channel, edge overflow, matches, dropped, code errors, disparity errors
+     - channel, edge overflow, matches, dropped, code errors, disparity errors, A matches
    * - ``ARMED``
      - armed flag after the last block
 
@@ -199,10 +215,28 @@ close the file. A short example from a 125 Mb/s link::
     BIT 0 4 0 1 000021cb 000025cb
     BIT 0 4 1 0 000025cb 000029cb
     SYM 0 29 305 1 bc 0 0 0000c9cb 0000f1cb
-    QUAL 0 29 1 00000000000000f1 cb 0
-    QUAL 3 21 6 00000000000000ac 42 1
-    TRIG 53 3 6 00000000000000ac 42
-    COUNT 0 0 23 0 0 0
+    QUAL 0 29 1 00000000000000f1 cb 0 0
+    QUAL 3 21 6 00000000000000ac 42 1 0
+    TRIG 53 3 6 00000000000000ac 42 0
+    COUNT 0 0 23 0 0 0 0
+
+The distance is decimal. A sequence trigger of channel 2 whose B ended 320
+samples after its A reads::
+
+    QUAL 2 120 7 00000000000003c2 7a 1 320
+    TRIG 152 2 7 00000000000003c2 7a 320
+
+Sequence mode
+-------------
+
+The model keeps one 16-entry compare history in every mode. In sequence mode
+A is compared with its newest ``PA`` entries and B with its newest ``PB``, so
+the clear at an apply of the mode, ``PA`` or ``PB`` is what keeps the model
+equal to the RTL, whose halves of the history are apart. The window holds
+``tA`` as a 72-bit time and ``k`` as a 64-bit count, and it is closed at the
+first symbol after which no later symbol can meet the limit. Through the
+library, a length ``PA`` or ``PB`` of 0 acts as 1 and one above 8 acts as 8,
+as the pattern length does, and a limit keeps its 28 bits.
 
 Corner cases
 ------------
