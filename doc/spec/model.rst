@@ -238,6 +238,20 @@ first symbol after which no later symbol can meet the limit. Through the
 library, a length ``PA`` or ``PB`` of 0 acts as 1 and one above 8 acts as 8,
 as the pattern length does, and a limit keeps its 28 bits.
 
+The sequence rules have unit tests of their own (``model/tests/test_sequence.cpp``,
+run by ``make check-cmodel``) on short hand-built links at 125 Mb/s. Each case
+sends A, some idle and B, reads A's and B's symbol ends from the model's own
+symbol records, and checks the qualified events against them. Every limit is
+tried at the limit and one step beyond: the time limit by a whole sample and,
+with the falling edges moved 1/256 sample late through the correction table,
+by 1/256 sample, and the count limit at ``Nc`` and ``Nc + 1``, also at 65,535
+with the widest limit. The other cases cover B before A, a repeated A, a
+symbol that completes both patterns, the ``PB`` gate, the holdoff, every
+event that closes the window, the history clear, the A match counter and the
+image without the option. ``make check-model-sequence-bad`` builds the same
+tests against a model whose ``PB`` gate is one symbol short, so B may borrow
+A's last symbol, and passes only if the gate cases fail.
+
 Corner cases
 ------------
 
