@@ -148,6 +148,8 @@ for channel N. Unknown keys and bad values are refused with the line number.
      - ``SAMPLE:LENGTH`` clock stops, and the samples held invalid after each
    * - ``pattern``
      - up to 16 symbols, setting the pattern length, values and full masks
+   * - ``pattern_a``, ``pattern_b``
+     - up to 8 symbols each for sequence mode, setting ``seq_a_length`` or ``seq_b_length`` and the values and full masks of entries 0 to 7 or 8 to 15
    * - ``set.FIELD``
      - any channel setting by name
 

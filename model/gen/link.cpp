@@ -55,9 +55,9 @@ enum Purpose { kData = 1, kJitter, kNoise, kFaults, kSampling };
 const char* const kFieldNames[] = {
     "offset", "gain", "tap0", "tap1", "threshold", "hysteresis", "corr_bank", "period", "kp",
     "ki", "invert", "lock_count", "mode", "edge_pol", "level_time", "level_pol", "holdoff",
-    "pat_length"};
+    "pat_length", "seq_a_length", "seq_b_length", "seq_limit_kind", "seq_limit"};
 
-const char* const kModeNames[] = {"off", "pattern", "code_err", "disp_err", "any_err", "edge", "level"};
+const char* const kModeNames[] = {"off", "pattern", "code_err", "disp_err", "any_err", "edge", "level", "sequence"};
 
 std::string trim(const std::string& text) {
   size_t first = text.find_first_not_of(" \t\r");
@@ -102,7 +102,7 @@ std::vector<Symbol> to_symbols(const std::string& text) {
 
 int64_t setting_value(const std::string& field, const std::string& text) {
   if (field == "mode")
-    for (int i = 0; i < 7; i++)
+    for (int i = 0; i < 8; i++)
       if (text == kModeNames[i]) return i;
   if ((field.rfind("pat_value", 0) == 0) && (text[0] == 'K' || text[0] == 'D'))
     return parse_symbol(text);
@@ -206,6 +206,18 @@ void apply_channel_key(ChannelConfig& channel, const std::string& key, const std
       channel.settings["pat_mask" + std::to_string(i)] = 0x1FF;
     }
   }
+  else if (key == "pattern_a" || key == "pattern_b") {
+    // Sequence mode: A in entries 0 to 7, B in entries 8 to 15
+    std::vector<Symbol> pattern = to_symbols(value);
+    if (pattern.empty() || pattern.size() > 8) throw std::invalid_argument(key + " holds 1 to 8 symbols");
+    bool upper = key == "pattern_b";
+    channel.settings[upper ? "seq_b_length" : "seq_a_length"] = static_cast<int64_t>(pattern.size());
+    for (size_t i = 0; i < pattern.size(); i++) {
+      size_t entry = i + (upper ? 8 : 0);
+      channel.settings["pat_value" + std::to_string(entry)] = pattern[i];
+      channel.settings["pat_mask" + std::to_string(entry)] = 0x1FF;
+    }
+  }
   else if (key.rfind("set.", 0) == 0) {
     std::string field = key.substr(4);
     if (field_id(field) < 0) throw std::invalid_argument("unknown setting: " + field);
@@ -219,7 +231,7 @@ double normal_cdf(double x) { return 0.5 * std::erfc(-x * M_SQRT1_2); }
 }  // namespace
 
 int field_id(const std::string& name) {
-  for (int i = 0; i < 18; i++)
+  for (int i = 0; i < 22; i++)
     if (name == kFieldNames[i]) return i + 1;
   for (int i = 0; i < 16; i++) {
     if (name == "pat_value" + std::to_string(i)) return 0x20 + i;
