@@ -23,7 +23,9 @@ TB_VERILATOR := verilator --cc --exe --timing -O2 --timescale 1ps/1ps \
 TB_CHECKS    := $(patsubst tests/cases/tb/%.tb,check-tb-%,$(TB_CASES))
 
 .PHONY: tb-build tb-bad-build tb-all check-tb-bad check-tb-net check-tb-seg-bad check-tb-rw-bad check-tb-reset-bad rate-run $(TB_CHECKS) \
-  check-tb-header-bad check-tb-ip-id-bad check-tb-address-bad check-tb-irq-bad check-tb-flash-limit-bad check-tb-lease-bad
+  check-tb-header-bad check-tb-ip-id-bad check-tb-address-bad check-tb-irq-bad check-tb-flash-limit-bad check-tb-lease-bad \
+  check-tb-seq-window-bad check-tb-seq-gate-bad check-tb-seq-count-bad check-tb-seq-events-bad check-tb-seq-1m-bad \
+  check-tb-seq-index-bad check-tb-no-option
 
 tb-build: $(TB_BIN)
 
@@ -176,6 +178,59 @@ check-tb-flash-limit-bad: $(TB_BIN)
 check-tb-lease-bad: $(TB_BIN)
 	$(call TB_PLANT_RUN,lease_timeout,lease) && \
 	  grep -q '^FAIL .*: lease ended more than 1.0 us before its timeout' $(TB_OUT)/runs/lease_timeout-bad.log
+
+# Planted wrong expectations of the sequence cases
+check-tb-seq-window-bad: $(TB_BIN)
+	$(call TB_PLANT_RUN,seq_window,sequence$(TB_COMMA)phases) && \
+	  grep -q '^FAIL .*: ch0: B at block .* did not fire, expected it to fire' $(TB_OUT)/runs/seq_window-bad.log && \
+	  grep -q '^FAIL .*: A.s end tested at 0 sample phases of its block' $(TB_OUT)/runs/seq_window-bad.log
+
+check-tb-seq-gate-bad: $(TB_BIN)
+	$(call TB_PLANT_RUN,seq_gate,candidates$(TB_COMMA)distance) && \
+	  grep -q '^FAIL .*: ch0: 1 sequence events, expected 0 to 0' $(TB_OUT)/runs/seq_gate-bad.log && \
+	  grep -q '^FAIL .*: sequence_distance is' $(TB_OUT)/runs/seq_gate-bad.log
+
+check-tb-seq-count-bad: $(TB_BIN)
+	$(call TB_PLANT_RUN,seq_count,a_matches) && \
+	  grep -q '^FAIL .*: ch0 A_MATCHES reads .*, the taps counted' $(TB_OUT)/runs/seq_count-bad.log
+
+check-tb-seq-events-bad: $(TB_BIN)
+	$(call TB_PLANT_RUN,seq_events,candidates) && \
+	  grep -q '^FAIL .*: ch0: 1 sequence events, expected 0 to 0' $(TB_OUT)/runs/seq_events-bad.log
+
+check-tb-seq-1m-bad: $(TB_BIN)
+	$(call TB_PLANT_RUN,seq_1m,sequence) && \
+	  grep -q '^FAIL .*: ch1: B at block .* did not fire, expected it to fire' $(TB_OUT)/runs/seq_1m-bad.log
+
+check-tb-seq-index-bad: $(TB_BIN)
+	$(call TB_PLANT_RUN,seq_index_2p32,across) && \
+	  grep -q '^FAIL .*: ch0: no B fired for an A before the carry' $(TB_OUT)/runs/seq_index_2p32-bad.log
+
+# The image without the sequence option: dso_top built with SEQUENCE_OPTION = 0 and the reference
+# without the option, in a second Verilated model of its own
+TB_NO_OPTION_BIN  := $(TB_OUT)/no-option/obj/tb
+TB_NO_OPTION_JOBS ?= 4
+
+$(TB_NO_OPTION_BIN): $(TB_RTL) $(TB_SV) $(TB_CXX) $(TB_HDR) $(BUILD)/cmodel/libdsomodel.a
+	@mkdir -p $(TB_OUT)/no-option
+	$(TB_VERILATOR) -GSEQUENCE_OPTION=0 -Mdir $(TB_OUT)/no-option/obj -o tb \
+	  -CFLAGS "-std=c++17 -DTB_NO_SEQUENCE_OPTION -I$(CURDIR)/model/include -I$(CURDIR)/model/gen -I$(CURDIR)/tb/top" \
+	  -LDFLAGS "$(abspath $(BUILD))/cmodel/libdsomodel.a -lpthread" \
+	  $(TB_RTL) $(TB_SV) $(addprefix $(CURDIR)/,$(TB_CXX)) > $(TB_OUT)/no-option/verilate.log 2>&1 \
+	  || { grep -E '%Error' $(TB_OUT)/no-option/verilate.log | head -20; exit 1; }
+	$(MAKE) -s -C $(TB_OUT)/no-option/obj -f Vtb_top.mk -j $(TB_NO_OPTION_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
+
+# The case must pass, and the same case with the capability expectation planted wrong must fail on it.
+# Both runs are in one check because the second Verilated model is built by this check alone.
+check-tb-no-option: $(TB_NO_OPTION_BIN)
+	@mkdir -p $(TB_OUT)/runs
+	timeout $(TB_TIMEOUT) $< --case tests/cases/tb/no_option/seq_mode7.tb --limit-us $(TB_LIMIT_US) \
+	  > $(TB_OUT)/runs/no-option.log 2>&1; status=$$?; grep -E '^(FAIL|PASS|summary)' $(TB_OUT)/runs/no-option.log | head -20; \
+	  [ $$status -eq 0 ] && grep -q '^PASS' $(TB_OUT)/runs/no-option.log
+	timeout $(TB_TIMEOUT) $< --case tests/cases/tb/no_option/seq_mode7.tb --plant capability --limit-us $(TB_LIMIT_US) \
+	  > $(TB_OUT)/runs/no-option-bad.log 2>&1; status=$$?; grep -E '^(FAIL|PASS)' $(TB_OUT)/runs/no-option-bad.log | head -8; \
+	  [ $$status -eq 1 ] && ! grep -q ': time-out at' $(TB_OUT)/runs/no-option-bad.log && \
+	  grep -q '^FAIL .*: CAPABILITY reads 00000000, expected 00000001' $(TB_OUT)/runs/no-option-bad.log
 
 # Full-rate readout outside CI: twenty full-depth records back to back with a
 # host turnaround of 100 us, about 45 ms of simulated time

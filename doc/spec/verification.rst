@@ -125,7 +125,7 @@ both sides in full.
    * - qualified event
      - ``decision_tag``, ``decision[0..3]``, and the combiner's ``decision_held`` one clock later
      - ``qualified(c)``
-     - every event of the block in order: mode, index, fraction, held
+     - every event of the block in order: mode, index, fraction, held, and in sequence mode the distance
    * - match count
      - ``inc_match`` with ``decision_tag``
      - number of ``qualified(c)`` records of the block
@@ -134,10 +134,31 @@ both sides in full.
      - ``inc_overflow`` with ``tap_edge_tag``, and the combiner's ``inc_drop`` one clock after the decision
      - growth of ``counters(c)`` in each step
      - edge overflows and dropped events per block
+   * - A match count
+     - ``inc_a_match`` with ``decision_tag``
+     - growth of ``counters(c).a_matches`` in each step
+     - A matches per block
    * - accepted trigger
-     - ``accept`` and the trigger record of the combiner
+     - ``accept`` and the trigger record of the combiner, and the value of the SEQUENCE entry
      - ``triggers()``
-     - release block, source, mode, index, fraction
+     - release block, source, mode, index, fraction, distance
+
+The RTL's qualified events carry no distance. The chain instead shows each A
+match with ``inc_a_match`` and the end of A's last symbol in
+``decision_offset[0]`` (samples from the start of its block), so the testbench
+keeps the index of each channel's latest A and gives a mode 7 decision the
+distance from it. A decision and an A match of the same block are taken in
+that order, because a symbol that completes both patterns fires B for the
+earlier A. The accepted trigger's distance is the value of its SEQUENCE entry.
+That entry must come directly after the TRIGGER entry of an accepted sequence
+trigger, with the trigger index and the source channel, within 16 trigger
+clocks of the acceptance, and no other entry may be a SEQUENCE entry.
+
+Two latencies are checked on every decision and every trigger, in every mode.
+A decision or an A match of data block ``b`` must be seen in the trigger clock
+in which block ``b + 30`` enters the chain, and an accepted trigger must be
+released in the clock in which the block holding ``trigger index + 256``
+enters. The comparison by data block alone would not see a latency that moved.
 
 Three further checks do not use the model:
 
@@ -303,9 +324,9 @@ chains and the samples that entered them.
    * - Part
      - Expected
    * - fixed header
-     - magic, version, slot and generation of the name, trigger index, fraction, source and mode of the accepted trigger, ``pre`` and ``length`` as armed, ``record_start``, ``header_bytes = 160 + 16 (event_count + symbol_count)``
+     - magic, version, slot and generation of the name, trigger index, fraction, source and mode of the accepted trigger, ``pre`` and ``length`` as armed, ``sequence_distance`` (the distance of a sequence trigger, otherwise 0), ``record_start``, ``header_bytes = 160 + 16 (event_count + symbol_count)``
    * - matched symbols
-     - the pattern length (the source's PAT_LENGTH in pattern mode, 1 in an error mode, 0 otherwise) and that many symbols of the model's source channel, the last one ending at the trigger time, zero beyond them
+     - the pattern length (the source's PAT_LENGTH in pattern mode, its SEQ_B_LENGTH in sequence mode, 1 in an error mode, 0 otherwise) and that many symbols of the model's source channel, the last one ending at the trigger time, zero beyond them
    * - channel status
      - the every-sample-valid flag, the count and the first index of the samples whose block did not enter the chain valid (all ones when none); the retrained flag from the RETRAIN entries of the event list by the rule of Trigger registers (segment drain outputs); the loop acquired and aligner locked flags from the model, acquired from the first bit and locked from the first symbol of each run, at the release block of the trigger
    * - events
@@ -488,6 +509,62 @@ The cases below run the system units through the pins. Each uses a record of
      - with LEASE_TIMEOUT at 2 ms, a segment read whole and again in part after 1 ms: the lease ends 2 ms of ``MS_CYCLES`` clocks after the end of the last frame of the second read, not more than 1 us before and not more than 2 us after (the burst ends a few clocks before its frame, and LEASE_TIMEOUTS is read through the counter snapshot), and then no lease is listed
      -
 
+Sequence cases
+^^^^^^^^^^^^^^
+
+The cases of the sequence option compare everything above with the model, as
+every case does, and in addition check that the stimulus did what the case
+aims at. For that the testbench watches the model's decoded symbols of each
+channel. It finds A and B with full masks in the pattern entries that the
+event list carries, and notes every B that follows an A by at least ``PB``
+symbols, with A's end ``tA``, B's end ``tB`` and whether the model gave a mode
+7 event at B's block. ``expect_candidates`` counts the model's sequence events
+of a channel in the blocks since its last count.
+
+``seq_limit up`` sets a channel's time limit from its own ``tB - tA``, rounded
+up to whole samples, and ``seq_limit down`` sets one sample less. The distance
+is taken once three instances in a row agree, because the loop settles for a
+while after the link starts, or else from the last of three more instances.
+``expect_sequence`` then looks at the instances whose A comes after the apply.
+Each must fire exactly when ``tB - tA <= 256 Wt``, and one of them must have
+the distance that the limit came from and fire (up) or not (down). Where the
+distance moves from one instance to the next (a link with a rate offset, or
+the slow loop at 1 Mb/s), an instance that rounds up to the same whole sample
+takes its place. If none of eight instances does, the case fails, because the
+limit then tested nothing. For example, a B that ends 160
+samples after its A (40,960/256) fires with a limit of 160 and not with 159.
+``traffic aligned`` starts the link at the first sample of a block, so that
+``link_start`` places A's end at a chosen sample of its block.
+
+The image without the option is the same RTL with ``SEQUENCE_OPTION = 0`` on
+``dso_top``, built as a second Verilated model with the reference built as
+``System(false)``. The cases of release 1.0 run unchanged on the image with
+the option and never write mode 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and expectation
+   * - ``seq_window``
+     - A = K28.1 D10.2 and B = D21.5 D3.0 two symbols later, with A's end at samples 0 to 3 of its block on the four channels, then A = K28.1 and B = D21.5 right after it (a limit of 40 samples, below the decision latency) at samples 4 to 7: on every channel B fires at the limit rounded up and not one sample below, so every sample phase is tested both ways. Then the first link 300 ppm fast and slow, where A to B is no whole number of samples and moves by a few 1/256 sample from one instance to the next, is tested the same way. The first sequence trigger, which all four channels decide within a few samples, goes to the earliest, and its record and header are checked. MATCHES and A_MATCHES are read over the bus
+   * - ``seq_gate``
+     - on idle ``K28.5 D16.2``: A = K28.5 with B = K28.5 D16.2 (channel 0, 300 ppm slow with noise) and A = B = K28.5 K28.5 on three commas in a row (channel 1) raise no candidate, and B = D16.2 K28.5, whose first symbol directly follows A and whose K28.5 opens the next window, fires at every other symbol through a holdoff of 1,000 samples (channel 2, and channel 3 300 ppm fast with noise and jitter)
+   * - ``seq_count``
+     - count limit: B three symbols after A fires with ``Nc = 3`` and never with ``Nc = 2`` (300 ppm fast with noise and jitter), B before A and A repeated in the window fire once, counted from the second A, and of three B after one A the first fires, the second is suppressed by a holdoff of 100 samples and closes the window, and the third finds none (300 ppm slow with noise and jitter)
+   * - ``seq_events``
+     - windows of about 8,000 samples, which an offset apply (an invalid block), an apply of SEQ_LIMIT with the value it held and a 1 us ADC clock stop with its retrain close on one channel each, while the fourth fires; then a link restart one bit later, so that every aligner locks again, and a trigger-domain reset, after which B finds no window, also with a limit of 2^28 - 1 samples
+   * - ``seq_1m``
+     - 1 Mb/s, one link on channels 0, 2 and 3 with the time limit, a count limit of 1 and one of 70,000 (taken as 65,535): each decides the same B, and the combiner takes the earliest, again once channel 0 is off. Their loops start from different data before the link, so the three B ends differ by a few samples. Channel 1, left out of the sources, fires at its limit rounded up and not one sample below
+   * - ``seq_index_2p24``, ``seq_index_2p32``, ``seq_index_2p64``
+     - the traffic starts 600 blocks below a carry of the sample index at 2^24, 2^32 and 2^64, so that the first window of every channel spans it and fires, and the first record holds the carry
+   * - ``no_option/seq_mode7``
+     - on the image without the option, mode 7 and the sequence settings of ``seq_gate``: no candidate, no A match, no trigger, and CAPABILITY bit 0 reads 0
+
+The command ``capability`` reads VERSION, which must be ``0x00010100``, and
+CAPABILITY, whose bit 0 must show how the image was built. ``seq_window`` and
+the case without the option use it.
+
 The start index of the sample counter is written into the register path's
 block counter in the first trigger clock after reset, instead of building one
 model per ``INDEX_START``. This is the value the parameter would load, so one
@@ -504,6 +581,13 @@ places it, which the reference follows through the event list.
 
 Not covered
 ^^^^^^^^^^^
+
+* A sequence window is never followed to its end beyond 2^20 samples. That
+  takes 2.1 ms of simulated time, about 210 s at the testbench's speed, so the
+  cases use limits beyond 2^20 samples only with a B well inside them.
+* The RTL's distance of a qualified event is formed by the testbench from the
+  chain's A match outputs (Comparison), not read from the RTL, which carries it
+  only for the accepted trigger.
 
 * The full-rate readout of R4 and R11 with full-depth records is a separate
   run outside CI (``make rate-run``). The CI cases use records of at most
@@ -557,5 +641,9 @@ Running
      - runs ``sys_reset`` on the same build and passes only if the port rule of Ports in reset fails on the SDRAM slave
    * - ``make check-tb-header-bad``, ``check-tb-ip-id-bad``, ``check-tb-address-bad``, ``check-tb-irq-bad``, ``check-tb-flash-limit-bad``, ``check-tb-lease-bad``
      - run ``header_status``, ``net_ip_id``, ``net_address_change``, ``mdio_interrupt``, ``flash_limits`` and ``lease_timeout`` with a wrong expectation planted by ``--plant`` (a matched symbol and channel 3's acquired flag, the third identification, the source port of the address write replies and the payload of the next burst, the PHY_IRQ bit, the program limit, and the lease end moved 20 us later) and pass only if the planted check fails
+   * - ``make check-tb-seq-window-bad``, ``check-tb-seq-gate-bad``, ``check-tb-seq-count-bad``, ``check-tb-seq-events-bad``, ``check-tb-seq-1m-bad``, ``check-tb-seq-index-bad``
+     - run ``seq_window``, ``seq_gate``, ``seq_count``, ``seq_events``, ``seq_1m`` and ``seq_index_2p32`` with a wrong expectation planted by ``--plant`` (the outcome of every limit test and the phase count, one sequence event more on channel 0 and the header's ``sequence_distance``, one more A match on the bus, one sequence event more, the outcome of channel 1's limit tests, and a window across the carry missed on channel 0) and pass only if the planted check fails
+   * - ``make check-tb-no-option``
+     - builds the second Verilated model with ``SEQUENCE_OPTION = 0``, runs ``no_option/seq_mode7``, which must pass, and runs it again with the CAPABILITY expectation planted wrong, which must fail on it
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s

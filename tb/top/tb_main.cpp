@@ -37,6 +37,16 @@ constexpr int kModelLag = 96;        // trigger clocks between the RTL and the r
 constexpr int kResetMargin = 40;     // blocks before a trigger reset that are still compared
 constexpr int kMaxReports = 8;       // difference lines printed per stream
 constexpr double kLeaseMillisecondUs = 100;   // MS_CYCLES of tb_top.sv at 8 ns
+constexpr int kDecisionLag = 30;     // chain index at the decision tap minus the decided block
+constexpr int kModeSequence = 7;
+constexpr int kKindSequence = 9;
+
+// Built with SEQUENCE_OPTION = 0 in dso_top, the image without the sequence option
+#ifdef TB_NO_SEQUENCE_OPTION
+constexpr bool kSequenceOption = false;
+#else
+constexpr bool kSequenceOption = true;
+#endif
 
 // Commands of the SystemVerilog command loop (tb_top.sv)
 enum Op {
@@ -49,6 +59,7 @@ enum Op {
 // Register map
 constexpr uint32_t kGlobalScratch = 0x0003;
 constexpr uint32_t kGlobalSoftReset = 0x0004;
+constexpr uint32_t kGlobalCapability = 0x000B;
 constexpr uint32_t kTrigControl = 0x0100;
 constexpr uint32_t kTrigPre = 0x0102;
 constexpr uint32_t kTrigLength = 0x0103;
@@ -85,6 +96,8 @@ constexpr uint32_t kPhyIrq = 0x5105;
 constexpr uint32_t kFlashStatus = 0x5001;
 uint32_t channel_register(int channel, int field) { return 0x1000 + 0x400 * channel + field; }
 uint32_t adc_register(int channel, int offset) { return 0x2000 + 0x100 * channel + offset; }
+constexpr int kFieldMatches = 0x51;
+constexpr int kFieldAMatches = 0x56;
 
 // Failures
 
@@ -276,6 +289,7 @@ struct Accepted {
   std::array<size_t, 4> arm_symbol{}, freeze_symbol{};
   bool frozen_seen = false;
   int pattern_length = 1;                           // PAT_LENGTH of the source as last written
+  uint32_t distance = 0;                            // from the SEQUENCE entry in sequence mode
 };
 
 struct SymbolEntry {
@@ -341,12 +355,78 @@ struct Checker {
   std::array<size_t, kChannels> last_arm_symbol{};
   int unchecked_records = 0;
   std::array<std::string, kChannels> last_decision;
+  std::array<std::pair<uint64_t, int>, kChannels> first_decided{};   // index and fraction of last_decision
   uint64_t decisions_from = 0;   // sample index from which same_index looks at decisions
   std::array<int, kChannels> retrain_entries{};
   int drop_entries = 0;
   bool list_unread = false;   // the host leaves the event list full on purpose
   std::array<std::vector<std::pair<uint64_t, bool>>, kChannels> valid_seen, valid_listed;
   std::array<int, kChannels> pattern_length{1, 1, 1, 1};
+
+  // Sequence mode. The RTL's qualified events carry no distance, so it is formed from the
+  // channel's own A match pulses, and the accepted trigger's distance comes from its SEQUENCE
+  // entry, written a few clocks after the acceptance.
+  std::array<int, kChannels> seq_b_length{1, 1, 1, 1};
+  std::array<uint64_t, kChannels> rtl_a_index{};
+  std::array<bool, kChannels> rtl_a_seen{};
+  std::array<uint64_t, kChannels> rtl_matches{}, rtl_a_matches{};
+  struct PendingSequence {
+    size_t accepted;
+    uint64_t release, clocks;
+    std::string text;
+  };
+  std::deque<PendingSequence> pending_sequence;
+  bool sequence_entry_due = false;
+  int decision_lag_faults = 0, release_faults = 0;
+
+  // Observer of the reference's symbols for the sequence cases: A and B found with full masks
+  // in the settings written, and every B after an A with the A-to-B distance in 1/256 sample
+  struct SequenceSettings {
+    int mode = 0, a_length = 1, b_length = 1;
+    std::array<uint16_t, 16> value{};
+  };
+  struct Instance {
+    uint64_t b_block;
+    uint32_t a_end, b_end;
+    int phase;                   // sample of A's end within its block
+    int fired = -1;              // a mode 7 event of the reference at B's block, once decided
+  };
+  std::array<SequenceSettings, kChannels> seq_written{};
+  std::array<std::deque<std::pair<uint16_t, bool>>, kChannels> observed;   // {K, data}, error
+  std::array<bool, kChannels> observer_open{};
+  std::array<int, kChannels> observer_count{};
+  std::array<uint32_t, kChannels> observer_a_end{};
+  std::array<std::vector<Instance>, kChannels> instances;
+  std::array<std::set<uint64_t>, kChannels> sequence_blocks;   // reference's mode 7 events
+  std::array<uint64_t, kChannels> candidates_counted{};         // last block counted
+  uint64_t model_block = 0;
+
+  void observe(int c, const dso::SymbolRecord& r) {
+    const SequenceSettings& s = seq_written[size_t(c)];
+    auto& history = observed[size_t(c)];
+    history.push_front({uint16_t(r.k << 8 | r.data), r.code_err});
+    if (history.size() > 8) history.pop_back();
+    auto matches = [&](int length, int first) {
+      if (int(history.size()) < length) return false;
+      for (int i = 0; i < length; i++) {
+        const auto& h = history[size_t(length - 1 - i)];
+        if (h.second || h.first != s.value[size_t(first + i)]) return false;
+      }
+      return true;
+    };
+    if (observer_open[size_t(c)]) observer_count[size_t(c)]++;
+    if (s.mode == kModeSequence && observer_open[size_t(c)] && observer_count[size_t(c)] >= s.b_length &&
+        matches(s.b_length, 8)) {
+      uint32_t a_end = observer_a_end[size_t(c)];
+      instances[size_t(c)].push_back({r.block, a_end, r.stop, int((a_end >> 8) & 7)});
+      observer_open[size_t(c)] = false;
+    }
+    if (s.mode == kModeSequence && matches(s.a_length, 0)) {
+      observer_open[size_t(c)] = true;
+      observer_count[size_t(c)] = 0;
+      observer_a_end[size_t(c)] = r.stop;
+    }
+  }
 
   // Loop and aligner state of the reference, for the status flags of a segment header
   struct StatusChange {
@@ -426,7 +506,7 @@ struct Checker {
   std::vector<TableEntry> tables;
 
   void new_model() {
-    model = std::make_unique<dso::System>();
+    model = std::make_unique<dso::System>(kSequenceOption);
     for (const auto& t : tables) model->write_table(t.channel, t.bank, t.polarity, t.raw, uint8_t(t.value));
   }
 
@@ -463,13 +543,19 @@ struct Checker {
       if (now.dropped != counted[c].dropped)
         counters[c].add_model({(step_block - dso::kDecisionLatency) & kBlockMask,
                                      format("dropped %llu", (unsigned long long)(now.dropped - counted[c].dropped))});
+      if (now.a_matches != counted[c].a_matches)
+        counters[c].add_model({(step_block - dso::kDecisionLatency) & kBlockMask,
+                               format("a match %llu", (unsigned long long)(now.a_matches - counted[c].a_matches))});
       counted[c] = now;
       for (const auto& e : model->edges(c))
         edges[c].add_model({e.block, format("slot %d pos %d %s raw %d corr %d time %08x", e.slot, e.pos,
                                                   e.rising ? "rise" : "fall", e.raw, e.corr, e.time)});
       if (!model->bits(c).empty() && !model_acquired[c]) status_change(c, model->bits(c).front().block, true, model_locked[c]);
       if (!model->symbols(c).empty() && !model_locked[c]) status_change(c, model->symbols(c).front().block, true, true);
-      for (const auto& s : model->symbols(c)) model_symbols[c].push_back(s);
+      for (const auto& s : model->symbols(c)) {
+        model_symbols[c].push_back(s);
+        observe(c, s);
+      }
       while (model_symbols[c].size() > 65536) model_symbols[c].pop_front();
       for (const auto& b : model->bits(c))
         bits[c].add_model({b.block, format("slot %d value %d start %08x stop %08x", b.slot, b.value ? 1 : 0,
@@ -481,14 +567,25 @@ struct Checker {
       std::map<uint64_t, int> per_block;
       for (const auto& q : model->qualified(c)) {
         per_block[q.block]++;
-        qualified[c].add_model({q.block, format("mode %d index %016llx frac %02x held %d", int(q.mode),
-                                                      (unsigned long long)q.index, q.frac, q.held ? 1 : 0)});
+        std::string text = format("mode %d index %016llx frac %02x held %d", int(q.mode), (unsigned long long)q.index,
+                                  q.frac, q.held ? 1 : 0);
+        if (int(q.mode) == kModeSequence) {
+          text += format(" distance %u", q.distance);
+          sequence_blocks[c].insert(q.block);
+        }
+        qualified[c].add_model({q.block, text});
       }
+      // Instances are decided once the reference has stepped the decision of their B
+      uint64_t decided = (step_block - dso::kDecisionLatency) & kBlockMask;
+      for (auto& instance : instances[size_t(c)])
+        if (instance.fired < 0 && int64_t(((decided - instance.b_block) & kBlockMask) << 3) >= 0)
+          instance.fired = sequence_blocks[c].count(instance.b_block) ? 1 : 0;
       for (auto& [block, count] : per_block) matches[c].add_model({block, format("%d", count)});
     }
     for (const auto& t : model->triggers())
-      triggers.add_model({t.release_block, format("source %d mode %d index %016llx frac %02x", t.source,
-                                                        int(t.mode), (unsigned long long)t.index, t.frac)});
+      triggers.add_model({t.release_block, format("source %d mode %d index %016llx frac %02x distance %u", t.source,
+                                                  int(t.mode), (unsigned long long)t.index, t.frac, t.distance)});
+    model_block = step_block;
     model->clear_outputs();
   }
 
@@ -543,7 +640,18 @@ struct Checker {
     for (int c = 0; c < kChannels; c++) {
       status_change(c, last_index, false, false);
       pattern_length[c] = 1;
+      seq_b_length[c] = 1;
+      seq_written[size_t(c)] = SequenceSettings{};
+      observed[size_t(c)].clear();
+      observer_open[size_t(c)] = false;
     }
+    rtl_a_seen.fill(false);
+    for (auto& blocks : sequence_blocks) blocks.clear();
+    candidates_counted.fill(0);
+    rtl_matches.fill(0);
+    rtl_a_matches.fill(0);
+    pending_sequence.clear();
+    sequence_entry_due = false;
     counted.fill(dso::ChannelCounters{});
     close_dump();
     model_started = false;
@@ -913,6 +1021,7 @@ struct Decided {
   uint64_t block;
   int slot, mode, frac;
   uint64_t index;
+  std::string distance;
 };
 std::array<std::vector<Decided>, 4> decided_last;
 
@@ -926,28 +1035,68 @@ void tb_held(int channel, int mask, int drops, int blk) {
   for (const Decided& d : decided_last[channel])
     checker.qualified[channel].add_rtl({d.block, format("mode %d index %016llx frac %02x held %d", d.mode,
                                                               (unsigned long long)d.index, d.frac,
-                                                              (mask >> d.slot) & 1)});
+                                                              (mask >> d.slot) & 1) + d.distance});
   decided_last[channel].clear();
 }
 
+// Every decision, and every A match, must come in the clock in which block b + 30 enters the chain
+void check_decision_lag(int channel, uint64_t block, const char* what) {
+  uint64_t lag = (checker.chain_index - block) & kBlockMask;
+  if (lag == uint64_t(kDecisionLag) || checker.decision_lag_faults >= kMaxReports) return;
+  checker.decision_lag_faults++;
+  fail("ch%d %s of block %llu seen with block %llu entering, %lld clocks after it, expected %d", channel, what,
+       (unsigned long long)block, (unsigned long long)checker.chain_index, (long long)lag, kDecisionLag);
+}
+
 void tb_decision(int channel, int blk, int mode, long long index, int frac, int slot) {
-  if (checker.last_decision[channel].empty() && int64_t(uint64_t(index) - checker.decisions_from) >= 0)
+  if (checker.last_decision[channel].empty() && int64_t(uint64_t(index) - checker.decisions_from) >= 0) {
     checker.last_decision[channel] = format("index %llu frac %d", (unsigned long long)index, frac);
-  decided_last[channel].push_back({checker.full_block(uint32_t(blk)), slot, mode, frac, uint64_t(index)});
+    checker.first_decided[channel] = {uint64_t(index), frac};
+  }
+  uint64_t block = checker.full_block(uint32_t(blk));
+  check_decision_lag(channel, block, "decision");
+  std::string distance;
+  if (mode == kModeSequence)
+    distance = checker.rtl_a_seen[channel]
+                   ? format(" distance %u", uint32_t(uint64_t(index) - checker.rtl_a_index[channel]))
+                   : std::string(" distance without an A match");
+  decided_last[channel].push_back({block, slot, mode, frac, uint64_t(index), distance});
 }
 
 void tb_match(int channel, int blk, int count) {
   if (count) checker.matches[channel].add_rtl({checker.full_block(uint32_t(blk)), format("%d", count)});
+  checker.rtl_matches[channel] += uint64_t(count);
+}
+
+// An A match of sequence mode, decided with the end of A's last symbol in samples from its block
+void tb_a_match(int channel, int blk, int offset) {
+  uint64_t block = checker.full_block(uint32_t(blk));
+  check_decision_lag(channel, block, "A match");
+  checker.counters[channel].add_rtl({block, "a match 1"});
+  checker.rtl_a_index[channel] = block * 8 + uint64_t(int64_t(offset));
+  checker.rtl_a_seen[channel] = true;
+  checker.rtl_a_matches[channel]++;
 }
 
 void tb_accept(int source_channel, int mode, long long index, int frac) {
   uint64_t release = (checker.chain_index - 1) & kBlockMask;
-  checker.triggers.add_rtl({release, format("source %d mode %d index %016llx frac %02x", source_channel, mode,
-                                                  (unsigned long long)index, frac)});
+  std::string text = format("source %d mode %d index %016llx frac %02x", source_channel, mode,
+                            (unsigned long long)index, frac);
+  bool sequence = mode == kModeSequence && source_channel < kChannels;
+  if (!sequence) checker.triggers.add_rtl({release, text + " distance 0"});
+
+  // Released in the clock in which the block of trigger index + 256 enters
+  uint64_t due = ((uint64_t(index) + dso::kReleaseLatency) >> 3) & kBlockMask;
+  if (release != due && checker.release_faults++ < kMaxReports)
+    fail("trigger of index %llu released with block %llu, expected block %llu", (unsigned long long)index,
+         (unsigned long long)release, (unsigned long long)due);
+
   Accepted a{release, source_channel, mode, uint64_t(index), frac, checker.armed_pre, checker.armed_length};
   a.arm_event = checker.last_arm_event;
   a.arm_symbol = checker.last_arm_symbol;
-  if (source_channel < kChannels) a.pattern_length = checker.pattern_length[source_channel];
+  if (source_channel < kChannels)
+    a.pattern_length = sequence ? checker.seq_b_length[source_channel] : checker.pattern_length[source_channel];
+  if (sequence) checker.pending_sequence.push_back({checker.accepted.size(), release, checker.clocks, text});
   checker.accepted.push_back(a);
   checker.ring_due.push_back(a);
   checker.armed = false;
@@ -957,6 +1106,29 @@ void tb_accept(int source_channel, int mode, long long index, int frac) {
 
 void tb_event(long long index, int channel, int kind, int field, int value) {
   Checker::ListEntry e{uint64_t(index), channel, kind, field, uint32_t(value)};
+
+  // The SEQUENCE entry of an accepted sequence trigger follows its TRIGGER entry directly
+  if (checker.sequence_entry_due != (kind == kKindSequence))
+    fail("event list: %s at index %llu (kind %d)", checker.sequence_entry_due ? "no SEQUENCE entry right after the TRIGGER entry of a sequence trigger" : "SEQUENCE entry without the TRIGGER entry of a sequence trigger before it",
+         (unsigned long long)index, kind);
+  checker.sequence_entry_due = false;
+  if (kind == 6 && !checker.pending_sequence.empty()) {
+    const Accepted& a = checker.accepted[checker.pending_sequence.front().accepted];
+    checker.sequence_entry_due = a.index == uint64_t(index);
+  }
+  if (kind == kKindSequence && !checker.pending_sequence.empty()) {
+    Checker::PendingSequence p = checker.pending_sequence.front();
+    checker.pending_sequence.pop_front();
+    Accepted& a = checker.accepted[p.accepted];
+    if (uint64_t(index) != a.index || channel != a.source || field != 0)
+      fail("SEQUENCE entry %llu/%d/%02x, expected index %llu, channel %d and field 0", (unsigned long long)index,
+           channel, field, (unsigned long long)a.index, a.source);
+    a.distance = uint32_t(value);
+    for (auto& due : checker.ring_due)
+      if (due.index == a.index) due.distance = a.distance;
+    checker.triggers.add_rtl({p.release, p.text + format(" distance %u", uint32_t(value))});
+  }
+
   checker.written.push_back(e);
   if (kind == 4) {
     checker.last_arm_event = checker.event_log.size();
@@ -968,6 +1140,13 @@ void tb_event(long long index, int channel, int kind, int field, int value) {
       if (channel == 4 && field == 0x40) checker.current_pre = uint32_t(value);
       if (channel == 4 && field == 0x41) checker.current_length = uint32_t(value);
       if (channel < kChannels && field == 0x12) checker.pattern_length[channel] = value & 31;
+      if (channel < kChannels) {
+        auto& seq = checker.seq_written[size_t(channel)];
+        if (field == 0x0D) seq.mode = value & 7;
+        if (field == 0x13) seq.a_length = std::min(8, std::max(1, value & 15));
+        if (field == 0x14) seq.b_length = checker.seq_b_length[channel] = std::min(8, std::max(1, value & 15));
+        if (field >= 0x20 && field < 0x30) seq.value[size_t(field - 0x20)] = uint16_t(value & 0x1FF);
+      }
       checker.post(e);
       break;
     case 4:  // ARM
@@ -1041,6 +1220,15 @@ void tb_clock_end(long long chain_index, int frozen, int rst_trig, long long tim
   c.in_reset = false;
   c.chain_index = index;
   c.clocks++;
+
+  // A sequence trigger whose SEQUENCE entry never came is compared without its distance
+  while (!c.pending_sequence.empty() && c.clocks - c.pending_sequence.front().clocks > 16) {
+    Checker::PendingSequence p = c.pending_sequence.front();
+    c.pending_sequence.pop_front();
+    fail("no SEQUENCE entry within 16 clocks of the sequence trigger of release block %llu",
+         (unsigned long long)p.release);
+    c.triggers.add_rtl({p.release, p.text + " distance none"});
+  }
   c.now.index = index;
 
   // Samples against what the ADC models sent
@@ -1084,6 +1272,7 @@ void tb_clock_end(long long chain_index, int frozen, int rst_trig, long long tim
     }
     if (c.latency_known[ch]) {
       int64_t first = (int64_t(time_ps) - c.latency_ps[ch]) / 2000;
+      c.index_offset[ch] = int64_t(index * 8) - first;   // a trigger reset restarts the index
       for (int j = 0; j < 8; j++) {
         if (!source.known(ch, first + j) || source.sent[ch][first + j] != c.now.samples[ch][j]) {
           c.sample_faults[ch]++;
@@ -1254,7 +1443,7 @@ struct Script {
   bool drain_words_seen(const Accepted& a) {
     uint64_t start = a.index - a.pre;
     uint64_t last = start + a.length - 1;
-    uint64_t words = std::min<uint64_t>((last >> 3) - (start >> 3) + 1, kRingWords);
+    uint64_t words = std::min<uint64_t>((((last >> 3) - (start >> 3)) & kBlockMask) + 1, kRingWords);
     if (!ring_read.active) return false;
     for (int c = 0; c < kChannels; c++)
       for (uint64_t w = 0; w < words; w++)
@@ -1266,7 +1455,7 @@ struct Script {
     uint64_t start = a.index - a.pre;
     uint64_t last = start + a.length - 1;
     uint64_t first_word = start >> 3;
-    uint64_t words = (last >> 3) - first_word + 1;
+    uint64_t words = (((last >> 3) - first_word) & kBlockMask) + 1;   // the record may hold the carry of 2^64
     if (words > uint64_t(kRingWords)) words = kRingWords;
     ring_read.active = false;
     // The last word of the record may share its address with the first, so
@@ -1280,7 +1469,7 @@ struct Script {
     };
     int faults = 0, invalid = 0, missing = 0, flags = 0;
     for (int c = 0; c < kChannels; c++) {
-      for (uint64_t index = start; index <= last; index++) {
+      for (uint64_t index = start; index != last + 1; index++) {
         uint64_t block = index >> 3;
         int address = int(block % kRingWords);
         if (!ring_read.seen[c][address]) {
@@ -1879,7 +2068,8 @@ struct Script {
     differ("mode", seg[26], uint64_t(a.mode));
     differ("pre", net::le32(seg, 28), a.pre);
     differ("length", net::le32(seg, 32), a.length);
-    differ("reserved at 36", net::le32(seg, 36), 0);
+    differ("sequence_distance", net::le32(seg, 36),
+           (a.mode == kModeSequence ? a.distance : 0) + (planted("distance") ? 1 : 0));
     differ("record_start", net::le64(seg, 40), record_start);
     uint32_t event_count = net::le32(seg, 144), symbol_count = net::le32(seg, 148);
     differ("header_bytes", header_bytes, 160 + 16ull * (event_count + symbol_count));
@@ -1931,7 +2121,7 @@ struct Script {
     size_t end = a.frozen_seen ? a.freeze_event : checker.event_log.size();
     for (size_t i = a.arm_event; i < end && i < checker.event_log.size(); i++) {
       const auto& e = checker.event_log[i];
-      if (e.index >= record_start && e.index < record_start + a.length) expected.push_back(e);
+      if (e.index - record_start < a.length) expected.push_back(e);   // the record may hold the carry of 2^64
     }
     std::vector<Checker::ListEntry> listed;
     for (uint32_t i = 0; i < event_count && 160 + 16 * (i + 1) <= seg.size(); i++) {
@@ -2043,6 +2233,7 @@ struct Script {
     int count = 0;
     if (a.source < kChannels) {
       if (a.mode == 1) count = std::min(16, std::max(1, a.pattern_length));
+      else if (a.mode == kModeSequence) count = std::min(8, std::max(1, a.pattern_length));
       else if (a.mode >= 2 && a.mode <= 4) count = 1;
     }
     std::vector<uint16_t> expected(16, 0);
@@ -2085,12 +2276,13 @@ struct Script {
         if (e.index >= record_start && e.index <= retrain_end) retrained = true;
       }
       for (const auto& change : checker.status_changes[size_t(c)]) {
-        if (change.block + kMargin > a.release && change.block < a.release + kMargin) {
+        int64_t before = int64_t(((a.release - change.block) & kBlockMask) << 3) >> 3;
+        if (before > -int64_t(kMargin) && before < int64_t(kMargin)) {
           differences++;
           fail("%s: ch%d loop or aligner changed at block %llu, within %llu blocks of the acceptance at block %llu", where,
                c, (unsigned long long)change.block, (unsigned long long)kMargin, (unsigned long long)a.release);
         }
-        if (change.block <= a.release) {
+        if (before >= 0) {
           acquired = change.acquired;
           locked = change.locked;
         }
@@ -3213,6 +3405,121 @@ struct Script {
     if (records / seconds < 440) fail("full rate: %.1f records/s, below 440", records / seconds);
   }
 
+  // Sequence limits taken from the reference's own A-to-B distance
+
+  struct LimitTest {
+    bool set = false, up = false;
+    uint32_t distance = 0, limit = 0;
+    uint64_t from_block = 0;
+  };
+  std::array<LimitTest, kChannels> limit_test;
+  std::array<std::set<int>, 2> phases_tested;       // A's sample in its block, silent and firing
+
+  // seq_limit up|down CH...: SEQ_LIMIT of each channel from its A-to-B distance, rounded up (B
+  // must fire) or one sample below that (B must not). The distance is taken once three instances
+  // in a row agree, because the loop settles for a while after the link starts, or else from the
+  // last of three more instances.
+  void seq_limit(bool up, const std::vector<int>& channels) {
+    for (int c : channels) {
+      const auto& seen = checker.instances[size_t(c)];
+      auto settled = [&] {
+        size_t n = seen.size();
+        if (n < 3) return false;
+        uint32_t last = seen[n - 1].b_end - seen[n - 1].a_end;
+        return seen[n - 2].b_end - seen[n - 2].a_end == last && seen[n - 3].b_end - seen[n - 3].a_end == last;
+      };
+      size_t start = seen.size();
+      for (int i = 0; i < 3200 && !settled() && seen.size() < start + 3; i++) {
+        service_rings();
+        wait_clocks(16);
+      }
+      if (seen.empty()) {
+        fail("ch%d: no A followed by B in the reference to take the limit from", c);
+        continue;
+      }
+      if (!settled()) {
+        std::string list;
+        for (size_t i = seen.size() > 4 ? seen.size() - 4 : 0; i < seen.size(); i++)
+          list += format(" %u", seen[i].b_end - seen[i].a_end);
+        note("ch%d: the last A-to-B distances do not agree yet (%s ), taking the last", c, list.c_str());
+      }
+      uint32_t distance = seen.back().b_end - seen.back().a_end;
+      uint32_t limit = (distance + 255) / 256 - (up ? 0 : 1);
+      write(channel_register(c, 0x16), limit);
+      write(channel_register(c, 0x40), 1);
+      limit_test[size_t(c)] = {true, up, distance, limit, (checker.chain_index + 64) & kBlockMask};
+      note("ch%d: A to B %u/256 samples (A at sample %d of its block), SEQ_LIMIT %u", c, distance,
+           seen.back().phase, limit);
+    }
+  }
+
+  // expect_sequence fires|silent CH...: every A-to-B instance of each channel after its limit was
+  // set fires exactly when A to B is at most the limit, and one of them has the distance that the
+  // limit came from, at which B must fire or not as asked. The loop can still move a distance by
+  // 1/256 sample from one instance to the next, so up to eight instances are looked at.
+  void expect_sequence(bool fires, const std::vector<int>& channels) {
+    bool expected = planted("sequence") ? !fires : fires;
+    for (int c : channels) {
+      const LimitTest& test = limit_test[size_t(c)];
+      if (!test.set || test.up != fires) {
+        fail("ch%d: expect_sequence without a limit rounded %s before it", c, fires ? "up" : "down");
+        continue;
+      }
+      const Checker::Instance* exact = nullptr;
+      const Checker::Instance* same_sample = nullptr;
+      size_t checked = 0;
+      auto look = [&] {
+        checked = 0;
+        exact = same_sample = nullptr;
+        for (const auto& instance : checker.instances[size_t(c)]) {
+          uint64_t a_block = (instance.b_block - (instance.b_end - instance.a_end) / 2048 - 1) & kBlockMask;
+          if (int64_t(((a_block - test.from_block) & kBlockMask) << 3) < 0 || instance.fired < 0) continue;
+          checked++;
+          uint32_t distance = instance.b_end - instance.a_end;
+          if (distance == test.distance && !exact) exact = &instance;
+          if ((distance + 255) / 256 == (test.distance + 255) / 256 && !same_sample) same_sample = &instance;
+        }
+        return exact != nullptr || checked >= 8;
+      };
+      for (int i = 0; i < 1600 && !look(); i++) {
+        service_rings();
+        wait_clocks(16);
+      }
+      // At 1 Mb/s the loop still moves A to B by a few 1/256 sample from one instance to the next, so an
+      // instance that rounds up to the same sample decides the test as well
+      if (!exact && same_sample) {
+        note("ch%d: no instance with A to B %u/256 samples, taking %u/256, which rounds up to the same sample", c,
+             test.distance, same_sample->b_end - same_sample->a_end);
+        exact = same_sample;
+      }
+      if (!exact) {
+        fail("ch%d: none of %zu A-to-B instances after the limit rounds up to the %u samples it came from", c, checked,
+             (test.distance + 255) / 256);
+        continue;
+      }
+      for (const auto& instance : checker.instances[size_t(c)]) {
+        if (&instance == exact) break;
+        uint64_t a_block = (instance.b_block - (instance.b_end - instance.a_end) / 2048 - 1) & kBlockMask;
+        if (int64_t(((a_block - test.from_block) & kBlockMask) << 3) < 0) continue;
+        uint32_t distance = instance.b_end - instance.a_end;
+        if (instance.fired != (distance <= 256 * test.limit ? 1 : 0))
+          fail("ch%d: B at block %llu with A to B %u/256 samples and SEQ_LIMIT %u %s", c,
+               (unsigned long long)instance.b_block, distance, test.limit, instance.fired ? "fired" : "did not fire");
+        note("ch%d: B at block %llu, A to B %u/256 samples, limit %u: %s, not the measured distance", c,
+             (unsigned long long)instance.b_block, distance, test.limit, instance.fired ? "fired" : "silent");
+      }
+      uint32_t distance = exact->b_end - exact->a_end;
+      if (exact->fired != (expected ? 1 : 0))
+        fail("ch%d: B at block %llu with A to B %u/256 samples and SEQ_LIMIT %u %s, expected it %s", c,
+             (unsigned long long)exact->b_block, distance, test.limit, exact->fired ? "fired" : "did not fire",
+             expected ? "to fire" : "not to fire");
+      else
+        phases_tested[fires ? 1 : 0].insert(exact->phase);
+      note("ch%d: B at block %llu, A at sample %d of its block, A to B %u/256 samples, limit %u: %s", c,
+           (unsigned long long)exact->b_block, exact->phase, distance, test.limit, exact->fired ? "fired" : "silent");
+    }
+  }
+
   void execute(const std::vector<std::string>& w) {
     const std::string& cmd = w[0];
     auto number = [&](size_t i) -> uint64_t {
@@ -3262,8 +3569,11 @@ struct Script {
       for (int c : channels) write(channel_register(c, 0x40), 1);
     } else if (cmd == "traffic") {
       // The link starts at an ADC sample a little ahead of now, and the case
-      // blocks count from the trigger block that carries it
+      // blocks count from the trigger block that carries it. With "aligned"
+      // that sample starts a block, so link_start sets the phase in the block.
       source.traffic_base = source.newest + 64;
+      if (w.size() > 1 && w[1] == "aligned")
+        while ((source.traffic_base + checker.index_offset[0]) & 7) source.traffic_base++;
       source.traffic = true;
       if (!checker.latency_known[0]) throw std::runtime_error("traffic before the sample latency is known");
       traffic_block = (uint64_t(source.traffic_base + checker.index_offset[0]) + 7) / 8;
@@ -3317,10 +3627,63 @@ struct Script {
         else if (seen != first) fail("ch%d decided %s, ch%s decided %s", c, seen.c_str(), w[1].c_str(), first.c_str());
       }
       note("first decisions: %s", first.c_str());
+    } else if (cmd == "expect_earliest") {
+      // The last trigger came from the listed channel whose first decision after the arm was
+      // earliest, by index, then fraction, then channel number
+      int best = -1;
+      for (size_t i = 1; i < w.size(); i++) {
+        int c = int(number(i));
+        if (checker.last_decision[c].empty()) {
+          fail("ch%d decided no event after the arm", c);
+          continue;
+        }
+        if (best < 0 || checker.first_decided[c] < checker.first_decided[best]) best = c;
+        note("ch%d first decision after the arm: %s", c, checker.last_decision[c].c_str());
+      }
+      if (planted("earliest") && best >= 0) best = (best + 1) % kChannels;
+      if (checker.accepted.empty() || best < 0 || checker.accepted.back().source != best)
+        fail("last trigger from source %d, expected %d, the earliest decision of the channels listed",
+             checker.accepted.empty() ? -1 : checker.accepted.back().source, best);
     } else if (cmd == "latency_equal") {
       check_latency();
     } else if (cmd == "run") {
       run_to(number(1));
+    } else if (cmd == "wait_index") {
+      // wait_index CARRY BLOCKS: until the block BLOCKS below CARRY (0 stands for 2^64) enters
+      uint64_t target = ((number(1) >> 3) - number(2)) & kBlockMask;
+      while (int64_t(((checker.chain_index - target) & kBlockMask) << 3) < 0) {
+        service_rings();
+        wait_clocks(16);
+      }
+    } else if (cmd == "expect_b_silent") {
+      // The last B of each channel followed an A in the reference's symbols and did not fire, so
+      // something closed the window between them
+      for (size_t i = 1; i < w.size(); i++) {
+        int c = int(number(i));
+        const auto& seen = checker.instances[size_t(c)];
+        bool recent = !seen.empty() && seen.back().fired >= 0 &&
+                      int64_t(((checker.chain_index - seen.back().b_block) & kBlockMask) << 3) < int64_t(2000) << 3;
+        if (!recent) fail("ch%d: no B after an A decided in the last 2,000 blocks", c);
+        else if (seen.back().fired != 0)
+          fail("ch%d: B at block %llu fired for the A before it", c, (unsigned long long)seen.back().b_block);
+      }
+    } else if (cmd == "expect_across") {
+      // expect_across CARRY: on every channel an A-to-B instance of the reference spans the index
+      uint64_t carry = (number(1) >> 3) & kBlockMask;
+      for (int c = 0; c < kChannels; c++) {
+        bool found = false;
+        for (const auto& instance : checker.instances[size_t(c)]) {
+          uint64_t a_block = (instance.b_block - (instance.b_end - instance.a_end) / 2048) & kBlockMask;
+          found |= int64_t(((carry - a_block) & kBlockMask) << 3) > 0 && int64_t(((instance.b_block - carry) & kBlockMask) << 3) >= 0 &&
+                   instance.fired == 1;
+        }
+        if (!found || (planted("across") && c == 0))
+          fail("ch%d: no B fired for an A before the carry at block %llu", c, (unsigned long long)carry);
+      }
+    } else if (cmd == "run_phase") {
+      // run_phase PERIOD OFFSET: up to the next traffic block at OFFSET in a period of PERIOD blocks
+      int64_t now = std::max<int64_t>(traffic_now(), 0), period = int64_t(number(1)), offset = int64_t(number(2));
+      run_to(uint64_t(now + 1 + ((offset - now - 1) % period + period) % period));
     } else if (cmd == "run_more") {
       run_to(uint64_t(std::max<int64_t>(traffic_now(), 0)) + number(1));
     } else if (cmd == "set") {
@@ -3580,6 +3943,74 @@ struct Script {
     } else if (cmd == "refused") {
       // refused read|write ADDRESS CODE [VALUE]
       refused_transfer(w.at(1), uint32_t(number(2)), w.size() > 4 ? uint32_t(number(4)) : 0, uint32_t(number(3)));
+    } else if (cmd == "capability") {
+      // VERSION of release 1.1 and CAPABILITY bit 0 as the image is built
+      uint32_t version = read(0x0001);
+      if (version != 0x00010100) fail("VERSION reads %08x, expected 00010100", version);
+      uint32_t capability = read(kGlobalCapability);
+      uint32_t expected = kSequenceOption ? 1 : 0;
+      if (planted("capability")) expected ^= 1;
+      if (capability != expected) fail("CAPABILITY reads %08x, expected %08x", capability, expected);
+      note("CAPABILITY %08x", capability);
+    } else if (cmd == "seq_limit") {
+      std::vector<int> channels;
+      for (size_t i = 2; i < w.size(); i++) channels.push_back(int(number(i)));
+      if (w.at(1) != "up" && w[1] != "down") throw std::runtime_error("seq_limit takes up or down");
+      seq_limit(w[1] == "up", channels);
+    } else if (cmd == "expect_sequence") {
+      std::vector<int> channels;
+      for (size_t i = 2; i < w.size(); i++) channels.push_back(int(number(i)));
+      if (w.at(1) != "fires" && w[1] != "silent") throw std::runtime_error("expect_sequence takes fires or silent");
+      expect_sequence(w[1] == "fires", channels);
+    } else if (cmd == "expect_phases") {
+      // Every sample phase of A's end was tested both ways
+      int covered = 0;
+      std::string list;
+      for (int phase = 0; phase < 8; phase++)
+        if (phases_tested[0].count(phase) && phases_tested[1].count(phase)) {
+          covered++;
+          list += format(" %d", phase);
+        }
+      if (covered < int(number(1)) || planted("phases"))
+        fail("A's end tested at %d sample phases of its block (%s ), expected %s", covered, list.c_str(), w[1].c_str());
+      note("A's end tested both ways at sample phases%s", list.c_str());
+    } else if (cmd == "expect_candidates") {
+      // expect_candidates CH MIN MAX: sequence events of the reference in the data blocks since the
+      // channel's last count, up to the block entering now
+      int c = int(number(1));
+      uint64_t upto = checker.chain_index;
+      while (int64_t(((checker.model_block - dso::kDecisionLatency - upto) & kBlockMask) << 3) < 0) {
+        service_rings();
+        wait_clocks(16);
+      }
+      uint64_t from = checker.candidates_counted[size_t(c)];
+      uint64_t count = 0;
+      uint64_t span = (upto - from) & kBlockMask;
+      for (uint64_t block : checker.sequence_blocks[size_t(c)]) {
+        uint64_t after = (block - from) & kBlockMask;
+        if (after > 0 && after <= span) count++;
+      }
+      checker.candidates_counted[size_t(c)] = upto;
+      if (planted("candidates") && c == 0) count++;
+      if (count < number(2) || count > number(3))
+        fail("ch%d: %llu sequence events, expected %s to %s", c, (unsigned long long)count, w[2].c_str(), w[3].c_str());
+      note("ch%d: %llu sequence events", c, (unsigned long long)count);
+    } else if (cmd == "expect_counters") {
+      // MATCHES and A_MATCHES over the bus, between the counts of the taps before and after the read
+      for (size_t i = 1; i < w.size(); i++) {
+        int c = int(number(i));
+        for (int field : {kFieldMatches, kFieldAMatches}) {
+          auto& taps = field == kFieldMatches ? checker.rtl_matches : checker.rtl_a_matches;
+          uint64_t before = taps[size_t(c)];
+          uint32_t value = read(channel_register(c, field));
+          uint64_t after = taps[size_t(c)];
+          if (planted("a_matches") && field == kFieldAMatches) value++;
+          if (value < uint32_t(before) || value > uint32_t(after))
+            fail("ch%d %s reads %u, the taps counted %llu to %llu", c, field == kFieldMatches ? "MATCHES" : "A_MATCHES",
+                 value, (unsigned long long)before, (unsigned long long)after);
+          note("ch%d %s %u", c, field == kFieldMatches ? "MATCHES" : "A_MATCHES", value);
+        }
+      }
     } else if (cmd == "net_counters") {
       note("NET: RX_FRAMES %u RX_FCS_ERRORS %u RX_DROPPED %u PARSER_DROPPED %u TX_FRAMES %u TX_UNDERRUNS %u",
            read(0x4008), read(0x4009), read(0x400A), read(0x400B), read(0x400C), read(0x400D));

@@ -3,7 +3,8 @@
 module tb_top
   import dso_pkg::*;
 #(
-  parameter logic [63:0] INDEX_START = 64'd0
+  parameter logic [63:0] INDEX_START     = 64'd0,
+  parameter bit          SEQUENCE_OPTION = 1'b1
 );
 
   // Testbench side, implemented in tb_main.cpp
@@ -31,6 +32,7 @@ module tb_top
                                         input int field, input int value);
   import "DPI-C" function void tb_event_refused();
   import "DPI-C" function void tb_match(input int channel, input int blk, input int pulse);
+  import "DPI-C" function void tb_a_match(input int channel, input int blk, input int offset);
   import "DPI-C" function void tb_clock_end(input longint chain_index, input int frozen, input int rst_trig,
                                             input longint time_ps);
   import "DPI-C" function void tb_ring_word(input int channel, input int address, input longint data,
@@ -179,7 +181,7 @@ module tb_top
 `ifdef TB_NETLIST
 `include "tb_netlist_dut.svh"
 `else
-  dso_top #(.INDEX_START(INDEX_START), .MS_CYCLES(MS_CYCLES)) dut (
+  dso_top #(.INDEX_START(INDEX_START), .MS_CYCLES(MS_CYCLES), .SEQUENCE_OPTION(SEQUENCE_OPTION)) dut (
     .osc_clk(osc_clk), .sample_ref_clk(sample_ref_clk),
     .adc0_d(adc_d[0]), .adc0_dco(adc_dco[0]), .adc0_csb(adc_csb[0]), .adc0_sclk(adc_sclk[0]),
     .adc0_sdio(adc_sdio[0]), .adc0_sync(adc_sync[0]),
@@ -466,6 +468,8 @@ module tb_top
           tb_decision(c, int'(`TB_CHAIN(c).decision_tag.blk), int'(`TB_CHAIN(c).decision[k].mode), \
                       longint'(`TB_CHAIN(c).decision[k].index), int'(`TB_CHAIN(c).decision[k].frac), k); \
       tb_match(c, int'(`TB_CHAIN(c).decision_tag.blk), int'(`TB_CHAIN(c).inc_match)); \
+      if (`TB_CHAIN(c).inc_a_match) \
+        tb_a_match(c, int'(`TB_CHAIN(c).decision_tag.blk), int'($signed(`TB_CHAIN(c).decision_offset[0]))); \
     end
 
   int decision_blk_last [4] = '{0, 0, 0, 0};
