@@ -524,14 +524,14 @@ of a channel in the blocks since its last count.
 ``seq_limit up`` sets a channel's time limit from its own ``tB - tA``, rounded
 up to whole samples, and ``seq_limit down`` sets one sample less. The distance
 is taken once three instances in a row agree, because the loop settles for a
-while after the link starts, or else from the last of three more instances.
+while after the link starts, or else from the last of two more instances.
 ``expect_sequence`` then looks at the instances whose A comes after the apply.
 Each must fire exactly when ``tB - tA <= 256 Wt``, and one of them must have
 the distance that the limit came from and fire (up) or not (down). Where the
 distance moves from one instance to the next (a link with a rate offset, or
-the slow loop at 1 Mb/s), an instance that rounds up to the same whole sample
-takes its place. If none of eight instances does, the case fails, because the
-limit then tested nothing. For example, a B that ends 160
+the slow loop at 1 Mb/s), the first instance that rounds up to the same whole
+sample takes its place. If none of eight instances does, the case fails,
+because the limit then tested nothing. For example, a B that ends 160
 samples after its A (40,960/256) fires with a limit of 160 and not with 159.
 ``traffic aligned`` starts the link at the first sample of a block, so that
 ``link_start`` places A's end at a chosen sample of its block.

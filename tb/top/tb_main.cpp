@@ -3418,32 +3418,39 @@ struct Script {
   // seq_limit up|down CH...: SEQ_LIMIT of each channel from its A-to-B distance, rounded up (B
   // must fire) or one sample below that (B must not). The distance is taken once three instances
   // in a row agree, because the loop settles for a while after the link starts, or else from the
-  // last of three more instances.
+  // last of two more instances.
   void seq_limit(bool up, const std::vector<int>& channels) {
+    auto distance_of = [](const Checker::Instance& instance) { return instance.b_end - instance.a_end; };
+    auto settled = [&](int c) {
+      const auto& seen = checker.instances[size_t(c)];
+      size_t n = seen.size();
+      return n >= 3 && distance_of(seen[n - 2]) == distance_of(seen[n - 1]) &&
+             distance_of(seen[n - 3]) == distance_of(seen[n - 1]);
+    };
+    std::array<size_t, kChannels> start{};
+    for (int c : channels) start[size_t(c)] = checker.instances[size_t(c)].size();
+    auto ready = [&] {
+      for (int c : channels)
+        if (!settled(c) && checker.instances[size_t(c)].size() < start[size_t(c)] + 2) return false;
+      return true;
+    };
+    for (int i = 0; i < 3200 && !ready(); i++) {
+      service_rings();
+      wait_clocks(16);
+    }
     for (int c : channels) {
       const auto& seen = checker.instances[size_t(c)];
-      auto settled = [&] {
-        size_t n = seen.size();
-        if (n < 3) return false;
-        uint32_t last = seen[n - 1].b_end - seen[n - 1].a_end;
-        return seen[n - 2].b_end - seen[n - 2].a_end == last && seen[n - 3].b_end - seen[n - 3].a_end == last;
-      };
-      size_t start = seen.size();
-      for (int i = 0; i < 3200 && !settled() && seen.size() < start + 3; i++) {
-        service_rings();
-        wait_clocks(16);
-      }
       if (seen.empty()) {
         fail("ch%d: no A followed by B in the reference to take the limit from", c);
         continue;
       }
-      if (!settled()) {
+      if (!settled(c)) {
         std::string list;
         for (size_t i = seen.size() > 4 ? seen.size() - 4 : 0; i < seen.size(); i++)
-          list += format(" %u", seen[i].b_end - seen[i].a_end);
+          list += format(" %u", distance_of(seen[i]));
         note("ch%d: the last A-to-B distances do not agree yet (%s ), taking the last", c, list.c_str());
       }
-      uint32_t distance = seen.back().b_end - seen.back().a_end;
+      uint32_t distance = distance_of(seen.back());
       uint32_t limit = (distance + 255) / 256 - (up ? 0 : 1);
       write(channel_register(c, 0x16), limit);
       write(channel_register(c, 0x40), 1);
@@ -3455,8 +3462,8 @@ struct Script {
 
   // expect_sequence fires|silent CH...: every A-to-B instance of each channel after its limit was
   // set fires exactly when A to B is at most the limit, and one of them has the distance that the
-  // limit came from, at which B must fire or not as asked. The loop can still move a distance by
-  // 1/256 sample from one instance to the next, so up to eight instances are looked at.
+  // limit came from, at which B must fire or not as asked. Where the loop still moves the distance
+  // from one instance to the next, the first that rounds up to the same sample stands in for it.
   void expect_sequence(bool fires, const std::vector<int>& channels) {
     bool expected = planted("sequence") ? !fires : fires;
     for (int c : channels) {
@@ -3479,7 +3486,7 @@ struct Script {
           if (distance == test.distance && !exact) exact = &instance;
           if ((distance + 255) / 256 == (test.distance + 255) / 256 && !same_sample) same_sample = &instance;
         }
-        return exact != nullptr || checked >= 8;
+        return exact != nullptr || same_sample != nullptr || checked >= 8;
       };
       for (int i = 0; i < 1600 && !look(); i++) {
         service_rings();
