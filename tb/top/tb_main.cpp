@@ -378,6 +378,7 @@ struct Checker {
   std::deque<PendingSequence> pending_sequence;
   bool sequence_entry_due = false;
   int decision_lag_faults = 0, release_faults = 0;
+  std::array<uint64_t, 8> lag_checked{}, release_checked{};   // by mode
 
   // Observer of the reference's symbols for the sequence cases: A and B found with full masks
   // in the settings written, and every B after an A with the A-to-B distance in 1/256 sample
@@ -1040,8 +1041,9 @@ void tb_held(int channel, int mask, int drops, int blk) {
 }
 
 // Every decision, and every A match, must come in the clock in which block b + 30 enters the chain
-void check_decision_lag(int channel, uint64_t block, const char* what) {
+void check_decision_lag(int channel, uint64_t block, const char* what, int mode) {
   uint64_t lag = (checker.chain_index - block) & kBlockMask;
+  checker.lag_checked[size_t(mode & 7)]++;
   if (lag == uint64_t(kDecisionLag) || checker.decision_lag_faults >= kMaxReports) return;
   checker.decision_lag_faults++;
   fail("ch%d %s of block %llu seen with block %llu entering, %lld clocks after it, expected %d", channel, what,
@@ -1054,7 +1056,7 @@ void tb_decision(int channel, int blk, int mode, long long index, int frac, int 
     checker.first_decided[channel] = {uint64_t(index), frac};
   }
   uint64_t block = checker.full_block(uint32_t(blk));
-  check_decision_lag(channel, block, "decision");
+  check_decision_lag(channel, block, "decision", mode);
   std::string distance;
   if (mode == kModeSequence)
     distance = checker.rtl_a_seen[channel]
@@ -1071,7 +1073,7 @@ void tb_match(int channel, int blk, int count) {
 // An A match of sequence mode, decided with the end of A's last symbol in samples from its block
 void tb_a_match(int channel, int blk, int offset) {
   uint64_t block = checker.full_block(uint32_t(blk));
-  check_decision_lag(channel, block, "A match");
+  check_decision_lag(channel, block, "A match", kModeSequence);
   checker.counters[channel].add_rtl({block, "a match 1"});
   checker.rtl_a_index[channel] = block * 8 + uint64_t(int64_t(offset));
   checker.rtl_a_seen[channel] = true;
@@ -1087,6 +1089,7 @@ void tb_accept(int source_channel, int mode, long long index, int frac) {
 
   // Released in the clock in which the block of trigger index + 256 enters
   uint64_t due = ((uint64_t(index) + dso::kReleaseLatency) >> 3) & kBlockMask;
+  checker.release_checked[size_t(mode & 7)]++;
   if (release != due && checker.release_faults++ < kMaxReports)
     fail("trigger of index %llu released with block %llu, expected block %llu", (unsigned long long)index,
          (unsigned long long)release, (unsigned long long)due);
@@ -4239,6 +4242,11 @@ int main(int argc, char** argv) {
   std::printf("summary: %.1f us simulated in %.1f s, %llu trigger clocks, %llu records compared, %zu triggers\n",
               sim_time_ps * 1e-6, wall, (unsigned long long)checker.clocks, (unsigned long long)compared,
               checker.accepted.size());
+  std::printf("summary: decisions and A matches checked at block + 30, by mode 0 to 7:");
+  for (uint64_t count : checker.lag_checked) std::printf(" %llu", (unsigned long long)count);
+  std::printf("; releases checked at index + 256:");
+  for (uint64_t count : checker.release_checked) std::printf(" %llu", (unsigned long long)count);
+  std::printf("\n");
   if (checker.unchecked_records)
     std::printf("summary: %d records not checked through the drain's ring reads, because the next freeze came first\n",
                 checker.unchecked_records);
