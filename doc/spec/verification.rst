@@ -588,6 +588,10 @@ Not covered
 * The RTL's distance of a qualified event is formed by the testbench from the
   chain's A match outputs (Comparison), not read from the RTL, which carries it
   only for the accepted trigger.
+* ``seq_index_2p64`` is a listed miss. Its first record holds the carry of
+  2^64, and the drain compares the index of every event with the record's
+  start and end as 64-bit numbers without the wrap, so the header of such a
+  record holds no events, where the TRIGGER and SEQUENCE entries belong.
 
 * The full-rate readout of R4 and R11 with full-depth records is a separate
   run outside CI (``make rate-run``). The CI cases use records of at most
