@@ -557,7 +557,7 @@ the option and never write mode 7.
    * - ``seq_1m``
      - 1 Mb/s, one link on channels 0, 2 and 3 with the time limit, a count limit of 1 and one of 70,000 (taken as 65,535): each decides the same B, and the combiner takes the earliest, again once channel 0 is off. Their loops start from different data before the link, so the three B ends differ by a few samples. Channel 1, left out of the sources, fires at its limit rounded up and not one sample below
    * - ``seq_index_2p24``, ``seq_index_2p32``, ``seq_index_2p64``
-     - the traffic starts 600 blocks below a carry of the sample index at 2^24, 2^32 and 2^64, so that the first window of every channel spans it and fires, and the first record holds the carry
+     - the traffic starts 600 blocks below a carry of the sample index at 2^24 (the 21-bit block tags of the chain), 2^32 (the 32-bit trigger index and block count of the trigger record, which form the distance) and 2^64, so that the first window of every channel spans it and fires, all four channels decide the same B and the earliest wins, and the first record holds the carry
    * - ``no_option/seq_mode7``
      - on the image without the option, mode 7 and the sequence settings of ``seq_gate``: no candidate, no A match, no trigger, and CAPABILITY bit 0 reads 0
 
