@@ -27,6 +27,28 @@ $(SYMBOL_OUT)/tb_trig_apply/tb: rtl/pkg/dso_pkg.sv rtl/trig/trig_apply.sv tb/uni
 check-unit-trig_apply: $(SYMBOL_OUT)/tb_trig_apply/tb
 	$(call symbol_run,$<)
 
+# The same bench on a copy that writes the replay buffer a clock after the SET's pop, so
+# a SET popped just before its apply is read before it is written
+TRIG_APPLY_LATE := tests/cases/trig_apply/late_replay_write.sv
+
+.PHONY: check-unit-trig_apply-late-bad
+
+$(SYMBOL_OUT)/tb_trig_apply_late/trig_apply.sv: rtl/trig/trig_apply.sv $(TRIG_APPLY_LATE)
+	@mkdir -p $(@D)
+	sed -e '/replay_mem\[replay_count\] <= {cmd_field, cmd_value};/d' \
+	  -e '/^  logic replay_free;$$/r $(TRIG_APPLY_LATE)' $< > $@
+	[ $$(diff $< $@ | grep -c '^[<>]') -eq $$(( $$(wc -l < $(TRIG_APPLY_LATE)) + 1 )) ]
+
+$(SYMBOL_OUT)/tb_trig_apply_late/tb: rtl/pkg/dso_pkg.sv $(SYMBOL_OUT)/tb_trig_apply_late/trig_apply.sv \
+  tb/unit/trig_chain/tb_trig_apply.sv
+	$(SYMBOL_VERILATOR) --top-module tb_trig_apply -Mdir $(@D) -o tb $(SYMBOL_OUT)/tb_trig_apply_late/trig_apply.sv \
+	  tb/unit/trig_chain/tb_trig_apply.sv
+
+check-unit-trig_apply-late-bad: $(SYMBOL_OUT)/tb_trig_apply_late/tb
+	! $< > $<.log 2>&1
+	grep -m3 -E '^FAIL: replay order, position 0 read 1 clocks after the pop of its SET' $<.log
+	! grep -q '^PASS' $<.log
+
 # Holdoff at the 2^24-sample horizon, and the same bench on a qualifier that never forgets
 # and on one that forgets after 2^23 samples, both of which must fail
 TRIG_HOLDOFF_TB  := tb/unit/trig_chain/tb_trig_holdoff.sv

@@ -86,6 +86,59 @@ module tb_trig_apply;
   end
 
   int arms = 0, errors = 0;
+
+  // Replay order. The replay reads its first word in the clock after the apply's pop, and
+  // a SET written in the clock of its pop is in the buffer by then, one clock to spare.
+  // Every word that the replay takes must be the SET popped for its position, and must
+  // have been read at least one clock after that pop.
+  logic [39:0] group [$];
+  int          group_clock [$];
+  logic [39:0] replay_expected [$];
+  int          replay_expected_clock [$];
+  int          replay_checked = 0;
+  int          replay_margin_min = 1 << 30;
+  int          replay_margin_tight = 0;
+  int          replay_clock = 0;
+
+  always @(posedge clk) begin
+    replay_clock++;
+    if (rst) begin
+      group.delete();
+      group_clock.delete();
+    end else if (cmd_pop && !dut.rearm_take && !dut.replaying) begin
+      if (cmd_data[45:43] == CMD_SET && cmd_data[39:32] < 8'h50) begin
+        group.push_back(cmd_data[39:0]);
+        group_clock.push_back(replay_clock);
+      end
+      if (cmd_data[45:43] == CMD_APPLY) begin
+        replay_expected = group;
+        replay_expected_clock = group_clock;
+        group.delete();
+        group_clock.delete();
+      end
+    end
+
+    // The word taken now was read at the edge before this one
+    if (!rst && dut.replaying && dut.replay_pos != dut.replay_count && dut.replay_free) begin
+      int position, margin;
+      position = int'(dut.replay_pos);
+      replay_checked++;
+      if (position >= replay_expected.size()) begin
+        $display("FAIL: replay order, position %0d taken with %0d SETs in the apply", position,
+                 replay_expected.size());
+        errors++;
+      end else begin
+        margin = replay_clock - 1 - replay_expected_clock[position];
+        if (margin < replay_margin_min) replay_margin_min = margin;
+        if (margin == 1) replay_margin_tight++;
+        if (dut.replay_word != replay_expected[position] || margin < 1) begin
+          $display("FAIL: replay order, position %0d read %0d clocks after the pop of its SET gave 0x%010h, expected 0x%010h",
+                   position, margin, dut.replay_word, replay_expected[position]);
+          errors++;
+        end
+      end
+    end
+  end
   event_rec_t entries [$];
 
   always @(posedge clk) begin
@@ -352,6 +405,20 @@ module tb_trig_apply;
       check("re-arm after the reset taken, not refused", arms == arms_before + 1 && count(EV_ARM) == 1
             && rearm_refused == refused_before);
     end
+
+    // One SET and its apply on consecutive clocks, so the replay reads the word one clock
+    // after it was written
+    start_case();
+    queue.push_back(set_command(2'd3, SET_THRESHOLD, 32'h0A5A));
+    queue.push_back(apply_command(2'd3));
+    repeat (60) @(posedge clk);
+    check("single SET and apply on consecutive clocks", popped.size() == 2
+          && popped_clock[1] == popped_clock[0] + 1 && entries.size() == 1
+          && is_set_entry(entries[0], 3'd3, SET_THRESHOLD, 32'h0A5A, applied_block[3]));
+    check("replay order checked with one clock of margin", replay_checked > 0 && replay_margin_min == 1
+          && replay_margin_tight > 0);
+    $display("replay order: %0d words checked, %0d read one clock after their SET, none sooner",
+             replay_checked, replay_margin_tight);
 
     foreach (unsettled[c]) check($sformatf("channel %0d held after every apply", c), unsettled[c] == 0);
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
