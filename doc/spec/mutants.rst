@@ -173,7 +173,7 @@ line. Whitespace inside a text field is normalized to single spaces.
    * - ``status``
      - ``live``, ``equivalent`` or ``retired``
    * - ``note``
-     - the one-line argument of an equivalent or retired row
+     - the one-line argument of an equivalent or retired row, or of a row followed by hand
 
 Rows
 ----
@@ -229,7 +229,7 @@ Rows
      - ``rtl/eth/eth_parser.sv``
      - ``l4_add`` defaults to 1, so the checksum word is added again in every
        clock without a byte
-     - retired
+     - live
    * - M12
      - ``rtl/eth/eth_tx.sv``
      - the loop of two-byte header fields starts at 1, so their high bytes
@@ -252,11 +252,15 @@ Rows
      - the ICMP or UDP sum subtracts each word instead of adding it
      - live
 
-That is 16 rows: 14 live (12 in RTL, one in the constraints and one in the
-lint waivers), one equivalent and one retired. M11 is retired because the
-parser now writes ``l4_add`` whole through its data input, so the default
-clear that the row set to 1 is gone, and M16 was drawn in the same file in its
-place. M14 is equivalent because
+That is 16 rows: 15 live (13 in RTL, one in the constraints and one in the
+lint waivers) and one equivalent. M11 was retired for a while when the parser
+came to write ``l4_add`` whole through its data input, and M16 was drawn in the
+same file then. The clear of ``l4_add`` did not go away with that rewrite, it
+became the value of the new expression in every clock without a byte, so the
+row follows the new line and is live again (Following a line). Both rows stay.
+A run of ``check.py --only M11`` on the restored row caught it in
+``check-unit-eth`` (``FAIL no frame sent``) after the lint and synthesis
+checks passed, 55 s in all, and the control passed. M14 is equivalent because
 every instance of the flash writer keeps ``ERASE_LIMIT_CYCLES`` at
 200,000,000, and ``$clog2`` gives 28 for both 200,000,001 and 199,999,999, so
 the limit register keeps its width and the netlist does not change. The fault
@@ -284,6 +288,18 @@ change where the line still allows it (``-`` to ``+`` in M4, for example). If
 several places fit, it lists them and one is chosen with ``--site``. The id,
 operator and checks of the row stay as they were.
 
+A row follows its logic when the line is renamed, moved or rewritten, and
+leaves only when that logic is deleted or the copy no longer builds. A
+rewritten line can hold the same logic without the literal that the operator
+changed, as M11 shows. Its old line cleared ``l4_add`` with ``1'b0`` as a
+default, and the new line writes the flag from an expression whose value is
+that clear in every clock without a byte. ``follow.py`` then finds no place for
+``const-plus-one``, so the row is moved by hand: the fault keeps its meaning
+(the default becomes 1) as a term added to the expression, the operator names
+the kind of fault as before, and the note says that the replacement was
+written by hand. ``check-mutants`` only splices the replacement into the line,
+so such a row runs like any other.
+
 Equivalent and retired rows
 ---------------------------
 
@@ -292,5 +308,5 @@ nor in the netlist, is marked ``equivalent``, and the note gives the argument
 in one line. The row stays in the table, and one more row is drawn from the
 same kind of file, for example with ``draw.py --rtl 1``. A row whose logic has
 been deleted, or whose copy does not build, is marked ``retired`` with the
-reason. Neither kind of row is run. A surviving row that is not equivalent is
+reason. A rewrite alone retires no row. Neither kind of row is run. A surviving row that is not equivalent is
 a gap in the checks, and the fix goes into the check, never into the table.
