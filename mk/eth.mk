@@ -67,6 +67,30 @@ check-unit-eth-faults:
 	! $(MAKE) --no-print-directory check-unit-eth ETH_TX=$(ETH_FAULTS)/eth_tx.sv ETH_OUT=$(ETH_FAULTS)/stream_echo
 	grep -q '^FAIL transmitter holds stream flags 110 in a frame of kind 0' $(ETH_FAULTS)/stream_echo/unit/tb_eth.log
 
+# Faults for the streams read with gaps and the identification wrap: a transmitter that takes
+# echo bytes without their valid, a command stream valid without a byte, and an identification
+# that stops at 0xFFFF
+ETH_GAPS := $(ETH_OUT)/gaps
+
+.PHONY: check-unit-eth-gaps-bad
+
+check-unit-eth-gaps-bad:
+	@mkdir -p $(ETH_GAPS)
+	sed 's/|| (stream_echo \&\& echo_data_valid)/|| stream_echo/' rtl/eth/eth_tx.sv > $(ETH_GAPS)/echo_tx.sv
+	! cmp -s rtl/eth/eth_tx.sv $(ETH_GAPS)/echo_tx.sv
+	! $(MAKE) --no-print-directory check-unit-eth ETH_TX=$(ETH_GAPS)/echo_tx.sv ETH_OUT=$(ETH_GAPS)/echo
+	grep -q '^FAIL echo reply with gaps' $(ETH_GAPS)/echo/unit/tb_eth.log
+	sed 's/assign cmd_valid       = cmd_sending && rd_avail;/assign cmd_valid       = cmd_sending;/' \
+	  rtl/eth/eth_parser.sv > $(ETH_GAPS)/command_parser.sv
+	! cmp -s rtl/eth/eth_parser.sv $(ETH_GAPS)/command_parser.sv
+	! $(MAKE) --no-print-directory check-unit-eth ETH_PARSER=$(ETH_GAPS)/command_parser.sv ETH_OUT=$(ETH_GAPS)/command
+	grep -q '^FAIL command with gaps' $(ETH_GAPS)/command/unit/tb_eth.log
+	sed "s/assign next_identification = identification + 1'b1;/assign next_identification = identification + 16'(identification != 16'hFFFF);/" \
+	  rtl/eth/eth_tx.sv > $(ETH_GAPS)/wrap_tx.sv
+	! cmp -s rtl/eth/eth_tx.sv $(ETH_GAPS)/wrap_tx.sv
+	! $(MAKE) --no-print-directory check-unit-eth ETH_TX=$(ETH_GAPS)/wrap_tx.sv ETH_OUT=$(ETH_GAPS)/wrap
+	grep -q '^FAIL identification across the wrap: ping 2 carries ffff, expected 0000' $(ETH_GAPS)/wrap/unit/tb_eth.log
+
 check-four-state-eth:
 	@mkdir -p $(ETH_OUT)/four_state
 	iverilog -g2012 -o $(ETH_OUT)/four_state/tb.vvp -s tb_eth_four_state $(ETH_RTL) tb/unit/eth/tb_eth_four_state.sv \

@@ -421,16 +421,19 @@ module tb_eth;
 
   // The receive FIFO runs dry for a clock whenever the system clock catches up with the
   // published write pointer. Here every seventh clock of the parser's own read is held back
-  // that way, but never one of a stream out, which the parser reads from a complete frame.
-  bit stall_reads = 1'b0, holding = 1'b0;
+  // that way, and with stall_streams also the streams out to the transmitter and the bridge,
+  // which the parser otherwise reads from a complete frame.
+  bit stall_reads = 1'b0, stall_streams = 1'b0, holding = 1'b0;
   int stall_count = 0;
+  int stream_holds = 0;
   always @(negedge clk_sys) begin
     if (holding)
       release dut.u_rx_fifo.rd_avail;
     holding = 1'b0;
-    if (stall_reads && !dut.u_parser.echo_sending && !dut.u_parser.cmd_sending) begin
+    if (stall_reads && (stall_streams || (!dut.u_parser.echo_sending && !dut.u_parser.cmd_sending))) begin
       stall_count++;
       holding = stall_count % 7 == 0;
+      if (holding && (dut.u_parser.echo_sending || dut.u_parser.cmd_sending)) stream_holds++;
     end
     if (holding)
       force dut.u_rx_fifo.rd_avail = 1'b0;
@@ -881,6 +884,67 @@ module tb_eth;
     if (datagrams != 4 || datagram.size() != 12) fail("datagram to the reset port after a system reset");
     expect_reg(16'h400A, 1, "RX_DROPPED after a ping to the old MAC address");
     $display("system reset alone: settings and counters cleared");
+
+    // Echo stream with gaps: the reply cannot pause on the wire, so it ends at the first gap
+    // with an inverted FCS and is counted, the rest of the echo is read and dropped, and the
+    // next ping is answered whole
+    stall_reads = 1'b1;
+    stall_streams = 1'b1;
+    stream_holds = 0;
+    build_ping(1472, 16'd20);
+    send();
+    next_frame(out, fcs_ok, inverted);
+    stall_streams = 1'b0;
+    stall_reads = 1'b0;
+    if (fcs_ok || !inverted || out.size() >= 1514 || stream_holds == 0)
+      fail($sformatf("echo reply with gaps: %0d bytes, FCS ok %0d, inverted %0d, %0d clocks held in the stream",
+                     out.size(), fcs_ok, inverted, stream_holds));
+    $display("echo stream with gaps: reply cut after %0d bytes", out.size());
+    expect_reg(16'h400D, 1, "TX_UNDERRUNS after the echo with gaps");
+    build_ping(1472, 16'd21);
+    send();
+    next_frame(out, fcs_ok, inverted);
+    check_ip(out, 8'd1, 1500, "echo reply after one cut by gaps");
+    if (!fcs_ok || get(out, 40, 2) != 64'd21 || sum_of(out, 34, 1480, 0) != 16'hFFFF)
+      fail("echo reply after one cut by gaps, checksum or sequence");
+    $display("echo stream with gaps: reply cut and counted, the next one whole");
+
+    // Command stream with gaps: the bridge takes every byte once and in order
+    begin
+      int datagrams_before;
+      datagrams_before = datagrams;
+      stall_reads = 1'b1;
+      stall_streams = 1'b1;
+      stream_holds = 0;
+      build_udp(OUR_PORT, 300, 9, 1'b1);
+      send();
+      for (int i = 0; i < 200 && datagrams == datagrams_before; i++) #1000000;
+      stall_streams = 1'b0;
+      stall_reads = 1'b0;
+      if (datagrams != datagrams_before + 1 || datagram.size() != 300 || stream_holds == 0)
+        fail($sformatf("command with gaps: %0d datagrams of %0d bytes, %0d clocks held in the stream",
+                       datagrams - datagrams_before, datagram.size(), stream_holds));
+      else
+        foreach (datagram[i])
+          if (datagram[i] != 8'(9 + 7 * i)) begin
+            fail($sformatf("command with gaps: byte %0d is %h, expected %h", i, datagram[i], 8'(9 + 7 * i)));
+            break;
+          end
+      $display("command stream with gaps: %0d bytes taken, %0d clocks held", datagram.size(), stream_holds);
+    end
+
+    // IPv4 identification across its wrap, with the counter moved near the end
+    @(negedge clk_sys);
+    dut.u_tx.identification = 16'hFFFD;
+    for (int k = 0; k < 3; k++) begin
+      build_ping(56, 16'(30 + k));
+      send();
+      next_frame(out, fcs_ok, inverted);
+      if (!fcs_ok || get(out, 18, 2) != 64'(16'(16'hFFFE + k)))
+        fail($sformatf("identification across the wrap: ping %0d carries %h, expected %h", k, 16'(get(out, 18, 2)),
+                       16'(16'hFFFE + k)));
+    end
+    $display("identification: 0xFFFE, 0xFFFF, 0x0000 across the wrap");
 
     if (short_gaps != 0) fail($sformatf("%0d gaps shorter than 12 bytes", short_gaps));
     if (errors == 0)
