@@ -34,6 +34,18 @@ check-unit-jtag-fault:
 	  JTAG_OUT=$(BUILD)/jtag/fault
 	grep -q '^FAIL reset during transfer' $(BUILD)/jtag/fault/tb_jtag.log
 
+# A master whose Test-Logic-Reset also clears its two toggles must fail the TAP reset case
+.PHONY: check-unit-jtag-tap-reset-bad
+
+check-unit-jtag-tap-reset-bad:
+	@mkdir -p $(BUILD)/jtag/tap-reset
+	sed "s/^      lost  <= 1'b0;$$/      lost  <= 1'b0; request_toggle <= 1'b0; done_seen <= 1'b0;/" rtl/bus/jtag_bus_master.sv \
+	  > $(BUILD)/jtag/tap-reset/jtag_bus_master.sv
+	! cmp -s rtl/bus/jtag_bus_master.sv $(BUILD)/jtag/tap-reset/jtag_bus_master.sv
+	! $(MAKE) --no-print-directory check-unit-jtag JTAG_MASTER=$(BUILD)/jtag/tap-reset/jtag_bus_master.sv \
+	  JTAG_OUT=$(BUILD)/jtag/tap-reset
+	grep -q '^FAIL TAP reset during transfer' $(BUILD)/jtag/tap-reset/tb_jtag.log
+
 check-synth-jtag:
 	flow/ooc/jtag.sh synth
 

@@ -146,6 +146,14 @@ module tb_jtag;
   endfunction
 
   int errors = 0;
+  int debug_requests = 0;
+
+  always @(posedge clk) if (debug_req.en) debug_requests++;
+
+  // Whether a transfer was open when the TAP entered Test-Logic-Reset
+  logic open_at_reset = 1'b0;
+
+  always @(negedge dut.jrstn) open_at_reset = dut.busy;
 
   task automatic poll(output status_t status, output int scans);
     logic [63:0] frame;
@@ -281,6 +289,30 @@ module tb_jtag;
     tap_reset();
     shift_ir(8'h32);
     expect_read(16'h0003, 32'hCAFE_F00D);
+
+    // Test-Logic-Reset while the silent slave holds a transfer open, once with the request
+    // toggle low and once high (an odd number of transfers between): the transfer keeps its answer, lost stays clear, the bus sees one
+    // request, and the next transfer pairs with its own answer
+    for (int round = 0; round < 2; round++) begin
+      int requests_before;
+      requests_before = debug_requests;
+      open_at_reset = 1'b0;
+      scan_dr(FRAME, command(1'b1, 1'b1, 16'h2000, 32'd0), frame);
+      tap_reset();
+      shift_ir(8'h32);
+      poll(status, scans);
+      if (!open_at_reset || status.ack || !status.err || status.lost || status.data !== ERR_TIMEOUT
+          || debug_requests != requests_before + 1) begin
+        $display("FAIL TAP reset during transfer %0d: open %0d ack %0d err %0d lost %0d code 0x%08h, %0d requests",
+                 round, open_at_reset, status.ack, status.err, status.lost, status.data,
+                 debug_requests - requests_before);
+        errors++;
+      end
+      $display("TAP reset during transfer %0d: open %0d, err %0d code 0x%08h, %0d requests, %0d scans", round,
+               open_at_reset, status.err, status.data, debug_requests - requests_before, scans);
+      expect_read(16'h0003, 32'hCAFE_F00D);
+      if (round == 0) expect_read(16'h0000, 32'h4B44_534F);
+    end
 
     // Control-domain reset while the silent slave holds the bus
     scan_dr(FRAME, command(1'b1, 1'b1, 16'h2000, 32'd0), frame);
