@@ -43,7 +43,8 @@ enum Op {
   kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpWaitNs = 3, kOpWaitTrig = 4, kOpPowerUp = 5,
   kOpStopAdc = 6, kOpStopRef = 7, kOpWaitReset = 8, kOpSetIndex = 9,
   kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16,
-  kOpOscStop = 17, kOpPhyEvent = 18, kOpFlashHold = 19, kOpFlashLimit = 20, kOpFlashCut = 21
+  kOpOscStop = 17, kOpPhyEvent = 18, kOpFlashHold = 19, kOpFlashLimit = 20, kOpFlashCut = 21,
+  kOpJtagTapReset = 22
 };
 
 // Register map
@@ -2680,7 +2681,25 @@ struct Script {
   // segment is on the wire. The reply to the write comes from the old address,
   // no frame from the old one follows one from the new, the burst arrives
   // whole, and commands to the old address are dropped and counted.
-  void address_during_read(const std::string& label, const std::string& what, uint64_t value) {
+  // A write through the JTAG port whose scan goes from Update-DR straight to
+  // Test-Logic-Reset. The reset must find the transfer open and leave it alone:
+  // the first status after it holds the write's ack, and the register reads back
+  // the value. Only the JTAG build has the port.
+  void jtag_tap_reset(uint32_t address, uint32_t value) {
+    Result r = call(kOpJtagTapReset, int(address), int(value));
+    if (r.data == 0xFFFFFFFFu) throw std::runtime_error("jtag_tap_reset needs the JTAG build");
+    bool open = r.data & 1, busy = r.data & 2, ack = r.data & 4, err = r.data & 8, lost = r.data & 16;
+    if (!open) fail("JTAG TAP reset: the write of %04x was no longer open when JRSTN fell", address);
+    if (busy || !ack || err || lost)
+      fail("JTAG TAP reset during the write of %04x: status busy %d ack %d err %d lost %d, expected ack alone",
+           address, busy, ack, err, lost);
+    uint32_t now = read(address);
+    if (planted("tap_reset")) value ^= 1;
+    if (now != value) fail("JTAG TAP reset during the write of %04x: reads %08x, expected %08x", address, now, value);
+    note("JTAG TAP reset with the write of %04x open: answered with ack, register %08x", address, now);
+  }
+
+  void address_during_read(const std::string& label, const std::string& what, uint64_t value, bool debug = false) {
     const Segment& s = segments.at(label);
     uint32_t total = (net::le16(shadow(s.base, 8), 6) + 4 * s.trigger.length + 7) & ~7u;
     net::Address before = network.image, after = before;
@@ -2711,7 +2730,10 @@ struct Script {
       return;
     }
     size_t frames_before = network.frames.size();
-    for (auto& [address, data] : writes) udp_write_from(address, data, before);
+    for (auto& [address, data] : writes) {
+      if (debug) write(address, data);
+      else udp_write_from(address, data, before);
+    }
     network.old_image = before;
     network.image = after;
     network.moving = true;
@@ -2720,7 +2742,8 @@ struct Script {
     if (!collect_burst(sequence, s, 0, total, image, 400)) return;
     check_segment(image, s, ("segment " + label + " across the " + what + " change").c_str());
     if (shadow(s.base, image.size()) != image) fail("segment %s across the %s change differs from the SDRAM copy", label.c_str(), what.c_str());
-    note("%s changed with %zu data frames of the burst before the write", what.c_str(), frames_before);
+    note("%s changed %s with %zu data frames of the burst before the write", what.c_str(),
+         debug ? "by the debug master" : "over UDP", frames_before);
 
     dropped_to(before, counter, ("old " + what).c_str());
     uint32_t id = udp_read(kNetId);
@@ -2742,7 +2765,7 @@ struct Script {
 
   // FRAME_PAYLOAD written over UDP during a burst: the burst keeps its
   // payload, and the next burst takes the new one
-  void payload_during_read(const std::string& label, uint32_t value) {
+  void payload_during_read(const std::string& label, uint32_t value, bool debug = false) {
     const Segment& s = segments.at(label);
     uint32_t total = (net::le16(shadow(s.base, 8), 6) + 4 * s.trigger.length + 7) & ~7u;
     net::Reply r;
@@ -2756,7 +2779,8 @@ struct Script {
       return;
     }
     uint32_t old_payload = payload;
-    udp_write(kFramePayload, value);
+    if (debug) write(kFramePayload, value);
+    else udp_write(kFramePayload, value);
     net::Bytes image;
     if (!collect_burst(sequence, s, 0, total, image, 400)) return;
     payload = read(kFramePayload);
@@ -3559,9 +3583,12 @@ struct Script {
         fail("last IPv4 identification %u after %llu frames, expected %s", network.last_ip_id,
              (unsigned long long)network.ip_id_frames, w[1].c_str());
     } else if (cmd == "address_during_read") {
-      address_during_read(w.at(1), w.at(2), number(3));
+      // address_during_read SEGMENT mac|ip|port VALUE [debug]
+      address_during_read(w.at(1), w.at(2), number(3), w.size() > 4 && w[4] == "debug");
     } else if (cmd == "payload_during_read") {
-      payload_during_read(w.at(1), uint32_t(number(2)));
+      payload_during_read(w.at(1), uint32_t(number(2)), w.size() > 3 && w[3] == "debug");
+    } else if (cmd == "jtag_tap_reset") {
+      jtag_tap_reset(uint32_t(number(1)), uint32_t(number(2)));
     } else if (cmd == "lease_timing") {
       lease_timing(w.at(1), uint32_t(number(2)));
     } else if (cmd == "phy_event") {

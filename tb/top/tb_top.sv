@@ -238,6 +238,8 @@ module tb_top
 
 `ifdef TB_NETLIST
 `include "tb_netlist_bus.svh"
+`elsif TB_JTAG
+`include "tb_jtag_bus.svh"
 `else
   // Register bus through the testbench master of the top level
   task automatic bus_access(input logic read, input logic [15:0] addr, input logic [31:0] wdata,
@@ -280,12 +282,13 @@ module tb_top
   localparam int OP_FLASH_HOLD = 19;
   localparam int OP_FLASH_LIMIT = 20;
   localparam int OP_FLASH_CUT  = 21;
+  localparam int OP_JTAG_TAP_RESET = 22;
 
   initial begin
     int op, arg0, arg1, arg2;
     logic [31:0] rdata;
     logic err;
-`ifndef TB_NETLIST
+`ifdef DSO_DEBUG_BUS
     dut.debug_req = '0;
 `endif
     forever begin
@@ -423,6 +426,15 @@ module tb_top
           osc_stopped = 1'b0;
           ref_stopped = 1'b0;
           tb_wait_done(0);
+        end
+        // Only the JTAG build has the port, and the other builds answer all ones
+        OP_JTAG_TAP_RESET: begin
+`ifdef TB_JTAG
+          tap_reset_during_write(arg0[15:0], arg1, rdata);
+          tb_wait_done(int'(rdata));
+`else
+          tb_wait_done(-1);
+`endif
         end
         default: begin
           $display("tb_top: unknown command %0d", op);
