@@ -60,6 +60,20 @@ check-unit-mdio-master:
 	  status=$$?; grep -E '^(ok|PASS|FAIL)|ERROR' $(XTEST_OUT)/mdio/tb.log | head -40; exit $$status
 	grep -q '^PASS tb_mdio_master' $(XTEST_OUT)/mdio/tb.log
 
+# A master that takes the interrupt as already seen at the end of its reset must fail the case
+# of an interrupt asserted through the control reset
+.PHONY: check-unit-mdio-master-irq-bad
+
+check-unit-mdio-master-irq-bad:
+	@mkdir -p $(XTEST_OUT)/mdio-irq
+	sed "s/^      interrupt_before <= 1'b0;$$/      interrupt_before <= 1'b1;/" rtl/mdio/mdio_master.sv \
+	  > $(XTEST_OUT)/mdio-irq/mdio_master.sv
+	! cmp -s rtl/mdio/mdio_master.sv $(XTEST_OUT)/mdio-irq/mdio_master.sv
+	! $(MAKE) --no-print-directory check-unit-mdio-master XTEST_MDIO=$(XTEST_OUT)/mdio-irq/mdio_master.sv \
+	  XTEST_OUT=$(XTEST_OUT)/mdio-irq
+	grep -q '^FAIL .*interrupt asserted through the control reset: MDIO_STATUS bit 2 1, PHY_IRQ 0' \
+	  $(XTEST_OUT)/mdio-irq/mdio/tb.log
+
 # Flash writer: lint, mapping, and out-of-context timing at a third above the 50 MHz control clock
 FLASH_OUT   := $(BUILD)/flash
 FLASH_RTL   := rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/flash/flash_writer.sv

@@ -14,6 +14,7 @@ module tb_mdio_master;
   localparam longint      CLOCK_PS     = 20_000;
 
   int failures = 0;
+  int irq_failures;
 
   task automatic fail(input string message);
     failures++;
@@ -266,6 +267,37 @@ module tb_mdio_master;
       fail("phy_rst_n high after a write of PHY_RESET");
     check_reset_sequence($time - 3 * CLOCK_PS, "PHY_RESET");
     expect_read(5'd4, 16'h01E1, "register 4 after the PHY reset");
+
+    // An interrupt already asserted when the control reset ends counts as an assertion. The
+    // PHY is held in reset by the master then, so the line is held low from the board side.
+    irq_failures = failures;
+    force phy_int_n = 1'b0;
+    @(negedge clk_ctrl);
+    rst_ctrl = 1'b1;
+    repeat (5) @(negedge clk_ctrl);
+    rst_ctrl = 1'b0;
+    repeat (10) @(posedge clk_ctrl);
+    read_register(MDIO_STATUS, value32);
+    begin
+      logic level;
+      level = value32[2];
+      read_register(PHY_IRQ, value32);
+      if (!level || !value32[0])
+        fail($sformatf("interrupt asserted through the control reset: MDIO_STATUS bit 2 %0d, PHY_IRQ %0d",
+                       level, value32[0]));
+    end
+    write_register(PHY_IRQ, 32'h1);
+    repeat (10) @(posedge clk_ctrl);
+    read_register(PHY_IRQ, value32);
+    if (value32[0])
+      fail("PHY_IRQ set again by the held interrupt after a write of 1");
+    release phy_int_n;
+    repeat (10) @(posedge clk_ctrl);
+    read_register(PHY_IRQ, value32);
+    if (value32[0])
+      fail("PHY_IRQ set by the release of the interrupt");
+    if (failures == irq_failures)
+      $display("ok   interrupt asserted through the control reset: counted once when the reset ended");
 
     if (phy.errors != 0)
       fail($sformatf("the PHY model counted %0d errors", phy.errors));
