@@ -72,6 +72,36 @@ registers and applied with the channel's apply bit, and arming, forcing, the
 system registers and the event list use the system registers, as the trigger
 registers section describes.
 
+Debug path through JTAG
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A second build of the same bench leaves ``DSO_DEBUG_BUS`` out and defines
+``TB_JTAG``, so ``dso_top`` keeps its own JTAG debug master and the bench
+reaches the register bus through the ``JTAGG`` model of ``sim/ecp5``. The TAP
+pins are dedicated and not ports of ``dso_top``, so the bench forces TCK, TMS
+and TDI on the model and reads TDO there (``tb/top/tb_jtag_bus.svh``), with TCK
+at 24.4 MHz. A transfer is one ER1 scan with the start bit and then status
+scans until busy reads 0, about 4.5 us in all, so a case for this build must
+not rely on the clock in which an access lands. Its cases live in
+``tests/cases/jtag`` and run as ``check-tb-jtag-CASE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and expectation
+   * - ``debug_path``
+     - reads, a write and a refused read (``0xE0000001``) over ER1; a write whose scan goes from
+       Update-DR straight to Test-Logic-Reset, which must find the transfer open when JRSTN falls
+       and leave it alone, so the first status after it reads ack and the register holds the value;
+       then FRAME_PAYLOAD, the MAC and IP addresses and the UDP port written by the debug master
+       while a burst is on the wire, with the expectations of ``net_address_change``
+
+``check-tb-jtag-bad`` runs ``debug_path`` with the read-back after the TAP reset
+planted one bit off and passes only if that check alone fails. The same
+commands with ``debug`` (``address_during_read A ip VALUE debug``) also run
+in the main build, where the testbench master writes.
+
 Reference
 ^^^^^^^^^
 
@@ -207,6 +237,25 @@ does not allow:
 ``check-tb-rw-bad`` runs a testbench whose drain stops its fetch at the scan's
 first write, so the fetch that meets it is not repeated, and passes only if
 ``net_readout`` then fails on the event table rule.
+
+No case reaches the correction table rule, and none can through the pins. The
+trigger slave refuses a table write to the bank in use, and the lookup address
+holds the bank of its block. A write to the bank that an apply has just left
+waits in the ordered command path behind that apply, which holds every later
+command until the tagged block has left the chain, so the old bank's last
+lookup is over before the write. The rule is kept for a future change of that
+order, and the edge detector's unit bench drives the table port directly with
+writes that meet their own lookup on each slot.
+
+The replay buffer rule is met at the top level (the count is printed at the
+end of a case). Its margin is one clock: a SET is written in the clock of its
+pop, and the replay of an apply popped in the next clock reads its first word
+at the following edge. The ``trig_apply`` unit bench asserts for every word
+the replay takes that it is the SET popped for its position and was read at
+least one clock after that pop, and counts the words read with exactly one
+clock to spare (2 of 13). ``check-unit-trig_apply-late-bad`` builds a copy
+that writes the buffer a clock after the pop, as the settings are written, and
+passes only if the assertion fails.
 
 The sample latency of a channel is the time from an ADC sample to the trigger
 clock edge that presents its block to the chain. Before the link starts, every
@@ -516,14 +565,26 @@ Not covered
   of 12,500), so ``lease_timeout`` checks the timer in units of ``MS_CYCLES``
   clocks, not with the 125,000 of the product.
 * The PHY model's interrupt cannot be asserted while the control reset
-  ends, so the assertion that the MDIO master counts at the end of its reset
-  is not covered.
-* The IPv4 identification after 65,535 frames (its wrap) is not reached.
+  ends, because the master holds the PHY in reset then. The MDIO unit bench
+  holds the line low from the board side through a control reset instead, and
+  expects one assertion counted when the reset ends
+  (``check-unit-mdio-master``, seen failing by ``check-unit-mdio-master-irq-bad``).
+* The IPv4 identification after 65,535 frames (its wrap) is not reached here.
+  The Ethernet unit bench moves the counter to 0xFFFD and expects 0xFFFE,
+  0xFFFF and 0x0000 on three pings (``check-unit-eth``, seen failing by
+  ``check-unit-eth-gaps-bad``). The same bench reads the echo and command
+  streams out of the receive FIFO with every seventh clock held: the echo
+  reply ends at its first gap with an inverted FCS and is counted, and the
+  command reaches the bridge whole.
 * The control domain cannot be reset alone, because its reset comes only from
   the system PLL and requests every other domain reset. ``reset_ctrl`` stops
-  the oscillator, which resets every domain, and the testbench master stands
-  in for the JTAG master, so the JTAG master's own answer during the reset is
-  left to its unit testbench.
+  the oscillator, which resets every domain, and runs in the main build, so
+  the JTAG master's own answer during the reset is left to its unit
+  testbench. That bench also resets the TAP with a transfer open, once with
+  each value of the request toggle (``check-unit-jtag``, seen failing by
+  ``check-unit-jtag-tap-reset-bad``).
+* Only ``debug_path`` runs through the JTAG master, so the other cases use
+  the testbench master at ``debug_req``.
 * Correction tables are exercised with one bank switch on one channel, the
   level mode and the holdoff with one setting each, so their corner cases
   (a level candidate cancelled by an edge in the next block, a holdoff across
@@ -557,5 +618,9 @@ Running
      - runs ``sys_reset`` on the same build and passes only if the port rule of Ports in reset fails on the SDRAM slave
    * - ``make check-tb-header-bad``, ``check-tb-ip-id-bad``, ``check-tb-address-bad``, ``check-tb-irq-bad``, ``check-tb-flash-limit-bad``, ``check-tb-lease-bad``
      - run ``header_status``, ``net_ip_id``, ``net_address_change``, ``mdio_interrupt``, ``flash_limits`` and ``lease_timeout`` with a wrong expectation planted by ``--plant`` (a matched symbol and channel 3's acquired flag, the third identification, the source port of the address write replies and the payload of the next burst, the PHY_IRQ bit, the program limit, and the lease end moved 20 us later) and pass only if the planted check fails
+   * - ``make tb-jtag-build``, ``make check-tb-jtag-CASE``
+     - builds the bench with the JTAG debug master (Debug path through JTAG) and runs one case of ``tests/cases/jtag``, with its log in ``build/tb-jtag/runs/CASE.log``
+   * - ``make check-tb-jtag-bad``
+     - runs ``debug_path`` with the read-back after the TAP reset planted wrong and passes only if that check fails
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s
