@@ -13,8 +13,11 @@ COV_RTL   := $(wildcard rtl/*/*.sv)
 COV_BENCH := $(wildcard sim/ecp5/*.v sim/ecp5/*.sv tb/models/*.sv tb/top/*) model/gen/link.cpp \
   model/gen/code8b10b.cpp model/include/dso_model.h
 
-# Rate run only on request, because it takes about 40 minutes
-COV_RUNS := $(COV_CASES) $(if $(filter 1,$(COV_RATE)),tests/cases/rate/full_rate.tb)
+# Rate run only on request, because it takes about 40 minutes. The JTAG cases run on a build
+# with the design's own debug master.
+COV_JTAG_CASES ?= $(sort $(wildcard tests/cases/jtag/*.tb))
+COV_JTAG_BIN   := $(COV_OUT)/jtag/obj/tb
+COV_RUNS := $(COV_CASES) $(COV_JTAG_CASES) $(if $(filter 1,$(COV_RATE)),tests/cases/rate/full_rate.tb)
 
 .PHONY: coverage coverage-build coverage-run coverage-report check-coverage-report check-coverage-report-bad \
   check-tb-cov-bad
@@ -29,6 +32,15 @@ $(COV_BIN): $(COV_RTL) $(COV_BENCH) $(BUILD)/cmodel/libdsomodel.a
 	  $(TB_RTL) $(TB_SV) $(addprefix $(CURDIR)/,$(TB_CXX)) > $(COV_OUT)/verilate.log 2>&1 \
 	  || { grep -E '%Error' $(COV_OUT)/verilate.log | head -20; exit 1; }
 	$(MAKE) -s -C $(COV_OUT)/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
+
+$(COV_JTAG_BIN): $(COV_RTL) $(COV_BENCH) $(BUILD)/cmodel/libdsomodel.a
+	@mkdir -p $(COV_OUT)/jtag
+	$(TB_JTAG_VERILATOR) --coverage-line -Mdir $(COV_OUT)/jtag/obj -o tb -I$(CURDIR)/tb/top \
+	  -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/gen -I$(CURDIR)/tb/top" \
+	  -LDFLAGS "$(abspath $(BUILD))/cmodel/libdsomodel.a -lpthread" \
+	  $(TB_RTL) $(TB_SV) $(addprefix $(CURDIR)/,$(TB_CXX)) > $(COV_OUT)/jtag/verilate.log 2>&1 \
+	  || { grep -E '%Error' $(COV_OUT)/jtag/verilate.log | head -20; exit 1; }
+	$(MAKE) -s -C $(COV_OUT)/jtag/obj -f Vtb_top.mk -j $(TB_JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 VM_PARALLEL_BUILDS=1 tb
 
 # The product's top, without the testbench's debug master, gives the files of
 # the design and every coverage point that it holds, each with a count of zero
@@ -55,12 +67,13 @@ $(COV_OUT)/design.dat: $(COV_POINTS)
 
 # Every case writes its own data. A case that fails or writes none is marked in
 # the summary, and the report fails on it unless it is a listed known miss.
-coverage-run: $(COV_BIN)
+coverage-run: $(COV_BIN) $(if $(COV_JTAG_CASES),$(COV_JTAG_BIN))
 	@[ -n "$(strip $(COV_RUNS))" ] || { echo "coverage: no cases to run"; exit 1; }
 	@rm -rf $(COV_OUT)/runs && mkdir -p $(COV_OUT)/runs
 	@printf '%s\n' $(COV_RUNS) | xargs -P $(COV_PARALLEL) -I{} sh -c \
 	  'name=$$(basename {} .tb); \
-	   nice -n 10 timeout $(if $(filter 1,$(COV_RATE)),3600,$(TB_TIMEOUT)) $(COV_BIN) --case {} \
+	   case {} in tests/cases/jtag/*) bench=$(COV_JTAG_BIN);; *) bench=$(COV_BIN);; esac; \
+	   nice -n 10 timeout $(if $(filter 1,$(COV_RATE)),3600,$(TB_TIMEOUT)) $$bench --case {} \
 	     --limit-us $$(case {} in *full_rate*) echo 60000;; *) echo $(TB_LIMIT_US);; esac) \
 	     --coverage $(COV_OUT)/runs/$$name.dat > $(COV_OUT)/runs/$$name.log 2>&1; \
 	   status=$$?; grep -q "^PASS" $(COV_OUT)/runs/$$name.log || status=1; [ -s $(COV_OUT)/runs/$$name.dat ] || status=1; \
@@ -69,15 +82,16 @@ coverage-run: $(COV_BIN)
 	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 " (" $$4 " s)" }' $(COV_OUT)/runs/summary.txt
 	@[ $$(wc -l < $(COV_OUT)/runs/summary.txt) -eq $(words $(COV_RUNS)) ]
 
-# The bench drives the register bus through its own master in place of the JTAG master
-COV_REPLACED := rtl/bus/jtag_bus_master.sv=replaced by the testbench master
+# Files that no case runs because the bench stands in for them, as FILE=REASON. The JTAG
+# master is covered by the JTAG cases.
+COV_REPLACED :=
 
 coverage-report: $(COV_OUT)/design.json $(COV_OUT)/design.dat
 	rm -f $(COV_OUT)/merged.dat
 	verilator_coverage --write $(COV_OUT)/merged.dat $(COV_OUT)/runs/*.dat
 	python3 $(COV_REPORT) --data $(COV_OUT)/merged.dat --points $(COV_OUT)/design.dat \
 	  --tree $(COV_OUT)/design.json --meta $(COV_OUT)/design.meta.json --rtl rtl \
-	  --replaced "$(COV_REPLACED)" \
+	  $(if $(COV_REPLACED),--replaced "$(COV_REPLACED)") \
 	  --cases $(COV_OUT)/runs/summary.txt --known-misses tests/known_misses.txt --min $(COV_MIN) \
 	  --output $(COV_OUT)/report.md
 
