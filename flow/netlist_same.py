@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Two synthesized netlists of one tree must be the same apart from the build straps.
 
-The build id and the image kind reach the netlist only as the set or reset kind
-(REGSET) of the strap flip-flops, so the shipped and golden builds, and builds of
-different commits of one tree, place and route alike. This compares every cell's
+The build id, the image kind and the sequence option reach the netlist only as
+the set or reset kind (REGSET) of the strap flip-flops, so the shipped and golden
+builds, the builds with and without the option, and builds of different commits
+of one tree, place and route alike. This compares every cell's
 type, connections and parameters and every net's bits, and fails on any other
 difference or when no strap flip-flop is found.
 
@@ -14,7 +15,8 @@ import json
 import re
 import sys
 
-STRAP = re.compile(r"^(u_global\.g_build_id\[\d+\]\.u_bit|u_flash\.u_golden)$")
+STRAP = re.compile(r"^(u_global\.g_build_id\[\d+\]\.u_bit|u_flash\.u_golden|u_global\.u_option"
+                   r"|u_trig\.g_chan\[\d\]\.u_chain\.u_qualifier\.u_option)$")
 
 
 def load(path, top):

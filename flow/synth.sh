@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Synthesis of dso_top for the LFE5U-85F. GOLDEN=1 builds the golden image.
+# Synthesis of dso_top for the LFE5U-85F. GOLDEN=1 builds the golden image,
+# SEQUENCE_OPTION=0 the image without the sequence trigger option.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,11 +13,11 @@ build_id=$(git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # Synthesis runs again only when the content of its inputs changes: the
-# sources, this script, the carry-chain rewrite, the build id, the image kind
-# and the Yosys version. The build id and the image kind reach the netlist only
-# as the set or reset kind of flip-flops (STRAP_CELLS), so builds of one tree
-# place and route alike.
-stamp=$( { cat $(cat "$out/sources.txt") "$0" flow/trellis_ff.sv flow/carry_chains.py flow/rom_registers.sh; echo "$build_id ${GOLDEN:-0}"; yosys -V; } | sha256sum | cut -d' ' -f1)
+# sources, this script, the carry-chain rewrite, the build id, the image kind,
+# the sequence option and the Yosys version. The build id, the image kind and
+# the option reach the netlist only as the set or reset kind of flip-flops
+# (STRAP_CELLS), so builds of one tree place and route alike.
+stamp=$( { cat $(cat "$out/sources.txt") "$0" flow/trellis_ff.sv flow/carry_chains.py flow/rom_registers.sh; echo "$build_id ${GOLDEN:-0} ${SEQUENCE_OPTION:-1}"; yosys -V; } | sha256sum | cut -d' ' -f1)
 if [ -f "$out/dso_top.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "synth: $out/dso_top.json is up to date"
   exit 0
@@ -24,7 +25,7 @@ fi
 rm -f "$out/stamp"
 
 yosys -q -l "$out/synth.log" -p "
-  read_slang -v $primitives -D STRAP_CELLS -G BUILD_ID=32'h$build_id -G GOLDEN=${GOLDEN:-0} flow/trellis_ff.sv $(tr '\n' ' ' < "$out/sources.txt") --top dso_top
+  read_slang -v $primitives -D STRAP_CELLS -G BUILD_ID=32'h$build_id -G GOLDEN=${GOLDEN:-0} -G SEQUENCE_OPTION=${SEQUENCE_OPTION:-1} flow/trellis_ff.sv $(tr '\n' ' ' < "$out/sources.txt") --top dso_top
   hierarchy -top dso_top
   proc
   flatten

@@ -73,8 +73,36 @@ $(SYMBOL_OUT)/tb_pattern_qualifier/tb: $(SYMBOL_QUALIFIER) tb/unit/pattern_quali
 	$(SYMBOL_VERILATOR) --top-module tb_pattern_qualifier -Mdir $(@D) -o tb $(SYMBOL_QUALIFIER) \
 	  tb/unit/pattern_qualifier/tb_pattern_qualifier.sv
 
-check-unit-pattern_qualifier: $(SYMBOL_OUT)/tb_pattern_qualifier/tb
+# The same bench on an image without the sequence option, where mode 7 acts as off
+$(SYMBOL_OUT)/tb_pattern_qualifier/no_option/tb: $(SYMBOL_QUALIFIER) tb/unit/pattern_qualifier/tb_pattern_qualifier.sv $(SYMBOL_PKG)
+	@mkdir -p $(@D)
+	$(SYMBOL_VERILATOR) --top-module tb_pattern_qualifier -GOPTION=0 -Mdir $(@D) -o tb $(SYMBOL_QUALIFIER) \
+	  tb/unit/pattern_qualifier/tb_pattern_qualifier.sv
+
+check-unit-pattern_qualifier: $(SYMBOL_OUT)/tb_pattern_qualifier/tb $(SYMBOL_OUT)/tb_pattern_qualifier/no_option/tb
 	$(call symbol_run,$<)
+	$(call symbol_run,$(SYMBOL_OUT)/tb_pattern_qualifier/no_option/tb)
+
+# Planted sequence faults, each of which the bench must fail: the window end taken as
+# exclusive, B allowed to borrow A's symbols, and the upper history half fed as in pattern mode
+SEQUENCE_BAD := $(SYMBOL_OUT)/tb_pattern_qualifier_bad
+
+.PHONY: check-unit-pattern_qualifier-bad
+
+check-unit-pattern_qualifier-bad:
+	@mkdir -p $(SEQUENCE_BAD)
+	sed 's/<= $$signed({window_less/< $$signed({window_less/' $(SYMBOL_QUALIFIER) > $(SEQUENCE_BAD)/end.sv
+	sed 's/assign b_after_a     = since_a >= b_length;/assign b_after_a     = 1'"'"'b1;/' $(SYMBOL_QUALIFIER) \
+	  > $(SEQUENCE_BAD)/borrow.sv
+	sed 's/if (sequence_now) history\[HISTORY\/2\] <= entering;/;/' $(SYMBOL_QUALIFIER) > $(SEQUENCE_BAD)/feed.sv
+	set -e; for variant in end borrow feed; do \
+	  ! cmp -s $(SYMBOL_QUALIFIER) $(SEQUENCE_BAD)/$$variant.sv; \
+	  $(SYMBOL_VERILATOR) --top-module tb_pattern_qualifier -Mdir $(SEQUENCE_BAD)/$$variant -o tb \
+	    $(SEQUENCE_BAD)/$$variant.sv tb/unit/pattern_qualifier/tb_pattern_qualifier.sv \
+	    > $(SEQUENCE_BAD)/$$variant.build.log 2>&1; \
+	  ! $(SEQUENCE_BAD)/$$variant/tb > $(SEQUENCE_BAD)/$$variant.log 2>&1; \
+	  grep -m 1 '^FAIL: ' $(SEQUENCE_BAD)/$$variant.log | sed "s/^/$$variant: /"; \
+	done
 
 $(SYMBOL_OUT)/tb_symbol_record/tb: $(SYMBOL_RECORD) tb/unit/symbol_record/tb_symbol_record.sv $(SYMBOL_PKG)
 	@mkdir -p $(@D)

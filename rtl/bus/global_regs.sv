@@ -3,8 +3,9 @@ module global_regs
   import dso_pkg::*;
   import bus_pkg::*;
 #(
-  parameter logic [31:0] VERSION  = 32'h0001_0000,
-  parameter logic [31:0] BUILD_ID = 32'h0000_0000
+  parameter logic [31:0] VERSION         = 32'h0001_0100,
+  parameter logic [31:0] BUILD_ID        = 32'h0000_0000,
+  parameter bit          SEQUENCE_OPTION = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -40,6 +41,7 @@ module global_regs
   localparam logic [7:0] REG_BUS_ERROR   = 8'h08;
   localparam logic [7:0] REG_ERROR_CODE  = 8'h09;
   localparam logic [7:0] REG_ERROR_COUNT = 8'h0A;
+  localparam logic [7:0] REG_CAPABILITY  = 8'h0B;
 
   logic [31:0] scratch;
   logic [31:0] last_error_code;
@@ -67,6 +69,18 @@ module global_regs
     if (rst) build_id <= BUILD_ID;
 `endif
 
+  // Sequence option, a strap like the build number
+  logic sequence_option;
+
+`ifdef STRAP_CELLS
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"),
+               .REGSET(SEQUENCE_OPTION ? "SET" : "RESET"))
+    u_option (.CLK(clk), .LSR(rst), .DI(sequence_option), .Q(sequence_option));
+`else
+  always_ff @(posedge clk)
+    if (rst) sequence_option <= SEQUENCE_OPTION;
+`endif
+
   always_comb begin
     read_value = '0;
     known      = 1'b1;
@@ -83,6 +97,7 @@ module global_regs
       REG_BUS_ERROR:   read_value = {16'd0, last_error_addr};
       REG_ERROR_CODE:  read_value = last_error_code;
       REG_ERROR_COUNT: begin read_value = error_count; writable = 1'b1; end
+      REG_CAPABILITY:  read_value = {31'd0, sequence_option};
       default:         known = 1'b0;
     endcase
   end

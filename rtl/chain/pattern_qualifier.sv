@@ -5,10 +5,14 @@
 // chain, because a pattern entry index depends on the pattern length.
 // A block can give up to four candidates (level mode), which pass the holdoff
 // in time order and come out as one event slot each.
+// In sequence mode both halves of the history hold the newest eight symbols,
+// the lower half is compared with pattern A and the upper half with B, and a
+// window opened by each A match decides whether B is a candidate.
 module pattern_qualifier
   import dso_pkg::*;
 #(
-  parameter int ENTRY_LAG = LAT_CORR_FILTER + LAT_EDGE + LAT_LOOP + LAT_SYMBOL
+  parameter int ENTRY_LAG       = LAT_CORR_FILTER + LAT_EDGE + LAT_LOOP + LAT_SYMBOL,
+  parameter bit SEQUENCE_OPTION = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -27,6 +31,7 @@ module pattern_qualifier
   output trig_event_t [3:0] out_events,
   output logic [3:0][11:0] out_offsets,
   output logic [2:0]       inc_match,
+  output logic             inc_a_match,
   output logic             inc_code_err,
   output logic             inc_disp_err
 );
@@ -43,45 +48,76 @@ module pattern_qualifier
     logic [8:0] value;
   } history_t;
 
+  // Option strap. Its value is the flop's set or reset kind, so the images with
+  // and without the option have one netlist apart from that kind.
+  logic option;
+
+`ifdef STRAP_CELLS
+  TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .SRMODE("LSR_OVER_CE"),
+               .REGSET(SEQUENCE_OPTION ? "SET" : "RESET"))
+    u_option (.CLK(clk), .LSR(rst), .DI(option), .Q(option));
+`else
+  always_ff @(posedge clk)
+    if (rst) option <= SEQUENCE_OPTION;
+`endif
+
   // Pattern in history order, entry j against the symbol j places back. The
   // entries are shifted in one per clock, last entry first, so the copy is
   // complete 16 clocks after the load, well before the apply reaches Q1.
+  // In sequence mode places 0 to 7 take A's entries and places 8 to 15 B's.
   logic [HISTORY-1:0][8:0] prep_value, prep_mask;
   logic [HISTORY-1:0]      prep_enable;
   logic [4:0]              prep_count;
   logic signed [5:0]       prep_entry;
+  logic                    prep_upper, prep_empty;
   logic [HISTORY-1:0][8:0] pattern_value, pattern_mask;
   logic [HISTORY-1:0]      pattern_enable;
   logic [4:0]              length;
+  logic                    sequence_load;
 
   assign length = (settings.pat_length == 5'd0) ? 5'd1
                 : (settings.pat_length > 5'd16) ? 5'd16 : settings.pat_length;
+  assign sequence_load = option && settings.mode == MODE_SEQUENCE;
+  assign prep_empty    = prep_entry < 0 || (prep_upper && !prep_entry[3]);
 
   always_ff @(posedge clk) begin
     if (settings_load) begin
-      for (int k = 0; k < HISTORY; k++) prep_enable[k] <= 5'(k) < length;
       prep_count <= 5'd16;
-      prep_entry <= 6'(length) - 6'd1;
+      prep_entry <= sequence_load ? 6'(settings.seq_a_length) - 6'd1 : 6'(length) - 6'd1;
+      prep_upper <= 1'b0;
     end else if (prep_count != 5'd0) begin
-      prep_value <= {prep_entry < 0 ? 9'd0 : settings.pat_value[prep_entry[3:0]], prep_value[HISTORY-1:1]};
-      prep_mask  <= {prep_entry < 0 ? 9'd0 : settings.pat_mask[prep_entry[3:0]], prep_mask[HISTORY-1:1]};
-      prep_count <= prep_count - 1'b1;
-      prep_entry <= prep_entry - 1'b1;
+      prep_value  <= {prep_empty ? 9'd0 : settings.pat_value[prep_entry[3:0]], prep_value[HISTORY-1:1]};
+      prep_mask   <= {prep_empty ? 9'd0 : settings.pat_mask[prep_entry[3:0]], prep_mask[HISTORY-1:1]};
+      prep_enable <= {!prep_empty, prep_enable[HISTORY-1:1]};
+      prep_count  <= prep_count - 1'b1;
+      prep_entry  <= prep_entry - 1'b1;
+      if (sequence_load && prep_count == 5'd9) begin
+        prep_entry <= 6'(settings.seq_b_length) + 6'd7;
+        prep_upper <= 1'b1;
+      end
     end
     if (rst) prep_count <= '0;
   end
 
   // Q1: history, edges, times relative to the block
   history_t [HISTORY-1:0] history;
+  history_t               entering;
   logic                   clear_pending;
   logic                   run_start, clear_now, push;
   logic [31:0]            block_start;
   edge_rec_t [2:0]        edges;
+  logic                   sequence_copy, sequence_now, reshape;
 
-  assign run_start   = !in_tag.valid || in_tag.first;
-  assign clear_now   = run_start || clear_pending || (in_lock && !in_lock_late);
-  assign push        = in_tag.valid && in_symbol.valid;
-  assign block_start = {in_tag.blk, 11'd0};
+  // An apply that sets the mode, PA or PB with sequence mode before or after it
+  // clears the history, because the two halves hold different symbols in the
+  // other modes
+  assign sequence_now = in_tag.apply ? sequence_load : sequence_copy;
+  assign reshape      = in_tag.apply && settings.seq_shape_written && (sequence_copy || sequence_load);
+  assign run_start    = !in_tag.valid || in_tag.first;
+  assign clear_now    = run_start || clear_pending || (in_lock && !in_lock_late) || reshape;
+  assign push         = in_tag.valid && in_symbol.valid;
+  assign block_start  = {in_tag.blk, 11'd0};
+  assign entering     = '{valid: 1'b1, code_err: in_symbol.code_err, value: {in_symbol.k, in_symbol.data}};
 
   // The edge detector fills the slots in order, so the valid edges come first.
   // Only the valid flag of an edge is gated, as every use of an edge tests it.
@@ -91,7 +127,7 @@ module pattern_qualifier
   end
 
   blk_tag_t          tag_1;
-  logic              run_start_1, symbol_1, code_err_1, disp_err_1;
+  logic              run_start_1, symbol_1, code_err_1, disp_err_1, close_1;
   logic [29:0]       symbol_time_1;
   logic [2:0]        edge_valid_1, edge_rising_1;
   logic [2:0][29:0]  edge_time_1;
@@ -99,12 +135,17 @@ module pattern_qualifier
   always_ff @(posedge clk) begin
     if (clear_now) begin
       for (int j = 0; j < HISTORY; j++) history[j] <= '0;
-      if (push) history[0] <= '{valid: 1'b1, code_err: in_symbol.code_err, value: {in_symbol.k, in_symbol.data}};
+      if (push) history[0] <= entering;
+      if (push && sequence_now) history[HISTORY/2] <= entering;
     end else if (push) begin
-      history <= {history[HISTORY-2:0], history_t'{valid: 1'b1, code_err: in_symbol.code_err,
-                                                   value: {in_symbol.k, in_symbol.data}}};
+      history <= {history[HISTORY-2:0], entering};
+      if (sequence_now) history[HISTORY/2] <= entering;
     end
     clear_pending <= in_tag.valid && in_lock && in_lock_late;
+    sequence_copy <= sequence_now;
+
+    // Every history clear and every apply of a sequence setting closes the window
+    close_1 <= clear_now || (in_tag.apply && settings.seq_written);
 
     if (in_tag.apply) begin
       pattern_value  <= prep_value;
@@ -127,6 +168,7 @@ module pattern_qualifier
     if (rst) begin
       for (int j = 0; j < HISTORY; j++) history[j] <= '0;
       clear_pending  <= 1'b0;
+      sequence_copy  <= 1'b0;
       pattern_value  <= '0;
       pattern_mask   <= '0;
       pattern_enable <= '0;
@@ -174,7 +216,7 @@ module pattern_qualifier
   end
 
   blk_tag_t          tag_2;
-  logic              run_start_2, code_err_2, disp_err_2, match_2;
+  logic              run_start_2, code_err_2, disp_err_2, symbol_2, close_2, match_a_2, match_b_2;
   logic [29:0]       symbol_time_2;
   logic [2:0]        edge_valid_2, selected_2, ends_here_2, edge_candidate_2;
   logic [2:1]        fires_before_2;
@@ -190,7 +232,10 @@ module pattern_qualifier
     run_start_2      <= run_start_1;
     code_err_2       <= code_err_1;
     disp_err_2       <= disp_err_1;
-    match_2          <= symbol_1 && &entry_ok;
+    symbol_2         <= symbol_1;
+    close_2          <= close_1;
+    match_a_2        <= symbol_1 && &entry_ok[HISTORY/2-1:0];
+    match_b_2        <= symbol_1 && &entry_ok[HISTORY-1:HISTORY/2];
     symbol_time_2    <= symbol_time_1;
     edge_valid_2     <= edge_valid_1;
     selected_2       <= selected;
@@ -210,7 +255,9 @@ module pattern_qualifier
       tag_2           <= '0;
       code_err_2      <= 1'b0;
       disp_err_2      <= 1'b0;
-      match_2         <= 1'b0;
+      symbol_2        <= 1'b0;
+      match_a_2       <= 1'b0;
+      match_b_2       <= 1'b0;
       edge_valid_2    <= '0;
       selected_2      <= '0;
       edge_candidate_2 <= '0;
@@ -230,6 +277,73 @@ module pattern_qualifier
   logic [60:0]      data_block;
 
   assign mode = tag_2.apply ? settings.mode : mode_copy;
+
+  // Sequence window. Its settings are copied when the apply passes Q2, one
+  // clock ahead of their use, as they hold still from the apply on.
+  logic [3:0]  b_length;
+  logic        count_kind;
+  logic [27:0] limit;
+
+  always_ff @(posedge clk) begin
+    if (tag_1.apply) begin
+      b_length   <= settings.seq_b_length;
+      count_kind <= settings.seq_limit_kind;
+      limit      <= settings.seq_limit;
+    end
+    if (rst) begin
+      b_length   <= RESET_SEQ_B_LENGTH;
+      count_kind <= 1'b0;
+      limit      <= RESET_SEQ_LIMIT;
+    end
+  end
+
+  // The window counter counts blocks (time limit) or symbols (count limit).
+  // With the time limit the window ends at E = tA + 256 Wt from the start of
+  // A's block; the counter takes the whole blocks of E and window_end the rest.
+  // One block later the end lies (counter - 1) blocks and window_end into the
+  // block, so B ends inside the window when its block-relative time is at most
+  // that. The counter's borrow closes the window after the last block that a
+  // B can still meet, since B ends no earlier than 1 sample before its block.
+  logic        window_open, sequence_mode, a_match, b_after_a, within_limit, sequence_candidate;
+  logic        window_step, window_close;
+  logic [25:0] window_count, window_load;
+  logic [26:0] window_less;
+  logic [10:0] window_end;
+  logic [3:0]  since_a;
+  logic [28:0] end_blocks;
+
+  assign sequence_mode = option && mode == MODE_SEQUENCE;
+  assign a_match       = sequence_mode && match_a_2;
+  assign window_less   = {1'b0, window_count} - 27'd1;
+  assign b_after_a     = since_a >= b_length;
+
+  always_comb begin
+    if (count_kind)
+      within_limit = !window_less[26];
+    else
+      within_limit = window_count[25:8] != 18'd0
+                  || $signed(symbol_time_2[19:0]) <= $signed({window_less[8:0], window_end});
+    sequence_candidate = sequence_mode && match_b_2 && window_open && !close_2 && b_after_a && within_limit;
+
+    window_step  = window_open && (count_kind ? symbol_2 : 1'b1);
+    window_close = close_2 || sequence_candidate || (window_step && window_less[26]);
+
+    end_blocks  = 29'($signed(symbol_time_2[19:8])) + {1'b0, limit};
+    window_load = count_kind ? {10'd0, limit[27:16] != 12'd0 ? 16'hFFFF : limit[15:0]} : end_blocks[28:3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_step) window_count <= window_less[25:0];
+    if (window_open && symbol_2 && since_a != 4'd8) since_a <= since_a + 1'b1;
+    if (window_close) window_open <= 1'b0;
+    if (a_match) begin
+      window_open  <= 1'b1;
+      window_count <= window_load;
+      window_end   <= {end_blocks[2:0], symbol_time_2[7:0]};
+      since_a      <= 4'd1;
+    end
+    if (rst) window_open <= 1'b0;
+  end
 
   always_comb begin
     has_edges = edge_valid_2[0];
@@ -263,10 +377,11 @@ module pattern_qualifier
     candidate_valid = '0;
     candidate_time  = '0;
     case (mode)
-      MODE_PATTERN, MODE_CODE_ERR, MODE_DISP_ERR, MODE_ANY_ERR: begin
+      MODE_PATTERN, MODE_CODE_ERR, MODE_DISP_ERR, MODE_ANY_ERR, MODE_SEQUENCE: begin
         candidate_time[0] = symbol_time_2;
         case (mode)
-          MODE_PATTERN:  candidate_valid[0] = match_2;
+          MODE_PATTERN:  candidate_valid[0] = match_a_2 && match_b_2;
+          MODE_SEQUENCE: candidate_valid[0] = sequence_candidate;
           MODE_CODE_ERR: candidate_valid[0] = code_err_2;
           MODE_DISP_ERR: candidate_valid[0] = disp_err_2;
           default:       candidate_valid[0] = code_err_2 || disp_err_2;
@@ -318,7 +433,7 @@ module pattern_qualifier
   trig_mode_e       mode_3;
   logic [3:0][33:0] threshold_3, moved_3;
   logic [3:0][3:0]  too_close_3;
-  logic             run_start_3, code_err_3, disp_err_3;
+  logic             run_start_3, code_err_3, disp_err_3, a_match_3;
   logic [3:0]       candidate_valid_3;
   logic [3:0][29:0] candidate_time_3;
   logic [60:0]      data_block_3;
@@ -337,6 +452,7 @@ module pattern_qualifier
     run_start_3       <= run_start_2;
     code_err_3        <= code_err_2;
     disp_err_3        <= disp_err_2;
+    a_match_3         <= a_match;
     candidate_valid_3 <= candidate_valid;
     candidate_time_3  <= candidate_time;
     data_block_3      <= data_block;
@@ -348,6 +464,7 @@ module pattern_qualifier
       tag_3             <= '0;
       code_err_3        <= 1'b0;
       disp_err_3        <= 1'b0;
+      a_match_3         <= 1'b0;
       candidate_valid_3 <= '0;
     end
   end
@@ -404,6 +521,7 @@ module pattern_qualifier
       out_offsets[i]      <= candidate_time_3[i][19:8];
     end
     inc_match    <= 3'(qualified[0]) + 3'(qualified[1]) + 3'(qualified[2]) + 3'(qualified[3]);
+    inc_a_match  <= a_match_3;
     inc_code_err <= code_err_3;
     inc_disp_err <= disp_err_3;
 
@@ -413,6 +531,7 @@ module pattern_qualifier
       out_tag        <= '0;
       for (int i = 0; i < 4; i++) out_events[i].valid <= 1'b0;
       inc_match      <= '0;
+      inc_a_match    <= 1'b0;
       inc_code_err   <= 1'b0;
       inc_disp_err   <= 1'b0;
     end

@@ -7,7 +7,9 @@
 // event slots after it.
 module trig_chain
   import dso_pkg::*;
-(
+#(
+  parameter bit SEQUENCE_OPTION = 1'b1
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -36,6 +38,7 @@ module trig_chain
   // Counter increments and status
   output logic [2:0]       inc_overflow,
   output logic [2:0]       inc_match,
+  output logic             inc_a_match,
   output logic             inc_code_err,
   output logic             inc_disp_err,
   output logic             status_acq,
@@ -182,14 +185,15 @@ module trig_chain
 
   // Qualifier
   pattern_qualifier #(
-    .ENTRY_LAG(DECISION_LATENCY - LAT_QUALIFIER - LAT_CHAIN_INPUT)
+    .ENTRY_LAG(DECISION_LATENCY - LAT_QUALIFIER - LAT_CHAIN_INPUT),
+    .SEQUENCE_OPTION(SEQUENCE_OPTION)
   ) u_qualifier (
     .clk, .rst, .block_index(index_q), .settings_load(tag_q.apply), .settings(settings_q),
     .in_tag(pad_tag[LAT_CHAIN_PAD]), .in_symbol(pad_symbol[LAT_CHAIN_PAD]),
     .in_lock(pad_lock[LAT_CHAIN_PAD]), .in_lock_late(pad_lock_late[LAT_CHAIN_PAD]),
     .in_edges(delayed_edges),
     .out_tag(decision_tag), .out_events(decision), .out_offsets(decision_offset),
-    .inc_match, .inc_code_err, .inc_disp_err
+    .inc_match, .inc_a_match, .inc_code_err, .inc_disp_err
   );
 
   // Symbol record

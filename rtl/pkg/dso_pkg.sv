@@ -63,7 +63,8 @@ package dso_pkg;
     MODE_DISP_ERR   = 3'd3,
     MODE_ANY_ERR    = 3'd4,
     MODE_EDGE       = 3'd5,
-    MODE_LEVEL      = 3'd6
+    MODE_LEVEL      = 3'd6,
+    MODE_SEQUENCE   = 3'd7
   } trig_mode_e;
 
   // Setting identifiers, as carried in the event list
@@ -86,6 +87,10 @@ package dso_pkg;
     SET_LEVEL_POL   = 8'h10,
     SET_HOLDOFF     = 8'h11,
     SET_PAT_LENGTH  = 8'h12,
+    SET_SEQ_A_LENGTH   = 8'h13,
+    SET_SEQ_B_LENGTH   = 8'h14,
+    SET_SEQ_LIMIT_KIND = 8'h15,
+    SET_SEQ_LIMIT      = 8'h16,
     SET_PAT_VALUE   = 8'h20,   // + entry 0..15
     SET_PAT_MASK    = 8'h30,   // + entry 0..15
     SET_PRE         = 8'h40,   // system, channel 4
@@ -102,7 +107,8 @@ package dso_pkg;
     EV_FORCE    = 5'd5,
     EV_TRIGGER  = 5'd6,
     EV_RETRAIN  = 5'd7,
-    EV_DROP     = 5'd8
+    EV_DROP     = 5'd8,
+    EV_SEQUENCE = 5'd9
   } event_kind_e;
 
   typedef struct packed {
@@ -134,6 +140,14 @@ package dso_pkg;
     logic [4:0]        pat_length;   // 1..16
     logic [15:0][8:0]  pat_value;    // {K, data}
     logic [15:0][8:0]  pat_mask;
+    logic [3:0]        seq_a_length;      // PA, 1..8
+    logic [3:0]        seq_b_length;      // PB, 1..8
+    logic              seq_limit_kind;    // 0 time, 1 count
+    logic [27:0]       seq_limit;         // samples or symbols
+    // The apply of these settings carries a SET of a sequence setting (mode, PA,
+    // PB, limit kind or limit), and of the mode, PA or PB
+    logic              seq_written;
+    logic              seq_shape_written;
   } chan_settings_t;
 
   // Register values after reset
@@ -153,6 +167,9 @@ package dso_pkg;
   localparam logic [4:0]  RESET_PAT_LENGTH  = 5'd1;
   localparam logic [8:0]  RESET_PAT_VALUE   = 9'h1BC;          // K28.5
   localparam logic [8:0]  RESET_PAT_MASK    = 9'h1FF;
+  localparam logic [3:0]  RESET_SEQ_A_LENGTH = 4'd1;
+  localparam logic [3:0]  RESET_SEQ_B_LENGTH = 4'd1;
+  localparam logic [27:0] RESET_SEQ_LIMIT    = 28'd1024;
   localparam logic [16:0] RESET_PRE         = 17'd32768;
   localparam logic [16:0] RESET_LENGTH      = 17'd65536;
   localparam logic [3:0]  RESET_SOURCES     = 4'hF;

@@ -36,6 +36,7 @@ module seg_drain
   input  logic [4:0]            seg_pattern_length,
   input  logic [15:0][10:0]     seg_matched,
   input  logic [3:0][2:0]       seg_flags,
+  input  logic [31:0]           seg_distance,
 
   // Segment manager
   input  logic                  alloc_valid,
@@ -84,6 +85,7 @@ module seg_drain
   logic [4:0]        pattern_length;
   logic [15:0][10:0] matched;
   logic [3:0][2:0]   flags;
+  logic [31:0]       distance;
   logic [3:0][8:0]   symbol_next;
   logic [3:0]        symbol_wrapped;
   logic [7:0]        event_next;
@@ -259,7 +261,7 @@ module seg_drain
       1:       return {generation, 23'd0, slot};
       2:       return trigger_index;
       3:       return {15'd0, pre, 3'd0, pattern_length, 5'd0, trigger_mode, 5'd0, trigger_source, trigger_frac};
-      4:       return {32'd0, 15'd0, length};
+      4:       return {distance, 15'd0, length};
       5:       return record_start;
       6:       return matched_chunk(0);
       7:       return matched_chunk(1);
@@ -334,6 +336,7 @@ module seg_drain
         pattern_length <= seg_pattern_length;
         matched        <= seg_matched;
         flags          <= seg_flags;
+        distance       <= seg_distance;
         symbol_next    <= sym_next;
         symbol_wrapped <= sym_wrapped;
         event_next     <= evt_next;

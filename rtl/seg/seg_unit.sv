@@ -44,6 +44,7 @@ module seg_unit
   input  logic [4:0]        seg_pattern_length,
   input  logic [15:0][10:0] seg_matched,
   input  logic [3:0][2:0]   seg_flags,
+  input  logic [31:0]       seg_distance,
   output logic              drain_ready,
   output logic              rearm,
 
@@ -159,7 +160,7 @@ module seg_unit
     .sym_rd_en, .sym_rd_addr, .sym_rd_data, .sym_next, .sym_wrapped,
     .evt_rd_en, .evt_rd_addr, .evt_rd_data, .evt_next, .evt_wrapped,
     .seg_trigger_index, .seg_trigger_frac, .seg_trigger_source, .seg_trigger_mode,
-    .seg_pre, .seg_length, .seg_pattern_length, .seg_matched, .seg_flags,
+    .seg_pre, .seg_length, .seg_pattern_length, .seg_matched, .seg_flags, .seg_distance,
     .alloc_valid, .alloc_deferred, .take_req, .alloc_slot, .alloc_generation, .alloc_base, .stride,
     .clear_pending,
     .drain_busy, .complete_req, .complete_dropped, .complete_size, .complete_ack,

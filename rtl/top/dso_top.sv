@@ -9,9 +9,10 @@ module dso_top
   import sys_pkg::*;
 #(
   parameter logic [63:0] INDEX_START      = 64'd0,
-  parameter logic [31:0] VERSION          = 32'h0001_0000,
+  parameter logic [31:0] VERSION          = 32'h0001_0100,
   parameter logic [31:0] BUILD_ID         = 32'h0000_0000,
   parameter bit          GOLDEN           = 1'b0,
+  parameter bit          SEQUENCE_OPTION  = 1'b1,
   parameter int          SDRAM_INIT_WAIT  = 25_100,
   parameter int          MS_CYCLES        = 125_000
 ) (
@@ -196,7 +197,7 @@ module dso_top
   logic        armed;
   logic        armed_ctrl;
 
-  global_regs #(.VERSION(VERSION), .BUILD_ID(BUILD_ID)) u_global (
+  global_regs #(.VERSION(VERSION), .BUILD_ID(BUILD_ID), .SEQUENCE_OPTION(SEQUENCE_OPTION)) u_global (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .bus_req(slave_req[SLAVE_GLOBAL]), .bus_rsp(slave_rsp[SLAVE_GLOBAL]),
     .bus_ready(slave_ready[SLAVE_GLOBAL]),
@@ -313,12 +314,13 @@ module dso_top
   logic [16:0]       seg_length;
   logic [4:0]        seg_pattern_length;
   logic [15:0][10:0] seg_matched;
+  logic [31:0]       seg_distance;
   logic [3:0][2:0]   seg_flags;
   logic [16:0]       length_ctrl;
   logic              drain_ready;
   logic              rearm;
 
-  trig_core #(.INDEX_START(INDEX_START)) u_trig (
+  trig_core #(.INDEX_START(INDEX_START), .SEQUENCE_OPTION(SEQUENCE_OPTION)) u_trig (
     .clk_trig(clk_trig), .rst_trig(rst_trig), .rst_trig_copy(rst_trig_copy), .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl),
     .clk_sys(clk_sys),
     .chan_x(chan_x), .chan_valid(chan_valid), .retrain_pulse(retrain_pulse),
@@ -335,6 +337,7 @@ module dso_top
     .seg_trigger_source(seg_trigger_source), .seg_trigger_mode(seg_trigger_mode),
     .seg_pre(seg_pre), .seg_length(seg_length),
     .seg_pattern_length(seg_pattern_length), .seg_matched(seg_matched), .seg_flags(seg_flags),
+    .seg_distance(seg_distance),
     .length_ctrl(length_ctrl), .drain_ready(drain_ready), .rearm(rearm),
     .armed(armed), .ring_frozen(ring_frozen)
   );
@@ -406,6 +409,7 @@ module dso_top
     .seg_trigger_source(seg_trigger_source), .seg_trigger_mode(seg_trigger_mode),
     .seg_pre(seg_pre), .seg_length(seg_length),
     .seg_pattern_length(seg_pattern_length), .seg_matched(seg_matched), .seg_flags(seg_flags),
+    .seg_distance(seg_distance),
     .drain_ready(drain_ready), .rearm(rearm),
     .wr_req(wr_req), .wr_addr(wr_addr), .wr_grant(wr_grant), .wr_data_en(wr_data_en),
     .wr_data(wr_data), .wr_done(wr_done),

@@ -57,6 +57,9 @@ module trig_apply
   input  logic [7:0]            accept_frac,
   input  logic [2:0]            accept_source,
   input  logic [2:0]            accept_mode,
+  // Distance of an accepted sequence trigger, a few clocks after its acceptance
+  input  logic                  sequence_valid,
+  input  logic [31:0]           sequence_distance,
 
   // Event list and event copy
   output logic                  event_valid,
@@ -114,6 +117,10 @@ module trig_apply
     logic        level_pol;
     logic        holdoff;
     logic        pat_length;
+    logic        seq_a_length;
+    logic        seq_b_length;
+    logic        seq_limit_kind;
+    logic        seq_limit;
     logic        tap0_eff;
     logic        tap1_eff;
     logic [15:0] pat_value;
@@ -139,6 +146,10 @@ module trig_apply
       8'h10: write.level_pol  = 1'b1;
       8'h11: write.holdoff    = 1'b1;
       8'h12: write.pat_length = 1'b1;
+      8'h13: write.seq_a_length   = 1'b1;
+      8'h14: write.seq_b_length   = 1'b1;
+      8'h15: write.seq_limit_kind = 1'b1;
+      8'h16: write.seq_limit      = 1'b1;
       8'h50: write.tap0_eff   = 1'b1;
       8'h51: write.tap1_eff   = 1'b1;
       default: begin
@@ -168,6 +179,12 @@ module trig_apply
     value.level_pol  = RESET_LEVEL_POL;
     value.holdoff    = '0;
     value.pat_length = RESET_PAT_LENGTH;
+    value.seq_a_length      = RESET_SEQ_A_LENGTH;
+    value.seq_b_length      = RESET_SEQ_B_LENGTH;
+    value.seq_limit_kind    = 1'b0;
+    value.seq_limit         = RESET_SEQ_LIMIT;
+    value.seq_written       = 1'b0;
+    value.seq_shape_written = 1'b0;
     for (int e = 0; e < 16; e++) begin
       value.pat_value[e] = RESET_PAT_VALUE;
       value.pat_mask[e]  = RESET_PAT_MASK;
@@ -307,6 +324,15 @@ module trig_apply
   field_write_t [3:0]       set_write;
   logic         [3:0][31:0] set_value;
 
+  // An apply marker is taken in the clock after its pop, so the tagged block is
+  // the one that enters the chain registers in that clock.
+  logic [3:0] apply_now;
+  logic       apply_pending;
+
+  // Sequence settings written since the channel's last apply. The apply hands
+  // them to the chain as two flags, which then hold until the next apply.
+  logic [3:0] sequence_set, shape_set;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       set_write[c] <= '0;
@@ -335,12 +361,30 @@ module trig_apply
         if (set_write[c].level_pol)  settings[c].level_pol  <= set_value[c][0];
         if (set_write[c].holdoff)    settings[c].holdoff    <= set_value[c][23:0];
         if (set_write[c].pat_length) settings[c].pat_length <= set_value[c][4:0];
+        if (set_write[c].seq_a_length)   settings[c].seq_a_length   <= set_value[c][3:0];
+        if (set_write[c].seq_b_length)   settings[c].seq_b_length   <= set_value[c][3:0];
+        if (set_write[c].seq_limit_kind) settings[c].seq_limit_kind <= set_value[c][0];
+        if (set_write[c].seq_limit)      settings[c].seq_limit      <= set_value[c][27:0];
         if (set_write[c].tap0_eff)   settings[c].tap0_eff   <= set_value[c][17:0];
         if (set_write[c].tap1_eff)   settings[c].tap1_eff   <= set_value[c][17:0];
         for (int e = 0; e < 16; e++) begin
           if (set_write[c].pat_value[e]) settings[c].pat_value[e] <= set_value[c][8:0];
           if (set_write[c].pat_mask[e])  settings[c].pat_mask[e]  <= set_value[c][8:0];
         end
+
+        if (set_write[c].mode || set_write[c].seq_a_length || set_write[c].seq_b_length) shape_set[c] <= 1'b1;
+        if (set_write[c].mode || set_write[c].seq_a_length || set_write[c].seq_b_length
+            || set_write[c].seq_limit_kind || set_write[c].seq_limit) sequence_set[c] <= 1'b1;
+        if (apply_now[c]) begin
+          settings[c].seq_written       <= sequence_set[c];
+          settings[c].seq_shape_written <= shape_set[c];
+          sequence_set[c]               <= 1'b0;
+          shape_set[c]                  <= 1'b0;
+        end
+      end
+      if (rst_settings[c]) begin
+        sequence_set[c] <= 1'b0;
+        shape_set[c]    <= 1'b0;
       end
     end
   end
@@ -352,11 +396,6 @@ module trig_apply
   always_ff @(posedge clk) begin
     replay_word <= replay_mem[replay_pos];
   end
-
-  // An apply marker is taken in the clock after its pop, so the tagged block is
-  // the one that enters the chain registers in that clock.
-  logic [3:0] apply_now;
-  logic       apply_pending;
 
   always_ff @(posedge clk) begin
     if (rst) apply_pending <= 1'b0;
@@ -396,8 +435,9 @@ module trig_apply
   // The drop event carries the count as it stands when the entry is sent.
   // Replayed settings wait for the pending entries, because an apply that
   // flushes the filter raises INVALID and VALID in consecutive clocks.
-  localparam int SOURCES = 11;
-  localparam int SOURCE_COMMAND = 10;
+  localparam int SOURCES = 12;
+  localparam int SOURCE_SEQUENCE = 9;
+  localparam int SOURCE_COMMAND = 11;
 
   event_rec_t          pending [SOURCES];
   logic [SOURCES-1:0]  pending_valid;
@@ -416,7 +456,7 @@ module trig_apply
   // wait for it. DROP looks at the full flag of the clock before, which keeps
   // the list's pointer compare out of the grant; a DROP sent into a list that
   // has just filled is refused and hands its count on.
-  localparam int SOURCE_DROP = 9;
+  localparam int SOURCE_DROP = 10;
 
   logic [SOURCES-1:0] grantable, replay_waits;
   logic               refused, full_before;
@@ -440,6 +480,10 @@ module trig_apply
     raise[8] = accept;
     raised[8] = '{index: accept_index, channel: accept_source, kind: EV_TRIGGER, field: accept_frac,
                   value: {25'd0, accept_mode, 1'b0, accept_source}};
+    // Next in priority to the TRIGGER entry, whose index and source still hold
+    raise[SOURCE_SEQUENCE] = sequence_valid;
+    raised[SOURCE_SEQUENCE] = '{index: accept_index, channel: accept_source, kind: EV_SEQUENCE, field: 8'd0,
+                                value: sequence_distance};
     raise[SOURCE_DROP] = lost != 0 && !pending_valid[SOURCE_DROP];
     raised[SOURCE_DROP] = '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_DROP, field: 8'd0,
                             value: {16'd0, lost}};

@@ -4,7 +4,8 @@
 module trig_core
   import dso_pkg::*;
 #(
-  parameter logic [63:0] INDEX_START = 64'd0
+  parameter logic [63:0] INDEX_START     = 64'd0,
+  parameter bit          SEQUENCE_OPTION = 1'b1
 ) (
   input  logic                  clk_trig,
   input  logic                  rst_trig,
@@ -54,6 +55,7 @@ module trig_core
   output logic [4:0]            seg_pattern_length,
   output logic [15:0][10:0]     seg_matched,
   output logic [3:0][2:0]       seg_flags,
+  output logic [31:0]           seg_distance,
 
   // LENGTH register, control domain
   output logic [16:0]           length_ctrl,
@@ -113,6 +115,7 @@ module trig_core
   logic [2:0]            accept_source;
   trig_mode_e            accept_mode;
   logic                  arm_enable;
+  logic                  sequence_valid;
 
   // Arms from the drain, system to trigger. The toggle passes one flop more than
   // the ready level in trig_apply, so a re-arm never arrives before the ready
@@ -132,6 +135,7 @@ module trig_core
     .sys_pre, .sys_length, .sys_sources, .arm_req, .force_req, .armed, .arm_enable,
     .rearm_toggle(rearm_sync), .rearm_refused,
     .accept, .accept_index, .accept_frac, .accept_source, .accept_mode(accept_mode),
+    .sequence_valid, .sequence_distance(seg_distance),
     .event_valid, .event_rec, .event_full
   );
 
@@ -143,7 +147,7 @@ module trig_core
   logic [3:0][31:0]  chan_period;
   logic [3:0][2:0]   inc_overflow;
   logic [3:0][2:0]   inc_match, inc_drop;
-  logic [3:0]        inc_code_err, inc_disp_err;
+  logic [3:0]        inc_code_err, inc_disp_err, inc_a_match;
   logic [7:0]        ring_we;
   logic              combiner_frozen, combiner_idle;
   logic              ring_freeze, ring_unfreeze;
@@ -154,13 +158,13 @@ module trig_core
   logic [3:0][3:0]   decision_held;
 
   for (genvar c = 0; c < 4; c++) begin : g_chan
-    trig_chain u_chain (
+    trig_chain #(.SEQUENCE_OPTION(SEQUENCE_OPTION)) u_chain (
       .clk(clk_trig), .rst(rst_chan[c]),
       .block_index(chain_index),
       .in_tag(chain_tag[c]), .in_x(chain_x[c]), .settings(settings[c]),
       .tbl_we(tbl_we[c]), .tbl_addr, .tbl_wdata,
       .decision(decision[c]), .decision_offset(decision_offset[c]), .decision_tag(decision_tag[c]),
-      .inc_overflow(inc_overflow[c]), .inc_match(inc_match[c]),
+      .inc_overflow(inc_overflow[c]), .inc_match(inc_match[c]), .inc_a_match(inc_a_match[c]),
       .inc_code_err(inc_code_err[c]), .inc_disp_err(inc_disp_err[c]),
       .status_acq(chan_acq[c]), .status_locked(chan_locked[c]), .status_period(chan_period[c]),
       .tap_filter_tag(), .tap_filter(), .tap_edge_tag(), .tap_edges(), .tap_bit_tag(), .tap_bits(),
@@ -219,21 +223,26 @@ module trig_core
     );
   end
 
-  // Trigger record and event copy for the drain
-  logic [3:0][4:0] pat_length;
+  // Trigger record and event copy for the drain. In sequence mode the matched
+  // symbols are those of pattern B.
+  logic [3:0][4:0]  pat_length;
+  logic [3:0][11:0] symbol_offset;
 
   for (genvar c = 0; c < 4; c++) begin : g_pat_length
-    assign pat_length[c] = settings[c].pat_length;
+    assign pat_length[c]    = settings[c].mode == MODE_SEQUENCE ? 5'(settings[c].seq_b_length) : settings[c].pat_length;
+    assign symbol_offset[c] = decision_offset[c][0];
   end
 
   trig_record u_record (
     .clk(clk_trig), .rst(rst_core),
-    .block_index(block_index[15:0]), .retrain_pulse, .chan_acq, .chan_locked,
+    .block_index(block_index[28:0]), .retrain_pulse, .chan_acq, .chan_locked,
     .symbol_tag, .symbol, .decision_tag, .decision_held, .pat_length,
-    .arm, .accept, .trigger_index(accept_index[19:0]), .trigger_source(accept_source),
+    .decision_a_match(inc_a_match), .decision_offset(symbol_offset),
+    .arm, .accept, .trigger_index(accept_index[31:0]), .trigger_source(accept_source),
     .trigger_mode(accept_mode), .record_pre(seg_pre), .record_last_block, .frozen(combiner_frozen),
     .ring_frozen_in(rings_frozen), .ring_frozen,
-    .matched_length(seg_pattern_length), .matched(seg_matched), .flags(seg_flags)
+    .matched_length(seg_pattern_length), .matched(seg_matched), .flags(seg_flags),
+    .sequence_valid, .distance(seg_distance)
   );
 
   event_copy u_event_copy (
@@ -249,7 +258,7 @@ module trig_core
 
   trig_counters u_counters (
     .clk(clk_trig), .rst(rst_core),
-    .inc_overflow, .inc_match, .inc_drop, .inc_code_err, .inc_disp_err, .chan_period,
+    .inc_overflow, .inc_match, .inc_drop, .inc_code_err, .inc_disp_err, .inc_a_match, .chan_period,
     .snap_req, .snap_select, .snap_ack, .snap_value
   );
 

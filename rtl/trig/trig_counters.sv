@@ -1,10 +1,11 @@
 // Event counters of the four channels and their snapshot for the control domain.
 // Each counter keeps its low byte in a register and the carry out of it in a
-// flag, and the upper 24 bits of all twenty sit in a distributed RAM at
+// flag, and the upper 24 bits of all twenty-four sit in a distributed RAM at
 // {channel, counter}. One counter a clock is visited and adds its flag, so each
-// is visited every 20 clocks, in which it grows by at most 140 and its low byte
+// is visited every 24 clocks, in which it grows by at most 96 and its low byte
 // wraps at most once. The snapshot takes the one counter that the control
-// domain names.
+// domain names. Counter 5 holds the A matches, which the registers show at
+// offset 6, because offset 5 is the loop's period.
 module trig_counters (
   input  logic             clk,
   input  logic             rst,
@@ -14,6 +15,7 @@ module trig_counters (
   input  logic [3:0][2:0]  inc_drop,
   input  logic [3:0]       inc_code_err,
   input  logic [3:0]       inc_disp_err,
+  input  logic [3:0]       inc_a_match,
   input  logic [3:0][31:0] chan_period,
 
   // Snapshot handshake, request and select from the control domain
@@ -42,6 +44,7 @@ module trig_counters (
       increment[8 * c + 2] = inc_drop[c];
       increment[8 * c + 3] = 3'(inc_code_err[c]);
       increment[8 * c + 4] = 3'(inc_disp_err[c]);
+      increment[8 * c + 5] = 3'(inc_a_match[c]);
     end
   end
 
@@ -50,21 +53,21 @@ module trig_counters (
   // go through the words in rising address order, so the words below the
   // visit address are the ones written, until the first round is complete.
   function automatic logic written(input logic [4:0] addr);
-    return addr[2:0] < 3'd5 && (all_written || addr < visit_addr);
+    return addr[2:0] < 3'd6 && (all_written || addr < visit_addr);
   endfunction
 
   assign visit_high = (all_written ? high_ram[visit_addr] : 24'd0) + 24'(carry[visit_addr]);
 
   always_ff @(posedge clk) begin
     high_ram[visit_addr] <= visit_high;
-    if (visit_addr == 5'd28) all_written <= 1'b1;
+    if (visit_addr == 5'd29) all_written <= 1'b1;
     for (int a = 0; a < WORDS; a++) begin
       logic [8:0] sum;
       sum      = {1'b0, low[a]} + 9'(increment[a]);
       low[a]   <= sum[7:0];
       carry[a] <= sum[8] || (carry[a] && 5'(a) != visit_addr);
     end
-    visit_addr <= visit_addr[2:0] == 3'd4 ? {visit_addr[4:3] + 1'b1, 3'd0} : visit_addr + 1'b1;
+    visit_addr <= visit_addr[2:0] == 3'd5 ? {visit_addr[4:3] + 1'b1, 3'd0} : visit_addr + 1'b1;
 
     if (rst) begin
       low         <= '0;
@@ -84,7 +87,10 @@ module trig_counters (
     high_copy[visit_addr] <= visit_high;
   end
 
-  assign snap_high = (written(snap_select) ? high_copy[snap_select] : 24'd0) + 24'(carry[snap_select]);
+  logic [4:0] snap_word;
+
+  assign snap_word = snap_select[2:0] == 3'd6 ? {snap_select[4:3], 3'd5} : snap_select;
+  assign snap_high = (written(snap_word) ? high_copy[snap_word] : 24'd0) + 24'(carry[snap_word]);
 
   sync_bit u_snap_req (.clk, .rst, .d(snap_req), .q(snap_req_sync));
 
@@ -94,7 +100,7 @@ module trig_counters (
       snap_ack      <= 1'b0;
     end else if (snap_req_sync != snap_req_seen) begin
       snap_req_seen <= snap_req_sync;
-      snap_value    <= snap_select[2:0] == 3'd5 ? chan_period[snap_select[4:3]] : {snap_high, low[snap_select]};
+      snap_value    <= snap_select[2:0] == 3'd5 ? chan_period[snap_select[4:3]] : {snap_high, low[snap_word]};
       snap_ack      <= ~snap_ack;
     end
   end

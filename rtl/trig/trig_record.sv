@@ -4,6 +4,8 @@
 // in a short ring of its channel, and a held event notes where its last symbol
 // sits, so after the acceptance we copy the source's symbols out of its ring,
 // one per clock. The rings are shown frozen only once that copy is complete.
+// For a sequence trigger we also keep where each channel's last A match lies,
+// and form the A-to-B distance from the A of the held event.
 module trig_record
   import dso_pkg::*;
 (
@@ -11,7 +13,7 @@ module trig_record
   input  logic                 rst,
 
   // Time base of the event list, and the channel status
-  input  logic [15:0]          block_index,
+  input  logic [28:0]          block_index,
   input  logic [3:0]           retrain_pulse,
   input  logic [3:0]           chan_acq,
   input  logic [3:0]           chan_locked,
@@ -22,11 +24,13 @@ module trig_record
   input  blk_tag_t [3:0]       decision_tag,
   input  logic [3:0][3:0]      decision_held,
   input  logic [3:0][4:0]      pat_length,
+  input  logic [3:0]           decision_a_match,
+  input  logic [3:0][11:0]     decision_offset,
 
   // Combiner
   input  logic                 arm,
   input  logic                 accept,
-  input  logic [19:0]          trigger_index,
+  input  logic [31:0]          trigger_index,
   input  logic [2:0]           trigger_source,
   input  logic [2:0]           trigger_mode,
   input  logic [16:0]          record_pre,
@@ -37,7 +41,9 @@ module trig_record
   output logic [3:0]           ring_frozen,
   output logic [4:0]           matched_length,
   output logic [15:0][10:0]    matched,
-  output logic [3:0][2:0]      flags
+  output logic [3:0][2:0]      flags,
+  output logic                 sequence_valid,
+  output logic [31:0]          distance
 );
 
   // A symbol pushed in clock t is decided at t + HOLD_LAG - 1 and seen held one clock later
@@ -99,7 +105,7 @@ module trig_record
     count = 5'd0;
     if (!trigger_source[2]) begin
       case (trigger_mode)
-        MODE_PATTERN:                               count = source_length;
+        MODE_PATTERN, MODE_SEQUENCE:                count = source_length;
         MODE_CODE_ERR, MODE_DISP_ERR, MODE_ANY_ERR: count = 5'd1;
         default:                                    count = 5'd0;
       endcase
@@ -157,7 +163,7 @@ module trig_record
   logic             after_last;
   logic [19:0]      record_start;
 
-  assign record_start   = trigger_index - {3'd0, record_pre};
+  assign record_start   = trigger_index[19:0] - {3'd0, record_pre};
   assign start_distance = block_index[13:0] + ~start_block;
   assign after_last     = $signed(record_last_block - block_index[15:0]) < 0;
 
@@ -187,6 +193,52 @@ module trig_record
       start_check   <= 1'b0;
       tracking      <= 1'b0;
       flags         <= '0;
+    end
+  end
+
+  // A position of each channel's last A match, one clock behind its decision,
+  // so that in the clock of decision_held it is still that of the held B's
+  // window, also when the B symbol completes an A of its own
+  logic [28:0]      decided_block;
+  logic [3:0]       a_match_late;
+  logic [3:0][11:0] a_offset_late, a_offset, held_a_offset;
+  logic [3:0][28:0] a_block, held_a_block;
+
+  assign decided_block = block_index - 29'(DECISION_LATENCY + 2);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      a_match_late[c]  <= decision_a_match[c];
+      a_offset_late[c] <= decision_offset[c];
+      if (|decision_held[c]) begin
+        held_a_block[c]  <= a_block[c];
+        held_a_offset[c] <= a_offset[c];
+      end
+      if (a_match_late[c]) begin
+        a_block[c]  <= decided_block;
+        a_offset[c] <= a_offset_late[c];
+      end
+    end
+    if (rst) a_match_late <= '0;
+  end
+
+  // Distance from the trigger index, one clock for A's index and one for the difference
+  logic        sequence_step;
+  logic [31:0] a_index;
+
+  always_ff @(posedge clk) begin
+    sequence_step  <= accept && trigger_mode == MODE_SEQUENCE && !trigger_source[2];
+    sequence_valid <= sequence_step;
+    if (accept) begin
+      a_index  <= {held_a_block[trigger_source[1:0]], 3'd0} + 32'($signed(held_a_offset[trigger_source[1:0]]));
+      distance <= '0;
+    end
+    if (sequence_step) distance <= trigger_index - a_index;
+
+    if (rst) begin
+      sequence_step  <= 1'b0;
+      sequence_valid <= 1'b0;
+      distance       <= '0;
     end
   end
 

@@ -93,7 +93,7 @@ module trig_regs
 
   // Status, applied bank, counters, trigger record and event list head
   assign read_only = sel_channel && (chan_offset == 10'h041 || chan_offset == 10'h042
-                                     || (chan_offset >= 10'h050 && chan_offset <= 10'h055))
+                                     || (chan_offset >= 10'h050 && chan_offset <= 10'h056))
                   || sel_system && (sys_offset == 8'h01 || (sys_offset >= 8'h08 && sys_offset <= 8'h0A)
                                     || (sys_offset >= 8'h10 && sys_offset <= 8'h14));
 
@@ -127,6 +127,9 @@ module trig_regs
       field_ram[c * 64 + 'h0F] = 33'(RESET_LEVEL_TIME);
       field_ram[c * 64 + 'h10] = 33'(RESET_LEVEL_POL);
       field_ram[c * 64 + 'h12] = 33'(RESET_PAT_LENGTH);
+      field_ram[c * 64 + 'h13] = 33'(RESET_SEQ_A_LENGTH);
+      field_ram[c * 64 + 'h14] = 33'(RESET_SEQ_B_LENGTH);
+      field_ram[c * 64 + 'h16] = 33'(RESET_SEQ_LIMIT);
       for (int e = 0; e < 16; e++) begin
         field_ram[c * 64 + 'h20 + e] = 33'(RESET_PAT_VALUE);
         field_ram[c * 64 + 'h30 + e] = 33'(RESET_PAT_MASK);
@@ -142,9 +145,11 @@ module trig_regs
       6'h04, 6'h05,
       6'h06:          return 32'h0000_FFFF;
       6'h07, 6'h0B,
-      6'h10:          return 32'h0000_0001;
+      6'h10, 6'h15:   return 32'h0000_0001;
       6'h08:          return 32'hFFFF_FFFF;
-      6'h09, 6'h0C:   return 32'h0000_000F;
+      6'h09, 6'h0C,
+      6'h13, 6'h14:   return 32'h0000_000F;
+      6'h16:          return 32'h0FFF_FFFF;
       6'h0A, 6'h12:   return 32'h0000_001F;
       6'h0D:          return 32'h0000_0007;
       6'h0E:          return 32'h0000_0003;
@@ -325,6 +330,14 @@ module trig_regs
             error_code <= ERR_RANGE;
             state <= S_ERROR;
 
+          // Sequence lengths outside 1 to 8 and limits outside 1 to 2^28 - 1, on the whole word
+          end else if (sel_channel && !request.read
+                       && ((chan_offset == 10'h013 || chan_offset == 10'h014)
+                           && (request.wdata == 32'd0 || request.wdata > 32'd8)
+                           || chan_offset == 10'h016 && (request.wdata == 32'd0 || request.wdata[31:28] != 4'd0))) begin
+            error_code <= ERR_RANGE;
+            state <= S_ERROR;
+
           // Channel fields
           end else if (sel_channel && chan_offset < 10'h040 && field_mask(chan_offset[5:0]) != 32'h0) begin
             ram_addr <= {chan, chan_offset[5:0]};
@@ -369,7 +382,7 @@ module trig_regs
             end
 
           // Counters, read through a snapshot of the trigger domain
-          end else if (sel_channel && chan_offset >= 10'h050 && chan_offset <= 10'h055 && request.read) begin
+          end else if (sel_channel && chan_offset >= 10'h050 && chan_offset <= 10'h056 && request.read) begin
             snap_req <= ~snap_req;
             snap_select <= {chan, chan_offset[2:0]};
             snap_timer <= '0;

@@ -1,9 +1,12 @@
-// Pattern, error, edge and level candidates with holdoff, near a carry of the block tag
-module tb_pattern_qualifier;
+// Pattern, error, edge, level and sequence candidates with holdoff, near a carry of the block tag.
+// With OPTION = 0 the sequence phases must give no event and no A match.
+module tb_pattern_qualifier #(
+  parameter bit OPTION = 1'b1
+);
   import dso_pkg::*;
 
   localparam int LAG = 24;
-  localparam int BLOCKS = 220;
+  localparam int BLOCKS = 720;
   localparam logic [60:0] FIRST_BLOCK = 61'h0_1234_5678_01FF_FFF0 >> 3;
 
   logic clk = 1'b0;
@@ -17,13 +20,13 @@ module tb_pattern_qualifier;
   symbol_rec_t     in_symbol;
   logic            in_lock, in_lock_late;
   edge_rec_t [2:0] in_edges;
-  logic            inc_code_err, inc_disp_err;
+  logic            inc_code_err, inc_disp_err, inc_a_match;
 
   trig_event_t [3:0] out_events;
   logic [3:0][11:0]  out_offsets;
   logic [2:0]        inc_match;
 
-  pattern_qualifier #(.ENTRY_LAG(LAG)) dut (.*);
+  pattern_qualifier #(.ENTRY_LAG(LAG), .SEQUENCE_OPTION(OPTION)) dut (.*);
 
   // Stimulus per block, i counted from FIRST_BLOCK
   symbol_rec_t     symbols [BLOCKS];
@@ -56,8 +59,29 @@ module tb_pattern_qualifier;
   endtask
 
   task automatic expect_event(input int i, input trig_mode_e mode, input logic [63:0] index, input logic [7:0] frac);
-    expected.push_back('{i, mode, index, frac});
+    if (OPTION || mode != MODE_SEQUENCE) expected.push_back('{i, mode, index, frac});
   endtask
+
+  int a_expected = 0;
+
+  task automatic expect_a();
+    if (OPTION) a_expected++;
+  endtask
+
+  // Sequence settings, each apply flagged as carrying a sequence setting and, with shape set, the mode, PA or PB
+  function automatic chan_settings_t sequence_settings(input chan_settings_t base, input int a_length, input int b_length,
+                                                       input logic count, input int limit, input logic shape);
+    chan_settings_t value;
+    value = base;
+    value.mode = MODE_SEQUENCE;
+    value.seq_a_length = 4'(a_length);
+    value.seq_b_length = 4'(b_length);
+    value.seq_limit_kind = count;
+    value.seq_limit = 28'(limit);
+    value.seq_written = 1'b1;
+    value.seq_shape_written = shape;
+    return value;
+  endfunction
 
   task automatic new_phase(input int i, input chan_settings_t value);
     apply[i] = 1'b1;
@@ -66,7 +90,7 @@ module tb_pattern_qualifier;
 
   int errors = 0;
   int seen = 0;
-  int match_count = 0, code_errors = 0;
+  int match_count = 0, code_errors = 0, a_count = 0;
 
   initial begin
     chan_settings_t s;
@@ -175,6 +199,144 @@ module tb_pattern_qualifier;
     expect_event(201, MODE_EDGE, sample(201, 1), 8'h00);
     expect_event(201, MODE_EDGE, sample(201, 6), 8'h00);
 
+    // Sequence phases lie 40 blocks apart, as the settings of an apply hold still
+    // until its block has left the qualifier.
+    // A = K28.5 D21.5, B = D10.2. B ending exactly Wt = 26 samples after A fires,
+    // 1/256 sample later it does not, and a candidate closes the window.
+    s.holdoff = 24'd0;
+    s.pat_value[0] = 9'h1BC; s.pat_mask[0] = 9'h1FF;
+    s.pat_value[1] = 9'h0B5; s.pat_mask[1] = 9'h1FF;
+    s.pat_value[8] = 9'h04A; s.pat_mask[8] = 9'h1FF;
+    s = sequence_settings(s, 2, 1, 1'b0, 26, 1'b1);
+    new_phase(230, s);
+    put_symbol(232, 9'h1BC, 1, 8'h00);
+    put_symbol(233, 9'h0B5, 3, 8'h40);
+    expect_a();
+    put_symbol(236, 9'h04A, 5, 8'h40);
+    expect_event(236, MODE_SEQUENCE, sample(236, 5), 8'h40);
+    put_symbol(238, 9'h04A, 5, 8'h40);
+    put_symbol(240, 9'h1BC, 1, 8'h00);
+    put_symbol(241, 9'h0B5, 3, 8'h40);
+    expect_a();
+    put_symbol(244, 9'h04A, 5, 8'h41);
+    put_symbol(246, 9'h04A, 0, 8'h00);
+
+    // B of two symbols must begin after A ended: D21.5 D10.2 right after A borrows A's last symbol
+    s.pat_value[8] = 9'h0B5;
+    s.pat_value[9] = 9'h04A; s.pat_mask[9] = 9'h1FF;
+    s = sequence_settings(s, 2, 2, 1'b0, 1000, 1'b1);
+    new_phase(270, s);
+    put_symbol(272, 9'h1BC, 1, 8'h00);
+    put_symbol(273, 9'h0B5, 1, 8'h00);
+    expect_a();
+    put_symbol(274, 9'h04A, 1, 8'h00);
+    put_symbol(276, 9'h0B5, 1, 8'h00);
+    put_symbol(277, 9'h04A, 2, 8'h10);
+    expect_event(277, MODE_SEQUENCE, sample(277, 2), 8'h10);
+
+    // A = B = D10.2: each symbol fires B for the A before it and opens a window of its own.
+    // A lock, an invalid block and an apply of the limit each close the window.
+    s.pat_value[0] = 9'h04A;
+    s.pat_value[8] = 9'h04A;
+    s = sequence_settings(s, 1, 1, 1'b0, 1000, 1'b1);
+    new_phase(310, s);
+    put_symbol(312, 9'h04A, 1, 8'h00);
+    expect_a();
+    put_symbol(314, 9'h04A, 1, 8'h00);
+    expect_event(314, MODE_SEQUENCE, sample(314, 1), 8'h00);
+    expect_a();
+    put_symbol(316, 9'h04A, 1, 8'h00);
+    expect_event(316, MODE_SEQUENCE, sample(316, 1), 8'h00);
+    expect_a();
+    locks[317] = 1'b1;
+    put_symbol(318, 9'h04A, 1, 8'h00);
+    expect_a();
+    valid[320] = 1'b0;
+    put_symbol(322, 9'h04A, 1, 8'h00);
+    expect_a();
+    put_symbol(324, 9'h04A, 1, 8'h00);
+    expect_event(324, MODE_SEQUENCE, sample(324, 1), 8'h00);
+    expect_a();
+    s = sequence_settings(s, 1, 1, 1'b0, 1000, 1'b0);
+    new_phase(350, s);
+    put_symbol(352, 9'h04A, 1, 8'h00);
+    expect_a();
+    put_symbol(354, 9'h04A, 1, 8'h00);
+    expect_event(354, MODE_SEQUENCE, sample(354, 1), 8'h00);
+    expect_a();
+
+    // Count limit of 2 symbols: B as the second symbol after A fires, as the third it does not
+    s.pat_value[0] = 9'h1BC;
+    s = sequence_settings(s, 1, 1, 1'b1, 2, 1'b1);
+    new_phase(390, s);
+    put_symbol(392, 9'h1BC, 1, 8'h00);
+    expect_a();
+    put_symbol(394, 9'h0B5, 1, 8'h00);
+    put_symbol(396, 9'h04A, 1, 8'h00);
+    expect_event(396, MODE_SEQUENCE, sample(396, 1), 8'h00);
+    put_symbol(398, 9'h1BC, 1, 8'h00);
+    expect_a();
+    put_symbol(400, 9'h0B5, 1, 8'h00);
+    put_symbol(402, 9'h0B5, 1, 8'h00);
+    put_symbol(404, 9'h04A, 1, 8'h00);
+    put_symbol(406, 9'h04A, 1, 8'h00);
+
+    // Time limit of 300 samples, 37 blocks on
+    s = sequence_settings(s, 1, 1, 1'b0, 300, 1'b0);
+    new_phase(430, s);
+    put_symbol(432, 9'h1BC, 2, 8'h80);
+    expect_a();
+    put_symbol(469, 9'h04A, 6, 8'h80);
+    expect_event(469, MODE_SEQUENCE, sample(469, 6), 8'h80);
+    put_symbol(472, 9'h1BC, 2, 8'h80);
+    expect_a();
+    put_symbol(509, 9'h04A, 6, 8'h81);
+
+    // Limit of 8 samples from the end of a block: B ends before its own block starts
+    s = sequence_settings(s, 1, 1, 1'b0, 8, 1'b0);
+    new_phase(520, s);
+    put_symbol(522, 9'h1BC, 7, 8'hF0);
+    expect_a();
+    put_symbol(524, 9'h04A, -1, 8'hF0);
+    expect_event(524, MODE_SEQUENCE, sample(524, -1), 8'hF0);
+    put_symbol(530, 9'h1BC, 7, 8'hF0);
+    expect_a();
+    put_symbol(532, 9'h04A, -1, 8'hF1);
+
+    // The largest limit
+    s = sequence_settings(s, 1, 1, 1'b0, (1 << 28) - 1, 1'b0);
+    new_phase(560, s);
+    put_symbol(562, 9'h1BC, 3, 8'h00);
+    expect_a();
+    put_symbol(570, 9'h04A, 3, 8'h00);
+    expect_event(570, MODE_SEQUENCE, sample(570, 3), 8'h00);
+
+    // An apply that writes PB clears the history, so A's first symbol before it is lost
+    s = sequence_settings(s, 2, 1, 1'b0, 1000, 1'b1);
+    new_phase(600, s);
+    new_phase(640, s);
+    put_symbol(639, 9'h1BC, 1, 8'h00);
+    put_symbol(640, 9'h0B5, 1, 8'h00);
+    put_symbol(642, 9'h04A, 1, 8'h00);
+    put_symbol(644, 9'h1BC, 1, 8'h00);
+    put_symbol(645, 9'h0B5, 1, 8'h00);
+    expect_a();
+    put_symbol(647, 9'h04A, 1, 8'h00);
+    expect_event(647, MODE_SEQUENCE, sample(647, 1), 8'h00);
+
+    // Back to pattern mode with ten symbols, which needs both halves of the history in order
+    s.mode = MODE_PATTERN;
+    s.pat_length = 5'd10;
+    s.seq_written = 1'b1;
+    s.seq_shape_written = 1'b1;
+    for (int e = 0; e < 10; e++) begin
+      s.pat_value[e] = 9'(e * 17);
+      s.pat_mask[e] = 9'h1FF;
+    end
+    new_phase(680, s);
+    for (int e = 0; e < 10; e++) put_symbol(681 + e, 9'(e * 17), 1, 8'h00);
+    expect_event(690, MODE_PATTERN, sample(690, 1), 8'h00);
+
     for (int i = 0; i < BLOCKS; i++) if (!valid[i]) symbols[i] = '0;
 
     // Drive: the block at the qualifier input entered the chain LAG clocks earlier
@@ -212,11 +374,12 @@ module tb_pattern_qualifier;
       $display("FAIL: %0d events, expected %0d", seen, expected.size());
       errors++;
     end
-    if (match_count != expected.size() || code_errors != 2) begin
-      $display("FAIL: counters %0d match_count, %0d code errors", match_count, code_errors);
+    if (match_count != expected.size() || code_errors != 2 || a_count != a_expected) begin
+      $display("FAIL: counters %0d match_count, %0d code errors, %0d A matches of %0d", match_count, code_errors,
+               a_count, a_expected);
       errors++;
     end
-    if (errors == 0) $display("PASS: %0d events", seen);
+    if (errors == 0) $display("PASS: %0d events, %0d A matches", seen, a_count);
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $finish;
   end
@@ -226,6 +389,7 @@ module tb_pattern_qualifier;
     if (!rst) begin
       match_count += int'(inc_match);
       code_errors += int'(inc_code_err);
+      a_count += int'(inc_a_match);
       for (int slot = 0; slot < 4; slot++) begin
         if (out_events[slot].valid) begin
           logic [60:0] entered;

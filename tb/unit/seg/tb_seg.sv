@@ -60,6 +60,7 @@ module tb_seg;
   logic [2:0]        seg_trigger_mode = '0;
   logic [16:0]       seg_pre = '0, seg_length = '0;
   logic [4:0]        seg_pattern_length = '0;
+  logic [31:0]       seg_distance = '0;
   logic [15:0][10:0] seg_matched = '0;
   logic [3:0][2:0]   seg_flags = '0;
   logic              drain_ready, rearm;

@@ -30,6 +30,7 @@ module tb_trig_apply;
     .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable,
     .rearm_toggle(rearm), .rearm_refused,
     .accept(1'b0), .accept_index('0), .accept_frac('0), .accept_source('0), .accept_mode('0),
+    .sequence_valid(1'b0), .sequence_distance('0),
     .event_valid, .event_rec, .event_full
   );
 
@@ -185,6 +186,8 @@ module tb_trig_apply;
           && entries[0].kind == EV_SET && entries[1].kind == EV_SET);
     check("replayed fields in order", entries[0].field == 8'h0D && entries[0].value == 32'd1
           && entries[1].field == 8'h12 && entries[1].value == 32'd4 && entries[0].channel == 3'd1);
+    check("an apply with MODE flags a sequence setting and a shape change",
+          applied[1].seq_written && applied[1].seq_shape_written);
 
     // A second apply replays its own fields only
     entries.delete();
@@ -246,10 +249,35 @@ module tb_trig_apply;
     check("apply of the second channel", applies[2] == previous_applies[2] + 1 && applied[2] == expected);
     expected = previous[1];
     expected.holdoff = 24'h1000;
+    expected.seq_written = 1'b0;
+    expected.seq_shape_written = 1'b0;
     check("apply of the first channel", applies[1] == previous_applies[1] + 1 && applied[1] == expected);
     check("two channels held", unsettled[1] == 0 && unsettled[2] == 0);
     check("channels without a setting untouched", settings[0] == previous[0] && settings[3] == previous[3]
           && applies[0] == previous_applies[0] && applies[3] == previous_applies[3]);
+
+    // Sequence settings: the limit alone flags a sequence setting, PB also a shape change
+    start_case();
+    queue.push_back(set_command(2'd3, SET_SEQ_LIMIT, 32'h0ABC_DEF1));
+    queue.push_back(apply_command(2'd3));
+    repeat (60) @(posedge clk);
+    check("sequence limit applied", applied[3].seq_limit == 28'hABC_DEF1
+          && applied[3].seq_written && !applied[3].seq_shape_written);
+    start_case();
+    queue.push_back(set_command(2'd3, SET_SEQ_A_LENGTH, 32'd3));
+    queue.push_back(set_command(2'd3, SET_SEQ_B_LENGTH, 32'd8));
+    queue.push_back(set_command(2'd3, SET_SEQ_LIMIT_KIND, 32'd1));
+    queue.push_back(apply_command(2'd3));
+    repeat (60) @(posedge clk);
+    check("sequence lengths and kind applied", applied[3].seq_a_length == 4'd3 && applied[3].seq_b_length == 4'd8
+          && applied[3].seq_limit_kind && applied[3].seq_written && applied[3].seq_shape_written);
+    check("sequence entries", entries.size() == 3 && is_set_entry(entries[1], 3'd3, SET_SEQ_B_LENGTH, 32'd8,
+                                                                    applied_block[3]));
+    start_case();
+    queue.push_back(set_command(2'd3, SET_PAT_VALUE, 32'h0BC));
+    queue.push_back(apply_command(2'd3));
+    repeat (60) @(posedge clk);
+    check("a pattern value alone flags no sequence setting", !applied[3].seq_written && !applied[3].seq_shape_written);
 
     // Settings around a reset: one popped just before it, one popped in its last clock
     start_case();

@@ -37,7 +37,7 @@ module tb_trig_chain;
     .decision, .decision_offset, .decision_tag,
     .tap_filter_tag, .tap_filter, .tap_edge_tag, .tap_edges, .tap_bit_tag, .tap_bits,
     .tap_symbol_tag, .tap_symbol,
-    .inc_overflow, .inc_match, .inc_code_err, .inc_disp_err, .status_acq, .status_locked, .status_period,
+    .inc_overflow, .inc_match, .inc_a_match(), .inc_code_err, .inc_disp_err, .status_acq, .status_locked, .status_period,
     .sym_freeze(1'b0), .sym_unfreeze(1'b0), .sym_frozen, .sym_next_addr, .sym_wrapped,
     .sys_clk, .sym_rd_en(1'b0), .sym_rd_addr(9'd0), .sym_rd_data
   );

@@ -17,7 +17,7 @@ module tb_trig_holdoff;
   symbol_rec_t     in_symbol;
   logic            in_lock, in_lock_late;
   edge_rec_t [2:0] in_edges;
-  logic            inc_code_err, inc_disp_err;
+  logic            inc_code_err, inc_disp_err, inc_a_match;
 
   trig_event_t [3:0] out_events;
   logic [3:0][11:0]  out_offsets;

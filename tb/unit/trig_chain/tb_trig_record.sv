@@ -32,7 +32,7 @@ module tb_trig_record;
     .decision(chain_decision), .decision_offset(chain_offset), .decision_tag(chain_tag),
     .tap_filter_tag(), .tap_filter(), .tap_edge_tag(), .tap_edges(), .tap_bit_tag(), .tap_bits(),
     .tap_symbol_tag(symbol_tag), .tap_symbol(symbol),
-    .inc_overflow(), .inc_match(), .inc_code_err(), .inc_disp_err(),
+    .inc_overflow(), .inc_match(), .inc_a_match(), .inc_code_err(), .inc_disp_err(),
     .status_acq, .status_locked, .status_period(),
     .sym_freeze(1'b0), .sym_unfreeze(1'b0), .sym_frozen(), .sym_next_addr(), .sym_wrapped(),
     .sys_clk, .sym_rd_en(1'b0), .sym_rd_addr(9'd0), .sym_rd_data()
@@ -84,13 +84,14 @@ module tb_trig_record;
   logic [3:0][2:0]     flags;
 
   trig_record dut (
-    .clk, .rst, .block_index(time_index[15:0]), .retrain_pulse,
+    .clk, .rst, .block_index(time_index[28:0]), .retrain_pulse,
     .chan_acq({3'd0, status_acq}), .chan_locked({3'd0, status_locked}),
     .symbol_tag({{3{$bits(blk_tag_t)'(0)}}, symbol_tag}), .symbol({{3{$bits(symbol_rec_t)'(0)}}, symbol}),
     .decision_tag, .decision_held, .pat_length({4{settings.pat_length}}),
-    .arm, .accept, .trigger_index(trigger_index[19:0]), .trigger_source, .trigger_mode,
+    .decision_a_match('0), .decision_offset('0),
+    .arm, .accept, .trigger_index(trigger_index[31:0]), .trigger_source, .trigger_mode,
     .record_pre, .record_last_block, .frozen, .ring_frozen_in({4{frozen_line[1]}}),
-    .ring_frozen, .matched_length, .matched, .flags
+    .ring_frozen, .matched_length, .matched, .flags, .sequence_valid(), .distance()
   );
 
   always_ff @(posedge clk) frozen_line <= rst ? 2'b00 : {frozen_line[0], frozen};

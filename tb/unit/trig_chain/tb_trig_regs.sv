@@ -39,8 +39,8 @@ module tb_trig_regs;
   // Addresses of the slave's range that hold no register
   localparam logic [15:0] UNLISTED [8] = '{16'h0105, 16'h0107, 16'h010B, 16'h0116, 16'h01FF, 16'h0201,
                                           16'h0A00, 16'h0FFF};
-  localparam int UNLISTED_FIELDS [9] = '{'h00, 'h13, 'h1F, 'h43, 'h47, 'h4A, 'h56, 'h80, 'h3FF};
-  localparam logic [15:0] READ_ONLY [10] = '{16'h1041, 16'h1442, 16'h1850, 16'h1C55, 16'h0101, 16'h0108,
+  localparam int UNLISTED_FIELDS [9] = '{'h00, 'h17, 'h1F, 'h43, 'h47, 'h4A, 'h57, 'h80, 'h3FF};
+  localparam logic [15:0] READ_ONLY [11] = '{16'h1041, 16'h1442, 16'h1850, 16'h1C55, 16'h1456, 16'h0101, 16'h0108,
                                             16'h010A, 16'h0110, 16'h0111, 16'h0114};
   localparam logic [15:0] WRITE_ONLY [3] = '{16'h1049, 16'h0100, 16'h0115};
 
