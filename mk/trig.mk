@@ -20,6 +20,20 @@ $(SYMBOL_OUT)/tb_trig_regs/tb: rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/lib/syn
 check-unit-trig_regs: $(SYMBOL_OUT)/tb_trig_regs/tb
 	$(call symbol_run,$<)
 
+# The register bench on a slave that tests SEQ_LIMIT on its 28 bits only, which must fail
+TRIG_REGS_BAD := $(SYMBOL_OUT)/tb_trig_regs_bad
+
+.PHONY: check-unit-trig_regs-bad
+
+check-unit-trig_regs-bad:
+	@mkdir -p $(TRIG_REGS_BAD)
+	sed 's/request.wdata\[31:28\] != 4'"'"'d0/1'"'"'b0/' rtl/trig/trig_regs.sv > $(TRIG_REGS_BAD)/trig_regs.sv
+	! cmp -s rtl/trig/trig_regs.sv $(TRIG_REGS_BAD)/trig_regs.sv
+	$(SYMBOL_VERILATOR) --top-module tb_trig_regs -Mdir $(TRIG_REGS_BAD)/obj -o tb rtl/bus/bus_pkg.sv \
+	  rtl/lib/sync_bit.sv $(TRIG_REGS_BAD)/trig_regs.sv tb/unit/trig_chain/tb_trig_regs.sv > $(TRIG_REGS_BAD)/build.log 2>&1
+	! $(TRIG_REGS_BAD)/obj/tb > $(TRIG_REGS_BAD)/tb.log 2>&1
+	grep -m 1 '^FAIL: write 1816 = 10000000 answered ack' $(TRIG_REGS_BAD)/tb.log
+
 $(SYMBOL_OUT)/tb_trig_apply/tb: rtl/pkg/dso_pkg.sv rtl/trig/trig_apply.sv tb/unit/trig_chain/tb_trig_apply.sv
 	@mkdir -p $(@D)
 	$(SYMBOL_VERILATOR) --top-module tb_trig_apply -Mdir $(@D) -o tb rtl/trig/trig_apply.sv tb/unit/trig_chain/tb_trig_apply.sv

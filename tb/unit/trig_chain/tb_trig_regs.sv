@@ -43,6 +43,10 @@ module tb_trig_regs;
   localparam logic [15:0] READ_ONLY [11] = '{16'h1041, 16'h1442, 16'h1850, 16'h1C55, 16'h1456, 16'h0101, 16'h0108,
                                             16'h010A, 16'h0110, 16'h0111, 16'h0114};
   localparam logic [15:0] WRITE_ONLY [3] = '{16'h1049, 16'h0100, 16'h0115};
+  // {offset, value} of sequence settings outside their range
+  localparam logic [39:0] SEQUENCE_REFUSED [8] = '{{8'h13, 32'd0}, {8'h13, 32'd9}, {8'h14, 32'd0},
+                                                  {8'h14, 32'h0000_0011}, {8'h14, 32'h1_0001},
+                                                  {8'h16, 32'd0}, {8'h16, 32'h1000_0000}, {8'h16, 32'h8000_0400}};
 
   task automatic check(input string what, input logic condition);
     if (!condition) begin
@@ -182,6 +186,16 @@ module tb_trig_regs;
     rst <= 1'b0;
     repeat (4) @(posedge clk);
     trig_in_reset <= 1'b0;
+    begin
+      int clocks;
+      clocks = 0;
+      @(posedge clk);
+      while (dut.replaying) begin
+        @(posedge clk);
+        clocks++;
+      end
+      $display("replay with no field written: %0d clocks", clocks);
+    end
     wait_quiet();
     check("no replay of reset values", commands.size() == 0);
 
@@ -202,6 +216,34 @@ module tb_trig_regs;
     check("period of 512 samples taken", value == 32'd512 << 20);
     write(16'h0102, 32'd65537, 1'b1, ERR_RANGE);
     write(16'h0103, 32'd0, 1'b1, ERR_RANGE);
+
+    // Sequence settings: reset values, and the range of the whole written word
+    read(field(3, 'h13), value);
+    check("SEQ_A_LENGTH reset value", value == 32'd1);
+    read(field(3, 'h14), value);
+    check("SEQ_B_LENGTH reset value", value == 32'd1);
+    read(field(3, 'h15), value);
+    check("SEQ_LIMIT_KIND reset value", value == 32'd0);
+    read(field(3, 'h16), value);
+    check("SEQ_LIMIT reset value", value == 32'd1024);
+    foreach (SEQUENCE_REFUSED[i]) write(field(2, SEQUENCE_REFUSED[i][39:32]), SEQUENCE_REFUSED[i][31:0], 1'b1, ERR_RANGE);
+    read(field(2, 'h41), value);
+    check("refused sequence settings leave nothing to apply", value[0] == 1'b0);
+    read(field(2, 'h16), value);
+    check("refused limit leaves the register", value == 32'd1024);
+    write(field(2, 'h13), 32'd8);
+    write(field(2, 'h14), 32'd1);
+    write(field(2, 'h15), 32'hFFFF_FFFF);
+    write(field(2, 'h16), 32'h0FFF_FFFF);
+    read(field(2, 'h13), value);
+    check("PA of 8 taken", value == 32'd8);
+    read(field(2, 'h15), value);
+    check("limit kind keeps its one bit", value == 32'd1);
+    read(field(2, 'h16), value);
+    check("limit of 2^28 - 1 taken", value == 32'h0FFF_FFFF);
+    write(field(2, 'h16), 32'd1);
+    write(field(2, 'h13), 32'd1);
+    write(field(2, 'h15), 32'd0);
 
     // Offsets outside the map, in the system range and in every channel's range
     foreach (UNLISTED[i]) begin
@@ -286,7 +328,7 @@ module tb_trig_regs;
     for (int c = 0; c < 4; c++) begin
       for (int f = 1; f < 64; f++) begin
         logic [31:0] shown;
-        if (f > 'h12 && f < 'h20) continue;
+        if (f > 'h16 && f < 'h20) continue;
         read(field(c, f), shown);
         if (applied[c][f] != 32'd0 && applied[c][f] != shown) begin
           $display("FAIL: channel %0d field %02x replayed %08x, register %08x", c, f, applied[c][f], shown);
@@ -320,6 +362,28 @@ module tb_trig_regs;
     markers = '{default: 0};
     replay_stream("replay with transfers");
     check("the host apply split the open group", markers[0] == 2 && markers[1] == 2);
+
+    // Every field of every channel written, then a reset: the replay's list entries
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 1; f < 64; f++) begin
+        if (f > 'h16 && f < 'h20) continue;
+        write(field(c, f), f == 'h08 ? 32'd4 << 20 : f == 'h13 || f == 'h14 ? 32'd2 : 32'(f));
+      end
+    end
+    write(16'h0102, 32'd100);
+    write(16'h0103, 32'd4000);
+    wait_quiet();
+    commands.delete();
+    reset_trigger();
+    wait_quiet();
+    begin
+      int entries;
+      entries = 0;
+      foreach (commands[i])
+        if (commands[i][45:43] == CMD_SYS || commands[i][45:43] == CMD_SET && commands[i][39:32] < 8'h40) entries++;
+      $display("replay with every field written: %0d event list entries", entries);
+      check("replay entries with every field written", entries == 4 * 54 + 3);
+    end
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS: period range, replay of the written fields in groups, transfers during a replay");
