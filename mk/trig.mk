@@ -12,6 +12,23 @@ $(SYMBOL_OUT)/tb_trig_record/tb: $(TRIG_RECORD_RTL) tb/unit/trig_chain/tb_trig_r
 check-unit-trig_record: $(SYMBOL_OUT)/tb_trig_record/tb
 	$(call symbol_run,$<)
 
+# The record bench on a copy that takes A's block one block late, whose distances must fail
+TRIG_RECORD_BAD := $(SYMBOL_OUT)/tb_trig_record_bad
+
+.PHONY: check-unit-trig_record-bad
+
+check-unit-trig_record-bad:
+	@mkdir -p $(TRIG_RECORD_BAD)
+	sed 's/block_index - 29'"'"'(DECISION_LATENCY + 2)/block_index - 29'"'"'(DECISION_LATENCY + 1)/' rtl/trig/trig_record.sv \
+	  > $(TRIG_RECORD_BAD)/trig_record.sv
+	! cmp -s rtl/trig/trig_record.sv $(TRIG_RECORD_BAD)/trig_record.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED $(wildcard rtl/chain/*.vlt flow/lint/*.vlt) \
+	  --top-module tb_trig_record -Mdir $(TRIG_RECORD_BAD)/obj -o tb \
+	  $(filter-out rtl/trig/trig_record.sv,$(TRIG_RECORD_RTL)) $(TRIG_RECORD_BAD)/trig_record.sv \
+	  tb/unit/trig_chain/tb_trig_record.sv > $(TRIG_RECORD_BAD)/build.log 2>&1
+	! $(TRIG_RECORD_BAD)/obj/tb > $(TRIG_RECORD_BAD)/tb.log 2>&1
+	grep -m 1 '^FAIL round [0-9]*: distance' $(TRIG_RECORD_BAD)/tb.log
+
 $(SYMBOL_OUT)/tb_trig_regs/tb: rtl/pkg/dso_pkg.sv rtl/bus/bus_pkg.sv rtl/lib/sync_bit.sv rtl/trig/trig_regs.sv tb/unit/trig_chain/tb_trig_regs.sv
 	@mkdir -p $(@D)
 	$(SYMBOL_VERILATOR) --top-module tb_trig_regs -Mdir $(@D) -o tb rtl/bus/bus_pkg.sv rtl/lib/sync_bit.sv \

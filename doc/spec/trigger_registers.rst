@@ -257,7 +257,7 @@ again. The replay looks at each of the 63 field offsets of a channel in
 three control clocks, so it takes about 770 control clocks (15 µs) and more
 when the command FIFO is full. The register path's testbench
 (``tb_trig_regs``) measured 763 clocks with no field written. With every field of every channel written it
-adds 203 entries to the event list.
+adds 219 entries to the event list, which the same testbench counts.
 
 System registers
 ----------------

@@ -2,7 +2,8 @@
 // matched symbols must be the decoded symbols that end at the trigger time,
 // the flags must follow the retrain pulses and the chain status, and the rings
 // are shown frozen only once the record is complete. The event copy is checked
-// at the end with entries of its own.
+// at the end with entries of its own. Sequence rounds check B's matched symbols
+// and the A-to-B distance against the latest A before B.
 module tb_trig_record;
   import dso_pkg::*;
 
@@ -24,7 +25,7 @@ module tb_trig_record;
   blk_tag_t          chain_tag;
   blk_tag_t          symbol_tag;
   symbol_rec_t       symbol;
-  logic              status_acq, status_locked;
+  logic              status_acq, status_locked, chain_a_match;
 
   trig_chain u_chain (
     .clk, .rst, .block_index(chain_index), .in_tag, .in_x, .settings,
@@ -32,7 +33,7 @@ module tb_trig_record;
     .decision(chain_decision), .decision_offset(chain_offset), .decision_tag(chain_tag),
     .tap_filter_tag(), .tap_filter(), .tap_edge_tag(), .tap_edges(), .tap_bit_tag(), .tap_bits(),
     .tap_symbol_tag(symbol_tag), .tap_symbol(symbol),
-    .inc_overflow(), .inc_match(), .inc_a_match(), .inc_code_err(), .inc_disp_err(),
+    .inc_overflow(), .inc_match(), .inc_a_match(chain_a_match), .inc_code_err(), .inc_disp_err(),
     .status_acq, .status_locked, .status_period(),
     .sym_freeze(1'b0), .sym_unfreeze(1'b0), .sym_frozen(), .sym_next_addr(), .sym_wrapped(),
     .sys_clk, .sym_rd_en(1'b0), .sym_rd_addr(9'd0), .sym_rd_data()
@@ -82,16 +83,23 @@ module tb_trig_record;
   logic [4:0]          matched_length;
   logic [15:0][10:0]   matched;
   logic [3:0][2:0]     flags;
+  logic                sequence_valid;
+  logic [31:0]         distance;
+  logic [4:0]          record_length_setting;
+  int                  sequence_entries = 0;
+
+  assign record_length_setting = settings.mode == MODE_SEQUENCE ? 5'(settings.seq_b_length) : settings.pat_length;
+  always @(posedge clk) if (sequence_valid) sequence_entries++;
 
   trig_record dut (
     .clk, .rst, .block_index(time_index[28:0]), .retrain_pulse,
     .chan_acq({3'd0, status_acq}), .chan_locked({3'd0, status_locked}),
     .symbol_tag({{3{$bits(blk_tag_t)'(0)}}, symbol_tag}), .symbol({{3{$bits(symbol_rec_t)'(0)}}, symbol}),
-    .decision_tag, .decision_held, .pat_length({4{settings.pat_length}}),
-    .decision_a_match('0), .decision_offset('0),
+    .decision_tag, .decision_held, .pat_length({4{record_length_setting}}),
+    .decision_a_match({3'd0, chain_a_match}), .decision_offset({36'd0, chain_offset[0]}),
     .arm, .accept, .trigger_index(trigger_index[31:0]), .trigger_source, .trigger_mode,
     .record_pre, .record_last_block, .frozen, .ring_frozen_in({4{frozen_line[1]}}),
-    .ring_frozen, .matched_length, .matched, .flags, .sequence_valid(), .distance()
+    .ring_frozen, .matched_length, .matched, .flags, .sequence_valid, .distance
   );
 
   always_ff @(posedge clk) frozen_line <= rst ? 2'b00 : {frozen_line[0], frozen};
@@ -138,7 +146,7 @@ module tb_trig_record;
   } seen_t;
 
   seen_t seen [$];
-  int    errors = 0, rounds = 0, pattern_rounds = 0, long_patterns = 0;
+  int    errors = 0, rounds = 0, pattern_rounds = 0, long_patterns = 0, sequence_rounds = 0;
 
   always @(posedge clk) begin
     if (!rst && symbol.valid && symbol_tag.valid)
@@ -213,6 +221,45 @@ module tb_trig_record;
     repeat (40) @(posedge clk);
   endtask
 
+  // A is the head of the planted sequence and B its tail
+  task automatic apply_sequence(input int a_length, input int b_length, input logic count, input int limit);
+    @(posedge clk);
+    settings.mode = MODE_SEQUENCE;
+    settings.seq_a_length = 4'(a_length);
+    settings.seq_b_length = 4'(b_length);
+    settings.seq_limit_kind = count;
+    settings.seq_limit = 28'(limit);
+    settings.seq_written = 1'b1;
+    settings.seq_shape_written = 1'b1;
+    for (int e = 0; e < 8; e++) begin
+      settings.pat_value[e]     = decoded_value(planted[e]);
+      settings.pat_value[8 + e] = decoded_value(planted[16 - b_length + e]);
+    end
+    settings.pat_mask = '1;
+    apply_next <= 1'b1;
+    repeat (40) @(posedge clk);
+  endtask
+
+  // The last A match that ends before the symbol at position last
+  function automatic int last_a(input int last);
+    int a_length;
+    a_length = int'(settings.seq_a_length);
+    for (int j = last - 1; j >= a_length - 1; j--) begin
+      bit hit;
+      hit = 1'b1;
+      for (int i = 0; i < a_length; i++) begin
+        int position;
+        logic [10:0] entry, wanted;
+        position = j - a_length + 1 + i;
+        entry = seen[position].entry;
+        wanted = {2'b00, settings.pat_value[i]};
+        if (entry != wanted) hit = 1'b0;
+      end
+      if (hit) return j;
+    end
+    return -1;
+  endfunction
+
   // One acquisition: arm, wait for the acceptance and the frozen rings, compare
   // Retrain pulses: every before_every clocks until the acceptance (0 none, negative once at
   // that many clocks after the arm), and once at after_at clocks after it (0 none)
@@ -225,6 +272,7 @@ module tb_trig_record;
     logic [63:0] start, last;
     pulses.delete();
     accept_seen = 1'b0;
+    sequence_entries = 0;
     @(posedge clk);
     held_indices.delete();
     arm_req <= 1'b1;
@@ -274,7 +322,8 @@ module tb_trig_record;
       found = -1;
       for (int i = 0; i < seen.size(); i++)
         if (seen[i].stop == {trigger_index[23:0], trigger_frac}) found = i;
-      count = trigger_mode == MODE_PATTERN ? int'(settings.pat_length) : 1;
+      count = trigger_mode == MODE_PATTERN ? int'(settings.pat_length)
+            : trigger_mode == MODE_SEQUENCE ? int'(settings.seq_b_length) : 1;
       check("trigger symbol found", found >= count - 1);
       check("matched length", matched_length == 5'(count));
       for (int e = 0; e < 16; e++) begin
@@ -290,6 +339,23 @@ module tb_trig_record;
                    settings.pat_value[e]);
           errors++;
         end
+      end
+      if (trigger_mode == MODE_SEQUENCE) begin
+        int a_end;
+        logic [23:0] expected_distance;
+        for (int e = 0; e < count; e++)
+          check($sformatf("matched %0d is B's", e), matched[e] == {2'b00, settings.pat_value[8 + e]});
+        a_end = last_a(found);
+        check("an A before B", a_end >= 0 && found - a_end >= count);
+        expected_distance = a_end >= 0 ? seen[found].stop[31:8] - seen[a_end].stop[31:8] : '0;
+        if (distance != 32'(expected_distance)) begin
+          $display("FAIL round %0d: distance %0d, expected %0d", rounds, distance, expected_distance);
+          errors++;
+        end
+        check("one distance per sequence trigger", sequence_entries == 1);
+        sequence_rounds++;
+      end else begin
+        check("no distance outside sequence mode", distance == 0 && sequence_entries == 0);
       end
       if (trigger_mode == MODE_PATTERN) pattern_rounds++;
       if (trigger_mode == MODE_PATTERN && count >= 12) long_patterns++;
@@ -465,12 +531,28 @@ module tb_trig_record;
     acquire(0, 0, 0, 1'b1, 3);
     acquire(0, 0, 1, 1'b1, 2);
 
+    // Sequence: A and B of several lengths, a time limit far beyond the planted run and a count
+    // limit that just reaches B
+    pre = 17'd16;
+    length = 17'd64;
+    sources = 4'h1;
+    apply_sequence(3, 2, 1'b0, 1 << 20);
+    acquire(0, 0, 0, 1'b0);
+    apply_sequence(1, 8, 1'b0, 5000);
+    acquire(0, 0, 0, 1'b0);
+    apply_sequence(8, 8, 1'b1, 8);
+    acquire(0, 0, 0, 1'b0);
+    apply_sequence(4, 3, 1'b1, 12);
+    acquire(0, 0, 0, 1'b0);
+
     check("a pattern of every length was accepted", pattern_rounds >= 16 && long_patterns >= 5);
+    check("every sequence round accepted on a sequence trigger", sequence_rounds == 4);
     check("retrained flag seen set and clear", flagged[0] >= 2 && flagged[1] >= 2);
     event_copy_check();
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: %0d records, %0d on patterns, matched symbols and flags as decoded", rounds, pattern_rounds);
+    $display("PASS: %0d records, %0d on patterns, %0d on sequences, matched symbols, distances and flags as decoded",
+             rounds, pattern_rounds, sequence_rounds);
     $finish;
   end
 
