@@ -2,7 +2,8 @@
 // the drain is ready, a re-arm never overtakes or loses a command, a re-arm in a
 // reset is refused and reported, a full event list holds up neither commands nor
 // the entries for the event copy, and an apply hands its chain every setting
-// popped before it and none popped after it.
+// popped before it and none popped after it. The SEQUENCE entry of a sequence
+// trigger follows its TRIGGER entry.
 module tb_trig_apply;
   import dso_pkg::*;
 
@@ -22,6 +23,10 @@ module tb_trig_apply;
   logic [60:0] block_index, chain_index;
   blk_tag_t [3:0]       chain_tag;
   chan_settings_t [3:0] settings;
+  logic                 accept = 1'b0, sequence_valid = 1'b0;
+  logic [63:0]          accept_index = '0;
+  logic [2:0]           accept_source = '0, accept_mode = '0;
+  logic [31:0]          sequence_distance = '0;
 
   trig_apply dut (
     .clk, .rst, .rst_settings({4{rst}}), .cmd_empty, .cmd_data, .cmd_pop,
@@ -29,8 +34,8 @@ module tb_trig_apply;
     .block_index, .chain_index, .chain_tag, .chain_x(), .settings, .tbl_we(), .tbl_addr(), .tbl_wdata(),
     .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable,
     .rearm_toggle(rearm), .rearm_refused,
-    .accept(1'b0), .accept_index('0), .accept_frac('0), .accept_source('0), .accept_mode('0),
-    .sequence_valid(1'b0), .sequence_distance('0),
+    .accept, .accept_index, .accept_frac(8'h5A), .accept_source, .accept_mode,
+    .sequence_valid, .sequence_distance,
     .event_valid, .event_rec, .event_full
   );
 
@@ -278,6 +283,25 @@ module tb_trig_apply;
     queue.push_back(apply_command(2'd3));
     repeat (60) @(posedge clk);
     check("a pattern value alone flags no sequence setting", !applied[3].seq_written && !applied[3].seq_shape_written);
+
+    // A sequence trigger: TRIGGER, then SEQUENCE with the trigger index, source and distance
+    start_case();
+    @(posedge clk);
+    accept <= 1'b1;
+    accept_index <= 64'h0123_4567_89AB_CDE5;
+    accept_source <= 3'd2;
+    accept_mode <= MODE_SEQUENCE;
+    @(posedge clk);
+    accept <= 1'b0;
+    @(posedge clk);
+    sequence_valid <= 1'b1;
+    sequence_distance <= 32'h0765_4321;
+    @(posedge clk);
+    sequence_valid <= 1'b0;
+    repeat (5) @(posedge clk);
+    check("TRIGGER and SEQUENCE entries", entries.size() == 2 && entries[0].kind == EV_TRIGGER
+          && entries[0].value == 32'h72 && entries[1].kind == EV_SEQUENCE && entries[1].index == 64'h0123_4567_89AB_CDE5
+          && entries[1].channel == 3'd2 && entries[1].field == 8'd0 && entries[1].value == 32'h0765_4321);
 
     // Settings around a reset: one popped just before it, one popped in its last clock
     start_case();
