@@ -221,8 +221,9 @@ module tb_trig_record;
     repeat (40) @(posedge clk);
   endtask
 
-  // A is the head of the planted sequence and B its tail
-  task automatic apply_sequence(input int a_length, input int b_length, input logic count, input int limit);
+  // A is the planted sequence from a_first on and B its tail
+  task automatic apply_sequence(input int a_length, input int b_length, input logic count, input int limit,
+                                input int a_first = 0);
     @(posedge clk);
     settings.mode = MODE_SEQUENCE;
     settings.seq_a_length = 4'(a_length);
@@ -232,7 +233,7 @@ module tb_trig_record;
     settings.seq_written = 1'b1;
     settings.seq_shape_written = 1'b1;
     for (int e = 0; e < 8; e++) begin
-      settings.pat_value[e]     = decoded_value(planted[e]);
+      settings.pat_value[e]     = decoded_value(planted[(a_first + e) % 16]);
       settings.pat_value[8 + e] = decoded_value(planted[16 - b_length + e]);
     end
     settings.pat_mask = '1;
@@ -545,8 +546,13 @@ module tb_trig_record;
     apply_sequence(4, 3, 1'b1, 12);
     acquire(0, 0, 0, 1'b0);
 
+    // A = B, one data symbol: the symbol that fires B for the A before it opens a window of its own
+    apply_sequence(1, 1, 1'b0, 100000, 15);
+    acquire(0, 0, 0, 1'b0);
+    acquire(0, 0, 0, 1'b0);
+
     check("a pattern of every length was accepted", pattern_rounds >= 16 && long_patterns >= 5);
-    check("every sequence round accepted on a sequence trigger", sequence_rounds == 4);
+    check("every sequence round accepted on a sequence trigger", sequence_rounds == 6);
     check("retrained flag seen set and clear", flagged[0] >= 2 && flagged[1] >= 2);
     event_copy_check();
 
