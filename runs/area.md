@@ -7,6 +7,49 @@ requirements' estimate per instance. Carry cells count as two LUT4 and each
 cell whose output net belongs to a parent instance is counted there; the split
 between neighbouring units is good to a few per cent.
 
+## Sequence option, commit ad058ba
+
+The sequence trigger option of release 1.1 may grow the masked pattern compare
+and qualifier by at most a tenth of its release 1.0 count. We synthesized the
+release tree (commit da3266f, whose RTL is that of release 1.0) and commit
+ad058ba with `flow/synth.sh` and counted both with `flow/area.py`, on the same
+machine and tools.
+
+| Unit, LUT4 per instance | Release 1.0 (da3266f) | Sequence option (ad058ba) | Change |
+|---|---|---|---|
+| Masked pattern compare and qualifier | 1,912 | 2,089 | +177 (+9.3 %), limit 2,103 |
+| Trigger core: settings, events, combiner (one instance) | 5,541 | 5,954 | +413 |
+| Recovery loop and bit slicer | 2,871 | 3,015 | +144 |
+| Comma alignment, decoder, symbol record | 744 | 601 | -143 |
+| Whole design | 61,638 | 62,827 | +1,189 |
+
+The loop and the aligner did not change; together they moved by one LUT4 per
+channel, so the swing between them is only how cells at their boundary are
+named. In the qualifier the logic LUT4 went from 3,979 to 4,440 and the carry
+halves from 3,672 to 3,918 for the four channels. The new carry chains are the
+window end (A's block-relative time plus the limit), the window counter's
+decrement and the end compare in B's block. The trigger core gained the A
+position of each channel, its copy for the held event and the distance
+subtract, the four sequence fields of the settings, the SEQUENCE entry source
+and the A match counters.
+
+The qualifier alone, without the index adders that the whole design removes,
+takes 1,897 LUT4 on release 1.0 and 2,064 on commit ad058ba (+167), with 1,714
+and 1,797 flip-flops. The margin of 14 LUT4 in the whole design is small, so a
+change elsewhere that moves the boundary naming can move the figure by about as
+much.
+
+The image without the option, `SEQUENCE_OPTION=0 flow/synth.sh` on the same
+RTL, has the same netlist apart from the strap kinds. `flow/netlist_same.py`
+found 38 strap flip-flops, of which the five option straps (`u_global.u_option`
+and the `u_option` of each channel's qualifier) and 19 build id bits differ,
+because the two builds were started on different commits of the branch with
+the same RTL.
+
+```
+netlist_same: same netlist, 38 strap flip-flops, 24 of them of another kind
+```
+
 ## Commit 4a62485, seventh round
 
 Synthesis of run r21 (`make pnr` on commit 4a62485, seventh round of
