@@ -91,7 +91,7 @@ SEQUENCE_BAD := $(SYMBOL_OUT)/tb_pattern_qualifier_bad
 
 check-unit-pattern_qualifier-bad:
 	@mkdir -p $(SEQUENCE_BAD)
-	sed 's/<= $$signed({window_less/< $$signed({window_less/' $(SYMBOL_QUALIFIER) > $(SEQUENCE_BAD)/end.sv
+	sed 's/|| !end_gap\[20\];/|| !end_gap[20] \&\& end_gap != 21'"'"'d0;/' $(SYMBOL_QUALIFIER) > $(SEQUENCE_BAD)/end.sv
 	sed 's/assign b_after_a     = since_a >= b_length;/assign b_after_a     = 1'"'"'b1;/' $(SYMBOL_QUALIFIER) \
 	  > $(SEQUENCE_BAD)/borrow.sv
 	sed 's/if (sequence_now) history\[HISTORY\/2\] <= entering;/;/' $(SYMBOL_QUALIFIER) > $(SEQUENCE_BAD)/feed.sv

@@ -8,3 +8,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "*'edge_record'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/*" -match "*'in_tag'*"
 // A forced trigger's margin is below pre when positive, so its bits above 16 are never needed
 lint_off -rule UNUSEDSIGNAL -file "*rtl/trig/trig_combiner.sv" -match "*'forced_margin'*"
+// Only the sign of the sequence window's end compare is used
+lint_off -rule UNUSEDSIGNAL -file "*rtl/chain/pattern_qualifier.sv" -match "*'end_gap'*"
