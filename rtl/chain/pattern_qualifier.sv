@@ -5,9 +5,9 @@
 // chain, because a pattern entry index depends on the pattern length.
 // A block can give up to four candidates (level mode), which pass the holdoff
 // in time order and come out as one event slot each.
-// In sequence mode both halves of the history hold the newest eight symbols,
-// the lower half is compared with pattern A and the upper half with B, and a
-// window opened by each A match decides whether B is a candidate.
+// In sequence mode both halves of the history hold the newest eight symbols.
+// The lower half is compared with pattern A and the upper half with B, and the
+// window that each A match opens decides whether B is a candidate.
 module pattern_qualifier
   import dso_pkg::*;
 #(
@@ -318,8 +318,8 @@ module pattern_qualifier
   assign window_less   = {1'b0, window_count} - 27'd1;
   assign b_after_a     = since_a >= b_length;
 
-  // The end compare is written as the sign of a difference, which maps to one
-  // carry chain and about 40 LUT4 fewer than the relational operator
+  // The end compare is written as the sign of a difference, because the
+  // relational operator maps to a carry chain and much extra logic
   assign end_gap = {window_less[8], window_less[8:0], window_end} - {symbol_time_2[19], symbol_time_2[19:0]};
 
   always_comb begin

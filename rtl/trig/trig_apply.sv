@@ -57,8 +57,7 @@ module trig_apply
   input  logic [7:0]            accept_frac,
   input  logic [2:0]            accept_source,
   input  logic [2:0]            accept_mode,
-  // Distance of an accepted sequence trigger, a few clocks after its acceptance
-  input  logic                  sequence_valid,
+  // Distance of an accepted sequence trigger, from the second clock after accept on
   input  logic [31:0]           sequence_distance,
 
   // Event list and event copy
@@ -480,10 +479,12 @@ module trig_apply
     raise[8] = accept;
     raised[8] = '{index: accept_index, channel: accept_source, kind: EV_TRIGGER, field: accept_frac,
                   value: {25'd0, accept_mode, 1'b0, accept_source}};
-    // Next in priority to the TRIGGER entry, whose index and source still hold
-    raise[SOURCE_SEQUENCE] = sequence_valid;
+    // The SEQUENCE entry is raised with the TRIGGER entry and comes next in
+    // priority, so it is sent a clock after it at the earliest. The distance is
+    // ready by then and is taken at the grant.
+    raise[SOURCE_SEQUENCE] = accept && accept_mode == MODE_SEQUENCE && !accept_source[2];
     raised[SOURCE_SEQUENCE] = '{index: accept_index, channel: accept_source, kind: EV_SEQUENCE, field: 8'd0,
-                                value: sequence_distance};
+                                value: 32'd0};
     raise[SOURCE_DROP] = lost != 0 && !pending_valid[SOURCE_DROP];
     raised[SOURCE_DROP] = '{index: {block_index, 3'd0}, channel: 3'd4, kind: EV_DROP, field: 8'd0,
                             value: {16'd0, lost}};
@@ -498,6 +499,7 @@ module trig_apply
     granted = '0;
     for (int s = 0; s < SOURCES; s++) if (grant[s]) granted = granted | pending[s];
     if (grant[SOURCE_DROP]) granted.value = {16'd0, lost};
+    if (grant[SOURCE_SEQUENCE]) granted.value = sequence_distance;
 
     // A source that raises while its entry waits, and is not granted now, loses the event.
     // The list drops an entry sent while it is full, and a dropped DROP entry hands

@@ -115,7 +115,6 @@ module trig_core
   logic [2:0]            accept_source;
   trig_mode_e            accept_mode;
   logic                  arm_enable;
-  logic                  sequence_valid;
 
   // Arms from the drain, system to trigger. The toggle passes one flop more than
   // the ready level in trig_apply, so a re-arm never arrives before the ready
@@ -135,7 +134,7 @@ module trig_core
     .sys_pre, .sys_length, .sys_sources, .arm_req, .force_req, .armed, .arm_enable,
     .rearm_toggle(rearm_sync), .rearm_refused,
     .accept, .accept_index, .accept_frac, .accept_source, .accept_mode(accept_mode),
-    .sequence_valid, .sequence_distance(seg_distance),
+    .sequence_distance(seg_distance),
     .event_valid, .event_rec, .event_full
   );
 
@@ -242,11 +241,20 @@ module trig_core
     .trigger_mode(accept_mode), .record_pre(seg_pre), .record_last_block, .frozen(combiner_frozen),
     .ring_frozen_in(rings_frozen), .ring_frozen,
     .matched_length(seg_pattern_length), .matched(seg_matched), .flags(seg_flags),
-    .sequence_valid, .distance(seg_distance)
+    .distance(seg_distance)
   );
 
+  // The copy stops a clock after the freeze, so that the SEQUENCE entry, sent a
+  // clock after its TRIGGER entry, is kept also for a record that ends at most 8
+  // samples after the trigger. The rings show frozen a clock later still, so the
+  // copy's pointers are final by then. An arm in the clock of the freeze cancels
+  // the late stop, as it would the stop itself.
+  logic copy_stop;
+
+  always_ff @(posedge clk_trig) copy_stop <= ring_freeze && !arm && !rst_core;
+
   event_copy u_event_copy (
-    .clk(clk_trig), .rst(rst_core), .restart(arm), .stop(ring_freeze),
+    .clk(clk_trig), .rst(rst_core), .restart(arm), .stop(copy_stop),
     .in_valid(event_valid), .in_event(event_rec), .next_addr(evt_next), .wrapped(evt_wrapped),
     .sys_clk(clk_sys), .rd_en(evt_rd_en), .rd_addr(evt_rd_addr), .rd_data(evt_rd_data)
   );

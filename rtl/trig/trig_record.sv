@@ -42,7 +42,6 @@ module trig_record
   output logic [4:0]           matched_length,
   output logic [15:0][10:0]    matched,
   output logic [3:0][2:0]      flags,
-  output logic                 sequence_valid,
   output logic [31:0]          distance
 );
 
@@ -222,13 +221,13 @@ module trig_record
     if (rst) a_match_late <= '0;
   end
 
-  // Distance from the trigger index, one clock for A's index and one for the difference
+  // Distance from the trigger index, one clock for A's index and one for the
+  // difference, so it is ready two clocks after accept
   logic        sequence_step;
   logic [31:0] a_index;
 
   always_ff @(posedge clk) begin
-    sequence_step  <= accept && trigger_mode == MODE_SEQUENCE && !trigger_source[2];
-    sequence_valid <= sequence_step;
+    sequence_step <= accept && trigger_mode == MODE_SEQUENCE && !trigger_source[2];
     if (accept) begin
       a_index  <= {held_a_block[trigger_source[1:0]], 3'd0} + 32'($signed(held_a_offset[trigger_source[1:0]]));
       distance <= '0;
@@ -236,9 +235,8 @@ module trig_record
     if (sequence_step) distance <= trigger_index - a_index;
 
     if (rst) begin
-      sequence_step  <= 1'b0;
-      sequence_valid <= 1'b0;
-      distance       <= '0;
+      sequence_step <= 1'b0;
+      distance      <= '0;
     end
   end
 

@@ -23,7 +23,7 @@ module tb_trig_apply;
   logic [60:0] block_index, chain_index;
   blk_tag_t [3:0]       chain_tag;
   chan_settings_t [3:0] settings;
-  logic                 accept = 1'b0, sequence_valid = 1'b0;
+  logic                 accept = 1'b0;
   logic [63:0]          accept_index = '0;
   logic [2:0]           accept_source = '0, accept_mode = '0;
   logic [31:0]          sequence_distance = '0;
@@ -35,7 +35,7 @@ module tb_trig_apply;
     .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable,
     .rearm_toggle(rearm), .rearm_refused,
     .accept, .accept_index, .accept_frac(8'h5A), .accept_source, .accept_mode,
-    .sequence_valid, .sequence_distance,
+    .sequence_distance,
     .event_valid, .event_rec, .event_full
   );
 
@@ -294,10 +294,7 @@ module tb_trig_apply;
     @(posedge clk);
     accept <= 1'b0;
     @(posedge clk);
-    sequence_valid <= 1'b1;
     sequence_distance <= 32'h0765_4321;
-    @(posedge clk);
-    sequence_valid <= 1'b0;
     repeat (5) @(posedge clk);
     check("TRIGGER and SEQUENCE entries", entries.size() == 2 && entries[0].kind == EV_TRIGGER
           && entries[0].value == 32'h72 && entries[1].kind == EV_SEQUENCE && entries[1].index == 64'h0123_4567_89AB_CDE5

@@ -83,13 +83,20 @@ module tb_trig_record;
   logic [4:0]          matched_length;
   logic [15:0][10:0]   matched;
   logic [3:0][2:0]     flags;
-  logic                sequence_valid;
-  logic [31:0]         distance;
+  logic [31:0]         distance, early_distance;
+  logic [1:0]          accept_line;
   logic [4:0]          record_length_setting;
   int                  sequence_entries = 0;
 
   assign record_length_setting = settings.mode == MODE_SEQUENCE ? 5'(settings.seq_b_length) : settings.pat_length;
-  always @(posedge clk) if (sequence_valid) sequence_entries++;
+  // The distance must be ready in the second clock after accept, when the SEQUENCE entry can first be sent
+  always @(posedge clk) begin
+    accept_line <= rst ? 2'b00 : {accept_line[0], accept};
+    if (accept_line[1]) begin
+      early_distance = distance;
+      if (trigger_mode == MODE_SEQUENCE) sequence_entries++;
+    end
+  end
 
   trig_record dut (
     .clk, .rst, .block_index(time_index[28:0]), .retrain_pulse,
@@ -99,7 +106,7 @@ module tb_trig_record;
     .decision_a_match({3'd0, chain_a_match}), .decision_offset({36'd0, chain_offset[0]}),
     .arm, .accept, .trigger_index(trigger_index[31:0]), .trigger_source, .trigger_mode,
     .record_pre, .record_last_block, .frozen, .ring_frozen_in({4{frozen_line[1]}}),
-    .ring_frozen, .matched_length, .matched, .flags, .sequence_valid, .distance
+    .ring_frozen, .matched_length, .matched, .flags, .distance
   );
 
   always_ff @(posedge clk) frozen_line <= rst ? 2'b00 : {frozen_line[0], frozen};
@@ -349,8 +356,9 @@ module tb_trig_record;
         a_end = last_a(found);
         check("an A before B", a_end >= 0 && found - a_end >= count);
         expected_distance = a_end >= 0 ? seen[found].stop[31:8] - seen[a_end].stop[31:8] : '0;
-        if (distance != 32'(expected_distance)) begin
-          $display("FAIL round %0d: distance %0d, expected %0d", rounds, distance, expected_distance);
+        if (distance != 32'(expected_distance) || early_distance != distance) begin
+          $display("FAIL round %0d: distance %0d, %0d two clocks after accept, expected %0d", rounds, distance,
+                   early_distance, expected_distance);
           errors++;
         end
         check("one distance per sequence trigger", sequence_entries == 1);
