@@ -7,26 +7,28 @@ requirements' estimate per instance. Carry cells count as two LUT4 and each
 cell whose output net belongs to a parent instance is counted there; the split
 between neighbouring units is good to a few per cent.
 
-## Sequence option, commit ad058ba
+## Sequence option, commits ad058ba and 9382d6b
 
 The sequence trigger option of release 1.1 may grow the masked pattern compare
 and qualifier by at most a tenth of its release 1.0 count. We synthesized the
-release tree (commit da3266f, whose RTL is that of release 1.0) and commit
-ad058ba with `flow/synth.sh` and counted both with `flow/area.py`, on the same
-machine and tools.
+release tree (commit da3266f, whose RTL is that of release 1.0), the first
+version of the option (commit ad058ba) and the version with the window end
+compare written as a difference (commit 9382d6b) with `flow/synth.sh`, and
+counted them with `flow/area.py`, on the same machine and tools.
 
-| Unit, LUT4 per instance | Release 1.0 (da3266f) | Sequence option (ad058ba) | Change |
+| Unit, LUT4 per instance | Release 1.0 (da3266f) | ad058ba | 9382d6b |
 |---|---|---|---|
-| Masked pattern compare and qualifier | 1,912 | 2,089 | +177 (+9.3 %), limit 2,103 |
-| Trigger core: settings, events, combiner (one instance) | 5,541 | 5,954 | +413 |
-| Recovery loop and bit slicer | 2,871 | 3,015 | +144 |
-| Comma alignment, decoder, symbol record | 744 | 601 | -143 |
-| Whole design | 61,638 | 62,827 | +1,189 |
+| Masked pattern compare and qualifier | 1,912 | 2,089 (+9.3 %) | 2,067 (+8.1 %) |
+| Trigger core: settings, events, combiner (one instance) | 5,541 | 5,954 | 6,022 |
+| Recovery loop and bit slicer | 2,871 | 3,015 | 2,727 |
+| Comma alignment, decoder, symbol record | 744 | 601 | 887 |
+| Whole design | 61,638 | 62,827 | 62,765 |
 
-The loop and the aligner did not change; together they moved by one LUT4 per
-channel, so the swing between them is only how cells at their boundary are
-named. In the qualifier the logic LUT4 went from 3,979 to 4,440 and the carry
-halves from 3,672 to 3,918 for the four channels. The new carry chains are the
+The limit for the qualifier is 2,103 LUT4. The loop and the aligner did not
+change, and together they stay within one LUT4 per channel of release 1.0, so
+the swing between them is only how cells at their boundary are named. In the
+qualifier of commit 9382d6b the logic LUT4 went from 3,979 to 4,349 and the
+carry halves from 3,672 to 3,922 for the four channels. The new carry chains are the
 window end (A's block-relative time plus the limit), the window counter's
 decrement and the end compare in B's block. The trigger core gained the A
 position of each channel, its copy for the held event and the distance
@@ -34,10 +36,13 @@ subtract, the four sequence fields of the settings, the SEQUENCE entry source
 and the A match counters.
 
 The qualifier alone, without the index adders that the whole design removes,
-takes 1,897 LUT4 on release 1.0 and 2,064 on commit ad058ba (+167), with 1,714
-and 1,797 flip-flops. The margin of 14 LUT4 in the whole design is small, so a
-change elsewhere that moves the boundary naming can move the figure by about as
-much.
+takes 1,897 LUT4 on release 1.0, 2,064 on commit ad058ba and 2,022 on commit
+9382d6b, with 1,714, 1,797 and 1,797 flip-flops. The relational operator of the
+end compare had cost about 40 LUT4 more than the sign of the difference. Other
+rewrites of the same kind (the PB gate as a difference, the count limit's clamp
+as an OR) came out 12 and 17 LUT4 larger alone and were not kept. The margin of
+36 LUT4 in the whole design is still small, and a change elsewhere that moves
+the naming at the unit's boundary can take a part of it.
 
 The image without the option, `SEQUENCE_OPTION=0 flow/synth.sh` on the same
 RTL, has the same netlist apart from the strap kinds. `flow/netlist_same.py`
