@@ -101,27 +101,28 @@ Since commit 0ace1a2 every out-of-context flow rewrites the carry chains with `f
 
 The 48 rebuilt chains lost 126 logic cells (5.1 %); three chains with a carry out read in the middle were kept. Both seeds meet 83.4 MHz with 11 to 13 MHz of margin.
 
-## Sequence option (commit ad058ba)
+## Sequence option (commits ad058ba and 9382d6b)
 
 `flow/ooc/symbol.sh pattern_qualifier SEED` on commit ad058ba, which adds the
-sequence window, the second half of the history feed and the A and B compares.
-Both seeds meet 83.4 MHz.
+sequence window, the second half of the history feed and the A and B compares,
+and on commit 9382d6b, whose window end compare is the sign of a difference.
+Every seed meets 83.4 MHz.
 
 | pattern_qualifier | seed 1 | seed 2 |
 |---|---|---|
-| `clk` Fmax (MHz, target 83.4), release 1.0 | 94.2 | 96.1 |
-| `clk` Fmax (MHz, target 83.4), sequence option | 87.47 | 97.83 |
-| Logic cells (TRELLIS_COMB), release 1.0 / sequence option | 2,333 / 2,506 | |
-| Flip-flops, release 1.0 / sequence option | 2,120 / 2,203 | |
+| `clk` Fmax (MHz, target 83.4), release 1.0 (24d0d9b) | 94.2 | 96.1 |
+| `clk` Fmax (MHz, target 83.4), ad058ba | 87.47 | 97.83 |
+| `clk` Fmax (MHz, target 83.4), 9382d6b | 93.67 | 90.48 |
+| Logic cells (TRELLIS_COMB), 24d0d9b / ad058ba / 9382d6b | 2,333 / 2,506 / 2,463 | |
+| Flip-flops, 24d0d9b / ad058ba / 9382d6b | 2,120 / 2,203 / 2,203 | |
 
 ```
-Info: Max frequency for clock 'clk': 87.47 MHz (PASS at 83.40 MHz)
-Info: 3.93 ns logic, 7.50 ns routing
+Info: Max frequency for clock 'clk': 90.48 MHz (PASS at 83.40 MHz)
+Info: 4.28 ns logic, 6.78 ns routing
 ```
 
-The worst path on seed 1 is still the holdoff recurrence from `previous_time`
-back into itself; the window logic is not among the reported paths. Seed 1
-lost about 7 MHz against release 1.0 on the same path, which we take as
-placement, since the path's logic is unchanged. The release 1.0 figures are
+On every seed the worst path is still the holdoff recurrence from
+`previous_time` back into itself, and the window logic is not among the
+reported paths. The spread between seeds (87 to 98 MHz on the same path) is
+placement, since the path's logic did not change. The release 1.0 figures are
 those of commit 24d0d9b above and were not run again.
-
