@@ -2,7 +2,8 @@
 // the drain is ready, a re-arm never overtakes or loses a command, a re-arm in a
 // reset is refused and reported, a full event list holds up neither commands nor
 // the entries for the event copy, and an apply hands its chain every setting
-// popped before it and none popped after it.
+// popped before it and none popped after it. The SEQUENCE entry of a sequence
+// trigger follows its TRIGGER entry.
 module tb_trig_apply;
   import dso_pkg::*;
 
@@ -22,6 +23,10 @@ module tb_trig_apply;
   logic [60:0] block_index, chain_index;
   blk_tag_t [3:0]       chain_tag;
   chan_settings_t [3:0] settings;
+  logic                 accept = 1'b0;
+  logic [63:0]          accept_index = '0;
+  logic [2:0]           accept_source = '0, accept_mode = '0;
+  logic [31:0]          sequence_distance = '0;
 
   trig_apply dut (
     .clk, .rst, .rst_settings({4{rst}}), .cmd_empty, .cmd_data, .cmd_pop,
@@ -29,7 +34,8 @@ module tb_trig_apply;
     .block_index, .chain_index, .chain_tag, .chain_x(), .settings, .tbl_we(), .tbl_addr(), .tbl_wdata(),
     .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable,
     .rearm_toggle(rearm), .rearm_refused,
-    .accept(1'b0), .accept_index('0), .accept_frac('0), .accept_source('0), .accept_mode('0),
+    .accept, .accept_index, .accept_frac(8'h5A), .accept_source, .accept_mode,
+    .sequence_distance,
     .event_valid, .event_rec, .event_full
   );
 
@@ -238,6 +244,8 @@ module tb_trig_apply;
           && entries[0].kind == EV_SET && entries[1].kind == EV_SET);
     check("replayed fields in order", entries[0].field == 8'h0D && entries[0].value == 32'd1
           && entries[1].field == 8'h12 && entries[1].value == 32'd4 && entries[0].channel == 3'd1);
+    check("an apply with MODE flags a sequence setting and a shape change",
+          applied[1].seq_written && applied[1].seq_shape_written);
 
     // A second apply replays its own fields only
     entries.delete();
@@ -299,10 +307,51 @@ module tb_trig_apply;
     check("apply of the second channel", applies[2] == previous_applies[2] + 1 && applied[2] == expected);
     expected = previous[1];
     expected.holdoff = 24'h1000;
+    expected.seq_written = 1'b0;
+    expected.seq_shape_written = 1'b0;
     check("apply of the first channel", applies[1] == previous_applies[1] + 1 && applied[1] == expected);
     check("two channels held", unsettled[1] == 0 && unsettled[2] == 0);
     check("channels without a setting untouched", settings[0] == previous[0] && settings[3] == previous[3]
           && applies[0] == previous_applies[0] && applies[3] == previous_applies[3]);
+
+    // Sequence settings: the limit alone flags a sequence setting, PB also a shape change
+    start_case();
+    queue.push_back(set_command(2'd3, SET_SEQ_LIMIT, 32'h0ABC_DEF1));
+    queue.push_back(apply_command(2'd3));
+    repeat (60) @(posedge clk);
+    check("sequence limit applied", applied[3].seq_limit == 28'hABC_DEF1
+          && applied[3].seq_written && !applied[3].seq_shape_written);
+    start_case();
+    queue.push_back(set_command(2'd3, SET_SEQ_A_LENGTH, 32'd3));
+    queue.push_back(set_command(2'd3, SET_SEQ_B_LENGTH, 32'd8));
+    queue.push_back(set_command(2'd3, SET_SEQ_LIMIT_KIND, 32'd1));
+    queue.push_back(apply_command(2'd3));
+    repeat (60) @(posedge clk);
+    check("sequence lengths and kind applied", applied[3].seq_a_length == 4'd3 && applied[3].seq_b_length == 4'd8
+          && applied[3].seq_limit_kind && applied[3].seq_written && applied[3].seq_shape_written);
+    check("sequence entries", entries.size() == 3 && is_set_entry(entries[1], 3'd3, SET_SEQ_B_LENGTH, 32'd8,
+                                                                    applied_block[3]));
+    start_case();
+    queue.push_back(set_command(2'd3, SET_PAT_VALUE, 32'h0BC));
+    queue.push_back(apply_command(2'd3));
+    repeat (60) @(posedge clk);
+    check("a pattern value alone flags no sequence setting", !applied[3].seq_written && !applied[3].seq_shape_written);
+
+    // A sequence trigger: TRIGGER, then SEQUENCE with the trigger index, source and distance
+    start_case();
+    @(posedge clk);
+    accept <= 1'b1;
+    accept_index <= 64'h0123_4567_89AB_CDE5;
+    accept_source <= 3'd2;
+    accept_mode <= MODE_SEQUENCE;
+    @(posedge clk);
+    accept <= 1'b0;
+    @(posedge clk);
+    sequence_distance <= 32'h0765_4321;
+    repeat (5) @(posedge clk);
+    check("TRIGGER and SEQUENCE entries", entries.size() == 2 && entries[0].kind == EV_TRIGGER
+          && entries[0].value == 32'h72 && entries[1].kind == EV_SEQUENCE && entries[1].index == 64'h0123_4567_89AB_CDE5
+          && entries[1].channel == 3'd2 && entries[1].field == 8'd0 && entries[1].value == 32'h0765_4321);
 
     // Settings around a reset: one popped just before it, one popped in its last clock
     start_case();
