@@ -184,6 +184,10 @@ That entry must come directly after the TRIGGER entry of an accepted sequence
 trigger, with the trigger index and the source channel, within 16 trigger
 clocks of the acceptance, and no other entry may be a SEQUENCE entry.
 
+The trigger record's distance (``seg_distance`` of the trigger core) must
+read 0 from every trigger reset until the next acceptance, so that a record
+taken after a reset never carries a distance from before it.
+
 Two latencies are checked on every decision and every trigger, in every mode.
 A decision or an A match of data block ``b`` must be seen in the trigger clock
 in which block ``b + 30`` enters the chain, and an accepted trigger must be
@@ -602,13 +606,19 @@ the option and never write mode 7.
    * - ``seq_count``
      - count limit: B three symbols after A fires with ``Nc = 3`` and never with ``Nc = 2`` (300 ppm fast with noise and jitter), B before A and A repeated in the window fire once, counted from the second A, and of three B after one A the first fires, the second is suppressed by a holdoff of 100 samples and closes the window, and the third finds none (300 ppm slow with noise and jitter)
    * - ``seq_events``
-     - windows of about 8,000 samples, which an offset apply (an invalid block), an apply of SEQ_LIMIT with the value it held and a 1 us ADC clock stop with its retrain close on one channel each, while the fourth fires; then a link restart one bit later, so that every aligner locks again, and a trigger-domain reset, after which B finds no window, also with a limit of 2^28 - 1 samples
+     - windows of about 8,000 samples, which an offset apply (an invalid block), an apply of SEQ_LIMIT with the value it held and a 1 us ADC clock stop with its retrain close on one channel each, while the fourth fires; then a link restart one bit later, so that every aligner locks again, and a trigger-domain reset after a sequence trigger was recorded, after which B finds no window, also with a limit of 2^28 - 1 samples
    * - ``seq_1m``
      - 1 Mb/s, one link on channels 0, 2 and 3 with the time limit, a count limit of 1 and one of 70,000 (taken as 65,535): each decides the same B, and the combiner takes the earliest, again once channel 0 is off. Their loops start from different data before the link, so the three B ends differ by a few samples. Channel 1, left out of the sources, fires at its limit rounded up and not one sample below
    * - ``seq_index_2p24``, ``seq_index_2p32``, ``seq_index_2p64``
      - the traffic starts 600 blocks below a carry of the sample index at 2^24 (the 21-bit block tags of the chain), 2^32 (the 32-bit trigger index and block count of the trigger record, which form the distance) and 2^64, so that the first window of every channel spans it and fires, all four channels decide the same B and the earliest wins, and the first record holds the carry
    * - ``no_option/seq_mode7``
      - on the image without the option, mode 7 and the sequence settings of ``seq_gate``: no candidate, no A match, no trigger, and CAPABILITY bit 0 reads 0
+
+The bench summary gives, for every mode, how many decisions and A matches were
+checked at block ``b + 30`` and how many releases at index + 256. The new
+cases take about 1,100 s of one core together, the planted runs included, and
+the image without the option adds a Verilated build of about 2 minutes (the
+merge of the option's RTL, commit 3e70bcb, 3 checks at a time on a shared machine).
 
 The command ``capability`` reads VERSION, which must be ``0x00010100``, and
 CAPABILITY, whose bit 0 must show how the image was built. ``seq_window`` and

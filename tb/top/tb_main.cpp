@@ -1362,6 +1362,12 @@ void tb_taken_in_reset(const char* port, int address) {
   if (reports[port]++ < 4) fail("%s took a transfer at %04x while the logic behind it was in reset", port, address);
 }
 
+// A register that left its reset value before the event that may change it
+void tb_reset_value(const char* what, int value) {
+  static std::map<std::string, int> reports;
+  if (reports[what]++ < 4) fail("%s is %08x after a trigger reset, before any acceptance", what, uint32_t(value));
+}
+
 void tb_ring_word(int channel, int address, long long data, int valid);
 
 namespace {
@@ -4032,6 +4038,9 @@ struct Script {
       if (count < number(2) || count > number(3))
         fail("ch%d: %llu sequence events, expected %s to %s", c, (unsigned long long)count, w[2].c_str(), w[3].c_str());
       note("ch%d: %llu sequence events", c, (unsigned long long)count);
+    } else if (cmd == "mark_candidates") {
+      // mark_candidates CH...: the next count of each channel starts after the block entering now
+      for (size_t i = 1; i < w.size(); i++) checker.candidates_counted[size_t(number(i))] = checker.chain_index;
     } else if (cmd == "expect_counters") {
       // MATCHES and A_MATCHES over the bus, between the counts of the taps before and after the read
       for (size_t i = 1; i < w.size(); i++) {

@@ -46,6 +46,7 @@ module tb_top
   import "DPI-C" function void tb_model_errors(input int model, input int count);
   import "DPI-C" function void tb_rw_collision(input string memory, input int unit, input int address);
   import "DPI-C" function void tb_taken_in_reset(input string port, input int address);
+  import "DPI-C" function void tb_reset_value(input string what, input int value);
 
   // Board clocks. The sample reference and the ADC sample clocks come from one
   // generator, so the reference edge sits at a fixed phase of the sample grid.
@@ -501,6 +502,17 @@ module tb_top
                int'(dut.u_trig.event_rec.value));
     if (dut.u_trig.event_valid && dut.u_trig.event_full) tb_event_refused();
     tb_clock_end(longint'(dut.u_trig.chain_index), int'(dut.u_trig.ring_frozen), int'(dut.rst_trig), $time);
+  end
+
+  // The trigger record's distance keeps its reset value 0 from a trigger reset until the next
+  // acceptance, so a record taken after the reset never carries a distance from before it
+  bit distance_from_reset = 1'b0;
+
+  always @(posedge dut.clk_trig) begin
+    if (dut.rst_trig) distance_from_reset = 1'b1;
+    else if (dut.u_trig.accept) distance_from_reset = 1'b0;
+    else if (distance_from_reset && dut.u_trig.seg_distance != 0)
+      tb_reset_value("trigger record distance", int'(dut.u_trig.seg_distance));
   end
 
   logic [3:0] capture_reset;
