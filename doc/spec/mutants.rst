@@ -118,7 +118,8 @@ those operators, then one place on the line. The random generator of row
 ``Mn`` is seeded with a fixed seed and the row id, so a draw repeats exactly on
 the same tree and list of checks, and a later draw only appends. A line is drawn only if its text and its
 neighbours identify it exactly. The row's checks are all checks that read its
-file.
+file. ``--file PATH:FIRST-LAST`` draws the line from that range of the file
+only, so that a row lands in one block of logic.
 
 The first draw was::
 
@@ -144,6 +145,26 @@ By then every top-level case was in ``tests/checks.txt``, and each of them
 reads every RTL file, so these rows list the unit's own checks first and then
 the 49 top-level checks. M14 turned out equivalent, and M15 was drawn in the
 same file with ``--file rtl/flash/flash_writer.sv``.
+
+The third draw put rows into the logic of the sequence option, two into the
+qualifier's window (lines 281 to 350) and one into the trigger record's
+distance (lines 198 to 243), on the tree that merged the option's RTL::
+
+   python3 scripts/mutants/draw.py --file rtl/chain/pattern_qualifier.sv:281-350 \
+       --file rtl/chain/pattern_qualifier.sv:281-350 --file rtl/trig/trig_record.sv:198-243
+
+M19 turned out equivalent, and M20 was drawn in the same range with
+``--file rtl/trig/trig_record.sv:198-243``. M20 leaves the record's distance
+at a stale difference after a trigger reset, which no unit bench looks at and
+no header shows, because every acceptance clears the distance first. The
+top-level bench therefore checks that distance at its reset value from every
+trigger reset to the next acceptance (Verification, Comparison), and
+``seq_events`` resets the trigger domain after a sequence trigger. A run of
+``check.py --only M17,M18,M20`` on commit 28a9642 with these rows caught M17
+and M18 in ``check-unit-pattern_qualifier`` (129 s and 119 s with the lint
+and synthesis checks before it) and M20 in ``check-tb-seq_events`` (226 s,
+``trigger record distance is fffdfa80 after a trigger reset``), and both
+controls passed, in 372 s on 3 jobs.
 
 Table
 -----
@@ -251,9 +272,25 @@ Rows
      - ``rtl/eth/eth_parser.sv``
      - the ICMP or UDP sum subtracts each word instead of adding it
      - live
+   * - M17
+     - ``rtl/chain/pattern_qualifier.sv``
+     - the sequence candidate takes ``||`` for one ``&&``, so it no longer needs the window open and the history kept
+     - live
+   * - M18
+     - ``rtl/chain/pattern_qualifier.sv``
+     - ``if (count_kind)`` of the limit test is inverted, so the time limit is tested as a count and the reverse
+     - live
+   * - M19
+     - ``rtl/trig/trig_record.sv``
+     - the loop over the four channels' A positions runs to 5
+     - equivalent
+   * - M20
+     - ``rtl/trig/trig_record.sv``
+     - the distance step is set instead of cleared in reset
+     - live
 
-That is 16 rows: 15 live (13 in RTL, one in the constraints and one in the
-lint waivers) and one equivalent. M11 was retired for a while when the parser
+That is 20 rows: 18 live (16 in RTL, one in the constraints and one in the
+lint waivers) and two equivalent. M11 was retired for a while when the parser
 came to write ``l4_add`` whole through its data input, and M16 was drawn in the
 same file then. The clear of ``l4_add`` did not go away with that rewrite, it
 became the value of the new expression in every clock without a byte, so the
@@ -264,7 +301,9 @@ checks passed, 55 s in all, and the control passed. M14 is equivalent because
 every instance of the flash writer keeps ``ERASE_LIMIT_CYCLES`` at
 200,000,000, and ``$clog2`` gives 28 for both 200,000,001 and 199,999,999, so
 the limit register keeps its width and the netlist does not change. The fault
-would show only for a limit of ``2^k`` or ``2^k + 1``.
+would show only for a limit of ``2^k`` or ``2^k + 1``. M19 is equivalent
+because channel 4 indexes past every ``[3:0]`` array in that loop, so its
+writes are dropped and its reads set no flag, in simulation and in synthesis.
 
 Following a line
 ----------------

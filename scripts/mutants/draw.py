@@ -88,14 +88,14 @@ def top_level_last(check):
     return check.startswith("tb-")
 
 
-def draw_row(row_id, files, coverage, order, rows):
+def draw_row(row_id, files, coverage, order, rows, span=None):
     rng = random.Random(f"{SEED}:{row_id}")
     taken = {(r["file"], r["anchor"], r["replacement"]) for r in rows}
     for _ in range(200):
         path = rng.choice(files)
         lines = (REPO / path).read_text().splitlines()
         sites = line_sites(path, lines)
-        candidates = [k for k, s in enumerate(sites) if s]
+        candidates = [k for k, s in enumerate(sites) if s and (span is None or span[0] <= k + 1 <= span[1])]
         if not candidates:
             continue
         index = rng.choice(candidates)
@@ -126,8 +126,9 @@ def main():
     parser.add_argument("--build", default="build/mutants/draw", help="scratch BUILD for the dry runs")
     for kind in ("rtl", "constraints", "flow"):
         parser.add_argument(f"--{kind}", type=int, default=0, help=f"rows to draw in {kind} files")
-    parser.add_argument("--file", action="append", default=[], metavar="PATH",
-                        help="draw one row in this file (repeatable); the file must be read by a check")
+    parser.add_argument("--file", action="append", default=[], metavar="PATH[:FIRST-LAST]",
+                        help="draw one row in this file (repeatable), within the given lines if any; "
+                             "the file must be read by a check")
     parser.add_argument("--dry-run", action="store_true", help="print the rows, leave the table alone")
     args = parser.parse_args()
 
@@ -151,10 +152,12 @@ def main():
             print(f"{row['id']} {row['file']}:{line_number} {row['operator']}\n"
                   f"    {row['anchor']}\n    {row['replacement']}\n    checks: {row['checks']}")
 
-    for path in args.file:
+    for entry in args.file:
+        path, _, lines = entry.partition(":")
+        span = tuple(int(n) for n in lines.split("-")) if lines else None
         if not any(path in files for files in coverage.values()):
             raise SystemExit(f"draw: {path} is read by none of the checks {order}")
-        row, line_number = draw_row(f"M{next_number}", [path], coverage, order, rows)
+        row, line_number = draw_row(f"M{next_number}", [path], coverage, order, rows, span)
         rows.append(row)
         next_number += 1
         print(f"{row['id']} {row['file']}:{line_number} {row['operator']}\n"
