@@ -615,10 +615,11 @@ the option and never write mode 7.
      - on the image without the option, mode 7 and the sequence settings of ``seq_gate``: no candidate, no A match, no trigger, and CAPABILITY bit 0 reads 0
 
 The bench summary gives, for every mode, how many decisions and A matches were
-checked at block ``b + 30`` and how many releases at index + 256. The new
-cases take about 1,100 s of one core together, the planted runs included, and
-the image without the option adds a Verilated build of about 2 minutes (the
-merge of the option's RTL, commit 3e70bcb, 3 checks at a time on a shared machine).
+checked at block ``b + 30`` and how many releases at index + 256. The 15
+checks of the sequence cases took 799 s of one core together on commit
+7ae10b7, the planted runs included, 3 at a time on a shared machine. The
+longest is ``check-tb-no-option`` at 138 s, of which about 65 s is the second
+Verilated build. The others took 30 to 70 s each.
 
 The command ``capability`` reads VERSION, which must be ``0x00010100``, and
 CAPABILITY, whose bit 0 must show how the image was built. ``seq_window`` and
