@@ -95,6 +95,7 @@ module seg_drain
   burst_addr_t       base;
 
   logic [63:0]       record_start, record_end;
+  logic              record_wraps;
   logic              record_fits;
   logic [7:0]        slot_stride;
   logic [17:0]       record_size, slot_room;
@@ -356,7 +357,7 @@ module seg_drain
         state <= D_END_HIGH;
       end
       D_END_HIGH: begin
-        record_end[63:32] <= record_start[63:32] + 32'(carry);
+        {record_wraps, record_end[63:32]} <= {1'b0, record_start[63:32]} + 33'(carry);
         record_fits       <= record_size <= slot_room;
         state <= D_CHECK;
       end
@@ -494,6 +495,11 @@ module seg_drain
   end
 
   // Event window scan: read, output register, register, compare halves, combine
+  logic after_start, before_end;
+
+  assign after_start = start_hi_gt || (&start_hi_eq && start_lo_ge);
+  assign before_end  = end_hi_lt || (&end_hi_eq && end_lo_lt);
+
   always_ff @(posedge clk) begin
     event_pipe      <= {event_pipe[3:0], state == D_EVENT_SCAN && event_scan_left != 9'd0};
     event_pipe_addr <= {event_pipe_addr[3:0], event_scan_addr};
@@ -503,7 +509,9 @@ module seg_drain
     end_hi_lt       <= event_word.index[63:32] < record_end[63:32];
     end_hi_eq       <= {event_word.index[63:48] == record_end[63:48], event_word.index[47:32] == record_end[47:32]};
     end_lo_lt       <= event_word.index[31:0] < record_end[31:0];
-    if (event_pipe[4] && (start_hi_gt || (&start_hi_eq && start_lo_ge)) && (end_hi_lt || (&end_hi_eq && end_lo_lt))) begin
+    // A record across the carry of 2^64 ends below its start, so an event then
+    // lies inside when it is at or after the start or before the end
+    if (event_pipe[4] && (record_wraps ? after_start || before_end : after_start && before_end)) begin
       event_match[event_count[7:0]] <= event_pipe_addr[4];
       event_count <= event_count + 1'b1;
     end
