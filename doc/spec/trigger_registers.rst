@@ -407,8 +407,9 @@ entries of its record, and the bit-exact model takes the same list as input.
      - 0
      - A-to-B distance in samples, index is the trigger index
 
-A SEQUENCE entry follows the TRIGGER entry of every accepted sequence
-trigger, with the same index. INVALID and VALID follow the valid flag of the blocks that enter the chain,
+A SEQUENCE entry with the same index is written after the TRIGGER entry of
+every accepted sequence trigger. A VALID, INVALID, RETRAIN or replayed SET
+entry that is pending at that moment can come between them. INVALID and VALID follow the valid flag of the blocks that enter the chain,
 which includes the block that an apply of the offset, gain or taps makes
 invalid. Entries are written in the order in which they arise, which is not
 strictly the order of their indices, so a reader sorts them. The list holds
