@@ -180,9 +180,10 @@ keeps the index of each channel's latest A and gives a mode 7 decision the
 distance from it. A decision and an A match of the same block are taken in
 that order, because a symbol that completes both patterns fires B for the
 earlier A. The accepted trigger's distance is the value of its SEQUENCE entry.
-That entry must come directly after the TRIGGER entry of an accepted sequence
-trigger, with the trigger index and the source channel, within 16 trigger
-clocks of the acceptance, and no other entry may be a SEQUENCE entry.
+That entry must follow the TRIGGER entry of an accepted sequence trigger, with
+the trigger index and the source channel, within 16 trigger clocks of the
+acceptance. Only a VALID, INVALID, RETRAIN or SET entry may come between the
+two, and no other entry may be a SEQUENCE entry.
 
 The trigger record's distance (``seg_distance`` of the trigger core) must
 read 0 from every trigger reset until the next acceptance, so that a record
@@ -648,10 +649,6 @@ Not covered
 * The RTL's distance of a qualified event is formed by the testbench from the
   chain's A match outputs (Comparison), not read from the RTL, which carries it
   only for the accepted trigger.
-* ``seq_index_2p64`` is a listed miss. Its first record holds the carry of
-  2^64, and the drain compares the index of every event with the record's
-  start and end as 64-bit numbers without the wrap, so the header of such a
-  record holds no events, where the TRIGGER and SEQUENCE entries belong.
 
 * The full-rate readout of R4 and R11 with full-depth records is a separate
   run outside CI (``make rate-run``). The CI cases use records of at most

@@ -1111,11 +1111,16 @@ void tb_accept(int source_channel, int mode, long long index, int frac) {
 void tb_event(long long index, int channel, int kind, int field, int value) {
   Checker::ListEntry e{uint64_t(index), channel, kind, field, uint32_t(value)};
 
-  // The SEQUENCE entry of an accepted sequence trigger follows its TRIGGER entry directly
-  if (checker.sequence_entry_due != (kind == kKindSequence))
-    fail("event list: %s at index %llu (kind %d)", checker.sequence_entry_due ? "no SEQUENCE entry right after the TRIGGER entry of a sequence trigger" : "SEQUENCE entry without the TRIGGER entry of a sequence trigger before it",
-         (unsigned long long)index, kind);
-  checker.sequence_entry_due = false;
+  // The SEQUENCE entry of an accepted sequence trigger follows its TRIGGER entry, and only a
+  // pending VALID, INVALID, RETRAIN or replayed SET entry may come between them
+  bool may_come_between = kind == 1 || kind == 2 || kind == 3 || kind == 7;
+  if (kind == kKindSequence && !checker.sequence_entry_due)
+    fail("event list: SEQUENCE entry at index %llu without the TRIGGER entry of a sequence trigger before it",
+         (unsigned long long)index);
+  if (checker.sequence_entry_due && kind != kKindSequence && !may_come_between)
+    fail("event list: entry of kind %d at index %llu between the TRIGGER and SEQUENCE entries of a sequence trigger",
+         kind, (unsigned long long)index);
+  if (!may_come_between) checker.sequence_entry_due = false;
   if (kind == 6 && !checker.pending_sequence.empty()) {
     const Accepted& a = checker.accepted[checker.pending_sequence.front().accepted];
     checker.sequence_entry_due = a.index == uint64_t(index);

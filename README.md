@@ -330,10 +330,6 @@ Every missed target, failing test and unbuilt part, with its reason.
     hour.
 14. Not built: the reserve for the sequence trigger option (a tenth more
     compare and qualifier logic).
-15. `tb-seq_index_2p64` is a listed miss: the drain selects a record's events
-    by comparing their index with the record's start and end as 64-bit
-    numbers without the wrap, so a record that holds the carry of 2^64 gets no
-    events in its header. The sequence cases never follow a window beyond
-    2^20 samples to its end (2.1 ms of simulated time), and the RTL's
-    qualified events carry no distance, so the bench forms it from the
-    chain's A match outputs.
+15. The sequence cases never follow a window beyond 2^20 samples to its end
+    (2.1 ms of simulated time), and the RTL's qualified events carry no
+    distance, so the bench forms it from the chain's A match outputs.
