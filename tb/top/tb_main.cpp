@@ -3719,8 +3719,9 @@ struct Script {
         bool found = false;
         for (const auto& instance : checker.instances[size_t(c)]) {
           uint64_t a_block = (instance.b_block - (instance.b_end - instance.a_end) / 2048) & kBlockMask;
-          found |= int64_t(((carry - a_block) & kBlockMask) << 3) > 0 && int64_t(((instance.b_block - carry) & kBlockMask) << 3) >= 0 &&
-                   instance.fired == 1;
+          bool a_before = int64_t(((carry - a_block) & kBlockMask) << 3) > 0;
+          bool b_after = int64_t(((instance.b_block - carry) & kBlockMask) << 3) >= 0;
+          found |= a_before && b_after && instance.fired == 1;
         }
         if (!found || (planted("across") && c == 0))
           fail("ch%d: no B fired for an A before the carry at block %llu", c, (unsigned long long)carry);
