@@ -99,12 +99,14 @@ FLASH_ECPMULTI   = ecpmulti --flashsize 128 --input $(1) --golden $(2) --goldena
                    --input $(2) --address 0x800000 --output $(4) > $(4).log 2>&1
 FLASH_SMALL     := $(FLASH_IMAGE_OUT)/small
 FLASH_BAD       := $(FLASH_IMAGE_OUT)/bad
+FLASH_UPDATE    := $(FLASH_IMAGE_OUT)/update
+FLASH_UPDATE_BAD := $(FLASH_IMAGE_OUT)/update-bad
 
-.PHONY: check-flash-image check-flash-image-bad flash-image
+.PHONY: check-flash-image check-flash-image-bad check-flash-update check-flash-update-bad flash-image
 
 # Two small bitstreams for the device stand for the images in CI. Each check builds its own pair,
 # because CI runs the checks side by side.
-FLASH_SMALL_BITS := $(foreach dir,$(FLASH_SMALL) $(FLASH_BAD),$(dir)/blink0.bit $(dir)/blink1.bit)
+FLASH_SMALL_BITS := $(foreach dir,$(FLASH_SMALL) $(FLASH_BAD) $(FLASH_UPDATE) $(FLASH_UPDATE_BAD),$(dir)/blink0.bit $(dir)/blink1.bit)
 
 $(FLASH_SMALL_BITS): $(FLASH_IMAGE_OUT)/%.bit: tests/cases/flash/blink.v
 	@mkdir -p $(@D)
@@ -133,24 +135,36 @@ check-flash-image-bad: $(FLASH_BAD)/blink0.bit $(FLASH_BAD)/blink1.bit
 	cat $(FLASH_BAD)/bad_bit.txt
 	grep -q '^FAIL golden: image does not unpack' $(FLASH_BAD)/bad_bit.txt
 
-# The real images: place and route of the shipped and the golden build on the committed seed, outside
-# CI. GOLDEN reaches flow/synth.sh in the environment and sets the parameter of dso_top that goes
-# to the flash writer. It reaches the netlist only as the kind of one strap flip-flop, so the two
-# builds must give the same netlist otherwise, and so the same placement and timing.
-FLASH_IMAGE_SEED ?= $(shell cat flow/seed)
+# Field update of the shipped region (flash specification, field update), replayed on a model of
+# the flash and stopped after every erase and program. blink0 stands for the release 1.0 image, in
+# the shipped and golden regions, and blink1 for the new shipped image.
+FLASH_UPDATE_FILES = $(call FLASH_ECPMULTI,$(1)/blink0.bit,$(1)/blink0.bit,0x400000,$(1)/old.bin); \
+                     $(call FLASH_ECPMULTI,$(1)/blink1.bit,$(1)/blink0.bit,0x400000,$(1)/new.bin)
 
-# The two builds run side by side
+check-flash-update: $(FLASH_UPDATE)/blink0.bit $(FLASH_UPDATE)/blink1.bit
+	$(call FLASH_UPDATE_FILES,$(FLASH_UPDATE))
+	python3 scripts/flash_update_replay.py $(FLASH_UPDATE)/new.bin --old $(FLASH_UPDATE)/old.bin
+
+# Programming the preamble page first, and erasing from the top of the region down, must each
+# leave a preamble in front of an incomplete image
+check-flash-update-bad: $(FLASH_UPDATE_BAD)/blink0.bit $(FLASH_UPDATE_BAD)/blink1.bit
+	$(call FLASH_UPDATE_FILES,$(FLASH_UPDATE_BAD))
+	for procedure in preamble-first erase-from-top; do \
+	  ! python3 scripts/flash_update_replay.py $(FLASH_UPDATE_BAD)/new.bin --old $(FLASH_UPDATE_BAD)/old.bin \
+	    --procedure $$procedure > $(FLASH_UPDATE_BAD)/$$procedure.txt || exit 1; \
+	  tail -n 3 $(FLASH_UPDATE_BAD)/$$procedure.txt; \
+	done
+	grep -q '^FAIL stop after the program of 0x000100 (step 65 of' $(FLASH_UPDATE_BAD)/preamble-first.txt
+	grep -q '^FAIL stop after the erase of 0x1d0000 (step 35 of' $(FLASH_UPDATE_BAD)/erase-from-top.txt
+
+# The release flash file, outside CI: the golden image built from the release 1.0 commit with its
+# own flow and committed seed, the shipped image from this tree, both placed and routed on their
+# committed seed (flow/flash_image.sh). FLASH_OPTION is the environment setting that builds the
+# option into the shipped image; while it is empty the shipped image is built as release 1.0's
+# was, and its netlist is compared with this tree's golden synthesis instead.
+FLASH_GOLDEN_COMMIT ?= 6b3447d
+FLASH_OPTION ?=
+
 flash-image:
-	@mkdir -p $(FLASH_IMAGE_OUT)
-	$(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/shipped PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=0 \
-	  > $(FLASH_IMAGE_OUT)/shipped.log 2>&1 & shipped=$$!; \
-	  $(MAKE) pnr BUILD=$(FLASH_IMAGE_OUT)/golden PNR_SEEDS=$(FLASH_IMAGE_SEED) GOLDEN=1 \
-	  > $(FLASH_IMAGE_OUT)/golden.log 2>&1 & golden=$$!; \
-	  status=0; wait $$shipped || { echo "flash-image: shipped build failed"; status=1; }; \
-	  wait $$golden || { echo "flash-image: golden build failed"; status=1; }; \
-	  tail -n 30 $(FLASH_IMAGE_OUT)/shipped.log $(FLASH_IMAGE_OUT)/golden.log; exit $$status
-	python3 flow/netlist_same.py $(FLASH_IMAGE_OUT)/shipped/top/dso_top.json $(FLASH_IMAGE_OUT)/golden/top/dso_top.json
-	$(call FLASH_ECPMULTI,$(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,$(FLASH_IMAGE_OUT)/golden/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit,0x400000,$(FLASH_IMAGE_OUT)/flash.bin)
-	python3 scripts/check_flash_image.py $(FLASH_IMAGE_OUT)/flash.bin \
-	  --shipped $(FLASH_IMAGE_OUT)/shipped/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit \
-	  --golden $(FLASH_IMAGE_OUT)/golden/pnr/seed$(FLASH_IMAGE_SEED)/dso_top.bit
+	FLASH_IMAGE_OUT=$(FLASH_IMAGE_OUT) FLASH_GOLDEN_COMMIT=$(FLASH_GOLDEN_COMMIT) FLASH_OPTION="$(FLASH_OPTION)" \
+	  flow/flash_image.sh
