@@ -102,7 +102,8 @@ FLASH_BAD       := $(FLASH_IMAGE_OUT)/bad
 FLASH_UPDATE    := $(FLASH_IMAGE_OUT)/update
 FLASH_UPDATE_BAD := $(FLASH_IMAGE_OUT)/update-bad
 
-.PHONY: check-flash-image check-flash-image-bad check-flash-update check-flash-update-bad flash-image
+.PHONY: check-flash-image check-flash-image-bad check-flash-update check-flash-update-bad check-tb-flash-update-bad \
+  flash-image
 
 # Two small bitstreams for the device stand for the images in CI. Each check builds its own pair,
 # because CI runs the checks side by side.
@@ -156,6 +157,11 @@ check-flash-update-bad: $(FLASH_UPDATE_BAD)/blink0.bit $(FLASH_UPDATE_BAD)/blink
 	done
 	grep -q '^FAIL stop after the program of 0x000100 (step 65 of' $(FLASH_UPDATE_BAD)/preamble-first.txt
 	grep -q '^FAIL stop after the erase of 0x1d0000 (step 35 of' $(FLASH_UPDATE_BAD)/erase-from-top.txt
+
+# A byte planted wrong in the image that the top-level bench expects must fail the update's read-back
+check-tb-flash-update-bad: $(BUILD)/tb/obj/tb
+	$(call TB_PLANT_RUN,flash_update,flash_update) && \
+	  grep -q '^FAIL .*: flash update: read-back of 000200 byte 5 is' $(TB_OUT)/runs/flash_update-bad.log
 
 # The release flash file, outside CI: the golden image built from the release 1.0 commit with its
 # own flow and committed seed, the shipped image from this tree, both placed and routed on their

@@ -466,6 +466,9 @@ The cases below run the system units through the pins. Each uses a record of
    * - ``flash_regions``
      - sector erase, page program and read-back in the shipped region over UDP, erase, program and read reaching the golden region or beyond the flash refused with ``GOLDEN`` and nothing on the flash pins, and a repeat of a FLASH_PROGRAM queued behind a new command while the program runs, answered once
      -
+   * - ``flash_update``
+     - a field update of the shipped region over UDP by the procedure of the flash specification, on a region cut to two sectors: an old image written first, the preamble's sector erased first and its page read back erased, the other pages programmed and read back, the preamble page programmed last and read back, the old page of the second sector read back erased, and the erases and programs in that order on the flash pins; ``check-tb-flash-update-bad`` plants one byte of the expected image wrong
+     -
    * - ``mdio_access``
      - MDIO read and write of the PHY model's registers through the register bus, and a read of an absent PHY that gives bit 4 of MDIO_STATUS and 0xFFFF
      -

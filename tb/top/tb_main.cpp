@@ -2618,6 +2618,125 @@ struct Script {
     note("FLASH %s of %06x: %s", op.c_str(), address, net::status_name(r.status));
   }
 
+  // Field update of the shipped region
+
+  // An image as ecpmulti places it: a page of 0xFF, the ecppack header, the preamble at 0x11D,
+  // then data, and 0xFF from the middle of its last page on
+  static std::vector<uint8_t> update_image(int pages, uint32_t seed) {
+    static const char header[] = "Part: LFE5U-85F-8CABGA756";
+    std::vector<uint8_t> image(size_t(pages) * 256, 0xFF);
+    size_t at = 0x100;
+    image[at++] = 0xFF;
+    image[at++] = 0x00;
+    for (const char* c = header; *c; c++) image[at++] = uint8_t(*c);
+    image[at++] = 0x00;
+    image[at++] = 0xFF;
+    for (uint8_t byte : {0xFF, 0xFF, 0xBD, 0xB3}) image[at++] = byte;
+    uint32_t state = seed;
+    for (; at < image.size() - 128; at++) {
+      state = state * 1664525u + 1013904223u;
+      image[at] = uint8_t(state >> 24);
+    }
+    return image;
+  }
+
+  static bool erased_page(const std::vector<uint8_t>& image, uint32_t page) {
+    return std::all_of(image.begin() + long(page) * 256, image.begin() + long(page + 1) * 256,
+                       [](uint8_t byte) { return byte == 0xFF; });
+  }
+
+  bool update_command(uint8_t opcode, uint32_t address, const std::vector<uint8_t>* image) {
+    net::Bytes body;
+    net::put32(body, address);
+    if (opcode == net::kFlashProgram) body.insert(body.end(), image->begin() + address, image->begin() + address + 256);
+    net::Reply r;
+    if (!transact(opcode, body, r, 8000)) return false;
+    if (r.status != net::kOk) {
+      fail("flash update: command %02x of %06x answered %s", opcode, address, net::status_name(r.status));
+      return false;
+    }
+    return true;
+  }
+
+  // Read-back of the first length bytes at address against the image, or against 0xFF without one
+  bool update_compare(uint32_t address, const std::vector<uint8_t>* image, uint32_t length = 256) {
+    net::Bytes body;
+    net::put32(body, address);
+    net::put32(body, length);
+    net::Reply r;
+    if (!transact(net::kFlashRead, body, r, 1000)) return false;
+    if (r.status != net::kOk || r.body.size() != length) {
+      fail("flash update: read-back of %06x answered %s with %zu bytes", address, net::status_name(r.status), r.body.size());
+      return false;
+    }
+    for (uint32_t i = 0; i < length; i++) {
+      uint8_t expected = image ? (*image)[address + i] : 0xFF;
+      if (image && planted("flash_update") && address == 0x200 && i == 5) expected ^= 0x01;
+      if (r.body[i] != expected) {
+        fail("flash update: read-back of %06x byte %u is %02x, expected %02x%s", address, i, r.body[i], expected,
+             image ? "" : " (erased)");
+        return false;
+      }
+    }
+    return true;
+  }
+
+  // flash_update SECTORS OLD_PAGES NEW_PAGES: the shipped region, cut to SECTORS sectors, holds an
+  // old image, written first, with a page at the start of every further sector that stands for the
+  // rest of a longer image. The update follows the flash specification: erase from the preamble's
+  // sector up, program every page but the preamble page, read back, then program the preamble page.
+  // Erased pages are read only as far as the preamble reaches (64 bytes) or 16 bytes, to save time.
+  void flash_update(int sectors, int old_pages, int new_pages) {
+    std::vector<uint8_t> old_image = update_image(old_pages, 0x0100u);
+    std::vector<uint8_t> new_image = update_image(new_pages, 0x0101u);
+    std::vector<uint8_t> tail(256, 0x5A);
+    for (uint32_t page = 0; page < uint32_t(old_pages); page++)
+      if (!erased_page(old_image, page) && !update_command(net::kFlashProgram, page * 256, &old_image)) return;
+    for (int sector = 1; sector < sectors; sector++) {
+      std::vector<uint8_t> padded(size_t(sector) << 16, 0xFF);
+      padded.insert(padded.end(), tail.begin(), tail.end());
+      if (!update_command(net::kFlashProgram, uint32_t(sector) << 16, &padded)) return;
+    }
+    if (!update_compare(0x100, &old_image, 64)) return;
+    note("flash update: old image of %d pages in a region of %d sectors", old_pages, sectors);
+
+    // Erase, the preamble's sector first
+    size_t first_erase = flash_monitor.erase_sectors.size();
+    size_t first_program = flash_monitor.program_pages.size();
+    if (!update_command(net::kFlashErase, 0, nullptr)) return;
+    if (!update_compare(0x100, nullptr, 64)) return;
+    for (int sector = 1; sector < sectors; sector++)
+      if (!update_command(net::kFlashErase, uint32_t(sector) << 16, nullptr)) return;
+
+    // Every page but the preamble page, then the read-back
+    std::vector<uint32_t> pages;
+    for (uint32_t page = 0; page < uint32_t(new_pages); page++)
+      if (page != 1 && !erased_page(new_image, page)) pages.push_back(page * 256);
+    for (uint32_t address : pages)
+      if (!update_command(net::kFlashProgram, address, &new_image)) return;
+    for (uint32_t address : pages)
+      if (!update_compare(address, &new_image)) return;
+    if (!update_compare(0x100, nullptr, 64)) return;
+
+    // The preamble page last
+    if (!update_command(net::kFlashProgram, 0x100, &new_image)) return;
+    if (!update_compare(0x100, &new_image)) return;
+    for (int sector = 1; sector < sectors; sector++)
+      if (!update_compare(uint32_t(sector) << 16, nullptr, 16)) return;
+
+    // Order on the flash pins
+    std::vector<uint32_t> erased(flash_monitor.erase_sectors.begin() + long(first_erase), flash_monitor.erase_sectors.end());
+    std::vector<uint32_t> programmed(flash_monitor.program_pages.begin() + long(first_program), flash_monitor.program_pages.end());
+    std::vector<uint32_t> expected_erases, expected_programs = pages;
+    for (int sector = 0; sector < sectors; sector++) expected_erases.push_back(uint32_t(sector) << 16);
+    expected_programs.push_back(0x100);
+    if (erased != expected_erases) fail("flash update: %zu sector erases on the pins, not the region in order", erased.size());
+    if (programmed != expected_programs)
+      fail("flash update: %zu page programs on the pins, not every data page with the preamble page last", programmed.size());
+    note("flash update: %zu sector erases, %zu page programs with the preamble page last, every programmed page read back",
+         erased.size(), programmed.size());
+  }
+
   // MDIO through the debug master
 
   void wait_mdio_ready(int limit_us) {
@@ -3488,6 +3607,8 @@ struct Script {
       meet_register(uint32_t(number(1)));
     } else if (cmd == "flash") {
       flash_command(w);
+    } else if (cmd == "flash_update") {
+      flash_update(int(number(1)), int(number(2)), int(number(3)));
     } else if (cmd == "expect_flash") {
       // expect_flash PROGRAMS ERASES: commands seen on the SPI pins since the start
       if (flash_monitor.programs != int(number(1)) || flash_monitor.erases != int(number(2)))
