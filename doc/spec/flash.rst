@@ -61,29 +61,113 @@ fails its CRC, or address 0 holds no image at all, the device reads the jump
 at the end of the flash and loads the golden image. Both are *assumed* device
 behaviour of the ECP5 dual-boot scheme and have not been tried on a board.
 
-A field update writes the first 4 MiB of a flash file built with the new
-shipped image. That image carries the boot address that ``ecpmulti`` wrote,
-so the shipped region must be taken from the assembled file and not from the
-bare bitstream. The golden image is the same design built with the golden
-flag, which sets bit 8 of FLASH_STATUS, so the host can tell which image runs.
-The flag is the parameter ``GOLDEN`` of the flash writer, which ``dso_top``
-passes through. In synthesis it is loaded at reset into a strap flip-flop
-whose set or reset kind carries the value, as the build id is in the global
-registers, so the two builds give the same netlist apart from that kind and
-place and route alike.
+The golden image is release 1.0 built with the golden flag, which sets bit 8
+of FLASH_STATUS, so the host can tell which image runs. The flag is the
+parameter ``GOLDEN`` of the flash writer, which ``dso_top`` passes through. In
+synthesis it is loaded at reset into a strap flip-flop whose set or reset kind
+carries the value, as the build id is in the global registers, so two builds
+of one tree give the same netlist apart from that kind and place and route
+alike.
+
+Field update
+^^^^^^^^^^^^
+
+Release 1.1 reaches a device in the field as an update of the shipped region
+through the flash writer of release 1.0, while the golden region keeps the
+release 1.0 image. The host takes the region, 0x000000 to 0x3FFFFF, from a
+flash file that ``ecpmulti`` assembled with the new shipped image, because
+the image there carries the boot address of the golden image and the bare
+bitstream does not.
+
+The device looks for the bitstream preamble (0xFFFFBDB3) from address 0 and
+boots the golden image through the jump when it finds none. The update
+therefore removes the preamble first and writes it last:
+
+1. Erase sectors 0 to 63 of the region in that order. Sector 0 holds the
+   preamble, so from the first erase on the region has none.
+2. Program every page of the new region that holds anything but 0xFF, in
+   address order, except page 1 (0x000100 to 0x0001FF), which holds the
+   preamble.
+3. Read back every programmed page and compare it with the file, and check
+   that page 1 still reads as 0xFF. On any difference, start again at step 1.
+4. Program page 1, then read it back and compare it.
+
+A power cut or reset anywhere in steps 1 to 3 leaves a region without a
+preamble, the next power-up boots the golden image, and the host runs the
+update again from step 1. The one window left is the program of page 1
+itself, at most 3 ms, which a cut can leave with the preamble but with the
+first configuration commands half written. The boot then relies on the
+bitstream's CRC, as for any damaged image.
+
+The preamble is at 0x00011D because ``ecpmulti`` puts 256 bytes of 0xFF in
+front of each image, and ``ecppack`` starts the bitstream with a 29-byte
+comment header (0xFF 0x00, ``Part: LFE5U-85F-8CABGA756``, 0x00 0xFF). We read
+this from the flash file of the CI case: the preamble is at 0x00011D,
+0x40011D and 0x80011D in the three images, the only other 0xFFFFBDB3 in the
+file is that of the jump at 0xFFFF10, and the shipped image ends at 0x1D6B29,
+which is 7,531 pages with data (pages 1 to 7,531) in 30 sectors. The header
+depends only on the part, and ``ecpmulti`` writes every image uncompressed
+at the same size, so the release file has the same offsets. ``make
+flash-image`` prints them for the file it builds.
+
+At the typical times of the part class (*assumed*), an update takes about
+18 s: 64 erases of 0.15 s, 7,531 programs of 0.9 ms and 7,531 read-backs of
+0.2 ms.
+
+Checking the update
+^^^^^^^^^^^^^^^^^^^
+
+``scripts/flash_update_replay.py`` replays the update on a model of the
+flash with the sector and page sizes of the testbench's SPI flash model, in
+which an erase sets a sector to 0xFF and a program only clears bits. It stops
+after every erase and every program and fails unless the region then holds
+the old image, the new image or no preamble at all, and unless it holds the
+new image at the end. ``check-flash-update`` runs it on two flash files of
+the small designs of ``check-flash-image``, with one design as the old image
+in the shipped and golden regions and the other as the new shipped image:
+all 7,595 stops pass. ``check-flash-update-bad`` runs two wrong procedures,
+which must fail. Programming page 1 first fails at step 65, its program, and
+erasing from sector 63 down fails at step 35, the erase of sector 29, where
+the old image has lost its end but not its preamble. The replay stops
+between commands and does not model a cut inside a program or erase.
+
+The top-level case ``flash_update`` runs the same procedure over UDP through
+the bridge and the writer against the SPI flash model. An old image of two
+pages is written first, with a page in sector 1 that stands for the rest of
+a longer image. The update then erases the two sectors of a region cut to
+that size, programs a new image of three pages with page 1 last, and reads
+every programmed page back, along with page 1 before its program and the old
+page of sector 1 after the erase. The case checks the order of erases and
+programs on the flash pins. It takes 2.0 ms of simulated time and about
+three minutes of CPU. The whole region would be about 3 s of simulated time
+even with the model's shortened busy times, which is far too long for the
+bench. A byte planted wrong in the expected image fails the case
+(``check-tb-flash-update-bad``).
 
 Building and checking the flash file
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make flash-image`` places and routes the design twice on the committed
-seed, once with ``GOLDEN=1``, and assembles the two bitstreams with the
-command above. It needs the full place and route and is not part of CI, and
-it gives no flash file while the whole device misses timing, because the
-place and route then writes no bitstream. Before assembling, it compares
-the two netlists with ``flow/netlist_same.py``, which fails on any difference
-but the strap's kind. Its results are in the release record. The
-script ``scripts/check_flash_image.py`` then reads the flash file back and
-fails on any of these:
+``make flash-image`` (``flow/flash_image.sh``) builds the release flash file
+outside CI. The golden image is release 1.0 itself. The step clones the
+repository into its build folder, checks out the release 1.0 commit
+(6b3447d) and runs that tree's own ``make pnr`` with ``GOLDEN=1`` on that
+tree's committed seed, so that sources, flow, seed and build id (6b3447d5)
+are those of the release. An archive of the commit would not do, because
+the build id comes from ``git`` and would be that of whatever repository the
+build folder sits in. The shipped image is this tree's build on its committed
+seed, with the option built in when ``FLASH_OPTION`` gives the setting that
+selects it. Both builds run side by side, need the full place and route, and
+give no flash file when either misses timing, because the place and route
+then writes no bitstream.
+
+The netlist comparison (``flow/netlist_same.py``) checks that a build option
+reaches the netlist only as the kind of a strap flip-flop. With the option,
+the shipped netlist is compared with a synthesis of this tree without it.
+Without it, the shipped netlist is compared with this tree's synthesis with
+``GOLDEN=1``, as in release 1.0. The release 1.0 golden netlist is not
+compared with the shipped one, because their RTL differs. The step then
+assembles the file with the command above and reads it back with
+``scripts/check_flash_image.py``, which fails on any of these:
 
 * an image missing at 0x000000, 0x400000 or 0x800000, or not behind its 256
   bytes of 0xFF, or a second image inside a region;
@@ -100,12 +184,43 @@ same device (``check-flash-image``), and shows it failing on a file with the
 golden image at 0x200000 and on one with a single bit of the golden image
 flipped (``check-flash-image-bad``).
 
-So the layout that the dual-boot scheme relies on is checked, and so is the
-guard of the writer, which refuses every address from 0x400000 up. That a
-device whose shipped image fails its CRC really reads the jump and boots the
-golden image, and that a PROGRAMN or power cycle after a cut update does so,
-is device behaviour that cannot be shown without a board. It has not been
-tried.
+Last, the step writes the shipped region of the file for a field update and
+replays the update on it, with the golden image standing for the release
+1.0 shipped image, which the step does not build. Its log gives these lines
+for the release report, one for each build or clock where a name is shown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line starts with
+     - Content
+   * - ``flash-image: golden build:``, ``flash-image: shipped build:``
+     - commit, image kind or option, seed
+   * - ``flash-image: clock golden CLOCK:``, ``flash-image: clock shipped CLOCK:``
+     - frequency reached and constraint in MHz, ``met`` or ``missed``, from
+       the last timing report in the seed's ``pnr.log``
+   * - ``flash-image: timing golden:``, ``flash-image: timing shipped:``
+     - ``every clock met on seedN``, or ``not met on seedN:`` and the clocks
+   * - ``flash-image: netlist compared:``
+     - which two netlists are compared
+   * - ``flash-image: netlist:``
+     - ``same netlist, N strap flip-flops, M of them of another kind``, or the
+       differences
+   * - ``flash-image: layout:``
+     - the output of ``scripts/check_flash_image.py``, ending with ``layout
+       of FILE passed`` or its failures
+   * - ``flash-image: update:``
+     - the replay: preamble address, pages, commands and stops
+   * - ``PASS flash-image:``, ``FAIL flash-image:``
+     - the verdict of the step
+
+So the layout that the dual-boot scheme relies on is checked, and so are the
+guard of the writer, which refuses every address from 0x400000 up, and the
+order of the field update. That a device whose shipped image fails its CRC,
+or whose shipped region holds no preamble, really reads the jump and boots
+the golden image, and that a PROGRAMN or power cycle after a cut update does
+so, is device behaviour that cannot be shown without a board. It has not
+been tried.
 
 Flash writer
 ------------
@@ -251,9 +366,8 @@ FLASH_STATUS every 10 µs until bit 0 is clear.
      - the data, or a status as above
 
 A page program takes about 0.2 ms of bus transfers and SPI plus the program
-time, at most 3.2 ms. Updating the 1.93 MB of the shipped image takes 30
-sector erases and 7,531 page programs, about 11 s with the typical 0.15 s
-erase and 0.7 ms program of the part class (*assumed*).
+time, at most 3.2 ms. A field update (above) takes 64 sector erases, 7,531
+page programs and as many reads.
 
 Reset
 -----
