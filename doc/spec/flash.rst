@@ -80,8 +80,8 @@ the image there carries the boot address of the golden image and the bare
 bitstream does not.
 
 The device looks for the bitstream preamble (0xFFFFBDB3) from address 0 and
-boots the golden image through the jump when it finds none. The update
-therefore removes the preamble first and writes it last:
+boots the golden image through the jump when it finds none (*assumed*, as
+above). The update therefore removes the preamble first and writes it last:
 
 1. Erase sectors 0 to 63 of the region in that order. Sector 0 holds the
    preamble, so from the first erase on the region has none.
@@ -124,8 +124,9 @@ after every erase and every program and fails unless the region then holds
 the old image, the new image or no preamble at all, and unless it holds the
 new image at the end. ``check-flash-update`` runs it on two flash files of
 the small designs of ``check-flash-image``, with one design as the old image
-in the shipped and golden regions and the other as the new shipped image:
-all 7,595 stops pass. ``check-flash-update-bad`` runs two wrong procedures,
+in the shipped and golden regions and the other as the new shipped image.
+On commit 7d787bd all 7,595 stops passed. ``check-flash-update-bad`` runs two
+wrong procedures,
 which must fail. Programming page 1 first fails at step 65, its program, and
 erasing from sector 63 down fails at step 35, the erase of sector 29, where
 the old image has lost its end but not its preamble. The replay stops
@@ -138,8 +139,8 @@ a longer image. The update then erases the two sectors of a region cut to
 that size, programs a new image of three pages with page 1 last, and reads
 every programmed page back, along with page 1 before its program and the old
 page of sector 1 after the erase. The case checks the order of erases and
-programs on the flash pins. It takes 2.0 ms of simulated time and about
-three minutes of CPU. The whole region would be about 3 s of simulated time
+programs on the flash pins. On commit 8ea7ba7 it took 2.0 ms of
+simulated time and 177 s of CPU. The whole region would be about 3 s of simulated time
 even with the model's shortened busy times, which is far too long for the
 bench. A byte planted wrong in the expected image fails the case
 (``check-tb-flash-update-bad``).
@@ -165,7 +166,9 @@ reaches the netlist only as the kind of a strap flip-flop. With the option,
 the shipped netlist is compared with a synthesis of this tree without it.
 Without it, the shipped netlist is compared with this tree's synthesis with
 ``GOLDEN=1``, as in release 1.0. The release 1.0 golden netlist is not
-compared with the shipped one, because their RTL differs. The step then
+compared with the shipped one, because their RTL differs. The comparison
+accepts a difference only in the straps that ``flow/netlist_same.py`` names,
+so an option strap must be named there too. The step then
 assembles the file with the command above and reads it back with
 ``scripts/check_flash_image.py``, which fails on any of these:
 
