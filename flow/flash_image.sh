@@ -64,14 +64,14 @@ if [ -f "$golden_bit" ] && [ -f "$shipped_bit" ]; then
     --input "$golden_bit" --address 0x800000 --output "$out/flash.bin" > "$out/flash.bin.log" 2>&1 || status=1
   python3 scripts/check_flash_image.py "$out/flash.bin" --shipped "$shipped_bit" --golden "$golden_bit" \
     > "$out/layout.txt" 2>&1 || status=1
-  sed 's/^/flash-image: layout: /' "$out/layout.txt"
+  sed 's/^check_flash_image: //; s/^/flash-image: layout: /' "$out/layout.txt"
 
   # The shipped region for a field update, and its replay from the release 1.0 image, for which
   # the golden image stands because no shipped image of release 1.0 is built here
   head -c $((0x400000)) "$out/flash.bin" > "$out/shipped_region.bin"
   python3 scripts/flash_update_replay.py "$out/flash.bin" --old "$out/flash.bin" --old-at 0x400000 \
     > "$out/update.txt" 2>&1 || status=1
-  sed 's/^/flash-image: update: /' "$out/update.txt"
+  sed 's/^flash_update_replay: //; s/^/flash-image: update: /' "$out/update.txt"
 else
   echo "flash-image: layout: not checked, no flash file without both bitstreams"
   status=1
