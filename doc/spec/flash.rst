@@ -14,8 +14,8 @@ sectors, 256-byte pages, 3-byte addresses and the common commands: write
 enable (0x06), read status (0x05, bit 0 write in progress), sector erase
 (0xD8), page program (0x02), read (0x03) and JEDEC ID (0x9F). Its page
 program takes at most 3 ms and its sector erase at most 2 s, also *assumed*.
-A bitstream of the LFE5U-85F is 1.93 MB uncompressed, so either image fits in
-2 MiB.
+An uncompressed bitstream of this design for the LFE5U-85F is 2.40 MB, with
+its block RAM contents, so either image fits in its 4 MiB region.
 
 Layout
 ------
@@ -46,8 +46,10 @@ The flash file is assembled with ``ecpmulti`` from Project Trellis:
 flash.bin``
 
 ``ecpmulti`` (1.4) places each image 256 bytes of 0xFF after its address and
-writes it out uncompressed (1,927,721 bytes for the LFE5U-85F), whatever
-``ecppack`` gave it. It sets the boot address of every image to the image
+writes it out uncompressed, whatever ``ecppack`` gave it. That is 1,927,721
+bytes for a design of the LFE5U-85F without block RAM contents, and
+2,400,593 bytes for this design, whose 204 initialized block RAMs add 2,304
+bytes of data and 14 bytes of commands each. It sets the boot address of every image to the image
 that follows it in the file, so the shipped image points at the golden image
 (0x400000), the golden image at its copy (0x800000), and the copy back to 0.
 The last 256 bytes hold the jump: a bitstream preamble, a write of control
@@ -102,16 +104,16 @@ bitstream's CRC, as for any damaged image.
 The preamble is at 0x00011D because ``ecpmulti`` puts 256 bytes of 0xFF in
 front of each image, and ``ecppack`` starts the bitstream with a 29-byte
 comment header (0xFF 0x00, ``Part: LFE5U-85F-8CABGA756``, 0x00 0xFF). We read
-this from the flash file of the CI case: the preamble is at 0x00011D,
-0x40011D and 0x80011D in the three images, the only other 0xFFFFBDB3 in the
-file is that of the jump at 0xFFFF10, and the shipped image ends at 0x1D6B29,
-which is 7,531 pages with data (pages 1 to 7,531) in 30 sectors. The header
-depends only on the part, and ``ecpmulti`` writes every image uncompressed
-at the same size, so the release file has the same offsets. ``make
-flash-image`` prints them for the file it builds.
+this from the flash file of the CI case, where the preamble is at 0x00011D,
+0x40011D and 0x80011D in the three images and the only other 0xFFFFBDB3 in
+the file is that of the jump at 0xFFFF10. ``make flash-image`` on commit
+7d787bd found the same preamble addresses in the release file, and a shipped
+image that ends at 0x24A251, which is 9,378 pages with data (pages 1 to
+9,378) in 37 sectors. The small designs of the CI case end at 0x1D6B29
+instead, because they have no block RAM contents.
 
 At the typical times of the part class (*assumed*), an update takes about
-18 s: 64 erases of 0.15 s, 7,531 programs of 0.9 ms and 7,531 read-backs of
+20 s: 64 erases of 0.15 s, 9,378 programs of 0.9 ms and 9,378 read-backs of
 0.2 ms.
 
 Checking the update
@@ -216,6 +218,13 @@ for the release report, one for each build or clock where a name is shown:
      - the replay: preamble address, pages, commands and stops
    * - ``PASS flash-image:``, ``FAIL flash-image:``
      - the verdict of the step
+
+On commit 7d787bd, with no option yet, the step passed. Both builds met every
+clock on seed 1 with the figures of the release 1.0 run (``clk_sys`` 144.43,
+``clk_trig`` 84.90 and ``clk_eth_rx`` 150.38 MHz), because the RTL of the two
+trees is still the same. The shipped netlist and this tree's golden synthesis
+were the same apart from one of 33 straps, the layout check passed, and the
+replay on the release file passed at all 9,442 stops.
 
 So the layout that the dual-boot scheme relies on is checked, and so are the
 guard of the writer, which refuses every address from 0x400000 up, and the
@@ -369,7 +378,7 @@ FLASH_STATUS every 10 µs until bit 0 is clear.
      - the data, or a status as above
 
 A page program takes about 0.2 ms of bus transfers and SPI plus the program
-time, at most 3.2 ms. A field update (above) takes 64 sector erases, 7,531
+time, at most 3.2 ms. A field update (above) takes 64 sector erases, 9,378
 page programs and as many reads.
 
 Reset
