@@ -3464,6 +3464,8 @@ struct Script {
       // The header's first burst may be written before the drain ends, so wait for the drain to go idle
       for (int i = 0; i < 1000 && !bind(s, true); i++) wait_ns(2000);
       for (int i = 0; i < 1000 && (read(kSegStatus) & 2); i++) wait_ns(2000);
+      // Taken again, because the copy above may predate the freeze and its symbol positions
+      s.trigger = checker.accepted[n];
       if (!bind(s)) return;
       segments[w[1]] = s;
       int differences = check_segment(shadow(s.base, s.bytes), s, ("SDRAM copy of segment " + w[1]).c_str());
