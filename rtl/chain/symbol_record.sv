@@ -1,7 +1,7 @@
 // Ring of the last decoded symbols of one channel with their start times. It is
 // written in the trigger domain and read from the system domain through the
 // dual-clock EBR. It stops taking symbols when the capture rings freeze and
-// starts again at re-arm, so while it is frozen its contents, next_addr and
+// starts again empty at re-arm, so while it is frozen its contents, next_addr and
 // wrapped are static and may be read from any clock.
 module symbol_record
   import dso_pkg::*;
@@ -30,7 +30,8 @@ module symbol_record
 
   assign entry = {in_symbol.disp_err, in_symbol.code_err, in_symbol.k, in_symbol.data,
                   in_symbol.code, in_symbol.start};
-  assign write = in_symbol.valid && !frozen && !rst;
+  // A symbol in the clock of the re-arm belongs to the record before it
+  assign write = in_symbol.valid && !frozen && !unfreeze && !rst;
 
   always_ff @(posedge clk) begin
     if (write) memory[next_addr] <= entry;
@@ -41,13 +42,16 @@ module symbol_record
       frozen    <= 1'b0;
       next_addr <= '0;
       wrapped   <= 1'b0;
+    end else if (unfreeze) begin
+      frozen    <= 1'b0;
+      next_addr <= '0;
+      wrapped   <= 1'b0;
     end else begin
       if (write) begin
         next_addr <= next_addr + 1'b1;
         if (next_addr == 9'd511) wrapped <= 1'b1;
       end
-      if (unfreeze) frozen <= 1'b0;
-      else if (freeze) frozen <= 1'b1;
+      if (freeze) frozen <= 1'b1;
     end
   end
 

@@ -101,19 +101,25 @@ module tb_symbol_record;
       if (a >= 0) compare(a, entry_of(a < 600 - 512 ? 512 + a : a));
     end
 
-    // Re-arm takes symbols again at the next address
+    // Re-arm starts the record again empty, and a symbol in its clock is not taken
     @(posedge clk);
     unfreeze <= 1'b1;
+    in_symbol <= symbol_of(6999);
     @(posedge clk);
     unfreeze <= 1'b0;
     in_symbol <= symbol_of(7000);
     @(posedge clk);
     in_symbol <= '0;
     @(posedge clk);
-    read_check(600 % 512, entry_of(7000));
+    if (frozen || wrapped || next_addr != 9'd1) begin
+      $display("FAIL: after the re-arm frozen %0d wrapped %0d next %0d, expected 0 0 1", frozen, wrapped, next_addr);
+      errors++;
+    end
+    read_check(0, entry_of(7000));
+    read_check(1, entry_of(513));
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: symbol record wrapped, froze and re-armed");
+    $display("PASS: symbol record wrapped, froze and restarted at the re-arm");
     $finish;
   end
 
