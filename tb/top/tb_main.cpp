@@ -3128,6 +3128,7 @@ struct Script {
     uint64_t next_list_ps = 0, resume_ps = 0;
     uint32_t list_sequence = 0;
     uint32_t stride = stride_rows();
+    int checked = 0, too_old = 0;
     while (int(done.size()) < records) {
       if (ready.empty() && !list_sequence && sim_time_ps >= next_list_ps) {
         net::Bytes body;
@@ -3191,6 +3192,7 @@ struct Script {
         Burst& b = queued.front();
         b.received += uint32_t(d.payload.size());
         if (d.last) {
+          check_leased(b.name, stride, checked, too_old);
           done.push_back(b.name);
           to_release = b.name;
           have_release = true;
@@ -3211,6 +3213,35 @@ struct Script {
          (unsigned long long)(reads_at_end - reads_at_start), double(writes_at_end - writes_at_start) / 8448,
          double(reads_at_end - reads_at_start) / 8448);
     if (records / seconds < 440) fail("full rate: %.1f records/s, below 440", records / seconds);
+    note("full rate: %d of %d segments checked in the SDRAM while leased, %d not checked because the testbench no "
+         "longer keeps their samples", checked, records, too_old);
+    if (checked + too_old != records) fail("full rate: %d segments neither checked nor too old", records - checked - too_old);
+  }
+
+  // A segment read in full, checked in the SDRAM before its release lets it be overwritten
+  void check_leased(const net::Name& name, uint32_t stride, int& checked, int& too_old) {
+    Segment s;
+    s.name = name;
+    s.base = uint64_t(name.slot) * stride * 2048;
+    net::Bytes h = shadow(s.base, 48);
+    uint64_t index = net::le64(h, 16);
+    auto found = std::find_if(checker.accepted.rbegin(), checker.accepted.rend(),
+                              [&](const Accepted& a) { return a.index == index; });
+    if (found == checker.accepted.rend()) {
+      fail("full rate: slot %u holds trigger index %llu, which was never accepted", name.slot, (unsigned long long)index);
+      return;
+    }
+    s.trigger = *found;
+    s.bytes = net::le16(h, 6) + 4 * s.trigger.length;
+    s.bound = true;
+    uint64_t first_block = (index - s.trigger.pre) >> 3;
+    for (int c = 0; c < kChannels; c++)
+      if (checker.entered[c].empty() || checker.entered[c].begin()->first > first_block) {
+        too_old++;
+        return;
+      }
+    checked++;
+    check_segment(shadow(s.base, s.bytes), s, format("SDRAM copy of slot %u generation %u", name.slot, name.generation).c_str());
   }
 
   void execute(const std::vector<std::string>& w) {
