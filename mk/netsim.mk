@@ -64,6 +64,7 @@ $(NETSIM_OUT)/obj/tb: $(NETSIM_OUT)/dso_top_netlist.v $(NETSIM_DEPS)
 netlist-smoke-build: $(NETSIM_OUT)/obj/tb
 
 netlist-smoke: $(NETSIM_OUT)/obj/tb
+	python3 scripts/netsim/dp16kd_ports.py $(ECP5_LIB)/cells_sim.v tb/netsim/DP16KD.v
 	scripts/netsim/run_case.sh $< $(NETSIM_CASE) $(NETSIM_LIMIT) $(NETSIM_OUT)/runs/run.log
 
 # One INIT bit of the readout byte mux flipped in the JSON (scripts/netsim/plant_lut.py),
@@ -81,6 +82,42 @@ netlist-smoke-bad: $(NETSIM_OUT)/bad/obj/tb
 	  echo "FAIL: the planted netlist passed"; exit 1; fi
 	grep -Eq '^FAIL .*(sample .* the ADC sent|differs at block|holds the header|is [0-9a-f]+, expected)' $(NETSIM_OUT)/bad/runs/run.log
 	@echo "PASS: the netlist run fails on the planted LUT"
+
+# The DP16KD model against the cell that Yosys installs, which declares the ports and
+# parameters only, and against the source of block RAMs in every mode that the Yosys mapping
+# gives the design, mapped onto DP16KD cells (tb/netsim/tb_dp16kd.sv)
+DP16KD_OUT := $(BUILD)/netsim/dp16kd
+
+.PHONY: check-netsim-dp16kd check-netsim-dp16kd-bad
+
+# Each check maps its own copy, because the checks run side by side
+$(DP16KD_OUT)/%/modes_netlist.v: tb/netsim/dp16kd_modes.sv
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang --unroll-limit=20000 $< --top dp16kd_modes; \
+	  synth_ecp5 -nowidelut -top dp16kd_modes; rename dp16kd_modes dp16kd_modes_netlist; write_verilog -noattr $@.tmp"
+	[ $$(grep -c '^ *DP16KD #(' $@.tmp) -eq 7 ] || { echo "FAIL: the modes did not map onto seven DP16KD cells"; exit 1; }
+	mv $@.tmp $@
+
+# dp16kd_bench MODEL_DIR OUT: the bench with the DP16KD.v of MODEL_DIR, log in OUT/tb.log
+define dp16kd_bench
+	iverilog -g2012 -o $(2)/tb.vvp -s tb_dp16kd -I$(ECP5_LIB) -I$(1) $(1)/ecp5_cells.v tb/netsim/dp16kd_modes.sv \
+	  $(2)/modes_netlist.v tb/netsim/tb_dp16kd.sv
+	timeout 300 vvp -n $(2)/tb.vvp > $(2)/tb.log 2>&1; grep -E '^(FAIL|PASS|summary)' $(2)/tb.log | head -8
+endef
+
+check-netsim-dp16kd: $(DP16KD_OUT)/good/modes_netlist.v
+	python3 scripts/netsim/dp16kd_ports.py $(ECP5_LIB)/cells_sim.v tb/netsim/DP16KD.v
+	$(call dp16kd_bench,tb/netsim,$(DP16KD_OUT)/good)
+	grep -q '^PASS tb_dp16kd' $(DP16KD_OUT)/good/tb.log
+
+# A copy of the model that takes the initial contents in 18-bit instead of 20-bit fields
+check-netsim-dp16kd-bad: $(DP16KD_OUT)/bad/modes_netlist.v
+	sed 's/(row % 16) \* 20 +: 18/(row % 16) * 18 +: 18/' tb/netsim/DP16KD.v > $(DP16KD_OUT)/bad/DP16KD.v
+	! cmp -s tb/netsim/DP16KD.v $(DP16KD_OUT)/bad/DP16KD.v
+	cp tb/netsim/ecp5_cells.v tb/netsim/MULT18X18D.v $(DP16KD_OUT)/bad/
+	$(call dp16kd_bench,$(DP16KD_OUT)/bad,$(DP16KD_OUT)/bad)
+	grep -q '^FAIL .* output bit .* in the model' $(DP16KD_OUT)/bad/tb.log
+	! grep -q '^PASS' $(DP16KD_OUT)/bad/tb.log
 
 # Four-state run of the whole image in Icarus (scripts/netsim/fourstate.sh), and the same
 # run with the SDRAM controller's phase reset removed, which must fail on an unknown

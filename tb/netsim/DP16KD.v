@@ -92,12 +92,15 @@ module DP16KD (
     end
   end
 
-  integer row, bit_index;
+  // Taken one INITVAL at a time, because Icarus indexes a vector this wide slowly
+  integer row;
+  reg [319:0] init_value;
 
   initial
-    for (row = 0; row < 1024; row = row + 1)
-      for (bit_index = 0; bit_index < 18; bit_index = bit_index + 1)
-        rows[row][bit_index] = INIT[(row / 16) * 320 + (row % 16) * 20 + bit_index];
+    for (row = 0; row < 1024; row = row + 1) begin
+      if (row % 16 == 0) init_value = INIT[(row / 16) * 320 +: 320];
+      rows[row] = init_value[(row % 16) * 20 +: 18];
+    end
 
   // Reads and writes of one port at 9 or 18 bits. At 18 bits the two low address
   // bits are the byte enables.
