@@ -297,6 +297,14 @@ with what the testbench saw in the trigger domain: the accepted trigger, which
 the reference has already matched, the event list entries, the symbols of the
 chains and the samples that entered them.
 
+The full-rate step of ``sdram_refresh`` and of the rate run reads segments by
+LIST and never binds them by name. It checks each one in the SDRAM copy when
+the last frame of its burst arrives, because the lease then keeps it from
+being overwritten until the next READ releases it. The testbench keeps the
+samples that entered the chains for 3.2 ms, so a segment read later than that
+is counted as not checked and named in the summary. A segment that is neither
+checked nor counted fails the run.
+
 .. list-table::
    :header-rows: 1
 
@@ -458,8 +466,11 @@ The cases below run the system units through the pins. Each uses a record of
      - the receive clock stops for 3 us while a burst is on the wire, so the Ethernet PLL loses lock and the Ethernet domain resets: the repeated READ, sent to arrive in the first clocks after the reset, gets its stored reply, and the segment is read whole
      -
    * - ``sdram_refresh``
-     - drains as fast as pattern triggers come, in overwrite mode with the re-arm after every segment, while the host reads four segments with two reads queued: the refresh deadline, ``READ_WAIT_MAX`` and the SDRAM model's checks hold
+     - drains as fast as pattern triggers come, in overwrite mode with the re-arm after every segment, while the host reads four segments with two reads queued: the refresh deadline, ``READ_WAIT_MAX`` and the SDRAM model's checks hold, and every segment read is checked in full
      - R4
+   * - ``rearm_segments``
+     - four pattern triggers with the re-arm after every segment, the second and third a few microseconds after their re-arm (about 62 and 92 symbols decoded per channel, against a share of 125): every header holds only the symbols decoded since its own arm, checked in the SDRAM for all four and over UDP for the last
+     -
    * - ``proto_naive_release``, ``proto_release_in_use``, ``proto_orphan_lease``, ``proto_delayed_command``, ``proto_replay_window``, ``proto_overwrite_rerequest``, ``proto_overwrite_spares_leased``, ``proto_sequence_gap``
      - the protocol cases of the same names in ``tests/cases/protocol``
      - R11, B2, P1, P2, P3, P4, P5, R9
