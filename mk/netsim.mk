@@ -95,7 +95,7 @@ $(DP16KD_OUT)/%/modes_netlist.v: tb/netsim/dp16kd_modes.sv
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang --unroll-limit=20000 $< --top dp16kd_modes; \
 	  synth_ecp5 -nowidelut -top dp16kd_modes; rename dp16kd_modes dp16kd_modes_netlist; write_verilog -noattr $@.tmp"
-	[ $$(grep -c '^ *DP16KD #(' $@.tmp) -eq 7 ] || { echo "FAIL: the modes did not map onto seven DP16KD cells"; exit 1; }
+	[ $$(grep -c '^ *DP16KD #(' $@.tmp) -eq 8 ] || { echo "FAIL: the modes did not map onto eight DP16KD cells"; exit 1; }
 	mv $@.tmp $@
 
 # dp16kd_bench MODEL_DIR OUT: the bench with the DP16KD.v of MODEL_DIR, log in OUT/tb.log

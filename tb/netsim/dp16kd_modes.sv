@@ -13,6 +13,7 @@ module dp16kd_modes (
   input  logic [35:0]  data_a,
   input  logic [35:0]  data_b,
   output logic [35:0]  wide_q,
+  output logic [35:0]  cleared_q,
   output logic [17:0]  row_q_a,
   output logic [17:0]  row_q_b,
   output logic [8:0]   byte_q_a,
@@ -36,6 +37,18 @@ module dp16kd_modes (
 
   always_ff @(posedge clk_b)
     if (en_b) wide_q <= wide[addr_b[8:0]];
+
+  // The same without initial contents, the output cleared by a synchronous reset
+  (* ram_style = "block" *) logic [35:0] cleared [512];
+
+  always_ff @(posedge clk_a)
+    if (en_a)
+      for (int b = 0; b < 4; b++)
+        if (we_a[b]) cleared[addr_a[8:0]][9 * b +: 9] <= data_a[9 * b +: 9];
+
+  always_ff @(posedge clk_b)
+    if (rst) cleared_q <= '0;
+    else if (en_b) cleared_q <= cleared[addr_b[8:0]];
 
   // 18 bits, true dual port with two byte enables, initial contents. Port A reads the old
   // word on a write, port B keeps its output on a write and clears it with a synchronous reset.
@@ -107,13 +120,16 @@ module dp16kd_modes (
       bit_q    <= single[addr_b];
     end
 
-  // 9-bit table with initial contents, read only
-  (* ram_style = "block" *) logic [8:0] table_rom [2048];
+  // 9-bit table with initial contents, written by port A with all four enables and read by port B
+  (* ram_style = "block" *) logic [8:0] table_mem [2048];
 
   initial
-    for (int i = 0; i < 2048; i++) table_rom[i] = 9'(i * 37 + (i >> 4));
+    for (int i = 0; i < 2048; i++) table_mem[i] = 9'(i * 37 + (i >> 4));
+
+  always_ff @(posedge clk_a)
+    if (en_a && we_a == 4'hF) table_mem[addr_a[10:0]] <= data_a[8:0];
 
   always_ff @(posedge clk_b)
-    if (en_b) table_q <= table_rom[addr_b[10:0]];
+    if (en_b) table_q <= table_mem[addr_b[10:0]];
 
 endmodule
