@@ -63,8 +63,10 @@ $(NETSIM_OUT)/obj/tb: $(NETSIM_OUT)/dso_top_netlist.v $(NETSIM_DEPS)
 
 netlist-smoke-build: $(NETSIM_OUT)/obj/tb
 
-netlist-smoke: $(NETSIM_OUT)/obj/tb
-	python3 scripts/netsim/dp16kd_ports.py $(ECP5_LIB)/cells_sim.v tb/netsim/DP16KD.v
+# The netlist's block RAMs run on tb/netsim/DP16KD.v, so every configuration of them must be
+# one that check-netsim-dp16kd runs
+netlist-smoke: $(NETSIM_OUT)/obj/tb check-netsim-dp16kd
+	python3 scripts/netsim/dp16kd_cover.py $(BUILD)/top/dso_top.json $(DP16KD_OUT)/good/modes.json
 	scripts/netsim/run_case.sh $< $(NETSIM_CASE) $(NETSIM_LIMIT) $(NETSIM_OUT)/runs/run.log
 
 # One INIT bit of the readout byte mux flipped in the JSON (scripts/netsim/plant_lut.py),
@@ -94,8 +96,9 @@ DP16KD_OUT := $(BUILD)/netsim/dp16kd
 $(DP16KD_OUT)/%/modes_netlist.v: tb/netsim/dp16kd_modes.sv
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang --unroll-limit=20000 $< --top dp16kd_modes; \
-	  synth_ecp5 -nowidelut -top dp16kd_modes; rename dp16kd_modes dp16kd_modes_netlist; write_verilog -noattr $@.tmp"
-	[ $$(grep -c '^ *DP16KD #(' $@.tmp) -eq 8 ] || { echo "FAIL: the modes did not map onto eight DP16KD cells"; exit 1; }
+	  synth_ecp5 -nowidelut -top dp16kd_modes; write_json $(@D)/modes.json; \
+	  rename dp16kd_modes dp16kd_modes_netlist; write_verilog -noattr $@.tmp"
+	[ $$(grep -c '^ *DP16KD #(' $@.tmp) -eq 9 ] || { echo "FAIL: the modes did not map onto nine DP16KD cells"; exit 1; }
 	mv $@.tmp $@
 
 # dp16kd_bench MODEL_DIR OUT: the bench with the DP16KD.v of MODEL_DIR, log in OUT/tb.log

@@ -14,6 +14,7 @@ module dp16kd_modes (
   input  logic [35:0]  data_b,
   output logic [35:0]  wide_q,
   output logic [35:0]  cleared_q,
+  output logic [17:0]  half_q,
   output logic [17:0]  row_q_a,
   output logic [17:0]  row_q_b,
   output logic [8:0]   byte_q_a,
@@ -75,6 +76,21 @@ module dp16kd_modes (
         row_q_b <= row[addr_b[9:0]];
       end
     end
+
+  // 18 bits, port A writes with two byte enables, port B reads, zero at start
+  (* ram_style = "block" *) logic [17:0] half [1024];
+
+  initial
+    for (int i = 0; i < 1024; i++) half[i] = '0;
+
+  always_ff @(posedge clk_a)
+    if (en_a) begin
+      if (we_a[2]) half[addr_a[9:0]][8:0]  <= data_a[26:18];
+      if (we_a[3]) half[addr_a[9:0]][17:9] <= data_a[35:27];
+    end
+
+  always_ff @(posedge clk_b)
+    if (en_b) half_q <= half[addr_b[9:0]];
 
   // 9 bits, true dual port, zero at start, port B output cleared by an asynchronous reset
   (* ram_style = "block" *) logic [8:0] byte_mem [2048];

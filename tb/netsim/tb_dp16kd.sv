@@ -15,7 +15,7 @@ module tb_dp16kd;
     forever #5000 clk_b = ~clk_b;
   end
 
-  localparam int WIDTH = 36 + 18 + 18 + 9 + 9 + 4 + 2 + 1 + 9 + 36;
+  localparam int WIDTH = 36 + 18 + 18 + 9 + 9 + 4 + 2 + 1 + 9 + 36 + 18;
 
   wire [WIDTH-1:0] source_q, netlist_q;
 
@@ -24,7 +24,7 @@ module tb_dp16kd;
     .wide_q(source_q[35:0]), .row_q_a(source_q[53:36]), .row_q_b(source_q[71:54]),
     .byte_q_a(source_q[80:72]), .byte_q_b(source_q[89:81]), .nibble_q(source_q[93:90]),
     .pair_q(source_q[95:94]), .bit_q(source_q[96]), .table_q(source_q[105:97]),
-    .cleared_q(source_q[141:106])
+    .cleared_q(source_q[141:106]), .half_q(source_q[159:142])
   );
 
   dp16kd_modes_netlist netlist (
@@ -32,7 +32,7 @@ module tb_dp16kd;
     .wide_q(netlist_q[35:0]), .row_q_a(netlist_q[53:36]), .row_q_b(netlist_q[71:54]),
     .byte_q_a(netlist_q[80:72]), .byte_q_b(netlist_q[89:81]), .nibble_q(netlist_q[93:90]),
     .pair_q(netlist_q[95:94]), .bit_q(netlist_q[96]), .table_q(netlist_q[105:97]),
-    .cleared_q(netlist_q[141:106])
+    .cleared_q(netlist_q[141:106]), .half_q(netlist_q[159:142])
   );
 
   // Addresses in 32 words at each end of every RAM, so that reads find earlier writes
@@ -43,14 +43,14 @@ module tb_dp16kd;
     return $urandom_range(1) ? {9'h1FF, low} : {9'h000, low};
   endfunction
 
-  string names [10] = '{"wide", "row port A", "row port B", "byte port A", "byte port B", "nibble", "pair",
-                        "bit", "table", "cleared"};
-  int    lows  [10] = '{0, 36, 54, 72, 81, 90, 94, 96, 97, 106};
-  int    highs [10] = '{35, 53, 71, 80, 89, 93, 95, 96, 105, 141};
+  string names [11] = '{"wide", "row port A", "row port B", "byte port A", "byte port B", "nibble", "pair",
+                        "bit", "table", "cleared", "half"};
+  int    lows  [11] = '{0, 36, 54, 72, 81, 90, 94, 96, 97, 106, 142};
+  int    highs [11] = '{35, 53, 71, 80, 89, 93, 95, 96, 105, 141, 159};
   int    errors = 0, compared = 0;
 
   task automatic compare();
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 11; i++)
       for (int b = lows[i]; b <= highs[i]; b++)
         if (source_q[b] !== 1'bx && source_q[b] !== netlist_q[b]) begin
           errors++;
