@@ -177,6 +177,56 @@ found the segment's slot: it waits 2 ms for the header and then polls
 limit before it printed the failure. A fault on the readout path leaves the
 SDRAM copy intact and fails the comparison of the segment read over UDP.
 
+## The block RAM model against Yosys
+
+The Yosys share folder holds `DP16KD` in `ecp5/cells_sim.v` and in
+`lattice/cells_sim_ecp5.v`, and in both it is a black box with its ports and
+parameters, no behaviour. So the netlist cannot run on an installed block RAM
+model, and no bench can compare ours with one. We checked ours against what
+is installed instead, with `check-netsim-dp16kd`, which is a CI check:
+
+    dp16kd_ports: installed DP16KD of /usr/local/share/yosys/ecp5/cells_sim.v has 116 ports and 193 parameters, a black box without behaviour
+    dp16kd_ports: the model has 116 ports and 78 parameters
+    PASS dp16kd_ports
+    summary: 39249 comparisons of 160 output bits, 0 differ
+    PASS tb_dp16kd
+
+The ports, directions and the defaults of our 78 parameters match the
+installed declaration. `tb_dp16kd` maps nine block RAMs with `synth_ecp5` and
+runs the mapped cells on our model beside their source (Verification, Cell
+models of the netlist run). The design's netlist of the run below holds 204
+`DP16KD` in eight configurations, and `scripts/netsim/dp16kd_cover.py` found
+each among the bench's nine:
+
+| Cells | Widths | Writing port, mode | Output reset | Contents |
+|---|---|---|---|---|
+| 128 | 2 | A, read-before-write | none | zero |
+| 40 | 36 | A | none | zero |
+| 12 | 9 | A, read-before-write | none | set |
+| 8 | 1 | A, read-before-write | none | zero |
+| 7 | 18 | A, read-before-write | none | zero |
+| 4 | 36 | A | synchronous | zero |
+| 4 | 9 | A, read-before-write | none | zero |
+| 1 | 36 | A | none | set |
+
+The first version of the bench had seven RAMs and missed three of these (the
+36-bit RAM with an output reset, the written 9-bit table with contents and
+the 18-bit RAM written by port A alone), which the coverage script found.
+Planted faults in a copy of the model each failed the bench on the first
+read that reached them: the contents taken in 18-bit fields, the two byte
+enables of an 18-bit write swapped, read-before-write read as a normal
+write, the second 36-bit row written from the wrong data, the upper half of
+a 9-bit read taken from the lower, and either output reset removed. The
+first of these is kept as `check-netsim-dp16kd-bad`.
+
+This shows that our model does what the Yosys mapping assumes of the cell. It
+does not show what the device does, and `MULT18X18D` is still checked only
+by the netlist run itself.
+
+While writing the bench we found that Icarus took 80 s to fill the rows of
+seven cells bit by bit from the 20,480-bit `INIT` constant, so the model now
+takes one `INITVAL` at a time (0.35 s).
+
 ## Not checked
 
 The data pins of the two copies are not compared. Timing is not simulated.
