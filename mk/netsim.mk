@@ -126,7 +126,7 @@ check-netsim-dp16kd-bad: $(DP16KD_OUT)/bad/modes_netlist.v
 # run with the SDRAM controller's phase reset removed, which must fail on an unknown
 FOURSTATE_OUT := $(BUILD)/fourstate
 
-.PHONY: fourstate fourstate-bad
+.PHONY: fourstate fourstate-bad fourstate-status-bad
 
 fourstate:
 	scripts/netsim/fourstate.sh $(FOURSTATE_OUT)
@@ -136,3 +136,12 @@ fourstate-bad:
 	  echo "FAIL: the run passed without the phase reset"; exit 1; fi
 	grep -Eq '^FAIL .*unknown (SDRAM command pin|system-domain handshake)' $(FOURSTATE_OUT)/bad/tb.log
 	@echo "PASS: the four-state run fails without the phase reset"
+
+# The JTAG master's status data never loaded, which must fail on an unknown status frame
+# and not on a pin or handshake
+fourstate-status-bad:
+	if FOURSTATE_PLANT=status scripts/netsim/fourstate.sh $(FOURSTATE_OUT)/status-bad; then \
+	  echo "FAIL: the run passed without the status load"; exit 1; fi
+	grep -q '^FAIL .*unknown status frame' $(FOURSTATE_OUT)/status-bad/tb.log
+	! grep -q '^FAIL .* unknown samples of' $(FOURSTATE_OUT)/status-bad/tb.log
+	@echo "PASS: the four-state run fails on the status frames without the status load"

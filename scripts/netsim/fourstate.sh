@@ -4,7 +4,8 @@
 # RTL, so read_slang elaborates it and write_verilog writes it back as one flat module
 # of processes and operators, before any optimization beyond removing unused wires.
 # FOURSTATE_PLANT=reset builds it with the power-up phase reset of the SDRAM controller
-# removed, which must fail.
+# removed, and FOURSTATE_PLANT=status with the JTAG master's status data never loaded from a
+# result, both of which must fail.
 # Usage: fourstate.sh OUT
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -22,6 +23,16 @@ if [ "${FOURSTATE_PLANT:-}" = reset ]; then
   diff rtl/sdram/sdram_ctrl.sv "$out/sdram_ctrl.sv" || true
   sed -i "s|^rtl/sdram/sdram_ctrl.sv$|$(realpath "$out")/sdram_ctrl.sv|" "$out/sources.txt"
   grep -q "$out/sdram_ctrl.sv" "$out/sources.txt"
+fi
+if [ "${FOURSTATE_PLANT:-}" = status ]; then
+  sed '/^      status_data <= result_data;$/d' rtl/bus/jtag_bus_master.sv > "$out/jtag_bus_master.sv"
+  if cmp -s rtl/bus/jtag_bus_master.sv "$out/jtag_bus_master.sv"; then
+    echo "FAIL: status load not removed from rtl/bus/jtag_bus_master.sv"
+    exit 1
+  fi
+  diff rtl/bus/jtag_bus_master.sv "$out/jtag_bus_master.sv" || true
+  sed -i "s|^rtl/bus/jtag_bus_master.sv$|$(realpath "$out")/jtag_bus_master.sv|" "$out/sources.txt"
+  grep -q "$out/jtag_bus_master.sv" "$out/sources.txt"
 fi
 
 yosys -q -l "$out/elaborate.log" -p "

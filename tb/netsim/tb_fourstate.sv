@@ -258,35 +258,54 @@ module tb_fourstate;
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
-    for (int i = 0; i < 50; i++) tap_clock(i == 49, data_in[i], data_out[i]);
+    // Each bit goes through a variable of its own, because Icarus 13 does not copy a task's
+    // output back to a bit select whose index is an automatic loop variable
+    for (int i = 0; i < 50; i++) begin
+      logic bit_out;
+      tap_clock(i == 49, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
     tap_move(1'b1);
     tap_move(1'b0);
   endtask
 
-  int transfers = 0, unknown_status = 0;
+  int transfers = 0, frames_read = 0, unknown_frames = 0;
+  bit answered = 1'b0;
+
+  // Every frame must be known in full once a transfer has been answered. Until then the
+  // status registers, which have no reset and hold their configuration value (zero) on the
+  // device, are unknown in simulation, so only the busy, lost and zero bits are checked.
+  task automatic check_frame(input logic [49:0] frame, input string what);
+    frames_read++;
+    if (answered ? ^frame === 1'bx : ^{frame[17:3], frame[0]} === 1'bx) begin
+      unknown_frames++;
+      errors++;
+      if (unknown_frames <= 3) $display("FAIL %0t ps: unknown status frame %b %s", $time, frame, what);
+    end
+  endtask
 
   task automatic access(input logic read, input logic [15:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata);
     logic [49:0] frame;
+    string       what;
     int polls;
+    what = $sformatf("%s of %04h", read ? "read" : "write", addr);
     scan({wdata, addr, read, 1'b1}, frame);
+    check_frame(frame, {"starting the ", what});
     polls = 0;
     do begin
       scan(50'd0, frame);
       polls++;
+      check_frame(frame, {"polling the ", what});
     end while (frame[0] === 1'b1 && polls < 40);
+    answered = frame[0] === 1'b0;
     rdata = frame[49:18];
     if (frame[0] !== 1'b0) begin
       errors++;
-      $display("FAIL %0t ps: %s of %04h still busy after %0d polls", $time, read ? "read" : "write", addr, polls);
-    end
-
-    // The status above the busy bit comes back unknown in this run, while every transfer
-    // takes effect, so it is counted and reported rather than checked
-    if (^frame[49:1] === 1'bx) unknown_status++;
-    else if (frame[1] !== 1'b1 || frame[2] !== 1'b0) begin
+      $display("FAIL %0t ps: %s still busy after %0d polls", $time, what, polls);
+    end else if (frame[3:1] !== 3'b001 || frame[17:4] !== 14'd0 || (!read && frame[49:18] !== 32'd0)) begin
       errors++;
-      $display("FAIL %0t ps: %s of %04h answered frame %b", $time, read ? "read" : "write", addr, frame);
+      $display("FAIL %0t ps: %s answered frame %b", $time, what, frame);
     end
     transfers++;
   endtask
@@ -385,6 +404,10 @@ module tb_fourstate;
     settle(2);
     read(16'h0000, value);
     $display("%0t ps: global id %08h", $time, value);
+    if (value !== 32'h4B44_534F) begin
+      errors++;
+      $display("FAIL global id read as %08h", value);
+    end
 
     // Steady time and lock hold of 5 us, as in the top-level bench, so that each capture
     // unit leaves its reset within the case
@@ -423,9 +446,17 @@ module tb_fourstate;
     // The JTAG port's own reset, then one more transfer
     tap_reset();
     read(16'h0000, value);
+    if (value !== 32'h4B44_534F) begin
+      errors++;
+      $display("FAIL global id read as %08h after the TAP reset", value);
+    end
     settle(5);
 
-    $display("summary: %0d JTAG transfers, %0d with an unknown status frame", transfers, unknown_status);
+    $display("summary: %0d JTAG transfers, %0d status frames read, %0d unknown", transfers, frames_read, unknown_frames);
+    if (frames_read < 2 * transfers) begin
+      errors++;
+      $display("FAIL only %0d status frames read for %0d transfers", frames_read, transfers);
+    end
     $display("summary: %0t ps simulated, %0d samples checked, resets released %0d (ctrl) %0d (sys) %0d (trig) %0d (eth tx) %0d (eth rx) %0d %0d %0d %0d (capture 0 to 3) %0d (JTAG)",
              $time, checked, releases[0], releases[1], releases[2], releases[3], releases[4], releases[5], releases[6],
              releases[7], releases[8], releases[9]);
