@@ -542,6 +542,106 @@ Not covered
 * The 1/16-sample timing figure and the code-density histogram come from the
   model runs (see Generated links and statistics), not from this testbench.
 
+Netlist and four-state runs
+---------------------------
+
+Two runs outside CI take the design as the tools leave it. ``make
+netlist-smoke`` puts the synthesized netlist in place of ``dso_top`` in the
+top-level testbench, beside an RTL copy that gives the bench its view inside,
+and runs ``readout_smoke`` (a pattern trigger drained and read over UDP).
+``make fourstate`` runs the whole top in Icarus with four-state values
+through every domain reset. Both take tens of minutes, so they are steps of
+``make release``.
+
+Cell models of the netlist run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The logic cells (``LUT4``, ``TRELLIS_FF``, ``CCU2C``, ``TRELLIS_DPR16X4``)
+run on the models installed with Yosys. The I/O, clock and PLL cells run on
+the models in ``sim/ecp5``, the same ones the RTL copy uses, so an error in
+them is not found by this run. The installed ``DP16KD`` (``ecp5/cells_sim.v``
+of the Yosys share folder) declares its ports and parameters and has no body,
+and ``MULT18X18D`` is not installed at all, so both run on models of our own
+in ``tb/netsim``. Because the installed block RAM has no behaviour, the
+netlist cannot run on it and no bench can compare the two models. We check
+ours against what Yosys does provide instead (``check-netsim-dp16kd``):
+
+* The ports, their directions and the parameter defaults of our model must
+  match the installed declaration, which the check reads where it lies. It
+  fails if that file is missing, and also if the installed cell ever gains a
+  body, so that the model is then compared with it or replaced.
+* ``tb_dp16kd`` maps nine block RAMs with ``synth_ecp5``, which reads the
+  installed block RAM rules and mapping, and runs the mapped cells on our
+  model beside their source for 20,000 clocks of each port, with random
+  enables, byte enables, addresses at both ends of each RAM and resets. Every
+  output bit must match the source once the source has loaded it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Widths
+     - Ports
+     - Write mode and output reset
+     - Contents at start
+   * - ``wide``, ``cleared``
+     - 36
+     - A writes with four byte enables, B reads
+     - none, and a synchronous reset on B for ``cleared``
+     - set, and zero for ``cleared``
+   * - ``row``
+     - 18
+     - both read and write, two byte enables
+     - A reads the old word, B keeps its output and has a synchronous reset
+     - set
+   * - ``half``
+     - 18
+     - A writes with two byte enables, B reads
+     - A reads the old word
+     - zero
+   * - ``byte_mem``
+     - 9
+     - both read and write
+     - both keep their output, asynchronous reset on B
+     - zero
+   * - ``table_mem``
+     - 9
+     - A writes, B reads
+     - A reads the old word
+     - set
+   * - ``nibble``, ``pair``, ``single``
+     - 4, 2, 1
+     - A writes, B reads
+     - A reads the old word
+     - zero
+
+The design's block RAMs fall in eight configurations (widths, write mode of
+each writing port, reset mode when a reset pin is driven, output registers,
+contents), and ``netlist-smoke`` fails unless each is one that the bench runs
+(``scripts/netsim/dp16kd_cover.py``). This shows that our model does what the
+Yosys mapping assumes of the cell in these modes. It does not show that the
+device does the same. ``check-netsim-dp16kd-bad`` takes the ``INITVAL``
+contents in 18-bit instead of 20-bit fields and must fail on the first read
+of set contents.
+
+Four-state run
+^^^^^^^^^^^^^^
+
+The four-state run reads and writes registers through the JTAG port, as the
+netlist run does, and reads back every status frame of ER1 (Debug master).
+It fails on a frame with an unknown bit, on a transfer still busy after 40
+polls, on a status other than ack for each transfer, on nonzero bits 17 to 4
+or data after a write, and on a global identity other than ``0x4B44534F``
+after power-up and after a TAP reset. Until the first transfer after
+power-up is answered, only the busy, lost and zero bits of a frame are
+checked. The status registers have no reset and hold their configuration
+value, zero, on the device, which the simulation does not give them, and the
+frames that start the first transfer and poll it still show that value.
+``make fourstate-status-bad`` builds the run
+with the master's status data never loaded from a result and must fail on an
+unknown status frame and on nothing else. It takes as long as the run itself,
+so it is not a step of ``make release``.
+
 Running
 -------
 
@@ -568,5 +668,9 @@ Running
      - runs ``sys_reset`` on the same build and passes only if the port rule of Ports in reset fails on the SDRAM slave
    * - ``make check-tb-header-bad``, ``check-tb-ip-id-bad``, ``check-tb-address-bad``, ``check-tb-irq-bad``, ``check-tb-flash-limit-bad``, ``check-tb-lease-bad``
      - run ``header_status``, ``net_ip_id``, ``net_address_change``, ``mdio_interrupt``, ``flash_limits`` and ``lease_timeout`` with a wrong expectation planted by ``--plant`` (a matched symbol and channel 3's acquired flag, the third identification, the source port of the address write replies and the payload of the next burst, the PHY_IRQ bit, the program limit, and the lease end moved 20 us later) and pass only if the planted check fails
+   * - ``make check-netsim-dp16kd``, ``check-netsim-dp16kd-bad``
+     - compare the ``DP16KD`` model with the installed declaration and run ``tb_dp16kd`` on it (Cell models of the netlist run); the bad check runs a model with a planted fault in its initial contents and passes only if the bench fails
+   * - ``make netlist-smoke``, ``fourstate``, ``fourstate-bad``, ``fourstate-status-bad``
+     - the netlist and four-state runs and their planted faults, outside CI
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s

@@ -85,6 +85,7 @@ before the control reset ends. No other flop is set by the bench.
 | Ethernet transmit handshakes | `clk_sys` | `rst_eth_tx` | command, reply and readout valid, ready and take, `tx_ctl_rise` and `tx_ctl_fall` |
 | RGMII pins | every edge | `rst_eth_tx` | TX_CTL and TXC |
 | trigger handshakes | `clk_trig` | `rst_trig` | `chan_valid`, `retrain_pulse`, `ring_frozen`, `armed` |
+| JTAG status frames | TCK | first transfer answered | every bit of each frame read through ER1 and TDO, start and poll; before the first answer only busy, lost and bits 17 to 4 |
 
 Each group is sampled on the falling edge of its clock from the second clock
 after its reset is released. The run also counts the releases of every
@@ -124,6 +125,61 @@ unknown inputs and, in the elaborated form, that made the done toggle and
 done flag unknown again. Setting them 1 us into the reset, with all six in
 the list, passed.
 
+## Status frames, cause and fix
+
+Every status frame read back used to be unknown above its busy bit. The
+cause was in the bench, not in the master. `scan` passed each TDO bit to
+`tap_clock` as an output argument bound to `data_out[i]`, and Icarus 13 does
+not copy a task's output back to a bit select whose index is an automatic
+loop variable. Every bit landed in bit 0, so bit 0 held the last bit shifted
+(bit 31 of the data, zero for every value read here), bits 49 to 1 were never
+written, and the poll loop took that zero for a clear busy bit. The master's
+own registers were right all along: a bench of the elaborated master alone,
+with a display of `status_data`, `status_ack` and TDO on every TCK edge,
+showed `0x4B44534F` with ack leaving TDO bit by bit while the frame read
+back was unknown. Each bit now goes through a variable of its own.
+
+The bench now checks every frame it reads, the one that starts a transfer
+and every poll, and fails on an unknown bit. The status registers have no
+reset and rely on their configuration value (zero), so until the first
+transfer after power-up is answered, only the busy, lost and zero bits are
+checked. Each answer must carry ack with zero error and lost bits, bits 17 to
+4 zero and zero data after a write, and the global identity must read
+`0x4B44534F` after power-up and after the TAP reset. Because the bench now
+sees busy, a transfer takes one to three polls.
+
+RTL of commit 560ae89 with the bench of commit 6902cb2:
+
+    summary: 14 JTAG transfers, 42 status frames read, 0 unknown
+    summary: 191889217 ps simulated, 50030 samples checked, resets released 2 (ctrl) 3 (sys) 3 (trig) 4 (eth tx) 4 (eth rx) 2 2 2 2 (capture 0 to 3) 2 (JTAG)
+    PASS tb_fourstate
+
+| Step | Time |
+|---|---|
+| elaboration by `read_slang` and `write_verilog`, model copies | 17 s |
+| Icarus compile | 8.2 min |
+| simulation, 192 us | 6.4 min |
+| whole `make fourstate` | 14 min 50 s |
+
+The first two runs with the fixed bench failed on one frame each, a poll of
+the first read that still showed busy with the unknown status from before
+any answer. The bench had counted the first transfer as answered at its
+start frame, which reads not busy because no transfer was open yet. It now
+counts a transfer as answered only at the poll that ends it.
+
+`make fourstate-status-bad` builds the run with the line `status_data <=
+result_data;` removed from a copy of `rtl/bus/jtag_bus_master.sv`. It must
+fail on an unknown status frame and on no pin or handshake, and did, in
+15 min 20 s:
+
+    FAIL 31883217 ps: unknown status frame xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx000000000000000010 starting the write of 2004
+    FAIL global id read as xxxxxxxx after the TAP reset
+    summary: 14 JTAG transfers, 42 status frames read, 39 unknown
+    FAIL tb_fourstate: 53 failures
+
+It takes as long as the run, so it is not a step of `make release` and not
+a CI check.
+
 ## Planted fault
 
 `make fourstate-bad` removes the reset of the SDRAM controller's `phase`
@@ -140,15 +196,6 @@ initialization flag and then the four command pins unknown:
     FAIL tb_fourstate: 27156 failures
 
 ## Open points
-
-Every status frame that the bench reads back through ER1 and TDO is unknown
-above its busy bit, although each transfer completes (the busy bit clears)
-and takes effect: the soft resets and the shortened steady times act, and in
-the netlist run the same frames read back correctly in two-state simulation.
-The master's status and result registers have no reset by design, so an
-unknown captured before the first result is expected, but why the frame stays
-unknown after later transfers was not found. The bench counts these frames
-and does not fail on them.
 
 The run is more pessimistic than the source, as said above, so a failure must
 be read against the source before it is taken as an RTL fault. It does not
