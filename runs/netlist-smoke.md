@@ -177,6 +177,31 @@ found the segment's slot: it waits 2 ms for the header and then polls
 limit before it printed the failure. A fault on the readout path leaves the
 SDRAM copy intact and fails the comparison of the segment read over UDP.
 
+## Run with the symbol record fix
+
+`make netlist-smoke` on commit 8f48302 with the symbol record's restart at
+re-arm (committed as 560ae89) and the model of `DP16KD` that fills its rows
+one `INITVAL` at a time, on the 15-core machine shared with other runs:
+
+    755.848 us  SDRAM copy of segment A: 8192 samples compared, 0 differences, 1 events, 364 symbols
+    887.185 us  segment A over UDP: 8192 samples compared, 0 differences, 1 events, 364 symbols
+    netlist pins: 109429 system clocks compared, 0 differ
+    netlist TDO: 0 bits differ
+    PASS tests/cases/netsim/readout_smoke.tb
+
+| Step | Time |
+|---|---|
+| synthesis (`flow/synth.sh`) | 17.4 min |
+| `write_verilog` of the netlist | 13 s |
+| Verilator, bench and netlist to C++ | 10.6 min |
+| C++ compile, three jobs | 26.5 min |
+| `readout_smoke` (897 us simulated) | 26.8 min |
+| whole `make netlist-smoke` | 81 min 28 s |
+
+`netlist-smoke-bad` was not run again. The coverage of the design's block
+RAM configurations below was run by hand on the netlist of this run, because
+the rule that now runs it came after the run had started.
+
 ## The block RAM model against Yosys
 
 The Yosys share folder holds `DP16KD` in `ecp5/cells_sim.v` and in
