@@ -103,3 +103,23 @@ run reaches or comes within a clock of.
 | Longest refresh gap | 1,046 clocks | 1,048 |
 | `READ_WAIT_MAX` | 81 clocks | at most 82 (arbiter), at most 183 (readout FIFO) |
 | Transmit underruns | 0 | 0 |
+
+## Segment check during the full-rate step
+
+From commit 58fa5de the full-rate step checks every segment it reads in the
+SDRAM copy while the segment is leased (Verification, Segments). The run on
+commit 8f48302 with that bench and the symbol record fix gave the same rate
+and window and passed in 4,918 s:
+
+    44803.513 us  full rate: 20 records in 43.673 ms, 457.9 records/s over Ethernet (target 440), SDRAM 284.7 MB/s written and read (about 230 expected)
+    44803.513 us  full rate: 1 of 20 segments checked in the SDRAM while leased, 19 not checked because the testbench no longer keeps their samples
+    44803.713 us  SDRAM: 5715 refreshes, longest gap 1043 clocks, 228312 write and 169084 read commands, READ_WAIT_MAX 81
+    PASS tests/cases/rate/full_rate.tb
+
+Only the first segment was checked (262,144 samples, no difference). In stop
+mode with eight slots the drains run ahead of readout, so every later segment
+is read more than 3.2 ms after its trigger, and the testbench keeps the
+samples that entered the chains for no longer than that. The header and
+symbols of those 19 segments are therefore checked nowhere in this run.
+`sdram_refresh`, with records of 4,096 samples, checked all four of its
+segments.
