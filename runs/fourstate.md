@@ -195,6 +195,13 @@ initialization flag and then the four command pins unknown:
     FAIL 13575 unknown samples of SDRAM command pin
     FAIL tb_fourstate: 27156 failures
 
+With the bench of commit 6902cb2, `make fourstate-bad` failed the same way
+in 14 min 31 s, with every status frame known:
+
+    summary: 14 JTAG transfers, 42 status frames read, 0 unknown
+    FAIL 17242 unknown samples of system-domain handshake
+    FAIL 17236 unknown samples of SDRAM command pin
+
 ## Open points
 
 The run is more pessimistic than the source, as said above, so a failure must
