@@ -64,7 +64,8 @@ for name in sorted(model_parameters):
 if len(installed_ports) != 116:
     errors.append(f"{len(installed_ports)} installed ports, expected 116")
 
-print(f"dp16kd_ports: installed DP16KD of {installed_path} has {len(installed_ports)} ports and "
+shown = "/".join(installed_path.split("/")[-2:])
+print(f"dp16kd_ports: installed DP16KD of {shown} has {len(installed_ports)} ports and "
       f"{len(installed_parameters)} parameters, "
       f"{'a black box without behaviour' if blackbox and not installed_behaviour else 'with behaviour'}")
 print(f"dp16kd_ports: the model has {len(model_ports)} ports and {len(model_parameters)} parameters")

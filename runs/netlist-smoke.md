@@ -210,7 +210,7 @@ parameters, no behaviour. So the netlist cannot run on an installed block RAM
 model, and no bench can compare ours with one. We checked ours against what
 is installed instead, with `check-netsim-dp16kd`, which is a CI check:
 
-    dp16kd_ports: installed DP16KD of /usr/local/share/yosys/ecp5/cells_sim.v has 116 ports and 193 parameters, a black box without behaviour
+    dp16kd_ports: installed DP16KD of ecp5/cells_sim.v has 116 ports and 193 parameters, a black box without behaviour
     dp16kd_ports: the model has 116 ports and 78 parameters
     PASS dp16kd_ports
     summary: 39249 comparisons of 160 output bits, 0 differ
