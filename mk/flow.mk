@@ -118,7 +118,32 @@ PNR_SEEDS ?= $(PNR_COMMITTED_SEED) $(wordlist 1,3,$(filter-out $(PNR_COMMITTED_S
 pnr:
 	SEEDS="$(PNR_SEEDS)" flow/pnr.sh
 
-# Area of every unit beside the requirements' estimate, from the whole-design synthesis
+# Area of every unit beside the requirements' estimate and release 1.0, from the whole-design
+# synthesis. It fails when a channel's compare and qualifier unit outgrows 110 % of release 1.0.
 area:
 	flow/synth.sh
-	python3 flow/area.py $(TOP_OUT)/dso_top.json | tee $(TOP_OUT)/area.md
+	python3 flow/area.py $(TOP_OUT)/dso_top.json > $(TOP_OUT)/area.md; \
+	  status=$$?; cat $(TOP_OUT)/area.md; exit $$status
+
+# The area gate on a made-up netlist whose channel 2 is at 110 %, then on a copy
+# padded with one carry cell, which counts as two LUT4 and must fail
+.PHONY: check-area-gate check-area-gate-bad
+AREA_CASES := tests/cases/area
+
+check-area-gate:
+	@mkdir -p $(BUILD)/area-gate
+	python3 flow/area.py $(AREA_CASES)/netlist.json --baseline $(AREA_CASES)/baseline.tsv \
+	  > $(BUILD)/area-gate/good.md
+	grep '^area gate' $(BUILD)/area-gate/good.md
+	grep -q '^| 2 | 11 | 10 | 11 | .* | within |$$' $(BUILD)/area-gate/good.md
+
+check-area-gate-bad:
+	@mkdir -p $(BUILD)/area-gate
+	sed 's/^{"modules": {"dso_top": {"cells": {$$/&\n  "u_trig.g_chan[2].u_chain.u_qualifier.pad": {"type": "CCU2C"},/' \
+	  $(AREA_CASES)/netlist.json > $(BUILD)/area-gate/padded.json
+	! cmp -s $(AREA_CASES)/netlist.json $(BUILD)/area-gate/padded.json
+	if python3 flow/area.py $(BUILD)/area-gate/padded.json --baseline $(AREA_CASES)/baseline.tsv \
+	  > $(BUILD)/area-gate/padded.md; then echo "FAIL: the gate passed a padded unit"; exit 1; fi
+	grep '^area gate' $(BUILD)/area-gate/padded.md
+	grep -q '^area gate: FAIL channel 2: LUT4 13 above 11 (110 % of 10 on release 1.0)$$' $(BUILD)/area-gate/padded.md
+	[ $$(grep -c '^area gate: FAIL' $(BUILD)/area-gate/padded.md) -eq 1 ]
