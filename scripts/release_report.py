@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
 """Write the release report from the step logs of make release; exit 1 unless every step passed.
 
-Usage: release_report.py RELEASE_DIR STEP...
+Usage: release_report.py [--release VERSION] RELEASE_DIR STEP...
 
 Each step left STEP.log and STEP.status ("exit-status seconds") in RELEASE_DIR.
 A step without a status, a missing make target or a missing command counts
-as "could not run", which fails the release as a failed step does.
+as "could not run", and a step whose log gives none of its figures as "no
+figures"; either fails the release as a failed step does.
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
+
+# The arbiter's bound on READ_WAIT_MAX in clocks (SDRAM controller, read priority)
+READ_WAIT_BOUND = 82
 
 NOT_RUN = re.compile(r"No rule to make target|command not found|: not found$|No such file or directory: '?(yosys|nextpnr)",
                      re.M)
@@ -40,17 +45,33 @@ def figures(step, text):
     if step == "pnr":
         found = lines(text, r"^(Release criterion: .*)$")
         found += lines(text, r"^(Seeds routed: .*)$") + lines(text, r"^(Wall time: .*)$")
+        # One row per seed: clocks, least margin, hold violations, crossing check, budgets
+        for seed, clocks, least, holds, crossings, budgets in re.findall(
+                r"^\| (\d+) \| (met|missed|failed) \| ([^|]*) \| ([^|]*) \| ([^|]*) \| ([^|]*) \|$", text, re.M):
+            if clocks == "failed":
+                found.append(f"seed {seed} failed: {least.strip()}")
+            else:
+                found.append(f"seed {seed}: every clock {clocks}, least margin {least.strip()}, "
+                             f"{holds.strip()} hold violations, {crossings.strip()}, {budgets.strip()}")
         found += clock_ranges(text)
-        crossings = lines(text, r"^\| \d+ \| crossings: .*?(\d+|not run) failures")
-        crossings += ["not run"] * len(lines(text, r"^\| \d+ \| crossings: not run"))
-        if crossings:
-            found.append("crossing check failures per routed seed: " + ", ".join(crossings))
-        found += lines(text, r"^(Seed \d+ failed: .*)$")
         return found
     if step == "rate-run":
         # The bench's lines start with the simulated time
+        wait = [f"READ_WAIT_MAX {n} clocks against {READ_WAIT_BOUND}"
+                for n in re.findall(r"^[\d. ]*us +SDRAM: .*READ_WAIT_MAX (\d+)", text, re.M)]
         return (lines(text, r"^[\d. ]*us +(full rate: (?:\d+ records|window) .*)$")
-                + lines(text, r"^[\d. ]*us +(SDRAM: .*)$") + lines(text, r"^((?:PASS|FAIL)\b.*)$")[-3:])
+                + lines(text, r"^[\d. ]*us +(SDRAM: .*)$") + wait + lines(text, r"^((?:PASS|FAIL)\b.*)$")[-3:])
+    if step == "flash-image":
+        # Both builds' clocks, the netlist comparison, the layout check and the update replay
+        found = lines(text, r"^flash-image: (timing .*)$")
+        found += [f"{build} {clock} {mhz} MHz {verdict}" for build, clock, mhz, verdict in re.findall(
+            r"^flash-image: clock (\S+) (clk_sys|clk_trig): ([\d.]+) MHz, constraint [\d.]+ MHz, (\w+)", text, re.M)]
+        found += lines(text, r"^flash-image: (netlist(?: compared)?: .*)$")
+        found += lines(text, r"^flash-image: layout: ((?:check_flash_image: |not checked).*)$")
+        found += lines(text, r"^flash-image: update: ((?:PASS|FAIL) flash_update_replay.*)$")
+        return found + lines(text, r"^((?:PASS|FAIL) flash-image\b.*)$")
+    if step == "frozen":
+        return lines(text, r"^(frozen: (?:PASS|FAIL).*)$") + lines(text, r"^(frozen: differs: .*)$")[:3]
     if step in ("netlist-smoke", "fourstate"):
         # The run on the design first; the planted run's failures are expected and only its verdict is shown
         clean = re.split(r"plant_lut\.py|FOURSTATE_PLANT", text, maxsplit=1)[0]
@@ -61,12 +82,17 @@ def figures(step, text):
         return (lines(text, r"^(checks: \d+ passed, \d+ failed)$") + lines(text, r"^(known misses: \d+)$")
                 + lines(text, r"^FAIL  (\S+)")[:10])
     if step == "area":
+        found = []
         total = re.search(r"^\| Total \|.*$", text, re.M)
         if total:
             cells = [c.strip() for c in total.group(0).strip("|").split("|")]
-            return [f"LUT4 {cells[8]}, FF {cells[5]}, EBR {cells[6]}, multipliers {cells[7]} "
-                    f"(estimate {cells[9]})"]
-        return []
+            found.append(f"LUT4 {cells[8]}, FF {cells[5]}, EBR {cells[6]}, multipliers {cells[7]} "
+                         f"(estimate {cells[9]})")
+        for channel, luts, base, limit, ffs, ff_base, ff_limit in re.findall(
+                r"^\| (\d) \| ([\d,]+) \| ([\d,]+) \| ([\d,]+) \| ([\d,]+) \| ([\d,]+) \| ([\d,]+) \|", text, re.M):
+            found.append(f"compare and qualifier {channel}: LUT4 {luts} (release 1.0 {base}, limit {limit}), "
+                         f"FF {ffs} ({ff_base}, {ff_limit})")
+        return found + lines(text, r"^(area gate: .*)$")
     found = lines(text, r"^((?:PASS|FAIL)\b.*)$")
     return found[-6:]
 
@@ -88,8 +114,12 @@ def verdict(step, status_file, text):
 
 
 def main():
-    out = Path(sys.argv[1])
-    steps = sys.argv[2:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--release", default="1.1")
+    parser.add_argument("out", type=Path)
+    parser.add_argument("steps", nargs="+")
+    args = parser.parse_args()
+    out, steps = args.out, args.steps
     commit = (out / "commit").read_text().strip() if (out / "commit").is_file() else "unknown"
     changes = (out / "changes").read_text().strip() if (out / "changes").is_file() else ""
     start = int((out / "start").read_text()) if (out / "start").is_file() else None
@@ -103,6 +133,9 @@ def main():
         found = figures(step, text)
         if seconds is None:
             found = ["no status written"]
+        elif result == "pass" and not found:
+            # A step passes only with the figures that show it
+            result = "no figures"
         if result != "pass":
             bad += 1
             if not found:
@@ -110,7 +143,7 @@ def main():
         shown = "-" if seconds is None else f"{seconds:,} s"
         rows.append(f"| {step} | {result} | {shown} | {'; '.join(found).replace('|', '/')} |")
 
-    print("# Release 1.0 run (generated by scripts/release_report.py)\n")
+    print(f"# Release {args.release} run (generated by scripts/release_report.py)\n")
     tree = f"commit {commit}" + (" with uncommitted changes" if changes else "")
     wall = f"{end - start:,} s" if start is not None and end is not None else "not recorded"
     print(f"`make release` on {tree}, wall time {wall}.\n")
@@ -125,7 +158,8 @@ def main():
         print("\n".join(f"    {line}" for line in changes.splitlines()))
     print("\nA step is `make STEP` with the release's build folder; its log is STEP.log there.")
     print("A step that left no status, or whose target or tool was missing, could not run,")
-    print("and it fails the release as a failed step does.")
+    print("and it fails the release as a failed step does, as does a step whose log gives")
+    print("none of its figures.")
     print("\n## Needs from a clean checkout\n")
     print("Every step builds what it uses from the sources, so no build folder is needed. The")
     print("tools of the tools step must be on the path (they come with the machine image, and")
