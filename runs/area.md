@@ -1,11 +1,93 @@
 # Area of every unit in the whole netlist
 
 `make area` runs `flow/area.py`, which counts the cells of the synthesized netlist (`flow/synth.sh`,
-`synth_ecp5 -nowidelut`) by the instance path in each cell's name, beside the
-requirements' estimate per instance. Carry cells count as two LUT4 and each
-16 x 4 distributed RAM as four. Yosys names a LUT after its output net, so a
-cell whose output net belongs to a parent instance is counted there; the split
-between neighbouring units is good to a few per cent.
+`synth_ecp5 -nowidelut`, then the carry-chain rewrite of `flow/carry_chains.py`) by the instance
+path in each cell's name, beside the requirements' estimate per instance and beside release 1.0.
+LUT4 is every LUT4 cell, plus two for each CCU2C and four for each 16 x 4 distributed RAM. Yosys
+names a LUT after its output net, so a cell whose output net belongs to a parent instance is
+counted there; the split between neighbouring units is good to a few per cent.
+
+Since release 1.0, `make area` also fails when a channel's compare and qualifier unit holds more
+than 110 % of its release 1.0 count of LUT4, flip-flops, EBR or multipliers, which is the
+requirements' allowance for the sequence trigger option. The release 1.0 figures of every unit
+and instance are in `flow/area_release-1.0.tsv`, written by `flow/area.py --write-baseline` from
+the netlist below. `check-area-gate` runs the gate on a made-up netlist with one channel at exactly
+110 %, and `check-area-gate-bad` on a copy padded with one carry cell, which must fail.
+
+## Release 1.0, commit 6b3447d
+
+`make area` on a detached worktree of commit 6b3447d, with its own build folder, Yosys 0.69 with
+`read_slang`. This is the netlist of the release run (`runs/release-1.0.md`): the area step there
+gave the same totals, 61,638 LUT4 and 55,713 flip-flops. Before the carry-chain rewrite Yosys
+counts 9,848 CCU2C; after it the netlist holds 10,545, and the table counts those.
+
+| Unit | Instances | LUT4 logic | LUT4 in carry (2 per CCU2C) | LUT4 as RAM (4 per DPR16X4) | FF | EBR | Multipliers | LUT4 total per instance | Estimate per instance (LUTs, RAMs, multipliers) |
+|---|---|---|---|---|---|---|---|---|---|
+| LVDS capture and lane training | 4 | 5,183 | 2,140 | 128 | 4,022 | 12 | 0 | 1,862 | 900, 0, 0 |
+| Correction and trigger filter | 4 | 2,540 | 1,664 | 0 | 4,112 | 0 | 64 | 1,051 | 1,500, 0, 16 |
+| Interpolated edge detector | 4 | 4,146 | 4,656 | 0 | 5,258 | 12 | 0 | 2,200 | 2,000, 1, 8 |
+| Recovery loop and bit slicer | 4 | 7,255 | 4,232 | 0 | 5,112 | 0 | 0 | 2,871 | 2,200, 0, 0 |
+| Comma alignment, decoder, symbol record | 4 | 2,794 | 184 | 0 | 4,256 | 8 | 0 | 744 | 1,800, 2, 0 |
+| Masked pattern compare and qualifier | 4 | 3,979 | 3,672 | 0 | 6,516 | 0 | 0 | 1,912 | 2,600, 0, 0 |
+| Chain input, pads and taps | 4 | 6 | 0 | 0 | 6,698 | 0 | 0 | 1 | - |
+| Capture ring | 4 | 9 | 14 | 0 | 668 | 144 | 0 | 5 | 700, 32, 0 |
+| Trigger core: settings, events, combiner | 1 | 3,935 | 1,398 | 208 | 5,666 | 15 | 1 | 5,541 | - |
+| Segment drain | 1 | 2,776 | 840 | 100 | 3,148 | 2 | 0 | 3,716 | - |
+| SDRAM controller and segment manager | 1 | 2,287 | 1,190 | 36 | 3,899 | 6 | 0 | 3,513 | 2,000, 4, 0 |
+| Ethernet MAC, framing, register bridge | 1 | 3,310 | 766 | 248 | 4,903 | 4 | 0 | 4,324 | 3,000, 6, 0 |
+| Flash writer | 1 | 487 | 138 | 0 | 329 | 1 | 0 | 625 | - |
+| MDIO master | 1 | 224 | 44 | 0 | 149 | 0 | 0 | 268 | - |
+| Register bus, JTAG master, global registers | 1 | 804 | 90 | 0 | 778 | 0 | 0 | 894 | - |
+| Clocks, resets, I/O cells and top level | 1 | 93 | 62 | 0 | 199 | 0 | 0 | 155 | - |
+| Total | | 39,828 | 21,090 | 720 | 55,713 | 204 | 65 | 61,638 | 51,800, 150, 96 |
+
+Other cells: $_TBUF_ 37, $scopeinfo 2, CLKDIVF 4, DELAYF 36, ECLKSYNCB 4, EHXPLLL 3, IDDRX1F 5, IDDRX2F 32, JTAGG 1, ODDRX1F 7, USRMCLK 1
+
+The compare and qualifier unit is 7,651 LUT4 and 6,516 flip-flops over the four channels, so
+1,912 LUT4 (rounded down from 1,912.75) and 1,629 flip-flops per instance. Per channel, which is
+what the gate compares:
+
+| Channel | LUT4 cells | CCU2C | LUT4 with carry | FF | Limit at 110 %, LUT4 and FF |
+|---|---|---|---|---|---|
+| 0 | 1,001 | 459 | 1,919 | 1,629 | 2,110 and 1,791 |
+| 1 | 984 | 459 | 1,902 | 1,629 | 2,092 and 1,791 |
+| 2 | 1,007 | 458 | 1,923 | 1,629 | 2,115 and 1,791 |
+| 3 | 987 | 460 | 1,907 | 1,629 | 2,097 and 1,791 |
+
+The four channels are the same RTL, yet their LUT4 counts differ by up to 21, because LUTs that
+Yosys names after a neighbour's nets land in that unit. Channel 1 shows this most: its recovery
+loop counts 2,438 LUT4 against about 3,020 on the others and its comma alignment, decoder and
+symbol record 1,173 against about 600. A change that moves such naming can shift a few tens of
+LUT4 into or out of a channel's compare unit without any logic change, which is below the
+allowance of about 190 LUT4 but not below its last few per cent.
+
+## Before the sequence trigger option, beside release 1.0
+
+`make area` on commit da7f911, whose RTL is that of release 1.0, gives the same count in every
+unit and instance, and the gate passes on every channel. The table is the one that `flow/area.py`
+prints beside the release 1.0 figures, per instance:
+
+| Unit | LUT4 per instance | Release 1.0 | Change | FF per instance | Release 1.0 | Change |
+|---|---|---|---|---|---|---|
+| LVDS capture and lane training | 1,862 | 1,862 | +0.0 % | 1,005 | 1,005 | +0.0 % |
+| Correction and trigger filter | 1,051 | 1,051 | +0.0 % | 1,028 | 1,028 | +0.0 % |
+| Interpolated edge detector | 2,200 | 2,200 | +0.0 % | 1,314 | 1,314 | +0.0 % |
+| Recovery loop and bit slicer | 2,871 | 2,871 | +0.0 % | 1,278 | 1,278 | +0.0 % |
+| Comma alignment, decoder, symbol record | 744 | 744 | +0.0 % | 1,064 | 1,064 | +0.0 % |
+| Masked pattern compare and qualifier | 1,912 | 1,912 | +0.0 % | 1,629 | 1,629 | +0.0 % |
+| Chain input, pads and taps | 1 | 1 | +0.0 % | 1,674 | 1,674 | +0.0 % |
+| Capture ring | 5 | 5 | +0.0 % | 167 | 167 | +0.0 % |
+| Trigger core: settings, events, combiner | 5,541 | 5,541 | +0.0 % | 5,666 | 5,666 | +0.0 % |
+| Segment drain | 3,716 | 3,716 | +0.0 % | 3,148 | 3,148 | +0.0 % |
+| SDRAM controller and segment manager | 3,513 | 3,513 | +0.0 % | 3,899 | 3,899 | +0.0 % |
+| Ethernet MAC, framing, register bridge | 4,324 | 4,324 | +0.0 % | 4,903 | 4,903 | +0.0 % |
+| Flash writer | 625 | 625 | +0.0 % | 329 | 329 | +0.0 % |
+| MDIO master | 268 | 268 | +0.0 % | 149 | 149 | +0.0 % |
+| Register bus, JTAG master, global registers | 894 | 894 | +0.0 % | 778 | 778 | +0.0 % |
+| Clocks, resets, I/O cells and top level | 155 | 155 | +0.0 % | 199 | 199 | +0.0 % |
+
+The option's own figures are for the release 1.1 run (`runs/release-1.1.md`), whose area step
+runs the gate.
 
 ## Commit 4a62485, seventh round
 
