@@ -107,6 +107,43 @@ check-synth:
 	flow/synth.sh
 	python3 flow/netlist_same.py $(TOP_OUT)/dso_top.json $(TOP_OUT)/dso_top.json
 	flow/pack.sh
+	python3 flow/frozen.py check --stage packed $(TOP_OUT)/packed.json
+
+# The frozen check sees a PLL phase change: the three PLLs alone, packed with the frozen pins,
+# must match the release 1.0 list in their sites, parameters and attributes, and must not once
+# the SDRAM clock's fine phase is moved by one step (0.2 ns)
+.PHONY: check-frozen-bad frozen
+FROZEN_BAD := $(BUILD)/frozen-bad
+FROZEN_PLLS := rtl/sys/trig_pll.sv rtl/sys/eth_rx_pll.sv tests/cases/frozen/clocks_top.sv
+
+check-frozen-bad:
+	@mkdir -p $(FROZEN_BAD)
+	sed 's/\.CLKOS2_FPHASE (4)/.CLKOS2_FPHASE (5)/' rtl/sys/sys_pll.sv > $(FROZEN_BAD)/sys_pll.sv
+	! cmp -s rtl/sys/sys_pll.sv $(FROZEN_BAD)/sys_pll.sv
+	for copy in good bad; do \
+	  source=$$([ $$copy = good ] && echo rtl/sys/sys_pll.sv || echo $(FROZEN_BAD)/sys_pll.sv); \
+	  yosys -q -p "read_slang $$(yosys-config --datdir)/ecp5/cells_bb.v $$source $(FROZEN_PLLS) --top clocks_top; \
+	    synth_ecp5 -top clocks_top -json $(FROZEN_BAD)/$$copy.json" || exit 1; \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(FROZEN_BAD)/$$copy.json --lpf constraints/dso.lpf \
+	    --lpf-allow-unconstrained --pack-only --write $(FROZEN_BAD)/$$copy-packed.json \
+	    --log $(FROZEN_BAD)/$$copy-pack.log --quiet || exit 1; \
+	done
+	python3 flow/frozen.py check --stage packed --types EHXPLLL --items site,parameter,attribute \
+	  $(FROZEN_BAD)/good-packed.json
+	if python3 flow/frozen.py check --stage packed --types EHXPLLL --items site,parameter,attribute \
+	  $(FROZEN_BAD)/bad-packed.json > $(FROZEN_BAD)/bad.txt; then echo "FAIL: the check passed a phase change"; exit 1; fi
+	cat $(FROZEN_BAD)/bad.txt
+	grep -q '^frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE 4 at release 1.0, 5 now$$' $(FROZEN_BAD)/bad.txt
+	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/bad.txt
+
+# Release step, after make pnr: the packed design and the committed seed's routed design
+frozen:
+	flow/pack.sh
+	status=0; \
+	  python3 flow/frozen.py check --stage packed $(TOP_OUT)/packed.json || status=1; \
+	  python3 flow/frozen.py check --stage routed $(BUILD)/pnr/seed$(PNR_COMMITTED_SEED)/routed.json \
+	    --report $(BUILD)/pnr/seed$(PNR_COMMITTED_SEED)/report.json || status=1; \
+	  exit $$status
 
 ooc-top:
 	flow/ooc/top.sh

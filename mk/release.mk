@@ -73,7 +73,7 @@ check-release-report:
 	grep -q '^# Release 1.1 run' $(BUILD)/release-report/passed.md
 	grep -q '^Result: every step passed' $(BUILD)/release-report/passed.md
 	grep -q '^| pnr | pass | .*seed 4: every clock met, .*, 0 hold violations, ' $(BUILD)/release-report/passed.md
-	grep -q '^| frozen | pass | [0-9,]* s | frozen: PASS, .* packed list .* routed list' $(BUILD)/release-report/passed.md
+	grep -q '^| frozen | pass | [0-9,]* s | frozen: PASS, .* packed design .*; frozen: PASS, .* routed design' $(BUILD)/release-report/passed.md
 	grep -q '^| area | pass | .*compare and qualifier 3: LUT4 .*area gate: PASS' $(BUILD)/release-report/passed.md
 	grep -q '^| rate-run | pass | .*READ_WAIT_MAX 80 clocks against 82' $(BUILD)/release-report/passed.md
 	grep -q '^| flash-image | pass | .*shipped clk_sys 138.00 MHz met.*netlist: same netlist.*check_flash_image: layout' \
@@ -89,7 +89,7 @@ check-release-report:
 	printf '2 0\n' > $(BUILD)/release-report/failed/netlist-smoke.status
 	echo "make: *** No rule to make target 'netlist-smoke'.  Stop." > $(BUILD)/release-report/failed/netlist-smoke.log
 	printf '2 90\n' > $(BUILD)/release-report/failed/frozen.status
-	sed -i 's/^frozen: PASS, .* routed list .*/frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE 4 at release 1.0, 5 now\nfrozen: FAIL, 1 difference from the routed list of release 1.0 in build\/pnr\/seed1\/routed.json/' \
+	sed -i 's/^frozen: PASS, .* routed design .*/frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE 4 at release 1.0, 5 now\nfrozen: FAIL, 1 difference from release 1.0 in the routed design build\/pnr\/seed1\/routed.json/' \
 	  $(BUILD)/release-report/failed/frozen.log
 	printf '2 420\n' > $(BUILD)/release-report/failed/area.status
 	sed -i 's/^area gate: PASS.*/area gate: FAIL channel 2: LUT4 2,100 above 2,090 (110 % of 1,900 on release 1.0)/' \
@@ -102,7 +102,7 @@ check-release-report:
 	grep -q '^| fourstate | could not run |' $(BUILD)/release-report/failed.md
 	grep -q '^| netlist-smoke | could not run |' $(BUILD)/release-report/failed.md
 	grep -q '^| pnr | fail | .*Release criterion: not met' $(BUILD)/release-report/failed.md
-	grep -q '^| frozen | fail | [0-9,]* s | frozen: PASS, .* packed list .*; frozen: FAIL, 1 difference .*; frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE' \
+	grep -q '^| frozen | fail | [0-9,]* s | frozen: PASS, .* packed design .*; frozen: FAIL, 1 difference .*; frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE' \
 	  $(BUILD)/release-report/failed.md
 	grep -q '^| area | fail | .*area gate: FAIL channel 2: LUT4 2,100 above 2,090' $(BUILD)/release-report/failed.md
 	grep -q '^| flash-image | no figures |' $(BUILD)/release-report/failed.md
