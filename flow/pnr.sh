@@ -91,6 +91,8 @@ for seed in $seeds; do
   python3 flow/paths_report.py "$out/seed$seed/paths.json" "$out/seed$seed/report.json" \
     --clock '$glbnet$clk_sys' --clock '$glbnet$clk_trig' --clock '$glbnet$clk_eth_rx' \
     > "$out/seed$seed/routed_paths.md" || status=1
+  python3 flow/budgets.py "$out/seed$seed/report.json" "$out/seed$seed/routed.json" \
+    > "$out/seed$seed/budgets.md" || status=1
   ecppack --compress "$out/seed$seed/dso_top.config" "$out/seed$seed/dso_top.bit"
   python3 flow/placement_png.py "$out/seed$seed/routed.json" "$out/seed$seed/placement.png"
 done

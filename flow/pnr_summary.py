@@ -114,27 +114,49 @@ def main():
         if use["used"]:
             print(f"| {kind} | {use['used']} | {use['available']} |")
 
-    # Release check rule, applied to every routed path between two clocks by flow/crossings.py
+    # Release check rule, applied to every routed path between two clocks by flow/crossings.py.
+    # nextpnr logs hold violations only when there are some.
     print("\n| Seed | Crossing check |\n|---|---|")
-    met = []
+    met, verdicts = [], {}
     for seed in reports:
         table = out / f"seed{seed}" / "crossings.md"
         lines = table.read_text().strip().splitlines() if table.is_file() else []
         verdict = lines[-1] if lines and lines[-1].startswith("crossings:") else "crossings: not run"
         missed |= not verdict.endswith(" 0 failures")
         print(f"| {seed} | {verdict} (seed{seed}/crossings.md) |")
-        clocks_met = all(e["achieved"] >= e["constraint"] for e in reports[seed].get("fmax", {}).values())
-        if clocks_met and verdict.endswith(" 0 failures"):
+        log = (out / f"seed{seed}" / "pnr.log").read_text(errors="replace")
+        holds = sum(int(n) for n in re.findall(r"(\d+) Hold/min time violations", log))
+        missed |= holds > 0
+        slowest = min(reports[seed].get("fmax", {}).items(), key=lambda item: item[1]["achieved"] / item[1]["constraint"],
+                      default=None)
+        clocks_met = slowest is not None and all(e["achieved"] >= e["constraint"]
+                                                 for e in reports[seed]["fmax"].values())
+        budget = out / f"seed{seed}" / "budgets.md"
+        budget_lines = re.findall(r"^budgets: .*$", budget.read_text(), re.M) if budget.is_file() else []
+        budget_verdict = budget_lines[-1] if budget_lines else "budgets: not run"
+        missed |= not budget_verdict.startswith("budgets: PASS")
+        verdicts[seed] = (clocks_met, slowest, holds, verdict, budget_verdict)
+        if clocks_met and holds == 0 and verdict.endswith(" 0 failures") and budget_verdict.startswith("budgets: PASS"):
             met.append(seed)
 
-    # Release criterion: every clock and the crossing check met on the committed seed and
-    # on at least one of the others
+    # Every seed on one line, as the release report takes it
+    print("\n| Seed | Every clock | Least margin | Hold violations | Crossing check | Interface budgets |")
+    print("|---|---|---|---|---|---|")
+    for seed, (clocks_met, slowest, holds, verdict, budget_verdict) in verdicts.items():
+        least = "-" if slowest is None else \
+            f"{slowest[0]} {slowest[1]['achieved']:.2f} MHz at {slowest[1]['constraint']:.2f}"
+        print(f"| {seed} | {'met' if clocks_met else 'missed'} | {least} | {holds} | {verdict} | {budget_verdict} |")
+    for seed in failed:
+        print(f"| {seed} | failed | {failure(out / f'seed{seed}').replace('|', '/')} | - | - | - |")
+
+    # Release criterion: every clock, hold, the crossing check and the interface budgets met on
+    # the committed seed and on at least one of the others
     others = [s for s in met if s != committed]
     if committed in met and others:
         print(f"\nRelease criterion: met: the committed seed {committed} and seed(s) {', '.join(others)} of "
-              f"{len(seeds) - 1} others met every clock and passed the crossing check.")
+              f"{len(seeds) - 1} others met every clock, hold, the crossing check and the interface budgets.")
     else:
-        print(f"\nRelease criterion: not met: seeds meeting every clock and the crossing check: "
+        print(f"\nRelease criterion: not met: seeds meeting every clock, hold, the crossing check and the budgets: "
               f"{', '.join(met) or 'none'}; committed seed {committed}.")
 
     for seed in reports:

@@ -136,6 +136,33 @@ check-frozen-bad:
 	grep -q '^frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE 4 at release 1.0, 5 now$$' $(FROZEN_BAD)/bad.txt
 	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/bad.txt
 
+# The interface budgets on a made-up report and PLL settings, then on copies with the SDRAM
+# data enable routed 2 ns longer and with the SDRAM clock a coarse step (1.6 ns) later, which must
+# each fail on the margin they break
+.PHONY: check-budgets check-budgets-bad
+BUDGET_CASES := tests/cases/budgets
+
+check-budgets:
+	@mkdir -p $(BUILD)/budgets
+	python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/good.md
+	cat $(BUILD)/budgets/good.md
+	grep -q '^| SDRAM, out | data output enable within one clock | 1.06 | routed 4.39 ns' $(BUILD)/budgets/good.md
+	grep -q '^budgets: PASS, 14 margins, smallest 0.60 ns' $(BUILD)/budgets/good.md
+
+check-budgets-bad:
+	@mkdir -p $(BUILD)/budgets
+	sed 's/"delay": 1.5,/"delay": 3.5,/' $(BUDGET_CASES)/report.json > $(BUILD)/budgets/late-enable.json
+	! cmp -s $(BUDGET_CASES)/report.json $(BUILD)/budgets/late-enable.json
+	python3 -c "import json, sys; net = json.load(open(sys.argv[1])); \
+	  net['modules']['dso_top']['cells']['u_sys_pll.pll']['parameters']['CLKOS2_CPHASE'] = format(5, '032b'); \
+	  json.dump(net, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/routed.json $(BUILD)/budgets/late-clock.json
+	! python3 flow/budgets.py $(BUILD)/budgets/late-enable.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/late-enable.md
+	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/late-clock.json > $(BUILD)/budgets/late-clock.md
+	grep '^budgets:' $(BUILD)/budgets/late-enable.md $(BUILD)/budgets/late-clock.md
+	grep -q '^budgets: FAIL SDRAM, out: data output enable within one clock -0.94 ns$$' $(BUILD)/budgets/late-enable.md
+	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/late-enable.md) -eq 1 ]
+	grep -q '^budgets: FAIL SDRAM, in: read setup at the input register -0.32 ns$$' $(BUILD)/budgets/late-clock.md
+
 # Release step, after make pnr: the packed design and the committed seed's routed design
 frozen:
 	flow/pack.sh
