@@ -335,6 +335,17 @@ global clock tree to an I/O cell is not in that database, and nextpnr treats
 the global networks as ideal, so it is *assumed* to be 1.5 to 2.5 ns and the
 same within ±0.3 ns for any two I/O cells of one edge.
 
+``make pnr`` recomputes the margins of this section on every routed seed with
+``flow/budgets.py``. It takes the clock phases from the PLL parameters of the
+routed netlist and the worst path between a pin and a register of each clock
+from nextpnr's report, applies the figures of this section and writes the
+margins to the seed's ``budgets.md``. A negative margin
+fails the seed, and the release criterion counts only seeds whose budgets pass.
+The routed figures quoted below come from ``make pnr`` on the release 1.0
+commit (6b3447d), committed seed 1, router1, which met every clock (``clk_sys``
+144.43 MHz). The release run of 1.1 recomputes them on each of its seeds
+(``runs/release-1.1.md``).
+
 .. list-table::
    :header-rows: 1
 
@@ -392,7 +403,7 @@ section).
      - 5 ns setup and hold, read data 10 ns after SCLK falls (*assumed*)
      - 0.5 ns each way (*assumed*)
      - fabric registers, routed
-     - 17 ns on reads, 27 ns on writes
+     - 20.7 ns on reads, 30.1 ns on writes
    * - SDRAM command, address, write data, out
      - ``clk_sys``, SDRAM clock from ``clk_sdram`` 4.0 ns later
      - ``tIS`` 1.5 ns, ``tIH`` 0.8 ns (*assumed*)
@@ -422,7 +433,7 @@ section).
      - output valid 8 ns after SCLK falls, 2 ns setup, 3 ns hold (*assumed*)
      - 0.5 ns each way (*assumed*)
      - I/O registers, SCLK from a fabric register through ``USRMCLK``
-     - 20 ns on reads, 29 ns on writes
+     - 22.9 ns on reads, 32.0 ns on writes
    * - MDIO
      - MDC 2.08 MHz (``clk_ctrl`` / 24)
      - 10 ns setup and hold, PHY output 0 to 300 ns after MDC rises
@@ -435,7 +446,7 @@ section).
      - the device's JTAG pins (*assumed* met up to 25 MHz)
      - 1 ns (*assumed*)
      - ``JTAGG`` port to fabric flops, routed
-     - 20 ns half period less the routed port delay
+     - 14 ns of the 20 ns half period, less the port's own delays
 
 **ADC lanes.** Each lane bit lasts 2.0 ns. A 500 MS/s LVDS ADC of the usual
 class keeps its data within ±0.3 ns of its data clock (*assumed*), which
@@ -461,10 +472,10 @@ on every power-up.
 capture unit. SCLK is the control clock divided by 4, 80 ns a bit. SDIO
 changes with the falling edge of SCLK and both ends sample it at the rising
 edge, so each side has 40 ns. Every routed path from a control-clock register
-to a pin is at most 7.24 ns and from a pin to a register at most 1.84 ns
-(run r25). A read then leaves ``40 - 7.24 - 1.77 - 10 - 0.4 - 0.88 - 1.84 =
-17 ns`` after the ADC's 10 ns output delay (*assumed*), and a write at least
-27 ns over its 5 ns of setup and hold.
+to a pin is at most 4.45 ns and from a pin to a register at most 1.80 ns. A
+read then leaves ``40 - 4.45 - 1.77 - 10 - 0.4 - 0.88 - 1.80 = 20.7 ns`` after
+the ADC's 10 ns output delay (*assumed*), and a write ``40 - 4.45 - 0.4 - 5 =
+30.1 ns`` over its 5 ns of setup and hold.
 
 **SDRAM.** Commands, address, masks and write data leave output registers on
 ``clk_sys``, and the SDRAM clock leaves an ``ODDRX1F`` on ``clk_sdram``,
@@ -525,9 +536,12 @@ its delays.
 
 The data output enable register stays in the fabric. The controller raises it
 one clock before the first write data, so its routed delay to the pad, with
-the 2.11 to 2.54 ns of the buffer's enable, must stay below one clock. In run
-r25 the path takes 4.14 ns, 6.7 ns with the buffer, so it is within the clock
-by 1.3 ns.
+the 2.11 to 2.54 ns of the buffer's enable, must stay below one clock. It is
+the worst ``clk_sys`` path to a pin: 4.89 ns from the enable register of
+``g_dq[4]`` through the enable inverter of ``sdram_dq[25]``, 7.43 ns with the
+buffer, so it is within the clock by 0.57 ns. Run r25 had 4.14 ns here, so
+this margin moves by most of a nanosecond from one placement to the next, and
+it is the smallest of the budget.
 
 **RGMII receive.** The PHY is *assumed* to send ``RXC`` edge-aligned with the
 data (no internal delay), with a skew of ±0.5 ns at its pins and ±0.1 ns of
@@ -552,16 +566,17 @@ against the 1.0 ns that RGMII asks.
 **SPI flash.** The writer runs SPI mode 0 at 12.5 MHz (Flash layout and
 writer). Chip select, MOSI and MISO pass I/O registers on ``clk_ctrl``. The
 clock pin has no user I/O cell, so SCLK leaves a fabric register and reaches
-the pin through ``USRMCLK``. Its routed path is 7.24 ns (run r25), and the
-delay of ``USRMCLK`` itself to the pin is not in the database (up to 3 ns,
-*assumed*), so SCLK lags its register by 7.2 to 10.2 ns. MOSI changes in the
+the pin through ``USRMCLK``. Its routed path is bounded by the worst
+control-clock path to a pin, 4.45 ns, and the delay of ``USRMCLK`` itself to
+the pin is not in the database (up to 3 ns, *assumed*), so SCLK lags its
+register by at most 7.45 ns. MOSI changes in the
 same clock as SCLK falls, 40 ns before the rising edge, and holds until the
 next falling edge. That leaves at least 41 ns over the flash's setup and
-``40 + 2.84 - 10.24 - 0.4 - 3 = 29 ns`` over its hold. MISO is taken by its
+``40 + 2.84 - 7.45 - 0.4 - 3 = 32.0 ns`` over its hold. MISO is taken by its
 input register at the clock edge that launches the rising edge of SCLK,
 40 ns after the one that launched the falling edge. The SCLK path, the
 flash's 8 ns, the board, the input buffer and the register setup leave
-``40 - 10.24 - 8 - 0.4 - 0.97 - 0.32 = 20 ns``.
+``40 - 7.45 - 8 - 0.4 - 0.97 - 0.32 = 22.9 ns``.
 
 **MDIO.** MDC, MDIO and the PHY reset leave output registers on ``clk_ctrl``,
 and MDIO changes at the pin in the same clock as MDC falls, 240 ns from
@@ -569,8 +584,8 @@ either rising edge. The output enable register sits in the fabric, and its
 routed delay only moves the turnaround by a few nanoseconds of its 480 ns
 bit. Read data are taken 440 ns after the rising edge that launched them, so
 a PHY clock-to-output of up to 300 ns leaves 140 ns (MDIO master). Both
-routed paths are bounded by the worst control-clock pin paths of run r25,
-7.24 ns out and 1.84 ns in. ``phy_int_n`` is asynchronous and passes a
+routed paths are bounded by the worst control-clock pin paths, 4.45 ns out
+(which is the MDIO enable itself) and 1.80 ns in. ``phy_int_n`` is asynchronous and passes a
 two-flop synchronizer.
 
 **JTAG.** The JTAG pins are dedicated and reach the fabric only through the
@@ -578,15 +593,14 @@ two-flop synchronizer.
 both edges of JTCK, so every port signal has half a TCK period, 20 ns at
 25 MHz, between the edge that changes it and the one that takes it (JTAG
 debug master, timing). nextpnr treats the port as unclocked, so its routed
-delays to and from the fabric flops are not checked. In run r25 they take at
-most 7.82 ns of the 20 ns (below), which leaves 12 ns for the port's own
-delays, and those are not known.
+delays to and from the fabric flops are not checked. They take at most
+5.77 ns of the 20 ns (below), which leaves 14 ns for the port's own delays,
+and those are not known.
 
 The table gives the worst routed path between a pin or port and a fabric
-register for every clock that has one, as nextpnr reports them for run r25
-(commit 8c0889e, seed 1, router1), which misses the system clock at
-110.40 MHz. A delay includes the launching flop's 0.395 ns and the LUTs on the
-way, and leaves out the pad buffer and the inside of ``USRMCLK`` and
+register for every clock that has one, as nextpnr reports them for commit
+6b3447d, seed 1. A delay includes the launching flop's 0.395 ns and the LUTs
+on the way, and leaves out the pad buffer and the inside of ``USRMCLK`` and
 ``JTAGG``. Every other path of the same clock and direction is shorter.
 
 .. list-table::
@@ -599,33 +613,33 @@ way, and leaves out the pad buffer and the inside of ``USRMCLK`` and
      - Budget
    * - ``clk_sys``
      - pin
-     - SDRAM data enable register, one LUT, enable of ``sdram_dq[29]``
-     - 4.14
-     - with the 2.11 to 2.54 ns buffer enable, within the 8 ns clock by 1.3 ns
+     - SDRAM data enable register, the enable inverter, enable of ``sdram_dq[25]``
+     - 4.89
+     - with the 2.11 to 2.54 ns buffer enable, within the 8 ns clock by 0.57 ns
    * - ``clk_ctrl``
      - pin
-     - flash clock register to ``USRMCLK``
-     - 7.24
+     - MDIO enable register, the enable inverter, enable of ``phy_mdio``
+     - 4.45
      - SPI flash, ADC serial port and MDIO above
    * - pin
      - ``clk_ctrl``
-     - ``adc3_sdio`` to the serial port's read register
-     - 1.84
+     - ``adc2_sdio`` to the serial port's read register
+     - 1.80
      - ADC serial port, MDIO
    * - JTCK rising
      - port
      - TDO flop to ``JTDO1``
-     - 6.05
+     - 3.68
      - 20 ns half period
    * - port
      - JTCK rising
      - ``JRSTN``, one LUT, TAP reset flop
-     - 4.57
+     - 3.88
      - 20 ns half period
    * - port
      - JTCK falling
      - ``JUPDATE``, two LUTs, enable of a request flop
-     - 7.82
+     - 5.77
      - 20 ns half period
 
 Floorplan

@@ -65,18 +65,19 @@ are reported as misses, and fail the run if they pass. Build outputs go to
 `$(BUILD)`, `build/` by default.
 
 Full-size runs are outside CI. `make release` runs all of them from a clean
-checkout, side by side, records each in `runs/release-1.0.md` and fails
-unless every one passed:
+checkout, side by side, records each in `runs/release-1.1.md` and fails
+unless every one passed (`runs/release-1.0.md` is the record of release 1.0):
 
 | Command | What it runs |
 |---|---|
-| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check, the worst routed register paths of each clock (`flow/path_dump.py`, which must agree with nextpnr's worst) and a placement picture; a seed whose router stops gaining is stopped and counts as failed; it fails when any seed misses, and its summary says whether the release criterion (every clock and the crossing check met on the committed seed and on one of the others) is met, which decides the release step; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
+| `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check, the worst routed register paths of each clock (`flow/path_dump.py`, which must agree with nextpnr's worst) and a placement picture, and the interface budgets of `doc/spec/clocks.rst` from the routed pin paths and PLL phases (`flow/budgets.py`); a seed whose router stops gaining is stopped and counts as failed; it fails when any seed misses, and its summary says whether the release criterion (every clock, hold, the crossing check and the budgets met on the committed seed and on one of the others) is met, which decides the release step; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
 | `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second, SDRAM MB/s and the counted bursts |
 | `make flash-image` | the shipped and golden builds on the committed seed, whose netlists must differ only in the image-kind strap (`flow/netlist_same.py`), and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
 | `make coverage` | line coverage of the RTL over every top-level case, per file, failing under 90 % |
 | `make netlist-smoke`, `netlist-smoke-bad` | the synthesized netlist with the ECP5 cell models in the top-level bench, one trigger read back over UDP; and the same with one LUT planted wrong, which must fail |
 | `make fourstate`, `fourstate-bad` | the whole top in Icarus through every reset, failing on an unknown control output or handshake; and the same with one reset removed, which must fail |
-| `make area` | the area of every unit beside the requirements' estimate |
+| `make frozen` | after `make pnr`: every I/O cell, PLL, clock divider, edge clock and global buffer of the packed design and of the committed seed's routed design, with the clock constraints, against the list frozen at release 1.0 (`flow/frozen.py`, `flow/frozen_list.txt`) |
+| `make area` | the area of every unit beside the requirements' estimate and release 1.0, failing when a channel's compare and qualifier unit exceeds 110 % of release 1.0 |
 | `make model` | the Murphi models of the segment and command protocol (needs `rumur`) |
 | `make stats`, `make calib-run` | the model statistics: trigger time RMS, code-density DNL and INL, loop lock; board calibration on generated segments |
 | `make ooc-front`, `ooc-loop`, `ooc-symbol`, `ooc-trig`, `ooc-capture`, `ooc-sdram`, `ooc-seg`, `ooc-eth`, `ooc-bridge`, `ooc-flash`, `ooc-jtag`, `ooc-mdio`, `ooc-top` | each unit placed and routed alone against its clock, with the carry-chain rewrite of the whole device |
