@@ -64,7 +64,8 @@ release-tools:
 
 # The report on made-up results where every step passed, then on a copy with a failed CI run, a
 # missed release criterion, a changed PLL phase, a compare unit over its area limit, a flash image
-# step without figures, a missing target and a step that left no status, which must fail
+# step without figures, a read wait above its bound, a missing target and a step that left no
+# status, which must fail
 check-release-report:
 	rm -rf $(BUILD)/release-report
 	@mkdir -p $(BUILD)/release-report
@@ -76,6 +77,7 @@ check-release-report:
 	grep -q '^| frozen | pass | [0-9,]* s | frozen: PASS, .* packed design .*; frozen: PASS, .* routed design' $(BUILD)/release-report/passed.md
 	grep -q '^| area | pass | .*compare and qualifier 3: LUT4 .*area gate: PASS' $(BUILD)/release-report/passed.md
 	grep -q '^| rate-run | pass | .*READ_WAIT_MAX 80 clocks against 82' $(BUILD)/release-report/passed.md
+	grep -q '^| coverage | pass | .*line coverage 94.0 %' $(BUILD)/release-report/passed.md
 	grep -q '^| flash-image | pass | .*shipped clk_sys 138.00 MHz met.*netlist: same netlist.*check_flash_image: layout' \
 	  $(BUILD)/release-report/passed.md
 	cp -r tests/cases/release/passed $(BUILD)/release-report/failed
@@ -95,6 +97,7 @@ check-release-report:
 	sed -i 's/^area gate: PASS.*/area gate: FAIL channel 2: LUT4 2,100 above 2,090 (110 % of 1,900 on release 1.0)/' \
 	  $(BUILD)/release-report/failed/area.log
 	: > $(BUILD)/release-report/failed/flash-image.log
+	sed -i 's/READ_WAIT_MAX 80$$/READ_WAIT_MAX 83/' $(BUILD)/release-report/failed/rate-run.log
 	if python3 scripts/release_report.py $(BUILD)/release-report/failed $(RELEASE_STEPS) \
 	  > $(BUILD)/release-report/failed.md; then echo "FAIL: the report passed a failed release"; exit 1; fi
 	cat $(BUILD)/release-report/failed.md
@@ -106,5 +109,6 @@ check-release-report:
 	  $(BUILD)/release-report/failed.md
 	grep -q '^| area | fail | .*area gate: FAIL channel 2: LUT4 2,100 above 2,090' $(BUILD)/release-report/failed.md
 	grep -q '^| flash-image | no figures |' $(BUILD)/release-report/failed.md
-	grep -q '^Result: 7 of 10 steps did not pass' $(BUILD)/release-report/failed.md
-	@echo "PASS: the release report fails on a failed CI run, a missed release criterion, a changed PLL phase, an area over its limit, a step without figures and on steps that could not run"
+	grep -q '^| rate-run | fail | .*READ_WAIT_MAX 83 above 82' $(BUILD)/release-report/failed.md
+	grep -q '^Result: 8 of 10 steps did not pass' $(BUILD)/release-report/failed.md
+	@echo "PASS: the release report fails on a failed CI run, a missed release criterion, a changed PLL phase, an area over its limit, a step without figures, a read wait above its bound and on steps that could not run"

@@ -97,6 +97,24 @@ def figures(step, text):
     return found[-6:]
 
 
+def limits(step, text):
+    # Targets that the report checks again on the step's own figures
+    missed = []
+    if step == "rate-run":
+        rates = re.findall(r"([\d.]+) records/s over Ethernet \(target (\d+)\)", text)
+        missed += [f"{rate} records/s below {target}" for rate, target in rates if float(rate) < float(target)]
+        missed += [f"READ_WAIT_MAX {n} above {READ_WAIT_BOUND}" for n in re.findall(r"READ_WAIT_MAX (\d+)", text)
+                   if int(n) > READ_WAIT_BOUND]
+        if not rates:
+            missed.append("no records/s figure")
+    if step == "coverage":
+        values = re.findall(r"line coverage ([\d.]+) %", text)
+        missed += [f"line coverage {value} % below 90 %" for value in values if float(value) < 90.0]
+        if not values:
+            missed.append("no line coverage figure")
+    return missed
+
+
 def verdict(step, status_file, text):
     if not status_file.is_file():
         return "could not run", None
@@ -136,6 +154,10 @@ def main():
         elif result == "pass" and not found:
             # A step passes only with the figures that show it
             result = "no figures"
+        missed = limits(step, text)
+        if result == "pass" and missed:
+            result = "fail"
+        found += missed
         if result != "pass":
             bad += 1
             if not found:
