@@ -8,8 +8,11 @@ Usage: frozen.py record PACKED ROUTED REPORT COMMIT > flow/frozen_list.txt
 Every I/O cell (TRELLIS_IO, I/O logic with its DDR, delay and register
 modes) and every clock cell (PLL, CLKDIVF, ECLKSYNCB, DCC) is listed with its
 site, parameters, attributes and the nets on its pad and clock ports, one
-line per item. The check fails on any item added, lost or changed, and on a
-netlist without such cells.
+line per item, with the frequency of every constrained clock from nextpnr's
+report. A packed design is held against the same list without the clocks and
+without the sites of JTAGG and USRMCLK, which have one site each and are
+bound only at placement. The check fails on any item added, lost or changed,
+and on a netlist without such cells.
 """
 
 import argparse

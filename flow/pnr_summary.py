@@ -127,8 +127,8 @@ def main():
         log = (out / f"seed{seed}" / "pnr.log").read_text(errors="replace")
         holds = sum(int(n) for n in re.findall(r"(\d+) Hold/min time violations", log))
         missed |= holds > 0
-        slowest = min(reports[seed].get("fmax", {}).items(), key=lambda item: item[1]["achieved"] / item[1]["constraint"],
-                      default=None)
+        slowest = min(reports[seed].get("fmax", {}).items(),
+                      key=lambda item: item[1]["achieved"] / item[1]["constraint"], default=None)
         clocks_met = slowest is not None and all(e["achieved"] >= e["constraint"]
                                                  for e in reports[seed]["fmax"].values())
         budget = out / f"seed{seed}" / "budgets.md"
