@@ -78,7 +78,7 @@ check-release-report:
 	grep -q '^| area | pass | .*compare and qualifier 3: LUT4 .*area gate: PASS' $(BUILD)/release-report/passed.md
 	grep -q '^| rate-run | pass | .*READ_WAIT_MAX 80 clocks against 82' $(BUILD)/release-report/passed.md
 	grep -q '^| coverage | pass | .*line coverage 94.0 %' $(BUILD)/release-report/passed.md
-	grep -q '^| flash-image | pass | .*shipped clk_sys 138.00 MHz met.*netlist: same netlist.*check_flash_image: layout' \
+	grep -q '^| flash-image | pass | .*shipped clk_sys 138.00 MHz met.*netlist: same netlist.*layout of .* passed.*PASS flash_update_replay' \
 	  $(BUILD)/release-report/passed.md
 	cp -r tests/cases/release/passed $(BUILD)/release-report/failed
 	printf '1 412\n' > $(BUILD)/release-report/failed/test.status

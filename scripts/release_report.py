@@ -63,11 +63,14 @@ def figures(step, text):
                 + lines(text, r"^[\d. ]*us +(SDRAM: .*)$") + wait + lines(text, r"^((?:PASS|FAIL)\b.*)$")[-3:])
     if step == "flash-image":
         # Both builds' clocks, the netlist comparison, the layout check and the update replay
-        found = lines(text, r"^flash-image: (timing .*)$")
+        found = lines(text, r"^flash-image: ((?:golden|shipped) build: .*)$")
+        found += lines(text, r"^flash-image: (timing .*)$")
         found += [f"{build} {clock} {mhz} MHz {verdict}" for build, clock, mhz, verdict in re.findall(
             r"^flash-image: clock (\S+) (clk_sys|clk_trig): ([\d.]+) MHz, constraint [\d.]+ MHz, (\w+)", text, re.M)]
         found += lines(text, r"^flash-image: (netlist(?: compared)?: .*)$")
-        found += lines(text, r"^flash-image: layout: ((?:check_flash_image: |not checked).*)$")
+        found += lines(text, r"^flash-image: layout: ((?:layout of |\d+ failures in |not checked).*)$")
+        found += lines(text, r"^flash-image: layout: (FAIL .*)$")[:3]
+        found += lines(text, r"^flash-image: update: (\d+ stops: .*)$")
         found += lines(text, r"^flash-image: update: ((?:PASS|FAIL) flash_update_replay.*)$")
         return found + lines(text, r"^((?:PASS|FAIL) flash-image\b.*)$")
     if step == "frozen":
