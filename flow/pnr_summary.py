@@ -115,7 +115,8 @@ def main():
             print(f"| {kind} | {use['used']} | {use['available']} |")
 
     # Release check rule, applied to every routed path between two clocks by flow/crossings.py.
-    # nextpnr logs hold violations only when there are some.
+    # nextpnr logs hold violations only when there are some, after placement as estimates and
+    # after routing, and only the routed ones count.
     print("\n| Seed | Crossing check |\n|---|---|")
     met, verdicts = [], {}
     for seed in reports:
@@ -125,7 +126,8 @@ def main():
         missed |= not verdict.endswith(" 0 failures")
         print(f"| {seed} | {verdict} (seed{seed}/crossings.md) |")
         log = (out / f"seed{seed}" / "pnr.log").read_text(errors="replace")
-        holds = sum(int(n) for n in re.findall(r"(\d+) Hold/min time violations", log))
+        routed_part = log.rsplit("Routing complete", 1)[-1]
+        holds = sum(int(n) for n in re.findall(r"(\d+) Hold/min time violations", routed_part))
         missed |= holds > 0
         slowest = min(reports[seed].get("fmax", {}).items(),
                       key=lambda item: item[1]["achieved"] / item[1]["constraint"], default=None)
