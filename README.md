@@ -52,10 +52,10 @@ The test command, which `.ci/run` calls after installing what it needs, is
 It runs every check in `tests/checks.txt` (model unit tests, generator,
 calibration tool, documents, lint, unit testbenches of every unit with their
 planted faults, synthesis of each unit and of the whole design with a pack
-for the device, the pin check and the pin table of `doc/interface.rst`, the
+for the device and the frozen check of its I/O and clock cells, the pin check and the pin table of `doc/interface.rst`, the
 routed crossing check on a two-clock design and its planted slow bound, the
 routed path report on a small design and its planted bad dumps, the
-shared-target audit of the checks and its fixture, the router watch on recorded logs, the build-strap netlist comparison on its fixtures, the release report on made-up results, the
+shared-target audit of the checks and its fixture, the router watch on recorded logs, the build-strap netlist comparison on its fixtures, the release report on made-up results, the area gate on a made-up netlist, the frozen check on the three PLLs with a planted phase change, the interface budgets on a made-up report, the
 flash image layout check and its bad images, the Murphi planted-fault check,
 the top-level testbench cases against the model with their planted
 expectations, and the planted faults of `tests/mutants.tsv`), several at a
