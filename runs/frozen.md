@@ -53,6 +53,7 @@ out.
 | `check-synth` (CI) | the packed design of this tree | 278 cells and clocks, 3,908 items unchanged |
 | `check-frozen-bad` (CI) | the three PLLs alone, packed with the frozen pins, against the PLL entries of the list | unchanged in site, parameters and attributes; with `CLKOS2_FPHASE` moved from 4 to 5 (0.2 ns later SDRAM clock) it fails with that one difference |
 | `make frozen` (release step) | the packed design and the committed seed's routed design with its report | run on the recording run itself: both pass |
+| `flow/frozen.py check --stage routed` | `make pnr PNR_SEEDS=1` of commit fce4e8e (the release 1.0 RTL under another build id), 3,114 s | 287 cells and clocks, 3,919 items unchanged; `clk_sys` 144.43 MHz, no hold violation, crossing check 0 failures, budgets as below |
 
 The PLL check of `check-frozen-bad` compares sites, parameters and attributes
 only, because the PLLs alone drive no global buffers and their nets carry
@@ -64,7 +65,8 @@ run is not in CI, because the only packed design there is the one that
 
 ## Interface budgets of the recording run
 
-`flow/budgets.py` on the same seed (`doc/spec/clocks.rst`, interface timing):
+`flow/budgets.py` on the same seed (`doc/spec/clocks.rst`, interface timing).
+`make pnr` of commit fce4e8e wrote the same margins into its `budgets.md`:
 
 | Interface | Margin of | Margin (ns) |
 |---|---|---|
