@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=${FLASH_IMAGE_OUT:-${BUILD:-build}/flash/image}
 golden_commit=${FLASH_GOLDEN_COMMIT:-6b3447d}
-option=${FLASH_OPTION:-}
+option=${FLASH_OPTION:-SEQUENCE_OPTION=1}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 status=0
@@ -24,23 +24,18 @@ fi
 golden_seed=$(cat "$release/flow/seed")
 shipped_seed=$(cat flow/seed)
 echo "flash-image: golden build: release 1.0 commit $(git -C "$release" rev-parse --short=8 HEAD), GOLDEN=1, seed $golden_seed"
-echo "flash-image: shipped build: commit $(git rev-parse --short=8 HEAD)$(git diff --quiet HEAD -- || echo ' with uncommitted changes'), option ${option:-not built (FLASH_OPTION empty)}, seed $shipped_seed"
+echo "flash-image: shipped build: commit $(git rev-parse --short=8 HEAD)$(git diff --quiet HEAD -- || echo ' with uncommitted changes'), $option, seed $shipped_seed"
 
 # Both builds side by side, with the synthesis that the shipped netlist is compared with
 rm -rf "$out/golden" "$out/shipped" "$out/compare"
 ( cd "$release" && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u GOLDEN \
     make --no-print-directory pnr BUILD="$out/golden" PNR_SEEDS="$golden_seed" GOLDEN=1 ) > "$out/golden.log" 2>&1 &
 golden=$!
-env -u GOLDEN $option make --no-print-directory pnr BUILD="$out/shipped" PNR_SEEDS="$shipped_seed" GOLDEN=0 \
+env -u GOLDEN -u SEQUENCE_OPTION $option make --no-print-directory pnr BUILD="$out/shipped" PNR_SEEDS="$shipped_seed" GOLDEN=0 \
   > "$out/shipped.log" 2>&1 &
 shipped=$!
-if [ -n "$option" ]; then
-  compared="shipped with $option against this tree without it"
-  env -u GOLDEN BUILD="$out/compare" GOLDEN=0 flow/synth.sh > "$out/compare.log" 2>&1 &
-else
-  compared="shipped against this tree's golden synthesis (GOLDEN=1), because no option was given"
-  env -u GOLDEN BUILD="$out/compare" GOLDEN=1 flow/synth.sh > "$out/compare.log" 2>&1 &
-fi
+compared="shipped with $option against this tree without the option (SEQUENCE_OPTION=0)"
+env -u GOLDEN BUILD="$out/compare" GOLDEN=0 SEQUENCE_OPTION=0 flow/synth.sh > "$out/compare.log" 2>&1 &
 compare=$!
 wait $golden || { echo "flash-image: golden build failed, see $out/golden.log"; status=1; }
 wait $shipped || { echo "flash-image: shipped build failed, see $out/shipped.log"; status=1; }

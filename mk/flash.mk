@@ -180,10 +180,10 @@ check-tb-flash-update-bad: $(BUILD)/tb/obj/tb
 # The release flash file, outside CI: the golden image built from the release 1.0 commit with its
 # own flow and committed seed, the shipped image from this tree, both placed and routed on their
 # committed seed (flow/flash_image.sh). FLASH_OPTION is the environment setting that builds the
-# option into the shipped image; while it is empty the shipped image is built as release 1.0's
-# was, and its netlist is compared with this tree's golden synthesis instead.
+# option into the shipped image, and the shipped netlist is compared with this tree's synthesis
+# without the option (SEQUENCE_OPTION=0).
 FLASH_GOLDEN_COMMIT ?= 6b3447d
-FLASH_OPTION ?=
+FLASH_OPTION ?= SEQUENCE_OPTION=1
 
 flash-image:
 	FLASH_IMAGE_OUT=$(FLASH_IMAGE_OUT) FLASH_GOLDEN_COMMIT=$(FLASH_GOLDEN_COMMIT) FLASH_OPTION="$(FLASH_OPTION)" \

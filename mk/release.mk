@@ -32,7 +32,7 @@ release:
 	date +%s > $(RELEASE_OUT)/start
 	# What several steps share is built first, once: the whole-design synthesis, the model
 	# library and the top-level bench. A failure here shows in the steps.
-	-env -u GOLDEN flow/synth.sh > $(RELEASE_OUT)/synth.log 2>&1 & \
+	-env -u GOLDEN -u SEQUENCE_OPTION flow/synth.sh > $(RELEASE_OUT)/synth.log 2>&1 & \
 	  $(MAKE) --no-print-directory checks-prepare > $(RELEASE_OUT)/prepare.log 2>&1; wait
 	$(MAKE) --no-print-directory -j $(words $(RELEASE_EARLY)) $(addprefix release-step-,$(RELEASE_EARLY))
 	$(MAKE) --no-print-directory $(addprefix release-step-,$(RELEASE_LATE))
@@ -43,7 +43,7 @@ release:
 release-step-%:
 	@start=$$(date +%s); \
 	  env -u PNR_DIAGNOSE -u PNR_OPTIONS -u PNR_SETTINGS -u PNR_WATCH -u PNR_TIMEOUT -u PNR_ROUTER \
-	    -u PNR_PLACER -u PNR_OUT -u NETLIST -u SEEDS -u GOLDEN -u CHECKS -u MAKEFLAGS \
+	    -u PNR_PLACER -u PNR_OUT -u NETLIST -u SEEDS -u GOLDEN -u SEQUENCE_OPTION -u FLASH_OPTION -u CHECKS -u MAKEFLAGS \
 	    $(if $(filter $*,$(RELEASE_NICE)),nice -n 10) \
 	    $(MAKE) --no-print-directory $(or $(RELEASE_TARGETS_$*),$*) \
 	    > $(RELEASE_OUT)/$*.log 2>&1; \
