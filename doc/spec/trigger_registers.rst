@@ -189,7 +189,9 @@ PERIOD takes ``0x00300000`` to ``0x20000000``, the nominal periods of 3 to
 512 samples that the recovery loop supports. A value outside that range is
 refused with the error code ``0xE0000009``, and the register, its written
 flag and the chain keep what they had. PRE and LENGTH refuse a value outside
-their range with the same code.
+their range with the same code. Every range check compares the whole written
+word, so a PRE of 0x20000 is refused like one of 65,537 and is not taken as
+its low 17 bits.
 
 Replay after a trigger reset
 ----------------------------

@@ -392,10 +392,10 @@ module trig_regs
             if (request.read) begin
               reply_data <= sys_offset == 8'h02 ? {15'd0, sys_pre} :
                             sys_offset == 8'h03 ? {15'd0, sys_length} : {28'd0, sys_sources};
-            end else if (sys_offset == 8'h02 && request.wdata[16:0] > 17'd65536) begin
+            end else if (sys_offset == 8'h02 && request.wdata > 32'd65536) begin
               error_code <= ERR_RANGE;
               state <= S_ERROR;
-            end else if (sys_offset == 8'h03 && (request.wdata[16:0] > 17'd65536 || request.wdata[16:0] == 17'd0)) begin
+            end else if (sys_offset == 8'h03 && (request.wdata > 32'd65536 || request.wdata == 32'd0)) begin
               error_code <= ERR_RANGE;
               state <= S_ERROR;
             end else begin

@@ -203,6 +203,17 @@ module tb_trig_regs;
     write(16'h0102, 32'd65537, 1'b1, ERR_RANGE);
     write(16'h0103, 32'd0, 1'b1, ERR_RANGE);
 
+    // PRE and LENGTH are checked on the whole word, not on their 17 bits
+    write(16'h0102, 32'h0002_0000, 1'b1, ERR_RANGE);
+    write(16'h0102, 32'h8000_0000, 1'b1, ERR_RANGE);
+    write(16'h0103, 32'h0003_0000, 1'b1, ERR_RANGE);
+    write(16'h0103, 32'h8001_0000, 1'b1, ERR_RANGE);
+    read(16'h0102, value);
+    check("refused PRE leaves the register", value == 32'(RESET_PRE));
+    read(16'h0103, value);
+    check("refused LENGTH leaves the register", value == 32'(RESET_LENGTH));
+    check("refused PRE and LENGTH leave LENGTH for the segment manager", length == RESET_LENGTH);
+
     // Offsets outside the map, in the system range and in every channel's range
     foreach (UNLISTED[i]) begin
       write(UNLISTED[i], 32'd1, 1'b1, ERR_OFFSET);
