@@ -50,7 +50,8 @@ bridge, resets).
 bit 2 of MDIO_STATUS, and each assertion sets PHY_IRQ bit 0. The host polls
 it, because the protocol has no message from the image to the host.
 An interrupt that is already asserted when the control reset ends counts as an
-assertion. The reset and start-up times are parameters of the master (500,000
+assertion. An assertion that arrives in the clock of a write clearing PHY_IRQ
+wins over the clear, so the host sees it at its next poll. The reset and start-up times are parameters of the master (500,000
 and 250,000 control clocks), which a testbench may shorten.
 
 Registers

@@ -124,9 +124,6 @@ module mdio_master
         sequence_running <= 1'b0;
     end
 
-    if (phy_interrupt && !interrupt_before)
-      irq_pending <= 1'b1;
-
     // Register access
     if (bus_req.en) begin
       if (!known) begin
@@ -167,6 +164,10 @@ module mdio_master
         end
       end
     end
+
+    // An assertion in the clock of a clearing write wins, so no edge is lost
+    if (phy_interrupt && !interrupt_before)
+      irq_pending <= 1'b1;
 
     // The reset starts the PHY reset sequence
     if (rst_ctrl) begin

@@ -259,6 +259,35 @@ module tb_mdio_master;
     expect_read(5'h1B, 16'h0101, "interrupt register");
     write_register(PHY_IRQ, 32'h1);
 
+    // An assertion in the clock that takes a clearing write of PHY_IRQ, placed at the master's
+    // input, must leave PHY_IRQ set
+    read_register(PHY_IRQ, value32);
+    if (value32[0])
+      fail("PHY_IRQ set before the edge placed on the clearing write");
+    @(negedge clk_ctrl);
+    bus_req = '{en: 1'b1, read: 1'b0, addr: PHY_IRQ, wdata: 32'h1};
+    force phy_interrupt = 1'b1;
+    #1;
+    if (!dut.bus_req.en || !dut.phy_interrupt || dut.interrupt_before)
+      fail("edge and clearing write not placed in one clock");
+    @(posedge clk_ctrl);
+    #1;
+    bus_req = '0;
+    if (!bus_rsp.ack)
+      fail("clearing write of PHY_IRQ not acknowledged");
+    repeat (4) @(posedge clk_ctrl);
+    release phy_interrupt;
+    repeat (4) @(posedge clk_ctrl);
+    read_register(PHY_IRQ, value32);
+    if (!value32[0])
+      fail("PHY_IRQ lost an assertion in the clock of a clearing write");
+    else
+      $display("ok   interrupt: an assertion in the clock of a clearing write leaves PHY_IRQ set");
+    write_register(PHY_IRQ, 32'h1);
+    read_register(PHY_IRQ, value32);
+    if (value32[0])
+      fail("PHY_IRQ not cleared by a write after the placed edge");
+
     // PHY reset by the host: the PHY's registers return to their reset values
     write_register(PHY_RESET, 32'h1);
     repeat (3) @(posedge clk_ctrl);
