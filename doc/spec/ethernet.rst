@@ -346,7 +346,12 @@ more than one unit on a link must change, from the debug master or after the
 first contact. A write of MAC_ADDR_HIGH is held until the next write of
 MAC_ADDR_LOW, and the six bytes then change together, so the unit never
 answers from a mix of two addresses. To change only the first two bytes, the
-host writes MAC_ADDR_HIGH and then MAC_ADDR_LOW with its old value. A write
+host writes MAC_ADDR_HIGH and then MAC_ADDR_LOW with its old value. The
+write of MAC_ADDR_HIGH claims the pair for its master until that master
+writes MAC_ADDR_LOW, and the other master's reads and writes of the pair are
+refused with ``0xE000000A`` meanwhile, so the two masters never mix their
+halves. The claim lapses after 10 ms without an access of its owner to the
+pair. A write
 of FRAME_PAYLOAD is rounded down to a multiple of 8
 and clamped to its range, and the register reads back the value in use.
 Counters are 32 bits and wrap. Each is cleared by the reset of the domain
@@ -451,6 +456,9 @@ Where two requests meet
    * - The bridge and the debug master on the register bus
      - Granted round robin, and each gets its own responses (Top-level
        interface, register bus).
+   * - The two masters on MAC_ADDR_HIGH and MAC_ADDR_LOW
+     - The pair belongs to the master that wrote MAC_ADDR_HIGH until it
+       writes MAC_ADDR_LOW, and the other is refused with ``0xE000000A``.
    * - A command arrives while a long command executes
      - It is taken into the command store and runs next. A repeat of a
        command in the store or running is dropped without a reply (Host

@@ -222,7 +222,20 @@ Registers
 
 While bit 0 of FLASH_STATUS is set, a write of FLASH_COMMAND and any access to
 FLASH_BUFFER are answered with ``err`` and the code ``0xE0000007`` (busy).
-Busy is checked before the golden region. FLASH_COMMAND reads as zero, writes
+Busy is checked before the golden region.
+
+FLASH_ADDRESS, FLASH_COMMAND and FLASH_BUFFER form a register sequence that
+belongs to one master at a time. The first write of any of them claims the
+sequence for the master that made it, and the other master's transfers to
+these three registers are refused with ``0xE000000A`` until the sequence
+ends. That refusal is checked before busy and the golden region. The
+sequence ends when the owner's erase, program or JEDEC ID command ends,
+when the owner writes a command that is refused or starts nothing, and
+after a read when the owner reads the FLASH_BUFFER word that holds the
+read's last byte (word ``(length - 1) / 4``). It also lapses when the owner
+has not accessed the three registers for 10 ms while no command runs.
+FLASH_ID, FLASH_STATUS and FLASH_JEDEC answer both masters, so either can
+poll a command of the other. FLASH_COMMAND reads as zero, writes
 of the read-only registers are refused with ``0xE0000005``, and addresses
 outside the table with ``0xE0000004``.
 
@@ -287,7 +300,12 @@ Where two requests meet
        the same data again leaves the page as it is, because a program only
        clears bits.
    * - The debug master gives a command while the bridge's command runs
-     - Refused with ``0xE0000007``.
+     - Refused with ``0xE000000A``, because the bridge's sequence holds the
+       registers until its command ends.
    * - The debug master writes FLASH_BUFFER while the bridge fills it
-     - Not detected. The writer does not tell the masters apart, and the
-       read-back shows the damaged page.
+     - Refused with ``0xE000000A``, and the page is programmed with the
+       bridge's data alone.
+   * - A FLASH_PROGRAM, FLASH_ERASE or FLASH_READ while the debug master
+       holds the sequence
+     - Its first transfer is refused and the command answers ``BUS_ERROR``
+       without reaching the flash. The host sends it again later.

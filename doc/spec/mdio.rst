@@ -99,7 +99,13 @@ Registers
      - bit 0 set at each assertion of ``phy_int_n``
 
 The host writes MDIO_COMMAND, polls MDIO_STATUS until bit 0 is clear, and for
-a read then takes MDIO_DATA.
+a read then takes MDIO_DATA. This is a register sequence of one master. The
+write of MDIO_COMMAND claims MDIO_COMMAND and MDIO_DATA for the master that
+made it, and the other master's transfers to them are refused with
+``0xE000000A`` until a write frame ends, or after a read frame until the
+owner reads MDIO_DATA. The claim also lapses when the owner has not accessed
+the two registers for 10 ms while no frame runs. MDIO_STATUS, PHY_RESET and
+PHY_IRQ answer both masters.
 
 MDIO_COMMAND and PHY_RESET read as zero, and a write of PHY_RESET with bit 0
 clear is acknowledged and changes nothing. Other offsets are answered with
@@ -130,6 +136,7 @@ Where two requests meet
    * - A write of PHY_RESET while a frame runs
      - Answered with ``0xE0000007``. The host resets the PHY after the frame.
    * - The bridge and the debug master both use the master
-     - The second command meets busy and is refused. MDIO_DATA holds the
-       data of whichever read ran last, so a master that shares the unit
-       reads it at once.
+     - The second master's command and its read of MDIO_DATA are refused
+       with ``0xE000000A`` until the first master's frame has ended and, for
+       a read, the first master has taken MDIO_DATA. So each master reads
+       the data of its own frame.

@@ -376,13 +376,13 @@ bus.
      - threshold, pattern entries, filter taps, loop gains and mode changed during traffic, and two records
      - R1
    * - ``sys_reset``
-     - soft reset of the system domain alone during traffic: a read of the SDRAM slave during the reset must be refused, one in the first control clock after the reset ends and one 1 us later must be answered normally, and the trigger chains run on untouched
+     - soft reset of the system domain alone during traffic: a read of the SDRAM slave during the reset must be refused with ``0xE0000002``, one presented in the first control clock after ``rst_sys`` falls, while the slave still shows the reset, and one 1 us later must be answered normally, and the trigger chains run on untouched
      -
    * - ``eth_reset``
-     - soft reset of the Ethernet domain alone during traffic: the network slave runs in the control domain, so it answers during the reset with the reset shown in its status, and normally in the first clock after it
+     - soft reset of the Ethernet domain alone during traffic: the network slave runs in the control domain, so it answers during the reset with the reset shown in its status, and normally in the first control clock after both Ethernet resets have fallen
      -
    * - ``trig_reset``
-     - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused and one in the first control clock after the slave sees the reset end answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
+     - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused with ``0xE0000002`` and one presented in the first control clock after ``rst_trig`` falls, while the slave still shows the reset, answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
      - R6
    * - ``reset_ctrl``
      - the oscillator stops for 2 us during traffic, so the system PLL loses lock and every domain is reset with the control domain: a read of SCRATCH during the reset reaches no slave and gets no answer, one in the first clock after it reads the reset value 0, every channel trains again at its latency, and a record is taken once the settings are written again
@@ -468,6 +468,9 @@ The cases below run the system units through the pins. Each uses a record of
      -
    * - ``mdio_access``
      - MDIO read and write of the PHY model's registers through the register bus, and a read of an absent PHY that gives bit 4 of MDIO_STATUS and 0xFFFF
+     -
+   * - ``sequence_owners``
+     - the bridge over UDP and the debug master on the register sequences: a bridge MDIO read holds MDIO_COMMAND and MDIO_DATA until the bridge takes the data, and a debug write frame holds them until it ends; a MAC_ADDR_HIGH write of either master holds the pair until its MAC_ADDR_LOW; a debug FLASH_BUFFER write holds the flash sequence, so a FLASH_PROGRAM over UDP gets ``BUS_ERROR``, until the debug program ends, and a debug read holds it until the debug master reads the last word. Every refused debug transfer gets ``0xE000000A``, and every refused command over UDP ``BUS_ERROR``
      -
    * - ``header_status``
      - channels 2 and 3 retrain before the arm onto data without commas and onto a flat line, and channel 1 retrains into a record of 32,768 samples with 32,000 before the trigger: the matched symbols and the flags of every channel against the model, and the flags the case aims at (``0x0D``, ``0x0E``, ``0x05``, ``0x01``)

@@ -120,7 +120,7 @@ module bridge_master
             ack           <= 1'b1;
             master_state  <= MASTER_ACK;
           end else begin
-            bridge_req   <= {1'b1, hold_read, hold_addr, hold_wdata};
+            bridge_req   <= {bus_pkg::MASTER_BRIDGE, 1'b1, hold_read, hold_addr, hold_wdata};
             master_state <= MASTER_WAIT_BUS;
           end
         end

@@ -1,4 +1,4 @@
-// Two register bus masters onto one bus, round robin, one transfer at a time
+// Two register bus masters onto one bus, round robin, one transfer at a time, each marked with its master
 module bus_master_mux
   import dso_pkg::*;
 (
@@ -43,7 +43,8 @@ module bus_master_mux
     end
 
     if (!busy && waiting != 2'b00) begin
-      bus_req       <= held[pick];
+      bus_req        <= held[pick];
+      bus_req.master <= pick;
       busy          <= 1'b1;
       owner         <= pick;
       waiting[pick] <= 1'b0;

@@ -31,6 +31,14 @@ package bus_pkg;
   localparam logic [31:0] ERR_READ_ONLY = 32'hE000_0005;
   localparam logic [31:0] ERR_RESET     = 32'hE000_0006;   // a control reset cut a JTAG transfer short
   localparam logic [31:0] ERR_RANGE     = 32'hE000_0009;   // a value outside the register's range
+  localparam logic [31:0] ERR_OWNED     = 32'hE000_000A;   // a register sequence claimed by the other master
+
+  // Masters as the mux numbers them in bus_req_t.master
+  localparam logic MASTER_BRIDGE = 1'b0;
+  localparam logic MASTER_DEBUG  = 1'b1;
+
+  // A claimed register sequence lapses after 10 ms without an access of its owner
+  localparam int CLAIM_CYCLES = 500_000;
 
   localparam int TIMEOUT_CYCLES = 255;
 

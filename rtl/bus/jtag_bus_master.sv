@@ -150,12 +150,13 @@ module jtag_bus_master
 
     // New request, held until ack or err
     if (request_sync[1] != request_seen && !pending) begin
-      request_seen  <= request_sync[1];
-      pending       <= 1'b1;
-      bus_req.en    <= 1'b1;
-      bus_req.read  <= request_read;
-      bus_req.addr  <= request_addr;
-      bus_req.wdata <= request_wdata;
+      request_seen   <= request_sync[1];
+      pending        <= 1'b1;
+      bus_req.en     <= 1'b1;
+      bus_req.master <= bus_pkg::MASTER_DEBUG;
+      bus_req.read   <= request_read;
+      bus_req.addr   <= request_addr;
+      bus_req.wdata  <= request_wdata;
     end
 
     if (pending && (bus_rsp.ack || bus_rsp.err)) begin

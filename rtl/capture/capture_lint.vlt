@@ -11,3 +11,5 @@ lint_off -file "*/IDDRX2F.v"
 lint_off -file "*/CLKDIVF.v"
 lint_off -file "*/ECLKSYNCB.v"
 lint_off -rule ZERODLY -file "*/DELAYF.v"
+// The master bit of a request matters only to the slaves that keep register sequences
+lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/capture_ctrl.sv" -match "*Bits of signal are not used: 'bus_req'?50?*"

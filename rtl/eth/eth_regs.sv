@@ -4,11 +4,14 @@
 // side, each by a toggle request and acknowledge. The system side keeps its
 // settings through an Ethernet reset, and the receive side, which does not, gets
 // the MAC address again after one. The counters and the bridge status come back
-// by a snapshot loop that runs all the time, so a read is answered at once.
+// by a snapshot loop that runs all the time, so a read is answered at once. A write of
+// MAC_ADDR_HIGH claims the address pair for its master until it writes MAC_ADDR_LOW.
 module eth_regs
   import dso_pkg::*;
   import bus_pkg::*;
-(
+#(
+  parameter int CLAIM_LIMIT_CYCLES = CLAIM_CYCLES
+) (
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
   input  bus_req_t    bus_req,
@@ -137,6 +140,18 @@ module eth_regs
   logic        known;
   logic        writable;
 
+  // Address pair and its owner
+  localparam int CLAIM_BITS = $clog2(CLAIM_LIMIT_CYCLES + 1);
+
+  logic                  claimed;
+  logic                  owner;
+  logic [CLAIM_BITS-1:0] claim_timer;
+  logic                  pair_access;
+  logic                  foreign;
+
+  assign pair_access = known && (bus_req.addr[3:0] == REG_MAC_HIGH || bus_req.addr[3:0] == REG_MAC_LOW);
+  assign foreign     = claimed && bus_req.master != owner;
+
   always_comb begin
     read_value = '0;
     known      = bus_req.addr[11:4] == 8'h00;
@@ -169,6 +184,8 @@ module eth_regs
         bus_rsp <= refuse(ERR_OFFSET);
       end else if (!bus_req.read && !writable) begin
         bus_rsp <= refuse(ERR_READ_ONLY);
+      end else if (pair_access && foreign) begin
+        bus_rsp <= refuse(ERR_OWNED);
       end else begin
         bus_rsp <= answer(bus_req.read ? read_value : 32'd0);
         if (!bus_req.read) begin
@@ -211,10 +228,27 @@ module eth_regs
     if (busy_rx && ack_rx_ctrl == request_rx)
       busy_rx <= 1'b0;
 
-    if (bus_req.en && !bus_req.read && known
+    if (bus_req.en && !bus_req.read && known && !(pair_access && foreign)
         && (bus_req.addr[3:0] == REG_MAC_LOW || bus_req.addr[3:0] == REG_IP
             || bus_req.addr[3:0] == REG_PORT || bus_req.addr[3:0] == REG_PAYLOAD))
       dirty <= 1'b1;
+
+    // Claim: taken by MAC_ADDR_HIGH, ended by MAC_ADDR_LOW of the same master
+    if (claimed) begin
+      if (claim_timer == '0)
+        claimed <= 1'b0;
+      else
+        claim_timer <= claim_timer - 1'b1;
+    end
+    if (bus_req.en && pair_access && !foreign) begin
+      claim_timer <= CLAIM_BITS'(CLAIM_LIMIT_CYCLES);
+      if (!bus_req.read && bus_req.addr[3:0] == REG_MAC_HIGH) begin
+        claimed <= 1'b1;
+        owner   <= bus_req.master;
+      end
+      if (!bus_req.read && bus_req.addr[3:0] == REG_MAC_LOW)
+        claimed <= 1'b0;
+    end
 
     // The receive side comes out of an Ethernet reset with the reset address
     if (eth_in_reset)
@@ -250,6 +284,7 @@ module eth_regs
       offer_rx_mac  <= RESET_MAC;
       dirty         <= 1'b0;
       dirty_rx      <= 1'b1;
+      claimed       <= 1'b0;
       busy_sys      <= 1'b0;
       request_sys   <= 1'b0;
       mirror_sys    <= '0;

@@ -4,13 +4,16 @@
 // ID, and for erase and program polls the status again until the flash is done or the time limit
 // passes. Every SPI transfer is one chip select, run in mode 0 at the control clock divided by 4.
 // The golden region guard refuses any command whose bytes reach 0x400000 before anything is sent.
+// The first write of FLASH_BUFFER, FLASH_ADDRESS or FLASH_COMMAND claims these registers for its
+// master until that master's command has ended, and the other master is refused meanwhile.
 module flash_writer
   import dso_pkg::*;
   import bus_pkg::*;
 #(
   parameter bit GOLDEN               = 1'b0,
   parameter int ERASE_LIMIT_CYCLES   = 200_000_000,   // 4 s
-  parameter int PROGRAM_LIMIT_CYCLES = 500_000        // 10 ms
+  parameter int PROGRAM_LIMIT_CYCLES = 500_000,       // 10 ms
+  parameter int CLAIM_LIMIT_CYCLES   = CLAIM_CYCLES
 ) (
   input  logic     clk_ctrl,
   input  logic     rst_ctrl,
@@ -129,6 +132,22 @@ module flash_writer
   assign golden_hit    = (new_op == OP_ERASE || new_op == OP_PROGRAM || new_op == OP_READ) &&
                          last_byte >= GOLDEN_START;
   assign bus_ready     = !rst_ctrl;
+
+  // Register sequence and its owner
+  localparam int CLAIM_BITS = $clog2(CLAIM_LIMIT_CYCLES + 1);
+
+  logic                  claimed;
+  logic                  owner;
+  logic [CLAIM_BITS-1:0] claim_timer;
+  logic                  readout_due;
+  logic                  busy_last;
+  logic                  sequence_access;
+  logic                  foreign;
+  logic [5:0]            last_word;
+
+  assign sequence_access = buffer_access || offset == REG_ADDRESS || offset == REG_COMMAND;
+  assign foreign         = claimed && bus_req.master != owner;
+  assign last_word       = 6'((read_length - 9'd1) >> 2);
 
   // Bytes of each transfer: header, then data
   always_comb begin
@@ -343,7 +362,9 @@ module flash_writer
     if (buffer_read_pending)
       bus_rsp <= answer(buffer_rdata);
 
-    if (bus_req.en) begin
+    if (bus_req.en && sequence_access && foreign) begin
+      bus_rsp <= refuse(ERR_OWNED);
+    end else if (bus_req.en) begin
       if (buffer_access) begin
         if (busy)
           bus_rsp <= refuse(ERR_BUSY);
@@ -393,7 +414,43 @@ module flash_writer
       end
     end
 
+    // Claim: taken by a write, kept by every access of the owner, ended by its command.
+    // The timer stands while a command runs.
+    busy_last <= busy;
+    if (claimed && !busy) begin
+      if (claim_timer == '0)
+        claimed <= 1'b0;
+      else
+        claim_timer <= claim_timer - 1'b1;
+    end
+    if (busy_last && !busy) begin
+      if (op == OP_READ)
+        readout_due <= 1'b1;
+      else
+        claimed <= 1'b0;
+    end
+    if (bus_req.en && sequence_access && !foreign) begin
+      claim_timer <= CLAIM_BITS'(CLAIM_LIMIT_CYCLES);
+      if (!bus_req.read && !claimed) begin
+        claimed     <= 1'b1;
+        owner       <= bus_req.master;
+        readout_due <= 1'b0;
+      end
+      // A command that starts nothing ends the sequence at once, and a read ends with the
+      // owner's read of the word that holds its last byte
+      if (!bus_req.read && offset == REG_COMMAND && !busy
+          && (golden_hit || !(new_op == OP_ERASE || new_op == OP_PROGRAM || new_op == OP_READ || new_op == OP_JEDEC)))
+        claimed <= 1'b0;
+      if (bus_req.read && buffer_access && !busy && readout_due && bus_req.addr[5:0] == last_word) begin
+        claimed     <= 1'b0;
+        readout_due <= 1'b0;
+      end
+    end
+
     if (rst_ctrl) begin
+      claimed             <= 1'b0;
+      readout_due         <= 1'b0;
+      busy_last           <= 1'b0;
       bus_rsp             <= '0;
       buffer_read_pending <= 1'b0;
       address             <= '0;

@@ -3,13 +3,16 @@
 // MDIO changes with the falling edge of MDC, and read bits are taken 22 clocks after
 // the rising edge that launched them. After the control reset, and after a write of
 // PHY_RESET, the PHY is held in reset for 10 ms and left to start for 5 ms, and
-// commands are refused with busy for the whole sequence.
+// commands are refused with busy for the whole sequence. A write of MDIO_COMMAND claims
+// MDIO_COMMAND and MDIO_DATA for its master until its frame ends, or for a read until that
+// master reads MDIO_DATA, and the other master is refused meanwhile.
 module mdio_master
   import dso_pkg::*;
   import bus_pkg::*;
 #(
-  parameter int RESET_CYCLES = 500_000,
-  parameter int START_CYCLES = 250_000
+  parameter int RESET_CYCLES       = 500_000,
+  parameter int START_CYCLES       = 250_000,
+  parameter int CLAIM_LIMIT_CYCLES = CLAIM_CYCLES
 ) (
   input  logic     clk_ctrl,
   input  logic     rst_ctrl,
@@ -68,6 +71,20 @@ module mdio_master
 
   assign offset    = bus_req.addr[7:0];
   assign bus_ready = !rst_ctrl;
+
+  // Register sequence and its owner
+  localparam int CLAIM_BITS = $clog2(CLAIM_LIMIT_CYCLES + 1);
+
+  logic                  claimed;
+  logic                  owner;
+  logic [CLAIM_BITS-1:0] claim_timer;
+  logic                  readout_due;
+  logic                  busy_last;
+  logic                  sequence_access;
+  logic                  foreign;
+
+  assign sequence_access = offset == REG_COMMAND || offset == REG_DATA;
+  assign foreign         = claimed && bus_req.master != owner;
 
   always_comb begin
     read_value = '0;
@@ -130,6 +147,8 @@ module mdio_master
         bus_rsp <= refuse(ERR_OFFSET);
       end else if (!bus_req.read && !writable) begin
         bus_rsp <= refuse(ERR_READ_ONLY);
+      end else if (sequence_access && foreign) begin
+        bus_rsp <= refuse(ERR_OWNED);
       end else if (!bus_req.read && (offset == REG_COMMAND || offset == REG_PHY_RESET) &&
                    (busy || sequence_running)) begin
         bus_rsp <= refuse(ERR_BUSY);
@@ -165,6 +184,33 @@ module mdio_master
       end
     end
 
+    // Claim: taken by a command, ended by its frame, the timer standing while the frame runs
+    busy_last <= busy;
+    if (claimed && !busy) begin
+      if (claim_timer == '0)
+        claimed <= 1'b0;
+      else
+        claim_timer <= claim_timer - 1'b1;
+    end
+    if (busy_last && !busy) begin
+      if (read_frame)
+        readout_due <= 1'b1;
+      else
+        claimed <= 1'b0;
+    end
+    if (bus_req.en && sequence_access && !foreign) begin
+      claim_timer <= CLAIM_BITS'(CLAIM_LIMIT_CYCLES);
+      if (!bus_req.read && offset == REG_COMMAND && !busy && !sequence_running) begin
+        claimed     <= 1'b1;
+        owner       <= bus_req.master;
+        readout_due <= 1'b0;
+      end
+      if (bus_req.read && offset == REG_DATA && !busy && readout_due) begin
+        claimed     <= 1'b0;
+        readout_due <= 1'b0;
+      end
+    end
+
     // An assertion in the clock of a clearing write wins, so no edge is lost
     if (phy_interrupt && !interrupt_before)
       irq_pending <= 1'b1;
@@ -186,6 +232,9 @@ module mdio_master
       phy_reset        <= 1'b1;
       irq_pending      <= 1'b0;
       interrupt_before <= 1'b0;
+      claimed          <= 1'b0;
+      readout_due      <= 1'b0;
+      busy_last        <= 1'b0;
     end
   end
 

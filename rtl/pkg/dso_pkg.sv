@@ -195,8 +195,10 @@ package dso_pkg;
     logic [7:0]    frac;
   } trig_event_t;
 
-  // Register bus, after section 6.3 of the reference dissertation, with an error response
+  // Register bus, after section 6.3 of the reference dissertation, with an error response.
+  // The master mux sets master (0 bridge, 1 debug), whatever a master drives there.
   typedef struct packed {
+    logic        master;
     logic        en;
     logic        read;
     logic [15:0] addr;

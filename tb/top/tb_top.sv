@@ -244,7 +244,7 @@ module tb_top
                             input bit at_once, input int limit, output logic [31:0] rdata, output logic err);
     int wait_clocks;
     if (!at_once) @(negedge osc_clk);
-    dut.debug_req = '{en: 1'b1, read: read, addr: addr, wdata: wdata};
+    dut.debug_req = '{master: 1'b1, en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(negedge osc_clk);
     dut.debug_req.en = 1'b0;
     wait_clocks = 0;

@@ -83,7 +83,7 @@ module tb_bus;
   task automatic access(input bit from_bridge, input bit read, input logic [15:0] addr,
                         input logic [31:0] wdata, output bus_rsp_t rsp, output int cycles);
     bus_req_t request;
-    request = '{en: 1'b1, read: read, addr: addr, wdata: wdata};
+    request = '{master: 1'b0, en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(negedge clk);
     if (from_bridge) bridge_req = request; else debug_req = request;
     @(negedge clk);

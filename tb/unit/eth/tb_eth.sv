@@ -257,10 +257,12 @@ module tb_eth;
   endtask
 
   // Register bus
+  logic bus_master = 1'b0;
+
   task automatic bus(input logic read, input logic [15:0] address, input logic [31:0] wdata,
                      output logic [31:0] rdata, output logic err);
     @(negedge clk_ctrl);
-    bus_req <= {1'b1, read, address, wdata};
+    bus_req <= {bus_master, 1'b1, read, address, wdata};
     @(negedge clk_ctrl);
     bus_req.en <= 1'b0;
     for (int i = 0; i < TIMEOUT_CYCLES && !(bus_rsp.ack || bus_rsp.err); i++)
@@ -282,6 +284,15 @@ module tb_eth;
     bus(1'b0, address, value, unused, err);
     if (err)
       fail($sformatf("write of %h refused with %h", address, unused));
+  endtask
+
+  task automatic expect_owned(input logic read, input logic [15:0] address, input logic [31:0] wdata,
+                              input string what);
+    logic [31:0] code;
+    logic err;
+    bus(read, address, wdata, code, err);
+    if (!err || code != 32'hE000_000A)
+      fail($sformatf("%s: err %0d code %h, E000000A expected", what, err, code));
   endtask
 
   task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected, input string what);
@@ -728,6 +739,36 @@ module tb_eth;
       fail("echo reply from the new MAC address");
     expect_reg(16'h400A, 4, "RX_DROPPED after a ping to the old MAC address");
 
+    // The address pair of two masters: master 1's high word claims the pair until its low word
+    bus_master = 1'b1;
+    write_reg(16'h4002, 32'h0000_1A1B);
+    bus_master = 1'b0;
+    expect_owned(1'b0, 16'h4002, 32'h0000_2A2B, "MAC_ADDR_HIGH of master 0 in master 1's pair");
+    expect_owned(1'b0, 16'h4003, 32'h2C2D_2E2F, "MAC_ADDR_LOW of master 0 in master 1's pair");
+    expect_owned(1'b1, 16'h4002, 32'h0, "MAC_ADDR_HIGH read of master 0 in master 1's pair");
+    expect_reg(16'h4004, OUR_IP + 5, "IP_ADDR read of master 0 in master 1's pair");
+    bus_master = 1'b1;
+    write_reg(16'h4003, 32'h0C0D_0E0F);
+    bus_master = 1'b0;
+    expect_reg(16'h4002, 32'h0000_1A1B, "MAC_ADDR_HIGH after master 1's pair");
+    build_ping(10, 16'd60, 48'h1A1B_0C0D_0E0F, OUR_IP + 5);
+    send();
+    next_frame(out, fcs_ok, inverted);
+    if (!fcs_ok || get(out, 6, 6) != 64'h1A1B_0C0D_0E0F)
+      fail("echo reply from master 1's MAC address, which master 0 wrote into");
+
+    // A pair whose low word never comes lapses with its timer, moved near its end here
+    write_reg(16'h4002, 32'h0000_0A0B);
+    bus_master = 1'b1;
+    expect_owned(1'b1, 16'h4003, 32'h0, "MAC_ADDR_LOW read of master 1 in master 0's pair");
+    @(negedge clk_ctrl);
+    dut.u_regs.claim_timer = 3;
+    repeat (6) @(negedge clk_ctrl);
+    expect_reg(16'h4002, 32'h0000_0A0B, "MAC_ADDR_HIGH read of master 1 after master 0's pair lapsed");
+    bus_master = 1'b0;
+    write_reg(16'h4003, 32'h0C0D_0E0F);
+    $display("address pair: the other master refused with E000000A until the owner's low word");
+
     // Ethernet reset: the frame on the wire is cut, and the settings come back
     offer_data(4096, 1'b1, 1'b0);
     #10000000;
@@ -773,7 +814,7 @@ module tb_eth;
         fail($sformatf("ping to the new MAC address after Ethernet reset %0d", i));
     end
     // The cut frame is not counted, and the count goes on through the Ethernet reset
-    expect_reg(16'h400C, 28, "TX_FRAMES");
+    expect_reg(16'h400C, 29, "TX_FRAMES");
 
     // Reply and echo on offer together behind a data frame: the reply goes first,
     // and the echo reply after it is whole

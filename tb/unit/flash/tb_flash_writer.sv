@@ -6,6 +6,7 @@ module tb_flash_writer;
 
   localparam logic [31:0] ERR_BUSY   = 32'hE000_0007;
   localparam logic [31:0] ERR_GOLDEN = 32'hE000_0008;
+  localparam int          CLAIM_TEST = 3000;
 
   localparam logic [7:0] REG_ID      = 8'h00;
   localparam logic [7:0] REG_STATUS  = 8'h01;
@@ -46,7 +47,7 @@ module tb_flash_writer;
 
   initial bus_req = '0;
 
-  flash_writer dut (
+  flash_writer #(.CLAIM_LIMIT_CYCLES(CLAIM_TEST)) dut (
     .clk_ctrl(clk), .rst_ctrl(rst), .bus_req(bus_req[0]), .bus_rsp(bus_rsp[0]), .bus_ready(bus_ready[0]),
     .sclk(sclk[0]), .cs_n(cs_n[0]), .mosi(mosi[0]), .miso(miso[0]), .wp_n(wp_n[0]), .hold_n(hold_n[0])
   );
@@ -91,11 +92,13 @@ module tb_flash_writer;
   // Register bus, driven away from the clock edge
   logic [31:0] rdata;
   logic        rerr;
+  logic        master = 1'b0;
 
   task automatic access(input logic read, input logic [7:0] offset, input logic [31:0] wdata);
     int       clocks;
     bus_req_t request;
     bus_rsp_t response;
+    request.master = master;
     request.en    = 1'b1;
     request.read  = read;
     request.addr  = {8'h50, offset};
@@ -307,6 +310,68 @@ module tb_flash_writer;
     expect_ok(1'b1, REG_STATUS, '0, "status after the read");
     if (rdata[1]) fail("time limit flag not cleared by the next command");
     unit = 0;
+
+    // Register sequences of two masters. Master 0 fills the buffer, and master 1 is refused on
+    // the buffer, the address and the command until master 0's program has ended.
+    master = 1'b0;
+    expect_ok(1'b0, REG_BUFFER, 32'h0403_0201, "buffer word 0 of master 0");
+    master = 1'b1;
+    expect_err(1'b0, REG_BUFFER + 8'd1, 32'hDEAD_BEEF, ERR_OWNED, "buffer write of master 1 in master 0's sequence");
+    expect_err(1'b1, REG_BUFFER, '0, ERR_OWNED, "buffer read of master 1 in master 0's sequence");
+    expect_err(1'b0, REG_ADDRESS, 32'h0001_0000, ERR_OWNED, "address of master 1 in master 0's sequence");
+    expect_err(1'b0, REG_COMMAND, {28'd0, OP_ERASE}, ERR_OWNED, "command of master 1 in master 0's sequence");
+    expect_err(1'b1, REG_COMMAND, '0, ERR_OWNED, "command read of master 1 in master 0's sequence");
+    expect_ok(1'b1, REG_STATUS, '0, "status read of master 1 in master 0's sequence");
+    expect_ok(1'b1, REG_ID, '0, "identity read of master 1 in master 0's sequence");
+    master = 1'b0;
+    for (int i = 1; i < 64; i++) expect_ok(1'b0, REG_BUFFER + 8'(i), {4{8'(i)}}, "buffer of master 0");
+    expect_ok(1'b1, REG_BUFFER + 8'd1, '0, "buffer read back by master 0");
+    if (rdata != 32'h0101_0101) fail($sformatf("buffer word 1 is %h after master 1's refused write", rdata));
+    command(32'h003F_FE00, OP_PROGRAM, 1, "program of master 0");
+    master = 1'b1;
+    expect_err(1'b0, REG_COMMAND, {28'd0, OP_JEDEC}, ERR_OWNED, "command of master 1 during master 0's program");
+    wait_done(20_000, "program of master 0, polled by master 1");
+    if (flash.peek(24'h3FFE00) != 8'h01 || flash.peek(24'h3FFE04) != 8'h01) fail("page of master 0 not programmed");
+
+    // The program has ended its sequence. Master 1 reads 8 bytes, and master 0 is refused until
+    // master 1 has read the buffer word that holds the last byte.
+    command(32'h003F_FE00, OP_READ, 8, "read of master 1");
+    master = 1'b0;
+    expect_err(1'b0, REG_BUFFER, 32'h0, ERR_OWNED, "buffer write of master 0 during master 1's read");
+    master = 1'b1;
+    wait_done(20_000, "read of master 1");
+    expect_ok(1'b1, REG_BUFFER, '0, "first word of master 1's read");
+    if (rdata != 32'h0403_0201) fail($sformatf("read of master 1 gave %h", rdata));
+    master = 1'b0;
+    expect_err(1'b1, REG_BUFFER + 8'd1, '0, ERR_OWNED, "buffer read of master 0 before master 1's last word");
+    master = 1'b1;
+    expect_ok(1'b1, REG_BUFFER + 8'd1, '0, "last word of master 1's read");
+    master = 1'b0;
+    expect_ok(1'b1, REG_BUFFER + 8'd1, '0, "buffer read of master 0 after master 1's last word");
+
+    // A claim lapses CLAIM_TEST clocks after its owner's last access, and not while a command runs
+    expect_ok(1'b0, REG_ADDRESS, 32'h003E_0000, "address of master 0, then silence");
+    repeat (CLAIM_TEST - 200) @(negedge clk);
+    master = 1'b1;
+    expect_err(1'b0, REG_ADDRESS, 32'h0, ERR_OWNED, "address of master 1 before the claim lapses");
+    repeat (300) @(negedge clk);
+    expect_ok(1'b0, REG_ADDRESS, 32'h003E_0000, "address of master 1 after the claim lapsed");
+    expect_ok(1'b0, REG_COMMAND, {28'd0, OP_ERASE}, "erase of master 1");
+    repeat (2 * CLAIM_TEST) @(negedge clk);
+    master = 1'b0;
+    expect_err(1'b0, REG_BUFFER, 32'h0, ERR_OWNED, "buffer write of master 0 long into master 1's erase");
+    master = 1'b1;
+    wait_done(200_000, "erase of master 1");
+    master = 1'b0;
+    expect_ok(1'b0, REG_COMMAND, 32'd9, "op code 9 of master 0, which starts nothing");
+    master = 1'b1;
+    expect_ok(1'b0, REG_ADDRESS, 32'h0, "address of master 1 after master 0's empty command");
+    expect_ok(1'b0, REG_COMMAND, {16'd0, 8'd0, 4'd0, OP_READ}, "read of master 1, one byte");
+    wait_done(20_000, "one-byte read of master 1");
+    expect_ok(1'b1, REG_BUFFER, '0, "the only word of master 1's read");
+    master = 1'b0;
+    expect_ok(1'b0, REG_BUFFER, 32'h0, "buffer write of master 0 after master 1's one-word read");
+    $display("register sequences: the other master refused with %h until the owner's command ended", ERR_OWNED);
 
     for (int u = 0; u < 2; u++) begin
       if (flash_errors[u] != 0) fail($sformatf("flash %0d saw %0d protocol errors", u, flash_errors[u]));

@@ -163,7 +163,7 @@ module tb_mdio_bringup;
   task automatic access(input logic read, input logic [7:0] offset, input logic [31:0] wdata);
     int clocks;
     @(negedge clk);
-    bus_req = '{en: 1'b1, read: read, addr: {8'h51, offset}, wdata: wdata};
+    bus_req = '{master: 1'b0, en: 1'b1, read: read, addr: {8'h51, offset}, wdata: wdata};
     @(negedge clk);
     bus_req = '0;
     clocks = 0;

@@ -10,6 +10,8 @@ module tb_mdio_master;
   localparam logic [15:0] PHY_RESET    = 16'h5104;
   localparam logic [15:0] PHY_IRQ      = 16'h5105;
   localparam logic [31:0] ERR_BUSY     = 32'hE000_0007;
+  localparam logic [31:0] ERR_OWNED    = 32'hE000_000A;
+  localparam int          CLAIM_TEST   = 1000;
   localparam logic [4:0]  PHY_ADDRESS  = 5'd3;
   localparam longint      CLOCK_PS     = 20_000;
 
@@ -36,7 +38,7 @@ module tb_mdio_master;
 
   pullup (phy_mdio);
 
-  mdio_master dut (
+  mdio_master #(.CLAIM_LIMIT_CYCLES(CLAIM_TEST)) dut (
     .clk_ctrl, .rst_ctrl, .bus_req, .bus_rsp, .bus_ready,
     .mdc, .mdio_out, .mdio_oe, .mdio_in, .phy_reset, .phy_interrupt
   );
@@ -65,11 +67,12 @@ module tb_mdio_master;
   // One register access: a clock of en, then ack or err within the bus timeout
   logic        last_ack, last_err;
   logic [31:0] last_rdata;
+  logic        master = 1'b0;
 
   task automatic access(input logic read, input logic [15:0] address, input logic [31:0] wdata);
     int waited;
     @(posedge clk_ctrl);
-    bus_req <= '{en: 1'b1, read: read, addr: address, wdata: wdata};
+    bus_req <= '{master: master, en: 1'b1, read: read, addr: address, wdata: wdata};
     @(posedge clk_ctrl);
     bus_req <= '0;
     waited = 0;
@@ -101,6 +104,21 @@ module tb_mdio_master;
     access(1'b0, address, value);
     if (!last_err || last_rdata != ERR_BUSY)
       fail($sformatf("%s: ack %0d err %0d code %08h, busy expected", what, last_ack, last_err, last_rdata));
+  endtask
+
+  task automatic expect_owned(input logic read, input logic [15:0] address, input logic [31:0] value,
+                              input string what);
+    access(read, address, value);
+    if (!last_err || last_rdata != ERR_OWNED)
+      fail($sformatf("%s: ack %0d err %0d code %08h, E000000A expected", what, last_ack, last_err, last_rdata));
+  endtask
+
+  task automatic wait_frame();
+    logic [31:0] status;
+    do begin
+      repeat (20) @(posedge clk_ctrl);
+      read_register(MDIO_STATUS, status);
+    end while (status[0]);
   endtask
 
   // A command, then MDIO_STATUS polled until bit 0 clears; returns the clocks it took
@@ -265,7 +283,7 @@ module tb_mdio_master;
     if (value32[0])
       fail("PHY_IRQ set before the edge placed on the clearing write");
     @(negedge clk_ctrl);
-    bus_req = '{en: 1'b1, read: 1'b0, addr: PHY_IRQ, wdata: 32'h1};
+    bus_req = '{master: 1'b0, en: 1'b1, read: 1'b0, addr: PHY_IRQ, wdata: 32'h1};
     force phy_interrupt = 1'b1;
     #1;
     if (!dut.bus_req.en || !dut.phy_interrupt || dut.interrupt_before)
@@ -287,6 +305,49 @@ module tb_mdio_master;
     read_register(PHY_IRQ, value32);
     if (value32[0])
       fail("PHY_IRQ not cleared by a write after the placed edge");
+
+    // Register sequences of two masters: master 0's read claims MDIO_COMMAND and MDIO_DATA
+    // until master 0 has read the data, and the claim stands while the frame runs
+    master = 1'b0;
+    write_register(MDIO_COMMAND, {1'b1, 5'd0, PHY_ADDRESS, 5'd3, 16'h0000});
+    master = 1'b1;
+    expect_owned(1'b0, MDIO_COMMAND, {1'b0, 5'd0, PHY_ADDRESS, 5'd4, 16'h1111}, "command of master 1 in master 0's read");
+    expect_owned(1'b1, MDIO_DATA, '0, "data read of master 1 in master 0's read");
+    read_register(MDIO_STATUS, value32);
+    if (!value32[0])
+      fail("master 0's frame not running");
+    repeat (CLAIM_TEST + 200) @(posedge clk_ctrl);
+    expect_owned(1'b0, MDIO_COMMAND, {1'b0, 5'd0, PHY_ADDRESS, 5'd4, 16'h1111}, "command of master 1 late in the frame");
+    wait_frame();
+    expect_owned(1'b1, MDIO_DATA, '0, "data read of master 1 after the frame, before master 0's read");
+    master = 1'b0;
+    read_register(MDIO_DATA, value32);
+    if (value32[15:0] != 16'h1622)
+      fail($sformatf("master 0's read returned %04h", value32[15:0]));
+
+    // Master 1's write frame ends its own sequence
+    master = 1'b1;
+    read_register(MDIO_DATA, value32);
+    write_register(MDIO_COMMAND, {1'b0, 5'd0, PHY_ADDRESS, 5'd4, 16'h0C01});
+    master = 1'b0;
+    expect_owned(1'b0, MDIO_COMMAND, {1'b1, 5'd0, PHY_ADDRESS, 5'd4, 16'h0000}, "command of master 0 in master 1's write");
+    master = 1'b1;
+    wait_frame();
+    master = 1'b0;
+    expect_read(5'd4, 16'h0C01, "read of master 0 after master 1's write");
+
+    // A read whose data is never taken lapses CLAIM_TEST clocks after the frame
+    write_register(MDIO_COMMAND, {1'b1, 5'd0, PHY_ADDRESS, 5'd2, 16'h0000});
+    wait_frame();
+    master = 1'b1;
+    expect_owned(1'b1, MDIO_DATA, '0, "data read of master 1 before the claim lapses");
+    repeat (CLAIM_TEST + 10) @(posedge clk_ctrl);
+    read_register(MDIO_DATA, value32);
+    if (value32[15:0] != 16'h0022)
+      fail($sformatf("data read of master 1 after the claim lapsed gave %04h", value32[15:0]));
+    master = 1'b0;
+    if (failures == 0)
+      $display("ok   register sequences: the other master refused with E000000A until the owner's sequence ended");
 
     // PHY reset by the host: the PHY's registers return to their reset values
     write_register(PHY_RESET, 32'h1);

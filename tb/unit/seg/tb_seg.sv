@@ -435,7 +435,7 @@ module tb_seg;
                             output logic [31:0] rdata, output logic err);
     int t;
     tick_ctrl();
-    bus_req <= '{en: 1'b1, read: read, addr: addr, wdata: wdata};
+    bus_req <= '{master: 1'b0, en: 1'b1, read: read, addr: addr, wdata: wdata};
     tick_ctrl();
     bus_req <= '0;
     t = 0;

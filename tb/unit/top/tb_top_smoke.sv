@@ -47,7 +47,7 @@ module tb_top_smoke;
   task automatic access(input bit read, input logic [15:0] addr, input logic [31:0] wdata,
                         output bus_rsp_t rsp);
     @(negedge osc_clk);
-    dut.debug_req = '{en: 1'b1, read: read, addr: addr, wdata: wdata};
+    dut.debug_req = '{master: 1'b1, en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(negedge osc_clk);
     dut.debug_req = '0;
     for (int i = 0; i < 400; i++) begin

@@ -74,7 +74,7 @@ module tb_trig_regs;
                           output logic err, output logic [31:0] rdata);
     int waited;
     @(posedge clk);
-    bus_req <= '{en: 1'b1, read: read, addr: addr, wdata: wdata};
+    bus_req <= '{master: 1'b0, en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(posedge clk);
     bus_req.en <= 1'b0;
     waited = 0;
