@@ -1,8 +1,11 @@
 // Register bus interconnect: address decode, ready gating, timeout and response return.
 // A request is decoded in the cycle it arrives. It goes to its slave one cycle
-// later unless the address hits no slave or the slave is not ready, in which
-// case err is answered instead. The slave's ack or err is registered back to the
-// master, and a slave that stays silent for TIMEOUT_CYCLES gets err on its behalf.
+// later, or err is answered when the address hits no slave. A request for a slave
+// that is not ready waits until it is, so an access just after a domain's reset
+// ends is taken once the slave sees the end, and err is answered only when the
+// slave stays not ready for TIMEOUT_CYCLES. The slave's ack or err is registered
+// back to the master, and a slave that stays silent for TIMEOUT_CYCLES gets err
+// on its behalf.
 module bus_interconnect
   import dso_pkg::*;
   import bus_pkg::*;
@@ -30,6 +33,7 @@ module bus_interconnect
   bus_req_t              forward;
   logic [SLAVES-1:0]     forward_en;
   logic                  busy;
+  logic                  held;
   logic [IndexBits-1:0]  target;
   logic [TimerBits-1:0]  timer;
 
@@ -68,18 +72,32 @@ module bus_interconnect
           master_rsp <= refuse(ERR_DECODE);
           error_seen <= 1'b1;
           error_code <= ERR_DECODE;
-        end else if (!slave_ready[hit_index]) begin
-          master_rsp <= refuse(ERR_NOT_READY);
-          error_seen <= 1'b1;
-          error_code <= ERR_NOT_READY;
         end else begin
           forward               <= master_req;
-          forward_en[hit_index] <= 1'b1;
+          forward_en[hit_index] <= slave_ready[hit_index];
           busy                  <= 1'b1;
+          held                  <= !slave_ready[hit_index];
           target                <= hit_index;
           timer                 <= '0;
         end
       end
+
+    // Held until the slave is ready
+    end else if (held) begin
+      if (slave_ready[target]) begin
+        forward_en[target] <= 1'b1;
+        held               <= 1'b0;
+        timer              <= '0;
+      end else if (timer == TimerBits'(TIMEOUT)) begin
+        master_rsp <= refuse(ERR_NOT_READY);
+        error_seen <= 1'b1;
+        error_code <= ERR_NOT_READY;
+        busy       <= 1'b0;
+        held       <= 1'b0;
+      end else begin
+        timer <= timer + 1'b1;
+      end
+
     end else begin
       // The err bit wins when a slave raises both
       if (slave_rsp[target].err) begin
@@ -109,6 +127,7 @@ module bus_interconnect
       forward_en <= '0;
       master_rsp <= '0;
       busy       <= 1'b0;
+      held       <= 1'b0;
       error_seen <= 1'b0;
       error_code <= '0;
       error_addr <= '0;

@@ -1439,10 +1439,12 @@ struct Script {
 
   // Reset of one domain alone, with accesses during it and in the first clock
   // after it. The system and trigger slaves refuse transfers during their
-  // reset. The network slave runs in the control domain and follows only the
-  // system reset, so during an Ethernet reset it answers and shows the reset in
-  // its status (bit 0). A transfer in the first control clock after the slave
-  // sees the reset end, through its synchronizer, is answered normally.
+  // reset with 0xE0000002. The network slave runs in the control domain and
+  // follows only the system reset, so during an Ethernet reset it answers and
+  // shows the reset in its status (bit 0). A transfer in the first control
+  // clock after the reset ends at its source, while the slave's synchronized
+  // view still shows it, is held until the slave is ready and then answered
+  // normally.
   void reset_domain(const std::string& name) {
     if (name == "ctrl") return reset_control();
     if (name.rfind("adc", 0) == 0) return reset_capture(std::stoi(name.substr(3)));
@@ -1454,16 +1456,17 @@ struct Script {
     call(kOpWaitReset, domain, 1);
     if (domain != 1) network.ip_id_restart = true;
     Result during = call(kOpRead, int(probe));
-    if (domain != 2 && !during.err)
-      fail("%s reset: read of %04x during the reset was accepted (%08x)", name.c_str(), probe, during.data);
+    if (domain != 2 && (!during.err || during.data != 0xE0000002))
+      fail("%s reset: read of %04x during the reset gave %s %08x, expected err E0000002", name.c_str(), probe,
+           during.err ? "err" : "ok", during.data);
     if (domain == 2 && (during.err || !(during.data & reset_bit)))
       fail("%s reset: status read during the reset gave %s %08x, expected ok with bit %d", name.c_str(),
            during.err ? "err" : "ok", during.data, 0);
     wait_ns(2000);
     write(kGlobalSoftReset, 0);
-    call(kOpWaitReset, domain, 0);
+    call(kOpWaitReset, domain == 2 ? 5 : domain, 0);
 
-    // Presented in the control clock right after the one that saw the reset end
+    // Presented in the control clock right after the one that saw the reset end at its source
     Result first = call(kOpRead, int(probe), 1);
     uint32_t mask = domain == 2 ? ~reset_bit : ~0u;
     if (first.err || (first.data & mask) != (before & mask))

@@ -329,12 +329,14 @@ module tb_top
         OP_WAIT_RESET: begin
           // arg0 selects the domain reset to wait for, arg1 its level
           case (arg0)
-            // The end of the system and trigger resets as their control-side slaves see it,
-            // through their synchronizers, which lag the domain's own reset by 2 to 3 clocks
-            0: while (dut.rst_sys !== arg1[0] || (!arg1[0] && dut.sys_in_reset !== 1'b0)) @(negedge osc_clk);
-            1: while (dut.rst_trig !== arg1[0] || (!arg1[0] && dut.trig_in_reset !== 1'b0)) @(negedge osc_clk);
+            // Each reset at its source, before the control-side slaves see it through their
+            // synchronizers, which lag it by 2 to 3 clocks
+            0: while (dut.rst_sys !== arg1[0]) @(negedge osc_clk);
+            1: while (dut.rst_trig !== arg1[0]) @(negedge osc_clk);
             2: while (dut.rst_eth_tx !== arg1[0]) @(negedge osc_clk);
             4: while (dut.rst_eth_rx !== arg1[0]) @(negedge osc_clk);
+            // Both Ethernet resets, which leave from one request
+            5: while (dut.rst_eth_tx !== arg1[0] || dut.rst_eth_rx !== arg1[0]) @(negedge osc_clk);
             // Capture of ADC 0 to 3: the sequencer's reset request, and its end at the release
             8, 9, 10, 11:
               while (arg1[0] ? capture_reset[arg0 - 8] !== 1'b1 : capture_training[arg0 - 8] !== 1'b0)

@@ -58,16 +58,26 @@ module tb_bus;
   assign slave_rsp[SLAVE_TRIG]   = '{ack: slow_req[2].en, err: 1'b0, rdata: {16'hA5A5, slow_req[2].addr}};
   assign slave_ready[SLAVE_TRIG] = 1'b1;
 
-  // ADC 0 never answers, ADC 1 is in reset, ADC 2 leaves ready while busy
+  // ADC 0 never answers, ADC 1 is in reset, ADC 2 leaves ready while busy, ADC 3 answers in the
+  // clock after its request and may be held in reset
   logic adc2_ready = 1'b1;
+  logic adc3_ready = 1'b1;
+  logic adc3_en_last = 1'b0;
+  int   adc3_taken_in_reset = 0;
+
+  always_ff @(posedge clk) begin
+    adc3_en_last <= slave_req[SLAVE_ADC0 + 3].en;
+    if (slave_req[SLAVE_ADC0 + 3].en && !adc3_ready) adc3_taken_in_reset++;
+  end
+
   assign slave_rsp[SLAVE_ADC0]       = '0;
   assign slave_ready[SLAVE_ADC0]     = 1'b1;
   assign slave_rsp[SLAVE_ADC0 + 1]   = '0;
   assign slave_ready[SLAVE_ADC0 + 1] = 1'b0;
   assign slave_rsp[SLAVE_ADC0 + 2]   = '0;
   assign slave_ready[SLAVE_ADC0 + 2] = adc2_ready;
-  assign slave_rsp[SLAVE_ADC0 + 3]   = '0;
-  assign slave_ready[SLAVE_ADC0 + 3] = 1'b1;
+  assign slave_rsp[SLAVE_ADC0 + 3]   = '{ack: adc3_en_last, err: 1'b0, rdata: 32'hADC3_0000};
+  assign slave_ready[SLAVE_ADC0 + 3] = adc3_ready;
 
   // SDRAM, network, flash and MDIO ranges: identity and status only
   for (genvar i = SLAVE_SDRAM; i < SLAVES; i++) begin : g_stub
@@ -83,7 +93,8 @@ module tb_bus;
   task automatic access(input bit from_bridge, input bit read, input logic [15:0] addr,
                         input logic [31:0] wdata, output bus_rsp_t rsp, output int cycles);
     bus_req_t request;
-    request = '{master: 1'b0, en: 1'b1, read: read, addr: addr, wdata: wdata};
+    // The master bit is set wrong on purpose, because the mux must set it
+    request = '{master: from_bridge, en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(negedge clk);
     if (from_bridge) bridge_req = request; else debug_req = request;
     @(negedge clk);
@@ -171,7 +182,7 @@ module tb_bus;
     expect_error(1'b0, 16'h0000, ERR_READ_ONLY, 1, 6);
     expect_error(1'b1, 16'h2400, ERR_DECODE, 1, 4);
     expect_error(1'b1, 16'hFFFF, ERR_DECODE, 1, 4);
-    expect_error(1'b1, 16'h2100, ERR_NOT_READY, 1, 4);
+    expect_error(1'b1, 16'h2100, ERR_NOT_READY, 41, 46);
     expect_error(1'b1, 16'h2000, ERR_TIMEOUT, 41, 46);
     fork
       expect_error(1'b1, 16'h2200, ERR_NOT_READY, 5, 8);
@@ -181,6 +192,23 @@ module tb_bus;
       end
     join
     adc2_ready = 1'b1;
+
+    // A slave not ready holds the request until it is, and sees no request meanwhile
+    adc3_ready = 1'b0;
+    fork
+      access(1'b0, 1'b1, 16'h2300, 32'd0, rsp_debug, cycles_debug);
+      begin
+        repeat (12) @(negedge clk);
+        adc3_ready = 1'b1;
+      end
+    join
+    if (!rsp_debug.ack || rsp_debug.err || rsp_debug.rdata !== 32'hADC3_0000 || cycles_debug < 13
+        || cycles_debug > 17 || adc3_taken_in_reset != 0) begin
+      $display("FAIL held request: ack %0d err %0d data 0x%08h after %0d cycles, %0d taken in reset",
+               rsp_debug.ack, rsp_debug.err, rsp_debug.rdata, cycles_debug, adc3_taken_in_reset);
+      errors++;
+    end
+    expect_read(16'h2300, 32'hADC3_0000);
 
     // Last error and count: seven errors so far
     expect_read(16'h0008, 32'h0000_2200);
@@ -204,6 +232,24 @@ module tb_bus;
     if (!rsp_bridge.ack || rsp_bridge.rdata !== 32'hA5A5_0100 ||
         !rsp_debug.ack || rsp_debug.rdata !== 32'h1234_5678) begin
       $display("FAIL concurrent masters: bridge 0x%08h debug 0x%08h", rsp_bridge.rdata, rsp_debug.rdata);
+      errors++;
+    end
+
+    // Each slave sees the master of its request
+    access(1'b1, 1'b1, 16'h5102, 32'd0, rsp_bridge, cycles_bridge);
+    access(1'b0, 1'b1, 16'h5102, 32'd0, rsp_debug, cycles_debug);
+    if (!rsp_bridge.ack || rsp_bridge.rdata !== {31'd0, MASTER_BRIDGE} ||
+        !rsp_debug.ack || rsp_debug.rdata !== {31'd0, MASTER_DEBUG}) begin
+      $display("FAIL master bit: bridge 0x%08h debug 0x%08h", rsp_bridge.rdata, rsp_debug.rdata);
+      errors++;
+    end
+    fork
+      access(1'b1, 1'b1, 16'h4002, 32'd0, rsp_bridge, cycles_bridge);
+      access(1'b0, 1'b1, 16'h4002, 32'd0, rsp_debug, cycles_debug);
+    join
+    if (rsp_bridge.rdata !== {31'd0, MASTER_BRIDGE} || rsp_debug.rdata !== {31'd0, MASTER_DEBUG}) begin
+      $display("FAIL master bit of concurrent requests: bridge 0x%08h debug 0x%08h", rsp_bridge.rdata,
+               rsp_debug.rdata);
       errors++;
     end
 

@@ -13,14 +13,16 @@ module tb_bus_slave
   input  logic [31:0] status
 );
 
-  // Identity at offset 0, status at 1
+  // Identity at offset 0, status at 1, the requesting master at 2
   always_ff @(posedge clk) begin
     bus_rsp <= '0;
     if (bus_req.en) begin
-      if (bus_req.addr[OFFSET_BITS-1:0] > OFFSET_BITS'(1))
+      if (bus_req.addr[OFFSET_BITS-1:0] > OFFSET_BITS'(2))
         bus_rsp <= refuse(ERR_OFFSET);
       else if (!bus_req.read)
         bus_rsp <= refuse(ERR_READ_ONLY);
+      else if (bus_req.addr[1])
+        bus_rsp <= answer({31'd0, bus_req.master});
       else if (bus_req.addr[0])
         bus_rsp <= answer(status);
       else
