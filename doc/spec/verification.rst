@@ -470,7 +470,7 @@ The cases below run the system units through the pins. Each uses a record of
      - MDIO read and write of the PHY model's registers through the register bus, and a read of an absent PHY that gives bit 4 of MDIO_STATUS and 0xFFFF
      -
    * - ``sequence_owners``
-     - the bridge over UDP and the debug master on the register sequences: a bridge MDIO read holds MDIO_COMMAND and MDIO_DATA until the bridge takes the data, and a debug write frame holds them until it ends; a MAC_ADDR_HIGH write of either master holds the pair until its MAC_ADDR_LOW; a debug FLASH_BUFFER write holds the flash sequence, so a FLASH_PROGRAM over UDP gets ``BUS_ERROR``, until the debug program ends, and a debug read holds it until the debug master reads the last word. Every refused debug transfer gets ``0xE000000A``, and every refused command over UDP ``BUS_ERROR``
+     - the bridge over UDP and the debug master on the register sequences: a bridge MDIO read holds MDIO_COMMAND and MDIO_DATA until the bridge takes the data, and a debug write frame holds them until it ends; a MAC_ADDR_HIGH write of either master holds the pair until its MAC_ADDR_LOW; a debug FLASH_BUFFER write holds the flash sequence until the debug program ends, so a FLASH_PROGRAM over UDP gets ``BUS_ERROR`` and a FLASH_READ after the program is answered, and a debug read of 4 bytes holds it, with a FLASH_READ over UDP refused, until the debug master reads the buffer's first word. Every refused debug transfer gets ``0xE000000A``, and every refused command over UDP ``BUS_ERROR``
      -
    * - ``header_status``
      - channels 2 and 3 retrain before the arm onto data without commas and onto a flat line, and channel 1 retrains into a record of 32,768 samples with 32,000 before the trigger: the matched symbols and the flags of every channel against the model, and the flags the case aims at (``0x0D``, ``0x0E``, ``0x05``, ``0x01``)
