@@ -78,7 +78,7 @@ module tb_trig_regs;
                           output logic err, output logic [31:0] rdata);
     int waited;
     @(posedge clk);
-    bus_req <= '{en: 1'b1, read: read, addr: addr, wdata: wdata};
+    bus_req <= '{master: 1'b0, en: 1'b1, read: read, addr: addr, wdata: wdata};
     @(posedge clk);
     bus_req.en <= 1'b0;
     waited = 0;
@@ -244,6 +244,16 @@ module tb_trig_regs;
     write(field(2, 'h16), 32'd1);
     write(field(2, 'h13), 32'd1);
     write(field(2, 'h15), 32'd0);
+    // PRE and LENGTH are checked on the whole word, not on their 17 bits
+    write(16'h0102, 32'h0002_0000, 1'b1, ERR_RANGE);
+    write(16'h0102, 32'h8000_0000, 1'b1, ERR_RANGE);
+    write(16'h0103, 32'h0003_0000, 1'b1, ERR_RANGE);
+    write(16'h0103, 32'h8001_0000, 1'b1, ERR_RANGE);
+    read(16'h0102, value);
+    check("refused PRE leaves the register", value == 32'(RESET_PRE));
+    read(16'h0103, value);
+    check("refused LENGTH leaves the register", value == 32'(RESET_LENGTH));
+    check("refused PRE and LENGTH leave LENGTH for the segment manager", length == RESET_LENGTH);
 
     // Offsets outside the map, in the system range and in every channel's range
     foreach (UNLISTED[i]) begin
