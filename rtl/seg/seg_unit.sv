@@ -208,25 +208,29 @@ module seg_unit
     end
   end
 
-  // Bridge commands into the manager
+  // Bridge commands into the manager. The skid flag and its two copies are written
+  // through their data inputs. As one flop with a reset and an enable of its own it was
+  // placed 66 tiles from the manager and 152 tiles from the command flops that it enabled
+  // (run r35, seed 2), so the ready to the bridge, the skid register's enable and the
+  // command's select now each have a flop that the placer can put by its loads.
   seg_cmd_t cmd_skid;
-  logic     cmd_skid_valid;
+  logic     cmd_move;
+  (* keep *) logic cmd_skid_valid, cmd_skid_hold, cmd_skid_select;
 
+  assign cmd_move      = !cmd_valid || cmd_ready;
   assign seg_cmd_ready = !cmd_skid_valid;
 
   always_ff @(posedge clk_sys) begin
-    if (!cmd_valid || cmd_ready) begin
-      cmd_valid      <= cmd_skid_valid || seg_cmd_valid;
-      cmd            <= cmd_skid_valid ? cmd_skid : seg_cmd;
-      cmd_skid_valid <= 1'b0;
-    end else if (seg_cmd_valid && !cmd_skid_valid) begin
-      cmd_skid       <= seg_cmd;
-      cmd_skid_valid <= 1'b1;
-    end
-    if (rst_sys) begin
-      cmd_valid      <= 1'b0;
-      cmd_skid_valid <= 1'b0;
-    end
+    cmd_valid       <= !rst_sys && ((cmd_valid && !cmd_ready) || cmd_skid_select || seg_cmd_valid);
+    cmd_skid_valid  <= !rst_sys && !cmd_move && (cmd_skid_valid || seg_cmd_valid);
+    cmd_skid_hold   <= !rst_sys && !cmd_move && (cmd_skid_hold || seg_cmd_valid);
+    cmd_skid_select <= !rst_sys && !cmd_move && (cmd_skid_select || seg_cmd_valid);
+
+    // The skid register follows the bridge while it is empty
+    if (!cmd_skid_hold)
+      cmd_skid <= seg_cmd;
+    if (cmd_move)
+      cmd <= cmd_skid_select ? cmd_skid : seg_cmd;
   end
 
   // List entries and responses to the bridge, in their order
