@@ -428,19 +428,19 @@ module readout_engine
 
   assign stream_ready = !skid_valid && owing;
 
+  // Both flags are written through their data inputs. With the Ethernet reset on its LSR,
+  // skid_valid was placed by the reset copy, 121 tiles away (run r35, seed 4).
+  logic stream_move;
+
+  assign stream_move = !ro_data_valid || ro_data_ready;
+
   always_ff @(posedge clk) begin
-    if (!ro_data_valid || ro_data_ready) begin
-      ro_data_valid <= skid_valid || byte_taken;
-      ro_data       <= skid_valid ? skid_byte : held[0][8*byte_index +: 8];
-      skid_valid    <= 1'b0;
-    end else if (byte_taken) begin
-      skid_byte  <= held[0][8*byte_index +: 8];
-      skid_valid <= 1'b1;
-    end
-    if (reset_ro) begin
-      ro_data_valid <= 1'b0;
-      skid_valid    <= 1'b0;
-    end
+    ro_data_valid <= !reset_ro && ((ro_data_valid && !ro_data_ready) || skid_valid || byte_taken);
+    skid_valid    <= !reset_ro && !stream_move && (skid_valid || byte_taken);
+    if (stream_move)
+      ro_data <= skid_valid ? skid_byte : held[0][8*byte_index +: 8];
+    if (!skid_valid)
+      skid_byte <= held[0][8*byte_index +: 8];
   end
 
 endmodule
