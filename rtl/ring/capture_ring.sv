@@ -91,6 +91,11 @@ module capture_ring
   // One 8K x 2 bank per sample and bit pair. The read data pass a second
   // register fed only by the EBR, because the drain sits across the die and the
   // EBR's clock-to-out leaves too little of the clock for that route.
+  //
+  // The banks read in every clock. The drain takes a word only two clocks after
+  // its own read enable, so an enable on the EBRs gained nothing, and as one flop
+  // driving all 34 read ports of a ring across two block RAM rows it took 6.6 to
+  // 7.2 ns (run r29).
   for (genvar s = 0; s < SAMPLES_PER_BLK; s++) begin : g_sample
     for (genvar p = 0; p < 4; p++) begin : g_pair
       logic [1:0] bank [RING_WORDS];
@@ -101,7 +106,7 @@ module capture_ring
       end
 
       always_ff @(posedge sys_clk) begin
-        if (rd_en) read_pair <= bank[rd_addr];
+        read_pair <= bank[rd_addr];
         out_pair <= read_pair;
       end
 
@@ -119,11 +124,15 @@ module capture_ring
     end
 
     always_ff @(posedge sys_clk) begin
-      if (rd_en) read_bit <= bank[rd_addr];
+      read_bit <= bank[rd_addr];
       out_bit <= read_bit;
     end
 
     assign rd_valid[h] = out_bit;
   end
+
+  // The read enable stays on the port for the drain's side of the interface
+  logic unused;
+  assign unused = rd_en;
 
 endmodule
