@@ -235,6 +235,19 @@ module eth_parser
     l4_add <= (take_byte && ((in_pseudo && l4_udp) || in_l4)) || (state == SUM1 && l4_udp);
   end
 
+  // The send offset is written through its data input as well. Yosys made its two start
+  // values a set and a reset of their own and its step an enable, and these flops were
+  // placed far from the parser. It is loaded in every DECIDE clock, which is harmless
+  // because only the sending states read it.
+  logic        send_start;
+  logic [10:0] send_base;
+
+  assign send_start = state == DECIDE;
+  assign send_base  = icmp_hit ? 11'd38 : 11'd42;
+
+  always_ff @(posedge clk)
+    send_offset <= ({11{send_start}} & send_base) | ({11{!send_start}} & (send_offset + 11'(send_byte)));
+
   always_ff @(posedge clk) begin
     dropped    <= 1'b0;
     rd_seek    <= 1'b0;
@@ -308,13 +321,11 @@ module eth_parser
             peer_mac      <= sender_mac;
             peer_ip       <= sender_ip;
             echo_checksum <= checksum_step;
-            send_offset   <= 11'd38;
             rd_seek       <= 1'b1;
             rd_seek_ptr   <= mark_echo;
             state         <= ECHO_OFFER;
           end
         end else if (udp_hit) begin
-          send_offset <= 11'd42;
           rd_seek     <= 1'b1;
           rd_seek_ptr <= mark_udp;
           state       <= CMD_SEEK;
@@ -350,8 +361,7 @@ module eth_parser
 
       ECHO_SEND, CMD_SEND:
         if (send_byte) begin
-          send_offset <= send_offset + 1'b1;
-          last_byte   <= 17'(send_offset + 1'b1) == l4_limit;
+          last_byte <= 17'(send_offset + 1'b1) == l4_limit;
           if (last_byte) begin
             echo_sending <= 1'b0;
             cmd_sending  <= 1'b0;
