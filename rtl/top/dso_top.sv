@@ -129,6 +129,16 @@ module dso_top
     .rst_trig_copy(rst_trig_copy), .rst_eth_tx_copy(rst_eth_tx_copy), .rst_eth_rx(rst_eth_rx)
   );
 
+  // Ethernet reset stages, one per unit. The copies stay by their synchronizer, and
+  // nextpnr stops on 'slot == nullptr' when they are fixed before packing. A stage
+  // takes its data from a flop, so the packer pairs it with no LUT, and the pre-route
+  // step (flow/reset_stages.py) moves it to a free slice among its loads. The three
+  // units enter and leave the Ethernet reset one clock after the synchronizer.
+  (* keep *) logic [2:0] rst_eth_stage;
+
+  always_ff @(posedge clk_sys)
+    rst_eth_stage <= rst_eth_tx_copy;
+
   // Clock status in the control domain
   logic [2:0] locked_now;
   logic [2:0] lock_lost;
@@ -391,7 +401,7 @@ module dso_top
 
   seg_unit #(.MS_CYCLES(MS_CYCLES)) u_seg (
     .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_sys(rst_sys),
-    .rst_eth_tx(rst_eth_tx_copy[1]),
+    .rst_eth_tx(rst_eth_stage[1]),
     .bus_req(slave_req[SLAVE_SDRAM]), .bus_rsp(slave_rsp[SLAVE_SDRAM]),
     .bus_ready(slave_ready[SLAVE_SDRAM]), .sys_in_reset(sys_in_reset),
     .length_ctrl(length_ctrl),
@@ -457,7 +467,7 @@ module dso_top
   logic        bridge_idle;
 
   eth_unit u_eth (
-    .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_eth_tx(rst_eth_tx_copy[0]),
+    .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_eth_tx(rst_eth_stage[0]),
     .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx), .eth_rx_locked(eth_rx_locked),
     .bus_req(slave_req[SLAVE_NET]), .bus_rsp(slave_rsp[SLAVE_NET]),
     .bus_ready(slave_ready[SLAVE_NET]), .sys_in_reset(sys_in_reset),
@@ -479,7 +489,7 @@ module dso_top
 
   host_bridge u_bridge (
     .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .clk_sys(clk_sys), .rst_sys(rst_sys),
-    .rst_eth_tx(rst_eth_tx_copy[2]),
+    .rst_eth_tx(rst_eth_stage[2]),
     .bridge_req(bridge_req), .bridge_rsp(bridge_rsp),
     .cmd_valid(cmd_valid), .cmd_data(cmd_data), .cmd_last(cmd_last), .cmd_ready(cmd_ready),
     .cmd_host(cmd_host),
