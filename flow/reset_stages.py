@@ -16,22 +16,20 @@ for bel in ctx.getBels():
         slices.add(name[:-len(".FF0")])
 
 
-def free_slice(x, y):
+def free_slices(x, y):
     for letter in "ABCD":
         site = f"X{x}/Y{y}/SLICE{letter}"
         if site in slices and all(ctx.checkBelAvail(f"{site}.{bel}") for bel in ("FF0", "FF1", "K0", "K1")):
-            return f"{site}.FF0"
-    return None
+            yield f"{site}.FF0"
 
 
+# Free slices by distance from (tx, ty). The four slices of a tile share their clock
+# and set or reset selection, so a free slice may still refuse the flop.
 def nearest_free(tx, ty):
     for reach in range(REACH + 1):
         for dx in range(-reach, reach + 1):
             for dy in sorted({reach - abs(dx), abs(dx) - reach}):
-                site = free_slice(tx + dx, ty + dy)
-                if site is not None:
-                    return site
-    return None
+                yield from free_slices(tx + dx, ty + dy)
 
 
 stages = []
@@ -63,13 +61,16 @@ for name in sorted(stages):
     tx = (min(x for x, _ in loads) + max(x for x, _ in loads)) // 2
     ty = (min(y for _, y in loads) + max(y for _, y in loads)) // 2
     old = ctx.getBelLocation(cell.bel)
-    site = nearest_free(tx, ty)
-    if site is None:
-        raise RuntimeError(f"reset_stages: no free slice within {REACH} tiles of ({tx}, {ty}) for {name}")
-    ctx.unbindBel(cell.bel)
-    ctx.bindBel(site, cell, STRENGTH_USER)
-    if not ctx.isBelLocationValid(site, False):
-        raise RuntimeError(f"reset_stages: {name} is not valid at {site}")
+    home = cell.bel
+    ctx.unbindBel(home)
+    for site in nearest_free(tx, ty):
+        ctx.bindBel(site, cell, STRENGTH_USER)
+        if ctx.isBelLocationValid(site, False):
+            break
+        ctx.unbindBel(site)
+    else:
+        ctx.bindBel(home, cell, STRENGTH_USER)
+        raise RuntimeError(f"reset_stages: no slice within {REACH} tiles of ({tx}, {ty}) takes {name}")
     new = ctx.getBelLocation(cell.bel)
     before = max(abs(x - old.x) + abs(y - old.y) for x, y in loads)
     after = max(abs(x - new.x) + abs(y - new.y) for x, y in loads)

@@ -1,0 +1,62 @@
+// Reset stages for flow/reset_stages.py: three flops fed by a synchronizer copy, each
+// the reset of its own accumulator, and the same with a LUT in front of the stages
+module reset_stages (
+  input  logic             clk,
+  input  logic             request,
+  input  logic [2:0][7:0]  step,
+  output logic [2:0][15:0] total
+);
+
+  // Copies of unequal release, so that synthesis keeps three stages
+  logic [3:0] quiet;
+  logic [2:0] copy;
+  logic [2:0] rst_eth_stage;
+
+  always_ff @(posedge clk or posedge request) begin
+    if (request) begin
+      quiet <= '0;
+      copy  <= '1;
+    end else begin
+      quiet <= quiet + 4'(quiet != 4'd15);
+      for (int i = 0; i < 3; i++)
+        copy[i] <= quiet < 4'(13 + i);
+    end
+  end
+
+  always_ff @(posedge clk)
+    rst_eth_stage <= copy;
+
+  for (genvar i = 0; i < 3; i++) begin : g_sum
+    always_ff @(posedge clk)
+      total[i] <= rst_eth_stage[i] ? '0 : total[i] + 16'(step[i]);
+  end
+
+endmodule
+
+module reset_stages_lut (
+  input  logic             clk,
+  input  logic             request,
+  input  logic [2:0][7:0]  step,
+  output logic [2:0][15:0] total
+);
+
+  logic [3:0] quiet;
+  logic [2:0] rst_eth_stage;
+
+  always_ff @(posedge clk or posedge request) begin
+    if (request) begin
+      quiet         <= '0;
+      rst_eth_stage <= '1;
+    end else begin
+      quiet <= quiet + 4'(quiet != 4'd15);
+      for (int i = 0; i < 3; i++)
+        rst_eth_stage[i] <= quiet < 4'(13 + i);
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_sum
+    always_ff @(posedge clk)
+      total[i] <= rst_eth_stage[i] ? '0 : total[i] + 16'(step[i]);
+  end
+
+endmodule
