@@ -112,6 +112,13 @@ crossing FIFO: its owner resets both sides from the union of the two domain
 resets, and the sending side sees the FIFO as not ready while either side is
 in reset.
 
+The Ethernet unit, the bridge and the segment unit take ``rst_eth_tx``
+through a stage flop each, fed by a copy of the synchronizer's output, so
+they enter and leave the Ethernet reset one system clock after
+``rst_eth_tx`` itself. The clock status takes ``rst_eth_tx`` through a
+two-flop synchronizer into the control domain, so the network slave's view
+of the reset still starts after the units' reset and ends after it.
+
 Every reset domain is listed below with what raises it, what it resets and
 what it leaves alone, and with the top-level testbench case that raises it
 alone in the middle of traffic.
@@ -689,3 +696,13 @@ a site around a cell's current position and rejects sites outside its region,
 so a cell that the spreader has moved out of its region is never placed. At
 this fill the placement failed with HeAP and stalled with the static placer,
 so the floorplan now fixes the hard blocks only.
+
+The three Ethernet reset stages are moved after placement. Their copies stay
+beside the reset synchronizer, 36 to 55 tiles from the units, because each
+copy's inputs are there, and fixing the copies on flop sites before packing
+stops nextpnr-ecp5 0.11 on ``slot == nullptr``. A stage's only input is a
+flop, so the packer pairs it with no LUT, and the pre-route script
+(``flow/reset_stages.py``) moves it to the free slice nearest the middle of
+its loads' bounding box. A flop fed by a LUT keeps that LUT's slice route
+when it is moved, so its data input cannot be routed, and the script refuses
+it (``check-reset-stages-bad``).
