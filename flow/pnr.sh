@@ -54,7 +54,7 @@ for seed in $seeds; do
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
         --placer "$placer" --threads 2 --router "$router" --seed "$seed" "${diagnose[@]}" "${options[@]}" \
-        --router2-heatmap "$out/seed$seed/heat" --pre-route flow/placement_dump.py \
+        --router2-heatmap "$out/seed$seed/heat" --pre-route flow/reset_stages.py --pre-route flow/placement_dump.py \
         --post-route flow/post_route.py \
         --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \
         --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
