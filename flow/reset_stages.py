@@ -1,12 +1,14 @@
 # nextpnr-ecp5 pre-route script: each Ethernet reset stage moved to a free slice amid its loads
+import os
 import re
 
-# Fixed on flop sites before packing, these flops stopped nextpnr-ecp5 0.11 in its
-# first refinement on 'slot == nullptr' (arch.h:585). A flop whose data come from a
-# LUT keeps the LUT's slice route when it is moved after placement, and its data
-# input cannot be routed, so only flops fed by a flop are moved.
-STAGE = re.compile(r"^rst_eth_stage")
-STAGES = 3
+# Fixed on flop sites before packing, the reset copies stopped nextpnr-ecp5 0.11 in its
+# first refinement on 'slot == nullptr' (arch.h:585), so each copy feeds a stage flop,
+# which is moved here. A flop whose data come from a LUT keeps the LUT's slice route
+# when it is moved, and its data input cannot be routed, so a copy must drive one flop
+# and nothing else.
+COPY = re.compile(os.environ.get("DSO_RESET_COPIES", r"^u_reset\.eth_tx_sync\.g_copy\.g_bit\[\d+\]\.copy"))
+COPIES = 3
 REACH = 40
 
 slices = set()
@@ -32,26 +34,26 @@ def nearest_free(tx, ty):
                 yield from free_slices(tx + dx, ty + dy)
 
 
-stages = []
+copies = []
 for name, cell in ctx.cells:
-    if str(cell.type) == "TRELLIS_FF" and STAGE.match(name):
-        stages.append(name)
-if len(stages) != STAGES:
-    raise RuntimeError(f"reset_stages: {len(stages)} flops match {STAGE.pattern}, expected {STAGES}")
+    if str(cell.type) == "TRELLIS_FF" and COPY.match(name):
+        copies.append(name)
+if len(copies) != COPIES:
+    raise RuntimeError(f"reset_stages: {len(copies)} flops match {COPY.pattern}, expected {COPIES}")
+
+stages = []
+for name in sorted(copies):
+    users = []
+    for user in ctx.cells[name].ports["Q"].net.users:
+        users.append((user.cell, str(user.port)))
+    if len(users) != 1 or str(users[0][0].type) != "TRELLIS_FF" or users[0][1] not in ("M", "DI"):
+        found = ", ".join(f"{cell.name}.{port}" for cell, port in users)
+        raise RuntimeError(f"reset_stages: {name} does not feed one flop alone ({found})")
+    stages.append(users[0][0].name)
 
 # The middle of the loads' bounding box, which bounds the longest route
-for name in sorted(stages):
+for name in stages:
     cell = ctx.cells[name]
-    data = None
-    for port in ("M", "DI"):
-        try:
-            data = cell.ports[port].net
-        except KeyError:
-            continue
-        if data is not None:
-            break
-    if data is None or data.driver.cell is None or str(data.driver.cell.type) != "TRELLIS_FF":
-        raise RuntimeError(f"reset_stages: {name} is not fed by a flop")
     loads = []
     for user in cell.ports["Q"].net.users:
         loc = ctx.getBelLocation(user.cell.bel)

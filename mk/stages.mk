@@ -1,8 +1,8 @@
 # Ethernet reset stages moved after placement (flow/reset_stages.py) on a small design:
-# stages fed by a flop are moved and routed, and stages fed by a LUT must be refused
+# stages fed by their copies alone are moved and routed, and copies that a LUT reads too must be refused
 STAGES_OUT  := $(BUILD)/reset-stages
 STAGES_CASE := tests/cases/reset_stages/reset_stages.sv
-STAGES_PNR  := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pre-route flow/reset_stages.py
+STAGES_PNR  := DSO_RESET_COPIES='^copy' nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pre-route flow/reset_stages.py
 
 .PHONY: check-reset-stages check-reset-stages-bad
 
@@ -18,4 +18,4 @@ check-reset-stages-bad:
 	@mkdir -p $(STAGES_OUT)
 	yosys -q -p "read_slang $(STAGES_CASE) --top reset_stages_lut; synth_ecp5 -top reset_stages_lut -json $(STAGES_OUT)/bad.json"
 	! $(STAGES_PNR) --json $(STAGES_OUT)/bad.json --log $(STAGES_OUT)/bad.log > $(STAGES_OUT)/bad.txt 2>&1
-	grep -q 'RuntimeError: reset_stages: rst_eth_stage.* is not fed by a flop' $(STAGES_OUT)/bad.txt
+	grep -q 'RuntimeError: reset_stages: copy.* does not feed one flop alone' $(STAGES_OUT)/bad.txt
