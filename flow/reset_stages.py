@@ -5,8 +5,9 @@ import re
 # Fixed on flop sites before packing, the reset copies stopped nextpnr-ecp5 0.11 in its
 # first refinement on 'slot == nullptr' (arch.h:585), so each copy feeds a stage flop,
 # which is moved here. A flop whose data come from a LUT keeps the LUT's slice route
-# when it is moved, and its data input cannot be routed, so a copy must drive one flop
-# and nothing else.
+# when it is moved, and its data input cannot be routed, so a copy may feed flops only.
+# A copy's stage is the flop that it feeds with the most loads. Synthesis merges the
+# synchronizer's own output into one copy, which then also feeds the clock status.
 COPY = re.compile(os.environ.get("DSO_RESET_COPIES", r"^u_reset\.eth_tx_sync\.g_copy\.g_bit\[\d+\]\.copy"))
 COPIES = 3
 REACH = 40
@@ -43,13 +44,15 @@ if len(copies) != COPIES:
 
 stages = []
 for name in sorted(copies):
-    users = []
+    fed = []
     for user in ctx.cells[name].ports["Q"].net.users:
-        users.append((user.cell, str(user.port)))
-    if len(users) != 1 or str(users[0][0].type) != "TRELLIS_FF" or users[0][1] not in ("M", "DI"):
-        found = ", ".join(f"{cell.name}.{port}" for cell, port in users)
-        raise RuntimeError(f"reset_stages: {name} does not feed one flop alone ({found})")
-    stages.append(users[0][0].name)
+        if str(user.cell.type) != "TRELLIS_FF" or str(user.port) not in ("M", "DI"):
+            raise RuntimeError(f"reset_stages: {name} feeds {user.cell.name}.{user.port}, not a flop's data")
+        fed.append((len(user.cell.ports["Q"].net.users), user.cell.name))
+    fed.sort(reverse=True)
+    if not fed or fed[0][0] < 2 or (len(fed) > 1 and fed[1][0] == fed[0][0]):
+        raise RuntimeError(f"reset_stages: {name} feeds no single stage ({fed})")
+    stages.append(fed[0][1])
 
 # The middle of the loads' bounding box, which bounds the longest route
 for name in stages:

@@ -18,4 +18,4 @@ check-reset-stages-bad:
 	@mkdir -p $(STAGES_OUT)
 	yosys -q -p "read_slang $(STAGES_CASE) --top reset_stages_lut; synth_ecp5 -top reset_stages_lut -json $(STAGES_OUT)/bad.json"
 	! $(STAGES_PNR) --json $(STAGES_OUT)/bad.json --log $(STAGES_OUT)/bad.log > $(STAGES_OUT)/bad.txt 2>&1
-	grep -q 'RuntimeError: reset_stages: copy.* does not feed one flop alone' $(STAGES_OUT)/bad.txt
+	grep -q 'RuntimeError: reset_stages: copy.* feeds busy.*, not a flop.s data' $(STAGES_OUT)/bad.txt

@@ -2,9 +2,11 @@
 // stage flop that resets its own accumulator, and the same with the copies also read by a LUT
 module reset_stages (
   input  logic             clk,
+  input  logic             clk_status,
   input  logic             request,
   input  logic [2:0][7:0]  step,
-  output logic [2:0][15:0] total
+  output logic [2:0][15:0] total,
+  output logic             seen
 );
 
   // Copies of unequal release, so that synthesis keeps three stages
@@ -25,6 +27,15 @@ module reset_stages (
 
   always_ff @(posedge clk)
     rst_eth_stage <= copy;
+
+  // A status synchronizer in another clock also reads one copy, as the clock status
+  // does in the design
+  logic [1:0] status;
+
+  always_ff @(posedge clk_status)
+    status <= {status[0], copy[2]};
+
+  assign seen = status[1];
 
   for (genvar i = 0; i < 3; i++) begin : g_sum
     always_ff @(posedge clk)
