@@ -6,8 +6,9 @@ import re
 # first refinement on 'slot == nullptr' (arch.h:585), so each copy feeds a stage flop,
 # which is moved here. A flop whose data come from a LUT keeps the LUT's slice route
 # when it is moved, and its data input cannot be routed, so a copy may feed flops only.
-# A copy's stage is the flop that it feeds with the most loads. Synthesis merges the
-# synchronizer's own output into one copy, which then also feeds the clock status.
+# A copy's stage is the one flop of the copy's clock that it feeds. Synthesis merges the
+# synchronizer's own output into one copy, which then also feeds the clock status's
+# synchronizer in the control clock.
 COPY = re.compile(os.environ.get("DSO_RESET_COPIES", r"^u_reset\.eth_tx_sync\.g_copy\.g_bit\[\d+\]\.copy"))
 COPIES = 3
 REACH = 40
@@ -44,15 +45,17 @@ if len(copies) != COPIES:
 
 stages = []
 for name in sorted(copies):
+    copy = ctx.cells[name]
+    clock = str(copy.ports["CLK"].net.name)
     fed = []
-    for user in ctx.cells[name].ports["Q"].net.users:
+    for user in copy.ports["Q"].net.users:
         if str(user.cell.type) != "TRELLIS_FF" or str(user.port) not in ("M", "DI"):
             raise RuntimeError(f"reset_stages: {name} feeds {user.cell.name}.{user.port}, not a flop's data")
-        fed.append((len(user.cell.ports["Q"].net.users), user.cell.name))
-    fed.sort(reverse=True)
-    if not fed or fed[0][0] < 2 or (len(fed) > 1 and fed[1][0] == fed[0][0]):
-        raise RuntimeError(f"reset_stages: {name} feeds no single stage ({fed})")
-    stages.append(fed[0][1])
+        if str(user.cell.ports["CLK"].net.name) == clock:
+            fed.append(user.cell.name)
+    if len(fed) != 1:
+        raise RuntimeError(f"reset_stages: {name} feeds {len(fed)} flops of its own clock, expected one stage")
+    stages.append(fed[0])
 
 # The middle of the loads' bounding box, which bounds the longest route
 for name in stages:
