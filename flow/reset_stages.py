@@ -20,20 +20,13 @@ for bel in ctx.getBels():
         slices.add(name[:-len(".FF0")])
 
 
+# The four slices of a tile share their clock and set or reset selection, so a free
+# slice may still refuse the flop
 def free_slices(x, y):
     for letter in "ABCD":
         site = f"X{x}/Y{y}/SLICE{letter}"
         if site in slices and all(ctx.checkBelAvail(f"{site}.{bel}") for bel in ("FF0", "FF1", "K0", "K1")):
             yield f"{site}.FF0"
-
-
-# Free slices by distance from (tx, ty). The four slices of a tile share their clock
-# and set or reset selection, so a free slice may still refuse the flop.
-def nearest_free(tx, ty):
-    for reach in range(REACH + 1):
-        for dx in range(-reach, reach + 1):
-            for dy in sorted({reach - abs(dx), abs(dx) - reach}):
-                yield from free_slices(tx + dx, ty + dy)
 
 
 copies = []
@@ -57,7 +50,14 @@ for name in sorted(copies):
         raise RuntimeError(f"reset_stages: {name} feeds {len(fed)} flops of its own clock, expected one stage")
     stages.append(fed[0])
 
-# The middle of the loads' bounding box, which bounds the longest route
+# The point that bounds the longest Manhattan distance to the loads is the middle of
+# their bounding box in the rotated coordinates x + y and x - y. The free slices of the
+# first ring around it that takes the flop and of two rings more are compared, and the
+# flop stays where the placer put it if none of them brings its farthest load nearer.
+def farthest(loads, x, y):
+    return max(abs(x - lx) + abs(y - ly) for lx, ly in loads)
+
+
 for name in stages:
     cell = ctx.cells[name]
     loads = []
@@ -66,21 +66,34 @@ for name in stages:
         loads.append((loc.x, loc.y))
     if not loads:
         raise RuntimeError(f"reset_stages: {name} has no load")
-    tx = (min(x for x, _ in loads) + max(x for x, _ in loads)) // 2
-    ty = (min(y for _, y in loads) + max(y for _, y in loads)) // 2
-    old = ctx.getBelLocation(cell.bel)
+    sums = [x + y for x, y in loads]
+    differences = [x - y for x, y in loads]
+    u = (min(sums) + max(sums)) / 2
+    v = (min(differences) + max(differences)) / 2
+    tx, ty = round((u + v) / 2), round((u - v) / 2)
+
     home = cell.bel
+    old = ctx.getBelLocation(home)
+    best = (farthest(loads, old.x, old.y), str(home))
     ctx.unbindBel(home)
-    for site in nearest_free(tx, ty):
-        ctx.bindBel(site, cell, STRENGTH_USER)
-        if ctx.isBelLocationValid(site, False):
+    last_ring = REACH
+    for reach in range(REACH + 1):
+        if reach > last_ring:
             break
-        ctx.unbindBel(site)
-    else:
-        ctx.bindBel(home, cell, STRENGTH_USER)
-        raise RuntimeError(f"reset_stages: no slice within {REACH} tiles of ({tx}, {ty}) takes {name}")
+        for dx in range(-reach, reach + 1):
+            for dy in sorted({reach - abs(dx), abs(dx) - reach}):
+                for site in free_slices(tx + dx, ty + dy):
+                    ctx.bindBel(site, cell, STRENGTH_USER)
+                    valid = ctx.isBelLocationValid(site, False)
+                    ctx.unbindBel(site)
+                    if valid:
+                        last_ring = min(last_ring, reach + 2)
+                        distance = farthest(loads, tx + dx, ty + dy)
+                        if distance < best[0]:
+                            best = (distance, site)
+    ctx.bindBel(best[1], cell, STRENGTH_USER)
+    if not ctx.isBelLocationValid(best[1], False):
+        raise RuntimeError(f"reset_stages: {name} is not valid at {best[1]}")
     new = ctx.getBelLocation(cell.bel)
-    before = max(abs(x - old.x) + abs(y - old.y) for x, y in loads)
-    after = max(abs(x - new.x) + abs(y - new.y) for x, y in loads)
     print(f"reset_stages: {name}, {len(loads)} loads, moved from ({old.x}, {old.y}) to ({new.x}, {new.y}), "
-          f"farthest load {before} tiles before and {after} after")
+          f"farthest load {farthest(loads, old.x, old.y)} tiles before and {best[0]} after")
