@@ -702,7 +702,9 @@ beside the reset synchronizer, 36 to 55 tiles from the units, because each
 copy's inputs are there, and fixing the copies on flop sites before packing
 stops nextpnr-ecp5 0.11 on ``slot == nullptr``. A stage's only input is a
 flop, so the packer pairs it with no LUT, and the pre-route script
-(``flow/reset_stages.py``) moves it to the free slice nearest the middle of
-its loads' bounding box. A flop fed by a LUT keeps that LUT's slice route
-when it is moved, so its data input cannot be routed, and the script refuses
-it (``check-reset-stages-bad``).
+(``flow/reset_stages.py``) moves it to a free slice near the point that
+bounds its farthest load, or leaves it where the placer put it when no free
+slice nearby brings that load nearer. A flop fed by a LUT keeps that LUT's
+slice route when it is moved, so its data input cannot be routed, and the
+script refuses a copy that feeds anything but flops
+(``check-reset-stages-bad``).
