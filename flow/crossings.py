@@ -29,11 +29,13 @@ UNCERTAINTY = 0.5
 WORD_PINS = ("M", "DI", "CE", "LSR")
 
 RULES = [
-    # Reset synchronizer output or one of its copies into an asynchronous
-    # clear, or a soft reset request into a synchronizer's set. Synthesis may
-    # name the trigger reset flop after the top-level net, and a soft reset
-    # flop after the reset block's input.
-    ("asynchronous reset", False, r"", ("LSR",), r"(\.rst|^rst_trig|\.g_bit\[\d\]\.copy|soft_(sys|trig|eth))_TRELLIS_FF"),
+    # Reset synchronizer output, one of its copies or an Ethernet reset stage
+    # into an asynchronous clear, or a soft reset request into a synchronizer's
+    # set. Synthesis may name the trigger reset flop after the top-level net, a
+    # stage after its unit's reset port, and a soft reset flop after the reset
+    # block's input.
+    ("asynchronous reset", False, r"", ("LSR",),
+     r"(\.rst|^rst_trig|\.g_bit\[\d\]\.copy|^u_(eth|seg|bridge)\.rst_eth_tx|soft_(sys|trig|eth))_TRELLIS_FF"),
     # Requests into the reset synchronizers
     ("reset request", False, r"^u_reset\.", ("M", "DI"), r""),
 
