@@ -5,9 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding below is a concrete case that breaks
 the plan, with the fix taken into the design and the test or run that covers
 it. Rows R1 to R12 come from the first review of the architecture, rows B1 to
-B6 from a second review of the plan, and rows P1 onwards from the model check
-of the segment and host protocol. The Status column says whether the covering
-test exists and passes at the commit that the README names.
+B6 from a second review of the plan, rows P1 onwards from the model check
+of the segment and host protocol, and rows S1 to S5 from the review of the
+sequence trigger option.
 
 Architecture
 ------------
@@ -264,6 +264,89 @@ Changes after the reviews
        chains keep their logic, about 40,000 LUTs in the trigger unit on
        r25, and ``make netlist-smoke`` reaches the registers through the
        JTAG master of the synthesized netlist (``runs/netlist-smoke.md``)
+
+Sequence trigger option
+-----------------------
+
+The plan of the sequence trigger option (release 1.1) was reviewed once, from
+the requirements and the plan alone, before the option was written. Rows S1
+to S5 are its findings. The Status column gives the state at the commit that
+the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 20 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A time window kept as a countdown of trigger clocks from A's
+       decision, or closed when its limit passes in real time, loses a B
+       that ends inside the window but is decided up to 30 blocks later, and
+       a limit below the decision latency never fires. A decision delay that
+       jumps by a block between symbols refuses a B exactly at ``256 Wt`` or
+       takes one 1/256 sample past it.
+     - high
+     - The window is defined on trigger times. One counter runs in data
+       blocks from the block part of ``tA + 256 Wt``, and the last block
+       compares ``tB`` with the stored end inside it.
+     - testbench cases ``seq_window`` (A's trigger time over every sample
+       phase of its block, ``Wt`` from the model's ``tB - tA`` rounded up
+       and down, 40 samples and beyond 2^20) and ``seq_1m``; model cases of
+       ``check-model-sequence``; qualifier bench
+     - passes
+   * - S2
+     - With A = K28.5 and B = K28.5 D16.2, B completes one symbol after A on
+       B's own comma, so B alone fires. With A = B = K28.5 K28.5, three
+       commas count as two occurrences.
+     - medium
+     - B must begin after A ends: at least ``PB`` symbols completed since
+       A's last symbol, whatever the limit kind, and ``Nc`` counts from
+       ``PB``.
+     - testbench case ``seq_gate``; model cases; qualifier bench and
+       ``check-unit-pattern_qualifier-bad`` (no PB gate)
+     - passes
+   * - S3
+     - Separate time and count counters, a 36-bit distance, a 32-bit A
+       counter and the register read-back take about 280 LUT4 per channel
+       against the allowance of about 190.
+     - high
+     - One shared counter for both limit kinds, the registers and the
+       distance in the trigger core, and an area gate at 110 % of the
+       release 1.0 count with carry cells as two LUT4.
+     - ``make area`` against ``flow/area_release-1.0.tsv``;
+       ``check-area-gate`` and ``check-area-gate-bad`` (one carry cell too
+       many)
+     - passes; release figures in the README
+   * - S4
+     - An update cut off halfway leaves the preamble, the setup and half of
+       the frames, each with a correct CRC, then erased flash. No CRC fails.
+     - high
+     - Erase the whole shipped region starting with the preamble's sector,
+       program every page but the one with the preamble, read back and
+       compare, then program that page.
+     - ``check-flash-update`` (replay stopped after every erase and program,
+       full region) and ``check-flash-update-bad``; testbench case
+       ``flash_update`` over UDP (reduced region); release step
+       ``flash-image``. Booting the golden image needs a board and is not
+       run.
+     - passes, boot not run
+   * - S5
+     - A PLL phase, an I/O attribute or a ``CLKDIVF`` setting changed in the
+       RTL leaves the constraint text unchanged, so a text comparison passes
+       while the board sees a moved SDRAM or RGMII clock.
+     - medium
+     - The frozen check compares every I/O cell and every PLL, ``CLKDIVF``,
+       ``ECLKSYNCB`` and ``DCC`` of the netlist with the list of release
+       1.0, and the interface budgets are recomputed from the 1.1 routes.
+     - ``flow/frozen.py`` in ``check-synth`` (packed) and release step
+       ``frozen`` (routed); ``check-frozen-bad`` (one PLL phase step);
+       ``budgets.md`` of every seed of ``make pnr``
+     - passes; release figures in the README
 
 Protocol model check
 --------------------
