@@ -54,7 +54,7 @@ for seed in $seeds; do
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
         --placer "$placer" --threads 2 --router "$router" --seed "$seed" "${diagnose[@]}" "${options[@]}" \
-        --router2-heatmap "$out/seed$seed/heat" --pre-route flow/placement_dump.py \
+        --router2-heatmap "$out/seed$seed/heat" --pre-route flow/reset_stages.py --pre-route flow/placement_dump.py \
         --post-route flow/post_route.py \
         --textcfg "$out/seed$seed/dso_top.config" --report "$out/seed$seed/report.json" \
         --write "$out/seed$seed/routed.json" --log "$out/seed$seed/pnr.log" --quiet \
@@ -91,6 +91,8 @@ for seed in $seeds; do
   python3 flow/paths_report.py "$out/seed$seed/paths.json" "$out/seed$seed/report.json" \
     --clock '$glbnet$clk_sys' --clock '$glbnet$clk_trig' --clock '$glbnet$clk_eth_rx' \
     > "$out/seed$seed/routed_paths.md" || status=1
+  python3 flow/budgets.py "$out/seed$seed/report.json" "$out/seed$seed/routed.json" \
+    > "$out/seed$seed/budgets.md" || status=1
   ecppack --compress "$out/seed$seed/dso_top.config" "$out/seed$seed/dso_top.bit"
   python3 flow/placement_png.py "$out/seed$seed/routed.json" "$out/seed$seed/placement.png"
 done

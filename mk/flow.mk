@@ -107,6 +107,70 @@ check-synth:
 	flow/synth.sh
 	python3 flow/netlist_same.py $(TOP_OUT)/dso_top.json $(TOP_OUT)/dso_top.json
 	flow/pack.sh
+	python3 flow/frozen.py check --stage packed $(TOP_OUT)/packed.json
+
+# The frozen check sees a PLL phase change: the three PLLs alone, packed with the frozen pins,
+# must match the release 1.0 list in their sites, parameters and attributes, and must not once
+# the SDRAM clock's fine phase is moved by one step (0.2 ns)
+.PHONY: check-frozen-bad frozen
+FROZEN_BAD := $(BUILD)/frozen-bad
+FROZEN_PLLS := rtl/sys/trig_pll.sv rtl/sys/eth_rx_pll.sv tests/cases/frozen/clocks_top.sv
+
+check-frozen-bad:
+	@mkdir -p $(FROZEN_BAD)
+	sed 's/\.CLKOS2_FPHASE (4)/.CLKOS2_FPHASE (5)/' rtl/sys/sys_pll.sv > $(FROZEN_BAD)/sys_pll.sv
+	! cmp -s rtl/sys/sys_pll.sv $(FROZEN_BAD)/sys_pll.sv
+	for copy in good bad; do \
+	  source=$$([ $$copy = good ] && echo rtl/sys/sys_pll.sv || echo $(FROZEN_BAD)/sys_pll.sv); \
+	  yosys -q -p "read_slang $$(yosys-config --datdir)/ecp5/cells_bb.v $$source $(FROZEN_PLLS) --top clocks_top; \
+	    synth_ecp5 -top clocks_top -json $(FROZEN_BAD)/$$copy.json" || exit 1; \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(FROZEN_BAD)/$$copy.json --lpf constraints/dso.lpf \
+	    --lpf-allow-unconstrained --pack-only --write $(FROZEN_BAD)/$$copy-packed.json \
+	    --log $(FROZEN_BAD)/$$copy-pack.log --quiet || exit 1; \
+	done
+	python3 flow/frozen.py check --stage packed --types EHXPLLL --items site,parameter,attribute \
+	  $(FROZEN_BAD)/good-packed.json
+	if python3 flow/frozen.py check --stage packed --types EHXPLLL --items site,parameter,attribute \
+	  $(FROZEN_BAD)/bad-packed.json > $(FROZEN_BAD)/bad.txt; then echo "FAIL: the check passed a phase change"; exit 1; fi
+	cat $(FROZEN_BAD)/bad.txt
+	grep -q '^frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE 4 at release 1.0, 5 now$$' $(FROZEN_BAD)/bad.txt
+	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/bad.txt
+
+# The interface budgets on a made-up report and PLL settings, then on copies with the SDRAM
+# data enable routed 2 ns longer and with the SDRAM clock a coarse step (1.6 ns) later, which must
+# each fail on the margin they break
+.PHONY: check-budgets check-budgets-bad
+BUDGET_CASES := tests/cases/budgets
+
+check-budgets:
+	@mkdir -p $(BUILD)/budgets
+	python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/good.md
+	cat $(BUILD)/budgets/good.md
+	grep -q '^| SDRAM, out | data output enable within one clock | 1.06 | routed 4.39 ns' $(BUILD)/budgets/good.md
+	grep -q '^budgets: PASS, 14 margins, smallest 0.60 ns' $(BUILD)/budgets/good.md
+
+check-budgets-bad:
+	@mkdir -p $(BUILD)/budgets
+	sed 's/"delay": 1.5,/"delay": 3.5,/' $(BUDGET_CASES)/report.json > $(BUILD)/budgets/late-enable.json
+	! cmp -s $(BUDGET_CASES)/report.json $(BUILD)/budgets/late-enable.json
+	python3 -c "import json, sys; net = json.load(open(sys.argv[1])); \
+	  net['modules']['dso_top']['cells']['u_sys_pll.pll']['parameters']['CLKOS2_CPHASE'] = format(5, '032b'); \
+	  json.dump(net, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/routed.json $(BUILD)/budgets/late-clock.json
+	! python3 flow/budgets.py $(BUILD)/budgets/late-enable.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/late-enable.md
+	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/late-clock.json > $(BUILD)/budgets/late-clock.md
+	grep '^budgets:' $(BUILD)/budgets/late-enable.md $(BUILD)/budgets/late-clock.md
+	grep -q '^budgets: FAIL SDRAM, out: data output enable within one clock -0.94 ns$$' $(BUILD)/budgets/late-enable.md
+	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/late-enable.md) -eq 1 ]
+	grep -q '^budgets: FAIL SDRAM, in: read setup at the input register -0.32 ns$$' $(BUILD)/budgets/late-clock.md
+
+# Release step, after make pnr: the packed design and the committed seed's routed design
+frozen:
+	flow/pack.sh
+	status=0; \
+	  python3 flow/frozen.py check --stage packed $(TOP_OUT)/packed.json || status=1; \
+	  python3 flow/frozen.py check --stage routed $(BUILD)/pnr/seed$(PNR_COMMITTED_SEED)/routed.json \
+	    --report $(BUILD)/pnr/seed$(PNR_COMMITTED_SEED)/report.json || status=1; \
+	  exit $$status
 
 ooc-top:
 	flow/ooc/top.sh
@@ -118,7 +182,32 @@ PNR_SEEDS ?= $(PNR_COMMITTED_SEED) $(wordlist 1,3,$(filter-out $(PNR_COMMITTED_S
 pnr:
 	SEEDS="$(PNR_SEEDS)" flow/pnr.sh
 
-# Area of every unit beside the requirements' estimate, from the whole-design synthesis
+# Area of every unit beside the requirements' estimate and release 1.0, from the whole-design
+# synthesis. It fails when a channel's compare and qualifier unit outgrows 110 % of release 1.0.
 area:
 	flow/synth.sh
-	python3 flow/area.py $(TOP_OUT)/dso_top.json | tee $(TOP_OUT)/area.md
+	python3 flow/area.py $(TOP_OUT)/dso_top.json > $(TOP_OUT)/area.md; \
+	  status=$$?; cat $(TOP_OUT)/area.md; exit $$status
+
+# The area gate on a made-up netlist whose channel 2 is at 110 %, then on a copy
+# padded with one carry cell, which counts as two LUT4 and must fail
+.PHONY: check-area-gate check-area-gate-bad
+AREA_CASES := tests/cases/area
+
+check-area-gate:
+	@mkdir -p $(BUILD)/area-gate
+	python3 flow/area.py $(AREA_CASES)/netlist.json --baseline $(AREA_CASES)/baseline.tsv \
+	  > $(BUILD)/area-gate/good.md
+	grep '^area gate' $(BUILD)/area-gate/good.md
+	grep -q '^| 2 | 11 | 10 | 11 | .* | within |$$' $(BUILD)/area-gate/good.md
+
+check-area-gate-bad:
+	@mkdir -p $(BUILD)/area-gate
+	sed 's/^{"modules": {"dso_top": {"cells": {$$/&\n  "u_trig.g_chan[2].u_chain.u_qualifier.pad": {"type": "CCU2C"},/' \
+	  $(AREA_CASES)/netlist.json > $(BUILD)/area-gate/padded.json
+	! cmp -s $(AREA_CASES)/netlist.json $(BUILD)/area-gate/padded.json
+	if python3 flow/area.py $(BUILD)/area-gate/padded.json --baseline $(AREA_CASES)/baseline.tsv \
+	  > $(BUILD)/area-gate/padded.md; then echo "FAIL: the gate passed a padded unit"; exit 1; fi
+	grep '^area gate' $(BUILD)/area-gate/padded.md
+	grep -q '^area gate: FAIL channel 2: LUT4 13 above 11 (110 % of 10 on release 1.0)$$' $(BUILD)/area-gate/padded.md
+	[ $$(grep -c '^area gate: FAIL' $(BUILD)/area-gate/padded.md) -eq 1 ]

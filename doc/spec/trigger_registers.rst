@@ -218,7 +218,8 @@ flag and the chain keep what they had. PRE and LENGTH refuse a value outside
 their range with the same code, and so do SEQ_A_LENGTH and SEQ_B_LENGTH
 outside 1 to 8 and SEQ_LIMIT outside 1 to 2^28 - 1. Every range test takes
 the whole written word, so a value with bits set above the register's width
-is refused and never cut to the width.
+is refused and never cut to the width (a PRE of 0x20000 is refused like
+one of 65,537).
 
 The sequence registers take their reset values ``PA = 1``, ``PB = 1``, the
 time limit and a limit of 1,024. They are written and applied like every

@@ -372,6 +372,14 @@ with what the testbench saw in the trigger domain: the accepted trigger, which
 the reference has already matched, the event list entries, the symbols of the
 chains and the samples that entered them.
 
+The full-rate step of ``sdram_refresh`` and of the rate run reads segments by
+LIST and never binds them by name. It checks each one in the SDRAM copy when
+the last frame of its burst arrives, because the lease then keeps it from
+being overwritten until the next READ releases it. The testbench keeps the
+samples that entered the chains for 3.2 ms, so a segment read later than that
+is counted as not checked and named in the summary. A segment that is neither
+checked nor counted fails the run.
+
 .. list-table::
    :header-rows: 1
 
@@ -451,13 +459,13 @@ bus.
      - threshold, pattern entries, filter taps, loop gains and mode changed during traffic, and two records
      - R1
    * - ``sys_reset``
-     - soft reset of the system domain alone during traffic: a read of the SDRAM slave during the reset must be refused, one in the first control clock after the reset ends and one 1 us later must be answered normally, and the trigger chains run on untouched
+     - soft reset of the system domain alone during traffic: a read of the SDRAM slave during the reset must be refused with ``0xE0000002``, one presented in the first control clock after ``rst_sys`` falls, while the slave still shows the reset, and one 1 us later must be answered normally, and the trigger chains run on untouched
      -
    * - ``eth_reset``
-     - soft reset of the Ethernet domain alone during traffic: the network slave runs in the control domain, so it answers during the reset with the reset shown in its status, and normally in the first clock after it
+     - soft reset of the Ethernet domain alone during traffic: the network slave runs in the control domain, so it answers during the reset with the reset shown in its status, and normally in the first control clock after both Ethernet resets have fallen
      -
    * - ``trig_reset``
-     - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused and one in the first control clock after the slave sees the reset end answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
+     - soft reset of the trigger domain alone during traffic: a read of the trigger slave during the reset must be refused with ``0xE0000002`` and one presented in the first control clock after ``rst_trig`` falls, while the slave still shows the reset, answered normally, then every channel retrains its SYNC step and reports it, comes back at its trained latency, and takes a record after the settings are applied again
      - R6
    * - ``reset_ctrl``
      - the oscillator stops for 2 us during traffic, so the system PLL loses lock and every domain is reset with the control domain: a read of SCRATCH during the reset reaches no slave and gets no answer, one in the first clock after it reads the reset value 0, every channel trains again at its latency, and a record is taken once the settings are written again
@@ -533,16 +541,25 @@ The cases below run the system units through the pins. Each uses a record of
      - the receive clock stops for 3 us while a burst is on the wire, so the Ethernet PLL loses lock and the Ethernet domain resets: the repeated READ, sent to arrive in the first clocks after the reset, gets its stored reply, and the segment is read whole
      -
    * - ``sdram_refresh``
-     - drains as fast as pattern triggers come, in overwrite mode with the re-arm after every segment, while the host reads four segments with two reads queued: the refresh deadline, ``READ_WAIT_MAX`` and the SDRAM model's checks hold
+     - drains as fast as pattern triggers come, in overwrite mode with the re-arm after every segment, while the host reads four segments with two reads queued: the refresh deadline, ``READ_WAIT_MAX`` and the SDRAM model's checks hold, and every segment read is checked in full
      - R4
+   * - ``rearm_segments``
+     - four pattern triggers with the re-arm after every segment, the second and third a few microseconds after their re-arm (about 62 and 92 symbols decoded per channel, against a share of 125): every header holds only the symbols decoded since its own arm, checked in the SDRAM for all four and over UDP for the last
+     -
    * - ``proto_naive_release``, ``proto_release_in_use``, ``proto_orphan_lease``, ``proto_delayed_command``, ``proto_replay_window``, ``proto_overwrite_rerequest``, ``proto_overwrite_spares_leased``, ``proto_sequence_gap``
      - the protocol cases of the same names in ``tests/cases/protocol``
      - R11, B2, P1, P2, P3, P4, P5, R9
    * - ``flash_regions``
      - sector erase, page program and read-back in the shipped region over UDP, erase, program and read reaching the golden region or beyond the flash refused with ``GOLDEN`` and nothing on the flash pins, and a repeat of a FLASH_PROGRAM queued behind a new command while the program runs, answered once
      -
+   * - ``flash_update``
+     - a field update of the shipped region over UDP by the procedure of the flash specification, on a region cut to two sectors: an old image written first, the preamble's sector erased first and its page read back erased, the other pages programmed and read back, the preamble page programmed last and read back, the old page of the second sector read back erased, and the erases and programs in that order on the flash pins; ``check-tb-flash-update-bad`` plants one byte of the expected image wrong
+     -
    * - ``mdio_access``
      - MDIO read and write of the PHY model's registers through the register bus, and a read of an absent PHY that gives bit 4 of MDIO_STATUS and 0xFFFF
+     -
+   * - ``sequence_owners``
+     - the bridge over UDP and the debug master on the register sequences: a bridge MDIO read holds MDIO_COMMAND and MDIO_DATA until the bridge takes the data, and a debug write frame holds them until it ends; a MAC_ADDR_HIGH write of either master holds the pair until its MAC_ADDR_LOW; a debug FLASH_BUFFER write holds the flash sequence until the debug program ends, so a FLASH_PROGRAM over UDP gets ``BUS_ERROR`` and a FLASH_READ after the program is answered, and a debug read of 4 bytes holds it, with a FLASH_READ over UDP refused, until the debug master reads the buffer's first word. Every refused debug transfer gets ``0xE000000A``, and every refused command over UDP ``BUS_ERROR``
      -
    * - ``header_status``
      - channels 2 and 3 retrain before the arm onto data without commas and onto a flat line, and channel 1 retrains into a record of 32,768 samples with 32,000 before the trigger: the matched symbols and the flags of every channel against the model, and the flags the case aims at (``0x0D``, ``0x0E``, ``0x05``, ``0x01``)
@@ -688,6 +705,106 @@ Not covered
 * The 1/16-sample timing figure and the code-density histogram come from the
   model runs (see Generated links and statistics), not from this testbench.
 
+Netlist and four-state runs
+---------------------------
+
+Two runs outside CI take the design as the tools leave it. ``make
+netlist-smoke`` puts the synthesized netlist in place of ``dso_top`` in the
+top-level testbench, beside an RTL copy that gives the bench its view inside,
+and runs ``readout_smoke`` (a pattern trigger drained and read over UDP).
+``make fourstate`` runs the whole top in Icarus with four-state values
+through every domain reset. Both take tens of minutes, so they are steps of
+``make release``.
+
+Cell models of the netlist run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The logic cells (``LUT4``, ``TRELLIS_FF``, ``CCU2C``, ``TRELLIS_DPR16X4``)
+run on the models installed with Yosys. The I/O, clock and PLL cells run on
+the models in ``sim/ecp5``, the same ones the RTL copy uses, so an error in
+them is not found by this run. The installed ``DP16KD`` (``ecp5/cells_sim.v``
+of the Yosys share folder) declares its ports and parameters and has no body,
+and ``MULT18X18D`` is not installed at all, so both run on models of our own
+in ``tb/netsim``. Because the installed block RAM has no behaviour, the
+netlist cannot run on it and no bench can compare the two models. We check
+ours against what Yosys does provide instead (``check-netsim-dp16kd``):
+
+* The ports, their directions and the parameter defaults of our model must
+  match the installed declaration, which the check reads where it lies. It
+  fails if that file is missing, and also if the installed cell ever gains a
+  body, so that the model is then compared with it or replaced.
+* ``tb_dp16kd`` maps nine block RAMs with ``synth_ecp5``, which reads the
+  installed block RAM rules and mapping, and runs the mapped cells on our
+  model beside their source for 20,000 clocks of each port, with random
+  enables, byte enables, addresses at both ends of each RAM and resets. Every
+  output bit must match the source once the source has loaded it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Widths
+     - Ports
+     - Write mode and output reset
+     - Contents at start
+   * - ``wide``, ``cleared``
+     - 36
+     - A writes with four byte enables, B reads
+     - none, and a synchronous reset on B for ``cleared``
+     - set, and zero for ``cleared``
+   * - ``row``
+     - 18
+     - both read and write, two byte enables
+     - A reads the old word, B keeps its output and has a synchronous reset
+     - set
+   * - ``half``
+     - 18
+     - A writes with two byte enables, B reads
+     - A reads the old word
+     - zero
+   * - ``byte_mem``
+     - 9
+     - both read and write
+     - both keep their output, asynchronous reset on B
+     - zero
+   * - ``table_mem``
+     - 9
+     - A writes, B reads
+     - A reads the old word
+     - set
+   * - ``nibble``, ``pair``, ``single``
+     - 4, 2, 1
+     - A writes, B reads
+     - A reads the old word
+     - zero
+
+The design's block RAMs fall in eight configurations (widths, write mode of
+each writing port, reset mode when a reset pin is driven, output registers,
+contents), and ``netlist-smoke`` fails unless each is one that the bench runs
+(``scripts/netsim/dp16kd_cover.py``). This shows that our model does what the
+Yosys mapping assumes of the cell in these modes. It does not show that the
+device does the same. ``check-netsim-dp16kd-bad`` takes the ``INITVAL``
+contents in 18-bit instead of 20-bit fields and must fail on the first read
+of set contents.
+
+Four-state run
+^^^^^^^^^^^^^^
+
+The four-state run reads and writes registers through the JTAG port, as the
+netlist run does, and reads back every status frame of ER1 (Debug master).
+It fails on a frame with an unknown bit, on a transfer still busy after 40
+polls, on a status other than ack for each transfer, on nonzero bits 17 to 4
+or data after a write, and on a global identity other than ``0x4B44534F``
+after power-up and after a TAP reset. Until the first transfer after
+power-up is answered, only the busy, lost and zero bits of a frame are
+checked. The status registers have no reset and hold their configuration
+value, zero, on the device, which the simulation does not give them, and the
+frames that start the first transfer and poll it still show that value.
+``make fourstate-status-bad`` builds the run
+with the master's status data never loaded from a result and must fail on an
+unknown status frame and on nothing else. It takes as long as the run itself,
+so it is not a step of ``make release``.
+
 Running
 -------
 
@@ -722,5 +839,9 @@ Running
      - builds the bench with the JTAG debug master (Debug path through JTAG) and runs one case of ``tests/cases/jtag``, with its log in ``build/tb-jtag/runs/CASE.log``
    * - ``make check-tb-jtag-bad``
      - runs ``debug_path`` with the read-back after the TAP reset planted wrong and passes only if that check fails
+   * - ``make check-netsim-dp16kd``, ``check-netsim-dp16kd-bad``
+     - compare the ``DP16KD`` model with the installed declaration and run ``tb_dp16kd`` on it (Cell models of the netlist run); the bad check runs a model with a planted fault in its initial contents and passes only if the bench fails
+   * - ``make netlist-smoke``, ``fourstate``, ``fourstate-bad``, ``fourstate-status-bad``
+     - the netlist and four-state runs and their planted faults, outside CI
    * - ``make rate-run``
      - twenty full-depth four-channel records read back to back over UDP with a host turnaround of 100 us, outside CI, reporting records per second against 440 and the SDRAM rate, writes and reads, against about 230 MB/s

@@ -1643,10 +1643,12 @@ struct Script {
 
   // Reset of one domain alone, with accesses during it and in the first clock
   // after it. The system and trigger slaves refuse transfers during their
-  // reset. The network slave runs in the control domain and follows only the
-  // system reset, so during an Ethernet reset it answers and shows the reset in
-  // its status (bit 0). A transfer in the first control clock after the slave
-  // sees the reset end, through its synchronizer, is answered normally.
+  // reset with 0xE0000002. The network slave runs in the control domain and
+  // follows only the system reset, so during an Ethernet reset it answers and
+  // shows the reset in its status (bit 0). A transfer in the first control
+  // clock after the reset ends at its source, while the slave's synchronized
+  // view still shows it, is held until the slave is ready and then answered
+  // normally.
   void reset_domain(const std::string& name) {
     if (name == "ctrl") return reset_control();
     if (name.rfind("adc", 0) == 0) return reset_capture(std::stoi(name.substr(3)));
@@ -1658,16 +1660,17 @@ struct Script {
     call(kOpWaitReset, domain, 1);
     if (domain != 1) network.ip_id_restart = true;
     Result during = call(kOpRead, int(probe));
-    if (domain != 2 && !during.err)
-      fail("%s reset: read of %04x during the reset was accepted (%08x)", name.c_str(), probe, during.data);
+    if (domain != 2 && (!during.err || during.data != 0xE0000002))
+      fail("%s reset: read of %04x during the reset gave %s %08x, expected err E0000002", name.c_str(), probe,
+           during.err ? "err" : "ok", during.data);
     if (domain == 2 && (during.err || !(during.data & reset_bit)))
       fail("%s reset: status read during the reset gave %s %08x, expected ok with bit %d", name.c_str(),
            during.err ? "err" : "ok", during.data, 0);
     wait_ns(2000);
     write(kGlobalSoftReset, 0);
-    call(kOpWaitReset, domain, 0);
+    call(kOpWaitReset, domain == 2 ? 5 : domain, 0);
 
-    // Presented in the control clock right after the one that saw the reset end
+    // Presented in the control clock right after the one that saw the reset end at its source
     Result first = call(kOpRead, int(probe), 1);
     uint32_t mask = domain == 2 ? ~reset_bit : ~0u;
     if (first.err || (first.data & mask) != (before & mask))
@@ -2825,6 +2828,125 @@ struct Script {
     note("FLASH %s of %06x: %s", op.c_str(), address, net::status_name(r.status));
   }
 
+  // Field update of the shipped region
+
+  // An image as ecpmulti places it: a page of 0xFF, the ecppack header, the preamble at 0x11D,
+  // then data, and 0xFF from the middle of its last page on
+  static std::vector<uint8_t> update_image(int pages, uint32_t seed) {
+    static const char header[] = "Part: LFE5U-85F-8CABGA756";
+    std::vector<uint8_t> image(size_t(pages) * 256, 0xFF);
+    size_t at = 0x100;
+    image[at++] = 0xFF;
+    image[at++] = 0x00;
+    for (const char* c = header; *c; c++) image[at++] = uint8_t(*c);
+    image[at++] = 0x00;
+    image[at++] = 0xFF;
+    for (uint8_t byte : {0xFF, 0xFF, 0xBD, 0xB3}) image[at++] = byte;
+    uint32_t state = seed;
+    for (; at < image.size() - 128; at++) {
+      state = state * 1664525u + 1013904223u;
+      image[at] = uint8_t(state >> 24);
+    }
+    return image;
+  }
+
+  static bool erased_page(const std::vector<uint8_t>& image, uint32_t page) {
+    return std::all_of(image.begin() + long(page) * 256, image.begin() + long(page + 1) * 256,
+                       [](uint8_t byte) { return byte == 0xFF; });
+  }
+
+  bool update_command(uint8_t opcode, uint32_t address, const std::vector<uint8_t>* image) {
+    net::Bytes body;
+    net::put32(body, address);
+    if (opcode == net::kFlashProgram) body.insert(body.end(), image->begin() + address, image->begin() + address + 256);
+    net::Reply r;
+    if (!transact(opcode, body, r, 8000)) return false;
+    if (r.status != net::kOk) {
+      fail("flash update: command %02x of %06x answered %s", opcode, address, net::status_name(r.status));
+      return false;
+    }
+    return true;
+  }
+
+  // Read-back of the first length bytes at address against the image, or against 0xFF without one
+  bool update_compare(uint32_t address, const std::vector<uint8_t>* image, uint32_t length = 256) {
+    net::Bytes body;
+    net::put32(body, address);
+    net::put32(body, length);
+    net::Reply r;
+    if (!transact(net::kFlashRead, body, r, 1000)) return false;
+    if (r.status != net::kOk || r.body.size() != length) {
+      fail("flash update: read-back of %06x answered %s with %zu bytes", address, net::status_name(r.status), r.body.size());
+      return false;
+    }
+    for (uint32_t i = 0; i < length; i++) {
+      uint8_t expected = image ? (*image)[address + i] : 0xFF;
+      if (image && planted("flash_update") && address == 0x200 && i == 5) expected ^= 0x01;
+      if (r.body[i] != expected) {
+        fail("flash update: read-back of %06x byte %u is %02x, expected %02x%s", address, i, r.body[i], expected,
+             image ? "" : " (erased)");
+        return false;
+      }
+    }
+    return true;
+  }
+
+  // flash_update SECTORS OLD_PAGES NEW_PAGES: the shipped region, cut to SECTORS sectors, holds an
+  // old image, written first, with a page at the start of every further sector that stands for the
+  // rest of a longer image. The update follows the flash specification: erase from the preamble's
+  // sector up, program every page but the preamble page, read back, then program the preamble page.
+  // Erased pages are read only as far as the preamble reaches (64 bytes) or 16 bytes, to save time.
+  void flash_update(int sectors, int old_pages, int new_pages) {
+    std::vector<uint8_t> old_image = update_image(old_pages, 0x0100u);
+    std::vector<uint8_t> new_image = update_image(new_pages, 0x0101u);
+    std::vector<uint8_t> tail(256, 0x5A);
+    for (uint32_t page = 0; page < uint32_t(old_pages); page++)
+      if (!erased_page(old_image, page) && !update_command(net::kFlashProgram, page * 256, &old_image)) return;
+    for (int sector = 1; sector < sectors; sector++) {
+      std::vector<uint8_t> padded(size_t(sector) << 16, 0xFF);
+      padded.insert(padded.end(), tail.begin(), tail.end());
+      if (!update_command(net::kFlashProgram, uint32_t(sector) << 16, &padded)) return;
+    }
+    if (!update_compare(0x100, &old_image, 64)) return;
+    note("flash update: old image of %d pages in a region of %d sectors", old_pages, sectors);
+
+    // Erase, the preamble's sector first
+    size_t first_erase = flash_monitor.erase_sectors.size();
+    size_t first_program = flash_monitor.program_pages.size();
+    if (!update_command(net::kFlashErase, 0, nullptr)) return;
+    if (!update_compare(0x100, nullptr, 64)) return;
+    for (int sector = 1; sector < sectors; sector++)
+      if (!update_command(net::kFlashErase, uint32_t(sector) << 16, nullptr)) return;
+
+    // Every page but the preamble page, then the read-back
+    std::vector<uint32_t> pages;
+    for (uint32_t page = 0; page < uint32_t(new_pages); page++)
+      if (page != 1 && !erased_page(new_image, page)) pages.push_back(page * 256);
+    for (uint32_t address : pages)
+      if (!update_command(net::kFlashProgram, address, &new_image)) return;
+    for (uint32_t address : pages)
+      if (!update_compare(address, &new_image)) return;
+    if (!update_compare(0x100, nullptr, 64)) return;
+
+    // The preamble page last
+    if (!update_command(net::kFlashProgram, 0x100, &new_image)) return;
+    if (!update_compare(0x100, &new_image)) return;
+    for (int sector = 1; sector < sectors; sector++)
+      if (!update_compare(uint32_t(sector) << 16, nullptr, 16)) return;
+
+    // Order on the flash pins
+    std::vector<uint32_t> erased(flash_monitor.erase_sectors.begin() + long(first_erase), flash_monitor.erase_sectors.end());
+    std::vector<uint32_t> programmed(flash_monitor.program_pages.begin() + long(first_program), flash_monitor.program_pages.end());
+    std::vector<uint32_t> expected_erases, expected_programs = pages;
+    for (int sector = 0; sector < sectors; sector++) expected_erases.push_back(uint32_t(sector) << 16);
+    expected_programs.push_back(0x100);
+    if (erased != expected_erases) fail("flash update: %zu sector erases on the pins, not the region in order", erased.size());
+    if (programmed != expected_programs)
+      fail("flash update: %zu page programs on the pins, not every data page with the preamble page last", programmed.size());
+    note("flash update: %zu sector erases, %zu page programs with the preamble page last, every programmed page read back",
+         erased.size(), programmed.size());
+  }
+
   // MDIO through the debug master
 
   void wait_mdio_ready(int limit_us) {
@@ -3358,6 +3480,7 @@ struct Script {
     uint64_t next_list_ps = 0, resume_ps = 0;
     uint32_t list_sequence = 0;
     uint32_t stride = stride_rows();
+    int checked = 0, too_old = 0;
     while (int(done.size()) < records) {
       if (ready.empty() && !list_sequence && sim_time_ps >= next_list_ps) {
         net::Bytes body;
@@ -3421,6 +3544,7 @@ struct Script {
         Burst& b = queued.front();
         b.received += uint32_t(d.payload.size());
         if (d.last) {
+          check_leased(b.name, stride, checked, too_old);
           done.push_back(b.name);
           to_release = b.name;
           have_release = true;
@@ -3441,6 +3565,35 @@ struct Script {
          (unsigned long long)(reads_at_end - reads_at_start), double(writes_at_end - writes_at_start) / 8448,
          double(reads_at_end - reads_at_start) / 8448);
     if (records / seconds < 440) fail("full rate: %.1f records/s, below 440", records / seconds);
+    note("full rate: %d of %d segments checked in the SDRAM while leased, %d not checked because the testbench no "
+         "longer keeps their samples", checked, records, too_old);
+    if (checked + too_old != records) fail("full rate: %d segments neither checked nor too old", records - checked - too_old);
+  }
+
+  // A segment read in full, checked in the SDRAM before its release lets it be overwritten
+  void check_leased(const net::Name& name, uint32_t stride, int& checked, int& too_old) {
+    Segment s;
+    s.name = name;
+    s.base = uint64_t(name.slot) * stride * 2048;
+    net::Bytes h = shadow(s.base, 48);
+    uint64_t index = net::le64(h, 16);
+    auto found = std::find_if(checker.accepted.rbegin(), checker.accepted.rend(),
+                              [&](const Accepted& a) { return a.index == index; });
+    if (found == checker.accepted.rend()) {
+      fail("full rate: slot %u holds trigger index %llu, which was never accepted", name.slot, (unsigned long long)index);
+      return;
+    }
+    s.trigger = *found;
+    s.bytes = net::le16(h, 6) + 4 * s.trigger.length;
+    s.bound = true;
+    uint64_t first_block = (index - s.trigger.pre) >> 3;
+    for (int c = 0; c < kChannels; c++)
+      if (checker.entered[c].empty() || checker.entered[c].begin()->first > first_block) {
+        too_old++;
+        return;
+      }
+    checked++;
+    check_segment(shadow(s.base, s.bytes), s, format("SDRAM copy of slot %u generation %u", name.slot, name.generation).c_str());
   }
 
   // Sequence limits taken from the reference's own A-to-B distance
@@ -3873,6 +4026,8 @@ struct Script {
       // The header's first burst may be written before the drain ends, so wait for the drain to go idle
       for (int i = 0; i < 1000 && !bind(s, true); i++) wait_ns(2000);
       for (int i = 0; i < 1000 && (read(kSegStatus) & 2); i++) wait_ns(2000);
+      // Taken again, because the copy above may predate the freeze and its symbol positions
+      s.trigger = checker.accepted[n];
       if (!bind(s)) return;
       segments[w[1]] = s;
       int differences = check_segment(shadow(s.base, s.bytes), s, ("SDRAM copy of segment " + w[1]).c_str());
@@ -3897,6 +4052,8 @@ struct Script {
       meet_register(uint32_t(number(1)));
     } else if (cmd == "flash") {
       flash_command(w);
+    } else if (cmd == "flash_update") {
+      flash_update(int(number(1)), int(number(2)), int(number(3)));
     } else if (cmd == "expect_flash") {
       // expect_flash PROGRAMS ERASES: commands seen on the SPI pins since the start
       if (flash_monitor.programs != int(number(1)) || flash_monitor.erases != int(number(2)))
