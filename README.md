@@ -331,3 +331,6 @@ Every missed target, failing test and unbuilt part, with its reason.
     hour.
 14. Not built: the reserve for the sequence trigger option (a tenth more
     compare and qualifier logic).
+15. The sequence cases never follow a window beyond 2^20 samples to its end
+    (2.1 ms of simulated time), and the RTL's qualified events carry no
+    distance, so the bench forms it from the chain's A match outputs.
