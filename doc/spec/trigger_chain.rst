@@ -386,7 +386,10 @@ restarts it when it is qualified. A qualified sequence event carries the
 mode 7 and the A-to-B distance, ``floor(tB / 256) - floor(tA / 256)``, the
 distance between the trigger indices of B and A in samples. It is at most
 ``Wt`` with the time limit, and below 2^29 with the count limit (65,535
-symbols of at most 5,120 samples), so it fits 32 bits. The channel counts every A match in its A match counter, at the
+symbols of at most 5,120 samples), so it fits 32 bits. The model gives the
+distance with every qualified sequence event, while the hardware forms it
+only for the accepted trigger, from the position of the last A match that it
+keeps per channel. The channel counts every A match in its A match counter, at the
 decision of the A symbol's data block, beside the match counter, which counts
 qualified events as in every mode. When a sequence trigger is accepted, a
 SEQUENCE entry with the distance follows its TRIGGER entry in the event list,
