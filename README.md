@@ -72,7 +72,7 @@ unless every one passed (`runs/release-1.0.md` is the record of release 1.0):
 |---|---|
 | `make pnr` | whole-device place and route (router1) on the committed seed and three others, with the clock report, the routed crossing check, the worst routed register paths of each clock (`flow/path_dump.py`, which must agree with nextpnr's worst) and a placement picture, and the interface budgets of `doc/spec/clocks.rst` from the routed pin paths and PLL phases (`flow/budgets.py`); a seed whose router stops gaining is stopped and counts as failed; it fails when any seed misses, and its summary says whether the release criterion (every clock, hold, the crossing check and the budgets met on the committed seed and on one of the others) is met, which decides the release step; `PNR_DIAGNOSE=1` lets nextpnr write its reports on a timing miss, and the summary still fails |
 | `make rate-run` | twenty full-depth four-channel records read back to back over UDP, with records per second, SDRAM MB/s and the counted bursts |
-| `make flash-image` | the shipped and golden builds on the committed seed, whose netlists must differ only in the image-kind strap (`flow/netlist_same.py`), and the flash image assembled with `ecpmulti`, checked by `scripts/check_flash_image.py` |
+| `make flash-image` | the golden image built from the release 1.0 commit (6b3447d) in a clone of its own and the shipped image of this tree with the sequence option, each on its committed seed; the shipped netlist compared with this tree's synthesis without the option (`flow/netlist_same.py`); the flash file assembled with `ecpmulti`, checked by `scripts/check_flash_image.py`, and the field update replayed on it (`scripts/flash_update_replay.py`) |
 | `make coverage` | line coverage of the RTL over every top-level case, per file, failing under 90 % |
 | `make netlist-smoke`, `netlist-smoke-bad` | the synthesized netlist with the ECP5 cell models in the top-level bench, one trigger read back over UDP; and the same with one LUT planted wrong, which must fail |
 | `make fourstate`, `fourstate-bad` | the whole top in Icarus through every reset, failing on an unknown control output or handshake; and the same with one reset removed, which must fail |
@@ -81,6 +81,18 @@ unless every one passed (`runs/release-1.0.md` is the record of release 1.0):
 | `make model` | the Murphi models of the segment and command protocol (needs `rumur`) |
 | `make stats`, `make calib-run` | the model statistics: trigger time RMS, code-density DNL and INL, loop lock; board calibration on generated segments |
 | `make ooc-front`, `ooc-loop`, `ooc-symbol`, `ooc-trig`, `ooc-capture`, `ooc-sdram`, `ooc-seg`, `ooc-eth`, `ooc-bridge`, `ooc-flash`, `ooc-jtag`, `ooc-mdio`, `ooc-top` | each unit placed and routed alone against its clock, with the carry-chain rewrite of the whole device |
+
+Every image is synthesized by `flow/synth.sh` from the same sources. The
+shipped image of release 1.1 is the default build (`SEQUENCE_OPTION=1`,
+`GOLDEN=0`). `SEQUENCE_OPTION=0` builds the image without the sequence
+trigger option, where mode 7 acts as off and CAPABILITY bit 0 reads 0, and
+`GOLDEN=1` the golden image kind. The flash file's golden region holds the
+image of release 1.0, built from commit 6b3447d with `GOLDEN=1` by `make
+flash-image`. The image kind, the option and the build id reach the netlist
+only as the set or reset kind of strap flip-flops (one for the image kind,
+32 for the build id, and for the option one in the global registers and one
+in each channel's qualifier), so every image of one tree has the same
+netlist apart from those kinds and places and routes alike.
 
 The tools come with the machine image: Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
@@ -218,39 +230,32 @@ Met:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Not every seed meets timing. The release criterion is met (the committed
-   seed and two of three others on commit 6b3447d), but seed 2 misses the
-   system clock at 114.32 MHz: the segment unit's command skid flag, a
-   single flop with a reset and an enable of its own, was placed at (121,9),
-   66 tiles from the manager and up to 152 tiles from the 122 command flops
-   that it enables (8.75 ns). On run r35 one seed of five missed. The fix is
-   listed under "Next run" in the tenth round of `runs/pnr-full.md` and is
-   not routed yet. Every other clock met on every seed, and the routed
-   crossing check passed on every seed.
+1. Seeds on the release 1.1 tree: SEEDS_PLACEHOLDER
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
-   by hand. No seed of r25, r26 or the release run stalled, so the watch
+   by hand. No seed of r25, r26 or the release runs stalled, so the watch
    that now stops such a seed has been seen working only on recorded logs,
    and the stalling log of its check (`tests/cases/router`) is partly typed
    after the seventh round's description. Router2 diverges on every seed
    tried and is kept only for its congestion maps.
-3. The readout engine sits by the SDRAM controller and the Ethernet
-   transmitter by the PHY. The stream between them now crosses through a
-   two-byte slice in the Ethernet unit whose ready is a flop (commit
-   74678cf), but the readout's own output flag `skid_valid` takes its reset
-   from the Ethernet reset copy 121 tiles away (7.59 ns on seed 4 of r35,
-   0.41 ns to spare).
-4. The three Ethernet reset copies sit beside the reset synchronizer, 36 to
-   55 tiles from their units, because fixing them on flop sites before
-   packing makes nextpnr-ecp5 0.11 stop on `slot == nullptr` (arch.h:585).
-   A flop with one net on each side, such as a unit's own reset flop, gains
-   the placer nothing by moving, so it stays by the copy unless it also
-   reads logic of its unit, as the bridge's receiver flop now does. Single
-   flops with a set, clear or enable of their own are still placed far from
-   their logic in places (the segment unit's `cmd_skid_valid`, the readout's
-   `skid_valid`, the parser's `state` and `send_offset`). Each ring's read
-   enable drives all 34 read-side block RAMs of its ring from one flop (6.6
-   to 7.2 ns estimated on r29).
+3. Single flops with a clear of their own are still placed far from the
+   logic that clears them: the readout's `payload` takes its clear through
+   the LSR from the manager's `q_valid`, 41 to 44 tiles away (7.54 and
+   7.74 ns on r36 seed 2 and r37 seed 1, met), and the bridge's header
+   shift register and the executor's `body_addr` and `word_count` are
+   cleared the same way. Writing them through their data inputs is listed
+   under "Next run" of the eleventh round of `runs/pnr-full.md` and is not
+   built.
+4. The Ethernet reset copies now feed a stage flop in each unit, which
+   `flow/reset_stages.py` moves among its loads before routing, because
+   fixing a flop on a site before packing makes nextpnr-ecp5 0.11 stop on
+   `slot == nullptr` and a moved flop fed by a LUT cannot be routed. The
+   search takes only wholly free slices, so near the PHY the stage can
+   still sit 20 to 40 tiles from its farthest load. `(* keep *)` does not
+   stop Yosys from merging equal flops, so the command skid copies survive
+   only because each reads its own output. Each ring's banks now read in
+   every clock, but one flop per bit of the read address still drives all
+   34 block RAMs of a ring.
 5. The DELAYF and IDDRX2F models follow Lattice's simulation models of the
    cells, read in a public repository; the installed Yosys and Trellis files
    give only the ports, the 7-bit `DEL_VALUE` and the IDDRX2F timing. The
@@ -258,79 +263,94 @@ Every missed target, failing test and unbuilt part, with its reason.
    `ALIGNWD` (tied low in the design) is still as recalled. The JTAGG port
    timing follows three open designs, with no vendor document. The SDRAM
    clock phase and every interface budget rest on assumed part, board and
-   clock-tree figures, because nextpnr treats global clocks as ideal.
-6. The flash image is checked for its layout and boot addresses, at full
-   size in the release run and on small bitstreams in CI. That "a failed
-   update boots the golden image" needs a board (`doc/spec/flash.rst`). The
-   image kind and the build id are straps whose value is a flip-flop's set
-   or reset kind. The netlist smoke run simulates the shipped netlist with
-   these cells, but no simulation reads the build id or the golden flag
-   back from a netlist, so the straps' values are checked only in the RTL
-   benches and by the netlist comparison.
-7. `tb-cov_trig_refusals` is a listed miss: the trigger slave range-checks
-   PRE and LENGTH on bits 16 to 0 only, so a PRE of 0x20000 is taken as 0
-   and a LENGTH of 0x30000 as 65,536 instead of being refused with
-   0xE0000009.
-8. The system and trigger slaves answer an access in the 2 to 3 control
-   clocks after their domain's reset ends, while their synchronized view
-   still shows the reset, with an error (0xE0000002 for the trigger slave)
-   instead of holding it. The reset cases present their access in the first
-   clock after that view clears. Until commit 6f44383 a race at time 0 of
-   the bench set every ADC's SYNC skew to 0, so CI's power-ups trained
-   without the board's skews; the coverage figure was measured with the
-   skews applied.
+   clock-tree figures, because nextpnr treats global clocks as ideal. The
+   SDRAM data-enable path leaves the smallest margin of all interfaces
+   (0.57 ns on seed 1 of commit 6b3447d, `flow/budgets.py`). The flash clock
+   path is bounded by the worst control-clock pin path, not measured alone.
+6. That a failed update boots the golden image needs a board and has not
+   been tried (`doc/spec/flash.rst`). The update replay stops only between
+   whole erases and programs, not inside one, and a cut during the last
+   program of the preamble page (up to 3 ms) relies on the bitstream's CRC.
+   The top-level update case runs on a region cut to two sectors, because
+   the full region would take about 3 s of simulated time; the replay
+   covers the full region. No simulation reads the build id, the golden
+   flag or the option strap back from a netlist, so the straps' values are
+   checked only in the RTL benches and by the netlist comparison.
+7. The sequence cases never follow a window beyond 2^20 samples to its end
+   (2.1 ms of simulated time); they use such limits only with B well inside
+   them. At 1 Mb/s and on links with a rate offset the model's `tB - tA`
+   moves by a few 1/256 sample from one instance to the next, so the
+   rounding test there is exact only to the sample. The hardware forms the
+   A-to-B distance only for the accepted trigger, so the bench forms the
+   distance of every qualified event from the chain's A match outputs. No
+   case has B completing on the same bit as a lock. A relock and every other
+   window-closing event are covered (`seq_events`).
+8. An access to the system or trigger slaves in the 2 to 3 control clocks
+   after their reset ends is now held by the interconnect until the slave is
+   ready, and refused with 0xE0000002 only after 255 clocks. The reset cases
+   present one in the first control clock after the reset ends at its
+   source, but `sys_reset` passes on the old interconnect too, so only
+   `trig_reset` shows the hold. Until commit 6f44383 a race at time 0 of the
+   bench set every ADC's SYNC skew to 0, so CI's power-ups trained without
+   the board's skews; the coverage figure was measured with the skews
+   applied.
 9. Bench gaps: the flash time limits are checked as the values loaded into
    the writer's counter, which the bench then cuts short, and the lease
-   timer with a millisecond of 12,500 clocks. Not checked: an interrupt
-   already asserted when the control reset ends, the wrap of the IPv4
-   identification, a JTAG TAP reset during an open transfer, address
-   changes by the debug master during a burst, and a correction-table
-   lookup meeting a table write (the memory monitor's rule for the tables
-   is never exercised). The control reset always resets every other domain
-   with it. Segments of re-armed triggers fail the bench's symbol count
-   check (125 symbols against about 110, cause not found), so only the
-   first segment of a run is checked against it. The transmitter's and the
-   bridge's reads from their FIFOs are never tested with gaps, and `tb_eth`
-   watches the parser's echo stream and the transmitter's stream flags by
-   hierarchical name, because a fault of either flag alone is masked at the
-   unit's ports. The behavioural SDRAM responder of the segment bench ends
-   every read burst 3 clocks after its last word, so only the bench on the
-   real controller reaches the 1-clock gap that the readout's fetch flags
-   rely on, and the readout FIFO peaks at 1,022 words in both benches, so
-   its 1,024-word limit has been seen failing only with a planted fault.
+   timer with a millisecond of 12,500 clocks. The memory monitor's rule for
+   the correction tables cannot be reached through the pins, because the
+   trigger slave refuses a write to the bank in use and the ordered command
+   path keeps a write to the bank just left behind its apply; the edge
+   detector's unit bench drives the meeting, and it has not been seen
+   failing there. The control reset always resets every other domain with
+   it. The full-rate step checks every segment it reads, but only while the
+   bench still holds its samples (3.2 ms), so the rate run checked 1 of its
+   20 segments. `tb_eth` watches the parser's echo stream and the
+   transmitter's stream flags by hierarchical name, because a fault of
+   either flag alone is masked at the unit's ports. The behavioural SDRAM
+   responder of the segment bench ends every read burst 3 clocks after its
+   last word, so only the bench on the real controller reaches the 1-clock
+   gap that the readout's fetch flags rely on, and the readout FIFO peaks
+   at 1,022 words in both benches, so its 1,024-word limit has been seen
+   failing only with a planted fault.
 10. Weak spots found by reading, not shown by a test: the routed crossing
     dump follows LUTs only, not carry chains or distributed RAM write ports;
     the routed path list takes its cell delays typed in from the Trellis
     database and follows neither distributed RAM writes, multipliers nor
     I/O registers, so it is trusted only where it agrees with nextpnr's
-    worst path, which its report checks;
-    `trig_apply` keeps one replay buffer for all channels and has one clock
-    of margin between a SET written one clock after its pop and the APPLY
-    popped behind it; the segment manager's registered lookups rely on an
-    operation's slot and leases staying stable from its first clock, and
-    the SDRAM controller's step counter on power-up following every reset,
-    which only old-against-new lockstep runs check. No slave reserves a
-    register sequence for the master that started it (flash buffer and
-    command, MDIO command and data, MAC address pair), so the host must use
-    one master at a time for these, and a PHY interrupt edge in the clock of
-    a write clearing `PHY_IRQ` is lost.
-11. The netlist smoke run shares the `sim/ecp5` primitive models with its RTL
-    copy, so an error in them is not found, and `DP16KD` and `MULT18X18D`
-    are the project's own models. The four-state run takes the RTL as
-    elaborated by `read_slang` (Icarus 13 cannot read named assignment
-    patterns or packed-array constants), which is more pessimistic than the
-    source; it sets the JTAG master's six handshake flops, which rely on
-    their configuration value, by hand, and the debug status frames read
-    there are unknown above their busy bit (cause not found).
+    worst path, which its report checks; the segment manager's registered
+    lookups rely on an operation's slot and leases staying stable from its
+    first clock, and the SDRAM controller's step counter on power-up
+    following every reset, which only old-against-new lockstep runs check.
+    A register sequence (flash buffer and command, MDIO command and data,
+    MAC address pair) belongs to the master whose write began it, and the
+    other master is refused with 0xE000000A; the claim lapses 10 ms after
+    its owner's last access, so a host with longer gaps can still be
+    interleaved, and that lapse is checked only in the unit benches. The
+    SEQUENCE entry follows its TRIGGER entry, but a pending VALID, INVALID,
+    RETRAIN or replayed SET entry can come between them (specified).
+11. The netlist smoke run shares the `sim/ecp5` primitive models with its
+    RTL copy, so an error in them is not found. `DP16KD` and `MULT18X18D`
+    are the project's own models, because Yosys installs `DP16KD` as a
+    black box and no `MULT18X18D`. The `DP16KD` model matches the installed
+    declaration and the Yosys block RAM mapping in every configuration the
+    design uses (`check-netsim-dp16kd`), which does not show what the
+    device does. The four-state run takes the RTL as elaborated by
+    `read_slang` (Icarus 13 cannot read named assignment patterns or
+    packed-array constants), which is more pessimistic than the source. It
+    sets the JTAG master's six handshake flops, which rely on their
+    configuration value, by hand, and until the first transfer is answered
+    it checks only the busy, lost and zero bits of the status frames,
+    because the status registers rely on their configuration value too.
+    `fourstate-status-bad` (15 minutes) is outside CI and the release run.
 12. Verilator 5.046 never counts an `if` or `case` arm that holds a
-    `return`, so the coverage report lists those 107 lines apart. The
-    top-level bench replaces the JTAG master, whose 65 lines count as
-    missed.
+    `return`, so the coverage report lists those lines apart. The JTAG
+    master is driven through the JTAGG model by the top-level case
+    `debug_path`; only its control-reset answer is left to its unit bench.
 13. A planted RTL fault that passes its unit checks runs all top-level cases
     one after another before it is reported, which would take most of an
     hour.
-14. Not built: the reserve for the sequence trigger option (a tenth more
-    compare and qualifier logic).
-15. The sequence cases never follow a window beyond 2^20 samples to its end
-    (2.1 ms of simulated time), and the RTL's qualified events carry no
-    distance, so the bench forms it from the chain's A match outputs.
+14. The area split between neighbouring units follows Yosys' names of LUT
+    output nets, so channels of the same RTL differ by up to 21 LUT4 and a
+    change elsewhere can move a few tens of LUT4 into or out of a channel's
+    compare unit. The area gate compares each channel with its own release
+    1.0 count.
