@@ -1314,3 +1314,121 @@ release run on commit 6b3447d (`flow/placement_png.py`).
   single flop with a reset and an enable of its own (r35 seeds 2 and 4).
 - A copy of each ring's read enable per row of block RAMs (README known
   issue 4).
+
+# Eleventh round: single flops through their data inputs, ring reads without enable, Ethernet reset stages, the sequence option
+
+## What changed
+
+The segment unit's command skid flag is written through its data input, with two
+copies for the skid register's enable and the command's select, each reading its own
+output so that synthesis keeps three flops (commit ee7df78). The readout's `skid_valid`
+and `ro_data_valid` are written the same way (20ef29e), and so is the parser's
+`send_offset`, which synthesis had given a set, a reset and an enable of its own
+(25a1f82). The parser's state was already nine one-hot flops with neither. The ring's
+banks read in every clock, so no read enable reaches the 34 block RAMs of a ring
+(9cc3f74); the drain takes a word only two clocks after its own enable. Each Ethernet
+reset copy now feeds a stage flop in its unit, and `flow/reset_stages.py` moves each
+stage among its loads before routing (f18510a to e2b546b). The units enter and leave
+the Ethernet reset one clock later. The crossing check names the stages as reset
+sources (c7ab2b0).
+
+The release 1.1 tree adds the sequence trigger option to every channel's qualifier
+(2,053 to 2,074 LUT4 per channel against 1,902 to 1,923 on release 1.0, `runs/area.md`),
+the distance and the SEQUENCE entry to the trigger core, an owner for the register
+sequences of the flash writer, MDIO master and network slave, and the interconnect's
+hold of an access to a slave still in reset.
+
+## Runs r36 and r37
+
+r36 is commit 25a1f82 (the RTL fixes without the reset stages) with
+`PNR_DIAGNOSE=1`, four seeds side by side. r37 is the netlist of commit f18510a with
+the reset stages. Its seeds 2 to 4 stopped at the pre-route step, because the stage
+search took the clock status's synchronizer for a stage, and were run again after the
+fix (r38). The machine carried a load of about 30 on 15 cores from other runs, so
+routing took about three times as long as on r35, and r36 seeds 1 and 3 and all of r38
+were stopped unfinished to free the machine for the release run.
+
+| Run, seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Time | Crossing check |
+|---|---|---|---|---|---|
+| r36, 2 | 132.56 | 82.01 | 167.28 | 7,709 s | 0 failures of 1,652 paths |
+| r36, 4 | 146.82 | 82.35 | 148.68 | 7,570 s | 0 failures of 1,652 paths |
+| r37, 1 | 129.13 | 86.73 | 161.71 | 5,433 s | 0 failures of 1,652 paths with the stage rule (3 unlisted before it) |
+| r36 1 and 3, r38 2 to 4 | stopped while routing | | | | |
+
+Seed 2, which missed at 114.32 MHz on r35, met at 132.56 MHz. The ten worst `clk_sys`
+paths of each routed seed (`flow/paths_report.py`, each agreeing with nextpnr's worst):
+
+| Seed | ns | Levels | Tiles | Launch | Capture |
+|---|---|---|---|---|---|
+| r36, 2 | 7.54 | 5 | 44 | `u_seg.u_manager.q_valid` (80,61) | `u_seg.u_readout.payload_5.LSR` (119,66) |
+| r36, 2 | 7.38 | 6 | 43 | `u_bridge.header_124` (117,56) | `u_bridge.length_ok.DI` (101,83) |
+| r36, 2 | 7.31 | 5 | 16 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr_6.LSR` |
+| r36, 2 | 7.11 | 5 | 12 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr_4.LSR` |
+| r36, 2 | 7.06 | 5 | 15 | `u_eth.u_tx.table_index_1` | `u_eth.u_tx.header_row[3]_2.DI` |
+| r36, 2 | 7.06 | 5 | 16 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr_5.LSR` |
+| r36, 2 | 7.06 | 5 | 16 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr_2.LSR` |
+| r36, 2 | 7.02 | 5 | 18 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr.LSR` |
+| r36, 2 | 6.91 | 5 | 17 | `u_eth.u_tx.table_index_1` | `u_eth.u_tx.header_row[3]_5.DI` |
+| r36, 2 | 6.91 | 5 | 17 | `u_bridge.exec_host_read` | `u_bridge.u_exec.body_addr_8.LSR` |
+| r36, 4 | 6.81 | 7 | 5 | `u_bridge.length_match_1` | `u_bridge.action_1.DI` |
+| r36, 4 | 6.72 | 6 | 2 | `u_eth.u_rx_fifo.fetch_ptr_3` | `u_eth.u_rx_fifo.fetch_ptr_9.CE` |
+| r36, 4 | 6.72 | 6 | 2 | `u_eth.u_rx_fifo.fetch_ptr_3` | `u_eth.u_rx_fifo.fetch_ptr_4.CE` |
+| r36, 4 | 6.72 | 6 | 2 | `u_eth.u_rx_fifo.fetch_ptr_3` | `u_eth.u_rx_fifo.fetch_ptr_12.CE` |
+| r36, 4 | 6.66 | 5 | 41 | `u_seg.u_readout.fetched_1` (82,65) | `u_seg.u_readout.payload.LSR` (118,60) |
+| r36, 4 | 6.65 | 7 | 5 | `u_bridge.length_match_1` | `u_bridge.action_8.DI` |
+| r36, 4 | 6.58 | 7 | 20 | `u_seg.u_regs.snap_addr_sys_2` | `u_seg.u_regs.snap_data_30.DI` |
+| r36, 4 | 6.53 | 7 | 14 | `u_eth.u_tx.body_left_10` | `u_eth.u_tx.state_6.DI` |
+| r36, 4 | 6.53 | 5 | 19 | `u_eth.u_tx.table_index_1` | `u_eth.u_tx.header_row[4]_5.DI` |
+| r36, 4 | 6.46 | 6 | 0 | `u_eth.u_rx_fifo.fetch_ptr_3` | `u_eth.u_rx_fifo.fetch_ptr_6.CE` |
+| r37, 1 | 7.74 | 5 | 43 | `u_seg.u_manager.q_valid` (85,60) | `u_seg.u_readout.payload_9.LSR` (75,27) |
+| r37, 1 | 7.68 | 7 | 87 | `u_bridge.header_125` (97,7) | `u_bridge.length_ok.DI` (106,85) |
+| r37, 1 | 7.33 | 4 | 92 | `u_bridge.byte_count_2` (110,86) | `u_bridge.header_125.LSR` (97,7) |
+| r37, 1 | 7.29 | 8 | 9 | `u_bridge.u_exec.list_write_2` | `u_bridge.u_exec.word_count_6.LSR` |
+| r37, 1 | 7.29 | 8 | 9 | `u_bridge.u_exec.list_write_2` | `u_bridge.u_exec.word_count_5.LSR` |
+| r37, 1 | 7.29 | 8 | 9 | `u_bridge.u_exec.list_write_2` | `u_bridge.u_exec.word_count_4.LSR` |
+| r37, 1 | 7.29 | 8 | 9 | `u_bridge.u_exec.list_write_2` | `u_bridge.u_exec.word_count_3.LSR` |
+| r37, 1 | 7.29 | 8 | 9 | `u_bridge.u_exec.list_write_2` | `u_bridge.u_exec.word_count_2.LSR` |
+| r37, 1 | 7.29 | 8 | 9 | `u_bridge.u_exec.list_write_2` | `u_bridge.u_exec.word_count_1.LSR` |
+| r37, 1 | 7.24 | 21 | 4 | `u_eth.u_tx.sum_step_1` | `u_eth.u_tx.sum_16.DI` (carry chain) |
+
+None of the paths of r35 is in these lists: the command skid, the readout's
+`skid_valid`, the ring read enables and the Ethernet reset copies are gone from them.
+Five groups remain:
+
+- The readout's `payload` takes a clear through its LSR that is decoded from the
+  manager's queue flag `q_valid`, 41 to 44 tiles away. The fix is to write `payload`
+  through its data input, or to register `q_valid` at the readout.
+- A bit of the bridge's header shift register is placed at the top edge (97,7). It
+  takes the short-datagram clear of `byte_count` through its LSR (92 tiles) and feeds
+  `length_ok` (87 tiles). The fix is the header without that clear through its reset.
+- The executor's `body_addr` and `word_count` are cleared through their LSR from
+  `exec_host_read` and `list_write`, 9 to 18 tiles away and 5 to 8 levels. The fix is
+  to write them through their data inputs.
+- Local logic depth with no far flop: the bridge's `length_match` to `action` (7
+  levels), the receive FIFO's `fetch_ptr` enable (6 levels), the transmitter's
+  `table_index` to `header_row` and its checksum carry chain.
+- The segment register slave's `snap_addr_sys` to `snap_data` (20 tiles, 7 levels),
+  as on r35 seed 3.
+
+## Ethernet reset stages
+
+Fixed on flop sites before packing, the copies stopped nextpnr on `slot == nullptr`.
+A flop whose data come from a LUT could be moved after placement, but its data input
+could not then be routed (shown on a small design). A stage fed only by its copy has
+no LUT pair, so `flow/reset_stages.py` can move it before routing. The farthest load
+of each stage, in tiles, before and after the move on r37 seed 1 (the first rule, the
+middle of the loads' bounding box): Ethernet unit 71 to 33, segment unit 19 to 26,
+bridge 60 to 12. The segment stage got worse, so the final rule bounds the farthest
+load and keeps the placer's site when no move helps. The search takes only wholly
+free slices, and near the PHY the nearest one is 20 to 40 tiles off.
+`check-reset-stages` moves three stages put at the far edge back within 9 tiles and
+routes them, and `check-reset-stages-bad` fails on a copy that also feeds a LUT.
+
+## Out of context
+
+The Ethernet unit reaches 175.65 and 173.52 MHz, against 173.52 and 168.07 MHz on
+commit 74678cf. The segment unit reaches 157.31 MHz on seed 1, below the 165 MHz aim,
+on the manager's allocation decision (`ready_take` to `alloc_deferred.CE`, 7 LUTs,
+6.36 ns, logic not changed in this round), and 179.66 MHz on seed 2; commit 8f48302
+gives 181.55 MHz on seed 1. The qualifier with the sequence option reaches 93.67 and
+90.48 MHz against 83.4 MHz (`runs/ooc-pattern_qualifier.md`).
