@@ -140,9 +140,12 @@ module tb_fourstate;
   endtask
 
   // Control domain: bus handshakes, slave responses and control pins
+  // The elaborated netlist flattens the request array with the width of bus_req_t
+  localparam int REQUEST_BITS = 51;
+
   logic [9:0] slave_en, slave_ack, slave_err;
   for (genvar i = 0; i < 10; i++) begin : g_slave
-    assign slave_en[i]  = dut.slave_req[50 * i + 49];
+    assign slave_en[i]  = dut.slave_req[REQUEST_BITS * i + 49];
     assign slave_ack[i] = dut.slave_rsp[34 * i + 33];
     assign slave_err[i] = dut.slave_rsp[34 * i + 32];
   end
