@@ -202,6 +202,27 @@ in 14 min 31 s, with every status frame known:
     FAIL 17242 unknown samples of system-domain handshake
     FAIL 17236 unknown samples of SDRAM command pin
 
+## Release 1.1
+
+The release run on commit c6d08ff failed this step in 1,458 s with 215 unknown
+samples of the control-domain handshake, from 20.9 us on:
+
+    FAIL 20893217 ps: unknown control-domain handshake ...xxxxxxxxx000000000000000000000101111001100000000000000000
+    FAIL 215 unknown samples of control-domain handshake
+
+The nine unknown bits are the enables of slaves 1 to 9. The bus request gained
+the master bit on that tree, so the elaborated request array has a stride of 51
+bits, and the bench still read each enable with a stride of 50, from the
+slave's data field, which holds unknowns until the first transfer. Commit
+660f444 reads them with the new width and changes nothing else. On it
+`make fourstate` passed in 15 min 41 s (526 s compile, 411 s simulation) and
+`make fourstate-bad` failed as planted, both run side by side:
+
+    summary: 14 JTAG transfers, 42 status frames read, 0 unknown
+    summary: 191889217 ps simulated, 50030 samples checked, resets released 2 (ctrl) 3 (sys) 3 (trig) 4 (eth tx) 4 (eth rx) 2 2 2 2 (capture 0 to 3) 2 (JTAG)
+    PASS tb_fourstate
+    PASS: the four-state run fails without the phase reset
+
 ## Open points
 
 The run is more pessimistic than the source, as said above, so a failure must
