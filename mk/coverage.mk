@@ -67,13 +67,17 @@ $(COV_OUT)/design.dat: $(COV_POINTS)
 
 # Every case writes its own data. A case that fails or writes none is marked in
 # the summary, and the report fails on it unless it is a listed known miss.
+# A coverage build runs the flash cases at about half the speed of the CI build, and a
+# loaded machine halves it again, so its cases get a longer time-out than CI's
+COV_TIMEOUT ?= 1800
+
 coverage-run: $(COV_BIN) $(if $(COV_JTAG_CASES),$(COV_JTAG_BIN))
 	@[ -n "$(strip $(COV_RUNS))" ] || { echo "coverage: no cases to run"; exit 1; }
 	@rm -rf $(COV_OUT)/runs && mkdir -p $(COV_OUT)/runs
 	@printf '%s\n' $(COV_RUNS) | xargs -P $(COV_PARALLEL) -I{} sh -c \
 	  'name=$$(basename {} .tb); \
 	   case {} in tests/cases/jtag/*) bench=$(COV_JTAG_BIN);; *) bench=$(COV_BIN);; esac; \
-	   nice -n 10 timeout $(if $(filter 1,$(COV_RATE)),3600,$(TB_TIMEOUT)) $$bench --case {} \
+	   nice -n 10 timeout $(if $(filter 1,$(COV_RATE)),3600,$(COV_TIMEOUT)) $$bench --case {} \
 	     --limit-us $$(case {} in *full_rate*) echo 60000;; *) echo $(TB_LIMIT_US);; esac) \
 	     --coverage $(COV_OUT)/runs/$$name.dat > $(COV_OUT)/runs/$$name.log 2>&1; \
 	   status=$$?; grep -q "^PASS" $(COV_OUT)/runs/$$name.log || status=1; [ -s $(COV_OUT)/runs/$$name.dat ] || status=1; \
