@@ -70,7 +70,7 @@ RULES = [
      WORD_PINS, r"^u_trig\.u_counters\.snap_value_TRELLIS_FF"),
     # Segment record, copied once the rings are seen frozen
     ("handshake bus", True,
-     r"^u_seg\.u_drain\.(trigger_(index|frac|source|mode)|pre|length|pattern_length|matched|flags"
+     r"^u_seg\.u_drain\.(trigger_(index|frac|source|mode)|pre|length|pattern_length|matched|flags|distance"
      r"|symbol_(next|wrapped)|event_(next|wrapped))_TRELLIS_FF",
      WORD_PINS, r"^u_trig\.(u_combiner|u_record|u_event_copy|g_chan\[\d\]\.u_chain\.u_record)\."),
     # SDRAM settings apply word
