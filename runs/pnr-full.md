@@ -1432,3 +1432,66 @@ on the manager's allocation decision (`ready_take` to `alloc_deferred.CE`, 7 LUT
 6.36 ns, logic not changed in this round), and 179.66 MHz on seed 2; commit 8f48302
 gives 181.55 MHz on seed 1. The qualifier with the sequence option reaches 93.67 and
 90.48 MHz against 83.4 MHz (`runs/ooc-pattern_qualifier.md`).
+
+## Release 1.1 run
+
+`make release` from a clean clone of commit c6d08ff placed and routed the
+netlist with the sequence option on four seeds side by side, while the rate
+run, the netlist run, coverage and the test step shared the machine
+(`runs/release-1.1.md`).
+
+| Seed | `clk_sys` | `clk_trig` | `clk_eth_rx` | Outcome |
+|---|---|---|---|---|
+| 1 | 125.80 | 82.21 | 162.44 | every clock, hold and budget met; crossing check 32 unlisted paths, 0 failures with the rule of d0660af |
+| 2 | - | - | - | stopped by the router watch, 5,924 arcs in ten minutes, 33,597 left after 2,170 s |
+| 3 | 120.76 | 80.25 | 157.33 | routed, `clk_sys` missed |
+| 4 | - | - | - | stopped by the router watch, 5,903 arcs in ten minutes, 22,389 left after 3,059 s |
+
+The ten worst `clk_sys` paths of seed 1 (`flow/paths_report.py`, agreeing with
+nextpnr's 7.95 ns):
+
+| ns | Levels | Tiles | Launch | Capture |
+|---|---|---|---|---|
+| 7.95 | 1 | 0 | `u_seg.u_regs.apply_ack_sys` (119,14) | its own CE |
+| 7.85 | 1 | 0 | `u_seg.u_manager.cmd_pending` (116,19) | its own CE |
+| 7.76 | 4 | 49 | `u_seg.u_manager.q_valid` (83,56) | `u_seg.u_readout.payload_9.LSR` (92,16) |
+| 7.69 | 4 | 86 | `u_bridge.u_exec.byte_count` (77,85) | `u_bridge.u_exec.request_addr_3.CE` (85,7) |
+| 7.43 | 6 | 32 | `u_bridge.header_126` (88,64) | `u_bridge.length_ok.DI` (98,86) |
+| 7.34 | 8 | 12 | `u_eth.u_tx.body_left_7` | `u_eth.u_tx.state_6.DI` |
+| 7.22 | 6 | 17 | `u_bridge.body_first_28` | `u_bridge.nonce_match.DI` |
+| 7.13 | 5 | 65 | `u_reset.sys_sync.rst` (54,79) | `u_seg.u_drain.burst_ready.DI` (70,30) |
+| 7.10 | 17 | 67 | `u_seg.u_readout.held_count_1` | `u_seg.u_readout.owed_14.DI` |
+| 7.07 | 7 | 0 | `u_eth.u_rx_fifo.rd_avail` | its own DI |
+
+Seed 3's worst path is the same `apply_ack_sys` flop: placed at (111,13), it
+reads its enable from a LUT at (83,64), 3.76 ns there and 3.94 ns back (8.28
+ns). Like the command skid of the tenth round, it is a single flop with an
+enable of its own, so the placer gains nothing by moving it to its logic. The
+manager's `cmd_pending` is of the same kind. The paths of r36 and r37 are
+still there (`payload`'s clear, the bridge header, the executor's counters).
+
+The watch stopped two seeds at about 98 % of its threshold. Its threshold is
+a rate in wall time, and the other steps of the release slowed the routers by
+about a third against r35, so on a loaded machine it stops seeds that would
+still finish. Seeds 2 and 4 were started again on the same netlist without the
+watch (r40), after the release run; they had not finished when this record
+was written.
+
+![placement](pnr-full-placement.png)
+
+The picture is the routed placement of seed 1 of the release 1.1 run
+(`flow/placement_png.py`).
+
+## Next run
+
+- `apply_ack_sys` of the segment register slave and `cmd_pending` of the
+  manager written through their data inputs (seeds 1 and 3 of the release 1.1
+  run).
+- The readout's `payload` written through its data input, or `q_valid`
+  registered at the readout.
+- The bridge header without the short-datagram clear through its reset, and
+  the executor's `body_addr`, `word_count` and `request_addr` written through
+  their data inputs.
+- The router watch's threshold taken against the router's own progress
+  rather than wall time, or the release steps run after place and route, so
+  that a loaded machine does not stop a seed that is still gaining.
