@@ -353,6 +353,15 @@ commit (6b3447d), committed seed 1, router1, which met every clock (``clk_sys``
 144.43 MHz). The release run of 1.1 recomputes them on each of its seeds
 (``runs/release-1.1.md``).
 
+On the release 1.1 run (commit c6d08ff) only seed 1 was routed with every
+clock met, and its budgets passed with these margins: SYNC 0.78 ns either
+side of the sample edge, SDRAM output setup 1.15 and hold 2.40, SDRAM read
+setup 1.28 and hold 1.62, RGMII transmit 0.60 on either side at the PHY,
+RGMII receive 1.15 about the window centre, and the SDRAM data enable 1.62
+(3.84 ns routed from the enable register of ``g_dq[4]`` to ``sdram_dq[11]``).
+RGMII transmit is then the smallest margin. Seed 3 missed ``clk_sys`` and
+seeds 2 and 4 were not routed to the end, so the 1.1 budgets rest on one seed.
+
 .. list-table::
    :header-rows: 1
 

@@ -101,18 +101,56 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 ## Status
 
 Figures below name the record in `runs/` that they come from and the tree
-they were taken on. Release 1.0 is commit 6b3447d: `make release` from a
-clean clone of it passed all nine steps in 3,604 s (`runs/release-1.0.md`).
-The committed seed and seeds 3 and 4 met every clock and the crossing check
-(`clk_sys` 144.43, 143.39 and 131.73 MHz), and seed 2 missed the system
-clock at 114.32 MHz (known issue 1). Pins, I/O standards and clocks are
-frozen at this release. Later commits change records and documents only.
+they were taken on. This README describes commit RELEASE_HEAD_PLACEHOLDER
+and later record commits.
+
+Release 1.0 is commit 6b3447d: `make release` from a clean clone of it
+passed all nine steps in 3,604 s (`runs/release-1.0.md`). Pins, I/O
+standards and clocks are frozen at that release.
+
+Release 1.1, with the sequence trigger option, is not closed. `make release`
+from a clean clone of commit c6d08ff ran all ten steps in 6,991 s
+(`runs/release-1.1.md`):
+
+| Step | Result on c6d08ff | Afterwards |
+|---|---|---|
+| pnr | failed: release criterion not met | seed 1 met every clock (`clk_sys` 125.80 MHz, `clk_trig` 82.21 MHz), hold and the interface budgets, and with the crossing rule of d0660af its crossing check; seed 3 missed `clk_sys` at 120.76 MHz; seeds 2 and 4 were stopped by the router watch on the loaded machine (known issue 1) |
+| rate-run | passed: 457.9 records/s against 440, SDRAM 284.7 MB/s, `READ_WAIT_MAX` 81 against 82 | |
+| flash-image | failed only through the crossing check of the shipped build | golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 125.80 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
+| coverage | failed: three flash cases past the 600 s time-out | 95.7 % (6,091 of 6,368 lines) on commit 6e07cf4 with 1,800 s |
+| netlist-smoke | passed, and the planted LUT failed | |
+| fourstate | failed: bench read the slave enables with the old request width | passed on commit 660f444, and `fourstate-bad` failed as planted |
+| test | passed: 214 checks, 0 failed, no known misses | |
+| frozen | passed: 3,908 items of release 1.0 unchanged in the packed design and 3,919 in the routed seed 1 | |
+| area | passed: the compare and qualifier unit 2,047 to 2,079 LUT4 per channel against limits of 2,092 to 2,115 (110 % of release 1.0, carry cells as two LUT4), 1,713 flip-flops against 1,791 | |
+| tools | failed: `rumur` missing on the machine | installed during the run; the test step's Murphi checks passed |
+
+The RTL of every commit after c6d08ff is that of c6d08ff. No release 1.1
+tag is set, because the place-and-route criterion is not met on one run.
 
 Met:
 
-- The bit-exact model, the link generator and their unit tests pass. 60 of
-  the 61 top-level testbench cases match the model on every record (`make
-  tb-all` on commit 6f44383; the 61st is a listed miss, known issue 7), and
+- The sequence trigger option (mode 7) is built as specified in the trigger
+  chain chapter: both halves of the compare history, one window counter per
+  channel for the time and count limits with the `PB` gate, the A match
+  counter, registers 0x13 to 0x16 with their range refusals and replay, the
+  SEQUENCE entry, the header's distance, CAPABILITY and VERSION. The model
+  follows the same chapter (51 unit cases and a planted PB-gate fault,
+  `check-model-sequence`), and the top-level cases `seq_window`, `seq_gate`,
+  `seq_count`, `seq_events`, `seq_1m`, `seq_index_2p24`, `_2p32`, `_2p64`
+  and `no_option/seq_mode7` match it, each failing on a planted expectation;
+  mutant rows M17, M18 and M20 are caught and M19 is equivalent. Review rows
+  S1 to S5 are in `doc/design_review.rst`.
+- Defects of release 1.0 fixed, each shown by a case that failed before:
+  PRE and LENGTH range-checked on the whole word (`cov_trig_refusals`), a
+  PHY interrupt edge in the clock of its clear, register sequences owned by
+  the master that began them (0xE000000A, `sequence_owners`), an access held
+  through the first clocks after a domain reset (`trig_reset`), the symbol
+  record restarting at every arm (`rearm_segments`), the four-state bench's
+  status frames, and the drain's event window across the carry of 2^64
+  (`seq_index_2p64`).
+- The bit-exact model, the link generator and their unit tests pass. Every
+  top-level testbench case in CI matches the model on every record, and
   every segment read back over UDP matches the model's ring content sample
   by sample, with its header's matched symbols and channel status flags
   (`runs/tb-cases.md`). Planted
@@ -204,7 +242,7 @@ Met:
 - The whole design synthesizes and packs with the frozen pins; every port
   has its pin and I/O standard (`check-pins`), and the pin table of
   `doc/interface.rst` is compared with the constraints (`check-pin-table`,
-  failing on a moved pin). Fourteen live planted faults, in the trigger
+  failing on a moved pin). Fifteen live planted faults of rows M1 to M16, in the trigger
   chain, the SDRAM controller, the segment manager, drain and readout, the
   Ethernet parser and transmitter, the bridge, the flash writer, the
   constraints and a lint waiver, are each caught by a check of their own
@@ -222,15 +260,25 @@ Met:
   (1,191 bursts in each bench). Four planted faults fail it
   (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`, `-room-bad`,
   `-done-bad`).
-- CI (`.ci/run` on a fresh clone of commit fc3351e, `make test`, empty
-  HOME): 173 checks passed and one listed miss in 10 min 57 s on the
-  15-core machine.
+- CI (`.ci/run` on a fresh clone, `make test`, empty HOME): CI_PLACEHOLDER
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Seeds on the release 1.1 tree: SEEDS_PLACEHOLDER
+1. Release 1.1 does not meet its place-and-route criterion. On the release
+   run of commit c6d08ff the committed seed 1 met every clock, hold and
+   interface budget (`clk_sys` 125.80 MHz, 0.05 ns of slack), but seed 3
+   missed `clk_sys` at 120.76 MHz and seeds 2 and 4 were stopped by the
+   router watch at 5,924 and 5,903 arcs in ten minutes against its 6,000,
+   while the rate run, netlist run and coverage shared the machine. The
+   worst paths of seeds 1 and 3 are single flops with an enable of their
+   own placed far from their logic (`apply_ack_sys` of the segment register
+   slave, 8.28 ns on seed 3, and the manager's `cmd_pending`); the fix is
+   listed under "Next run" of the eleventh round of `runs/pnr-full.md` and
+   is not built. Seed 1's crossing check listed the drain's copy of the
+   sequence distance as unlisted, which the rule of commit d0660af now
+   names (0 failures of 1,684 paths on the same routed seed). R40_PLACEHOLDER
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release runs stalled, so the watch
