@@ -321,7 +321,8 @@ the README names.
      - ``make area`` against ``flow/area_release-1.0.tsv``;
        ``check-area-gate`` and ``check-area-gate-bad`` (one carry cell too
        many)
-     - passes; release figures in the README
+     - passes, 2,047 to 2,079 LUT4 per channel against 2,092 to 2,115 on
+       the release 1.1 run
    * - S4
      - An update cut off halfway leaves the preamble, the setup and half of
        the frames, each with a correct CRC, then erased flash. No CRC fails.
@@ -346,7 +347,9 @@ the README names.
      - ``flow/frozen.py`` in ``check-synth`` (packed) and release step
        ``frozen`` (routed); ``check-frozen-bad`` (one PLL phase step);
        ``budgets.md`` of every seed of ``make pnr``
-     - passes; release figures in the README
+     - frozen check passes on the packed design and the routed seed 1 of
+       the release 1.1 run; budgets recomputed on that seed only, because
+       the other three did not meet or finish routing
 
 Protocol model check
 --------------------
