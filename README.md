@@ -101,8 +101,8 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 ## Status
 
 Figures below name the record in `runs/` that they come from and the tree
-they were taken on. This README describes commit RELEASE_HEAD_PLACEHOLDER
-and later record commits.
+they were taken on. This README describes the code of commit d0660af; the commits after it
+change records and documents only.
 
 Release 1.0 is commit 6b3447d: `make release` from a clean clone of it
 passed all nine steps in 3,604 s (`runs/release-1.0.md`). Pins, I/O
@@ -199,7 +199,8 @@ Met:
   arms that Verilator cannot count taken as missed), per file with the
   uncovered lines and their reasons (`runs/coverage.md`, commit 67a8e23).
   In the release run on commit 6b3447d, `make coverage` passed at 94.6 %
-  (5,852 of 6,185 lines), with only the listed miss failing.
+  (5,852 of 6,185 lines), with only the listed miss failing. On commit 6e07cf4, with the
+  sequence and JTAG cases, it passed at 95.7 % (6,091 of 6,368 lines).
 - The synthesized netlist, with the carry-chain rewrite, runs in the
   top-level bench with the ECP5 cell models: the segment read over UDP
   matches the model sample by sample with its header, and 21 control pins
@@ -278,7 +279,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    listed under "Next run" of the eleventh round of `runs/pnr-full.md` and
    is not built. Seed 1's crossing check listed the drain's copy of the
    sequence distance as unlisted, which the rule of commit d0660af now
-   names (0 failures of 1,684 paths on the same routed seed). R40_PLACEHOLDER
+   names (0 failures of 1,684 paths on the same routed seed). Seeds 2 and 4 were started again on
+   the same netlist without the watch after the run and had not finished
+   when this README was written, so whether any second seed meets is not
+   known. The watch's threshold is a rate in wall time, so other runs on the
+   machine can stop a seed that is still gaining.
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release runs stalled, so the watch
