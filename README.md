@@ -261,7 +261,12 @@ Met:
   (1,191 bursts in each bench). Four planted faults fail it
   (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`, `-room-bad`,
   `-done-bad`).
-- CI (`.ci/run` on a fresh clone, `make test`, empty HOME): CI_PLACEHOLDER
+- CI (`.ci/run` on a fresh clone, `make test`, empty HOME): 214 checks passed, 0 failed
+  and no known misses in 29 min 25 s on commit d0660af, on the 15-core
+  machine while two place-and-route seeds ran beside it. That is above the
+  twenty minutes that CI aims at; the sequence cases add about 13 minutes of
+  one core, the second bench builds (JTAG, no option) and the flash update
+  case the rest.
 
 ## Known issues
 
