@@ -412,3 +412,8 @@ Every missed target, failing test and unbuilt part, with its reason.
     change elsewhere can move a few tens of LUT4 into or out of a channel's
     compare unit. The area gate compares each channel with its own release
     1.0 count.
+15. CI took 29 min 25 s on commit d0660af (with two place-and-route seeds
+    running beside it), above its aim of twenty minutes. The release 1.1
+    work added about 40 checks, two more Verilator builds of the bench and
+    the flash update case (up to 7 minutes on a loaded machine). The run on
+    an idle machine was not measured.
