@@ -9,12 +9,12 @@ Result: 5 of 10 steps did not pass.
 | tools | could not run | 0 s | missing: rumur; Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0); "nextpnr-ecp5" -- Next Generation Place and Route (Version nextpnr-0.11.1); Verilator 5.046 2026-02-28 rev conda-forge build 0; Icarus Verilog version 13.0 (stable) (v13_0) |
 | pnr | fail | 5,325 s | Release criterion: not met: seeds meeting every clock, hold, the crossing check and the budgets: none; committed seed 1.; Seeds routed: 2 of 4.; Wall time: 5271 s for the seeds side by side, after 10 s of synthesis.; seed 1: every clock met, least margin $glbnet$clk_sys 125.80 MHz at 125.00, 0 hold violations, crossings: 1684 paths in 201 groups, 1598 bounded, 32 failures, budgets: PASS, 14 margins, smallest 0.60 ns (RGMII transmit, setup at the PHY over 1.0 ns); seed 2 failed: router1 stalled: 5924 arcs gained in the last 10 minutes, 33597 arcs left after 486000 routed arcs and 2170 s of routing, stopped 3481 s after the start; seed 3 failed: exit status 1, routed, Max frequency for clock               '$glbnet$clk_sys': 120.76 MHz (FAIL at 125.00 MHz), see its pnr.log; seed 4 failed: router1 stalled: 5903 arcs gained in the last 10 minutes, 22389 arcs left after 596000 routed arcs and 3059 s of routing, stopped 4352 s after the start; `$glbnet$adc_clk[0]` 192.6 to 192.6 MHz (target 125.0); `$glbnet$adc_clk[1]` 189.2 to 189.2 MHz (target 125.0); `$glbnet$adc_clk[2]` 209.2 to 209.2 MHz (target 125.0); `$glbnet$adc_clk[3]` 186.6 to 186.6 MHz (target 125.0); `$glbnet$clk_eth_rx` 162.4 to 162.4 MHz (target 125.0); `$glbnet$clk_sys` 125.8 to 125.8 MHz (target 125.0); `$glbnet$clk_trig` 82.2 to 82.2 MHz (target 62.5); `$glbnet$osc_clk$TRELLIS_IO_IN` 74.1 to 74.1 MHz (target 50.0); `$glbnet$u_jtag.jtck` 183.9 to 183.9 MHz (target 12.0) |
 | rate-run | pass | 5,989 s | full rate: 20 records in 43.673 ms, 457.9 records/s over Ethernet (target 440), SDRAM 284.7 MB/s written and read (about 230 expected); full rate: window of 43.673 ms holds 219856 write and 168704 read commands, 26.0 and 20.0 full-depth records of 8,448; SDRAM: 5715 refreshes, longest gap 1043 clocks, 228312 write and 169084 read commands, READ_WAIT_MAX 81; READ_WAIT_MAX 81 clocks against 82; PASS tests/cases/rate/full_rate.tb |
-| flash-image | fail | 6,330 s | golden build: release 1.0 commit 6b3447d5, GOLDEN=1, seed 1; shipped build: commit c6d08ff7, SEQUENCE_OPTION=1, seed 1; timing golden: every clock met on seed1; timing shipped: every clock met on seed1; golden clk_sys 144.43 MHz met; golden clk_trig 84.90 MHz met; shipped clk_sys 125.80 MHz met; shipped clk_trig 82.21 MHz met; netlist compared: shipped with SEQUENCE_OPTION=1 against this tree without the option (SEQUENCE_OPTION=0); netlist: same netlist, 38 strap flip-flops, 5 of them of another kind; layout of /var/cache/khaki-dso/build/rel11/flash/image/flash.bin passed; 9442 stops: 9441 no preamble, 1 new image; PASS flash_update_replay: procedure release, every stop holds a complete image or no preamble; FAIL flash-image: see the lines above |
+| flash-image | fail | 6,330 s | golden build: release 1.0 commit 6b3447d5, GOLDEN=1, seed 1; shipped build: commit c6d08ff7, SEQUENCE_OPTION=1, seed 1; timing golden: every clock met on seed1; timing shipped: every clock met on seed1; golden clk_sys 144.43 MHz met; golden clk_trig 84.90 MHz met; shipped clk_sys 125.80 MHz met; shipped clk_trig 82.21 MHz met; netlist compared: shipped with SEQUENCE_OPTION=1 against this tree without the option (SEQUENCE_OPTION=0); netlist: same netlist, 38 strap flip-flops, 5 of them of another kind; layout of $(BUILD)/flash/image/flash.bin passed; 9442 stops: 9441 no preamble, 1 new image; PASS flash_update_replay: procedure release, every stop holds a complete image or no preamble; FAIL flash-image: see the lines above |
 | coverage | fail | 3,666 s | PASS tap_sets (77.1 s); PASS trig_reset (82.7 s); PASS trig_reset_settings (86.2 s); FAIL case flash_limits failed (status 1); FAIL case flash_regions failed (status 1); FAIL case flash_update failed (status 1); no line coverage figure |
 | netlist-smoke | pass | 6,009 s | netlist pins: 109429 system clocks compared, 0 differ; netlist TDO: 0 bits differ; summary: 39249 comparisons of 160 output bits, 0 differ; summary: 896.6 us simulated in 555.8 s, 54714 trigger clocks, 214739 records compared, 1 triggers; PASS dp16kd_ports; PASS: the netlist run fails on the planted LUT |
 | fourstate | fail | 1,458 s | summary: 14 JTAG transfers, 42 status frames read, 0 unknown; summary: 191889217 ps simulated, 50030 samples checked, resets released 2 (ctrl) 3 (sys) 3 (trig) 4 (eth tx) 4 (eth rx) 2 2 2 2 (capture 0 to 3) 2 (JTAG); FAIL 20893217 ps: unknown control-domain handshake 00000000000000000000000000000000000000000000000000000000000000000000000xxxxxxxxx000000000000000000000101111001100000000000000000; FAIL 20913217 ps: unknown control-domain handshake 00000000000000000000000000000000000000000000000000000000000000000000000xxxxxxxxx000000000000000000000101111001100000000000000000; FAIL 20933217 ps: unknown control-domain handshake 00000000000000000000000000000000000000000000000000000000000000000000000xxxxxxxxx000000000000000000000101111001100000000000000000 |
 | test | pass | 2,063 s | checks: 214 passed, 0 failed; known misses: 0 |
-| frozen | pass | 97 s | frozen: PASS, 278 cells and clocks and 3908 items of release 1.0 unchanged in the packed design /var/cache/khaki-dso/build/rel11/top/packed.json; frozen: PASS, 287 cells and clocks and 3919 items of release 1.0 unchanged in the routed design /var/cache/khaki-dso/build/rel11/pnr/seed1/routed.json |
+| frozen | pass | 97 s | frozen: PASS, 278 cells and clocks and 3908 items of release 1.0 unchanged in the packed design $(BUILD)/top/packed.json; frozen: PASS, 287 cells and clocks and 3919 items of release 1.0 unchanged in the routed design $(BUILD)/pnr/seed1/routed.json |
 | area | pass | 4 s | LUT4 62,984, FF 57,040, EBR 204, multipliers 65 (estimate 51,800, 150, 96); compare and qualifier 0: LUT4 2,047 (release 1.0 1,919, limit 2,110), FF 1,713 (1,629, 1,791); compare and qualifier 1: LUT4 2,064 (release 1.0 1,902, limit 2,092), FF 1,713 (1,629, 1,791); compare and qualifier 2: LUT4 2,079 (release 1.0 1,923, limit 2,115), FF 1,713 (1,629, 1,791); compare and qualifier 3: LUT4 2,061 (release 1.0 1,907, limit 2,097), FF 1,713 (1,629, 1,791); area gate: PASS, the compare and qualifier unit of each of 4 channels within 110 % of release 1.0 |
 
 A step is `make STEP` with the release's build folder; its log is STEP.log there.
