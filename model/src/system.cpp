@@ -78,6 +78,8 @@ struct System::Impl {
     uint64_t start = block * 8;
     switch (event.kind) {
       case Kind::Arm:
+        // An arm while armed is ignored, as the trigger domain never lists one
+        if (armed) break;
         armed = true;
         arm_index = start;
         discard_held();

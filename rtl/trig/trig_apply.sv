@@ -4,7 +4,8 @@
 // event list with the sample index at which it took effect. After an apply the
 // command stream is held until the tagged block has left the chain, so the
 // settings a stage copies never change under it. An arm, from the host or
-// from the drain's re-arm, is taken only while the drain is ready for a record.
+// from the drain's re-arm, is taken only while not armed, while the drain is
+// ready for a record and while no accepted record waits for the drain.
 // Every entry goes out on event_valid, to the event list and to the drain's
 // event copy, whether or not the list has room for it.
 // The combiner registers the system commands once more, so they take effect,
@@ -49,6 +50,8 @@ module trig_apply
   output logic                  force_req,
   input  logic                  armed,
   input  logic                  arm_enable,
+  // Every ring frozen, as the drain's synchronizers take it
+  input  logic                  record_frozen,
   // Re-arm toggle of the drain, synchronized; refusals flip rearm_refused
   input  logic                  rearm_toggle,
   output logic                  rearm_refused,
@@ -215,16 +218,50 @@ module trig_apply
   logic rearm_pending, rearm_take;
   logic rearm_last, rearm_primed, rearm_change, rearm;
 
+  logic [1:0] primed_count;
+
   assign rearm_change = rearm_toggle != rearm_last;
   assign rearm        = rearm_change && rearm_primed && !rst;
 
-  // A toggle seen in a reset or in the clock after it, and one still waiting
-  // when a reset comes, is refused. The refusal toggle has no reset, because it
+  // A toggle seen in a reset or in the three clocks after it, and one still
+  // waiting when a reset comes, is refused. By the fourth clock the drain's
+  // ready has passed its synchronizer, so a re-arm taken is never lost to a
+  // ready that has not yet arrived. The refusal toggle has no reset, because it
   // must report the refusal across the reset that caused it.
   always_ff @(posedge clk) begin
-    rearm_last   <= rearm_toggle;
-    rearm_primed <= !rst;
+    rearm_last <= rearm_toggle;
+    if (rst)                    primed_count <= '0;
+    else if (primed_count != 3) primed_count <= primed_count + 1'b1;
+    rearm_primed <= primed_count == 3 && !rst;
     if ((rearm_change && !rearm) || (rst && rearm_pending)) rearm_refused <= !rearm_refused;
+  end
+
+  // Arm gate. An arm is ignored while armed, from its request until the
+  // combiner shows armed, and from an acceptance until the drain has taken the
+  // record. The drain shows that by its ready falling once every ring has been
+  // frozen for longer than the round trip through both synchronizers, so an arm
+  // never cancels a record.
+  localparam int CLAIM_CLOCKS = 12;
+
+  logic [1:0] arm_flight;
+  logic [3:0] frozen_age;
+  logic       record_open, arm_open;
+
+  assign arm_open = arm_enable && !armed && !accept && !record_open && !arm_req && !(|arm_flight);
+
+  always_ff @(posedge clk) begin
+    arm_flight <= {arm_flight[0], arm_req};
+    if (!record_frozen)                       frozen_age <= '0;
+    else if (frozen_age != 4'(CLAIM_CLOCKS)) frozen_age <= frozen_age + 1'b1;
+
+    if (accept)                                                  record_open <= 1'b1;
+    else if (frozen_age == 4'(CLAIM_CLOCKS) && !arm_enable) record_open <= 1'b0;
+
+    if (rst) begin
+      arm_flight  <= '0;
+      frozen_age  <= '0;
+      record_open <= 1'b0;
+    end
   end
 
   assign rearm_take = rearm_pending && !replaying && !cmd_slot_busy && !cmd_event_valid;
@@ -298,7 +335,7 @@ module trig_apply
             cmd_event <= '{index: {system_block, 3'd0}, channel: 3'd4, kind: EV_SET, field: cmd_field, value: cmd_value};
           end
 
-          CMD_ARM: if (arm_enable) begin
+          CMD_ARM: if (arm_open) begin
             arm_req <= 1'b1;
             cmd_event_valid <= 1'b1;
             cmd_event <= '{index: {system_block, 3'd0}, channel: 3'd4, kind: EV_ARM, field: 8'd0, value: 32'd0};
@@ -463,9 +500,14 @@ module trig_apply
 
   always_ff @(posedge clk) full_before <= event_full;
 
+  // A replayed entry is also held in a clock in which a source raises, because
+  // that entry would wait behind it and could be raised again in its clock.
+  logic replay_write;
+
   assign replay_waits  = pending_valid & ~(SOURCES'(1) << SOURCE_DROP);
   assign cmd_slot_busy = pending_valid[SOURCE_COMMAND];
-  assign replay_free   = !(|replay_waits) && !cmd_event_valid;
+  assign replay_free   = !(|replay_waits) && !cmd_event_valid && !(|(raise & ~(SOURCES'(1) << SOURCE_DROP)));
+  assign replay_write  = cmd_event_valid && replaying_event;
 
   always_comb begin
     raise = '0;
@@ -501,10 +543,10 @@ module trig_apply
     if (grant[SOURCE_DROP]) granted.value = {16'd0, lost};
     if (grant[SOURCE_SEQUENCE]) granted.value = sequence_distance;
 
-    // A source that raises while its entry waits, and is not granted now, loses the event.
-    // The list drops an entry sent while it is full, and a dropped DROP entry hands
-    // its count on to the next one.
-    overrun = raise & pending_valid & ~grant;
+    // A source that raises while its entry waits, and is not sent now, loses the event.
+    // A replayed entry takes the write from any grant. The list drops an entry sent
+    // while it is full, and a dropped DROP entry hands its count on to the next one.
+    overrun = raise & pending_valid & ~(replay_write ? '0 : grant);
     refused = event_valid && event_full;
     refused_reported = refused && event_rec.kind == EV_DROP ? event_rec.value[15:0] : 16'd0;
     lost_count = 4'(refused);
@@ -517,7 +559,7 @@ module trig_apply
       pending_valid <= '0;
       lost <= '0;
     end else begin
-      if (cmd_event_valid && replaying_event) begin
+      if (replay_write) begin
         event_valid <= 1'b1;
         event_rec <= cmd_event;
       end else if (grant_any) begin
@@ -526,14 +568,14 @@ module trig_apply
       end
 
       for (int s = 0; s < SOURCES; s++) begin
-        if (grant[s] && !(cmd_event_valid && replaying_event)) pending_valid[s] <= 1'b0;
+        if (grant[s] && !replay_write) pending_valid[s] <= 1'b0;
         if (raise[s] && !overrun[s]) begin
           pending_valid[s] <= 1'b1;
           pending[s] <= raised[s];
         end
       end
 
-      if (grant[SOURCE_DROP] && !(cmd_event_valid && replaying_event))
+      if (grant[SOURCE_DROP] && !replay_write)
         lost <= 16'(lost_count) + refused_reported;
       else
         lost <= lost + 16'(lost_count) + refused_reported;

@@ -343,7 +343,7 @@ module trig_combiner
     end
   end
 
-  // An arm request also cancels a record that is still being written
+  // An arm comes only once the drain has taken the last record, and unfreezes the rings
   always_ff @(posedge clk) begin
     ring_we       <= enables;
     ring_freeze   <= freeze_now;

@@ -132,6 +132,7 @@ module trig_core
     .block_index,
     .chain_index, .chain_tag, .chain_x, .settings, .tbl_we, .tbl_addr, .tbl_wdata,
     .sys_pre, .sys_length, .sys_sources, .arm_req, .force_req, .armed, .arm_enable,
+    .record_frozen(&ring_frozen),
     .rearm_toggle(rearm_sync), .rearm_refused,
     .accept, .accept_index, .accept_frac, .accept_source, .accept_mode(accept_mode),
     .sequence_distance(seg_distance),

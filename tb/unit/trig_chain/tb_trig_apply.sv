@@ -33,6 +33,7 @@ module tb_trig_apply;
     .chan_x('0), .chan_valid(4'hF), .retrain_pulse(4'h0),
     .block_index, .chain_index, .chain_tag, .chain_x(), .settings, .tbl_we(), .tbl_addr(), .tbl_wdata(),
     .sys_pre(), .sys_length(), .sys_sources(), .arm_req, .force_req(), .armed(1'b0), .arm_enable,
+    .record_frozen(1'b0),
     .rearm_toggle(rearm), .rearm_refused,
     .accept, .accept_index, .accept_frac(8'h5A), .accept_source, .accept_mode,
     .sequence_distance,
