@@ -147,7 +147,11 @@ module trig_record
     end
   end
 
-  assign ring_frozen = ring_frozen_in & {4{ready}};
+  // Registered, because it leaves for the drain's synchronizers
+  always_ff @(posedge clk) begin
+    ring_frozen <= ring_frozen_in & {4{ready}};
+    if (rst) ring_frozen <= '0;
+  end
 
   // Flags. The last retrain before the acceptance counts when it is not older
   // than the record start, a later one while the record is still being written.
