@@ -142,6 +142,7 @@ module seg_drain
     logic [3:0]  bytes;
     logic [2:0]  shift;
     logic        first;      // first word of a record
+    logic        single;     // first word that is also the last
     logic [16:0] pos;        // record byte of the item's first byte
   } item_t;
 
@@ -445,7 +446,9 @@ module seg_drain
         if (alloc_valid && !clear_pending) state <= D_WAIT_UNFREEZE;
       end
 
-      // The re-arm toggle follows drain_ready, so that the trigger domain sees them in that order
+      // The re-arm toggle follows drain_ready, so that the trigger domain sees them
+      // in that order. The state is left only after the toggle, because a trigger
+      // reset drops the frozen rings without an arm.
       D_WAIT_UNFREEZE: begin
         if (!drain_ready) rearm_timer <= '0;
         else if (rearm_timer != 4'(REARM_DELAY - 1)) rearm_timer <= rearm_timer + 1'b1;
@@ -453,7 +456,7 @@ module seg_drain
           rearm_sent <= 1'b1;
           if (rearm_enable) rearm <= !rearm;
         end
-        if (!frozen_any) state <= D_IDLE;
+        if (!frozen_any && rearm_sent) state <= D_IDLE;
       end
 
       default: state <= D_IDLE;
@@ -681,6 +684,7 @@ module seg_drain
     if (phase == G_PAD && pad_words_zero && !pad_tail_zero) item.bytes = 4'(pad_tail);
     item.shift = phase == G_RECORD && gen_first ? record_start[2:0] : 3'd0;
     item.first = phase == G_RECORD && gen_first;
+    item.single = phase == G_RECORD && gen_first && gen_last;
     item.pos   = gen_pos;
 
     issue <= item_t'(item & {$bits(item_t){advance}});
@@ -759,8 +763,10 @@ module seg_drain
       ring_word[c]          <= ring_read[c] ? ring_rd_data[c] : '0;
       symbol_word[c][31:0]  <= symbol_read[c] && stage0.half ? sym_rd_data[c][31:0] : '0;
       symbol_word[c][52:32] <= symbol_read[c] && !stage0.half ? sym_rd_data[c][52:32] : '0;
-      ring_valid[c][1]      <= ring_read[c] && stage0.valid && stage0.first ? ring_rd_valid[c][1] : 1'b1;
-      ring_valid[c][0]      <= ring_read[c] && stage0.valid && !stage0.first ? ring_rd_valid[c][0] : 1'b1;
+      ring_valid[c][1]      <= ring_read[c] && stage0.valid && stage0.first && !stage0.single
+                               ? ring_rd_valid[c][1] : 1'b1;
+      ring_valid[c][0]      <= ring_read[c] && stage0.valid && (!stage0.first || stage0.single)
+                               ? ring_rd_valid[c][0] : 1'b1;
     end
     symbol_tag <= stage0.kind == K_SYMBOL && !stage0.half ? stage0.chan : 2'd0;
 
@@ -838,7 +844,7 @@ module seg_drain
   end
 
   logic unused;
-  assign unused = ^{stage2.kind, stage2.half, stage2.chan, stage2.shift, stage2.first};
+  assign unused = ^{stage2.kind, stage2.half, stage2.chan, stage2.shift, stage2.first, stage2.single};
 
   always_ff @(posedge clk) begin
     if (fifo_push) fifo_mem[fifo_wr] <= {stage3_bytes, {32'd0, stage3_chunk} << {stream_phase, 3'd0}};
