@@ -267,11 +267,12 @@ module trig_regs
   assign dirty_live = word_live[dirty_chan];
 
   always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) if (dirty_clear[c]) word_live[c] <= 1'b0;
     if (dirty_set) begin
-      dirty_ram[dirty_chan] <= (dirty_live ? dirty_word : 64'd0) | (64'd1 << dirty_field[5:0]);
+      dirty_ram[dirty_chan] <= (dirty_live && !dirty_clear[dirty_chan] ? dirty_word : 64'd0)
+                               | (64'd1 << dirty_field[5:0]);
       word_live[dirty_chan] <= 1'b1;
     end
-    for (int c = 0; c < 4; c++) if (dirty_clear[c]) word_live[c] <= 1'b0;
     if (rst) word_live <= '0;
   end
 
@@ -464,9 +465,6 @@ module trig_regs
               end
             endcase
           end else if (replay_field != 6'd0) begin
-            // Every field is sent as it reads from here on, so nothing of the
-            // channel is left to apply except what the host writes meanwhile
-            if (replay_field == 6'd1) dirty_clear[replay_chan] <= 1'b1;
             ram_addr <= {replay_chan, replay_field};
             state <= S_REPLAY_READ;
           end else begin
@@ -622,6 +620,9 @@ module trig_regs
           state <= S_IDLE;
         end
       end else if (trig_in_reset_last) begin
+        // The replay sends every field as it reads, so only what the host writes
+        // from here on is left to apply
+        dirty_clear <= '1;
         replaying <= 1'b1;
         replay_system <= 2'd0;
         replay_chan <= 2'd0;
