@@ -43,6 +43,14 @@ module global_regs
   localparam logic [7:0] REG_ERROR_COUNT = 8'h0A;
   localparam logic [7:0] REG_CAPABILITY  = 8'h0B;
 
+  // A system or Ethernet reset that the network master sets releases itself,
+  // because that reset cuts the network master off from the write that would
+  // clear it
+  localparam int NET_RESET_CLOCKS = 1024;
+
+  logic [9:0]  net_reset_count;
+  logic        net_reset_timed;
+
   logic [31:0] scratch;
   logic [31:0] last_error_code;
   logic [15:0] last_error_addr;
@@ -116,7 +124,11 @@ module global_regs
         if (!bus_req.read) begin
           case (bus_req.addr[7:0])
             REG_SCRATCH:    scratch    <= bus_req.wdata;
-            REG_SOFT_RESET: soft_reset <= bus_req.wdata[2:0];
+            REG_SOFT_RESET: begin
+              soft_reset      <= bus_req.wdata[2:0];
+              net_reset_timed <= bus_req.master == MASTER_BRIDGE && (bus_req.wdata[0] || bus_req.wdata[2]);
+              net_reset_count <= '0;
+            end
             REG_LOCK_LOST:  lost_clear <= bus_req.wdata[2:0];
             REG_LED: begin
               led_value <= bus_req.wdata[3:0];
@@ -125,6 +137,15 @@ module global_regs
             default: ;
           endcase
         end
+      end
+    end
+
+    if (net_reset_timed && !(bus_req.en && !bus_req.read && bus_req.addr[7:0] == REG_SOFT_RESET)) begin
+      net_reset_count <= net_reset_count + 1'b1;
+      if (net_reset_count == 10'(NET_RESET_CLOCKS - 1)) begin
+        soft_reset[0]   <= 1'b0;
+        soft_reset[2]   <= 1'b0;
+        net_reset_timed <= 1'b0;
       end
     end
 
@@ -142,6 +163,8 @@ module global_regs
       lost_clear      <= '0;
       scratch         <= '0;
       soft_reset      <= '0;
+      net_reset_timed <= 1'b0;
+      net_reset_count <= '0;
       led_value       <= '0;
       led_host        <= 1'b0;
       last_error_code <= '0;
