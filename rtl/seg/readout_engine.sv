@@ -143,6 +143,18 @@ module readout_engine
   logic [6:0]  take_left;
   logic        skip_done, take_open;    // skip_left == 0 and take_left != 0, kept as flags
 
+  // The payload follows the register while idle and holds through a fetch. It is
+  // kept within the register's range, so a payload that is still crossing after a
+  // reset can never make an empty frame. Its enable is the state alone, because
+  // with the entry's valid flag in it the flops were placed far from the queue.
+  always_ff @(posedge clk) begin
+    if (fstate == F_IDLE) begin
+      if (frame_payload < 14'd1024)      payload <= 14'd1024;
+      else if (frame_payload > 14'd8192) payload <= 14'd8192;
+      else                               payload <= {frame_payload[13:3], 3'd0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     desc_push <= 1'b0;
     gen_rd_en <= 1'b0;
@@ -158,11 +170,6 @@ module readout_engine
         fetched[fetch_ptr] <= 1'b1;
         pos               <= q_offset[fetch_ptr][POS_BITS-1:0];
         stop              <= q_offset[fetch_ptr][POS_BITS-1:0] + q_length[fetch_ptr][POS_BITS-1:0];
-        // Kept within the register's range, so a payload that is still crossing
-        // after a reset can never make an empty frame
-        if (frame_payload < 14'd1024)      payload <= 14'd1024;
-        else if (frame_payload > 14'd8192) payload <= 14'd8192;
-        else                               payload <= {frame_payload[13:3], 3'd0};
         fstate            <= F_CHECK;
       end
 

@@ -262,6 +262,11 @@ module seg_manager
 
   assign seg_cmd_ready = !rst && !cmd_pending;
 
+  // Set by a command and cleared by its response. Written through its data input,
+  // because with an enable and a reset of its own it was placed far from its LUT.
+  always_ff @(posedge clk)
+    cmd_pending <= !rst && (cmd_pending ? state != M_RESPOND : seg_cmd_valid);
+
   // Slots of the command against the layout, its first table slot, and whether its
   // range is misaligned, empty or longer than any segment, a clock ahead of their use
   logic first_in_range, name_in_range, release_in_range, cmd_shape_bad;
@@ -483,7 +488,6 @@ module seg_manager
     // Commands, clears and burst ends are taken in any state
     if (seg_cmd_valid && seg_cmd_ready) begin
       cmd         <= seg_cmd;
-      cmd_pending <= 1'b1;
       cmd_end     <= {1'b0, seg_cmd.offset} + {1'b0, seg_cmd.length};
     end
     if (clear_req) begin
@@ -839,7 +843,6 @@ module seg_manager
         seg_rsp_next_slot      <= cmd.op == SEG_LIST ? list_next : 16'd0;
         seg_rsp_count          <= cmd.op == SEG_LIST ? 16'(list_count) : 16'd0;
         list_next              <= 16'hFFFF;
-        cmd_pending            <= 1'b0;
         state                  <= M_IDLE;
       end
 
@@ -865,7 +868,6 @@ module seg_manager
       issuing          <= 1'b0;
       tbl_we           <= 1'b0;
       tbl_addr         <= '0;
-      cmd_pending      <= 1'b0;
       scan_pipe_more   <= '0;
       list_last        <= 1'b0;
       list_next        <= 16'hFFFF;

@@ -244,12 +244,16 @@ module seg_regs
   logic        wait_clear;
   logic [31:0] overwrites, lease_timeouts, dropped, drain_bursts, read_bursts, read_wait_max, refreshes;
 
+  // The acknowledge follows the request a clock later. It is written through its
+  // data input, because with an enable and a reset of its own it was placed
+  // across the die from the LUT that feeds it.
+  always_ff @(posedge clk_sys) apply_ack_sys <= !rst_sys && apply_req_sys;
+
   // Settings
   always_ff @(posedge clk_sys) begin
     clear_req  <= 1'b0;
     wait_clear <= 1'b0;
     if (apply_req_sys && !apply_ack_sys) begin
-      apply_ack_sys    <= 1'b1;
       rearm_enable     <= apply_word.rearm_enable;
       overwrite        <= apply_word.overwrite;
       lease_timeout    <= apply_word.lease_timeout;
@@ -258,9 +262,7 @@ module seg_regs
       clear_length     <= apply_word.length;
       wait_clear       <= apply_word.wait_clear;
     end
-    if (!apply_req_sys) apply_ack_sys <= 1'b0;
     if (rst_sys) begin
-      apply_ack_sys    <= 1'b0;
       rearm_enable     <= 1'b1;
       overwrite        <= 1'b0;
       lease_timeout    <= 16'd1000;
