@@ -45,7 +45,7 @@ module mdio_master
   localparam int SEQUENCE_BITS = $clog2(RESET_CYCLES + START_CYCLES + 1);
 
   // Frame timing: phase counts control clocks within an MDC period, period counts
-  // MDC periods within the frame, the last one idle
+  // MDC periods within the frame, the first one on the released line
   logic        busy;
   logic [4:0]  phase;
   logic [6:0]  period;
