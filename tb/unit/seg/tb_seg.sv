@@ -229,6 +229,9 @@ module tb_seg;
       end
 
       // FIFO occupancy from the write and read strobes
+      if (11'(fifo_occupancy) != 11'(dut.u_readout.fifo_wr - dut.u_readout.fifo_rd))
+        fail($sformatf("readout FIFO pointers hold %0d words, the strobes give %0d",
+                       11'(dut.u_readout.fifo_wr - dut.u_readout.fifo_rd), fifo_occupancy));
       if (dut.u_readout.issue) begin
         issue_checks++;
         if (fifo_occupancy > READOUT_ROOM) begin
@@ -243,6 +246,7 @@ module tb_seg;
           fail($sformatf("readout writes a word into its FIFO with %0d words held", fifo_occupancy));
         overflow_writes++;
       end
+      if (fifo_occupancy == 0 && dut.u_readout.fifo_read) fail("readout reads its FIFO while empty");
 
       // No burst open and no word uncounted while the fetcher is idle. The room flag is
       // formed from the count of the clock before, so that clock must be clear too.
