@@ -9,7 +9,8 @@ SEG_WAIVERS := rtl/seg/seg_lint.vlt
 
 .PHONY: check-lint-seg check-synth-seg check-unit-seg check-unit-seg-sdram check-unit-seg-fault \
   check-unit-seg-buffered-bad check-unit-seg-fetch-busy-bad \
-  check-unit-seg-busy-early-bad check-unit-seg-room-bad check-unit-seg-done-bad ooc-seg
+  check-unit-seg-busy-early-bad check-unit-seg-room-bad check-unit-seg-done-bad \
+  check-unit-seg-empty-read-bad check-unit-seg-write-pointer-bad ooc-seg
 
 check-lint-seg:
 	verilator --lint-only -Wall $(SEG_WAIVERS) $(SEG_RTL) --top-module seg_unit
@@ -108,6 +109,27 @@ check-unit-seg-done-bad:
 	  SEG_OUT=$(BUILD)/seg/done-bad
 	grep -q '^ERROR [0-9]*: SDRAM rd_done in a clock with rd_data_valid' $(BUILD)/seg/done-bad/tb_sdram/tb.log
 	grep -q '^ERROR [0-9]*: readout sees rd_done in a clock with rd_data_valid' $(BUILD)/seg/done-bad/tb_sdram/tb.log
+
+# A readout that reads the first word after a reset in the clock it is written must fail the empty-read check
+check-unit-seg-empty-read-bad:
+	@mkdir -p $(BUILD)/seg/empty-read-bad
+	sed "s/assign fifo_read     = fifo_filled \&\&/assign fifo_read     = (fifo_filled || (fifo_write \&\& fifo_wr == 11'd0)) \&\&/" \
+	  $(SEG_READOUT) > $(BUILD)/seg/empty-read-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/empty-read-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/empty-read-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/empty-read-bad
+	grep -q '^ERROR [0-9]*: readout reads its FIFO while empty' $(BUILD)/seg/empty-read-bad/tb/tb.log
+
+# A write address that moves with written, a clock late, must fail the pointer comparison
+check-unit-seg-write-pointer-bad:
+	@mkdir -p $(BUILD)/seg/write-pointer-bad
+	sed "s/if (fifo_write) fifo_wr <= fifo_wr + 1'b1;/if (written) fifo_wr <= fifo_wr + 1'b1;/" $(SEG_READOUT) \
+	  > $(BUILD)/seg/write-pointer-bad/readout_engine.sv
+	! cmp -s $(SEG_READOUT) $(BUILD)/seg/write-pointer-bad/readout_engine.sv
+	! $(MAKE) --no-print-directory check-unit-seg SEG_READOUT=$(BUILD)/seg/write-pointer-bad/readout_engine.sv \
+	  SEG_OUT=$(BUILD)/seg/write-pointer-bad
+	grep -q '^ERROR [0-9]*: readout FIFO pointers hold [0-9]* words, the strobes give [0-9]*$$' \
+	  $(BUILD)/seg/write-pointer-bad/tb/tb.log
 
 # Out-of-context timing on two seeds, several minutes each; not part of CI
 ooc-seg:

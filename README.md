@@ -257,10 +257,11 @@ Met:
 - The segment bench checks the readout fetcher's own flags in every clock,
   on the behavioural SDRAM port and on the real controller: `rd_done` never
   with a word, at most 1,024 words in the FIFO and at most 960 at each
-  issue, and no open burst or uncounted word while `fetch_busy` is clear
-  (1,191 bursts in each bench). Four planted faults fail it
-  (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`, `-room-bad`,
-  `-done-bad`).
+  issue, FIFO pointers that agree with the count of its write and read
+  strobes, no read of an empty FIFO, and no open burst or uncounted word
+  while `fetch_busy` is clear (1,191 bursts in each bench). Six planted
+  faults fail it (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`,
+  `-room-bad`, `-done-bad`, `-empty-read-bad`, `-write-pointer-bad`).
 - CI (`.ci/run` on a fresh clone, `make test`, empty HOME): 214 checks passed, 0 failed
   and no known misses in 29 min 25 s on commit d0660af, on the 15-core
   machine while two place-and-route seeds ran beside it. That is above the
