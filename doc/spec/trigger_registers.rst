@@ -36,173 +36,211 @@ its identifier in the event list.
      - Name
      - Access
      - Width
+     - Reset
      - Meaning
    * - 0x01
      - OFFSET
      - RW
      - 8
+     - 0
      - offset code subtracted from the raw code
    * - 0x02
      - GAIN
      - RW
      - 16
+     - 0x4000
      - unsigned, 14 fraction bits
    * - 0x03, 0x04
      - TAP0, TAP1
      - RW
      - 16
+     - 0x4000, 0
      - centre and side taps, signed, 14 fraction bits
    * - 0x05
      - THRESHOLD
      - RW
      - 16
+     - 0
      - signed Q12.4
    * - 0x06
      - HYSTERESIS
      - RW
      - 16
+     - 0
      - unsigned Q12.4
    * - 0x07
      - CORR_BANK
      - RW
      - 1
+     - 0
      - correction table bank in use
    * - 0x08
      - PERIOD
      - RW
      - 32
+     - 0x00400000
      - nominal bit period, 2^-20 sample, 3 to 512 samples
    * - 0x09, 0x0A
      - KP, KI
      - RW
      - 4, 5
+     - 3, 10
      - loop gains as right shifts
    * - 0x0B
      - INVERT
      - RW
      - 1
+     - 0
      - invert the sliced bits
    * - 0x0C
      - LOCK_COUNT
      - RW
      - 4
+     - 2
      - commas at one alignment before lock (1 to 15)
    * - 0x0D
      - MODE
      - RW
      - 3
+     - 0
      - 0 off, 1 pattern, 2 code error, 3 disparity error, 4 any error, 5 edge, 6 level,
        7 sequence (option, otherwise off)
    * - 0x0E
      - EDGE_POL
      - RW
      - 2
+     - 3
      - bit 0 rising, bit 1 falling
    * - 0x0F
      - LEVEL_TIME
      - RW
      - 20
+     - 64
      - level mode time in samples
    * - 0x10
      - LEVEL_POL
      - RW
+     - 1
      - 1
      - level mode polarity, 1 for high
    * - 0x11
      - HOLDOFF
      - RW
      - 24
+     - 0
      - holdoff in samples
    * - 0x12
      - PAT_LENGTH
      - RW
      - 5
+     - 1
      - pattern length, 1 to 16
    * - 0x13
      - SEQ_A_LENGTH
      - RW
      - 4
+     - 1
      - length ``PA`` of pattern A in sequence mode, 1 to 8
    * - 0x14
      - SEQ_B_LENGTH
      - RW
      - 4
+     - 1
      - length ``PB`` of pattern B in sequence mode, 1 to 8
    * - 0x15
      - SEQ_LIMIT_KIND
      - RW
      - 1
+     - 0
      - 0 time limit, 1 count limit
    * - 0x16
      - SEQ_LIMIT
      - RW
      - 28
+     - 1,024
      - time limit ``Wt`` in samples, or count limit ``Nc`` in symbols, 1 to 2^28 - 1
    * - 0x20 to 0x2F
      - PAT_VALUE
      - RW
      - 9
+     - 0x1BC (K28.5)
      - pattern entry ``{K, data}``, entry 0 first transmitted
    * - 0x30 to 0x3F
      - PAT_MASK
      - RW
      - 9
+     - 0x1FF
      - compare mask of each entry
    * - 0x40
      - CONTROL
      - W
      - 1
+     - \-
      - bit 0 applies the written fields
    * - 0x41
      - STATUS
      - R
      - 4
+     - \-
      - bit 0 fields written but not applied, bit 1 valid, bit 2 loop acquired, bit 3 aligner locked
    * - 0x42
      - APPLIED_BANK
      - R
      - 1
+     - 0
      - correction bank as of the last apply
    * - 0x48
      - TABLE_ADDR
      - RW
      - 10
+     - 0
      - ``{bank, polarity, raw}``
    * - 0x49
      - TABLE_DATA
      - W
      - 8
+     - \-
      - writes the entry and increments TABLE_ADDR
    * - 0x50
      - EDGE_OVERFLOW
      - R
      - 32
+     - 0
      - edges dropped beyond three per block
    * - 0x51
      - MATCHES
      - R
      - 32
+     - 0
      - qualified events
    * - 0x52
      - DROPPED
      - R
      - 32
+     - 0
      - qualified events not held because the slot was taken
    * - 0x53, 0x54
      - CODE_ERRORS, DISP_ERRORS
      - R
      - 32
+     - 0
      - decoded symbols with each error
    * - 0x55
      - LOOP_PERIOD
      - R
      - 32
+     - \-
      - the loop's current period
    * - 0x56
      - A_MATCHES
      - R
      - 32
+     - 0
      - matches of pattern A in sequence mode
+
+The channel fields (0x01 to 0x3F) take their Reset values at configuration
+only, because a control reset keeps them (Replay after a trigger reset). The
+other registers return to their Reset values with every control reset.
 
 A write of TABLE_DATA to the bank in use is refused as if the entry were
 not there (below), and TABLE_ADDR does not step. A counter read names its
@@ -221,9 +259,8 @@ the whole written word, so a value with bits set above the register's width
 is refused and never cut to the width (a PRE of 0x20000 is refused like
 one of 65,537).
 
-The sequence registers take their reset values ``PA = 1``, ``PB = 1``, the
-time limit and a limit of 1,024. They are written and applied like every
-other field and carry their offsets as setting identifiers. An apply that
+The sequence registers are written and applied like every other field and
+carry their offsets as setting identifiers. An apply that
 carries one of them, or the mode, closes a sequence window that is open at
 its block, as the trigger chain section describes under Sequence mode. A
 host that changes the limit in the middle of a burst therefore loses at most
@@ -247,6 +284,13 @@ that the host writes during the replay stays marked. A channel whose
 fields were never written sends nothing, because its chain already holds the
 reset values.
 
+The replay also follows a control reset, which resets the trigger domain
+with it. The channel register file keeps its values and its record of the
+written fields through a control reset, so after an oscillator stop the
+channel registers read what was written before it and the replay sends
+those fields again. PRE, LENGTH and SOURCES return to their reset values
+and are not sent.
+
 The replay proceeds one field at a time between bus transfers, and a
 transfer that arrives meanwhile is answered first, so the register slave is
 ready again in the first clock after the reset. The fields of one channel
@@ -269,43 +313,59 @@ System registers
    * - Address
      - Name
      - Access
+     - Reset
      - Meaning
    * - 0x0100
      - TRIG_CONTROL
      - W
-     - bit 0 arms, bit 1 forces a trigger
+     - \-
+     - bit 0 arms, bit 1 forces a trigger. A write with both bits set is an
+       arm alone.
    * - 0x0101
      - TRIG_STATUS
      - R
-     - bit 1 armed, bit 2 a trigger was accepted since reset, bit 3 event list overflow, bit 4 a
-       re-arm of the drain was refused (below)
+     - 0
+     - bit 1 armed, bit 2 a trigger was accepted since the control reset (a
+       reset of the trigger domain leaves it set), bit 3 event list overflow,
+       bit 4 a re-arm of the drain was refused (below)
    * - 0x0102
      - PRE
      - RW
+     - 32,768
      - pre-trigger samples, 0 to 65,536
    * - 0x0103
      - LENGTH
      - RW
+     - 65,536
      - record length in samples, 1 to 65,536
    * - 0x0104
      - SOURCES
      - RW
+     - 0xF
      - enabled source channels
    * - 0x0108 to 0x010A
      - TRIGGER
      - R
-     - last accepted trigger: index low, index high, ``{frac, source, mode}``
+     - 0
+     - last accepted trigger: index low, index high, ``{frac, source, mode}``.
+       The third word holds frac in bits 15:8, source in 6:4 and mode in 2:0,
+       the other bits zero.
    * - 0x0110
      - EVENT_STATUS
      - R
+     - 0
      - bit 0 an entry is available, bit 1 overflow
    * - 0x0111 to 0x0114
      - EVENT_HEAD
      - R
-     - oldest entry: index low, index high, ``{channel, kind, field}``, value
+     - \-
+     - oldest entry: index low, index high, ``{channel, kind, field}``, value.
+       The third word holds channel in bits 26:24, kind in 20:16 and field in
+       7:0, the other bits zero.
    * - 0x0115
      - EVENT_POP
      - W
+     - \-
      - removes the oldest entry
 
 PRE, LENGTH and SOURCES reach the trigger domain at once and are recorded as
@@ -314,9 +374,21 @@ SET take effect at a block start ``s``, the first block that enters the chain
 after the trigger domain has taken the command, and their entries carry the
 index ``8s``. The record-start test of a decision uses the PRE of its clock,
 and the record window uses the PRE and LENGTH of the clock of the acceptance.
-An arm while armed and a force while not armed are ignored and not recorded.
-An arm is also ignored and not recorded while the segment drain is not
-ready for a record (below).
+A force while not armed is ignored and not recorded.
+
+An arm, from TRIG_CONTROL or from the drain's re-arm, is ignored and not
+recorded in three cases:
+
+* while the system is armed;
+* while ``drain_ready`` is low (below);
+* from the acceptance of a trigger until the drain has taken its record,
+  that is while the record is still being written, or is frozen and not yet
+  taken by the drain.
+
+So an arm never cancels a record, and every accepted trigger gives a
+segment or a dropped record (DROPPED of the segment registers), unless a
+reset of the trigger domain ends its record before the freeze. A host learns
+from the ARM entry in the event list whether its arm was taken.
 
 Refused transfers
 -----------------
@@ -421,6 +493,9 @@ lost itself, and the next one carries its count and one more. A full list holds 
 and re-arms are taken as usual and their entries still reach the event copy
 of the segment drain.
 
+A reset of the trigger domain empties the list and clears its overflow flag.
+The entries lost with it are not counted, and no DROP entry follows.
+
 Trigger record for the segment drain
 ------------------------------------
 
@@ -432,9 +507,9 @@ domain the rings, symbol records and event copy are not written, and
 ``ring_frozen`` stays low, until the first arm, so a reset during a drain
 leaves the drain's data alone.
 
-The drain signals ``drain_ready`` while it can take a record, and an arm
-from TRIG_CONTROL while it is low is ignored and not recorded. A change of
-the ``rearm`` toggle is an arm with its ARM entry, under the same rule. The
+The drain signals ``drain_ready`` while it can take a record. A change of
+the ``rearm`` toggle is an arm with its ARM entry, and it is ignored under
+the same rules as an arm from TRIG_CONTROL (System registers). The
 toggle passes one synchronizer flop more than the ready level, so a toggle
 sent together with the rising ready is taken.
 
