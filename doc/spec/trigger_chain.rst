@@ -536,7 +536,8 @@ Decision, release and combiner
   the slot full. The ``held`` flag is 0 for every other event.
 * The source mask only gates the combiner. A channel whose source bit is
   clear still fills and drops its slot, and its released event is discarded.
-* ``ARM`` while armed restarts arming. The arm index becomes the new block
-  start and every held event, the forced one included, is discarded.
+* An arm while armed is ignored and not recorded (Trigger registers and the
+  event list), so the list never holds an ``ARM`` while armed. The arm index
+  stays that of the first arm, and the pre-trigger wait runs from it.
 * ``FORCE`` is ignored while not armed or while a forced trigger is already
   held. The forced trigger is reported with source 4 and mode 0 (off).
