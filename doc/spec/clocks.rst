@@ -94,13 +94,15 @@ a synchronous active-high reset.
      - system PLL unlocked
      - 1,024 control clocks of lock
    * - ``rst_sys``
-     - ``rst_ctrl``, system PLL unlocked, ``SOFT_RESET`` bit 0
+     - ``rst_ctrl``, system PLL unlocked, ``SOFT_RESET`` bit 0 (for 1,024
+       control clocks when the network sets it)
      - 16 system clocks
    * - ``rst_trig``
      - ``rst_ctrl``, trigger PLL unlocked, ``SOFT_RESET`` bit 1
      - 16 trigger clocks
    * - ``rst_eth_rx`` and ``rst_eth_tx``
-     - the system request, Ethernet PLL unlocked (no ``RXC``), ``SOFT_RESET`` bit 2
+     - the system request, Ethernet PLL unlocked (no ``RXC``), ``SOFT_RESET``
+       bit 2 (for 1,024 control clocks when the network sets it)
      - 16 clocks of ``clk_eth_rx`` and of ``clk_sys``
    * - capture reset of ADC N
      - the capture unit (clock monitor, retrain), ``rst_ctrl``
@@ -135,8 +137,10 @@ alone in the middle of traffic.
      - the system PLL unlocked, which only happens at power-up or when the
        oscillator stops
      - the register bus, its masters' control sides and every control-domain
-       slave, and through the other requests every other domain. Nothing in
-       the fabric runs on while it is asserted.
+       slave except the trigger slave's channel register file, which keeps its
+       values and written marks, so the replay sends them again (Trigger
+       registers and the event list). Through the other requests it resets
+       every other domain. Nothing in the fabric runs on while it is asserted.
      - the JTCK side of the JTAG master and its two toggles
      - ``reset_ctrl``
    * - system (``rst_sys``)
