@@ -20,11 +20,12 @@ entries of the slot table. The ``SLOT_COUNT`` register can lower the number of
 slots in use to 2, which the testbench uses to make slots collide quickly.
 
 A segment is named by its slot and a 32-bit generation. The generation of a
-slot grows by one each time the drain starts writing that slot, so a name
-stays unique until the same slot has been written 2^32 times. Generations
-restart at zero after a reset of the system domain, so names from before the
-reset are meaningless, and the session epoch tells the host so. A slot is in
-exactly one of four states.
+slot grows by one each time the slot is allocated for a record, so a name
+stays unique until the same slot has been allocated 2^32 times. A slot that
+is freed unwritten (by SEG_CLEAR, or with a dropped record) is taken again
+with the next generation. Generations restart at zero after a reset of the
+system domain, so names from before the reset are meaningless, and the
+session epoch tells the host so. A slot is in exactly one of four states.
 
 .. list-table::
    :header-rows: 1
@@ -35,12 +36,13 @@ exactly one of four states.
      - Left when
    * - free
      - manager
-     - reset, release by the host
-     - the drain takes the slot
+     - reset, a clear, release by the host, a dropped record
+     - allocation
    * - written
      - drain
-     - the drain takes the slot (generation + 1)
-     - the drain has written the last word and the header
+     - allocation (generation + 1)
+     - the drain has written the last word and the header, the record is
+       dropped, a clear
    * - ready
      - manager
      - the drain completes, a lease times out
@@ -88,6 +90,11 @@ moment, which differs from the chosen one if a release freed a slot or a
 read leased the victim in the meantime. If every slot is leased or being
 written by then, the drain holds the frozen rings until a lease ends.
 
+If ``OVERWRITE`` is cleared after a victim was chosen, the trigger stays
+armed. A record that then freezes with no slot free waits, with
+``SEG_STATUS`` bits 1 and 2 set, until a release frees a slot (or
+``OVERWRITE`` is set again), and is then drained there.
+
 In stop mode a failed search is repeated after the next release, lease
 timeout, completion, clear or change of ``OVERWRITE``, and ``SEG_STATUS`` bit 2
 is set meanwhile.
@@ -113,7 +120,9 @@ last burst ends, and it runs only while no burst names the segment. When it
 reaches ``LEASE_TIMEOUT`` (in milliseconds, 1000 after reset) the lease ends
 and the slot goes back to ready. The data are kept, so a restarted host finds
 the segment with LIST and reads it again. A host that dies therefore holds
-slots for at most one timeout.
+slots for at most one timeout. A ``LEASE_TIMEOUT`` lowered below the time
+that a lease has already run ends that lease as soon as the new value
+reaches the system domain.
 
 Manager operations
 ------------------
