@@ -102,7 +102,7 @@ and no column command uses auto precharge.
 A command leaves the controller's output register one clock after the step
 that makes it. A READ at those outputs reaches ``dq_in`` five clocks later:
 one clock in the output register of the pins, CAS latency 3 on an SDRAM clock
-that reaches the part about 8.6 ns after ``clk_sys``, and the input register,
+that reaches the part at most 7.6 ns after ``clk_sys``, and the input register,
 whose capturing edge comes two clocks after the ``clk_sys`` edge that launched
 the SDRAM edge driving the data (Clocks, resets and floorplan, interface
 timing). The controller registers the word once more before ``rd_data``.
@@ -304,10 +304,14 @@ high. Reads are issued only in that state.
        trigger
 
 The event copy is a ring of 256 entries in a dual-clock EBR beside the event
-list. It restarts at every arm and stops when the rings freeze, like the
-symbol record. Because the rings are written through a delay of at least
-``L`` samples, every event with an index inside the record has been written
-before the freeze.
+list. It restarts at every arm and stops when the rings freeze. Because the
+rings are written through a delay of at least ``L`` samples, every event with
+an index inside the record has been written before the freeze.
+
+The symbol record also restarts at every arm, with the next symbol that the
+decoder puts out after the arm, whatever its sample index, so its oldest
+symbols can end before the arm block. It stops at the freeze, so its newest
+symbols can end after the record end.
 
 Header
 ^^^^^^
@@ -382,8 +386,10 @@ Re-arm
 Two signals go back to the trigger domain through two-flop synchronizers:
 
 * ``drain_ready`` is high while the rings have been drained and a slot is
-  allocated for the next segment. The trigger domain must ignore an arm,
-  from the host or from the drain, while it is low, and does not record it.
+  allocated for the next segment. The trigger domain ignores an arm, from
+  the host or from the drain, while it is low, and also in the other cases
+  of the arm rule (Trigger registers and the event list, system registers),
+  and does not record it.
 * ``rearm`` toggles once per completed segment when ``SEG_CONTROL`` bit 0 is
   set. The trigger domain treats a toggle as an arm, with its ARM event.
 
@@ -586,8 +592,10 @@ Where two requests meet
      - They alternate burst by burst.
    * - Refresh is due during a burst
      - The burst completes, and the refresh goes before the next burst.
-   * - The host arms while the drain holds the rings
-     - The arm is ignored and not recorded, because ``drain_ready`` is low.
+   * - The host arms between an acceptance and the end of its drain
+     - The arm is ignored and not recorded, and the record is drained. Until
+       the drain has taken the record the arm rule ignores it, and after that
+       ``drain_ready`` is low.
    * - A trigger in stop mode with no free slot
      - None is accepted, because the trigger stays disarmed until a slot is
        free.

@@ -62,8 +62,8 @@ module sdram_ctrl
   localparam int WRITE_PRECHARGE = 68;
 
   // From a command at the controller's outputs to its first word on dq_in: the output
-  // register of sdram_io, CAS latency 3 on the SDRAM clock that trails clk_sys by about
-  // 8.6 ns at the part, and the input register, which samples 2 clocks after the clk_sys
+  // register of sdram_io, CAS latency 3 on the SDRAM clock that trails clk_sys by at most
+  // 7.6 ns at the part, and the input register, which samples 2 clocks after the clk_sys
   // edge that launched the SDRAM edge driving the data. The command register here adds
   // one more clock.
   localparam int READ_LATENCY    = 5;

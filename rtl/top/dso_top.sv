@@ -20,7 +20,7 @@ module dso_top
   input  logic        osc_clk,
   input  logic        sample_ref_clk,
 
-  // ADC 0, bank 7
+  // ADC 0, bank 6
   input  logic [7:0]  adc0_d,
   input  logic        adc0_dco,
   output logic        adc0_csb,
@@ -36,7 +36,7 @@ module dso_top
   inout  wire         adc1_sdio,
   output logic        adc1_sync,
 
-  // ADC 2, bank 2
+  // ADC 2, bank 3
   input  logic [7:0]  adc2_d,
   input  logic        adc2_dco,
   output logic        adc2_csb,
