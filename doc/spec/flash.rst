@@ -287,8 +287,11 @@ code that is not listed is acknowledged and does nothing.
 
 Each transfer is one chip select. Chip select falls 120 ns before the first
 rising clock edge, rises 60 ns after the last falling one, and stays high for
-at least 200 ns between transfers. The JEDEC ID gives the manufacturer in
-bits 23:16, the memory type in bits 15:8 and the capacity in bits 7:0. A read
+at least 200 ns between transfers. SCLK pauses for three control clocks
+(60 ns) after every byte, so a byte takes 700 ns and a transfer of ``m``
+bytes holds chip select low for ``80 + 700 m`` ns. The JEDEC ID gives the
+manufacturer in bits 23:16, the memory type in bits 15:8 and the capacity in
+bits 7:0. A read
 of fewer than four bytes in its last word writes zeros into the rest of that
 word, and leaves the words after it as they were. The page buffer is one
 block RAM, which the bus uses while the writer is idle and the SPI engine
