@@ -13,8 +13,10 @@ MDC is the control clock divided by 24 (2.08 MHz, 12 clocks high and 12
 low), which keeps 17 % below the 2.5 MHz limit of clause 22. A frame is 32
 preamble ones, then start ``01``, the op code (``10`` read, ``01`` write), the
 5-bit PHY address, the 5-bit register address, the turnaround and 16 data
-bits, most significant bit first, followed by one idle MDC period. An access
-takes 65 MDC periods, 31.2 µs.
+bits, most significant bit first. The first MDC period of a frame samples
+the released line, which the pull-up holds high, so the PHY sees a 33rd
+preamble one. The 64 bits follow, and MDC stops after the period that
+samples the last data bit, so an access takes 65 MDC periods, 31.2 µs.
 
 The master changes ``phy_mdio`` at the falling edge of MDC, which leaves
 240 ns of setup and hold at the PHY. It drives the pin only while it sends,
@@ -27,7 +29,9 @@ after the rising edge that launched them. A PHY clock-to-output of up to
 MDC runs only while a frame is sent. MDC, MDIO and its enable each leave an
 I/O register, so MDIO changes at the pin in the same clock as MDC falls, and
 the first register of the read synchronizer is the input register of the pin.
-MDIO is released for the idle period at the end of every frame.
+A write frame releases MDIO at the falling edge of the last MDC period,
+after the PHY has sampled the last bit, and the line stays released between
+frames.
 
 In a read the PHY drives the second turnaround bit low. If the master sees
 it high, no PHY answered, and it sets bit 4 of MDIO_STATUS and returns
