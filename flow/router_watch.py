@@ -46,9 +46,11 @@ def router2_diverged(text):
     return None
 
 
-def router1_stalled(text):
-    # iteration, remaining arcs, router time in seconds
-    history = [(int(i), int(r), float(t)) for i, r, t in ROUTER1_LINE.findall(text)]
+def router1_stalled(text, share=1.0):
+    # iteration, remaining arcs, router time in seconds. The router's time is wall
+    # time, so a live watch scales it by the share of a core that nextpnr has had:
+    # on a loaded machine the window then holds as much routing work as on a free one.
+    history = [(int(i), int(r), float(t) * share) for i, r, t in ROUTER1_LINE.findall(text)]
     if not history or "Routing complete" in text:
         return None
     now = history[-1][2]
@@ -65,13 +67,32 @@ def router1_stalled(text):
     gained = before - lowest
     if gained < STALL_GAIN and lowest > STALL_GAIN:
         iteration, left, _ = history[-1]
-        return (f"router1 stalled: {gained} arcs gained in the last {STALL_WINDOW // 60} minutes, "
-                f"{left} arcs left after {iteration} routed arcs and {now:.0f} s of routing")
+        return (f"router1 stalled: {gained} arcs gained in the last {STALL_WINDOW // 60} minutes of routing "
+                f"at a {share:.2f} share of a core, {left} arcs left after {iteration} routed arcs and "
+                f"{now:.0f} s of routing")
     return None
 
 
-def stopped(text):
-    return router2_diverged(text) or router1_stalled(text)
+def stopped(text, share=1.0):
+    return router2_diverged(text) or router1_stalled(text, share)
+
+
+def core_share(pids):
+    # CPU time over elapsed time of the busiest process, from /proc
+    ticks = os.sysconf("SC_CLK_TCK")
+    uptime = float(Path("/proc/uptime").read_text().split()[0])
+    best = None
+    for pid in pids:
+        try:
+            fields = Path(f"/proc/{pid}/stat").read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        used = (int(fields[11]) + int(fields[12])) / ticks
+        elapsed = uptime - int(fields[19]) / ticks
+        if elapsed > 60:
+            share = used / elapsed
+            best = share if best is None else max(best, share)
+    return 1.0 if best is None else min(1.0, max(0.05, best))
 
 
 def descendants(pid):
@@ -126,7 +147,7 @@ def main():
         except OSError:
             return
         text = log.read_text(errors="replace") if log.is_file() else ""
-        verdict = stopped(text)
+        verdict = stopped(text, core_share([pid] + descendants(pid)))
         if verdict:
             verdict_file.write_text(f"{verdict}, stopped {time.time() - start:.0f} s after the start\n")
             for process in [pid] + descendants(pid):
