@@ -9,7 +9,8 @@ acknowledge or a toggle and read only after the synchronized flag, and a
 setting read only after a synchronized command counts as one. Only a reset
 is listed without a bound: it is asserted asynchronously and released
 through its synchronizer. A path that no rule names fails the check, because
-an unlisted crossing is a design error until it is classified.
+an unlisted crossing is a design error until it is classified, and so does a
+synchronizer input that passes a LUT on its way from the launch register.
 """
 
 import argparse
@@ -145,6 +146,7 @@ def main():
 
     groups = defaultdict(list)
     failures = 0
+    through_logic = []
     for path in paths:
         launch, capture = clock_name(path["launch_clock"]), clock_name(path["capture_clock"])
         structure, bounded = classify(path)
@@ -154,6 +156,11 @@ def main():
         elif structure is None:
             structure = "unlisted"
             failures += 1
+        elif structure == "synchronizer" and path["logic_levels"] > 0:
+            # A LUT can glitch for the skew between its inputs, and the synchronizer takes the glitch as an edge
+            structure, bounded = "synchronizer through logic", False
+            failures += 1
+            through_logic.append(path)
         groups[(launch, capture, structure, bounded, bus_name(path["capture"]))].append(path)
 
     print("| Launch clock | Capture clock | Structure | Capture register | Bits | Worst (ns) | Bound (ns) | Margin (ns) |")
@@ -170,6 +177,12 @@ def main():
                 margin_text += " MISS"
         print(f"| {launch} | {capture} | {structure} | {bus} | {len(members)} | {worst['delay_ns']:.2f} "
               f"| {bound_text} | {margin_text} |")
+
+    if through_logic:
+        print()
+    for path in through_logic:
+        print(f"crossings: FAIL synchronizer through logic: {path['launch']} to {path['capture']}.{path['pin']} "
+              f"through {path['logic_levels']} LUT level(s), nets {', '.join(path['nets'])}")
 
     bounded_count = sum(len(m) for (_, _, _, b, _), m in groups.items() if b)
     print(f"\ncrossings: {len(paths)} paths in {len(groups)} groups, {bounded_count} bounded, {failures} failures")

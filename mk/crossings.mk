@@ -1,14 +1,17 @@
-# Routed crossing check on a small two-clock design: the check itself, and the same run against a planted slow bound
+# Routed crossing check on a small two-clock design: the check itself, and the same run against a
+# planted slow bound and on a copy with a LUT in front of a synchronizer
 XING_OUT := $(BUILD)/crossings
 XING_RTL := rtl/lib/reset_bridge.sv rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/sys/reset_sync.sv \
   tests/cases/crossings/crossing_pair.sv
+XING_LOGIC := -G LEVEL_THROUGH_LOGIC=1
 
-.PHONY: check-crossings check-crossings-bad
+.PHONY: check-crossings check-crossings-bad check-crossings-logic-bad
 
-# The two checks run side by side, so each routes the design in a folder of its own
+# The checks run side by side, so each routes the design in a folder of its own
+$(XING_OUT)/logic/report.json: XING_PARAMETERS := $(XING_LOGIC)
 $(XING_OUT)/%/report.json: $(XING_RTL) tests/cases/crossings/crossing_pair.lpf flow/crossing_dump.py
 	@mkdir -p $(@D)
-	yosys -q -p "read_slang $(XING_RTL) --top crossing_pair; synth_ecp5 -top crossing_pair -json $(@D)/pair.json"
+	yosys -q -p "read_slang $(XING_RTL) --top crossing_pair $(XING_PARAMETERS); synth_ecp5 -top crossing_pair -json $(@D)/pair.json"
 	DSO_CROSSINGS=$(@D)/paths.json nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 	  --json $(@D)/pair.json --lpf tests/cases/crossings/crossing_pair.lpf --lpf-allow-unconstrained \
 	  --out-of-context --report $@ --post-route flow/crossing_dump.py \
@@ -22,3 +25,10 @@ check-crossings: $(XING_OUT)/good/report.json
 check-crossings-bad: $(XING_OUT)/bad/report.json
 	! python3 flow/crossings.py $(XING_OUT)/bad/paths.json $< --setup 7.2 > $(XING_OUT)/bad/table.txt
 	grep -q "gray pointer .* MISS" $(XING_OUT)/bad/table.txt
+
+check-crossings-logic-bad: $(XING_OUT)/logic/report.json
+	! python3 flow/crossings.py $(XING_OUT)/logic/paths.json $< > $(XING_OUT)/logic/table.txt
+	cat $(XING_OUT)/logic/table.txt
+	grep -Eq '^crossings: FAIL synchronizer through logic: (level|mark)_fast_TRELLIS_FF_Q to level_sync.meta_TRELLIS_FF_Q.DI through 1 LUT' \
+	  $(XING_OUT)/logic/table.txt
+	grep -q ' 1 failures$$' $(XING_OUT)/logic/table.txt

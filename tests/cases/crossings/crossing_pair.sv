@@ -1,5 +1,8 @@
-// Two clocks joined by the crossing structures of the design, for the routed crossing check
-module crossing_pair (
+// Two clocks joined by the crossing structures of the design, for the crossing checks.
+// LEVEL_THROUGH_LOGIC puts a LUT between the level's launch flop and its synchronizer.
+module crossing_pair #(
+  parameter bit LEVEL_THROUGH_LOGIC = 1'b0
+) (
   input  logic        clk_fast,
   input  logic        clk_slow,
   input  logic        request,
@@ -23,8 +26,15 @@ module crossing_pair (
     .rd_clk(clk_slow), .rd_rst(rst_slow), .rd_en(rd_en), .rd_data(rd_data), .rd_empty(rd_empty)
   );
 
-  always_ff @(posedge clk_fast) level_fast <= wr_ready ^ wr_en;
+  logic mark_fast;
 
-  sync_bit level_sync (.clk(clk_slow), .rst(rst_slow), .d(level_fast), .q(level_slow));
+  always_ff @(posedge clk_fast) begin
+    level_fast <= wr_ready ^ wr_en;
+    mark_fast  <= wr_en;
+  end
+
+  sync_bit level_sync (
+    .clk(clk_slow), .rst(rst_slow), .d(LEVEL_THROUGH_LOGIC ? level_fast ^ mark_fast : level_fast), .q(level_slow)
+  );
 
 endmodule
