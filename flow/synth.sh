@@ -7,6 +7,10 @@ cd "$(dirname "$0")/.."
 out=${BUILD:-build}/top
 mkdir -p "$out"
 
+# Checks that read the netlist start side by side, so the second one waits here and finds it up to date
+exec 9> "$out/synth.lock"
+flock 9
+
 flow/sources.sh > "$out/sources.txt"
 
 build_id=$(git rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)
