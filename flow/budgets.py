@@ -26,9 +26,10 @@ LVCMOS25_IN = (0.826, 0.876)
 
 # Assumed part, board and clock-tree figures
 TREE_SKEW = 0.3
+CLOCK_TREE = (1.5, 2.5)
 SDRAM_BOARD = 0.4
 SDRAM_TIS, SDRAM_TIH, SDRAM_TAC, SDRAM_TOH = 1.5, 0.8, 5.4, 2.7
-RGMII_VALID, RGMII_NEED = 2.8, 1.0
+RGMII_OPEN, RGMII_VALID, RGMII_NEED = 0.6, 2.8, 1.0
 RGMII_BOARD = 0.1
 SYNC_SETUP_HOLD, SYNC_HALF_BIT, DELAY_TAP = 0.2, 1.0, 0.025
 SERIAL_BOARD, ADC_SDIO_DELAY, ADC_SETUP_HOLD = 0.4, 10.0, 5.0
@@ -135,12 +136,25 @@ def main():
     if eth_pll is None:
         missing.append("the receive PLL u_eth_rx_pll.pll")
     else:
+        # The feedback leaves out the global tree, so clk_eth_rx reaches the IDDRX1F the PLL phase
+        # plus the tree after RXC, and the data reach it after their own input delay
         rgmii_rx = phase(eth_pll, "CLKOS", SYS_PERIOD)
-        # The window opens 0.6 ns after RXC and its centre is 2.0 ns after it
-        centre = SYS_PERIOD / 4
-        add("RGMII receive", "about the window centre, less the clock tree's offset",
-            (RGMII_VALID - IDDRX1F_APERTURE) / 2 - abs(rgmii_rx - centre),
-            f"clk_eth_rx {rgmii_rx:.1f} ns after RXC (PLL)")
+        data_in = LVCMOS25_IN
+        source = f"CLKOS {rgmii_rx:.1f} ns after RXC (PLL), tree {CLOCK_TREE[0]} to {CLOCK_TREE[1]} ns (assumed)"
+        routed_in = lookup(paths, "clk_eth_rx", "in")
+        if routed_in is None:
+            source += f", data input buffer {data_in[0]:.2f} to {data_in[1]:.2f} ns"
+        else:
+            data_in = (data_in[0] + routed_in[0], data_in[1] + routed_in[0])
+            source += f", data {data_in[0]:.2f} to {data_in[1]:.2f} ns with {routed_in[0]:.2f} ns routed " \
+                      f"({routed_in[1]} to {routed_in[2]})"
+        earliest = rgmii_rx + CLOCK_TREE[0] - data_in[1]
+        latest = rgmii_rx + CLOCK_TREE[1] - data_in[0]
+        source += f", sampling {earliest:.2f} to {latest:.2f} ns after RXC"
+        add("RGMII receive", "earliest sampling after the window opens",
+            earliest - (RGMII_OPEN + IDDRX1F_APERTURE / 2), source)
+        add("RGMII receive", "latest sampling before the window closes",
+            RGMII_OPEN + RGMII_VALID - IDDRX1F_APERTURE / 2 - latest, source)
 
     out = lookup(paths, "clk_ctrl", "out") or lookup(paths, "osc_clk$TRELLIS_IO_IN", "out")
     into = lookup(paths, "clk_ctrl", "in") or lookup(paths, "osc_clk$TRELLIS_IO_IN", "in")

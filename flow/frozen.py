@@ -13,6 +13,12 @@ report. A packed design is held against the same list without the clocks and
 without the sites of JTAGG and USRMCLK, which have one site each and are
 bound only at placement. The check fails on any item added, lost or changed,
 and on a netlist without such cells.
+
+A deliberate change after release 1.0 is a line of six fields at the end of
+the list: release, cell or clock, item, value at release 1.0 ("-" for an
+added item), value now ("-" for a removed one) and the reason. The check
+holds the design against the list with these changes made, and fails when a
+change does not start from the listed value.
 """
 
 import argparse
@@ -82,14 +88,36 @@ def shown(value):
 
 
 def read_list(path):
-    items = set()
+    items, changes = set(), []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
-        if len(line.split("\t")) != 3:
+        fields = line.split("\t")
+        if len(fields) == 3 and not changes:
+            items.add(line)
+        elif len(fields) == 6 and all(field.strip() for field in fields):
+            changes.append((number, *fields))
+        else:
             sys.exit(f"frozen: FAIL, {path} line {number} unparsed: {line!r}")
-        items.add(line)
-    return items
+    return items, changes
+
+
+def apply_changes(items, changes, path):
+    # The list with every named change made, and the changed keys with their release and reason
+    values = {tuple(line.split("\t")[:2]): line.split("\t")[2] for line in items}
+    named = {}
+    for number, release, cell, item, before, after, reason in changes:
+        key = (cell, item)
+        if values.get(key, "-") != before:
+            print(f"frozen: FAIL, {path} line {number}: the release {release} change of {cell}: {item} "
+                  f"starts from {shown(before)}, the list holds {shown(values.get(key, '-'))}")
+            sys.exit(1)
+        if after == "-":
+            del values[key]
+        else:
+            values[key] = after
+        named[key] = (release, before, after, reason)
+    return {f"{cell}\t{item}\t{value}" for (cell, item), value in values.items()}, named
 
 
 def packed_part(items):
@@ -117,7 +145,7 @@ def record(args):
 def check(args):
     types = args.types.split(",") if args.types else None
     now = extract(args.netlist, types)
-    frozen = read_list(args.list)
+    frozen, named = apply_changes(*read_list(args.list), args.list)
     if args.stage == "routed":
         if not args.report:
             print("frozen: FAIL, the routed check needs nextpnr's report for the clocks")
@@ -147,12 +175,16 @@ def check(args):
     differences = []
     for key in sorted(set(before) | set(after)):
         cell, item = key
+        listed = f"at release {named[key][0]}" if key in named else "at release 1.0"
         if key not in after:
-            differences.append(f"{cell}: {item} {shown(before[key])} at release 1.0, missing now")
+            differences.append(f"{cell}: {item} {shown(before[key])} {listed}, missing now")
         elif key not in before:
             differences.append(f"{cell}: {item} {shown(after[key])} is new")
         elif before[key] != after[key]:
-            differences.append(f"{cell}: {item} {shown(before[key])} at release 1.0, {shown(after[key])} now")
+            differences.append(f"{cell}: {item} {shown(before[key])} {listed}, {shown(after[key])} now")
+    compared = {key: change for key, change in named.items() if key in before or key in after}
+    for (cell, item), (release, old, new, reason) in sorted(compared.items()):
+        print(f"frozen: changed at release {release}: {cell}: {item} {shown(old)} to {shown(new)}, {reason}")
     for line in differences[:40]:
         print(f"frozen: differs: {line}")
     if len(differences) > 40:
@@ -161,8 +193,9 @@ def check(args):
         count = f"{len(differences)} difference" + ("s" if len(differences) != 1 else "")
         print(f"frozen: FAIL, {count} from release 1.0 in the {args.stage} design {args.netlist}")
         return 1
-    print(f"frozen: PASS, {len(cells)} cells and clocks and {len(frozen)} items of release 1.0 unchanged in the "
-          f"{args.stage} design {args.netlist}")
+    changed = f" and {len(compared)} changed as listed" if compared else ""
+    print(f"frozen: PASS, {len(cells)} cells and clocks and {len(frozen) - len(compared)} items of release 1.0 "
+          f"unchanged{changed} in the {args.stage} design {args.netlist}")
     return 0
 
 

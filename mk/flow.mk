@@ -110,35 +110,61 @@ check-synth:
 	python3 flow/frozen.py check --stage packed $(TOP_OUT)/packed.json
 
 # The frozen check sees a PLL phase change: the three PLLs alone, packed with the frozen pins,
-# must match the release 1.0 list in their sites, parameters and attributes, and must not once
-# the SDRAM clock's fine phase is moved by one step (0.2 ns)
+# must match the frozen list in their sites, parameters and attributes, and must not once a fine
+# phase step (0.2 ns) is planted in any of them or the receive clock is put back at its
+# release 1.0 phase. A listed change that does not start from the listed value fails too.
 .PHONY: check-frozen-bad frozen
-FROZEN_BAD := $(BUILD)/frozen-bad
-FROZEN_PLLS := rtl/sys/trig_pll.sv rtl/sys/eth_rx_pll.sv tests/cases/frozen/clocks_top.sv
+FROZEN_BAD    := $(BUILD)/frozen-bad
+FROZEN_PLLS   := rtl/sys/sys_pll.sv rtl/sys/trig_pll.sv rtl/sys/eth_rx_pll.sv
+FROZEN_PLANTS := sys-step trig-step eth-step eth-release-1.0
+FROZEN_PLL_ITEMS := --stage packed --types EHXPLLL --items site,parameter,attribute
 
 check-frozen-bad:
-	@mkdir -p $(FROZEN_BAD)
-	sed 's/\.CLKOS2_FPHASE (4)/.CLKOS2_FPHASE (5)/' rtl/sys/sys_pll.sv > $(FROZEN_BAD)/sys_pll.sv
-	! cmp -s rtl/sys/sys_pll.sv $(FROZEN_BAD)/sys_pll.sv
-	for copy in good bad; do \
-	  source=$$([ $$copy = good ] && echo rtl/sys/sys_pll.sv || echo $(FROZEN_BAD)/sys_pll.sv); \
-	  yosys -q -p "read_slang $$(yosys-config --datdir)/ecp5/cells_bb.v $$source $(FROZEN_PLLS) --top clocks_top; \
-	    synth_ecp5 -top clocks_top -json $(FROZEN_BAD)/$$copy.json" || exit 1; \
-	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(FROZEN_BAD)/$$copy.json --lpf constraints/dso.lpf \
-	    --lpf-allow-unconstrained --pack-only --write $(FROZEN_BAD)/$$copy-packed.json \
-	    --log $(FROZEN_BAD)/$$copy-pack.log --quiet || exit 1; \
+	rm -rf $(FROZEN_BAD)
+	for copy in good $(FROZEN_PLANTS); do mkdir -p $(FROZEN_BAD)/$$copy && cp $(FROZEN_PLLS) $(FROZEN_BAD)/$$copy/ || exit 1; done
+	sed -i 's/\.CLKOS2_FPHASE (4)/.CLKOS2_FPHASE (5)/' $(FROZEN_BAD)/sys-step/sys_pll.sv
+	sed -i 's/\.CLKOP_FPHASE (0)/.CLKOP_FPHASE (1)/' $(FROZEN_BAD)/trig-step/trig_pll.sv
+	sed -i 's/\.CLKOS_FPHASE (4)/.CLKOS_FPHASE (5)/' $(FROZEN_BAD)/eth-step/eth_rx_pll.sv
+	sed -i 's/\.CLKOS_CPHASE (2)/.CLKOS_CPHASE (3)/; s/\.CLKOS_FPHASE (4)/.CLKOS_FPHASE (2)/' \
+	  $(FROZEN_BAD)/eth-release-1.0/eth_rx_pll.sv
+	for copy in $(FROZEN_PLANTS); do \
+	  if diff -q $(FROZEN_BAD)/good $(FROZEN_BAD)/$$copy > /dev/null; then echo "FAIL: nothing planted in $$copy"; exit 1; fi; \
 	done
-	python3 flow/frozen.py check --stage packed --types EHXPLLL --items site,parameter,attribute \
-	  $(FROZEN_BAD)/good-packed.json
-	if python3 flow/frozen.py check --stage packed --types EHXPLLL --items site,parameter,attribute \
-	  $(FROZEN_BAD)/bad-packed.json > $(FROZEN_BAD)/bad.txt; then echo "FAIL: the check passed a phase change"; exit 1; fi
-	cat $(FROZEN_BAD)/bad.txt
-	grep -q '^frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE 4 at release 1.0, 5 now$$' $(FROZEN_BAD)/bad.txt
-	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/bad.txt
+	for copy in good $(FROZEN_PLANTS); do \
+	  yosys -q -p "read_slang $$(yosys-config --datdir)/ecp5/cells_bb.v $(addprefix $(FROZEN_BAD)/$$copy/,$(notdir $(FROZEN_PLLS))) \
+	    tests/cases/frozen/clocks_top.sv --top clocks_top; synth_ecp5 -top clocks_top -json $(FROZEN_BAD)/$$copy/clocks.json" \
+	    || exit 1; \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(FROZEN_BAD)/$$copy/clocks.json --lpf constraints/dso.lpf \
+	    --lpf-allow-unconstrained --pack-only --write $(FROZEN_BAD)/$$copy/packed.json \
+	    --log $(FROZEN_BAD)/$$copy/pack.log --quiet || exit 1; \
+	done
+	python3 flow/frozen.py check $(FROZEN_PLL_ITEMS) $(FROZEN_BAD)/good/packed.json
+	for copy in $(FROZEN_PLANTS); do \
+	  if python3 flow/frozen.py check $(FROZEN_PLL_ITEMS) $(FROZEN_BAD)/$$copy/packed.json > $(FROZEN_BAD)/$$copy/frozen.txt; \
+	    then echo "FAIL: the check passed $$copy"; exit 1; fi; \
+	  cat $(FROZEN_BAD)/$$copy/frozen.txt; \
+	done
+	grep -q '^frozen: differs: u_sys_pll.pll: parameter CLKOS2_FPHASE 4 at release 1.0, 5 now$$' $(FROZEN_BAD)/sys-step/frozen.txt
+	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/sys-step/frozen.txt
+	grep -q '^frozen: differs: u_trig_pll.pll: parameter CLKOP_FPHASE 0 at release 1.0, 1 now$$' $(FROZEN_BAD)/trig-step/frozen.txt
+	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/trig-step/frozen.txt
+	grep -q '^frozen: differs: u_eth_rx_pll.pll: parameter CLKOS_FPHASE 4 at release 1.1, 5 now$$' $(FROZEN_BAD)/eth-step/frozen.txt
+	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/eth-step/frozen.txt
+	grep -q '^frozen: differs: u_eth_rx_pll.pll: parameter CLKOS_CPHASE 2 at release 1.1, 3 now$$' \
+	  $(FROZEN_BAD)/eth-release-1.0/frozen.txt
+	grep -q '^frozen: FAIL, 2 differences from' $(FROZEN_BAD)/eth-release-1.0/frozen.txt
+	sed 's/^\(1\.1\tu_eth_rx_pll\.pll\tparameter CLKOS_FPHASE\t\)0*10\t/\100000000000000000000000000000011\t/' \
+	  flow/frozen_list.txt > $(FROZEN_BAD)/stale-list.txt
+	! cmp -s flow/frozen_list.txt $(FROZEN_BAD)/stale-list.txt
+	if python3 flow/frozen.py check $(FROZEN_PLL_ITEMS) --list $(FROZEN_BAD)/stale-list.txt $(FROZEN_BAD)/good/packed.json \
+	  > $(FROZEN_BAD)/stale-list.log; then echo "FAIL: the check took a change from a value the list does not hold"; exit 1; fi
+	cat $(FROZEN_BAD)/stale-list.log
+	grep -q 'change of u_eth_rx_pll.pll: parameter CLKOS_FPHASE starts from 3, the list holds 2$$' $(FROZEN_BAD)/stale-list.log
 
 # The interface budgets on a made-up report and PLL settings, then on copies with the SDRAM
-# data enable routed 2 ns longer and with the SDRAM clock a coarse step (1.6 ns) later, which must
-# each fail on the margin they break
+# data enable routed 2 ns longer, with the SDRAM clock a coarse step (1.6 ns) later, with the
+# receive clock at its release 1.0 phase (2.0 ns) and with 0.8 ns of routing on a receive data
+# input, which must each fail on the margin they break
 .PHONY: check-budgets check-budgets-bad
 BUDGET_CASES := tests/cases/budgets
 
@@ -147,7 +173,10 @@ check-budgets:
 	python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/good.md
 	cat $(BUILD)/budgets/good.md
 	grep -q '^| SDRAM, out | data output enable within one clock | 1.06 | routed 4.39 ns' $(BUILD)/budgets/good.md
-	grep -q '^budgets: PASS, 14 margins, smallest 0.60 ns' $(BUILD)/budgets/good.md
+	grep -q '^| RGMII receive | earliest sampling after the window opens | 0.57 | CLKOS 0.8 ns after RXC .*, sampling 1.42 to 2.47 ns' \
+	  $(BUILD)/budgets/good.md
+	grep -q '^| RGMII receive | latest sampling before the window closes | 0.68 |' $(BUILD)/budgets/good.md
+	grep -q '^budgets: PASS, 15 margins, smallest 0.57 ns' $(BUILD)/budgets/good.md
 
 check-budgets-bad:
 	@mkdir -p $(BUILD)/budgets
@@ -156,12 +185,28 @@ check-budgets-bad:
 	python3 -c "import json, sys; net = json.load(open(sys.argv[1])); \
 	  net['modules']['dso_top']['cells']['u_sys_pll.pll']['parameters']['CLKOS2_CPHASE'] = format(5, '032b'); \
 	  json.dump(net, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/routed.json $(BUILD)/budgets/late-clock.json
+	python3 -c "import json, sys; net = json.load(open(sys.argv[1])); \
+	  pll = net['modules']['dso_top']['cells']['u_eth_rx_pll.pll']['parameters']; \
+	  pll['CLKOS_CPHASE'], pll['CLKOS_FPHASE'] = format(3, '032b'), format(2, '032b'); \
+	  json.dump(net, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/routed.json $(BUILD)/budgets/receive-1.0.json
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  report['critical_paths'].append({'from': '<async>', 'to': 'posedge \$$glbnet\$$clk_eth_rx', 'path': [ \
+	    {'delay': 0.8, 'type': 'routing', 'from': {'cell': 'rgmii_rxd[2]\$$tr_io', 'port': 'O'}, \
+	     'to': {'cell': 'u_rgmii_io.rxd_reg', 'port': 'M'}}]}); \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/report.json $(BUILD)/budgets/routed-data.json
 	! python3 flow/budgets.py $(BUILD)/budgets/late-enable.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/late-enable.md
 	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/late-clock.json > $(BUILD)/budgets/late-clock.md
-	grep '^budgets:' $(BUILD)/budgets/late-enable.md $(BUILD)/budgets/late-clock.md
+	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/receive-1.0.json > $(BUILD)/budgets/receive-1.0.md
+	! python3 flow/budgets.py $(BUILD)/budgets/routed-data.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/routed-data.md
+	grep '^budgets:' $(BUILD)/budgets/late-enable.md $(BUILD)/budgets/late-clock.md $(BUILD)/budgets/receive-1.0.md \
+	  $(BUILD)/budgets/routed-data.md
 	grep -q '^budgets: FAIL SDRAM, out: data output enable within one clock -0.94 ns$$' $(BUILD)/budgets/late-enable.md
 	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/late-enable.md) -eq 1 ]
 	grep -q '^budgets: FAIL SDRAM, in: read setup at the input register -0.32 ns$$' $(BUILD)/budgets/late-clock.md
+	grep -q '^budgets: FAIL RGMII receive: latest sampling before the window closes -0.52 ns$$' $(BUILD)/budgets/receive-1.0.md
+	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/receive-1.0.md) -eq 1 ]
+	grep -q '^budgets: FAIL RGMII receive: earliest sampling after the window opens -0.23 ns$$' $(BUILD)/budgets/routed-data.md
+	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/routed-data.md) -eq 1 ]
 
 # Release step, after make pnr: the packed design and the committed seed's routed design
 frozen:

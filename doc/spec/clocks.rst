@@ -357,10 +357,13 @@ On the release 1.1 run (commit c6d08ff) only seed 1 was routed with every
 clock met, and its budgets passed with these margins: SYNC 0.78 ns either
 side of the sample edge, SDRAM output setup 1.15 and hold 2.40, SDRAM read
 setup 1.28 and hold 1.62, RGMII transmit 0.60 on either side at the PHY,
-RGMII receive 1.15 about the window centre, and the SDRAM data enable 1.62
-(3.84 ns routed from the enable register of ``g_dq[4]`` to ``sdram_dq[11]``).
-RGMII transmit is then the smallest margin. Seed 3 missed ``clk_sys`` and
-seeds 2 and 4 were not routed to the end, so the 1.1 budgets rest on one seed.
+and the SDRAM data enable 1.62 (3.84 ns routed from the enable register of
+``g_dq[4]`` to ``sdram_dq[11]``). Seed 3 missed ``clk_sys`` and seeds 2
+and 4 were not routed to the end, so the 1.1 budgets rest on one seed. That
+run's RGMII receive margin of 1.15 ns left out the clock tree. With the tree,
+the receive clock phase of that commit (2.0 ns) misses the window by 0.52 ns.
+At the phase of 0.8 ns the receive margin is 0.57 ns (below), smaller than
+any other margin of that seed.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +437,12 @@ section).
      - 1.3 ns setup, 1.6 ns hold
    * - RGMII receive
      - ``RXC`` 125 MHz both edges, sampled on ``clk_eth_rx``
-     - 2.8 ns per 4 ns half period (PHY skew ±0.5 ns, *assumed*)
+     - 2.8 ns per 4 ns half period, 0.6 to 3.4 ns after ``RXC`` (PHY skew
+       ±0.5 ns, *assumed*)
      - ±0.1 ns (*assumed*)
-     - ``IDDRX1F`` 0.50 ns aperture
-     - ±1.15 ns about the centre, less the clock tree's offset
+     - ``IDDRX1F`` 0.50 ns aperture, LVCMOS25 input 0.83 to 0.88 ns, clock
+       tree 1.5 to 2.5 ns (*assumed*)
+     - 0.57 ns after the window opens, 0.68 ns before it closes
    * - RGMII transmit
      - ``TXC`` from ``clk_sys_90``, 2.0 ns after the data
      - 1.0 ns setup and hold (RGMII)
@@ -561,16 +566,55 @@ it is the smallest of the budget.
 
 **RGMII receive.** The PHY is *assumed* to send ``RXC`` edge-aligned with the
 data (no internal delay), with a skew of ±0.5 ns at its pins and ±0.1 ns of
-board mismatch. Each half period of 4 ns then holds a valid window of 2.8 ns
-that starts 0.6 ns after the ``RXC`` edge. ``RXC`` enters the lower-right PLL
-input (AD32), and the PLL drives the ``IDDRX1F`` of bank 4 through a global
-net, 90 degrees (2.0 ns) after the pin clock. The PLL feedback does not
-include the global tree, so the real sampling point is 2.0 ns plus the tree
-delay less the data input delay (0.83 to 0.88 ns). After the ``IDDRX1F``
-aperture of 0.50 ns the window leaves ±1.15 ns around its centre for that
-difference, and the phase can be moved in 0.2 ns steps (``CLKOS_FPHASE``)
-once the insertion delay is known. General routing from a bank 4 pin would
+board mismatch. Each half period of 4 ns then holds a valid window of 2.8 ns,
+from 0.6 to 3.4 ns after the ``RXC`` edge at the pins. ``RXC`` enters the
+lower-right PLL input (AD32), and the PLL drives the ``IDDRX1F`` of bank 4
+from ``CLKOS`` through a global net. General routing from a bank 4 pin would
 add about 5 ns of unmatched delay, which is why the clock uses the PLL pin.
+
+The PLL feedback runs from ``CLKOP`` inside the PLL and does not include the
+global tree. The sampling point is therefore the ``CLKOS`` phase plus the
+tree delay (1.5 to 2.5 ns, *assumed*) less the data input delay (0.83 to
+0.88 ns, the LVCMOS25 buffer) after the ``RXC`` edge. The data go straight
+into their ``IDDRX1F``, so nextpnr reports no routed path for them, and
+``flow/budgets.py`` adds one to the buffer delay only where the report gives
+it. Half the 0.50 ns aperture comes off each end of the window, which leaves
+0.85 to 3.15 ns for the sampling point. The whole assumed range of 1.05 ns
+fits there for any phase from 0.23 to 1.48 ns.
+
+``CLKOS`` is set 0.8 ns after ``CLKOP``, half a VCO cycle
+(``CLKOS_CPHASE`` 2 with ``CLKOP_CPHASE`` 2, ``CLKOS_FPHASE`` 4), which is
+36 degrees of the unchanged 125 MHz output. It samples 1.42 to 2.47 ns after
+``RXC``, and it is the best of the 0.2 ns steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLKOS`` phase
+     - Sampling point after ``RXC``
+     - After the window opens
+     - Before the window closes
+   * - 0.6 ns
+     - 1.22 to 2.27 ns
+     - 0.37
+     - 0.88
+   * - 0.8 ns (used)
+     - 1.42 to 2.47 ns
+     - 0.57
+     - 0.68
+   * - 1.0 ns
+     - 1.62 to 2.67 ns
+     - 0.77
+     - 0.48
+   * - 2.0 ns (release 1.0)
+     - 2.62 to 3.67 ns
+     - 1.77
+     - -0.52
+
+Margins are in ns. The release 1.0 phase of 90 degrees puts the sampling
+point at the window's centre only where the tree delay equals the data input
+delay, and it misses once the tree exceeds about 2.0 ns. The phase must be
+set again once a board has measured its tree delay.
 
 **RGMII transmit.** ``TXD`` and ``TX_CTL`` leave ``ODDRX1F`` registers on
 ``clk_sys`` and ``TXC`` leaves an identical register on ``clk_sys_90``, so the

@@ -5,8 +5,9 @@ module eth_rx_pll (
   output logic locked
 );
 
-  // The receive registers run on CLKOS, 90 degrees (2 ns) after the pin clock,
-  // which centres an edge-aligned RGMII receive window. CLKOP only closes the loop.
+  // The receive registers run on CLKOS, 36 degrees (0.8 ns) after the pin clock.
+  // The feedback through CLKOP leaves out the global tree, which adds another 1.5 to
+  // 2.5 ns before the IDDRX1F, and 0.8 ns puts that whole range inside the window.
   logic feedback;
 
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -20,8 +21,8 @@ module eth_rx_pll (
     .CLKOP_FPHASE (0),
     .CLKOS_ENABLE ("ENABLED"),
     .CLKOS_DIV    (5),
-    .CLKOS_CPHASE (3),
-    .CLKOS_FPHASE (2)
+    .CLKOS_CPHASE (2),
+    .CLKOS_FPHASE (4)
   ) pll (
     .CLKI         (rgmii_rxc),
     .CLKFB        (feedback),

@@ -33,7 +33,7 @@ module rgmii_partner #(
   // Rising edge: low nibble and RX_DV. Falling edge: high nibble and RX_DV xor
   // RX_ER. The data leave edge-aligned with the clock, SKEW_PS after each edge,
   // at most the 500 ps of TskewT in RGMII version 2.0, section 3.3. The image
-  // samples 2 ns after the edge.
+  // samples 0.8 ns after the edge, the PLL phase alone, as the simulation has no clock tree.
   int data = 0, dv = 0, er = 0;
 
   initial begin
