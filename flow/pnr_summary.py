@@ -7,6 +7,7 @@ import re
 import sys
 from pathlib import Path
 
+from pnr_clocks import required_frequencies
 from router_watch import ROUTER1_LINE
 
 
@@ -118,7 +119,7 @@ def main():
     # nextpnr logs hold violations only when there are some, after placement as estimates and
     # after routing, and only the routed ones count.
     print("\n| Seed | Crossing check |\n|---|---|")
-    met, verdicts = [], {}
+    met, verdicts, unconstrained = [], {}, {}
     for seed in reports:
         table = out / f"seed{seed}" / "crossings.md"
         lines = table.read_text().strip().splitlines() if table.is_file() else []
@@ -129,10 +130,17 @@ def main():
         routed_part = log.rsplit("Routing complete", 1)[-1]
         holds = sum(int(n) for n in re.findall(r"(\d+) Hold/min time violations", routed_part))
         missed |= holds > 0
-        slowest = min(reports[seed].get("fmax", {}).items(),
-                      key=lambda item: item[1]["achieved"] / item[1]["constraint"], default=None)
-        clocks_met = slowest is not None and all(e["achieved"] >= e["constraint"]
-                                                 for e in reports[seed]["fmax"].values())
+        # Each clock against its constraint in the LPF or as nextpnr derived it, not nextpnr's default
+        required = required_frequencies(log)
+        fmax = {clock: {"achieved": entry["achieved"],
+                        "constraint": required.get(clock.replace("$glbnet$", ""), entry["constraint"])}
+                for clock, entry in reports[seed].get("fmax", {}).items()}
+        loose = sorted(clock for clock in fmax if clock.replace("$glbnet$", "") not in required)
+        slowest = min(fmax.items(), key=lambda item: item[1]["achieved"] / item[1]["constraint"], default=None)
+        clocks_met = slowest is not None and not loose and all(e["achieved"] >= e["constraint"] for e in fmax.values())
+        missed |= not clocks_met
+        if loose:
+            unconstrained[seed] = loose
         budget = out / f"seed{seed}" / "budgets.md"
         budget_lines = re.findall(r"^budgets: .*$", budget.read_text(), re.M) if budget.is_file() else []
         budget_verdict = budget_lines[-1] if budget_lines else "budgets: not run"
@@ -147,6 +155,8 @@ def main():
     for seed, (clocks_met, slowest, holds, verdict, budget_verdict) in verdicts.items():
         least = "-" if slowest is None else \
             f"{slowest[0]} {slowest[1]['achieved']:.2f} MHz at {slowest[1]['constraint']:.2f}"
+        if seed in unconstrained:
+            least = f"{', '.join(unconstrained[seed])} not constrained (nextpnr's default); {least}"
         print(f"| {seed} | {'met' if clocks_met else 'missed'} | {least} | {holds} | {verdict} | {budget_verdict} |")
     for seed in failed:
         print(f"| {seed} | failed | {failure(out / f'seed{seed}').replace('|', '/')} | - | - | - |")

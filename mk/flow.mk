@@ -103,6 +103,64 @@ check-router-watch:
 	cat $(BUILD)/router-watch.stopped
 	grep -q '^router1 stalled: .* arcs left after' $(BUILD)/router-watch.stopped
 
+# The clock lines of the flash-image step and the place-and-route summary on a made-up routed seed,
+# then on copies with a clock that no constraint names and with JTCK timed at nextpnr's default
+# of 12 MHz, as in release 1.0, where it reached 20.5 MHz. Each copy must fail on that clock.
+.PHONY: check-pnr-clocks check-pnr-clocks-bad
+PNR_CLOCKS_CASE := tests/cases/pnr_clocks
+PNR_CLOCKS_OUT  := $(BUILD)/pnr-clocks
+
+# A seed folder as flow/pnr.sh leaves it, with the case's log and report
+define pnr_clocks_seed
+	rm -rf $(1)
+	@mkdir -p $(1)/seed1
+	cp $(PNR_CLOCKS_CASE)/pnr.log $(PNR_CLOCKS_CASE)/report.json tests/cases/budgets/routed.json $(1)/seed1/
+	echo 0 > $(1)/seed1/status
+	echo "1200.00 s, 2000000 KB" > $(1)/seed1/time.txt
+	echo "crossings: 10 paths in 2 groups, 10 bounded, 0 failures" > $(1)/seed1/crossings.md
+	echo "budgets: PASS, 15 margins, smallest 0.57 ns" > $(1)/seed1/budgets.md
+endef
+
+check-pnr-clocks:
+	$(call pnr_clocks_seed,$(PNR_CLOCKS_OUT)/good)
+	python3 flow/pnr_clocks.py shipped $(PNR_CLOCKS_OUT)/good/seed1 | tee $(PNR_CLOCKS_OUT)/good/clocks.txt
+	grep -q '^flash-image: clock shipped u_jtag.jtck: 183.90 MHz, constraint 25.00 MHz, met (routed)$$' \
+	  $(PNR_CLOCKS_OUT)/good/clocks.txt
+	grep -q '^flash-image: timing shipped: every clock met on seed1$$' $(PNR_CLOCKS_OUT)/good/clocks.txt
+	python3 flow/pnr_summary.py $(PNR_CLOCKS_OUT)/good 1 > $(PNR_CLOCKS_OUT)/good/summary.md
+	grep '^| 1 |' $(PNR_CLOCKS_OUT)/good/summary.md
+	grep -q '^| 1 | met | $$glbnet$$clk_sys 125.80 MHz at 125.00 | 0 |' $(PNR_CLOCKS_OUT)/good/summary.md
+
+check-pnr-clocks-bad:
+	$(call pnr_clocks_seed,$(PNR_CLOCKS_OUT)/unlisted)
+	printf "Info: Max frequency for clock \047\$$glbnet\$$u_debug.clk\047: 90.00 MHz (PASS at 12.00 MHz)\n" \
+	  >> $(PNR_CLOCKS_OUT)/unlisted/seed1/pnr.log
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  report['fmax']['\$$glbnet\$$u_debug.clk'] = {'achieved': 90.0, 'constraint': 12.0}; \
+	  json.dump(report, open(sys.argv[1], 'w'))" $(PNR_CLOCKS_OUT)/unlisted/seed1/report.json
+	$(call pnr_clocks_seed,$(PNR_CLOCKS_OUT)/default)
+	sed -i "s/'\$$glbnet\$$u_jtag.jtck': 183.90 MHz (PASS at 25.00 MHz)/'\$$glbnet\$$u_jtag.jtck': 20.50 MHz (PASS at 12.00 MHz)/" \
+	  $(PNR_CLOCKS_OUT)/default/seed1/pnr.log
+	sed -i 's/"\$$glbnet\$$u_jtag.jtck": {"achieved": 183.9, "constraint": 25.0}/"\$$glbnet\$$u_jtag.jtck": {"achieved": 20.5, "constraint": 12.0}/' \
+	  $(PNR_CLOCKS_OUT)/default/seed1/report.json
+	for copy in unlisted default; do \
+	  ! cmp -s $(PNR_CLOCKS_CASE)/pnr.log $(PNR_CLOCKS_OUT)/$$copy/seed1/pnr.log || exit 1; \
+	  ! cmp -s $(PNR_CLOCKS_CASE)/report.json $(PNR_CLOCKS_OUT)/$$copy/seed1/report.json || exit 1; \
+	  if python3 flow/pnr_clocks.py shipped $(PNR_CLOCKS_OUT)/$$copy/seed1 > $(PNR_CLOCKS_OUT)/$$copy/clocks.txt; then \
+	    echo "FAIL: the clock lines passed $$copy"; exit 1; fi; \
+	  if python3 flow/pnr_summary.py $(PNR_CLOCKS_OUT)/$$copy 1 > $(PNR_CLOCKS_OUT)/$$copy/summary.md; then \
+	    echo "FAIL: the summary passed $$copy"; exit 1; fi; \
+	  grep 'timing\|u_debug\|jtck' $(PNR_CLOCKS_OUT)/$$copy/clocks.txt; grep '^| 1 |' $(PNR_CLOCKS_OUT)/$$copy/summary.md; \
+	done
+	grep -q "^flash-image: clock shipped u_debug.clk: 90.00 MHz, constraint 12.00 MHz, missed (routed), not constrained (nextpnr's default)$$" \
+	  $(PNR_CLOCKS_OUT)/unlisted/clocks.txt
+	grep -q '^flash-image: timing shipped: not met on seed1: u_debug.clk$$' $(PNR_CLOCKS_OUT)/unlisted/clocks.txt
+	grep -q "^| 1 | missed | \$$glbnet\$$u_debug.clk not constrained (nextpnr's default); " $(PNR_CLOCKS_OUT)/unlisted/summary.md
+	grep -q '^flash-image: clock shipped u_jtag.jtck: 20.50 MHz, constraint 12.00 MHz, missed (routed), against the 25.00 MHz of the constraints$$' \
+	  $(PNR_CLOCKS_OUT)/default/clocks.txt
+	grep -q '^flash-image: timing shipped: not met on seed1: u_jtag.jtck$$' $(PNR_CLOCKS_OUT)/default/clocks.txt
+	grep -q '^| 1 | missed | $$glbnet$$u_jtag.jtck 20.50 MHz at 25.00 | ' $(PNR_CLOCKS_OUT)/default/summary.md
+
 check-synth:
 	flow/synth.sh
 	python3 flow/netlist_same.py $(TOP_OUT)/dso_top.json $(TOP_OUT)/dso_top.json

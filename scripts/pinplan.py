@@ -41,6 +41,7 @@ CLOCK_NETS = {
     "clk_sdram": "125",
     "clk_trig": "62.5",
     "clk_eth_rx": "125",
+    "u_jtag.jtck": "25",
 }
 
 # Port rules: name pattern, allowed banks, I/O standard
