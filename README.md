@@ -53,9 +53,11 @@ It runs every check in `tests/checks.txt` (model unit tests, generator,
 calibration tool, documents, lint, unit testbenches of every unit with their
 planted faults, synthesis of each unit and of the whole design with a pack
 for the device and the frozen check of its I/O and clock cells, the pin check and the pin table of `doc/interface.rst`, the
-routed crossing check on a two-clock design and its planted slow bound, the
+routed crossing check on a two-clock design with its planted slow bound and
+a planted LUT before a synchronizer, the synchronizer inputs of the synthesized
+design and of the two-clock design with and without that LUT, the
 routed path report on a small design and its planted bad dumps, the
-shared-target audit of the checks and its fixture, the router watch on recorded logs, the build-strap netlist comparison on its fixtures, the release report on made-up results, the area gate on a made-up netlist, the frozen check on the three PLLs with a planted phase change, the interface budgets on a made-up report, the
+shared-target audit of the checks and its fixture, the router watch on recorded logs, the build-strap netlist comparison on its fixtures, the release report on made-up results, the area gate on a made-up netlist, the frozen check on the three PLLs with a planted phase step in each and the receive clock at its release 1.0 phase, the interface budgets on a made-up report, the clock lines of the place-and-route summary and the flash-image step on a made-up seed with a planted unconstrained clock, the
 flash image layout check and its bad images, the Murphi planted-fault check,
 the top-level testbench cases against the model with their planted
 expectations, and the planted faults of `tests/mutants.tsv`), several at a
@@ -417,3 +419,12 @@ Every missed target, failing test and unbuilt part, with its reason.
     work added about 40 checks, two more Verilator builds of the bench and
     the flash update case (up to 7 minutes on a loaded machine). The run on
     an idle machine was not measured.
+16. `check-sync-inputs` fails on the drain's four `ring_frozen`
+    synchronizers (`u_seg.u_drain.g_frozen[0..3].u_sync`), whose input is the
+    trigger record's AND of each ring's frozen flag with `ready`, a LUT in
+    the trigger clock. A `clk_trig` register on `ring_frozen` in the trigger
+    record mends it and is not in this tree. Every other flop marked
+    `async_reg` takes its input from a register, a pin, a PLL lock or a
+    constant. The routed crossing check now fails a synchronizer fed through
+    a LUT as well, so it should fail on the same four paths, but no seed has
+    been routed since that rule was added.
