@@ -343,10 +343,12 @@ the README names.
      - medium
      - The frozen check compares every I/O cell and every PLL, ``CLKDIVF``,
        ``ECLKSYNCB`` and ``DCC`` of the netlist with the list of release
-       1.0, and the interface budgets are recomputed from the 1.1 routes.
+       1.0, in which a deliberate change of 1.1 is a named line with its
+       reason, and the interface budgets are recomputed from the 1.1 routes.
      - ``flow/frozen.py`` in ``check-synth`` (packed) and release step
-       ``frozen`` (routed); ``check-frozen-bad`` (one PLL phase step);
-       ``budgets.md`` of every seed of ``make pnr``
+       ``frozen`` (routed); ``check-frozen-bad`` (a phase step in each PLL,
+       the receive clock at its 1.0 phase, a change from a value the list
+       does not hold); ``budgets.md`` of every seed of ``make pnr``
      - frozen check passes on the packed design and the routed seed 1 of
        the release 1.1 run; budgets recomputed on that seed only, because
        the other three did not meet or finish routing
