@@ -64,9 +64,10 @@ RULES = [
     # Trigger record behind its toggle
     ("handshake bus", True, r"^u_trig\.u_regs\.trig_rec\[\d\]_TRELLIS_FF",
      WORD_PINS, r"^u_trig\.u_combiner\.trigger_(index|frac|source|mode)_TRELLIS_FF"),
-    # Counter select and snapshot
+    # Counter select and snapshot. Synthesis can move the select's word decode
+    # into a flop of its own in the control domain (snap_word).
     ("handshake bus", True, r"^u_trig\.u_counters\.snap_value_TRELLIS_FF",
-     WORD_PINS, r"^u_trig\.u_regs\.snap_select_TRELLIS_FF"),
+     WORD_PINS, r"^u_trig\.(u_regs\.snap_select|u_counters\.snap_word)_TRELLIS_FF"),
     ("handshake bus", True, r"^u_trig\.u_regs\.reply_data_TRELLIS_FF",
      WORD_PINS, r"^u_trig\.u_counters\.snap_value_TRELLIS_FF"),
     # Segment record, copied once the rings are seen frozen
