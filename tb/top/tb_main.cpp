@@ -79,6 +79,7 @@ constexpr uint32_t kOverwrite = 0x3007;
 constexpr uint32_t kLeaseTimeout = 0x3008;
 constexpr uint32_t kSegments = 0x3010;
 constexpr uint32_t kLeaseTimeouts = 0x3012;
+constexpr uint32_t kSegDropped = 0x3013;
 constexpr uint32_t kReadWaitMax = 0x3016;
 constexpr uint32_t kNetId = 0x4000;
 constexpr uint32_t kNetStatus = 0x4001;
@@ -291,6 +292,7 @@ struct Accepted {
   bool frozen_seen = false;
   int pattern_length = 1;                           // PAT_LENGTH of the source as last written
   uint32_t distance = 0;                            // from the SEQUENCE entry in sequence mode
+  uint64_t run = 0;                                 // trigger resets before the acceptance
 };
 
 struct SymbolEntry {
@@ -332,8 +334,15 @@ struct Checker {
   std::array<int, kChannels> sample_faults{};
   bool latency_lock = false;   // set once every channel is trained
 
-  // What entered the chains, for the ring check
-  std::array<std::map<uint64_t, std::array<uint8_t, 9>>, kChannels> entered;
+  // What entered the chains, for the ring check. A trigger reset restarts the sample index, so the
+  // blocks of the run before it are kept apart for a record that is drained after the reset.
+  using Entered = std::map<uint64_t, std::array<uint8_t, 9>>;
+  std::array<Entered, kChannels> entered, entered_before;
+
+  const Entered& entered_of(uint64_t run, int c) const {
+    static const Entered none;
+    return run == trigger_resets ? entered[c] : run + 1 == trigger_resets ? entered_before[c] : none;
+  }
 
   // Triggers and rings
   std::vector<Accepted> accepted;
@@ -351,6 +360,7 @@ struct Checker {
   };
   std::deque<ListEntry> written;
   std::vector<ListEntry> event_log;                 // every entry, never cleared
+  size_t event_mark = 0;                            // start of the entries that expect_entries counts
   std::array<std::vector<SymbolEntry>, kChannels> symbol_log;
   size_t last_arm_event = 0;
   std::array<size_t, kChannels> last_arm_symbol{};
@@ -660,6 +670,8 @@ struct Checker {
     ring_due.clear();
     armed = false;
     trigger_resets++;
+    entered_before = std::move(entered);
+    for (auto& blocks : entered) blocks.clear();
     written.clear();
     for (int c = 0; c < kChannels; c++) {
       compare_valid_changes(c, last_index);
@@ -960,6 +972,13 @@ FlashMonitor flash_monitor;
 // Register bus meetings of the two masters
 uint64_t bus_meetings = 0;
 
+// Domain resets at their source (system, trigger, Ethernet), each from its rise to its fall
+struct ResetSpan {
+  uint64_t rise_ps, fall_ps;
+  bool ended;
+};
+std::array<std::vector<ResetSpan>, 3> domain_resets;
+
 }  // namespace
 
 // DPI functions called from tb_top.sv
@@ -1097,6 +1116,7 @@ void tb_accept(int source_channel, int mode, long long index, int frac) {
 
   Accepted a{release, source_channel, mode, uint64_t(index), frac, checker.armed_pre, checker.armed_length};
   a.arm_event = checker.last_arm_event;
+  a.run = checker.trigger_resets;
   a.arm_symbol = checker.last_arm_symbol;
   if (source_channel < kChannels)
     a.pattern_length = sequence ? checker.seq_b_length[source_channel] : checker.pattern_length[source_channel];
@@ -1346,6 +1366,19 @@ void tb_flash_deselect() { flash_monitor.deselect(); }
 
 void tb_bus_meeting() { bus_meetings++; }
 
+// The first IPv4 frame after an Ethernet reset, which a system reset includes, carries
+// identification 1, so the host expects it from the rise of the reset on
+void tb_domain_reset(int domain, int level, long long time_ps) {
+  auto& spans = domain_resets[size_t(domain)];
+  if (level) {
+    spans.push_back({uint64_t(time_ps), 0, false});
+    if (domain == 2) network.ip_id_restart = true;
+  } else if (!spans.empty() && !spans.back().ended) {
+    spans.back().fall_ps = uint64_t(time_ps);
+    spans.back().ended = true;
+  }
+}
+
 void tb_model_errors(int model, int count) {
   static const char* names[] = {"SDRAM model reports broken rules", "flash model reports broken rules",
                                 "MDIO PHY model reports broken rules", "flash model ignored commands"};
@@ -1492,8 +1525,8 @@ struct Script {
           continue;
         }
         uint8_t got = uint8_t(ring_read.words[c][address] >> (8 * (index & 7)));
-        auto found = checker.entered[c].find(block);
-        if (found == checker.entered[c].end()) {
+        auto found = checker.entered_of(a.run, c).find(block);
+        if (found == checker.entered_of(a.run, c).end()) {
           invalid++;
           continue;
         }
@@ -1516,7 +1549,7 @@ struct Script {
           uint64_t block = writer(address, half ? 7 : 0);
           uint64_t sample = block * 8 + (half ? 7 : 0);
           if (sample < start || sample > last) continue;
-          bool expected = checker.entered[c].count(block) != 0;
+          bool expected = checker.entered_of(a.run, c).count(block) != 0;
           bool got = (ring_read.valid[c][address] >> half) & 1;
           if (got != expected) {
             flags++;
@@ -2105,8 +2138,8 @@ struct Script {
       uint64_t invalid = 0, first_invalid = ~0ull;
       for (uint64_t k = 0; k < a.length; k++) {
         uint64_t index = record_start + k;
-        auto found = checker.entered[c].find(index >> 3);
-        if (found == checker.entered[c].end()) {
+        auto found = checker.entered_of(a.run, c).find(index >> 3);
+        if (found == checker.entered_of(a.run, c).end()) {
           if (!invalid) first_invalid = index;
           invalid++;
           continue;
@@ -2318,11 +2351,12 @@ struct Script {
   // Flags of the last header checked, for a case that wants given states
   std::array<uint8_t, kChannels> header_flags{};
 
-  void expect_header_flags(const std::vector<uint64_t>& wanted) {
+  void expect_header_flags(const std::vector<uint64_t>& wanted, uint64_t mask = 0xFF) {
     for (int c = 0; c < kChannels; c++)
-      if (header_flags[size_t(c)] != wanted[size_t(c)])
-        fail("ch%d header flags %02x, the case wants %02llx", c, header_flags[size_t(c)],
-             (unsigned long long)wanted[size_t(c)]);
+      if ((header_flags[size_t(c)] & mask) != (wanted[size_t(c)] & mask))
+        fail("ch%d header flags %02x, the case wants %02llx%s", c, header_flags[size_t(c)],
+             (unsigned long long)wanted[size_t(c)],
+             mask == 0xFF ? "" : format(" in the bits of %02llx", (unsigned long long)mask).c_str());
   }
 
   // Data frames of one burst, in offset order, into the segment image
@@ -3588,12 +3622,310 @@ struct Script {
     s.bound = true;
     uint64_t first_block = (index - s.trigger.pre) >> 3;
     for (int c = 0; c < kChannels; c++)
-      if (checker.entered[c].empty() || checker.entered[c].begin()->first > first_block) {
+      if (checker.entered_of(s.trigger.run, c).empty() ||
+          checker.entered_of(s.trigger.run, c).begin()->first > first_block) {
         too_old++;
         return;
       }
     checked++;
     check_segment(shadow(s.base, s.bytes), s, format("SDRAM copy of slot %u generation %u", name.slot, name.generation).c_str());
+  }
+
+  // Event list entries since mark_events
+
+  static int entry_kind(const std::string& name) {
+    static const char* names[] = {"set", "invalid", "valid", "arm", "force", "trigger", "retrain", "drop", "sequence"};
+    for (int kind = 1; kind <= 9; kind++)
+      if (name == names[kind - 1]) return kind;
+    throw std::runtime_error("unknown entry kind " + name);
+  }
+
+  // expect_entries KIND MIN MAX [CHANNEL [FIELD [VALUE]]]
+  void expect_entries(const std::vector<std::string>& w) {
+    int kind = entry_kind(w.at(1));
+    uint64_t low = std::stoull(w.at(2), nullptr, 0), high = std::stoull(w.at(3), nullptr, 0);
+    std::vector<int64_t> wanted;
+    for (size_t i = 4; i < w.size() && i < 7; i++) wanted.push_back(std::stoll(w[i], nullptr, 0));
+    uint64_t count = 0;
+    std::string indices;
+    for (size_t i = checker.event_mark; i < checker.event_log.size(); i++) {
+      const auto& e = checker.event_log[i];
+      if (e.kind != kind || (wanted.size() > 0 && e.channel != wanted[0]) ||
+          (wanted.size() > 1 && e.field != wanted[1]) || (wanted.size() > 2 && e.value != uint32_t(wanted[2])))
+        continue;
+      count++;
+      indices += format(" %llu", (unsigned long long)e.index);
+    }
+    std::string what = w[1];
+    if (wanted.size() > 0) what += format(" entries of ch%lld", (long long)wanted[0]);
+    else what += " entries";
+    if (wanted.size() > 1) what += format(" field %02llx", (long long)wanted[1]);
+    if (wanted.size() > 2) what += format(" value %lld", (long long)wanted[2]);
+    if (count < low || count > high)
+      fail("%llu %s since the mark (at index%s), expected %s to %s", (unsigned long long)count, what.c_str(),
+           indices.empty() ? " none" : indices.c_str(), w[2].c_str(), w[3].c_str());
+    else
+      note("%llu %s since the mark (at index%s)", (unsigned long long)count, what.c_str(),
+           indices.empty() ? " none" : indices.c_str());
+  }
+
+  // The last accepted trigger lies this many samples after the first ARM entry since the mark
+  void expect_trigger_after_arm(uint64_t samples) {
+    uint64_t arm = 0;
+    bool found = false;
+    for (size_t i = checker.event_mark; i < checker.event_log.size() && !found; i++)
+      if (checker.event_log[i].kind == 4) {
+        arm = checker.event_log[i].index;
+        found = true;
+      }
+    if (!found || checker.accepted.empty()) {
+      fail("expect_trigger_after_arm: %s", found ? "no trigger accepted" : "no ARM entry since the mark");
+      return;
+    }
+    uint64_t got = checker.accepted.back().index, expected = arm + samples;
+    if (got != expected)
+      fail("trigger at index %llu, expected %llu, %llu samples after the first ARM entry since the mark (index %llu)",
+           (unsigned long long)got, (unsigned long long)expected, (unsigned long long)samples, (unsigned long long)arm);
+    else
+      note("trigger at index %llu, %llu samples after the ARM entry at %llu", (unsigned long long)got,
+           (unsigned long long)samples, (unsigned long long)arm);
+  }
+
+  // Polls a register back to back until its bits under the mask hold the value
+  void wait_register(uint32_t address, uint32_t mask, uint32_t value, uint64_t limit_us) {
+    uint64_t end = sim_time_ps + limit_us * 1'000'000ull;
+    uint32_t now = read(address);
+    int reads = 1;
+    while ((now & mask) != (value & mask)) {
+      if (sim_time_ps >= end) {
+        fail("%04x still reads %08x after %llu us, waited for %08x in the bits of %08x", address, now,
+             (unsigned long long)limit_us, value, mask);
+        return;
+      }
+      service_rings();
+      now = read(address);
+      reads++;
+    }
+    note("%04x reads %08x after %d reads", address, now, reads);
+  }
+
+  // Every accepted trigger was drained into a segment, which is checked in full in the SDRAM, or
+  // counted in DROPPED
+  void expect_segments() {
+    for (int i = 0; i < 1000 && (read(kSegStatus) & 0x12) != 0x10; i++) wait_ns(2000);
+    uint32_t status = read(kSegStatus);
+    if ((status & 0x12) != 0x10) fail("drain busy or not ready 2 ms on, SEG_STATUS %08x", status);
+    uint32_t completed = read(kSegments), dropped = read(kSegDropped);
+    size_t in_slot = 0, accepted = checker.accepted.size();
+    std::string without;
+    for (const Accepted& a : checker.accepted) {
+      Segment s;
+      s.trigger = a;
+      if (bind(s, true)) {
+        in_slot++;
+        check_segment(shadow(s.base, s.bytes), s,
+                      format("SDRAM copy of the segment of trigger %llu", (unsigned long long)a.index).c_str());
+      } else {
+        without += format(" %llu", (unsigned long long)a.index);
+      }
+    }
+    if (completed + dropped != accepted || in_slot + dropped < accepted)
+      fail("%zu triggers accepted, SEGMENTS %u and DROPPED %u, %zu in a slot, without a segment:%s", accepted,
+           completed, dropped, in_slot, without.empty() ? " none" : without.c_str());
+    else
+      note("%zu triggers accepted, SEGMENTS %u and DROPPED %u, %zu in a slot", accepted, completed, dropped, in_slot);
+  }
+
+  // The fields of a channel from first to last written with the values they read, so that each is marked as written
+  void rewrite_fields(int channel, int first, int last) {
+    for (int field = std::max(first, 0x01); field <= std::min(last, 0x3F); field++) {
+      if (field > 0x16 && field < 0x20) continue;
+      uint32_t address = channel_register(channel, field);
+      write(address, read(address));
+    }
+  }
+
+  // apply_at_acceptance CH FIELD VALUE PRE_FIRST PRE_LAST STEP SPAN: for each PRE from the first
+  // to the last an arm, a force, the field and its apply, written back to back, so that the
+  // apply's block moves across the acceptance block. An apply of the offset, gain or taps makes
+  // its block invalid, so each must leave INVALID at the index of its SET entry and VALID one
+  // block later. The applies must have met every block from SPAN before to SPAN after the
+  // acceptance block, or the sweep tested less than it aims at.
+  void apply_at_acceptance(int channel, const std::string& name, uint32_t value, uint32_t pre_first,
+                           uint32_t pre_last, uint32_t step, int64_t span) {
+    int field = linkgen::field_id(name);
+    if (field < 1 || field > 4 || channel >= kChannels)
+      throw std::runtime_error("apply_at_acceptance takes a channel and its offset, gain or a tap");
+    std::map<int64_t, int> offsets;
+    int faults = 0;
+    for (uint32_t pre = pre_first; pre <= pre_last; pre += std::max<uint32_t>(step, 1)) {
+      write(kTrigPre, pre);
+      arm_trigger();
+      size_t from = checker.event_log.size(), before = checker.accepted.size();
+      write(kTrigControl, 2);
+      write(channel_register(channel, field), value);
+      write(channel_register(channel, 0x40), 1);
+
+      uint64_t set_index = 0;
+      auto set_seen = [&] {
+        for (size_t i = from; i < checker.event_log.size(); i++) {
+          const auto& e = checker.event_log[i];
+          if (e.kind == 1 && e.channel == channel && e.field == field) {
+            set_index = e.index;
+            return true;
+          }
+        }
+        return false;
+      };
+      for (int i = 0; i < 400 && (checker.accepted.size() <= before || !set_seen()); i++) wait_clocks(16);
+      if (checker.accepted.size() <= before || !set_seen()) {
+        fail("PRE %u: %s", pre,
+             checker.accepted.size() <= before ? "forced trigger not accepted" : "no SET entry of the apply");
+        continue;
+      }
+      wait_clocks(64);
+
+      int64_t offset = int64_t(set_index / 8) - int64_t(checker.accepted[before].release);
+      offsets[offset]++;
+      auto listed = [&](int kind, uint64_t index) {
+        for (size_t i = from; i < checker.event_log.size(); i++) {
+          const auto& e = checker.event_log[i];
+          if (e.kind == kind && e.channel == channel && e.index == index) return true;
+        }
+        return false;
+      };
+      bool invalid = listed(2, set_index), valid = listed(3, set_index + 8);
+      if ((!invalid || !valid) && ++faults <= kMaxReports)
+        fail("PRE %u: apply of ch%d %s at index %llu, %lld blocks after the acceptance block %llu, left %s", pre,
+             channel, name.c_str(), (unsigned long long)set_index, (long long)offset,
+             (unsigned long long)checker.accepted[before].release,
+             !invalid && !valid ? "neither INVALID nor VALID"
+             : !invalid         ? "no INVALID entry at its index"
+                                : "no VALID entry a block later");
+    }
+    std::string list, missed;
+    for (auto& [offset, count] : offsets) list += format(" %lld", (long long)offset);
+    for (int64_t offset = -span; offset <= span; offset++)
+      if (!offsets.count(offset)) missed += format(" %lld", (long long)offset);
+    note("applies at%s blocks from the acceptance, %d without their entries", list.c_str(), faults);
+    if (!missed.empty()) fail("no apply at%s blocks from the acceptance, the sweep covers%s", missed.c_str(), list.c_str());
+  }
+
+  // udp_soft_reset 1|4: SOFT_RESET written over UDP with the system or the Ethernet bit. Such a
+  // write holds its domain in reset for 1,024 control clocks and then clears the bit by itself,
+  // and its reply may be lost. Like a host that hears nothing, the bench repeats the write every
+  // 20 us with SOFT_RESET = 0 after it, and opens a new session once the old one answers SESSION
+  // or has been silent for 100 us, for up to 400 us. A system reset ends the session, so the host
+  // must go on in a new one. After an Ethernet reset it keeps its session, where the repeat gets
+  // the stored reply. Either way the domain is reset exactly once and SOFT_RESET then reads 0.
+  // The plants "reset_hold", "reset_count", "reset_session" and "reset_read" expect a hold 1 us
+  // longer, two resets, the other domain's session outcome and SOFT_RESET = 1.
+  void udp_soft_reset(uint32_t value) {
+    if (value != 1 && value != 4) throw std::runtime_error("udp_soft_reset takes 1 or 4");
+    constexpr uint64_t kRoundPs = 20'000'000, kSilencePs = 100'000'000, kLimitPs = 400'000'000;
+    bool system = value == 1;
+    const char* domain = system ? "system" : "Ethernet";
+    const auto& spans = domain_resets[system ? 0 : 2];
+    size_t resets_before = spans.size();
+
+    uint32_t epoch = host.epoch, written_at = ++host.last, cleared_at = ++host.last;
+    auto write_command = [&](uint32_t sequence, uint32_t data) {
+      net::Bytes body;
+      net::put16(body, uint16_t(kGlobalSoftReset));
+      net::put16(body, 0);
+      net::put32(body, data);
+      network.send_udp(net::command(net::kRegWrite, epoch, sequence, body));
+    };
+    uint64_t nonce = host.nonce + 0x100, start = sim_time_ps;
+    uint32_t base = written_at + 0x1000;
+    net::Bytes open_body;
+    net::put32(open_body, uint32_t(nonce >> 32));
+    net::put32(open_body, uint32_t(nonce));
+
+    // Host side until a session works again
+    network.cut_allowed = true;
+    write_command(written_at, value);
+    bool written = false, cleared = false, refused = false, opening = false, opened = false;
+    int replies = 0, rounds = 0;
+    uint64_t next_round = start + kRoundPs;
+    while (sim_time_ps < start + kLimitPs && !opened && !(written && cleared)) {
+      wait_for([] { return !network.replies.empty(); }, double(next_round - std::min(next_round, sim_time_ps)) * 1e-6);
+      while (!network.replies.empty()) {
+        net::Reply r = network.replies.front();
+        network.replies.pop_front();
+        replies++;
+        if (opening && r.opcode == (net::kOpen | 0x80)) {
+          if (r.status != net::kOk || r.sequence != base)
+            fail("OPEN after the %s reset answered %s sequence %u, expected OK %u", domain, net::status_name(r.status),
+                 r.sequence, base);
+          host = HostState{r.epoch, base, nonce, true};
+          opened = true;
+        } else if (r.epoch == epoch && r.status == net::kSession) {
+          refused = true;
+        } else if (r.epoch == epoch && r.opcode == (net::kRegWrite | 0x80) && r.status == net::kOk &&
+                   (r.sequence == written_at || r.sequence == cleared_at)) {
+          (r.sequence == written_at ? written : cleared) = true;
+        } else {
+          note("reply opcode %02x epoch %u sequence %u %s during the %s reset", r.opcode, r.epoch, r.sequence,
+               net::status_name(r.status), domain);
+        }
+      }
+      if (!opening && (refused || (replies == 0 && sim_time_ps >= start + kSilencePs))) {
+        opening = true;
+        network.send_udp(net::command(net::kOpen, 0, base, open_body));
+        next_round = sim_time_ps + kRoundPs;
+      }
+      if (sim_time_ps >= next_round && !opened) {
+        if (opening) {
+          network.send_udp(net::command(net::kOpen, 0, base, open_body));
+        } else {
+          if (!written) write_command(written_at, value);
+          write_command(cleared_at, 0);
+          rounds++;
+        }
+        next_round += kRoundPs;
+      }
+    }
+
+    // Copies of the answers above that were still on their way
+    wait_for([] { return false; }, 10);
+    network.cut_allowed = false;
+    for (; !network.replies.empty(); network.replies.pop_front())
+      note("late reply opcode %02x epoch %u sequence %u %s", network.replies.front().opcode,
+           network.replies.front().epoch, network.replies.front().sequence,
+           net::status_name(network.replies.front().status));
+
+    size_t resets = spans.size() - resets_before;
+    std::string held;
+    for (size_t i = resets_before; i < spans.size(); i++)
+      held += spans[i].ended ? format(" %.3f us", double(spans[i].fall_ps - spans[i].rise_ps) * 1e-6)
+                             : std::string(" still held");
+    note("SOFT_RESET = %u over UDP: %d rounds of repeats, %d replies, write %s%s%s, %s resets:%s", value, rounds,
+         replies, written ? "answered" : "unanswered", refused ? ", old session refused" : "",
+         opened ? ", new session" : "", domain, held.empty() ? " none" : held.c_str());
+    if (!opened && !(written && cleared)) {
+      fail("SOFT_RESET = %u over UDP: no session works %.0f us after the write (%d replies to %d rounds of repeats%s)",
+           value, double(sim_time_ps - start) * 1e-6, replies, rounds, opening ? " and OPEN" : "");
+      fail("SOFT_RESET = %u over UDP: %s resets since the write:%s", value, domain, held.empty() ? " none" : held.c_str());
+      return;
+    }
+
+    bool expect_new = system != planted("reset_session");
+    if (expect_new && !opened) fail("the session survived the %s reset, expected a new one", domain);
+    if (!expect_new && (opened || refused))
+      fail("the session was lost in the %s reset%s, expected it kept", domain, refused ? " (SESSION)" : "");
+    size_t expected_resets = planted("reset_count") ? 2 : 1;
+    double hold_us = 1024 * 0.02 + (planted("reset_hold") ? 1.0 : 0.0);
+    double last_us = resets ? double(spans.back().fall_ps - spans.back().rise_ps) * 1e-6 : 0;
+    if (resets != expected_resets || !spans.back().ended)
+      fail("SOFT_RESET = %u over UDP: %s resets since the write:%s, expected %zu", value, domain,
+           held.empty() ? " none" : held.c_str(), expected_resets);
+    else if (last_us < hold_us - 0.1 || last_us > hold_us + 1.0)
+      fail("SOFT_RESET = %u over UDP: the %s reset lasted%s, expected %.2f us to 1 us more", value, domain,
+           held.c_str(), hold_us);
+    uint32_t expected = planted("reset_read") ? 1 : 0;
+    uint32_t now = udp_read(kGlobalSoftReset);
+    if (now != expected) fail("SOFT_RESET reads %08x over UDP after the %s reset, expected %08x", now, domain, expected);
   }
 
   // Sequence limits taken from the reference's own A-to-B distance
@@ -3968,9 +4300,12 @@ struct Script {
     } else if (cmd == "write") {
       write(uint32_t(number(1)), uint32_t(number(2)));
     } else if (cmd == "read") {
+      // read ADDRESS [VALUE [MASK]]
       uint32_t value = read(uint32_t(number(1)));
-      if (w.size() > 2 && value != uint32_t(number(2)))
-        fail("read of %s gave %08x, expected %s", w[1].c_str(), value, w[2].c_str());
+      uint32_t mask = w.size() > 3 ? uint32_t(number(3)) : ~0u;
+      if (w.size() > 2 && (value & mask) != (uint32_t(number(2)) & mask))
+        fail("read of %s gave %08x, expected %s%s", w[1].c_str(), value, w[2].c_str(),
+             w.size() > 3 ? (" in the bits of " + w[3]).c_str() : "");
     } else if (cmd == "eth_ppm") {
       // Receive clock against the system clock, in ppm, from 0 to +-125
       int ppm = std::stoi(w.at(1));
@@ -4118,7 +4453,7 @@ struct Script {
       uint32_t value = udp_read(kNetId);
       if (value != 0x4554484D) fail("REG_READ after a bad %s gave %08x", kind.c_str(), value);
     } else if (cmd == "expect_header_flags") {
-      expect_header_flags({number(1), number(2), number(3), number(4)});
+      expect_header_flags({number(1), number(2), number(3), number(4)}, w.size() > 5 ? number(5) : 0xFF);
     } else if (cmd == "ip_id") {
       // ip_id LAST: identification of the last IPv4 frame from the image
       if (!network.ip_id_frames || network.last_ip_id != uint16_t(number(1)))
@@ -4220,6 +4555,25 @@ struct Script {
           note("ch%d %s %u", c, field == kFieldMatches ? "MATCHES" : "A_MATCHES", value);
         }
       }
+    } else if (cmd == "mark_events") {
+      checker.event_mark = checker.event_log.size();
+    } else if (cmd == "expect_entries") {
+      expect_entries(w);
+    } else if (cmd == "expect_trigger_after_arm") {
+      expect_trigger_after_arm(number(1));
+    } else if (cmd == "wait_register") {
+      // wait_register ADDRESS MASK VALUE LIMIT_US
+      wait_register(uint32_t(number(1)), uint32_t(number(2)), uint32_t(number(3)), number(4));
+    } else if (cmd == "expect_segments") {
+      expect_segments();
+    } else if (cmd == "rewrite_fields") {
+      // rewrite_fields CH FIRST LAST
+      rewrite_fields(int(number(1)), int(number(2)), int(number(3)));
+    } else if (cmd == "apply_at_acceptance") {
+      apply_at_acceptance(int(number(1)), w.at(2), uint32_t(number(3)), uint32_t(number(4)), uint32_t(number(5)),
+                          uint32_t(number(6)), int64_t(number(7)));
+    } else if (cmd == "udp_soft_reset") {
+      udp_soft_reset(uint32_t(number(1)));
     } else if (cmd == "net_counters") {
       note("NET: RX_FRAMES %u RX_FCS_ERRORS %u RX_DROPPED %u PARSER_DROPPED %u TX_FRAMES %u TX_UNDERRUNS %u",
            read(0x4008), read(0x4009), read(0x400A), read(0x400B), read(0x400C), read(0x400D));

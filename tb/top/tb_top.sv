@@ -43,6 +43,7 @@ module tb_top
   import "DPI-C" function void tb_flash_clock(input int cs_n, input int mosi);
   import "DPI-C" function void tb_flash_deselect();
   import "DPI-C" function void tb_bus_meeting();
+  import "DPI-C" function void tb_domain_reset(input int domain, input int level, input longint time_ps);
   import "DPI-C" function void tb_model_errors(input int model, input int count);
   import "DPI-C" function void tb_rw_collision(input string memory, input int unit, input int address);
   import "DPI-C" function void tb_taken_in_reset(input string port, input int address);
@@ -175,6 +176,11 @@ module tb_top
     if (dut.debug_req.en) debug_open = 1'b1;
     else if (dut.debug_rsp.ack || dut.debug_rsp.err) debug_open = 1'b0;
   end
+
+  // Domain resets at their source
+  always @(dut.rst_sys)    tb_domain_reset(0, int'(dut.rst_sys), $time);
+  always @(dut.rst_trig)   tb_domain_reset(1, int'(dut.rst_trig), $time);
+  always @(dut.rst_eth_tx) tb_domain_reset(2, int'(dut.rst_eth_tx), $time);
 
   // A millisecond of the lease timer lasts 100 us, so that a lease timeout fits into a case
   localparam int MS_CYCLES = 12_500;
