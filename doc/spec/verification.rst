@@ -509,6 +509,30 @@ bus.
    * - ``period_range``
      - PERIOD written with 3 and 512 samples and the values just outside, all ones and zero: the outside values are refused with a bus error and leave the register as it was
      -
+   * - ``arm_before_freeze``
+     - edge trigger on channel 0 with PRE 0 and LENGTH 65,536, and a second arm sent as soon as TRIG_STATUS shows the trigger accepted, while its record is still written: the arm is ignored and writes no ARM entry, one trigger and one TRIGGER entry, and every accepted trigger has its segment, checked in the SDRAM, or is counted in DROPPED
+     -
+   * - ``arm_while_armed``
+     - PRE 30,000, an arm, a second arm 2 us later while TRIG_STATUS still shows armed and nothing accepted, then a force: one ARM entry, and the forced trigger lies PRE samples after it
+     -
+   * - ``rearm_trig_reset``
+     - re-arm after every segment, a forced trigger with PRE 30,000 and LENGTH 65,536, and a trigger reset of 2 us 50 us into its drain: the segment is whole, and the re-arm, which comes after the reset, arms the trigger (TRIG_STATUS bit 1 set, bit 4 clear) with one ARM entry
+     -
+   * - ``rearm_pll_loss``
+     - the same with the sample reference stopped for 10 us instead of the reset, so that the trigger PLL loses lock
+     -
+   * - ``event_replay_raise``
+     - arm, force and an apply of channel 0's offset written back to back, with PRE stepped in half blocks so that the apply meets every block from 12 after to 12 before the acceptance block: every apply has its INVALID entry at the index of its SET entry and VALID one block later, also where the TRIGGER entry delays the SET entry
+     -
+   * - ``replay_written_mark``
+     - fields 0x01 to 0x16 of channels 0 and 3 written and applied, a trigger reset of 2 us, and KP of channel 3 written in the first clock after it: STATUS bit 0 of channel 3 stays set after the replay, and the next apply of channel 3 sends KP
+     -
+   * - ``net_soft_reset_sys``, ``net_soft_reset_eth``
+     - SOFT_RESET bit 0 or bit 2 written over UDP, with the host repeating the write and SOFT_RESET = 0 every 20 us and opening a new session on ``SESSION`` or after 100 us of silence, for up to 400 us: the domain is reset once for 1,024 control clocks (20.48 us, up to 1 us more), after a system reset a new session works, after an Ethernet reset the session is kept and the repeat gets the stored reply, and SOFT_RESET then reads 0
+     -
+   * - ``record_one_word``
+     - LENGTH 1 and PRE 0, so the forced record is sample 0 of one ring word, taken while ADCs 1 and 3 are stopped: channels 0 and 2 have the every-sample-valid flag, no invalid sample and a first invalid index of all ones, and channels 1 and 3 one invalid sample at the record start
+     -
 
 The cases below run the system units through the pins. Each uses a record of
 512 to 4,096 samples, so that it ends within about two minutes.
