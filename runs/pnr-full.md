@@ -1495,3 +1495,55 @@ The picture is the routed placement of seed 1 of the release 1.1 run
 - The router watch's threshold taken against the router's own progress
   rather than wall time, or the release steps run after place and route, so
   that a loaded machine does not stop a seed that is still gaining.
+
+# Twelfth round: the last single flops with enables of their own, arms and re-arms mended (run r41)
+
+## What changed
+
+Commits c6d9f07 to dc6f18d. The segment register slave's `apply_ack_sys` and the
+manager's `cmd_pending` are written through their data inputs, and the readout's
+`payload` is enabled by the idle state alone instead of by the queue's valid flags.
+These were the worst `clk_sys` paths of the release 1.1 run (7.95 and 8.28 ns on seeds
+1 and 3, 7.85 ns and 7.76 ns). In the same tree the trigger apply gains an arm gate
+(armed, a request in flight, an accepted record not yet taken by the drain), the
+trigger record registers `ring_frozen`, and the drain stays in `D_WAIT_UNFREEZE` until
+its re-arm toggle has gone. Run r41 is `make pnr PNR_DIAGNOSE=1` on commit 5236f43,
+four seeds side by side on an otherwise idle machine (load 2 to 6), with the RGMII
+receive phase and JTCK constraint of release 1.0.
+
+## Result
+
+Every seed routed and met every clock and hold, with 10 to 19 MHz more on `clk_sys`
+than any seed of the release 1.1 run:
+
+| Clock | Constraint (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125.0 | 141.7 | 144.2 | 138.4 | 148.8 |
+| clk_trig | 62.5 | 77.5 | 76.0 | 83.8 | 84.2 |
+| clk_eth_rx | 125.0 | 157.1 | 137.6 | 164.6 | 170.8 |
+| osc_clk | 50.0 | 63.4 | 67.3 | 68.4 | 65.4 |
+| adc_clk (worst of 4) | 125.0 | 179.6 | 189.9 | 183.6 | 186.4 |
+| u_jtag.jtck | 12.0 (nextpnr's default) | 174.0 | 78.7 | 105.2 | 147.1 |
+
+    Wall time: 2950 s for the seeds side by side, after 331 s of synthesis.
+    seed 1: 2057 s, seed 2: 2950 s, seed 3: 2760 s, seed 4: 2205 s
+    TRELLIS_COMB 63641 of 83640, TRELLIS_FF 56965, DP16KD 204 of 208
+
+The summary still failed the criterion, because every seed's crossing check listed
+19 to 35 paths into `u_trig.u_counters.snap_value` as unlisted:
+
+    | osc_clk | clk_trig | unlisted | u_trig.u_counters.snap_value | 19 | 8.65 | - | - |
+
+Their launch was `u_trig.u_counters.snap_word`, a control-domain flop that synthesis
+formed from the held counter select's word decode. The rule of the snapshot's handshake
+bus now names it as a source (commit 6bc4554); the crossing check of that commit, with
+the new rule that fails a synchronizer fed through logic, gives 0 failures in 1,684
+paths on each of the four routed seeds. The budgets of this run passed on every seed
+(smallest 0.23 ns, SDRAM data output enable, on seed 2), but they were the old RGMII
+receive budget, which left out the clock tree.
+
+## Next run
+
+The release run of the merged tree, which adds the RGMII receive phase of 0.8 ns after
+RXC and the JTCK constraint at 25 MHz, so that both are timed and budgeted on routed
+seeds.
