@@ -321,7 +321,7 @@ the README names.
      - ``make area`` against ``flow/area_release-1.0.tsv``;
        ``check-area-gate`` and ``check-area-gate-bad`` (one carry cell too
        many)
-     - passes, 2,047 to 2,079 LUT4 per channel against 2,092 to 2,115 on
+     - passes, 2,050 to 2,077 LUT4 per channel against 2,092 to 2,115 on
        the release 1.1 run
    * - S4
      - An update cut off halfway leaves the preamble, the setup and half of
@@ -350,8 +350,7 @@ the README names.
        the receive clock at its 1.0 phase, a change from a value the list
        does not hold); ``budgets.md`` of every seed of ``make pnr``
      - frozen check passes on the packed design and the routed seed 1 of
-       the release 1.1 run; budgets recomputed on that seed only, because
-       the other three did not meet or finish routing
+       the release 1.1 run; budgets pass on its seeds 1, 3 and 4
 
 Protocol model check
 --------------------

@@ -357,17 +357,15 @@ commit (6b3447d), committed seed 1, router1, which met every clock (``clk_sys``
 144.43 MHz). The release run of 1.1 recomputes them on each of its seeds
 (``runs/release-1.1.md``).
 
-On the release 1.1 run (commit c6d08ff) only seed 1 was routed with every
-clock met, and its budgets passed with these margins: SYNC 0.78 ns either
-side of the sample edge, SDRAM output setup 1.15 and hold 2.40, SDRAM read
-setup 1.28 and hold 1.62, RGMII transmit 0.60 on either side at the PHY,
-and the SDRAM data enable 1.62 (3.84 ns routed from the enable register of
-``g_dq[4]`` to ``sdram_dq[11]``). Seed 3 missed ``clk_sys`` and seeds 2
-and 4 were not routed to the end, so the 1.1 budgets rest on one seed. That
-run's RGMII receive margin of 1.15 ns left out the clock tree. With the tree,
-the receive clock phase of that commit (2.0 ns) misses the window by 0.52 ns.
-At the phase of 0.8 ns the receive margin is 0.57 ns (below), smaller than
-any other margin of that seed.
+On the release 1.1 run (commit 672a95c) seeds 1, 3 and 4 were routed with
+every clock met, and their budgets passed with these margins: SYNC 0.78 ns
+either side of the sample edge, SDRAM output setup 1.15 and hold 2.40, SDRAM
+read setup 1.28 and hold 1.62, RGMII transmit 0.60 on either side at the
+PHY, RGMII receive 0.57 after the window opens and 0.68 before it closes,
+JTAG 14.42 or more, and the SDRAM data enable 0.68 to 1.45 (4.78 ns routed
+on seed 3 from the enable register of ``g_dq[4]`` to ``sdram_dq[30]``). With
+the receive clock at its release 1.0 phase of 2.0 ns the receive budget
+misses the window by 0.52 ns at a tree of 2.5 ns.
 
 .. list-table::
    :header-rows: 1

@@ -103,32 +103,31 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 ## Status
 
 Figures below name the record in `runs/` that they come from and the tree
-they were taken on. This README describes the code of commit d0660af; the commits after it
-change records and documents only.
+they were taken on. This README describes the code of commit 672a95c, the
+release 1.1 commit; the commits after it change records and documents only.
 
 Release 1.0 is commit 6b3447d: `make release` from a clean clone of it
 passed all nine steps in 3,604 s (`runs/release-1.0.md`). Pins, I/O
-standards and clocks are frozen at that release.
+standards and clock frequencies are frozen at that release; release 1.1
+changes two listed items of the frozen list, the RGMII receive clock's
+phase and the JTCK constraint.
 
-Release 1.1, with the sequence trigger option, is not closed. `make release`
-from a clean clone of commit c6d08ff ran all ten steps in 6,991 s
-(`runs/release-1.1.md`):
+Release 1.1, with the sequence trigger option, is commit 672a95c (tag
+`release-1.1`): `make release` from a clean clone of it passed all ten steps
+in 4,064 s (`runs/release-1.1.md`):
 
-| Step | Result on c6d08ff | Afterwards |
-|---|---|---|
-| pnr | failed: release criterion not met | seed 1 met every clock (`clk_sys` 125.80 MHz, `clk_trig` 82.21 MHz), hold and the interface budgets, and with the crossing rule of d0660af its crossing check; seed 3 missed `clk_sys` at 120.76 MHz; seeds 2 and 4 were stopped by the router watch on the loaded machine (known issue 1) |
-| rate-run | passed: 457.9 records/s against 440, SDRAM 284.7 MB/s, `READ_WAIT_MAX` 81 against 82 | |
-| flash-image | failed only through the crossing check of the shipped build | golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 125.80 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
-| coverage | failed: three flash cases past the 600 s time-out | 95.7 % (6,091 of 6,368 lines) on commit 6e07cf4 with 1,800 s |
-| netlist-smoke | passed, and the planted LUT failed | |
-| fourstate | failed: bench read the slave enables with the old request width | passed on commit 660f444, and `fourstate-bad` failed as planted |
-| test | passed: 214 checks, 0 failed, no known misses | |
-| frozen | passed: 3,908 items of release 1.0 unchanged in the packed design and 3,919 in the routed seed 1 | |
-| area | passed: the compare and qualifier unit 2,047 to 2,079 LUT4 per channel against limits of 2,092 to 2,115 (110 % of release 1.0, carry cells as two LUT4), 1,713 flip-flops against 1,791 | |
-| tools | failed: `rumur` missing on the machine | installed during the run; the test step's Murphi checks passed |
-
-The RTL of every commit after c6d08ff is that of c6d08ff. No release 1.1
-tag is set, because the place-and-route criterion is not met on one run.
+| Step | Result on 672a95c |
+|---|---|
+| pnr | passed: release criterion met on the committed seed 1 and on seeds 3 and 4, each with every clock met (`clk_sys` 141.66, 138.37 and 148.79 MHz, `clk_trig` 77.5 to 84.2 MHz, JTCK 105.2 MHz or more against 25), 0 hold violations, 0 crossing failures of 1,684 paths and every interface budget (smallest 0.57 ns, RGMII receive); seed 2 was stopped by the router watch with 37,891 arcs left (known issue 2) |
+| rate-run | passed: 457.9 records/s against 440, SDRAM 284.7 MB/s, `READ_WAIT_MAX` 81 against 82 |
+| flash-image | passed: golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 141.66 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
+| coverage | passed: 95.8 % (6,129 of 6,395 lines) |
+| netlist-smoke | passed, and the planted LUT failed |
+| fourstate | passed, and `fourstate-bad` failed as planted |
+| test | passed: 230 checks, 0 failed, no known misses (1,334 s beside the other steps) |
+| frozen | passed: 3,906 items of release 1.0 unchanged and 2 changed as listed in the packed design, 3,916 unchanged and 3 changed as listed in the routed seed 1 |
+| area | passed: the compare and qualifier unit 2,050 to 2,077 LUT4 per channel against limits of 2,092 to 2,115 (110 % of release 1.0), 1,713 flip-flops against 1,791 |
+| tools | passed |
 
 Met:
 
@@ -151,6 +150,21 @@ Met:
   record restarting at every arm (`rearm_segments`), the four-state bench's
   status frames, and the drain's event window across the carry of 2^64
   (`seq_index_2p64`).
+- Defects of arming, re-arming and the event list fixed in release 1.1, each
+  shown by a top-level case that failed before: an arm is ignored while
+  armed and from an acceptance until the drain has taken the record
+  (`arm_while_armed`, `arm_before_freeze`); the drain's re-arm survives a
+  trigger reset or a trigger PLL loss during a drain (`rearm_trig_reset`,
+  `rearm_pll_loss`); a replayed SET no longer hides an entry of a source that
+  raises again (`event_replay_raise`); a field written during a replay keeps
+  its written mark (`replay_written_mark`); a system or Ethernet reset
+  written over UDP releases itself after 1,024 control clocks
+  (`net_soft_reset_sys`, `net_soft_reset_eth`); and a record inside one ring
+  word takes its own sample's valid bit (`record_one_word`). `ring_frozen`
+  leaves the trigger domain from a register, and both the synthesized
+  netlist (`check-sync-inputs`) and the routed crossing check fail a
+  synchronizer fed through logic (`check-sync-inputs-bad`,
+  `check-crossings-logic-bad`).
 - The bit-exact model, the link generator and their unit tests pass. Every
   top-level testbench case in CI matches the model on every record, and
   every segment read back over UDP matches the model's ring content sample
@@ -221,27 +235,26 @@ Met:
   MHz) and the Ethernet unit with the readout stream slice (173.52 and
   168.07 MHz). The MDIO
   master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
-- Whole-device timing: on the release run of commit 6b3447d (without
-  `--timing-allow-fail`) router1 routed four of four seeds in 2,029 to
-  2,249 s, and the committed seed 1 and seeds 3 and 4 met every clock:
-  `clk_sys` 144.43, 143.39 and 131.73 MHz, `clk_trig` 82.64 to 84.90 MHz,
-  `clk_eth_rx` 150.38 to 167.98 and the capture clocks 186 or more. Run r35
-  of the same netlist gave the same figures on every seed, and seed 5
-  met as well (128.82 MHz). The build id and the image kind reach the
-  netlist only as the set or reset kind of strap flip-flops, so every build
-  of one tree places and routes alike, and `flow/netlist_same.py` checks it
-  for the two flash builds (`runs/pnr-full.md`, tenth round). A router1
-  seed that gains fewer than 6,000 arcs in 10 minutes is stopped and counted
-  as failed (`check-router-watch`). Every routed seed lists its ten worst
-  register paths per clock, which agree with nextpnr's worst within
-  0.10 ns on the runs of the ninth round.
+- Whole-device timing: on the release run of commit 672a95c (without
+  `--timing-allow-fail`) seeds 1, 3 and 4 routed in 2,057 to 2,760 s and met
+  every clock with its constraint, JTCK at 25 MHz included: `clk_sys`
+  141.66, 138.37 and 148.79 MHz, `clk_trig` 77.5 to 84.2 MHz, `clk_eth_rx`
+  157.1 to 170.8 and the capture clocks 179 or more. Run r41 of the same RTL
+  routed all four seeds, seed 2 included (`clk_sys` 144.20 MHz). The build
+  id, the image kind and the option reach the netlist only as the set or
+  reset kind of strap flip-flops, so every build of one tree places and
+  routes alike, and `flow/netlist_same.py` checks it for the two flash
+  builds (`runs/pnr-full.md`, tenth and twelfth rounds). A router1 seed that
+  gains fewer than 6,000 arcs in 10 minutes of routing, scaled by its share
+  of a core, is stopped and counted as failed (`check-router-watch`). Every
+  routed seed lists its ten worst register paths per clock.
 - The full-size flash image: on the release run the shipped and golden
-  builds had the same netlist apart from the image-kind strap, both met
-  every clock on the committed seed (`clk_sys` 144.43 MHz), and the image
-  assembled with `ecpmulti` passed `scripts/check_flash_image.py`.
-- The routed crossing check passes on every routed seed: 1,652 paths in 200
-  named groups on each seed of runs r34, r35 and the release run, every
-  gray and handshake bus within its bound.
+  builds met every clock on the committed seed (`clk_sys` 141.66 and
+  144.43 MHz), and the image assembled with `ecpmulti` passed
+  `scripts/check_flash_image.py` and the update replay.
+- The routed crossing check passes on every routed seed of r41 and of the
+  release run: 1,684 paths in 201 named groups, every gray and handshake bus
+  within its bound and no synchronizer fed through logic.
 - The whole design synthesizes and packs with the frozen pins; every port
   has its pin and I/O standard (`check-pins`), and the pin table of
   `doc/interface.rst` is compared with the constraints (`check-pin-table`,
@@ -253,9 +266,11 @@ Met:
 - `doc/interface.rst` gives every slave's registers, reset values, fields
   and error codes, and the outcome wherever two requests meet. Every
   external interface has a timing budget in `doc/spec/clocks.rst` from the
-  Trellis speed-8 I/O delays and the routed pin paths of r25, with its
-  assumed figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to
-  2.4 ns on every side of it.
+  Trellis speed-8 I/O delays and the routed pin paths, with its assumed
+  figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to 2.4 ns on
+  every side of it, and the RGMII receive clock to 0.8 ns after `RXC`,
+  which leaves 0.57 and 0.68 ns over the assumed clock tree of 1.5 to
+  2.5 ns (2.0 ns after `RXC` gave -0.52 ns at 2.5 ns).
 - The segment bench checks the readout fetcher's own flags in every clock,
   on the behavioural SDRAM port and on the real controller: `rd_done` never
   with a word, at most 1,024 words in the FIFO and at most 960 at each
@@ -264,34 +279,26 @@ Met:
   while `fetch_busy` is clear (1,191 bursts in each bench). Six planted
   faults fail it (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`,
   `-room-bad`, `-done-bad`, `-empty-read-bad`, `-write-pointer-bad`).
-- CI (`.ci/run` on a fresh clone, `make test`, empty HOME): 214 checks passed, 0 failed
-  and no known misses in 29 min 25 s on commit d0660af, on the 15-core
-  machine while two place-and-route seeds ran beside it. That is above the
-  twenty minutes that CI aims at; the sequence cases add about 13 minutes of
-  one core, the second bench builds (JTAG, no option) and the flash update
-  case the rest.
+- `make test` on a clean clone of commit 672a95c, as the release's test
+  step: 230 checks passed, 0 failed and no known misses, in 1,334 s beside
+  the place and route, rate run and coverage. CI (`.ci/run` on a fresh
+  clone, empty HOME) last measured 29 min 25 s on commit d0660af with 214
+  checks (known issue 15).
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Release 1.1 does not meet its place-and-route criterion. On the release
-   run of commit c6d08ff the committed seed 1 met every clock, hold and
-   interface budget (`clk_sys` 125.80 MHz, 0.05 ns of slack), but seed 3
-   missed `clk_sys` at 120.76 MHz and seeds 2 and 4 were stopped by the
-   router watch at 5,924 and 5,903 arcs in ten minutes against its 6,000,
-   while the rate run, netlist run and coverage shared the machine. The
-   worst paths of seeds 1 and 3 are single flops with an enable of their
-   own placed far from their logic (`apply_ack_sys` of the segment register
-   slave, 8.28 ns on seed 3, and the manager's `cmd_pending`); the fix is
-   listed under "Next run" of the eleventh round of `runs/pnr-full.md` and
-   is not built. Seed 1's crossing check listed the drain's copy of the
-   sequence distance as unlisted, which the rule of commit d0660af now
-   names (0 failures of 1,684 paths on the same routed seed). Seeds 2 and 4 were started again on
-   the same netlist without the watch after the run and had not finished
-   when this README was written, so whether any second seed meets is not
-   known. The watch's threshold is a rate in wall time, so other runs on the
-   machine can stop a seed that is still gaining.
+1. Seed 2 of the release 1.1 run did not finish: the router watch stopped
+   it with 37,891 arcs left after it gained 4,382 in ten minutes, on a
+   machine loaded to about 27 by the other release steps. The watch scales
+   its window by nextpnr's share of a core, but takes that share over the
+   whole process, whose placement runs on two threads, so it read 1.00 and
+   did not lengthen the window. A share over the routing alone is not
+   built. The same seed routed completely in run r41 of the same RTL, before
+   the JTCK constraint and the receive phase, so whether it would have
+   finished on the release tree is not known. The criterion needs only one
+   seed beside the committed one, and seeds 3 and 4 met.
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release runs stalled, so the watch
@@ -299,14 +306,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    and the stalling log of its check (`tests/cases/router`) is partly typed
    after the seventh round's description. Router2 diverges on every seed
    tried and is kept only for its congestion maps.
-3. Single flops with a clear of their own are still placed far from the
-   logic that clears them: the readout's `payload` takes its clear through
-   the LSR from the manager's `q_valid`, 41 to 44 tiles away (7.54 and
-   7.74 ns on r36 seed 2 and r37 seed 1, met), and the bridge's header
-   shift register and the executor's `body_addr` and `word_count` are
-   cleared the same way. Writing them through their data inputs is listed
-   under "Next run" of the eleventh round of `runs/pnr-full.md` and is not
-   built.
+3. The bridge's header shift register and the executor's `body_addr`,
+   `word_count` and `request_addr` still take a clear or enable of their own
+   from logic far from them. They are not among the worst paths of r41 or of
+   the release run, where `clk_sys` has 13 MHz or more of margin, and are
+   not rewritten.
 4. The Ethernet reset copies now feed a stage flop in each unit, which
    `flow/reset_stages.py` moves among its loads before routing, because
    fixing a flop on a site before packing makes nextpnr-ecp5 0.11 stop on
@@ -417,15 +421,21 @@ Every missed target, failing test and unbuilt part, with its reason.
     1.0 count.
 15. CI took 29 min 25 s on commit d0660af (with two place-and-route seeds
     running beside it), above its aim of twenty minutes. The release 1.1
-    work added about 40 checks, two more Verilator builds of the bench and
-    the flash update case (up to 7 minutes on a loaded machine). The run on
-    an idle machine was not measured.
-16. `check-sync-inputs` fails on the drain's four `ring_frozen`
-    synchronizers (`u_seg.u_drain.g_frozen[0..3].u_sync`), whose input is the
-    trigger record's AND of each ring's frozen flag with `ready`, a LUT in
-    the trigger clock. A `clk_trig` register on `ring_frozen` in the trigger
-    record mends it and is not in this tree. Every other flop marked
-    `async_reg` takes its input from a register, a pin, a PLL lock or a
-    constant. The routed crossing check now fails a synchronizer fed through
-    a LUT as well, so it should fail on the same four paths, but no seed has
-    been routed since that rule was added.
+    work added about 55 checks, two more Verilator builds of the bench and
+    the flash update case (up to 7 minutes on a loaded machine). On the
+    release run `make test` took 1,334 s beside the other steps; the time of
+    `.ci/run` on an idle machine was not measured.
+16. Weak spots found by reading the trigger slave, not shown by a test and
+    not mended: the control reset clears the slave's record of the
+    correction bank in use while the channel register file keeps CORR_BANK,
+    so after an oscillator stop the first apply that does not rewrite
+    CORR_BANK sets APPLIED_BANK to 0 while the chain keeps the bank that the
+    replay sent, and the TABLE_DATA refusal then guards the wrong bank. A
+    trigger reset after an odd number of accepted triggers returns the
+    trigger toggle to 0, which the control side takes as a new trigger and
+    copies a cleared record, so TRIGGER reads 0 until the next acceptance.
+17. The RGMII receive budget rests on the assumed global tree of 1.5 to
+    2.5 ns (nextpnr treats global clocks as ideal) and leaves out the delay
+    from the `RXC` pad to the PLL input. An accepted trigger whose record a
+    trigger reset ends before the freeze gives no segment and is not counted
+    as dropped, as the trigger registers chapter states.
