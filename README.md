@@ -279,11 +279,11 @@ Met:
   while `fetch_busy` is clear (1,191 bursts in each bench). Six planted
   faults fail it (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`,
   `-room-bad`, `-done-bad`, `-empty-read-bad`, `-write-pointer-bad`).
-- `make test` on a clean clone of commit 672a95c, as the release's test
-  step: 230 checks passed, 0 failed and no known misses, in 1,334 s beside
-  the place and route, rate run and coverage. CI (`.ci/run` on a fresh
-  clone, empty HOME) last measured 29 min 25 s on commit d0660af with 214
-  checks (known issue 15).
+- CI (`.ci/run` on a fresh clone of commit bc8965a, `make test`, empty HOME):
+  230 checks passed, 0 failed and no known misses in 18 min 17 s on the
+  15-core machine with nothing else running, within the twenty minutes that
+  CI aims at. As the release's test step on commit 672a95c, beside the place
+  and route, rate run and coverage, `make test` took 1,334 s.
 
 ## Known issues
 
@@ -419,13 +419,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     change elsewhere can move a few tens of LUT4 into or out of a channel's
     compare unit. The area gate compares each channel with its own release
     1.0 count.
-15. CI took 29 min 25 s on commit d0660af (with two place-and-route seeds
-    running beside it), above its aim of twenty minutes. The release 1.1
-    work added about 55 checks, two more Verilator builds of the bench and
-    the flash update case (up to 7 minutes on a loaded machine). On the
-    release run `make test` took 1,334 s beside the other steps; the time of
-    `.ci/run` on an idle machine was not measured.
-16. Weak spots found by reading the trigger slave, not shown by a test and
+15. Weak spots found by reading the trigger slave, not shown by a test and
     not mended: the control reset clears the slave's record of the
     correction bank in use while the channel register file keeps CORR_BANK,
     so after an oscillator stop the first apply that does not rewrite
@@ -434,7 +428,7 @@ Every missed target, failing test and unbuilt part, with its reason.
     trigger reset after an odd number of accepted triggers returns the
     trigger toggle to 0, which the control side takes as a new trigger and
     copies a cleared record, so TRIGGER reads 0 until the next acceptance.
-17. The RGMII receive budget rests on the assumed global tree of 1.5 to
+16. The RGMII receive budget rests on the assumed global tree of 1.5 to
     2.5 ns (nextpnr treats global clocks as ideal) and leaves out the delay
     from the `RXC` pad to the PLL input. An accepted trigger whose record a
     trigger reset ends before the freeze gives no segment and is not counted
