@@ -118,7 +118,7 @@ in 4,064 s (`runs/release-1.1.md`):
 
 | Step | Result on 672a95c |
 |---|---|
-| pnr | passed: release criterion met on the committed seed 1 and on seeds 3 and 4, each with every clock met (`clk_sys` 141.66, 138.37 and 148.79 MHz, `clk_trig` 77.5 to 84.2 MHz, JTCK 105.2 MHz or more against 25), 0 hold violations, 0 crossing failures of 1,684 paths and every interface budget (smallest 0.57 ns, RGMII receive); seed 2 was stopped by the router watch with 37,891 arcs left (known issue 2) |
+| pnr | passed: release criterion met on the committed seed 1 and on seeds 3 and 4, each with every clock met (`clk_sys` 141.66, 138.37 and 148.79 MHz, `clk_trig` 77.5 to 84.2 MHz, JTCK 105.2 MHz or more against 25), 0 hold violations, 0 crossing failures of 1,684 paths and every interface budget (smallest 0.57 ns, RGMII receive); seed 2 was stopped by the router watch with 37,891 arcs left (known issue 1) |
 | rate-run | passed: 457.9 records/s against 440, SDRAM 284.7 MB/s, `READ_WAIT_MAX` 81 against 82 |
 | flash-image | passed: golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 141.66 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
 | coverage | passed: 95.8 % (6,129 of 6,395 lines) |
