@@ -271,13 +271,13 @@ module trig_core
     .snap_req, .snap_select, .snap_ack, .snap_value
   );
 
-  // Trigger record for the control domain
+  // Trigger record for the control domain. The toggle has no reset, so a reset
+  // of this domain alone never shows as an acceptance on the control side. It
+  // starts from its configuration value (zero).
   logic trigger_toggle;
 
-  always_ff @(posedge clk_trig) begin
-    if (rst_core) trigger_toggle <= 1'b0;
-    else if (accept) trigger_toggle <= ~trigger_toggle;
-  end
+  always_ff @(posedge clk_trig)
+    if (accept) trigger_toggle <= ~trigger_toggle;
 
   // Register path, control side
   logic       trig_in_reset, armed_sync, rearm_refused_sync;

@@ -168,18 +168,19 @@ module trig_regs
   logic [3:0]  corr_bank, applied_bank;
   logic [3:0][9:0] table_addr;
 
-  // Trigger record, copied when its toggle has settled
+  // Trigger record, copied when its toggle has settled. The synchronizer follows
+  // the toggle also in reset, so a toggle left odd by earlier acceptances is
+  // not taken for a new one when the reset ends.
   logic [2:0]  trigger_toggle_sync;
   logic [31:0] trig_rec [3];
   logic        trig_seen;
 
   always_ff @(posedge clk) begin
+    trigger_toggle_sync <= {trigger_toggle_sync[1:0], trigger_toggle};
     if (rst) begin
-      trigger_toggle_sync <= '0;
       trig_seen <= 1'b0;
       for (int i = 0; i < 3; i++) trig_rec[i] <= '0;
     end else begin
-      trigger_toggle_sync <= {trigger_toggle_sync[1:0], trigger_toggle};
       if (trigger_toggle_sync[2] != trigger_toggle_sync[1]) begin
         trig_rec[0] <= trigger_index[31:0];
         trig_rec[1] <= trigger_index[63:32];
@@ -495,7 +496,10 @@ module trig_regs
             cmd_data <= {CMD_SET, 1'b0, replay_chan, 2'b00, replay_field, ram_rdata[31:0]};
             replay_open <= 1'b1;
             if (replay_field >= 6'h02 && replay_field <= 6'h04) replay_fold <= 1'b1;
-            if (replay_field == 6'h07) applied_bank[replay_chan] <= ram_rdata[0];
+            if (replay_field == 6'h07) begin
+              corr_bank[replay_chan] <= ram_rdata[0];
+              applied_bank[replay_chan] <= ram_rdata[0];
+            end
           end
           replay_field <= replay_field + 1'b1;
           state <= S_IDLE;
