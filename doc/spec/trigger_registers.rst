@@ -513,9 +513,9 @@ the same rules as an arm from TRIG_CONTROL (System registers). The
 toggle passes one synchronizer flop more than the ready level, so a toggle
 sent together with the rising ready is taken.
 
-A toggle that the trigger domain sees while it is in reset or in the first
-clock after it, and one that still waits for the command slot when a reset
-comes, is refused. It arms nothing and writes no ARM entry, and it sets
+A toggle that the trigger domain sees while it is in reset or in any of the
+first four clocks after it, and one that still waits for the command slot
+when a reset comes, is refused. It arms nothing and writes no ARM entry, and it sets
 TRIG_STATUS bit 4. The bit stays set until the host writes TRIG_CONTROL with
 bit 0 set, whether or not that arm is taken, so a host that finds it set
 arms again. The refusal reaches the control domain through a toggle of its
@@ -558,7 +558,7 @@ written into a 64-entry ring of its channel (a block RAM read one clock
 ahead of the copy), and a held event keeps the position of its trigger
 symbol. After the acceptance the source channel's
 symbols are copied out of that ring, one per clock, and ``ring_frozen`` is
-shown high only once the copy is complete, 17 clocks after the acceptance.
+shown high only once the copy is complete, 18 clocks after the acceptance.
 A held event waits at most about 70 clocks for its release and a new symbol
 comes at most every third clock, so the ring still holds the symbols when
 they are copied.

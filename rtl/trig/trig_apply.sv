@@ -223,8 +223,8 @@ module trig_apply
   assign rearm_change = rearm_toggle != rearm_last;
   assign rearm        = rearm_change && rearm_primed && !rst;
 
-  // A toggle seen in a reset or in the three clocks after it, and one still
-  // waiting when a reset comes, is refused. By the fourth clock the drain's
+  // A toggle seen in a reset or in the four clocks after it, and one still
+  // waiting when a reset comes, is refused. By the fifth clock the drain's
   // ready has passed its synchronizer, so a re-arm taken is never lost to a
   // ready that has not yet arrived. The refusal toggle has no reset, because it
   // must report the refusal across the reset that caused it.
