@@ -448,7 +448,8 @@ module seg_drain
 
       // The re-arm toggle follows drain_ready, so that the trigger domain sees them
       // in that order. The state is left only after the toggle, because a trigger
-      // reset drops the frozen rings without an arm.
+      // reset drops the frozen rings without an arm. The toggle has no reset, so a
+      // reset of this domain is never taken for a re-arm.
       D_WAIT_UNFREEZE: begin
         if (!drain_ready) rearm_timer <= '0;
         else if (rearm_timer != 4'(REARM_DELAY - 1)) rearm_timer <= rearm_timer + 1'b1;
@@ -468,7 +469,6 @@ module seg_drain
       complete_dropped <= 1'b0;
       complete_size    <= '0;
       drain_ready      <= 1'b0;
-      rearm            <= 1'b0;
       rearm_sent       <= 1'b0;
       rearm_timer      <= '0;
       stream_reset     <= 1'b0;

@@ -92,13 +92,12 @@ module trig_counters (
   assign snap_word = snap_select[2:0] == 3'd6 ? {snap_select[4:3], 3'd5} : snap_select;
   assign snap_high = (written(snap_word) ? high_copy[snap_word] : 24'd0) + 24'(carry[snap_word]);
 
-  sync_bit u_snap_req (.clk, .rst, .d(snap_req), .q(snap_req_sync));
+  // The handshake has no reset on this side, so a reset of this domain alone
+  // neither answers nor drops a request. One seen in reset gets the cleared count.
+  sync_bit u_snap_req (.clk, .rst(1'b0), .d(snap_req), .q(snap_req_sync));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snap_req_seen <= 1'b0;
-      snap_ack      <= 1'b0;
-    end else if (snap_req_sync != snap_req_seen) begin
+    if (snap_req_sync != snap_req_seen) begin
       snap_req_seen <= snap_req_sync;
       snap_value    <= snap_select[2:0] == 3'd5 ? chan_period[snap_select[4:3]] : {snap_high, low[snap_word]};
       snap_ack      <= ~snap_ack;

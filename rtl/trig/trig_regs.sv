@@ -233,7 +233,7 @@ module trig_regs
   assign push_free  = !cmd_full && !cmd_valid;
   assign host_apply = sel_channel && chan_offset == 10'h040 && !request.read && request.wdata[0];
 
-  sync_bit u_snap_ack (.clk, .rst, .d(snap_ack), .q(snap_ack_sync));
+  sync_bit u_snap_ack (.clk, .rst(1'b0), .d(snap_ack), .q(snap_ack_sync));
 
   function automatic logic [17:0] fold_tap(input logic [15:0] gain, input logic signed [15:0] tap);
     logic signed [33:0] product;
@@ -285,6 +285,10 @@ module trig_regs
     dirty_set <= 1'b0;
     dirty_clear <= '0;
 
+    // The snapshot toggles keep their values through a reset of either side, and
+    // the last acknowledge follows also in reset
+    snap_ack_prev <= snap_ack_sync;
+
     if (rst) begin
       state <= S_IDLE;
       corr_bank <= '0;
@@ -293,9 +297,7 @@ module trig_regs
       sys_pre <= RESET_PRE;
       sys_length <= RESET_LENGTH;
       sys_sources <= RESET_SOURCES;
-      snap_req <= 1'b0;
       snap_select <= '0;
-      snap_ack_prev <= 1'b0;
       reply_data <= '0;
       held_valid <= 1'b0;
       error_code <= ERR_OFFSET;
@@ -304,7 +306,6 @@ module trig_regs
       replay_open <= 1'b0;
       fold_replay <= 1'b0;
     end else begin
-      snap_ack_prev <= snap_ack_sync;
       trig_in_reset_last <= trig_in_reset;
       if (bus_req.en && !bus_start) begin
         held_req   <= bus_req;
