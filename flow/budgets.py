@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Interface timing budgets of one routed seed, from nextpnr's report and the PLL settings of the routed netlist.
 
-Usage: budgets.py REPORT ROUTED > budgets.md
+Usage: budgets.py REPORT ROUTED CLOCKS > budgets.md
 
 The part, board and I/O cell figures are those of the clocks chapter, section
 interface timing. The routed figures are nextpnr's worst path between a pin
-and a register of each clock (unclocked start or end point), and the clock
+and a register of each clock (unclocked start or end point) and the routed
+delays into the PLL inputs (CLOCKS, from flow/clock_dump.py), and the clock
 phases come from the PLL parameters. Exits 1 when a margin is negative or a
 figure that a margin needs is missing.
 """
@@ -85,9 +86,10 @@ def lookup(paths, clock, direction, edge="posedge"):
 
 
 def main():
-    report, routed = sys.argv[1:3]
+    report, routed, clocks = sys.argv[1:4]
     rows, missing = [], []
     pll = plls(routed)
+    pll_inputs = json.load(open(clocks))["plls"]
     paths = pin_paths(report)
 
     def add(interface, figure, margin, source):
@@ -133,14 +135,23 @@ def main():
             SYS_PERIOD - enable[0] - LVCMOS33_ENABLE[1], f"routed {enable[0]:.2f} ns, {enable[1]} to {enable[2]}")
 
     eth_pll = pll.get("u_eth_rx_pll.pll")
+    eth_inputs = pll_inputs.get("u_eth_rx_pll.pll", {})
     if eth_pll is None:
         missing.append("the receive PLL u_eth_rx_pll.pll")
+    elif "CLKI" not in eth_inputs or "CLKFB" not in eth_inputs:
+        missing.append("the routed delays into CLKI and CLKFB of u_eth_rx_pll.pll")
     else:
-        # The feedback leaves out the global tree, so clk_eth_rx reaches the IDDRX1F the PLL phase
-        # plus the tree after RXC, and the data reach it after their own input delay
+        # The PLL aligns CLKFB with CLKI at its own inputs. RXC reaches CLKI through its
+        # buffer and route, CLKOP leads CLKFB by the feedback route, and clk_eth_rx reaches
+        # the IDDRX1F the CLKOS phase plus the global tree after CLKOP. The data reach it
+        # after their own input delay.
         rgmii_rx = phase(eth_pll, "CLKOS", SYS_PERIOD)
+        reference, feedback = eth_inputs["CLKI"]["delay"], eth_inputs["CLKFB"]["delay"]
+        clock_in = (LVCMOS25_IN[0] + reference - feedback, LVCMOS25_IN[1] + reference - feedback)
         data_in = LVCMOS25_IN
-        source = f"CLKOS {rgmii_rx:.1f} ns after RXC (PLL), tree {CLOCK_TREE[0]} to {CLOCK_TREE[1]} ns (assumed)"
+        source = f"CLKOS {rgmii_rx:.1f} ns after CLKOP (PLL), RXC to CLKI {LVCMOS25_IN[0]:.2f} to " \
+                 f"{LVCMOS25_IN[1]:.2f} ns buffer and {reference:.2f} ns routed, feedback {feedback:.2f} ns routed, " \
+                 f"tree {CLOCK_TREE[0]} to {CLOCK_TREE[1]} ns (assumed)"
         routed_in = lookup(paths, "clk_eth_rx", "in")
         if routed_in is None:
             source += f", data input buffer {data_in[0]:.2f} to {data_in[1]:.2f} ns"
@@ -148,8 +159,8 @@ def main():
             data_in = (data_in[0] + routed_in[0], data_in[1] + routed_in[0])
             source += f", data {data_in[0]:.2f} to {data_in[1]:.2f} ns with {routed_in[0]:.2f} ns routed " \
                       f"({routed_in[1]} to {routed_in[2]})"
-        earliest = rgmii_rx + CLOCK_TREE[0] - data_in[1]
-        latest = rgmii_rx + CLOCK_TREE[1] - data_in[0]
+        earliest = clock_in[0] + rgmii_rx + CLOCK_TREE[0] - data_in[1]
+        latest = clock_in[1] + rgmii_rx + CLOCK_TREE[1] - data_in[0]
         source += f", sampling {earliest:.2f} to {latest:.2f} ns after RXC"
         add("RGMII receive", "earliest sampling after the window opens",
             earliest - (RGMII_OPEN + IDDRX1F_APERTURE / 2), source)

@@ -48,9 +48,9 @@ read -r -a options <<< "${PNR_OPTIONS:-}"
 seeds_start=$(date +%s)
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
-  rm -f "$out/seed$seed"/{status,stopped,crossings.json,paths.json,placement.json} "$out/seed$seed"/heat*
+  rm -f "$out/seed$seed"/{status,stopped,crossings.json,paths.json,clocks.json,placement.json} "$out/seed$seed"/heat*
   ( status=0
-    DSO_CROSSINGS="$out/seed$seed/crossings.json" DSO_PATHS="$out/seed$seed/paths.json" DSO_PLACEMENT="$out/seed$seed/placement.json" /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
+    DSO_CROSSINGS="$out/seed$seed/crossings.json" DSO_PATHS="$out/seed$seed/paths.json" DSO_CLOCKS="$out/seed$seed/clocks.json" DSO_PLACEMENT="$out/seed$seed/placement.json" /usr/bin/time -f "%e s, %M KB" -o "$out/seed$seed/time.txt" \
       timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$netlist" --lpf constraints/dso.lpf --pre-pack flow/regions.py \
         --placer "$placer" --threads 2 --router "$router" --seed "$seed" "${diagnose[@]}" "${options[@]}" \
@@ -91,7 +91,7 @@ for seed in $seeds; do
   python3 flow/paths_report.py "$out/seed$seed/paths.json" "$out/seed$seed/report.json" \
     --clock '$glbnet$clk_sys' --clock '$glbnet$clk_trig' --clock '$glbnet$clk_eth_rx' \
     > "$out/seed$seed/routed_paths.md" || status=1
-  python3 flow/budgets.py "$out/seed$seed/report.json" "$out/seed$seed/routed.json" \
+  python3 flow/budgets.py "$out/seed$seed/report.json" "$out/seed$seed/routed.json" "$out/seed$seed/clocks.json" \
     > "$out/seed$seed/budgets.md" || status=1
   ecppack --compress "$out/seed$seed/dso_top.config" "$out/seed$seed/dso_top.bit"
   python3 flow/placement_png.py "$out/seed$seed/routed.json" "$out/seed$seed/placement.png"

@@ -1,4 +1,4 @@
-# nextpnr-ecp5 post-route script: the clock crossings, then the worst paths inside each clock
-for script in ("flow/crossing_dump.py", "flow/path_dump.py"):
+# nextpnr-ecp5 post-route script: the clock crossings, the worst paths inside each clock, the PLL inputs
+for script in ("flow/crossing_dump.py", "flow/path_dump.py", "flow/clock_dump.py"):
     with open(script) as source:
         exec(compile(source.read(), script, "exec"))

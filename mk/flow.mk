@@ -118,7 +118,7 @@ define pnr_clocks_seed
 	echo 0 > $(1)/seed1/status
 	echo "1200.00 s, 2000000 KB" > $(1)/seed1/time.txt
 	echo "crossings: 10 paths in 2 groups, 10 bounded, 0 failures" > $(1)/seed1/crossings.md
-	echo "budgets: PASS, 15 margins, smallest 0.57 ns" > $(1)/seed1/budgets.md
+	echo "budgets: PASS, 15 margins, smallest 0.60 ns" > $(1)/seed1/budgets.md
 endef
 
 check-pnr-clocks:
@@ -182,9 +182,8 @@ check-frozen-bad:
 	for copy in good $(FROZEN_PLANTS); do mkdir -p $(FROZEN_BAD)/$$copy && cp $(FROZEN_PLLS) $(FROZEN_BAD)/$$copy/ || exit 1; done
 	sed -i 's/\.CLKOS2_FPHASE (4)/.CLKOS2_FPHASE (5)/' $(FROZEN_BAD)/sys-step/sys_pll.sv
 	sed -i 's/\.CLKOP_FPHASE (0)/.CLKOP_FPHASE (1)/' $(FROZEN_BAD)/trig-step/trig_pll.sv
-	sed -i 's/\.CLKOS_FPHASE (4)/.CLKOS_FPHASE (5)/' $(FROZEN_BAD)/eth-step/eth_rx_pll.sv
-	sed -i 's/\.CLKOS_CPHASE (2)/.CLKOS_CPHASE (3)/; s/\.CLKOS_FPHASE (4)/.CLKOS_FPHASE (2)/' \
-	  $(FROZEN_BAD)/eth-release-1.0/eth_rx_pll.sv
+	sed -i 's/\.CLKOS_FPHASE (2)/.CLKOS_FPHASE (3)/' $(FROZEN_BAD)/eth-step/eth_rx_pll.sv
+	sed -i 's/\.CLKOS_CPHASE (2)/.CLKOS_CPHASE (3)/' $(FROZEN_BAD)/eth-release-1.0/eth_rx_pll.sv
 	for copy in $(FROZEN_PLANTS); do \
 	  if diff -q $(FROZEN_BAD)/good $(FROZEN_BAD)/$$copy > /dev/null; then echo "FAIL: nothing planted in $$copy"; exit 1; fi; \
 	done
@@ -206,35 +205,38 @@ check-frozen-bad:
 	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/sys-step/frozen.txt
 	grep -q '^frozen: differs: u_trig_pll.pll: parameter CLKOP_FPHASE 0 at release 1.0, 1 now$$' $(FROZEN_BAD)/trig-step/frozen.txt
 	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/trig-step/frozen.txt
-	grep -q '^frozen: differs: u_eth_rx_pll.pll: parameter CLKOS_FPHASE 4 at release 1.1, 5 now$$' $(FROZEN_BAD)/eth-step/frozen.txt
+	grep -q '^frozen: differs: u_eth_rx_pll.pll: parameter CLKOS_FPHASE 2 at release 1.0, 3 now$$' $(FROZEN_BAD)/eth-step/frozen.txt
 	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/eth-step/frozen.txt
 	grep -q '^frozen: differs: u_eth_rx_pll.pll: parameter CLKOS_CPHASE 2 at release 1.1, 3 now$$' \
 	  $(FROZEN_BAD)/eth-release-1.0/frozen.txt
-	grep -q '^frozen: FAIL, 2 differences from' $(FROZEN_BAD)/eth-release-1.0/frozen.txt
-	sed 's/^\(1\.1\tu_eth_rx_pll\.pll\tparameter CLKOS_FPHASE\t\)0*10\t/\100000000000000000000000000000011\t/' \
+	grep -q '^frozen: FAIL, 1 difference from' $(FROZEN_BAD)/eth-release-1.0/frozen.txt
+	sed 's/^\(1\.1\tu_eth_rx_pll\.pll\tparameter CLKOS_CPHASE\t\)0*11\t/\100000000000000000000000000000001\t/' \
 	  flow/frozen_list.txt > $(FROZEN_BAD)/stale-list.txt
 	! cmp -s flow/frozen_list.txt $(FROZEN_BAD)/stale-list.txt
 	if python3 flow/frozen.py check $(FROZEN_PLL_ITEMS) --list $(FROZEN_BAD)/stale-list.txt $(FROZEN_BAD)/good/packed.json \
 	  > $(FROZEN_BAD)/stale-list.log; then echo "FAIL: the check took a change from a value the list does not hold"; exit 1; fi
 	cat $(FROZEN_BAD)/stale-list.log
-	grep -q 'change of u_eth_rx_pll.pll: parameter CLKOS_FPHASE starts from 3, the list holds 2$$' $(FROZEN_BAD)/stale-list.log
+	grep -q 'change of u_eth_rx_pll.pll: parameter CLKOS_CPHASE starts from 1, the list holds 3$$' $(FROZEN_BAD)/stale-list.log
 
-# The interface budgets on a made-up report and PLL settings, then on copies with the SDRAM
-# data enable routed 2 ns longer, with the SDRAM clock a coarse step (1.6 ns) later, with the
-# receive clock at its release 1.0 phase (2.0 ns) and with 0.8 ns of routing on a receive data
-# input, which must each fail on the margin they break
+# The interface budgets on a made-up report, PLL settings and PLL input delays, then on
+# copies with the SDRAM data enable routed 2 ns longer, with the SDRAM clock a coarse step
+# (1.6 ns) later, with the receive clock at its release 1.0 phase (2.0 ns), at the 0.8 ns of
+# release 1.1 with no routed delay into CLKI or CLKFB, with 0.8 ns of routing on a receive
+# data input, and with no feedback delay in the PLL inputs, which must each fail on the
+# margin they break or on the missing figure
 .PHONY: check-budgets check-budgets-bad
 BUDGET_CASES := tests/cases/budgets
+BUDGET_INPUTS := $(BUDGET_CASES)/report.json $(BUDGET_CASES)/routed.json $(BUDGET_CASES)/clocks.json
 
 check-budgets:
 	@mkdir -p $(BUILD)/budgets
-	python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/good.md
+	python3 flow/budgets.py $(BUDGET_INPUTS) > $(BUILD)/budgets/good.md
 	cat $(BUILD)/budgets/good.md
 	grep -q '^| SDRAM, out | data output enable within one clock | 1.06 | routed 4.39 ns' $(BUILD)/budgets/good.md
-	grep -q '^| RGMII receive | earliest sampling after the window opens | 0.57 | CLKOS 0.8 ns after RXC .*, sampling 1.42 to 2.47 ns' \
+	grep -q '^| RGMII receive | earliest sampling after the window opens | 0.60 | CLKOS 0.4 ns after CLKOP .*0.25 ns routed, feedback 0.65 ns routed.*, sampling 1.45 to 2.55 ns after RXC' \
 	  $(BUILD)/budgets/good.md
-	grep -q '^| RGMII receive | latest sampling before the window closes | 0.68 |' $(BUILD)/budgets/good.md
-	grep -q '^budgets: PASS, 15 margins, smallest 0.57 ns' $(BUILD)/budgets/good.md
+	grep -q '^| RGMII receive | latest sampling before the window closes | 0.60 |' $(BUILD)/budgets/good.md
+	grep -q '^budgets: PASS, 15 margins, smallest 0.60 ns' $(BUILD)/budgets/good.md
 
 check-budgets-bad:
 	@mkdir -p $(BUILD)/budgets
@@ -247,24 +249,46 @@ check-budgets-bad:
 	  pll = net['modules']['dso_top']['cells']['u_eth_rx_pll.pll']['parameters']; \
 	  pll['CLKOS_CPHASE'], pll['CLKOS_FPHASE'] = format(3, '032b'), format(2, '032b'); \
 	  json.dump(net, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/routed.json $(BUILD)/budgets/receive-1.0.json
+	python3 -c "import json, sys; net = json.load(open(sys.argv[1])); \
+	  pll = net['modules']['dso_top']['cells']['u_eth_rx_pll.pll']['parameters']; \
+	  pll['CLKOS_FPHASE'] = format(4, '032b'); \
+	  json.dump(net, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/routed.json $(BUILD)/budgets/receive-1.1.json
+	python3 -c "import json, sys; clocks = json.load(open(sys.argv[1])); \
+	  [pin.update(delay=0.0) for pin in clocks['plls']['u_eth_rx_pll.pll'].values()]; \
+	  json.dump(clocks, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/clocks.json $(BUILD)/budgets/unrouted-clocks.json
+	python3 -c "import json, sys; clocks = json.load(open(sys.argv[1])); \
+	  del clocks['plls']['u_eth_rx_pll.pll']['CLKFB']; \
+	  json.dump(clocks, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/clocks.json $(BUILD)/budgets/no-feedback.json
 	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
 	  report['critical_paths'].append({'from': '<async>', 'to': 'posedge \$$glbnet\$$clk_eth_rx', 'path': [ \
 	    {'delay': 0.8, 'type': 'routing', 'from': {'cell': 'rgmii_rxd[2]\$$tr_io', 'port': 'O'}, \
 	     'to': {'cell': 'u_rgmii_io.rxd_reg', 'port': 'M'}}]}); \
 	  json.dump(report, open(sys.argv[2], 'w'))" $(BUDGET_CASES)/report.json $(BUILD)/budgets/routed-data.json
-	! python3 flow/budgets.py $(BUILD)/budgets/late-enable.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/late-enable.md
-	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/late-clock.json > $(BUILD)/budgets/late-clock.md
-	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/receive-1.0.json > $(BUILD)/budgets/receive-1.0.md
-	! python3 flow/budgets.py $(BUILD)/budgets/routed-data.json $(BUDGET_CASES)/routed.json > $(BUILD)/budgets/routed-data.md
+	! python3 flow/budgets.py $(BUILD)/budgets/late-enable.json $(BUDGET_CASES)/routed.json $(BUDGET_CASES)/clocks.json \
+	  > $(BUILD)/budgets/late-enable.md
+	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/late-clock.json $(BUDGET_CASES)/clocks.json \
+	  > $(BUILD)/budgets/late-clock.md
+	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/receive-1.0.json $(BUDGET_CASES)/clocks.json \
+	  > $(BUILD)/budgets/receive-1.0.md
+	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUILD)/budgets/receive-1.1.json $(BUILD)/budgets/unrouted-clocks.json \
+	  > $(BUILD)/budgets/receive-1.1.md
+	! python3 flow/budgets.py $(BUILD)/budgets/routed-data.json $(BUDGET_CASES)/routed.json $(BUDGET_CASES)/clocks.json \
+	  > $(BUILD)/budgets/routed-data.md
+	! python3 flow/budgets.py $(BUDGET_CASES)/report.json $(BUDGET_CASES)/routed.json $(BUILD)/budgets/no-feedback.json \
+	  > $(BUILD)/budgets/no-feedback.md
 	grep '^budgets:' $(BUILD)/budgets/late-enable.md $(BUILD)/budgets/late-clock.md $(BUILD)/budgets/receive-1.0.md \
-	  $(BUILD)/budgets/routed-data.md
+	  $(BUILD)/budgets/receive-1.1.md $(BUILD)/budgets/routed-data.md $(BUILD)/budgets/no-feedback.md
 	grep -q '^budgets: FAIL SDRAM, out: data output enable within one clock -0.94 ns$$' $(BUILD)/budgets/late-enable.md
 	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/late-enable.md) -eq 1 ]
 	grep -q '^budgets: FAIL SDRAM, in: read setup at the input register -0.32 ns$$' $(BUILD)/budgets/late-clock.md
-	grep -q '^budgets: FAIL RGMII receive: latest sampling before the window closes -0.52 ns$$' $(BUILD)/budgets/receive-1.0.md
+	grep -q '^budgets: FAIL RGMII receive: latest sampling before the window closes -1.00 ns$$' $(BUILD)/budgets/receive-1.0.md
 	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/receive-1.0.md) -eq 1 ]
-	grep -q '^budgets: FAIL RGMII receive: earliest sampling after the window opens -0.23 ns$$' $(BUILD)/budgets/routed-data.md
+	grep -q '^budgets: FAIL RGMII receive: latest sampling before the window closes -0.20 ns$$' $(BUILD)/budgets/receive-1.1.md
+	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/receive-1.1.md) -eq 1 ]
+	grep -q '^budgets: FAIL RGMII receive: earliest sampling after the window opens -0.20 ns$$' $(BUILD)/budgets/routed-data.md
 	[ $$(grep -c '^budgets: FAIL' $(BUILD)/budgets/routed-data.md) -eq 1 ]
+	grep -q '^budgets: FAIL, no figure for the routed delays into CLKI and CLKFB of u_eth_rx_pll.pll$$' \
+	  $(BUILD)/budgets/no-feedback.md
 
 # Release step, after make pnr: the packed design and the committed seed's routed design
 frozen:

@@ -5,9 +5,9 @@ module eth_rx_pll (
   output logic locked
 );
 
-  // The receive registers run on CLKOS, 36 degrees (0.8 ns) after the pin clock.
-  // The feedback through CLKOP leaves out the global tree, which adds another 1.5 to
-  // 2.5 ns before the IDDRX1F, and 0.8 ns puts that whole range inside the window.
+  // The receive registers run on CLKOS, 0.4 ns (18 degrees) after CLKOP. The
+  // feedback is routed outside the global tree, and with the RXC input path and
+  // the tree this puts the sampling point in the middle of the data window.
   logic feedback;
 
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -22,7 +22,7 @@ module eth_rx_pll (
     .CLKOS_ENABLE ("ENABLED"),
     .CLKOS_DIV    (5),
     .CLKOS_CPHASE (2),
-    .CLKOS_FPHASE (4)
+    .CLKOS_FPHASE (2)
   ) pll (
     .CLKI         (rgmii_rxc),
     .CLKFB        (feedback),

@@ -342,18 +342,19 @@ module tb_fourstate;
       for (int b = 0; b < 8; b++)
         crc = (crc >> 1) ^ ((crc[0] ^ frame[i][b]) ? 32'hEDB8_8320 : 32'h0);
     crc = ~crc;
+    // Each nibble changes 1.5 ns before the edge that takes it, as in the top-level bench
     for (int i = 0; i < length + 12; i++) begin
       value = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : i < length + 8 ? frame[i - 8] : crc[8 * (i - length - 8) +: 8];
-      @(posedge rgmii_rxc);
-      #500;
+      @(negedge rgmii_rxc);
+      #2_500;
       rgmii_rx_ctl = 1'b1;
       rgmii_rxd    = value[3:0];
-      @(negedge rgmii_rxc);
-      #500;
+      @(posedge rgmii_rxc);
+      #2_500;
       rgmii_rxd    = value[7:4];
     end
-    @(posedge rgmii_rxc);
-    #500;
+    @(negedge rgmii_rxc);
+    #2_500;
     rgmii_rx_ctl = 1'b0;
     rgmii_rxd    = 4'd0;
   endtask
@@ -388,9 +389,11 @@ module tb_fourstate;
     // The JTAG master leaves the toggle handshake between its JTCK and control sides
     // without a reset on purpose, because on the device those flops hold their
     // configuration value (zero): both toggles, their synchronizers and the done edge.
-    // The bench gives them that value 1 us into the control reset, when every flop with a
-    // reset holds its reset value. Its JTCK side is reset by the TAP alone, which needs
-    // TCK, so the TAP is reset next, still inside the control reset.
+    // So do the trigger record toggle, the counter snapshot handshake and the drain's
+    // re-arm toggle, whose synchronizers follow them in reset. The bench gives them that
+    // value 1 us into the control reset, when every flop with a reset holds its reset
+    // value. The JTAG master's JTCK side is reset by the TAP alone, which needs TCK, so
+    // the TAP is reset next, still inside the control reset.
     #1_000_000;
     dut.\u_jtag.request_toggle = 1'b0;
     dut.\u_jtag.request_sync = 2'b00;
@@ -398,6 +401,11 @@ module tb_fourstate;
     dut.\u_jtag.done_sync = 1'b0;
     dut.\u_jtag.done_new = 1'b0;
     dut.\u_jtag.done_seen = 1'b0;
+    dut.\u_trig.trigger_toggle = 1'b0;
+    dut.\u_trig.u_regs.snap_req = 1'b0;
+    dut.\u_trig.u_counters.snap_req_seen = 1'b0;
+    dut.\u_trig.u_counters.snap_ack = 1'b0;
+    dut.\u_seg.u_drain.rearm = 1'b0;
     tap_reset();
     if (dut.rst_ctrl !== 1'b1) begin
       errors++;
