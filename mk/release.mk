@@ -1,5 +1,5 @@
-# Release run and its report in runs/release-1.1.md; runs/release-1.0.md is the record of release 1.0
-RELEASE        ?= 1.1
+# Release run and its report in runs/release-1.2.md; runs/release-1.0.md and runs/release-1.1.md are the records of the earlier releases
+RELEASE        ?= 1.2
 RELEASE_OUT    := $(BUILD)/release
 RELEASE_STEPS  := tools pnr rate-run flash-image coverage netlist-smoke fourstate test frozen area
 RELEASE_TOOLS  := git python3 g++ yosys nextpnr-ecp5 ecppack ecpmulti ecpunpack verilator iverilog vvp sby rumur
@@ -71,7 +71,7 @@ check-release-report:
 	@mkdir -p $(BUILD)/release-report
 	cp -r tests/cases/release/passed $(BUILD)/release-report/passed
 	python3 scripts/release_report.py $(BUILD)/release-report/passed $(RELEASE_STEPS) > $(BUILD)/release-report/passed.md
-	grep -q '^# Release 1.1 run' $(BUILD)/release-report/passed.md
+	grep -q '^# Release 1.2 run' $(BUILD)/release-report/passed.md
 	grep -q '^Result: every step passed' $(BUILD)/release-report/passed.md
 	grep -q '^| pnr | pass | .*seed 4: every clock met, .*, 0 hold violations, ' $(BUILD)/release-report/passed.md
 	grep -q '^| frozen | pass | [0-9,]* s | frozen: PASS, .* packed design .*; frozen: PASS, .* routed design' $(BUILD)/release-report/passed.md

@@ -392,6 +392,8 @@ Two signals go back to the trigger domain through two-flop synchronizers:
   and does not record it.
 * ``rearm`` toggles once per completed segment when ``SEG_CONTROL`` bit 0 is
   set. The trigger domain treats a toggle as an arm, with its ARM event.
+  The toggle has no reset, so a reset of the system domain never shows as a
+  re-arm.
 
 The toggle comes 16 clocks after ``drain_ready`` rises, so the trigger domain,
 whose two synchronizers are alike, sees ``drain_ready`` first. A dropped

@@ -188,7 +188,7 @@ its identifier in the event list.
      - R
      - 1
      - 0
-     - correction bank as of the last apply
+     - correction bank as of the last apply or replay
    * - 0x48
      - TABLE_ADDR
      - RW
@@ -247,7 +247,9 @@ not there (below), and TABLE_ADDR does not step. A counter read names its
 counter with the request and takes a snapshot of that counter alone in the
 trigger domain through a request and acknowledge handshake, so the bus
 stalls for a few clocks. The counters wrap at 2^32 and are cleared by a
-reset of the trigger domain.
+reset of the trigger domain. The handshake keeps its state through a reset
+of either side, so a read that meets a trigger reset returns its own
+counter, counted before the reset or cleared by it.
 
 PERIOD takes ``0x00300000`` to ``0x20000000``, the nominal periods of 3 to
 512 samples that the recovery loop supports. A value outside that range is
@@ -289,7 +291,9 @@ with it. The channel register file keeps its values and its record of the
 written fields through a control reset, so after an oscillator stop the
 channel registers read what was written before it and the replay sends
 those fields again. PRE, LENGTH and SOURCES return to their reset values
-and are not sent.
+and are not sent. A replayed CORR_BANK also sets APPLIED_BANK, so the
+TABLE_DATA refusal and every later apply follow the bank that the chain
+uses.
 
 The replay proceeds one field at a time between bus transfers, and a
 transfer that arrives meanwhile is answered first, so the register slave is
@@ -349,7 +353,8 @@ System registers
      - 0
      - last accepted trigger: index low, index high, ``{frac, source, mode}``.
        The third word holds frac in bits 15:8, source in 6:4 and mode in 2:0,
-       the other bits zero.
+       the other bits zero. A reset of the trigger domain leaves it
+       unchanged until the next acceptance.
    * - 0x0110
      - EVENT_STATUS
      - R
