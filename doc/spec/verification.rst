@@ -527,6 +527,15 @@ bus.
    * - ``replay_written_mark``
      - fields 0x01 to 0x16 of channels 0 and 3 written and applied, a trigger reset of 2 us, and KP of channel 3 written in the first clock after it: STATUS bit 0 of channel 3 stays set after the replay, and the next apply of channel 3 sends KP
      -
+   * - ``trigger_kept_trig_reset``
+     - forced triggers without training, with PRE 600 and LENGTH 1,024, and a trigger reset of 2 us after one acceptance, after three more and after two more: 30 us after each reset TRIGGER reads the trigger that it read before the reset and TRIG_STATUS reads 0x04, and the next acceptance replaces it
+     -
+   * - ``trigger_ctrl_reset``
+     - one forced trigger, then the oscillator stops for 2 us: TRIGGER reads 0, 0, 0 and TRIG_STATUS 0 after the control reset, and the next forced trigger shows in TRIGGER and is kept through a trigger reset
+     -
+   * - ``corr_bank_ctrl_reset``
+     - CORR_BANK 1 applied on channels 1 and 2, then the oscillator stops for 2 us and the host opens a new session: CORR_BANK and APPLIED_BANK read 1 and the replay writes a SET entry of CORR_BANK with 1. A later apply of THRESHOLD alone writes one SET entry, after which APPLIED_BANK still reads 1 and a TABLE_DATA write into bank 1 is refused with ``0xE0000004``, while bank 0 takes one and TABLE_ADDR steps
+     -
    * - ``net_soft_reset_sys``, ``net_soft_reset_eth``
      - SOFT_RESET bit 0 or bit 2 written over UDP, with the host repeating the write and SOFT_RESET = 0 every 20 us and opening a new session on ``SESSION`` or after 100 us of silence, for up to 400 us: the domain is reset once for 1,024 control clocks (20.48 us, up to 1 us more), after a system reset a new session works, after an Ethernet reset the session is kept and the repeat gets the stored reply, and SOFT_RESET then reads 0
      -

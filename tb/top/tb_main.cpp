@@ -65,6 +65,7 @@ constexpr uint32_t kTrigControl = 0x0100;
 constexpr uint32_t kTrigPre = 0x0102;
 constexpr uint32_t kTrigLength = 0x0103;
 constexpr uint32_t kTrigSources = 0x0104;
+constexpr uint32_t kTrigRecord = 0x0108;
 constexpr uint32_t kEventStatus = 0x0110;
 constexpr uint32_t kEventHead = 0x0111;
 constexpr uint32_t kEventPop = 0x0115;
@@ -1449,6 +1450,8 @@ struct Script {
   size_t next_case_event = 0;
   std::vector<linkgen::ModelEvent> case_events;
   std::array<int, kChannels> retrain_count{};
+  std::array<uint32_t, 3> trigger_record{};
+  bool trigger_record_taken = false;
   bool verbose = false;
 
   // Bus
@@ -4139,6 +4142,31 @@ struct Script {
       if (checker.accepted.empty()) fail("no trigger accepted, expected one of mode %s", w.at(1).c_str());
       else if (checker.accepted.back().mode != int(number(1)))
         fail("last trigger of mode %d, expected %s", checker.accepted.back().mode, w[1].c_str());
+    } else if (cmd == "trigger_record") {
+      // trigger_record last|kept|zero: TRIGGER against the last accepted trigger, the words that
+      // the last "trigger_record last" read, or the reset value
+      const std::string& against = w.at(1);
+      std::array<uint32_t, 3> expected{};
+      if (against == "last") {
+        if (checker.accepted.empty()) throw std::runtime_error("trigger_record last before any acceptance");
+        const Accepted& a = checker.accepted.back();
+        expected = {uint32_t(a.index), uint32_t(a.index >> 32), uint32_t(a.frac << 8 | a.source << 4 | a.mode)};
+      } else if (against == "kept") {
+        if (!trigger_record_taken) throw std::runtime_error("trigger_record kept before trigger_record last");
+        expected = trigger_record;
+      } else if (against != "zero") {
+        throw std::runtime_error("trigger_record takes last, kept or zero");
+      }
+      std::array<uint32_t, 3> got{read(kTrigRecord), read(kTrigRecord + 1), read(kTrigRecord + 2)};
+      if (got != expected)
+        fail("TRIGGER reads %08x %08x %08x, expected %08x %08x %08x (%s)", got[0], got[1], got[2], expected[0],
+             expected[1], expected[2], against.c_str());
+      else
+        note("TRIGGER reads %08x %08x %08x (%s)", got[0], got[1], got[2], against.c_str());
+      if (against == "last") {
+        trigger_record = got;
+        trigger_record_taken = true;
+      }
     } else if (cmd == "expect_invalid_record") {
       if (last_record_invalid == 0) fail("last record holds no invalid samples");
     } else if (cmd == "wait_trigger") {
