@@ -521,6 +521,12 @@ bus.
    * - ``rearm_pll_loss``
      - the same with the sample reference stopped for 10 us instead of the reset, so that the trigger PLL loses lock
      -
+   * - ``counter_read_trig_reset``
+     - no traffic, PERIOD of channel 1 at 0x00500000, and fourteen trigger resets of 2 us, each after an odd number of counter reads. The first read after each reset is presented 0 to 6 control clocks after the reset ends at its source and names another counter than the read before it, LOOP_PERIOD of channel 1 or MATCHES of channel 2. Every read gives its own counter's value, 0x00500000 or the reset period 0x00400000 for LOOP_PERIOD and 0 for MATCHES
+     -
+   * - ``rearm_sys_trig_reset``
+     - re-arm after every segment, and SOFT_RESET = 3 for 4 us after two forced segments and again after one more, then a trigger reset and SOFT_RESET bit 0 alone after one more. After every reset TRIG_STATUS bits 1 and 4 read 0 and no ARM entry was written
+     -
    * - ``event_replay_raise``
      - arm, force and an apply of channel 0's offset written back to back, with PRE stepped in half blocks so that the apply meets every block from 12 after to 12 before the acceptance block: every apply has its INVALID entry at the index of its SET entry and VALID one block later, also where the TRIGGER entry delays the SET entry
      -

@@ -54,7 +54,7 @@ enum Op {
   kOpStopAdc = 6, kOpStopRef = 7, kOpWaitReset = 8, kOpSetIndex = 9,
   kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16,
   kOpOscStop = 17, kOpPhyEvent = 18, kOpFlashHold = 19, kOpFlashLimit = 20, kOpFlashCut = 21,
-  kOpJtagTapReset = 22
+  kOpJtagTapReset = 22, kOpWaitCtrl = 23
 };
 
 // Register map
@@ -1726,6 +1726,39 @@ struct Script {
       write(kSegControl, 0);
       wait_drain_ready(400);
       payload = read(kFramePayload);
+    }
+  }
+
+  // read_near_reset DOMAIN LEVEL CLOCKS ADDRESS VALUE...
+  // The read is presented CLOCKS control clocks after the reset reaches LEVEL at its source, or after
+  // the last command when it is there already, and must give one of the values. While the reset is
+  // asserted a refusal as not ready is accepted too, because the slave sees the reset two or three
+  // clocks late.
+  void read_near_reset(const std::vector<std::string>& w) {
+    if (w.size() < 6) throw std::runtime_error("read_near_reset needs DOMAIN LEVEL CLOCKS ADDRESS VALUE...");
+    const std::string& name = w[1];
+    if (name != "sys" && name != "trig" && name != "eth") throw std::runtime_error("read_near_reset takes sys, trig or eth");
+    int level = std::stoi(w[2]);
+    if (level != 0 && level != 1) throw std::runtime_error("read_near_reset takes level 0 or 1");
+    int clocks = std::stoi(w[3]);
+    uint32_t address = uint32_t(std::stoul(w[4], nullptr, 0));
+    std::vector<uint32_t> values;
+    for (size_t i = 5; i < w.size(); i++) values.push_back(uint32_t(std::stoul(w[i], nullptr, 0)));
+
+    call(kOpWaitReset, name == "sys" ? 0 : name == "trig" ? 1 : 5, level);
+    call(kOpWaitCtrl, clocks);
+    Result r = call(kOpRead, int(address), 1);
+
+    bool answered = !r.err && std::find(values.begin(), values.end(), r.data) != values.end();
+    bool refused = r.err && r.data == 0xE0000002 && level == 1;
+    note("%s reset %s + %d clocks: read of %04x gave %s %08x", name.c_str(), level ? "start" : "end", clocks,
+         address, r.err ? "err" : "ok", r.data);
+    if (!answered && !refused) {
+      std::string list;
+      for (uint32_t v : values) list += format(" %08x", v);
+      fail("%s reset %s + %d clocks: read of %04x gave %s %08x, expected ok with one of%s%s", name.c_str(),
+           level ? "start" : "end", clocks, address, r.err ? "err" : "ok", r.data, list.c_str(),
+           level ? " or err E0000002" : "");
     }
   }
 
@@ -4334,6 +4367,8 @@ struct Script {
       if (w.size() > 2 && (value & mask) != (uint32_t(number(2)) & mask))
         fail("read of %s gave %08x, expected %s%s", w[1].c_str(), value, w[2].c_str(),
              w.size() > 3 ? (" in the bits of " + w[3]).c_str() : "");
+    } else if (cmd == "read_near_reset") {
+      read_near_reset(w);
     } else if (cmd == "eth_ppm") {
       // Receive clock against the system clock, in ppm, from 0 to +-125
       int ppm = std::stoi(w.at(1));

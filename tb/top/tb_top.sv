@@ -292,6 +292,7 @@ module tb_top
   localparam int OP_FLASH_LIMIT = 20;
   localparam int OP_FLASH_CUT  = 21;
   localparam int OP_JTAG_TAP_RESET = 22;
+  localparam int OP_WAIT_CTRL  = 23;
 
   initial begin
     int op, arg0, arg1, arg2;
@@ -319,6 +320,11 @@ module tb_top
         end
         OP_WAIT_TRIG: begin
           repeat (arg0) @(posedge dut.clk_trig);
+          tb_wait_done(0);
+        end
+        // Ends at a falling edge, where a transfer presented at once starts
+        OP_WAIT_CTRL: begin
+          repeat (arg0) @(negedge osc_clk);
           tb_wait_done(0);
         end
         OP_POWER_UP: begin
