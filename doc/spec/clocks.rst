@@ -40,7 +40,7 @@ Clocks
      - trigger PLL ``CLKOP`` (lower left), from ``sample_ref_clk``
      - sample index, trigger chains, combiner, ring write, elastic buffer read
    * - ``clk_eth_rx``
-     - 125 MHz, 90 degrees after ``RXC``
+     - 125 MHz, ``CLKOS`` 0.4 ns after ``CLKOP``
      - Ethernet PLL ``CLKOS`` (lower right), from ``rgmii_rxc``
      - RGMII receive registers and the receive side of the MAC
    * - ADC edge clock
@@ -574,20 +574,30 @@ lower-right PLL input (AD32), and the PLL drives the ``IDDRX1F`` of bank 4
 from ``CLKOS`` through a global net. General routing from a bank 4 pin would
 add about 5 ns of unmatched delay, which is why the clock uses the PLL pin.
 
-The PLL feedback runs from ``CLKOP`` inside the PLL and does not include the
-global tree. The sampling point is therefore the ``CLKOS`` phase plus the
-tree delay (1.5 to 2.5 ns, *assumed*) less the data input delay (0.83 to
-0.88 ns, the LVCMOS25 buffer) after the ``RXC`` edge. The data go straight
-into their ``IDDRX1F``, so nextpnr reports no routed path for them, and
-``flow/budgets.py`` adds one to the buffer delay only where the report gives
-it. Half the 0.50 ns aperture comes off each end of the window, which leaves
-0.85 to 3.15 ns for the sampling point. The whole assumed range of 1.05 ns
-fits there for any phase from 0.23 to 1.48 ns.
+The PLL aligns its feedback input ``CLKFB`` with its reference input
+``CLKI``. ``RXC`` reaches ``CLKI`` through its LVCMOS25 buffer (0.83 to
+0.88 ns) and a short dedicated route. The feedback runs from ``CLKOP`` to
+``CLKFB`` through general routing, outside the global tree, so ``CLKOP``
+leaves the PLL ahead of ``CLKI`` by the feedback delay. ``clk_eth_rx`` leaves
+at the ``CLKOS`` phase after ``CLKOP`` and reaches the ``IDDRX1F`` through
+the global tree (1.5 to 2.5 ns, *assumed*). The data go straight into their
+``IDDRX1F`` through the same kind of buffer. The sampling point after the
+``RXC`` edge at the pins is therefore
 
-``CLKOS`` is set 0.8 ns after ``CLKOP``, half a VCO cycle
-(``CLKOS_CPHASE`` 2 with ``CLKOP_CPHASE`` 2, ``CLKOS_FPHASE`` 4), which is
-36 degrees of the unchanged 125 MHz output. It samples 1.42 to 2.47 ns after
-``RXC``, and it is the best of the 0.2 ns steps:
+    clock buffer + route to ``CLKI`` - feedback route + ``CLKOS`` phase + tree - data buffer
+
+``flow/clock_dump.py`` reads the two routes into the PLL from the routed
+design after routing, and ``flow/budgets.py`` takes them from there. nextpnr
+reports no routed path for the data, so the budget adds one to the data
+buffer only where the report gives it. Half the 0.50 ns aperture comes off
+each end of the window, which leaves 0.85 to 3.15 ns for the sampling point.
+The assumed figures span 1.10 ns, so the phase has 1.20 ns of room.
+
+``CLKOS`` is set 0.4 ns after ``CLKOP``, two fine steps (``CLKOS_CPHASE`` 2
+as for ``CLKOP``, ``CLKOS_FPHASE`` 2 against its 0), which is 18 degrees of
+the unchanged 125 MHz output. With the routes of
+the release 1.2 layout (0.25 ns to ``CLKI``, 0.65 ns of feedback) it samples
+1.45 to 2.55 ns after ``RXC``, in the middle of the window:
 
 .. list-table::
    :header-rows: 1
@@ -596,27 +606,28 @@ fits there for any phase from 0.23 to 1.48 ns.
      - Sampling point after ``RXC``
      - After the window opens
      - Before the window closes
-   * - 0.6 ns
-     - 1.22 to 2.27 ns
-     - 0.37
-     - 0.88
-   * - 0.8 ns (used)
-     - 1.42 to 2.47 ns
-     - 0.57
-     - 0.68
-   * - 1.0 ns
-     - 1.62 to 2.67 ns
-     - 0.77
-     - 0.48
+   * - 0.0 ns
+     - 1.05 to 2.15 ns
+     - 0.20
+     - 1.00
+   * - 0.4 ns (used)
+     - 1.45 to 2.55 ns
+     - 0.60
+     - 0.60
+   * - 0.8 ns (release 1.1)
+     - 1.85 to 2.95 ns
+     - 1.00
+     - 0.20
    * - 2.0 ns (release 1.0)
-     - 2.62 to 3.67 ns
-     - 1.77
-     - -0.52
+     - 3.05 to 4.15 ns
+     - 2.20
+     - -1.00
 
-Margins are in ns. The release 1.0 phase of 90 degrees puts the sampling
-point at the window's centre only where the tree delay equals the data input
-delay, and it misses once the tree exceeds about 2.0 ns. The phase must be
-set again once a board has measured its tree delay.
+Margins are in ns. Without the routes into the PLL, or with routes that
+cancel, each sampling point moves 0.40 ns later. The phase used then still
+passes with 0.20 ns before the window closes, while the 0.8 ns of release 1.1
+misses by 0.20 ns, which ``check-budgets-bad`` shows. The phase must be set
+again once a board has measured its tree delay.
 
 **RGMII transmit.** ``TXD`` and ``TX_CTL`` leave ``ODDRX1F`` registers on
 ``clk_sys`` and ``TXC`` leaves an identical register on ``clk_sys_90``, so the

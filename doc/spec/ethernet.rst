@@ -18,8 +18,9 @@ Receive path
 
 ``rgmii_rxc`` enters the lower-right PLL input (AD32), and the PLL output
 ``clk_eth_rx`` clocks the ``IDDRX1F`` of ``rgmii_rxd[3:0]`` and
-``rgmii_rx_ctl`` in bank 4, 90 degrees after the pin clock (Clocks, resets
-and floorplan, interface timing). The rising edge gives the low nibble and
+``rgmii_rx_ctl`` in bank 4 from ``CLKOS``, 0.4 ns after the PLL's ``CLKOP``,
+which puts the sampling point in the middle of the data window (Clocks,
+resets and floorplan, interface timing). The rising edge gives the low nibble and
 ``RX_DV``, the falling edge the high nibble and ``RX_DV xor RX_ER``.
 
 The receiver waits for ``RX_DV`` and skips preamble bytes (0x55) up to the

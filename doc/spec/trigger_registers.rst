@@ -354,7 +354,8 @@ System registers
      - last accepted trigger: index low, index high, ``{frac, source, mode}``.
        The third word holds frac in bits 15:8, source in 6:4 and mode in 2:0,
        the other bits zero. A reset of the trigger domain leaves it
-       unchanged until the next acceptance.
+       unchanged until the next acceptance, so its index can lie before
+       the reset, which restarts the sample index.
    * - 0x0110
      - EVENT_STATUS
      - R

@@ -419,17 +419,25 @@ Every missed target, failing test and unbuilt part, with its reason.
     change elsewhere can move a few tens of LUT4 into or out of a channel's
     compare unit. The area gate compares each channel with its own release
     1.0 count.
-15. Weak spots found by reading the trigger slave, not shown by a test and
-    not mended: the control reset clears the slave's record of the
-    correction bank in use while the channel register file keeps CORR_BANK,
-    so after an oscillator stop the first apply that does not rewrite
-    CORR_BANK sets APPLIED_BANK to 0 while the chain keeps the bank that the
-    replay sent, and the TABLE_DATA refusal then guards the wrong bank. A
-    trigger reset after an odd number of accepted triggers returns the
-    trigger toggle to 0, which the control side takes as a new trigger and
-    copies a cleared record, so TRIGGER reads 0 until the next acceptance.
-16. The RGMII receive budget rests on the assumed global tree of 1.5 to
-    2.5 ns (nextpnr treats global clocks as ideal) and leaves out the delay
-    from the `RXC` pad to the PLL input. An accepted trigger whose record a
-    trigger reset ends before the freeze gives no segment and is not counted
-    as dropped, as the trigger registers chapter states.
+15. The RGMII receive budget rests on the assumed global tree of 1.5 to
+    2.5 ns (nextpnr treats global clocks as ideal), and takes the routed
+    delays into the receive PLL's `CLKI` and `CLKFB` from nextpnr's
+    database as they are, not from a characterized figure. An accepted
+    trigger whose record a trigger reset ends before the freeze gives no
+    segment and is not counted as dropped, as the trigger registers chapter
+    states.
+16. Weak spots found by reading the clock crossings, not shown by a test
+    and not mended. The drain copies the trigger record a few system clocks
+    after it sees the freeze, and in overwrite mode with every slot ready
+    only after the manager's rescan (over 4 us). A trigger reset in that
+    window clears what it copies, so the segment's header would carry
+    trigger index 0, PRE and LENGTH at their reset values and no symbols or
+    events. A trigger reset during the SYNC training step (about 70 us)
+    leaves the step without an answer, so the sequencer waits its 10 ms
+    timeout, sets align error 7 and counts a failure before it trains
+    again, or stays failed with automatic retraining off. A TABLE_DATA write
+    pushed in the clock in which a trigger reset begins may be acknowledged
+    and not written. The counter-read case reaches only a read presented
+    just after a trigger reset, because the bus holds every access while
+    the SOFT_RESET write that starts the reset is answered, so a read in
+    flight at the reset's start is not shown by a test.
