@@ -354,18 +354,16 @@ margins to the seed's ``budgets.md``. A negative margin
 fails the seed, and the release criterion counts only seeds whose budgets pass.
 The routed figures quoted below come from ``make pnr`` on the release 1.0
 commit (6b3447d), committed seed 1, router1, which met every clock (``clk_sys``
-144.43 MHz). The release run of 1.1 recomputes them on each of its seeds
-(``runs/release-1.1.md``).
+144.43 MHz). The release run of 1.2 recomputes them on each of its seeds
+(``runs/release-1.2.md``).
 
-On the release 1.1 run (commit 672a95c) seeds 1, 3 and 4 were routed with
+On the release 1.2 run (commit 01a402f) seeds 1, 3 and 4 were routed with
 every clock met, and their budgets passed with these margins: SYNC 0.78 ns
 either side of the sample edge, SDRAM output setup 1.15 and hold 2.40, SDRAM
 read setup 1.28 and hold 1.62, RGMII transmit 0.60 on either side at the
-PHY, RGMII receive 0.57 after the window opens and 0.68 before it closes,
-JTAG 14.42 or more, and the SDRAM data enable 0.68 to 1.45 (4.78 ns routed
-on seed 3 from the enable register of ``g_dq[4]`` to ``sdram_dq[30]``). With
-the receive clock at its release 1.0 phase of 2.0 ns the receive budget
-misses the window by 0.52 ns at a tree of 2.5 ns.
+PHY, RGMII receive 0.60 at either end of the window, JTAG 14.22 or more, and
+the SDRAM data enable 0.57 to 1.56 (4.89 ns routed on seed 1 from the enable
+register of ``g_dq[4]`` to ``sdram_dq[24]``).
 
 .. list-table::
    :header-rows: 1
@@ -442,9 +440,10 @@ section).
      - 2.8 ns per 4 ns half period, 0.6 to 3.4 ns after ``RXC`` (PHY skew
        ±0.5 ns, *assumed*)
      - ±0.1 ns (*assumed*)
-     - ``IDDRX1F`` 0.50 ns aperture, LVCMOS25 input 0.83 to 0.88 ns, clock
-       tree 1.5 to 2.5 ns (*assumed*)
-     - 0.57 ns after the window opens, 0.68 ns before it closes
+     - ``IDDRX1F`` 0.50 ns aperture, LVCMOS25 input 0.83 to 0.88 ns on
+       clock and data, routed 0.25 ns to ``CLKI`` and 0.65 ns of feedback,
+       clock tree 1.5 to 2.5 ns (*assumed*)
+     - 0.60 ns at either end of the window
    * - RGMII transmit
      - ``TXC`` from ``clk_sys_90``, 2.0 ns after the data
      - 1.0 ns setup and hold (RGMII)
@@ -596,7 +595,8 @@ The assumed figures span 1.10 ns, so the phase has 1.20 ns of room.
 ``CLKOS`` is set 0.4 ns after ``CLKOP``, two fine steps (``CLKOS_CPHASE`` 2
 as for ``CLKOP``, ``CLKOS_FPHASE`` 2 against its 0), which is 18 degrees of
 the unchanged 125 MHz output. With the routes of
-the release 1.2 layout (0.25 ns to ``CLKI``, 0.65 ns of feedback) it samples
+the release 1.2 layout (0.25 ns to ``CLKI`` and 0.65 ns of feedback on every
+seed) it samples
 1.45 to 2.55 ns after ``RXC``, in the middle of the window:
 
 .. list-table::

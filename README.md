@@ -67,8 +67,9 @@ are reported as misses, and fail the run if they pass. Build outputs go to
 `$(BUILD)`, `build/` by default.
 
 Full-size runs are outside CI. `make release` runs all of them from a clean
-checkout, side by side, records each in `runs/release-1.1.md` and fails
-unless every one passed (`runs/release-1.0.md` is the record of release 1.0):
+checkout, side by side, records each in `runs/release-1.2.md` and fails
+unless every one passed (`runs/release-1.0.md` and `runs/release-1.1.md` are
+the records of the earlier releases):
 
 | Command | What it runs |
 |---|---|
@@ -85,7 +86,7 @@ unless every one passed (`runs/release-1.0.md` is the record of release 1.0):
 | `make ooc-front`, `ooc-loop`, `ooc-symbol`, `ooc-trig`, `ooc-capture`, `ooc-sdram`, `ooc-seg`, `ooc-eth`, `ooc-bridge`, `ooc-flash`, `ooc-jtag`, `ooc-mdio`, `ooc-top` | each unit placed and routed alone against its clock, with the carry-chain rewrite of the whole device |
 
 Every image is synthesized by `flow/synth.sh` from the same sources. The
-shipped image of release 1.1 is the default build (`SEQUENCE_OPTION=1`,
+shipped image of release 1.2 is the default build (`SEQUENCE_OPTION=1`,
 `GOLDEN=0`). `SEQUENCE_OPTION=0` builds the image without the sequence
 trigger option, where mode 7 acts as off and CAPABILITY bit 0 reads 0, and
 `GOLDEN=1` the golden image kind. The flash file's golden region holds the
@@ -103,30 +104,31 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 ## Status
 
 Figures below name the record in `runs/` that they come from and the tree
-they were taken on. This README describes the code of commit 672a95c, the
-release 1.1 commit; the commits after it change records and documents only.
+they were taken on. This README describes the code of commit 01a402f, the
+release 1.2 commit; the commits after it change records and documents only.
 
 Release 1.0 is commit 6b3447d: `make release` from a clean clone of it
 passed all nine steps in 3,604 s (`runs/release-1.0.md`). Pins, I/O
-standards and clock frequencies are frozen at that release; release 1.1
-changes two listed items of the frozen list, the RGMII receive clock's
-phase and the JTCK constraint.
+standards and clock frequencies are frozen at that release. Two listed items
+of the frozen list differ from it: the RGMII receive PLL's `CLKOS_CPHASE`,
+which with its unchanged `CLKOS_FPHASE` puts `CLKOS` 0.4 ns after `CLKOP`,
+and the JTCK constraint. Release 1.1, with the sequence trigger option, is
+commit 672a95c (`runs/release-1.1.md`).
 
-Release 1.1, with the sequence trigger option, is commit 672a95c (tag
-`release-1.1`): `make release` from a clean clone of it passed all ten steps
-in 4,064 s (`runs/release-1.1.md`):
+Release 1.2 is commit 01a402f (tag `release-1.2`): `make release` from a
+clean clone of it passed all ten steps in 3,912 s (`runs/release-1.2.md`):
 
-| Step | Result on 672a95c |
+| Step | Result on 01a402f |
 |---|---|
-| pnr | passed: release criterion met on the committed seed 1 and on seeds 3 and 4, each with every clock met (`clk_sys` 141.66, 138.37 and 148.79 MHz, `clk_trig` 77.5 to 84.2 MHz, JTCK 105.2 MHz or more against 25), 0 hold violations, 0 crossing failures of 1,684 paths and every interface budget (smallest 0.57 ns, RGMII receive); seed 2 was stopped by the router watch with 37,891 arcs left (known issue 1) |
+| pnr | passed: release criterion met on the committed seed 1 and on seeds 3 and 4, each with every clock met (`clk_sys` 135.67, 135.78 and 127.55 MHz, `clk_trig` 72.0 to 76.6 MHz, JTCK 143.3 MHz or more against 25), 0 hold violations, 0 crossing failures of 1,684 paths and every interface budget (smallest 0.57 ns, SDRAM data enable on seed 1; RGMII receive 0.60 ns at either end); seed 2 routed and missed `clk_sys` at 118.57 MHz (known issue 1) |
 | rate-run | passed: 457.9 records/s against 440, SDRAM 284.7 MB/s, `READ_WAIT_MAX` 81 against 82 |
-| flash-image | passed: golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 141.66 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
-| coverage | passed: 95.8 % (6,129 of 6,395 lines) |
+| flash-image | passed: golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 135.67 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
+| coverage | passed: 95.8 % (6,123 of 6,389 lines) |
 | netlist-smoke | passed, and the planted LUT failed |
 | fourstate | passed, and `fourstate-bad` failed as planted |
-| test | passed: 230 checks, 0 failed, no known misses (1,334 s beside the other steps) |
-| frozen | passed: 3,906 items of release 1.0 unchanged and 2 changed as listed in the packed design, 3,916 unchanged and 3 changed as listed in the routed seed 1 |
-| area | passed: the compare and qualifier unit 2,050 to 2,077 LUT4 per channel against limits of 2,092 to 2,115 (110 % of release 1.0), 1,713 flip-flops against 1,791 |
+| test | passed: 235 checks, 0 failed, no known misses (1,672 s beside the other steps) |
+| frozen | passed: 3,907 items of release 1.0 unchanged and 1 changed as listed in the packed design, 3,917 unchanged and 2 changed as listed in the routed seed 1 |
+| area | passed: the compare and qualifier unit 2,049 to 2,067 LUT4 per channel against limits of 2,092 to 2,115 (110 % of release 1.0), 1,713 flip-flops against 1,791 |
 | tools | passed |
 
 Met:
@@ -165,6 +167,16 @@ Met:
   netlist (`check-sync-inputs`) and the routed crossing check fail a
   synchronizer fed through logic (`check-sync-inputs-bad`,
   `check-crossings-logic-bad`).
+- Defects of the clock crossings fixed in release 1.2, each shown by a
+  top-level case that failed before: TRIGGER keeps the last accepted trigger
+  through a trigger reset after any number of acceptances, and returns to 0
+  with a control reset (`trigger_kept_trig_reset`, `trigger_ctrl_reset`);
+  after a control reset APPLIED_BANK and the TABLE_DATA refusal follow the
+  bank that the replay sent (`corr_bank_ctrl_reset`); a counter read just
+  after a trigger reset returns its own counter (`counter_read_trig_reset`);
+  and a system reset is never counted as a refused re-arm
+  (`rearm_sys_trig_reset`). The toggles behind them keep their values
+  through a reset of their own domain, as the JTAG master's already did.
 - The bit-exact model, the link generator and their unit tests pass. Every
   top-level testbench case in CI matches the model on every record, and
   every segment read back over UDP matches the model's ring content sample
@@ -235,24 +247,24 @@ Met:
   MHz) and the Ethernet unit with the readout stream slice (173.52 and
   168.07 MHz). The MDIO
   master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
-- Whole-device timing: on the release run of commit 672a95c (without
-  `--timing-allow-fail`) seeds 1, 3 and 4 routed in 2,057 to 2,760 s and met
+- Whole-device timing: on the release run of commit 01a402f (without
+  `--timing-allow-fail`) seeds 1, 3 and 4 routed in 2,415 to 3,542 s and met
   every clock with its constraint, JTCK at 25 MHz included: `clk_sys`
-  141.66, 138.37 and 148.79 MHz, `clk_trig` 77.5 to 84.2 MHz, `clk_eth_rx`
-  157.1 to 170.8 and the capture clocks 179 or more. Run r41 of the same RTL
-  routed all four seeds, seed 2 included (`clk_sys` 144.20 MHz). The build
-  id, the image kind and the option reach the netlist only as the set or
-  reset kind of strap flip-flops, so every build of one tree places and
-  routes alike, and `flow/netlist_same.py` checks it for the two flash
-  builds (`runs/pnr-full.md`, tenth and twelfth rounds). A router1 seed that
+  135.67, 135.78 and 127.55 MHz, `clk_trig` 72.0 to 76.6 MHz, `clk_eth_rx`
+  163.2 to 176.9 and the capture clocks 177 or more. Run r43 of the same RTL
+  gave the same figures on every seed. The build id, the image kind and the
+  option reach the netlist only as the set or reset kind of strap
+  flip-flops, so every build of one tree places and routes alike, and
+  `flow/netlist_same.py` checks it for the two flash builds
+  (`runs/pnr-full.md`, tenth to thirteenth rounds). A router1 seed that
   gains fewer than 6,000 arcs in 10 minutes of routing, scaled by its share
   of a core, is stopped and counted as failed (`check-router-watch`). Every
   routed seed lists its ten worst register paths per clock.
 - The full-size flash image: on the release run the shipped and golden
-  builds met every clock on the committed seed (`clk_sys` 141.66 and
+  builds met every clock on the committed seed (`clk_sys` 135.67 and
   144.43 MHz), and the image assembled with `ecpmulti` passed
   `scripts/check_flash_image.py` and the update replay.
-- The routed crossing check passes on every routed seed of r41 and of the
+- The routed crossing check passes on every routed seed of r43 and of the
   release run: 1,684 paths in 201 named groups, every gray and handshake bus
   within its bound and no synchronizer fed through logic.
 - The whole design synthesizes and packs with the frozen pins; every port
@@ -268,9 +280,12 @@ Met:
   external interface has a timing budget in `doc/spec/clocks.rst` from the
   Trellis speed-8 I/O delays and the routed pin paths, with its assumed
   figures marked; the SDRAM clock moved to 4.0 ns to leave 1.1 to 2.4 ns on
-  every side of it, and the RGMII receive clock to 0.8 ns after `RXC`,
-  which leaves 0.57 and 0.68 ns over the assumed clock tree of 1.5 to
-  2.5 ns (2.0 ns after `RXC` gave -0.52 ns at 2.5 ns).
+  every side of it. The RGMII receive budget carries the `RXC` input buffer
+  and the routed delays into the receive PLL (`flow/clock_dump.py`), and
+  `CLKOS` at 0.4 ns after `CLKOP` leaves 0.60 ns at either end of the window
+  over the assumed clock tree of 1.5 to 2.5 ns on every release seed; the
+  0.8 ns of release 1.1 misses by 0.20 ns where the routes into the PLL
+  cancel (`check-budgets-bad`).
 - The segment bench checks the readout fetcher's own flags in every clock,
   on the behavioural SDRAM port and on the real controller: `rd_done` never
   with a word, at most 1,024 words in the FIFO and at most 960 at each
@@ -289,16 +304,15 @@ Met:
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Seed 2 of the release 1.1 run did not finish: the router watch stopped
-   it with 37,891 arcs left after it gained 4,382 in ten minutes, on a
-   machine loaded to about 27 by the other release steps. The watch scales
-   its window by nextpnr's share of a core, but takes that share over the
-   whole process, whose placement runs on two threads, so it read 1.00 and
-   did not lengthen the window. A share over the routing alone is not
-   built. The same seed routed completely in run r41 of the same RTL, before
-   the JTCK constraint and the receive phase, so whether it would have
-   finished on the release tree is not known. The criterion needs only one
-   seed beside the committed one, and seeds 3 and 4 met.
+1. Seed 2 of the release 1.2 run, and of run r43 of the same RTL, routed
+   and missed `clk_sys` at 118.57 MHz: the readout's `payload` clear runs
+   4.38 ns from its LUT to a `payload` flop placed across the die. The
+   criterion needs only one seed beside the committed one, and seeds 3 and
+   4 met. The router watch scales its window by nextpnr's share of a core,
+   but takes that share over the whole process, whose placement runs on two
+   threads, so on a loaded machine it reads 1.00 and does not lengthen the
+   window. It stopped seed 2 of the release 1.1 run that way; a share over
+   the routing alone is not built.
 2. Router1 stalled on some placements of the seventh round (100 to 340 s
    per thousand arcs with 16,000 to 250,000 arcs left), which were stopped
    by hand. No seed of r25, r26 or the release runs stalled, so the watch
@@ -308,9 +322,11 @@ Every missed target, failing test and unbuilt part, with its reason.
    tried and is kept only for its congestion maps.
 3. The bridge's header shift register and the executor's `body_addr`,
    `word_count` and `request_addr` still take a clear or enable of their own
-   from logic far from them. They are not among the worst paths of r41 or of
-   the release run, where `clk_sys` has 13 MHz or more of margin, and are
-   not rewritten.
+   from logic far from them, and are not rewritten. On the release 1.2 run
+   the header is the worst `clk_sys` path of seed 3 (7.36 ns to
+   `length_ok`), and `clk_sys` keeps 2.5 to 10.8 MHz of margin on the seeds
+   that met (seed 4 at 127.55 MHz, its worst path from the receive FIFO's
+   `rd_avail` into the parser).
 4. The Ethernet reset copies now feed a stage flop in each unit, which
    `flow/reset_stages.py` moves among its loads before routing, because
    fixing a flop on a site before packing makes nextpnr-ecp5 0.11 stop on

@@ -1547,3 +1547,71 @@ receive budget, which left out the clock tree.
 The release run of the merged tree, which adds the RGMII receive phase of 0.8 ns after
 RXC and the JTCK constraint at 25 MHz, so that both are timed and budgeted on routed
 seeds.
+
+# Thirteenth round: handshakes across one-sided resets, the receive clock's input path (run r43)
+
+## What changed
+
+Commits 7d9f7d6 to 7017336. The trigger record toggle, the counter snapshot request
+and acknowledge and the drain's re-arm toggle no longer have a reset, and their
+receiving ends follow them in reset, so a reset of one side alone is never taken for
+an acceptance, an answer or a re-arm. A replayed CORR_BANK sets the trigger slave's
+record of the written bank. The RGMII receive budget now carries the `RXC` input
+buffer and the routed delays into the receive PLL's `CLKI` and `CLKFB`, which
+`flow/clock_dump.py` writes after routing, and `CLKOS` moves from 0.8 to 0.4 ns after
+`CLKOP`. Run r43 is `make pnr PNR_DIAGNOSE=1` on commit 7017336, four seeds side by
+side, with two helper testbench builds on the machine and, for its last 29 minutes,
+the release 1.2 run (load about 22).
+
+## Result
+
+Seeds 1, 3 and 4 met every clock and hold, so the release criterion was met. Seed 2
+missed `clk_sys` by 0.43 ns:
+
+| Clock | Constraint (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125.0 | 135.7 | 118.6 | 135.8 | 127.6 |
+| clk_trig | 62.5 | 72.0 | 72.9 | 76.6 | 74.7 |
+| clk_eth_rx | 125.0 | 176.9 | 176.4 | 163.2 | 164.6 |
+| osc_clk | 50.0 | 69.0 | 67.9 | 64.5 | 70.7 |
+| adc_clk (worst of 4) | 125.0 | 187.3 | 171.2 | 177.4 | 183.1 |
+| u_jtag.jtck | 25.0 | 143.3 | 153.4 | 170.9 | 176.7 |
+
+    Wall time: 3541 s for the seeds side by side, after 310 s of synthesis.
+    crossings: 1684 paths in 201 groups, 1630 bounded, 0 failures (every seed)
+    budgets: PASS, 15 margins, smallest 0.57 ns (seed 1, SDRAM data output enable), 0.60 ns on the others
+
+Seed 2's worst `clk_sys` path is the readout's `payload` clear again (8.43 ns): the
+queue's state reaches the clear's LUT at (89,76) in 3.76 ns, and the clear then runs
+4.38 ns to a `payload` flop placed at (119,8). The readout did not change in this
+round, so this is the placement of one seed, of the kind that rounds ten to twelve
+found (known issue 3 of the README).
+
+The routes into the receive PLL are the same on all four seeds, 0.25 ns from the
+`RXC` pad to `CLKI` through the dedicated input and 0.651 ns from `CLKOP` back to
+`CLKFB` through general routing (`clocks.json` of each seed):
+
+    | RGMII receive | earliest sampling after the window opens | 0.60 | CLKOS 0.4 ns after CLKOP (PLL), RXC to CLKI 0.83 to 0.88 ns buffer and 0.25 ns routed, feedback 0.65 ns routed, tree 1.5 to 2.5 ns (assumed), data input buffer 0.83 to 0.88 ns, sampling 1.45 to 2.55 ns after RXC |
+    | RGMII receive | latest sampling before the window closes | 0.60 | ... |
+
+With these routes the 0.8 ns phase of release 1.1 would have passed by 0.20 ns,
+because the feedback route makes `CLKOP` lead `CLKI`. Without them it misses by
+0.20 ns (`check-budgets-bad`), and 0.4 ns passes either way.
+
+## Release 1.2 run
+
+`make release` from a clean clone of commit 01a402f, the RTL of r43 with tests and
+documents added, routed the four seeds to the figures of r43 to the hundredth of a
+MHz and of a nanosecond (`runs/release-1.2.md`): seeds 1, 3 and 4 met, seed 2 missed
+`clk_sys` at 118.57 MHz on the same `payload` clear. The release criterion is met.
+
+![placement](pnr-full-placement.png)
+
+The picture is the routed placement of seed 1 of the release 1.2 run
+(`flow/placement_png.py`).
+
+## Next run
+
+- The readout's `payload` clear taken from a register beside the `payload` flops,
+  or the flops kept in one region with the queue, so that no seed places one of them
+  across the die (seed 2 of r43 and of the release 1.2 run).
