@@ -295,11 +295,16 @@ chain comparison in every other case.
 Network host
 ^^^^^^^^^^^^
 
-The link partner is the PHY's side of RGMII. It drives ``rgmii_rxc`` at 8 ns
-and the data edge-aligned with it, 0.5 ns after each edge, the largest data to
+The link partner is the PHY's side of RGMII. It sends the data edge-aligned
+with its 8 ns clock, 0.5 ns after each edge, the largest data to
 clock skew at the transmitter of *Reduced Gigabit Media Independent Interface
 (RGMII)* version 2.0 (section 3.3, timing specifics, ``TskewT`` within
-±500 ps). It sends each frame with seven preamble bytes, the SFD and the FCS,
+±500 ps). The simulation has no input buffers, routing or clock tree, so the
+partner drives ``rgmii_rxc`` 1.6 ns after that clock, the image's nominal
+clock path to its ``IDDRX1F`` less the data path (Clocks, resets and
+floorplan, interface timing). The image then samples 1.5 ns after each data
+change and 2.5 ns before the next, with ``CLKOS`` 0.4 ns after
+``rgmii_rxc``. It sends each frame with seven preamble bytes, the SFD and the FCS,
 at least 12 idle bytes after the one before. A frame can be sent with an
 inverted FCS, with ``RX_ER`` in one byte, or to another MAC, IP address or UDP
 port, and a command datagram can be dropped or held back.
