@@ -294,11 +294,11 @@ Met:
   while `fetch_busy` is clear (1,191 bursts in each bench). Six planted
   faults fail it (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`,
   `-room-bad`, `-done-bad`, `-empty-read-bad`, `-write-pointer-bad`).
-- CI (`.ci/run` on a fresh clone of commit bc8965a, `make test`, empty HOME):
-  230 checks passed, 0 failed and no known misses in 18 min 17 s on the
+- CI (`.ci/run` on a fresh clone of commit 01a402f, `make test`, empty HOME):
+  235 checks passed, 0 failed and no known misses in 16 min 20 s on the
   15-core machine with nothing else running, within the twenty minutes that
-  CI aims at. As the release's test step on commit 672a95c, beside the place
-  and route, rate run and coverage, `make test` took 1,334 s.
+  CI aims at. As the release's test step on the same commit, beside the
+  place and route, rate run and coverage, `make test` took 1,672 s.
 
 ## Known issues
 
