@@ -1560,7 +1560,7 @@ record of the written bank. The RGMII receive budget now carries the `RXC` input
 buffer and the routed delays into the receive PLL's `CLKI` and `CLKFB`, which
 `flow/clock_dump.py` writes after routing, and `CLKOS` moves from 0.8 to 0.4 ns after
 `CLKOP`. Run r43 is `make pnr PNR_DIAGNOSE=1` on commit 7017336, four seeds side by
-side, with two helper testbench builds on the machine and, for its last 29 minutes,
+side, with two other testbench builds on the machine and, for its last 29 minutes,
 the release 1.2 run (load about 22).
 
 ## Result
