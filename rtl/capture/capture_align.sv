@@ -59,6 +59,11 @@ module capture_align
   localparam int MEASURE_BLOCK = 29;
   localparam int VERIFY_COUNT  = 4;
   localparam int BAND_CLOCKS   = 64;
+  // Clocks out of reset before a command is taken. The sequencer sends a new
+  // command 32 control clocks (40 of these) after it releases the buffer, so
+  // this delays only a command kept through a reset, which would otherwise
+  // start before the buffer has filled.
+  localparam int START_CLOCKS  = 32;
 
   typedef enum logic [3:0] {
     A_IDLE, A_START, A_LOAD, A_SWEEP, A_CHOOSE, A_SET_LOAD, A_SET_MOVE_HIGH,
@@ -124,8 +129,14 @@ module capture_align
     end
   end
 
-  // Training sequence
-  logic       train_seen;
+  // Training sequence. A command is pending while the control side's toggle
+  // differs from our answer toggle, and the answer copies the toggle of the
+  // command carried out. Neither toggle has a reset: a reset ends the step here
+  // but leaves the command pending, so it is carried out once the reset ends,
+  // and only an answer moves the answer toggle. It starts from its
+  // configuration value (zero), as does the control side's toggle.
+  logic       train_cmd;
+  logic [5:0] start_wait;
   logic [6:0] tap;
   logic [6:0] transition;
   logic       launch_before;
@@ -153,8 +164,7 @@ module capture_align
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= A_IDLE;
-      train_seen    <= train_toggle;
-      done_toggle   <= 1'b0;
+      start_wait    <= '0;
       read_start    <= 1'b0;
       delay_add     <= 1'b0;
       delay_samples <= '0;
@@ -191,8 +201,10 @@ module capture_align
       case (state)
         A_IDLE: begin
           sync_loadn <= 1'b1;
-          if (train_toggle != train_seen) begin
-            train_seen  <= train_toggle;
+          if (start_wait != 6'(START_CLOCKS)) begin
+            start_wait <= start_wait + 1'b1;
+          end else if (train_toggle != done_toggle) begin
+            train_cmd   <= train_toggle;
             read_start  <= 1'b1;
             band_enable <= 1'b0;
             count       <= '0;
@@ -391,7 +403,7 @@ module capture_align
         end
 
         A_DONE: begin
-          done_toggle <= ~done_toggle;
+          done_toggle <= train_cmd;
           state       <= A_IDLE;
         end
 
@@ -404,14 +416,17 @@ module capture_align
 
   // Release and stop detection. The channel is valid from the clock after the
   // release request arrives, and a block that fails the buffer checks makes it
-  // invalid in that same block until the next release.
+  // invalid in that same block until the next release. A release that arrives
+  // in a reset is withdrawn without an answer, because the channel needs the
+  // SYNC step again first: the sequencer sees the trigger side go down, runs
+  // the step again and sends a new release. The answer toggle has no reset, so
+  // only a release moves it; it starts from its configuration value (zero).
   logic release_seen;
   logic retrain_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       release_seen        <= release_toggle;
-      release_done_toggle <= release_toggle;
       released            <= 1'b0;
       stopped             <= 1'b0;
       retrain_pending     <= 1'b0;
@@ -423,7 +438,7 @@ module capture_align
 
       if (release_toggle != release_seen) begin
         release_seen        <= release_toggle;
-        release_done_toggle <= release_toggle;
+        release_done_toggle <= ~release_done_toggle;
         released            <= 1'b1;
         stopped             <= 1'b0;
         retrain_pending     <= release_retrain;

@@ -243,12 +243,26 @@ module capture_ctrl
   logic        host_train;
   logic        clear_sticky;
   logic        lane_done_seen;
-  logic        align_done_seen;
   logic        release_done_seen;
+  logic        align_answered;
+  logic        sync_answer;
+  logic        trig_step;
   logic        spi_issued;
   logic        training;
 
   assign training = state != S_RUN && state != S_FAILED;
+
+  // The SYNC command is answered when the trigger side's answer toggle equals
+  // ours. Our toggle has no reset, so a control reset keeps the two sides in
+  // step: a command still open then is the one that the next SYNC step waits
+  // for, and the trigger side carries it out once the buffer runs again.
+  assign align_answered = align_done_sync == align_train_toggle;
+  assign sync_answer    = state == S_SYNC_TRAIN && trig_steady && align_answered;
+
+  // Steps 5 to 8 need the trigger side. When it goes down during one of them,
+  // the sequencer waits for it as from a running channel and runs them again.
+  assign trig_step = state == S_PATTERN_RAMP || state == S_BUFFER_START || state == S_SYNC_TRAIN
+                  || state == S_PATTERN_NORMAL || state == S_FLUSH || state == S_RELEASE;
 
   // The release guard is a power of two, so an OR of the upper timer bits
   // replaces a compare along the whole timer
@@ -271,11 +285,9 @@ module capture_ctrl
       capture_reset       <= 1'b1;
       buffer_reset        <= 1'b1;
       lane_train_toggle   <= 1'b0;
-      align_train_toggle  <= 1'b0;
       release_toggle      <= 1'b0;
       release_retrain     <= 1'b0;
       lane_done_seen      <= 1'b0;
-      align_done_seen     <= 1'b0;
       release_done_seen   <= 1'b0;
       sequencer_spi_start <= 1'b0;
       sequencer_pattern   <= PATTERN_NORMAL;
@@ -294,7 +306,6 @@ module capture_ctrl
       if (clear_sticky) retrain_sticky <= 1'b0;
 
       lane_done_seen    <= lane_done_sync;
-      align_done_seen   <= align_done_sync;
       release_done_seen <= release_done_sync;
 
       case (state)
@@ -401,17 +412,18 @@ module capture_ctrl
           end
         end
 
+        // A new command only when the last one has been answered
         S_BUFFER_START: begin
           buffer_reset <= 1'b0;
           if (timer == TIMER_BITS'(4 * STEP_CLOCKS)) begin
-            timer_clear        = 1'b1;
-            align_train_toggle <= ~align_train_toggle;
-            state              <= S_SYNC_TRAIN;
+            timer_clear = 1'b1;
+            if (align_answered) align_train_toggle <= ~align_train_toggle;
+            state       <= S_SYNC_TRAIN;
           end
         end
 
         S_SYNC_TRAIN: begin
-          if (align_done_sync != align_done_seen) begin
+          if (sync_answer) begin
             align_error <= align_error_cdc;
             spi_issued  <= 1'b0;
             timer_clear = 1'b1;
@@ -447,7 +459,7 @@ module capture_ctrl
         end
 
         S_RELEASE: begin
-          if (release_done_sync != release_done_seen) begin
+          if (trig_steady && release_done_sync != release_done_seen) begin
             timer_clear = 1'b1;
             state       <= S_RUN;
             if (trained_once) begin
@@ -498,6 +510,11 @@ module capture_ctrl
 
         default: state <= S_RESET;
       endcase
+
+      if (trig_step && !trig_steady) begin
+        buffer_reset <= 1'b1;
+        state        <= S_TRIG_WAIT;
+      end
 
       // A lost clock restarts any step that needs it
       if (((state >= S_ECLK_STOP && state <= S_RELEASE) || state == S_FLUSH) && !clock_present)
@@ -551,7 +568,7 @@ module capture_ctrl
       copy_entry <= 4'd0;
       copy_last  <= 4'd7;
       copying    <= 1'b1;
-    end else if (state == S_SYNC_TRAIN && align_done_sync != align_done_seen) begin
+    end else if (sync_answer) begin
       copy_entry <= 4'd8;
       copy_last  <= 4'd9;
       copying    <= 1'b1;

@@ -340,12 +340,10 @@ module edge_detect
   logic [9:0] write_address;
   logic [7:0] write_data;
 
+  // No reset on the write: one taken before a reset of the trigger domain
+  // completes through it (see trig_chain)
   always_ff @(posedge clk) begin
-    if (rst)
-      write_valid <= 1'b0;
-    else
-      write_valid <= tbl_we;
-
+    write_valid   <= tbl_we;
     write_address <= tbl_addr;
     write_data    <= tbl_wdata;
   end

@@ -2,7 +2,7 @@
 // written in the trigger domain and read from the system domain through the
 // dual-clock EBR. It stops taking symbols when the capture rings freeze and
 // starts again empty at re-arm, so while it is frozen its contents, next_addr and
-// wrapped are static and may be read from any clock.
+// wrapped are static and may be read from any clock, also after a reset.
 module symbol_record
   import dso_pkg::*;
 (
@@ -37,12 +37,12 @@ module symbol_record
     if (write) memory[next_addr] <= entry;
   end
 
+  // No reset: a reset of the trigger domain leaves a frozen ring frozen, with its
+  // pointers, because the drain may read it after such a reset. The combiner
+  // stays idle after a reset, which freezes a ring that was running, and the
+  // next arm starts it again empty.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      frozen    <= 1'b0;
-      next_addr <= '0;
-      wrapped   <= 1'b0;
-    end else if (unfreeze) begin
+    if (unfreeze) begin
       frozen    <= 1'b0;
       next_addr <= '0;
       wrapped   <= 1'b0;

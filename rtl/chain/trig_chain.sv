@@ -93,9 +93,10 @@ module trig_chain
     tbl_wdata_q <= tbl_wdata;
     freeze_q    <= sym_freeze;
     unfreeze_q  <= sym_unfreeze;
+    // A table write that the trigger domain has taken completes through a
+    // reset, because the control side reports it written once it is taken
     if (rst) begin
       tag_q      <= '0;
-      tbl_we_q   <= 1'b0;
       freeze_q   <= 1'b0;
       unfreeze_q <= 1'b0;
     end

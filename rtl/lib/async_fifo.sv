@@ -14,6 +14,7 @@ module async_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   output logic             wr_ready,
+  output logic             wr_empty,   // every entry written has been read, as the write side sees it
 
   input  logic             rd_clk,
   input  logic             rd_rst,
@@ -42,6 +43,7 @@ module async_fifo #(
   assign rd_gray_at_wr = rd_gray_sync2;
   assign wr_full = (wr_gray == {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]});
   assign wr_ready = !wr_rst_both;
+  assign wr_empty = !wr_rst_both && wr_gray == rd_gray_at_wr;
 
   always_ff @(posedge wr_clk) begin
     if (wr_en && !wr_full && !wr_rst_both)

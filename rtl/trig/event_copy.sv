@@ -1,7 +1,7 @@
 // Copy of the event list for the segment drain, 256 entries in a dual-clock
 // block RAM. It takes every entry sent to the list from an arm until the rings
 // freeze, also one that the full list drops, and is read from the system clock
-// while the rings are frozen.
+// while the rings are frozen, also after a reset of the trigger domain.
 module event_copy
   import dso_pkg::*;
 (
@@ -30,12 +30,10 @@ module event_copy
     if (write) memory[next_addr] <= in_event;
   end
 
+  // The pointers have no reset, so a copy frozen before a reset of this domain
+  // is still whole after it. A reset stops the copy until the next arm.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      active    <= 1'b0;
-      next_addr <= '0;
-      wrapped   <= 1'b0;
-    end else if (restart) begin
+    if (restart) begin
       active    <= 1'b1;
       next_addr <= '0;
       wrapped   <= 1'b0;
@@ -46,6 +44,7 @@ module event_copy
         if (next_addr == 8'd255) wrapped <= 1'b1;
       end
     end
+    if (rst) active <= 1'b0;
   end
 
   // Read port, with a second register fed only by the EBR to leave the drain a

@@ -257,10 +257,12 @@ module trig_apply
     if (accept)                                                  record_open <= 1'b1;
     else if (frozen_age == 4'(CLAIM_CLOCKS) && !arm_enable) record_open <= 1'b0;
 
+    // A record held frozen through a reset stays claimed until the drain's
+    // ready has been seen low again
     if (rst) begin
       arm_flight  <= '0;
       frozen_age  <= '0;
-      record_open <= 1'b0;
+      if (!record_frozen) record_open <= 1'b0;
     end
   end
 

@@ -9,8 +9,11 @@
 // After an acceptance the rings keep writing until the last word of the record
 // and then freeze. The write enables for the block that entered RING_WE_LAG
 // clocks earlier are presented every clock, one per sample. After a reset the
-// rings stay idle, neither written nor frozen, until the first arm. The arm,
-// force, PRE, LENGTH and SOURCES inputs take effect in the clock after they are
+// rings stay idle, not written, until the first arm. The trigger fields and the
+// record window have no reset: they change only at an acceptance, and the drain
+// may read them after a reset that came once the record had frozen (see
+// trig_record). The arm, force, PRE, LENGTH and SOURCES inputs take effect in
+// the clock after they are
 // presented, so that the margin of the arming test and the record window are
 // formed in registers a clock ahead.
 module trig_combiner
@@ -304,10 +307,6 @@ module trig_combiner
       armed          <= 1'b0;
       since_arm_less <= -DECISION_SAMPLES;
       accept         <= 1'b0;
-      trigger_index  <= '0;
-      trigger_frac   <= '0;
-      trigger_source <= '0;
-      trigger_mode   <= MODE_OFF;
     end
   end
 
@@ -372,8 +371,6 @@ module trig_combiner
       frozen        <= 1'b0;
       pending       <= 1'b0;
       idle          <= 1'b1;
-      record_pre    <= RESET_PRE;
-      record_length <= RESET_LENGTH;
       last_block    <= '0;
     end
   end

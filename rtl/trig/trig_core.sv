@@ -74,12 +74,12 @@ module trig_core
   assign rst_core     = rst_trig_copy[8];
 
   // Command path, control to trigger
-  logic        cmd_valid, cmd_full, cmd_ready, cmd_empty, cmd_pop;
+  logic        cmd_valid, cmd_full, cmd_ready, cmd_drained, cmd_empty, cmd_pop;
   logic [45:0] cmd_wdata, cmd_rdata;
 
   async_fifo #(.WIDTH(46), .DEPTH_LOG2(4)) u_cmd_fifo (
     .wr_clk(clk_ctrl), .wr_rst(rst_ctrl), .wr_en(cmd_valid), .wr_data(cmd_wdata),
-    .wr_full(cmd_full), .wr_ready(cmd_ready),
+    .wr_full(cmd_full), .wr_ready(cmd_ready), .wr_empty(cmd_drained),
     .rd_clk(clk_trig), .rd_rst(rst_core), .rd_en(cmd_pop), .rd_data(cmd_rdata), .rd_empty(cmd_empty)
   );
 
@@ -90,7 +90,7 @@ module trig_core
 
   async_fifo #(.WIDTH($bits(event_rec_t)), .DEPTH_LOG2(9), .REGISTERED_READ(1'b1)) u_event_fifo (
     .wr_clk(clk_trig), .wr_rst(rst_core), .wr_en(event_valid), .wr_data(event_rec),
-    .wr_full(event_full), .wr_ready(event_wr_ready),
+    .wr_full(event_full), .wr_ready(event_wr_ready), .wr_empty(),
     .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_en(event_pop), .rd_data(event_head), .rd_empty(event_empty)
   );
 
@@ -297,7 +297,7 @@ module trig_core
   trig_regs u_regs (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .bus_req, .bus_rsp, .bus_ready,
-    .cmd_valid, .cmd_data(cmd_wdata), .cmd_full, .cmd_ready,
+    .cmd_valid, .cmd_data(cmd_wdata), .cmd_full, .cmd_ready, .cmd_drained,
     .event_empty, .event_head, .event_pop, .event_overflow,
     .trig_in_reset, .armed(armed_sync), .rearm_refused(rearm_refused_sync), .chan_valid(valid_sync), .chan_acq(acq_sync), .chan_locked(locked_sync),
     .trigger_toggle, .trigger_index(accept_index), .trigger_frac(accept_frac),

@@ -1,6 +1,6 @@
 // Trigger record for the segment drain: the matched symbols of the accepted
 // trigger and the flags of every channel, held with the combiner's trigger
-// fields until the next arm. Every symbol that enters a qualifier is also kept
+// fields until the next arm, also through a reset of this domain. Every symbol that enters a qualifier is also kept
 // in a short ring of its channel, and a held event notes where its last symbol
 // sits, so after the acceptance we copy the source's symbols out of its ring,
 // one per clock. The rings are shown frozen only once that copy is complete.
@@ -139,18 +139,28 @@ module trig_record
       end
     end
 
+    // An arm ends the record, so the rings' late unfreeze cannot show it again
+    if (arm) ready <= 1'b0;
+
     if (rst) begin
-      copying        <= 1'b0;
-      ready          <= 1'b0;
-      matched_length <= '0;
-      matched        <= '0;
+      copying <= 1'b0;
+      ready   <= 1'b0;
     end
   end
 
-  // Registered, because it leaves for the drain's synchronizers
+  // Registered, because it leaves for the drain's synchronizers. Once every ring
+  // shows frozen, the record is held until the next arm, through a reset of this
+  // domain too: the drain may take it only after a slot has been found, so the
+  // frozen flags and every field that it reads stay as they are until the arm.
+  // The fields have no reset and change only at an acceptance, which needs an
+  // arm first. The flags start from their configuration value (zero).
+  logic held;
+
+  assign held = &ring_frozen;
+
   always_ff @(posedge clk) begin
-    ring_frozen <= ring_frozen_in & {4{ready}};
-    if (rst) ring_frozen <= '0;
+    if (arm)        ring_frozen <= '0;
+    else if (!held) ring_frozen <= rst ? '0 : ring_frozen_in & {4{ready}};
   end
 
   // Flags. The last retrain before the acceptance counts when it is not older
@@ -195,7 +205,6 @@ module trig_record
     if (rst) begin
       start_check   <= 1'b0;
       tracking      <= 1'b0;
-      flags         <= '0;
     end
   end
 
@@ -238,10 +247,7 @@ module trig_record
     end
     if (sequence_step) distance <= trigger_index - a_index;
 
-    if (rst) begin
-      sequence_step <= 1'b0;
-      distance      <= '0;
-    end
+    if (rst) sequence_step <= 1'b0;
   end
 
 endmodule

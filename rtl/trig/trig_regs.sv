@@ -23,6 +23,8 @@ module trig_regs
   output logic [45:0] cmd_data,
   input  logic        cmd_full,
   input  logic        cmd_ready,
+  // Every command pushed has been taken by the trigger domain
+  input  logic        cmd_drained,
 
   // Event list from the trigger domain
   input  logic        event_empty,
@@ -202,10 +204,10 @@ module trig_regs
   end
 
   // Bus state machine
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     S_IDLE, S_READ_RAM, S_REPLY, S_ERROR, S_APPLY_SCAN, S_APPLY_READ, S_APPLY_PUSH,
     S_FOLD_READ, S_FOLD_PUSH, S_FOLD_PUSH1, S_APPLY_MARK, S_PUSH_ONE, S_SNAPSHOT, S_WAIT_IDLE,
-    S_REPLAY_READ, S_REPLAY_PUSH
+    S_REPLAY_READ, S_REPLAY_PUSH, S_TABLE_WAIT
   } state_e;
 
   state_e      state;
@@ -213,6 +215,8 @@ module trig_regs
   logic [5:0]  scan_field;
   logic [1:0]  apply_chan;
   logic [45:0] pending_cmd;
+  logic        table_push;
+  logic [1:0]  table_chan;
   logic [15:0] fold_gain;
   logic signed [15:0] fold_tap0, fold_tap1;
   logic [1:0]  fold_step;
@@ -294,6 +298,7 @@ module trig_regs
       corr_bank <= '0;
       applied_bank <= '0;
       table_addr <= '0;
+      table_push <= 1'b0;
       sys_pre <= RESET_PRE;
       sys_length <= RESET_LENGTH;
       sys_sources <= RESET_SOURCES;
@@ -381,6 +386,8 @@ module trig_regs
             end else begin
               pending_cmd <= {CMD_TABLE, 1'b0, chan, 8'd0, 14'd0, table_addr[chan], request.wdata[7:0]};
               table_addr[chan] <= table_addr[chan] + 1'b1;
+              table_push <= 1'b1;
+              table_chan <= chan;
               state <= S_PUSH_ONE;
             end
 
@@ -598,7 +605,26 @@ module trig_regs
         S_PUSH_ONE: if (!cmd_full && !cmd_valid) begin
           cmd_valid <= 1'b1;
           cmd_data <= pending_cmd;
-          state <= S_REPLY;
+          table_push <= 1'b0;
+          state <= table_push ? S_TABLE_WAIT : S_REPLY;
+        end
+
+        // A table write is answered once the trigger domain has taken it, and a
+        // write that completes from there on. A reset of that domain empties the
+        // FIFO, so a write still in it is refused as not ready and the table
+        // address steps back; the host repeats it. The reset and the FIFO's read
+        // pointer cross separately, so a write taken just before a reset may be
+        // refused too, and its repeat writes the same entry again. Other commands
+        // need no wait: the replay sends the fields and system settings again, and
+        // the reset itself ends an arm or a force.
+        S_TABLE_WAIT: begin
+          if (!cmd_ready || trig_in_reset) begin
+            table_addr[table_chan] <= table_addr[table_chan] - 1'b1;
+            error_code <= ERR_NOT_READY;
+            state <= S_ERROR;
+          end else if (cmd_drained && !cmd_valid) begin
+            state <= S_REPLY;
+          end
         end
 
         S_SNAPSHOT: begin

@@ -390,7 +390,9 @@ module tb_fourstate;
     // without a reset on purpose, because on the device those flops hold their
     // configuration value (zero): both toggles, their synchronizers and the done edge.
     // So do the trigger record toggle, the counter snapshot handshake and the drain's
-    // re-arm toggle, whose synchronizers follow them in reset. The bench gives them that
+    // re-arm toggle, whose synchronizers follow them in reset, the frozen flags of the
+    // trigger record, which a reset leaves set, and each capture unit's SYNC command and
+    // answer toggles and release answer toggle. The bench gives them that
     // value 1 us into the control reset, when every flop with a reset holds its reset
     // value. The JTAG master's JTCK side is reset by the TAP alone, which needs TCK, so
     // the TAP is reset next, still inside the control reset.
@@ -406,6 +408,19 @@ module tb_fourstate;
     dut.\u_trig.u_counters.snap_req_seen = 1'b0;
     dut.\u_trig.u_counters.snap_ack = 1'b0;
     dut.\u_seg.u_drain.rearm = 1'b0;
+    dut.\u_trig.u_record.ring_frozen = 4'b0;
+    dut.\u_adc0.u_ctrl.align_train_toggle = 1'b0;
+    dut.\u_adc1.u_ctrl.align_train_toggle = 1'b0;
+    dut.\u_adc2.u_ctrl.align_train_toggle = 1'b0;
+    dut.\u_adc3.u_ctrl.align_train_toggle = 1'b0;
+    dut.\u_adc0.u_align.done_toggle = 1'b0;
+    dut.\u_adc1.u_align.done_toggle = 1'b0;
+    dut.\u_adc2.u_align.done_toggle = 1'b0;
+    dut.\u_adc3.u_align.done_toggle = 1'b0;
+    dut.\u_adc0.u_align.release_done_toggle = 1'b0;
+    dut.\u_adc1.u_align.release_done_toggle = 1'b0;
+    dut.\u_adc2.u_align.release_done_toggle = 1'b0;
+    dut.\u_adc3.u_align.release_done_toggle = 1'b0;
     tap_reset();
     if (dut.rst_ctrl !== 1'b1) begin
       errors++;

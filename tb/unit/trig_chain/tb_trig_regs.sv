@@ -22,7 +22,7 @@ module tb_trig_regs;
 
   trig_regs dut (
     .clk, .rst, .bus_req, .bus_rsp, .bus_ready,
-    .cmd_valid, .cmd_data, .cmd_full, .cmd_ready(1'b1),
+    .cmd_valid, .cmd_data, .cmd_full, .cmd_ready(1'b1), .cmd_drained(fill == 0 && !cmd_valid),
     .event_empty(1'b1), .event_head('0), .event_pop, .event_overflow(1'b0),
     .trig_in_reset, .armed(1'b0), .rearm_refused, .chan_valid(4'hF), .chan_acq(4'hF), .chan_locked(4'hF),
     .trigger_toggle(1'b0), .trigger_index('0), .trigger_frac('0), .trigger_source('0), .trigger_mode('0),
