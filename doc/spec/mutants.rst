@@ -157,9 +157,12 @@ M19 turned out equivalent, and M20 was drawn in the same range with
 ``--file rtl/trig/trig_record.sv:198-243``. M20 leaves the record's distance
 at a stale difference after a trigger reset, which no unit bench looks at and
 no header shows, because every acceptance clears the distance first. The
-top-level bench therefore checks that distance at its reset value from every
-trigger reset to the next acceptance (Verification, Comparison), and
-``seq_events`` resets the trigger domain after a sequence trigger. A run of
+top-level bench therefore checks that the distance changes only in the two
+clocks after an acceptance, through trigger resets too (Verification,
+Comparison), and ``seq_events`` resets the trigger domain after a sequence
+trigger. Since the record is kept through a trigger reset, M20 recomputes
+there the distance that the record already holds, so only a reset after a
+trigger of another mode shows it. A run of
 ``check.py --only M17,M18,M20`` on commit 28a9642 with these rows caught M17
 and M18 in ``check-unit-pattern_qualifier`` (129 s and 119 s with the lint
 and synthesis checks before it) and M20 in ``check-tb-seq_events`` (226 s,

@@ -185,9 +185,11 @@ the trigger index and the source channel, within 16 trigger clocks of the
 acceptance. Only a VALID, INVALID, RETRAIN or SET entry may come between the
 two, and no other entry may be a SEQUENCE entry.
 
-The trigger record's distance (``seg_distance`` of the trigger core) must
-read 0 from every trigger reset until the next acceptance, so that a record
-taken after a reset never carries a distance from before it.
+The trigger record's distance (``seg_distance`` of the trigger core) may
+change only in the two trigger clocks after an acceptance. It must hold from
+then until the next acceptance, through a trigger reset too, so that a record
+that froze before a reset keeps its own distance and a later record never
+carries an older one.
 
 Two latencies are checked on every decision and every trigger, in every mode.
 A decision or an A match of data block ``b`` must be seen in the trigger clock

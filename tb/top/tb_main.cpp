@@ -1401,10 +1401,10 @@ void tb_taken_in_reset(const char* port, int address) {
   if (reports[port]++ < 4) fail("%s took a transfer at %04x while the logic behind it was in reset", port, address);
 }
 
-// A register that left its reset value before the event that may change it
-void tb_reset_value(const char* what, int value) {
+// A field of the trigger record that changed away from the event that may change it
+void tb_record_changed(const char* what, int value) {
   static std::map<std::string, int> reports;
-  if (reports[what]++ < 4) fail("%s is %08x after a trigger reset, before any acceptance", what, uint32_t(value));
+  if (reports[what]++ < 4) fail("%s changed to %08x between acceptances", what, uint32_t(value));
 }
 
 void tb_ring_word(int channel, int address, long long data, int valid);

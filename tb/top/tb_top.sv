@@ -47,7 +47,7 @@ module tb_top
   import "DPI-C" function void tb_model_errors(input int model, input int count);
   import "DPI-C" function void tb_rw_collision(input string memory, input int unit, input int address);
   import "DPI-C" function void tb_taken_in_reset(input string port, input int address);
-  import "DPI-C" function void tb_reset_value(input string what, input int value);
+  import "DPI-C" function void tb_record_changed(input string what, input int value);
 
   // Board clocks. The sample reference and the ADC sample clocks come from one
   // generator, so the reference edge sits at a fixed phase of the sample grid.
@@ -518,15 +518,18 @@ module tb_top
     tb_clock_end(longint'(dut.u_trig.chain_index), int'(dut.u_trig.ring_frozen), int'(dut.rst_trig), $time);
   end
 
-  // The trigger record's distance keeps its reset value 0 from a trigger reset until the next
-  // acceptance, so a record taken after the reset never carries a distance from before it
-  bit distance_from_reset = 1'b0;
+  // The trigger record's distance is formed in the two clocks after an acceptance and then
+  // holds until the next one, also through a trigger reset, so a record that froze before the
+  // reset keeps its own distance and a later record never carries an older one
+  logic [31:0] distance_last;
+  int          since_accept = 0;
 
   always @(posedge dut.clk_trig) begin
-    if (dut.rst_trig) distance_from_reset = 1'b1;
-    else if (dut.u_trig.accept) distance_from_reset = 1'b0;
-    else if (distance_from_reset && dut.u_trig.seg_distance != 0)
-      tb_reset_value("trigger record distance", int'(dut.u_trig.seg_distance));
+    if (dut.u_trig.accept) since_accept = 0;
+    else if (since_accept < 3) since_accept++;
+    else if (dut.u_trig.seg_distance != distance_last)
+      tb_record_changed("trigger record distance", int'(dut.u_trig.seg_distance));
+    distance_last = dut.u_trig.seg_distance;
   end
 
   logic [3:0] capture_reset;
