@@ -305,7 +305,19 @@ is taken while the sequencer waits for the clock or the trigger side (states
 0, 1 and 15), runs (14) or has failed (16), and a setting written there is used
 by the next training. To change a setting of a running channel, the host
 writes it and then sets ``CONTROL.train``. A step that takes longer than 10 ms or reports an
-error ends the attempt. The failure is counted in the status, and the whole
+error ends the attempt.
+
+Steps 5 to 8 need the trigger side. When it goes down during one of them, the
+sequencer leaves the step as it leaves a running channel, holds the buffer in
+reset, waits until the trigger side has been steady for the lock hold time and
+runs steps 5 to 8 again. No failure is counted for that. The SYNC command is
+answered when the trigger side's answer toggle equals the command toggle, and
+neither toggle has a reset. A reset of the trigger side therefore never
+answers a command, and a command that it interrupts stays open. The trigger
+side carries it out 32 of its clocks after its reset and the buffer reset
+end, and the sequencer sends a new command only when the last one has been
+answered. A release that reaches the trigger side in a reset is withdrawn
+without an answer, because the SYNC step must run again first. The failure is counted in the status, and the whole
 sequence is retried 41 us later while auto retrain is on.
 
 Retraining
@@ -387,7 +399,7 @@ Clock crossings
    * - SYNC training and release toggles, nominal, target, margin
      - control
      - trigger
-     - toggle, two flops, parameters held still
+     - toggle, two flops, parameters held still; the SYNC toggle has no reset
    * - ``sync_result_cdc``, ``latency_result_cdc``, ``align_error_cdc``
      - trigger
      - control
@@ -395,7 +407,7 @@ Clock crossings
    * - released, stopped, alive, done toggles
      - trigger
      - control
-     - two flops
+     - two flops; the done toggles have no reset
    * - monitor toggle
      - capture
      - control

@@ -158,8 +158,10 @@ alone in the middle of traffic.
        invalid, queued trigger events are dropped, and the SYNC step reruns
        on every channel, which is then flagged as retrained.
      - the capture domains and their lane training, whose buffers refuse
-       writes until both sides are out of reset, and the channel settings on
-       the control side, which the chains take again
+       writes until both sides are out of reset, the channel settings on the
+       control side, which the chains take again, the correction tables, and
+       a record that froze before the reset, which waits for the drain until
+       the next arm. A SYNC command in flight is carried out after the reset.
      - ``trig_reset``, ``trig_reset_settings``, ``pll_unlock``
    * - Ethernet (``rst_eth_rx`` with ``rst_eth_tx``)
      - the system request, the Ethernet PLL unlocked (no ``RXC``),

@@ -243,7 +243,18 @@ only, because a control reset keeps them (Replay after a trigger reset). The
 other registers return to their Reset values with every control reset.
 
 A write of TABLE_DATA to the bank in use is refused as if the entry were
-not there (below), and TABLE_ADDR does not step. A counter read names its
+not there (below), and TABLE_ADDR does not step. A TABLE_DATA write is
+answered once the trigger domain has taken its command, and a taken write
+reaches the table also when a reset of the trigger domain follows at once.
+The command is pushed only behind an empty command FIFO, so the write waits
+for the commands ahead of it (an apply keeps the trigger side busy for up to
+about 2 us) and then for its own, at most 100 control clocks each. A reset
+that empties the FIFO before the write is taken refuses it with
+``0xE0000002``, and a wait that runs out refuses it with ``0xE0000003``. In
+both cases TABLE_ADDR does not step, so the host repeats the write. A write
+refused while its command was already on its way may still reach the table,
+and its repeat then writes the same entry again. The tables keep their
+contents through a reset of the trigger domain. A counter read names its
 counter with the request and takes a snapshot of that counter alone in the
 trigger domain through a request and acknowledge handshake, so the bus
 stalls for a few clocks. The counters wrap at 2^32 and are cleared by a
@@ -421,6 +432,10 @@ command stream as they were.
      - ``0xE0000009``
    * - a transfer that the slave takes while the trigger domain is in reset
      - ``0xE0000002``
+   * - a TABLE_DATA write whose command a reset of the trigger domain removes before it is taken
+     - ``0xE0000002``
+   * - a TABLE_DATA write that waits more than 100 clocks for the commands ahead of it, or for its own
+     - ``0xE0000003``
    * - a counter read whose snapshot is not answered within 255 clocks
      - ``0xE0000003``
 
@@ -508,10 +523,16 @@ Trigger record for the segment drain
 The segment drain in the system domain reads the rings, the symbol records,
 a copy of the event list and the record of the accepted trigger. All of them
 stay unchanged from the moment ``ring_frozen`` rises until the next arm, so
-the drain reads them without a handshake. After a reset of the trigger
-domain the rings, symbol records and event copy are not written, and
-``ring_frozen`` stays low, until the first arm, so a reset during a drain
-leaves the drain's data alone.
+the drain reads them without a handshake. A reset of the trigger domain does
+not end that time. Once every ring shows frozen, ``ring_frozen``, the trigger
+fields, the matched symbols, the flags and the pointers of the symbol records
+and of the event copy keep their values through the reset, because the drain
+copies the record only when it has a slot, which may be long after the
+freeze (after a release in stop mode, or after the manager's second search
+in overwrite mode). The record therefore gives its segment, or its dropped
+record, whether the reset comes before or after the drain takes it. A reset
+that comes before the freeze ends the record instead. After a reset the
+rings, symbol records and event copy are not written until the first arm.
 
 The drain signals ``drain_ready`` while it can take a record. A change of
 the ``rearm`` toggle is an arm with its ARM entry, and it is ignored under
@@ -529,7 +550,7 @@ own that no reset clears, so a reset of the trigger domain cannot hide it.
 
 The event copy holds the last 256 entries sent to the event list since the
 arm, in the order they were sent. It starts empty at every arm and stops
-when the rings freeze. It takes every entry, also one that the full list
+when the rings freeze or the trigger domain is reset. It takes every entry, also one that the full list
 drops, so a record's ARM, SET and TRIGGER entries reach the drain whatever
 the host does with the list.
 

@@ -69,6 +69,9 @@ module trig_regs
   localparam logic [7:0] FIELD_EFF_TAP1 = 8'h51;
 
   localparam int TIMEOUT_SNAPSHOT = 255;
+  // A table write waits at most this long for the commands ahead of it, and as
+  // long again for its own, so it is answered inside the interconnect's timeout
+  localparam int TABLE_WAIT_LIMIT = 100;
 
   // Nominal period range of the loop, 3 to 512 samples in 2^-20 sample
   localparam logic [31:0] PERIOD_MIN = 32'd3 << 20;
@@ -207,7 +210,7 @@ module trig_regs
   typedef enum logic [4:0] {
     S_IDLE, S_READ_RAM, S_REPLY, S_ERROR, S_APPLY_SCAN, S_APPLY_READ, S_APPLY_PUSH,
     S_FOLD_READ, S_FOLD_PUSH, S_FOLD_PUSH1, S_APPLY_MARK, S_PUSH_ONE, S_SNAPSHOT, S_WAIT_IDLE,
-    S_REPLAY_READ, S_REPLAY_PUSH, S_TABLE_WAIT
+    S_REPLAY_READ, S_REPLAY_PUSH, S_TABLE_DRAIN, S_TABLE_WAIT
   } state_e;
 
   state_e      state;
@@ -217,6 +220,7 @@ module trig_regs
   logic [45:0] pending_cmd;
   logic        table_push;
   logic [1:0]  table_chan;
+  logic [6:0]  table_wait;
   logic [15:0] fold_gain;
   logic signed [15:0] fold_tap0, fold_tap1;
   logic [1:0]  fold_step;
@@ -385,10 +389,10 @@ module trig_regs
               state <= S_ERROR;
             end else begin
               pending_cmd <= {CMD_TABLE, 1'b0, chan, 8'd0, 14'd0, table_addr[chan], request.wdata[7:0]};
-              table_addr[chan] <= table_addr[chan] + 1'b1;
               table_push <= 1'b1;
               table_chan <= chan;
-              state <= S_PUSH_ONE;
+              table_wait <= '0;
+              state <= S_TABLE_DRAIN;
             end
 
           // Counters, read through a snapshot of the trigger domain
@@ -606,24 +610,49 @@ module trig_regs
           cmd_valid <= 1'b1;
           cmd_data <= pending_cmd;
           table_push <= 1'b0;
+          table_wait <= '0;
           state <= table_push ? S_TABLE_WAIT : S_REPLY;
         end
 
         // A table write is answered once the trigger domain has taken it, and a
-        // write that completes from there on. A reset of that domain empties the
+        // taken write completes from there on. A reset of that domain empties the
         // FIFO, so a write still in it is refused as not ready and the table
         // address steps back; the host repeats it. The reset and the FIFO's read
         // pointer cross separately, so a write taken just before a reset may be
-        // refused too, and its repeat writes the same entry again. Other commands
-        // need no wait: the replay sends the fields and system settings again, and
-        // the reset itself ends an arm or a force.
+        // refused too, and its repeat writes the same entry again. The write goes
+        // in only behind an empty FIFO, so that its own wait is short. Other
+        // commands need no wait: the replay sends the fields and system settings
+        // again, and the reset itself ends an arm or a force.
+        S_TABLE_DRAIN: begin
+          table_wait <= table_wait + 1'b1;
+          if (!cmd_ready || trig_in_reset) begin
+            table_push <= 1'b0;
+            error_code <= ERR_NOT_READY;
+            state <= S_ERROR;
+          end else if (cmd_drained && !cmd_valid) begin
+            table_addr[table_chan] <= table_addr[table_chan] + 1'b1;
+            state <= S_PUSH_ONE;
+          end else if (table_wait == 7'(TABLE_WAIT_LIMIT)) begin
+            table_push <= 1'b0;
+            error_code <= ERR_TIMEOUT;
+            state <= S_ERROR;
+          end
+        end
+
+        // A write not taken in time is refused as well. It may still be
+        // carried out later, and its repeat then writes the same entry again.
         S_TABLE_WAIT: begin
+          table_wait <= table_wait + 1'b1;
           if (!cmd_ready || trig_in_reset) begin
             table_addr[table_chan] <= table_addr[table_chan] - 1'b1;
             error_code <= ERR_NOT_READY;
             state <= S_ERROR;
           end else if (cmd_drained && !cmd_valid) begin
             state <= S_REPLY;
+          end else if (table_wait == 7'(TABLE_WAIT_LIMIT)) begin
+            table_addr[table_chan] <= table_addr[table_chan] - 1'b1;
+            error_code <= ERR_TIMEOUT;
+            state <= S_ERROR;
           end
         end
 
