@@ -531,6 +531,9 @@ bus.
    * - ``counter_read_trig_reset``
      - no traffic, PERIOD of channel 1 at 0x00500000, and fourteen trigger resets of 2 us, each after an odd number of counter reads. The first read after each reset is presented 0 to 6 control clocks after the reset ends at its source and names another counter than the read before it, LOOP_PERIOD of channel 1 or MATCHES of channel 2. Every read gives its own counter's value, 0x00500000 or the reset period 0x00400000 for LOOP_PERIOD and 0 for MATCHES
      -
+   * - ``counter_read_in_flight``
+     - no traffic, PERIOD of channel 1 at 0x00500000, and eighteen counter reads that each name another counter than the read before them, LOOP_PERIOD of channel 1 or MATCHES of channel 2, with the sample reference stopped for 2 us from 0 to 8 control clocks after the read is presented, so that the trigger PLL loses lock while the read may be in flight. That read gives its own counter's value or is refused with ``0xE0000002`` or ``0xE0000003``, and every read after the relock, the first of them in the control clock after the reset ends at its source, gives its own counter's value
+     -
    * - ``rearm_sys_trig_reset``
      - re-arm after every segment, and SOFT_RESET = 3 for 4 us after two forced segments and again after one more, then a trigger reset and SOFT_RESET bit 0 alone after one more. After every reset TRIG_STATUS bits 1 and 4 read 0 and no ARM entry was written
      -
@@ -548,6 +551,9 @@ bus.
      -
    * - ``corr_bank_ctrl_reset``
      - CORR_BANK 1 applied on channels 1 and 2, then the oscillator stops for 2 us and the host opens a new session: CORR_BANK and APPLIED_BANK read 1 and the replay writes a SET entry of CORR_BANK with 1. A later apply of THRESHOLD alone writes one SET entry, after which APPLIED_BANK still reads 1 and a TABLE_DATA write into bank 1 is refused with ``0xE0000004``, while bank 0 takes one and TABLE_ADDR steps
+     -
+   * - ``table_write_trig_reset``
+     - eighteen TABLE_DATA writes into bank 1 of channel 1 (rising, raw 128 to 145) before the channels are trained, each with a trigger reset near it: SOFT_RESET = 2 written 0 to 8 control clocks after the write's answer, then the sample reference stopped for 2 us from 0 to 8 control clocks after the write is presented, so that the trigger PLL loses lock while the write may be in flight. After each reset TABLE_ADDR has stepped past a write answered ok and stands still after one refused with ``0xE0000002``, which is then written again and answered ok. After training, bank 1 is applied with the threshold at 128.5 codes, and for 40 us the chain's edges are compared with the reference, which holds every entry answered ok, and must include a rising edge at every raw position from 128 to 145. The table is seen only through the edges, and no table RAM is read
      -
    * - ``net_soft_reset_sys``, ``net_soft_reset_eth``
      - SOFT_RESET bit 0 or bit 2 written over UDP, with the host repeating the write and SOFT_RESET = 0 every 20 us and opening a new session on ``SESSION`` or after 100 us of silence, for up to 400 us: the domain is reset once for 1,024 control clocks (20.48 us, up to 1 us more), after a system reset a new session works, after an Ethernet reset the session is kept and the repeat gets the stored reply, and SOFT_RESET then reads 0

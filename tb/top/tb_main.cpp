@@ -54,7 +54,7 @@ enum Op {
   kOpStopAdc = 6, kOpStopRef = 7, kOpWaitReset = 8, kOpSetIndex = 9,
   kOpPowerOff = 11, kOpSyncSkew = 12, kOpWaitEth = 13, kOpOscPpm = 14, kOpPhySkip = 15, kOpRxcStop = 16,
   kOpOscStop = 17, kOpPhyEvent = 18, kOpFlashHold = 19, kOpFlashLimit = 20, kOpFlashCut = 21,
-  kOpJtagTapReset = 22, kOpWaitCtrl = 23
+  kOpJtagTapReset = 22, kOpWaitCtrl = 23, kOpAccessStopRef = 24
 };
 
 // Register map
@@ -517,6 +517,7 @@ struct Checker {
     int channel, bank, polarity, raw, value;
   };
   std::vector<TableEntry> tables;
+  std::array<std::array<std::array<uint64_t, 256>, 2>, kChannels> raw_seen{};   // RTL edges by polarity and raw
 
   void new_model() {
     model = std::make_unique<dso::System>(kSequenceOption);
@@ -1020,6 +1021,7 @@ void tb_block(long long index, int valid, int channel, long long samples) {
 }
 
 void tb_edge(int channel, int blk, int slot, int pos, int rising, int raw, int corr, int stamp) {
+  checker.raw_seen[channel][rising ? 1 : 0][raw & 0xFF]++;
   checker.edges[channel].add_rtl({checker.full_block(uint32_t(blk)),
                                         format("slot %d pos %d %s raw %d corr %d time %08x", slot, pos,
                                                rising ? "rise" : "fall", raw, corr, uint32_t(stamp))});
@@ -1760,6 +1762,111 @@ struct Script {
            level ? "start" : "end", clocks, address, r.err ? "err" : "ok", r.data, list.c_str(),
            level ? " or err E0000002" : "");
     }
+  }
+
+  // A transfer presented at once, with the sample reference stopped for stop_ns from the given number
+  // of control clocks after it
+  Result access_stop_ref(bool is_read, uint32_t address, uint32_t value, int clocks, int stop_ns) {
+    if (clocks < 0 || clocks > 255) throw std::runtime_error("the reference stop takes 0 to 255 clocks");
+    return call(kOpAccessStopRef, int(uint32_t(clocks) << 24 | uint32_t(is_read) << 16 | (address & 0xFFFF)),
+                int(value), stop_ns);
+  }
+
+  // table_write_reset CHANNEL soft|unlock CLOCKS VALUE
+  // A TABLE_DATA write and a trigger reset near it: SOFT_RESET bit 1 written CLOCKS control clocks
+  // after the write's answer (soft), or the sample reference stopped for 2 us from CLOCKS control
+  // clocks after the write is presented, so that the trigger PLL loses lock (unlock). An entry
+  // answered ok steps TABLE_ADDR and goes into the reference, so the edge comparison shows it if the
+  // reset lost it. An entry refused as not ready leaves TABLE_ADDR where it was and is written again
+  // after the reset, as a host does, which must be answered ok.
+  void table_write_reset(int c, const std::string& method, int clocks, uint32_t value) {
+    if (method != "soft" && method != "unlock") throw std::runtime_error("table_write_reset takes soft or unlock");
+    uint32_t table_address = channel_register(c, 0x48), table_data = channel_register(c, 0x49);
+    uint32_t entry = read(table_address);
+
+    Result first;
+    if (method == "soft") {
+      first = call(kOpWrite, int(table_data), int(value));
+      call(kOpWaitCtrl, clocks);
+      Result reset = call(kOpWrite, int(kGlobalSoftReset), 2, 1);
+      if (reset.err) fail("SOFT_RESET write %d clocks after the table write answered err (%08x)", clocks, reset.data);
+      call(kOpWaitReset, 1, 1);
+      wait_ns(2000);
+      write(kGlobalSoftReset, 0);
+    } else {
+      call(kOpWaitCtrl, 1);
+      first = access_stop_ref(false, table_data, value, clocks, 2000);
+    }
+    call(kOpWaitReset, 1, 0);
+
+    uint32_t after = read(table_address);
+    bool refused = first.err && first.data == 0xE0000002;
+    note("ch%d table entry %03x = %02x, %s %d clocks after the write %s: %s %08x, TABLE_ADDR then %03x", c, entry,
+         value, method == "soft" ? "SOFT_RESET" : "reference stop", clocks,
+         method == "soft" ? "was answered" : "was presented", first.err ? "err" : "ok", first.data, after);
+    if (first.err && !refused)
+      fail("ch%d table entry %03x: write refused with %08x, expected ok or err E0000002", c, entry, first.data);
+    uint32_t expected = first.err ? entry : (entry + 1) & 0x3FF;
+    if (after != expected)
+      fail("ch%d table entry %03x: TABLE_ADDR %03x after the reset, expected %03x after the write %s", c, entry, after,
+           expected, first.err ? "was refused" : "was answered ok");
+    if (first.err && after == entry) {
+      Result again = call(kOpWrite, int(table_data), int(value));
+      if (again.err) fail("ch%d table entry %03x: repeated write answered err (%08x)", c, entry, again.data);
+      first = again;
+    }
+    if (!first.err) {
+      checker.tables.push_back({c, int(entry >> 9), int(entry >> 8 & 1), int(entry & 0xFF), int(value)});
+      if (checker.model) checker.model->write_table(c, int(entry >> 9), int(entry >> 8 & 1), int(entry & 0xFF), uint8_t(value));
+    }
+  }
+
+  // read_unlock CLOCKS STOP_US ADDRESS VALUE...
+  // A read presented at once, with the sample reference stopped for STOP_US from CLOCKS control clocks
+  // after it, so the trigger PLL loses lock and the trigger domain is reset while the read may be in
+  // flight. The read must give one of the values, or be refused as not ready (0xE0000002) or as a
+  // snapshot not answered (0xE0000003).
+  void read_unlock(const std::vector<std::string>& w) {
+    if (w.size() < 5) throw std::runtime_error("read_unlock needs CLOCKS STOP_US ADDRESS VALUE...");
+    int clocks = std::stoi(w[1]);
+    int stop_ns = std::stoi(w[2]) * 1000;
+    uint32_t address = uint32_t(std::stoul(w[3], nullptr, 0));
+    std::vector<uint32_t> values;
+    for (size_t i = 4; i < w.size(); i++) values.push_back(uint32_t(std::stoul(w[i], nullptr, 0)));
+
+    call(kOpWaitCtrl, 1);
+    Result r = access_stop_ref(true, address, 0, clocks, stop_ns);
+    bool answered = !r.err && std::find(values.begin(), values.end(), r.data) != values.end();
+    bool refused = r.err && (r.data == 0xE0000002 || r.data == 0xE0000003);
+    note("reference stopped %d clocks after a read of %04x: %s %08x", clocks, address, r.err ? "err" : "ok", r.data);
+    if (!answered && !refused) {
+      std::string list;
+      for (uint32_t v : values) list += format(" %08x", v);
+      fail("reference stopped %d clocks after a read of %04x: %s %08x, expected ok with one of%s or err E0000002 or "
+           "E0000003", clocks, address, r.err ? "err" : "ok", r.data, list.c_str());
+    }
+  }
+
+  // expect_edge_raws CHANNEL POLARITY FIRST LAST US
+  // Runs for US microseconds and fails unless the channel's chain gave an edge of that polarity at
+  // every raw position from FIRST to LAST, so that the edge comparison has seen those table entries.
+  void expect_edge_raws(int c, int polarity, int first, int last, uint64_t us) {
+    checker.raw_seen[c][polarity].fill(0);
+    for (uint64_t i = 0; i < us; i++) {
+      service_rings();
+      wait_ns(1000);
+    }
+    int missing = 0;
+    uint64_t fewest = ~uint64_t(0);
+    for (int raw = first; raw <= last; raw++) {
+      uint64_t seen = checker.raw_seen[c][polarity][raw];
+      fewest = std::min(fewest, seen);
+      if (seen == 0 && ++missing <= kMaxReports)
+        fail("ch%d: no %s edge at raw position %d in %llu us", c, polarity ? "rising" : "falling", raw,
+             (unsigned long long)us);
+    }
+    note("ch%d: %s edges at raw positions %d to %d, the fewest %llu times", c, polarity ? "rising" : "falling", first,
+         last, (unsigned long long)fewest);
   }
 
   // Control reset: the oscillator stops for 2 us, the system PLL loses lock, and the control
@@ -4369,6 +4476,12 @@ struct Script {
              w.size() > 3 ? (" in the bits of " + w[3]).c_str() : "");
     } else if (cmd == "read_near_reset") {
       read_near_reset(w);
+    } else if (cmd == "table_write_reset") {
+      table_write_reset(int(number(1)), w.at(2), int(number(3)), uint32_t(number(4)));
+    } else if (cmd == "read_unlock") {
+      read_unlock(w);
+    } else if (cmd == "expect_edge_raws") {
+      expect_edge_raws(int(number(1)), int(number(2)) & 1, int(number(3)) & 0xFF, int(number(4)) & 0xFF, number(5));
     } else if (cmd == "eth_ppm") {
       // Receive clock against the system clock, in ppm, from 0 to +-125
       int ppm = std::stoi(w.at(1));

@@ -293,6 +293,7 @@ module tb_top
   localparam int OP_FLASH_CUT  = 21;
   localparam int OP_JTAG_TAP_RESET = 22;
   localparam int OP_WAIT_CTRL  = 23;
+  localparam int OP_ACCESS_STOP_REF = 24;
 
   initial begin
     int op, arg0, arg1, arg2;
@@ -326,6 +327,21 @@ module tb_top
         OP_WAIT_CTRL: begin
           repeat (arg0) @(negedge osc_clk);
           tb_wait_done(0);
+        end
+        // A transfer presented at once (address in arg0[15:0], read in arg0[16], write data in arg1),
+        // and the sample reference stopped for arg2 ns from arg0[31:24] control clocks after it, so the
+        // trigger PLL can lose lock while the transfer is in flight
+        OP_ACCESS_STOP_REF: begin
+          fork
+            bus_access(arg0[16], arg0[15:0], arg1, 1'b1, 2000, rdata, err);
+            begin
+              repeat (arg0[31:24]) @(negedge osc_clk);
+              ref_stopped = 1'b1;
+              #(longint'(arg2) * 1000);
+              ref_stopped = 1'b0;
+            end
+          join
+          tb_bus_done(int'(err), rdata);
         end
         OP_POWER_UP: begin
           power_up_seed = arg0;
