@@ -1,5 +1,5 @@
-# Release run and its report in runs/release-1.2.md; runs/release-1.0.md and runs/release-1.1.md are the records of the earlier releases
-RELEASE        ?= 1.2
+# Release run and its report in runs/release-1.3.md; runs/release-1.0.md to runs/release-1.2.md are the records of the earlier releases
+RELEASE        ?= 1.3
 RELEASE_OUT    := $(BUILD)/release
 RELEASE_STEPS  := tools pnr rate-run flash-image coverage netlist-smoke fourstate test frozen area
 RELEASE_TOOLS  := git python3 g++ yosys nextpnr-ecp5 ecppack ecpmulti ecpunpack verilator iverilog vvp sby rumur
@@ -71,7 +71,7 @@ check-release-report:
 	@mkdir -p $(BUILD)/release-report
 	cp -r tests/cases/release/passed $(BUILD)/release-report/passed
 	python3 scripts/release_report.py $(BUILD)/release-report/passed $(RELEASE_STEPS) > $(BUILD)/release-report/passed.md
-	grep -q '^# Release 1.2 run' $(BUILD)/release-report/passed.md
+	grep -q '^# Release 1.3 run' $(BUILD)/release-report/passed.md
 	grep -q '^Result: every step passed' $(BUILD)/release-report/passed.md
 	grep -q '^| pnr | pass | .*seed 4: every clock met, .*, 0 hold violations, ' $(BUILD)/release-report/passed.md
 	grep -q '^| frozen | pass | [0-9,]* s | frozen: PASS, .* packed design .*; frozen: PASS, .* routed design' $(BUILD)/release-report/passed.md

@@ -136,7 +136,7 @@ def verdict(step, status_file, text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release", default="1.2")
+    parser.add_argument("--release", default="1.3")
     parser.add_argument("out", type=Path)
     parser.add_argument("steps", nargs="+")
     args = parser.parse_args()

@@ -536,7 +536,11 @@ the reset one clock after the rest of the domain. The pin registers take
 ``rst_sys`` directly, so they go idle in the first clock of the reset and
 show NOP with ``CKE`` high one clock longer than the wait above. The trigger domain keeps running, and a
 frozen ring waits for the drain, which takes it once the SDRAM is
-initialized. So a trigger accepted before the reset is still recorded.
+initialized. So a trigger accepted before the reset is still recorded. That
+holds when the trigger domain is reset too (a control reset or ``SOFT_RESET``
+= 3), because a frozen record waits for the next arm, and a record that the
+drain had already written but not yet re-armed is written again into the
+cleared memory.
 Generations start again at zero, so a name from before the reset means
 nothing afterwards. The host learns of the reset from ``SESSION`` and lists
 the segments again. The bus slave is not ready during the reset.
