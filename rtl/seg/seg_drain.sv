@@ -447,9 +447,9 @@ module seg_drain
       end
 
       // The re-arm toggle follows drain_ready, so that the trigger domain sees them
-      // in that order. The state is left only after the toggle, because a trigger
-      // reset drops the frozen rings without an arm. The toggle has no reset, so a
-      // reset of this domain is never taken for a re-arm.
+      // in that order. The state is left once the toggle has gone and the rings
+      // show unfrozen, which only an arm does, from us or from the host. The toggle
+      // has no reset, so a reset of this domain is never taken for a re-arm.
       D_WAIT_UNFREEZE: begin
         if (!drain_ready) rearm_timer <= '0;
         else if (rearm_timer != 4'(REARM_DELAY - 1)) rearm_timer <= rearm_timer + 1'b1;
