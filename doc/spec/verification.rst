@@ -543,6 +543,21 @@ bus.
    * - ``replay_written_mark``
      - fields 0x01 to 0x16 of channels 0 and 3 written and applied, a trigger reset of 2 us, and KP of channel 3 written in the first clock after it: STATUS bit 0 of channel 3 stays set after the replay, and the next apply of channel 3 sends KP
      -
+   * - ``drain_record_trig_reset``
+     - two slots laid out for full-depth records, SEG_CONTROL 1 and OVERWRITE 0. Two forced segments fill both slots, and OVERWRITE set and cleared again re-arms the trigger. A forced trigger then waits for a slot (SEG_STATUS bits 1 and 2), the trigger domain is reset, and 30 us later the host releases the oldest segment. The record must be drained into that slot with a header checked in full against the accepted trigger (source 4, mode 0, PRE and LENGTH as armed, the FORCE and TRIGGER entries), SEGMENTS one higher, DROPPED 0, and TRIGGER the same before and after the reset. Three rounds take PRE 392, 568 and 64, LENGTH 1,496, 1,528 and 1,024 and resets of 3, 7 and 2 us
+     -
+   * - ``drain_record_trig_reset_fit``
+     - the same with the slots laid out for LENGTH 1,200, where a header of another LENGTH would not fit its slot. Two rounds take PRE 200 and 1,000, LENGTH 1,200 and 1,100 and resets of 5 and 2 us
+     -
+   * - ``sync_trig_reset``
+     - STEADY_TIME and LOCK_HOLD of 250 clocks, a trigger reset of 2 us, and a second one of 3 us some 19 launches into the SYNC step that follows. During the second reset ADC 0 waits for the trigger side (state 15). It is still waiting 3 us after the reset and runs the SYNC step again within 20 us. Every channel must be valid again within 300 us with STATUS 0x0000E04E outside bit 12 (no SYNC error, no failed attempt), count one retrain and keep its trained latency
+     -
+   * - ``sync_trig_reset_train``
+     - the same with a training of ADC 0 requested by CONTROL = 3 in place of the first reset, and a reset of 7 us some 58 launches into its SYNC step
+     -
+   * - ``sync_trig_reset_manual``
+     - the ``sync_trig_reset`` sequence with auto retrain off on ADC 0 (CONTROL = 0) from its SYNC step on and a reset of 5 us some 8 launches in. ADC 0 must come back all the same
+     -
    * - ``trigger_kept_trig_reset``
      - forced triggers without training, with PRE 600 and LENGTH 1,024, and a trigger reset of 2 us after one acceptance, after three more and after two more: 30 us after each reset TRIGGER reads the trigger that it read before the reset and TRIG_STATUS reads 0x04, and the next acceptance replaces it
      -

@@ -1215,6 +1215,7 @@ void tb_event_refused() {
 }
 
 void start_ring_capture();
+void stop_ring_capture();
 
 void tb_clock_end(long long chain_index, int frozen, int rst_trig, long long time_ps) {
   Checker& c = checker;
@@ -1243,6 +1244,9 @@ void tb_clock_end(long long chain_index, int frozen, int rst_trig, long long tim
       uint64_t last = c.pending.empty() ? 0 : c.pending.back().index;
       note("trigger domain in reset after block %llu", (unsigned long long)last);
       c.restart(last);
+      // The reset drops every record due, so the ring reads captured since the last freeze belong to
+      // none, and a record accepted next must not be checked against them before its own freeze
+      stop_ring_capture();
     }
     c.in_reset = true;
     c.was_valid.fill(false);
@@ -1432,6 +1436,8 @@ void start_ring_capture() {
   }
   ring_read.active = true;
 }
+
+void stop_ring_capture() { ring_read.active = false; }
 
 void tb_ring_word(int channel, int address, long long data, int valid) {
   if (!ring_read.active || address < 0 || address >= kRingWords) return;
@@ -2174,7 +2180,17 @@ struct Script {
       }
     }
     if (found < 0) {
-      if (!quiet) fail("no slot in the SDRAM holds the header of trigger %llu", (unsigned long long)s.trigger.index);
+      if (quiet) return false;
+      std::string held;
+      for (uint32_t slot = 0; slot < slots; slot++) {
+        net::Bytes h = shadow(uint64_t(slot) * stride * 2048, 48);
+        if (net::le32(h, 0) != 0x4B534547) continue;
+        held += format(" slot %u generation %u trigger %llu source %u mode %u pre %u length %u record_start %llu;", slot,
+                       net::le32(h, 12), (unsigned long long)net::le64(h, 16), h[25], h[26], net::le32(h, 28),
+                       net::le32(h, 32), (unsigned long long)net::le64(h, 40));
+      }
+      fail("no slot in the SDRAM holds the header of trigger %llu, headers:%s", (unsigned long long)s.trigger.index,
+           held.empty() ? " none" : held.c_str());
       return false;
     }
     s.name.slot = uint16_t(found);
@@ -4526,8 +4542,9 @@ struct Script {
     } else if (cmd == "segment") {
       make_segment(w.at(1));
     } else if (cmd == "segment_of_trigger") {
-      // segment_of_trigger LABEL N: binds the segment drained for accepted trigger N
+      // segment_of_trigger LABEL N [LIMIT_US]: binds the segment drained for accepted trigger N
       size_t n = size_t(number(2));
+      int tries = w.size() > 3 ? int(number(3) / 2) + 1 : 1000;
       if (n >= checker.accepted.size()) {
         fail("trigger %zu not accepted", n + 1);
         return;
@@ -4535,7 +4552,7 @@ struct Script {
       Segment s;
       s.trigger = checker.accepted[n];
       // The header's first burst may be written before the drain ends, so wait for the drain to go idle
-      for (int i = 0; i < 1000 && !bind(s, true); i++) wait_ns(2000);
+      for (int i = 0; i < tries && !bind(s, true); i++) wait_ns(2000);
       for (int i = 0; i < 1000 && (read(kSegStatus) & 2); i++) wait_ns(2000);
       // Taken again, because the copy above may predate the freeze and its symbol positions
       s.trigger = checker.accepted[n];
@@ -4544,6 +4561,21 @@ struct Script {
       int differences = check_segment(shadow(s.base, s.bytes), s, ("SDRAM copy of segment " + w[1]).c_str());
       note("segment %s is slot %u generation %u, %d differences in the SDRAM", w[1].c_str(), s.name.slot,
            s.name.generation, differences);
+    } else if (cmd == "release") {
+      // release LABEL [STATUS]: RELEASE of a bound segment over UDP, answered OK or STATUS
+      auto found = segments.find(w.at(1));
+      if (found == segments.end()) throw std::runtime_error("no segment " + w[1]);
+      int expected = w.size() > 2 ? net::status_code(w[2]) : net::kOk;
+      if (expected < 0) throw std::runtime_error("unknown status " + w[2]);
+      net::Bytes body;
+      net::put_name(body, found->second.name);
+      net::Reply r;
+      if (!transact(net::kRelease, body, r)) return;
+      if (r.status != expected)
+        fail("RELEASE of segment %s answered %s, expected %s", w[1].c_str(), net::status_name(r.status),
+             net::status_name(expected));
+      note("RELEASE of segment %s (slot %u generation %u) answered %s", w[1].c_str(), found->second.name.slot,
+           found->second.name.generation, net::status_name(r.status));
     } else if (cmd == "read_segment") {
       read_segment(w.at(1), w.size() > 2 && w[2] == "release");
     } else if (cmd == "protocol") {
