@@ -113,7 +113,9 @@ and ``event_rec``). The SET, ARM and FORCE entries are posted to
 samples and valid flags, 96 clocks behind the RTL. The delay lets the entries
 of an apply, which are written a few clocks after the tagged block entered,
 reach the model before its block is stepped. An entry that arrives later than
-that fails the case. This is how the RTL and the model agree although the
+that fails the case. An apply that carries every field of a channel writes its
+54 SET entries two clocks apart, which takes longer than 96 clocks, so a case
+with such applies sets a longer delay with ``model_lag``. This is how the RTL and the model agree although the
 crossings from the control and capture domains land in clocks that vary.
 
 A reset of the trigger domain clears the pipelines and restarts the sample
@@ -569,6 +571,9 @@ bus.
      -
    * - ``table_write_trig_reset``
      - eighteen TABLE_DATA writes into bank 1 of channel 1 (rising, raw 128 to 145) before the channels are trained, each with a trigger reset near it: SOFT_RESET = 2 written 0 to 8 control clocks after the write's answer, then the sample reference stopped for 2 us from 0 to 8 control clocks after the write is presented, so that the trigger PLL loses lock while the write may be in flight. After each reset TABLE_ADDR has stepped past a write answered ok and stands still after one refused with ``0xE0000002``, which is then written again and answered ok. After training, bank 1 is applied with the threshold at 128.5 codes, and for 40 us the chain's edges are compared with the reference, which holds every entry answered ok, and must include a rising edge at every raw position from 128 to 145. The table is seen only through the edges, and no table RAM is read
+     -
+   * - ``table_write_busy``
+     - every field of every channel written back with the value it reads and the four channels applied back to back, so that the trigger side replays 54 fields and holds after each apply, then at once six TABLE_DATA writes into bank 1 of channel 1, three times (the second time with twelve writes of PRE, LENGTH and SOURCES behind the last apply, the third time with channel 1 applied last), eighteen entries in all (rising, raw 128 to 145). Each write is presented in the control clock after the last answer and read back through TABLE_ADDR. A write answered ok must have stepped TABLE_ADDR, one refused with ``0xE0000003`` or ``0xE0000002`` must have left it and is written again, and no answer may take more than 255 control clocks. The case logs every write's answer time. After training, bank 1 is applied and checked through the edges as in ``table_write_trig_reset``. The longest answer is 94 control clocks, the first write behind the last apply, so the host cannot make either wait reach 100 clocks and the ``0xE0000003`` refusal is not reached. The reference runs 160 clocks behind the RTL in this case (``model_lag``), because the SET entries of an apply that carries every field are written over more than 96 clocks
      -
    * - ``net_soft_reset_sys``, ``net_soft_reset_eth``
      - SOFT_RESET bit 0 or bit 2 written over UDP, with the host repeating the write and SOFT_RESET = 0 every 20 us and opening a new session on ``SESSION`` or after 100 us of silence, for up to 400 us: the domain is reset once for 1,024 control clocks (20.48 us, up to 1 us more), after a system reset a new session works, after an Ethernet reset the session is kept and the repeat gets the stored reply, and SOFT_RESET then reads 0

@@ -33,7 +33,7 @@ namespace {
 constexpr int kChannels = 4;
 constexpr uint64_t kBlockMask = (uint64_t(1) << 61) - 1;
 constexpr int kRingWords = 8192;
-constexpr int kModelLag = 96;        // trigger clocks between the RTL and the reference
+int model_lag = 96;                  // trigger clocks between the RTL and the reference
 constexpr int kResetMargin = 40;     // blocks before a trigger reset that are still compared
 constexpr int kMaxReports = 8;       // difference lines printed per stream
 constexpr double kLeaseMillisecondUs = 100;   // MS_CYCLES of tb_top.sv at 8 ns
@@ -1335,7 +1335,7 @@ void tb_clock_end(long long chain_index, int frozen, int rst_trig, long long tim
     }
   }
   c.pending.push_back(c.now);
-  while (c.pending.size() > size_t(kModelLag)) {
+  while (c.pending.size() > size_t(model_lag)) {
     c.step_model(c.pending.front());
     c.pending.pop_front();
   }
@@ -1825,6 +1825,67 @@ struct Script {
       checker.tables.push_back({c, int(entry >> 9), int(entry >> 8 & 1), int(entry & 0xFF), int(value)});
       if (checker.model) checker.model->write_table(c, int(entry >> 9), int(entry >> 8 & 1), int(entry & 0xFF), uint8_t(value));
     }
+  }
+
+  // write_fields CHANNEL
+  // Every channel field written back with the value it reads, so that the next apply sends them all
+  // and leaves the chain's settings as they were.
+  void write_fields(int c) {
+    int written = 0;
+    for (int field = 0x01; field < 0x40; field++) {
+      Result r = call(kOpRead, int(channel_register(c, field)));
+      if (r.err) continue;
+      write(channel_register(c, field), r.data);
+      written++;
+    }
+    note("ch%d: %d fields written back", c, written);
+  }
+
+  // table_run CHANNEL ENTRY VALUE COUNT
+  // TABLE_DATA writes of VALUE, VALUE + 1 and so on from ENTRY, where the case has set TABLE_ADDR, the
+  // first presented at once and each later one in the control clock after the last read. A write answered ok must step TABLE_ADDR. One refused
+  // with 0xE0000003 or 0xE0000002 must leave TABLE_ADDR where it was and is written again at once.
+  // Every answer must come from the slave, not from the interconnect's timeout after 255 clocks.
+  void table_run(int c, uint32_t entry, uint32_t value, int count) {
+    uint32_t table_address = channel_register(c, 0x48), table_data = channel_register(c, 0x49);
+    int refused = 0, longest = 0;
+
+    for (int i = 0; i < count; i++) {
+      uint32_t data = (value + uint32_t(i)) & 0xFF;
+      for (int attempt = 0;; attempt++) {
+        uint64_t start = sim_time_ps;
+        Result r = call(kOpWrite, int(table_data), int(data), 1);
+        uint64_t took_ps = sim_time_ps - start;
+        int clocks = int((took_ps + 10'000) / 20'000);
+        longest = std::max(longest, clocks);
+        uint32_t after = call(kOpRead, int(table_address), 1).data;
+        note("ch%d table entry %03x = %02x, attempt %d: %s %08x after %d control clocks (%.2f us), TABLE_ADDR then %03x",
+             c, entry, data, attempt + 1, r.err ? "err" : "ok", r.data, clocks, took_ps * 1e-6, after);
+
+        if (clocks > 255)
+          fail("ch%d table entry %03x: answered after %d control clocks, beyond the interconnect's timeout", c, entry,
+               clocks);
+        if (r.err && r.data != 0xE0000003 && r.data != 0xE0000002) {
+          fail("ch%d table entry %03x: write refused with %08x, expected ok, err E0000003 or E0000002", c, entry, r.data);
+          return;
+        }
+        uint32_t expected = r.err ? entry : (entry + 1) & 0x3FF;
+        if (after != expected) {
+          fail("ch%d table entry %03x: TABLE_ADDR %03x after the write %s, expected %03x", c, entry, after,
+               r.err ? "was refused" : "was answered ok", expected);
+          return;
+        }
+        if (!r.err) break;
+        if (++refused > 4 * count) {
+          fail("ch%d table entry %03x: %d refusals", c, entry, refused);
+          return;
+        }
+      }
+      checker.tables.push_back({c, int(entry >> 9), int(entry >> 8 & 1), int(entry & 0xFF), int(data)});
+      if (checker.model) checker.model->write_table(c, int(entry >> 9), int(entry >> 8 & 1), int(entry & 0xFF), uint8_t(data));
+      entry = (entry + 1) & 0x3FF;
+    }
+    note("ch%d: %d table writes, %d refused, the longest answer %d control clocks", c, count, refused, longest);
   }
 
   // read_unlock CLOCKS STOP_US ADDRESS VALUE...
@@ -4217,6 +4278,9 @@ struct Script {
     };
     if (cmd == "power_up") {
       call(kOpPowerUp, int(number(1)));
+    } else if (cmd == "model_lag") {
+      // An apply that carries every field lists its SET entries over about 110 clocks
+      model_lag = int(number(1));
     } else if (cmd == "index_start") {
       // index_start CARRY BLOCKS: the sample counter starts BLOCKS blocks below
       // CARRY (0 stands for 2^64), written in the first clock after the reset
@@ -4494,6 +4558,10 @@ struct Script {
       read_near_reset(w);
     } else if (cmd == "table_write_reset") {
       table_write_reset(int(number(1)), w.at(2), int(number(3)), uint32_t(number(4)));
+    } else if (cmd == "write_fields") {
+      write_fields(int(number(1)));
+    } else if (cmd == "table_run") {
+      table_run(int(number(1)), uint32_t(number(2)) & 0x3FF, uint32_t(number(3)), int(number(4)));
     } else if (cmd == "read_unlock") {
       read_unlock(w);
     } else if (cmd == "expect_edge_raws") {
