@@ -250,9 +250,10 @@ module host_bridge
   assign nonce      = body_first;
   assign body_word1 = body_first[31:0];
 
-  // Header check in two register stages, three for the stored entry. The stages run on every
-  // clock, so they have settled by the first body byte, where a command in order that finds
-  // no free entry waits, and long before the last byte.
+  // Header check in two register stages, three for the stored entry and the length. The
+  // stages run on every clock, so they have settled by the first body byte, where a command
+  // in order that finds no free entry waits, and long before the last byte. After the last
+  // byte the receiver waits in RX_CHECK until the length has passed its stages.
   logic [9:0]  expected_length;
   logic [10:0] expected_bytes;         // header and body
   logic        header_ok;
@@ -272,6 +273,8 @@ module host_bridge
   logic        at_body;
   logic        hold_body;
   logic [1:0]  settle;                 // clocks for the header check before the first body byte
+  logic [1:0]  check_wait;
+  logic [10:0] expected_bytes_late;
 
   always_comb begin
     case (opcode)
@@ -307,7 +310,8 @@ module host_bridge
     distance        <= sequence_field - last;
     entry_looked_up <= entry_valid[sequence_field[1:0]];
     unanswered_seen <= unanswered;
-    length_ok       <= byte_count == expected_bytes;
+    expected_bytes_late <= expected_bytes;
+    length_ok       <= byte_count == expected_bytes_late;
     flash_length_ok <= opcode != OP_FLASH_READ
                        || (body_word1 != '0 && body_word1[31:9] == '0 && !(body_word1[8] && body_word1[7:0] != '0));
     nonce_match     <= session_open && nonce == session_nonce;
@@ -328,21 +332,31 @@ module host_bridge
   logic accepted;
   assign accepted = cmd_valid && cmd_ready;
 
-  // The header and the first body bytes shift in, selected by flags kept one byte ahead
+  // The header and the first body bytes shift in, selected by flags kept one byte ahead.
+  // The header takes its byte, its shift and its clear from registers a clock later,
+  // because its 128 flops spread towards the executor and the answer, and an enable or
+  // clear formed from the receive FIFO's flags could not reach them in one clock.
+  logic       header_shift, header_clear;
+  logic [7:0] header_byte;
+
   always_ff @(posedge clk_sys) begin
-    store_write <= accepted && in_store && entry_free;
+    store_write  <= accepted && in_store && entry_free;
+    header_shift <= accepted && in_header;
+    header_byte  <= cmd_data;
+    // A datagram shorter than the header is answered with zero fields
+    header_clear <= accepted && cmd_last && rx_state == RX_DATA && settle == '0
+                    && byte_count[10:4] == '0 && byte_count[3:0] != 4'd15;
     if (accepted) begin
       if (first_byte)
         datagram_host <= cmd_host;
-      if (in_header)
-        header <= {header[119:0], cmd_data};
       if (in_body_first)
         body_first <= {body_first[55:0], cmd_data};
       store_index <= 9'(byte_count - 11'd16);
       store_data  <= cmd_data;
     end
-    // A datagram shorter than the header is answered with zero fields
-    if (rx_state == RX_CHECK && byte_count[10:4] == '0)
+    if (header_shift)
+      header <= {header[119:0], header_byte};
+    if (header_clear)
       header <= '0;
   end
 
@@ -423,15 +437,19 @@ module host_bridge
           in_body_first <= byte_count == 11'd15 || (in_body_first && byte_count != 11'd23);
           in_store      <= byte_count == 11'd15 || (in_store && byte_count != 11'd527);
           if (byte_count == 11'd15 && !cmd_last)
-            settle <= 2'd2;
+            settle <= 2'd3;
           if (cmd_last) begin
-            reading  <= 1'b0;
-            rx_state <= RX_CHECK;
+            reading    <= 1'b0;
+            check_wait <= '0;
+            rx_state   <= RX_CHECK;
           end
         end
 
-      RX_CHECK:
-        rx_state <= RX_CLASSIFY;
+      RX_CHECK: begin
+        check_wait <= check_wait + 1'b1;
+        if (check_wait == 2'd2)
+          rx_state <= RX_CLASSIFY;
+      end
 
       RX_CLASSIFY:
         rx_state <= RX_PREPARE;
