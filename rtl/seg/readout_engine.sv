@@ -145,14 +145,17 @@ module readout_engine
 
   // The payload follows the register while idle and holds through a fetch. It is
   // kept within the register's range, so a payload that is still crossing after a
-  // reset can never make an empty frame. Its enable is the state alone, because
-  // with the entry's valid flag in it the flops were placed far from the queue.
+  // reset can never make an empty frame. The range is applied in a register of its
+  // own, so the payload flops take only the state as their enable and no clear
+  // formed in logic, which reached a flop across the die in 4.4 ns (run r43).
+  logic [13:0] payload_ranged;
+
   always_ff @(posedge clk) begin
-    if (fstate == F_IDLE) begin
-      if (frame_payload < 14'd1024)      payload <= 14'd1024;
-      else if (frame_payload > 14'd8192) payload <= 14'd8192;
-      else                               payload <= {frame_payload[13:3], 3'd0};
-    end
+    if (frame_payload < 14'd1024)      payload_ranged <= 14'd1024;
+    else if (frame_payload > 14'd8192) payload_ranged <= 14'd8192;
+    else                               payload_ranged <= {frame_payload[13:3], 3'd0};
+    if (fstate == F_IDLE)
+      payload <= payload_ranged;
   end
 
   always_ff @(posedge clk) begin
