@@ -162,7 +162,10 @@ clocks after an acceptance, through trigger resets too (Verification,
 Comparison), and ``seq_events`` resets the trigger domain after a sequence
 trigger. Since the record is kept through a trigger reset, M20 recomputes
 there the distance that the record already holds, so only a reset after a
-trigger of another mode shows it. A run of
+trigger of another mode shows it. A run of ``check.py --only M20`` on commit
+2a802c0 caught it in ``check-tb-trig_reset_settings``, the 55th of its checks
+(2,049 s, ``trigger record distance changed to 0001b691 between
+acceptances``), so the row now lists that case right after the unit checks. A run of
 ``check.py --only M17,M18,M20`` on commit 28a9642 with these rows caught M17
 and M18 in ``check-unit-pattern_qualifier`` (129 s and 119 s with the lint
 and synthesis checks before it) and M20 in ``check-tb-seq_events`` (226 s,
