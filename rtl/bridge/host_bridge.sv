@@ -250,12 +250,10 @@ module host_bridge
   assign nonce      = body_first;
   assign body_word1 = body_first[31:0];
 
-  // Header check in two register stages, three for the stored entry and the length. The
-  // stages run on every clock, so they have settled by the first body byte, where a command
-  // in order that finds no free entry waits, and long before the last byte. After the last
-  // byte the receiver waits in RX_CHECK until the length has passed its stages.
-  logic [9:0]  expected_length;
-  logic [10:0] expected_bytes;         // header and body
+  // Header check in two register stages, three for the opcode's checks and four for the
+  // length. The stages run on every clock, so they have settled by the first body byte, where
+  // a command in order that finds no free entry waits, and long before the last byte. After
+  // the last byte the receiver waits in RX_CHECK until the length has passed its stages.
   logic        header_ok;
   logic        is_open;
   logic        epoch_ok;
@@ -272,50 +270,49 @@ module host_bridge
   logic        reading;
   logic        at_body;
   logic        hold_body;
-  logic [1:0]  settle;                 // clocks for the header check before the first body byte
+  logic [2:0]  settle;                 // clocks for the header check before the first body byte
   logic [1:0]  check_wait;
-  logic [10:0] expected_bytes_late;
-
-  always_comb begin
-    case (opcode)
-      OP_OPEN, OP_REG_WRITE, OP_RELEASE, OP_FLASH_READ: begin expected_length = 10'd8;   expected_bytes = 11'd24;  end
-      OP_REG_READ, OP_LIST, OP_FLASH_ERASE:             begin expected_length = 10'd4;   expected_bytes = 11'd20;  end
-      OP_READ:                                          begin expected_length = 10'd28;  expected_bytes = 11'd44;  end
-      OP_FLASH_PROGRAM:                                 begin expected_length = 10'd260; expected_bytes = 11'd276; end
-      default: begin
-        expected_length = '0;
-        expected_bytes  = 11'd16;
-      end
-    endcase
-  end
+  logic [10:0] expected_bytes;         // header and body
 
   // The header test is split into one flag per field and per length, so that each flag is
-  // a compare of one field and header_ok two LUTs on flags
+  // a compare of one field and header_ok two LUTs on flags. The opcode is decoded once, and
+  // the length class, the expected bytes and the opcode tests are formed from that.
   logic       magic_ok;
   logic       version_ok;
   logic [3:0] length_class;
   logic [3:0] length_match;
+  logic       op_open, op_read, op_flash_read, op_flash_program;
+  logic       op_length_4, op_length_8;
 
   assign header_ok = magic_ok && version_ok && |(length_class & length_match);
 
   always_ff @(posedge clk_sys) begin
-    magic_ok        <= magic == 16'h4B44;
-    version_ok      <= version == 8'h01;
-    length_class    <= {expected_length == 10'd260, expected_length == 10'd28,
-                        expected_length == 10'd8, expected_length == 10'd4};
-    length_match    <= {length_field == 16'd260, length_field == 16'd28,
-                        length_field == 16'd8, length_field == 16'd4};
-    is_open         <= opcode == OP_OPEN;
-    epoch_ok        <= session_open && epoch_field == session_epoch;
-    distance        <= sequence_field - last;
-    entry_looked_up <= entry_valid[sequence_field[1:0]];
-    unanswered_seen <= unanswered;
-    expected_bytes_late <= expected_bytes;
-    length_ok       <= byte_count == expected_bytes_late;
-    flash_length_ok <= opcode != OP_FLASH_READ
-                       || (body_word1 != '0 && body_word1[31:9] == '0 && !(body_word1[8] && body_word1[7:0] != '0));
-    nonce_match     <= session_open && nonce == session_nonce;
-    hold_body       <= header_ok && !is_open && epoch_ok && distance == 32'd1 && !entry_free;
+    magic_ok         <= magic == 16'h4B44;
+    version_ok       <= version == 8'h01;
+    op_open          <= opcode == OP_OPEN;
+    op_read          <= opcode == OP_READ;
+    op_flash_read    <= opcode == OP_FLASH_READ;
+    op_flash_program <= opcode == OP_FLASH_PROGRAM;
+    op_length_4      <= opcode == OP_REG_READ || opcode == OP_LIST || opcode == OP_FLASH_ERASE;
+    op_length_8      <= opcode == OP_OPEN || opcode == OP_REG_WRITE || opcode == OP_RELEASE
+                        || opcode == OP_FLASH_READ;
+    length_match     <= {length_field == 16'd260, length_field == 16'd28,
+                         length_field == 16'd8, length_field == 16'd4};
+    epoch_ok         <= session_open && epoch_field == session_epoch;
+    distance         <= sequence_field - last;
+    entry_looked_up  <= entry_valid[sequence_field[1:0]];
+    unanswered_seen  <= unanswered;
+    nonce_match      <= session_open && nonce == session_nonce;
+
+    length_class     <= {op_flash_program, op_read, op_length_8, op_length_4};
+    is_open          <= op_open;
+    expected_bytes   <= op_flash_program ? 11'd276 : op_read ? 11'd44 : op_length_8 ? 11'd24
+                        : op_length_4 ? 11'd20 : 11'd16;
+    flash_length_ok  <= !op_flash_read
+                        || (body_word1 != '0 && body_word1[31:9] == '0 && !(body_word1[8] && body_word1[7:0] != '0));
+
+    length_ok        <= byte_count == expected_bytes;
+    hold_body        <= header_ok && !is_open && epoch_ok && distance == 32'd1 && !entry_free;
   end
 
   // Ready comes from registers only, because accepted enables most of the receiver. The
@@ -400,15 +397,25 @@ module host_bridge
       action <= DO_OLD;
   end
 
-  // Fields of an answer, read by the sender when it is posted. The header and last hold still
-  // until the next datagram, and after OPEN the session holds the new epoch and base.
-  assign answer_opcode   = answer_open ? OP_OPEN[6:0] : opcode[6:0];
-  assign answer_epoch    = answer_open ? session_epoch : epoch_field;
-  assign answer_sequence = answer_open ? base : sequence_field;
+  // Fields of an answer, read by the sender when it is posted. The copies are taken before
+  // the decision and hold until the next datagram, and after OPEN the session holds the new
+  // epoch and base. The sender and the executor take the copies and not the header, so
+  // that the header flops stay beside the receiver's checks.
+  logic [7:0]  opcode_copy;
+  logic [31:0] epoch_copy, sequence_copy;
+
+  assign answer_opcode   = answer_open ? OP_OPEN[6:0] : opcode_copy[6:0];
+  assign answer_epoch    = answer_open ? session_epoch : epoch_copy;
+  assign answer_sequence = answer_open ? base : sequence_copy;
   assign answer_body     = last + 1'b1;
 
-  // Nothing else can start while the receiver waits here, so the condition may be a clock old
-  logic open_clear;
+  // Nothing else can start while the receiver waits here, so the condition may be a clock old.
+  // The end of the epoch step is taken a clock late, from a register beside the receiver,
+  // because the bus master sits by the register bus; its data hold until its next transfer.
+  logic open_clear, open_done;
+
+  always_ff @(posedge clk_sys)
+    open_done <= rx_state == RX_OPEN_DONE && bus_done && !open_done && !rst_sys;
 
   always_ff @(posedge clk_sys)
     open_clear <= rx_state == RX_OPEN_WAIT && exec_ready && queued == '0 && unanswered == '0
@@ -418,7 +425,7 @@ module host_bridge
 
   assign host_write      = (rx_state == RX_DECIDE && action != DO_DROP && action != DO_OPEN_NEW
                             && (action == DO_EXECUTE || answer_free))
-                           || (rx_state == RX_OPEN_DONE && bus_done);
+                           || (rx_state == RX_OPEN_DONE && open_done);
   assign host_write_slot = rx_state == RX_DECIDE && action == DO_EXECUTE ? {1'b0, take_slot} : 4'd8;
 
   always_ff @(posedge clk_sys) begin
@@ -437,7 +444,7 @@ module host_bridge
           in_body_first <= byte_count == 11'd15 || (in_body_first && byte_count != 11'd23);
           in_store      <= byte_count == 11'd15 || (in_store && byte_count != 11'd527);
           if (byte_count == 11'd15 && !cmd_last)
-            settle <= 2'd3;
+            settle <= 3'd4;
           if (cmd_last) begin
             reading    <= 1'b0;
             check_wait <= '0;
@@ -447,7 +454,7 @@ module host_bridge
 
       RX_CHECK: begin
         check_wait <= check_wait + 1'b1;
-        if (check_wait == 2'd2)
+        if (check_wait == 2'd3)
           rx_state <= RX_CLASSIFY;
       end
 
@@ -456,6 +463,9 @@ module host_bridge
 
       // The answer is built before it is known whether the sender can take it
       RX_PREPARE: begin
+        opcode_copy   <= opcode;
+        epoch_copy    <= epoch_field;
+        sequence_copy <= sequence_field;
         answer_stored <= action == DO_REPLAY;
         answer_entry  <= stored_entry;
         answer_length <= action == DO_REPLAY ? entry_length[stored_entry]
@@ -484,11 +494,11 @@ module host_bridge
         rx_state   <= RX_DATA;
         case (action)
           DO_EXECUTE: begin
-            entry_opcode[write_entry]  <= opcode;
-            entry_command[write_entry] <= sequence_field;
+            entry_opcode[write_entry]  <= opcode_copy;
+            entry_command[write_entry] <= sequence_copy;
             take_slot                  <= take_slot + 1'b1;
             write_entry                <= write_entry + 1'b1;
-            last                       <= sequence_field;
+            last                       <= sequence_copy;
           end
           DO_OPEN_NEW:
             rx_state <= RX_OPEN_WAIT;
@@ -504,12 +514,12 @@ module host_bridge
           rx_state <= RX_OPEN_DONE;
 
       default:
-        if (bus_done) begin
+        if (open_done) begin
           session_open  <= 1'b1;
           session_epoch <= bus_data;
           session_nonce <= nonce;
-          base          <= sequence_field;
-          last          <= sequence_field;
+          base          <= sequence_copy;
+          last          <= sequence_copy;
           answer_post   <= 1'b1;
           answer_stored <= 1'b0;
           answer_length <= 10'd16;
@@ -581,7 +591,7 @@ module host_bridge
     else if (exec_finished && quiet_count != '0)
       quiet_count <= quiet_count - 1'b1;
 
-    if (rx_state == RX_OPEN_DONE && bus_done) begin
+    if (rx_state == RX_OPEN_DONE && open_done) begin
       entry_valid <= '0;
       unanswered  <= '0;
     end
