@@ -1615,3 +1615,112 @@ The picture is the routed placement of seed 1 of the release 1.2 run
 - The readout's `payload` clear taken from a register beside the `payload` flops,
   or the flops kept in one region with the queue, so that no seed places one of them
   across the die (seed 2 of r43 and of the release 1.2 run).
+
+# Fourteenth round: the trigger reset's crossings (run r45), the bridge header and readout payload (run r46)
+
+## What changed
+
+Commit 508d620. A reset of the trigger domain keeps a frozen record until the next
+arm: the combiner's trigger fields, the record window, the matched symbols, the flags
+and the distance lost their reset, the symbol rings and the event copy keep their
+pointers, and `ring_frozen`, once set on every ring, holds until the arm. The SYNC
+command and its answer toggle lost their reset in the capture units, the sequencer
+leaves steps 5 to 8 when the trigger side goes down, and a TABLE_DATA write is
+answered once the trigger domain has taken it (a new `wr_empty` output of the command
+FIFO). Run r45 is `make pnr PNR_DIAGNOSE=1` on that commit, four seeds side by side,
+with three testbench builds and a planted-fault run on the machine (load 8 to 12).
+
+## Result of r45
+
+Seeds 3 and 4 met every clock; the committed seed 1 and seed 2 missed `clk_sys`, so
+the release criterion was not met:
+
+| Clock | Constraint (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125.0 | 120.0 | 107.0 | 126.3 | 128.0 |
+| clk_trig | 62.5 | 81.6 | 77.6 | 82.9 | 80.0 |
+| clk_eth_rx | 125.0 | 165.7 | 150.6 | 163.8 | 157.0 |
+| osc_clk | 50.0 | 65.9 | 64.5 | 63.5 | 64.0 |
+| u_jtag.jtck | 25.0 | 201.4 | 155.2 | 119.0 | 174.2 |
+
+    Wall time: 3336 s for the seeds side by side, after 372 s of synthesis.
+    crossings: 1684 paths in 201 groups, 1630 bounded, 0 failures (every seed)
+    Release criterion: not met: seeds meeting every clock, hold, the crossing check and the budgets: 3, 4; committed seed 1.
+
+The trigger domain gained margin (`clk_trig` 77.6 to 82.9 MHz against 72.0 to 76.6
+on r43), because the record's fields no longer take a reset. Every `clk_sys` miss and
+near miss is in the bridge receiver's header, the weak spot that known issue 3 of
+the README names:
+
+| Seed | Worst `clk_sys` path | Delay (ns) |
+|---|---|---|
+| 1 | `byte_count` through four LUTs to the clear of `header` at (74,16), the last route 3.89 ns | 8.33 |
+| 2 | `header[100]` (opcode) routed 4.80 ns, then the expected length through five LUTs to `length_ok` | 9.34 |
+| 3 | `header[102]` routed 2.26 ns, then the same five LUTs to `length_ok` | 7.92 |
+| 4 | the receive FIFO's `rd_avail` through `accepted` to the enable of `header` at (99,33), the last route 3.19 ns | 7.81 |
+
+The 128 header flops spread towards the executor and the answer fields at the other
+end of the bridge, so any enable or clear formed in logic beside the receiver, and
+any deep check of a header field, crosses a large part of the die.
+
+## Fix for r46
+
+- The header shifts from a registered byte under a registered shift flag, and a
+  datagram shorter than the header is cleared by a registered flag (commit a26a205).
+  Every route to the header flops now starts at a flop.
+- The expected length of the opcode gains a register ahead of `length_ok`, and the
+  receiver waits two more clocks after the last byte, and three instead of two before
+  the first body byte, so every check still sees the whole header.
+- The readout's `payload` takes its range-limited value from a register of its own
+  (commit f65288b), so its flops have only the state as their enable: the clear
+  formed by the range limits missed `clk_sys` on seed 2 of r43 and of the release 1.2
+  run.
+
+## Result of r46
+
+Run r46 is `make pnr PNR_DIAGNOSE=1` on commit f65288b, with the machine otherwise
+quiet. Seeds 3 and 4 met every clock, the committed seed 1 missed `clk_sys` by
+0.04 ns and seed 2 by 0.51 ns, so the criterion was again not met:
+
+| Clock | Constraint (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125.0 | 124.5 | 117.5 | 129.2 | 125.3 |
+| clk_trig | 62.5 | 76.9 | 82.9 | 82.3 | 78.7 |
+| clk_eth_rx | 125.0 | 158.9 | 161.6 | 153.4 | 146.7 |
+| osc_clk | 50.0 | 70.4 | 69.4 | 68.7 | 71.7 |
+| u_jtag.jtck | 25.0 | 182.3 | 153.0 | 166.8 | 175.9 |
+
+    Wall time: 3031 s for the seeds side by side, after 369 s of synthesis.
+    crossings: 1684 paths in 201 groups, 1630 bounded, 0 failures (every seed)
+    budgets: PASS on every seed, smallest 0.53 ns (seed 1) and 0.52 ns (seed 2), RGMII receive
+
+| Seed | Worst `clk_sys` path | Delay (ns) |
+|---|---|---|
+| 1 | `header[101]` (opcode) at (87,29) routed 3.28 ns to (96,81), then six LUTs to the new `expected_bytes_late` | 8.03 |
+| 2 | the bus master's `done` at (4,51) routed 5.12 ns to the receiver, then to the write enable of the host table | 8.51 |
+| 3 | the executor's `byte_count` through five LUTs to the enable of `request_addr` at (89,21) | 7.74 |
+| 4 | `header[...]` (epoch) at (110,19) routed 4.48 ns to the epoch compare, five LUTs | 7.98 |
+
+The registered shift and clear did what they were for: no path ends at a header
+enable or clear any more, and the payload does not appear. But the header flops
+still sit 3 to 4.5 ns from the checks that read them. The answer sender
+(`answer_opcode`, `answer_epoch`, `answer_sequence`) and the executor's command table
+read the header fields directly, at the far end of the bridge, and pull the flops
+towards them. The feedback route of the receive PLL is 0.72 ns on seeds 1 and 2
+(0.651 ns on the others and on r43), which leaves the RGMII receive budget 0.53 and
+0.67 ns there.
+
+## Fix for the release run
+
+- The answer sender and the executor take copies of the opcode, epoch and sequence
+  made in RX_PREPARE, so the header feeds only the checks and the copies.
+- The opcode is decoded once into flags, and the length class, the expected bytes
+  and the FLASH_READ test are formed from them in the next stage. The receiver waits
+  four clocks in RX_CHECK, and four before the first body byte.
+- The end of OPEN's epoch step is taken a clock late from a register beside the
+  receiver, so the bus master's `done` no longer reaches the host table's write in
+  the same clock.
+
+These went straight into the release run (commit f73a4a4), without a run of their
+own.
+
