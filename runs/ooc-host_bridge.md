@@ -187,3 +187,19 @@ and the executor's bus flops at both ends: `clk_sys` 174.03 and 190.04 MHz after
 `clk_ctrl` 262.40 and 276.47 MHz, 1,854 logic cells. On commit 6534845 (the first three of
 these changes) the three seeds gave 193.05, 195.08 and 192.98 MHz, against 177.62, 186.99 and
 188.22 MHz on commit 9520e26.
+
+## Commit f73a4a4
+
+`make ooc-bridge` on commit f73a4a4, whose receiver takes the header's byte, shift and
+clear from registers, decodes the opcode once ahead of the length checks, gives the answer
+sender and the executor copies of the header fields and takes the end of OPEN's epoch step
+from a local register. After routing, three seeds, with the release run on the machine:
+
+| host_bridge | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| `clk_sys` Fmax (MHz, target 166.7) | 185.87 | 190.37 | 183.49 |
+| `clk_ctrl` Fmax (MHz, target 66.7) | 274.35 | 245.28 | 264.41 |
+| Logic cells (TRELLIS_COMB) | 1,886 | | |
+
+Every clock meets its target on every seed, against 174.03 and 190.04 MHz on commit
+0c3ce49.
