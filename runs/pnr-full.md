@@ -1605,11 +1605,6 @@ documents added, routed the four seeds to the figures of r43 to the hundredth of
 MHz and of a nanosecond (`runs/release-1.2.md`): seeds 1, 3 and 4 met, seed 2 missed
 `clk_sys` at 118.57 MHz on the same `payload` clear. The release criterion is met.
 
-![placement](pnr-full-placement.png)
-
-The picture is the routed placement of seed 1 of the release 1.2 run
-(`flow/placement_png.py`).
-
 ## Next run
 
 - The readout's `payload` clear taken from a register beside the `payload` flops,
@@ -1723,4 +1718,23 @@ towards them. The feedback route of the receive PLL is 0.72 ns on seeds 1 and 2
 
 These went straight into the release run (commit f73a4a4), without a run of their
 own.
+
+## Release 1.3 run
+
+`make release` from a clean clone of commit f73a4a4 met the release criterion on all
+four seeds (`runs/release-1.3.md`): `clk_sys` 125.83, 139.96, 138.79 and 139.72 MHz,
+`clk_trig` 73.5 to 80.5 MHz, no header path among the worst, and 0.60 ns of RGMII
+receive budget on every seed. Seed 1 keeps 0.05 ns of `clk_sys` on the Ethernet
+transmitter's stream flags into the enable of the bridge reply's `answer_select`
+(3.19 ns of route), the next weak spot of the same kind.
+
+![placement](pnr-full-placement.png)
+
+The picture is the routed placement of seed 1 of the release 1.3 run
+(`flow/placement_png.py`).
+
+## Next run
+
+- The bridge reply's `answer_select` enable, and the executor's `request_addr`,
+  `body_addr` and `word_count` enables, taken from registers beside their flops.
 

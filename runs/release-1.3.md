@@ -32,8 +32,7 @@ place and route of four seeds and the two of the flash image run on two threads 
 ## After the run
 
 Every step passed and the release criterion is met: the committed seed 1 and all three
-other seeds met every clock, hold, the crossing check and the interface budgets. This
-is the first release run since release 1.0 in which all four seeds met.
+other seeds met every clock, hold, the crossing check and the interface budgets.
 
 | Clock | Constraint (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
