@@ -316,7 +316,9 @@ neither toggle has a reset. A reset of the trigger side therefore never
 answers a command, and a command that it interrupts stays open. The trigger
 side carries it out 32 of its clocks after its reset and the buffer reset
 end, and the sequencer sends a new command only when the last one has been
-answered. A release that reaches the trigger side in a reset is withdrawn
+answered. The trigger side is held in reset while the sequencer waits in
+state 15, so a setting written there is read only when the open command is
+carried out. A release that reaches the trigger side in a reset is withdrawn
 without an answer, because the SYNC step must run again first. The failure is counted in the status, and the whole
 sequence is retried 41 us later while auto retrain is on.
 
