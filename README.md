@@ -67,7 +67,7 @@ are reported as misses, and fail the run if they pass. Build outputs go to
 `$(BUILD)`, `build/` by default.
 
 Full-size runs are outside CI. `make release` runs all of them from a clean
-checkout, side by side, records each in `runs/release-1.2.md` and fails
+checkout, side by side, records each in `runs/release-1.3.md` and fails
 unless every one passed (`runs/release-1.0.md` and `runs/release-1.1.md` are
 the records of the earlier releases):
 
@@ -86,7 +86,7 @@ the records of the earlier releases):
 | `make ooc-front`, `ooc-loop`, `ooc-symbol`, `ooc-trig`, `ooc-capture`, `ooc-sdram`, `ooc-seg`, `ooc-eth`, `ooc-bridge`, `ooc-flash`, `ooc-jtag`, `ooc-mdio`, `ooc-top` | each unit placed and routed alone against its clock, with the carry-chain rewrite of the whole device |
 
 Every image is synthesized by `flow/synth.sh` from the same sources. The
-shipped image of release 1.2 is the default build (`SEQUENCE_OPTION=1`,
+shipped image of release 1.3 is the default build (`SEQUENCE_OPTION=1`,
 `GOLDEN=0`). `SEQUENCE_OPTION=0` builds the image without the sequence
 trigger option, where mode 7 acts as off and CAPABILITY bit 0 reads 0, and
 `GOLDEN=1` the golden image kind. The flash file's golden region holds the
@@ -104,8 +104,8 @@ nextpnr-ecp5 0.11, ecppack, ecpmulti, Verilator 5.046, Icarus Verilog 13.
 ## Status
 
 Figures below name the record in `runs/` that they come from and the tree
-they were taken on. This README describes the code of commit 01a402f, the
-release 1.2 commit; the commits after it change records and documents only.
+they were taken on. This README describes the code of commit f73a4a4, the
+release 1.3 commit; the commits after it change records and documents only.
 
 Release 1.0 is commit 6b3447d: `make release` from a clean clone of it
 passed all nine steps in 3,604 s (`runs/release-1.0.md`). Pins, I/O
@@ -113,22 +113,23 @@ standards and clock frequencies are frozen at that release. Two listed items
 of the frozen list differ from it: the RGMII receive PLL's `CLKOS_CPHASE`,
 which with its unchanged `CLKOS_FPHASE` puts `CLKOS` 0.4 ns after `CLKOP`,
 and the JTCK constraint. Release 1.1, with the sequence trigger option, is
-commit 672a95c (`runs/release-1.1.md`).
+commit 672a95c (`runs/release-1.1.md`), and release 1.2 is commit 01a402f
+(`runs/release-1.2.md`).
 
-Release 1.2 is commit 01a402f (tag `release-1.2`): `make release` from a
-clean clone of it passed all ten steps in 3,912 s (`runs/release-1.2.md`):
+Release 1.3 is commit f73a4a4: `make release` from a clean clone of it
+passed all ten steps in 3,261 s (`runs/release-1.3.md`):
 
-| Step | Result on 01a402f |
+| Step | Result on f73a4a4 |
 |---|---|
-| pnr | passed: release criterion met on the committed seed 1 and on seeds 3 and 4, each with every clock met (`clk_sys` 135.67, 135.78 and 127.55 MHz, `clk_trig` 72.0 to 76.6 MHz, JTCK 143.3 MHz or more against 25), 0 hold violations, 0 crossing failures of 1,684 paths and every interface budget (smallest 0.57 ns, SDRAM data enable on seed 1; RGMII receive 0.60 ns at either end); seed 2 routed and missed `clk_sys` at 118.57 MHz (known issue 1) |
+| pnr | passed: release criterion met on the committed seed 1 and on all three others, each with every clock met (`clk_sys` 125.83, 139.96, 138.79 and 139.72 MHz, `clk_trig` 73.5 to 80.5 MHz, JTCK 139.2 MHz or more against 25), 0 hold violations, 0 crossing failures of 1,684 paths and every interface budget (smallest 0.60 ns, RGMII receive at either end, on every seed) |
 | rate-run | passed: 457.9 records/s against 440, SDRAM 284.7 MB/s, `READ_WAIT_MAX` 81 against 82 |
-| flash-image | passed: golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 135.67 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
-| coverage | passed: 95.8 % (6,123 of 6,389 lines) |
+| flash-image | passed: golden image of release 1.0 (commit 6b3447d) and shipped image both met every clock on seed 1 (`clk_sys` 144.43 and 125.83 MHz); the netlists with and without the option differ only in the 5 option straps of 38; layout check passed; the update replay on the real file held a complete image or no preamble at all 9,442 stops |
+| coverage | passed: 95.8 % (6,142 of 6,410 lines) |
 | netlist-smoke | passed, and the planted LUT failed |
 | fourstate | passed, and `fourstate-bad` failed as planted |
-| test | passed: 235 checks, 0 failed, no known misses (1,672 s beside the other steps) |
+| test | passed: 243 checks, 0 failed, no known misses (1,345 s beside the other steps) |
 | frozen | passed: 3,907 items of release 1.0 unchanged and 1 changed as listed in the packed design, 3,917 unchanged and 2 changed as listed in the routed seed 1 |
-| area | passed: the compare and qualifier unit 2,049 to 2,067 LUT4 per channel against limits of 2,092 to 2,115 (110 % of release 1.0), 1,713 flip-flops against 1,791 |
+| area | passed: the compare and qualifier unit 2,059 to 2,063 LUT4 per channel against limits of 2,092 to 2,115 (110 % of release 1.0), 1,713 flip-flops against 1,791 |
 | tools | passed |
 
 Met:
@@ -177,6 +178,22 @@ Met:
   and a system reset is never counted as a refused re-arm
   (`rearm_sys_trig_reset`). The toggles behind them keep their values
   through a reset of their own domain, as the JTAG master's already did.
+- Defects of the trigger reset fixed in release 1.3, each shown by a
+  top-level case that failed before: a record that waits for a slot when a
+  trigger reset comes gives its own segment, with its trigger, PRE, LENGTH,
+  symbols and events, or is dropped only when it does not fit
+  (`drain_record_trig_reset`, `drain_record_trig_reset_fit`); a trigger
+  reset inside the SYNC step makes the sequencer run steps 5 to 8 again
+  after the lock hold time, with the channel valid 82 to 83 us after the
+  reset, no SYNC error and no failed attempt, also after a host training and
+  with auto retrain off (`sync_trig_reset`, `sync_trig_reset_train`,
+  `sync_trig_reset_manual`); and a TABLE_DATA write answered OK reaches the
+  table whatever reset follows, while one that the reset removes is refused
+  with 0xE0000002 and TABLE_ADDR does not step (`table_write_trig_reset`).
+  A counter read in flight when the trigger PLL loses lock gives its own
+  counter or an error (`counter_read_in_flight`, which passed before the
+  change too), and table writes right behind four applies of every field are
+  answered within 94 control clocks (`table_write_busy`).
 - The bit-exact model, the link generator and their unit tests pass. Every
   top-level testbench case in CI matches the model on every record, and
   every segment read back over UDP matches the model's ring content sample
@@ -228,7 +245,8 @@ Met:
   uncovered lines and their reasons (`runs/coverage.md`, commit 67a8e23).
   In the release run on commit 6b3447d, `make coverage` passed at 94.6 %
   (5,852 of 6,185 lines), with only the listed miss failing. On commit 6e07cf4, with the
-  sequence and JTAG cases, it passed at 95.7 % (6,091 of 6,368 lines).
+  sequence and JTAG cases, it passed at 95.7 % (6,091 of 6,368 lines), and
+  in the release 1.3 run at 95.8 % (6,142 of 6,410 lines).
 - The synthesized netlist, with the carry-chain rewrite, runs in the
   top-level bench with the ECP5 cell models: the segment read over UDP
   matches the model sample by sample with its header, and 21 control pins
@@ -245,27 +263,27 @@ Met:
   165 MHz; on commit 0c3ce49 the bridge meets it on both seeds (174.03 and
   190.04 MHz), and on commit 74678cf the segment unit (169.95 and 173.07
   MHz) and the Ethernet unit with the readout stream slice (173.52 and
-  168.07 MHz). The MDIO
+  168.07 MHz), and on commit f73a4a4 the bridge with its new receiver
+  (185.87, 190.37 and 183.49 MHz on seeds 1 to 3). The MDIO
   master reaches 235.8 MHz or more on its 66.7 MHz aim (`runs/ooc-*.md`).
-- Whole-device timing: on the release run of commit 01a402f (without
-  `--timing-allow-fail`) seeds 1, 3 and 4 routed in 2,415 to 3,542 s and met
+- Whole-device timing: on the release run of commit f73a4a4 (without
+  `--timing-allow-fail`) all four seeds routed in 2,480 to 2,725 s and met
   every clock with its constraint, JTCK at 25 MHz included: `clk_sys`
-  135.67, 135.78 and 127.55 MHz, `clk_trig` 72.0 to 76.6 MHz, `clk_eth_rx`
-  163.2 to 176.9 and the capture clocks 177 or more. Run r43 of the same RTL
-  gave the same figures on every seed. The build id, the image kind and the
-  option reach the netlist only as the set or reset kind of strap
-  flip-flops, so every build of one tree places and routes alike, and
-  `flow/netlist_same.py` checks it for the two flash builds
-  (`runs/pnr-full.md`, tenth to thirteenth rounds). A router1 seed that
+  125.83, 139.96, 138.79 and 139.72 MHz, `clk_trig` 73.5 to 80.5 MHz,
+  `clk_eth_rx` 156.5 to 167.9 and the capture clocks 171 or more. The build
+  id, the image kind and the option reach the netlist only as the set or
+  reset kind of strap flip-flops, so every build of one tree places and
+  routes alike, and `flow/netlist_same.py` checks it for the two flash
+  builds (`runs/pnr-full.md`, tenth to fourteenth rounds). A router1 seed that
   gains fewer than 6,000 arcs in 10 minutes of routing, scaled by its share
   of a core, is stopped and counted as failed (`check-router-watch`). Every
   routed seed lists its ten worst register paths per clock.
 - The full-size flash image: on the release run the shipped and golden
-  builds met every clock on the committed seed (`clk_sys` 135.67 and
+  builds met every clock on the committed seed (`clk_sys` 125.83 and
   144.43 MHz), and the image assembled with `ecpmulti` passed
   `scripts/check_flash_image.py` and the update replay.
-- The routed crossing check passes on every routed seed of r43 and of the
-  release run: 1,684 paths in 201 named groups, every gray and handshake bus
+- The routed crossing check passes on every routed seed of r45, r46 and
+  the release 1.3 run: 1,684 paths in 201 named groups, every gray and handshake bus
   within its bound and no synchronizer fed through logic.
 - The whole design synthesizes and packs with the frozen pins; every port
   has its pin and I/O standard (`check-pins`), and the pin table of
@@ -294,21 +312,24 @@ Met:
   while `fetch_busy` is clear (1,191 bursts in each bench). Six planted
   faults fail it (`check-unit-seg-fetch-busy-bad`, `-busy-early-bad`,
   `-room-bad`, `-done-bad`, `-empty-read-bad`, `-write-pointer-bad`).
-- CI (`.ci/run` on a fresh clone of commit 01a402f, `make test`, empty HOME):
-  235 checks passed, 0 failed and no known misses in 16 min 20 s on the
-  15-core machine with nothing else running, within the twenty minutes that
-  CI aims at. As the release's test step on the same commit, beside the
-  place and route, rate run and coverage, `make test` took 1,672 s.
+- CI (`.ci/run` on a fresh clone of commit 7059ea1, whose code is that of
+  f73a4a4, `make test`, empty HOME): 243 checks passed, 0 failed and no
+  known misses in 14 min 51 s on the 15-core machine with nothing else
+  running, within the twenty minutes that CI aims at. As the release's test
+  step on f73a4a4, beside the place and route, rate run and coverage, `make
+  test` took 1,345 s.
 
 ## Known issues
 
 Every missed target, failing test and unbuilt part, with its reason.
 
-1. Seed 2 of the release 1.2 run, and of run r43 of the same RTL, routed
-   and missed `clk_sys` at 118.57 MHz: the readout's `payload` clear runs
-   4.38 ns from its LUT to a `payload` flop placed across the die. The
-   criterion needs only one seed beside the committed one, and seeds 3 and
-   4 met. The router watch scales its window by nextpnr's share of a core,
+1. The committed seed keeps only 0.05 ns of `clk_sys` on the release 1.3
+   run (125.83 MHz): the Ethernet transmitter's stream flags reach the
+   enable of the bridge reply's `answer_select` through five LUTs and
+   3.19 ns of route. Runs r45 and r46 of the earlier RTL of this release
+   missed `clk_sys` on the committed seed (120.02 and 124.46 MHz) in the
+   bridge receiver's header, which the release RTL rewrote (known issue 3).
+   The router watch scales its window by nextpnr's share of a core,
    but takes that share over the whole process, whose placement runs on two
    threads, so on a loaded machine it reads 1.00 and does not lengthen the
    window. It stopped seed 2 of the release 1.1 run that way; a share over
@@ -320,13 +341,15 @@ Every missed target, failing test and unbuilt part, with its reason.
    and the stalling log of its check (`tests/cases/router`) is partly typed
    after the seventh round's description. Router2 diverges on every seed
    tried and is kept only for its congestion maps.
-3. The bridge's header shift register and the executor's `body_addr`,
-   `word_count` and `request_addr` still take a clear or enable of their own
-   from logic far from them, and are not rewritten. On the release 1.2 run
-   the header is the worst `clk_sys` path of seed 3 (7.36 ns to
-   `length_ok`), and `clk_sys` keeps 2.5 to 10.8 MHz of margin on the seeds
-   that met (seed 4 at 127.55 MHz, its worst path from the receive FIFO's
-   `rd_avail` into the parser).
+3. The bridge's header now takes its byte, shift and clear from registers,
+   its checks start from a decoded opcode, and the answer sender and the
+   executor read copies of its fields, so no header path is among the worst
+   of the release 1.3 run. The executor's `body_addr`, `word_count` and
+   `request_addr`, the bus master's `done` and the reply's `answer_select`
+   still take an enable or clear from logic far from them, and are not
+   rewritten: they are the worst `clk_sys` paths of seed 3 of r46 (7.74 ns
+   to `request_addr`), seed 4 of the release run (4.86 ns of route to the
+   clear of `done`) and seed 1 of the release run (known issue 1).
 4. The Ethernet reset copies now feed a stage flop in each unit, which
    `flow/reset_stages.py` moves among its loads before routing, because
    fixing a flop on a site before packing makes nextpnr-ecp5 0.11 stop on
@@ -438,22 +461,23 @@ Every missed target, failing test and unbuilt part, with its reason.
 15. The RGMII receive budget rests on the assumed global tree of 1.5 to
     2.5 ns (nextpnr treats global clocks as ideal), and takes the routed
     delays into the receive PLL's `CLKI` and `CLKFB` from nextpnr's
-    database as they are, not from a characterized figure. An accepted
+    database as they are, not from a characterized figure. The feedback
+    route is 0.651 ns on every seed of the release 1.3 run but was 0.72 ns
+    on two seeds of r46, where the budget left 0.53 and 0.67 ns. An accepted
     trigger whose record a trigger reset ends before the freeze gives no
     segment and is not counted as dropped, as the trigger registers chapter
     states.
-16. Weak spots found by reading the clock crossings, not shown by a test
-    and not mended. The drain copies the trigger record a few system clocks
-    after it sees the freeze, and in overwrite mode with every slot ready
-    only after the manager's rescan (over 4 us). A trigger reset in that
-    window clears what it copies, so the segment's header would carry
-    trigger index 0, PRE and LENGTH at their reset values and no symbols or
-    events. A trigger reset during the SYNC training step (about 70 us)
-    leaves the step without an answer, so the sequencer waits its 10 ms
-    timeout, sets align error 7 and counts a failure before it trains
-    again, or stays failed with automatic retraining off. A TABLE_DATA write
-    pushed in the clock in which a trigger reset begins may be acknowledged
-    and not written. The counter-read case reaches only a read presented
-    just after a trigger reset, because the bus holds every access while
-    the SOFT_RESET write that starts the reset is answered, so a read in
-    flight at the reset's start is not shown by a test.
+16. Weak spots of the trigger reset's crossings, not shown by a test. The
+    TABLE_DATA write's two waits of 100 control clocks were never run out
+    from the host (the longest answer took 94 clocks in `table_write_busy`),
+    so its refusal with 0xE0000003, before or after the command is pushed,
+    is shown by no case. A trigger reset between
+    the SYNC answer and the sequencer's copy of the results (two control
+    clocks) leaves the cleared results in the result registers until the
+    step, which the sequencer then runs again, replaces them (found by
+    reading). A system reset, alone or with the trigger reset, while the
+    drain waits to re-arm writes the frozen record again into the cleared
+    memory, as the SDRAM chapter states, and no case shows it. The bench's
+    ring read-back stops at a trigger reset, so a record frozen before the
+    reset and drained after it is compared only in the SDRAM check, and the
+    bench's `release` command has not been seen to fail.
